@@ -1,0 +1,18 @@
+rtl/common/hdc_pkg.sv
+rtl/common/cdc_sync.sv
+rtl/common/reset_bridge.sv
+rtl/common/toggle_sync.sv
+rtl/common/async_fifo.sv
+rtl/top/clk_rst.sv
+rtl/ctl/ctl_subsystem.sv
+rtl/ctl/reg_bridge.sv
+rtl/ctl/core_regs.sv
+rtl/link/sata_link.sv
+rtl/engine/dma_engine.sv
+rtl/buffer/sector_buffer.sv
+rtl/cache/sdram_cache.sv
+rtl/code/rs_decoder.sv
+rtl/code/rs_encoder.sv
+rtl/media/formatter.sv
+rtl/media/media_seq.sv
+rtl/top/hdc_top.sv
