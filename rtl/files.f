@@ -3,6 +3,7 @@ rtl/common/cdc_sync.sv
 rtl/common/reset_bridge.sv
 rtl/common/toggle_sync.sv
 rtl/common/async_fifo.sv
+rtl/top/clock_monitor.sv
 rtl/top/clk_rst.sv
 rtl/ctl/ctl_subsystem.sv
 rtl/ctl/reg_bridge.sv

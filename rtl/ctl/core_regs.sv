@@ -4,7 +4,8 @@ module core_regs
   import hdc_pkg::*;
 #(
   parameter int UNITS = 6,
-  parameter int SOURCES = 6
+  parameter int SOURCES = 6,
+  parameter int EVENT_DEPTH_LOG2 = 9
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -34,5 +35,172 @@ module core_regs
 
   input  logic [EPOCH_BITS-1:0]    epoch
 );
+
+  localparam logic [31:0] DEVICE_ID = 32'h4844_4301;
+  localparam logic [31:0] EVENT_EMPTY = 32'hF000_0000;
+  localparam int EVENT_DEPTH = 1 << EVENT_DEPTH_LOG2;
+
+  // system registers
+  localparam logic [15:0] SYS_EVENT_COUNT = 16'h0000;
+  localparam logic [15:0] SYS_EVENT_POP   = 16'h0004;
+  localparam logic [15:0] SYS_EPOCH       = 16'h0008;
+  localparam logic [15:0] SYS_DEVICE_ID   = 16'h000C;
+  localparam logic [15:0] SYS_SCRATCH     = 16'h0010;
+
+  // event queue, one source a cycle in turn
+  logic [31:0] event_memory [EVENT_DEPTH];
+  logic [EVENT_DEPTH_LOG2:0] event_head;
+  logic [EVENT_DEPTH_LOG2:0] event_tail;
+  logic [EVENT_DEPTH_LOG2:0] event_count;
+  logic [$clog2(SOURCES)-1:0] event_turn;
+  logic [$clog2(SOURCES)-1:0] event_pick;
+  logic event_found;
+  logic event_push;
+  logic event_pop;
+
+  assign event_count = event_tail - event_head;
+
+  always_comb begin
+    event_found = 1'b0;
+    event_pick = event_turn;
+    for (int offset = 0; offset < SOURCES; offset++) begin
+      int candidate;
+      candidate = (int'(event_turn) + offset) % SOURCES;
+      if (!event_found && event_valid[candidate]) begin
+        event_found = 1'b1;
+        event_pick = candidate[$clog2(SOURCES)-1:0];
+      end
+    end
+  end
+
+  assign event_push = event_found && !event_count[EVENT_DEPTH_LOG2];
+
+  always_comb begin
+    event_ready = '0;
+    if (event_push) event_ready[event_pick] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_push) event_memory[event_tail[EVENT_DEPTH_LOG2-1:0]] <= event_data[event_pick];
+  end
+
+  // register access
+  typedef enum logic [1:0] {
+    ACCESS_IDLE,
+    ACCESS_UNIT,
+    ACCESS_EVENT
+  } access_state_t;
+
+  access_state_t access_state;
+  logic [3:0] region;
+  logic [4:0] unit_wait;
+  logic [31:0] scratch;
+  logic [31:0] event_word;
+
+  assign region = reg_addr[19:16];
+
+  always_ff @(posedge clk) begin
+    event_word <= event_memory[event_head[EVENT_DEPTH_LOG2-1:0]];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      access_state <= ACCESS_IDLE;
+      unit_valid <= '0;
+      unit_write <= 1'b0;
+      unit_addr <= '0;
+      unit_wdata <= '0;
+      unit_wait <= '0;
+      reg_ack <= 1'b0;
+      reg_error <= 1'b0;
+      reg_rdata <= '0;
+      scratch <= '0;
+      event_head <= '0;
+      event_tail <= '0;
+      event_turn <= '0;
+      event_pop <= 1'b0;
+    end else begin
+      unit_valid <= '0;
+      reg_ack <= 1'b0;
+      event_pop <= 1'b0;
+
+      if (event_push) begin
+        event_tail <= event_tail + 1'b1;
+        event_turn <= (event_pick == SOURCES[$clog2(SOURCES)-1:0] - 1'b1) ? '0 : event_pick + 1'b1;
+      end
+
+      case (access_state)
+        ACCESS_IDLE: begin
+          if (reg_valid) begin
+            unit_write <= reg_write;
+            unit_addr <= reg_addr[15:0];
+            unit_wdata <= reg_wdata;
+            unit_wait <= '0;
+            if (int'(region) < UNITS) begin
+              unit_valid[region[$clog2(UNITS)-1:0]] <= 1'b1;
+              access_state <= ACCESS_UNIT;
+            end else if (region == REGION_SYSTEM[3:0]) begin
+              reg_ack <= 1'b1;
+              reg_error <= 1'b0;
+              reg_rdata <= '0;
+              case (reg_addr[15:0])
+                SYS_EVENT_COUNT: reg_rdata <= 32'(event_count);
+                SYS_EVENT_POP: begin
+                  if (reg_write) reg_error <= 1'b1;
+                  else begin
+                    reg_ack <= 1'b0;
+                    access_state <= ACCESS_EVENT;
+                  end
+                end
+                SYS_EPOCH: reg_rdata <= 32'(epoch);
+                SYS_DEVICE_ID: reg_rdata <= DEVICE_ID;
+                SYS_SCRATCH: begin
+                  if (reg_write) scratch <= reg_wdata;
+                  reg_rdata <= scratch;
+                end
+                default: reg_error <= 1'b1;
+              endcase
+            end else begin
+              reg_ack <= 1'b1;
+              reg_error <= 1'b1;
+              reg_rdata <= '0;
+            end
+          end
+        end
+
+        // a unit must answer within 16 cycles
+        ACCESS_UNIT: begin
+          if (unit_ack[region[$clog2(UNITS)-1:0]]) begin
+            reg_ack <= 1'b1;
+            reg_error <= unit_error[region[$clog2(UNITS)-1:0]];
+            reg_rdata <= unit_rdata[region[$clog2(UNITS)-1:0]];
+            access_state <= ACCESS_IDLE;
+          end else if (unit_wait == 5'(REG_ACK_LIMIT + 4)) begin
+            reg_ack <= 1'b1;
+            reg_error <= 1'b1;
+            reg_rdata <= '0;
+            access_state <= ACCESS_IDLE;
+          end else begin
+            unit_wait <= unit_wait + 1'b1;
+          end
+        end
+
+        // the queue head is read one cycle after the pop is decoded
+        ACCESS_EVENT: begin
+          reg_ack <= 1'b1;
+          reg_error <= 1'b0;
+          if (event_count == '0) begin
+            reg_rdata <= EVENT_EMPTY;
+          end else begin
+            reg_rdata <= event_word;
+            event_head <= event_head + 1'b1;
+          end
+          access_state <= ACCESS_IDLE;
+        end
+
+        default: access_state <= ACCESS_IDLE;
+      endcase
+    end
+  end
 
 endmodule

@@ -1,6 +1,8 @@
 // Clocks, monitors and resets
 
-module clk_rst (
+module clk_rst #(
+  parameter int SDRAM_SHIFT_STEPS = 24
+) (
   input  logic       osc_clk,
   input  logic       phy_tx_clk,
   input  logic       phy_rx_clk,
@@ -24,5 +26,170 @@ module clk_rst (
   output logic [31:0] clock_status,
   output logic       rx_clock_lost
 );
+
+  // PLL_A: 25 MHz / 5 * 18 = 90 MHz, VCO 450 MHz, 50 MHz on CLKOS
+  logic pll_a_lock;
+
+  (* FREQUENCY_PIN_CLKI = "25" *)
+  (* FREQUENCY_PIN_CLKOP = "90" *)
+  (* FREQUENCY_PIN_CLKOS = "50" *)
+  (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
+  (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA      ("DISABLED"),
+    .INTFB_WAKE      ("DISABLED"),
+    .STDBY_ENABLE    ("DISABLED"),
+    .DPHASE_SOURCE   ("DISABLED"),
+    .OUTDIVIDER_MUXA ("DIVA"),
+    .OUTDIVIDER_MUXB ("DIVB"),
+    .OUTDIVIDER_MUXC ("DIVC"),
+    .OUTDIVIDER_MUXD ("DIVD"),
+    .CLKI_DIV        (5),
+    .CLKFB_DIV       (18),
+    .FEEDBK_PATH     ("CLKOP"),
+    .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOP_DIV       (5),
+    .CLKOP_CPHASE    (2),
+    .CLKOP_FPHASE    (0),
+    .CLKOS_ENABLE    ("ENABLED"),
+    .CLKOS_DIV       (9),
+    .CLKOS_CPHASE    (2),
+    .CLKOS_FPHASE    (0)
+  ) u_pll_a (
+    .RST          (1'b0),
+    .STDBY        (1'b0),
+    .CLKI         (osc_clk),
+    .CLKFB        (clk_core),
+    .CLKOP        (clk_core),
+    .CLKOS        (clk_ctl),
+    .CLKOS2       (),
+    .CLKOS3       (),
+    .CLKINTFB     (),
+    .PHASESEL0    (1'b0),
+    .PHASESEL1    (1'b0),
+    .PHASEDIR     (1'b1),
+    .PHASESTEP    (1'b1),
+    .PHASELOADREG (1'b1),
+    .PLLWAKESYNC  (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .LOCK         (pll_a_lock),
+    .INTLOCK      (),
+    .REFCLK       ()
+  );
+
+  // PLL_B: 25 MHz * 5 = 125 MHz, VCO 750 MHz, shifted copy on CLKOS
+  // The shift is counted in eighths of a VCO cycle (167 ps); 24 steps are
+  // 4.0 ns, which puts the forwarded clock mid-way through the command eye.
+  localparam int SHIFT_CYCLES = SDRAM_SHIFT_STEPS / 8;
+  localparam int SHIFT_FINE = SDRAM_SHIFT_STEPS % 8;
+  logic pll_b_lock;
+
+  (* FREQUENCY_PIN_CLKI = "25" *)
+  (* FREQUENCY_PIN_CLKOP = "125" *)
+  (* FREQUENCY_PIN_CLKOS = "125" *)
+  (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
+  (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA      ("DISABLED"),
+    .INTFB_WAKE      ("DISABLED"),
+    .STDBY_ENABLE    ("DISABLED"),
+    .DPHASE_SOURCE   ("DISABLED"),
+    .OUTDIVIDER_MUXA ("DIVA"),
+    .OUTDIVIDER_MUXB ("DIVB"),
+    .OUTDIVIDER_MUXC ("DIVC"),
+    .OUTDIVIDER_MUXD ("DIVD"),
+    .CLKI_DIV        (1),
+    .CLKFB_DIV       (5),
+    .FEEDBK_PATH     ("CLKOP"),
+    .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOP_DIV       (6),
+    .CLKOP_CPHASE    (3),
+    .CLKOP_FPHASE    (0),
+    .CLKOS_ENABLE    ("ENABLED"),
+    .CLKOS_DIV       (6),
+    .CLKOS_CPHASE    (3 + SHIFT_CYCLES),
+    .CLKOS_FPHASE    (SHIFT_FINE)
+  ) u_pll_b (
+    .RST          (1'b0),
+    .STDBY        (1'b0),
+    .CLKI         (osc_clk),
+    .CLKFB        (clk_sdram),
+    .CLKOP        (clk_sdram),
+    .CLKOS        (clk_sdram_shift),
+    .CLKOS2       (),
+    .CLKOS3       (),
+    .CLKINTFB     (),
+    .PHASESEL0    (1'b0),
+    .PHASESEL1    (1'b0),
+    .PHASEDIR     (1'b1),
+    .PHASESTEP    (1'b1),
+    .PHASELOADREG (1'b1),
+    .PLLWAKESYNC  (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .LOCK         (pll_b_lock),
+    .INTLOCK      (),
+    .REFCLK       ()
+  );
+
+  // external clocks straight from their PCLK pins
+  assign clk_tx = phy_tx_clk;
+  assign clk_rx = phy_rx_clk;
+  assign clk_nrz = nrz_clk_pin;
+
+  // power-on reset, held for 1,024 oscillator cycles after configuration
+  logic [10:0] power_on_count = '0;
+  logic power_on_reset;
+
+  always_ff @(posedge osc_clk) begin
+    if (!power_on_count[10]) power_on_count <= power_on_count + 1'b1;
+  end
+
+  assign power_on_reset = !power_on_count[10];
+
+  // PLL-driven domains
+  logic pll_a_down;
+  logic pll_b_down;
+
+  assign pll_a_down = power_on_reset || !pll_a_lock;
+  assign pll_b_down = power_on_reset || !pll_b_lock;
+
+  reset_bridge u_rst_ctl   (.clk(clk_ctl),   .async_rst(pll_a_down), .rst(rst_ctl));
+  reset_bridge u_rst_core  (.clk(clk_core),  .async_rst(pll_a_down), .rst(rst_core));
+  reset_bridge u_rst_sdram (.clk(clk_sdram), .async_rst(pll_b_down), .rst(rst_sdram));
+
+  // monitors of the external clocks, in ctl50
+  // A stopped clock holds its domain in reset, and the domain leaves reset
+  // only after 16 divided edges, so a glitching clock does not release it.
+  logic tx_stopped;
+  logic rx_stopped;
+  logic [1:0] nrz_stopped;
+
+  clock_monitor u_mon_tx (.clk_monitored(clk_tx), .clk(clk_ctl), .rst(rst_ctl), .stopped(tx_stopped));
+  clock_monitor u_mon_rx (.clk_monitored(clk_rx), .clk(clk_ctl), .rst(rst_ctl), .stopped(rx_stopped));
+
+  for (genvar n = 0; n < 2; n++) begin : g_nrz
+    clock_monitor u_mon (.clk_monitored(clk_nrz[n]), .clk(clk_ctl), .rst(rst_ctl), .stopped(nrz_stopped[n]));
+    reset_bridge u_rst (.clk(clk_nrz[n]), .async_rst(nrz_stopped[n]), .rst(rst_nrz[n]));
+  end
+
+  reset_bridge u_rst_tx (.clk(clk_tx), .async_rst(tx_stopped), .rst(rst_tx));
+  reset_bridge u_rst_rx (.clk(clk_rx), .async_rst(rx_stopped), .rst(rst_rx));
+
+  assign rx_clock_lost = rx_stopped;
+
+  // status for firmware, ctl50
+  logic pll_a_lock_sync;
+  logic pll_b_lock_sync;
+
+  cdc_sync u_lock_a (.clk(clk_ctl), .rst(rst_ctl), .async_in(pll_a_lock), .sync_out(pll_a_lock_sync));
+  cdc_sync u_lock_b (.clk(clk_ctl), .rst(rst_ctl), .async_in(pll_b_lock), .sync_out(pll_b_lock_sync));
+
+  assign clock_status = {24'd0, nrz_stopped, rx_stopped, tx_stopped, 2'b00, pll_b_lock_sync, pll_a_lock_sync};
 
 endmodule
