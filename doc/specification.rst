@@ -258,9 +258,7 @@ from the FPGA.
      - Configuration flash. Its clock is the configuration clock pin, driven
        through USRMCLK after configuration.
 
-N is 0 or 1. The count is 48 pins on the left side, 28 per channel on the
-right and 57 on the top, with 5 flash ports on the bottom beside the
-dedicated configuration pins.
+N is 0 or 1. The 166 ports are placed as described under Pin and bank plan.
 
 
 Clocks
@@ -312,9 +310,11 @@ PLL settings
 
 Both PLLs are EHXPLLL primitives fed from ``osc_clk`` with feedback from CLKOP.
 The output frequency is f(out) = f(in) x CLKFB_DIV / CLKI_DIV, the VCO runs at
-f(out) x CLKOP_DIV, and each output divides the VCO by its own divider. A zero
-phase offset is written as CPHASE = DIV - 1 and FPHASE = 0. One CPHASE step
-delays an output by one VCO period and one FPHASE step by an eighth of it.
+f(out) x CLKOP_DIV, and each output divides the VCO by its own divider. One
+CPHASE step delays an output by one VCO period and one FPHASE step by an eighth
+of it. Only the difference between the CLKOS and CLKOP settings matters here.
+Both outputs start from CLKOP_DIV / 2 rounded down, the base that the Trellis
+PLL calculator writes, and the SDRAM shift is added to CLKOS.
 
 .. list-table::
    :header-rows: 1
@@ -330,11 +330,11 @@ delays an output by one VCO period and one FPHASE step by an eighth of it.
      - 18
      - 5
    * - CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE
-     - 5, 4, 0
-     - 6, 5, 0
+     - 5, 2, 0
+     - 6, 3, 0
    * - CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE
-     - 9, 8, 0
-     - 6, 8, 0
+     - 9, 2, 0
+     - 6, 6, 0
    * - FEEDBK_PATH
      - CLKOP
      - CLKOP
@@ -349,7 +349,8 @@ delays an output by one VCO period and one FPHASE step by an eighth of it.
      - 125 MHz, 125 MHz
    * - CLKOS phase against CLKOP
      - not used
-     - 3 VCO periods, 4.0 ns or 180 degrees
+     - 24 eighths of a VCO period (``SDRAM_SHIFT_STEPS``), 4.0 ns or 180
+       degrees
 
 The ECP5 and ECP5-5G Family Data Sheet (section sysCLOCK PLL Timing) allows an
 input of 8 to 400 MHz, a phase detector input of 3.125 to 400 MHz, a VCO of
@@ -410,50 +411,55 @@ Pin and bank plan
 
 The pins are placed by ``tools/pinplan.py`` from the Trellis package database
 and written to ``constraints/hdc.lpf``. Treat that file as the record of every
-pin, bank and I/O standard. The plan by bank is below.
+pin and I/O standard, and change the generator rather than the file. The plan
+by bank is below, with the counts the generator reports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 10 50 18
+   :widths: 10 8 9 55 18
 
    * - Side
-     - Banks
+     - Bank
      - VCCIO
      - Contents
-     - I/O standard
+     - Pins used
    * - Left
-     - 7, 6
+     - 7
      - 1.8 V
-     - SATA PHY (data, K flags, both clocks, out-of-band and status),
-       oscillator on the corner PLL input, UART
-     - LVCMOS18
+     - PHY receive data and K flags, ``phy_rx_clk`` on PCLKT7_0, PHY status
+       and out-of-band inputs, UART, ``osc_clk`` on the upper-left PLL input
+       (ULC_GPLL0T_IN)
+     - 26 of 32
+   * - Left
+     - 6
+     - 1.8 V
+     - PHY transmit data and K flags, ``phy_tx_clk`` on PCLKT6_0, PHY reset
+       and out-of-band requests
+     - 22 of 33
    * - Right
      - 2
      - 1.8 V
-     - Channel 0
-     - LVCMOS18
+     - Channel 0, ``ch0_nrz_clk`` on PCLKT2_0
+     - 28 of 34
    * - Right
      - 3
      - 1.8 V
-     - Channel 1
-     - LVCMOS18
+     - Channel 1, ``ch1_nrz_clk`` on PCLKT3_0
+     - 28 of 33
    * - Top
      - 0, 1
      - 3.3 V
      - SDRAM, 57 signals
-     - LVCMOS33
+     - 27 of 27, 30 of 33
    * - Bottom
      - 8
      - 3.3 V
-     - Configuration flash
-     - LVCMOS33
+     - Configuration flash on the configuration SPI pins
+     - 5 of 13
 
-Each clock input (``phy_tx_clk``, ``phy_rx_clk``, ``ch0_nrz_clk``,
-``ch1_nrz_clk``) must sit on a PCLK pin of its bank, and ``osc_clk`` on the
-dedicated input of PLL_A or PLL_B in the upper-left corner so that both PLLs
-can be fed. In the single build, channel 1 keeps its pins and drives its
-outputs to their idle levels (gates low, ``ch1_reset_n`` low, serial chip
-select high).
+The 1.8 V banks use LVCMOS18 and the 3.3 V banks LVCMOS33. In the single build,
+channel 1 keeps its pins and drives its outputs to their idle levels (gates and
+``ch1_reset_n`` low, serial chip select high).
 
 
 Resets
@@ -521,12 +527,18 @@ and the map live in sdram125, so they survive a reset of any other domain.
        written again. Further jobs end with status not-ready until the clock is
        back and firmware sets the position again. The host side continues.
 
-A clock monitor in ctl50 watches each of core90, sdram125, tx75, rx75, nrz0 and
-nrz1. The monitored domain toggles a bit every 64 of its cycles. The monitor
-declares the clock lost when 128 ctl50 cycles (2.56 us) pass without a change,
-and present again after 8 changes with no such gap. For rx75 at its slowest
-(74.6 MHz) a change comes every 0.86 us, so a stopped clock is declared lost
-within 0.86 + 2.56 + 0.06 = 3.5 us, inside the specification's 5 us.
+A clock monitor in ctl50 (``clock_monitor``) watches each external clock (tx75,
+rx75, nrz0 and nrz1). The PLL domains are covered by their lock signals. The
+monitored clock drives a divide-by-16 counter whose top bit changes every 8 of
+its cycles. The monitor reports the clock stopped after 100 ctl50 cycles (2 us)
+without a change, and running again after 16 changes, so a glitching clock
+does not release its domain. A stopped clock holds its domain in reset. For
+rx75 at its slowest (74.6 MHz) a change comes every 0.11 us, so a stopped clock
+is reported within 0.11 + 2.02 + 0.04 = 2.2 us, inside the specification's
+5 us.
+
+Power-up holds ctl50, core90 and sdram125 in reset for 1,024 oscillator cycles
+after configuration, and then until each PLL locks.
 
 
 Clock crossings
@@ -967,8 +979,8 @@ full word.
 Access codes are RO (read-only), WO (write-only), RW (read and write), RW1C
 (write one to clear), RW1S (write one to set) and RWC (any write clears). An
 access to an unmapped address, a write to a read-only register, a read of a
-write-only register, a read of an empty queue and a write to a full queue end
-with an error response and change nothing. Accesses through the bridge time out after 256 ctl50 cycles with an
+write-only register and a write to a full queue end with an error response and
+change nothing. A read of an empty queue returns that queue's empty word. Accesses through the bridge time out after 256 ctl50 cycles with an
 error response, and an access to a domain in reset or with a stopped clock ends
 the same way. The core takes an error response as a load or store access fault.
 
@@ -983,22 +995,17 @@ ctl50 registers
      - Name
      - Access
      - Fields
-   * - 0x000
-     - BUILD_ID
-     - RO
-     - [31:16] 0x4844, [15:8] release number, [2] golden, [1:0] actuators
    * - 0x004
      - CLOCK_STATUS
      - RO
-     - [0] PLL_A locked, [1] PLL_B locked, [2] core90 present, [3] sdram125
-       present, [4] tx75 present, [5] rx75 present, [6] nrz0 present, [7] nrz1
-       present, [8] core90 in reset, [9] sdram125 in reset, [10] tx75 in
-       reset, [11] rx75 in reset, [12] nrz0 in reset, [13] nrz1 in reset
+     - ``clock_status`` of ``clk_rst``: [0] PLL_A locked, [1] PLL_B locked,
+       [3:2] zero, [4] tx75 stopped, [5] rx75 stopped, [6] nrz0 stopped, [7]
+       nrz1 stopped, [31:8] zero
    * - 0x008
      - CLOCK_LOST
      - RW1C
-     - Bit per clock as in CLOCK_STATUS [7:2], set when the clock is declared
-       lost, [9] PLL_B lock lost
+     - Bits as in CLOCK_STATUS [7:4], set when the clock is reported stopped,
+       and [1] set when PLL_B loses lock
    * - 0x010
      - CYCLE_LOW
      - RO
@@ -1273,20 +1280,29 @@ Region 6, system
      - Access
      - Fields
    * - 0x00
-     - EVENT
+     - EVENT_COUNT
      - RO
-     - Pops the next event word
+     - [9:0] events waiting (depth 512)
    * - 0x04
-     - EVENT_LEVEL
+     - EVENT_POP
      - RO
-     - [6:0] events waiting (depth 64)
+     - Pops the next event word. The empty word is F000_0000h.
    * - 0x08
      - EPOCH
      - RO
      - [3:0] current recovery epoch
+   * - 0x0C
+     - DEVICE_ID
+     - RO
+     - 4844_4301h
+   * - 0x10
+     - SCRATCH
+     - RW
+     - No effect, for bus tests
 
-The event queue is 64 words of LUT RAM. A unit whose event finds the queue
-full waits, so no event is lost. The recovery sequencer is the exception,
+The event queue is one EBR of 512 words. It takes one event per cycle from the
+units in turn. A unit whose event finds the queue full waits, so no event is
+lost. The recovery sequencer is the exception,
 because it must not wait on firmware. It keeps one pending bit per event code
 and posts each event when the queue has room.
 
@@ -1332,6 +1348,8 @@ begins with a header word.
      - Entry type
    * - 27:24
      - Epoch that firmware read with the command
+   * - 23:21
+     - Type-specific
    * - 20:16
      - Tag
    * - 15:0
@@ -1365,9 +1383,9 @@ begins with a header word.
      - LBA[31:0] of the failing sector, then [15:0] LBA[47:32]
    * - 5
      - REGISTER_D2H
-     - [7:0] status, [15:8] error
+     - [7:0] status, [15:8] error, and header bit 21 the I bit
      - LBA[31:0], then [15:0] LBA[47:32] and [31:16] sector count. The engine
-       sends a Register Device-to-Host FIS with the I bit set.
+       sends a Register Device-to-Host FIS with these fields.
    * - 6
      - PIO_IN
      - [7:0] status for the PIO Setup FIS, [11:8] reserved
@@ -1393,7 +1411,8 @@ Events
 ------
 
 Every event is one word. Bits 31:28 name the source (``EVENT_*`` in the
-package), bits 27:24 the code and bits 23:0 the argument. Events from one
+package, and 15 only in the empty word), bits 27:24 the code and bits 23:0 the
+argument. Events from one
 source arrive in order. The order between sources is free.
 
 .. list-table::
