@@ -59,6 +59,12 @@ module media_seq
   input  format_sts_t fmt_sts,
   output logic        fmt_sts_ready,
 
+  // recovery epoch and channel state
+  input  logic [EPOCH_BITS-1:0] epoch,
+  input  logic        chan_ready,
+  input  logic        chan_fault,
+  input  logic        rst_nrz,
+
   // channel serial port and control pins
   output logic        ser_clk,
   output logic        ser_cs_n,
