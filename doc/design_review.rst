@@ -16,24 +16,26 @@ per sector, and the HOLD threshold of the receive FIFO.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 8 27 25
+   :widths: 7 30 8 25 20 10
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - DR-1
-     - A queued write of more than 16,320 sectors keeps every frame filling
-       until the tag ends, so the cache runs out of frames and the host times
+     - A queued write of more than 16,320 sectors keeps all its frames filling
+       until the tag ends. The cache runs out of frames and the host times
        out. A COMRESET at sector 15,000 of it needs 15,000 discards, 167 us at
        90 MHz, past the 100 us bound.
      - high
      - Write data commits frame by frame. A tag holds at most 64 filling
-       frames, so an abort releases at most 2,048 frames.
+       frames, and an abort releases at most 2,048 frames.
      - Top-level tests of a 65,536-sector WRITE FPDMA QUEUED at media rate
        and of a COMRESET in the middle of a long write, with RECOVERY_TIME
-       against the bound: not yet written.
+       against the bound.
+     - Not yet written.
    * - DR-2
      - The LBA-to-frame map does not fit in 32 KiB of firmware RAM (16,320
        entries need at least 64 KiB). A read-ahead fill of LBA 1100 that
@@ -44,7 +46,8 @@ per sector, and the HOLD threshold of the receive FIFO.
        superseded is dropped at its completion.
      - Murphi model of the cache pipeline with fill, commit, write-back and
        eviction on one LBA, and a top-level test of a read-ahead racing a
-       write to the same LBA: not yet written.
+       write to the same LBA.
+     - Not yet written.
    * - DR-3
      - A COMRESET after 30 of a tag's 64 commits leaves 30 dirty frames that
        no map entry names. A read issued after a write's Set Device Bits can
@@ -54,8 +57,8 @@ per sector, and the HOLD threshold of the receive FIFO.
        together. The abort waits for a commit already in the pipeline. A write
        tag enters the Set Device Bits mask only after its last commit.
      - Murphi model (abort against commit) and a top-level test of a COMRESET
-       at each point of a commit, with the frame count conserved: not yet
-       written.
+       at each point of a commit, with the frame count conserved.
+     - Not yet written.
    * - DR-4
      - A COMRESET in the middle of an 8,192-byte Data FIS leaves about 500
        dwords in the transmit FIFO. After the PHY is ready the link sends them
@@ -63,19 +66,19 @@ per sector, and the HOLD threshold of the receive FIFO.
      - high
      - The recovery sequencer flushes the transmit, receive and primitive
        FIFOs with both sides acknowledging before the signature is queued.
-     - Top-level test of a COMRESET at every dword of a Data FIS in both
-       directions, each followed by a clean signature within the bound: not
-       yet written.
+     - Top-level test of a COMRESET at each dword of a Data FIS in both
+       directions, each followed by a clean signature within the bound.
+     - Not yet written.
    * - DR-5
      - The device backed off on an X_RDY collision. The standard has the host
-       back off, so both back off and collide again on every retry until the
+       back off. Both back off and collide again on each retry until the
        host times out.
      - high
      - The device keeps sending X_RDY until it receives R_RDY. The host model
        follows the standard's link state machine.
      - Murphi model of the link with both sides transmitting at once, and a
-       top-level test of a Set Device Bits colliding with a new command: not
-       yet written.
+       top-level test of a Set Device Bits colliding with a new command.
+     - Not yet written.
    * - DR-6
      - A reset of one domain alone drops data silently. A PLL_B lock loss
        flushes a write's SDRAM FIFOs and the tag completes with a stale frame.
@@ -83,23 +86,25 @@ per sector, and the HOLD threshold of the receive FIFO.
        torn sector counts as written. A PLL_A lock loss restarts firmware
        without reloading its initialized data.
      - high
-     - Every transfer that crosses a domain in reset ends with an error to its
+     - A transfer that crosses a domain in reset ends with an error to its
        owner. Cut fills go to the error state and cut media writes stay dirty.
        Toggle synchronizers reset at both ends together. The cache state lives
        in sdram125, a PLL_B loss is a device fault, and firmware copies its
-       initialized data at every start.
+       initialized data at each start.
      - Top-level tests of each domain's reset alone in mid-traffic and of an
        access in the first cycle after it ends, checked against the reference
-       model: not yet written.
+       model.
+     - Not yet written.
    * - DR-7
-     - Auto-Activate was set on every DMA Setup. A host that never enabled it
+     - Auto-Activate was set on all DMA Setups. A host that had not enabled it
        waits for a DMA Activate while the device waits for data.
      - high
      - The A bit is set only after SET FEATURES enabled Auto-Activate, which
        IDENTIFY word 78 advertises. Otherwise a DMA Activate precedes the first
        Data FIS.
      - Top-level tests of queued writes with Auto-Activate enabled and
-       disabled: not yet written.
+       disabled.
+     - Not yet written.
    * - DR-8
      - A 128 MiB read that misses takes the link at once and holds it at
        69.4 MB/s with HOLD while 31 hits wait. In the dual build two such reads
@@ -109,9 +114,10 @@ per sector, and the HOLD threshold of the receive FIFO.
        (READ_START). Long reads go in pieces with non-zero buffer offsets when
        the host has enabled them.
      - Full-length Verilator run with long misses and short hits, reporting
-       the link rate and the hits' latency: not yet written.
+       the link rate and the hits' latency.
+     - Not yet written.
    * - DR-9
-     - A registered multiplexer per bank port for every client costs about
+     - A registered multiplexer per bank port for each client costs about
        8,250 LUTs against 3,000 for the buffer, taking the dual build to about
        51,800 LUTs.
      - high
@@ -119,18 +125,20 @@ per sector, and the HOLD threshold of the receive FIFO.
        720 MB/s each against at most 310 MB/s, with a round-robin arbiter.
      - Out-of-context synthesis of the buffer with its LUT count, and a
        full-length run with both actuators and the host at full rate showing
-       no client starved: not yet written.
+       no client starved.
+     - Not yet written.
    * - DR-10
      - SDRAM data pads captured on CLKOS and launched on CLKOP need two clocks
-       in one IOLOGIC, which the ECP5 does not have, so the registers move to
+       in one IOLOGIC, which the ECP5 does not have. The registers move to
        the fabric where nothing times them.
      - high
-     - Every SDRAM pad register runs on CLKOP. The phase goes to the forwarded
+     - All SDRAM pad registers run on CLKOP. The phase goes to the forwarded
        clock (ODDRX1F from CLKOS) with DELAYF trim, and the SDRAM budget marks
        its assumed part figures.
-     - Place and route of the dual build with every SDRAM pad register in its
-       IOLOGIC, checked in the packed design: not yet written. SDRAM budget:
-       in the specification, with assumed figures.
+     - Place and route of the dual build with each SDRAM pad register in its
+       IOLOGIC, checked in the packed design, and the SDRAM budget.
+     - Place and route not yet run. The budget is in the specification, with
+       assumed part figures.
    * - R2-1
      - A read tag can return another LBA's data. Tag 3 reads LBA 100 and
        misses, frame 7 fills from media and tag 3 names frame 7. Tag 4 writes
@@ -143,37 +151,40 @@ per sector, and the HOLD threshold of the receive FIFO.
        pinned frame is retired and freed when its reader count returns to
        zero.
      - Murphi model of the cache pipeline with pins and the retired state, and
-       a top-level test of the case above: not yet written.
+       a top-level test of the case above.
+     - Not yet written.
    * - R2-2
      - Descriptors from before a COMRESET run against the host's new commands.
        The mailbox and command queue keep their entries, the host reissues tag
        5 with another LBA and the engine takes the old descriptor. A flush is
        not enough, because firmware can post an old descriptor just after it.
      - high
-     - D2. A recovery epoch advances at every abort, every queue entry carries
+     - D2. A recovery epoch advances at each abort, each queue entry carries
        one, and the engine and cache front end drop entries from an old epoch
        and release their frames.
      - Top-level test of a COMRESET with descriptors in the mailbox and a
-       descriptor posted after the abort, then tag 5 reissued: not yet
-       written.
+       descriptor posted after the abort, then tag 5 reissued.
+     - Not yet written.
    * - R2-3
      - Write data is committed before its CRC is checked. An 8,192-byte Data
        FIS with a bit error in its first 4 KiB makes LBA 100's frame dirty and
        mapped before the CRC fails.
      - high
-     - D3. A frame commits only after every Data FIS that carried part of it
+     - D3. A frame commits only after each Data FIS that carried part of it
        has ended with a good CRC. On a bad CRC its frames are discarded and the
        tag fails through the NCQ error path.
      - Top-level test of the case above, then a read of LBA 100 returning the
-       old data: not yet written.
+       old data.
+     - Not yet written.
    * - R2-4
      - FUA writes, and writes with the write cache disabled, are reported
        complete while only in volatile SDRAM.
      - high
      - D4. Such tags are write-through. Firmware writes their frames back with
-       priority and completes the tag when every frame is on media.
+       priority and completes the tag when all its frames are on media.
      - Top-level test of a FUA write, checking that its Set Device Bits
-       follows the media write of its last sector: not yet written.
+       follows the media write of its last sector.
+     - Not yet written.
    * - R2-5
      - Two encoders reading the slot in codeword order (stride 19 bytes) need
        8,192 read bus words per 59 us against 5,310 cycles.
@@ -181,4 +192,5 @@ per sector, and the HOLD threshold of the receive FIFO.
      - D5. The encoder reads each word once in stream order and keeps the 19
        parity states in a ring of registers, 514 words per sector.
      - Encoder unit test against the bit-exact model, and a full-length run
-       with both actuators writing: not yet written.
+       with both actuators writing.
+     - Not yet written.

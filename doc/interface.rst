@@ -42,7 +42,7 @@ with the I bit clear.
 
 Before the signature, the device sends only ALIGN, SYNC and the primitives of
 the handshake, and it answers no FIS from the host. The golden image sends the
-same signature and then aborts every media command with ABRT.
+same signature and then aborts all media commands with ABRT.
 
 Link layer
 ----------
@@ -70,7 +70,7 @@ Link layer
        CRC also fails its tag (D3).
    * - Device FIS ends with R_ERR from the host
      - For a Data FIS, the tag fails through the NCQ error path. Any other
-       FIS is sent again, at most 3 times, and then every open tag fails
+       FIS is sent again, at most 3 times, and then all open tags fail
        through the NCQ error path.
 
 The device sends a CONT after two equal primitives and scrambled filler after
@@ -79,7 +79,7 @@ it, as the standard requires. ALIGN pairs go out every 256 dwords.
 Command sequences
 -----------------
 
-Every FIS below is one frame on the link. The host's Register Host-to-Device
+Each FIS below is one frame on the link. The host's Register Host-to-Device
 FIS is in the command queue (6 words) within 20 core90 cycles of its EOF.
 
 .. list-table::
@@ -114,7 +114,7 @@ FIS is in the command queue (6 words) within 20 core90 cycles of its EOF.
 
 A Set Device Bits FIS has the I bit set, status 40h, error 00h and the mask of
 completed tags in SActive. The engine sends one whenever the mask is not empty
-and the link is free, so one FIS can complete several tags. An NCQ error uses
+and the link is free. One FIS can therefore complete several tags. An NCQ error uses
 the same FIS with status 41h and the error register of the failure, as
 described in the specification.
 
@@ -127,7 +127,7 @@ Register bus
 ============
 
 The control core and the UART are the two masters. The bus takes one access at
-a time and grants the masters in turn. Every access ends with exactly one
+a time and grants the masters in turn. Each access ends with one
 response (ack with data, or ack with error).
 
 .. list-table::
@@ -140,7 +140,7 @@ response (ack with data, or ack with error).
      - Within a few ctl50 cycles of the grant
    * - core90 register, unit answers
      - Typically within 10 ctl50 cycles (a synchronizer each way and the
-       unit's own answer)
+       unit's answer)
    * - core90 unit does not answer within 20 core90 cycles
      - Error response from ``core_regs``
    * - core90 in reset or its clock stopped
@@ -186,7 +186,7 @@ Collisions and ordering
 =======================
 
 Each row is a case where two requests meet on one address or resource. The
-outcome holds for every timing of the two requests unless the row says
+outcome holds for any timing of the two requests unless the row says
 otherwise.
 
 .. list-table::
@@ -196,13 +196,13 @@ otherwise.
    * - Case
      - Outcome
    * - Two write tags on one LBA
-     - Each tag fills its own frame and commits it. The map follows the
+     - Each tag fills a frame of its own and commits it. The map follows the
        commit that the pipeline runs last, and the other frame is freed (or
        retired if pinned). Which tag's data remains is free, as for any two
        outstanding commands on one LBA.
    * - A read tag and a write tag on one LBA
      - The read returns the old or the new data of that LBA, never another
-       LBA's, and which one is free. A frame the read names is pinned, so a
+       LBA's, and which one is free. A frame the read names is pinned. A
        commit that supersedes it retires it until the read has staged it.
    * - Read-ahead fill against a write of the same LBA
      - If the write commits before FILL_DONE, the fill is dropped at
@@ -210,15 +210,15 @@ otherwise.
        raised. The map keeps the written frame. If the fill completes first,
        the commit later supersedes it.
    * - Commit against an abort
-     - A COMMIT already in the cache pipeline completes, so its sector holds
-       the new data. Every later frame of the tag is discarded, and those
+     - A COMMIT already in the cache pipeline completes, and its sector holds
+       the new data. All later frames of the tag are discarded, and those
        sectors keep the old data. The tag is aborted in either case.
    * - Commit against a bad CRC in a later Data FIS of the same frame
      - The frame does not commit. It is discarded, and the tag fails (D3).
    * - STAGE of a frame filling from media or host, or in error
      - Answered not-ready. The client retries, and nothing changes.
    * - STAGE against EVICT of the same frame
-     - STAGE holds a pin while it copies, so an EVICT that arrives during the
+     - STAGE holds a pin while it copies. An EVICT that arrives during the
        copy is refused. An EVICT that the pipeline runs first frees the frame,
        and the STAGE is then answered not-ready.
    * - PROBE with pin against EVICT of the same LBA
@@ -238,7 +238,7 @@ otherwise.
      - Both releases take effect. The slots become allocatable in the next
        cycle.
    * - Release and allocation in one cycle
-     - The allocation is granted from the slots free before the cycle, so it
+     - The allocation is granted from the slots free before the cycle and
        cannot get the slot being released.
    * - Two allocators request in one cycle
      - One grant per cycle, round-robin. An allocator at its quota (engine
@@ -246,12 +246,12 @@ otherwise.
    * - Writer and reader on one slot
      - The reader may follow the writer word by word, on the other port of the
        bank. A read of a word in the cycle it is written is undefined on the
-       EBR, so a reader requests a word only after the cycle in which its
+       EBR. A reader therefore requests a word only after the cycle in which its
        write was granted. The engine's transmit credit and the encoder count
        only words written in earlier cycles.
    * - COMRESET during a host-to-device Data FIS
-     - The FIS has no good CRC, so no frame it touched commits. Those frames
-       are discarded, and every sector holds its old data or the new data of
+     - The FIS has no good CRC, and no frame it touched commits. Those frames
+       are discarded, and each sector holds its old data or the new data of
        an earlier committed frame.
    * - COMRESET during a device-to-host Data FIS
      - The transmission stops and the transmit FIFO is flushed. The next
@@ -260,7 +260,7 @@ otherwise.
      - The copy completes and releases its pin. The engine then releases the
        slot and unpins the tag's remaining frames.
    * - COMRESET with descriptors in the mailbox
-     - The epoch advances, and every entry posted with the old epoch is
+     - The epoch advances, and each entry posted with the old epoch is
        dropped when it reaches the head, with its frames unpinned. A
        descriptor firmware posts after the abort with the old epoch is dropped
        the same way.
@@ -269,18 +269,18 @@ otherwise.
        Device Bits FIS, and the host then sends its command.
    * - Queued command with a tag already open
      - Firmware fails it with ABRT (FAIL_TAG), which starts the NCQ error
-       path for every open tag.
+       path for all open tags.
    * - Non-queued command while queued tags are open
      - Aborted as an NCQ error with NQ set in log 10h.
    * - Receive clock stops during a host-to-device Data FIS
      - Treated as a FIS with a bad CRC, then as an abort (cause 1).
    * - Channel clock stops during a media read
-     - The job ends with status aborted and FILL_DONE fails, so the frame
+     - The job ends with status aborted and FILL_DONE fails. The frame
        goes to the error state. A read tag waiting for it is failed by
        firmware.
    * - Channel clock stops during a media write
      - The job ends with status aborted, WB_DONE fails and the frame returns to
-       dirty, so it is written again.
+       dirty to be written again.
    * - FEATURES written while tags are open
      - The change applies from the next DMA Setup.
    * - Media job for an LBA the formatter has already passed
@@ -289,7 +289,7 @@ otherwise.
 Cache commands
 --------------
 
-The table gives every state change. Frame f is the command's frame, g the
+The table gives all state changes. Frame f is the command's frame, g the
 frame the map held for the LBA before the command, and "released" means freed
 when its reader count is zero and retired otherwise. A command not listed for a
 state is refused with ok clear and changes nothing.
@@ -382,7 +382,7 @@ state is refused with ok clear and changes nothing.
      - ok, state, count, LBA of the side record
 
 The engine sends COMMIT for a frame only after its STORE has answered and
-every Data FIS that touched it has ended with a good CRC. The media sequencer
+each Data FIS that touched it has ended with a good CRC. The media sequencer
 sends FILL_DONE only after the STORE of the decoded sector has answered.
 
 
@@ -390,7 +390,7 @@ Resets seen at the ports
 ========================
 
 The table gives what you see at each port while a domain is in reset alone,
-and in the first cycle after the reset ends. Every port also follows the rule
+and in the first cycle after the reset ends. All ports also follow the rule
 that it accepts no transfer while the logic behind it is in reset.
 
 .. list-table::
@@ -416,7 +416,7 @@ that it accepts no transfer while the logic behind it is in reset.
    * - sdram125
      - Cache commands are held (not ready). SDRAM pins idle with CKE low.
      - The cache controller runs the SDRAM power-up sequence and rebuilds an
-       empty table and map before it takes a command. Every command then
+       empty table and map before it takes a command. Commands then
        answers normally, and the engine reports a device fault to the host.
    * - tx75
      - Nothing is transmitted. The transmit and primitive FIFOs are closed.
@@ -480,7 +480,7 @@ and a job starts at the pulse whose LBA matches its own.
    * - Channel fault during a job
      - Gates fall at once, and the job ends with status fault.
 
-The channel's own figures (gate set-up against the sector pulse, preamble
+The channel's figures (gate set-up against the sector pulse, preamble
 length, sync search window) are the channel's and are listed with the
 formatter in its unit page under ``doc/units/``.
 

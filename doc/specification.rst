@@ -10,7 +10,7 @@ golden image (``GOLDEN = 1``), which keeps the shell alone. The port list, the
 pin file and the shell are the same in all three.
 
 The host sees a first-generation SATA device with native command queuing and
-32 tags. Every host byte passes through the on-chip sector buffer and the SDRAM
+32 tags. Host data passes through the on-chip sector buffer and the SDRAM
 cache. On a host read, the cache controller stages SDRAM frames into buffer
 slots and the queued DMA engine streams them to the link. On a media read, the
 formatter fills a decoder page, the decoder corrects it, and the corrected
@@ -20,7 +20,7 @@ first, what to read ahead, what to evict, when to write back) and stays out of
 the data path once it has handed a tag to the engine.
 
 This document is the reference for the chip team. The behaviour at the ports
-and registers, including the outcome of every collision, is in
+and registers, including the outcome of each collision, is in
 ``doc/interface.rst``. The Murphi models of the link protocol and the cache
 pipeline are described in ``doc/protocol_models.rst``. Each RTL owner keeps a
 unit page under ``doc/units/``. The findings of the design review and their
@@ -91,7 +91,7 @@ Units
      - Two PLLs, clock monitors, reset bridges
 
 The golden image keeps the link, the cache controller, the control core and the
-clocking. Its engine and buffer register windows answer every access with an
+clocking. Its engine and buffer register windows answer any access with an
 error response, and both media windows do the same. In the single build the
 second actuator's window answers with an error response and its pins are driven
 to their idle levels.
@@ -152,7 +152,7 @@ The port lists are in ``rtl/top/hdc_top.sv`` and the shared types in
 Board ports
 -----------
 
-Every port below is in the pin file of all three builds. Directions are seen
+The ports below are in the pin file of all three builds. Directions are seen
 from the FPGA.
 
 .. list-table::
@@ -283,7 +283,7 @@ Clocks
    * - sdram125
      - 125 MHz
      - PLL_B CLKOP
-     - SDRAM sequencer and every SDRAM pad register, frame state table
+     - SDRAM sequencer and all SDRAM pad registers, frame state table
    * - sdram125 shifted
      - 125 MHz
      - PLL_B CLKOS
@@ -310,7 +310,7 @@ PLL settings
 
 Both PLLs are EHXPLLL primitives fed from ``osc_clk`` with feedback from CLKOP.
 The output frequency is f(out) = f(in) x CLKFB_DIV / CLKI_DIV, the VCO runs at
-f(out) x CLKOP_DIV, and each output divides the VCO by its own divider. One
+f(out) x CLKOP_DIV, and each output divides the VCO by its divider. One
 CPHASE step delays an output by one VCO period and one FPHASE step by an eighth
 of it. Only the difference between the CLKOS and CLKOP settings matters here.
 Both outputs start from CLKOP_DIV / 2 rounded down, the base that the Trellis
@@ -354,15 +354,15 @@ PLL calculator writes, and the SDRAM shift is added to CLKOS.
 
 The ECP5 and ECP5-5G Family Data Sheet (section sysCLOCK PLL Timing) allows an
 input of 8 to 400 MHz, a phase detector input of 3.125 to 400 MHz, a VCO of
-400 to 800 MHz and outputs of 3.125 to 400 MHz. Both PLLs are inside every
-range. PLL_A runs its phase detector at 5 MHz because 90/25 reduces to 18/5,
+400 to 800 MHz and outputs of 3.125 to 400 MHz. Both PLLs are inside all four
+ranges. PLL_A runs its phase detector at 5 MHz because 90/25 reduces to 18/5,
 so with CLKOP feedback CLKI_DIV must be a multiple of 5. PLL_B's phase can be stepped by 1.333 ns (CPHASE) and 167 ps
 (FPHASE), and DELAYF on the data inputs trims the read capture further.
 
 SDRAM clock phase
 -----------------
 
-Every SDRAM pad register is clocked by CLKOP inside its IOLOGIC, because an
+All SDRAM pad registers are clocked by CLKOP inside their IOLOGIC, because an
 ECP5 IOLOGIC has one clock. The phase is applied to the forwarded clock
 instead. The setting of 180 degrees comes from the budget below. Figures
 marked (assumed) are taken for a typical 512 Mbit x32 CL3 part and for the
@@ -410,8 +410,8 @@ Pin and bank plan
 =================
 
 The pins are placed by ``tools/pinplan.py`` from the Trellis package database
-and written to ``constraints/hdc.lpf``. Treat that file as the record of every
-pin and I/O standard, and change the generator rather than the file. The plan
+and written to ``constraints/hdc.lpf``. Treat that file as the record of the
+pins and I/O standards, and change the generator rather than the file. The plan
 by bank is below, with the counts the generator reports.
 
 .. list-table::
@@ -465,17 +465,17 @@ channel 1 keeps its pins and drives its outputs to their idle levels (gates and
 Resets
 ======
 
-Each domain has its own reset, asserted asynchronously and released two edges
-of its own clock after the cause clears (``reset_bridge``). The rule for every
-port is that no transfer is accepted while the logic behind the port is in
+Each domain has a reset of its own, asserted asynchronously and released two
+edges of the domain clock after the cause clears (``reset_bridge``). The rule
+for all ports is that no transfer is accepted while the logic behind the port is in
 reset. A crossing FIFO (``async_fifo``) is flushed when either side resets.
 Neither side accepts a transfer until both sides are out of reset and the read
 side has finished the flush, and the write side sees that through its own
 reset bridge before it opens. Toggle synchronizers and page handshakes are
-reset at both ends together, so a reset never looks like a hand-off.
+reset at both ends together. A reset then cannot look like a hand-off.
 
 The table gives what a reset of each domain alone does. The frame state table
-and the map live in sdram125, so they survive a reset of any other domain.
+and the map live in sdram125 and survive a reset of any other domain.
 
 .. list-table::
    :header-rows: 1
@@ -497,19 +497,19 @@ and the map live in sdram125, so they survive a reset of any other domain.
      - Power-up and PLL_A lock loss, with ctl50. The testbench can force it
        alone.
      - Engine, buffer, media sequencers, code units, transport and the cache
-       front end restart. Every crossing FIFO with a core90 end is flushed.
+       front end restart. The crossing FIFOs with a core90 end are flushed.
        The cache controller sweeps its frame state table once (filling from
        host to free, filling from media to error, writing to media back to
-       dirty, every reader count to zero, retired frames with no readers to
+       dirty, reader counts to zero, retired frames with no readers to
        free). When core90 leaves reset, the link asks the PHY to send COMINIT
        so that the host resets the link and receives a new signature.
    * - sdram125
      - PLL_B lock loss
      - The SDRAM loses its refresh, so the cache contents are lost. The cache
        controller rebuilds an empty frame state table and map and raises the
-       cache-lost event. The engine fails every open tag and reports a device
-       fault (status bit DF) on every later command until the next power-up.
-       Stale data is never served.
+       cache-lost event. The engine fails all open tags and reports a device
+       fault (status bit DF) on all later commands until the next power-up.
+       No stale data is served.
    * - tx75
      - ``phy_tx_clk`` stops
      - The link transmit path and link state machine restart. The transmit and
@@ -523,7 +523,7 @@ and the map live in sdram125, so they survive a reset of any other domain.
      - ``chN_nrz_clk`` stops
      - Formatter N restarts and its page hand-offs reset at both ends. A media
        job in progress ends with status aborted. A cut fill leaves its frame in
-       the error state, and a cut media write leaves its frame dirty, so it is
+       the error state, and a cut media write leaves its frame dirty to be
        written again. Further jobs end with status not-ready until the clock is
        back and firmware sets the position again. The host side continues.
 
@@ -531,9 +531,9 @@ A clock monitor in ctl50 (``clock_monitor``) watches each external clock (tx75,
 rx75, nrz0 and nrz1). The PLL domains are covered by their lock signals. The
 monitored clock drives a divide-by-16 counter whose top bit changes every 8 of
 its cycles. The monitor reports the clock stopped after 100 ctl50 cycles (2 us)
-without a change, and running again after 16 changes, so a glitching clock
-does not release its domain. A stopped clock holds its domain in reset. For
-rx75 at its slowest (74.6 MHz) a change comes every 0.11 us, so a stopped clock
+without a change, and running again after 16 changes. A glitching clock
+therefore does not release its domain. A stopped clock holds its domain in reset. For
+rx75 at its slowest (74.6 MHz) a change comes every 0.11 us, and a stopped clock
 is reported within 0.11 + 2.02 + 0.04 = 2.2 us, inside the specification's
 5 us.
 
@@ -544,14 +544,17 @@ after configuration, and then until each PLL locks.
 Clock crossings
 ===============
 
-Every crossing below uses one of the common cells in ``rtl/common``:
+The crossings below use the common cells in ``rtl/common``:
 ``cdc_sync`` (two flops), ``toggle_sync`` (a toggle through ``cdc_sync``),
 ``async_fifo`` (Gray pointers through ``cdc_sync``, with the flush handshake)
 and ``reset_bridge``. nextpnr takes no false-path or maximum-delay constraint,
-so the project's CDC check reads the routed design. It fails if the routed
-delay into the first flop of any synchronizer, or of any Gray pointer bit,
-exceeds the bound in the table, which is the period of the faster clock of the
-pair.
+so the project's CDC check (``tools/cdc_check.py``) reads the routed design.
+It fails if the routed delay into the first flop of any synchronizer, or of any
+Gray pointer bit, reaches the bound in the table, which is the period of the
+faster clock of the pair. Bundled data held stable by a synchronized handshake
+(the register bridge fields, the formatter command and status) is listed with
+its reason in ``constraints/cdc_waivers.txt`` and held to the same bound. Any
+other path between two clocks fails the check.
 
 .. list-table::
    :header-rows: 1
@@ -619,22 +622,26 @@ pair.
      - ``cdc_sync``
      - ctl50, core90
      - 11.1 ns
+   * - Formatter reset state to the media sequencer
+     - ``cdc_sync``
+     - nrzN, core90
+     - 11.1 ns
    * - Asynchronous pins (``phy_ready``, ``phy_comreset``, ``phy_comwake``,
        ``phy_rx_idle``, ``chN_ready``, ``chN_fault``, ``chN_sector_pulse``,
        ``chN_index_pulse``, ``uart_rx``)
      - ``cdc_sync`` in the receiving domain
-     - pin, own domain
-     - own period
+     - pin, receiving domain
+     - none (no source clock)
    * - Resets
-     - ``reset_bridge``, asynchronous assertion
+     - ``reset_bridge``, asynchronous assertion, release two edges later
      - any, own domain
-     - own period (release only)
+     - none (asynchronous reset input)
 
 The frame state table (16,384 entries of 9 bits) fills the cache controller's
-8 EBRs, so its crossing FIFOs are in LUT RAM. The SDRAM sequencer moves data in
+8 EBRs, and its crossing FIFOs are in LUT RAM. The SDRAM sequencer moves data in
 bursts of 8 words and starts a burst only when the STORE FIFO holds its 8 words
 or the STAGE FIFO has room for 8 words plus the read latency. A row burst can
-therefore pause for the buffer bus, and never overflows or runs dry.
+therefore pause for the buffer bus without overflowing or running dry.
 
 
 Sector format and code (Frozen)
@@ -690,7 +697,7 @@ shortened from RS(255,223).
        m = i div 19, with m from 0 to 247.
    * - Symbol order
      - Symbol m of interleave j is the coefficient of x^(247-m) of that
-       interleave's codeword polynomial, so the first symbol on media has the
+       interleave's codeword polynomial. The first symbol on media has the
        highest degree.
    * - Data and parity
      - Stream bytes 0 to 4,103 are the payload in order, so m = 0 to 215 are
@@ -756,7 +763,7 @@ Buffer slots and side records
 
 The buffer has 64 banks, each one EBR used as 512 x 32. Slot s is banks 2s and
 2s+1 side by side, 512 words of 64 bits. Word w of a slot holds payload bytes
-8w to 8w+7 little-endian, with byte 8w in bits 7:0, so bank 2s holds dword 2w
+8w to 8w+7 little-endian, with byte 8w in bits 7:0. Bank 2s holds dword 2w
 and bank 2s+1 holds dword 2w+1. Each slot also holds a 16-byte side record at
 word addresses 512 and 513.
 
@@ -800,7 +807,7 @@ word addresses 512 and 513.
 
 Bits 63:48 of word 512 are the 16-bit status that the decoder reports on
 ``done_status`` (bit k of ``done_status`` is bit 48 + k of word 512). The worst
-interleave count does not fit in that status, so the decoder writes it into
+interleave count does not fit in that status. The decoder writes it into
 word 513 of the slot itself. The LBA tag
 of the payload is not stored separately. The encoder forms payload bytes 4,096
 to 4,103 from bits 31:0 of word 512 and bits 31:0 of word 513.
@@ -839,8 +846,8 @@ column b[10:2] of the bank chosen by b[11].
 Map
 ---
 
-The map is a hashed table with linear probing. It holds one entry for every
-mapped frame, at most 16,256, so it is never more than 49.6 % full.
+The map is a hashed table with linear probing. It holds one entry per
+mapped frame, at most 16,256, and is therefore at most 49.6 % full.
 
 .. list-table::
    :header-rows: 1
@@ -859,11 +866,11 @@ mapped frame, at most 16,256, so it is never more than 49.6 % full.
 
 The home entry of an LBA is h(LBA) = (LBA(x) x^15) mod (x^15 + x + 1), taking
 the 48 LBA bits as a polynomial over GF(2) with bit 0 as the constant term.
-The result is a 15-bit entry number. This hash is linear, so any two LBAs that
+The result is a 15-bit entry number. This hash is linear. Any two LBAs that
 differ only in their low 15 bits have different home entries, and a sequential
 run of LBAs does not form one long cluster. A lookup reads entries h, h + 1,
 and so on (modulo 32,768) until it finds the LBA or an invalid entry. An entry
-is removed by backward shift, so the table holds no tombstones. The cache
+is removed by backward shift, which leaves no tombstones. The cache
 controller reads 8 entries (64 bytes) per SDRAM access. At 50 % load, linear
 probing needs 1.5 entries on average for a hit and 2.5 for a miss. A probe that
 passes 256 entries stops the pipeline step with a map fault, raises the
@@ -873,7 +880,7 @@ adversarial LBA pattern and does not occur with host traffic.
 Frame states
 ------------
 
-Every frame has a 3-bit state and a 6-bit reader count in the frame state table
+Each frame has a 3-bit state and a 6-bit reader count in the frame state table
 (EBR, sdram125). The encoding is ``frame_state_t`` in the package.
 
 .. list-table::
@@ -926,8 +933,8 @@ Registers
 
 The control core and the UART manufacturing port are the two masters of the
 register bus in ctl50. The bus arbitrates round-robin and carries one access at
-a time. Addresses are byte addresses of 32-bit registers, and every access is a
-full word.
+a time. Addresses are byte addresses of 32-bit registers, and all accesses are
+full words.
 
 .. list-table::
    :header-rows: 1
@@ -1301,7 +1308,7 @@ Region 6, system
      - No effect, for bus tests
 
 The event queue is one EBR of 512 words. It takes one event per cycle from the
-units in turn. A unit whose event finds the queue full waits, so no event is
+units in turn. A unit whose event finds the queue full waits, and no event is
 lost. The recovery sequencer is the exception,
 because it must not wait on firmware. It keeps one pending bit per event code
 and posts each event when the queue has room.
@@ -1313,7 +1320,7 @@ Firmware interfaces
 Command queue
 -------------
 
-The transport hands every received Register Host-to-Device FIS to firmware
+The transport hands each received Register Host-to-Device FIS to firmware
 through the command queue. An entry is 6 words.
 
 .. list-table::
@@ -1392,11 +1399,11 @@ begins with a header word.
      - 128 words (512 bytes). The engine sends a PIO Setup FIS and one Data
        FIS.
 
-An extent word is [13:0] first frame and [20:14] run length minus one, so an
+An extent word is [13:0] first frame and [20:14] run length minus one. An
 extent names 1 to 128 frames with consecutive numbers, each holding the next
 sector of the tag. Bits 31:21 are zero.
 
-A read tag names its frames in extents. Every named frame must be pinned
+A read tag names its frames in extents. A named frame must be pinned
 before the extent is posted, by PROBE with the pin flag on a hit or by
 ALLOC_MEDIA with the pin flag on a miss. At most 64 frames of one read tag may
 be pinned and not yet staged. A write tag carries no extents. The engine
@@ -1410,7 +1417,7 @@ DESCRIPTOR or EXTEND, it unpins the frames the entry names.
 Events
 ------
 
-Every event is one word. Bits 31:28 name the source (``EVENT_*`` in the
+An event is one word. Bits 31:28 name the source (``EVENT_*`` in the
 package, and 15 only in the empty word), bits 27:24 the code and bits 23:0 the
 argument. Events from one
 source arrive in order. The order between sources is free.
@@ -1483,7 +1490,7 @@ source arrive in order. The order between sources is free.
    * - recovery (5)
      - 1
      - recovered
-     - [7:4] epoch. Every tag is aborted and every frame released.
+     - [7:4] epoch. All tags are aborted and their frames released.
    * - recovery (5)
      - 2
      - signature sent
@@ -1577,7 +1584,7 @@ region. The flag bit has one meaning per operation.
      - Answers the frame's state and reader count, and the LBA of its side
        record in the LBA fields.
 
-Every command gets exactly one response, in order per client.
+Each command gets one response, in order per client.
 
 
 Host commands and features
@@ -1624,7 +1631,7 @@ Device-to-Host FIS with ERR set and ABRT in the error register.
 IDENTIFY DEVICE
 ---------------
 
-The device sets the words below. Every other word is zero.
+The device sets the words below. All other words are zero.
 
 .. list-table::
    :header-rows: 1
@@ -1746,7 +1753,7 @@ SET FEATURES
      - Accepted and shown in words 63 and 88, no other effect
 
 Any other subcommand or count is aborted with ABRT. After power-up and after
-every COMRESET, Auto-Activate and non-zero buffer offsets are disabled and the
+each COMRESET, Auto-Activate and non-zero buffer offsets are disabled and the
 write cache is enabled.
 
 Queued data transfer
@@ -1754,7 +1761,7 @@ Queued data transfer
 
 A write tag gets a DMA Setup FIS with the tag, offset 0 and the whole byte
 count. The A bit is set only when Auto-Activate is enabled, and then the host
-sends the first Data FIS without waiting. Otherwise, and before every later
+sends the first Data FIS without waiting. Otherwise, and before each later
 Data FIS, the engine sends a DMA Activate. The engine sends a DMA Activate only
 while the tag has at most 61 frames filling, because one Data FIS of up to
 8,192 bytes can touch 3 frames and the tag's cap is 64.
@@ -1762,19 +1769,19 @@ while the tag has at most 61 frames filling, because one Data FIS of up to
 A read tag gets a DMA Setup FIS with the D bit set and then Data FISes of at
 most 8,192 bytes. When non-zero buffer offsets are disabled, the whole transfer
 goes under one DMA Setup. When they are enabled and other tags are ready, a
-read longer than the read piece size is sent in pieces, each with its own DMA
-Setup, its buffer offset (4,096 bytes per sector already sent) and its byte
+read longer than the read piece size is sent in pieces, each with a DMA
+Setup of its own, its buffer offset (4,096 bytes per sector already sent) and its byte
 count. Pieces of one tag go in increasing offset order. A DMA Setup for a read
 piece of n sectors goes out only when the first r sectors of the piece are
 readable, with r = ceil(n x READ_START / 256). The reset value 138/256 is
-1 - 69.4/150, so the media fills the rest before the link, streaming at
+1 - 69.4/150. The media then fills the rest before the link, streaming at
 150 MB/s, reaches it.
 
 The engine folds completed tags into one pending mask and sends a Set Device
 Bits FIS with the I bit set and the whole mask whenever the link is free. A
 read tag completes when its last Data FIS has ended with R_OK. A write tag
 completes when its last frame is committed, or, for a write-through tag, when
-firmware posts COMPLETE_TAG after every frame of the tag is on media.
+firmware posts COMPLETE_TAG after all frames of the tag are on media.
 
 NCQ errors
 ----------
@@ -1783,13 +1790,13 @@ These rules follow the NCQ error handling of Serial ATA Revision 2.6 (section
 Native Command Queuing, error handling).
 
 1. When a tag fails (FAIL_TAG from firmware, or a Data FIS of a write tag
-   ended with a bad CRC), the engine stops every data transfer and sends a Set
+   ended with a bad CRC), the engine stops all data transfers and sends a Set
    Device Bits FIS with ERR set in the status, the error register from the
    failure (ABRT for CRC, UNC for uncorrectable, IDNF for an LBA mismatch), and
    the tags already completed in its SActive field.
-2. Every other open tag is aborted. No Data FIS for it follows, and its frames
+2. All other open tags are aborted. No Data FIS for it follows, and its frames
    are released as in recovery.
-3. Until the host reads log 10h, every command other than READ LOG EXT of log
+3. Until the host reads log 10h, any command other than READ LOG EXT of log
    10h ends with ERR and ABRT.
 4. Log 10h holds in byte 0 the failed tag in bits 4:0 and NQ in bit 7, in byte
    2 the status, in byte 3 the error, in bytes 4 to 6 and 8 to 10 the LBA
@@ -1811,11 +1818,11 @@ transmit clock or the end of a ctl50 reset starts it.
 1. The sequencer advances the recovery epoch and raises the abort event.
 2. It flushes the transmit, receive and primitive FIFOs, with both sides
    acknowledging.
-3. It asserts ``abort_req``. The engine aborts every open tag, releases its
-   slots and sends DISCARD for every host-filling frame and UNPIN for every
+3. It asserts ``abort_req``. The engine aborts all open tags, releases its
+   slots and sends DISCARD for each host-filling frame and UNPIN for each
    pinned frame its tags hold. A commit already in the cache pipeline
    completes first. The engine asserts ``abort_done`` when the cache has
-   answered every release.
+   answered all releases.
 4. The sequencer raises the recovered event.
 5. The signature FIS is queued once the flush is acknowledged and the PHY is
    ready. It does not wait for step 3.
@@ -1824,8 +1831,8 @@ A media write in progress finishes its sector, which does not hold the host
 side. Stale media jobs and mailbox entries are dropped by their epoch when
 they reach the head of their queue.
 
-Every sector of an aborted write holds its old or its new data, which the ATA
-rules allow, and no frame leaks, because a mapped frame is never written in
+Each sector of an aborted write holds its old or its new data, which the ATA
+rules allow, and no frame leaks, because a mapped frame is not written in
 place and each frame becomes visible in one pipeline step.
 
 The bound
@@ -1833,7 +1840,7 @@ The bound
 
 The specification's recovery bound has three parts.
 
-* Every tag is aborted and the cache is consistent within 100 us of the
+* All tags are aborted and the cache is consistent within 100 us of the
   COMRESET or clock loss being detected.
 * The SOF of the signature FIS leaves within 100 us of the later of that
   detection and the PHY reporting ready.
@@ -1877,7 +1884,7 @@ The specification's recovery bound has three parts.
 The signature part needs only the flush (0.26 us) before the PHY is ready.
 Once the PHY is ready and the host sends SYNC, the link sends X_RDY and the SOF
 follows the host's R_RDY within a few dword times. It does not wait for the
-frame releases, so the 100 us is used almost entirely by the host's own link
+frame releases, so the 100 us is used almost entirely by the host's link
 start-up, which assumption 6 covers.
 
 Proof assumptions
@@ -1902,12 +1909,12 @@ these assumptions on its neighbours:
    while both clocks run. A stopped clock holds its side in reset, which does
    not hold the abort.
 6. tx75 runs. For the signature part, the host sends SYNC and answers X_RDY
-   with R_RDY within its own link start-up time after the PHY is ready.
+   with R_RDY within its link start-up time after the PHY is ready.
 7. Clocks run at or above their nominal frequency less 0.5 % and 350 ppm.
 
 A top-level test measures RECOVERY_TIME and SIGNATURE_TIME from the worst
 states the testbench can reach (COMRESET during a long write with 64 frames
-filling on every tag, and during a commit).
+filling on each tag, and during a commit).
 
 
 Rates and sizes
@@ -1951,7 +1958,7 @@ map work. Figures marked (assumed) are from the SDRAM budget above.
    * - Activate, CAS latency, precharge, turnaround (tRCD, tRP 3 cycles
        assumed)
      - 11
-   * - Side record, 4 words with its own activate and precharge
+   * - Side record, 4 words with an activate and precharge
      - 14
    * - Map probe, 16 words (8 entries), and map update, 2 words
      - 36
@@ -1982,7 +1989,7 @@ writes.
    * - Engine
      - 150
      - 150
-     - Host write data in, host read data out, never both at once
+     - Host write data in, host read data out, not both at once
    * - Cache controller
      - 150 + 160
      - 150 + 160
@@ -2008,9 +2015,10 @@ writes.
 A combination reaching the worst total is, for the write bus, host reads
 (STAGE, 150) with both actuators writing (STAGE, 160), or host writes (engine,
 150) with both actuators reading (decoders, 160). The arbiter is round-robin
-over the requesting clients, one word per grant. Round-robin gives every
+over the requesting clients, one word per grant. Round-robin gives each
 client the lesser of its demand and an equal share of what the others leave,
-and the total demand is below the bus rate, so every client gets its rate.
+and the total demand is below the bus rate. Each client therefore gets its
+rate.
 A client waits at most 4 cycles plus the 3-cycle read latency for a word, which
 an 8-word FIFO in the client absorbs. The cache controller's 32-word STAGE and
 STORE FIFOs let an SDRAM burst pause while it waits for a grant, and the SDRAM
@@ -2020,7 +2028,7 @@ Decoder and encoder time
 ------------------------
 
 A sector occupies 59 us of media, 5,310 core90 cycles. Each code unit has two
-decoder pages and two encoder pages, so it keeps up with back-to-back sectors
+decoder pages and two encoder pages, and it keeps up with back-to-back sectors
 when one sector takes less than 5,310 cycles.
 
 .. list-table::
@@ -2098,7 +2106,8 @@ lags the reads by three cycles, which only makes it look fuller.
 
 The transmit FIFO is 512 dwords deep. The engine writes a dword only when it is
 present in a staged slot, and the link inserts HOLD in the first dword for
-which the FIFO holds no data, so the transmit credit is exact in every dword.
+which the FIFO holds no data. The transmit credit is therefore exact in each
+dword.
 
 The mailbox is 512 words deep, which holds 32 descriptors with 13 extents each.
 The command queue holds 85 entries of 6 words in 512 words.
@@ -2108,7 +2117,7 @@ Filling cap
 
 A write tag holds at most 64 frames filling from host. At 150 MB/s a frame
 fills in 27.3 us, and it commits once its Data FISes have ended with a good
-CRC and its STORE is done, so a tag running at the link rate holds about 4
+CRC and its STORE is done. A tag running at the link rate holds about 4
 frames filling. The cap of 64 holds a tag only when the SDRAM falls behind,
 and it bounds an abort to 32 x 64 = 2,048 releases.
 
@@ -2124,9 +2133,9 @@ Architecture decisions
      - Decision
      - Reason
    * - D1
-     - Every frame has a 6-bit reader count. A frame named in a read tag's
+     - Each frame has a 6-bit reader count. A frame named in a read tag's
        extents is pinned (PROBE or ALLOC_MEDIA with the pin flag), and STAGE
-       holds its own pin while it copies. A pinned frame that a commit
+       holds a pin of its own while it copies. A pinned frame that a commit
        supersedes, or whose media fill is dropped, goes to the retired state
        and is freed when its count returns to zero.
      - Without a pin, a frame that a read tag names can be freed and reused
@@ -2134,23 +2143,23 @@ Architecture decisions
        LBA's data with good status. With the pin, a read tag returns the old
        or the new data of its LBA.
    * - D2
-     - A 4-bit recovery epoch advances at every abort. Command queue entries
+     - A 4-bit recovery epoch advances at each abort. Command queue entries
        carry the epoch of arrival. Descriptors, extents, media jobs and frame
        allocations carry the epoch firmware read with the command. The engine
        and the cache front end drop any entry with another epoch and release
        its frames.
      - The mailbox and the command queue keep their entries over a COMRESET,
-       and firmware can post an old descriptor just after any flush, so a
+       and firmware can post an old descriptor just after any flush. A
        flush alone lets an old descriptor run against the host's new command
        with the same tag.
    * - D3
      - Write data goes into the frame as it arrives, but a frame is committed
-       only after every Data FIS that carried part of it has ended with a good
+       only after each Data FIS that carried part of it has ended with a good
        CRC. The receive FIFO carries the CRC verdict with EOF. On a bad CRC the
        frames that FIS touched are discarded and the tag fails through the NCQ
        error path.
      - Committing as data lands made a frame dirty and mapped before the
-       CRC of its FIS was known, so a corrupted sector replaced good data.
+       CRC of its FIS was known, and a corrupted sector replaced good data.
    * - D4
      - A descriptor has a write-through flag. Such a tag does not enter the Set
        Device Bits mask when its last frame commits. The engine reports each
@@ -2168,16 +2177,16 @@ Architecture decisions
      - The control core and the UART are the two masters of one register bus
        in ctl50, round-robin, one access at a time. The order in which two
        masters' accesses to one register complete is free, and each completes
-       exactly once. Accesses to core90 cross one bridge with a timeout of 256
+       once. Accesses to core90 cross one bridge with a timeout of 256
        ctl50 cycles answered by an error response.
-     - The manufacturing port must reach every register without a second
+     - The manufacturing port must reach all registers without a second
        bus, and an access to a domain in reset must not hang the core.
    * - D7
      - The buffer owns the 32-slot pool. The engine holds at most 24 slots at
        once and each media sequencer at most 4. A slot has one writer and one
        reader at a time.
      - Fixed quotas keep either side from starving the other, and 24 + 4 + 4
-       is exactly the pool.
+       is the whole pool.
    * - D8
      - Firmware seeks and sets the position, then posts one media job per
        sector to the actuator's media sequencer, which moves the sector
@@ -2191,7 +2200,7 @@ Architecture decisions
        commands. STAGE of a frame that is not readable answers not-ready and
        the client retries.
      - One read-modify-write pipeline that owns the state and the map makes
-       every change atomic, and the protocol models check exactly that
+       each change atomic, and the protocol models check that
        pipeline.
 
 
