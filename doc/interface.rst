@@ -114,8 +114,8 @@ FIS is in the command queue (6 words) within 20 core90 cycles of its EOF.
 
 A Set Device Bits FIS has the I bit set, status 40h, error 00h and the mask of
 completed tags in SActive. The engine sends one whenever the mask is not empty
-and the link is free. One FIS can therefore complete several tags. An NCQ error uses
-the same FIS with status 41h and the error register of the failure, as
+and the link is free. One FIS can therefore complete several tags. An NCQ error
+uses the same FIS with status 41h and the error register of the failure, as
 described in the specification.
 
 The order between FISes of different tags is free, with two rules. Pieces of

@@ -5,9 +5,9 @@ desenzano-hdc controller specification
 The desenzano-hdc controller is the production FPGA controller of an archival
 hard drive. It runs on an LFE5U-85F, speed grade 8, in the CABGA381 package.
 One SystemVerilog source builds three images for one board: the dual-actuator
-build (``ACTUATORS = 2``), the single-actuator build (``ACTUATORS = 1``) and the
-golden image (``GOLDEN = 1``), which keeps the shell alone. The port list, the
-pin file and the shell are the same in all three.
+build (``ACTUATORS = 2``), the single-actuator build (``ACTUATORS = 1``) and
+the golden image (``GOLDEN = 1``), which keeps the shell alone. The port list,
+the pin file and the shell are the same in all three.
 
 The host sees a first-generation SATA device with native command queuing and
 32 tags. Host data passes through the on-chip sector buffer and the SDRAM
@@ -353,11 +353,12 @@ PLL calculator writes, and the SDRAM shift is added to CLKOS.
        degrees
 
 The ECP5 and ECP5-5G Family Data Sheet (section sysCLOCK PLL Timing) allows an
-input of 8 to 400 MHz, a phase detector input of 3.125 to 400 MHz, a VCO of
-400 to 800 MHz and outputs of 3.125 to 400 MHz. Both PLLs are inside all four
+input of 8 to 400 MHz, a phase detector input of 3.125 to 400 MHz, a VCO of 400
+to 800 MHz and outputs of 3.125 to 400 MHz. Both PLLs are inside all four
 ranges. PLL_A runs its phase detector at 5 MHz because 90/25 reduces to 18/5,
-so with CLKOP feedback CLKI_DIV must be a multiple of 5. PLL_B's phase can be stepped by 1.333 ns (CPHASE) and 167 ps
-(FPHASE), and DELAYF on the data inputs trims the read capture further.
+so with CLKOP feedback CLKI_DIV must be a multiple of 5. PLL_B's phase can be
+stepped by 1.333 ns (CPHASE) and 167 ps (FPHASE), and DELAYF on the data inputs
+trims the read capture further.
 
 SDRAM clock phase
 -----------------
@@ -399,11 +400,11 @@ layout before release.
 Commands and addresses see the SDRAM clock in the middle of their bit period,
 because both leave through identical IOLOGIC output registers and the clock is
 half a period late. Read data is captured two CLKOP cycles after the edge that
-launched the SDRAM clock edge from which tAC is counted, which is the edge CL - 1
-cycles after the READ. The sequencer therefore captures read data CL + 1 cycles
-after the CLKOP edge that launches the READ. If the measured round trip differs from 4.0 ns,
-adjust DELAYF first and CLKOS_FPHASE second, and keep the command margins above
-1 ns.
+launched the SDRAM clock edge from which tAC is counted, which is the edge CL -
+1 cycles after the READ. The sequencer therefore captures read data CL + 1
+cycles after the CLKOP edge that launches the READ. If the measured round trip
+differs from 4.0 ns, adjust DELAYF first and CLKOS_FPHASE second, and keep the
+command margins above 1 ns.
 
 
 Pin and bank plan
@@ -467,11 +468,11 @@ Resets
 
 Each domain has a reset of its own, asserted asynchronously and released two
 edges of the domain clock after the cause clears (``reset_bridge``). The rule
-for all ports is that no transfer is accepted while the logic behind the port is in
-reset. A crossing FIFO (``async_fifo``) is flushed when either side resets.
-Neither side accepts a transfer until both sides are out of reset and the read
-side has finished the flush, and the write side sees that through its own
-reset bridge before it opens. Toggle synchronizers and page handshakes are
+for all ports is that no transfer is accepted while the logic behind the port
+is in reset. A crossing FIFO (``async_fifo``) is flushed when either side
+resets. Neither side accepts a transfer until both sides are out of reset and
+the read side has finished the flush, and the write side sees that through its
+own reset bridge before it opens. Toggle synchronizers and page handshakes are
 reset at both ends together. A reset then cannot look like a hand-off.
 
 The table gives what a reset of each domain alone does. The frame state table
@@ -488,9 +489,9 @@ and the map live in sdram125 and survive a reset of any other domain.
      - Power-up and PLL_A lock loss, always together with core90. The
        testbench can force it alone.
      - The core restarts and copies its initialized data from the pristine
-       image before ``main``. The UART and the bridge drop any access in
-       flight, and the bridge answers nothing on the core90 side until it is
-       out of reset. The core90 units keep running. The recovery sequencer
+       image before ``main``. An access in flight in the bridge completes on
+       the core90 side and its answer is discarded. The core90 units keep
+       running. The recovery sequencer
        treats the end of the reset as an abort (cause 3) so that no tag outlives
        the firmware that owned it.
    * - core90
@@ -498,10 +499,11 @@ and the map live in sdram125 and survive a reset of any other domain.
        alone.
      - Engine, buffer, media sequencers, code units, transport and the cache
        front end restart. The crossing FIFOs with a core90 end are flushed.
-       The cache controller sweeps its frame state table once (filling from
-       host to free, filling from media to error, writing to media back to
-       dirty, reader counts to zero, retired frames with no readers to
-       free). When core90 leaves reset, the link asks the PHY to send COMINIT
+       The cache controller sweeps its frame state table once, one entry per
+       sdram125 cycle (131 us), and holds commands until it is done. The sweep
+       sets filling from host to free, filling from media to error, writing to
+       media back to dirty and reader counts to zero, and frees retired
+       frames. When core90 leaves reset, the link asks the PHY to send COMINIT
        so that the host resets the link and receives a new signature.
    * - sdram125
      - PLL_B lock loss
@@ -532,10 +534,10 @@ rx75, nrz0 and nrz1). The PLL domains are covered by their lock signals. The
 monitored clock drives a divide-by-16 counter whose top bit changes every 8 of
 its cycles. The monitor reports the clock stopped after 100 ctl50 cycles (2 us)
 without a change, and running again after 16 changes. A glitching clock
-therefore does not release its domain. A stopped clock holds its domain in reset. For
-rx75 at its slowest (74.6 MHz) a change comes every 0.11 us, and a stopped clock
-is reported within 0.11 + 2.02 + 0.04 = 2.2 us, inside the specification's
-5 us.
+therefore does not release its domain. A stopped clock holds its domain in
+reset. For rx75 at its slowest (74.6 MHz) a change comes every 0.11 us, and a
+stopped clock is reported within 0.11 + 2.02 + 0.04 = 2.2 us, inside the
+specification's 5 us.
 
 Power-up holds ctl50, core90 and sdram125 in reset for 1,024 oscillator cycles
 after configuration, and then until each PLL locks.
@@ -987,9 +989,10 @@ Access codes are RO (read-only), WO (write-only), RW (read and write), RW1C
 (write one to clear), RW1S (write one to set) and RWC (any write clears). An
 access to an unmapped address, a write to a read-only register, a read of a
 write-only register and a write to a full queue end with an error response and
-change nothing. A read of an empty queue returns that queue's empty word. Accesses through the bridge time out after 256 ctl50 cycles with an
-error response, and an access to a domain in reset or with a stopped clock ends
-the same way. The core takes an error response as a load or store access fault.
+change nothing. A read of an empty queue returns that queue's empty word.
+Accesses through the bridge time out after 256 ctl50 cycles with an error
+response, and an access to a domain in reset or with a stopped clock ends the
+same way. The core takes an error response as a load or store access fault.
 
 ctl50 registers
 ---------------
@@ -1769,13 +1772,13 @@ while the tag has at most 61 frames filling, because one Data FIS of up to
 A read tag gets a DMA Setup FIS with the D bit set and then Data FISes of at
 most 8,192 bytes. When non-zero buffer offsets are disabled, the whole transfer
 goes under one DMA Setup. When they are enabled and other tags are ready, a
-read longer than the read piece size is sent in pieces, each with a DMA
-Setup of its own, its buffer offset (4,096 bytes per sector already sent) and its byte
-count. Pieces of one tag go in increasing offset order. A DMA Setup for a read
-piece of n sectors goes out only when the first r sectors of the piece are
-readable, with r = ceil(n x READ_START / 256). The reset value 138/256 is
-1 - 69.4/150. The media then fills the rest before the link, streaming at
-150 MB/s, reaches it.
+read longer than the read piece size is sent in pieces, each with a DMA Setup
+of its own, its buffer offset (4,096 bytes per sector already sent) and its
+byte count. Pieces of one tag go in increasing offset order. A DMA Setup for a
+read piece of n sectors goes out only when the first r sectors of the piece are
+readable, with r = ceil(n x READ_START / 256). The reset value 138/256 is 1 -
+69.4/150. The media then fills the rest before the link, streaming at 150 MB/s,
+reaches it.
 
 The engine folds completed tags into one pending mask and sends a Set Device
 Bits FIS with the I bit set and the whole mask whenever the link is free. A
