@@ -119,8 +119,10 @@ uses the same FIS with status 41h and the error register of the failure, as
 described in the specification.
 
 The order between FISes of different tags is free, with two rules. Pieces of
-one read tag go in increasing offset order, and a tag never appears in SActive
-before its last Data FIS has ended with R_OK.
+one read tag go in increasing offset order. A read tag appears in SActive only
+after its last Data FIS has ended with R_OK, and a write tag only after its
+last frame has committed, or for a write-through tag after firmware has posted
+COMPLETE_TAG.
 
 
 Register bus

@@ -757,7 +757,9 @@ sector is delivered uncorrected with status uncorrectable.
 
 The per-sector decode status holds the corrected symbol count (sum over the
 interleaves, 0 to 304), the worst interleave count (0 to 16), the
-uncorrectable flag and the LBA mismatch flag.
+uncorrectable flag and the LBA mismatch flag. When a sector is uncorrectable, both
+counts are zero and the LBA mismatch flag compares the uncorrected LBA tag.
+The vectors in ``tests/cases/code`` follow these rules.
 
 
 Buffer slots and side records
