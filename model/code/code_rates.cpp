@@ -86,10 +86,10 @@ bool is_codeword(const RsCode& code, const Bytes& word)
     return true;
 }
 
-// Count the failures that a root count against the top non-zero lambda would have let through
-void count_literal_escape(const InterleaveDecode& result, Tally& tally)
+// Count the failures that checks against the top non-zero lambda would have let through
+void count_literal_escape(const InterleaveDecode& result, int t, Tally& tally)
 {
-    if (result.failure == Failure::root_count_mismatch && result.polynomial_degree < result.degree
+    if (result.failed() && result.polynomial_degree <= t
         && static_cast<int>(result.roots.size()) == result.polynomial_degree)
         ++tally.literal_escapes;
 }
@@ -101,7 +101,7 @@ void classify(const RsCode& code, const Bytes& sent, Bytes received, Tally& tall
     if (result.failed()) {
         ++tally.failed;
         ++tally.reasons[static_cast<int>(result.failure)];
-        count_literal_escape(result, tally);
+        count_literal_escape(result, code.t(), tally);
         return;
     }
     if (received == sent) {
@@ -307,7 +307,8 @@ int main(int argc, char** argv)
     std::printf("Miscorrection on reduced codes, same field, fcr and decoder\n");
     std::printf("  P_E(u) is exact for a bounded-distance decoder of an MDS code, from its weight distribution.\n");
     std::printf("  Q = sum C(n,i)(q-1)^i / q^(n-k), i <= t, is exact for a uniform random word.\n");
-    std::printf("  A short-lambda pass is a failure that a root count against the top non-zero lambda would have passed.\n");
+    std::printf("  A short-lambda pass is a failure that the degree and root checks would have passed had they used\n"
+                "  the top non-zero lambda instead of the register length L.\n");
     std::printf("  code        input     trials     events   measured    95%% interval            expected    z            short-lambda passes\n");
     int case_index = 0;
     int above_bound = 0;
@@ -320,7 +321,7 @@ int main(int argc, char** argv)
                     const Bytes received = random_bytes(random, small.n());
                     Bytes corrected = received;
                     const InterleaveDecode result = small.correct(corrected.data());
-                    count_literal_escape(result, out);
+                    count_literal_escape(result, small.t(), out);
                     if (result.failed())
                         ++out.failed;
                     else if (is_codeword(small, corrected))
