@@ -8,6 +8,12 @@ rtl/top/clk_rst.sv
 rtl/ctl/ctl_subsystem.sv
 rtl/ctl/reg_bridge.sv
 rtl/ctl/core_regs.sv
+rtl/link/sata_pkg.sv
+rtl/link/sata_rx.sv
+rtl/link/sata_tx.sv
+rtl/link/link_oob.sv
+rtl/link/link_recovery.sv
+rtl/link/sata_transport.sv
 rtl/link/sata_link.sv
 rtl/engine/dma_engine.sv
 rtl/buffer/sector_buffer.sv

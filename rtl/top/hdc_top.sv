@@ -222,6 +222,7 @@ module hdc_top
     .clk_core         (clk_core),
     .rst_core         (rst_core),
     .rx_clock_lost    (rx_clock_lost),
+    .ctl_reset        (rst_ctl),
     .reg_valid        (unit_valid[REGION_LINK]),
     .reg_write        (unit_write),
     .reg_addr         (unit_addr),

@@ -1,0 +1,846 @@
+// SATA transport, command queue and link registers
+
+module sata_transport
+  import hdc_pkg::*;
+  import sata_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // receive FIFO, read side
+  input  logic        rx_valid,
+  input  logic [35:0] rx_data,
+  output logic        rx_ready,
+  input  logic        rx_flushing,
+
+  // transmit FIFO, write side
+  output logic        tx_valid,
+  output logic [35:0] tx_data,
+  input  logic        tx_ready,
+  input  logic        tx_flushing,
+
+  // link reports, read side
+  input  logic        report_valid,
+  input  logic [3:0]  report_data,
+  output logic        report_ready,
+
+  // engine
+  output logic        h2d_valid,
+  output logic [31:0] h2d_data,
+  output logic        h2d_last,
+  output logic        h2d_good,
+  input  logic        h2d_ready,
+  input  logic        d2h_valid,
+  input  logic [31:0] d2h_data,
+  input  logic        d2h_last,
+  output logic        d2h_ready,
+  output logic        d2h_done,
+  output logic        d2h_ok,
+
+  // recovery sequencer
+  input  logic        abort_req,
+  input  logic        host_open,
+  input  logic        signature_req,
+  output logic        signature_queued,
+  output logic        signature_sof,
+  output logic        signature_end,
+  output logic        signature_ok,
+  input  logic [EPOCH_BITS-1:0] epoch,
+  input  logic        recovery_busy,
+  input  logic [2:0]  recovery_cause,
+  input  logic [31:0] recovery_time,
+  input  logic [31:0] signature_time,
+  input  logic        announce_abort,
+  input  logic        announce_recovered,
+  input  logic        announce_signature,
+
+  // status from the other domains, synchronized
+  input  logic        phy_ready,
+  input  logic        phy_rx_idle,
+  input  logic        link_up,
+  input  logic [2:0]  oob_state,
+
+  // register port
+  input  logic        reg_valid,
+  input  logic        reg_write,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic        reg_error,
+  output logic [31:0] reg_rdata,
+
+  // events
+  output logic        event_valid,
+  output logic [31:0] event_data,
+  input  logic        event_ready
+);
+
+  // transmit owners
+  localparam logic [1:0] OWNER_ENGINE = 2'd0;
+  localparam logic [1:0] OWNER_FIRMWARE = 2'd1;
+  localparam logic [1:0] OWNER_SIGNATURE = 2'd2;
+  localparam int OWNER_DEPTH = 4;
+
+  // queue and buffer sizes
+  localparam int COMMAND_WORDS = 512;
+  localparam int ENTRY_WORDS = 6;
+  localparam int FIRMWARE_WORDS = 512;
+
+  logic abort_start;
+  logic abort_last;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) abort_last <= 1'b0;
+    else abort_last <= abort_req;
+  end
+
+  assign abort_start = abort_req && !abort_last;
+
+  // ------------------------------------------------------------------
+  // receive side
+
+  typedef enum logic [2:0] {
+    RX_IDLE,
+    RX_PAYLOAD,
+    RX_FINAL,
+    RX_COMMAND,
+    RX_SKIP
+  } rx_state_t;
+
+  rx_state_t   rx_state;
+  logic        rx_first;
+  logic        rx_marker;
+  logic        rx_marker_good;
+
+  assign rx_first = rx_data[32];
+  assign rx_marker = rx_data[33];
+  assign rx_marker_good = rx_data[34];
+
+  // payload to the engine through two registers, so that a flush can
+  // still mark the last word handed over
+  logic        hold_valid;
+  logic [31:0] hold_data;
+  logic        hold_last;
+  logic        hold_good;
+  logic        out_free;
+  logic        hold_moves;
+  logic        head_is_payload;
+
+  assign out_free = !h2d_valid || h2d_ready;
+  assign head_is_payload = rx_state == RX_PAYLOAD && rx_valid && !rx_marker;
+  assign hold_moves = out_free && hold_valid && (hold_last || head_is_payload);
+
+  // command queue in one EBR
+  logic [31:0] command_ram [COMMAND_WORDS];
+  logic [9:0]  command_write;
+  logic [9:0]  command_read;
+  logic [2:0]  command_count;
+  logic        command_control;
+  logic [15:0] command_sequence;
+  logic        command_ram_write;
+  logic [8:0]  command_ram_address;
+  logic [31:0] command_ram_data;
+  logic [31:0] command_head;
+  logic [9:0]  command_level;
+  logic        command_room;
+
+  assign command_level = command_write - command_read;
+  assign command_room = command_level <= 10'(COMMAND_WORDS - ENTRY_WORDS);
+
+  // refused FIS report
+  logic        refused;
+  logic [8:0]  refused_info;
+  logic        crc_error;
+  logic        command_added;
+
+  logic        pop_rx;
+
+  always_comb begin
+    pop_rx = 1'b0;
+    case (rx_state)
+      RX_IDLE: pop_rx = rx_valid && !(rx_first && rx_data[7:0] == FIS_REG_H2D && host_open && !command_room);
+      RX_PAYLOAD: pop_rx = rx_valid && (rx_marker || hold_moves && !hold_last || !hold_valid);
+      RX_COMMAND, RX_SKIP: pop_rx = rx_valid;
+      default: pop_rx = 1'b0;
+    endcase
+  end
+
+  assign rx_ready = pop_rx;
+
+  // spare bit of the receive FIFO
+  logic unused_spare;
+
+  assign unused_spare = rx_data[35];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      rx_state <= RX_IDLE;
+      hold_valid <= 1'b0;
+      hold_data <= '0;
+      hold_last <= 1'b0;
+      hold_good <= 1'b0;
+      h2d_valid <= 1'b0;
+      h2d_data <= '0;
+      h2d_last <= 1'b0;
+      h2d_good <= 1'b0;
+      command_write <= '0;
+      command_count <= '0;
+      command_control <= 1'b0;
+      command_sequence <= '0;
+      command_ram_write <= 1'b0;
+      command_ram_address <= '0;
+      command_ram_data <= '0;
+      refused <= 1'b0;
+      refused_info <= '0;
+      crc_error <= 1'b0;
+      command_added <= 1'b0;
+    end else begin
+      command_ram_write <= 1'b0;
+      refused <= 1'b0;
+      crc_error <= 1'b0;
+      command_added <= 1'b0;
+
+      // engine output register
+      if (h2d_valid && h2d_ready) h2d_valid <= 1'b0;
+      if (hold_moves) begin
+        h2d_valid <= 1'b1;
+        h2d_data <= hold_data;
+        h2d_last <= hold_last;
+        h2d_good <= hold_good;
+        hold_valid <= 1'b0;
+      end
+
+      // a bad FIS is refused whatever its type
+      if (pop_rx && rx_marker && !rx_marker_good) begin
+        refused <= 1'b1;
+        refused_info <= rx_data[8:0];
+        crc_error <= rx_data[8];
+      end
+
+      case (rx_state)
+        RX_IDLE: begin
+          if (pop_rx && rx_first) begin
+            if (!host_open) begin
+              rx_state <= RX_SKIP;
+            end else if (rx_data[7:0] == FIS_DATA) begin
+              rx_state <= RX_PAYLOAD;
+            end else if (rx_data[7:0] == FIS_REG_H2D) begin
+              rx_state <= RX_COMMAND;
+              command_control <= !rx_data[15];
+              command_count <= 3'd1;
+              command_ram_write <= 1'b1;
+              command_ram_address <= command_write[8:0] + 9'd1;
+              command_ram_data <= rx_data[31:0];
+            end else begin
+              rx_state <= RX_SKIP;
+            end
+          end
+        end
+
+        RX_PAYLOAD: begin
+          if (rx_flushing) begin
+            // the FIS ends with a bad verdict on the last word handed over
+            if (hold_valid) begin
+              hold_last <= 1'b1;
+              hold_good <= 1'b0;
+              rx_state <= RX_FINAL;
+            end else begin
+              rx_state <= RX_IDLE;
+            end
+          end else if (pop_rx && rx_marker) begin
+            if (hold_valid) begin
+              hold_last <= 1'b1;
+              hold_good <= rx_marker_good;
+              rx_state <= RX_FINAL;
+            end else begin
+              rx_state <= RX_IDLE;
+            end
+          end else if (pop_rx) begin
+            hold_valid <= 1'b1;
+            hold_data <= rx_data[31:0];
+            hold_last <= 1'b0;
+            hold_good <= 1'b0;
+          end
+        end
+
+        RX_FINAL: begin
+          if (hold_moves) rx_state <= RX_IDLE;
+        end
+
+        RX_COMMAND: begin
+          if (rx_flushing) begin
+            rx_state <= RX_IDLE;
+          end else if (pop_rx && rx_marker) begin
+            rx_state <= RX_IDLE;
+            if (rx_marker_good && command_count == 3'(REG_H2D_DWORDS)) begin
+              command_ram_write <= 1'b1;
+              command_ram_address <= command_write[8:0];
+              command_ram_data <= {command_control ? 4'd2 : 4'd1, epoch, 8'd0, command_sequence};
+              command_write <= command_write + 10'(ENTRY_WORDS);
+              command_sequence <= command_sequence + 1'b1;
+              command_added <= 1'b1;
+            end
+          end else if (pop_rx) begin
+            if (command_count != 3'(REG_H2D_DWORDS)) begin
+              command_ram_write <= 1'b1;
+              command_ram_address <= command_write[8:0] + 9'(command_count) + 9'd1;
+              command_ram_data <= rx_data[31:0];
+              command_count <= command_count + 1'b1;
+            end
+          end
+        end
+
+        RX_SKIP: begin
+          if (rx_flushing || (pop_rx && rx_marker)) rx_state <= RX_IDLE;
+        end
+
+        default: rx_state <= RX_IDLE;
+      endcase
+
+      // an abort drops the FIS in progress without a last word
+      if (abort_start) begin
+        rx_state <= RX_IDLE;
+        hold_valid <= 1'b0;
+        h2d_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_ram_write) command_ram[command_ram_address] <= command_ram_data;
+    command_head <= command_ram[command_read[8:0]];
+  end
+
+  // ------------------------------------------------------------------
+  // transmit side
+
+  typedef enum logic [2:0] {
+    TX_IDLE,
+    TX_SIGNATURE,
+    TX_FIRMWARE,
+    TX_ENGINE,
+    TX_DROP
+  } tx_state_t;
+
+  tx_state_t   tx_state;
+  logic [2:0]  signature_index;
+  logic [31:0] signature_dword;
+  logic        engine_first;
+
+  // Register Device-to-Host FIS with the device signature
+  always_comb begin
+    case (signature_index)
+      3'd0: signature_dword = {8'h01, 8'h50, 8'h00, FIS_REG_D2H};
+      3'd1: signature_dword = 32'h0000_0001;
+      3'd3: signature_dword = 32'h0000_0001;
+      default: signature_dword = 32'h0000_0000;
+    endcase
+  end
+
+  // owner of each FIS between the transmit FIFO and its report
+  logic [1:0]  owner [OWNER_DEPTH];
+  logic [1:0]  owner_write;
+  logic [1:0]  owner_read;
+  logic [2:0]  owner_count;
+  logic        owner_push;
+  logic [1:0]  owner_push_value;
+  logic        owner_pop;
+  logic [1:0]  owner_head;
+  logic        owner_room;
+
+  assign owner_head = owner[owner_read];
+  assign owner_room = owner_count != 3'(OWNER_DEPTH);
+
+  // firmware FIS buffer in one EBR
+  logic [31:0] firmware_ram [FIRMWARE_WORDS];
+  logic [9:0]  firmware_count;
+  logic [8:0]  firmware_index;
+  logic [31:0] firmware_dword;
+  logic        firmware_primed;
+  logic        firmware_send;
+  logic        firmware_busy;
+  logic        firmware_done;
+  tx_result_t  firmware_result;
+  logic        firmware_ram_write;
+  logic [8:0]  firmware_ram_address;
+  logic [31:0] firmware_ram_data;
+  logic        firmware_sent;
+
+  always_ff @(posedge clk) begin
+    if (firmware_ram_write) firmware_ram[firmware_ram_address] <= firmware_ram_data;
+    firmware_dword <= firmware_ram[firmware_index];
+  end
+
+  // report decode
+  logic        report_end;
+  logic        report_sof;
+  logic        report_retry;
+  tx_result_t  report_result;
+
+  assign report_ready = report_valid;
+  assign report_end = report_valid && report_data[3:2] == REPORT_END;
+  assign report_sof = report_valid && report_data[3:2] == REPORT_SIG_SOF;
+  assign report_retry = report_valid && report_data[3:2] == REPORT_R_ERR_RETRY;
+  assign report_result = tx_result_t'(report_data[1:0]);
+  assign signature_sof = report_sof;
+
+  // FISes already in the flushed FIFO end as aborted, one per cycle
+  logic flush_unwind;
+
+  assign flush_unwind = tx_flushing && owner_count != 3'd0;
+  assign owner_pop = (report_end && owner_count != 3'd0) || flush_unwind;
+
+  // engine handshake, dropped while an abort runs
+  logic engine_write;
+
+  assign engine_write = tx_state == TX_ENGINE && d2h_valid && tx_ready && !abort_req;
+  assign d2h_ready = engine_write || (tx_state == TX_DROP && !owner_pop) || abort_req;
+
+  always_comb begin
+    tx_valid = 1'b0;
+    tx_data = '0;
+    case (tx_state)
+      TX_SIGNATURE: begin
+        tx_valid = 1'b1;
+        tx_data = {1'b0, signature_index == 3'd0, signature_index == 3'd4, signature_index == 3'd0,
+                   signature_dword};
+      end
+      TX_FIRMWARE: begin
+        tx_valid = firmware_primed;
+        tx_data = {2'b00, {1'b0, firmware_index} == firmware_count - 1'b1, firmware_index == 9'd0,
+                   firmware_dword};
+      end
+      TX_ENGINE: begin
+        tx_valid = d2h_valid && !abort_req;
+        tx_data = {2'b00, d2h_last, engine_first, d2h_data};
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tx_state <= TX_IDLE;
+      signature_index <= '0;
+      engine_first <= 1'b0;
+      firmware_index <= '0;
+      firmware_primed <= 1'b0;
+      firmware_sent <= 1'b0;
+      signature_queued <= 1'b0;
+      owner_push <= 1'b0;
+      owner_push_value <= OWNER_ENGINE;
+    end else begin
+      signature_queued <= 1'b0;
+      owner_push <= 1'b0;
+      firmware_sent <= 1'b0;
+
+      case (tx_state)
+        TX_IDLE: begin
+          firmware_index <= '0;
+          firmware_primed <= 1'b0;
+          signature_index <= '0;
+          engine_first <= 1'b1;
+          if (owner_room && tx_ready && !owner_push) begin
+            if (signature_req && !signature_queued) tx_state <= TX_SIGNATURE;
+            else if (host_open && firmware_send && !firmware_busy) tx_state <= TX_FIRMWARE;
+            else if (host_open && d2h_valid && !abort_req) tx_state <= TX_ENGINE;
+          end
+        end
+
+        TX_SIGNATURE: begin
+          if (tx_flushing) begin
+            tx_state <= TX_IDLE;
+          end else if (tx_ready) begin
+            signature_index <= signature_index + 1'b1;
+            if (signature_index == 3'd4) begin
+              tx_state <= TX_IDLE;
+              owner_push <= 1'b1;
+              owner_push_value <= OWNER_SIGNATURE;
+              signature_queued <= 1'b1;
+            end
+          end
+        end
+
+        TX_FIRMWARE: begin
+          if (tx_flushing) begin
+            tx_state <= TX_IDLE;
+          end else if (firmware_primed && tx_ready) begin
+            firmware_primed <= 1'b0;
+            firmware_index <= firmware_index + 1'b1;
+            if ({1'b0, firmware_index} == firmware_count - 1'b1) begin
+              tx_state <= TX_IDLE;
+              owner_push <= 1'b1;
+              owner_push_value <= OWNER_FIRMWARE;
+              firmware_sent <= 1'b1;
+            end
+          end else begin
+            firmware_primed <= 1'b1;
+          end
+        end
+
+        TX_ENGINE: begin
+          if (abort_req) begin
+            tx_state <= TX_IDLE;
+          end else if (tx_flushing) begin
+            tx_state <= TX_DROP;
+          end else if (engine_write) begin
+            engine_first <= 1'b0;
+            if (d2h_last) begin
+              tx_state <= TX_IDLE;
+              owner_push <= 1'b1;
+              owner_push_value <= OWNER_ENGINE;
+            end
+          end
+        end
+
+        // the rest of an engine FIS cut by a flush
+        TX_DROP: begin
+          if (abort_req || (d2h_valid && d2h_last && !owner_pop)) tx_state <= TX_IDLE;
+        end
+
+        default: tx_state <= TX_IDLE;
+      endcase
+    end
+  end
+
+  // owner queue, and the outcome of each FIS
+  logic engine_cut;
+
+  assign engine_cut = tx_state == TX_DROP && d2h_valid && d2h_last && !abort_req && !owner_pop;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      owner_write <= '0;
+      owner_read <= '0;
+      owner_count <= '0;
+      d2h_done <= 1'b0;
+      d2h_ok <= 1'b0;
+      signature_end <= 1'b0;
+      signature_ok <= 1'b0;
+      firmware_done <= 1'b0;
+      firmware_result <= TX_OK;
+    end else begin
+      d2h_done <= 1'b0;
+      signature_end <= 1'b0;
+
+      if (owner_push) begin
+        owner[owner_write] <= owner_push_value;
+        owner_write <= owner_write + 1'b1;
+      end
+      if (owner_pop) owner_read <= owner_read + 1'b1;
+      owner_count <= owner_count + 3'(owner_push) - 3'(owner_pop);
+
+      if (owner_pop) begin
+        case (owner_head)
+          OWNER_ENGINE: begin
+            d2h_done <= !abort_req;
+            d2h_ok <= !flush_unwind && report_result == TX_OK;
+          end
+          OWNER_FIRMWARE: begin
+            firmware_done <= 1'b1;
+            firmware_result <= flush_unwind ? TX_ABORTED : report_result;
+          end
+          default: begin
+            signature_end <= 1'b1;
+            signature_ok <= !flush_unwind && report_result == TX_OK;
+          end
+        endcase
+      end
+
+      if (engine_cut) begin
+        d2h_done <= 1'b1;
+        d2h_ok <= 1'b0;
+      end
+
+      if (firmware_sent) firmware_done <= 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // registers
+
+  localparam logic [15:0] REG_LINK_STATUS     = 16'h0000;
+  localparam logic [15:0] REG_COMMAND         = 16'h0004;
+  localparam logic [15:0] REG_COMMAND_LEVEL   = 16'h0008;
+  localparam logic [15:0] REG_CRC_ERRORS      = 16'h0010;
+  localparam logic [15:0] REG_RERR            = 16'h0014;
+  localparam logic [15:0] REG_RECOVERY_CAUSE  = 16'h0018;
+  localparam logic [15:0] REG_RECOVERY_TIME   = 16'h001C;
+  localparam logic [15:0] REG_SIGNATURE_TIME  = 16'h0020;
+  localparam logic [15:0] REG_PHY_STATUS      = 16'h0024;
+  localparam logic [15:0] REG_FIS_DATA        = 16'h0040;
+  localparam logic [15:0] REG_FIS_SEND        = 16'h0044;
+  localparam logic [15:0] REG_FIS_STATUS      = 16'h0048;
+
+  logic        signature_seen;
+  logic [15:0] crc_errors;
+  logic [15:0] rerr_sent;
+  logic [15:0] rerr_received;
+  logic        access;
+  logic        access_write;
+  logic [15:0] access_address;
+  logic [31:0] access_data;
+  logic        command_pop;
+  logic        clear_crc_errors;
+  logic        clear_rerr;
+  logic        firmware_append;
+  logic        firmware_start;
+
+  // decode one cycle after the request, answer in the next
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      access <= 1'b0;
+      access_write <= 1'b0;
+      access_address <= '0;
+      access_data <= '0;
+    end else begin
+      access <= reg_valid;
+      if (reg_valid) begin
+        access_write <= reg_write;
+        access_address <= reg_addr;
+        access_data <= reg_wdata;
+      end
+    end
+  end
+
+  logic        answer_error;
+  logic [31:0] answer_data;
+
+  always_comb begin
+    answer_error = 1'b0;
+    answer_data = '0;
+    command_pop = 1'b0;
+    clear_crc_errors = 1'b0;
+    clear_rerr = 1'b0;
+    firmware_append = 1'b0;
+    firmware_start = 1'b0;
+
+    case (access_address)
+      REG_LINK_STATUS: begin
+        answer_error = access_write;
+        answer_data = {19'd0, recovery_busy, epoch, 3'd0, rx_flushing, tx_flushing, signature_seen,
+                       link_up, phy_ready};
+      end
+      REG_COMMAND: begin
+        answer_error = access_write;
+        command_pop = !access_write && command_level != 10'd0;
+        answer_data = command_pop ? command_head : 32'h0000_0000;
+      end
+      REG_COMMAND_LEVEL: begin
+        answer_error = access_write;
+        answer_data = {22'd0, command_level};
+      end
+      REG_CRC_ERRORS: begin
+        clear_crc_errors = access_write;
+        answer_data = {16'd0, crc_errors};
+      end
+      REG_RERR: begin
+        clear_rerr = access_write;
+        answer_data = {rerr_received, rerr_sent};
+      end
+      REG_RECOVERY_CAUSE: begin
+        answer_error = access_write;
+        answer_data = {29'd0, recovery_cause};
+      end
+      REG_RECOVERY_TIME: begin
+        answer_error = access_write;
+        answer_data = recovery_time;
+      end
+      REG_SIGNATURE_TIME: begin
+        answer_error = access_write;
+        answer_data = signature_time;
+      end
+      REG_PHY_STATUS: begin
+        answer_error = access_write;
+        answer_data = {28'd0, oob_state, phy_rx_idle};
+      end
+      REG_FIS_DATA: begin
+        answer_error = !access_write || firmware_busy || firmware_send || recovery_busy ||
+                       firmware_count == 10'(FIRMWARE_WORDS);
+        firmware_append = !answer_error;
+      end
+      REG_FIS_SEND: begin
+        answer_error = !access_write || firmware_busy || firmware_send || recovery_busy ||
+                       firmware_count == 10'd0;
+        firmware_start = !answer_error;
+      end
+      REG_FIS_STATUS: begin
+        answer_error = access_write;
+        answer_data = {12'd0, firmware_result, firmware_done, firmware_busy || firmware_send, 6'd0,
+                       firmware_count};
+      end
+      default: answer_error = 1'b1;
+    endcase
+
+    if (!access) begin
+      command_pop = 1'b0;
+      clear_crc_errors = 1'b0;
+      clear_rerr = 1'b0;
+      firmware_append = 1'b0;
+      firmware_start = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reg_ack <= 1'b0;
+      reg_error <= 1'b0;
+      reg_rdata <= '0;
+      command_read <= '0;
+      signature_seen <= 1'b0;
+      crc_errors <= '0;
+      rerr_sent <= '0;
+      rerr_received <= '0;
+      firmware_count <= '0;
+      firmware_send <= 1'b0;
+      firmware_busy <= 1'b0;
+      firmware_ram_write <= 1'b0;
+      firmware_ram_address <= '0;
+      firmware_ram_data <= '0;
+    end else begin
+      reg_ack <= access;
+      reg_error <= access && answer_error;
+      reg_rdata <= access && !access_write ? answer_data : 32'd0;
+      firmware_ram_write <= 1'b0;
+
+      if (command_pop) command_read <= command_read + 1'b1;
+
+      if (announce_signature) signature_seen <= 1'b1;
+      else if (announce_abort) signature_seen <= 1'b0;
+
+      // counters, saturating
+      if (clear_crc_errors) crc_errors <= '0;
+      else if (crc_error && crc_errors != '1) crc_errors <= crc_errors + 1'b1;
+      if (clear_rerr) begin
+        rerr_sent <= '0;
+        rerr_received <= '0;
+      end else begin
+        if (refused && rerr_sent != '1) rerr_sent <= rerr_sent + 1'b1;
+        if ((report_retry || report_end && report_result == TX_R_ERR) && rerr_received != '1)
+          rerr_received <= rerr_received + 1'b1;
+      end
+
+      // firmware FIS buffer
+      if (firmware_append) begin
+        firmware_ram_write <= 1'b1;
+        firmware_ram_address <= firmware_count[8:0];
+        firmware_ram_data <= access_data;
+        firmware_count <= firmware_count + 1'b1;
+      end
+      if (firmware_start) firmware_send <= 1'b1;
+      if (firmware_sent) begin
+        firmware_send <= 1'b0;
+        firmware_busy <= 1'b1;
+      end
+      if (owner_pop && owner_head == OWNER_FIRMWARE) begin
+        firmware_busy <= 1'b0;
+        firmware_count <= '0;
+      end
+
+      // recovery discards the buffer and the queue
+      if (announce_abort) begin
+        firmware_send <= 1'b0;
+        firmware_count <= '0;
+        command_read <= command_write;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // events
+
+  logic pending_abort;
+  logic pending_recovered;
+  logic pending_signature;
+  logic pending_phy_ready;
+  logic pending_phy_lost;
+  logic pending_refused;
+  logic pending_command;
+  logic pending_firmware;
+  logic [7:0] abort_argument;
+  logic [8:0] refused_argument;
+  logic [1:0] firmware_argument;
+  logic phy_ready_last;
+  logic event_free;
+
+  assign event_free = !event_valid || event_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      pending_abort <= 1'b0;
+      pending_recovered <= 1'b0;
+      pending_signature <= 1'b0;
+      pending_phy_ready <= 1'b0;
+      pending_phy_lost <= 1'b0;
+      pending_refused <= 1'b0;
+      pending_command <= 1'b0;
+      pending_firmware <= 1'b0;
+      abort_argument <= '0;
+      refused_argument <= '0;
+      firmware_argument <= '0;
+      phy_ready_last <= 1'b0;
+      event_valid <= 1'b0;
+      event_data <= '0;
+    end else begin
+      phy_ready_last <= phy_ready;
+
+      // post the next pending event
+      if (event_valid && event_ready) event_valid <= 1'b0;
+      if (event_free) begin
+        if (pending_abort) begin
+          event_valid <= 1'b1;
+          event_data <= {4'(EVENT_RECOVERY), 4'd0, 16'd0, abort_argument};
+          pending_abort <= 1'b0;
+        end else if (pending_recovered) begin
+          event_valid <= 1'b1;
+          event_data <= {4'(EVENT_RECOVERY), 4'd1, 16'd0, epoch, 4'd0};
+          pending_recovered <= 1'b0;
+        end else if (pending_signature) begin
+          event_valid <= 1'b1;
+          event_data <= {4'(EVENT_RECOVERY), 4'd2, 24'd0};
+          pending_signature <= 1'b0;
+        end else if (pending_phy_ready) begin
+          event_valid <= 1'b1;
+          event_data <= {4'(EVENT_LINK), 4'd0, 24'd0};
+          pending_phy_ready <= 1'b0;
+        end else if (pending_phy_lost) begin
+          event_valid <= 1'b1;
+          event_data <= {4'(EVENT_LINK), 4'd1, 24'd0};
+          pending_phy_lost <= 1'b0;
+        end else if (pending_refused) begin
+          event_valid <= 1'b1;
+          event_data <= {4'(EVENT_LINK), 4'd2, 15'd0, refused_argument};
+          pending_refused <= 1'b0;
+        end else if (pending_command) begin
+          event_valid <= 1'b1;
+          event_data <= {4'(EVENT_LINK), 4'd3, 8'd0, command_sequence - 1'b1};
+          pending_command <= 1'b0;
+        end else if (pending_firmware) begin
+          event_valid <= 1'b1;
+          event_data <= {4'(EVENT_LINK), 4'd4, 22'd0, firmware_argument};
+          pending_firmware <= 1'b0;
+        end
+      end
+
+      // collect new ones, merging repeats while firmware is behind
+      if (announce_abort) begin
+        pending_abort <= 1'b1;
+        abort_argument <= {epoch, 1'b0, recovery_cause};
+      end
+      if (announce_recovered) pending_recovered <= 1'b1;
+      if (announce_signature) pending_signature <= 1'b1;
+      if (phy_ready && !phy_ready_last) pending_phy_ready <= 1'b1;
+      if (!phy_ready && phy_ready_last) pending_phy_lost <= 1'b1;
+      if (refused) begin
+        pending_refused <= 1'b1;
+        refused_argument <= refused_info;
+      end
+      if (command_added) pending_command <= 1'b1;
+      if (owner_pop && owner_head == OWNER_FIRMWARE) begin
+        pending_firmware <= 1'b1;
+        firmware_argument <= flush_unwind ? TX_ABORTED : report_result;
+      end
+    end
+  end
+
+endmodule
