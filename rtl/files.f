@@ -18,6 +18,10 @@ rtl/link/sata_link.sv
 rtl/engine/dma_engine.sv
 rtl/buffer/sector_buffer.sv
 rtl/cache/sdram_cache.sv
+rtl/code/gf_pkg.sv
+rtl/code/rs_dec_syndrome.sv
+rtl/code/rs_dec_ribm.sv
+rtl/code/rs_dec_chien.sv
 rtl/code/rs_decoder.sv
 rtl/code/rs_encoder.sv
 rtl/media/formatter.sv
