@@ -98,7 +98,7 @@ The fragment `code.mk` is included by the top-level Makefile. Run the targets fr
 |---|---|---|
 | `code-model` | Builds `code_rates`, `code_selftest` and `code_vectors` in build/code-model | about 20 s |
 | `code-selftest` | Runs the self-test against the committed vectors, then `code_rates --quick` | a few seconds |
-| `code-rates` | Runs the full rate report on four threads and keeps it in build/code-model/rates.txt | about 4 minutes |
+| `code-rates` | Runs the full rate report on four threads and keeps it in build/code-model/rates.txt | about 3 minutes |
 | `code-vectors` | Regenerates the testbench vectors in tests/cases/code | under a second |
 | `code-plant` | Plants ten faults in copies of the model and its vectors, and fails unless the self-test catches each | about 2 minutes |
 
