@@ -1,0 +1,225 @@
+#!/usr/bin/env python3
+"""Planted-bug table: draw faults, then check that the project's checks catch them.
+
+  plant_bugs.py draw --seed N --count K FILE...   append K drawn rows to the table
+  plant_bugs.py run [--only ID,...]               plant each row in a scratch copy
+                                                  and run its check; every row must fail
+
+Each row names a file, the text of the drawn line, an operator from the fixed
+list below and the check that must catch it. The row follows its line by
+text: where the line has moved it is found again, and where it has been
+rewritten the most similar line of the file takes the fault.
+"""
+
+import argparse
+import difflib
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+
+TABLE = "tests/planted_bugs.tsv"
+HEADER = "id\tfile\toperator\tcheck\tline"
+
+# fixed operator list: name, pattern that must occur in the line, replacement
+OPERATORS = [
+    ("equality-swap", r"==", "!="),
+    ("inequality-swap", r"!=", "=="),
+    ("and-to-or", r"&&", "||"),
+    ("or-to-and", r"\|\|", "&&"),
+    ("drop-not", r"!(?=[A-Za-z_(])", ""),
+    ("increment-to-decrement", r"\+ 1'b1", "- 1'b1"),
+    ("constant-plus-one", r"(?<![\w'])(\d+)(?![\w'.])", None),
+    ("stuck-low", r"<= 1'b1;", "<= 1'b0;"),
+    ("stuck-high", r"<= 1'b0;", "<= 1'b1;"),
+    ("site-swap", r'SITE "[A-Z]+\d+"', None),
+    ("io-type-swap", r"IO_TYPE=LVCMOS(18|33)", None),
+    ("frequency-halve", r"(\d+(\.\d+)?) MHz", None),
+]
+
+CHECK_FOR_FILE = [
+    (r"^constraints/.*\.lpf$", "pins"),
+    (r"^rtl/", "tests"),
+]
+
+CHECK_COMMANDS = {
+    "pins": ["python3", "tools/check_pins.py", "build/synth/dual/hdc.json"],
+    "tests": ["make", "-s", "unit-tests"],
+}
+
+
+def apply_operator(name, line, rng_seed):
+    rng = random.Random(rng_seed)
+    for operator, pattern, replacement in OPERATORS:
+        if operator != name:
+            continue
+        matches = list(re.finditer(pattern, line))
+        if not matches:
+            return None
+        match = matches[rng.randrange(len(matches))]
+        if operator == "constant-plus-one":
+            new = str(int(match.group(1)) + 1)
+        elif operator == "site-swap":
+            new = 'SITE "A2"' if 'SITE "A2"' not in line else 'SITE "A3"'
+        elif operator == "io-type-swap":
+            new = "IO_TYPE=LVCMOS33" if match.group(1) == "18" else "IO_TYPE=LVCMOS18"
+        elif operator == "frequency-halve":
+            new = f"{float(match.group(1)) / 2:g} MHz"
+        else:
+            new = replacement
+        return line[:match.start()] + new + line[match.end():]
+    raise SystemExit(f"plant_bugs: unknown operator {name}")
+
+
+def check_for(path):
+    for pattern, check in CHECK_FOR_FILE:
+        if re.match(pattern, path):
+            return check
+    return None
+
+
+def candidate(line):
+    stripped = line.strip()
+    return stripped and not stripped.startswith(("//", "#", "`")) and "localparam" not in stripped
+
+
+def read_table():
+    if not os.path.exists(TABLE):
+        return []
+    rows = []
+    with open(TABLE) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0] != HEADER:
+        raise SystemExit(f"plant_bugs: {TABLE} has no header line")
+    for number, text in enumerate(lines[1:], 2):
+        fields = text.split("\t")
+        if len(fields) != 5:
+            raise SystemExit(f"plant_bugs: {TABLE}:{number}: expected 5 fields")
+        rows.append(dict(zip(["id", "file", "operator", "check", "line"], fields)))
+    return rows
+
+
+def draw(arguments):
+    rows = read_table()
+    rng = random.Random(arguments.seed)
+    taken = {(row["file"], row["line"]) for row in rows}
+    added = 0
+    attempts = 0
+    while added < arguments.count and attempts < 10000:
+        attempts += 1
+        path = rng.choice(arguments.files)
+        check = check_for(path)
+        if check is None:
+            raise SystemExit(f"plant_bugs: no check covers {path}")
+        with open(path) as handle:
+            lines = [line.rstrip("\n") for line in handle]
+        index = rng.randrange(len(lines))
+        line = lines[index]
+        if not candidate(line) or (path, line.strip()) in taken:
+            continue
+        operators = [name for name, pattern, _ in OPERATORS if re.search(pattern, line)]
+        if not operators:
+            continue
+        operator = rng.choice(operators)
+        row_id = f"B{len(rows) + 1:03d}"
+        rows.append({"id": row_id, "file": path, "operator": operator,
+                     "check": check, "line": line.strip()})
+        taken.add((path, line.strip()))
+        added += 1
+        print(f"plant_bugs: drew {row_id} {path}: {operator}: {line.strip()}")
+    with open(TABLE, "w") as handle:
+        handle.write(HEADER + "\n")
+        for row in rows:
+            handle.write("\t".join(row[key] for key in ["id", "file", "operator", "check", "line"]) + "\n")
+    print(f"plant_bugs: {added} rows added, {len(rows)} in {TABLE}")
+
+
+def locate(lines, text):
+    stripped = [line.strip() for line in lines]
+    if text in stripped:
+        return stripped.index(text), "exact"
+    best = difflib.get_close_matches(text, stripped, n=1, cutoff=0.6)
+    if best:
+        return stripped.index(best[0]), "followed"
+    return None, "lost"
+
+
+def run(arguments):
+    rows = read_table()
+    if not rows:
+        raise SystemExit(f"plant_bugs: FAIL: {TABLE} is empty")
+    only = set(arguments.only.split(",")) if arguments.only else None
+    missed = []
+    for row in rows:
+        if only and row["id"] not in only:
+            continue
+        with open(row["file"]) as handle:
+            lines = handle.read().split("\n")
+        index, how = locate(lines, row["line"])
+        if index is None:
+            missed.append(f"{row['id']}: line lost in {row['file']}")
+            continue
+        planted = apply_operator(row["operator"], lines[index], row["id"])
+        if planted is None:
+            missed.append(f"{row['id']}: operator {row['operator']} does not apply to the followed line")
+            continue
+        print(f"plant_bugs: {row['id']} {row['file']}:{index + 1} ({how}) {row['operator']}")
+        print(f"  - {lines[index].strip()}\n  + {planted.strip()}")
+
+        # plant in a scratch copy of the tracked tree, sharing build results
+        scratch = tempfile.mkdtemp(prefix="planted-")
+        try:
+            tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True,
+                                     check=True).stdout.split()
+            for path in tracked:
+                target = os.path.join(scratch, path)
+                os.makedirs(os.path.dirname(target), exist_ok=True)
+                shutil.copy2(path, target)
+            os.makedirs(os.path.join(scratch, "build"), exist_ok=True)
+            if os.path.exists("build/synth"):
+                shutil.copytree("build/synth", os.path.join(scratch, "build/synth"))
+            lines[index] = planted
+            with open(os.path.join(scratch, row["file"]), "w") as handle:
+                handle.write("\n".join(lines))
+            result = subprocess.run(CHECK_COMMANDS[row["check"]], cwd=scratch,
+                                    capture_output=True, text=True, timeout=arguments.timeout)
+        except subprocess.TimeoutExpired:
+            missed.append(f"{row['id']}: check {row['check']} timed out")
+            continue
+        finally:
+            shutil.rmtree(scratch, ignore_errors=True)
+        if result.returncode == 0:
+            missed.append(f"{row['id']}: check {row['check']} passed with the bug planted")
+            print(f"plant_bugs: {row['id']} MISSED")
+        else:
+            tail = (result.stdout + result.stderr).strip().splitlines()[-1:] or [""]
+            print(f"plant_bugs: {row['id']} caught by {row['check']}: {tail[0][:120]}")
+    if missed:
+        for line in missed:
+            print("plant_bugs: FAIL: " + line)
+        sys.exit(1)
+    print(f"plant_bugs: pass, every planted bug was caught")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    draw_parser = sub.add_parser("draw")
+    draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--count", type=int, required=True)
+    draw_parser.add_argument("files", nargs="+")
+    run_parser = sub.add_parser("run")
+    run_parser.add_argument("--only")
+    run_parser.add_argument("--timeout", type=int, default=1800)
+    arguments = parser.parse_args()
+    if arguments.command == "draw":
+        draw(arguments)
+    else:
+        run(arguments)
+
+
+if __name__ == "__main__":
+    main()
