@@ -16,10 +16,13 @@ Host port
 Link start and signature
 ------------------------
 
-The link drives the out-of-band handshake through the PHY pins. When the PHY
-reports the end of a COMRESET (``phy_comreset`` falls), the link raises
-``phy_send_cominit``. When the PHY reports COMWAKE from the host, the link
-raises ``phy_send_comwake``. The link then waits for ``phy_ready`` and for
+The link drives the out-of-band handshake through the PHY pins. After core90
+leaves reset it holds ``phy_reset_n`` low for 256 cycles and then requests
+COMINIT. When the PHY reports the end of a COMRESET (``phy_comreset`` falls),
+the link requests COMINIT again. When the PHY reports the end of a COMWAKE from
+the host, the link requests COMWAKE. Each request is a pulse of 32 core90
+cycles on ``phy_send_cominit`` or ``phy_send_comwake``. Without a COMWAKE
+within 10 ms the link requests COMINIT again. The link then waits for ``phy_ready`` and for
 SYNC from the host, and sends the signature as a Register Device-to-Host FIS
 with the I bit clear.
 
@@ -69,9 +72,9 @@ Link layer
      - Sends R_ERR and raises the FIS-refused event. A Data FIS with a bad
        CRC also fails its tag (D3).
    * - Device FIS ends with R_ERR from the host
-     - For a Data FIS, the tag fails through the NCQ error path. Any other
-       FIS is sent again, at most 3 times, and then all open tags fail
-       through the NCQ error path.
+     - A FIS of at most 8 dwords is sent again, at most 3 times. A longer FIS
+       is not sent again. The outcome goes to the FIS's owner, and for an
+       engine Data FIS the tag fails through the NCQ error path.
 
 The device sends a CONT after two equal primitives and scrambled filler after
 it, as the standard requires. ALIGN pairs go out every 256 dwords.
@@ -81,6 +84,8 @@ Command sequences
 
 Each FIS below is one frame on the link. The host's Register Host-to-Device
 FIS is in the command queue (6 words) within 20 core90 cycles of its EOF.
+FISes marked (F) are written by firmware through FIS_DATA and FIS_SEND, and
+the others come from the engine.
 
 .. list-table::
    :header-rows: 1
@@ -89,28 +94,29 @@ FIS is in the command queue (6 words) within 20 core90 cycles of its EOF.
    * - Command
      - FISes, device to host unless marked (H)
    * - READ FPDMA QUEUED
-     - (H) command, Register D2H (status 40h, I clear, posted by firmware),
+     - (H) command, (F) Register D2H (status 40h, I clear),
        then for each piece a DMA Setup (D set, tag, offset, count) and Data
        FISes of at most 8,192 bytes, and later a Set Device Bits with the tag
        in SActive
    * - WRITE FPDMA QUEUED
-     - (H) command, Register D2H (status 40h, I clear), DMA Setup (D clear, A
+     - (H) command, (F) Register D2H (status 40h, I clear), DMA Setup (D clear, A
        set only when Auto-Activate is enabled), then DMA Activate (omitted
        before the first FIS when A is set) and (H) Data FIS of at most 8,192
        bytes, repeated, and later a Set Device Bits with the tag in SActive
    * - READ DMA EXT
-     - (H) command, Data FISes, Register D2H (status 50h, I set)
+     - (H) command, Data FISes, (F) Register D2H (status 50h, I set) after
+       the engine reports the tag done
    * - WRITE DMA EXT
-     - (H) command, DMA Activate and (H) Data FIS repeated, Register D2H
+     - (H) command, DMA Activate and (H) Data FIS repeated, (F) Register D2H
        (status 50h, I set) once the data is committed, or on media when
        write-through
    * - IDENTIFY DEVICE, READ LOG EXT
-     - (H) command, PIO Setup (D set, I set, E_Status 50h, count 512), one
-       Data FIS of 512 bytes
+     - (H) command, (F) PIO Setup (D set, I set, E_Status 50h, count 512),
+       (F) one Data FIS of 512 bytes
    * - SET FEATURES, FLUSH CACHE EXT
-     - (H) command, Register D2H (status 50h, I set)
+     - (H) command, (F) Register D2H (status 50h, I set)
    * - Unsupported or refused
-     - (H) command, Register D2H (status 51h, error 04h, I set)
+     - (H) command, (F) Register D2H (status 51h, error 04h, I set)
 
 A Set Device Bits FIS has the I bit set, status 40h, error 00h and the mask of
 completed tags in SActive. The engine sends one whenever the mask is not empty

@@ -493,7 +493,8 @@ and the map live in sdram125 and survive a reset of any other domain.
        the core90 side and its answer is discarded. The core90 units keep
        running. The recovery sequencer
        treats the end of the reset as an abort (cause 3) so that no tag outlives
-       the firmware that owned it.
+       the firmware that owned it. A ctl50 reset that ends before the first
+       signature is ignored, because no tag can be open.
    * - core90
      - Power-up and PLL_A lock loss, with ctl50. The testbench can force it
        alone.
@@ -575,12 +576,16 @@ other path between two clocks fails the check.
        credit.
      - core90, tx75
      - 11.1 ns
+   * - Outcome of each transmitted FIS
+     - ``async_fifo`` 8 x 4 in LUT RAM
+     - tx75, core90
+     - 11.1 ns
+   * - PHY ready, HOLD request, link open
+     - ``cdc_sync``, 3 bits
+     - core90 and rx75, tx75
+     - 11.1 and 13.3 ns
    * - Received primitives
      - ``async_fifo`` 16 x 8 in LUT RAM (primitive changes, EOF, CRC verdict)
-     - rx75, tx75
-     - 13.3 ns
-   * - Receive FIFO nearly full
-     - ``cdc_sync``, drives HOLD
      - rx75, tx75
      - 13.3 ns
    * - Abort and flush requests, acknowledges
@@ -1095,6 +1100,28 @@ Region 0, link
      - RO
      - core90 cycles from the later of detection and PHY ready to the SOF of
        the signature FIS
+   * - 0x24
+     - PHY_STATUS
+     - RO
+     - [0] ``phy_rx_idle``, [3:1] out-of-band state
+   * - 0x40
+     - FIS_DATA
+     - WO
+     - Appends one dword to the firmware FIS buffer (512 dwords)
+   * - 0x44
+     - FIS_SEND
+     - WO
+     - Queues the buffered FIS for transmission. The link adds SOF, CRC and
+       EOF.
+   * - 0x48
+     - FIS_STATUS
+     - RO
+     - [9:0] dwords buffered, [16] sending, [17] done, [19:18] result (0 R_OK,
+       1 R_ERR, 2 aborted, 3 DMAT)
+
+FIS_DATA and FIS_SEND answer with an error while a FIS is being sent, while
+recovery runs, when the buffer is full (FIS_DATA) or empty (FIS_SEND).
+Recovery empties the buffer and the command queue.
 
 Region 1, engine
 ----------------
@@ -1340,9 +1367,11 @@ through the command queue. An entry is 6 words.
    * - 1 to 5
      - FIS dwords 0 to 4 as received
 
-Firmware answers non-queued commands itself through the mailbox. For READ and
-WRITE FPDMA QUEUED it checks the tag, probes and allocates frames, schedules
-media jobs and posts a descriptor.
+Firmware answers commands it handles itself (IDENTIFY DEVICE, SET FEATURES,
+FLUSH CACHE EXT, READ LOG EXT, refusals, and the Register Device-to-Host FIS
+that releases a queued command) by writing the FIS into the link's firmware FIS
+buffer. For READ and WRITE FPDMA QUEUED it checks the tag, probes and allocates
+frames, schedules media jobs and posts a descriptor to the engine.
 
 Mailbox
 -------
@@ -1361,7 +1390,7 @@ begins with a header word.
    * - 27:24
      - Epoch that firmware read with the command
    * - 23:21
-     - Type-specific
+     - Reserved, zero
    * - 20:16
      - Tag
    * - 15:0
@@ -1393,16 +1422,6 @@ begins with a header word.
      - FAIL_TAG
      - [7:0] ATA error register, [15:8] ATA status register
      - LBA[31:0] of the failing sector, then [15:0] LBA[47:32]
-   * - 5
-     - REGISTER_D2H
-     - [7:0] status, [15:8] error, and header bit 21 the I bit
-     - LBA[31:0], then [15:0] LBA[47:32] and [31:16] sector count. The engine
-       sends a Register Device-to-Host FIS with these fields.
-   * - 6
-     - PIO_IN
-     - [7:0] status for the PIO Setup FIS, [11:8] reserved
-     - 128 words (512 bytes). The engine sends a PIO Setup FIS and one Data
-       FIS.
 
 An extent word is [13:0] first frame and [20:14] run length minus one. An
 extent names 1 to 128 frames with consecutive numbers, each holding the next
@@ -1447,6 +1466,14 @@ source arrive in order. The order between sources is free.
      - 2
      - FIS refused
      - [7:0] FIS type, [8] bad CRC
+   * - link (0)
+     - 3
+     - command queued
+     - [15:0] sequence number of the entry
+   * - link (0)
+     - 4
+     - firmware FIS done
+     - [1:0] result, as in FIS_STATUS
    * - engine (1)
      - 0
      - tag done
@@ -1622,7 +1649,7 @@ Device-to-Host FIS with ERR set and ABRT in the error register.
        write cache is disabled.
    * - IDENTIFY DEVICE
      - ECh
-     - Firmware, PIO_IN
+     - Firmware, PIO Setup and Data FIS through FIS_DATA
    * - SET FEATURES
      - EFh
      - Firmware, then FEATURES register
@@ -1631,7 +1658,7 @@ Device-to-Host FIS with ERR set and ABRT in the error register.
      - Firmware completes it when no frame is dirty or writing
    * - READ LOG EXT
      - 2Fh
-     - Firmware, log 10h only, PIO_IN
+     - Firmware, log 10h only, PIO Setup and Data FIS through FIS_DATA
 
 IDENTIFY DEVICE
 ---------------
@@ -2061,9 +2088,44 @@ when one sector takes less than 5,310 cycles.
    * - Drain of 4,104 bytes and the side record to the slot
      - 1,030
      - 4 bytes per cycle from the page
-   * - Total
+   * - Total, estimate
      - 3,996
      - 44.4 us, 75 % of a sector
+
+The decoder smoke test (``tests/unit/rs_decoder/dev/run.sh``) measures the
+committed decoder from destination to done. The results below are from one run
+of it on the committed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Case
+     - Cycles
+     - Share of 5,310
+   * - Clean sector, a write bus grant every cycle
+     - 3,590
+     - 68 %
+   * - 304 corrections, a grant every cycle
+     - 4,246
+     - 80 %
+   * - Clean sector, a grant one cycle in four
+     - 4,547
+     - 86 %
+   * - 304 corrections, a grant one cycle in four
+     - 5,340
+     - 101 %
+
+The drain needs a grant every second cycle to run at the page rate, so the
+worst case depends on the write bus. At most three writers request at once in
+any traffic the link and the actuators allow, because the engine and a STAGE
+for host reads exclude each other, and a STAGE for a media write excludes that
+actuator's decoder. Round-robin then gives a draining decoder at least one
+grant in three cycles, and a sector with 304 corrections takes about
+4,246 + 513 = 4,759 cycles, 90 % of a sector. The case with one grant in four
+needs four writers at full demand, which this traffic never makes, and it has
+no margin. The buffer arbiter must therefore not add a fifth write client
+ahead of the decoders.
 
 The encoder reads each 64-bit buffer word once, in stream order, and encodes
 one byte per cycle with the 19 parity states in a ring of 19 x 32 registers
