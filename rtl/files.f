@@ -9,6 +9,7 @@ rtl/ctl/ctl_subsystem.sv
 rtl/ctl/reg_bridge.sv
 rtl/ctl/core_regs.sv
 rtl/link/sata_pkg.sv
+rtl/link/link_skid.sv
 rtl/link/sata_rx.sv
 rtl/link/sata_tx.sv
 rtl/link/link_oob.sv

@@ -8,6 +8,7 @@ module link_oob (
   input  logic       comreset,
   input  logic       comwake,
   input  logic       phy_ready,
+  input  logic       request_cominit,
 
   output logic       phy_reset_n,
   output logic       send_cominit,
@@ -52,6 +53,11 @@ module link_oob (
         state <= O_WAIT_COMRESET_END;
         send_cominit <= 1'b0;
         send_comwake <= 1'b0;
+      end else if (request_cominit && state != O_RESET) begin
+        state <= O_COMINIT;
+        send_cominit <= 1'b1;
+        send_comwake <= 1'b0;
+        count <= '0;
       end else begin
         case (state)
           O_RESET: begin

@@ -39,7 +39,8 @@ module link_recovery
   // event pulses
   output logic        announce_abort,
   output logic        announce_recovered,
-  output logic        announce_signature
+  output logic        announce_signature,
+  output logic        request_cominit
 );
 
   // detection
@@ -50,6 +51,7 @@ module link_recovery
   logic served;
   logic trigger;
   logic [2:0] trigger_cause;
+  logic link_trigger;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -77,6 +79,15 @@ module link_recovery
       trigger = 1'b0;
       trigger_cause = 3'd0;
     end
+  end
+
+  // A control reset leaves the line alone: the abort covers the tags, and
+  // COMINIT makes the host reset the link and ask for a new signature.
+  assign link_trigger = trigger && trigger_cause != 3'd3;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) request_cominit <= 1'b0;
+    else request_cominit <= trigger && trigger_cause == 3'd3;
   end
 
   // abort handshake with the engine
@@ -179,7 +190,7 @@ module link_recovery
       announce_signature <= 1'b0;
 
       // cycles from the later of detection and PHY ready to the SOF
-      if (trigger) begin
+      if (link_trigger) begin
         timing_signature <= 1'b1;
         signature_time <= '0;
       end else if (timing_signature) begin
@@ -188,7 +199,7 @@ module link_recovery
         else if (signature_time != '1) signature_time <= signature_time + 1'b1;
       end
 
-      if (trigger) begin
+      if (link_trigger) begin
         link_state <= S_FLUSH;
         flush <= 1'b1;
         signature_req <= 1'b0;

@@ -150,6 +150,9 @@ module sata_link
   logic        rx_fifo_wr_ready;
   logic [9:0]  rx_fifo_wr_level;
   logic [9:0]  rx_fifo_rd_level;
+  logic        rx_fifo_out_valid;
+  logic [35:0] rx_fifo_out_data;
+  logic        rx_fifo_out_ready;
   logic        rx_fifo_rd_valid;
   logic [35:0] rx_fifo_rd_data;
   logic        rx_fifo_rd_ready;
@@ -159,8 +162,15 @@ module sata_link
     .wr_valid(rx_fifo_wr_valid), .wr_data(rx_fifo_wr_data), .wr_ready(rx_fifo_wr_ready),
     .wr_level(rx_fifo_wr_level), .wr_flushing(rx_fifo_wr_flushing),
     .rd_clk(clk_core), .rd_rst(rst_core || flush),
-    .rd_valid(rx_fifo_rd_valid), .rd_data(rx_fifo_rd_data), .rd_ready(rx_fifo_rd_ready),
+    .rd_valid(rx_fifo_out_valid), .rd_data(rx_fifo_out_data), .rd_ready(rx_fifo_out_ready),
     .rd_level(rx_fifo_rd_level), .rd_flushing(rx_fifo_rd_flushing)
+  );
+
+  // the EBR output is slow, so its head is registered before use
+  link_skid #(.WIDTH(36)) u_rx_skid (
+    .clk(clk_core), .rst(rst_core), .clear(rx_fifo_rd_flushing),
+    .in_valid(rx_fifo_out_valid), .in_data(rx_fifo_out_data), .in_ready(rx_fifo_out_ready),
+    .out_valid(rx_fifo_rd_valid), .out_data(rx_fifo_rd_data), .out_ready(rx_fifo_rd_ready)
   );
 
   // transmit FIFO, core90 to tx75
@@ -169,6 +179,9 @@ module sata_link
   logic        tx_fifo_wr_ready;
   logic [9:0]  tx_fifo_wr_level;
   logic [9:0]  tx_fifo_rd_level;
+  logic        tx_fifo_out_valid;
+  logic [35:0] tx_fifo_out_data;
+  logic        tx_fifo_out_ready;
   logic        tx_fifo_rd_valid;
   logic [35:0] tx_fifo_rd_data;
   logic        tx_fifo_rd_ready;
@@ -178,8 +191,14 @@ module sata_link
     .wr_valid(tx_fifo_wr_valid), .wr_data(tx_fifo_wr_data), .wr_ready(tx_fifo_wr_ready),
     .wr_level(tx_fifo_wr_level), .wr_flushing(tx_fifo_wr_flushing),
     .rd_clk(clk_tx), .rd_rst(rst_tx),
-    .rd_valid(tx_fifo_rd_valid), .rd_data(tx_fifo_rd_data), .rd_ready(tx_fifo_rd_ready),
+    .rd_valid(tx_fifo_out_valid), .rd_data(tx_fifo_out_data), .rd_ready(tx_fifo_out_ready),
     .rd_level(tx_fifo_rd_level), .rd_flushing(tx_fifo_rd_flushing)
+  );
+
+  link_skid #(.WIDTH(36)) u_tx_skid (
+    .clk(clk_tx), .rst(rst_tx), .clear(tx_fifo_rd_flushing),
+    .in_valid(tx_fifo_out_valid), .in_data(tx_fifo_out_data), .in_ready(tx_fifo_out_ready),
+    .out_valid(tx_fifo_rd_valid), .out_data(tx_fifo_rd_data), .out_ready(tx_fifo_rd_ready)
   );
 
   // line state FIFO, rx75 to tx75
@@ -270,6 +289,7 @@ module sata_link
 
   // out-of-band sequence, core90
   logic [2:0] oob_state;
+  logic       request_cominit;
 
   link_oob u_oob (
     .clk          (clk_core),
@@ -277,6 +297,7 @@ module sata_link
     .comreset     (comreset_core),
     .comwake      (comwake_core),
     .phy_ready    (phy_ready_core),
+    .request_cominit (request_cominit),
     .phy_reset_n  (phy_reset_n),
     .send_cominit (phy_send_cominit),
     .send_comwake (phy_send_comwake),
@@ -323,7 +344,8 @@ module sata_link
     .signature_time     (signature_time),
     .announce_abort     (announce_abort),
     .announce_recovered (announce_recovered),
-    .announce_signature (announce_signature)
+    .announce_signature (announce_signature),
+    .request_cominit    (request_cominit)
   );
 
   // transport, command queue and registers, core90

@@ -82,7 +82,6 @@ module sata_tx
 
   assign line_now = line_valid ? rx_line_t'(line_data[4:0]) : rx_line;
   assign verdict_now = line_valid ? line_data[5] : rx_verdict;
-  assign line_ready = step && !align_slot && line_valid;
 
   // transmit source: the FIFO, or the replay copy of a short FIS
   logic [31:0] replay [REPLAY_DWORDS];
@@ -320,10 +319,67 @@ module sata_tx
     end
   end
 
+  // decision registers, loaded in the first cycle of each dword and applied
+  // in the second, so that the decision and the dword build get a cycle each
+  link_state_t d_state;
+  send_kind_t  d_kind;
+  logic [31:0] d_primitive;
+  logic        d_start;
+  logic        d_take;
+  logic        d_finish;
+  tx_result_t  d_result;
+  logic        d_cut;
+  logic        d_dmat;
+  logic        d_line_take;
+  rx_line_t    d_line;
+  logic        d_verdict;
+  logic [31:0] d_data;
+  logic        d_last;
+  logic        d_mark;
+  logic        d_capture;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      d_state <= L_NOCOMM;
+      d_kind <= SEND_PRIMITIVE;
+      d_primitive <= PRIM_ALIGN;
+      d_start <= 1'b0;
+      d_take <= 1'b0;
+      d_finish <= 1'b0;
+      d_result <= TX_OK;
+      d_cut <= 1'b0;
+      d_dmat <= 1'b0;
+      d_line_take <= 1'b0;
+      d_line <= RX_NONE;
+      d_verdict <= 1'b0;
+      d_data <= '0;
+      d_last <= 1'b0;
+      d_mark <= 1'b0;
+      d_capture <= 1'b0;
+    end else if (!phase) begin
+      d_state <= next_state;
+      d_kind <= send_kind;
+      d_primitive <= chosen_primitive;
+      d_start <= start_fis;
+      d_take <= take;
+      d_finish <= finish;
+      d_result <= result;
+      d_cut <= cut;
+      d_dmat <= dmat_seen;
+      d_line_take <= line_valid;
+      d_line <= line_now;
+      d_verdict <= verdict_now;
+      d_data <= source_data;
+      d_last <= source_last;
+      d_mark <= replay_pending ? signature_mark : fifo_data[34];
+      d_capture <= fifo_data[7:0] != FIS_DATA;
+    end
+  end
+
   // retry of a short FIS after R_ERR or SYNC, while the line is up
   logic retry;
 
-  assign retry = finish && (result == TX_R_ERR || result == TX_ABORTED) && phy_ready &&
+  assign retry = d_finish && (d_result == TX_R_ERR || d_result == TX_ABORTED) && phy_ready &&
                  !line_flushing && !fifo_flushing && capturing && !capture_overflow &&
                  tries != 2'(RETRIES);
 
@@ -334,8 +390,8 @@ module sata_tx
   logic        cont_sent;
   logic        cont_allowed;
 
-  assign cont_allowed = !(next_state inside {L_SEND_SOF, L_SEND_DATA, L_SEND_HOLD, L_RCVR_HOLD,
-                                             L_SEND_CRC, L_SEND_EOF});
+  assign cont_allowed = !(d_state inside {L_SEND_SOF, L_SEND_DATA, L_SEND_HOLD, L_RCVR_HOLD,
+                                          L_SEND_CRC, L_SEND_EOF});
 
   // dword to send
   logic [31:0] dword_out;
@@ -415,17 +471,17 @@ module sata_tx
           repeat_count <= '0;
           cont_sent <= 1'b0;
         end else begin
-          state <= next_state;
-          if (line_valid) rx_line <= rx_line_t'(line_data[4:0]);
+          state <= d_state;
+          if (d_line_take) rx_line <= d_line;
 
           // link up once SYNC is seen with the PHY ready
           if (!phy_ready || line_flushing) sync_seen <= 1'b0;
-          else if (line_now == RX_SYNC) sync_seen <= 1'b1;
+          else if (d_line == RX_SYNC) sync_seen <= 1'b1;
 
-          if (state inside {L_RCV_DATA, L_HOLD, L_RCV_HOLD} && line_now == RX_EOF) rx_verdict <= verdict_now;
+          if (state inside {L_RCV_DATA, L_HOLD, L_RCV_HOLD} && d_line == RX_EOF) rx_verdict <= d_verdict;
 
           // start of a FIS
-          if (start_fis) begin
+          if (d_start) begin
             crc <= CRC_SEED;
             scrambler <= SCRAMBLE_SEED;
             sent_last <= 1'b0;
@@ -436,28 +492,28 @@ module sata_tx
               replay_pending <= 1'b0;
             end else begin
               replaying <= 1'b0;
-              signature_mark <= fifo_data[34];
-              capturing <= fifo_data[7:0] != FIS_DATA;
+              signature_mark <= d_mark;
+              capturing <= d_capture;
               capture_overflow <= 1'b0;
               replay_count <= '0;
               tries <= '0;
             end
-            if (replay_pending ? signature_mark : fifo_data[34]) begin
+            if (d_mark) begin
               report_valid <= report_ready;
               report_data <= {REPORT_SIG_SOF, TX_OK};
             end
           end
 
           // FIS dword
-          if (take) begin
-            crc <= crc_next(crc, source_data);
+          if (d_take) begin
+            crc <= crc_next(crc, d_data);
             scrambler <= scramble_step(scrambler);
-            sent_last <= source_last;
+            sent_last <= d_last;
             if (replaying) begin
               replay_index <= replay_index + 1'b1;
             end else if (capturing) begin
               if (replay_count != 4'(REPLAY_DWORDS)) begin
-                replay[replay_count[2:0]] <= source_data;
+                replay[replay_count[2:0]] <= d_data;
                 replay_count <= replay_count + 1'b1;
               end else begin
                 capture_overflow <= 1'b1;
@@ -465,23 +521,23 @@ module sata_tx
             end
           end
 
-          if (send_kind == SEND_FIS_CRC) scrambler <= scramble_step(scrambler);
+          if (d_kind == SEND_FIS_CRC) scrambler <= scramble_step(scrambler);
 
           // DMAT ends the FIS early, the rest is dropped
-          if (dmat_seen) begin
+          if (d_dmat) begin
             truncated <= 1'b1;
             if (!replaying) draining <= 1'b1;
             capturing <= 1'b0;
           end
 
           // end of a FIS: report it or send it again
-          if (finish) begin
-            if (cut && !sent_last && !replaying) draining <= 1'b1;
+          if (d_finish) begin
+            if (d_cut && !sent_last && !replaying) draining <= 1'b1;
             if (retry) begin
               tries <= tries + 1'b1;
               replay_pending <= 1'b1;
               replaying <= 1'b0;
-              if (result == TX_R_ERR) begin
+              if (d_result == TX_R_ERR) begin
                 report_valid <= report_ready;
                 report_data <= {REPORT_R_ERR_RETRY, TX_R_ERR};
               end
@@ -491,14 +547,14 @@ module sata_tx
               capturing <= 1'b0;
               tries <= '0;
               report_valid <= report_ready;
-              report_data <= {REPORT_END, result};
+              report_data <= {REPORT_END, d_result};
             end
           end
 
-          // choose the dword
-          case (send_kind)
+          // build the dword
+          case (d_kind)
             SEND_FIS_DATA: begin
-              dword_out <= source_data ^ scramble_mask(scrambler);
+              dword_out <= d_data ^ scramble_mask(scrambler);
               dword_is_primitive <= 1'b0;
               last_primitive <= '0;
               repeat_count <= '0;
@@ -512,7 +568,7 @@ module sata_tx
               cont_sent <= 1'b0;
             end
             default: begin
-              if (chosen_primitive == last_primitive && cont_allowed && repeat_count == 2'd2) begin
+              if (d_primitive == last_primitive && cont_allowed && repeat_count == 2'd2) begin
                 if (!cont_sent) begin
                   dword_out <= PRIM_CONT;
                   dword_is_primitive <= 1'b1;
@@ -523,12 +579,12 @@ module sata_tx
                   filler <= scramble_step(filler);
                 end
               end else begin
-                dword_out <= chosen_primitive;
+                dword_out <= d_primitive;
                 dword_is_primitive <= 1'b1;
-                if (chosen_primitive == last_primitive && repeat_count != 2'd2) repeat_count <= repeat_count + 1'b1;
-                else if (chosen_primitive != last_primitive) repeat_count <= 2'd1;
-                if (chosen_primitive != last_primitive) cont_sent <= 1'b0;
-                last_primitive <= chosen_primitive;
+                if (d_primitive == last_primitive && repeat_count != 2'd2) repeat_count <= repeat_count + 1'b1;
+                else if (d_primitive != last_primitive) repeat_count <= 2'd1;
+                if (d_primitive != last_primitive) cont_sent <= 1'b0;
+                last_primitive <= d_primitive;
               end
             end
           endcase
@@ -538,7 +594,8 @@ module sata_tx
   end
 
   // FIFO pops: one FIS dword per step, or the drain
-  assign fifo_ready = (step && !align_slot && take && !replaying) || (draining && fifo_valid);
+  assign fifo_ready = (step && !align_slot && d_take && !replaying) || (draining && fifo_valid);
+  assign line_ready = step && !align_slot && d_line_take;
 
   // halves of the dword, low half first
   assign tx_word = phase ? dword_out[31:16] : dword_out[15:0];

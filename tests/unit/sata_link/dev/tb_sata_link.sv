@@ -1,0 +1,837 @@
+// Link smoke testbench
+
+`timescale 1ns / 1ps
+
+module tb_sata_link;
+  import hdc_pkg::*;
+  import sata_pkg::*;
+
+  // clocks: the host runs 0.2 % faster than the device transmit clock
+  logic clk_tx = 1'b0;
+  logic clk_rx = 1'b0;
+  logic clk_core = 1'b0;
+
+  always #6.667 clk_tx = !clk_tx;
+  always #6.653 clk_rx = !clk_rx;
+  always #5.556 clk_core = !clk_core;
+
+  logic rst_tx = 1'b1;
+  logic rst_rx = 1'b1;
+  logic rst_core = 1'b1;
+  logic ctl_reset = 1'b1;
+  logic rx_clock_lost = 1'b0;
+
+  // PHY pins
+  logic [15:0] phy_tx_data;
+  logic [1:0]  phy_tx_k;
+  logic [15:0] phy_rx_data = '0;
+  logic [1:0]  phy_rx_k = '0;
+  logic        phy_reset_n;
+  logic        phy_ready = 1'b0;
+  logic        phy_comreset = 1'b0;
+  logic        phy_comwake = 1'b0;
+  logic        phy_send_cominit;
+  logic        phy_send_comwake;
+
+  // register port, events, engine
+  logic        reg_valid = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic        reg_error;
+  logic [31:0] reg_rdata;
+  logic        event_valid;
+  logic [31:0] event_data;
+  logic        h2d_valid;
+  logic [31:0] h2d_data;
+  logic        h2d_last;
+  logic        h2d_good;
+  logic        h2d_ready = 1'b0;
+  logic        d2h_valid = 1'b0;
+  logic [31:0] d2h_data = '0;
+  logic        d2h_last = 1'b0;
+  logic        d2h_ready;
+  logic        d2h_done;
+  logic        d2h_ok;
+  logic        abort_req;
+  logic        abort_done = 1'b0;
+  logic [EPOCH_BITS-1:0] epoch;
+
+  sata_link dut (
+    .clk_tx, .rst_tx, .phy_tx_data, .phy_tx_k,
+    .clk_rx, .rst_rx, .phy_rx_data, .phy_rx_k,
+    .phy_reset_n, .phy_ready, .phy_comreset, .phy_comwake, .phy_rx_idle(1'b0),
+    .phy_send_cominit, .phy_send_comwake,
+    .clk_core, .rst_core, .rx_clock_lost, .ctl_reset,
+    .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_error, .reg_rdata,
+    .event_valid, .event_data, .event_ready(1'b1),
+    .h2d_valid, .h2d_data, .h2d_last, .h2d_good, .h2d_ready,
+    .d2h_valid, .d2h_data, .d2h_last, .d2h_ready, .d2h_done, .d2h_ok,
+    .abort_req, .abort_done, .epoch
+  );
+
+  int errors = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (!condition) begin
+      errors++;
+      $display("  FAIL %s (t=%0t)", what, $time);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // host receive side, on the device transmit clock
+
+  typedef enum int {
+    D_NONE, D_ALIGN, D_CONT, D_SYNC, D_X_RDY, D_R_RDY, D_SOF, D_EOF, D_HOLD, D_HOLDA, D_WTRM,
+    D_R_IP, D_R_OK, D_R_ERR, D_DMAT, D_PMNAK, D_OTHER
+  } dev_line_t;
+
+  function automatic dev_line_t decode(input logic [31:0] value);
+    case (value)
+      PRIM_ALIGN: return D_ALIGN;
+      PRIM_CONT:  return D_CONT;
+      PRIM_SYNC:  return D_SYNC;
+      PRIM_X_RDY: return D_X_RDY;
+      PRIM_R_RDY: return D_R_RDY;
+      PRIM_SOF:   return D_SOF;
+      PRIM_EOF:   return D_EOF;
+      PRIM_HOLD:  return D_HOLD;
+      PRIM_HOLDA: return D_HOLDA;
+      PRIM_WTRM:  return D_WTRM;
+      PRIM_R_IP:  return D_R_IP;
+      PRIM_R_OK:  return D_R_OK;
+      PRIM_R_ERR: return D_R_ERR;
+      PRIM_DMAT:  return D_DMAT;
+      PRIM_PMNAK: return D_PMNAK;
+      default:    return D_OTHER;
+    endcase
+  endfunction
+
+  dev_line_t   dev_line = D_NONE;
+  logic        dev_cont = 1'b0;
+  logic        dev_in_frame = 1'b0;
+  logic        dev_frame_end = 1'b0;
+  logic        dev_frame_good = 1'b0;
+  logic [15:0] dev_descrambler;
+  logic [31:0] dev_crc;
+  logic [31:0] dev_frame [$];
+  int          dev_align_gap = 0;
+  int          dev_max_gap = 0;
+  int          dev_cont_count = 0;
+  int          dev_hold_count = 0;
+
+  typedef logic [31:0] fis_t [$];
+  fis_t        dev_fises [$];
+  bit          dev_fis_good [$];
+
+  logic [15:0] low_word;
+  logic        low_k;
+  logic        have_low = 1'b0;
+  logic        host_holding = 1'b0;
+  int          hold_dwords = 0;
+  int          hold_overrun = 0;
+
+  task automatic device_dword(input logic [31:0] value, input logic is_primitive);
+    dev_line_t code;
+    if (!(is_primitive && value == PRIM_ALIGN) && phy_ready) begin
+      dev_align_gap++;
+      if (dev_align_gap > dev_max_gap) dev_max_gap = dev_align_gap;
+    end
+    if (is_primitive) begin
+      code = decode(value);
+      if (code == D_ALIGN) begin
+        dev_align_gap = 0;
+        return;
+      end
+      if (code == D_CONT) begin
+        dev_cont = 1'b1;
+        dev_cont_count++;
+        return;
+      end
+      dev_cont = 1'b0;
+      dev_line = code;
+      if (code == D_HOLD) dev_hold_count++;
+      if (code == D_SOF) begin
+        dev_in_frame = 1'b1;
+        dev_descrambler = SCRAMBLE_SEED;
+        dev_crc = CRC_SEED;
+        dev_frame.delete();
+      end else if (code == D_EOF && dev_in_frame) begin
+        dev_in_frame = 1'b0;
+        dev_frame_good = dev_crc == 32'd0 && dev_frame.size() > 0;
+        if (dev_frame.size() > 0) void'(dev_frame.pop_back());
+        dev_fises.push_back(dev_frame);
+        dev_fis_good.push_back(dev_frame_good);
+        dev_frame_end = 1'b1;
+      end
+    end else if (!dev_cont && dev_in_frame) begin
+      logic [31:0] plain;
+      plain = value ^ scramble_mask(dev_descrambler);
+      dev_descrambler = scramble_step(dev_descrambler);
+      dev_crc = crc_next(dev_crc, plain);
+      dev_frame.push_back(plain);
+      if (host_holding && hold_dwords > 24) hold_overrun++;
+    end
+  endtask
+
+  always @(posedge clk_tx) begin
+    if (phy_tx_k[0]) begin
+      low_word <= phy_tx_data;
+      low_k <= 1'b1;
+      have_low <= 1'b1;
+      check(phy_tx_k[1] == 1'b0, "K flag only on byte 0");
+    end else if (have_low) begin
+      have_low <= 1'b0;
+      device_dword({phy_tx_data, low_word}, low_k);
+    end else begin
+      low_word <= phy_tx_data;
+      low_k <= 1'b0;
+      have_low <= 1'b1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // host transmit side and link state machine, on the recovered clock
+
+  typedef enum int {
+    H_IDLE, H_X_RDY, H_SOF, H_DATA, H_CRC, H_EOF, H_WTRM, H_R_RDY, H_R_IP, H_END
+  } host_state_t;
+
+  host_state_t host_state = H_IDLE;
+  fis_t        host_queue [$];
+  bit          host_bad_crc [$];
+  fis_t        host_fis;
+  bit          host_corrupt;
+  int          host_index;
+  logic [15:0] host_scrambler;
+  logic [31:0] host_crc;
+  logic [31:0] host_dword = PRIM_ALIGN;
+  logic        host_is_primitive = 1'b1;
+  logic        host_phase = 1'b0;
+  int          host_align = 0;
+  logic [31:0] host_last_primitive = '0;
+  int          host_repeat = 0;
+  string       host_result = "";
+  int          host_results = 0;
+  int          collisions = 0;
+  int          force_r_err = 0;
+  bit          host_answer_bad;
+  bit          stress = 1'b0;
+  bit          use_cont = 1'b1;
+  int          host_sent_hold = 0;
+
+  function automatic logic [31:0] host_primitive(input logic [31:0] value, input bit allow_cont,
+                                                 output logic is_primitive);
+    is_primitive = 1'b1;
+    if (value == host_last_primitive && allow_cont && use_cont) begin
+      host_repeat++;
+      if (host_repeat == 3) return PRIM_CONT;
+      if (host_repeat > 3) begin
+        is_primitive = 1'b0;
+        return $urandom;
+      end
+      return value;
+    end
+    host_last_primitive = value;
+    host_repeat = 1;
+    return value;
+  endfunction
+
+  task automatic host_step();
+    logic [31:0] value;
+    logic        is_primitive;
+    value = PRIM_SYNC;
+    is_primitive = 1'b1;
+
+    if (host_align >= 254) begin
+      host_dword = PRIM_ALIGN;
+      host_is_primitive = 1'b1;
+      host_align = (host_align == 255) ? 0 : host_align + 1;
+      host_repeat = 0;
+      return;
+    end
+    host_align++;
+
+    case (host_state)
+      H_IDLE: begin
+        host_holding = 1'b0;
+        if (dev_line == D_X_RDY) begin
+          host_state = H_R_RDY;
+          value = PRIM_R_RDY;
+        end else if (host_queue.size() != 0 && dev_line == D_SYNC) begin
+          host_state = H_X_RDY;
+          value = PRIM_X_RDY;
+        end
+        value = host_primitive(value, 1'b1, is_primitive);
+      end
+      H_X_RDY: begin
+        if (dev_line == D_R_RDY) begin
+          host_fis = host_queue.pop_front();
+          host_corrupt = host_bad_crc.pop_front();
+          host_state = H_DATA;
+          host_index = 0;
+          host_scrambler = SCRAMBLE_SEED;
+          host_crc = CRC_SEED;
+          value = PRIM_SOF;
+        end else if (dev_line == D_X_RDY) begin
+          // the host backs off as the standard requires
+          collisions++;
+          host_state = H_R_RDY;
+          value = host_primitive(PRIM_R_RDY, 1'b1, is_primitive);
+        end else begin
+          value = host_primitive(PRIM_X_RDY, 1'b1, is_primitive);
+        end
+      end
+      H_DATA: begin
+        if (dev_line == D_SYNC) begin
+          host_state = H_IDLE;
+          host_result = "aborted";
+          host_results++;
+        end else if (dev_line == D_HOLD) begin
+          value = PRIM_HOLDA;
+        end else if (stress && ($urandom % 16) == 0) begin
+          value = PRIM_HOLD;
+          host_sent_hold++;
+        end else begin
+          is_primitive = 1'b0;
+          value = host_fis[host_index] ^ scramble_mask(host_scrambler);
+          host_scrambler = scramble_step(host_scrambler);
+          host_crc = crc_next(host_crc, host_fis[host_index]);
+          host_index++;
+          if (host_index == host_fis.size()) host_state = H_CRC;
+        end
+        if (is_primitive) host_last_primitive = value;
+      end
+      H_CRC: begin
+        is_primitive = 1'b0;
+        value = (host_corrupt ? ~host_crc : host_crc) ^ scramble_mask(host_scrambler);
+        host_state = H_EOF;
+      end
+      H_EOF: begin
+        value = PRIM_EOF;
+        host_state = H_WTRM;
+        host_last_primitive = value;
+      end
+      H_WTRM: begin
+        if (dev_line == D_R_OK || dev_line == D_R_ERR || dev_line == D_SYNC) begin
+          host_result = dev_line == D_R_OK ? "ok" : dev_line == D_R_ERR ? "error" : "aborted";
+          host_results++;
+          host_state = H_IDLE;
+          value = host_primitive(PRIM_SYNC, 1'b1, is_primitive);
+        end else begin
+          value = host_primitive(PRIM_WTRM, 1'b1, is_primitive);
+        end
+      end
+      H_R_RDY: begin
+        if (dev_in_frame || dev_frame_end) begin
+          host_state = H_R_IP;
+          value = PRIM_R_IP;
+        end else if (dev_line != D_X_RDY) begin
+          host_state = H_IDLE;
+        end else begin
+          value = host_primitive(PRIM_R_RDY, 1'b1, is_primitive);
+        end
+      end
+      H_R_IP: begin
+        if (dev_frame_end) begin
+          dev_frame_end = 1'b0;
+          host_holding = 1'b0;
+          host_answer_bad = !dev_frame_good || force_r_err > 0;
+          if (force_r_err > 0) force_r_err--;
+          host_state = H_END;
+          value = host_answer_bad ? PRIM_R_ERR : PRIM_R_OK;
+        end else if (dev_line == D_SYNC) begin
+          host_holding = 1'b0;
+          host_state = H_IDLE;
+        end else if (stress && (host_holding ? ($urandom % 8) != 0 : ($urandom % 64) == 0)) begin
+          if (!host_holding) hold_dwords = 0;
+          host_holding = 1'b1;
+          hold_dwords++;
+          value = host_primitive(PRIM_HOLD, 1'b1, is_primitive);
+        end else begin
+          host_holding = 1'b0;
+          value = host_primitive(dev_line == D_HOLD ? PRIM_HOLDA : PRIM_R_IP, 1'b1, is_primitive);
+        end
+      end
+      H_END: begin
+        if (dev_line == D_SYNC) begin
+          host_state = H_IDLE;
+        end else begin
+          value = host_primitive(host_answer_bad ? PRIM_R_ERR : PRIM_R_OK, 1'b1, is_primitive);
+        end
+      end
+      default: host_state = H_IDLE;
+    endcase
+
+    host_dword = value;
+    host_is_primitive = is_primitive;
+  endtask
+
+  always @(posedge clk_rx) begin
+    if (!host_phase) begin
+      if (phy_ready) host_step();
+      else begin
+        host_dword = PRIM_ALIGN;
+        host_is_primitive = 1'b1;
+      end
+      phy_rx_data <= host_dword[15:0];
+      phy_rx_k <= {1'b0, host_is_primitive};
+    end else begin
+      phy_rx_data <= host_dword[31:16];
+      phy_rx_k <= 2'b00;
+    end
+    host_phase <= !host_phase;
+  end
+
+  // ------------------------------------------------------------------
+  // engine model
+
+  fis_t  h2d_fises [$];
+  bit    h2d_good_list [$];
+  fis_t  h2d_current;
+  fis_t  d2h_queue [$];
+  int    d2h_index = 0;
+  int    d2h_results [$];
+  int    h2d_ready_percent = 100;
+  int    abort_delay = 2000;
+  int    abort_count = 0;
+  int    aborts_seen = 0;
+  int    d2h_gap_percent = 0;
+  int    d2h_done_count = 0;
+
+  always @(posedge clk_core) begin
+    h2d_ready <= ($urandom % 100) < h2d_ready_percent;
+    if (h2d_valid && h2d_ready) begin
+      h2d_current.push_back(h2d_data);
+      if (h2d_last) begin
+        h2d_fises.push_back(h2d_current);
+        h2d_good_list.push_back(h2d_good);
+        h2d_current.delete();
+      end
+    end
+
+    // d2h source, with gaps
+    if (d2h_valid && d2h_ready) begin
+      d2h_index++;
+      if (d2h_last) begin
+        void'(d2h_queue.pop_front());
+        d2h_index = 0;
+      end
+    end
+    if (abort_req) begin
+      d2h_queue.delete();
+      d2h_index = 0;
+      h2d_current.delete();
+    end
+    if (d2h_queue.size() != 0 && ($urandom % 100) >= d2h_gap_percent) begin
+      d2h_valid <= 1'b1;
+      d2h_data <= d2h_queue[0][d2h_index];
+      d2h_last <= d2h_index == d2h_queue[0].size() - 1;
+    end else begin
+      d2h_valid <= 1'b0;
+    end
+    if (d2h_done) begin
+      d2h_results.push_back(d2h_ok);
+      d2h_done_count++;
+    end
+
+    // abort handshake, four-phase
+    if (abort_req && !abort_done) begin
+      if (abort_count == 0) aborts_seen++;
+      abort_count++;
+      if (abort_count >= abort_delay) abort_done <= 1'b1;
+    end else if (!abort_req) begin
+      abort_done <= 1'b0;
+      abort_count = 0;
+    end
+  end
+
+  // events
+  logic [31:0] events [$];
+
+  always @(posedge clk_core) begin
+    if (event_valid) events.push_back(event_data);
+  end
+
+  function automatic bit event_seen(input logic [31:0] mask, input logic [31:0] value);
+    foreach (events[i]) if ((events[i] & mask) == value) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // firmware model
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit error);
+    int wait_cycles;
+    @(posedge clk_core);
+    reg_valid <= 1'b1;
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    @(posedge clk_core);
+    reg_valid <= 1'b0;
+    wait_cycles = 0;
+    while (!reg_ack) begin
+      @(posedge clk_core);
+      wait_cycles++;
+      if (wait_cycles > 16) begin
+        check(0, "register answer within 16 cycles");
+        break;
+      end
+    end
+    rdata = reg_rdata;
+    error = reg_error;
+    @(posedge clk_core);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
+    bit error;
+    reg_access(1'b0, address, 32'd0, value, error);
+    check(!error, $sformatf("read of %h answered", address));
+  endtask
+
+  task automatic reg_write_ok(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+    bit error;
+    reg_access(1'b1, address, value, ignored, error);
+    check(!error, $sformatf("write of %h answered", address));
+  endtask
+
+  // ------------------------------------------------------------------
+  // PHY out-of-band model
+
+  task automatic phy_bring_up();
+    wait (phy_send_cominit);
+    wait (!phy_send_cominit);
+    #500;
+    phy_comwake = 1'b1;
+    #300;
+    phy_comwake = 1'b0;
+    wait (phy_send_comwake);
+    #1000;
+    phy_ready = 1'b1;
+  endtask
+
+  task automatic wait_host_results(input int count, input int timeout_ns);
+    int start;
+    int waited;
+    start = host_results;
+    waited = 0;
+    while (host_results < start + count && waited < timeout_ns) begin
+      #100;
+      waited += 100;
+    end
+  endtask
+
+  task automatic wait_dev_fises(input int count, input int timeout_ns);
+    int waited;
+    waited = 0;
+    while (dev_fises.size() < count && waited < timeout_ns) begin
+      #100;
+      waited += 100;
+    end
+  endtask
+
+  // the standard's worked example: WRITE SECTORS, LBA 234567h, 2 sectors
+  function automatic fis_t command_fis();
+    fis_t fis;
+    fis.push_back(32'h00308027);
+    fis.push_back(32'hE1234567);
+    fis.push_back(32'h0);
+    fis.push_back(32'h2);
+    fis.push_back(32'h0);
+    return fis;
+  endfunction
+
+  function automatic fis_t data_fis(input int dwords, input int seed);
+    fis_t fis;
+    fis.push_back(32'h0000_0046);
+    for (int i = 0; i < dwords; i++) fis.push_back(32'(seed * 65536 + i) ^ 32'hA5A5_0000);
+    return fis;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // test sequence
+
+  logic [31:0] value;
+  bit          error;
+  fis_t        fis;
+  time         t_detect;
+
+  initial begin
+    automatic logic [15:0] scrambler = SCRAMBLE_SEED;
+    automatic logic [31:0] crc = CRC_SEED;
+    automatic logic [31:0] scrambler_first [8] = '{32'hC2D2768D, 32'h1F26B368, 32'hA508436C,
+                                                    32'h3452D354, 32'h8A559502, 32'hBB1ABE1B,
+                                                    32'hFA56B73D, 32'h53F60B1B};
+    automatic logic [31:0] reg_fis [5] = '{32'h00308027, 32'hE1234567, 32'h0, 32'h2, 32'h0};
+    automatic logic [31:0] reg_crc [5] = '{32'h11E353FD, 32'h0F656DA7, 32'h3D14369C,
+                                           32'h92D0D681, 32'h319FFF6F};
+    automatic logic [31:0] reg_scrambled [6] = '{32'hC2E2F6AA, 32'hFE05F60F, 32'hA508436C,
+                                                 32'h3452D356, 32'h8A559502, 32'h8A854174};
+
+    // codec against the standard's worked examples
+    $display("codec: scrambler and CRC examples");
+    for (int i = 0; i < 8; i++) begin
+      check(scramble_mask(scrambler) == scrambler_first[i], $sformatf("scrambler dword %0d", i));
+      scrambler = scramble_step(scrambler);
+    end
+    scrambler = SCRAMBLE_SEED;
+    for (int i = 0; i < 5; i++) begin
+      crc = crc_next(crc, reg_fis[i]);
+      check(crc == reg_crc[i], $sformatf("CRC after dword %0d", i));
+      check((reg_fis[i] ^ scramble_mask(scrambler)) == reg_scrambled[i], $sformatf("scrambled dword %0d", i));
+      scrambler = scramble_step(scrambler);
+    end
+    check((crc ^ scramble_mask(scrambler)) == reg_scrambled[5], "scrambled CRC");
+    check(crc_next(crc, crc) == 32'd0, "CRC residue");
+
+    // power-up
+    $display("power-up: out-of-band sequence and signature");
+    #100;
+    rst_core = 1'b0;
+    ctl_reset = 1'b0;
+    #50;
+    rst_tx = 1'b0;
+    rst_rx = 1'b0;
+    phy_bring_up();
+    wait_dev_fises(1, 20000);
+    check(dev_fises.size() == 1, "signature received");
+    if (dev_fises.size() == 1) begin
+      fis = dev_fises.pop_front();
+      check(dev_fis_good.pop_front(), "signature CRC");
+      check(fis.size() == 5 && fis[0] == 32'h0150_0034 && fis[1] == 32'h1 && fis[2] == 0 &&
+            fis[3] == 32'h1 && fis[4] == 0, "signature content");
+    end
+    #2000;
+    reg_read(16'h0000, value);
+    check(value[2:0] == 3'b111, "PHY ready, link up and signature sent");
+    check(value[12] == 1'b0, "no recovery in progress");
+    reg_read(16'h0020, value);
+    $display("  SIGNATURE_TIME %0d cycles", value);
+    check(event_seen(32'hFF00_0000, 32'h5200_0000), "signature event");
+
+    // command from the host
+    $display("command: Register Host-to-Device FIS into the command queue");
+    fis.delete();
+    foreach (reg_fis[i]) fis.push_back(reg_fis[i]);
+    host_queue.push_back(fis);
+    host_bad_crc.push_back(1'b0);
+    wait_host_results(1, 20000);
+    check(host_result == "ok", "command answered R_OK");
+    #500;
+    reg_read(16'h0008, value);
+    check(value == 32'd6, "six words queued");
+    reg_read(16'h0004, value);
+    check(value == {4'd1, 4'd0, 8'd0, 16'd0}, "entry header");
+    for (int i = 0; i < 5; i++) begin
+      reg_read(16'h0004, value);
+      check(value == reg_fis[i], $sformatf("entry word %0d", i + 1));
+    end
+    reg_read(16'h0004, value);
+    check(value == 32'd0, "empty word");
+    check(event_seen(32'hFF00_0000, 32'h0300_0000), "command event");
+
+    // host-to-device Data FIS with flow control both ways
+    $display("receive: Data FIS of 8,192 bytes with HOLD from both sides");
+    stress = 1'b1;
+    h2d_ready_percent = 20;
+    host_queue.push_back(data_fis(2048, 1));
+    host_bad_crc.push_back(1'b0);
+    wait_host_results(1, 400000);
+    check(host_result == "ok", "Data FIS answered R_OK");
+    for (int i = 0; i < 500 && h2d_fises.size() == 0; i++) #100;
+    check(h2d_fises.size() == 1, "one payload at the engine");
+    if (h2d_fises.size() == 1) begin
+      fis = h2d_fises.pop_front();
+      check(h2d_good_list.pop_front(), "payload verdict good");
+      check(fis.size() == 2048, "payload length");
+      for (int i = 0; i < fis.size(); i++)
+        if (fis[i] != (32'(65536 + i) ^ 32'hA5A5_0000)) begin
+          check(0, $sformatf("payload word %0d", i));
+          break;
+        end
+    end
+    check(dev_hold_count > 0, "device sent HOLD");
+    $display("  device HOLDs %0d, host HOLDs %0d", dev_hold_count, host_sent_hold);
+
+    // bad CRC
+    $display("receive: Data FIS with a bad CRC");
+    h2d_ready_percent = 100;
+    host_queue.push_back(data_fis(100, 2));
+    host_bad_crc.push_back(1'b1);
+    wait_host_results(1, 50000);
+    check(host_result == "error", "bad CRC answered R_ERR");
+    #2000;
+    check(h2d_fises.size() == 1 && h2d_good_list[0] == 1'b0, "engine sees the bad verdict");
+    h2d_fises.delete();
+    h2d_good_list.delete();
+    reg_read(16'h0010, value);
+    check(value == 32'd1, "CRC_ERRORS counts it");
+    check(event_seen(32'hFF00_0100, 32'h0200_0100), "FIS refused event with bad CRC");
+
+    // device-to-host Data FIS from the engine, with gaps and host HOLD
+    $display("transmit: Data FIS from the engine with gaps and HOLD");
+    d2h_gap_percent = 40;
+    dev_fises.delete();
+    dev_fis_good.delete();
+    d2h_queue.push_back(data_fis(2048, 3));
+    wait_dev_fises(1, 400000);
+    #3000;
+    check(dev_fises.size() == 1, "host received the Data FIS");
+    if (dev_fises.size() == 1) begin
+      fis = dev_fises.pop_front();
+      check(dev_fis_good.pop_front(), "Data FIS CRC");
+      check(fis.size() == 2049 && fis[0] == 32'h46, "Data FIS length");
+      for (int i = 1; i < fis.size(); i++)
+        if (fis[i] != (32'(3 * 65536 + i - 1) ^ 32'hA5A5_0000)) begin
+          check(0, $sformatf("Data FIS word %0d", i));
+          break;
+        end
+    end
+    check(d2h_results.size() == 1 && d2h_results[0] == 1, "engine told d2h_ok");
+    d2h_results.delete();
+    check(hold_overrun == 0, "device stops within 24 dwords of HOLD");
+    stress = 1'b0;
+
+    // firmware FIS, refused twice
+    $display("transmit: firmware FIS sent again after R_ERR");
+    force_r_err = 2;
+    reg_write_ok(16'h0040, 32'h0040_0034);
+    for (int i = 0; i < 4; i++) reg_write_ok(16'h0040, 32'h0);
+    reg_write_ok(16'h0044, 32'h1);
+    wait_dev_fises(3, 50000);
+    #2000;
+    check(dev_fises.size() == 3, "three copies on the line");
+    dev_fises.delete();
+    dev_fis_good.delete();
+    reg_read(16'h0048, value);
+    check(value[16] == 1'b0 && value[17] == 1'b1 && value[19:18] == 2'd0, "firmware FIS ended OK");
+    reg_read(16'h0014, value);
+    check(value[31:16] == 16'd2, "two R_ERR received");
+
+    // X_RDY collision
+    $display("collision: host command against a Set Device Bits FIS");
+    fis.delete();
+    fis.push_back(32'h0000_40A1);
+    fis.push_back(32'h0000_0001);
+    host_queue.push_back(command_fis());
+    host_bad_crc.push_back(1'b0);
+    wait (host_state == H_X_RDY);
+    d2h_queue.push_back(fis);
+    wait_host_results(1, 50000);
+    #2000;
+    check(collisions > 0, "X_RDY collision happened");
+    check(dev_fises.size() == 1 && dev_fises[0].size() == 2, "host received the Set Device Bits FIS");
+    check(host_result == "ok", "host command delivered after the collision");
+    reg_read(16'h0008, value);
+    check(value == 32'd6, "command queued after the collision");
+    for (int i = 0; i < 6; i++) reg_read(16'h0004, value);
+    dev_fises.delete();
+    dev_fis_good.delete();
+    d2h_results.delete();
+
+    // register errors
+    $display("registers: errors");
+    reg_access(1'b0, 16'h0100, 0, value, error);
+    check(error, "unmapped address");
+    reg_access(1'b1, 16'h0000, 0, value, error);
+    check(error, "write to a read-only register");
+    reg_access(1'b0, 16'h0040, 0, value, error);
+    check(error, "read of a write-only register");
+
+    // receive reset in the middle of a host Data FIS
+    $display("reset: rx75 alone in the middle of a received Data FIS");
+    h2d_ready_percent = 100;
+    host_queue.push_back(data_fis(2048, 4));
+    host_bad_crc.push_back(1'b0);
+    wait (host_state == H_DATA && host_index > 600);
+    rst_rx = 1'b1;
+    #200;
+    @(posedge clk_rx);
+    rst_rx = 1'b0;
+    wait_host_results(1, 100000);
+    #3000;
+    check(host_result != "ok", "cut FIS not answered R_OK");
+    check(h2d_fises.size() == 1 && h2d_good_list[0] == 1'b0, "engine sees the cut FIS end bad");
+    h2d_fises.delete();
+    h2d_good_list.delete();
+    host_queue.push_back(command_fis());
+    host_bad_crc.push_back(1'b0);
+    wait_host_results(1, 50000);
+    check(host_result == "ok", "link works after the rx75 reset");
+    #1000;
+    reg_read(16'h0008, value);
+    check(value == 32'd6, "command queued after the rx75 reset");
+    for (int i = 0; i < 6; i++) reg_read(16'h0004, value);
+
+    // COMRESET in the middle of a device Data FIS
+    $display("recovery: COMRESET in the middle of a transmitted Data FIS");
+    d2h_gap_percent = 0;
+    events.delete();
+    d2h_queue.push_back(data_fis(2048, 5));
+    wait (dev_in_frame && dev_frame.size() > 300);
+    phy_ready = 1'b0;
+    phy_comreset = 1'b1;
+    t_detect = $time;
+    #1000;
+    phy_comreset = 1'b0;
+    check(abort_req, "abort requested");
+    check(epoch == 4'd1, "epoch advanced");
+    fork
+      phy_bring_up();
+    join_none
+    dev_fises.delete();
+    dev_fis_good.delete();
+    wait_dev_fises(1, 100000);
+    $display("  signature %0t ns after COMRESET", ($time - t_detect) / 1000);
+    check(dev_fises.size() == 1 && dev_fises[0].size() == 5 && dev_fises[0][0] == 32'h0150_0034,
+          "next FIS is the signature");
+    check(d2h_results.size() == 0, "no d2h_done for the aborted FIS");
+    #30000;
+    check(!abort_req, "abort finished");
+    reg_read(16'h001C, value);
+    $display("  RECOVERY_TIME %0d cycles, abort_done after %0d", value, abort_delay);
+    check(value >= 32'(abort_delay) && value < 32'(abort_delay + 20), "RECOVERY_TIME");
+    reg_read(16'h0018, value);
+    check(value == 32'd0, "cause COMRESET");
+    check(event_seen(32'hFF00_00FF, 32'h5000_0010), "abort event, cause 0, epoch 1");
+    check(event_seen(32'hFF00_00F0, 32'h5100_0010), "recovered event");
+    check(event_seen(32'hFF00_0000, 32'h5200_0000), "signature event after recovery");
+    reg_read(16'h0020, value);
+    $display("  SIGNATURE_TIME %0d cycles", value);
+    check(value < 32'd9000, "signature within 100 us of PHY ready");
+
+    // end of a control reset
+    $display("recovery: end of a ctl50 reset");
+    ctl_reset = 1'b1;
+    #200;
+    ctl_reset = 1'b0;
+    #3000;
+    check(epoch == 4'd2, "epoch advanced again");
+    reg_read(16'h0018, value);
+    check(value == 32'd3, "cause control reset");
+    check(phy_send_cominit || aborts_seen == 2, "abort and COMINIT requested");
+
+    check(dev_max_gap <= 254, "at most 254 dwords between ALIGN pairs");
+    $display("summary: %0d checks failed, device CONT %0d, at most %0d dwords between ALIGNs",
+             errors, dev_cont_count, dev_max_gap);
+    if (errors != 0) begin
+      $display("FAIL");
+      $fatal(1);
+    end
+    $display("PASS");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #5ms;
+    $display("FAIL watchdog");
+    $fatal(1);
+  end
+
+endmodule
