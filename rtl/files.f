@@ -16,6 +16,10 @@ rtl/link/link_oob.sv
 rtl/link/link_recovery.sv
 rtl/link/sata_transport.sv
 rtl/link/sata_link.sv
+rtl/engine/dma_fifo.sv
+rtl/engine/dma_read_context.sv
+rtl/engine/dma_write_context.sv
+rtl/engine/dma_transmit.sv
 rtl/engine/dma_engine.sv
 rtl/buffer/sector_buffer.sv
 rtl/cache/sdram_cache.sv
