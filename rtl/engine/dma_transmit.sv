@@ -1,0 +1,457 @@
+// Engine transmit side
+
+module dma_transmit
+  import hdc_pkg::*;
+#(
+  parameter int READERS = 4
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          abort,
+  output logic                          quiet,
+
+  // configuration
+  input  logic                          offsets_enable,
+  input  logic [15:0]                   piece_sectors,
+  input  logic [2:0]                    start_slots,
+  input  logic                          sdb_enable,
+
+  // completion mask
+  input  logic [31:0]                   sdb_pending,
+  output logic                          sdb_taken,
+  output logic                          sdb_failed,
+  output logic [31:0]                   sdb_mask,
+
+  // read contexts
+  input  logic [READERS-1:0]            rc_busy,
+  input  logic [READERS-1:0]            rc_stop,
+  input  logic [READERS-1:0][4:0]       rc_tag,
+  input  logic [READERS-1:0][16:0]      rc_send_left,
+  input  logic [READERS-1:0][16:0]      rc_sent_frames,
+  input  logic [READERS-1:0][12:0]      rc_credit,
+  input  logic [READERS-1:0]            rc_send_ready,
+  input  logic [READERS-1:0][4:0]       rc_send_slot,
+  output logic [READERS-1:0]            rc_sending,
+  output logic [READERS-1:0]            rc_send_next,
+  output logic [READERS-1:0]            rc_drain,
+  output logic [READERS-1:0]            rc_dword_sent,
+  output logic [READERS-1:0]            rc_complete,
+  output logic [READERS-1:0]            rc_link_fail,
+
+  // write context
+  input  logic [4:0]                    wc_tag,
+  input  logic                          wc_xmit_req,
+  input  logic                          wc_xmit_activate,
+  input  logic                          wc_setup_auto,
+  input  logic [16:0]                   wc_setup_offset,
+  input  logic [16:0]                   wc_setup_frames,
+  input  logic                          wc_piece_open,
+  output logic                          wc_xmit_ack,
+  output logic                          wc_xmit_done,
+  output logic                          wc_xmit_ok,
+
+  // buffer read client
+  output logic                          buf_rd_req,
+  output logic [4:0]                    buf_rd_slot,
+  output logic [9:0]                    buf_rd_addr,
+  input  logic                          buf_rd_gnt,
+  input  logic                          buf_rd_valid,
+  input  logic [63:0]                   buf_rd_data,
+
+  // FIS to the link
+  output logic                          d2h_valid,
+  output logic [31:0]                   d2h_data,
+  output logic                          d2h_last,
+  input  logic                          d2h_ready,
+  input  logic                          d2h_done,
+  input  logic                          d2h_ok
+);
+
+  localparam int CANDIDATES = READERS + 1;
+  localparam int WRITER = READERS;
+
+  localparam logic [7:0] FIS_DMA_ACTIVATE = 8'h39;
+  localparam logic [7:0] FIS_DMA_SETUP    = 8'h41;
+  localparam logic [7:0] FIS_DATA         = 8'h46;
+  localparam logic [7:0] FIS_SET_BITS     = 8'hA1;
+
+  typedef enum logic [3:0] {
+    T_IDLE, T_SDB, T_SDB_WAIT, T_SETUP, T_SETUP_WAIT, T_ACTIVATE, T_ACTIVATE_WAIT,
+    T_RECV, T_HEADER, T_DATA, T_PIECE_END, T_ABORT
+  } transmit_state_t;
+
+  transmit_state_t state;
+
+  logic [2:0]   fis_index;
+  logic         piece_write;
+  logic         piece_auto;
+  logic [4:0]   piece_tag;
+  logic [1:0]   active;
+  logic [16:0]  piece_frames;
+  logic [16:0]  piece_offset;
+  logic [26:0]  piece_dwords;
+  logic [11:0]  fis_dwords;
+  logic [3:0]   data_outstanding;
+  logic         data_error;
+  logic         stopping;
+  logic [2:0]   turn;
+
+  // output queue
+  logic         out_push;
+  logic [32:0]  out_word;
+  logic         out_full;
+  logic [1:0]   out_free;
+  logic         out_flush;
+
+  dma_fifo #(.WIDTH(33), .DEPTH_LOG2(1)) u_out (
+    .clk       (clk),
+    .rst       (rst || out_flush),
+    .push      (out_push),
+    .push_data (out_word),
+    .full      (out_full),
+    .free      (out_free),
+    .pop       (d2h_ready && d2h_valid),
+    .out_valid (d2h_valid),
+    .out_data  ({d2h_last, d2h_data})
+  );
+
+  // Read eligibility is judged in whole staged frames, registered one cycle
+  // ahead of the choice. Every bound involved is at most five frames.
+  logic [READERS-1:0] eligible;
+  logic [2:0]         piece_small;
+  logic [2:0]         start_limit;
+  logic [16:0]        piece_limit;
+
+  assign piece_limit = (piece_sectors == 0) ? 17'd1 : 17'(piece_sectors);
+  assign piece_small = !offsets_enable ? 3'd7 : (piece_sectors > 16'd7) ? 3'd7
+                     : (piece_sectors == 0) ? 3'd1 : piece_sectors[2:0];
+  assign start_limit = (start_slots == 0) ? 3'd1 : (start_slots > 3'd5) ? 3'd5 : start_slots;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < READERS; c++) begin
+      logic [2:0] left_small;
+      logic [2:0] need;
+      left_small = (rc_send_left[c] > 17'd7) ? 3'd7 : rc_send_left[c][2:0];
+      need = start_limit;
+      if (left_small < need) need = left_small;
+      if (piece_small < need) need = piece_small;
+      eligible[c] <= rc_busy[c] && !rc_stop[c] && (rc_send_left[c] != 0) && (rc_credit[c][12:10] >= need);
+    end
+  end
+
+  logic [16:0] chosen_left;
+  logic [16:0] chosen_piece;
+
+  // round-robin choice among read contexts and the write context
+  logic [CANDIDATES-1:0] request;
+  logic                  chosen_valid;
+  logic [2:0]            chosen;
+
+  assign request = {wc_xmit_req && !wc_xmit_activate, eligible};
+
+  always_comb begin
+    chosen_valid = 1'b0;
+    chosen       = '0;
+    for (int k = 0; k < CANDIDATES; k++) begin
+      logic [3:0] index;
+      index = 4'(turn) + 4'(k);
+      if (index >= 4'(CANDIDATES)) index = index - 4'(CANDIDATES);
+      if (!chosen_valid && request[index[2:0]]) begin
+        chosen_valid = 1'b1;
+        chosen       = index[2:0];
+      end
+    end
+  end
+
+  assign chosen_left  = rc_send_left[chosen[1:0]];
+  assign chosen_piece = (offsets_enable && chosen_left > piece_limit) ? piece_limit : chosen_left;
+
+  // read data pump
+  logic        pump_enable;
+  logic        request_hold;
+  logic [8:0]  request_word;
+  logic [25:0] request_left;
+  logic [1:0]  settle;
+  logic [3:0]  inflight;
+  logic [8:0]  return_word;
+  logic        prefetch_valid;
+  logic [63:0] prefetch_data;
+  logic        prefetch_pop;
+  logic [3:0]  prefetch_free;
+  logic        prefetch_full;
+  logic        high_half;
+  logic        prefetch_flush;
+
+  assign pump_enable = !piece_write && !stopping && !abort
+                       && (state == T_SETUP || state == T_SETUP_WAIT || state == T_HEADER || state == T_DATA);
+  assign buf_rd_req  = request_hold
+                       || (pump_enable && request_left != 0 && settle == 0 && rc_send_ready[active]
+                           && (inflight < prefetch_free));
+  assign buf_rd_addr = {1'b0, request_word};
+
+  dma_fifo #(.WIDTH(64), .DEPTH_LOG2(3)) u_prefetch (
+    .clk       (clk),
+    .rst       (rst || prefetch_flush),
+    .push      (buf_rd_valid && !prefetch_flush),
+    .push_data (buf_rd_data),
+    .full      (prefetch_full),
+    .free      (prefetch_free),
+    .pop       (prefetch_pop),
+    .out_valid (prefetch_valid),
+    .out_data  (prefetch_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_hold <= 1'b0;
+      request_word <= '0;
+      settle       <= '0;
+      inflight     <= '0;
+      return_word  <= '0;
+      buf_rd_slot  <= '0;
+    end else begin
+      request_hold <= buf_rd_req && !buf_rd_gnt;
+
+      if (settle != 0) settle <= settle - 1'b1;
+      if (!request_hold && !buf_rd_req) buf_rd_slot <= rc_send_slot[active];
+
+      if (buf_rd_gnt) begin
+        request_word <= request_word + 1'b1;
+        if (request_word == 9'd511) settle <= 2'd3;
+      end
+
+      inflight <= inflight + (buf_rd_gnt ? 4'd1 : 4'd0) - (buf_rd_valid ? 4'd1 : 4'd0);
+      if (buf_rd_valid) return_word <= return_word + 1'b1;
+
+      if (state == T_IDLE) begin
+        request_word <= '0;
+        return_word  <= '0;
+        settle       <= 2'd3;
+      end
+    end
+  end
+
+  always_comb begin
+    rc_send_next  = '0;
+    rc_drain      = '0;
+    rc_dword_sent = '0;
+    rc_sending    = '0;
+    if (buf_rd_gnt && request_word == 9'd511) rc_send_next[active] = 1'b1;
+    if (buf_rd_valid && return_word == 9'd511) rc_drain[active] = 1'b1;
+    if (state == T_DATA && out_push) rc_dword_sent[active] = 1'b1;
+    if (!piece_write && state != T_IDLE && state != T_SDB && state != T_SDB_WAIT) rc_sending[active] = 1'b1;
+    if (inflight != 0 || request_hold) rc_sending[active] = 1'b1;
+  end
+
+  // FIS words
+  logic [31:0] setup_word;
+  always_comb begin
+    case (fis_index)
+      3'd0: setup_word = {16'h0000, piece_auto && piece_write, 1'b0, !piece_write, 5'd0, FIS_DMA_SETUP};
+      3'd1: setup_word = {27'd0, piece_tag};
+      3'd4: setup_word = {3'd0, piece_offset, 12'd0};
+      3'd5: setup_word = {3'd0, piece_frames, 12'd0};
+      default: setup_word = 32'h0;
+    endcase
+  end
+
+  always_comb begin
+    out_push     = 1'b0;
+    out_word     = '0;
+    prefetch_pop = 1'b0;
+    case (state)
+      T_SDB: begin
+        out_push = !out_full;
+        out_word = (fis_index == 0) ? {1'b0, 8'h00, 8'h40, 8'h40, FIS_SET_BITS} : {1'b1, sdb_mask};
+      end
+      T_SETUP: begin
+        out_push = !out_full;
+        out_word = {fis_index == 3'd6, setup_word};
+      end
+      T_ACTIVATE: begin
+        out_push = !out_full;
+        out_word = {1'b1, 24'd0, FIS_DMA_ACTIVATE};
+      end
+      T_HEADER: begin
+        out_push = !out_full && !stopping;
+        out_word = {1'b0, 24'd0, FIS_DATA};
+      end
+      // A stopped tag ends its Data FIS at the next dword, with zero fill
+      // if nothing is staged, because the link cannot close a FIS by itself.
+      T_DATA: begin
+        out_push     = !out_full && (prefetch_valid || stopping);
+        out_word     = {fis_dwords == 12'd1 || stopping,
+                        !prefetch_valid ? 32'h0 : high_half ? prefetch_data[63:32] : prefetch_data[31:0]};
+        prefetch_pop = out_push && high_half && prefetch_valid;
+      end
+      default: ;
+    endcase
+  end
+
+  // sequence
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state            <= T_IDLE;
+      fis_index        <= '0;
+      piece_write      <= 1'b0;
+      piece_auto       <= 1'b0;
+      piece_tag        <= '0;
+      active           <= '0;
+      piece_frames     <= '0;
+      piece_offset     <= '0;
+      piece_dwords     <= '0;
+      fis_dwords       <= '0;
+      data_outstanding <= '0;
+      data_error       <= 1'b0;
+      stopping         <= 1'b0;
+      turn             <= '0;
+      sdb_mask         <= '0;
+      high_half        <= 1'b0;
+      request_left     <= '0;
+    end else begin
+      if (out_push) fis_index <= fis_index + 1'b1;
+      if (prefetch_pop || (state == T_DATA && out_push && !high_half && prefetch_valid)) high_half <= !high_half;
+      if (buf_rd_gnt) request_left <= request_left - 1'b1;
+      if (!piece_write && rc_stop[active] && state != T_IDLE) stopping <= 1'b1;
+
+      if (abort && state != T_ABORT) begin
+        state <= T_ABORT;
+      end else begin
+        case (state)
+          T_IDLE: begin
+            fis_index        <= '0;
+            stopping         <= 1'b0;
+            data_error       <= 1'b0;
+            data_outstanding <= '0;
+            high_half        <= 1'b0;
+            if (abort) ;
+            else if (sdb_enable && sdb_pending != 0) begin
+              sdb_mask <= sdb_pending;
+              state    <= T_SDB;
+            end else if (chosen_valid) begin
+              turn      <= (chosen == 3'(CANDIDATES - 1)) ? 3'd0 : chosen + 1'b1;
+              fis_index <= '0;
+              if (chosen == 3'(WRITER)) begin
+                piece_write  <= 1'b1;
+                piece_auto   <= wc_setup_auto;
+                piece_tag    <= wc_tag;
+                piece_offset <= wc_setup_offset;
+                piece_frames <= wc_setup_frames;
+              end else begin
+                piece_write  <= 1'b0;
+                piece_auto   <= 1'b0;
+                active       <= chosen[1:0];
+                piece_tag    <= rc_tag[chosen[1:0]];
+                piece_offset <= rc_sent_frames[chosen[1:0]];
+                piece_frames <= chosen_piece;
+                piece_dwords <= {chosen_piece, 10'd0};
+                request_left <= {chosen_piece, 9'd0};
+              end
+              state <= T_SETUP;
+            end
+          end
+
+          T_SDB: begin
+            if (out_push && fis_index == 3'd1) state <= T_SDB_WAIT;
+          end
+
+          T_SDB_WAIT: begin
+            if (d2h_done) state <= T_IDLE;
+          end
+
+          T_SETUP: begin
+            if (out_push && fis_index == 3'd6) state <= T_SETUP_WAIT;
+          end
+
+          T_SETUP_WAIT: begin
+            if (d2h_done) begin
+              if (piece_write) state <= d2h_ok ? T_RECV : T_IDLE;
+              else if (!d2h_ok) begin
+                data_error <= 1'b1;
+                state      <= T_PIECE_END;
+              end else state <= T_HEADER;
+            end
+          end
+
+          T_RECV: begin
+            if (!wc_piece_open) state <= T_IDLE;
+            else if (wc_xmit_req && wc_xmit_activate) state <= T_ACTIVATE;
+          end
+
+          T_ACTIVATE: begin
+            if (out_push) state <= T_ACTIVATE_WAIT;
+          end
+
+          T_ACTIVATE_WAIT: begin
+            if (d2h_done) state <= T_RECV;
+          end
+
+          T_HEADER: begin
+            if (stopping) state <= T_PIECE_END;
+            else if (out_push) begin
+              fis_dwords <= (piece_dwords > 27'd2048) ? 12'd2048 : piece_dwords[11:0];
+              state      <= T_DATA;
+            end
+          end
+
+          T_DATA: begin
+            if (out_push) begin
+              fis_dwords   <= fis_dwords - 1'b1;
+              piece_dwords <= piece_dwords - 1'b1;
+              if (fis_dwords == 12'd1 || stopping) begin
+                data_outstanding <= data_outstanding + 1'b1;
+                state <= (piece_dwords == 27'd1 || stopping) ? T_PIECE_END : T_HEADER;
+              end
+            end
+          end
+
+          // A stopped piece leaves words in flight; they are dropped here
+          // before the context is told it may release its slots.
+          T_PIECE_END: begin
+            if (data_outstanding == 0 && inflight == 0 && !request_hold) state <= T_IDLE;
+          end
+
+          T_ABORT: begin
+            if (inflight == 0 && !request_hold) state <= T_IDLE;
+          end
+
+          default: state <= T_IDLE;
+        endcase
+      end
+
+      if (d2h_done && state != T_SETUP_WAIT && state != T_ACTIVATE_WAIT && state != T_SDB_WAIT
+          && state != T_ABORT && state != T_IDLE && data_outstanding != 0) begin
+        data_outstanding <= data_outstanding - 1'b1
+                            + ((state == T_DATA && out_push && (fis_dwords == 12'd1 || stopping)) ? 4'd1 : 4'd0);
+        if (!d2h_ok) data_error <= 1'b1;
+      end
+    end
+  end
+
+  assign out_flush      = (state == T_ABORT);
+  assign prefetch_flush = (state == T_ABORT) || (state == T_PIECE_END && (stopping || data_error)) || (state == T_IDLE);
+  assign quiet          = (state == T_IDLE) && inflight == 0 && !request_hold;
+
+  logic unused;
+  assign unused = ^{out_free, prefetch_full};
+
+  // handshakes and results
+  always_comb begin
+    wc_xmit_ack  = 1'b0;
+    wc_xmit_done = 1'b0;
+    wc_xmit_ok   = d2h_ok;
+    sdb_taken    = (state == T_IDLE) && !abort && sdb_enable && sdb_pending != 0;
+    sdb_failed   = (state == T_SDB_WAIT) && d2h_done && !d2h_ok;
+    rc_complete  = '0;
+    rc_link_fail = '0;
+    if (state == T_IDLE && !abort && !(sdb_enable && sdb_pending != 0) && chosen_valid && chosen == 3'(WRITER))
+      wc_xmit_ack = 1'b1;
+    if (state == T_RECV && wc_piece_open && wc_xmit_req && wc_xmit_activate) wc_xmit_ack = 1'b1;
+    if (piece_write && (state == T_SETUP_WAIT || state == T_ACTIVATE_WAIT) && d2h_done) wc_xmit_done = 1'b1;
+    if (state == T_PIECE_END && data_outstanding == 0 && inflight == 0 && !request_hold) begin
+      if (data_error) rc_link_fail[active] = 1'b1;
+      else if (!stopping && rc_send_left[active] == 0) rc_complete[active] = 1'b1;
+    end
+  end
+
+endmodule
