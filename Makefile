@@ -44,5 +44,8 @@ pack-%: synth-%
 pnr-%: synth-%
 	./flow/pnr.sh $* $(SEED)
 
+# unit and model fragments
+include model/code/code.mk
+
 clean:
 	rm -rf build/synth build/pnr build/fw build/tests
