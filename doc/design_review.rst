@@ -7,7 +7,8 @@ through it: rates, buffer depths, clock crossings, resources and pins. Each row
 below is a fault shown by a failing case, with the fix taken and the test or
 run that covers it. Rows DR-1 to DR-10 come from the first reading. Rows R2-1
 to R2-5 come from a second reading, and their fixes are the decisions D1 to D5
-of ``doc/specification.rst``.
+of ``doc/specification.rst``. Row R3-1 comes from checking the recovery bound
+against the landed engine and cache front end.
 
 These figures were recomputed and close: the LUT and EBR sums, the pins per
 bank, the PCLK and PLL input pins, both PLLs' VCO and phase detector ranges,
@@ -110,9 +111,9 @@ per sector, and the HOLD threshold of the receive FIFO.
        69.4 MB/s with HOLD while 31 hits wait. In the dual build two such reads
        reach about 93 MB/s of the 138.8 MB/s the heads deliver.
      - medium
-     - A read's DMA Setup waits until enough of the piece is readable
-       (READ_START). Long reads go in pieces with non-zero buffer offsets when
-       the host has enabled them.
+     - A read piece's DMA Setup waits until READ_START frames of it are
+       staged. Long reads go in pieces with non-zero buffer offsets when the
+       host has enabled them.
      - Full-length Verilator run with long misses and short hits, reporting
        the link rate and the hits' latency.
      - Not yet written.
@@ -194,3 +195,17 @@ per sector, and the HOLD threshold of the receive FIFO.
      - Encoder unit test against the bit-exact model, and a full-length run
        with both actuators writing.
      - Not yet written.
+   * - R3-1
+     - Releases wait behind frame bursts. The engine can have 4 STAGEs and 4
+       STOREs open at the cache, the media sequencers more, and the cache
+       front end keeps up to 16 commands in one in-order queue. A COMRESET
+       with the cache backlogged puts up to 16 bursts of 8.3 us ahead of the
+       first DISCARD, and the abort takes about 155 us against the 100 us
+       bound.
+     - high
+     - A DISCARD or UNPIN does not wait for bursts ahead of it unless one
+       names its frame. The bound is then 41 us.
+     - Formal property on the recovery sequencer with that assumption, and a
+       top-level test of a COMRESET with both actuators backlogging the
+       cache.
+     - Not yet fixed in the cache, test not yet written.

@@ -289,7 +289,7 @@ otherwise.
    * - Channel clock stops during a media write
      - The job ends with status aborted, WB_DONE fails and the frame returns to
        dirty to be written again.
-   * - FEATURES written while tags are open
+   * - CONFIG written while tags are open
      - The change applies from the next DMA Setup.
    * - Media job for an LBA the formatter has already passed
      - The job ends with status missed and nothing is written.

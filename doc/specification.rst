@@ -1128,48 +1128,82 @@ Region 1, engine
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 8 60
+   :widths: 12 18 8 62
 
    * - Offset
      - Name
      - Access
      - Fields
    * - 0x00
+     - CONFIG
+     - RW
+     - [0] Auto-Activate enabled, [1] non-zero buffer offsets enabled, [2]
+       Set Device Bits enabled (reset value 1)
+   * - 0x04
+     - READ_START
+     - RW
+     - [2:0] staged frames needed before a read piece's DMA Setup, 1 to 5
+       (reset value 4)
+   * - 0x08
+     - PIECE
+     - RW
+     - [15:0] read piece size in sectors when non-zero buffer offsets are
+       enabled (reset value 16)
+   * - 0x0C
+     - STAGE_RETRY
+     - RW
+     - [15:0] core90 cycles before a STAGE answered not-ready is sent again
+       (reset value 256)
+   * - 0x10
      - MAILBOX
      - WO
      - Pushes one mailbox word
-   * - 0x04
-     - MAILBOX_SPACE
+   * - 0x14
+     - MAILBOX_FREE
      - RO
      - [9:0] free words (depth 512)
-   * - 0x08
-     - FEATURES
-     - RW
-     - [0] Auto-Activate enabled, [1] non-zero buffer offsets enabled, [2]
-       write cache enabled. Cleared by COMRESET.
-   * - 0x0C
-     - TAGS_OPEN
-     - RO
-     - Bit per tag with a descriptor in the engine
-   * - 0x10
-     - TAGS_DONE
-     - RO
-     - Bit per tag waiting for a Set Device Bits FIS
-   * - 0x14
-     - ENGINE_STATUS
-     - RO
-     - [0] NCQ error state, [1] device fault, [7:2] reserved, [12:8] slots
-       held
    * - 0x18
-     - DEVICE_FAULT
-     - RW1S
-     - [0] set by firmware or by a cache loss, cleared only by power-up
+     - COMMAND
+     - WO
+     - [0] abort all open tags, for the NCQ error path
    * - 0x1C
-     - READ_START
-     - RW
-     - [7:0] share of a read piece, in 1/256, that must be readable before its
-       DMA Setup goes out (reset value 138), [23:16] read piece size in
-       sectors when non-zero buffer offsets are enabled (reset value 16)
+     - STATUS
+     - RO
+     - [0] recovery abort running, [1] ``abort_done``, [2] abort of all tags
+       running, [11:8] epoch, [20:16] slots held
+   * - 0x20
+     - OPEN
+     - RO
+     - Bit per open tag
+   * - 0x24
+     - PENDING
+     - RW1C
+     - Bit per tag completed and not yet sent in a Set Device Bits FIS
+   * - 0x28
+     - THROUGH_WAIT
+     - RO
+     - Bit per write-through tag waiting for COMPLETE_TAG
+   * - 0x2C
+     - RELEASE_ERRORS
+     - RO
+     - [15:0] UNPIN or DISCARD commands the cache refused
+   * - 0x30
+     - COMMITS
+     - RO
+     - Frames committed since reset
+   * - 0x34
+     - SENT
+     - RO
+     - Frames sent to the host since reset
+   * - 0x100 + 4 t
+     - TAG_STATUS
+     - RO
+     - Tag t: [6:0] frames in its extents, [12:8] extents in its ring,
+       [19:16] last reason, [20] open, [21] write, [22] write-through, [23]
+       assigned to a context, [24] failing, [25] waiting for COMPLETE_TAG
+
+The engine has four read contexts and one write context. Each read context
+stages at most 5 frames ahead, so 20 slots serve reads and 4 serve the write.
 
 Region 2, buffer
 ----------------
@@ -1385,58 +1419,58 @@ begins with a header word.
 
    * - Header bits
      - Field
-   * - 31:28
-     - Entry type
-   * - 27:24
+   * - 31:30
+     - Operation (0 NEW_TAG, 1 EXTEND, 2 COMPLETE_TAG, 3 FAIL_TAG)
+   * - 29:26
      - Epoch that firmware read with the command
-   * - 23:21
-     - Reserved, zero
-   * - 20:16
+   * - 25:21
      - Tag
+   * - 20
+     - Write
+   * - 19
+     - Write-through (NEW_TAG only)
+   * - 18:16
+     - Reserved, zero
    * - 15:0
-     - Type-specific
+     - NEW_TAG: sector count, 0 meaning 65,536. EXTEND: [4:0] extent count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 18 38 38
+   :widths: 18 82
 
-   * - Type
-     - Entry
-     - Header bits 15:0
+   * - Operation
      - Words after the header
-   * - 1
-     - DESCRIPTOR
-     - [15] write, [14] write-through, [13] queued (FPDMA), [7:0] extent count
-       n
-     - LBA[31:0], then [15:0] LBA[47:32] and [31:16] sector count (0 means
-       65,536), then n extent words
-   * - 2
-     - EXTEND
-     - [7:0] extent count n
+   * - NEW_TAG
+     - LBA[31:0], then [15:0] LBA[47:32] and [20:16] extent count n, then n
+       extent words
+   * - EXTEND
      - n extent words
-   * - 3
-     - COMPLETE_TAG
-     - [0] good
-     - none
-   * - 4
-     - FAIL_TAG
-     - [7:0] ATA error register, [15:8] ATA status register
-     - LBA[31:0] of the failing sector, then [15:0] LBA[47:32]
+   * - COMPLETE_TAG
+     - none. Completes a write-through tag once all its frames are on media.
+   * - FAIL_TAG
+     - none. Fails the tag with reason 6.
 
-An extent word is [13:0] first frame and [20:14] run length minus one. An
-extent names 1 to 128 frames with consecutive numbers, each holding the next
-sector of the tag. Bits 31:21 are zero.
+An extent word is [13:0] first frame and [29:14] run length, 1 to 64 frames
+with consecutive numbers, each holding the next sector of the tag. Bits 31:30
+are zero. A tag's ring holds 16 extents.
 
-A read tag names its frames in extents. A named frame must be pinned
-before the extent is posted, by PROBE with the pin flag on a hit or by
-ALLOC_MEDIA with the pin flag on a miss. At most 64 frames of one read tag may
-be pinned and not yet staged. A write tag carries no extents. The engine
-allocates its frames itself by ALLOC_HOST, one per sector, with at most 64 in
-the filling state at once. A non-queued READ DMA EXT or WRITE DMA EXT is a
-descriptor with the queued flag clear and tag 0.
+Both read and write tags name their frames in extents. A read tag's frames must
+be pinned before the extent is posted, by PROBE with the pin flag on a hit or
+by ALLOC_MEDIA with the pin flag on a miss, and the engine unpins each frame
+once it has staged it. A write tag's frames are allocated by firmware with
+ALLOC_HOST, and the engine STOREs, COMMITs or DISCARDs them. A tag may hold at
+most 64 frames in its ring and context together. An extent that would pass
+that cap fails the tag (reason 4).
 
-The engine drops any entry whose epoch is not the current one. For a dropped
-DESCRIPTOR or EXTEND, it unpins the frames the entry names.
+The engine refuses an entry whose epoch is not the current one (refusal 1), an
+entry for a tag in the wrong state (refusal 2) and an EXTEND whose direction
+differs from the tag's (refusal 3). It releases the frames a refused entry
+names, by UNPIN for a read and DISCARD for a write, and raises the refused
+event. A NEW_TAG for a tag that is still closing waits until it has closed.
+
+The landed engine sends a DMA Setup FIS for every tag. READ DMA EXT and WRITE
+DMA EXT need a transfer without DMA Setup, for which header bit 18 is kept, and
+the engine does not implement it yet.
 
 Events
 ------
@@ -1475,25 +1509,33 @@ source arrive in order. The order between sources is free.
      - firmware FIS done
      - [1:0] result, as in FIS_STATUS
    * - engine (1)
-     - 0
-     - tag done
-     - [4:0] tag, [5] good
-   * - engine (1)
      - 1
-     - write-through commit
-     - [4:0] tag, [18:5] frame
+     - tag done
+     - [23:19] tag
    * - engine (1)
      - 2
-     - tag failed by CRC
-     - [4:0] tag
+     - frame committed
+     - [23:19] tag, [14] last frame of the tag, [13:0] frame
    * - engine (1)
      - 3
-     - NCQ error sent
-     - [4:0] tag, [5] non-queued
+     - tag failed
+     - [23:19] tag, [3:0] reason
    * - engine (1)
      - 4
-     - error log read
-     - none
+     - ring empty
+     - [23:19] tag whose context waits for an EXTEND
+   * - engine (1)
+     - 5
+     - entry refused
+     - [23:19] tag, [15:14] operation, [13] write, [3:0] refusal
+   * - engine (1)
+     - 6
+     - abort done
+     - [0] clear after COMMAND bit 0, set after a recovery abort
+   * - engine (1)
+     - 7
+     - unexpected
+     - A Data FIS or cache response the engine did not expect
    * - cache (2)
      - 0
      - free low
@@ -1528,8 +1570,10 @@ source arrive in order. The order between sources is free.
      - signature sent
      - none
 
-Firmware tells commits of a write-through tag apart by their order. Frames of a
-tag commit in LBA order, because Data FISes arrive in order.
+The reasons of a failed tag are 1 bad CRC, 2 frame in error, 3 link (R_ERR or
+a FIS cut by the link), 4 frame cap, 5 protocol, 6 firmware, 7 aborted and 8 a
+STORE or COMMIT the cache refused. Frames of a tag commit in LBA order, because
+Data FISes arrive in order, so firmware can tell the commits of a tag apart.
 
 Media jobs
 ----------
@@ -1652,7 +1696,7 @@ Device-to-Host FIS with ERR set and ABRT in the error register.
      - Firmware, PIO Setup and Data FIS through FIS_DATA
    * - SET FEATURES
      - EFh
-     - Firmware, then FEATURES register
+     - Firmware, then the engine's CONFIG register
    * - FLUSH CACHE EXT
      - EAh
      - Firmware completes it when no frame is dirty or writing
@@ -1711,8 +1755,9 @@ The device sets the words below. All other words are zero.
      - 0006h
      - Non-zero buffer offsets and DMA Setup Auto-Activate supported
    * - 79
-     - FEATURES
-     - Bit 1 non-zero buffer offsets enabled, bit 2 Auto-Activate enabled
+     - from CONFIG
+     - Bit 1 non-zero buffer offsets enabled (CONFIG bit 1), bit 2
+       Auto-Activate enabled (CONFIG bit 0)
    * - 80
      - 01E0h
      - ATA/ATAPI-5 to ATA8-ACS
@@ -1786,7 +1831,10 @@ SET FEATURES
 
 Any other subcommand or count is aborted with ABRT. After power-up and after
 each COMRESET, Auto-Activate and non-zero buffer offsets are disabled and the
-write cache is enabled.
+write cache is enabled. The engine's CONFIG register is reset only with core90,
+so firmware clears CONFIG bits 0 and 1 on each abort event with cause 0. With
+the write cache disabled, firmware sets the write-through bit in every write
+descriptor.
 
 Queued data transfer
 --------------------
@@ -1795,46 +1843,53 @@ A write tag gets a DMA Setup FIS with the tag, offset 0 and the whole byte
 count. The A bit is set only when Auto-Activate is enabled, and then the host
 sends the first Data FIS without waiting. Otherwise, and before each later
 Data FIS, the engine sends a DMA Activate. The engine sends a DMA Activate only
-while the tag has at most 61 frames filling, because one Data FIS of up to
-8,192 bytes can touch 3 frames and the tag's cap is 64.
+when the tag's extents hold every frame the next Data FIS can touch (up to 3
+for 8,192 bytes). When they do not, it raises the ring-empty event and waits
+for an EXTEND.
 
 A read tag gets a DMA Setup FIS with the D bit set and then Data FISes of at
 most 8,192 bytes. When non-zero buffer offsets are disabled, the whole transfer
-goes under one DMA Setup. When they are enabled and other tags are ready, a
-read longer than the read piece size is sent in pieces, each with a DMA Setup
-of its own, its buffer offset (4,096 bytes per sector already sent) and its
-byte count. Pieces of one tag go in increasing offset order. A DMA Setup for a
-read piece of n sectors goes out only when the first r sectors of the piece are
-readable, with r = ceil(n x READ_START / 256). The reset value 138/256 is 1 -
-69.4/150. The media then fills the rest before the link, streaming at 150 MB/s,
-reaches it.
+goes under one DMA Setup. When they are enabled, a read longer than PIECE
+sectors is sent in pieces, each with a DMA Setup of its own, its buffer offset
+(4,096 bytes per sector already sent) and its byte count. Pieces of one tag go
+in increasing offset order. The DMA Setup of a piece goes out only when the
+lesser of READ_START, the piece size and the sectors left are staged in slots.
+The engine chooses round-robin among the ready read contexts and the write
+context.
 
-The engine folds completed tags into one pending mask and sends a Set Device
-Bits FIS with the I bit set and the whole mask whenever the link is free. A
-read tag completes when its last Data FIS has ended with R_OK. A write tag
-completes when its last frame is committed, or, for a write-through tag, when
-firmware posts COMPLETE_TAG after all frames of the tag are on media.
+The engine folds completed tags into the PENDING mask and, while CONFIG bit 2
+is set, sends a Set Device Bits FIS with the I bit set and the whole mask
+whenever the link is free. A read tag completes when its last Data FIS has
+ended with R_OK. A write tag completes when its last frame is committed, or,
+for a write-through tag, when firmware posts COMPLETE_TAG after all frames of
+the tag are on media.
 
 NCQ errors
 ----------
 
 These rules follow the NCQ error handling of Serial ATA Revision 2.6 (section
-Native Command Queuing, error handling).
+Native Command Queuing, error handling). Firmware runs them with the engine's
+abort and the link's FIS buffer.
 
-1. When a tag fails (FAIL_TAG from firmware, or a Data FIS of a write tag
-   ended with a bad CRC), the engine stops all data transfers and sends a Set
-   Device Bits FIS with ERR set in the status, the error register from the
-   failure (ABRT for CRC, UNC for uncorrectable, IDNF for an LBA mismatch), and
-   the tags already completed in its SActive field.
-2. All other open tags are aborted. No Data FIS for it follows, and its frames
-   are released as in recovery.
+1. A tag fails when the engine reports it (tag-failed event) or firmware
+   fails it (FAIL_TAG, for an uncorrectable sector, an LBA mismatch or a tag
+   already open). Firmware then clears CONFIG bit 2, so that no further Set
+   Device Bits FIS completes a tag, and writes COMMAND bit 0. The engine fails
+   every open tag and releases their frames as in recovery, and it raises the
+   abort-done event when it has finished.
+2. Firmware reads PENDING and sends a Set Device Bits FIS with status 41h
+   (ERR set), the error register of the failure (ABRT for a bad CRC or a
+   refused command, UNC for an uncorrectable sector, IDNF for an LBA
+   mismatch), and the PENDING tags in SActive. It then clears those PENDING
+   bits.
 3. Until the host reads log 10h, any command other than READ LOG EXT of log
    10h ends with ERR and ABRT.
 4. Log 10h holds in byte 0 the failed tag in bits 4:0 and NQ in bit 7, in byte
    2 the status, in byte 3 the error, in bytes 4 to 6 and 8 to 10 the LBA
    (bits 7:0 first), in bytes 12 and 13 the count, and in byte 511 the
    checksum that makes the sum of all 512 bytes zero.
-5. Reading log 10h clears the error state.
+5. Reading log 10h clears the error state, and firmware sets CONFIG bit 2
+   again.
 
 A non-queued command that fails ends with a Register Device-to-Host FIS with
 ERR set, and log 10h then reports NQ set.
@@ -1876,8 +1931,22 @@ The specification's recovery bound has three parts.
   COMRESET or clock loss being detected.
 * The SOF of the signature FIS leaves within 100 us of the later of that
   detection and the PHY reporting ready.
-* A lost receive clock is detected within 5 us (3.5 us, derived under
+* A lost receive clock is detected within 5 us (2.2 us, derived under
   Resets).
+
+The first part depends on what stands ahead of the engine's releases in the
+cache. A frame burst (STAGE or STORE) holds the SDRAM for 1,035 sdram125
+cycles, 8.3 us. The landed engine can have 4 STAGEs (one per read context) and
+4 STOREs (one per write slot) open at the cache, and the cache front end keeps
+up to 16 commands in one in-order queue, so with the media sequencers' moves up
+to 16 bursts (132 us) can stand ahead of the first release. The bound therefore
+needs this rule in the cache pipeline.
+
+* A state-only command (DISCARD, UNPIN) does not wait for SDRAM bursts ahead of
+  it, unless a burst ahead names the same frame. Map commands (PROBE, COMMIT
+  and the rest) keep their order.
+
+With the rule, the worst case is as below.
 
 .. list-table::
    :header-rows: 1
@@ -1892,26 +1961,31 @@ The specification's recovery bound has three parts.
    * - FIFO flush handshakes, core90 side
      - 20 core90
      - 0.22 us
-   * - Commands already in the cache pipeline (at most 2 engine STAGE or
-       STORE bursts, a commit with its map access, one refresh)
-     - 2,118 sdram125
-     - 16.9 us
+   * - A commit already in the pipeline, waiting for the burst in progress
+       and one refresh before its map access
+     - 1,083 sdram125
+     - 8.7 us
    * - Tags and slots released (32 tags, 24 slots, one per cycle)
      - 56 core90
      - 0.62 us
    * - Frame releases, 32 tags x 64 frames at one per core90 cycle
      - 2,048 core90
      - 22.8 us
-   * - Media sequencer bursts interleaved with the releases (at most 2 per
-       sequencer)
-     - 4 x 1,035 sdram125
-     - 33.1 us
+   * - A release that waits for a burst on its own frame (a STORE of a
+       write frame being discarded)
+     - 1,035 sdram125
+     - 8.3 us
    * - Last responses back through the response FIFO
      - 50 core90
      - 0.56 us
    * - Total
      -
-     - 74.2 us
+     - 41.2 us
+
+Without the rule the first part is not met. With 16 bursts ahead the abort
+takes about 132 + 23 = 155 us, and even with the engine's 8 alone it takes
+about 66 + 23 + 33 (media bursts in the window) = 122 us. The cache front end
+as it stands keeps one in-order queue, so this rule is open (review row R3-1).
 
 The signature part needs only the flush (0.26 us) before the PHY is ready.
 Once the PHY is ready and the host sends SYNC, the link sends X_RDY and the SOF
@@ -1925,18 +1999,14 @@ Proof assumptions
 The formal property on the recovery sequencer proves the first two parts under
 these assumptions on its neighbours:
 
-1. A tag holds at most 64 frames filling from host and at most 64 pinned
-   frames not yet staged. The engine keeps the first cap itself. Firmware keeps
-   the second, and the engine fails a read tag through the NCQ error path when
-   its extents pass it.
+1. A tag holds at most 64 frames in its ring and context. The engine enforces
+   this by failing a tag whose extent would pass the cap.
 2. The engine issues one release per core90 cycle while the cache command port
-   is ready, and keeps at most 2 STAGE or STORE commands outstanding at the
-   cache.
-3. The cache pipeline accepts a state-only command (DISCARD, UNPIN) within
-   1,085 sdram125 cycles of the previous one when an SDRAM burst is ahead of
-   it, and within one cycle otherwise.
-4. Each media sequencer starts at most one frame burst per 59 us of media time
-   (one sector).
+   is ready.
+3. The cache pipeline follows the rule above. A state-only command is answered
+   within 1,035 sdram125 cycles when a burst ahead names its frame, and within
+   a few cycles otherwise.
+4. A commit already in the pipeline completes within 1,083 sdram125 cycles.
 5. The FIFO flush handshakes complete within 20 cycles of the slower clock
    while both clocks run. A stopped clock holds its side in reset, which does
    not hold the abort.
@@ -1945,8 +2015,8 @@ these assumptions on its neighbours:
 7. Clocks run at or above their nominal frequency less 0.5 % and 350 ppm.
 
 A top-level test measures RECOVERY_TIME and SIGNATURE_TIME from the worst
-states the testbench can reach (COMRESET during a long write with 64 frames
-filling on each tag, and during a commit).
+states the testbench can reach (COMRESET during a long write with 64 frames on
+each tag, during a commit, and with the cache backlogged by both actuators).
 
 
 Rates and sizes
