@@ -269,8 +269,9 @@ otherwise.
        slot and unpins the tag's remaining frames.
    * - COMRESET with descriptors in the mailbox
      - The epoch advances, and each entry posted with the old epoch is
-       dropped when it reaches the head, with its frames unpinned. A
-       descriptor firmware posts after the abort with the old epoch is dropped
+       refused when it reaches the head. Its frames are released (UNPIN for a
+       read, DISCARD for a write) and the refused event is raised. A
+       descriptor firmware posts after the abort with the old epoch is refused
        the same way.
    * - Set Device Bits against a new command (X_RDY collision)
      - The device keeps sending X_RDY, the host backs off and receives the Set
