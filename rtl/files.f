@@ -31,4 +31,11 @@ rtl/code/rs_decoder.sv
 rtl/code/rs_encoder.sv
 rtl/media/formatter.sv
 rtl/media/media_seq.sv
+rtl/ctl/ctl_muldiv.sv
+rtl/ctl/ctl_core.sv
+rtl/ctl/ctl_ram.sv
+rtl/ctl/ctl_bus.sv
+rtl/ctl/ctl_flash.sv
+rtl/ctl/ctl_regs.sv
+rtl/ctl/ctl_uart.sv
 rtl/top/hdc_top.sv

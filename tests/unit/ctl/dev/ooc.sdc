@@ -1,0 +1,1 @@
+create_clock -period 14.925 -name clk [get_ports clk]
