@@ -51,20 +51,22 @@ module rs_decoder
     logic [2:0] bank;
   } location_t;
 
-  // divide by five with shifts and adds, exact below 8192
-  function automatic location_t locate(input logic [12:0] index);
+  // Divide by five with shifts and adds, exact below 8192. The estimate is
+  // low by at most one, and the second step corrects it. The two steps sit
+  // in separate pipeline stages.
+  function automatic logic [9:0] quotient_estimate(input logic [12:0] index);
     logic [13:0] quotient;
-    logic [13:0] remainder;
-    quotient = {2'b00, index[12:1]} + {3'b000, index[12:2]};
+    quotient = {1'b0, index} - {3'b000, index[12:2]};
     quotient = quotient + (quotient >> 4);
     quotient = quotient + (quotient >> 8);
-    quotient = quotient >> 2;
-    remainder = {1'b0, index} - ((quotient << 2) + quotient);
-    if (remainder >= 14'd5) begin
-      quotient = quotient + 14'd1;
-      remainder = remainder - 14'd5;
-    end
-    return '{word: quotient[9:0], bank: remainder[2:0]};
+    return quotient[11:2];
+  endfunction
+
+  function automatic location_t locate(input logic [12:0] index, input logic [9:0] estimate);
+    logic [12:0] remainder;
+    remainder = index - ({1'b0, estimate, 2'b00} + {3'b000, estimate});
+    if (remainder >= 13'd5) return '{word: estimate + 10'd1, bank: 3'(remainder - 13'd5)};
+    return '{word: estimate, bank: remainder[2:0]};
   endfunction
 
   function automatic logic [2:0] bank_add(input logic [2:0] bank, input logic [2:0] offset);
@@ -90,8 +92,8 @@ module rs_decoder
   logic [12:0] fill_count;
   logic [12:0] fill_count_now;
   logic        commit_accept;
-  logic [2:0]  commit_delay;
-  logic [2:0]  commit_delay_page;
+  logic [3:0]  commit_delay;
+  logic [3:0]  commit_delay_page;
   logic [1:0]  commit_pulse_nrz;
   logic [1:0]  release_pulse_nrz;
   logic        nrz_running;
@@ -130,13 +132,13 @@ module rs_decoder
       end
 
       // hold the commit back until the last byte is in the RAM
-      commit_delay <= {commit_delay[1:0], commit_accept};
-      commit_delay_page <= {commit_delay_page[1:0], fill_page};
+      commit_delay <= {commit_delay[2:0], commit_accept};
+      commit_delay_page <= {commit_delay_page[2:0], fill_page};
     end
   end
 
-  assign commit_pulse_nrz[0] = commit_delay[2] && !commit_delay_page[2];
-  assign commit_pulse_nrz[1] = commit_delay[2] && commit_delay_page[2];
+  assign commit_pulse_nrz[0] = commit_delay[3] && !commit_delay_page[3];
+  assign commit_pulse_nrz[1] = commit_delay[3] && commit_delay_page[3];
 
   // page writes
   logic        write1_valid;
@@ -144,17 +146,24 @@ module rs_decoder
   logic [7:0]  write1_data;
   logic        write1_page;
   logic        write2_valid;
-  location_t   write2_location;
+  logic [12:0] write2_index;
+  logic [9:0]  write2_estimate;
   logic [7:0]  write2_data;
   logic        write2_page;
+  logic        write3_valid;
+  location_t   write3_location;
+  logic [7:0]  write3_data;
+  logic        write3_page;
 
   always_ff @(posedge clk_nrz or posedge page_rst_nrz) begin
     if (page_rst_nrz) begin
       write1_valid <= 1'b0;
       write2_valid <= 1'b0;
+      write3_valid <= 1'b0;
     end else begin
       write1_valid <= page_wr_en && page_available && (page_wr_index < 13'(STREAM_BYTES));
       write2_valid <= write1_valid;
+      write3_valid <= write2_valid;
     end
   end
 
@@ -162,9 +171,13 @@ module rs_decoder
     write1_index <= page_wr_index;
     write1_data <= page_wr_data;
     write1_page <= fill_page;
-    write2_location <= locate(write1_index);
+    write2_index <= write1_index;
+    write2_estimate <= quotient_estimate(write1_index);
     write2_data <= write1_data;
     write2_page <= write1_page;
+    write3_location <= locate(write2_index, write2_estimate);
+    write3_data <= write2_data;
+    write3_page <= write2_page;
   end
 
   // handshake crossings
@@ -216,8 +229,7 @@ module rs_decoder
   typedef enum logic [2:0] {
     S_IDLE,
     S_DECODE,
-    S_FIX_READ,
-    S_FIX_WRITE,
+    S_FIX,
     S_DRAIN,
     S_FINISH,
     S_ABORT,
@@ -263,11 +275,8 @@ module rs_decoder
         if (accept) state_next = S_DECODE;
       S_DECODE:
         if (page_lost) state_next = S_ABORT;
-        else if (decode_done) state_next = no_fixes ? S_DRAIN : S_FIX_READ;
-      S_FIX_READ:
-        if (page_lost) state_next = S_ABORT;
-        else if (fix_issue_done && fix_empty) state_next = S_FIX_WRITE;
-      S_FIX_WRITE:
+        else if (decode_done) state_next = no_fixes ? S_DRAIN : S_FIX;
+      S_FIX:
         if (page_lost) state_next = S_ABORT;
         else if (fix_issue_done && fix_empty) state_next = S_DRAIN;
       S_DRAIN:
@@ -289,7 +298,7 @@ module rs_decoder
     else state <= state_next;
   end
 
-  assign fix_start = (state_next == S_FIX_READ || state_next == S_FIX_WRITE) && (state_next != state);
+  assign fix_start = (state_next == S_FIX) && (state != S_FIX);
   assign drain_start = (state_next == S_DRAIN) && (state != S_DRAIN);
   assign page_done = (state == S_FINISH) && all_written;
 
@@ -340,8 +349,8 @@ module rs_decoder
     /* verilator lint_on MULTIDRIVEN */
 
     always_ff @(posedge clk_nrz) begin
-      if (write2_valid && write2_location.bank == 3'(x))
-        memory[{write2_page, write2_location.word}] <= write2_data;
+      if (write3_valid && write3_location.bank == 3'(x))
+        memory[{write3_page, write3_location.word}] <= write3_data;
     end
 
     always_ff @(posedge clk_core) begin
@@ -560,26 +569,7 @@ module rs_decoder
 
   // Entry n of interleave j is kept at j * 16 + n. Both Chien lanes can
   // find a root in one clock, so each lane writes through its own port.
-  // The corrections then take two passes over the list: the first reads
-  // each erroneous byte from the page and stores the corrected byte back in
-  // the list, the second writes them all into the page. Neither pass reads
-  // and writes a bank in the same clock.
   (* no_rw_check *) logic [15:0] fix_list [512];
-
-  logic        fix_active;
-  logic [4:0]  fix_interleave;
-  logic [4:0]  fix_entry;
-  logic        fix_issue;
-  logic [4:0]  fix_valid;
-  logic [8:0]  fix_entry1, fix_entry2, fix_entry3, fix_entry4, fix_entry5;
-  logic [4:0]  fix_interleave1;
-  logic [15:0] fix_list_out;
-  logic [12:0] list_position;
-  logic [7:0]  fix_position2, fix_position3, fix_position4, fix_position5;
-  logic [7:0]  fix_value2, fix_value3, fix_value4, fix_value5;
-  logic [12:0] fix_index2;
-  location_t   fix_location3;
-  logic [2:0]  fix_bank4, fix_bank5;
 
   logic        list_a_write;
   logic [8:0]  list_a_addr;
@@ -587,54 +577,19 @@ module rs_decoder
   logic        list_b_write;
   logic [8:0]  list_b_addr;
   logic [15:0] list_b_data;
+  logic [15:0] fix_list_out;
 
-  assign fix_issue = fix_active && (fix_entry < fix_count[fix_interleave]);
-  assign fix_issue_done = !fix_active;
-  assign fix_empty = (fix_valid == 5'd0);
+  logic        fix_active;
+  logic [4:0]  fix_interleave;
+  logic [4:0]  fix_entry;
+  logic        fix_issue;
 
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
-      fix_active <= 1'b0;
-    end else if (state == S_ABORT) begin
-      fix_active <= 1'b0;
-    end else if (fix_start) begin
-      fix_active <= 1'b1;
-    end else if (fix_active && !fix_issue && fix_interleave == 5'(INTERLEAVES - 1)) begin
-      fix_active <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (fix_start) begin
-      fix_interleave <= '0;
-      fix_entry <= '0;
-    end else if (fix_active) begin
-      if (fix_issue) begin
-        fix_entry <= fix_entry + 5'd1;
-      end else begin
-        fix_entry <= '0;
-        fix_interleave <= fix_interleave + 5'd1;
-      end
-    end
-  end
-
-  always_comb begin
-    list_a_write = 1'b0;
-    list_a_addr = entry_index[0];
-    list_a_data = {entry_position[0], entry_value[0]};
-    list_b_write = 1'b0;
-    list_b_addr = entry_index[1];
-    list_b_data = {entry_position[1], entry_value[1]};
-    if (state == S_DECODE) begin
-      list_a_write = entry_write[0];
-      list_b_write = entry_write[1];
-    end else begin
-      list_a_write = (state == S_FIX_READ) && fix_valid[4];
-      list_a_addr = fix_entry5;
-      list_a_data = {fix_position5, bank_data[fix_bank5] ^ fix_value5};
-      list_b_addr = {fix_interleave, fix_entry[3:0]};
-    end
-  end
+  assign list_a_write = (state == S_DECODE) && entry_write[0];
+  assign list_a_addr = entry_index[0];
+  assign list_a_data = {entry_position[0], entry_value[0]};
+  assign list_b_write = (state == S_DECODE) && entry_write[1];
+  assign list_b_addr = (state == S_DECODE) ? entry_index[1] : {fix_interleave, fix_entry[3:0]};
+  assign list_b_data = {entry_position[1], entry_value[1]};
 
   always_ff @(posedge clk_core) begin
     if (list_a_write) fix_list[list_a_addr] <= list_a_data;
@@ -645,47 +600,131 @@ module rs_decoder
     fix_list_out <= fix_list[list_b_addr];
   end
 
-  // correction pipeline: list read, stream index 19 m + j, bank and word,
-  // page access, and in the first pass the corrected byte back to the list
-  assign list_position = {5'd0, fix_list_out[15:8]};
+  // corrections: list read, stream index 19 m + j, bank and word
+  localparam int QUEUE_DEPTH = 8;
+
+  logic [4:0]  fix_valid;
+  logic [4:0]  fix_interleave1, fix_interleave2;
+  logic [7:0]  fix_position2;
+  logic [7:0]  fix_value2, fix_value3, fix_value4, fix_value5;
+  logic [12:0] list_position;
+  logic [12:0] fix_index3, fix_index4;
+  logic [9:0]  fix_estimate4;
+  location_t   fix_location5;
+  logic [3:0]  fix_credit;
+
+  assign fix_issue = fix_active && (fix_entry < fix_count[fix_interleave]) && (fix_credit != 4'd0);
+  assign fix_issue_done = !fix_active;
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
-      fix_valid <= '0;
+      fix_active <= 1'b0;
     end else if (state == S_ABORT) begin
-      fix_valid <= '0;
-    end else begin
-      fix_valid[0] <= fix_issue;
-      fix_valid[1] <= fix_valid[0];
-      fix_valid[2] <= fix_valid[1];
-      fix_valid[3] <= fix_valid[2] && (state == S_FIX_READ);
-      fix_valid[4] <= fix_valid[3];
+      fix_active <= 1'b0;
+    end else if (fix_start) begin
+      fix_active <= 1'b1;
+    end else if (fix_active && fix_entry >= fix_count[fix_interleave] && fix_interleave == 5'(INTERLEAVES - 1)) begin
+      fix_active <= 1'b0;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    fix_entry1 <= {fix_interleave, fix_entry[3:0]};
+    if (fix_start) begin
+      fix_interleave <= '0;
+      fix_entry <= '0;
+    end else if (fix_issue) begin
+      fix_entry <= fix_entry + 5'd1;
+    end else if (fix_active && fix_entry >= fix_count[fix_interleave]) begin
+      fix_entry <= '0;
+      fix_interleave <= fix_interleave + 5'd1;
+    end
+  end
+
+  assign list_position = {5'd0, fix_position2};
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) fix_valid <= '0;
+    else if (state == S_ABORT) fix_valid <= '0;
+    else fix_valid <= {fix_valid[3:0], fix_issue};
+  end
+
+  always_ff @(posedge clk_core) begin
     fix_interleave1 <= fix_interleave;
 
-    fix_entry2 <= fix_entry1;
+    fix_interleave2 <= fix_interleave1;
     fix_position2 <= fix_list_out[15:8];
     fix_value2 <= fix_list_out[7:0];
-    fix_index2 <= (list_position << 4) + (list_position << 1) + list_position + {8'd0, fix_interleave1};
 
-    fix_entry3 <= fix_entry2;
-    fix_position3 <= fix_position2;
     fix_value3 <= fix_value2;
-    fix_location3 <= locate(fix_index2);
+    fix_index3 <= (list_position << 4) + (list_position << 1) + list_position + {8'd0, fix_interleave2};
 
-    fix_entry4 <= fix_entry3;
-    fix_position4 <= fix_position3;
     fix_value4 <= fix_value3;
-    fix_bank4 <= fix_location3.bank;
+    fix_index4 <= fix_index3;
+    fix_estimate4 <= quotient_estimate(fix_index3);
 
-    fix_entry5 <= fix_entry4;
-    fix_position5 <= fix_position4;
     fix_value5 <= fix_value4;
-    fix_bank5 <= fix_bank4;
+    fix_location5 <= locate(fix_index4, fix_estimate4);
+  end
+
+  // Read-modify-write of the page, one byte per clock. A byte is read,
+  // comes back two clocks later and is written in that clock. A read that
+  // would meet that write on the same bank waits one clock in the queue.
+  typedef struct packed {
+    location_t  location;
+    logic [7:0] value;
+  } fix_item_t;
+
+  fix_item_t   fix_queue [QUEUE_DEPTH];
+  logic [2:0]  queue_write_ptr;
+  logic [2:0]  queue_read_ptr;
+  logic [3:0]  queue_used;
+  fix_item_t   queue_head;
+  logic        queue_push;
+  logic        queue_pop;
+  logic [1:0]  rmw_valid;
+  fix_item_t   rmw1, rmw2;
+  logic        rmw_write;
+  logic [7:0]  rmw_data;
+
+  assign queue_head = fix_queue[queue_read_ptr];
+  assign queue_push = fix_valid[4];
+  assign rmw_write = rmw_valid[1];
+  assign rmw_data = bank_data[rmw2.location.bank] ^ rmw2.value;
+  assign queue_pop = (queue_used != 4'd0) && !(rmw_write && queue_head.location.bank == rmw2.location.bank);
+  assign fix_empty = (fix_valid == 5'd0) && (queue_used == 4'd0) && (rmw_valid == 2'd0);
+
+  always_ff @(posedge clk_core) begin
+    if (queue_push) fix_queue[queue_write_ptr] <= '{location: fix_location5, value: fix_value5};
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      queue_write_ptr <= '0;
+      queue_read_ptr <= '0;
+      queue_used <= '0;
+      rmw_valid <= '0;
+    end else if (state == S_ABORT) begin
+      queue_write_ptr <= '0;
+      queue_read_ptr <= '0;
+      queue_used <= '0;
+      rmw_valid <= '0;
+    end else begin
+      if (queue_push) queue_write_ptr <= queue_write_ptr + 3'd1;
+      if (queue_pop) queue_read_ptr <= queue_read_ptr + 3'd1;
+      queue_used <= queue_used + {3'd0, queue_push} - {3'd0, queue_pop};
+      rmw_valid <= {rmw_valid[0], queue_pop};
+    end
+  end
+
+  // one credit per queue place, taken at the list read
+  always_ff @(posedge clk_core) begin
+    if (state == S_IDLE) fix_credit <= 4'(QUEUE_DEPTH);
+    else fix_credit <= fix_credit - {3'd0, fix_issue} + {3'd0, queue_pop};
+  end
+
+  always_ff @(posedge clk_core) begin
+    rmw1 <= queue_head;
+    rmw2 <= rmw1;
   end
 
   // drain, four stream bytes per clock
@@ -836,11 +875,11 @@ module rs_decoder
   always_comb begin
     for (int x = 0; x < PAGE_BANKS; x++) begin
       core_write[x] = 1'b0;
-      core_wdata[x] = fix_value3;
+      core_wdata[x] = rmw_data;
       case (state)
-        S_FIX_READ, S_FIX_WRITE: begin
-          core_addr[x] = {decode_page, fix_location3.word};
-          core_write[x] = (state == S_FIX_WRITE) && fix_valid[2] && (fix_location3.bank == 3'(x));
+        S_FIX: begin
+          core_write[x] = rmw_write && (rmw2.location.bank == 3'(x));
+          core_addr[x] = {decode_page, core_write[x] ? rmw2.location.word : queue_head.location.word};
         end
         S_DRAIN:
           core_addr[x] = {decode_page, drain_at.word + ((3'(x) < drain_at.bank) ? 10'd1 : 10'd0)};
