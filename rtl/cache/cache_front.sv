@@ -1,0 +1,564 @@
+// Cache front end
+
+module cache_front
+  import hdc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [EPOCH_BITS-1:0] epoch,
+
+  // register port
+  input  logic        reg_valid,
+  input  logic        reg_write,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic        reg_error,
+  output logic [31:0] reg_rdata,
+
+  // events
+  output logic        event_valid,
+  output logic [31:0] event_data,
+  input  logic        event_ready,
+
+  // command ports
+  input  logic       [CACHE_CLIENTS-1:0] cmd_valid,
+  input  cache_cmd_t [CACHE_CLIENTS-1:0] cmd,
+  output logic       [CACHE_CLIENTS-1:0] cmd_ready,
+  output logic       [CACHE_CLIENTS-1:0] rsp_valid,
+  output cache_rsp_t                     rsp,
+
+  // buffer write client, STAGE data into the slot
+  output logic        buf_wr_req,
+  output logic [4:0]  buf_wr_slot,
+  output logic [9:0]  buf_wr_addr,
+  output logic [63:0] buf_wr_data,
+  input  logic        buf_wr_gnt,
+
+  // buffer read client, STORE data out of the slot
+  output logic        buf_rd_req,
+  output logic [4:0]  buf_rd_slot,
+  output logic [9:0]  buf_rd_addr,
+  input  logic        buf_rd_gnt,
+  input  logic        buf_rd_valid,
+  input  logic [63:0] buf_rd_data,
+
+  // crossing FIFOs, core90 ends
+  output logic        command_push,
+  output logic [66:0] command_data,
+  input  logic        command_open,
+  input  logic        command_flushing,
+  input  logic        response_valid,
+  input  logic [56:0] response_data,
+  output logic        response_pop,
+  output logic        store_push,
+  output logic [63:0] store_data,
+  input  logic [5:0]  store_level,
+  input  logic        stage_valid,
+  input  logic [63:0] stage_data,
+  output logic        stage_pop
+);
+
+  localparam int REQUESTERS = CACHE_CLIENTS + 1;
+  localparam int FIRMWARE = CACHE_CLIENTS;
+  localparam int OUTSTANDING = 16;
+  localparam int STORE_QUEUE = 4;
+  localparam int STORE_FIFO_DEPTH = 32;
+  localparam int LAST_WORD = SIDE_WORD_GUARD;
+  localparam logic [FRAME_BITS-1:0] NO_FRAME = '1;
+
+  localparam logic [15:0] REG_COMMAND_LBA_LOW  = 16'h0000;
+  localparam logic [15:0] REG_COMMAND_LBA_HIGH = 16'h0004;
+  localparam logic [15:0] REG_COMMAND          = 16'h0008;
+  localparam logic [15:0] REG_RESPONSE         = 16'h000C;
+  localparam logic [15:0] REG_RESPONSE_LEVEL   = 16'h0010;
+  localparam logic [15:0] REG_FRAMES_FREE      = 16'h0014;
+  localparam logic [15:0] REG_FRAMES_DIRTY     = 16'h0018;
+  localparam logic [15:0] REG_FREE_LOW         = 16'h001C;
+  localparam logic [15:0] REG_STATUS           = 16'h0020;
+
+  localparam logic [31:0] RESPONSE_EMPTY = 32'h8000_0000;
+
+  localparam logic [3:0] EVENT_FREE_LOW     = 4'd0;
+  localparam logic [3:0] EVENT_FILL_DROPPED = 4'd1;
+  localparam logic [3:0] EVENT_MAP_FAULT    = 4'd2;
+  localparam logic [3:0] EVENT_CACHE_LOST   = 4'd3;
+
+  typedef struct packed {
+    logic                  local_reply;
+    logic [1:0]            client;
+    cache_op_t             op;
+    logic [7:0]            seq;
+    logic [4:0]            slot;
+    logic [FRAME_BITS-1:0] frame;
+  } pending_t;
+
+  // ---------------------------------------------------------------------
+  // link to the sdram125 side: running, or lost and answering with errors
+
+  typedef enum logic [1:0] {
+    LINK_WAIT,
+    LINK_RUN,
+    LINK_LOST
+  } link_state_t;
+
+  link_state_t link_state;
+
+  // The flush flag is a reset inside the FIFOs, so it is only ever used
+  // here as the asynchronous set of this flop.
+  logic flushing;
+
+  always_ff @(posedge clk or posedge command_flushing) begin
+    if (command_flushing) flushing <= 1'b1;
+    else flushing <= 1'b0;
+  end
+
+  // ---------------------------------------------------------------------
+  // firmware command registers
+
+  logic [47:0]           firmware_lba;
+  logic                  firmware_pending;
+  cache_op_t             firmware_op;
+  logic                  firmware_flag;
+  logic [EPOCH_BITS-1:0] firmware_epoch;
+  logic [FRAME_BITS-1:0] firmware_frame;
+  logic [4:0]            firmware_outstanding;
+
+  // ---------------------------------------------------------------------
+  // outstanding commands, oldest first
+
+  (* ram_style = "distributed" *) pending_t pending_memory [OUTSTANDING];
+  logic [3:0] pending_head;
+  logic [3:0] pending_tail;
+  logic [4:0] pending_count;
+  pending_t   head;
+  logic       pending_push;
+  pending_t   pending_new;
+  logic       pending_pop;
+
+  assign head = pending_memory[pending_head];
+
+  always_ff @(posedge clk) begin
+    if (pending_push) pending_memory[pending_tail] <= pending_new;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_head <= '0;
+      pending_tail <= '0;
+      pending_count <= '0;
+    end else begin
+      if (pending_push) pending_tail <= pending_tail + 4'd1;
+      if (pending_pop) pending_head <= pending_head + 4'd1;
+      pending_count <= pending_count + 5'(pending_push) - 5'(pending_pop);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // STORE slots waiting to be read into the crossing
+
+  logic [STORE_QUEUE-1:0][4:0] store_slots;
+  logic [2:0]                  store_count;
+  logic                        store_accept;
+  logic                        store_done;
+
+  // ---------------------------------------------------------------------
+  // command arbitration, round robin over three clients and firmware
+
+  logic [REQUESTERS-1:0] want;
+  logic [REQUESTERS-1:0] eligible;
+  logic [1:0]            last_taken;
+  logic [1:0]            pick;
+  logic                  take;
+  cache_cmd_t            chosen;
+  logic                  chosen_local;
+
+  always_comb begin
+    for (int i = 0; i < CACHE_CLIENTS; i++) want[i] = cmd_valid[i];
+    want[FIRMWARE] = firmware_pending;
+
+    for (int i = 0; i < REQUESTERS; i++) begin
+      if (i == FIRMWARE) begin
+        eligible[i] = want[i];
+      end else begin
+        eligible[i] = want[i] &&
+          (cmd[i].op != CACHE_STORE || store_count < 3'(STORE_QUEUE));
+      end
+    end
+
+    pick = last_taken;
+    for (int step = 4; step >= 1; step--) begin
+      if (eligible[2'(last_taken + 2'(step))]) pick = 2'(last_taken + 2'(step));
+    end
+
+    take = !rst && link_state == LINK_RUN && command_open && (|eligible) &&
+           pending_count < 5'(OUTSTANDING);
+
+    if (pick == 2'(FIRMWARE)) begin
+      chosen.op = firmware_op;
+      chosen.seq = '0;
+      chosen.slot = '0;
+      chosen.frame = firmware_frame;
+      chosen.lba = firmware_lba;
+      chosen.flag = firmware_flag;
+      // an old epoch, or a move without a slot, is refused here
+      chosen_local = firmware_epoch != epoch || firmware_op == CACHE_STAGE ||
+                     firmware_op == CACHE_STORE;
+    end else begin
+      chosen = cmd[pick];
+      chosen_local = 1'b0;
+    end
+
+    for (int i = 0; i < CACHE_CLIENTS; i++) cmd_ready[i] = take && pick == 2'(i);
+  end
+
+  assign command_push = take && !chosen_local;
+  assign command_data = {chosen.op, chosen.flag, chosen.frame, chosen.lba};
+  assign store_accept = take && !chosen_local && chosen.op == CACHE_STORE;
+
+  assign pending_push = take;
+  assign pending_new = '{local_reply: chosen_local, client: pick, op: chosen.op,
+                         seq: chosen.seq, slot: chosen.slot, frame: chosen.frame};
+
+  always_ff @(posedge clk) begin
+    if (rst) last_taken <= 2'd3;
+    else if (take) last_taken <= pick;
+  end
+
+  // ---------------------------------------------------------------------
+  // STAGE data into the slot of the oldest command
+
+  logic [9:0] stage_words;
+  logic       head_stage;
+
+  assign head_stage = pending_count != 0 && !head.local_reply && head.op == CACHE_STAGE &&
+                      link_state == LINK_RUN;
+  assign buf_wr_req = head_stage && stage_valid && stage_words <= 10'(LAST_WORD);
+  assign buf_wr_slot = head.slot;
+  assign buf_wr_addr = stage_words;
+  assign buf_wr_data = stage_data;
+  assign stage_pop = buf_wr_gnt;
+
+  // ---------------------------------------------------------------------
+  // STORE data out of the slots, in command order
+
+  logic [9:0] store_words;
+  logic [2:0] store_in_flight;
+  logic       store_room;
+
+  assign store_room = 7'(store_level) + 7'(store_in_flight) < 7'(STORE_FIFO_DEPTH);
+  assign buf_rd_req = store_count != 0 && store_words <= 10'(LAST_WORD) && store_room &&
+                      link_state == LINK_RUN;
+  assign buf_rd_slot = store_slots[0];
+  assign buf_rd_addr = store_words;
+  assign store_push = buf_rd_valid;
+  assign store_data = buf_rd_data;
+  assign store_done = buf_rd_gnt && store_words == 10'(LAST_WORD);
+
+  always_ff @(posedge clk) begin
+    if (rst || link_state != LINK_RUN) begin
+      store_count <= '0;
+      store_words <= '0;
+      store_in_flight <= '0;
+    end else begin
+      store_in_flight <= store_in_flight + 3'(buf_rd_gnt) - 3'(buf_rd_valid);
+      if (buf_rd_gnt) store_words <= store_done ? 10'd0 : store_words + 10'd1;
+      if (store_done) begin
+        for (int i = 0; i < STORE_QUEUE - 1; i++) store_slots[i] <= store_slots[i + 1];
+      end
+      if (store_accept && store_done) store_slots[store_count - 3'd1] <= chosen.slot;
+      else if (store_accept) store_slots[store_count] <= chosen.slot;
+      store_count <= store_count + 3'(store_accept) - 3'(store_done);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // responses from the sdram125 side
+
+  logic                  reply_status;
+  logic                  reply_dropped;
+  logic                  reply_fault;
+  logic                  reply_ok;
+  frame_state_t          reply_state;
+  logic [PIN_BITS-1:0]   reply_pins;
+  logic [FRAME_BITS-1:0] reply_frame;
+  logic [14:0]           reply_free;
+  logic [14:0]           reply_dirty;
+
+  assign {reply_status, reply_dropped, reply_fault, reply_ok, reply_pins, reply_state,
+          reply_frame, reply_free, reply_dirty} = response_data;
+
+  // event queue
+  logic [3:0][31:0] event_queue;
+  logic [2:0]       event_count;
+  logic             event_push;
+  logic [31:0]      event_new;
+  logic             event_room;
+
+  assign event_room = event_count < 3'd4;
+
+  // firmware response queue
+  (* ram_style = "distributed" *) logic [31:0] answer_memory [16];
+  logic [3:0]  answer_head;
+  logic [3:0]  answer_tail;
+  logic [4:0]  answer_count;
+  logic        answer_push;
+  logic [31:0] answer_new;
+  logic        answer_pop;
+
+  // deliver the oldest command's answer
+  logic          deliver;
+  logic          deliver_ok;
+  frame_state_t  deliver_state;
+  logic [PIN_BITS-1:0]   deliver_pins;
+  logic [FRAME_BITS-1:0] deliver_frame;
+  logic [14:0]   frames_free;
+  logic [14:0]   frames_dirty;
+  logic [14:0]   free_low;
+  logic          free_was_low;
+  logic          counts_known;
+  logic          lost_event;
+  logic          lost_taken;
+  logic          low_taken;
+
+  always_comb begin
+    deliver = 1'b0;
+    deliver_ok = 1'b0;
+    deliver_state = FRAME_ERROR;
+    deliver_pins = '0;
+    deliver_frame = head.frame;
+    response_pop = 1'b0;
+    event_push = 1'b0;
+    event_new = '0;
+    lost_taken = 1'b0;
+    low_taken = 1'b0;
+
+    if (link_state == LINK_LOST) begin
+      // the sdram125 side was reset: every command still open fails
+      deliver = pending_count != 0;
+    end else if (link_state == LINK_RUN) begin
+      if (response_valid && reply_status) begin
+        response_pop = 1'b1;
+      end else if (pending_count != 0 && head.local_reply) begin
+        deliver = 1'b1;
+      end else if (pending_count != 0 && response_valid && event_room &&
+                   (!reply_ok || head.op != CACHE_STAGE || stage_words == 10'(LAST_WORD + 1))) begin
+        deliver = 1'b1;
+        deliver_ok = reply_ok;
+        deliver_state = reply_state;
+        deliver_pins = reply_pins;
+        deliver_frame = reply_frame;
+        response_pop = 1'b1;
+        if (reply_dropped) begin
+          event_push = 1'b1;
+          event_new = {4'(EVENT_CACHE), EVENT_FILL_DROPPED, 10'd0, reply_frame};
+        end else if (reply_fault) begin
+          event_push = 1'b1;
+          event_new = {4'(EVENT_CACHE), EVENT_MAP_FAULT, 10'd0, reply_frame};
+        end
+      end
+    end
+
+    // free-low and cache-lost take the queue when no answer does
+    if (!event_push && lost_event) begin
+      event_push = 1'b1;
+      lost_taken = event_room;
+      event_new = {4'(EVENT_CACHE), EVENT_CACHE_LOST, 24'd0};
+    end else if (!event_push && counts_known && frames_free < free_low && !free_was_low) begin
+      event_push = 1'b1;
+      low_taken = event_room;
+      event_new = {4'(EVENT_CACHE), EVENT_FREE_LOW, 9'd0, frames_free};
+    end
+  end
+
+  assign pending_pop = deliver;
+  assign answer_push = deliver && head.client == 2'(FIRMWARE);
+  assign answer_new = {2'b00, deliver_frame, 2'b00, deliver_pins, deliver_state, deliver_ok, head.op};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_valid <= '0;
+      rsp <= '0;
+      stage_words <= '0;
+      frames_free <= '0;
+      frames_dirty <= '0;
+      free_was_low <= 1'b0;
+      counts_known <= 1'b0;
+    end else begin
+      rsp_valid <= '0;
+      if (deliver && head.client != 2'(FIRMWARE)) begin
+        rsp_valid[head.client] <= 1'b1;
+        rsp <= '{op: head.op, seq: head.seq, frame: deliver_frame, state: deliver_state,
+                 pins: deliver_pins, ok: deliver_ok};
+      end
+
+      if (link_state != LINK_RUN) stage_words <= '0;
+      else if (deliver) stage_words <= '0;
+      else if (buf_wr_gnt) stage_words <= stage_words + 10'd1;
+
+      if (response_pop) begin
+        frames_free <= reply_free;
+        frames_dirty <= reply_dirty;
+        counts_known <= 1'b1;
+      end
+
+      if (low_taken) free_was_low <= 1'b1;
+      else if (frames_free >= free_low) free_was_low <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // link state
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_state <= LINK_WAIT;
+      lost_event <= 1'b0;
+    end else begin
+      if (lost_taken) lost_event <= 1'b0;
+      case (link_state)
+        LINK_WAIT: if (!flushing) link_state <= LINK_RUN;
+        LINK_RUN: begin
+          if (flushing) begin
+            lost_event <= 1'b1;
+            link_state <= LINK_LOST;
+          end
+        end
+        LINK_LOST: begin
+          if (pending_count == 0 || (pending_count == 5'd1 && deliver)) link_state <= LINK_WAIT;
+        end
+        default: link_state <= LINK_WAIT;
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // event port
+
+  assign event_valid = event_count != 0;
+  assign event_data = event_queue[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_count <= '0;
+    end else begin
+      if (event_valid && event_ready) begin
+        for (int i = 0; i < 3; i++) event_queue[i] <= event_queue[i + 1];
+      end
+      if (event_push && event_room) begin
+        if (event_valid && event_ready) event_queue[event_count - 3'd1] <= event_new;
+        else event_queue[event_count] <= event_new;
+      end
+      event_count <= event_count + 3'(event_push && event_room) - 3'(event_valid && event_ready);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // firmware answers
+
+  always_ff @(posedge clk) begin
+    if (answer_push) answer_memory[answer_tail] <= answer_new;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_head <= '0;
+      answer_tail <= '0;
+      answer_count <= '0;
+    end else begin
+      if (answer_push) answer_tail <= answer_tail + 4'd1;
+      if (answer_pop) answer_head <= answer_head + 4'd1;
+      answer_count <= answer_count + 5'(answer_push) - 5'(answer_pop);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // register port
+
+  logic firmware_taken;
+
+  assign firmware_taken = take && pick == 2'(FIRMWARE);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_ack <= 1'b0;
+      reg_error <= 1'b0;
+      reg_rdata <= '0;
+      firmware_lba <= '0;
+      firmware_pending <= 1'b0;
+      firmware_op <= CACHE_NOP;
+      firmware_flag <= 1'b0;
+      firmware_epoch <= '0;
+      firmware_frame <= '0;
+      firmware_outstanding <= '0;
+      free_low <= 15'd256;
+      answer_pop <= 1'b0;
+    end else begin
+      reg_ack <= 1'b0;
+      reg_error <= 1'b0;
+      answer_pop <= 1'b0;
+      if (firmware_taken) firmware_pending <= 1'b0;
+      firmware_outstanding <= firmware_outstanding + 5'(firmware_taken) - 5'(answer_push);
+
+      if (reg_valid) begin
+        reg_ack <= 1'b1;
+        reg_rdata <= '0;
+        case (reg_addr)
+          REG_COMMAND_LBA_LOW: begin
+            if (reg_write) firmware_lba[31:0] <= reg_wdata;
+            else reg_rdata <= firmware_lba[31:0];
+          end
+          REG_COMMAND_LBA_HIGH: begin
+            if (reg_write) firmware_lba[47:32] <= reg_wdata[15:0];
+            else reg_rdata <= {16'd0, firmware_lba[47:32]};
+          end
+          REG_COMMAND: begin
+            // refuse a command whose answer could not be queued
+            if (!reg_write || firmware_pending ||
+                5'(answer_count) + firmware_outstanding >= 5'd16) begin
+              reg_error <= 1'b1;
+            end else begin
+              firmware_pending <= 1'b1;
+              firmware_op <= cache_op_t'(reg_wdata[3:0]);
+              firmware_flag <= reg_wdata[4];
+              firmware_epoch <= reg_wdata[11:8];
+              firmware_frame <= reg_wdata[29:16];
+            end
+          end
+          REG_RESPONSE: begin
+            if (reg_write) begin
+              reg_error <= 1'b1;
+            end else if (answer_count == 0) begin
+              reg_rdata <= RESPONSE_EMPTY;
+            end else begin
+              reg_rdata <= answer_memory[answer_head];
+              answer_pop <= 1'b1;
+            end
+          end
+          REG_RESPONSE_LEVEL: begin
+            if (reg_write) reg_error <= 1'b1;
+            else reg_rdata <= {27'd0, answer_count};
+          end
+          REG_FRAMES_FREE: begin
+            if (reg_write) reg_error <= 1'b1;
+            else reg_rdata <= {17'd0, frames_free};
+          end
+          REG_FRAMES_DIRTY: begin
+            if (reg_write) reg_error <= 1'b1;
+            else reg_rdata <= {17'd0, frames_dirty};
+          end
+          REG_FREE_LOW: begin
+            if (reg_write) free_low <= reg_wdata[14:0];
+            else reg_rdata <= {17'd0, free_low};
+          end
+          REG_STATUS: begin
+            if (reg_write) reg_error <= 1'b1;
+            else reg_rdata <= {30'd0, link_state == LINK_LOST, link_state == LINK_RUN};
+          end
+          default: reg_error <= 1'b1;
+        endcase
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1159 @@
+// Cache pipeline
+
+module cache_pipe
+  import hdc_pkg::*;
+#(
+  parameter int SCAN_LIMIT = 256
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // the core90 side is in reset and the crossings are flushing
+  input  logic        core_flushing,
+
+  // commands {op, flag, frame, lba}
+  input  logic        cmd_valid,
+  input  logic [66:0] cmd_data,
+  output logic        cmd_pop,
+
+  // responses
+  output logic        rsp_push,
+  output logic [56:0] rsp_data,
+  input  logic [4:0]  rsp_level,
+
+  // STORE data from the buffer
+  input  logic        store_valid,
+  input  logic [63:0] store_data,
+  input  logic [5:0]  store_level,
+  output logic        store_pop,
+
+  // STAGE data to the buffer
+  output logic        stage_push,
+  output logic [63:0] stage_data,
+  input  logic        stage_open,
+  input  logic [5:0]  stage_level,
+
+  // SDRAM sequencer
+  input  logic        seq_ready,
+  output logic        req_valid,
+  output logic        req_write,
+  output logic [1:0]  req_bank,
+  output logic [12:0] req_row,
+  output logic [8:0]  req_column,
+  output logic [6:0]  req_bursts,
+  input  logic        req_ready,
+  input  logic        req_done,
+  output logic        req_cancel,
+  output logic        wr_burst_ready,
+  input  logic        wr_take,
+  output logic [31:0] wr_data,
+  output logic [3:0]  wr_mask,
+  output logic        rd_burst_ready,
+  input  logic        rd_issue,
+  input  logic        rd_valid,
+  input  logic [31:0] rd_data
+);
+
+  localparam logic [FRAME_BITS-1:0] NO_FRAME = '1;
+  localparam int RSP_DEPTH = 16;
+
+  // The flush flag is a reset inside the FIFOs, so it is only ever used
+  // here as the asynchronous set of this flop.
+  logic core_down;
+
+  always_ff @(posedge clk or posedge core_flushing) begin
+    if (core_flushing) core_down <= 1'b1;
+    else core_down <= 1'b0;
+  end
+
+  typedef struct packed {
+    logic [PIN_BITS-1:0] pins;
+    frame_state_t        state;
+  } entry_t;
+
+  typedef struct packed {
+    logic                  valid;
+    logic                  reserved;
+    logic [FRAME_BITS-1:0] frame;
+    logic [47:0]           lba;
+  } map_entry_t;
+
+  function automatic logic [14:0] map_home(input logic [47:0] lba);
+    logic [62:0] value;
+    value = {lba, 15'd0};
+    for (int k = 62; k >= 15; k--) begin
+      value[k - 14] = value[k - 14] ^ value[k];
+      value[k - 15] = value[k - 15] ^ value[k];
+    end
+    return value[14:0];
+  endfunction
+
+  function automatic entry_t released(input logic [PIN_BITS-1:0] pins);
+    released.pins = pins;
+    released.state = (pins == 0) ? FRAME_FREE : FRAME_RETIRED;
+  endfunction
+
+  function automatic logic readable(input frame_state_t state);
+    return state == FRAME_VALID || state == FRAME_DIRTY ||
+           state == FRAME_WRITING || state == FRAME_RETIRED;
+  endfunction
+
+  // fast ops change only the frame state table
+  function automatic logic fast_op(input cache_op_t op);
+    return op == CACHE_NOP || op == CACHE_WB_START || op == CACHE_DISCARD ||
+           op == CACHE_PIN || op == CACHE_UNPIN || op == CACHE_READ_STATE;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // frame state table, port A writes and port B reads
+
+  (* no_rw_check *) entry_t table_memory [FRAMES];
+
+  logic                  table_write;
+  logic [FRAME_BITS-1:0] table_write_frame;
+  entry_t                table_write_value;
+  logic                  table_read;
+  logic [FRAME_BITS-1:0] table_read_frame;
+  entry_t                table_read_raw;
+  entry_t                table_read_data;
+  logic [FRAME_BITS-1:0] read_frame_1;
+  logic [FRAME_BITS-1:0] read_frame_2;
+  logic                  scan_read;
+  logic [FRAME_BITS-1:0] scan_frame;
+
+  always_ff @(posedge clk) begin
+    if (table_write) table_memory[table_write_frame] <= table_write_value;
+  end
+
+  always_ff @(posedge clk) begin
+    table_read_raw <= table_memory[table_read ? table_read_frame : scan_frame];
+  end
+
+  // the table output is slow, so register it before use
+  always_ff @(posedge clk) begin
+    table_read_data <= table_read_raw;
+    read_frame_1 <= table_read ? table_read_frame : scan_frame;
+    read_frame_2 <= read_frame_1;
+  end
+
+  // writes of the last two cycles are missing from a read in flight
+  logic                  written_1;
+  logic [FRAME_BITS-1:0] written_frame_1;
+  entry_t                written_value_1;
+  logic                  written_2;
+  logic [FRAME_BITS-1:0] written_frame_2;
+  entry_t                written_value_2;
+  entry_t                read_value;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      written_1 <= 1'b0;
+      written_2 <= 1'b0;
+    end else begin
+      written_1 <= table_write;
+      written_2 <= written_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_frame_1 <= table_write_frame;
+    written_value_1 <= table_write_value;
+    written_frame_2 <= written_frame_1;
+    written_value_2 <= written_value_1;
+  end
+
+  always_comb begin
+    if (written_1 && written_frame_1 == read_frame_2) read_value = written_value_1;
+    else if (written_2 && written_frame_2 == read_frame_2) read_value = written_value_2;
+    else read_value = table_read_data;
+  end
+
+  // ---------------------------------------------------------------------
+  // counts, reported with every response
+
+  logic [14:0] frames_free;
+  logic [14:0] frames_dirty;
+  frame_state_t count_old;
+  logic        count_update;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      frames_free <= '0;
+      frames_dirty <= '0;
+    end else if (!count_update) begin
+      frames_free <= 15'(SECTOR_FRAMES);
+      frames_dirty <= '0;
+    end else if (table_write) begin
+      frames_free <= frames_free + 15'(table_write_value.state == FRAME_FREE)
+                                 - 15'(count_old == FRAME_FREE);
+      frames_dirty <= frames_dirty + 15'(table_write_value.state == FRAME_DIRTY)
+                                   - 15'(count_old == FRAME_DIRTY);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // free frame finder, reads port B when the pipeline does not
+
+  logic [3:0][FRAME_BITS-1:0] free_queue;
+  logic [2:0]                 free_count;
+  logic                       free_take;
+  logic                       scan_enable;
+  logic                       scan_check_1;
+  logic                       scan_check_2;
+  logic [FRAME_BITS-1:0]      scan_checked;
+  logic                       scan_found;
+  logic                       scan_repeat;
+
+  // at most two reads in flight, so the queue of four never overflows
+  assign scan_read = scan_enable && !table_read && free_count < 3'd2;
+
+  always_comb begin
+    scan_repeat = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (3'(i) < free_count && free_queue[i] == read_frame_2) scan_repeat = 1'b1;
+    end
+    scan_found = scan_check_2 && table_read_data.state == FRAME_FREE && !scan_repeat;
+    scan_checked = read_frame_2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (free_take) begin
+      for (int i = 0; i < 3; i++) free_queue[i] <= free_queue[i + 1];
+    end
+    if (scan_found && free_take) free_queue[free_count - 3'd1] <= scan_checked;
+    else if (scan_found) free_queue[free_count] <= scan_checked;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      scan_frame <= '0;
+      scan_check_1 <= 1'b0;
+      scan_check_2 <= 1'b0;
+      free_count <= '0;
+    end else begin
+      scan_check_1 <= scan_read;
+      scan_check_2 <= scan_check_1;
+      if (scan_read) begin
+        scan_frame <= (scan_frame == FRAME_BITS'(SECTOR_FRAMES - 1)) ? '0 : scan_frame + 1'b1;
+      end
+
+      if (scan_found && !free_take) free_count <= free_count + 3'd1;
+      else if (free_take && !scan_found) free_count <= free_count - 3'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // fast path: issue, table read, execute, one op per cycle
+
+  cache_op_t             head_op;
+  logic                  head_flag;
+  logic [FRAME_BITS-1:0] head_frame;
+  logic [47:0]           head_lba;
+
+  assign head_op = cache_op_t'(cmd_data[66:63]);
+  assign head_flag = cmd_data[62];
+  assign head_frame = cmd_data[61:48];
+  assign head_lba = cmd_data[47:0];
+
+  logic                  fast_issue;
+  logic                  fast_read;
+  logic                  fast_exec;
+  cache_op_t             fast_read_op;
+  cache_op_t             fast_exec_op;
+  logic [FRAME_BITS-1:0] fast_exec_frame;
+  logic                  pipe_empty;
+  logic                  fsm_idle;
+  logic                  fsm_take;
+  logic                  response_room;
+
+  // three ops can be in flight, so keep three places in the response FIFO
+  assign response_room = rsp_level <= 5'(RSP_DEPTH - 3);
+  assign pipe_empty = !fast_read && !fast_exec;
+  assign fast_issue = fsm_idle && cmd_valid && fast_op(head_op) && response_room && !core_down;
+  assign fsm_take = fsm_idle && cmd_valid && !fast_op(head_op) && pipe_empty && !core_down;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fast_read <= 1'b0;
+      fast_exec <= 1'b0;
+    end else begin
+      fast_read <= fast_issue;
+      fast_exec <= fast_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fast_read_op <= head_op;
+    fast_exec_op <= fast_read_op;
+    fast_exec_frame <= read_frame_1;
+  end
+
+  // execute a fast op on the bypassed table value
+  entry_t fast_new;
+  logic   fast_ok;
+  logic   fast_changes;
+  logic   fast_reserved;
+
+  always_comb begin
+    fast_new = read_value;
+    fast_ok = 1'b1;
+    fast_reserved = fast_exec_frame >= FRAME_BITS'(SECTOR_FRAMES);
+    case (fast_exec_op)
+      CACHE_WB_START: begin
+        if (read_value.state == FRAME_DIRTY) fast_new.state = FRAME_WRITING;
+        else fast_ok = 1'b0;
+      end
+      CACHE_DISCARD: begin
+        if (read_value.state == FRAME_FILL_HOST) fast_new = '{pins: '0, state: FRAME_FREE};
+        else fast_ok = 1'b0;
+      end
+      CACHE_PIN: begin
+        if (read_value.state != FRAME_FREE && read_value.state != FRAME_FILL_HOST &&
+            read_value.state != FRAME_ERROR && read_value.pins != '1)
+          fast_new.pins = read_value.pins + 1'b1;
+        else
+          fast_ok = 1'b0;
+      end
+      CACHE_UNPIN: begin
+        if (read_value.pins != '0) begin
+          fast_new.pins = read_value.pins - 1'b1;
+          if (read_value.state == FRAME_RETIRED && read_value.pins == 6'd1)
+            fast_new.state = FRAME_FREE;
+        end else begin
+          fast_ok = 1'b0;
+        end
+      end
+      CACHE_READ_STATE: ;
+      default: fast_ok = 1'b0;
+    endcase
+    if (fast_reserved) begin
+      fast_ok = 1'b0;
+      fast_new = read_value;
+    end
+    fast_changes = fast_ok && (fast_new != read_value);
+  end
+
+  // ---------------------------------------------------------------------
+  // command being run by the state machine
+
+  cache_op_t             op;
+  logic                  op_flag;
+  logic [FRAME_BITS-1:0] op_frame;
+  logic [47:0]           op_lba;
+  entry_t                frame_value;
+  frame_state_t          other_state;
+  logic [FRAME_BITS-1:0] other_frame;
+
+  // map scan
+  logic [14:0]           scan_position;
+  logic [14:0]           hole_position;
+  logic [8:0]            scan_steps;
+  logic                  group_loaded;
+  logic [11:0]           group_number;
+  (* ram_style = "distributed" *) logic [63:0] group_memory [8];
+  map_entry_t            scanned;
+  logic [14:0]           scanned_home;
+  logic                  found;
+  logic [14:0]           found_position;
+  logic [FRAME_BITS-1:0] found_frame;
+  logic [14:0]           insert_position;
+  logic                  map_fault;
+
+  assign scanned = map_entry_t'(group_memory[scan_position[2:0]]);
+
+  // pending changes of one op
+  logic                  change_frame;
+  entry_t                change_frame_value;
+  logic                  change_other;
+  entry_t                change_other_value;
+  logic                  change_entry;
+  logic [14:0]           entry_position;
+  map_entry_t            entry_value;
+  logic                  remove_entry;
+
+  // response fields
+  logic                  reply_ok;
+  logic [FRAME_BITS-1:0] reply_frame;
+  entry_t                reply_value;
+  logic                  reply_dropped;
+  logic                  reply_fault;
+  logic                  reply_status;
+
+  // data moves
+  typedef enum logic [2:0] {
+    MOVE_STAGE_DATA,
+    MOVE_STAGE_SIDE,
+    MOVE_STORE_DATA,
+    MOVE_STORE_SIDE,
+    MOVE_GROUP,
+    MOVE_ENTRY,
+    MOVE_CLEAR
+  } move_t;
+
+  move_t       move;
+  logic [1:0]  move_step;
+  logic [2:0]  write_word;
+  logic [3:0]  read_word;
+  logic [7:0]  reads_pending;
+  logic [31:0] read_low;
+  logic        store_high;
+  logic [9:0]  drain_count;
+  logic        cancelled;
+  logic        data_move;
+
+  typedef enum logic [4:0] {
+    P_POWER_UP,
+    P_CLEAR_TABLE,
+    P_CLEAR_MAP,
+    P_CLEAR_WAIT,
+    P_IDLE,
+    P_FRAME_WAIT,
+    P_FRAME,
+    P_HOME,
+    P_SCAN,
+    P_GROUP,
+    P_GROUP_WAIT,
+    P_SHIFT_HOME,
+    P_SHIFT,
+    P_LOOKED,
+    P_OTHER_WAIT,
+    P_OTHER,
+    P_ALLOC,
+    P_ALLOC_WAIT,
+    P_ALLOC_CHECK,
+    P_APPLY_FRAME,
+    P_APPLY_OTHER,
+    P_ENTRY_WAIT,
+    P_MOVE,
+    P_MOVE_WAIT,
+    P_DRAIN,
+    P_RESPOND,
+    P_SWEEP_READ,
+    P_SWEEP_WAIT,
+    P_SWEEP_WRITE
+  } pipe_state_t;
+
+  pipe_state_t           state;
+  pipe_state_t           after_group;
+  pipe_state_t           after_entry;
+  logic [FRAME_BITS-1:0] sweep_frame;
+  logic                  sweep_pending;
+  logic [6:0]            clear_row;
+
+  assign fsm_idle = state == P_IDLE && !sweep_pending;
+
+  // ---------------------------------------------------------------------
+  // table port use by state
+
+  always_comb begin
+    table_read = 1'b0;
+    table_read_frame = head_frame;
+    table_write = 1'b0;
+    table_write_frame = op_frame;
+    table_write_value = change_frame_value;
+    count_update = 1'b1;
+    count_old = frame_value.state;
+
+    if (fast_issue) begin
+      table_read = 1'b1;
+      table_read_frame = head_frame;
+    end
+
+    if (fast_exec && fast_changes) begin
+      table_write = 1'b1;
+      table_write_frame = fast_exec_frame;
+      table_write_value = fast_new;
+      count_old = read_value.state;
+    end
+
+    case (state)
+      P_CLEAR_TABLE: begin
+        table_write = 1'b1;
+        table_write_frame = sweep_frame;
+        table_write_value = '{pins: '0, state: FRAME_FREE};
+        count_update = 1'b0;
+      end
+      P_IDLE: begin
+        if (fsm_take) begin
+          table_read = 1'b1;
+          table_read_frame = head_frame;
+        end
+      end
+      P_LOOKED: begin
+        table_read = 1'b1;
+        table_read_frame = found_frame;
+      end
+      P_ALLOC: begin
+        table_read = free_count != 0;
+        table_read_frame = free_queue[0];
+      end
+      P_APPLY_FRAME: begin
+        table_write = change_frame;
+        table_write_frame = op_frame;
+        table_write_value = change_frame_value;
+        count_old = frame_value.state;
+      end
+      P_APPLY_OTHER: begin
+        table_write = change_other;
+        table_write_frame = other_frame;
+        table_write_value = change_other_value;
+        count_old = other_state;
+      end
+      P_SWEEP_READ: begin
+        table_read = 1'b1;
+        table_read_frame = sweep_frame;
+      end
+      P_SWEEP_WRITE: begin
+        table_write = 1'b1;
+        table_write_frame = sweep_frame;
+        count_old = read_value.state;
+        table_write_value = read_value;
+        table_write_value.pins = '0;
+        case (read_value.state)
+          FRAME_FILL_HOST: table_write_value.state = FRAME_FREE;
+          FRAME_FILL_MEDIA: table_write_value.state = FRAME_ERROR;
+          FRAME_WRITING: table_write_value.state = FRAME_DIRTY;
+          FRAME_RETIRED: table_write_value.state = FRAME_FREE;
+          default: ;
+        endcase
+      end
+      default: ;
+    endcase
+  end
+
+  assign free_take = state == P_ALLOC && free_count != 0;
+  assign scan_enable = state != P_POWER_UP && state != P_CLEAR_TABLE;
+
+  // ---------------------------------------------------------------------
+  // SDRAM addresses
+
+  logic [1:0]  move_bank;
+  logic [12:0] move_row;
+  logic [8:0]  move_column;
+  logic [6:0]  move_bursts;
+  logic        move_write;
+
+  always_comb begin
+    move_bank = {op_frame[0], move_step[0]};
+    move_row = op_frame[13:1];
+    move_column = '0;
+    move_bursts = 7'd64;
+    move_write = 1'b0;
+    case (move)
+      MOVE_STAGE_DATA, MOVE_STORE_DATA: begin
+        move_write = move == MOVE_STORE_DATA;
+      end
+      MOVE_STAGE_SIDE, MOVE_STORE_SIDE: begin
+        move_bank = {op_frame[8], op_frame[7]};
+        move_row = {7'h7F, 1'b0, op_frame[13:9]};
+        move_column = {op_frame[6:0], 2'b00};
+        move_bursts = 7'd1;
+        move_write = move == MOVE_STORE_SIDE;
+      end
+      MOVE_GROUP: begin
+        move_bank = {scan_position[9], scan_position[8]};
+        move_row = {8'hFF, scan_position[14:10]};
+        move_column = {scan_position[7:3], 4'b0000};
+        move_bursts = 7'd2;
+      end
+      MOVE_ENTRY: begin
+        move_bank = {entry_position[9], entry_position[8]};
+        move_row = {8'hFF, entry_position[14:10]};
+        move_column = {entry_position[7:0], 1'b0};
+        move_bursts = 7'd1;
+        move_write = 1'b1;
+      end
+      MOVE_CLEAR: begin
+        move_bank = {clear_row[0], clear_row[1]};
+        move_row = {8'hFF, clear_row[6:2]};
+        move_write = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  assign req_valid = state == P_MOVE;
+  assign req_write = move_write;
+  assign req_bank = move_bank;
+  assign req_row = move_row;
+  assign req_column = move_column;
+  assign req_bursts = move_bursts;
+  assign data_move = move == MOVE_STAGE_DATA || move == MOVE_STAGE_SIDE ||
+                     move == MOVE_STORE_DATA || move == MOVE_STORE_SIDE;
+  assign req_cancel = data_move && (cancelled || core_down);
+
+  // write data source
+  always_comb begin
+    wr_data = '0;
+    wr_mask = 4'h0;
+    wr_burst_ready = 1'b1;
+    store_pop = 1'b0;
+    case (move)
+      MOVE_STORE_DATA: begin
+        wr_data = store_high ? store_data[63:32] : store_data[31:0];
+        wr_burst_ready = store_level >= 6'd4 && !core_down;
+        store_pop = wr_take && store_high;
+      end
+      MOVE_STORE_SIDE: begin
+        wr_data = store_high ? store_data[63:32] : store_data[31:0];
+        wr_mask = write_word[2] ? 4'hF : 4'h0;
+        wr_burst_ready = store_level >= 6'd2 && !core_down;
+        store_pop = wr_take && store_high && !write_word[2];
+      end
+      MOVE_ENTRY: begin
+        wr_data = write_word[0] ? entry_value[63:32] : entry_value[31:0];
+        wr_mask = (write_word[2:1] == 2'd0) ? 4'h0 : 4'hF;
+      end
+      default: ;
+    endcase
+    if (state == P_DRAIN) store_pop = store_valid;
+  end
+
+  // read data sink
+  logic [6:0] stage_free_words;
+
+  assign stage_free_words = 7'd64 - {stage_level, 1'b0};
+  assign rd_burst_ready = (move == MOVE_GROUP) ||
+                          (stage_open && !core_down &&
+                           {1'b0, stage_free_words} >= reads_pending + 8'd8);
+
+  always_comb begin
+    stage_push = 1'b0;
+    stage_data = {rd_data, read_low};
+    if (rd_valid && read_word[0]) begin
+      if (move == MOVE_STAGE_DATA) stage_push = 1'b1;
+      if (move == MOVE_STAGE_SIDE && read_word[3:2] == 2'd0) stage_push = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_valid) begin
+      read_low <= rd_data;
+      if (move == MOVE_GROUP && read_word[0]) group_memory[read_word[3:1]] <= {rd_data, read_low};
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_word <= '0;
+      read_word <= '0;
+      store_high <= 1'b0;
+      reads_pending <= '0;
+    end else if (state == P_MOVE) begin
+      write_word <= '0;
+      read_word <= '0;
+      store_high <= 1'b0;
+      reads_pending <= '0;
+    end else begin
+      if (wr_take) begin
+        write_word <= write_word + 3'd1;
+        store_high <= !store_high;
+      end
+      if (rd_valid) read_word <= read_word + 4'd1;
+      reads_pending <= reads_pending + (rd_issue ? 8'd8 : 8'd0) - (rd_valid ? 8'd1 : 8'd0);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // state machine
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state <= P_POWER_UP;
+      after_group <= P_SCAN;
+      after_entry <= P_RESPOND;
+      sweep_frame <= '0;
+      sweep_pending <= 1'b0;
+      clear_row <= '0;
+      op <= CACHE_NOP;
+      op_flag <= 1'b0;
+      op_frame <= '0;
+      op_lba <= '0;
+      frame_value <= '0;
+      other_state <= FRAME_FREE;
+      other_frame <= '0;
+      scan_position <= '0;
+      hole_position <= '0;
+      scan_steps <= '0;
+      scanned_home <= '0;
+      group_loaded <= 1'b0;
+      group_number <= '0;
+      found <= 1'b0;
+      found_position <= '0;
+      found_frame <= '0;
+      insert_position <= '0;
+      map_fault <= 1'b0;
+      change_frame <= 1'b0;
+      change_frame_value <= '0;
+      change_other <= 1'b0;
+      change_other_value <= '0;
+      change_entry <= 1'b0;
+      entry_position <= '0;
+      entry_value <= '0;
+      remove_entry <= 1'b0;
+      reply_ok <= 1'b0;
+      reply_frame <= '0;
+      reply_value <= '0;
+      reply_dropped <= 1'b0;
+      reply_fault <= 1'b0;
+      reply_status <= 1'b0;
+      move <= MOVE_CLEAR;
+      move_step <= '0;
+      drain_count <= '0;
+      cancelled <= 1'b0;
+    end else begin
+      if (core_down && state != P_POWER_UP && state != P_CLEAR_TABLE &&
+          state != P_CLEAR_MAP && state != P_CLEAR_WAIT) begin
+        sweep_pending <= 1'b1;
+      end
+      if (core_down) cancelled <= 1'b1;
+
+      case (state)
+        // rebuild an empty table and map after power-up
+        P_POWER_UP: begin
+          if (seq_ready) begin
+            sweep_frame <= '0;
+            state <= P_CLEAR_TABLE;
+          end
+        end
+
+        P_CLEAR_TABLE: begin
+          sweep_frame <= sweep_frame + 1'b1;
+          if (sweep_frame == '1) begin
+            clear_row <= '0;
+            move <= MOVE_CLEAR;
+            state <= P_MOVE;
+            after_entry <= P_CLEAR_MAP;
+          end
+        end
+
+        P_CLEAR_MAP: begin
+          clear_row <= clear_row + 7'd1;
+          if (clear_row == '1) begin
+            reply_status <= 1'b1;
+            state <= P_RESPOND;
+          end else begin
+            state <= P_MOVE;
+          end
+        end
+
+        // take a command that needs more than the table
+        P_IDLE: begin
+          reply_status <= 1'b0;
+          reply_dropped <= 1'b0;
+          reply_fault <= 1'b0;
+          change_frame <= 1'b0;
+          change_other <= 1'b0;
+          change_entry <= 1'b0;
+          remove_entry <= 1'b0;
+          found <= 1'b0;
+          map_fault <= 1'b0;
+          group_loaded <= 1'b0;
+          cancelled <= core_down;
+          if (sweep_pending && pipe_empty) begin
+            sweep_pending <= 1'b0;
+            sweep_frame <= '0;
+            state <= P_SWEEP_READ;
+          end else if (fsm_take) begin
+            op <= head_op;
+            op_flag <= head_flag;
+            op_frame <= head_frame;
+            op_lba <= head_lba;
+            reply_frame <= head_frame;
+            state <= P_FRAME_WAIT;
+          end
+        end
+
+        P_FRAME_WAIT: state <= P_FRAME;
+
+        // decide from the state of the command's frame
+        P_FRAME: begin
+          frame_value <= read_value;
+          reply_value <= read_value;
+          reply_ok <= 1'b0;
+          state <= P_RESPOND;
+          if (op == CACHE_PROBE || op == CACHE_ALLOC_MEDIA) begin
+            state <= P_HOME;
+          end else if (op == CACHE_ALLOC_HOST) begin
+            state <= P_ALLOC;
+          end else if (op_frame >= FRAME_BITS'(SECTOR_FRAMES)) begin
+            state <= P_RESPOND;
+          end else begin
+            case (op)
+              CACHE_STAGE: begin
+                if (readable(read_value.state)) begin
+                  move <= MOVE_STAGE_DATA;
+                  move_step <= '0;
+                  state <= P_MOVE;
+                end
+              end
+              CACHE_STORE: begin
+                if (read_value.state == FRAME_FILL_HOST || read_value.state == FRAME_FILL_MEDIA) begin
+                  move <= MOVE_STORE_DATA;
+                  move_step <= '0;
+                  state <= P_MOVE;
+                end else begin
+                  drain_count <= '0;
+                  state <= P_DRAIN;
+                end
+              end
+              CACHE_COMMIT: if (read_value.state == FRAME_FILL_HOST) state <= P_HOME;
+              CACHE_FILL_DONE: if (read_value.state == FRAME_FILL_MEDIA) state <= P_HOME;
+              CACHE_WB_DONE: if (read_value.state == FRAME_WRITING) state <= P_HOME;
+              CACHE_EVICT: begin
+                if ((read_value.state == FRAME_VALID || read_value.state == FRAME_ERROR) &&
+                    read_value.pins == '0)
+                  state <= P_HOME;
+              end
+              default: ;
+            endcase
+          end
+        end
+
+        // map lookup from the home entry of the LBA
+        P_HOME: begin
+          scan_position <= map_home(op_lba);
+          scan_steps <= '0;
+          state <= P_SCAN;
+        end
+
+        P_SCAN: begin
+          if (!group_loaded || group_number != scan_position[14:3]) begin
+            after_group <= P_SCAN;
+            state <= P_GROUP;
+          end else if (!scanned.valid) begin
+            insert_position <= scan_position;
+            state <= P_LOOKED;
+          end else if (scanned.lba == op_lba) begin
+            found <= 1'b1;
+            found_position <= scan_position;
+            found_frame <= scanned.frame;
+            state <= P_LOOKED;
+          end else if (scan_steps == 9'(SCAN_LIMIT - 1)) begin
+            map_fault <= 1'b1;
+            state <= P_LOOKED;
+          end else begin
+            scan_position <= scan_position + 15'd1;
+            scan_steps <= scan_steps + 9'd1;
+          end
+        end
+
+        // read the group of 8 entries that holds scan_position
+        P_GROUP: begin
+          move <= MOVE_GROUP;
+          group_number <= scan_position[14:3];
+          group_loaded <= 1'b0;
+          after_entry <= after_group;
+          state <= P_MOVE;
+        end
+
+        // backward shift after a removal
+        P_SHIFT_HOME: begin
+          if (!group_loaded || group_number != scan_position[14:3]) begin
+            after_group <= P_SHIFT_HOME;
+            state <= P_GROUP;
+          end else begin
+            scanned_home <= map_home(scanned.lba);
+            state <= P_SHIFT;
+          end
+        end
+
+        P_SHIFT: begin
+          if (!scanned.valid) begin
+            change_entry <= 1'b1;
+            entry_position <= hole_position;
+            entry_value <= '0;
+            after_entry <= P_RESPOND;
+            move <= MOVE_ENTRY;
+            state <= P_MOVE;
+          end else if (scan_steps == 9'(SCAN_LIMIT - 1)) begin
+            reply_fault <= 1'b1;
+            state <= P_RESPOND;
+          end else if ((15'(scanned_home - hole_position) != 15'd0) &&
+                       (15'(scanned_home - hole_position) <= 15'(scan_position - hole_position))) begin
+            scan_position <= scan_position + 15'd1;
+            scan_steps <= scan_steps + 9'd1;
+            state <= P_SHIFT_HOME;
+          end else begin
+            entry_position <= hole_position;
+            entry_value <= scanned;
+            hole_position <= scan_position;
+            scan_position <= scan_position + 15'd1;
+            scan_steps <= scan_steps + 9'd1;
+            after_entry <= P_SHIFT_HOME;
+            move <= MOVE_ENTRY;
+            state <= P_MOVE;
+          end
+        end
+
+        // act on the lookup
+        P_LOOKED: begin
+          other_frame <= found_frame;
+          state <= P_APPLY_FRAME;
+          if (map_fault) begin
+            reply_fault <= 1'b1;
+            state <= P_RESPOND;
+          end else begin
+            case (op)
+              CACHE_PROBE: begin
+                if (found) begin
+                  state <= P_OTHER_WAIT;
+                end else begin
+                  reply_frame <= NO_FRAME;
+                  reply_value <= '0;
+                  state <= P_RESPOND;
+                end
+              end
+              CACHE_ALLOC_MEDIA: begin
+                if (found) state <= P_OTHER_WAIT;
+                else state <= P_ALLOC;
+              end
+              CACHE_COMMIT: begin
+                change_frame <= 1'b1;
+                change_frame_value <= '{pins: frame_value.pins, state: FRAME_DIRTY};
+                change_entry <= 1'b1;
+                entry_position <= found ? found_position : insert_position;
+                entry_value <= '{valid: 1'b1, reserved: 1'b0, frame: op_frame, lba: op_lba};
+                reply_ok <= 1'b1;
+                reply_value <= '{pins: frame_value.pins, state: FRAME_DIRTY};
+                if (found) state <= P_OTHER_WAIT;
+              end
+              CACHE_FILL_DONE: begin
+                change_frame <= 1'b1;
+                reply_ok <= 1'b1;
+                if (found && found_frame == op_frame) begin
+                  change_frame_value <= '{pins: frame_value.pins,
+                                          state: op_flag ? FRAME_VALID : FRAME_ERROR};
+                  reply_value <= '{pins: frame_value.pins,
+                                   state: op_flag ? FRAME_VALID : FRAME_ERROR};
+                end else begin
+                  change_frame_value <= released(frame_value.pins);
+                  reply_value <= released(frame_value.pins);
+                  reply_dropped <= 1'b1;
+                end
+              end
+              CACHE_WB_DONE: begin
+                change_frame <= 1'b1;
+                reply_ok <= 1'b1;
+                if (found && found_frame == op_frame) begin
+                  change_frame_value <= '{pins: frame_value.pins,
+                                          state: op_flag ? FRAME_VALID : FRAME_DIRTY};
+                  reply_value <= '{pins: frame_value.pins,
+                                   state: op_flag ? FRAME_VALID : FRAME_DIRTY};
+                end else begin
+                  change_frame_value <= released(frame_value.pins);
+                  reply_value <= released(frame_value.pins);
+                end
+              end
+              CACHE_EVICT: begin
+                if (found && found_frame == op_frame) begin
+                  change_frame <= 1'b1;
+                  change_frame_value <= '{pins: '0, state: FRAME_FREE};
+                  reply_value <= '{pins: '0, state: FRAME_FREE};
+                  remove_entry <= 1'b1;
+                  reply_ok <= 1'b1;
+                end else if (frame_value.state == FRAME_ERROR) begin
+                  change_frame <= 1'b1;
+                  change_frame_value <= '{pins: '0, state: FRAME_FREE};
+                  reply_value <= '{pins: '0, state: FRAME_FREE};
+                  reply_ok <= 1'b1;
+                end else begin
+                  state <= P_RESPOND;
+                end
+              end
+              default: state <= P_RESPOND;
+            endcase
+          end
+        end
+
+        P_OTHER_WAIT: state <= P_OTHER;
+
+        // the frame the map held for the LBA
+        P_OTHER: begin
+          other_state <= read_value.state;
+          reply_frame <= other_frame;
+          state <= P_APPLY_FRAME;
+          case (op)
+            CACHE_PROBE: begin
+              reply_value <= read_value;
+              reply_ok <= 1'b1;
+              if (op_flag) begin
+                if (read_value.pins == '1) begin
+                  reply_ok <= 1'b0;
+                end else begin
+                  change_other <= 1'b1;
+                  change_other_value <= '{pins: read_value.pins + 1'b1, state: read_value.state};
+                  reply_value <= '{pins: read_value.pins + 1'b1, state: read_value.state};
+                end
+              end
+            end
+            CACHE_ALLOC_MEDIA: begin
+              reply_value <= read_value;
+              reply_ok <= 1'b0;
+              state <= P_RESPOND;
+            end
+            CACHE_COMMIT: begin
+              reply_frame <= op_frame;
+              if (read_value.state == FRAME_VALID || read_value.state == FRAME_DIRTY ||
+                  read_value.state == FRAME_ERROR) begin
+                change_other <= 1'b1;
+                change_other_value <= released(read_value.pins);
+              end
+            end
+            default: state <= P_RESPOND;
+          endcase
+        end
+
+        // take a free frame, checking that it is still free
+        P_ALLOC: begin
+          if (free_count != 0) begin
+            other_frame <= free_queue[0];
+            state <= P_ALLOC_WAIT;
+          end else if (frames_free == '0) begin
+            reply_ok <= 1'b0;
+            reply_frame <= NO_FRAME;
+            reply_value <= '0;
+            state <= P_RESPOND;
+          end
+        end
+
+        P_ALLOC_WAIT: state <= P_ALLOC_CHECK;
+
+        P_ALLOC_CHECK: begin
+          if (read_value.state != FRAME_FREE) begin
+            state <= P_ALLOC;
+          end else begin
+            op_frame <= other_frame;
+            frame_value <= read_value;
+            reply_frame <= other_frame;
+            reply_ok <= 1'b1;
+            change_frame <= 1'b1;
+            state <= P_APPLY_FRAME;
+            if (op == CACHE_ALLOC_MEDIA) begin
+              change_frame_value <= '{pins: PIN_BITS'(op_flag), state: FRAME_FILL_MEDIA};
+              reply_value <= '{pins: PIN_BITS'(op_flag), state: FRAME_FILL_MEDIA};
+              change_entry <= 1'b1;
+              entry_position <= insert_position;
+              entry_value <= '{valid: 1'b1, reserved: 1'b0, frame: other_frame, lba: op_lba};
+            end else begin
+              change_frame_value <= '{pins: '0, state: FRAME_FILL_HOST};
+              reply_value <= '{pins: '0, state: FRAME_FILL_HOST};
+            end
+          end
+        end
+
+        // write the changes: frame, other frame, map entry, removal
+        P_APPLY_FRAME: state <= P_APPLY_OTHER;
+
+        P_APPLY_OTHER: begin
+          if (change_entry) begin
+            move <= MOVE_ENTRY;
+            after_entry <= P_RESPOND;
+            state <= P_MOVE;
+          end else if (remove_entry) begin
+            hole_position <= found_position;
+            scan_position <= found_position + 15'd1;
+            scan_steps <= '0;
+            state <= P_SHIFT_HOME;
+          end else begin
+            state <= P_RESPOND;
+          end
+        end
+
+        // one SDRAM request
+        P_MOVE: begin
+          if (req_ready) state <= P_MOVE_WAIT;
+          else if (data_move && (cancelled || core_down)) state <= P_IDLE;
+        end
+
+        P_MOVE_WAIT: begin
+          if (req_done) state <= P_ENTRY_WAIT;
+        end
+
+        // wait for read data still in flight, then go on
+        P_ENTRY_WAIT: begin
+          if (reads_pending == 0) begin
+            case (move)
+              MOVE_STAGE_DATA: begin
+                move_step <= move_step + 2'd1;
+                if (move_step == 2'd1) move <= MOVE_STAGE_SIDE;
+                state <= (cancelled || core_down) ? P_IDLE : P_MOVE;
+              end
+              MOVE_STORE_DATA: begin
+                move_step <= move_step + 2'd1;
+                if (move_step == 2'd1) move <= MOVE_STORE_SIDE;
+                state <= (cancelled || core_down) ? P_IDLE : P_MOVE;
+              end
+              MOVE_STAGE_SIDE, MOVE_STORE_SIDE: begin
+                reply_ok <= 1'b1;
+                state <= (cancelled || core_down) ? P_IDLE : P_RESPOND;
+              end
+              MOVE_GROUP: begin
+                group_loaded <= 1'b1;
+                state <= after_entry;
+              end
+              default: state <= after_entry;
+            endcase
+          end
+        end
+
+        // a refused STORE still empties its data from the FIFO
+        P_DRAIN: begin
+          if (core_down) begin
+            state <= P_IDLE;
+          end else if (store_valid) begin
+            drain_count <= drain_count + 10'd1;
+            if (drain_count == 10'(SIDE_WORD_GUARD)) state <= P_RESPOND;
+          end
+        end
+
+        P_RESPOND: begin
+          if (core_down && !reply_status) begin
+            state <= P_IDLE;
+          end else if (rsp_level < 5'(RSP_DEPTH) || core_down) begin
+            state <= P_IDLE;
+          end
+        end
+
+        // after a core90 reset: end fills and write-backs, drop every pin
+        P_SWEEP_READ: state <= P_SWEEP_WAIT;
+
+        P_SWEEP_WAIT: state <= P_SWEEP_WRITE;
+
+        P_SWEEP_WRITE: begin
+          sweep_frame <= sweep_frame + 1'b1;
+          if (sweep_frame == FRAME_BITS'(SECTOR_FRAMES - 1)) begin
+            reply_status <= 1'b1;
+            state <= P_RESPOND;
+          end else begin
+            state <= P_SWEEP_READ;
+          end
+        end
+
+        default: state <= P_IDLE;
+      endcase
+
+    end
+  end
+
+  assign cmd_pop = fast_issue || fsm_take;
+
+  // ---------------------------------------------------------------------
+  // responses, in command order
+
+  logic fast_push;
+
+  assign fast_push = fast_exec;
+  assign rsp_push = fast_push || (state == P_RESPOND && !core_down && rsp_level < 5'(RSP_DEPTH));
+
+  always_comb begin
+    if (fast_push) begin
+      rsp_data = {1'b0, 1'b0, 1'b0, fast_ok, (fast_ok ? fast_new : read_value),
+                  fast_exec_frame, frames_free, frames_dirty};
+    end else begin
+      rsp_data = {reply_status, reply_dropped, reply_fault, reply_ok, reply_value,
+                  reply_frame, frames_free, frames_dirty};
+    end
+  end
+
+endmodule

@@ -1,0 +1,18 @@
+# Cache controller smoke test, Verilator
+
+ROOT := ../../../..
+RTL := $(addprefix $(ROOT)/rtl/, common/hdc_pkg.sv common/cdc_sync.sv common/reset_bridge.sv \
+  common/async_fifo.sv cache/sdram_pads.sv cache/sdram_ctrl.sv cache/cache_pipe.sv \
+  cache/cache_front.sv cache/sdram_cache.sv)
+OUT := $(ROOT)/build/cache/tb_sdram_cache
+SEED ?= 1
+OPERATIONS ?= 300
+
+.PHONY: run build
+run: build
+	$(OUT)/Vtb_sdram_cache +seed=$(SEED) +operations=$(OPERATIONS)
+
+build:
+	verilator --binary --timing -O2 --output-split-cfuncs 0 --output-groups 0 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module tb_sdram_cache -Mdir $(OUT) -o Vtb_sdram_cache \
+	  $(RTL) sdram_model.sv tb_sdram_cache.sv > $(OUT).log 2>&1 || (tail -30 $(OUT).log; exit 1)
