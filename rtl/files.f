@@ -38,4 +38,9 @@ rtl/ctl/ctl_bus.sv
 rtl/ctl/ctl_flash.sv
 rtl/ctl/ctl_regs.sv
 rtl/ctl/ctl_uart.sv
+rtl/buffer/buffer_bank.sv
+rtl/cache/sdram_pads.sv
+rtl/cache/sdram_ctrl.sv
+rtl/cache/cache_pipe.sv
+rtl/cache/cache_front.sv
 rtl/top/hdc_top.sv

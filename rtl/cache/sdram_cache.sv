@@ -2,12 +2,16 @@
 
 module sdram_cache
   import hdc_pkg::*;
-(
+#(
+  parameter int POWER_UP_CYCLES = 25_000,
+  parameter int DQ_DELAY = 0
+) (
   input  logic        clk_core,
   input  logic        rst_core,
   input  logic        clk_sdram,
   input  logic        clk_sdram_shift,
   input  logic        rst_sdram,
+  input  logic [EPOCH_BITS-1:0] epoch,
 
   // register port, core90
   input  logic        reg_valid,
@@ -57,5 +61,296 @@ module sdram_cache
   output logic [3:0]  sd_dqm,
   inout  wire  [31:0] sd_dq
 );
+
+  // core90 ends of the crossings
+  logic        command_push;
+  logic [66:0] command_data;
+  logic        command_open;
+  logic        command_flushing;
+  logic        response_valid;
+  logic [56:0] response_data;
+  logic        response_pop;
+  logic        store_push;
+  logic [63:0] store_data;
+  logic [5:0]  store_level;
+  logic        stage_valid;
+  logic [63:0] stage_data;
+  logic        stage_pop;
+
+  // sdram125 ends
+  logic        cmd_fifo_valid;
+  logic [66:0] cmd_fifo_data;
+  logic        cmd_fifo_pop;
+  logic        core_down;
+  logic        rsp_fifo_push;
+  logic [56:0] rsp_fifo_data;
+  logic [4:0]  rsp_fifo_level;
+  logic        store_fifo_valid;
+  logic [63:0] store_fifo_data;
+  logic [5:0]  store_fifo_level;
+  logic        store_fifo_pop;
+  logic        stage_fifo_push;
+  logic [63:0] stage_fifo_data;
+  logic        stage_fifo_open;
+  logic [5:0]  stage_fifo_level;
+
+  // FIFO outputs that nothing reads
+  logic [4:0]  command_level_core;
+  logic [4:0]  command_level_sdram;
+  logic        response_open;
+  logic        response_flushing_sdram;
+  logic [4:0]  response_level_core;
+  logic        response_flushing_core;
+  logic        store_open;
+  logic        store_flushing_core;
+  logic        store_flushing_sdram;
+  logic [5:0]  stage_level_core;
+  logic        stage_flushing_sdram;
+  logic        stage_flushing_core;
+
+  cache_front u_front (
+    .clk              (clk_core),
+    .rst              (rst_core),
+    .epoch            (epoch),
+    .reg_valid        (reg_valid),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_error        (reg_error),
+    .reg_rdata        (reg_rdata),
+    .event_valid      (event_valid),
+    .event_data       (event_data),
+    .event_ready      (event_ready),
+    .cmd_valid        (cmd_valid),
+    .cmd              (cmd),
+    .cmd_ready        (cmd_ready),
+    .rsp_valid        (rsp_valid),
+    .rsp              (rsp),
+    .buf_wr_req       (buf_wr_req),
+    .buf_wr_slot      (buf_wr_slot),
+    .buf_wr_addr      (buf_wr_addr),
+    .buf_wr_data      (buf_wr_data),
+    .buf_wr_gnt       (buf_wr_gnt),
+    .buf_rd_req       (buf_rd_req),
+    .buf_rd_slot      (buf_rd_slot),
+    .buf_rd_addr      (buf_rd_addr),
+    .buf_rd_gnt       (buf_rd_gnt),
+    .buf_rd_valid     (buf_rd_valid),
+    .buf_rd_data      (buf_rd_data),
+    .command_push     (command_push),
+    .command_data     (command_data),
+    .command_open     (command_open),
+    .command_flushing (command_flushing),
+    .response_valid   (response_valid),
+    .response_data    (response_data),
+    .response_pop     (response_pop),
+    .store_push       (store_push),
+    .store_data       (store_data),
+    .store_level      (store_level),
+    .stage_valid      (stage_valid),
+    .stage_data       (stage_data),
+    .stage_pop        (stage_pop)
+  );
+
+  // crossings, all in LUT RAM
+  async_fifo #(.WIDTH(67), .DEPTH_LOG2(4)) u_command (
+    .wr_clk      (clk_core),
+    .wr_rst      (rst_core),
+    .wr_valid    (command_push),
+    .wr_data     (command_data),
+    .wr_ready    (command_open),
+    .wr_level    (command_level_core),
+    .wr_flushing (command_flushing),
+    .rd_clk      (clk_sdram),
+    .rd_rst      (rst_sdram),
+    .rd_valid    (cmd_fifo_valid),
+    .rd_data     (cmd_fifo_data),
+    .rd_ready    (cmd_fifo_pop),
+    .rd_level    (command_level_sdram),
+    .rd_flushing (core_down)
+  );
+
+  async_fifo #(.WIDTH(57), .DEPTH_LOG2(4)) u_response (
+    .wr_clk      (clk_sdram),
+    .wr_rst      (rst_sdram),
+    .wr_valid    (rsp_fifo_push),
+    .wr_data     (rsp_fifo_data),
+    .wr_ready    (response_open),
+    .wr_level    (rsp_fifo_level),
+    .wr_flushing (response_flushing_sdram),
+    .rd_clk      (clk_core),
+    .rd_rst      (rst_core),
+    .rd_valid    (response_valid),
+    .rd_data     (response_data),
+    .rd_ready    (response_pop),
+    .rd_level    (response_level_core),
+    .rd_flushing (response_flushing_core)
+  );
+
+  async_fifo #(.WIDTH(64), .DEPTH_LOG2(5)) u_store (
+    .wr_clk      (clk_core),
+    .wr_rst      (rst_core),
+    .wr_valid    (store_push),
+    .wr_data     (store_data),
+    .wr_ready    (store_open),
+    .wr_level    (store_level),
+    .wr_flushing (store_flushing_core),
+    .rd_clk      (clk_sdram),
+    .rd_rst      (rst_sdram),
+    .rd_valid    (store_fifo_valid),
+    .rd_data     (store_fifo_data),
+    .rd_ready    (store_fifo_pop),
+    .rd_level    (store_fifo_level),
+    .rd_flushing (store_flushing_sdram)
+  );
+
+  async_fifo #(.WIDTH(64), .DEPTH_LOG2(5)) u_stage (
+    .wr_clk      (clk_sdram),
+    .wr_rst      (rst_sdram),
+    .wr_valid    (stage_fifo_push),
+    .wr_data     (stage_fifo_data),
+    .wr_ready    (stage_fifo_open),
+    .wr_level    (stage_fifo_level),
+    .wr_flushing (stage_flushing_sdram),
+    .rd_clk      (clk_core),
+    .rd_rst      (rst_core),
+    .rd_valid    (stage_valid),
+    .rd_data     (stage_data),
+    .rd_ready    (stage_pop),
+    .rd_level    (stage_level_core),
+    .rd_flushing (stage_flushing_core)
+  );
+
+  // The front end reads the flush of the command FIFO alone, and the
+  // sdram125 side the same FIFO's other end. The other flags are copies.
+  logic unused_ok;
+  assign unused_ok = &{1'b0, command_level_core, command_level_sdram, response_open,
+                       response_flushing_sdram, response_level_core,
+                       response_flushing_core, store_open, store_flushing_core,
+                       store_flushing_sdram, stage_level_core, stage_flushing_sdram,
+                       stage_flushing_core};
+
+  // sdram125 pipeline and sequencer
+  logic        seq_ready;
+  logic        req_valid;
+  logic        req_write;
+  logic [1:0]  req_bank;
+  logic [12:0] req_row;
+  logic [8:0]  req_column;
+  logic [6:0]  req_bursts;
+  logic        req_ready;
+  logic        req_done;
+  logic        req_cancel;
+  logic        wr_burst_ready;
+  logic        wr_take;
+  logic [31:0] wr_data;
+  logic [3:0]  wr_mask;
+  logic        rd_burst_ready;
+  logic        rd_issue;
+  logic        rd_valid;
+  logic [31:0] rd_data;
+
+  cache_pipe u_pipe (
+    .clk            (clk_sdram),
+    .rst            (rst_sdram),
+    .core_flushing  (core_down),
+    .cmd_valid      (cmd_fifo_valid),
+    .cmd_data       (cmd_fifo_data),
+    .cmd_pop        (cmd_fifo_pop),
+    .rsp_push       (rsp_fifo_push),
+    .rsp_data       (rsp_fifo_data),
+    .rsp_level      (rsp_fifo_level),
+    .store_valid    (store_fifo_valid),
+    .store_data     (store_fifo_data),
+    .store_level    (store_fifo_level),
+    .store_pop      (store_fifo_pop),
+    .stage_push     (stage_fifo_push),
+    .stage_data     (stage_fifo_data),
+    .stage_open     (stage_fifo_open),
+    .stage_level    (stage_fifo_level),
+    .seq_ready      (seq_ready),
+    .req_valid      (req_valid),
+    .req_write      (req_write),
+    .req_bank       (req_bank),
+    .req_row        (req_row),
+    .req_column     (req_column),
+    .req_bursts     (req_bursts),
+    .req_ready      (req_ready),
+    .req_done       (req_done),
+    .req_cancel     (req_cancel),
+    .wr_burst_ready (wr_burst_ready),
+    .wr_take        (wr_take),
+    .wr_data        (wr_data),
+    .wr_mask        (wr_mask),
+    .rd_burst_ready (rd_burst_ready),
+    .rd_issue       (rd_issue),
+    .rd_valid       (rd_valid),
+    .rd_data        (rd_data)
+  );
+
+  logic        pad_cke;
+  logic [3:0]  pad_command;
+  logic [1:0]  pad_ba;
+  logic [12:0] pad_a;
+  logic [3:0]  pad_dqm;
+  logic [31:0] pad_dq_out;
+  logic        pad_dq_drive;
+  logic [31:0] pad_dq_in;
+
+  sdram_ctrl #(.POWER_UP_CYCLES(POWER_UP_CYCLES)) u_ctrl (
+    .clk            (clk_sdram),
+    .rst            (rst_sdram),
+    .ready          (seq_ready),
+    .req_valid      (req_valid),
+    .req_write      (req_write),
+    .req_bank       (req_bank),
+    .req_row        (req_row),
+    .req_column     (req_column),
+    .req_bursts     (req_bursts),
+    .req_ready      (req_ready),
+    .req_done       (req_done),
+    .cancel         (req_cancel),
+    .wr_burst_ready (wr_burst_ready),
+    .wr_take        (wr_take),
+    .wr_data        (wr_data),
+    .wr_mask        (wr_mask),
+    .rd_burst_ready (rd_burst_ready),
+    .rd_issue       (rd_issue),
+    .rd_valid       (rd_valid),
+    .rd_data        (rd_data),
+    .pad_cke        (pad_cke),
+    .pad_command    (pad_command),
+    .pad_ba         (pad_ba),
+    .pad_a          (pad_a),
+    .pad_dqm        (pad_dqm),
+    .pad_dq_out     (pad_dq_out),
+    .pad_dq_drive   (pad_dq_drive),
+    .pad_dq_in      (pad_dq_in)
+  );
+
+  sdram_pads #(.DQ_DELAY(DQ_DELAY)) u_pads (
+    .clk       (clk_sdram),
+    .clk_shift (clk_sdram_shift),
+    .rst       (rst_sdram),
+    .cke       (pad_cke),
+    .command   (pad_command),
+    .ba        (pad_ba),
+    .a         (pad_a),
+    .dqm       (pad_dqm),
+    .dq_out    (pad_dq_out),
+    .dq_drive  (pad_dq_drive),
+    .dq_in     (pad_dq_in),
+    .sd_clk    (sd_clk),
+    .sd_cke    (sd_cke),
+    .sd_cs_n   (sd_cs_n),
+    .sd_ras_n  (sd_ras_n),
+    .sd_cas_n  (sd_cas_n),
+    .sd_we_n   (sd_we_n),
+    .sd_ba     (sd_ba),
+    .sd_a      (sd_a),
+    .sd_dqm    (sd_dqm),
+    .sd_dq     (sd_dq)
+  );
 
 endmodule

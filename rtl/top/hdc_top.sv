@@ -273,6 +273,7 @@ module hdc_top
     .clk_sdram       (clk_sdram),
     .clk_sdram_shift (clk_sdram_shift),
     .rst_sdram       (rst_sdram),
+    .epoch           (epoch),
     .reg_valid       (unit_valid[REGION_CACHE]),
     .reg_write       (unit_write),
     .reg_addr        (unit_addr),
