@@ -19,7 +19,7 @@ sources=$(grep -v '^#' rtl/files.f | tr '\n' ' ')
 
 echo "synth: $build from $(echo $sources | wc -w) files, firmware $firmware"
 yosys -q -l "$out/synth.log" -p "
-  read_slang -v $cells $sources $params -G FIRMWARE_HEX=\"$firmware\" --top hdc_top;
+  read_slang -D SYNTHESIS -v $cells $sources $params -G FIRMWARE_HEX=\"$firmware\" --top hdc_top;
   hierarchy -top hdc_top;
   synth_ecp5 -top hdc_top -nowidelut -json $out/hdc.json;
   tee -o $out/stat.txt stat -top hdc_top

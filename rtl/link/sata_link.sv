@@ -66,20 +66,37 @@ module sata_link
 );
 
   // pad registers in the IOLOGIC
-  logic [15:0] rx_word;
-  logic [1:0]  rx_k;
+  // nextpnr packs a flop into the pad's IOLOGIC when it carries syn_useioff
+  // and drives or samples the pad alone.
+  (* syn_useioff = 1 *) logic [15:0] rx_word;
+  (* syn_useioff = 1 *) logic [1:0]  rx_k;
+  (* syn_useioff = 1 *) logic [15:0] tx_pad_word;
+  (* syn_useioff = 1 *) logic [1:0]  tx_pad_k;
   logic [15:0] tx_word;
   logic [1:0]  tx_k;
 
-  for (genvar i = 0; i < 16; i++) begin : g_data_pads
-    IFS1P3DX u_rx (.D(phy_rx_data[i]), .SP(1'b1), .SCLK(clk_rx), .CD(rst_rx), .Q(rx_word[i]));
-    OFS1P3DX u_tx (.D(tx_word[i]), .SP(1'b1), .SCLK(clk_tx), .CD(rst_tx), .Q(phy_tx_data[i]));
+  always_ff @(posedge clk_rx or posedge rst_rx) begin
+    if (rst_rx) begin
+      rx_word <= '0;
+      rx_k <= '0;
+    end else begin
+      rx_word <= phy_rx_data;
+      rx_k <= phy_rx_k;
+    end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_k_pads
-    IFS1P3DX u_rx (.D(phy_rx_k[i]), .SP(1'b1), .SCLK(clk_rx), .CD(rst_rx), .Q(rx_k[i]));
-    OFS1P3DX u_tx (.D(tx_k[i]), .SP(1'b1), .SCLK(clk_tx), .CD(rst_tx), .Q(phy_tx_k[i]));
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
+      tx_pad_word <= '0;
+      tx_pad_k <= '0;
+    end else begin
+      tx_pad_word <= tx_word;
+      tx_pad_k <= tx_k;
+    end
   end
+
+  assign phy_tx_data = tx_pad_word;
+  assign phy_tx_k = tx_pad_k;
 
   // synchronizers into core90
   logic phy_ready_core;
