@@ -12,7 +12,7 @@ package gf_pkg;
     return {a[6:0], 1'b0} ^ (a[7] ? GF_REDUCE : 8'h00);
   endfunction
 
-  // general product
+  // multiply two elements
   function automatic logic [7:0] gf_mul(input logic [7:0] a, input logic [7:0] b);
     logic [7:0] product;
     logic [7:0] shifted;
@@ -25,7 +25,8 @@ package gf_pkg;
     return product;
   endfunction
 
-  // b times x^0..x^7, so that a product with b is one AND-XOR level per bit
+  // Expand b into b x^0..x^7, so that a product with b is a single AND-XOR
+  // level per bit.
   function automatic gf_expanded_t gf_expand(input logic [7:0] b);
     gf_expanded_t expanded;
     expanded[0] = b;
@@ -42,7 +43,7 @@ package gf_pkg;
     return product;
   endfunction
 
-  // alpha^exponent, for elaboration-time constants
+  // raise alpha, for constants only
   function automatic logic [7:0] gf_pow(input int exponent);
     logic [7:0] value;
     int reduced;
@@ -53,7 +54,7 @@ package gf_pkg;
     return value;
   endfunction
 
-  // inverse table from powers of alpha, for elaboration only
+  // build the inverse table, for constants only
   typedef logic [7:0] gf_table_t [256];
 
   function automatic gf_table_t gf_inverse_table();

@@ -32,10 +32,9 @@ module rs_dec_chien
   localparam int STEPS = RS_N / 2;
   localparam gf_table_t INVERSE = gf_inverse_table();
 
-  // The search walks from position 247 (z = 1) down to position 0, two
-  // positions per clock. Starting at z = 1 loads the coefficients as they
-  // are, with no scaling multipliers. The evaluator terms carry z^2t so that
-  // the Forney value is their sum over the odd locator terms.
+  // Walk from position 247 (z = 1) down to position 0, two positions per
+  // clock, so that the coefficients load unscaled. The evaluator terms carry
+  // z^2t, which makes the Forney value their sum over the odd locator terms.
   logic [RS_T:0][7:0] locator;
   logic [RS_T-1:0][7:0] evaluator;
   logic       active;
@@ -48,7 +47,7 @@ module rs_dec_chien
   assign last_step = (step == 7'(STEPS - 1));
   assign load_take = load_valid && (!active || last_step);
 
-  // search registers
+  // step the search registers
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       active <= 1'b0;
@@ -95,7 +94,7 @@ module rs_dec_chien
     end
   end
 
-  // stage 1: sums for both lanes, lane 1 one position lower
+  // sum both lanes, lane 1 one position lower
   logic [1:0][7:0] even_sum;
   logic [1:0][7:0] odd_sum;
   logic [1:0][7:0] numerator;
@@ -154,7 +153,7 @@ module rs_dec_chien
     numerator1 <= numerator;
   end
 
-  // stage 2: root test and denominator inverse
+  // test for roots and invert
   logic [1:0] root2;
   logic [1:0] zero2;
   logic [1:0][7:0] inverse2;
@@ -170,7 +169,7 @@ module rs_dec_chien
     end
   end
 
-  // stage 3: error values
+  // form the error values
   logic [1:0] root3;
   logic [1:0] zero3;
   logic [1:0][7:0] value3;
@@ -184,7 +183,7 @@ module rs_dec_chien
     end
   end
 
-  // stage 4: root count, list entries and the verdict
+  // count roots and give the verdict
   logic [7:0] count;
   logic       zero_seen;
   logic [7:0] count_before;
@@ -207,7 +206,7 @@ module rs_dec_chien
     end
   end
 
-  // Only the first t roots are kept. More roots than t always fail the
+  // Keep only the first t roots. More roots than t always fail the
   // interleave, because a passing locator has degree t at most.
   for (genvar lane = 0; lane < 2; lane++) begin : g_entry
     assign entry_write[lane] = stage_valid[2] && root3[lane] && (lane_index[lane] < 8'(RS_T));

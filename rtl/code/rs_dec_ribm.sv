@@ -37,32 +37,31 @@ module rs_dec_ribm
   logic last;
   logic load;
 
-  // Each iteration takes two clocks. In phase A every element forms
-  // gamma * delta[i+1]; in phase B it forms d * theta[i] and adds the two.
-  // The broadcast operand (gamma in A, the discrepancy d in B) is held
-  // pre-multiplied by x^0..x^7 in one register set per copy. Every copy
-  // reads its own value in its next-state logic, which keeps synthesis from
-  // merging the copies back into one high-fanout net.
+  // Take two clocks per iteration with one multiplier per element: phase A
+  // forms gamma delta[i+1] and phase B adds d theta[i]. The broadcast
+  // operand (gamma in A, d in B) is registered as its multiples by x^0..x^7,
+  // once per copy. Each copy feeds back its own value, which keeps synthesis
+  // from merging the copies into one high-fanout net.
   gf_expanded_t [COPIES-1:0] factor;
-  logic [COPIES-1:0][7:0]   gamma;
-  logic [COPIES-1:0] phase;
-  logic [COPIES-1:0] run;
-  logic [COPIES-1:0] swap;
+  logic [COPIES-1:0][7:0]    gamma;
+  logic [COPIES-1:0]         phase;
+  logic [COPIES-1:0]         run;
+  logic [COPIES-1:0]         swap;
 
   logic [ELEMENTS-1:0][7:0] delta;
   logic [ELEMENTS-1:0][7:0] theta;
   logic [ELEMENTS-1:0][7:0] partial;
   logic [ELEMENTS-1:0][7:0] operand;
   logic [ELEMENTS-1:0][7:0] product;
-  logic [ELEMENTS:0][7:0] sum;
-  logic [ELEMENTS:0][7:0] initial_delta;
+  logic [ELEMENTS:0][7:0]   sum;
+  logic [ELEMENTS:0][7:0]   initial_delta;
 
   assign idle = (state == IDLE);
   assign result_valid = (state == DONE);
   assign load = start && idle;
   assign last = (iteration == 5'(ITERATIONS - 1));
 
-  // initial delta: syndromes, zeros, then a one in the top element
+  // load syndromes, zeros and a one on top
   for (genvar i = 0; i <= ELEMENTS; i++) begin : g_initial
     if (i < 2 * RS_T) begin : g_syndrome
       assign initial_delta[i] = syndrome[i];
@@ -73,7 +72,7 @@ module rs_dec_ribm
     end
   end
 
-  // control
+  // count iterations
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state <= IDLE;
@@ -99,7 +98,7 @@ module rs_dec_ribm
     end
   end
 
-  // broadcast copies
+  // replicate the broadcast
   for (genvar c = 0; c < COPIES; c++) begin : g_copy
     assign swap[c] = (factor[c][0] != 8'h00) && !k[6];
 
@@ -133,7 +132,7 @@ module rs_dec_ribm
     end
   end
 
-  // processing elements
+  // update the elements
   assign sum[ELEMENTS] = 8'h00;
 
   for (genvar i = 0; i < ELEMENTS; i++) begin : g_element
@@ -160,11 +159,10 @@ module rs_dec_ribm
     end
   end
 
-  // The locator degree is the register length L = t - k/2, not the top
-  // non-zero coefficient. Past t the polynomial can come out shorter than L
-  // with all its roots valid, and a root count against it would pass a word
-  // that is not a codeword. k is even after 2t iterations, and L exceeds t
-  // exactly when k is negative.
+  // Report the register length L = t - k/2 as the locator degree, not the
+  // top non-zero coefficient. Past t the polynomial can come out shorter than
+  // L with every root valid, and a root count against it would pass a word
+  // that is not a codeword. k is even here, and L exceeds t when k < 0.
   assign result = delta[2*RS_T:0];
   assign result_degree = 5'(RS_T) - k[5:1];
   assign result_degree_fail = k[6];

@@ -12,7 +12,7 @@ module rs_dec_syndrome
   output logic [2*RS_T-1:0][7:0] syndrome
 );
 
-  // Horner step over a symbol pair, S_i = S_i a^2i + high a^i + low
+  // step S_i = S_i a^2i + high a^i + low
   for (genvar i = 0; i < 2 * RS_T; i++) begin : g_syndrome
     localparam logic [7:0] ROOT = gf_pow(i);
     localparam logic [7:0] ROOT_SQUARED = gf_pow(2 * i);

@@ -22,7 +22,7 @@ module rs_decoder
   input  logic [47:0] dest_lba,
   output logic        dest_ready,
 
-  // buffer write client
+  // write the buffer
   output logic        buf_wr_req,
   output logic [4:0]  buf_wr_slot,
   output logic [9:0]  buf_wr_addr,
@@ -35,10 +35,9 @@ module rs_decoder
   input  logic        done_ready
 );
 
-  // Stream byte i of page p is kept in bank i mod 5 at word p * 1024 + i div 5.
-  // Bytes i and i + 19 (a symbol pair of one interleave) and any four
-  // consecutive bytes then fall in different banks, and both pages fit in
-  // five EBRs.
+  // Keep stream byte i of page p in bank i mod 5 at word p * 1024 + i div 5.
+  // Bytes i and i + 19 (a symbol pair) and any four consecutive bytes then
+  // fall in different banks, and both pages fit in five EBRs.
   localparam int PAGE_BANKS = 5;
   localparam int BANK_ADDR_BITS = 11;
   localparam int PAIRS = RS_N / 2;
@@ -51,9 +50,8 @@ module rs_decoder
     logic [2:0] bank;
   } location_t;
 
-  // Divide by five with shifts and adds, exact below 8192. The estimate is
-  // low by at most one, and the second step corrects it. The two steps sit
-  // in separate pipeline stages.
+  // Divide by five with shifts and adds in two pipeline steps. The estimate
+  // is low by at most one below 8192, and the second step corrects it.
   function automatic logic [9:0] quotient_estimate(input logic [12:0] index);
     logic [13:0] quotient;
     quotient = {1'b0, index} - {3'b000, index[12:2]};
@@ -76,17 +74,15 @@ module rs_decoder
     return sum[2:0];
   endfunction
 
-  // page handshake resets
-
-  // Either domain's reset restarts both ends of the page handshake, so a
-  // reset on one side can never leave a toggle that reads as a commit.
+  // Restart both ends of the page handshake on either reset, so that a reset
+  // on one side never leaves a toggle that reads as a commit.
   logic page_rst_nrz;
   logic page_rst_core;
 
   reset_bridge u_page_rst_nrz (.clk(clk_nrz), .async_rst(rst_nrz | rst_core), .rst(page_rst_nrz));
   reset_bridge u_page_rst_core (.clk(clk_core), .async_rst(rst_nrz | rst_core), .rst(page_rst_core));
 
-  // page ownership, nrz side
+  // track the pages on the nrz side
   logic [1:0]  page_free;
   logic        fill_page;
   logic [12:0] fill_count;
@@ -100,8 +96,8 @@ module rs_decoder
 
   assign page_available = page_free[fill_page] && !page_rst_nrz;
 
-  // A fill counts only if it starts at index 0 on a free page and delivers
-  // every stream byte, so a fill cut by a reset is never committed.
+  // Count a fill only from index 0 on a free page and commit it only with
+  // every stream byte in, so that a fill cut by a reset is never decoded.
   always_comb begin
     fill_count_now = fill_count;
     if (page_wr_en) begin
@@ -131,7 +127,7 @@ module rs_decoder
         fill_page <= !fill_page;
       end
 
-      // hold the commit back until the last byte is in the RAM
+      // hold the commit until the last byte is written
       commit_delay <= {commit_delay[2:0], commit_accept};
       commit_delay_page <= {commit_delay_page[2:0], fill_page};
     end
@@ -140,7 +136,7 @@ module rs_decoder
   assign commit_pulse_nrz[0] = commit_delay[3] && !commit_delay_page[3];
   assign commit_pulse_nrz[1] = commit_delay[3] && commit_delay_page[3];
 
-  // page writes
+  // write the page
   logic        write1_valid;
   logic [12:0] write1_index;
   logic [7:0]  write1_data;
@@ -180,7 +176,7 @@ module rs_decoder
     write3_page <= write2_page;
   end
 
-  // handshake crossings
+  // cross the handshake
   logic [1:0] commit_pulse_core;
   logic [1:0] release_pulse_core;
   logic       nrz_running_core;
@@ -196,14 +192,14 @@ module rs_decoder
     );
   end
 
-  // A low nrz_running tells the sequencer that the handshake restarted
-  // under the sector in hand. It stays low for the whole reset, which is
-  // long enough for the synchronizer to see it.
+  // Tell the core side through nrz_running that the handshake restarted
+  // under its sector. It stays low through the whole reset, long enough for
+  // the synchronizer.
   cdc_sync u_nrz_running (
     .clk(clk_core), .rst(rst_core), .async_in(nrz_running), .sync_out(nrz_running_core)
   );
 
-  // page ownership, core side
+  // track the pages on the core side
   logic [1:0] page_ready;
   logic       decode_page;
   logic       page_done;
@@ -225,7 +221,7 @@ module rs_decoder
   assign release_pulse_core[0] = page_done && !decode_page;
   assign release_pulse_core[1] = page_done && decode_page;
 
-  // sector sequencer
+  // sequence the sector
   typedef enum logic [2:0] {
     S_IDLE,
     S_DECODE,
@@ -248,7 +244,7 @@ module rs_decoder
   logic        sector_fail;
   logic [8:0]  corrected_total;
   logic [4:0]  worst;
-  logic [INTERLEAVES-1:0][4:0]  fix_count;
+  logic [INTERLEAVES-1:0][4:0] fix_count;
   logic        decode_done;
   logic        fix_issue_done;
   logic        fix_empty;
@@ -314,7 +310,7 @@ module rs_decoder
     else if (state == S_ABORT) aborted <= 1'b1;
   end
 
-  // status as the side record carries it
+  // form the status
   always_comb begin
     status = '0;
     if (aborted) begin
@@ -336,14 +332,14 @@ module rs_decoder
 
   // page banks
   logic [PAGE_BANKS-1:0][BANK_ADDR_BITS-1:0] core_addr;
-  logic [PAGE_BANKS-1:0] core_write;
-  logic [PAGE_BANKS-1:0][7:0]                core_wdata;
-  logic [PAGE_BANKS-1:0][7:0]                bank_out;
-  logic [PAGE_BANKS-1:0][7:0]                bank_data;
+  logic [PAGE_BANKS-1:0]                      core_write;
+  logic [PAGE_BANKS-1:0][7:0]                 core_wdata;
+  logic [PAGE_BANKS-1:0][7:0]                 bank_out;
+  logic [PAGE_BANKS-1:0][7:0]                 bank_data;
 
   for (genvar x = 0; x < PAGE_BANKS; x++) begin : g_bank
-    // One port per clock. A page belongs to one side at a time, so the two
-    // ports never touch the same word at once.
+    // Give each clock its own port. A page belongs to one side at a time,
+    // so the two ports never meet on one word.
     /* verilator lint_off MULTIDRIVEN */
     logic [7:0] memory [2 ** BANK_ADDR_BITS];
     /* verilator lint_on MULTIDRIVEN */
@@ -361,7 +357,7 @@ module rs_decoder
     always_ff @(posedge clk_core) bank_data[x] <= bank_out[x];
   end
 
-  // syndrome reads, one symbol pair per clock
+  // read a symbol pair per clock
   typedef struct packed {
     logic       first;
     logic       last;
@@ -385,21 +381,21 @@ module rs_decoder
   logic [4:0]      syn_interleave3;
   logic [7:0]      syn_high_byte;
   logic [7:0]      syn_low_byte;
-  logic [2*RS_T-1:0][7:0]      syndrome;
+  logic [2*RS_T-1:0][7:0] syndrome;
   logic            syn_result;
   logic [4:0]      syn_result_interleave;
   logic            syn_out_valid;
   logic [4:0]      syn_out_interleave;
-  logic [2*RS_T-1:0][7:0]      syn_out;
+  logic [2*RS_T-1:0][7:0] syn_out;
   logic            ribm_idle;
   logic            ribm_start;
 
-  // byte i + 19 of the pair
+  // locate byte i + 19
   assign syn_low.bank = bank_add(syn_high.bank, 3'd4);
   assign syn_low.word = syn_high.word + ((syn_high.bank >= 3'd1) ? 10'd4 : 10'd3);
 
   // Start an interleave only while the solver is free and nothing waits for
-  // it, so a finished set of syndromes is always taken at once.
+  // it, so that finished syndromes are always taken at once.
   assign syn_may_start = !syn_out_valid && ribm_idle;
   assign syn_issue = syn_active && (syn_pair != 7'd0 || syn_may_start);
 
@@ -426,7 +422,7 @@ module rs_decoder
         syn_pair <= '0;
         syn_interleave <= syn_interleave + 5'd1;
 
-        // next interleave starts at stream byte j + 1
+        // move to stream byte j + 1
         syn_high <= syn_start;
         syn_start.bank <= bank_add(syn_start.bank, 3'd1);
         syn_start.word <= syn_start.word + ((syn_start.bank == 3'd4) ? 10'd1 : 10'd0);
@@ -492,7 +488,7 @@ module rs_decoder
     end
   end
 
-  // key equation and Chien search
+  // solve and search
   logic       ribm_result_valid;
   logic       ribm_take;
   logic [2*RS_T:0][7:0] ribm_result;
@@ -565,10 +561,8 @@ module rs_decoder
     if (final_valid) fix_count[final_interleave] <= final_count[4:0];
   end
 
-  // error list
-
-  // Entry n of interleave j is kept at j * 16 + n. Both Chien lanes can
-  // find a root in one clock, so each lane writes through its own port.
+  // Keep entry n of interleave j at j * 16 + n. Both Chien lanes can find a
+  // root in one clock, so each lane writes through its own port.
   (* no_rw_check *) logic [15:0] fix_list [512];
 
   logic        list_a_write;
@@ -600,7 +594,7 @@ module rs_decoder
     fix_list_out <= fix_list[list_b_addr];
   end
 
-  // corrections: list read, stream index 19 m + j, bank and word
+  // locate each correction at 19 m + j
   localparam int QUEUE_DEPTH = 8;
 
   logic [4:0]  fix_valid;
@@ -666,9 +660,9 @@ module rs_decoder
     fix_location5 <= locate(fix_index4, fix_estimate4);
   end
 
-  // Read-modify-write of the page, one byte per clock. A byte is read,
-  // comes back two clocks later and is written in that clock. A read that
-  // would meet that write on the same bank waits one clock in the queue.
+  // Correct one byte per clock. A byte read comes back two clocks later and
+  // is written in that clock, so a read that would meet the write on the
+  // same bank waits a clock in the queue.
   typedef struct packed {
     location_t  location;
     logic [7:0] value;
@@ -716,7 +710,7 @@ module rs_decoder
     end
   end
 
-  // one credit per queue place, taken at the list read
+  // count free queue places
   always_ff @(posedge clk_core) begin
     if (state == S_IDLE) fix_credit <= 4'(QUEUE_DEPTH);
     else fix_credit <= fix_credit - {3'd0, fix_issue} + {3'd0, queue_pop};
@@ -727,7 +721,7 @@ module rs_decoder
     rmw2 <= rmw1;
   end
 
-  // drain, four stream bytes per clock
+  // drain four bytes per clock
   logic         drain_active;
   logic [10:0]  drain_group;
   location_t    drain_at;
@@ -746,7 +740,7 @@ module rs_decoder
   logic [63:0]  fifo_push_data;
   logic         fifo_pop;
 
-  // reserve FIFO room for each word, and two for the side record
+  // reserve room per word, two for the side record
   assign credit_need = (drain_group == 11'(GROUPS - 2)) ? 2'd2 : 2'd1;
   assign drain_issue = drain_active && (drain_group[0] || credit >= {3'd0, credit_need});
   assign credit_take = drain_issue && !drain_group[0];
@@ -814,7 +808,7 @@ module rs_decoder
     end
   end
 
-  // data words 0..511, then the side record
+  // push data words, then the side record
   always_comb begin
     fifo_push = 1'b0;
     fifo_push_data = {drain_bytes, word_low};
@@ -829,7 +823,7 @@ module rs_decoder
     end
   end
 
-  // buffer write client
+  // write the buffer
   logic [63:0] fifo_memory [FIFO_DEPTH];
   logic [3:0]  fifo_write_ptr;
   logic [3:0]  fifo_read_ptr;
@@ -871,7 +865,7 @@ module rs_decoder
   assign buf_wr_addr = out_word;
   assign buf_wr_slot = slot;
 
-  // core port of the page banks
+  // drive the core port of each bank
   always_comb begin
     for (int x = 0; x < PAGE_BANKS; x++) begin
       core_write[x] = 1'b0;

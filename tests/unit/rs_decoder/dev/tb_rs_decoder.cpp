@@ -113,12 +113,14 @@ public:
         dut_->eval();
         core_reset_left_ = cycles;
         flight_.clear();
+        completed_at_reset_ = completed_;
     }
 
     void set_streaming(bool on) { streaming_ = on; }
     void set_grant_rate(int percent) { grant_percent_ = percent; }
     int overruns() const { return overruns_; }
     int completed() const { return completed_; }
+    int completed_since_reset() const { return completed_ - completed_at_reset_; }
     int worst_cycles() const { return worst_cycles_; }
     int last_cycles() const { return last_cycles_; }
     std::uint64_t core_cycle() const { return core_cycle_; }
@@ -388,6 +390,7 @@ private:
     std::uint16_t done_status_ = 0;
     int grant_percent_ = 70;
     int completed_ = 0;
+    int completed_at_reset_ = 0;
     int worst_cycles_ = 0;
     int last_cycles_ = 0;
 };
@@ -628,6 +631,29 @@ int main(int argc, char** argv)
         bench.queue_fill(fill);
         bench.queue_dest(expected);
         bench.run_until_idle(3 * sector_cycles);
+
+        // the drain of a sector with corrections starts after about 2,800 cycles
+        model_case(code, random, "nrz reset while draining", 9, interleave_errors(random, std::vector<int>(19, 8)),
+                   204, 204, fill, expected);
+        expected.fault = true;
+        bench.queue_fill(fill);
+        bench.queue_dest(expected);
+        while (!bench.in_flight())
+            bench.run_core(1);
+        bench.run_core(3300);
+        std::printf("  nrz reset 3300 cycles into the sector\n");
+        bench.pulse_nrz_reset(4);
+        bench.run_until_idle(2 * sector_cycles);
+
+        // the fill in progress is cut by the core reset and never decoded
+        model_case(code, random, "fill cut by a core reset", 10, no_errors(), 205, 205, fill, expected);
+        bench.queue_fill(fill);
+        bench.run_core(2000);
+        std::printf("  core reset in the middle of a fill\n");
+        bench.pulse_core_reset(3);
+        bench.run_core(4000);
+        if (bench.in_flight() || bench.completed_since_reset())
+            fail("a fill cut by a core reset was decoded");
 
         model_case(code, random, "core reset while decoding", 7, no_errors(), 202, 202, fill, expected);
         bench.queue_fill(fill);
