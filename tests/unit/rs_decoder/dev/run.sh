@@ -2,13 +2,15 @@
 # Decoder smoke test against the sector code model
 set -eu
 
+# RTL and OUT may point at a copy with a planted fault
 root=$(pwd)
-out=build/decoder/dev
+rtl=${RTL:-rtl}
+out=${OUT:-build/decoder/dev}
 mkdir -p "$out"
 
-sources="rtl/common/hdc_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_bridge.sv rtl/common/toggle_sync.sv
-         rtl/code/gf_pkg.sv rtl/code/rs_dec_syndrome.sv rtl/code/rs_dec_ribm.sv rtl/code/rs_dec_chien.sv
-         rtl/code/rs_decoder.sv"
+sources="$rtl/common/hdc_pkg.sv $rtl/common/cdc_sync.sv $rtl/common/reset_bridge.sv $rtl/common/toggle_sync.sv
+         $rtl/code/gf_pkg.sv $rtl/code/rs_dec_syndrome.sv $rtl/code/rs_dec_ribm.sv $rtl/code/rs_dec_chien.sv
+         $rtl/code/rs_decoder.sv"
 
 echo "smoke: verilate"
 verilator --cc --exe --build -j 2 -O2 --top-module rs_decoder -Mdir "$out/obj" -o tb_rs_decoder \
