@@ -1012,6 +1012,10 @@ ctl50 registers
      - Name
      - Access
      - Fields
+   * - 0x000
+     - SYSTEM_ID
+     - RO
+     - 4844_4350h in the primary builds, 4844_4347h in the golden image
    * - 0x004
      - CLOCK_STATUS
      - RO
@@ -1023,6 +1027,10 @@ ctl50 registers
      - RW1C
      - Bits as in CLOCK_STATUS [7:4], set when the clock is reported stopped,
        and [1] set when PLL_B loses lock
+   * - 0x00C
+     - MICROSECONDS
+     - RO
+     - Free-running microsecond count
    * - 0x010
      - CYCLE_LOW
      - RO
@@ -1032,15 +1040,31 @@ ctl50 registers
      - CYCLE_HIGH
      - RO
      - Bits 63:32 latched by the last read of CYCLE_LOW
+   * - 0x018
+     - MILLISECONDS
+     - RO
+     - Free-running millisecond count
    * - 0x020
      - IRQ_PENDING
      - RO
-     - [0] event queue not empty, [1] command queue not empty, [2] UART
-       access in progress
+     - [2] UART access in progress, other bits zero
    * - 0x024
      - IRQ_ENABLE
      - RW
-     - Enables for IRQ_PENDING, one bit each
+     - [2:0] enables for IRQ_PENDING
+   * - 0x030, 0x034
+     - SCRATCH0, SCRATCH1
+     - RW
+     - No effect, for bus tests
+   * - 0x038
+     - CORE_HOLD
+     - RW
+     - [0] holds the control core in reset, for loading over the UART
+   * - 0x03C
+     - PROTECT
+     - RW
+     - [14:2] byte address limit below which the core's stores to its RAM are
+       refused, which keeps the pristine image of initialized data
    * - 0x040
      - FLASH_CONTROL
      - RW
@@ -1050,7 +1074,10 @@ ctl50 registers
      - FLASH_DATA
      - RW
      - A write of [7:0] shifts one byte out and one in. A read returns the
-       last byte in [7:0] and busy in [31].
+       last byte in [7:0] and busy in [31]. A write to either flash register
+       while a byte is shifting is refused with an error.
+
+The flash divider resets to 3 (6.25 MHz).
 
 Region 0, link
 --------------
@@ -1238,9 +1265,20 @@ Region 2, buffer
      - ACCESS_HIGH
      - RW
      - Bits 63:32. A write writes the whole word with ACCESS_LOW.
+   * - 0x14
+     - OWNERSHIP
+     - RW1C
+     - First ownership fault: [0] write by a client that is not the slot's
+       writer, [1] read by a client that is not its reader, [2] access to a
+       free slot, [3] word beyond 513, [4] release by a client that does not
+       hold the slot, [12:8] slot, [18:16] client ([18] set for the read bus)
 
-The access port is a low-priority client on both buses. It is meant for
-manufacturing and debug and bypasses slot ownership.
+The access port is meant for manufacturing and debug and bypasses slot
+ownership. It takes a bus cycle when no client requests, or after waiting 8
+cycles, so a register access answers within 16 cycles. The first client to
+write a slot after its allocation becomes its writer and the first to read it
+its reader, until the slot is released. A release by a client that does not
+hold the slot is ignored and recorded in OWNERSHIP.
 
 Region 3, cache
 ---------------
@@ -1288,6 +1326,15 @@ Region 3, cache
      - RW
      - [14:0] free-frame level under which the free-low event is raised
        (reset value 256)
+   * - 0x20
+     - STATUS
+     - RO
+     - [0] sdram125 side running, [1] sdram125 side lost
+
+The empty word of RESPONSE is 8000_0000h. COMMAND answers with an error while
+a firmware command is waiting or 16 answers are owed. A firmware command with
+an old epoch, and any STAGE or STORE from firmware, is answered at once with
+ok clear.
 
 Regions 4 and 5, media
 ----------------------
@@ -2068,7 +2115,7 @@ map work. Figures marked (assumed) are from the SDRAM budget above.
      - 1,085
 
 Data uses 1,024 of 1,085 cycles, 94.4 %. Refresh takes a precharge and tRFC
-(12 cycles, assumed) every 960 cycles, 1.25 %, and the sequencer issues it
+(11 cycles, assumed) every 960 cycles, 1.15 %, and the sequencer issues it
 between row bursts. The efficiency is therefore about 93 %, or 466 MB/s
 usable, against the 70 % the requirement assumes. The margin covers the loss
 when STAGE and STORE data wait for a buffer bus grant.
