@@ -314,7 +314,8 @@ state is refused with ok clear and changes nothing.
    * - PROBE
      - LBA mapped to g
      - Reader count of g plus one if the flag is set
-     - ok, frame g, state of g
+     - ok, frame g, state of g. Ok clear if the flag is set and the count is
+       already 63.
    * - PROBE
      - LBA not mapped
      - none
@@ -358,15 +359,20 @@ state is refused with ok clear and changes nothing.
      - f released
      - ok
    * - EVICT
-     - f valid or in error, count zero
-     - f to free, map entry removed
+     - f valid or in error, count zero, mapped to its LBA
+     - f to free, map entry removed by backward shift
+     - ok
+   * - EVICT
+     - f in error, count zero, not mapped
+     - f to free
      - ok
    * - DISCARD
      - f filling from host
      - f to free
      - ok
    * - PIN
-     - f filling from media, valid, dirty, writing or retired, count below 63
+     - f filling from media, valid, dirty, writing or retired, count below
+       63
      - count plus one
      - ok
    * - UNPIN
@@ -385,10 +391,18 @@ state is refused with ok clear and changes nothing.
      - f filling from host or from media
      - copy slot and side record to the frame
      - ok when the copy ends
+   * - STORE
+     - f in any other state
+     - the slot's words are taken and dropped
+     - ok clear
    * - READ_STATE
-     - any
+     - any sector frame
      - none
-     - ok, state, count, LBA of the side record
+     - ok, state, count
+
+Every command except PROBE and the two ALLOCs is refused when it names a frame
+of the side-record or map area (16,256 and above). A map lookup that passes 256
+entries ends with ok clear and the map-fault event.
 
 The engine sends COMMIT for a frame only after its STORE has answered and
 each Data FIS that touched it has ended with a good CRC. The media sequencer

@@ -501,7 +501,7 @@ and the map live in sdram125 and survive a reset of any other domain.
      - Engine, buffer, media sequencers, code units, transport and the cache
        front end restart. The crossing FIFOs with a core90 end are flushed.
        The cache controller sweeps its frame state table once, one entry per
-       sdram125 cycle (131 us), and holds commands until it is done. The sweep
+       3 sdram125 cycles (390 us), and holds commands until it is done. The sweep
        sets filling from host to free, filling from media to error, writing to
        media back to dirty and reader counts to zero, and frees retired
        frames. When core90 leaves reset, the link asks the PHY to send COMINIT
@@ -1704,8 +1704,7 @@ region. The flag bit has one meaning per operation.
      - Add or remove one reader.
    * - READ_STATE
      - none
-     - Answers the frame's state and reader count, and the LBA of its side
-       record in the LBA fields.
+     - Answers the frame's state and reader count.
 
 Each command gets one response, in order per client.
 
