@@ -40,7 +40,8 @@ module link_recovery
   output logic        announce_abort,
   output logic        announce_recovered,
   output logic        announce_signature,
-  output logic        request_cominit
+  output logic        request_cominit,
+  output logic [6:0]  state_code
 );
 
   // detection
@@ -252,5 +253,6 @@ module link_recovery
   end
 
   assign busy = abort_state != A_IDLE || link_state != S_RUN;
+  assign state_code = {served, abort_again, abort_state, link_state};
 
 endmodule

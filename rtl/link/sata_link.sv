@@ -334,6 +334,7 @@ module sata_link
   logic        announce_abort;
   logic        announce_recovered;
   logic        announce_signature;
+  logic [6:0]  recovery_state;
 
   link_recovery u_recovery (
     .clk                (clk_core),
@@ -362,7 +363,8 @@ module sata_link
     .announce_abort     (announce_abort),
     .announce_recovered (announce_recovered),
     .announce_signature (announce_signature),
-    .request_cominit    (request_cominit)
+    .request_cominit    (request_cominit),
+    .state_code         (recovery_state)
   );
 
   // transport, command queue and registers, core90
@@ -410,6 +412,7 @@ module sata_link
     .phy_rx_idle        (rx_idle_core),
     .link_up            (link_up_core),
     .oob_state          (oob_state),
+    .recovery_state     (recovery_state),
     .reg_valid          (reg_valid),
     .reg_write          (reg_write),
     .reg_addr           (reg_addr),

@@ -59,6 +59,7 @@ module sata_transport
   input  logic        phy_rx_idle,
   input  logic        link_up,
   input  logic [2:0]  oob_state,
+  input  logic [6:0]  recovery_state,
 
   // register port
   input  logic        reg_valid,
@@ -652,7 +653,7 @@ module sata_transport
       end
       REG_PHY_STATUS: begin
         answer_error = access_write;
-        answer_data = {28'd0, oob_state, phy_rx_idle};
+        answer_data = {17'd0, recovery_state, 4'd0, oob_state, phy_rx_idle};
       end
       REG_FIS_DATA: begin
         answer_error = !access_write || firmware_busy || firmware_send || recovery_busy ||

@@ -14,7 +14,6 @@ sources=$(echo $sources)
 # The pad registers have no pins out of context, so they stay in the fabric.
 echo "ooc: synthesis"
 yosys -q -l "$out/synth.log" -p "
-  read_verilog -lib +/ecp5/cells_sim.v;
   read_slang $sources --top sata_link;
   synth_ecp5 -top sata_link -json $out/sata_link.json;
   setattr -unset syn_useioff t:TRELLIS_FF;

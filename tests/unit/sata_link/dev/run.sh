@@ -8,7 +8,6 @@ mkdir -p "$out"
 echo "tb: building"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-DECLFILENAME \
   --top-module tb_sata_link -Mdir "$out" -o tb_sata_link \
-  tests/unit/sata_link/dev/ecp5_io_models.sv \
   rtl/common/hdc_pkg.sv rtl/link/sata_pkg.sv rtl/link/link_skid.sv rtl/common/cdc_sync.sv \
   rtl/common/reset_bridge.sv rtl/common/async_fifo.sv rtl/link/sata_rx.sv rtl/link/sata_tx.sv \
   rtl/link/link_oob.sv rtl/link/link_recovery.sv rtl/link/sata_transport.sv rtl/link/sata_link.sv \
