@@ -437,10 +437,12 @@ that it accepts no transfer while the logic behind it is in reset.
        two core90 cycles later. FIFOs with a core90 end stay closed until
        their flush completes. The link sends COMINIT.
    * - sdram125
-     - Cache commands are held (not ready). SDRAM pins idle with CKE low.
+     - Cache commands are answered at once with ok clear. SDRAM pins idle with
+       CKE low.
      - The cache controller runs the SDRAM power-up sequence and rebuilds an
-       empty table and map before it takes a command. Commands then
-       answers normally, and the engine reports a device fault to the host.
+       empty table and map before it takes a command. Commands then answer
+       normally, and firmware reports a device fault to the host on each
+       later command.
    * - tx75
      - Nothing is transmitted. The transmit and primitive FIFOs are closed.
      - The link starts the out-of-band handshake again and sends the

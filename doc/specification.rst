@@ -509,10 +509,11 @@ and the map live in sdram125 and survive a reset of any other domain.
    * - sdram125
      - PLL_B lock loss
      - The SDRAM loses its refresh, so the cache contents are lost. The cache
-       controller rebuilds an empty frame state table and map and raises the
-       cache-lost event. The engine fails all open tags and reports a device
-       fault (status bit DF) on all later commands until the next power-up.
-       No stale data is served.
+       front end answers every open and new command with ok clear, so the
+       engine fails the tags that use them (reason 8). The cache controller
+       rebuilds an empty frame state table and map and raises the cache-lost
+       event. Firmware then answers every later command with a device fault
+       (status bit DF) until the next power-up. No stale data is served.
    * - tx75
      - ``phy_tx_clk`` stops
      - The link transmit path and link state machine restart. The transmit and
@@ -882,8 +883,8 @@ and so on (modulo 32,768) until it finds the LBA or an invalid entry. An entry
 is removed by backward shift, which leaves no tombstones. The cache
 controller reads 8 entries (64 bytes) per SDRAM access. At 50 % load, linear
 probing needs 1.5 entries on average for a hit and 2.5 for a miss. A probe that
-passes 256 entries stops the pipeline step with a map fault, raises the
-map-fault event and sets the device fault. With the hash above this needs an
+passes 256 entries stops the pipeline step with a map fault and raises the
+map-fault event, and firmware then reports a device fault. With the hash above this needs an
 adversarial LBA pattern and does not occur with host traffic.
 
 Frame states
