@@ -101,8 +101,10 @@ module sdram_pads #(
       else pad_off <= !dq_drive;
     end
 
-    (* keep *) always_ff @(posedge clk) begin
-      pad_in <= delayed_in;
+    // share the output registers' reset, or the three cannot meet in one IOLOGIC
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+      if (rst) pad_in <= 1'b0;
+      else pad_in <= delayed_in;
     end
 
 `ifdef SYNTHESIS
