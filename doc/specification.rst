@@ -2043,8 +2043,15 @@ start-up, which assumption 6 covers.
 Proof assumptions
 -----------------
 
-The formal property on the recovery sequencer proves the first two parts under
-these assumptions on its neighbours:
+The proof in ``formal/recovery`` (``run.sh``, SymbiYosys with yices) shows by
+k-induction that every detection is covered by a finished engine abort within
+6,657 core90 cycles (74.0 us), and that the signature is queued within 670
+cycles of the later of detection and PHY ready. It assumes that the engine
+answers ``abort_req`` within 6,650 cycles (73.9 us) and that each FIFO side
+sees the flush within 8 cycles and clears it within 640. A run of its prove
+task on the committed RTL passed. The proof covers the sequencer alone. The
+engine's 73.9 us rests on the worst case above (41.2 us), which in turn rests
+on these assumptions on the neighbours:
 
 1. A tag holds at most 64 frames in its ring and context. The engine enforces
    this by failing a tag whose extent would pass the cap.
