@@ -226,9 +226,11 @@ otherwise.
    * - STAGE of a frame filling from media or host, or in error
      - Answered not-ready. The client retries, and nothing changes.
    * - STAGE against EVICT of the same frame
-     - STAGE holds a pin while it copies. An EVICT that arrives during the
-       copy is refused. An EVICT that the pipeline runs first frees the frame,
-       and the STAGE is then answered not-ready.
+     - The pipeline runs one command at a time, so an EVICT that arrives
+       during the copy runs after it. A frame that a read tag names is pinned,
+       and that EVICT is refused. An EVICT of an unpinned frame that the
+       pipeline runs first frees the frame, and the STAGE is then answered
+       not-ready.
    * - PROBE with pin against EVICT of the same LBA
      - Pipeline order decides. If PROBE runs first, the EVICT is refused. If
        EVICT runs first, the PROBE misses.
@@ -265,8 +267,8 @@ otherwise.
      - The transmission stops and the transmit FIFO is flushed. The next
        frame the host receives is the signature.
    * - COMRESET while a STAGE is copying
-     - The copy completes and releases its pin. The engine then releases the
-       slot and unpins the tag's remaining frames.
+     - The copy completes. The engine then releases the slot and unpins the
+       tag's remaining frames, including the one just staged.
    * - COMRESET with descriptors in the mailbox
      - The epoch advances, and each entry posted with the old epoch is
        refused when it reaches the head. Its frames are released (UNPIN for a
@@ -381,7 +383,8 @@ state is refused with ok clear and changes nothing.
      - ok
    * - STAGE
      - f valid, dirty, writing or retired
-     - copy frame and side record to the slot, holding a pin meanwhile
+     - copy frame and side record to the slot, taking no other command
+       meanwhile
      - ok when the copy ends
    * - STAGE
      - f free, filling or in error

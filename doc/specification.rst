@@ -1668,8 +1668,8 @@ region. The flag bit has one meaning per operation.
    * - STAGE
      - none
      - Copies the frame and its side record into the slot. Answers not-ready
-       (ok clear) when the frame is free, filling or in error. Holds a pin on
-       the frame while it copies.
+       (ok clear) when the frame is free, filling or in error. The pipeline
+       takes no other command until the copy ends.
    * - STORE
      - none
      - Copies the slot and its side record into the frame.
@@ -2306,11 +2306,12 @@ The command queue holds 85 entries of 6 words in 512 words.
 Filling cap
 -----------
 
-A write tag holds at most 64 frames filling from host. At 150 MB/s a frame
-fills in 27.3 us, and it commits once its Data FISes have ended with a good
-CRC and its STORE is done. A tag running at the link rate holds about 4
-frames filling. The cap of 64 holds a tag only when the SDRAM falls behind,
-and it bounds an abort to 32 x 64 = 2,048 releases.
+A tag holds at most 64 frames in its ring and context, filling from host for
+a write and pinned for a read. At 150 MB/s a frame fills in 27.3 us, and it
+commits once its Data FISes have ended with a good CRC and its STORE is done,
+so a write tag running at the link rate needs about 4 frames named ahead.
+Firmware names more to cover its own latency, and the cap stops it from naming
+more than 64. The cap bounds an abort to 32 x 64 = 2,048 releases.
 
 
 Architecture decisions
@@ -2325,8 +2326,8 @@ Architecture decisions
      - Reason
    * - D1
      - Each frame has a 6-bit reader count. A frame named in a read tag's
-       extents is pinned (PROBE or ALLOC_MEDIA with the pin flag), and STAGE
-       holds a pin of its own while it copies. A pinned frame that a commit
+       extents is pinned (PROBE or ALLOC_MEDIA with the pin flag), and the
+       engine unpins it once it has staged it. A pinned frame that a commit
        supersedes, or whose media fill is dropped, goes to the retired state
        and is freed when its count returns to zero.
      - Without a pin, a frame that a read tag names can be freed and reused
