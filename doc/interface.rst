@@ -267,8 +267,8 @@ otherwise.
      - The transmission stops and the transmit FIFO is flushed. The next
        frame the host receives is the signature.
    * - COMRESET while a STAGE is copying
-     - The copy completes. The engine then releases the slot and unpins the
-       tag's remaining frames, including the one just staged.
+     - The copy completes. The engine then releases the slot and unpins each
+       frame of the tag that it has not yet unpinned.
    * - COMRESET with descriptors in the mailbox
      - The epoch advances, and each entry posted with the old epoch is
        refused when it reaches the head. Its frames are released (UNPIN for a
