@@ -18,6 +18,7 @@ module ctl_core #(
   output logic [31:0]              ram_wdata,
   input  logic [31:0]              ram_rdata,
   input  logic [RAM_ADDR_BITS-1:0] protect_limit,
+  input  logic [63:0]              cycle_count,
 
   // register bus master
   output logic                     bus_req,
@@ -102,11 +103,16 @@ module ctl_core #(
   logic [31:0] mepc;
   logic [31:0] mcause;
   logic [31:0] mtval;
-  logic [63:0] mcycle;
   logic [63:0] minstret;
 
-  // register file in LUT RAM, x0 masked at read
+  // Register file in LUT RAM. x0 is never written, so its configuration
+  // value of zero stands in for a read mask.
   logic [31:0] registers [32];
+
+  initial begin
+    for (int index = 0; index < 32; index++) registers[index] = 32'd0;
+  end
+
   logic        rd_enable;
   logic [4:0]  rd_index;
   logic [31:0] rd_value;
@@ -277,8 +283,8 @@ module ctl_core #(
       CSR_MEPC:      csr_value = mepc;
       CSR_MCAUSE:    csr_value = mcause;
       CSR_MTVAL:     csr_value = mtval;
-      CSR_MCYCLE, CSR_CYCLE:       csr_value = mcycle[31:0];
-      CSR_MCYCLEH, CSR_CYCLEH:     csr_value = mcycle[63:32];
+      CSR_MCYCLE, CSR_CYCLE:       csr_value = cycle_count[31:0];
+      CSR_MCYCLEH, CSR_CYCLEH:     csr_value = cycle_count[63:32];
       CSR_MINSTRET, CSR_INSTRET:   csr_value = minstret[31:0];
       CSR_MINSTRETH, CSR_INSTRETH: csr_value = minstret[63:32];
       CSR_MVENDORID, CSR_MARCHID, CSR_MIMPID, CSR_MHARTID: csr_value = 32'd0;
@@ -590,8 +596,8 @@ module ctl_core #(
 
         CORE_DECODE: begin
           instruction <= fetch_data;
-          rs1_value <= (fetch_data[19:15] == 5'd0) ? 32'd0 : registers[fetch_data[19:15]];
-          rs2_value <= (fetch_data[24:20] == 5'd0) ? 32'd0 : registers[fetch_data[24:20]];
+          rs1_value <= registers[fetch_data[19:15]];
+          rs2_value <= registers[fetch_data[24:20]];
           state <= trap ? CORE_FETCH : CORE_EXECUTE;
         end
 
@@ -637,7 +643,6 @@ module ctl_core #(
       mepc <= '0;
       mcause <= '0;
       mtval <= '0;
-      mcycle <= '0;
       minstret <= '0;
     end else begin
       if (trap) pc <= mtvec;
@@ -659,14 +664,9 @@ module ctl_core #(
       if (csr_write && csr_address == CSR_MTVEC) mtvec <= {csr_update[31:2], 2'b00};
       if (csr_write && csr_address == CSR_MSCRATCH) mscratch <= csr_update;
 
-      // counters, a CSR write taking precedence
-      if (csr_write && csr_address == CSR_MCYCLE) mcycle[31:0] <= csr_update;
-      else if (csr_write && csr_address == CSR_MCYCLEH) mcycle[63:32] <= csr_update;
-      else mcycle <= mcycle + 64'd1;
-
-      if (csr_write && csr_address == CSR_MINSTRET) minstret[31:0] <= csr_update;
-      else if (csr_write && csr_address == CSR_MINSTRETH) minstret[63:32] <= csr_update;
-      else if (retire) minstret <= minstret + 64'd1;
+      // Writes to the counters are ignored: mcycle is the free-running ctl50
+      // cycle count of the register block, and no firmware sets minstret.
+      if (retire) minstret <= minstret + 64'd1;
     end
   end
 

@@ -17,13 +17,12 @@ module ctl_muldiv (
     MULTIPLY_MIDDLE,
     MULTIPLY_SUM,
     DIVIDE_DIVIDEND,
-    DIVIDE_DIVISOR,
     DIVIDE_LOOP,
-    DIVIDE_SIGN
+    DIVIDE_SIGN,
+    DIVIDE_DONE
   } muldiv_state_t;
 
   muldiv_state_t state;
-  logic [1:0]    kind;
 
   // operand signs as the instruction reads them
   logic a_signed;
@@ -34,52 +33,57 @@ module ctl_muldiv (
 
   // Split each 33-bit operand into a signed 17-bit high half and an unsigned
   // 16-bit low half, so that every partial product fits one 18 x 18 signed
-  // multiplier and the core uses exactly four MULT18X18D.
+  // multiplier and the core uses exactly four MULT18X18D. The core holds the
+  // operands and the operation until done.
   logic signed [16:0] a_high, b_high;
   logic signed [16:0] a_low, b_low;
+
+  assign a_high = {a_signed && dividend[31], dividend[31:16]};
+  assign b_high = {b_signed && divisor[31], divisor[31:16]};
+  assign a_low = {1'b0, dividend[15:0]};
+  assign b_low = {1'b0, divisor[15:0]};
+
   logic signed [31:0] product_hh;
   logic signed [33:0] product_hl, product_lh;
   logic [31:0]        product_ll;
   logic signed [34:0] middle;
   logic [63:0]        product;
 
-  // divider registers
-  logic [31:0] quotient;
-  logic [31:0] remainder;
-  logic [31:0] divisor_magnitude;
-  logic [4:0]  count;
-  logic        negate_dividend;
-  logic        negate_divisor;
+  assign product = {product_hh, product_ll} + {{13{middle[34]}}, middle, 16'd0};
+
+  // Divide magnitudes. A negative divisor is added rather than negated, and a
+  // zero divisor runs the loop like any other: it yields all ones and the
+  // dividend, which are the results RISC-V defines once the quotient keeps
+  // its sign.
+  logic        signed_divide;
+  logic        divisor_negative;
   logic        negate_quotient;
   logic        negate_remainder;
-  logic [32:0] trial;
+  logic [31:0] quotient;
+  logic [31:0] remainder;
+  logic [4:0]  count;
 
-  assign trial = {remainder, quotient[31]} - {1'b0, divisor_magnitude};
+  // bit 32 of a trial that does not borrow is always zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [33:0] trial;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // one negator for both operands and the result, a cycle each
+  assign signed_divide = !operation[0];
+  assign divisor_negative = signed_divide && divisor[31];
+  assign trial = {1'b0, remainder, quotient[31]} +
+                 (divisor_negative ? {2'b11, divisor} : ~{2'b00, divisor}) + 34'(!divisor_negative);
+
+  // one negator for the dividend and for the result
   logic [31:0] negate_input;
   logic [31:0] negated;
 
-  always_comb begin
-    case (state)
-      DIVIDE_DIVIDEND: negate_input = quotient;
-      DIVIDE_DIVISOR:  negate_input = divisor_magnitude;
-      default:         negate_input = kind[1] ? remainder : quotient;
-    endcase
-  end
-
+  assign negate_input = (state == DIVIDE_SIGN && operation[1]) ? remainder : quotient;
   assign negated = -negate_input;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= MULDIV_IDLE;
-      kind <= '0;
       done <= 1'b0;
-      result <= '0;
-      a_high <= '0;
-      b_high <= '0;
-      a_low <= '0;
-      b_low <= '0;
       product_hh <= '0;
       product_hl <= '0;
       product_lh <= '0;
@@ -87,10 +91,7 @@ module ctl_muldiv (
       middle <= '0;
       quotient <= '0;
       remainder <= '0;
-      divisor_magnitude <= '0;
       count <= '0;
-      negate_dividend <= 1'b0;
-      negate_divisor <= 1'b0;
       negate_quotient <= 1'b0;
       negate_remainder <= 1'b0;
     end else begin
@@ -98,31 +99,12 @@ module ctl_muldiv (
 
       case (state)
         MULDIV_IDLE: begin
-          kind <= operation[1:0];
-          if (start && !operation[2]) begin
-            a_high <= {a_signed && dividend[31], dividend[31:16]};
-            b_high <= {b_signed && divisor[31], divisor[31:16]};
-            a_low <= {1'b0, dividend[15:0]};
-            b_low <= {1'b0, divisor[15:0]};
-            state <= MULTIPLY_PARTIAL;
-          end else if (start) begin
-            negate_dividend <= !operation[0] && dividend[31];
-            negate_divisor <= !operation[0] && divisor[31];
-            negate_quotient <= !operation[0] && (dividend[31] != divisor[31]);
-            negate_remainder <= !operation[0] && dividend[31];
-            quotient <= dividend;
-            divisor_magnitude <= divisor;
-            remainder <= '0;
-            count <= '0;
-
-            // division by zero answers at once
-            if (divisor == 32'd0) begin
-              done <= 1'b1;
-              result <= operation[1] ? dividend : 32'hFFFF_FFFF;
-            end else begin
-              state <= DIVIDE_DIVIDEND;
-            end
-          end
+          quotient <= dividend;
+          remainder <= '0;
+          count <= '0;
+          negate_quotient <= signed_divide && (dividend[31] != divisor[31]) && divisor != 32'd0;
+          negate_remainder <= signed_divide && dividend[31];
+          if (start) state <= operation[2] ? DIVIDE_DIVIDEND : MULTIPLY_PARTIAL;
         end
 
         // multiply
@@ -136,46 +118,49 @@ module ctl_muldiv (
 
         MULTIPLY_MIDDLE: begin
           middle <= 35'(product_hl) + 35'(product_lh);
+          done <= 1'b1;
           state <= MULTIPLY_SUM;
         end
 
-        MULTIPLY_SUM: begin
-          done <= 1'b1;
-          result <= (kind[1:0] == 2'b00) ? product[31:0] : product[63:32];
-          state <= MULDIV_IDLE;
-        end
+        MULTIPLY_SUM: state <= MULDIV_IDLE;
 
-        // divide magnitudes, one quotient bit per cycle
+        // divide, one quotient bit per cycle
         DIVIDE_DIVIDEND: begin
-          if (negate_dividend) quotient <= negated;
-          state <= DIVIDE_DIVISOR;
-        end
-
-        DIVIDE_DIVISOR: begin
-          if (negate_divisor) divisor_magnitude <= negated;
+          if (negate_remainder) quotient <= negated;
           state <= DIVIDE_LOOP;
         end
 
         DIVIDE_LOOP: begin
-          if (!trial[32]) remainder <= trial[31:0];
+          if (!trial[33]) remainder <= trial[31:0];
           else remainder <= {remainder[30:0], quotient[31]};
-          quotient <= {quotient[30:0], !trial[32]};
+          quotient <= {quotient[30:0], !trial[33]};
           count <= count + 1'b1;
           if (count == 5'd31) state <= DIVIDE_SIGN;
         end
 
         DIVIDE_SIGN: begin
+          if (operation[1] ? negate_remainder : negate_quotient) begin
+            if (operation[1]) remainder <= negated;
+            else quotient <= negated;
+          end
           done <= 1'b1;
-          if (kind[1] ? negate_remainder : negate_quotient) result <= negated;
-          else result <= kind[1] ? remainder : quotient;
-          state <= MULDIV_IDLE;
+          state <= DIVIDE_DONE;
         end
+
+        DIVIDE_DONE: state <= MULDIV_IDLE;
 
         default: state <= MULDIV_IDLE;
       endcase
     end
   end
 
-  assign product = {product_hh, product_ll} + {{13{middle[34]}}, middle, 16'd0};
+  // result, valid while done is asserted
+  always_comb begin
+    case ({operation[2], operation[1:0] == 2'b00})
+      2'b01:   result = product[31:0];
+      2'b00:   result = product[63:32];
+      default: result = operation[1] ? remainder : quotient;
+    endcase
+  end
 
 endmodule

@@ -50,6 +50,7 @@ module ctl_subsystem #(
   logic [31:0]              ram_wdata;
   logic [31:0]              ram_rdata;
   logic [RAM_ADDR_BITS-1:0] protect_limit;
+  logic [63:0]              cycle_count;
 
   logic [1:0]        master_req, master_write, master_reset, master_ack;
   logic [1:0][31:0]  master_addr, master_wdata;
@@ -66,6 +67,7 @@ module ctl_subsystem #(
     .ram_wdata     (ram_wdata),
     .ram_rdata     (ram_rdata),
     .protect_limit (protect_limit),
+    .cycle_count   (cycle_count),
     .bus_req       (master_req[MASTER_CORE]),
     .bus_write     (master_write[MASTER_CORE]),
     .bus_addr      (master_addr[MASTER_CORE]),
@@ -159,6 +161,7 @@ module ctl_subsystem #(
     .uart_busy     (uart_busy),
     .core_hold     (core_hold),
     .protect_limit (protect_limit),
+    .cycle_count   (cycle_count),
     .flash_clock   (flash_clock),
     .flash_cs_n    (flash_cs_n),
     .flash_mosi    (flash_mosi),

@@ -273,11 +273,15 @@ def main():
     p.emit("  csrr a1, minstret")
     p.emit("  sub a1, a1, a0")
     p.check("a1", 3)
+    # counter writes are taken and ignored
     p.emit("  csrr a0, cycle")
     p.emit("  csrw mcycle, zero")
-    p.emit("  csrw mcycleh, zero")
-    p.emit("  csrr a1, mcycleh")
-    p.check("a1", 0)
+    p.emit("  csrw minstret, zero")
+    p.emit("  csrr a1, mcycle")
+    p.emit("  sub a1, a1, a0")
+    p.emit("  addi a1, a1, -1")
+    p.emit("  sltiu a1, a1, 40")
+    p.check("a1", 1)
 
     # traps
     p.expect_trap(11, ["  ecall"], 0)

@@ -1,9 +1,15 @@
 #!/bin/sh
-# Smoke test of ctl_subsystem: core self-test program, UART, bridge, flash port
+# Smoke test of ctl_subsystem: core self-test program, UART, bridge, flash
+# port, then the firmware's start-up on the same subsystem
 set -eu
 
 out=build/ctl/sim
 mkdir -p "$out"
+sources="rtl/common/hdc_pkg.sv rtl/common/cdc_sync.sv rtl/ctl/ctl_muldiv.sv rtl/ctl/ctl_core.sv
+         rtl/ctl/ctl_ram.sv rtl/ctl/ctl_bus.sv rtl/ctl/ctl_flash.sv rtl/ctl/ctl_regs.sv
+         rtl/ctl/ctl_uart.sv rtl/ctl/ctl_subsystem.sv rtl/ctl/reg_bridge.sv rtl/ctl/core_regs.sv
+         tests/unit/ctl/dev/tb_ctl.sv"
+sources=$(echo $sources)
 
 echo "run: core test program"
 python3 tests/unit/ctl/dev/gen_core_test.py > "$out/core_test.S" 2> "$out/core_test.txt"
@@ -14,14 +20,31 @@ riscv64-unknown-elf-gcc -march=rv32im_zicsr_zifencei -mabi=ilp32 -nostdlib -nost
 riscv64-unknown-elf-objcopy -O binary "$out/core_test.elf" "$out/core_test.bin"
 python3 fw/mkhex.py "$out/core_test.bin" "$out/core_test.hex"
 
-echo "run: verilator build"
-verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
-  --top-module tb_ctl -GFIRMWARE_HEX="\"$out/core_test.hex\"" -GEXPECTED_CHECKS="$checks" \
-  --Mdir "$out/obj" -o tb_ctl \
-  rtl/common/hdc_pkg.sv rtl/common/cdc_sync.sv rtl/ctl/ctl_muldiv.sv rtl/ctl/ctl_core.sv \
-  rtl/ctl/ctl_ram.sv rtl/ctl/ctl_bus.sv rtl/ctl/ctl_flash.sv rtl/ctl/ctl_regs.sv rtl/ctl/ctl_uart.sv \
-  rtl/ctl/ctl_subsystem.sv rtl/ctl/reg_bridge.sv rtl/ctl/core_regs.sv tests/unit/ctl/dev/tb_ctl.sv \
-  > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
+echo "run: firmware"
+make -s -f fw/fw.mk fw
+symbol() {
+  printf '%d' "0x$(riscv64-unknown-elf-nm build/fw/firmware.elf | awk -v name="$1" '$3 == name {print $1}')"
+}
+protect=$(symbol __protect_end)
+faults=$(symbol bus_faults)
 
-echo "run: simulation"
-"$out/obj/tb_ctl"
+build() {
+  name=$1
+  shift
+  verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+    --top-module tb_ctl --Mdir "$out/obj_$name" -o tb_ctl "$@" $sources > "$out/build_$name.log" 2>&1 ||
+    { tail -30 "$out/build_$name.log"; exit 1; }
+}
+
+echo "run: verilator build, core test"
+build core -GMODE='"core"' -GFIRMWARE_HEX="\"$out/core_test.hex\"" -GEXPECTED_CHECKS="$checks"
+echo "run: verilator build, firmware"
+build firmware -GMODE='"firmware"' -GFIRMWARE_HEX='"build/fw/firmware.hex"' \
+  -GPROTECT_END="$protect" -GBUS_FAULTS_ADDRESS="$faults"
+
+status=0
+echo "run: simulation, core test"
+"$out/obj_core/tb_ctl" || status=1
+echo "run: simulation, firmware"
+"$out/obj_firmware/tb_ctl" || status=1
+exit $status

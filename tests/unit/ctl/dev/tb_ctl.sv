@@ -4,7 +4,10 @@
 
 module tb_ctl #(
   parameter string FIRMWARE_HEX = "core_test.hex",
-  parameter int    EXPECTED_CHECKS = 0
+  parameter string MODE = "core",
+  parameter int    EXPECTED_CHECKS = 0,
+  parameter int    PROTECT_END = 0,
+  parameter int    BUS_FAULTS_ADDRESS = 0
 );
 
   localparam real CTL_PERIOD = 20.0;
@@ -104,10 +107,11 @@ module tb_ctl #(
     .epoch       (4'd3)
   );
 
-  // flash model: answers JEDEC ID (9Fh) with EF 40 18
+  // flash model: answers JEDEC ID (9Fh) with EF 40 18, reads as blank
   logic [7:0] flash_command;
   logic [23:0] flash_reply;
   int flash_bits;
+  int flash_reads = 0;
 
   initial flash_miso = 1'b0;
 
@@ -120,6 +124,7 @@ module tb_ctl #(
   always @(posedge dut.flash_clock) begin
     if (!flash_cs_n && flash_bits < 8) flash_command = {flash_command[6:0], flash_mosi};
     if (!flash_cs_n) flash_bits++;
+    if (!flash_cs_n && flash_bits == 8 && flash_command == 8'h03) flash_reads++;
   end
 
   always @(negedge dut.flash_clock) begin
@@ -247,16 +252,9 @@ module tb_ctl #(
     end
   endtask
 
-  initial begin
+  task automatic core_sequence;
     logic [7:0] reply;
-    logic [31:0] value;
     bit timed_out;
-
-    $display("tb_ctl: firmware %s", FIRMWARE_HEX);
-    repeat (4) @(posedge clk_core);
-    rst_core = 1'b0;
-    repeat (4) @(posedge clk_ctl);
-    rst_ctl = 1'b0;
 
     // core self-test
     wait_report("core test", 200_000);
@@ -301,6 +299,11 @@ module tb_ctl #(
     repeat (8) @(posedge clk_ctl);
     expect_read("core90 back", 32'h2006_000C, "D", 32'h4844_4301);
 
+    // millisecond tick, sticky until written with one
+    expect_write("tick clear", 32'h1000_0018, 32'h1, "K");
+    #(1_200_000);
+    expect_read("tick set", 32'h1000_0018, "D", 32'h1);
+
     // flash JEDEC ID through FLASH_CONTROL and FLASH_DATA
     expect_write("flash select", 32'h1000_0040, 32'h0000_0101, "K");
     expect_write("flash command", 32'h1000_0044, 32'h0000_009F, "K");
@@ -328,6 +331,65 @@ module tb_ctl #(
     repeat (3) @(posedge clk_ctl);
     rst_ctl = 1'b0;
     wait_report("core test after ctl50 reset", 200_000);
+
+  endtask
+
+  // firmware boot: start-up, trap handling of absent units, bus sharing
+  task automatic check_firmware(input string name);
+    logic [31:0] faults;
+    if (dut.u_regs.scratch1[31:16] == 16'hDEAD) begin
+      $display("FAIL: %s: fatal trap, cause %0d at pc %08h", name, dut.u_regs.scratch1[7:0],
+               dut.u_regs.scratch0);
+      failures++;
+    end else begin
+      $display("pass: %s: no fatal trap", name);
+    end
+    if ({dut.u_regs.protect_limit, 2'b00} != 15'(PROTECT_END)) begin
+      $display("FAIL: %s: PROTECT %08h, expected %08h", name, {dut.u_regs.protect_limit, 2'b00},
+               PROTECT_END);
+      failures++;
+    end else begin
+      $display("pass: %s: PROTECT set to %08h", name, PROTECT_END);
+    end
+    faults = dut.u_ram.memory[BUS_FAULTS_ADDRESS / 4];
+    if (faults == 0) begin
+      $display("FAIL: %s: no bus fault counted for the absent units", name);
+      failures++;
+    end else begin
+      $display("pass: %s: %0d bus faults taken and skipped", name, faults);
+    end
+  endtask
+
+  task automatic firmware_sequence;
+    #(8_000_000);
+    check_firmware("firmware boot");
+    if (flash_reads == 0) begin
+      $display("FAIL: firmware did not read the manufacturing record");
+      failures++;
+    end else begin
+      $display("pass: firmware read the flash %0d times", flash_reads);
+    end
+    expect_write("scratch write under firmware", 32'h2006_0010, 32'hA5A5_0001, "K");
+    expect_read("scratch read under firmware", 32'h2006_0010, "D", 32'hA5A5_0001);
+    expect_read("device id under firmware", 32'h2006_000C, "D", 32'h4844_4301);
+
+    // restart through CORE_HOLD
+    expect_write("core hold", 32'h1000_0038, 32'h1, "K");
+    expect_write("protect clear", 32'h1000_003C, 32'h0, "K");
+    expect_write("core release", 32'h1000_0038, 32'h0, "K");
+    #(8_000_000);
+    check_firmware("firmware restart");
+  endtask
+
+  initial begin
+    $display("tb_ctl: %s with %s", MODE, FIRMWARE_HEX);
+    repeat (4) @(posedge clk_core);
+    rst_core = 1'b0;
+    repeat (4) @(posedge clk_ctl);
+    rst_ctl = 1'b0;
+
+    if (MODE == "firmware") firmware_sequence();
+    else core_sequence();
 
     if (failures == 0) begin
       $display("tb_ctl: PASS");

@@ -1,0 +1,84 @@
+/* Event queue */
+
+#include "cache.h"
+#include "engine.h"
+#include "fw.h"
+#include "link.h"
+#include "system.h"
+
+#define EVENTS_PER_POLL 32u
+#define RECLAIM_FRAMES  512u
+
+uint32_t device_fault;
+uint32_t event_counts[6];
+
+static void engine_event(uint32_t code, uint32_t argument)
+{
+    uint32_t tag = ENGINE_EVENT_TAG(argument);
+
+    switch (code) {
+    case ENGINE_EVENT_TAG_DONE:
+        queue_tag_done(tag);
+        break;
+    case ENGINE_EVENT_COMMITTED:
+        queue_committed(tag, ENGINE_EVENT_FRAME(argument), (int)ENGINE_EVENT_LAST(argument));
+        break;
+    case ENGINE_EVENT_TAG_FAILED:
+        queue_tag_failed(tag, ENGINE_EVENT_REASON(argument));
+        break;
+    case ENGINE_EVENT_RING_EMPTY:
+        queue_ring_empty(tag);
+        break;
+    case ENGINE_EVENT_REFUSED:
+        queue_refused(tag);
+        break;
+    case ENGINE_EVENT_ABORT_DONE:
+        if (!(argument & 1u)) ncq_abort_done();
+        break;
+    default:
+        break;
+    }
+}
+
+static void recovery_event(uint32_t code, uint32_t argument)
+{
+    if (code != RECOVERY_ABORT) return;
+
+    /* every tag is gone and the host will see a new signature */
+    epoch = (argument >> 4) & 0xFu;
+    if (!GOLDEN_BUILD) queue_abort_all();
+    host_reset();
+}
+
+void events_poll(void)
+{
+    for (uint32_t i = 0; i < EVENTS_PER_POLL; i++) {
+        uint32_t mark = fault_mark();
+        uint32_t event = reg_read(SYSTEM_EVENT_POP);
+        uint32_t source = EVENT_SOURCE(event);
+        uint32_t code = EVENT_CODE(event);
+        uint32_t argument = EVENT_ARGUMENT(event);
+
+        if (faulted_since(mark) || event == EVENT_EMPTY) return;
+        if (source < 6) event_counts[source]++;
+
+        switch (source) {
+        case SOURCE_ENGINE:
+            if (!GOLDEN_BUILD) engine_event(code, argument);
+            break;
+        case SOURCE_CACHE:
+            if (code == CACHE_EVENT_FREE_LOW && !GOLDEN_BUILD) cache_reclaim(RECLAIM_FRAMES);
+            if (code == CACHE_EVENT_LOST || code == CACHE_EVENT_MAP_FAULT) device_fault = 1;
+            break;
+        case SOURCE_MEDIA0:
+        case SOURCE_MEDIA1:
+            if (code == 0 && !GOLDEN_BUILD) media_job_done(source - SOURCE_MEDIA0, argument);
+            break;
+        case SOURCE_RECOVERY:
+            recovery_event(code, argument);
+            break;
+        default:
+            break;
+        }
+    }
+}

@@ -1,0 +1,361 @@
+/* Host commands, FIS replies and the NCQ error path */
+
+#include <string.h>
+
+#include "ctl.h"
+#include "engine.h"
+#include "fw.h"
+#include "link.h"
+
+#define FIS_TIMEOUT_US   5000u
+#define LOG_NCQ          0x10u
+
+/* features as SET FEATURES left them, bits as identify_build reads them */
+#define FEATURE_OFFSETS        0x0002u
+#define FEATURE_AUTO_ACTIVATE  0x0004u
+#define FEATURE_WRITE_CACHE    0x0008u
+
+enum ncq_state {
+    NCQ_NORMAL,
+    NCQ_ABORTING,
+    NCQ_LOGGED
+};
+
+static uint32_t features;
+static enum ncq_state ncq_state;
+static int flush_pending;
+
+/* the failure that log 10h reports */
+static struct {
+    uint8_t  tag;
+    uint8_t  non_queued;
+    uint8_t  error;
+    uint64_t lba;
+} failure;
+
+static union {
+    uint16_t words[256];
+    uint8_t  bytes[512];
+    uint32_t dwords[128];
+} page;
+
+static uint32_t fis[2 + 128];
+
+uint32_t write_cache_enabled(void)
+{
+    return (features & FEATURE_WRITE_CACHE) != 0;
+}
+
+int ncq_error_active(void)
+{
+    return ncq_state != NCQ_NORMAL;
+}
+
+static void engine_config(void)
+{
+    uint32_t config = 0;
+
+    if (!GOLDEN_BUILD) {
+        if (features & FEATURE_AUTO_ACTIVATE) config |= CONFIG_AUTO_ACTIVATE;
+        if (features & FEATURE_OFFSETS) config |= CONFIG_OFFSETS;
+        if (ncq_state == NCQ_NORMAL) config |= CONFIG_SDB;
+        reg_write(ENGINE_CONFIG, config);
+    }
+}
+
+/* power-up and COMRESET defaults */
+void host_reset(void)
+{
+    features = FEATURE_WRITE_CACHE;
+    ncq_state = NCQ_NORMAL;
+    flush_pending = 0;
+    memset(&failure, 0, sizeof failure);
+    engine_config();
+}
+
+int fis_send(const uint32_t *words, uint32_t count)
+{
+    uint32_t mark = fault_mark();
+    uint32_t start;
+    uint32_t status;
+
+    for (uint32_t i = 0; i < count; i++) reg_write(LINK_FIS_DATA, words[i]);
+    reg_write(LINK_FIS_SEND, 1);
+    if (faulted_since(mark)) return -1;
+
+    start = microseconds();
+    do {
+        status = reg_read(LINK_FIS_STATUS);
+        if (faulted_since(mark)) return -1;
+        if (microseconds() - start > FIS_TIMEOUT_US) return -1;
+    } while (status & FIS_STATUS_SENDING);
+
+    return (status & FIS_STATUS_DONE) && FIS_STATUS_RESULT(status) == FIS_RESULT_OK ? 0 : -1;
+}
+
+static void register_fis(uint8_t status, uint8_t error, int interrupt, uint64_t lba, uint16_t count)
+{
+    fis[0] = FIS_REG_D2H | (interrupt ? 1u << 14 : 0u) | ((uint32_t)status << 16) |
+             ((uint32_t)error << 24);
+    fis[1] = (uint32_t)(lba & 0xFFFFFFu);
+    fis[2] = (uint32_t)((lba >> 24) & 0xFFFFFFu);
+    fis[3] = count;
+    fis[4] = 0;
+    fis_send(fis, 5);
+}
+
+void reply_register(uint8_t status, uint8_t error, int interrupt)
+{
+    register_fis(status, error, interrupt, 0, 0);
+}
+
+/* releases a queued command: BSY clear, no interrupt */
+void reply_queued_release(void)
+{
+    reply_register(ATA_STATUS_DRDY, 0, 0);
+}
+
+void reply_refused(void)
+{
+    reply_register(ATA_STATUS_DRDY | ATA_STATUS_DSC | ATA_STATUS_ERR, ATA_ERROR_ABRT, 1);
+}
+
+static void reply_done(void)
+{
+    reply_register(ATA_STATUS_DRDY | ATA_STATUS_DSC, 0, 1);
+}
+
+/* PIO Setup and one Data FIS of 512 bytes from page */
+static void reply_pio_page(void)
+{
+    fis[0] = FIS_PIO_SETUP | (1u << 13) | (1u << 14) | (0x58u << 16);
+    fis[1] = 0;
+    fis[2] = 0;
+    fis[3] = 0x50u << 24;
+    fis[4] = 512;
+    if (fis_send(fis, 5) != 0) return;
+
+    fis[0] = FIS_DATA;
+    memcpy(&fis[1], page.dwords, 512);
+    fis_send(fis, 129);
+}
+
+static void set_device_bits(uint8_t status, uint8_t error, uint32_t active)
+{
+    fis[0] = FIS_SET_BITS | (1u << 14) | ((uint32_t)((status >> 4) & 7u) << 20) |
+             ((uint32_t)(status & 7u) << 16) | ((uint32_t)error << 24);
+    fis[1] = active;
+    fis_send(fis, 2);
+}
+
+/* first failure wins; later ones while aborting are its consequences */
+void ncq_fail(uint8_t tag, uint8_t error, uint64_t lba, int non_queued)
+{
+    if (ncq_state != NCQ_NORMAL) return;
+
+    failure.tag = tag;
+    failure.error = error;
+    failure.lba = lba;
+    failure.non_queued = (uint8_t)non_queued;
+    ncq_state = NCQ_ABORTING;
+
+    if (GOLDEN_BUILD) {
+        ncq_abort_done();
+        return;
+    }
+    engine_config();
+    if (tag != NO_TAG && (reg_read_or(ENGINE_OPEN, 0) >> tag) & 1u)
+        reg_write(ENGINE_MAILBOX, MAILBOX_HEADER(MAILBOX_FAIL_TAG, epoch, tag, 0));
+    reg_write(ENGINE_COMMAND, ENGINE_COMMAND_ABORT);
+    queue_abort_all();
+}
+
+/* the engine has failed every open tag */
+void ncq_abort_done(void)
+{
+    uint32_t pending = 0;
+
+    if (ncq_state != NCQ_ABORTING) return;
+
+    if (!GOLDEN_BUILD) pending = reg_read_or(ENGINE_PENDING, 0);
+    if (failure.non_queued) {
+        if (pending) set_device_bits(ATA_STATUS_DRDY, 0, pending);
+        reply_register(ATA_STATUS_DRDY | ATA_STATUS_DSC | ATA_STATUS_ERR, failure.error, 1);
+    } else {
+        set_device_bits(ATA_STATUS_DRDY | ATA_STATUS_ERR, failure.error, pending);
+    }
+    if (!GOLDEN_BUILD && pending) reg_write(ENGINE_PENDING, pending);
+    ncq_state = NCQ_LOGGED;
+}
+
+static void identify(void)
+{
+    identify_build(page.words, &record, features, GOLDEN_BUILD);
+    reply_pio_page();
+}
+
+static void set_features(const struct command *command)
+{
+    uint32_t updated = features;
+    uint8_t count = (uint8_t)command->count;
+
+    switch (command->features) {
+    case 0x10:
+    case 0x90:
+        if (GOLDEN_BUILD || (count != 0x01 && count != 0x02)) {
+            reply_refused();
+            return;
+        }
+        {
+            uint32_t bit = count == 0x01 ? FEATURE_OFFSETS : FEATURE_AUTO_ACTIVATE;
+            updated = command->features == 0x10 ? updated | bit : updated & ~bit;
+        }
+        break;
+    case 0x02:
+        updated |= FEATURE_WRITE_CACHE;
+        break;
+    case 0x82:
+        updated &= ~FEATURE_WRITE_CACHE;
+        break;
+    case 0x03:
+        updated = (updated & 0xFFu) | ((uint32_t)count << 8);
+        break;
+    default:
+        reply_refused();
+        return;
+    }
+    features = updated;
+    engine_config();
+    reply_done();
+}
+
+static void read_log(const struct command *command)
+{
+    uint8_t log = (uint8_t)command->lba;
+    uint32_t page_number = (uint32_t)((command->lba >> 8) & 0xFFu);
+
+    if (log != LOG_NCQ || page_number != 0 || command->count != 1) {
+        reply_refused();
+        return;
+    }
+
+    if (ncq_state == NCQ_LOGGED) {
+        log_ncq_build(page.bytes, failure.tag, failure.non_queued,
+                      ATA_STATUS_DRDY | ATA_STATUS_ERR, failure.error, failure.lba, 0);
+        ncq_state = NCQ_NORMAL;
+        engine_config();
+    } else {
+        log_ncq_build(page.bytes, 0, 0, 0, 0, 0, 0);
+    }
+    reply_pio_page();
+}
+
+/* FLUSH CACHE EXT ends once nothing is dirty or on its way to media */
+void flush_poll(void)
+{
+    if (!flush_pending) return;
+    if (!GOLDEN_BUILD && (cache_dirty_frames() != 0 || media_writes_pending() != 0)) return;
+    flush_pending = 0;
+    reply_done();
+}
+
+static void signature(void)
+{
+    register_fis(0x50, 0x01, 0, 1, 1);
+}
+
+static void dispatch(const struct command *command)
+{
+    int queued = command->code == ATA_READ_FPDMA || command->code == ATA_WRITE_FPDMA;
+
+    /* after an NCQ error only log 10h may be read */
+    if (ncq_state != NCQ_NORMAL &&
+        !(command->code == ATA_READ_LOG_EXT && (uint8_t)command->lba == LOG_NCQ)) {
+        reply_refused();
+        return;
+    }
+
+    if (queued) {
+        if (GOLDEN_BUILD) {
+            reply_refused();
+            return;
+        }
+        queue_command(command);
+        return;
+    }
+
+    /* a non-queued command among open tags is an NCQ error with NQ set */
+    if (!GOLDEN_BUILD && queue_open_tags() != 0) {
+        ncq_fail(NO_TAG, ATA_ERROR_ABRT, command->lba, 1);
+        return;
+    }
+
+    switch (command->code) {
+    case ATA_IDENTIFY:
+        identify();
+        break;
+    case ATA_SET_FEATURES:
+        set_features(command);
+        break;
+    case ATA_FLUSH_CACHE_EXT:
+        flush_pending = 1;
+        flush_poll();
+        break;
+    case ATA_READ_LOG_EXT:
+        read_log(command);
+        break;
+    default:
+        /* READ and WRITE DMA EXT wait for the engine's non-queued transfer */
+        reply_refused();
+        break;
+    }
+}
+
+static void device_control(const uint32_t *entry)
+{
+    static int soft_reset;
+    uint8_t control = (uint8_t)(entry[4] >> 24);
+
+    if (control & 0x04u) {
+        if (!soft_reset && !GOLDEN_BUILD) {
+            reg_write(ENGINE_CONFIG, 0);
+            reg_write(ENGINE_COMMAND, ENGINE_COMMAND_ABORT);
+            queue_abort_all();
+        }
+        soft_reset = 1;
+    } else if (soft_reset) {
+        soft_reset = 0;
+        host_reset();
+        signature();
+    }
+}
+
+void host_poll(void)
+{
+    uint32_t entry[COMMAND_ENTRY_WORDS];
+    uint32_t mark;
+    struct command command;
+
+    mark = fault_mark();
+    if (reg_read(LINK_COMMAND_LEVEL) < COMMAND_ENTRY_WORDS || faulted_since(mark)) return;
+    for (uint32_t i = 0; i < COMMAND_ENTRY_WORDS; i++) entry[i] = reg_read(LINK_COMMAND);
+    if (faulted_since(mark)) return;
+
+    /* an entry from before the last abort belongs to a dead command */
+    if (COMMAND_EPOCH(entry[0]) != epoch) return;
+
+    if (COMMAND_KIND(entry[0]) == COMMAND_KIND_CONTROL) {
+        device_control(entry);
+        return;
+    }
+
+    command.code = (uint8_t)(entry[1] >> 16);
+    command.features = (uint8_t)(entry[1] >> 24);
+    command.lba = (entry[2] & 0xFFFFFFu) | ((uint64_t)(entry[3] & 0xFFFFFFu) << 24);
+    command.device = (uint8_t)(entry[2] >> 24);
+    command.features_ext = (uint16_t)(command.features | ((entry[3] >> 16) & 0xFF00u));
+    command.count = (uint16_t)entry[4];
+    command.control = (uint8_t)(entry[4] >> 24);
+    command.epoch = (uint8_t)epoch;
+    dispatch(&command);
+}
