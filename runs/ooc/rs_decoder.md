@@ -1,0 +1,61 @@
+# Decoder out of context
+
+The decoder was synthesized alone and placed and routed on the LFE5U-85F, speed grade 8, CABGA381, with core90 constrained to 120 MHz and nrz to 107 MHz, about a third above their 90 and 80 MHz. The script is `tests/unit/rs_decoder/dev/ooc.sh [seed]`. It runs
+
+```
+yosys -p "read_slang <decoder sources> --top rs_decoder; synth_ecp5 -top rs_decoder -nowidelut -json build/decoder/ooc/rs_decoder.json"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/decoder/ooc/rs_decoder.json --out-of-context \
+  --placer static --sdc tests/unit/rs_decoder/dev/ooc.sdc --seed <seed> --threads 2 --report build/decoder/ooc/report.json
+```
+
+The SDC holds two `create_clock` lines, which nextpnr-ecp5 accepts for both clocks. No allow-fail option was used. Yosys 0.69 with read_slang and nextpnr-0.11.1 were used.
+
+## Result
+
+The committed RTL meets both targets on seeds 1 and 2.
+
+| Figure | Seed 1 | Seed 2 | Target or budget |
+|---|---|---|---|
+| core90 Fmax | 136.54 MHz | 138.99 MHz | 120 MHz |
+| nrz Fmax | 166.44 MHz | 167.45 MHz | 107 MHz |
+| LUT4 (nextpnr total, carry and LUT RAM included) | 7,460 | 7,460 | 11,000 for decoder and encoder |
+| Flip-flops | 3,708 | 3,708 | |
+| DP16KD | 6 | 6 | 12 for decoder and encoder |
+| MULT18X18D | 0 | 0 | 0 |
+
+Synthesis gave 6,926 LUT4, 201 CCU2C, 22 TRELLIS_DPR16X4, 3,708 TRELLIS_FF and 6 DP16KD. The five page banks take five EBRs and the error list one.
+
+```
+Info:     Total LUT4s:      7460/83640     8%
+Info: 	              DP16KD:       6/    208     2%
+Info: 	          MULT18X18D:       0/    156     0%
+Info: Max frequency for clock  'clk_nrz': 166.44 MHz (PASS at 107.00 MHz)
+Info: Max frequency for clock 'clk_core': 136.54 MHz (PASS at 120.00 MHz)
+```
+
+The worst core90 path on seed 1 (7.32 ns) runs from the correction pass's interleave counter through the 19-way count multiplexer and the compare to the enable of the entry counter. The key-equation loop is not among the worst paths, because each element's update is one AND-XOR level behind the registered broadcast multiples.
+
+## Cause and fix
+
+The first run failed both clocks. In both domains the worst path was the divide by five that turns a stream index into a bank and a word. It was three chained adders, a subtraction and a correction in one cycle (nrz from `write1_index` to `write2_location`, core90 from `fix_index2` to `fix_location3`).
+
+```
+ERROR: Max frequency for clock  'clk_nrz': 97.72 MHz (FAIL at 107.00 MHz)
+ERROR: Max frequency for clock 'clk_core': 96.14 MHz (FAIL at 120.00 MHz)
+```
+
+The divide was split into an estimate stage and a correction stage. The second run passed, but core90 had only 2 MHz in hand. Its worst path began at the error list EBR, whose output without a register takes 4.26 ns, and went straight into the 19 m + j adder. The list output is now registered in the fabric before the adder. From then on, every EBR output in the unit goes into a flip-flop first.
+
+These three runs used the default `synth_ecp5`. The project's synthesis uses `-nowidelut`, so the script was changed to match, which cost about 13 MHz on core90 (152.65 to 139.16 MHz). The corrections then moved from two passes to one read-modify-write pass, which added the count multiplexer path above.
+
+| Run | Change | core90 | nrz |
+|---|---|---|---|
+| 1 | First RTL, default synth_ecp5 | 96.14 MHz, fail | 97.72 MHz, fail |
+| 2 | Divide by five over two stages | 122.12 MHz | 172.24 MHz |
+| 3 | Error list output registered | 152.65 MHz | 166.00 MHz |
+| 4 | Same RTL, synth_ecp5 -nowidelut | 139.16 MHz | 175.13 MHz |
+| 5 | One-pass corrections (committed) | 136.54 MHz | 166.44 MHz |
+
+## Not checked
+
+Out of context, nextpnr reports no hold figure, and the ports have no pins or placement constraints, so the numbers do not include the route to the buffer or to the formatter in the full build. Only seeds 1 and 2 were run. The clock-crossing check runs on the routed full build, not on this one.
