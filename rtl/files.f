@@ -43,4 +43,7 @@ rtl/cache/sdram_pads.sv
 rtl/cache/sdram_ctrl.sv
 rtl/cache/cache_pipe.sv
 rtl/cache/cache_front.sv
+rtl/code/rs_enc_page.sv
+rtl/media/media_fifo.sv
+rtl/media/media_serial.sv
 rtl/top/hdc_top.sv
