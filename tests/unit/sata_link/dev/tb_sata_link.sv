@@ -450,6 +450,9 @@ module tb_sata_link;
 
   // events
   logic [31:0] events [$];
+  bit          saw_cominit = 1'b0;
+
+  always @(posedge phy_send_cominit) saw_cominit = 1'b1;
 
   always @(posedge clk_core) begin
     if (event_valid) events.push_back(event_data);
@@ -805,16 +808,42 @@ module tb_sata_link;
     $display("  SIGNATURE_TIME %0d cycles", value);
     check(value < 32'd9000, "signature within 100 us of PHY ready");
 
+    // transmit clock lost in the middle of a device Data FIS
+    $display("reset: tx75 alone in the middle of a transmitted Data FIS");
+    events.delete();
+    d2h_results.delete();
+    dev_fises.delete();
+    dev_fis_good.delete();
+    d2h_queue.push_back(data_fis(2048, 6));
+    wait (dev_in_frame && dev_frame.size() > 200);
+    rst_tx = 1'b1;
+    #300;
+    @(posedge clk_tx);
+    rst_tx = 1'b0;
+    wait_dev_fises(1, 100000);
+    check(dev_fises.size() == 1 && dev_fises[0].size() == 5 && dev_fises[0][0] == 32'h0150_0034,
+          "next complete FIS is the signature");
+    #5000;
+    check(epoch == 4'd2, "epoch advanced for the lost transmit clock");
+    reg_read(16'h0018, value);
+    check(value == 32'd2, "cause transmit clock lost");
+    check(d2h_results.size() == 0 || d2h_results[0] == 0, "no good d2h_done for the cut FIS");
+    check(event_seen(32'hFF00_00FF, 32'h5000_0022), "abort event, cause 2, epoch 2");
+
     // end of a control reset
     $display("recovery: end of a ctl50 reset");
+    wait (!abort_req);
+    #1000;
+    saw_cominit = 1'b0;
     ctl_reset = 1'b1;
     #200;
     ctl_reset = 1'b0;
     #3000;
-    check(epoch == 4'd2, "epoch advanced again");
+    check(epoch == 4'd3, "epoch advanced again");
     reg_read(16'h0018, value);
     check(value == 32'd3, "cause control reset");
-    check(phy_send_cominit || aborts_seen == 2, "abort and COMINIT requested");
+    check(aborts_seen == 3, $sformatf("abort requested (%0d aborts)", aborts_seen));
+    check(saw_cominit, "COMINIT requested");
 
     check(dev_max_gap <= 254, "at most 254 dwords between ALIGN pairs");
     $display("summary: %0d checks failed, device CONT %0d, at most %0d dwords between ALIGNs",
