@@ -497,20 +497,21 @@ and a job starts at the pulse whose LBA matches its own.
      - Port behaviour
    * - Read
      - Read gate rises at the sector pulse. The formatter searches the sync
-       mark at byte alignment (at most 3 differing bits), takes the next 4,712
-       bytes into the decoder page and lowers the read gate after the 4 pad
-       bytes. Without a sync mark in the search window the job ends with
-       status no-sync.
+       mark at byte alignment (at most 3 differing bits) in the first 64 bytes,
+       takes the next 4,712 bytes into the decoder page and lowers the read
+       gate after the 4 pad bytes. Without a sync mark in the window the job
+       ends with status no-sync.
    * - Write
-     - Write gate rises at the sector pulse. After the channel's preamble the
-       formatter sends the sync mark, the 4,712 stream bytes from the encoder
-       page and 4 zero bytes, then lowers the write gate.
+     - Write gate rises at the sector pulse. The formatter drives 16 zero bytes
+       while the channel writes its preamble, then the sync mark, the 4,712
+       stream bytes from the encoder page and 4 zero bytes, and lowers the
+       write gate.
    * - Channel fault during a job
      - Gates fall at once, and the job ends with status fault.
 
-The channel's figures (gate set-up against the sector pulse, preamble
-length, sync search window) are the channel's and are listed with the
-formatter in its unit page under ``doc/units/``.
+The preamble length (16 bytes) and the search window (64 bytes) are assumed
+channel figures, set as constants in ``rtl/media/formatter.sv``, and must be
+checked against the chosen channel's data sheet.
 
 The channel serial port runs at 90 MHz / (2 n + 2) with n from
 CHANNEL_CONTROL. A transfer is 24 bits, most significant bit first, with chip

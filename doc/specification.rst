@@ -786,7 +786,9 @@ word addresses 512 and 513.
      - Field
    * - 512
      - 47:0
-     - LBA of the sector
+     - LBA of the sector. After a decode, bits 31:0 hold the LBA tag as
+       delivered, which differs from the expected LBA when the LBA mismatch
+       bit is set.
    * - 512
      - 56:48
      - Corrected symbol count, 0 to 304
@@ -1604,7 +1606,7 @@ source arrive in order. The order between sources is free.
      - 0
      - job done
      - [7:0] job id, [10:8] ``format_status_t``, [11] uncorrectable, [12] LBA
-       mismatch, [21:13] corrected symbol count
+       mismatch, [21:13] corrected symbol count, [22] refused by the cache
    * - recovery (5)
      - 0
      - abort
@@ -1646,10 +1648,13 @@ job is 3 words.
 
 A read job moves the sector from the formatter through the decoder into a slot,
 STOREs the slot into the frame and sends FILL_DONE. The frame must have been
-allocated by ALLOC_MEDIA. A write job STAGEs the frame into a slot, encodes it
-and writes it, and sends WB_DONE. Firmware must have issued WB_START. Each job
-ends with one job-done event. A job with a stale epoch is dropped with status
-aborted and, for a read, FILL_DONE with the fail flag.
+allocated by ALLOC_MEDIA. A write job sends WB_START (a frame already writing
+is taken as started), STAGEs the frame into a slot, encodes it and writes it,
+and sends WB_DONE. A STAGE answered not-ready is sent again up to 1,024 times,
+64 cycles apart, and the job then ends not-ready with the refused bit set. The
+sequencer keeps several jobs in flight and answers them in order. Each job ends
+with one job-done event. A job with a stale epoch is dropped with status
+aborted, with FILL_DONE (fail) for a read and WB_DONE (fail) for a write.
 
 Cache commands
 --------------
@@ -2259,7 +2264,10 @@ The encoder page is written in stream order and the formatter reads it in the
 same order.
 
 The user rate per actuator follows from the format: 4,096 data bytes per
-4,720 media bytes at 80 MB/s is 69.4 MB/s. The requirement gives 80 MB/s per
+4,720 media bytes at 80 MB/s is 69.4 MB/s. The formatter also spends 16 byte
+times on the channel's preamble when it writes, so a written sector takes 4,736
+byte times (59.2 us). The sector pitch on media is set by the servo, and the
+budgets use 59 us. The requirement gives 80 MB/s per
 actuator. The budgets above keep the requirement's 80 MB/s, because it is the
 external figure and the larger one.
 
