@@ -556,8 +556,8 @@ so the project's CDC check (``tools/cdc_check.py``) reads the routed design.
 It fails if the routed delay into the first flop of any synchronizer, or of any
 Gray pointer bit, reaches the bound in the table, which is the period of the
 faster clock of the pair. Bundled data held stable by a synchronized handshake
-(the register bridge fields, the formatter command and status) is listed with
-its reason in ``constraints/cdc_waivers.txt`` and held to the same bound. Any
+(the register bridge's request and response fields) is listed with its reason
+in ``constraints/cdc_waivers.txt`` and held to the same bound. Any
 other path between two clocks fails the check.
 
 .. list-table::
@@ -614,8 +614,7 @@ other path between two clocks fails the check.
      - core90, nrzN
      - 11.1 ns
    * - Formatter commands and status
-     - Bundled ``format_cmd_t`` and ``format_sts_t`` held stable, valid by
-       ``toggle_sync``, ready by ``toggle_sync``
+     - ``async_fifo`` 8 deep each way, in LUT RAM
      - core90, nrzN both ways
      - 11.1 ns
    * - Clock monitors
@@ -630,7 +629,7 @@ other path between two clocks fails the check.
      - ``cdc_sync``
      - ctl50, core90
      - 11.1 ns
-   * - Formatter reset state to the media sequencer
+   * - nrzN reset state to the media sequencer and the decoder
      - ``cdc_sync``
      - nrzN, core90
      - 11.1 ns
