@@ -1524,10 +1524,9 @@ the engine does not implement it yet.
 Events
 ------
 
-An event is one word. Bits 31:28 name the source (``EVENT_*`` in the
-package, and 15 only in the empty word), bits 27:24 the code and bits 23:0 the
-argument. Events from one
-source arrive in order. The order between sources is free.
+An event is one word. Bits 31:28 name the source (``EVENT_*`` in the package,
+and 15 only in the empty word), bits 27:24 the code and bits 23:0 the argument.
+Events from one source arrive in order. The order between sources is free.
 
 .. list-table::
    :header-rows: 1
@@ -1737,11 +1736,11 @@ Device-to-Host FIS with ERR set and ABRT in the error register.
      - Engine, 32 tags, FUA honoured as write-through
    * - READ DMA EXT
      - 25h
-     - Engine, descriptor with the queued flag clear
+     - Engine, NEW_TAG with header bit 18 set (not yet implemented)
    * - WRITE DMA EXT
      - 35h
-     - Engine, descriptor with the queued flag clear. Write-through when the
-       write cache is disabled.
+     - Engine, NEW_TAG with header bit 18 set (not yet implemented).
+       Write-through when the write cache is disabled.
    * - IDENTIFY DEVICE
      - ECh
      - Firmware, PIO Setup and Data FIS through FIS_DATA
@@ -1954,8 +1953,8 @@ and firmware is told afterwards. A COMRESET, a lost receive clock, a lost
 transmit clock or the end of a ctl50 reset starts it.
 
 1. The sequencer advances the recovery epoch and raises the abort event.
-2. It flushes the transmit, receive and primitive FIFOs, with both sides
-   acknowledging.
+2. It flushes the link's four FIFOs (receive, transmit, primitive and
+   transmit outcome), with both sides of each acknowledging.
 3. It asserts ``abort_req``. The engine aborts all open tags, releases its
    slots and sends DISCARD for each host-filling frame and UNPIN for each
    pinned frame its tags hold. A commit already in the cache pipeline
