@@ -36,7 +36,8 @@ per sector, and the HOLD threshold of the receive FIFO.
      - Top-level tests of a 65,536-sector WRITE FPDMA QUEUED at media rate
        and of a COMRESET in the middle of a long write, with RECOVERY_TIME
        against the bound.
-     - Not yet written.
+     - The sequencer's part of the bound is proved (``formal/recovery``).
+       The top-level tests are not yet written.
    * - DR-2
      - The LBA-to-frame map does not fit in 32 KiB of firmware RAM (16,320
        entries need at least 64 KiB). A read-ahead fill of LBA 1100 that
@@ -69,7 +70,9 @@ per sector, and the HOLD threshold of the receive FIFO.
        FIFOs with both sides acknowledging before the signature is queued.
      - Top-level test of a COMRESET at each dword of a Data FIS in both
        directions, each followed by a clean signature within the bound.
-     - Not yet written.
+     - The link smoke test (``tests/unit/sata_link/dev``) cuts one
+       transmitted Data FIS with a COMRESET and checks the signature. The
+       top-level test is not yet written.
    * - DR-5
      - The device backed off on an X_RDY collision. The standard has the host
        back off. Both back off and collide again on each retry until the
@@ -79,7 +82,8 @@ per sector, and the HOLD threshold of the receive FIFO.
        follows the standard's link state machine.
      - Murphi model of the link with both sides transmitting at once, and a
        top-level test of a Set Device Bits colliding with a new command.
-     - Not yet written.
+     - The link smoke test runs the collision at unit level. The Murphi model
+       is not yet committed and the top-level test is not yet written.
    * - DR-6
      - A reset of one domain alone drops data silently. A PLL_B lock loss
        flushes a write's SDRAM FIFOs and the tag completes with a stale frame.
@@ -95,7 +99,10 @@ per sector, and the HOLD threshold of the receive FIFO.
      - Top-level tests of each domain's reset alone in mid-traffic and of an
        access in the first cycle after it ends, checked against the reference
        model.
-     - Not yet written.
+     - Unit-level parts exist: the link smoke test resets rx75, tx75 and
+       ctl50 alone, the decoder smoke test resets nrz and core90 during fills
+       and decodes, and the cache smoke test resets core90 and sdram125. The
+       top-level tests are not yet written.
    * - DR-7
      - Auto-Activate was set on all DMA Setups. A host that had not enabled it
        waits for a DMA Activate while the device waits for data.
@@ -138,8 +145,9 @@ per sector, and the HOLD threshold of the receive FIFO.
        its assumed part figures.
      - Place and route of the dual build with each SDRAM pad register in its
        IOLOGIC, checked in the packed design, and the SDRAM budget.
-     - Place and route not yet run. The budget is in the specification, with
-       assumed part figures.
+     - The check exists (``tools/check_iologic.py``), and a full place and
+       route of the dual build with it has not been run here. The budget is in
+       the specification, with assumed part figures.
    * - R2-1
      - A read tag can return another LBA's data. Tag 3 reads LBA 100 and
        misses, frame 7 fills from media and tag 3 names frame 7. Tag 4 writes
@@ -208,4 +216,6 @@ per sector, and the HOLD threshold of the receive FIFO.
      - Formal property on the recovery sequencer with that assumption, and a
        top-level test of a COMRESET with both actuators backlogging the
        cache.
-     - Not yet fixed in the cache, test not yet written.
+     - Not yet fixed in the cache. The sequencer proof assumes the engine's
+       abort ends within 73.9 us, which this rule provides. The top-level
+       test is not yet written.
