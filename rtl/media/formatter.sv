@@ -277,21 +277,23 @@ module formatter
     .sync_out ({pulse_sync, index_sync, ready_sync, fault_sync})
   );
 
-  // verilator lint_off UNUSEDSIGNAL
-  // Positions come from SET_POSITION and the sector pulses, not from the index
-  logic unused_index;
-  assign unused_index = index_sync;
-  // verilator lint_on UNUSEDSIGNAL
-
   logic pulse_last;
   logic pulse_edge;
+  logic index_last;
+  logic index_edge;
 
   always_ff @(posedge clk_nrz or posedge rst_nrz) begin
-    if (rst_nrz) pulse_last <= 1'b0;
-    else pulse_last <= pulse_sync;
+    if (rst_nrz) begin
+      pulse_last <= 1'b0;
+      index_last <= 1'b0;
+    end else begin
+      pulse_last <= pulse_sync;
+      index_last <= index_sync;
+    end
   end
 
   assign pulse_edge = pulse_sync && !pulse_last;
+  assign index_edge = index_sync && !index_last;
 
   // receive pipeline and sync mark distance
   logic [7:0] rx_byte;
@@ -351,6 +353,7 @@ module formatter
   logic        passed;
   logic [PULSE_TIMEOUT_LOG2-1:0] pulse_timer;
   logic        pulse_timeout;
+  logic [1:0]  revolutions;
   logic [6:0]  search_count;
   logic [12:0] byte_count;
   logic        active;
@@ -403,6 +406,7 @@ module formatter
       job          <= '0;
       result       <= FORMAT_OK;
       pulse_timer  <= '0;
+      revolutions  <= '0;
       search_count <= '0;
       byte_count   <= '0;
       release_page <= 1'b0;
@@ -413,6 +417,9 @@ module formatter
 
       if (pulse_edge || state != FMT_WAIT) pulse_timer <= '0;
       else if (!pulse_timeout) pulse_timer <= pulse_timer + 1'b1;
+
+      if (state != FMT_WAIT) revolutions <= '0;
+      else if (index_edge && revolutions != 2'd2) revolutions <= revolutions + 1'b1;
 
       case (state)
         FMT_IDLE: begin
@@ -438,9 +445,13 @@ module formatter
           end
         end
 
+        // A target not reached within a revolution is not on this track.
         FMT_WAIT: begin
           if (fault_sync || pulse_timeout) begin
             result <= FORMAT_FAULT;
+            state  <= FMT_REPORT;
+          end else if (revolutions == 2'd2) begin
+            result <= FORMAT_MISSED;
             state  <= FMT_REPORT;
           end else if (pulse_edge && at_target) begin
             if (!ready_sync) begin

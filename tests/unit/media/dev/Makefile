@@ -1,0 +1,34 @@
+# Media path smoke tests
+
+ROOT := $(abspath ../../../..)
+MODEL := $(ROOT)/model/code
+OUT := $(ROOT)/build/media/dev
+COMMON := $(addprefix $(ROOT)/rtl/common/,hdc_pkg.sv cdc_sync.sv reset_bridge.sv toggle_sync.sv async_fifo.sv)
+ENCODER := $(addprefix $(ROOT)/rtl/code/,rs_enc_page.sv rs_encoder.sv)
+MEDIA := $(addprefix $(ROOT)/rtl/media/,media_fifo.sv media_serial.sv media_seq.sv formatter.sv)
+CXXFLAGS := -O1 -I$(MODEL)
+VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -CFLAGS "$(CXXFLAGS)"
+
+.PHONY: all encoder media pads clean
+
+all: encoder media pads
+
+encoder:
+	@echo "dev: building tb_encoder"
+	mkdir -p $(OUT)/encoder
+	$(VERILATOR) --top-module tb_encoder -Mdir $(OUT)/encoder $(COMMON) $(ENCODER) \
+	  tb_encoder.sv model_dpi.cpp $(MODEL)/sector_code.cpp
+	$(OUT)/encoder/Vtb_encoder
+
+media:
+	@echo "dev: building tb_media"
+	mkdir -p $(OUT)/media
+	$(VERILATOR) --top-module tb_media -Mdir $(OUT)/media $(COMMON) $(ENCODER) $(MEDIA) \
+	  channel_model.sv code_stub.sv tb_media.sv model_dpi.cpp $(MODEL)/sector_code.cpp
+	$(OUT)/media/Vtb_media
+
+pads:
+	./pads_check.sh
+
+clean:
+	rm -rf $(OUT)
