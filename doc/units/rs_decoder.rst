@@ -349,10 +349,10 @@ record is ``runs/ooc/rs_decoder.md``.
      - Decoder
      - Unit budget (with encoder)
    * - LUT4 (nextpnr total)
-     - 7,460
+     - 7,519
      - 11,000
    * - Flip-flops
-     - 3,708
+     - 3,712
      -
    * - EBR
      - 6
@@ -360,11 +360,11 @@ record is ``runs/ooc/rs_decoder.md``.
    * - MULT18
      - 0
      - 0
-   * - core90 Fmax, seed 1
-     - 136.5 MHz
+   * - core90 Fmax, seeds 1 and 2
+     - 144.8 and 147.8 MHz
      - 120 MHz target
-   * - nrz Fmax, seed 1
-     - 166.4 MHz
+   * - nrz Fmax, seeds 1 and 2
+     - 169.5 and 170.9 MHz
      - 107 MHz target
 
 The key-equation solver takes about 4,040 LUTs, the Chien and Forney stage
@@ -381,5 +381,11 @@ the media rate (up to 16 errors per interleave, 16 in every interleave,
 304-byte and 305-byte bursts, 17 errors in one interleave, LBA mismatches),
 sectors with slow buffer grants, cut fills, and resets of each domain during a
 fill, a decode and a drain. It compares every slot word, the side record and
-the status with the model and exits non-zero on any difference. Set ``RTL``
-to a copy of ``rtl`` to run it on a planted fault.
+the status with the model and exits non-zero on any difference. The script
+then runs a four-state reset check in Icarus, which fails if a control output
+is unknown in or after reset, including after a core90 reset in the middle of
+a fill. Set ``RTL`` to a copy of ``rtl`` to run both on a planted fault.
+
+The test drives the ports from models of the formatter, the media sequencer
+and the buffer arbiter. The unit has not yet run in the top-level testbench,
+and hold timing was not checked out of context.

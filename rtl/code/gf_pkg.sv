@@ -55,11 +55,11 @@ package gf_pkg;
   endfunction
 
   // build the inverse table, for constants only
-  typedef logic [7:0] gf_table_t [256];
+  typedef logic [255:0][7:0] gf_table_t;
 
   function automatic gf_table_t gf_inverse_table();
     gf_table_t inverse;
-    logic [7:0] power [255];
+    logic [254:0][7:0] power;
     power[0] = 8'h01;
     for (int k = 1; k < 255; k++) power[k] = gf_xtime(power[k-1]);
     inverse[0] = 8'h00;

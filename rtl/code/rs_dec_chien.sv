@@ -30,7 +30,7 @@ module rs_dec_chien
 );
 
   localparam int STEPS = RS_N / 2;
-  localparam gf_table_t INVERSE = gf_inverse_table();
+  localparam logic [2047:0] INVERSE = gf_inverse_table();
 
   // Walk from position 247 (z = 1) down to position 0, two positions per
   // clock, so that the coefficients load unscaled. The evaluator terms carry
@@ -164,7 +164,7 @@ module rs_dec_chien
     for (int lane = 0; lane < 2; lane++) begin
       root2[lane] <= (even1[lane] == odd1[lane]);
       zero2[lane] <= (odd1[lane] == 8'h00);
-      inverse2[lane] <= INVERSE[odd1[lane]];
+      inverse2[lane] <= INVERSE[8 * odd1[lane] +: 8];
       numerator2[lane] <= numerator1[lane];
     end
   end

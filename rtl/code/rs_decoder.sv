@@ -62,9 +62,15 @@ module rs_decoder
 
   function automatic location_t locate(input logic [12:0] index, input logic [9:0] estimate);
     logic [12:0] remainder;
+    location_t location;
     remainder = index - ({1'b0, estimate, 2'b00} + {3'b000, estimate});
-    if (remainder >= 13'd5) return '{word: estimate + 10'd1, bank: 3'(remainder - 13'd5)};
-    return '{word: estimate, bank: remainder[2:0]};
+    location.word = estimate;
+    if (remainder >= 13'd5) begin
+      location.word = estimate + 10'd1;
+      remainder = remainder - 13'd5;
+    end
+    location.bank = remainder[2:0];
+    return location;
   endfunction
 
   function automatic logic [2:0] bank_add(input logic [2:0] bank, input logic [2:0] offset);
@@ -271,7 +277,8 @@ module rs_decoder
         if (accept) state_next = S_DECODE;
       S_DECODE:
         if (page_lost) state_next = S_ABORT;
-        else if (decode_done) state_next = no_fixes ? S_DRAIN : S_FIX;
+        else if (decode_done && no_fixes) state_next = S_DRAIN;
+        else if (decode_done) state_next = S_FIX;
       S_FIX:
         if (page_lost) state_next = S_ABORT;
         else if (fix_issue_done && fix_empty) state_next = S_DRAIN;
@@ -415,8 +422,8 @@ module rs_decoder
     if (state == S_IDLE) begin
       syn_interleave <= '0;
       syn_pair <= '0;
-      syn_start <= '{word: 10'd0, bank: 3'd1};
-      syn_high <= '{word: 10'd0, bank: 3'd0};
+      syn_start <= {10'd0, 3'd1};
+      syn_high <= '0;
     end else if (syn_issue) begin
       if (syn_pair == 7'(PAIRS - 1)) begin
         syn_pair <= '0;
@@ -576,6 +583,8 @@ module rs_decoder
   logic        fix_active;
   logic [4:0]  fix_interleave;
   logic [4:0]  fix_entry;
+  logic [4:0]  fix_left;
+  logic        fix_last;
   logic        fix_issue;
 
   assign list_a_write = (state == S_DECODE) && entry_write[0];
@@ -607,8 +616,9 @@ module rs_decoder
   location_t   fix_location5;
   logic [3:0]  fix_credit;
 
-  assign fix_issue = fix_active && (fix_entry < fix_count[fix_interleave]) && (fix_credit != 4'd0);
+  assign fix_issue = fix_active && (fix_left != 5'd0) && (fix_credit != 4'd0);
   assign fix_issue_done = !fix_active;
+  assign fix_last = (fix_interleave == 5'(INTERLEAVES - 1));
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
@@ -617,20 +627,24 @@ module rs_decoder
       fix_active <= 1'b0;
     end else if (fix_start) begin
       fix_active <= 1'b1;
-    end else if (fix_active && fix_entry >= fix_count[fix_interleave] && fix_interleave == 5'(INTERLEAVES - 1)) begin
+    end else if (fix_active && fix_left == 5'd0 && fix_last) begin
       fix_active <= 1'b0;
     end
   end
 
+  // count down the entries left in each interleave
   always_ff @(posedge clk_core) begin
     if (fix_start) begin
       fix_interleave <= '0;
       fix_entry <= '0;
+      fix_left <= fix_count[0];
     end else if (fix_issue) begin
       fix_entry <= fix_entry + 5'd1;
-    end else if (fix_active && fix_entry >= fix_count[fix_interleave]) begin
-      fix_entry <= '0;
+      fix_left <= fix_left - 5'd1;
+    end else if (fix_active && fix_left == 5'd0 && !fix_last) begin
       fix_interleave <= fix_interleave + 5'd1;
+      fix_entry <= '0;
+      fix_left <= fix_count[fix_interleave + 5'd1];
     end
   end
 
@@ -688,7 +702,7 @@ module rs_decoder
   assign fix_empty = (fix_valid == 5'd0) && (queue_used == 4'd0) && (rmw_valid == 2'd0);
 
   always_ff @(posedge clk_core) begin
-    if (queue_push) fix_queue[queue_write_ptr] <= '{location: fix_location5, value: fix_value5};
+    if (queue_push) fix_queue[queue_write_ptr] <= {fix_location5, fix_value5};
   end
 
   always_ff @(posedge clk_core or posedge rst_core) begin
@@ -762,7 +776,7 @@ module rs_decoder
   always_ff @(posedge clk_core) begin
     if (drain_start) begin
       drain_group <= '0;
-      drain_at <= '{word: 10'd0, bank: 3'd0};
+      drain_at <= '0;
     end else if (drain_issue) begin
       drain_group <= drain_group + 11'd1;
 

@@ -20,3 +20,8 @@ verilator --cc --exe --build -j 2 -O2 --top-module rs_decoder -Mdir "$out/obj" -
 
 echo "smoke: run"
 "$out/obj/tb_rs_decoder" --vectors tests/cases/code "$@"
+
+echo "smoke: four-state reset check"
+iverilog -g2012 -o "$out/tb_reset_x.vvp" -s tb_reset_x $sources tests/unit/rs_decoder/dev/tb_reset_x.sv \
+  > "$out/iverilog.log" 2>&1 || { grep -v "sorry: constant selects" "$out/iverilog.log" | tail -20; exit 1; }
+vvp -n "$out/tb_reset_x.vvp"

@@ -16,24 +16,23 @@ The committed RTL meets both targets on seeds 1 and 2.
 
 | Figure | Seed 1 | Seed 2 | Target or budget |
 |---|---|---|---|
-| core90 Fmax | 136.54 MHz | 138.99 MHz | 120 MHz |
-| nrz Fmax | 166.44 MHz | 167.45 MHz | 107 MHz |
-| LUT4 (nextpnr total, carry and LUT RAM included) | 7,460 | 7,460 | 11,000 for decoder and encoder |
-| Flip-flops | 3,708 | 3,708 | |
+| core90 Fmax | 144.80 MHz | 147.75 MHz | 120 MHz |
+| nrz Fmax | 169.49 MHz | 170.85 MHz | 107 MHz |
+| LUT4 (nextpnr total, carry and LUT RAM included) | 7,519 | 7,519 | 11,000 for decoder and encoder |
+| Flip-flops | 3,712 | 3,712 | |
 | DP16KD | 6 | 6 | 12 for decoder and encoder |
 | MULT18X18D | 0 | 0 | 0 |
 
-Synthesis gave 6,926 LUT4, 201 CCU2C, 22 TRELLIS_DPR16X4, 3,708 TRELLIS_FF and 6 DP16KD. The five page banks take five EBRs and the error list one.
+Synthesis gave 6,985 LUT4, 201 CCU2C, 22 TRELLIS_DPR16X4, 3,712 TRELLIS_FF and 6 DP16KD. The five page banks take five EBRs and the error list one.
 
 ```
-Info:     Total LUT4s:      7460/83640     8%
-Info: 	              DP16KD:       6/    208     2%
+Info:     Total LUT4s:      7519/83640     8%
 Info: 	          MULT18X18D:       0/    156     0%
-Info: Max frequency for clock  'clk_nrz': 166.44 MHz (PASS at 107.00 MHz)
-Info: Max frequency for clock 'clk_core': 136.54 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock  'clk_nrz': 169.49 MHz (PASS at 107.00 MHz)
+Info: Max frequency for clock 'clk_core': 144.80 MHz (PASS at 120.00 MHz)
 ```
 
-The worst core90 path on seed 1 (7.32 ns) runs from the correction pass's interleave counter through the 19-way count multiplexer and the compare to the enable of the entry counter. The key-equation loop is not among the worst paths, because each element's update is one AND-XOR level behind the registered broadcast multiples.
+The worst core90 path on seed 1 (6.91 ns) runs from the correction queue's read pointer through the LUT RAM, the bank compare against the write in flight and the pop to the credit counter. The key-equation loop is not among the worst paths, because each element's update is one AND-XOR level behind the registered broadcast multiples.
 
 ## Cause and fix
 
@@ -46,7 +45,7 @@ ERROR: Max frequency for clock 'clk_core': 96.14 MHz (FAIL at 120.00 MHz)
 
 The divide was split into an estimate stage and a correction stage. The second run passed, but core90 had only 2 MHz in hand. Its worst path began at the error list EBR, whose output without a register takes 4.26 ns, and went straight into the 19 m + j adder. The list output is now registered in the fabric before the adder. From then on, every EBR output in the unit goes into a flip-flop first.
 
-These three runs used the default `synth_ecp5`. The project's synthesis uses `-nowidelut`, so the script was changed to match, which cost about 13 MHz on core90 (152.65 to 139.16 MHz). The corrections then moved from two passes to one read-modify-write pass, which added the count multiplexer path above.
+These three runs used the default `synth_ecp5`. The project's synthesis uses `-nowidelut`, so the script was changed to match, which cost about 13 MHz on core90 (152.65 to 139.16 MHz). The corrections then moved from two passes to one read-modify-write pass. Its worst path went from the interleave counter through the 19-way multiplexer of root counts and a compare to the entry counter's enable (7.46 ns after the table and struct forms were rewritten for Icarus). The pass now loads the count of the next interleave into a down-counter, so the multiplexer only feeds a register.
 
 | Run | Change | core90 | nrz |
 |---|---|---|---|
@@ -54,7 +53,9 @@ These three runs used the default `synth_ecp5`. The project's synthesis uses `-n
 | 2 | Divide by five over two stages | 122.12 MHz | 172.24 MHz |
 | 3 | Error list output registered | 152.65 MHz | 166.00 MHz |
 | 4 | Same RTL, synth_ecp5 -nowidelut | 139.16 MHz | 175.13 MHz |
-| 5 | One-pass corrections (committed) | 136.54 MHz | 166.44 MHz |
+| 5 | One-pass corrections | 136.54 MHz | 166.44 MHz |
+| 6 | Inverse table and structs in forms Icarus accepts | 133.96 MHz | 167.64 MHz |
+| 7 | Entries counted down per interleave (committed) | 144.80 MHz | 169.49 MHz |
 
 ## Not checked
 
