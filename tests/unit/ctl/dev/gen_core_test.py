@@ -119,6 +119,10 @@ def main():
     p.emit("  li s0, 0x10000000")
     p.emit("  li s1, 0x20060000")
 
+    # a bridge access first thing, which a restart in mid-access must not answer
+    p.emit("  lw a1, 0x0C(s1)")
+    p.check("a1", 0x48444301)
+
     # upper immediates
     p.emit("  lui a0, 0xABCDE")
     p.check("a0", 0xABCDE000)

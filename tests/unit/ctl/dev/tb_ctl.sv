@@ -326,6 +326,27 @@ module tb_ctl #(
     expect_write("core release", 32'h1000_0038, 32'h0, "K");
     wait_report("core test after hold", 200_000);
 
+    // Restart the core while its first bridge access waits on core90 in
+    // reset: the late answer must not reach the restarted core. CORE_HOLD is
+    // forced back to zero before its release because a released variable
+    // keeps the forced value.
+    expect_write("clear report", 32'h1000_0030, 32'h0, "K");
+    rst_core = 1'b1;
+    force dut.u_regs.core_hold = 1'b1;
+    repeat (4) @(posedge clk_ctl);
+    force dut.u_regs.core_hold = 1'b0;
+    release dut.u_regs.core_hold;
+    while (!(dut.u_bus.state != 0 && dut.u_bus.owner == 0)) @(posedge clk_ctl);
+    $display("tb_ctl: core access in flight at %0t", $time);
+    repeat (20) @(posedge clk_ctl);
+    force dut.u_regs.core_hold = 1'b1;
+    repeat (3) @(posedge clk_ctl);
+    force dut.u_regs.core_hold = 1'b0;
+    release dut.u_regs.core_hold;
+    @(posedge clk_core);
+    rst_core = 1'b0;
+    wait_report("core test after a restart in mid-access", 200_000);
+
     // a ctl50 reset alone restarts the core as well
     rst_ctl = 1'b1;
     repeat (3) @(posedge clk_ctl);
