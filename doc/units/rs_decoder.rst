@@ -265,6 +265,12 @@ Resets
 ``dest_ready``, ``buf_wr_req`` and ``done_valid`` are low and
 ``page_available`` is low while their side is in reset.
 
+Note that an nrz reset also drops a page that was committed but not yet
+paired. If the media sequencer already holds the formatter's good status for
+that page, its destination is never accepted, and the media sequencer must
+withdraw it. In streaming the window is short, because the decoder is idle when
+the next page commits and pairs it within a few cycles of the destination.
+
 
 Clock crossings
 ===============
