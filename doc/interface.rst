@@ -508,6 +508,9 @@ and a job starts at the pulse whose LBA matches its own.
        write gate.
    * - Channel fault during a job
      - Gates fall at once, and the job ends with status fault.
+   * - Sector not reached
+     - A job whose LBA has not come under the head by the second index pulse
+       after it started waiting ends with status missed.
 
 The preamble length (16 bytes) and the search window (64 bytes) are assumed
 channel figures, set as constants in ``rtl/media/formatter.sv``, and must be
