@@ -1757,7 +1757,9 @@ Device-to-Host FIS with ERR set and ABRT in the error register.
 IDENTIFY DEVICE
 ---------------
 
-The device sets the words below. All other words are zero.
+The device sets the words below. All other words are zero. The golden image
+takes no queued commands, so it clears words 75, 78 and 79 and sets word 76 to
+0002h.
 
 .. list-table::
    :header-rows: 1
