@@ -385,9 +385,11 @@ sector code model and runs a self-checking smoke test. It decodes the six
 committed vectors in ``tests/cases/code``, 24 random sectors back to back at
 the media rate (up to 16 errors per interleave, 16 in every interleave,
 304-byte and 305-byte bursts, 17 errors in one interleave, LBA mismatches),
-sectors with slow buffer grants, cut fills, and resets of each domain during a
-fill, a decode and a drain. It compares every slot word, the side record and
-the status with the model and exits non-zero on any difference. The script
+sectors with slow buffer grants, interleaves that fail on the degree rule, cut
+fills, and resets of each domain during a fill, a decode and a drain. It
+compares every slot word, the side record and the status with the model, and
+for every interleave the solver's degree L and the Chien root count and
+verdict, and exits non-zero on any difference. The script
 then runs a four-state reset check in Icarus, which fails if a control output
 is unknown in or after reset, including after a core90 reset in the middle of
 a fill. Set ``RTL`` to a copy of ``rtl`` to run both on a planted fault.

@@ -13,7 +13,7 @@ sources="$rtl/common/hdc_pkg.sv $rtl/common/cdc_sync.sv $rtl/common/reset_bridge
          $rtl/code/rs_decoder.sv"
 
 echo "smoke: verilate"
-verilator --cc --exe --build -j 2 -O2 --top-module rs_decoder -Mdir "$out/obj" -o tb_rs_decoder \
+verilator --cc --exe --build -j 2 -O2 --public-flat-rw --top-module rs_decoder -Mdir "$out/obj" -o tb_rs_decoder \
   -CFLAGS "-std=c++17 -O2 -I$root/model/code" \
   $sources tests/unit/rs_decoder/dev/tb_rs_decoder.cpp \
   "$root/model/code/sector_code.cpp" > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }

@@ -1,6 +1,7 @@
 // Decoder smoke test
 
 #include "Vrs_decoder.h"
+#include "Vrs_decoder___024root.h"
 #include "verilated.h"
 
 #include "sector_code.hpp"
@@ -31,6 +32,11 @@ struct Expected {
     Bytes payload;
     SectorStatus status;
     bool fault = false;
+
+    // per interleave, from the model: locator degree L, root count, failure code
+    std::vector<int> degree;
+    std::vector<int> roots;
+    std::vector<int> failure;
 };
 
 struct Fill {
@@ -122,6 +128,7 @@ public:
     int completed() const { return completed_; }
     int completed_since_reset() const { return completed_ - completed_at_reset_; }
     int worst_cycles() const { return worst_cycles_; }
+    int stage_checks() const { return stage_checks_; }
     int last_cycles() const { return last_cycles_; }
     std::uint64_t core_cycle() const { return core_cycle_; }
     bool in_flight() const { return !flight_.empty(); }
@@ -223,6 +230,41 @@ private:
         }
         done_status_ = dut_->done_status;
         done_seen_ = dut_->done_valid;
+
+        auto* root = dut_->rootp;
+        solver_ = root->rs_decoder__DOT__ribm_take;
+        solver_interleave_ = root->rs_decoder__DOT__ribm_interleave;
+        solver_degree_ = root->rs_decoder__DOT__ribm_degree;
+        solver_fail_ = root->rs_decoder__DOT__ribm_degree_fail;
+        verdict_ = root->rs_decoder__DOT__final_valid;
+        verdict_interleave_ = root->rs_decoder__DOT__final_interleave;
+        verdict_count_ = root->rs_decoder__DOT__final_count;
+        verdict_fail_ = root->rs_decoder__DOT__final_fail;
+    }
+
+    // compare the solver's degree and the Chien verdict of each interleave
+    void check_stages()
+    {
+        if (flight_.empty() || flight_.front().expected.degree.empty())
+            return;
+        const Expected& expected = flight_.front().expected;
+        if (solver_) {
+            const int j = solver_interleave_;
+            const int degree = expected.degree[j];
+            const bool want_fail = degree > format::t;
+            if (solver_fail_ != want_fail || (!want_fail && static_cast<int>(solver_degree_) != degree))
+                fail(expected.name + ": interleave " + std::to_string(j) + " degree " + std::to_string(solver_degree_)
+                     + (solver_fail_ ? " (over t)" : "") + ", model L = " + std::to_string(degree));
+            ++stage_checks_;
+        }
+        if (verdict_) {
+            const int j = verdict_interleave_;
+            if (static_cast<int>(verdict_count_) != expected.roots[j] || verdict_fail_ != (expected.failure[j] != 0))
+                fail(expected.name + ": interleave " + std::to_string(j) + " found " + std::to_string(verdict_count_)
+                     + " roots" + (verdict_fail_ ? " and failed" : "") + ", model " + std::to_string(expected.roots[j])
+                     + " roots, failure code " + std::to_string(expected.failure[j]));
+            ++stage_checks_;
+        }
     }
 
     void core_after_edge()
@@ -239,6 +281,7 @@ private:
             dests_.pop_front();
             flight_.push_back(flight);
         }
+        check_stages();
         if (write_)
             record_write();
         if (done_seen_ && !flight_.empty() && flight_.front().done_at == 0)
@@ -388,6 +431,15 @@ private:
     unsigned write_addr_ = 0;
     std::uint64_t write_data_ = 0;
     std::uint16_t done_status_ = 0;
+    bool solver_ = false;
+    unsigned solver_interleave_ = 0;
+    unsigned solver_degree_ = 0;
+    bool solver_fail_ = false;
+    bool verdict_ = false;
+    unsigned verdict_interleave_ = 0;
+    unsigned verdict_count_ = 0;
+    bool verdict_fail_ = false;
+    int stage_checks_ = 0;
     int grant_percent_ = 70;
     int completed_ = 0;
     int completed_at_reset_ = 0;
@@ -418,7 +470,9 @@ void vector_case(const std::string& directory, int index, int slot, Fill& fill, 
     const auto error = read_hex(stem + "_error.hex");
     const auto payload = read_hex(stem + "_payload.hex");
     const auto status = read_hex(stem + "_status.hex");
-    if (stream.size() != 4712 || error.size() != 4712 || payload.size() != 4104 || status.size() != 5)
+    const auto stages = read_hex(stem + "_stages.hex");
+    if (stream.size() != 4712 || error.size() != 4712 || payload.size() != 4104 || status.size() != 5
+        || stages.size() != 19 * 118)
         throw std::runtime_error("malformed vector " + stem);
     fill.name = "vector sector" + std::to_string(index);
     fill.stream.resize(4712);
@@ -432,17 +486,25 @@ void vector_case(const std::string& directory, int index, int slot, Fill& fill, 
     expected.status.worst = static_cast<int>(status[2]);
     expected.status.uncorrectable = status[3] != 0;
     expected.status.lba_mismatch = status[4] != 0;
+    for (int j = 0; j < format::interleaves; ++j) {
+        expected.degree.push_back(static_cast<int>(stages[118 * j + 83]));
+        expected.roots.push_back(static_cast<int>(stages[118 * j + 84]));
+        expected.failure.push_back(static_cast<int>(stages[118 * j + 85]));
+    }
 }
 
 // a random sector through the model
 void model_case(const SectorCode& code, Random& random, const std::string& name, int slot, const Bytes& errors,
-                std::uint64_t lba, std::uint32_t tag, Fill& fill, Expected& expected)
+                std::uint64_t lba, std::uint32_t tag, Fill& fill, Expected& expected, int replace_interleave = -1)
 {
     const Bytes data = random_bytes(random, format::data_bytes);
     const Bytes stream = code.encode(SectorCode::make_payload(data, tag));
     Bytes received = stream;
     for (int i = 0; i < format::stream_bytes; ++i)
         received[i] ^= errors[i];
+    if (replace_interleave >= 0)
+        for (int m = 0; m < format::n; ++m)
+            received[format::interleaves * m + replace_interleave] = errors[format::interleaves * m + replace_interleave];
     const SectorDecode decode = code.decode_stream(received, static_cast<std::uint32_t>(lba));
     fill = Fill{};
     expected = Expected{};
@@ -453,6 +515,11 @@ void model_case(const SectorCode& code, Random& random, const std::string& name,
     expected.slot = slot;
     expected.payload = decode.payload;
     expected.status = decode.status;
+    for (const InterleaveDecode& interleave : decode.interleaves) {
+        expected.degree.push_back(interleave.degree);
+        expected.roots.push_back(static_cast<int>(interleave.roots.size()));
+        expected.failure.push_back(static_cast<int>(interleave.failure));
+    }
 }
 
 Bytes no_errors() { return Bytes(format::stream_bytes, 0); }
@@ -464,6 +531,24 @@ Bytes interleave_errors(Random& random, const std::vector<int>& counts)
         for (int m : random_positions(random, format::n, counts[j]))
             errors[format::interleaves * m + j] = random_nonzero(random);
     return errors;
+}
+
+// random words in one interleave until the model fails one on the degree rule
+Bytes degree_errors(const SectorCode& code, Random& random, int interleave, int tries, int& found_after)
+{
+    found_after = -1;
+    for (int attempt = 0; attempt < tries; ++attempt) {
+        const Bytes word = random_bytes(random, format::n);
+        const InterleaveDecode decode = code.code().decode(word.data());
+        if (decode.failure != Failure::degree_exceeds_t)
+            continue;
+        found_after = attempt + 1;
+        Bytes errors = no_errors();
+        for (int m = 0; m < format::n; ++m)
+            errors[format::interleaves * m + interleave] = word[m];
+        return errors;
+    }
+    return Bytes();
 }
 
 Bytes burst_errors(Random& random, int start, int length)
@@ -507,6 +592,7 @@ int main(int argc, char** argv)
             bench.queue_dest(expected);
         }
         bench.run_until_idle(6 * 3 * sector_cycles);
+        std::printf("  %d stage checks\n", bench.stage_checks());
     }
 
     // random patterns, streamed at the media rate
@@ -551,10 +637,34 @@ int main(int argc, char** argv)
             bench.queue_dest(expected);
         }
         bench.run_until_idle(random_sectors * 2 * sector_cycles);
-        std::printf("  %d sectors, worst %d cycles from destination to done (limit %d), %d overruns\n",
-                    bench.completed(), bench.worst_cycles(), sector_cycles, bench.overruns());
+        std::printf("  %d sectors, worst %d cycles from destination to done (limit %d), %d overruns, %d stage checks\n",
+                    bench.completed(), bench.worst_cycles(), sector_cycles, bench.overruns(), bench.stage_checks());
         if (bench.worst_cycles() >= sector_cycles)
             fail("a sector took longer than the media time");
+    }
+
+    // interleaves that fail on the degree rule
+    std::printf("degree rule\n");
+    {
+        Bench bench(seed + 5);
+        const int interleaves[2] = {0, 11};
+        for (int c = 0; c < 2; ++c) {
+            int found_after = -1;
+            const Bytes word = degree_errors(code, random, interleaves[c], 20000, found_after);
+            if (word.empty()) {
+                fail("no degree failure found in 20000 random words");
+                continue;
+            }
+            std::printf("  degree failure in interleave %d after %d random words\n", interleaves[c], found_after);
+            Fill fill;
+            Expected expected;
+            model_case(code, random, "degree over t in interleave " + std::to_string(interleaves[c]), c, word,
+                       300 + c, 300 + c, fill, expected, interleaves[c]);
+            bench.queue_fill(fill);
+            bench.queue_dest(expected);
+        }
+        bench.run_until_idle(6 * sector_cycles);
+        std::printf("  %d stage checks\n", bench.stage_checks());
     }
 
     // slow buffer grants
