@@ -106,7 +106,8 @@ module rs_encoder
   );
 
   // core side state
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
+    ENC_CLEAR,
     ENC_IDLE,
     ENC_RUN,
     ENC_SOURCE,
@@ -160,14 +161,15 @@ module rs_encoder
 
   // byte selection and division step
   assign consume     = (state == ENC_RUN) && data_phase && (word_bytes != 4'd0);
-  assign step        = (state == ENC_RUN) && (!data_phase || word_bytes != 4'd0);
+  assign step        = ((state == ENC_RUN) && (!data_phase || word_bytes != 4'd0))
+                       || (state == ENC_CLEAR);
   assign feedback    = data_phase ? (word_shift[7:0] ^ ring[0][PARITY-1]) : 8'h00;
   assign stream_byte = data_phase ? word_shift[7:0] : ring[0][PARITY-1];
   assign load_word   = (fifo_count != 3'd0) && ((word_bytes == 4'd0) || (consume && word_bytes == 4'd1));
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      state         <= ENC_IDLE;
+      state         <= ENC_CLEAR;
       slot          <= '0;
       fill_page     <= 1'b0;
       page_lost     <= 1'b0;
@@ -194,6 +196,14 @@ module rs_encoder
       if (!link_up) page_lost <= 1'b1;
 
       case (state)
+        ENC_CLEAR: begin
+          stream_index <= stream_index + 1'b1;
+          if (stream_index == 13'(PARITY_BYTES - 1)) begin
+            stream_index <= '0;
+            state        <= ENC_IDLE;
+          end
+        end
+
         ENC_IDLE: begin
           if (src_valid && src_ready) begin
             state         <= ENC_RUN;
@@ -254,7 +264,7 @@ module rs_encoder
         word_bytes <= word_bytes - 1'b1;
       end
 
-      if (step || state == ENC_SOURCE) page_wr_en <= 1'b1;
+      if ((step && state == ENC_RUN) || state == ENC_SOURCE) page_wr_en <= 1'b1;
     end
   end
 
@@ -277,11 +287,11 @@ module rs_encoder
 
   // interleave ring
   // Stream byte i updates interleave i mod 19, which is always at the head, and
-  // the updated state moves to the tail.
+  // the updated state moves to the tail. The parity phase shifts every state
+  // 32 times with zero feedback, so the ring ends each sector cleared. After a
+  // reset the same 608 steps clear it, which keeps a reset off 4,864 flops.
   always_ff @(posedge clk_core) begin
-    if (state == ENC_IDLE) begin
-      for (int k = 0; k < INTERLEAVES; k++) ring[k] <= '0;
-    end else if (step) begin
+    if (step) begin
       for (int k = 0; k < INTERLEAVES - 1; k++) ring[k] <= ring[k+1];
       ring[INTERLEAVES-1] <= parity_step(ring[0], feedback);
     end

@@ -107,6 +107,7 @@ module media_seq
 
   typedef struct packed {
     logic       position;
+    logic [3:0] generation;
     slot_job_t  entry;
   } issued_t;
 
@@ -143,6 +144,20 @@ module media_seq
     .sync_out ({ready_sync, fault_sync, nrz_rst_sync})
   );
 
+  // count the formatter's resets
+  logic       nrz_rst_last;
+  logic [3:0] nrz_generation;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      nrz_rst_last   <= 1'b1;
+      nrz_generation <= '0;
+    end else begin
+      nrz_rst_last <= nrz_rst_sync;
+      if (nrz_rst_sync && !nrz_rst_last) nrz_generation <= nrz_generation + 1'b1;
+    end
+  end
+
   // ------------------------------------------------------------------
   // registers
   // ------------------------------------------------------------------
@@ -177,7 +192,8 @@ module media_seq
   logic        access_read;
   logic        word0_valid_op;
 
-  assign job_space = 6'(JOB_WORDS * JOB_DEPTH) - 6'(JOB_WORDS) * 6'(job_count) - 6'(job_words);
+  logic        word_accept;
+
   assign access_write = reg_valid && reg_write;
   assign access_read  = reg_valid && !reg_write;
   assign word0_valid_op = (reg_wdata[31:28] == 4'(MEDIA_READ)) || (reg_wdata[31:28] == 4'(MEDIA_WRITE));
@@ -190,8 +206,9 @@ module media_seq
     job_push_data.frame = reg_wdata[FRAME_BITS-1:0];
   end
 
-  assign job_push = access_write && (reg_addr == REG_JOB) && (job_space != 6'd0)
-                    && (job_words == 2'd2);
+  assign word_accept = access_write && (reg_addr == REG_JOB) && (job_space != 6'd0)
+                       && (job_words != 2'd0 || word0_valid_op);
+  assign job_push = word_accept && (job_words == 2'd2);
   assign serial_start = access_write && (reg_addr == REG_SERIAL_COMMAND) && !serial_busy;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -205,6 +222,7 @@ module media_seq
       position_low     <= '0;
       position_high    <= '0;
       position_pending <= 1'b0;
+      job_space        <= 6'(JOB_WORDS * JOB_DEPTH);
       serial_frame     <= '0;
       serial_divider   <= 8'd4;
       channel_released <= 1'b0;
@@ -215,11 +233,14 @@ module media_seq
 
       if (position_sent) position_pending <= 1'b0;
 
+      // free job words, three come back with every job taken
+      job_space <= job_space - 6'(word_accept) + (job_pop ? 6'(JOB_WORDS) : 6'd0);
+
       // writes
       if (access_write) begin
         case (reg_addr)
           REG_JOB: begin
-            if (job_space == 6'd0 || (job_words == 2'd0 && !word0_valid_op)) begin
+            if (!word_accept) begin
               reg_error <= 1'b1;
             end else begin
               case (job_words)
@@ -310,9 +331,9 @@ module media_seq
   owner_t     alloc_owner;
 
   // slot release, one per cycle
-  logic       encoder_release_req, prepare_release_req, decode_release_req;
-  logic [4:0] encoder_release_slot, prepare_release_slot, decode_release_slot;
-  logic       encoder_release_gnt, prepare_release_gnt, decode_release_gnt;
+  logic       encoder_release_req, prepare_release_req, status_release_req, decode_release_req;
+  logic [4:0] encoder_release_slot, prepare_release_slot, status_release_slot, decode_release_slot;
+  logic       encoder_release_gnt, prepare_release_gnt, status_release_gnt, decode_release_gnt;
 
   // job-done events
   logic       prepare_event_req, status_event_req, decode_event_req;
@@ -577,6 +598,7 @@ module media_seq
 
   always_comb begin
     issued_next = '0;
+    issued_next.generation = nrz_generation;
     if (load_position) begin
       issued_next.position = 1'b1;
     end else begin
@@ -625,6 +647,7 @@ module media_seq
     STS_IDLE,
     STS_ALLOC,
     STS_DEST,
+    STS_RELEASE,
     STS_CACHE,
     STS_CACHE_WAIT,
     STS_EVENT
@@ -634,6 +657,9 @@ module media_seq
   slot_job_t      status_entry;
   format_status_t status_code;
   logic           status_refused;
+
+  logic [3:0]     status_generation;
+  logic           withdraw;
 
   logic           decode_push;
   slot_job_t      decode_head;
@@ -647,7 +673,15 @@ module media_seq
   assign status_alloc_req = (status_state == STS_ALLOC);
   assign status_cache_req = (status_state == STS_CACHE);
   assign status_event_req = (status_state == STS_EVENT);
-  assign dec_dest_valid   = (status_state == STS_DEST) && !decode_full;
+  assign dec_dest_valid   = (status_state == STS_DEST) && !decode_full && !withdraw;
+  assign status_release_req  = (status_state == STS_RELEASE);
+  assign status_release_slot = status_entry.slot;
+
+  // The decoder drops a committed page that an nrz reset catches before it is
+  // paired, and then never takes its destination. A read whose command went
+  // out before such a reset therefore withdraws its destination and ends
+  // ABORTED.
+  assign withdraw = (status_generation != nrz_generation) && !(dec_dest_ready && !decode_full);
   assign dec_dest_slot    = status_entry.slot;
   assign dec_dest_lba     = status_entry.job.lba;
   assign decode_push      = dec_dest_valid && dec_dest_ready;
@@ -672,18 +706,25 @@ module media_seq
       status_entry    <= '0;
       status_code     <= FORMAT_OK;
       status_refused  <= 1'b0;
+      status_generation <= '0;
     end else begin
       case (status_state)
         STS_IDLE: begin
           if (issued_pop) begin
-            status_entry   <= issued_head.entry;
-            status_code    <= fmt_sts.status;
-            status_refused <= 1'b0;
+            status_entry      <= issued_head.entry;
+            status_code       <= fmt_sts.status;
+            status_refused    <= 1'b0;
+            status_generation <= issued_head.generation;
             // a SET_POSITION status needs nothing more
             if (issued_head.position) begin
               status_state <= STS_IDLE;
             end else if (!issued_head.entry.job.write && fmt_sts.status == FORMAT_OK) begin
-              status_state <= STS_ALLOC;
+              if (issued_head.generation != nrz_generation) begin
+                status_code  <= FORMAT_ABORTED;
+                status_state <= STS_CACHE;
+              end else begin
+                status_state <= STS_ALLOC;
+              end
             end else begin
               status_state <= STS_CACHE;
             end
@@ -698,8 +739,18 @@ module media_seq
         end
 
         STS_DEST: begin
-          if (decode_push) status_state <= STS_IDLE;
+          if (decode_push) begin
+            status_state <= STS_IDLE;
+          end else if (withdraw) begin
+            status_code  <= FORMAT_ABORTED;
+            status_state <= STS_RELEASE;
+          end
         end
+
+        STS_RELEASE: begin
+          if (status_release_gnt) status_state <= STS_CACHE;
+        end
+
 
         STS_CACHE: begin
           if (status_cache_gnt) status_state <= STS_CACHE_WAIT;
@@ -749,7 +800,7 @@ module media_seq
 
   decode_state_t decode_state;
   slot_job_t     decode_entry;
-  logic [10:0]   decode_status;
+  logic [12:0]   decode_status;
   logic          decode_good;
   logic          decode_refused;
 
@@ -769,9 +820,10 @@ module media_seq
     decode_cache_cmd.flag  = decode_good;
     decode_cache_cmd.op    = (decode_state == DEC_STORE) ? CACHE_STORE : CACHE_FILL_DONE;
 
+    // a sector cut by an nrz reset while the decoder read its page
     decode_done               = '0;
     decode_done.id            = decode_entry.job.id;
-    decode_done.status        = FORMAT_OK;
+    decode_done.status        = decode_status[STATUS_MEDIA_FAULT] ? FORMAT_ABORTED : FORMAT_OK;
     decode_done.corrected     = decode_status[STATUS_CORRECTED_LSB +: 9];
     decode_done.uncorrectable = decode_status[STATUS_UNCORRECTABLE];
     decode_done.mismatch      = decode_status[STATUS_LBA_MISMATCH];
@@ -791,7 +843,7 @@ module media_seq
         DEC_IDLE: begin
           if (decode_pop) begin
             decode_entry   <= decode_head;
-            decode_status  <= dec_done_status[10:0];
+            decode_status  <= dec_done_status[12:0];
             last_status    <= dec_done_status;
             decode_good    <= !dec_done_status[STATUS_UNCORRECTABLE]
                               && !dec_done_status[STATUS_LBA_MISMATCH];
@@ -910,16 +962,20 @@ module media_seq
   // slot release
   assign encoder_release_gnt = encoder_release_req;
   assign decode_release_gnt  = decode_release_req && !encoder_release_req;
-  assign prepare_release_gnt = prepare_release_req && !encoder_release_req && !decode_release_req;
+  assign status_release_gnt  = status_release_req && !encoder_release_req && !decode_release_req;
+  assign prepare_release_gnt = prepare_release_req && !encoder_release_req && !decode_release_req
+                               && !status_release_req;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       buf_release_req  <= 1'b0;
       buf_release_slot <= '0;
     end else begin
-      buf_release_req <= encoder_release_gnt || decode_release_gnt || prepare_release_gnt;
+      buf_release_req <= encoder_release_gnt || decode_release_gnt || status_release_gnt
+                         || prepare_release_gnt;
       if (encoder_release_gnt) buf_release_slot <= encoder_release_slot;
       else if (decode_release_gnt) buf_release_slot <= decode_release_slot;
+      else if (status_release_gnt) buf_release_slot <= status_release_slot;
       else buf_release_slot <= prepare_release_slot;
     end
   end

@@ -77,7 +77,16 @@ module code_stub
     done_status = '0;
   end
 
+  // Like the decoder, drop pages not yet paired when either end resets, and
+  // report a sector in hand as cut (uncorrectable and media fault).
+  bit hold_dest = 1'b0;
+  bit cut = 1'b0;
+
   always @(posedge clk_core) if (rst_core) committed.delete();
+  always @(posedge rst_nrz) begin
+    committed.delete();
+    if (decoding) cut = 1'b1;
+  end
 
   // one sector at a time: destination, decode, drain, status
   initial begin
@@ -91,16 +100,21 @@ module code_stub
       @(negedge clk_core);
       if (rst_core) continue;
 
-      // take a destination, then wait for its page
+      // ready only while a committed page waits
+      if (hold_dest || committed.size() == 0) continue;
       dest_ready = 1'b1;
-      while (!dest_valid) @(negedge clk_core);
+      while (!dest_valid && committed.size() != 0) @(negedge clk_core);
+      if (!dest_valid) begin
+        dest_ready = 1'b0;
+        continue;
+      end
       slot = dest_slot;
       lba = dest_lba;
-      @(negedge clk_core);
-      dest_ready = 1'b0;
-      while (committed.size() == 0) @(negedge clk_core);
       page = committed.pop_front();
       decoding = 1'b1;
+      cut = 1'b0;
+      @(negedge clk_core);
+      dest_ready = 1'b0;
 
       status = model_decode(page, int'(lba[31:0]), payload);
       repeat (DECODE_CYCLES) @(negedge clk_core);
@@ -126,7 +140,7 @@ module code_stub
       buf_wr_req = 1'b0;
 
       done_valid = 1'b1;
-      done_status = status[15:0];
+      done_status = cut ? 16'h1200 : status[15:0];
       while (!done_ready) @(negedge clk_core);
       @(negedge clk_core);
       done_valid = 1'b0;

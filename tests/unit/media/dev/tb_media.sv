@@ -443,6 +443,7 @@ module tb_media;
     bit          error;
     longint      base;
     int          first;
+    int          pages_before;
 
     repeat (5) @(negedge clk_core);
     rst_core = 1'b0;
@@ -632,10 +633,29 @@ module tb_media;
     events.delete();
     set_position(base - 1);
     frame_states[433] = FRAME_FILL_MEDIA;
+    pages_before = u_decoder.pages_written + 1;
     post_job(MEDIA_READ, 133, base + 3, 433, epoch);
     wait_events(1, 800);
     check_event(events[0], 133, FORMAT_OK, 0, 1'b0);
     if (compare_frames(433, 203) != 0) fail("read after the nrz reset differs");
+    events.delete();
+
+    // an nrz reset drops a page the decoder has not paired yet
+    $display("media: nrz reset while a destination waits");
+    u_decoder.hold_dest = 1'b1;
+    set_position(base + 2);
+    frame_states[434] = FRAME_FILL_MEDIA;
+    post_job(MEDIA_READ, 134, base + 4, 434, epoch);
+    wait (u_decoder.pages_written == pages_before + 1);
+    repeat (200) @(negedge clk_core);
+    if (!dec_dest_valid) fail("no destination offered");
+    rst_nrz = 1'b1;
+    repeat (10) @(negedge clk_nrz);
+    rst_nrz = 1'b0;
+    wait_events(1, 100);
+    check_event(events[0], 134, FORMAT_ABORTED, 0, 1'b0);
+    if (frame_states[434] != FRAME_ERROR) fail("withdrawn fill not failed");
+    u_decoder.hold_dest = 1'b0;
     events.delete();
 
     reg_read(REG_MEDIA_STATUS, value);
