@@ -9,6 +9,7 @@
 
 #define FIS_TIMEOUT_US   5000u
 #define LOG_NCQ          0x10u
+#define FLUSH_STALL_US   1000000u
 
 /* features as SET FEATURES left them, bits as identify_build reads them */
 #define FEATURE_OFFSETS        0x0002u
@@ -24,6 +25,7 @@ enum ncq_state {
 static uint32_t features;
 static enum ncq_state ncq_state;
 static int flush_pending;
+static uint32_t flush_start;
 
 /* the failure that log 10h reports */
 static struct {
@@ -250,11 +252,24 @@ static void read_log(const struct command *command)
     reply_pio_page();
 }
 
-/* FLUSH CACHE EXT ends once nothing is dirty or on its way to media */
+/* FLUSH CACHE EXT ends once nothing is dirty or on its way to media. Dirty
+   frames that firmware has no record of (left by a firmware restart) cannot
+   be written, so after a second without progress the flush fails. */
 void flush_poll(void)
 {
+    uint32_t dirty;
+
     if (!flush_pending) return;
-    if (!GOLDEN_BUILD && (cache_dirty_frames() != 0 || media_writes_pending() != 0)) return;
+    if (!GOLDEN_BUILD) {
+        dirty = cache_dirty_frames();
+        if (media_writes_pending() != 0) flush_start = microseconds();
+        if (dirty != 0 || media_writes_pending() != 0) {
+            if (microseconds() - flush_start < FLUSH_STALL_US) return;
+            flush_pending = 0;
+            reply_register(ATA_STATUS_DRDY | ATA_STATUS_DSC | ATA_STATUS_ERR, ATA_ERROR_ABRT, 1);
+            return;
+        }
+    }
     flush_pending = 0;
     reply_done();
 }
@@ -299,6 +314,7 @@ static void dispatch(const struct command *command)
         break;
     case ATA_FLUSH_CACHE_EXT:
         flush_pending = 1;
+        flush_start = microseconds();
         flush_poll();
         break;
     case ATA_READ_LOG_EXT:

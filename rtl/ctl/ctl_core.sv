@@ -85,6 +85,7 @@ module ctl_core #(
   typedef enum logic [2:0] {
     CORE_FETCH,
     CORE_DECODE,
+    CORE_OPERAND,
     CORE_EXECUTE,
     CORE_ACCESS,
     CORE_MEMORY,
@@ -133,6 +134,16 @@ module ctl_core #(
   always_ff @(posedge clk) begin
     if (write_enable) registers[write_index] <= write_value;
   end
+
+  // one read port, rs1 in DECODE and rs2 in OPERAND
+  logic [4:0]  read_index;
+  logic [31:0] read_value;
+  logic        needs_rs2;
+
+  assign read_index = (state == CORE_DECODE) ? fetch_data[19:15] : instruction[24:20];
+  assign read_value = registers[read_index];
+  assign needs_rs2 = fetch_data[6:0] == OP_REG || fetch_data[6:0] == OP_BRANCH ||
+                     fetch_data[6:0] == OP_STORE;
 
   assign fetch_addr = pc[RAM_BYTE_BITS-1:2];
 
@@ -596,9 +607,14 @@ module ctl_core #(
 
         CORE_DECODE: begin
           instruction <= fetch_data;
-          rs1_value <= registers[fetch_data[19:15]];
-          rs2_value <= registers[fetch_data[24:20]];
-          state <= trap ? CORE_FETCH : CORE_EXECUTE;
+          rs1_value <= read_value;
+          if (trap) state <= CORE_FETCH;
+          else state <= needs_rs2 ? CORE_OPERAND : CORE_EXECUTE;
+        end
+
+        CORE_OPERAND: begin
+          rs2_value <= read_value;
+          state <= CORE_EXECUTE;
         end
 
         CORE_EXECUTE: begin

@@ -20,6 +20,12 @@ riscv64-unknown-elf-gcc -march=rv32im_zicsr_zifencei -mabi=ilp32 -nostdlib -nost
 riscv64-unknown-elf-objcopy -O binary "$out/core_test.elf" "$out/core_test.bin"
 python3 fw/mkhex.py "$out/core_test.bin" "$out/core_test.hex"
 
+echo "run: firmware pages on the host"
+gcc -O2 -Wall -Wextra -Werror -Ifw/include -o "$out/fw_host_test" tests/unit/ctl/dev/fw_host_test.c \
+  fw/src/identify.c
+"$out/fw_host_test" > "$out/fw_host_test.log" || { cat "$out/fw_host_test.log"; exit 1; }
+tail -1 "$out/fw_host_test.log"
+
 echo "run: firmware"
 make -s -f fw/fw.mk fw
 symbol() {
