@@ -108,6 +108,9 @@ module dma_engine
   localparam logic [3:0] REFUSE_TAG_STATE = 4'd2;
   localparam logic [3:0] REFUSE_DIRECTION = 4'd3;
 
+  // teardown sequence
+  typedef enum logic [2:0] {D_IDLE, D_KILL, D_RING, D_EXTENT, D_RELEASE, D_CLOSE, D_SETTLE} teardown_state_t;
+
   // tag updates, one per cycle
   typedef enum logic [2:0] {
     U_NONE, U_INSTALL, U_ASSIGN, U_FAIL, U_DONE, U_COMPLETE, U_UNASSIGN, U_CLOSE
@@ -135,6 +138,7 @@ module dma_engine
   logic [31:0] tag_open, tag_write, tag_through, tag_failing, tag_assigned, tag_waiting;
   logic [31:0] in_read_queue, in_write_queue;
   logic [31:0] pending;
+  logic        pending_any;
   logic [31:0] done_event;
   logic [3:0]  reason_memory [32];
   logic [2:0]  owner_memory [32];
@@ -147,6 +151,12 @@ module dma_engine
   logic [2:0]  update_owner;
   logic        update_write;
   logic        update_through;
+  update_t     applied;
+  logic [4:0]  applied_tag;
+  logic [3:0]  applied_reason;
+  logic [2:0]  applied_owner;
+  logic        applied_write;
+  logic        applied_through;
 
   logic [20:0] ring_memory [32 * RING_DEPTH];
   logic [4:0]  ring_head [32];
@@ -177,9 +187,10 @@ module dma_engine
   cache_op_t [READERS-1:0]  rc_cmd_op;
   logic [READERS-1:0][13:0] rc_cmd_frame;
   logic [READERS-1:0][4:0]  rc_cmd_slot;
-  logic [READERS-1:0]       rc_sending, rc_send_ready, rc_send_next, rc_drain, rc_dword_sent;
-  logic [READERS-1:0][16:0] rc_send_left, rc_sent_frames;
-  logic [READERS-1:0][12:0] rc_credit;
+  logic [READERS-1:0]       rc_sending, rc_send_ready, rc_send_next, rc_drain;
+  logic [READERS-1:0][16:0] rc_send_left, rc_total_frames;
+  logic [READERS-1:0][2:0]  rc_ready_slots;
+  logic [READERS-1:0]       rc_stage_done;
   logic [READERS-1:0][4:0]  rc_send_slot;
   logic [READERS-1:0]       rc_complete, rc_link_fail, rc_stop;
   logic [READERS-1:0]       rc_done_flag, rc_link_flag;
@@ -203,6 +214,9 @@ module dma_engine
   logic        wc_event_valid, wc_event_last, wc_event_ready;
   logic [13:0] wc_event_frame;
 
+  logic        retry_tick;
+  logic [15:0] retry_count;
+  teardown_state_t teardown;
   logic        abort_active;
   logic        abort_seen;
   logic        abort_start;
@@ -315,6 +329,13 @@ module dma_engine
     end
   end
 
+  // one tick per retry interval, shared by the read contexts
+  always_ff @(posedge clk) begin
+    if (rst || retry_count == 0) retry_count <= cfg_retry;
+    else retry_count <= retry_count - 1'b1;
+  end
+  assign retry_tick = (retry_count == 0);
+
   // mailbox, one word per register write
   logic [31:0] mailbox_in;
   always_ff @(posedge clk) if (reg_valid) mailbox_in <= reg_wdata;
@@ -334,41 +355,44 @@ module dma_engine
   // ------------------------------------------------------------------
   // descriptor parser
 
-  typedef enum logic [2:0] {
-    P_HEAD, P_LBA_LOW, P_LBA_HIGH, P_EXTENT, P_RELEASE, P_REFUSED
+  typedef enum logic [3:0] {
+    P_HEAD, P_DECODE, P_EXTEND, P_COMMAND, P_LBA_LOW, P_LBA_HIGH, P_INSTALL, P_EXTENT, P_HELD, P_CHECK,
+    P_PLACE, P_RELEASE, P_REFUSED
   } parser_state_t;
 
   parser_state_t parser;
+  logic [31:0] parse_word;
   logic [1:0]  parse_op;
+  logic [3:0]  parse_epoch;
   logic [4:0]  parse_tag;
   logic        parse_write;
   logic        parse_through;
-  logic        parse_stale;
   logic        parse_accept;
   logic [16:0] parse_frames;
   logic [31:0] parse_lba_low;
   logic [4:0]  parse_extents;
   logic [3:0]  parse_refusal;
+  logic        parse_fits;
+  logic [7:0]  parse_held_q;
+  logic [4:0]  parse_entries_q;
   logic [13:0] release_frame;
   logic [15:0] release_left;
   logic        parser_cmd_valid, parser_cmd_ready;
   logic        parser_event_valid, parser_event_ready;
   logic        parser_update;
   update_t     parser_update_kind;
-  logic [4:0]  parser_update_tag;
   logic [3:0]  parser_update_reason;
   logic        parser_granted;
 
-  logic [3:0]  head_epoch;
-  logic [1:0]  head_op;
-  logic [4:0]  head_tag;
-  logic        head_write;
-  logic        head_current;
-  assign head_op      = mailbox_word[31:30];
-  assign head_epoch   = mailbox_word[29:26];
-  assign head_tag     = mailbox_word[25:21];
-  assign head_write   = mailbox_word[20];
-  assign head_current = (head_epoch == epoch);
+  logic        parser_go;
+  logic        parse_current;
+  logic        tag_closing;
+  logic        tag_usable;
+  assign parser_go     = mailbox_valid && !abort_active && !sweeping;
+  assign parse_current = (parse_epoch == epoch) && !abort_active;
+  assign tag_closing   = tag_open[parse_tag] && tag_failing[parse_tag];
+  assign tag_usable    = tag_open[parse_tag] && !tag_failing[parse_tag] && !tag_waiting[parse_tag]
+                         && (tag_write[parse_tag] == parse_write);
 
   // frames the tag holds: its ring plus its context
   logic [7:0]  parse_held;
@@ -376,6 +400,7 @@ module dma_engine
   logic [2:0]  parse_owner;
   logic [15:0] extent_run;
   assign parse_owner = owner_memory[parse_tag];
+  assign extent_run  = parse_word[29:14];
   always_comb begin
     context_held = '0;
     if (tag_assigned[parse_tag]) begin
@@ -384,43 +409,32 @@ module dma_engine
     end
     parse_held = 8'(ring_pushed[parse_tag] - ring_popped[parse_tag]) + context_held;
   end
-  assign extent_run = mailbox_word[29:14];
 
-  logic extent_fits;
-  assign extent_fits = (extent_run != 0) && (extent_run <= 16'(TAG_FILL_CAP))
-                       && ({8'd0, parse_held} + extent_run <= 16'(TAG_FILL_CAP))
-                       && (5'(ring_tail[parse_tag] - ring_head[parse_tag]) < 5'(RING_DEPTH));
-
-  logic parser_go;
-  assign parser_go = mailbox_valid && !abort_active && !sweeping;
-
-  // requests for the tag update port
+  // requests for the tag update port, all from registered decode
   always_comb begin
     parser_update        = 1'b0;
     parser_update_kind   = U_NONE;
-    parser_update_tag    = parse_tag;
     parser_update_reason = '0;
     case (parser)
-      P_HEAD: begin
-        parser_update_tag = head_tag;
-        if (parser_go && head_current && head_op == OP_COMPLETE_TAG && tag_waiting[head_tag]) begin
+      P_COMMAND: begin
+        if (parse_current && parse_op == OP_COMPLETE_TAG && tag_waiting[parse_tag]) begin
           parser_update      = 1'b1;
           parser_update_kind = U_COMPLETE;
         end
-        if (parser_go && head_current && head_op == OP_FAIL_TAG && tag_open[head_tag] && !tag_failing[head_tag]) begin
+        if (parse_current && parse_op == OP_FAIL_TAG && tag_open[parse_tag] && !tag_failing[parse_tag]) begin
           parser_update        = 1'b1;
           parser_update_kind   = U_FAIL;
           parser_update_reason = REASON_FIRMWARE;
         end
       end
-      P_LBA_HIGH: begin
-        if (parser_go && !parse_stale && !tag_open[parse_tag]) begin
+      P_INSTALL: begin
+        if (parse_current && !tag_open[parse_tag]) begin
           parser_update      = 1'b1;
           parser_update_kind = U_INSTALL;
         end
       end
-      P_EXTENT: begin
-        if (parser_go && parse_extents != 0 && parse_accept && !extent_fits) begin
+      P_PLACE: begin
+        if (parse_accept && parse_current && tag_usable && !parse_fits) begin
           parser_update        = 1'b1;
           parser_update_kind   = U_FAIL;
           parser_update_reason = REASON_CAP;
@@ -430,69 +444,70 @@ module dma_engine
     endcase
   end
 
-  always_comb begin
-    mailbox_pop     = 1'b0;
-    ring_push       = 1'b0;
-    ring_push_tag   = parse_tag;
-    ring_push_entry = {mailbox_word[20:14], mailbox_word[13:0]};
-    case (parser)
-      P_HEAD:     mailbox_pop = parser_go && (!parser_update || parser_granted);
-      P_LBA_LOW:  mailbox_pop = parser_go;
-      // a tag that is still being closed is waited for, not refused
-      P_LBA_HIGH: mailbox_pop = parser_go && !(!parse_stale && tag_open[parse_tag] && tag_failing[parse_tag])
-                                && (!parser_update || parser_granted);
-      P_EXTENT: begin
-        if (parser_go && parse_extents != 0 && (!parser_update || parser_granted)) begin
-          mailbox_pop = 1'b1;
-          ring_push   = parse_accept && extent_fits;
-        end
-      end
-      default: ;
-    endcase
-  end
+  assign mailbox_pop     = parser_go && (parser == P_HEAD || parser == P_LBA_LOW || parser == P_LBA_HIGH
+                                         || (parser == P_EXTENT && parse_extents != 0));
+  assign ring_push       = (parser == P_PLACE) && parse_accept && parse_current && tag_usable && parse_fits;
+  assign ring_push_tag   = parse_tag;
+  assign ring_push_entry = {parse_word[20:14], parse_word[13:0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       parser        <= P_HEAD;
+      parse_word    <= '0;
       parse_op      <= '0;
+      parse_epoch   <= '0;
       parse_tag     <= '0;
       parse_write   <= 1'b0;
       parse_through <= 1'b0;
-      parse_stale   <= 1'b0;
       parse_accept  <= 1'b0;
       parse_frames  <= '0;
       parse_lba_low <= '0;
       parse_extents <= '0;
       parse_refusal <= '0;
+      parse_fits    <= 1'b0;
+      parse_held_q  <= '0;
+      parse_entries_q <= '0;
       release_frame <= '0;
       release_left  <= '0;
     end else begin
+      if (mailbox_pop) parse_word <= mailbox_word;
+
       case (parser)
         P_HEAD: begin
-          if (mailbox_pop) begin
-            parse_op      <= head_op;
-            parse_tag     <= head_tag;
-            parse_write   <= head_write;
-            parse_through <= mailbox_word[19];
-            parse_stale   <= !head_current;
-            parse_frames  <= (mailbox_word[15:0] == 0) ? 17'h10000 : {1'b0, mailbox_word[15:0]};
-            parse_extents <= mailbox_word[4:0];
-            parse_refusal <= head_current ? REFUSE_TAG_STATE : REFUSE_STALE;
-            case (head_op)
-              OP_NEW_TAG: parser <= P_LBA_LOW;
-              OP_EXTEND: begin
-                parse_accept <= head_current && tag_open[head_tag] && !tag_failing[head_tag]
-                                && !tag_waiting[head_tag] && (tag_write[head_tag] == head_write);
-                if (head_current && tag_open[head_tag] && tag_write[head_tag] != head_write)
-                  parse_refusal <= REFUSE_DIRECTION;
-                parser <= P_EXTENT;
-              end
-              default: begin
-                parse_accept <= parser_update;
-                parser       <= parser_update ? P_HEAD : P_REFUSED;
-              end
-            endcase
-          end
+          if (mailbox_pop) parser <= P_DECODE;
+        end
+
+        P_DECODE: begin
+          parse_op      <= parse_word[31:30];
+          parse_epoch   <= parse_word[29:26];
+          parse_tag     <= parse_word[25:21];
+          parse_write   <= parse_word[20];
+          parse_through <= parse_word[19];
+          parse_frames  <= (parse_word[15:0] == 0) ? 17'h10000 : {1'b0, parse_word[15:0]};
+          parse_extents <= parse_word[4:0];
+          parse_accept  <= 1'b0;
+          case (parse_word[31:30])
+            OP_NEW_TAG: parser <= P_LBA_LOW;
+            OP_EXTEND:  parser <= P_EXTEND;
+            default:    parser <= P_COMMAND;
+          endcase
+        end
+
+        P_EXTEND: begin
+          parse_accept  <= parse_current && tag_usable;
+          parse_refusal <= !parse_current ? REFUSE_STALE
+                         : (tag_open[parse_tag] && tag_write[parse_tag] != parse_write) ? REFUSE_DIRECTION
+                         : REFUSE_TAG_STATE;
+          parser <= P_EXTENT;
+        end
+
+        // FAIL_TAG of a tag that is already being closed is taken quietly
+        P_COMMAND: begin
+          parse_refusal <= parse_current ? REFUSE_TAG_STATE : REFUSE_STALE;
+          if (parser_update) begin
+            if (parser_granted) parser <= P_HEAD;
+          end else if (parse_op == OP_FAIL_TAG && parse_current && tag_closing) parser <= P_HEAD;
+          else parser <= P_REFUSED;
         end
 
         P_LBA_LOW: begin
@@ -505,26 +520,52 @@ module dma_engine
         P_LBA_HIGH: begin
           if (mailbox_pop) begin
             parse_extents <= mailbox_word[20:16];
-            parse_accept  <= parser_update;
-            parser        <= P_EXTENT;
+            parser        <= P_INSTALL;
+          end
+        end
+
+        // a tag that is still being closed is waited for, not refused
+        P_INSTALL: begin
+          parse_refusal <= parse_current ? REFUSE_TAG_STATE : REFUSE_STALE;
+          if (!(parse_current && tag_closing) && (!parser_update || parser_granted)) begin
+            parse_accept <= parser_update;
+            parser       <= P_EXTENT;
           end
         end
 
         P_EXTENT: begin
-          if (parse_extents == 0) begin
-            parser <= parse_accept ? P_HEAD : P_REFUSED;
-          end else if (mailbox_pop) begin
+          if (parse_extents == 0) parser <= parse_accept ? P_HEAD : P_REFUSED;
+          else if (mailbox_pop) begin
             parse_extents <= parse_extents - 1'b1;
-            if (!(parse_accept && extent_fits)) begin
-              release_frame <= mailbox_word[13:0];
-              release_left  <= extent_run;
-              parser        <= P_RELEASE;
-            end
-            // an extent beyond the tag's cap fails the tag; it is not refused
-            if (parse_accept && !extent_fits) begin
+            parser        <= P_HELD;
+          end
+        end
+
+        P_HELD: begin
+          parse_held_q    <= parse_held;
+          parse_entries_q <= ring_tail[parse_tag] - ring_head[parse_tag];
+          parser          <= P_CHECK;
+        end
+
+        P_CHECK: begin
+          parse_fits <= (extent_run != 0) && (extent_run <= 16'(TAG_FILL_CAP))
+                        && ({8'd0, parse_held_q} + extent_run <= 16'(TAG_FILL_CAP))
+                        && (parse_entries_q < 5'(RING_DEPTH));
+          parser <= P_PLACE;
+        end
+
+        // An extent that cannot be placed is released. Past the cap the tag
+        // fails; a tag that failed or went stale meanwhile just drops it.
+        P_PLACE: begin
+          if (ring_push) parser <= P_EXTENT;
+          else if (!parser_update || parser_granted) begin
+            if (parse_accept) begin
               parse_accept  <= 1'b0;
               parse_refusal <= '0;
             end
+            release_frame <= parse_word[13:0];
+            release_left  <= extent_run;
+            parser        <= P_RELEASE;
           end
         end
 
@@ -552,40 +593,38 @@ module dma_engine
   always_ff @(posedge clk) begin
     if (update == U_INSTALL) begin
       info_frames[update_tag] <= parse_frames;
-      info_lba[update_tag]    <= {mailbox_word[15:0], parse_lba_low};
+      info_lba[update_tag]    <= {parse_word[15:0], parse_lba_low};
     end
   end
 
   // ------------------------------------------------------------------
   // scatter ring
 
-  function automatic logic [2:0] rotate(input logic [2:0] turn, input logic [3:0] k, input logic [3:0] n);
-    logic [3:0] sum;
-    sum = 4'(turn) + k;
-    if (sum >= n) sum = sum - n;
-    return sum[2:0];
-  endfunction
 
   always_ff @(posedge clk) begin
     if (ring_push) ring_memory[{ring_push_tag, ring_tail[ring_push_tag][3:0]}] <= ring_push_entry;
   end
 
   // grant one ring read per cycle, data one cycle later
-  logic [2:0] ring_turn;
   logic [2:0] ring_grant_id;
   logic       ring_grant_valid;
   logic [4:0] ring_grant_tag;
   logic [4:0] ring_read_tag;
   logic [4:0] ring_read_head;
 
+  // The choice is made a cycle ahead from the requests, and a client that
+  // still requests when chosen is served, so no grant path is combinational.
+  logic [RING_CLIENTS-1:0] ring_choice;
+  logic [RING_CLIENTS-1:0] ring_choice_next;
+  logic [RING_CLIENTS-1:0] ring_waiting;
+
+  // Fixed priority is enough here, because a client asks once per extent.
   always_comb begin
-    ring_grant = '0;
-    if (!sweeping)
-      for (int k = 0; k < RING_CLIENTS; k++)
-        if (ring_grant == 0 && ring_request[rotate(ring_turn, 4'(k), 4'(RING_CLIENTS))])
-          ring_grant[rotate(ring_turn, 4'(k), 4'(RING_CLIENTS))] = 1'b1;
+    ring_grant = sweeping ? '0 : (ring_choice & ring_request);
     ring_read_tag = '0;
-    for (int k = 0; k < RING_CLIENTS; k++) if (ring_grant[k]) ring_read_tag = ring_request_tag[k];
+    for (int k = 0; k < RING_CLIENTS; k++) if (ring_choice[k]) ring_read_tag = ring_request_tag[k];
+    ring_waiting     = ring_request & ~ring_grant;
+    ring_choice_next = ring_waiting & (~ring_waiting + 1'b1);
   end
 
   assign ring_read_head = ring_head[ring_read_tag];
@@ -620,7 +659,7 @@ module dma_engine
     if (rst) begin
       sweeping         <= 1'b1;
       sweep_tag        <= '0;
-      ring_turn        <= '0;
+      ring_choice      <= '0;
       ring_grant_valid <= 1'b0;
       ring_grant_id    <= '0;
       ring_grant_tag   <= '0;
@@ -632,13 +671,10 @@ module dma_engine
       end
       ring_grant_valid <= (ring_grant != 0);
       ring_grant_tag   <= ring_read_tag;
-      for (int k = 0; k < RING_CLIENTS; k++) begin
-        if (ring_grant[k]) begin
-          ring_grant_id <= 3'(k);
-          ring_turn     <= (k == RING_CLIENTS - 1) ? 3'd0 : 3'(k + 1);
-        end
-      end
-      if (ring_grant != 0 && ring_read_head + 1'b1 == ring_tail[ring_read_tag]) ring_nonempty[ring_read_tag] <= 1'b0;
+      ring_choice      <= ring_choice_next;
+      for (int k = 0; k < RING_CLIENTS; k++) if (ring_grant[k]) ring_grant_id <= 3'(k);
+      // cleared a cycle after the pop; the tag's only consumer waits that long for the data
+      if (ring_grant_valid && ring_head[ring_grant_tag] == ring_tail[ring_grant_tag]) ring_nonempty[ring_grant_tag] <= 1'b0;
       if (ring_push) ring_nonempty[ring_push_tag] <= 1'b1;
     end
   end
@@ -658,14 +694,14 @@ module dma_engine
   logic       read_queue_full, write_queue_full;
   logic [5:0] read_queue_free, write_queue_free;
 
-  assign read_queue_push  = (update == U_INSTALL) && !update_write && !in_read_queue[update_tag];
-  assign write_queue_push = (update == U_INSTALL) && update_write && !in_write_queue[update_tag];
+  assign read_queue_push  = (applied == U_INSTALL) && !applied_write && !in_read_queue[applied_tag];
+  assign write_queue_push = (applied == U_INSTALL) && applied_write && !in_write_queue[applied_tag];
 
   dma_fifo #(.WIDTH(5), .DEPTH_LOG2(5)) u_read_queue (
     .clk       (clk),
     .rst       (rst),
     .push      (read_queue_push),
-    .push_data (update_tag),
+    .push_data (applied_tag),
     .full      (read_queue_full),
     .free      (read_queue_free),
     .pop       (read_queue_pop),
@@ -677,7 +713,7 @@ module dma_engine
     .clk       (clk),
     .rst       (rst),
     .push      (write_queue_push),
-    .push_data (update_tag),
+    .push_data (applied_tag),
     .full      (write_queue_full),
     .free      (write_queue_free),
     .pop       (write_queue_pop),
@@ -709,11 +745,30 @@ module dma_engine
                            && !tag_failing[write_queue_tag] && tag_write[write_queue_tag]
                            && !tag_waiting[write_queue_tag];
 
-  assign read_loader_update  = read_queue_valid && !abort_active && read_candidate && free_reader_found;
-  assign write_loader_update = write_queue_valid && !abort_active && write_candidate && !wc_busy;
-  assign read_queue_pop      = read_queue_valid && !abort_active && (!read_candidate || read_loader_granted);
-  assign write_queue_pop     = write_queue_valid && !abort_active && (!write_candidate || write_loader_granted);
+  // A head is taken one cycle and popped the next, so the pop is a register
+  // and the head is ignored while its pop is pending.
+  logic read_take, write_take;
+  logic read_head_valid, write_head_valid;
+  assign read_head_valid     = read_queue_valid && !read_queue_pop && !abort_active;
+  assign write_head_valid    = write_queue_valid && !write_queue_pop && !abort_active;
+  // no load while a kill is on its way, or it could stop the new tag
+  logic killing_any;
+  assign killing_any         = (teardown == D_KILL) || (rc_kill != 0) || wc_kill;
+  assign read_loader_update  = read_head_valid && read_candidate && free_reader_found && !killing_any;
+  assign write_loader_update = write_head_valid && write_candidate && !wc_busy && !killing_any;
+  assign read_take           = read_head_valid && (!read_candidate || read_loader_granted);
+  assign write_take          = write_head_valid && (!write_candidate || write_loader_granted);
   assign wc_load             = write_loader_granted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_queue_pop  <= 1'b0;
+      write_queue_pop <= 1'b0;
+    end else begin
+      read_queue_pop  <= read_take;
+      write_queue_pop <= write_take;
+    end
+  end
 
   always_comb begin
     rc_load = '0;
@@ -731,7 +786,7 @@ module dma_engine
       .load_tag      (read_queue_tag),
       .load_frames   (info_frames[read_queue_tag]),
       .kill          (rc_kill[c]),
-      .retry_cycles  (cfg_retry),
+      .retry_tick    (retry_tick),
       .busy          (rc_busy[c]),
       .tag           (rc_tag[c]),
       .failed        (rc_failed[c]),
@@ -760,13 +815,13 @@ module dma_engine
       .rsp_state     (cache_rsp.state),
       .sending       (rc_sending[c]),
       .send_left     (rc_send_left[c]),
-      .sent_frames   (rc_sent_frames[c]),
-      .credit        (rc_credit[c]),
+      .total_frames  (rc_total_frames[c]),
+      .ready_slots   (rc_ready_slots[c]),
+      .stage_done    (rc_stage_done[c]),
       .send_ready    (rc_send_ready[c]),
       .send_slot     (rc_send_slot[c]),
       .send_next     (rc_send_next[c]),
-      .drain         (rc_drain[c]),
-      .dword_sent    (rc_dword_sent[c])
+      .drain         (rc_drain[c])
     );
     assign ring_request_tag[c] = rc_tag[c];
     assign rc_stop[c] = tag_failing[rc_tag[c]] || rc_kill[c] || rc_failed[c];
@@ -857,6 +912,7 @@ module dma_engine
     .start_slots      (cfg_start_slots),
     .sdb_enable       (cfg_sdb_enable),
     .sdb_pending      (pending),
+    .sdb_any          (pending_any),
     .sdb_taken        (sdb_taken),
     .sdb_failed       (sdb_failed),
     .sdb_mask         (sdb_mask),
@@ -864,14 +920,14 @@ module dma_engine
     .rc_stop          (rc_stop),
     .rc_tag           (rc_tag),
     .rc_send_left     (rc_send_left),
-    .rc_sent_frames   (rc_sent_frames),
-    .rc_credit        (rc_credit),
+    .rc_total_frames  (rc_total_frames),
+    .rc_ready_slots   (rc_ready_slots),
+    .rc_stage_done    (rc_stage_done),
     .rc_send_ready    (rc_send_ready),
     .rc_send_slot     (rc_send_slot),
     .rc_sending       (rc_sending),
     .rc_send_next     (rc_send_next),
     .rc_drain         (rc_drain),
-    .rc_dword_sent    (rc_dword_sent),
     .rc_complete      (rc_complete),
     .rc_link_fail     (rc_link_fail),
     .wc_tag           (wc_tag),
@@ -979,7 +1035,6 @@ module dma_engine
   cache_op_t [CMD_CLIENTS-1:0]  cmd_op_of;
   logic [CMD_CLIENTS-1:0][13:0] cmd_frame_of;
   logic [CMD_CLIENTS-1:0][4:0]  cmd_slot_of;
-  logic [2:0]                   cmd_turn;
   logic                         cmd_load;
 
   logic        td_cmd_valid;
@@ -1009,13 +1064,22 @@ module dma_engine
 
   assign cmd_load = !cache_cmd_valid || cache_cmd_ready;
 
+  // chosen a cycle ahead, as for the ring
+  logic [CMD_CLIENTS-1:0] cmd_choice;
+  logic [CMD_CLIENTS-1:0] cmd_choice_next;
+  logic [CMD_CLIENTS-1:0] cmd_waiting;
+
+  // round robin: the lowest waiting client above the last one served, else
+  // the lowest waiting client
+  logic [CMD_CLIENTS-1:0] cmd_above;
+  logic [CMD_CLIENTS-1:0] cmd_upper;
+
   always_comb begin
-    cmd_grant = '0;
-    if (cmd_load) begin
-      for (int k = 0; k < CMD_CLIENTS; k++)
-        if (cmd_grant == 0 && cmd_request[rotate(cmd_turn, 4'(k), 4'(CMD_CLIENTS))])
-          cmd_grant[rotate(cmd_turn, 4'(k), 4'(CMD_CLIENTS))] = 1'b1;
-    end
+    cmd_grant       = cmd_load ? (cmd_choice & cmd_request) : '0;
+    cmd_waiting     = cmd_request & ~cmd_grant;
+    cmd_upper       = cmd_waiting & cmd_above;
+    cmd_choice_next = (cmd_upper != 0) ? (cmd_upper & (~cmd_upper + 1'b1))
+                                       : (cmd_waiting & (~cmd_waiting + 1'b1));
   end
 
   assign rc_cmd_ready     = cmd_grant[READERS-1:0];
@@ -1026,18 +1090,20 @@ module dma_engine
     if (rst) begin
       cache_cmd_valid <= 1'b0;
       cache_cmd       <= '0;
-      cmd_turn        <= '0;
+      cmd_above       <= '0;
+      cmd_choice      <= '0;
     end else if (cmd_load) begin
+      cmd_choice      <= cmd_choice_next;
       cache_cmd_valid <= (cmd_grant != 0);
       for (int k = 0; k < CMD_CLIENTS; k++) begin
-        if (cmd_grant[k]) begin
+        if (cmd_choice[k]) begin
           cache_cmd.op    <= cmd_op_of[k];
           cache_cmd.seq   <= {3'(k), 5'd0};
           cache_cmd.slot  <= cmd_slot_of[k];
           cache_cmd.frame <= cmd_frame_of[k];
           cache_cmd.lba   <= (k == WRITER) ? wc_cmd_lba : 48'd0;
           cache_cmd.flag  <= 1'b0;
-          cmd_turn        <= (k == CMD_CLIENTS - 1) ? 3'd0 : 3'(k + 1);
+          if (cmd_grant[k]) cmd_above <= ~(((CMD_CLIENTS)'(2) << k) - 1'b1);
         end
       end
     end
@@ -1069,9 +1135,6 @@ module dma_engine
   // ------------------------------------------------------------------
   // teardown: stop the owning context, empty the ring, close the tag
 
-  typedef enum logic [2:0] {D_IDLE, D_KILL, D_RING, D_EXTENT, D_RELEASE, D_CLOSE} teardown_state_t;
-
-  teardown_state_t teardown;
   logic [6:0]  td_left;
   logic        td_found;
   logic [4:0]  td_next;
@@ -1080,6 +1143,7 @@ module dma_engine
   logic        td_owner_busy;
   logic        td_event_valid, td_event_ready;
   logic        td_event_posted;
+  logic [1:0]  td_wait;
   logic        td_update;
   update_t     td_update_kind;
   logic        td_granted;
@@ -1097,14 +1161,24 @@ module dma_engine
 
   assign td_owner      = owner_memory[td_tag];
   assign td_reason     = reason_memory[td_tag];
-  assign td_owner_busy = (td_owner == 3'(WRITER)) ? wc_busy : rc_busy[td_owner[1:0]];
+  // The owner counts only while it still holds this tag: a context freed by
+  // the kill may already have taken the next tag from the loader.
+  always_ff @(posedge clk)
+    td_owner_busy <= (td_owner == 3'(WRITER)) ? (wc_busy && wc_tag == td_tag)
+                   : (rc_busy[td_owner[1:0]] && rc_tag[td_owner[1:0]] == td_tag);
 
-  always_comb begin
-    rc_kill = '0;
-    wc_kill = 1'b0;
-    if (teardown == D_KILL && tag_assigned[td_tag]) begin
-      if (td_owner == 3'(WRITER)) wc_kill = 1'b1;
-      else rc_kill[td_owner[1:0]] = 1'b1;
+  // kill lines are registered, so they reach the contexts a cycle later
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rc_kill <= '0;
+      wc_kill <= 1'b0;
+    end else begin
+      rc_kill <= '0;
+      wc_kill <= 1'b0;
+      if (teardown == D_KILL && tag_assigned[td_tag]) begin
+        if (td_owner == 3'(WRITER)) wc_kill <= (wc_tag == td_tag);
+        else rc_kill[td_owner[1:0]] <= (rc_tag[td_owner[1:0]] == td_tag);
+      end
     end
   end
 
@@ -1117,7 +1191,7 @@ module dma_engine
   always_comb begin
     td_update      = 1'b0;
     td_update_kind = U_NONE;
-    if (teardown == D_KILL && tag_assigned[td_tag] && !td_owner_busy) begin
+    if (teardown == D_KILL && td_wait == 0 && tag_assigned[td_tag] && !td_owner_busy) begin
       td_update      = 1'b1;
       td_update_kind = U_UNASSIGN;
     end
@@ -1134,17 +1208,22 @@ module dma_engine
       td_frame        <= '0;
       td_left         <= '0;
       td_event_posted <= 1'b0;
+      td_wait         <= '0;
     end else begin
       case (teardown)
         D_IDLE: begin
           td_event_posted <= 1'b0;
+          td_wait         <= 2'd3;
           if (td_found) begin
             td_tag   <= td_next;
             teardown <= D_KILL;
           end
         end
+        // the kill and the owner's busy flag are both registered, so the
+        // owner is looked at only once both have caught up with the new tag
         D_KILL: begin
-          if (!tag_assigned[td_tag] || td_granted) teardown <= D_RING;
+          if (td_wait != 0) td_wait <= td_wait - 1'b1;
+          else if (!tag_assigned[td_tag] || td_granted) teardown <= D_RING;
         end
         D_RING: begin
           if (!ring_nonempty[td_tag]) teardown <= D_CLOSE;
@@ -1166,8 +1245,10 @@ module dma_engine
         end
         D_CLOSE: begin
           if (td_event_valid && td_event_ready) td_event_posted <= 1'b1;
-          if (td_granted) teardown <= D_IDLE;
+          if (td_granted) teardown <= D_SETTLE;
         end
+        // the close reaches the tag table one cycle after its grant
+        D_SETTLE: teardown <= D_IDLE;
         default: teardown <= D_IDLE;
       endcase
     end
@@ -1176,16 +1257,23 @@ module dma_engine
   // ------------------------------------------------------------------
   // tag update port: teardown, parser, loaders, completions, failures
 
+  // Requests from the contexts are registered. One that repeats while its
+  // update is in flight applies as a no-op, because the tag is then failing.
   logic [READERS-1:0] reader_fail_request;
   logic               writer_fail_request;
   logic               writer_done_request;
 
-  always_comb begin
-    for (int c = 0; c < READERS; c++)
-      reader_fail_request[c] = rc_link_flag[c]
-                               || (rc_busy[c] && rc_failed[c] && tag_assigned[rc_tag[c]] && !tag_failing[rc_tag[c]]);
-    writer_fail_request = wc_busy && wc_failed && tag_assigned[wc_tag] && !tag_failing[wc_tag];
-    writer_done_request = wc_busy && wc_complete && tag_assigned[wc_tag] && !tag_failing[wc_tag];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reader_fail_request <= '0;
+      writer_fail_request <= 1'b0;
+      writer_done_request <= 1'b0;
+    end else begin
+      for (int c = 0; c < READERS; c++)
+        reader_fail_request[c] <= rc_busy[c] && rc_failed[c] && tag_assigned[rc_tag[c]] && !tag_failing[rc_tag[c]];
+      writer_fail_request <= wc_busy && wc_failed && tag_assigned[wc_tag] && !tag_failing[wc_tag];
+      writer_done_request <= wc_busy && wc_complete && tag_assigned[wc_tag] && !tag_failing[wc_tag];
+    end
   end
 
   logic [READERS-1:0] done_flag_taken, link_flag_taken;
@@ -1210,7 +1298,7 @@ module dma_engine
       td_granted = 1'b1;
     end else if (parser_update) begin
       update         = parser_update_kind;
-      update_tag     = parser_update_tag;
+      update_tag     = parse_tag;
       update_reason  = parser_update_reason;
       parser_granted = 1'b1;
     end else if (write_loader_update) begin
@@ -1241,9 +1329,9 @@ module dma_engine
       update        = U_FAIL;
       update_tag    = wc_tag;
       update_reason = wc_reason;
-    end else if (reader_fail_request != 0) begin
+    end else if ((reader_fail_request | rc_link_flag) != 0) begin
       for (int c = READERS - 1; c >= 0; c--) begin
-        if (reader_fail_request[c]) begin
+        if (reader_fail_request[c] || rc_link_flag[c]) begin
           update          = U_FAIL;
           update_tag      = rc_tag[c];
           update_reason   = rc_link_flag[c] ? REASON_LINK : rc_reason[c];
@@ -1265,16 +1353,32 @@ module dma_engine
     end
   end
 
-  logic update_open, update_failing;
-  logic update_applies;
-  assign update_open    = tag_open[update_tag];
-  assign update_failing = tag_failing[update_tag];
-  assign update_applies = update_open && !update_failing;
+  // second stage: apply the chosen update to the tag table
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      applied         <= U_NONE;
+      applied_tag     <= '0;
+      applied_reason  <= '0;
+      applied_owner   <= '0;
+      applied_write   <= 1'b0;
+      applied_through <= 1'b0;
+    end else begin
+      applied         <= update;
+      applied_tag     <= update_tag;
+      applied_reason  <= update_reason;
+      applied_owner   <= update_owner;
+      applied_write   <= update_write;
+      applied_through <= update_through;
+    end
+  end
+
+  logic applies;
+  assign applies = tag_open[applied_tag] && !tag_failing[applied_tag];
 
   always_ff @(posedge clk) begin
-    if (update == U_INSTALL || ((update == U_FAIL || update == U_DONE) && update_applies))
-      reason_memory[update_tag] <= (update == U_INSTALL) ? 4'd0 : update_reason;
-    if (update == U_ASSIGN) owner_memory[update_tag] <= update_owner;
+    if (applied == U_INSTALL || ((applied == U_FAIL || applied == U_DONE) && applies))
+      reason_memory[applied_tag] <= (applied == U_INSTALL) ? 4'd0 : applied_reason;
+    if (applied == U_ASSIGN) owner_memory[applied_tag] <= applied_owner;
   end
 
   logic [31:0] pending_next;
@@ -1284,8 +1388,8 @@ module dma_engine
   always_comb begin
     pending_next = (pending & ~(sdb_taken ? pending : 32'd0) & ~pending_clear)
                    | (sdb_failed ? sdb_mask : 32'd0);
-    if ((update == U_DONE && update_applies && update_reason == REASON_DONE) || update == U_COMPLETE)
-      pending_next[update_tag] = 1'b1;
+    if ((applied == U_DONE && applies && applied_reason == REASON_DONE) || applied == U_COMPLETE)
+      pending_next[applied_tag] = 1'b1;
     if (abort_start) pending_next = '0;
   end
 
@@ -1300,49 +1404,53 @@ module dma_engine
       in_read_queue  <= '0;
       in_write_queue <= '0;
       pending        <= '0;
+      pending_any    <= 1'b0;
       done_event     <= '0;
     end else begin
-      case (update)
+
+      // Abort-all and recovery mark every open tag; teardown finds the
+      // reason unset and reports the tag as aborted. Recovery keeps marking
+      // while it lasts, so a tag installed in its first cycle is caught too.
+      if (abort_all_request || abort_start || abort_active) tag_failing <= tag_failing | tag_open;
+
+      case (applied)
         U_INSTALL: begin
-          tag_open[update_tag]     <= 1'b1;
-          tag_write[update_tag]    <= update_write;
-          tag_through[update_tag]  <= update_through;
-          tag_failing[update_tag]  <= 1'b0;
-          tag_assigned[update_tag] <= 1'b0;
-          tag_waiting[update_tag]  <= 1'b0;
+          tag_open[applied_tag]     <= 1'b1;
+          tag_write[applied_tag]    <= applied_write;
+          tag_through[applied_tag]  <= applied_through;
+          tag_failing[applied_tag]  <= abort_active;
+          tag_assigned[applied_tag] <= 1'b0;
+          tag_waiting[applied_tag]  <= 1'b0;
         end
-        U_ASSIGN:   tag_assigned[update_tag] <= 1'b1;
-        U_FAIL:     if (update_applies) tag_failing[update_tag] <= 1'b1;
-        U_DONE:     if (update_applies) tag_failing[update_tag] <= 1'b1;
+        U_ASSIGN:   tag_assigned[applied_tag] <= 1'b1;
+        U_FAIL:     if (applies) tag_failing[applied_tag] <= 1'b1;
+        U_DONE:     if (applies) tag_failing[applied_tag] <= 1'b1;
         U_COMPLETE: begin
-          tag_waiting[update_tag] <= 1'b0;
-          tag_open[update_tag]    <= 1'b0;
-          done_event[update_tag]  <= 1'b1;
+          tag_waiting[applied_tag] <= 1'b0;
+          tag_open[applied_tag]    <= 1'b0;
+          done_event[applied_tag]  <= 1'b1;
         end
-        U_UNASSIGN: tag_assigned[update_tag] <= 1'b0;
+        U_UNASSIGN: tag_assigned[applied_tag] <= 1'b0;
         U_CLOSE: begin
-          tag_failing[update_tag]  <= 1'b0;
-          tag_assigned[update_tag] <= 1'b0;
-          if (!abort_active && td_reason == REASON_THROUGH) tag_waiting[update_tag] <= 1'b1;
+          tag_failing[applied_tag]  <= 1'b0;
+          tag_assigned[applied_tag] <= 1'b0;
+          if (!abort_active && td_reason == REASON_THROUGH) tag_waiting[applied_tag] <= 1'b1;
           else begin
-            tag_open[update_tag]    <= 1'b0;
-            tag_waiting[update_tag] <= 1'b0;
+            tag_open[applied_tag]    <= 1'b0;
+            tag_waiting[applied_tag] <= 1'b0;
           end
-          if (!abort_active && td_reason == REASON_DONE) done_event[update_tag] <= 1'b1;
+          if (!abort_active && td_reason == REASON_DONE) done_event[applied_tag] <= 1'b1;
         end
         default: ;
       endcase
 
-      if (read_queue_push) in_read_queue[update_tag] <= 1'b1;
-      if (write_queue_push) in_write_queue[update_tag] <= 1'b1;
+      if (read_queue_push) in_read_queue[applied_tag] <= 1'b1;
+      if (write_queue_push) in_write_queue[applied_tag] <= 1'b1;
       if (read_queue_pop) in_read_queue[read_queue_tag] <= 1'b0;
       if (write_queue_pop) in_write_queue[write_queue_tag] <= 1'b0;
 
-      // Abort-all and recovery mark every open tag at once; teardown finds
-      // the reason unset and reports the tag as aborted.
-      if (abort_all_request || abort_start) tag_failing <= tag_failing | tag_open;
-
-      pending <= pending_next;
+      pending     <= pending_next;
+      pending_any <= (pending_next != 0);
       if (done_event_taken) done_event[done_event_tag] <= 1'b0;
       if (abort_start) done_event <= '0;
     end

@@ -13,7 +13,7 @@ module dma_read_context
   input  logic [4:0]         load_tag,
   input  logic [16:0]        load_frames,
   input  logic               kill,
-  input  logic [15:0]        retry_cycles,
+  input  logic               retry_tick,
   output logic               busy,
   output logic [4:0]         tag,
   output logic               failed,
@@ -50,13 +50,13 @@ module dma_read_context
   // transmit side
   input  logic               sending,
   output logic [16:0]        send_left,
-  output logic [16:0]        sent_frames,
-  output logic [12:0]        credit,
+  output logic [16:0]        total_frames,
+  output logic [2:0]         ready_slots,
+  output logic               stage_done,
   output logic               send_ready,
   output logic [4:0]         send_slot,
   input  logic               send_next,
-  input  logic               drain,
-  input  logic               dword_sent
+  input  logic               drain
 );
 
   localparam int QUEUE_LOG2 = 3;
@@ -74,12 +74,10 @@ module dma_read_context
   logic [QUEUE_LOG2:0] tail_ptr, staged_ptr, request_ptr, drained_ptr, freed_ptr;
   logic [QUEUE_LOG2:0] entries;
   logic [16:0]         stage_left;
-  logic [16:0]         total_frames;
   logic [13:0]         next_frame;
   logic [6:0]          run_left;
   logic [4:0]          stage_slot;
   logic [13:0]         stage_frame;
-  logic [15:0]         delay;
   logic                killing;
   logic                free_phase;
   logic                free_unpin;
@@ -90,10 +88,18 @@ module dma_read_context
   assign busy        = (state != ST_IDLE);
   assign entries     = tail_ptr - freed_ptr;
   assign held_frames = 8'(run_left) + 8'(entries);
-  assign sent_frames = total_frames - send_left;
-  assign starving    = (state == ST_NEXT) && !killing && (stage_left != 0) && (run_left == 0) && !ring_avail;
-  assign ring_req    = (state == ST_NEXT) && !killing && (stage_left != 0) && (run_left == 0) && ring_avail
-                       && (entries < SLOT_LIMIT[QUEUE_LOG2:0]);
+  assign ready_slots = 3'(staged_ptr - drained_ptr);
+  assign stage_done  = (state == ST_WAIT) && rsp_valid && rsp_ok && !killing;
+  // Slot room may lag a cycle, because it only matters back in ST_NEXT.
+  // stage_more is kept exact with stage_left.
+  logic stage_more;
+  logic slot_room;
+  logic run_empty;
+  assign run_empty = (run_left == 0);
+  always_ff @(posedge clk) slot_room <= (entries < SLOT_LIMIT[QUEUE_LOG2:0]);
+
+  assign starving    = (state == ST_NEXT) && !killing && stage_more && run_empty && !ring_avail;
+  assign ring_req    = (state == ST_NEXT) && !killing && !kill && stage_more && run_empty && ring_avail && slot_room;
   assign alloc_req   = (state == ST_ALLOC);
 
   // release path: slot back to the pool, then the frame's pin
@@ -120,6 +126,7 @@ module dma_read_context
       failed      <= 1'b0;
       fail_reason <= '0;
       stage_left  <= '0;
+      stage_more  <= 1'b0;
       total_frames <= '0;
       run_left    <= '0;
       next_frame  <= '0;
@@ -127,7 +134,6 @@ module dma_read_context
       staged_ptr  <= '0;
       stage_slot  <= '0;
       stage_frame <= '0;
-      delay       <= '0;
     end else begin
       if (kill && busy) killing <= 1'b1;
 
@@ -138,6 +144,7 @@ module dma_read_context
           if (load) begin
             tag          <= load_tag;
             stage_left   <= load_frames;
+            stage_more   <= 1'b1;
             total_frames <= load_frames;
             run_left     <= '0;
             tail_ptr     <= '0;
@@ -147,12 +154,10 @@ module dma_read_context
         end
 
         ST_NEXT: begin
-          if (killing || kill) state <= ST_KILL;
-          else if (stage_left == 0) state <= ST_HOLD;
-          else if (entries < SLOT_LIMIT[QUEUE_LOG2:0]) begin
-            if (run_left != 0) state <= ST_ALLOC;
-            else if (ring_gnt) state <= ST_EXTENT;
-          end
+          if (ring_gnt) state <= ST_EXTENT;
+          else if (killing || kill) state <= ST_KILL;
+          else if (!stage_more) state <= ST_HOLD;
+          else if (slot_room && !run_empty) state <= ST_ALLOC;
         end
 
         ST_EXTENT: begin
@@ -172,6 +177,7 @@ module dma_read_context
             next_frame  <= next_frame + 1'b1;
             run_left    <= run_left - 1'b1;
             stage_left  <= stage_left - 1'b1;
+            stage_more  <= (stage_left != 17'd1);
             tail_ptr    <= tail_ptr + 1'b1;
             state       <= (killing || kill) ? ST_NEXT : ST_STAGE;
           end
@@ -188,7 +194,6 @@ module dma_read_context
               staged_ptr <= staged_ptr + 1'b1;
               state      <= ST_NEXT;
             end else if (rsp_state == FRAME_FILL_MEDIA || rsp_state == FRAME_FILL_HOST) begin
-              delay <= retry_cycles;
               state <= ST_DELAY;
             end else begin
               failed      <= 1'b1;
@@ -198,10 +203,10 @@ module dma_read_context
           end
         end
 
+        // retry at the next shared tick, at most one interval later
         ST_DELAY: begin
           if (killing || kill) state <= ST_NEXT;
-          else if (delay == 0) state <= ST_STAGE;
-          else delay <= delay - 1'b1;
+          else if (retry_tick) state <= ST_STAGE;
         end
 
         ST_HOLD: begin
@@ -258,13 +263,6 @@ module dma_read_context
         freed_ptr  <= freed_ptr + 1'b1;
       end
     end
-  end
-
-  // credit in dwords, a whole frame at each good stage
-  always_ff @(posedge clk) begin
-    if (rst || state == ST_IDLE) credit <= '0;
-    else credit <= credit + ((state == ST_WAIT && rsp_valid && rsp_ok && !killing) ? 13'd1024 : 13'd0)
-                          - (dword_sent ? 13'd1 : 13'd0);
   end
 
   // registered view for the transmit side

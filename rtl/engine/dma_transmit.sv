@@ -18,6 +18,7 @@ module dma_transmit
 
   // completion mask
   input  logic [31:0]                   sdb_pending,
+  input  logic                          sdb_any,
   output logic                          sdb_taken,
   output logic                          sdb_failed,
   output logic [31:0]                   sdb_mask,
@@ -27,14 +28,14 @@ module dma_transmit
   input  logic [READERS-1:0]            rc_stop,
   input  logic [READERS-1:0][4:0]       rc_tag,
   input  logic [READERS-1:0][16:0]      rc_send_left,
-  input  logic [READERS-1:0][16:0]      rc_sent_frames,
-  input  logic [READERS-1:0][12:0]      rc_credit,
+  input  logic [READERS-1:0][16:0]      rc_total_frames,
+  input  logic [READERS-1:0][2:0]       rc_ready_slots,
+  input  logic [READERS-1:0]            rc_stage_done,
   input  logic [READERS-1:0]            rc_send_ready,
   input  logic [READERS-1:0][4:0]       rc_send_slot,
   output logic [READERS-1:0]            rc_sending,
   output logic [READERS-1:0]            rc_send_next,
   output logic [READERS-1:0]            rc_drain,
-  output logic [READERS-1:0]            rc_dword_sent,
   output logic [READERS-1:0]            rc_complete,
   output logic [READERS-1:0]            rc_link_fail,
 
@@ -76,7 +77,7 @@ module dma_transmit
   localparam logic [7:0] FIS_SET_BITS     = 8'hA1;
 
   typedef enum logic [3:0] {
-    T_IDLE, T_SDB, T_SDB_WAIT, T_SETUP, T_SETUP_WAIT, T_ACTIVATE, T_ACTIVATE_WAIT,
+    T_IDLE, T_PREPARE, T_SDB, T_SDB_WAIT, T_SETUP, T_SETUP_WAIT, T_ACTIVATE, T_ACTIVATE_WAIT,
     T_RECV, T_HEADER, T_DATA, T_PIECE_END, T_ABORT
   } transmit_state_t;
 
@@ -91,10 +92,13 @@ module dma_transmit
   logic [16:0]  piece_offset;
   logic [26:0]  piece_dwords;
   logic [11:0]  fis_dwords;
+  logic         fis_last;
+  logic         piece_last;
+  logic         out_room;
   logic [3:0]   data_outstanding;
   logic         data_error;
   logic         stopping;
-  logic [2:0]   turn;
+  logic [12:0]  credit;
 
   // output queue
   logic         out_push;
@@ -135,36 +139,38 @@ module dma_transmit
       need = start_limit;
       if (left_small < need) need = left_small;
       if (piece_small < need) need = piece_small;
-      eligible[c] <= rc_busy[c] && !rc_stop[c] && (rc_send_left[c] != 0) && (rc_credit[c][12:10] >= need);
+      eligible[c] <= rc_busy[c] && !rc_stop[c] && (rc_send_left[c] != 0) && (rc_ready_slots[c] >= need);
     end
   end
 
-  logic [16:0] chosen_left;
-  logic [16:0] chosen_piece;
+  logic [16:0] active_left;
+  logic [16:0] active_piece;
 
-  // round-robin choice among read contexts and the write context
+  // round robin: the lowest request above the last choice, else the lowest
   logic [CANDIDATES-1:0] request;
+  logic [CANDIDATES-1:0] upper;
+  logic [CANDIDATES-1:0] above;
+  logic [CANDIDATES-1:0] pick;
   logic                  chosen_valid;
   logic [2:0]            chosen;
 
-  assign request = {wc_xmit_req && !wc_xmit_activate, eligible};
+  // The write context's request is registered like the read eligibility; a
+  // live check keeps a request that was just withdrawn from being chosen.
+  logic writer_ready;
+  always_ff @(posedge clk) writer_ready <= wc_xmit_req && !wc_xmit_activate;
+
+  assign request = {writer_ready, eligible};
+  assign upper   = request & above;
+  assign pick    = (upper != 0) ? (upper & (~upper + 1'b1)) : (request & (~request + 1'b1));
 
   always_comb begin
-    chosen_valid = 1'b0;
     chosen       = '0;
-    for (int k = 0; k < CANDIDATES; k++) begin
-      logic [3:0] index;
-      index = 4'(turn) + 4'(k);
-      if (index >= 4'(CANDIDATES)) index = index - 4'(CANDIDATES);
-      if (!chosen_valid && request[index[2:0]]) begin
-        chosen_valid = 1'b1;
-        chosen       = index[2:0];
-      end
-    end
+    for (int k = 0; k < CANDIDATES; k++) if (pick[k]) chosen = 3'(k);
+    chosen_valid = (request != 0) && !(pick[WRITER] && !(wc_xmit_req && !wc_xmit_activate));
   end
 
-  assign chosen_left  = rc_send_left[chosen[1:0]];
-  assign chosen_piece = (offsets_enable && chosen_left > piece_limit) ? piece_limit : chosen_left;
+  assign active_left  = rc_send_left[active];
+  assign active_piece = (offsets_enable && active_left > piece_limit) ? piece_limit : active_left;
 
   // read data pump
   logic        pump_enable;
@@ -183,7 +189,8 @@ module dma_transmit
   logic        prefetch_flush;
 
   assign pump_enable = !piece_write && !stopping && !abort
-                       && (state == T_SETUP || state == T_SETUP_WAIT || state == T_HEADER || state == T_DATA);
+                       && (state == T_PREPARE || state == T_SETUP || state == T_SETUP_WAIT || state == T_HEADER
+                           || state == T_DATA);
   assign buf_rd_req  = request_hold
                        || (pump_enable && request_left != 0 && settle == 0 && rc_send_ready[active]
                            && (inflight < prefetch_free));
@@ -234,11 +241,9 @@ module dma_transmit
   always_comb begin
     rc_send_next  = '0;
     rc_drain      = '0;
-    rc_dword_sent = '0;
     rc_sending    = '0;
     if (buf_rd_gnt && request_word == 9'd511) rc_send_next[active] = 1'b1;
     if (buf_rd_valid && return_word == 9'd511) rc_drain[active] = 1'b1;
-    if (state == T_DATA && out_push) rc_dword_sent[active] = 1'b1;
     if (!piece_write && state != T_IDLE && state != T_SDB && state != T_SDB_WAIT) rc_sending[active] = 1'b1;
     if (inflight != 0 || request_hold) rc_sending[active] = 1'b1;
   end
@@ -261,26 +266,27 @@ module dma_transmit
     prefetch_pop = 1'b0;
     case (state)
       T_SDB: begin
-        out_push = !out_full;
+        out_push = out_room;
         out_word = (fis_index == 0) ? {1'b0, 8'h00, 8'h40, 8'h40, FIS_SET_BITS} : {1'b1, sdb_mask};
       end
       T_SETUP: begin
-        out_push = !out_full;
+        out_push = out_room;
         out_word = {fis_index == 3'd6, setup_word};
       end
       T_ACTIVATE: begin
-        out_push = !out_full;
+        out_push = out_room;
         out_word = {1'b1, 24'd0, FIS_DMA_ACTIVATE};
       end
+      // A Data FIS opens only once the credit shows data present for it.
       T_HEADER: begin
-        out_push = !out_full && !stopping;
+        out_push = out_room && !stopping && credit != 0;
         out_word = {1'b0, 24'd0, FIS_DATA};
       end
       // A stopped tag ends its Data FIS at the next dword, with zero fill
       // if nothing is staged, because the link cannot close a FIS by itself.
       T_DATA: begin
-        out_push     = !out_full && (prefetch_valid || stopping);
-        out_word     = {fis_dwords == 12'd1 || stopping,
+        out_push     = out_room && (prefetch_valid || stopping);
+        out_word     = {fis_last || stopping,
                         !prefetch_valid ? 32'h0 : high_half ? prefetch_data[63:32] : prefetch_data[31:0]};
         prefetch_pop = out_push && high_half && prefetch_valid;
       end
@@ -301,10 +307,12 @@ module dma_transmit
       piece_offset     <= '0;
       piece_dwords     <= '0;
       fis_dwords       <= '0;
+      fis_last         <= 1'b0;
+      piece_last       <= 1'b0;
       data_outstanding <= '0;
       data_error       <= 1'b0;
       stopping         <= 1'b0;
-      turn             <= '0;
+      above            <= '0;
       sdb_mask         <= '0;
       high_half        <= 1'b0;
       request_left     <= '0;
@@ -325,11 +333,11 @@ module dma_transmit
             data_outstanding <= '0;
             high_half        <= 1'b0;
             if (abort) ;
-            else if (sdb_enable && sdb_pending != 0) begin
+            else if (sdb_enable && sdb_any) begin
               sdb_mask <= sdb_pending;
               state    <= T_SDB;
             end else if (chosen_valid) begin
-              turn      <= (chosen == 3'(CANDIDATES - 1)) ? 3'd0 : chosen + 1'b1;
+              above     <= ~((pick << 1) - 1'b1);
               fis_index <= '0;
               if (chosen == 3'(WRITER)) begin
                 piece_write  <= 1'b1;
@@ -337,18 +345,24 @@ module dma_transmit
                 piece_tag    <= wc_tag;
                 piece_offset <= wc_setup_offset;
                 piece_frames <= wc_setup_frames;
+                state        <= T_SETUP;
               end else begin
                 piece_write  <= 1'b0;
                 piece_auto   <= 1'b0;
                 active       <= chosen[1:0];
-                piece_tag    <= rc_tag[chosen[1:0]];
-                piece_offset <= rc_sent_frames[chosen[1:0]];
-                piece_frames <= chosen_piece;
-                piece_dwords <= {chosen_piece, 10'd0};
-                request_left <= {chosen_piece, 9'd0};
+                state        <= T_PREPARE;
               end
-              state <= T_SETUP;
             end
+          end
+
+          T_PREPARE: begin
+            piece_tag    <= rc_tag[active];
+            piece_offset <= rc_total_frames[active] - rc_send_left[active];
+            piece_frames <= active_piece;
+            piece_dwords <= {active_piece, 10'd0};
+            piece_last   <= 1'b0;
+            request_left <= {active_piece, 9'd0};
+            state        <= T_SETUP;
           end
 
           T_SDB: begin
@@ -390,6 +404,7 @@ module dma_transmit
             if (stopping) state <= T_PIECE_END;
             else if (out_push) begin
               fis_dwords <= (piece_dwords > 27'd2048) ? 12'd2048 : piece_dwords[11:0];
+              fis_last   <= (piece_dwords == 27'd1);
               state      <= T_DATA;
             end
           end
@@ -398,9 +413,11 @@ module dma_transmit
             if (out_push) begin
               fis_dwords   <= fis_dwords - 1'b1;
               piece_dwords <= piece_dwords - 1'b1;
-              if (fis_dwords == 12'd1 || stopping) begin
+              fis_last     <= (fis_dwords == 12'd2);
+              piece_last   <= (piece_dwords == 27'd2);
+              if (fis_last || stopping) begin
                 data_outstanding <= data_outstanding + 1'b1;
-                state <= (piece_dwords == 27'd1 || stopping) ? T_PIECE_END : T_HEADER;
+                state <= (piece_last || stopping) ? T_PIECE_END : T_HEADER;
               end
             end
           end
@@ -422,10 +439,24 @@ module dma_transmit
       if (d2h_done && state != T_SETUP_WAIT && state != T_ACTIVATE_WAIT && state != T_SDB_WAIT
           && state != T_ABORT && state != T_IDLE && data_outstanding != 0) begin
         data_outstanding <= data_outstanding - 1'b1
-                            + ((state == T_DATA && out_push && (fis_dwords == 12'd1 || stopping)) ? 4'd1 : 4'd0);
+                            + ((state == T_DATA && out_push && (fis_last || stopping)) ? 4'd1 : 4'd0);
         if (!d2h_ok) data_error <= 1'b1;
       end
     end
+  end
+
+  // credit: dwords present in the active context's staged slots, not sent
+  always_ff @(posedge clk) begin
+    if (rst || state == T_IDLE) credit <= '0;
+    else if (state == T_PREPARE) credit <= {rc_ready_slots[active], 10'd0} + (rc_stage_done[active] ? 13'd1024 : 13'd0);
+    else credit <= credit + (rc_stage_done[active] && !piece_write ? 13'd1024 : 13'd0)
+                          - ((state == T_DATA && out_push && prefetch_valid) ? 13'd1 : 13'd0);
+  end
+
+  // room in the output queue, kept one entry ahead because it is registered
+  always_ff @(posedge clk) begin
+    if (rst || out_flush) out_room <= 1'b0;
+    else out_room <= (out_free == 2'd2) || (out_free == 2'd1 && !out_push) || (d2h_valid && d2h_ready && !out_push);
   end
 
   assign out_flush      = (state == T_ABORT);
@@ -433,18 +464,18 @@ module dma_transmit
   assign quiet          = (state == T_IDLE) && inflight == 0 && !request_hold;
 
   logic unused;
-  assign unused = ^{out_free, prefetch_full};
+  assign unused = ^{out_full, prefetch_full};
 
   // handshakes and results
   always_comb begin
     wc_xmit_ack  = 1'b0;
     wc_xmit_done = 1'b0;
     wc_xmit_ok   = d2h_ok;
-    sdb_taken    = (state == T_IDLE) && !abort && sdb_enable && sdb_pending != 0;
+    sdb_taken    = (state == T_IDLE) && !abort && sdb_enable && sdb_any;
     sdb_failed   = (state == T_SDB_WAIT) && d2h_done && !d2h_ok;
     rc_complete  = '0;
     rc_link_fail = '0;
-    if (state == T_IDLE && !abort && !(sdb_enable && sdb_pending != 0) && chosen_valid && chosen == 3'(WRITER))
+    if (state == T_IDLE && !abort && !(sdb_enable && sdb_any) && chosen_valid && chosen == 3'(WRITER))
       wc_xmit_ack = 1'b1;
     if (state == T_RECV && wc_piece_open && wc_xmit_req && wc_xmit_activate) wc_xmit_ack = 1'b1;
     if (piece_write && (state == T_SETUP_WAIT || state == T_ACTIVATE_WAIT) && d2h_done) wc_xmit_done = 1'b1;

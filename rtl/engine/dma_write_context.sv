@@ -171,18 +171,15 @@ module dma_write_context
   logic wq_empty;
   assign wq_empty = !wq_valid && (wq_free == 3'd4);
 
-  // frames the next Data FIS can open beyond the current one
-  logic [26:0] current_room;
-  logic [26:0] beyond_current;
-  logic [16:0] new_frames;
-  logic [16:0] new_needed;
-  logic        frames_ready;
+  // A Data FIS of 8,192 bytes opens at most two frames beyond the current
+  // one, so two frames in hand (or all that remain) let the next one start.
+  logic       frames_ready;
+  logic [7:0] frames_in_hand;
+  assign frames_in_hand = 8'(run_left) + 8'(ring_frames);
 
-  assign current_room   = current_valid ? (27'd1024 - 27'(dword_index)) : 27'd0;
-  assign beyond_current = (piece_dwords > current_room) ? (piece_dwords - current_room) : 27'd0;
-  assign new_frames     = 17'((beyond_current + 27'd1023) >> 10);
-  assign new_needed     = (new_frames > 17'd2) ? 17'd2 : new_frames;
-  assign frames_ready   = (17'(run_left) + 17'(ring_frames)) >= new_needed;
+  always_ff @(posedge clk) begin
+    frames_ready <= (frames_in_hand >= 8'd2) || (17'(frames_in_hand) >= unstarted);
+  end
 
   // first piece size
   logic [16:0] piece_limit;
@@ -207,18 +204,29 @@ module dma_write_context
   assign expecting     = (state == W_SETUP_WAIT || state == W_ACTIVATE_WAIT);
   assign complete      = (state == W_HOLD) && (committed == total_frames) && !failed;
 
-  assign ring_req  = busy && !killing && (run_left == 0) && (unstarted != 0) && !extent_pending && ring_avail;
+  assign ring_req  = busy && !killing && !kill && (run_left == 0) && (unstarted != 0) && !extent_pending && ring_avail;
   assign starving  = busy && !killing && (run_left == 0) && (unstarted != 0) && !extent_pending && !ring_avail;
   assign alloc_req = alloc_pending;
 
   // Data FIS payload
+  // The slow parts of the take condition are registered. The room flags
+  // keep one entry in hand, since at most one entry is added per cycle.
   logic rx_take;
   logic rx_drop;
   logic rx_excess;
+  logic piece_more;
+  logic wq_room;
+  logic sq_room;
+
+  always_ff @(posedge clk) begin
+    wq_room <= (wq_free >= 3'd2) && !(wq_push && wq_free == 3'd2);
+    sq_room <= (sq_count < SQ_ROOM - 1'b1);
+  end
+
   assign rx_drop   = (state == W_FIS) && (killing || abort);
-  assign rx_excess = (state == W_FIS) && !killing && !abort && piece_dwords == 0;
-  assign rx_take   = (state == W_FIS) && !killing && !abort && piece_dwords != 0 && rx == RX_DATA
-                     && current_valid && !wq_full && (sq_count < SQ_ROOM);
+  assign rx_excess = (state == W_FIS) && !killing && !abort && !piece_more;
+  assign rx_take   = (state == W_FIS) && !killing && !abort && piece_more && rx == RX_DATA
+                     && current_valid && wq_room && sq_room;
   assign h2d_ready = rx_drop || rx_excess || rx_take;
 
   always_comb begin
@@ -298,6 +306,7 @@ module dma_write_context
       total_frames <= '0;
       unpieced     <= '0;
       piece_dwords <= '0;
+      piece_more   <= 1'b0;
       fis_good     <= 1'b0;
       auto_latched <= 1'b0;
     end else begin
@@ -312,6 +321,7 @@ module dma_write_context
             total_frames <= load_frames;
             unpieced     <= load_frames;
             piece_dwords <= '0;
+            piece_more   <= 1'b0;
             state        <= W_PIECE;
           end
         end
@@ -320,6 +330,7 @@ module dma_write_context
           if (xmit_ack) begin
             auto_latched <= auto_activate;
             piece_dwords <= {next_piece[16:0], 10'd0};
+            piece_more   <= 1'b1;
             unpieced     <= unpieced - next_piece;
             state        <= W_SETUP_WAIT;
           end else if (killing || kill) state <= W_DRAIN;
@@ -375,7 +386,7 @@ module dma_write_context
               failed      <= 1'b1;
               fail_reason <= REASON_PROTOCOL;
               state       <= W_HOLD;
-            end else if (piece_dwords == 0) state <= W_PIECE;
+            end else if (!piece_more) state <= W_PIECE;
             else state <= W_ACTIVATE;
           end
         end
@@ -414,7 +425,10 @@ module dma_write_context
         end
       end
 
-      if (rx_take && h2d_valid) piece_dwords <= piece_dwords - 1'b1;
+      if (rx_take && h2d_valid) begin
+        piece_dwords <= piece_dwords - 1'b1;
+        if (piece_dwords == 27'd1) piece_more <= 1'b0;
+      end
     end
   end
 
