@@ -157,6 +157,10 @@ Host commands
 A device control FIS with SRST set aborts every tag. When SRST clears, the
 firmware restores the default features and sends the signature itself.
 
+After the cache-lost or map-fault event the firmware answers every command but
+IDENTIFY DEVICE with status 61h (DF and ERR) and ABRT until the next power-up.
+A queued command is released first.
+
 Queued reads
 ------------
 
@@ -166,8 +170,9 @@ earlier fill failed), which is unpinned, evicted and read again. A miss takes a
 frame by ALLOC_MEDIA with the pin flag and queues a media read. The frames go
 to the engine in NEW_TAG and then EXTEND entries, at most 16 frames per entry,
 with runs of consecutive frame numbers merged into one extent. The firmware
-reads TAG_STATUS before each EXTEND and never lets a tag hold more than 64
-frames or 16 extents in the engine.
+reads TAG_STATUS before each EXTEND and keeps the frames in the ring at most
+56, because the context holds up to 8 more and the cap is 64, and the extents
+at most 16.
 
 When a read starts where the previous read ended, the firmware also reads
 ahead the next 32 sectors into unpinned frames.
@@ -276,10 +281,11 @@ frame is still the current frame of its LBA, and sends WB_START.
      - Firmware action
    * - Read, good
      - Request done. The sequencer has sent FILL_DONE.
-   * - Read, missed or not ready
-     - Queued again, at most 4 tries, then failed
-   * - Read, no sync, fault, uncorrectable, LBA mismatch
-     - FILL_DONE with the fail flag, and the tag that waits fails
+   * - Read, any failure
+     - The sequencer has sent FILL_DONE with the fail flag, so the frame is in
+       error. The tag that waits fails: IDNF for an LBA mismatch, ABRT for a
+       missed or not-ready job or a cache refusal, UNC otherwise. A later read
+       of the sector finds the frame in error and reads it again.
    * - Read, aborted (stale epoch)
      - Request dropped
    * - Write-back, good
@@ -288,7 +294,11 @@ frame is still the current frame of its LBA, and sends WB_START.
      - Queued again. A write-through tag fails after 4 tries, and the frame
        keeps being written back.
    * - Seek error or no on-track after 4 full-stroke times
-     - Seek again, at most 3 times, then the reads of that track fail
+     - Seek again, at most 3 times, then FILL_DONE with the fail flag for the
+       reads of that track, whose tags fail
+   * - No job outcome for 4 revolutions, and the sequencer shows no job
+     - The jobs were lost with a core90 reset. Reads fail their tag, and
+       write-backs are queued again.
 
 Channel registers
 -----------------

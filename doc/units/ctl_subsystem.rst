@@ -277,9 +277,9 @@ shifting end with an error response and change nothing.
      - Bits 63:32 latched by the last read of CYCLE_LOW
      - 0
    * - 0x018
-     - TICK
-     - RW1C
-     - [0] set every millisecond
+     - MILLISECONDS
+     - RO
+     - Free-running millisecond count
      - 0
    * - 0x020
      - IRQ_PENDING

@@ -11,7 +11,7 @@
 #define CTL_MICROSECONDS   (CTL_BASE + 0x00C)
 #define CTL_CYCLE_LOW      (CTL_BASE + 0x010)
 #define CTL_CYCLE_HIGH     (CTL_BASE + 0x014)
-#define CTL_TICK           (CTL_BASE + 0x018)
+#define CTL_MILLISECONDS   (CTL_BASE + 0x018)
 #define CTL_IRQ_PENDING    (CTL_BASE + 0x020)
 #define CTL_IRQ_ENABLE     (CTL_BASE + 0x024)
 #define CTL_SCRATCH0       (CTL_BASE + 0x030)

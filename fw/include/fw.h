@@ -70,6 +70,7 @@ struct record {
 extern struct record record;
 extern uint32_t epoch;
 extern uint32_t actuators;
+extern uint32_t device_fault;
 
 /* trap.c */
 uint32_t trap_handler(uint32_t cause, uint32_t pc, uint32_t value);

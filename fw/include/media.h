@@ -41,6 +41,7 @@
 #define JOB_DONE_UNCORRECTABLE(a) (((a) >> 11) & 1u)
 #define JOB_DONE_MISMATCH(a)     (((a) >> 12) & 1u)
 #define JOB_DONE_CORRECTED(a)    (((a) >> 13) & 0x1FFu)
+#define JOB_DONE_REFUSED(a)      (((a) >> 22) & 1u)
 
 /* format_status_t */
 #define FORMAT_OK                0u

@@ -283,6 +283,13 @@ static void dispatch(const struct command *command)
 {
     int queued = command->code == ATA_READ_FPDMA || command->code == ATA_WRITE_FPDMA;
 
+    /* once the cache is lost every command reports a device fault */
+    if (device_fault && command->code != ATA_IDENTIFY) {
+        if (queued) reply_queued_release();
+        reply_register(ATA_STATUS_DRDY | ATA_STATUS_DF | ATA_STATUS_ERR, ATA_ERROR_ABRT, 1);
+        return;
+    }
+
     /* after an NCQ error only log 10h may be read */
     if (ncq_state != NCQ_NORMAL &&
         !(command->code == ATA_READ_LOG_EXT && (uint8_t)command->lba == LOG_NCQ)) {

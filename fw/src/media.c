@@ -15,8 +15,8 @@
 #define AGE_LIMIT_US       250000u
 #define WRITE_BIAS_US      4000u
 #define SERIAL_TIMEOUT_US  100u
-#define READ_TRIES         4u
 #define WRITE_TRIES        4u
+#define LOST_REVOLUTIONS   4u
 #define SEEK_TRIES         3u
 
 enum request_state {
@@ -62,6 +62,7 @@ struct actuator {
     uint32_t time_at;
     uint32_t not_before;
     uint32_t posted;
+    uint32_t posted_at;
     uint32_t writes;
     struct request requests[REQUESTS];
 };
@@ -371,6 +372,7 @@ static void run_start(uint32_t actuator, struct actuator *unit)
     }
 
     unit->posted = posted;
+    unit->posted_at = microseconds();
     if (posted) unit->state = ACTUATOR_RUNNING;
     else unit->not_before = microseconds() + (record.sectors_per_track - next) * record.sector_time_us;
 }
@@ -383,11 +385,32 @@ static void fail_target(struct actuator *unit)
             request->head != unit->target_head)
             continue;
         if (request->kind == KIND_READ) {
+            /* no job ran, so the fill is ended here */
             cache_command(CACHE_FILL_DONE, 0, request->frame, request->lba, 0);
             queue_fill_done(request->tag, request->frame, request->lba, 0, ATA_ERROR_ABRT);
             request_free(unit, request);
         }
     }
+}
+
+/* The sequencer forgot its jobs (a core90 reset) and will report none of
+   them. The cache has set their fills to error and their write-backs back
+   to dirty, so reads fail their tag and write-backs run again. */
+static void jobs_lost(struct actuator *unit)
+{
+    for (uint32_t i = 0; i < REQUESTS; i++) {
+        struct request *request = &unit->requests[i];
+        if (request->state != REQUEST_POSTED) continue;
+        if (request->kind == KIND_READ) {
+            queue_fill_done(request->tag, request->frame, request->lba, 0, ATA_ERROR_ABRT);
+            request_free(unit, request);
+        } else {
+            request->state = REQUEST_WAITING;
+        }
+    }
+    unit->posted = 0;
+    unit->cylinder = 0xFFFFu;
+    unit->state = ACTUATOR_IDLE;
 }
 
 static void actuator_poll(uint32_t actuator, struct actuator *unit)
@@ -431,6 +454,13 @@ static void actuator_poll(uint32_t actuator, struct actuator *unit)
         }
         break;
 
+    case ACTUATOR_RUNNING:
+        if (now - unit->posted_at > LOST_REVOLUTIONS * record.sectors_per_track * record.sector_time_us &&
+            !(reg_read_or(MEDIA_STATUS(actuator), MEDIA_STATUS_RUNNING) &
+              (MEDIA_STATUS_RUNNING | 0xF0u)))
+            jobs_lost(unit);
+        break;
+
     default:
         break;
     }
@@ -455,18 +485,19 @@ void media_job_done(uint32_t actuator, uint32_t argument)
     if (unit->posted && --unit->posted == 0 && unit->state == ACTUATOR_RUNNING)
         unit->state = ACTUATOR_IDLE;
 
-    good = status == FORMAT_OK && !JOB_DONE_UNCORRECTABLE(argument) && !JOB_DONE_MISMATCH(argument);
+    good = status == FORMAT_OK && !JOB_DONE_UNCORRECTABLE(argument) && !JOB_DONE_MISMATCH(argument) &&
+           !JOB_DONE_REFUSED(argument);
 
+    /* The sequencer has already ended a failed fill with FILL_DONE (fail),
+       so the frame is in error and only the tag can be failed. A later read
+       of the sector finds the error and reads it again. */
     if (request->kind == KIND_READ) {
-        /* a job that never reached the media leaves its frame filling */
-        if ((status == FORMAT_MISSED || status == FORMAT_NOT_READY) && ++request->tries < READ_TRIES) {
-            request->state = REQUEST_WAITING;
-            return;
-        }
         if (!good && status != FORMAT_ABORTED) {
-            cache_command(CACHE_FILL_DONE, 0, request->frame, request->lba, 0);
-            queue_fill_done(request->tag, request->frame, request->lba, 0,
-                            JOB_DONE_MISMATCH(argument) ? ATA_ERROR_IDNF : ATA_ERROR_UNC);
+            uint8_t error = ATA_ERROR_UNC;
+            if (JOB_DONE_MISMATCH(argument)) error = ATA_ERROR_IDNF;
+            else if (status == FORMAT_MISSED || status == FORMAT_NOT_READY || JOB_DONE_REFUSED(argument))
+                error = ATA_ERROR_ABRT;
+            queue_fill_done(request->tag, request->frame, request->lba, 0, error);
         }
         request_free(unit, request);
         return;

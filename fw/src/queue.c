@@ -7,6 +7,10 @@
 #include "fw.h"
 
 #define BATCH          16u
+
+/* TAG_STATUS counts the frames in a tag's ring, not those its context has
+   taken, which for a read are up to 5 staged and 1 being sent. */
+#define CONTEXT_FRAMES 8u
 #define READ_AHEAD     32u
 #define NO_FRAME_FOUND 0xFFFFFFFFu
 
@@ -175,7 +179,8 @@ static void advance(uint8_t tag)
         uint32_t status = reg_read_or(ENGINE_TAG_STATUS(tag), 0x7Fu);
         uint32_t frames_held = status & 0x7Fu;
         uint32_t extents_held = (status >> 8) & 0x1Fu;
-        uint32_t frame_room = frames_held < TAG_FRAME_CAP ? TAG_FRAME_CAP - frames_held : 0;
+        uint32_t frame_room = frames_held + CONTEXT_FRAMES < TAG_FRAME_CAP
+                                  ? TAG_FRAME_CAP - CONTEXT_FRAMES - frames_held : 0;
         uint32_t extent_room = extents_held < RING_EXTENTS ? RING_EXTENTS - extents_held : 0;
         room = frame_room < extent_room ? frame_room : extent_room;
         if (room > BATCH) room = BATCH;

@@ -39,7 +39,7 @@ module ctl_regs #(
   localparam logic [11:0] REG_MICROSECONDS  = 12'h00C;
   localparam logic [11:0] REG_CYCLE_LOW     = 12'h010;
   localparam logic [11:0] REG_CYCLE_HIGH    = 12'h014;
-  localparam logic [11:0] REG_TICK          = 12'h018;
+  localparam logic [11:0] REG_MILLISECONDS  = 12'h018;
   localparam logic [11:0] REG_IRQ_PENDING   = 12'h020;
   localparam logic [11:0] REG_IRQ_ENABLE    = 12'h024;
   localparam logic [11:0] REG_SCRATCH0      = 12'h030;
@@ -55,8 +55,7 @@ module ctl_regs #(
   logic [5:0]  microsecond_prescale;
   logic [31:0] microseconds;
   logic [9:0]  millisecond_prescale;
-  logic        millisecond_step;
-  logic        tick;
+  logic [31:0] milliseconds;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -64,16 +63,15 @@ module ctl_regs #(
       microsecond_prescale <= '0;
       microseconds <= '0;
       millisecond_prescale <= '0;
-      millisecond_step <= 1'b0;
+      milliseconds <= '0;
     end else begin
       cycles <= cycles + 64'd1;
-      millisecond_step <= 1'b0;
       if (microsecond_prescale == 6'(CYCLES_PER_MICROSECOND - 1)) begin
         microsecond_prescale <= '0;
         microseconds <= microseconds + 32'd1;
         if (millisecond_prescale == 10'd999) begin
           millisecond_prescale <= '0;
-          millisecond_step <= 1'b1;
+          milliseconds <= milliseconds + 32'd1;
         end else begin
           millisecond_prescale <= millisecond_prescale + 10'd1;
         end
@@ -153,7 +151,10 @@ module ctl_regs #(
         read_only = 1'b1;
         read_value = cycle_high_latch;
       end
-      REG_TICK:          read_value = {31'd0, tick};
+      REG_MILLISECONDS: begin
+        read_only = 1'b1;
+        read_value = milliseconds;
+      end
       REG_IRQ_PENDING: begin
         read_only = 1'b1;
         read_value = irq_pending;
@@ -188,7 +189,6 @@ module ctl_regs #(
       cycle_high_latch <= '0;
       clock_previous <= '0;
       clock_lost <= '0;
-      tick <= 1'b0;
       irq_enable <= '0;
       scratch0 <= '0;
       scratch1 <= '0;
@@ -201,14 +201,12 @@ module ctl_regs #(
 
       clock_previous <= {clock_status[7:4], clock_status[1]};
       clock_lost <= clock_lost | clock_lost_set;
-      if (millisecond_step) tick <= 1'b1;
 
       if (valid && !write && addr == REG_CYCLE_LOW) cycle_high_latch <= cycles[63:32];
 
       if (accept_write) begin
         case (addr)
           REG_CLOCK_LOST: clock_lost <= (clock_lost & ~wdata) | clock_lost_set;
-          REG_TICK:       tick <= millisecond_step || (tick && !wdata[0]);
           REG_IRQ_ENABLE: irq_enable <= {29'd0, wdata[2:0]};
           REG_SCRATCH0:   scratch0 <= wdata;
           REG_SCRATCH1:   scratch1 <= wdata;

@@ -299,10 +299,21 @@ module tb_ctl #(
     repeat (8) @(posedge clk_ctl);
     expect_read("core90 back", 32'h2006_000C, "D", 32'h4844_4301);
 
-    // millisecond tick, sticky until written with one
-    expect_write("tick clear", 32'h1000_0018, 32'h1, "K");
-    #(1_200_000);
-    expect_read("tick set", 32'h1000_0018, "D", 32'h1);
+    // time bases against the simulation clock
+    begin
+      int first;
+      int last;
+      first = dut.u_regs.milliseconds;
+      #(3_000_000);
+      last = dut.u_regs.milliseconds;
+      if (last - first < 2 || last - first > 4) begin
+        $display("FAIL: MILLISECONDS advanced %0d in 3 ms", last - first);
+        failures++;
+      end else begin
+        $display("pass: MILLISECONDS advanced %0d in 3 ms", last - first);
+      end
+    end
+    expect_write("milliseconds read-only", 32'h1000_0018, 32'h0, "E");
 
     // flash JEDEC ID through FLASH_CONTROL and FLASH_DATA
     expect_write("flash select", 32'h1000_0040, 32'h0000_0101, "K");
