@@ -194,6 +194,9 @@ module sata_link
   logic        tx_fifo_wr_valid;
   logic [35:0] tx_fifo_wr_data;
   logic        tx_fifo_wr_ready;
+  logic        tx_fifo_in_valid;
+  logic [35:0] tx_fifo_in_data;
+  logic        tx_fifo_in_ready;
   logic [9:0]  tx_fifo_wr_level;
   logic [9:0]  tx_fifo_rd_level;
   logic        tx_fifo_out_valid;
@@ -205,11 +208,19 @@ module sata_link
 
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) u_tx_fifo (
     .wr_clk(clk_core), .wr_rst(rst_core || flush),
-    .wr_valid(tx_fifo_wr_valid), .wr_data(tx_fifo_wr_data), .wr_ready(tx_fifo_wr_ready),
+    .wr_valid(tx_fifo_in_valid), .wr_data(tx_fifo_in_data), .wr_ready(tx_fifo_in_ready),
     .wr_level(tx_fifo_wr_level), .wr_flushing(tx_fifo_wr_flushing),
     .rd_clk(clk_tx), .rd_rst(rst_tx),
     .rd_valid(tx_fifo_out_valid), .rd_data(tx_fifo_out_data), .rd_ready(tx_fifo_out_ready),
     .rd_level(tx_fifo_rd_level), .rd_flushing(tx_fifo_rd_flushing)
+  );
+
+  // the FIFO's full flag comes from a pointer subtraction, so the transport
+  // writes through a register stage as well
+  link_skid #(.WIDTH(36)) u_tx_in_skid (
+    .clk(clk_core), .rst(rst_core), .clear(tx_fifo_wr_flushing),
+    .in_valid(tx_fifo_wr_valid), .in_data(tx_fifo_wr_data), .in_ready(tx_fifo_wr_ready),
+    .out_valid(tx_fifo_in_valid), .out_data(tx_fifo_in_data), .out_ready(tx_fifo_in_ready)
   );
 
   link_skid #(.WIDTH(36)) u_tx_skid (

@@ -72,14 +72,37 @@ package sata_pkg;
   localparam logic [1:0] REPORT_SIG_SOF   = 2'd1;
   localparam logic [1:0] REPORT_R_ERR_RETRY = 2'd2;
 
-  // CRC-32 over one dword, bit 31 first
-  function automatic logic [31:0] crc_next(input logic [31:0] crc, input logic [31:0] data);
+  // CRC-32 over one dword, bit 31 first, one bit at a time
+  function automatic logic [31:0] crc_serial(input logic [31:0] crc, input logic [31:0] data);
     logic [31:0] value;
     value = crc;
     for (int i = 31; i >= 0; i--) begin
       if (value[31] ^ data[i]) value = {value[30:0], 1'b0} ^ 32'h04C1_1DB7;
       else value = {value[30:0], 1'b0};
     end
+    return value;
+  endfunction
+
+  // The serial loop maps to a deep XOR chain, so each result bit is built
+  // from constant masks instead, one balanced XOR tree per bit.
+  typedef logic [31:0][31:0] crc_matrix_t;
+
+  function automatic crc_matrix_t crc_matrix(input bit of_data);
+    crc_matrix_t matrix;
+    logic [31:0] column;
+    for (int i = 0; i < 32; i++) begin
+      column = of_data ? crc_serial(32'd0, 32'd1 << i) : crc_serial(32'd1 << i, 32'd0);
+      for (int j = 0; j < 32; j++) matrix[j][i] = column[j];
+    end
+    return matrix;
+  endfunction
+
+  localparam crc_matrix_t CRC_FROM_CRC = crc_matrix(1'b0);
+  localparam crc_matrix_t CRC_FROM_DATA = crc_matrix(1'b1);
+
+  function automatic logic [31:0] crc_next(input logic [31:0] crc, input logic [31:0] data);
+    logic [31:0] value;
+    for (int j = 0; j < 32; j++) value[j] = ^(crc & CRC_FROM_CRC[j]) ^ ^(data & CRC_FROM_DATA[j]);
     return value;
   endfunction
 

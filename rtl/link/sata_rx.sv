@@ -59,7 +59,7 @@ module sata_rx
     end
   end
 
-  // dword assembly, phase taken from the K character of each received
+  // dword assembly, phase taken from the K character of each primitive
   logic        second_half;
   logic [15:0] low_word;
   logic [1:0]  low_k;
@@ -70,6 +70,43 @@ module sata_rx
 
   assign starts_primitive = aligned_k[0] && (aligned_word[7:0] == K28_3 || aligned_word[7:0] == K28_5);
 
+  // decode the dword as it is assembled, a cycle ahead of its use
+  rx_line_t assembled_line;
+  logic     assembled_align;
+  logic     assembled_cont;
+
+  always_comb begin
+    assembled_align = 1'b0;
+    assembled_cont = 1'b0;
+    case ({aligned_word, low_word})
+      PRIM_ALIGN:   begin assembled_line = RX_NONE; assembled_align = 1'b1; end
+      PRIM_CONT:    begin assembled_line = RX_NONE; assembled_cont = 1'b1; end
+      PRIM_SYNC:    assembled_line = RX_SYNC;
+      PRIM_X_RDY:   assembled_line = RX_X_RDY;
+      PRIM_R_RDY:   assembled_line = RX_R_RDY;
+      PRIM_SOF:     assembled_line = RX_SOF;
+      PRIM_HOLD:    assembled_line = RX_HOLD;
+      PRIM_HOLDA:   assembled_line = RX_HOLDA;
+      PRIM_EOF:     assembled_line = RX_EOF;
+      PRIM_WTRM:    assembled_line = RX_WTRM;
+      PRIM_R_IP:    assembled_line = RX_R_IP;
+      PRIM_R_OK:    assembled_line = RX_R_OK;
+      PRIM_R_ERR:   assembled_line = RX_R_ERR;
+      PRIM_DMAT:    assembled_line = RX_DMAT;
+      PRIM_PMREQ_P: assembled_line = RX_PMREQ;
+      PRIM_PMREQ_S: assembled_line = RX_PMREQ;
+      PRIM_PMACK:   assembled_line = RX_PMACK;
+      PRIM_PMNAK:   assembled_line = RX_PMNAK;
+      default:      assembled_line = RX_OTHER;
+    endcase
+  end
+
+  rx_line_t received;
+  logic     is_primitive;
+  logic     is_data;
+  logic     is_align;
+  logic     is_cont;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       second_half <= 1'b0;
@@ -78,6 +115,9 @@ module sata_rx
       dword_valid <= 1'b0;
       dword <= '0;
       dword_k <= '0;
+      received <= RX_NONE;
+      is_align <= 1'b0;
+      is_cont <= 1'b0;
     end else begin
       dword_valid <= 1'b0;
       if (starts_primitive || !second_half) begin
@@ -89,48 +129,18 @@ module sata_rx
         dword_k <= {aligned_k, low_k};
         dword_valid <= 1'b1;
         second_half <= 1'b0;
+        received <= assembled_line;
+        is_align <= assembled_align;
+        is_cont <= assembled_cont;
       end
     end
   end
 
-  // decode the dword
-  rx_line_t received;
-  logic     is_primitive;
-  logic     is_data;
-  logic     is_align;
-  logic     is_cont;
-
   assign is_primitive = dword_k == 4'b0001;
   assign is_data = dword_k == 4'b0000;
 
-  always_comb begin
-    is_align = 1'b0;
-    is_cont = 1'b0;
-    case (dword)
-      PRIM_ALIGN:   begin received = RX_NONE; is_align = 1'b1; end
-      PRIM_CONT:    begin received = RX_NONE; is_cont = 1'b1; end
-      PRIM_SYNC:    received = RX_SYNC;
-      PRIM_X_RDY:   received = RX_X_RDY;
-      PRIM_R_RDY:   received = RX_R_RDY;
-      PRIM_SOF:     received = RX_SOF;
-      PRIM_HOLD:    received = RX_HOLD;
-      PRIM_HOLDA:   received = RX_HOLDA;
-      PRIM_EOF:     received = RX_EOF;
-      PRIM_WTRM:    received = RX_WTRM;
-      PRIM_R_IP:    received = RX_R_IP;
-      PRIM_R_OK:    received = RX_R_OK;
-      PRIM_R_ERR:   received = RX_R_ERR;
-      PRIM_DMAT:    received = RX_DMAT;
-      PRIM_PMREQ_P: received = RX_PMREQ;
-      PRIM_PMREQ_S: received = RX_PMREQ;
-      PRIM_PMACK:   received = RX_PMACK;
-      PRIM_PMNAK:   received = RX_PMNAK;
-      default:      received = RX_OTHER;
-    endcase
-  end
-
   // frame tracking, CONT expansion and descrambling
-  // Data after CONT is filler until the next received other than ALIGN.
+  // Data after CONT is filler until the next primitive other than ALIGN.
   logic        in_frame;
   logic        continued;
   rx_line_t    line_state;
@@ -234,7 +244,8 @@ module sata_rx
   // FIS checks, CRC and FIFO writes
   // The newest content dword is held back, because the dword before EOF is
   // the CRC. Every FIS that reaches the FIFO ends with a marker entry that
-  // carries the verdict. Two places stay free for that marker.
+  // carries the verdict. Data needs two free places, so one is always left
+  // for the marker.
   logic        held_valid;
   logic [31:0] held_data;
   logic        held_first;
@@ -306,7 +317,7 @@ module sata_rx
           if (held_valid && fis_known) begin
             if (room_for_data && content_count <= type_limit) begin
               fifo_valid <= 1'b1;
-              fifo_data <= {3'b000, held_first, held_data};
+              fifo_data <= {held_first && fis_type == FIS_REG_H2D, 2'b00, held_first, held_data};
               fis_written <= 1'b1;
             end else begin
               fis_faulty <= 1'b1;

@@ -110,10 +110,13 @@ module sata_transport
 
   rx_state_t   rx_state;
   logic        rx_first;
+  logic        rx_command;
   logic        rx_marker;
   logic        rx_marker_good;
 
+  // the front end marks the first dword of a Register FIS in bit 35
   assign rx_first = rx_data[32];
+  assign rx_command = rx_data[35];
   assign rx_marker = rx_data[33];
   assign rx_marker_good = rx_data[34];
 
@@ -146,7 +149,13 @@ module sata_transport
   logic        command_room;
 
   assign command_level = command_write - command_read;
-  assign command_room = command_level <= 10'(COMMAND_WORDS - ENTRY_WORDS);
+
+  // Room is registered to keep the carry chain out of the pop decision. Its
+  // margin of two entries covers the commit it may not have seen yet.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) command_room <= 1'b1;
+    else command_room <= command_level <= 10'(COMMAND_WORDS - 2 * ENTRY_WORDS);
+  end
 
   // refused FIS report
   logic        refused;
@@ -159,7 +168,7 @@ module sata_transport
   always_comb begin
     pop_rx = 1'b0;
     case (rx_state)
-      RX_IDLE: pop_rx = rx_valid && !(rx_first && rx_data[7:0] == FIS_REG_H2D && host_open && !command_room);
+      RX_IDLE: pop_rx = rx_valid && !(rx_command && host_open && !command_room);
       RX_PAYLOAD: pop_rx = rx_valid && (rx_marker || hold_moves && !hold_last || !hold_valid);
       RX_COMMAND, RX_SKIP: pop_rx = rx_valid;
       default: pop_rx = 1'b0;
@@ -168,10 +177,6 @@ module sata_transport
 
   assign rx_ready = pop_rx;
 
-  // spare bit of the receive FIFO
-  logic unused_spare;
-
-  assign unused_spare = rx_data[35];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -188,15 +193,11 @@ module sata_transport
       command_count <= '0;
       command_control <= 1'b0;
       command_sequence <= '0;
-      command_ram_write <= 1'b0;
-      command_ram_address <= '0;
-      command_ram_data <= '0;
       refused <= 1'b0;
       refused_info <= '0;
       crc_error <= 1'b0;
       command_added <= 1'b0;
     end else begin
-      command_ram_write <= 1'b0;
       refused <= 1'b0;
       crc_error <= 1'b0;
       command_added <= 1'b0;
@@ -223,17 +224,12 @@ module sata_transport
           if (pop_rx && rx_first) begin
             if (!host_open) begin
               rx_state <= RX_SKIP;
-            end else if (rx_data[7:0] == FIS_DATA) begin
-              rx_state <= RX_PAYLOAD;
-            end else if (rx_data[7:0] == FIS_REG_H2D) begin
+            end else if (rx_command) begin
               rx_state <= RX_COMMAND;
               command_control <= !rx_data[15];
               command_count <= 3'd1;
-              command_ram_write <= 1'b1;
-              command_ram_address <= command_write[8:0] + 9'd1;
-              command_ram_data <= rx_data[31:0];
             end else begin
-              rx_state <= RX_SKIP;
+              rx_state <= RX_PAYLOAD;
             end
           end
         end
@@ -274,20 +270,12 @@ module sata_transport
           end else if (pop_rx && rx_marker) begin
             rx_state <= RX_IDLE;
             if (rx_marker_good && command_count == 3'(REG_H2D_DWORDS)) begin
-              command_ram_write <= 1'b1;
-              command_ram_address <= command_write[8:0];
-              command_ram_data <= {command_control ? 4'd2 : 4'd1, epoch, 8'd0, command_sequence};
               command_write <= command_write + 10'(ENTRY_WORDS);
               command_sequence <= command_sequence + 1'b1;
               command_added <= 1'b1;
             end
           end else if (pop_rx) begin
-            if (command_count != 3'(REG_H2D_DWORDS)) begin
-              command_ram_write <= 1'b1;
-              command_ram_address <= command_write[8:0] + 9'(command_count) + 9'd1;
-              command_ram_data <= rx_data[31:0];
-              command_count <= command_count + 1'b1;
-            end
+            if (command_count != 3'(REG_H2D_DWORDS)) command_count <= command_count + 1'b1;
           end
         end
 
@@ -304,6 +292,29 @@ module sata_transport
         hold_valid <= 1'b0;
         h2d_valid <= 1'b0;
       end
+    end
+  end
+
+  // command queue write port, with the data path free of enables: FIS dwords
+  // go to the slot after the header, the header goes last
+  logic command_header;
+
+  assign command_header = rx_state == RX_COMMAND && rx_marker;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      command_ram_write <= 1'b0;
+      command_ram_address <= '0;
+      command_ram_data <= '0;
+    end else begin
+      command_ram_write <= pop_rx && (rx_state == RX_IDLE ? rx_first && rx_command && host_open :
+                                      rx_state == RX_COMMAND && !rx_flushing &&
+                                      (rx_marker ? rx_marker_good && command_count == 3'(REG_H2D_DWORDS) :
+                                                   command_count != 3'(REG_H2D_DWORDS)));
+      command_ram_address <= command_header ? command_write[8:0] :
+                             command_write[8:0] + 9'(rx_state == RX_COMMAND ? command_count : 3'd0) + 9'd1;
+      command_ram_data <= command_header ? {command_control ? 4'd2 : 4'd1, epoch, 8'd0, command_sequence} :
+                                           rx_data[31:0];
     end
   end
 
@@ -350,7 +361,6 @@ module sata_transport
   logic        owner_room;
 
   assign owner_head = owner[owner_read];
-  assign owner_room = owner_count != 3'(OWNER_DEPTH);
 
   // firmware FIS buffer in one EBR
   logic [31:0] firmware_ram [FIRMWARE_WORDS];
@@ -514,6 +524,7 @@ module sata_transport
       owner_write <= '0;
       owner_read <= '0;
       owner_count <= '0;
+      owner_room <= 1'b1;
       d2h_done <= 1'b0;
       d2h_ok <= 1'b0;
       signature_end <= 1'b0;
@@ -530,6 +541,9 @@ module sata_transport
       end
       if (owner_pop) owner_read <= owner_read + 1'b1;
       owner_count <= owner_count + 3'(owner_push) - 3'(owner_pop);
+
+      // registered with a margin of one, for the push it may not have seen
+      owner_room <= owner_count + 3'(owner_push) - 3'(owner_pop) <= 3'(OWNER_DEPTH - 2);
 
       if (owner_pop) begin
         case (owner_head)
@@ -624,7 +638,7 @@ module sata_transport
       end
       REG_COMMAND: begin
         answer_error = access_write;
-        command_pop = !access_write && command_level != 10'd0;
+        command_pop = !access_write && command_write != command_read;
         answer_data = command_pop ? command_head : 32'h0000_0000;
       end
       REG_COMMAND_LEVEL: begin

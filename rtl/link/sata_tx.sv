@@ -65,7 +65,7 @@ module sata_tx
   link_state_t state;
   link_state_t next_state;
 
-  // dword timing: a new dword is chosen when phase is high
+  // dword timing: decide with phase low, apply and build with phase high
   logic        phase;
   logic [7:0]  align_count;
   logic        align_slot;
@@ -337,6 +337,17 @@ module sata_tx
   logic        d_last;
   logic        d_mark;
   logic        d_capture;
+  logic [31:0] d_data_word;
+  logic [31:0] d_crc_word;
+  logic [31:0] d_filler_word;
+  logic        d_same;
+  logic        d_cont_allowed;
+
+  // CONT after two equal primitives, never inside a frame being sent,
+  // because data that follows CONT would be taken as filler
+  logic [31:0] last_primitive;
+  logic [1:0]  repeat_count;
+  logic        cont_sent;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -356,6 +367,11 @@ module sata_tx
       d_last <= 1'b0;
       d_mark <= 1'b0;
       d_capture <= 1'b0;
+      d_data_word <= '0;
+      d_crc_word <= '0;
+      d_filler_word <= '0;
+      d_same <= 1'b0;
+      d_cont_allowed <= 1'b0;
     end else if (!phase) begin
       d_state <= next_state;
       d_kind <= send_kind;
@@ -373,6 +389,12 @@ module sata_tx
       d_last <= source_last;
       d_mark <= replay_pending ? signature_mark : fifo_data[34];
       d_capture <= fifo_data[7:0] != FIS_DATA;
+      d_data_word <= source_data ^ scramble_mask(scrambler);
+      d_crc_word <= crc ^ scramble_mask(scrambler);
+      d_filler_word <= scramble_mask(filler);
+      d_same <= chosen_primitive == last_primitive;
+      d_cont_allowed <= !(next_state inside {L_SEND_SOF, L_SEND_DATA, L_SEND_HOLD, L_RCVR_HOLD,
+                                             L_SEND_CRC, L_SEND_EOF});
     end
   end
 
@@ -382,16 +404,6 @@ module sata_tx
   assign retry = d_finish && (d_result == TX_R_ERR || d_result == TX_ABORTED) && phy_ready &&
                  !line_flushing && !fifo_flushing && capturing && !capture_overflow &&
                  tries != 2'(RETRIES);
-
-  // CONT after two equal primitives, never inside a frame being sent,
-  // because data that follows CONT would be taken as filler
-  logic [31:0] last_primitive;
-  logic [1:0]  repeat_count;
-  logic        cont_sent;
-  logic        cont_allowed;
-
-  assign cont_allowed = !(d_state inside {L_SEND_SOF, L_SEND_DATA, L_SEND_HOLD, L_RCVR_HOLD,
-                                          L_SEND_CRC, L_SEND_EOF});
 
   // dword to send
   logic [31:0] dword_out;
@@ -554,36 +566,36 @@ module sata_tx
           // build the dword
           case (d_kind)
             SEND_FIS_DATA: begin
-              dword_out <= d_data ^ scramble_mask(scrambler);
+              dword_out <= d_data_word;
               dword_is_primitive <= 1'b0;
               last_primitive <= '0;
               repeat_count <= '0;
               cont_sent <= 1'b0;
             end
             SEND_FIS_CRC: begin
-              dword_out <= crc ^ scramble_mask(scrambler);
+              dword_out <= d_crc_word;
               dword_is_primitive <= 1'b0;
               last_primitive <= '0;
               repeat_count <= '0;
               cont_sent <= 1'b0;
             end
             default: begin
-              if (d_primitive == last_primitive && cont_allowed && repeat_count == 2'd2) begin
+              if (d_same && d_cont_allowed && repeat_count == 2'd2) begin
                 if (!cont_sent) begin
                   dword_out <= PRIM_CONT;
                   dword_is_primitive <= 1'b1;
                   cont_sent <= 1'b1;
                 end else begin
-                  dword_out <= scramble_mask(filler);
+                  dword_out <= d_filler_word;
                   dword_is_primitive <= 1'b0;
                   filler <= scramble_step(filler);
                 end
               end else begin
                 dword_out <= d_primitive;
                 dword_is_primitive <= 1'b1;
-                if (d_primitive == last_primitive && repeat_count != 2'd2) repeat_count <= repeat_count + 1'b1;
-                else if (d_primitive != last_primitive) repeat_count <= 2'd1;
-                if (d_primitive != last_primitive) cont_sent <= 1'b0;
+                if (d_same && repeat_count != 2'd2) repeat_count <= repeat_count + 1'b1;
+                else if (!d_same) repeat_count <= 2'd1;
+                if (!d_same) cont_sent <= 1'b0;
                 last_primitive <= d_primitive;
               end
             end

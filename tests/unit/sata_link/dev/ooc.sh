@@ -15,7 +15,7 @@ sources=$(echo $sources)
 echo "ooc: synthesis"
 yosys -q -l "$out/synth.log" -p "
   read_slang $sources --top sata_link;
-  synth_ecp5 -top sata_link -json $out/sata_link.json;
+  synth_ecp5 -top sata_link -nowidelut -json $out/sata_link.json;
   setattr -unset syn_useioff t:TRELLIS_FF;
   write_json $out/sata_link.json;
   tee -q -o $out/stat.txt stat

@@ -846,6 +846,31 @@ module tb_sata_link;
     check(saw_cominit, "COMINIT requested");
 
     check(dev_max_gap <= 254, "at most 254 dwords between ALIGN pairs");
+    // core90 reset alone
+    $display("reset: core90 alone");
+    wait (!abort_req);
+    dev_fises.delete();
+    dev_fis_good.delete();
+    rst_core = 1'b1;
+    #200;
+    @(posedge clk_core);
+    rst_core = 1'b0;
+    check(epoch == 4'd0, "epoch back to 0");
+    wait (!phy_reset_n);
+    phy_ready = 1'b0;
+    phy_bring_up();
+    wait_dev_fises(1, 50000);
+    check(dev_fises.size() == 1 && dev_fises[0].size() == 5 && dev_fises[0][0] == 32'h0150_0034,
+          "signature after the core90 reset");
+    host_queue.push_back(command_fis());
+    host_bad_crc.push_back(1'b0);
+    wait_host_results(1, 50000);
+    #1000;
+    reg_read(16'h0008, value);
+    check(value == 32'd6, "command queued after the core90 reset");
+    reg_read(16'h0004, value);
+    check(value == {4'd1, 4'd0, 8'd0, 16'd0}, "sequence restarts at 0");
+
     $display("summary: %0d checks failed, device CONT %0d, at most %0d dwords between ALIGNs",
              errors, dev_cont_count, dev_max_gap);
     if (errors != 0) begin

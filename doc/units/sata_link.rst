@@ -1,0 +1,628 @@
+SATA link and transport
+=======================
+
+The link unit (``sata_link``) is the device end of a first-generation Serial
+ATA link, built to Serial ATA Revision 2.6. It works on the PHY's 16-bit words
+with two K flags at 75 MHz in each direction. No divided clock exists, because
+each side keeps a dword phase flag. The unit spans three clock domains:
+
+* rx75, the PHY's recovered clock. The receive front end aligns the words on
+  K28.5, builds dwords, expands CONT, descrambles, checks CRC and FIS type and
+  writes the payload into the receive FIFO.
+* tx75, the PHY's transmit clock. The link state machine sends primitives,
+  ALIGN pairs, CONT, HOLD and FIS dwords, with scrambling and CRC.
+* core90. The transport hands Data FIS payload to the engine and every
+  Register Host-to-Device FIS to firmware through the command queue. It
+  arbitrates whole FISes from the engine, from the firmware FIS buffer and from
+  the recovery sequencer. The out-of-band sequence and the recovery sequencer
+  also run here.
+
+The sources are ``rtl/link/sata_link.sv`` (pad registers, FIFOs,
+synchronizers), ``sata_rx.sv``, ``sata_tx.sv``, ``sata_transport.sv``
+(transport, command queue, firmware FIS buffer, registers, events),
+``link_oob.sv``, ``link_recovery.sv``, ``link_skid.sv`` and ``sata_pkg.sv``
+(primitives, CRC and scrambler functions).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Port
+     - Dir
+     - Use
+   * - ``clk_tx``, ``rst_tx``
+     - in
+     - PHY transmit word clock and its reset
+   * - ``phy_tx_data``, ``phy_tx_k``
+     - out
+     - Transmit word, low half of each dword first. ``phy_tx_k[0]`` marks the
+       K character of a primitive, ``phy_tx_k[1]`` is always low.
+   * - ``clk_rx``, ``rst_rx``
+     - in
+     - PHY recovered clock and its reset
+   * - ``phy_rx_data``, ``phy_rx_k``
+     - in
+     - Received word and K flags. A K28.5 may sit in either byte lane.
+   * - ``phy_reset_n``, ``phy_send_cominit``, ``phy_send_comwake``
+     - out
+     - PHY reset and out-of-band requests, from core90 flip-flops
+   * - ``phy_ready``, ``phy_comreset``, ``phy_comwake``, ``phy_rx_idle``
+     - in
+     - PHY status, asynchronous, synchronized inside
+   * - ``clk_core``, ``rst_core``
+     - in
+     - core90 and its reset
+   * - ``rx_clock_lost``
+     - in
+     - Receive clock monitor, ctl50, starts an abort when it rises
+   * - ``ctl_reset``
+     - in
+     - ctl50 reset, asynchronous. Its end starts an abort.
+   * - ``reg_*``
+     - in/out
+     - Register port, region 0
+   * - ``event_valid``, ``event_data``, ``event_ready``
+     - out/in
+     - Events of source 0 (link) and source 5 (recovery)
+   * - ``h2d_valid``, ``h2d_data``, ``h2d_last``, ``h2d_good``, ``h2d_ready``
+     - out/in
+     - Data FIS payload to the engine, header removed. ``h2d_good`` is the
+       FIS verdict, valid with ``h2d_last``.
+   * - ``d2h_valid``, ``d2h_data``, ``d2h_last``, ``d2h_ready``
+     - in/out
+     - Whole FISes from the engine, header dword first
+   * - ``d2h_done``, ``d2h_ok``
+     - out
+     - One pulse per engine FIS after its end on the line, ``d2h_ok`` for R_OK
+   * - ``abort_req``, ``abort_done``, ``epoch``
+     - out/in/out
+     - Recovery abort handshake with the engine and the current epoch
+
+Link layer
+----------
+
+The link state machine follows the standard's states (L_IDLE, L_SyncEscape,
+L_NoComm, L_SendAlign, DL_SendChkRdy, L_SendSOF, L_SendData, L_RcvrHold,
+L_SendHold, L_SendCRC, L_SendEOF, L_Wait, L_RcvWaitFifo, L_RcvChkRdy,
+L_RcvData, L_Hold, L_RcvHold, L_RcvEOF, L_GoodCRC, L_GoodEnd, L_BadEnd,
+L_PMDeny). It takes one decision per dword. The decision is registered in the
+first cycle of the dword and the dword is built in the second, so each step
+has a full cycle. The table gives the behaviour that verification checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Situation
+     - Device behaviour
+   * - A FIS waits in the transmit FIFO and SYNC has been received since the
+       PHY became ready
+     - Sends X_RDY until R_RDY, then SOF. On an X_RDY collision it keeps
+       sending X_RDY, and the host backs off.
+   * - Host sends X_RDY while the device has nothing to send
+     - Sends R_RDY once the receive FIFO has room and the signature has been
+       sent, otherwise SYNC.
+   * - Fewer than 64 free places in the receive FIFO
+     - Sends HOLD, and R_IP again once 128 places are free
+   * - No dword of the FIS being sent is in the transmit FIFO
+     - Sends HOLD in that dword, and never a dword that is not present
+   * - Host sends HOLD during a transmitted FIS
+     - Sends HOLDA until the host sends something else
+   * - Host sends DMAT
+     - Ends the FIS with CRC and EOF after the current dword and drops the
+       rest from the FIFO. The result is DMAT.
+   * - Received FIS ends with a good CRC, a known type (27h, 46h) and a legal
+       length
+     - Sends R_OK
+   * - Any other received FIS
+     - Sends R_ERR. A Data FIS ends at the engine with ``h2d_good`` low.
+   * - A FIS other than a Data FIS ends with R_ERR or SYNC from the host
+     - Sends it again from an 8-dword copy, at most 3 more times
+   * - Repeated primitive
+     - Sends CONT after two equal primitives, then scrambled filler. CONT is
+       not used for HOLD or HOLDA while the device sends a FIS, because data
+       after CONT would be taken as filler.
+   * - Any time
+     - An ALIGN pair ends every 256 dwords, so at most 254 other dwords pass
+       between pairs.
+   * - PMREQ_P or PMREQ_S
+     - Sends PMNAK. Power management is not supported.
+
+A legal length is exactly 5 dwords for a Register FIS and 2 to 2,049 dwords for
+a Data FIS (header and at most 8,192 bytes). Dwords beyond these limits are not
+passed on. After CONT the receiver ignores data dwords until the next primitive
+other than ALIGN.
+
+The scrambler is the standard's LFSR (x^16 + x^15 + x^13 + x^4 + 1, seeded
+FFFFh at SOF) and the CRC is CRC-32 (04C11DB7h, seeded 52325032h). Both are
+checked against the standard's worked examples by the smoke testbench.
+
+Transport
+---------
+
+Received FISes
+~~~~~~~~~~~~~~
+
+The receive FIFO carries each accepted FIS as its dwords (the first one marked
+SOF), followed by one end marker with the verdict. A Data FIS loses its header
+and goes to the engine. The transport holds two dwords back, so that a FIFO
+flush can still put ``h2d_last`` with ``h2d_good`` low on the last dword it has
+handed over. A good Register Host-to-Device FIS becomes a command queue entry
+of 6 words. Every refused FIS raises the FIS-refused event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Word
+     - Command queue entry
+   * - 0
+     - [31:28] kind (1 command when the C bit is set, 2 device control),
+       [27:24] epoch at arrival, [15:0] arrival sequence number
+   * - 1 to 5
+     - FIS dwords 0 to 4 as received
+
+The queue holds 512 words. A Register FIS waits in the receive FIFO while fewer
+than 12 words are free, so at least 83 entries fit. An entry becomes visible in COMMAND_LEVEL in
+the cycle after its end marker leaves the receive FIFO. The empty word is
+0000_0000h.
+
+Transmitted FISes
+~~~~~~~~~~~~~~~~~
+
+The transport takes whole FISes, the signature first, then the firmware FIS
+buffer, then the engine. At most four FISes are between the transmit FIFO and
+their report at once. Each FIS ends with one report from tx75 (R_OK, R_ERR,
+aborted or DMAT), which goes to its owner: ``d2h_done`` for the engine,
+FIS_STATUS and an event for firmware, the recovery sequencer for the
+signature. Before the signature has been sent, and while recovery runs, only
+the signature is sent.
+
+You send a FIS of your own by writing its dwords to FIS_DATA and any value to
+FIS_SEND. The link adds SOF, CRC and EOF. FIS_STATUS shows the result, and the
+firmware-FIS-done event carries it.
+
+The signature is a Register Device-to-Host FIS with the I bit clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Signature field
+     - Value
+   * - Status, Error
+     - 50h, 01h
+   * - Sector count
+     - 01h
+   * - LBA bits 7:0, 15:8, 23:16
+     - 01h, 00h, 00h
+   * - Device
+     - 00h
+
+The LBA low byte is 01h, as the ATA device signature requires, where the first
+plan had 00h.
+
+Registers
+---------
+
+All registers are 32 bits wide, region 0. Any other offset, a write to a
+read-only register and a read of a write-only register are answered with
+``reg_error``. Every access is answered two cycles after ``reg_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 7 55 12
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x00
+     - LINK_STATUS
+     - RO
+     - [0] PHY ready, [1] link up (SYNC received), [2] signature sent, [3]
+       transmit FIFO flushing, [4] receive FIFO flushing, [11:8] recovery
+       epoch, [12] recovery in progress
+     - 0000_1018h
+   * - 0x04
+     - COMMAND
+     - RO
+     - Pops the next word of the command queue
+     - 0
+   * - 0x08
+     - COMMAND_LEVEL
+     - RO
+     - [9:0] words in the command queue
+     - 0
+   * - 0x10
+     - CRC_ERRORS
+     - RWC
+     - [15:0] received FISes with a bad CRC, saturating
+     - 0
+   * - 0x14
+     - RERR_COUNTS
+     - RWC
+     - [15:0] refused FISes (R_ERR sent), [31:16] R_ERR received, retries
+       included, saturating
+     - 0
+   * - 0x18
+     - RECOVERY_CAUSE
+     - RO
+     - [2:0] cause of the last abort: 0 COMRESET, 1 receive clock lost, 2
+       transmit clock lost, 3 end of a ctl50 reset
+     - 0
+   * - 0x1C
+     - RECOVERY_TIME
+     - RO
+     - core90 cycles from detection to ``abort_done``, saturating
+     - 0
+   * - 0x20
+     - SIGNATURE_TIME
+     - RO
+     - core90 cycles from the later of detection and PHY ready to the SOF of
+       the signature
+     - 0
+   * - 0x24
+     - PHY_STATUS
+     - RO
+     - [0] ``phy_rx_idle``, [3:1] out-of-band state, [14:8] recovery state
+     - 0
+   * - 0x40
+     - FIS_DATA
+     - WO
+     - Appends one dword to the firmware FIS buffer (512 dwords)
+     - 
+   * - 0x44
+     - FIS_SEND
+     - WO
+     - Queues the buffered FIS
+     - 
+   * - 0x48
+     - FIS_STATUS
+     - RO
+     - [9:0] dwords buffered, [16] sending, [17] done, [19:18] result (0
+       R_OK, 1 R_ERR, 2 aborted, 3 DMAT)
+     - 0
+
+FIS_DATA and FIS_SEND answer with an error while a FIS is being sent, while
+recovery runs, when the buffer is full (FIS_DATA) or empty (FIS_SEND). An abort
+empties the buffer and the command queue. The reset value of LINK_STATUS shows
+the FIFOs flushing and recovery in progress until the flushes end.
+
+The out-of-band state is 0 PHY reset, 1 COMINIT, 2 waiting for COMWAKE, 3
+waiting for its end, 4 COMWAKE, 5 waiting for ``phy_ready``, 6 ready, 7
+waiting for the end of a COMRESET. The recovery state is [6] a signature has
+been sent since reset, [5] a second abort is pending, [4:3] abort handshake (0
+idle, 1 request, 2 release) and [2:0] link side (0 flush, 1 settle, 2 waiting
+for the PHY, 3 signature, 4 waiting for its end, 5 running).
+
+Events
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 22 58
+
+   * - Source
+     - Code
+     - Event
+     - Argument
+   * - link (0)
+     - 0
+     - PHY ready
+     - none
+   * - link (0)
+     - 1
+     - PHY lost
+     - none
+   * - link (0)
+     - 2
+     - FIS refused
+     - [7:0] FIS type, [8] bad CRC, [9] other fault (type, length, cut)
+   * - link (0)
+     - 3
+     - command queued
+     - [15:0] sequence number of the newest entry
+   * - link (0)
+     - 4
+     - firmware FIS done
+     - [1:0] result, as in FIS_STATUS
+   * - recovery (5)
+     - 0
+     - abort
+     - [2:0] cause, [7:4] new epoch
+   * - recovery (5)
+     - 1
+     - recovered
+     - [7:4] epoch. ``abort_done`` has been seen.
+   * - recovery (5)
+     - 2
+     - signature sent
+     - none
+
+The unit keeps one pending bit per event and never waits on firmware. When
+firmware falls behind, repeats of one event merge into one, and the latest
+argument is kept. A waiting abort event goes out before the others.
+
+Out-of-band sequence
+--------------------
+
+The PHY does the signalling. The link assumes the handshake below, and the
+testbench's PHY model follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Step
+     - PHY
+     - Link
+   * - 1
+     - 
+     - Holds ``phy_reset_n`` low for 256 core90 cycles after its reset
+   * - 2
+     - Raises ``phy_comreset`` while the host's COMRESET lasts
+     - Waits for it to fall
+   * - 3
+     - Sends COMINIT
+     - Raises ``phy_send_cominit`` for 32 cycles (356 ns). This step follows
+       step 1 directly at power-up.
+   * - 4
+     - Raises ``phy_comwake`` while the host's COMWAKE lasts
+     - Waits for it to rise and fall, for at most 10 ms, else back to step 3
+   * - 5
+     - Sends COMWAKE
+     - Raises ``phy_send_comwake`` for 32 cycles
+   * - 6
+     - Locks to the host's ALIGNs and raises ``phy_ready``
+     - Sends ALIGN while ``phy_ready`` is low, and waits 10 ms at most
+   * - 7
+     - 
+     - Sends SYNC, waits for SYNC from the host, then sends the signature
+
+A fall of ``phy_ready`` sends the link back to step 3, and ``phy_comreset``
+restarts it at step 2 from any step.
+
+Recovery
+--------
+
+A COMRESET, a rise of ``rx_clock_lost``, a tx75 reset or the end of a ctl50
+reset is a detection. The sequencer then:
+
+1. advances the epoch, records the cause and raises the abort event,
+2. raises ``abort_req`` and holds it until ``abort_done``, then lowers it and
+   waits for ``abort_done`` to fall (a detection during the request is covered
+   by it, one during the release starts a new request),
+3. flushes the receive, transmit, line state and report FIFOs, holding the
+   flush until every side of every FIFO shows it and then waiting until every
+   side has finished, and empties the command queue and the firmware buffer,
+4. queues the signature once the flush has finished and the PHY is ready,
+   without waiting for ``abort_done``,
+5. raises the recovered event at ``abort_done`` and the signature-sent event
+   at the signature's R_OK, and queues the signature again if it failed.
+
+The end of a ctl50 reset does steps 1 and 2, empties the command queue and the
+firmware buffer, raises the recovered event, and asks the PHY for COMINIT, so that the host resets the link and receives a new signature. One
+that ends before the first signature since core90 reset is ignored, because no
+tag can be open. While ``abort_req`` is high the transport takes and drops
+everything the engine offers, and no ``d2h_done`` or ``h2d`` word follows for
+a FIS from before the abort.
+
+Every wait of the sequencer is on one of these named handshakes. The bound is
+proved by sby on ``link_recovery`` under the assumptions below, all in core90
+cycles. The run is ``formal/recovery/run.sh`` and its record is
+``runs/formal/recovery.md``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Assumption on a neighbour
+     - Cycles
+     - Time
+   * - ``abort_done`` rises after ``abort_req`` rises
+     - 6,650
+     - 73.9 us
+   * - ``abort_done`` falls after ``abort_req`` falls
+     - 4
+     - 
+   * - Every FIFO side shows the flush after it is raised
+     - 8
+     - 
+   * - Every side finishes the flush after the later of its release and
+       ``phy_ready`` (it covers the clock monitor's 16 edges before rx75
+       leaves reset)
+     - 640
+     - 7.1 us
+   * - The transport queues the signature after the request
+     - 16
+     - 
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Proved bound
+     - Cycles
+     - Time
+   * - Detection to a finished engine abort that covers it
+     - 6,657
+     - 74.0 us
+   * - Later of detection and PHY ready to the signature queued
+     - 670
+     - 7.4 us
+
+Detection adds three cycles of synchronizer and edge flop. The signature's SOF
+then needs the link to leave L_IDLE (a few dwords), the host's SYNC and its
+R_RDY, which is the specification's assumption on the host.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Domain
+     - Effect when it resets alone
+   * - core90
+     - The transport, command queue, firmware buffer, out-of-band sequence and
+       recovery sequencer restart, and the epoch returns to 0. The receive,
+       transmit and report FIFOs flush. The link ends a FIS it was sending
+       with SYNC, and the receive front end ends one it was receiving with an
+       error marker. The PHY is held in reset for 256 cycles, COMINIT follows,
+       and the signature goes out once the PHY is ready and SYNC is received.
+   * - tx75
+     - The link state machine restarts. The transmit, line state and report
+       FIFOs flush. Every FIS between the transmit FIFO and its report ends
+       with an error to its owner (``d2h_done`` with ``d2h_ok`` low, or the
+       aborted result), and the rest of an engine FIS being written is taken
+       and dropped. A FIS being received ends at the engine with ``h2d_good``
+       low. The sequencer aborts with cause 2 and sends the signature once
+       tx75 runs and the PHY is ready.
+   * - rx75
+     - The receive front end restarts. The receive and line state FIFOs
+       flush. A Data FIS being received ends at the engine with ``h2d_good``
+       low, and a Register FIS is dropped. The link ends the FIS with SYNC
+       escape. The clock monitor's ``rx_clock_lost`` then starts an abort with
+       cause 1.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Crossing
+     - From, to
+     - Mechanism
+   * - Received FIS dwords and end markers
+     - rx75, core90
+     - ``async_fifo`` 512 x 36, one EBR (``u_rx_fifo``)
+   * - FIS dwords to send
+     - core90, tx75
+     - ``async_fifo`` 512 x 36, one EBR (``u_tx_fifo``)
+   * - Received line state (primitive changes, EOF with verdict)
+     - rx75, tx75
+     - ``async_fifo`` 16 x 8 in LUT RAM (``u_line_fifo``). ALIGN and CONT
+       never enter it.
+   * - Report of each transmitted FIS
+     - tx75, core90
+     - ``async_fifo`` 8 x 4 in LUT RAM (``u_report_fifo``)
+   * - PHY ready, HOLD request, host FISes accepted
+     - pin, rx75, core90 to tx75
+     - ``cdc_sync`` (``u_levels_tx``)
+   * - PHY status pins, link up
+     - pins, tx75 to core90
+     - ``cdc_sync`` (``u_pins_core``)
+   * - ``rx_clock_lost``, ``rst_tx``, ``ctl_reset``
+     - ctl50, tx75 to core90
+     - ``cdc_sync`` reset to one, so a clock already stopped at reset is not
+       a new detection (``u_causes_core``)
+   * - Flush state of the five far FIFO sides
+     - rx75, tx75 to core90
+     - ``cdc_sync`` reset to one (``u_flush_core``)
+   * - Flush request
+     - core90 to rx75, tx75
+     - The FIFOs' own ``reset_bridge`` stages, asserted at once
+
+The entries of the four FIFOs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - FIFO
+     - Entry
+   * - Receive, 36 bits
+     - [31:0] dword, [32] first dword of a FIS, [33] end marker, [34] verdict
+       good (marker only), [35] first dword of a Register FIS. A marker
+       carries [7:0] FIS type, [8] bad CRC and [9] other fault in its dword.
+   * - Transmit, 36 bits
+     - [31:0] dword, [32] first dword, [33] last dword, [34] signature (first
+       dword only)
+   * - Line state, 8 bits
+     - [4:0] line state (``rx_line_t``), [5] verdict, with EOF only
+   * - Report, 4 bits
+     - [3:2] kind (0 end of a FIS, 1 SOF of the signature, 2 R_ERR before a
+       retry), [1:0] result (0 R_OK, 1 R_ERR, 2 aborted, 3 DMAT)
+
+Pad registers
+-------------
+
+The 18 received and 17 transmitted word registers are flip-flops with the
+``syn_useioff`` attribute. Yosys keeps the attribute on the TRELLIS_FF, and
+nextpnr-ecp5 0.11 packs such a flop into the pad's IOLOGIC (mode IREG or
+OREG) when it alone samples or drives the pin. nextpnr has no IFS1P3DX or
+OFS1P3DX cell of its own. ``phy_tx_k[1]`` is a constant zero with no register.
+``tests/unit/sata_link/dev/iologic.sh`` packs the unit with the board's PHY
+pins and fails unless all 35 registers are in the IOLOGIC. Out of context the
+attribute is removed, because there are no pins.
+
+Resources and timing
+--------------------
+
+The unit was placed and routed out of context with tx75 and rx75 at 100 MHz
+and core90 at 120 MHz, a third above their clocks. The figures and the run
+are in ``runs/ooc/sata_link.md``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Seed 1
+     - Seed 2
+     - Budget or target
+   * - LUT4 (nextpnr total)
+     - 3,400
+     - 3,400
+     - 5,000
+   * - EBR (DP16KD)
+     - 4
+     - 4
+     - 4
+   * - tx75 Fmax
+     - 103.12 MHz
+     - 102.00 MHz
+     - 100 MHz
+   * - rx75 Fmax
+     - 103.43 MHz
+     - 109.03 MHz
+     - 100 MHz
+   * - core90 Fmax
+     - 122.55 MHz
+     - 124.27 MHz
+     - 120 MHz
+
+The tx75 and rx75 paths are mostly routing, so their small margin must be
+checked again in the floorplanned shell.
+
+Tests
+-----
+
+``tests/unit/sata_link/dev/run.sh`` is the development smoke testbench. A
+word-level host with its own link state machine runs on a recovered clock
+0.2 % faster than tx75. It checks the scrambler and CRC against the standard's
+examples, then the out-of-band sequence and signature, a command into the
+queue, a Data FIS each way with HOLD from both sides and CONT, a bad CRC, a
+firmware FIS answered R_ERR twice, an X_RDY collision, register errors, an
+rx75 reset and a tx75 reset in mid-FIS, a COMRESET in the middle of a Data
+FIS, the end of a ctl50 reset and a core90 reset. It prints each step and
+ends with PASS or FAIL. ``lint.sh`` runs Verilator's lint on the unit, and
+``iologic.sh`` checks the pad registers. ``run.sh`` and ``iologic.sh`` take
+``RTL=<directory>`` to run on a changed copy of the RTL. A copy whose transport
+passes every Data FIS to the engine as good fails the bad-CRC step, and a copy
+without ``syn_useioff`` on the transmit word fails ``iologic.sh``.
+
+The smoke testbench does not cover power management requests, DMAT, a FIS
+longer than its type allows, a full command queue or a receive FIFO that
+overflows because the host ignores HOLD. The unit's official testbench is
+written separately from this page.
