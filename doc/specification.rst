@@ -23,8 +23,10 @@ This document is the reference for the chip team. The behaviour at the ports
 and registers, including the outcome of each collision, is in
 ``doc/interface.rst``. The Murphi models of the link protocol and the cache
 pipeline are described in ``doc/protocol_models.rst``. Each RTL owner keeps a
-unit page under ``doc/units/``. The findings of the design review and their
-fixes are in ``doc/design_review.rst``.
+unit page under ``doc/units/`` (``sata_link.rst``, ``rs_decoder.rst`` and
+``ctl_subsystem.rst`` so far), and the firmware is described in
+``doc/firmware.rst``. The findings of the design review and their fixes are in
+``doc/design_review.rst``.
 
 
 Units
@@ -494,7 +496,9 @@ and the map live in sdram125 and survive a reset of any other domain.
        running. The recovery sequencer
        treats the end of the reset as an abort (cause 3) so that no tag outlives
        the firmware that owned it. A ctl50 reset that ends before the first
-       signature is ignored, because no tag can be open.
+       signature is ignored, because no tag can be open. Firmware rebuilds its
+       view of the cache with READ_STATE, which carries no LBA, so dirty frames
+       it has no record of are not written back. This is open.
    * - core90
      - Power-up and PLL_A lock loss, with ctl50. The testbench can force it
        alone.
