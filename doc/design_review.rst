@@ -7,8 +7,8 @@ through it: rates, buffer depths, clock crossings, resources and pins. Each row
 below is a fault shown by a failing case, with the fix taken and the test or
 run that covers it. Rows DR-1 to DR-10 come from the first reading. Rows R2-1
 to R2-5 come from a second reading, and their fixes are the decisions D1 to D5
-of ``doc/specification.rst``. Row R3-1 comes from checking the recovery bound
-against the landed engine and cache front end.
+of ``doc/specification.rst``. Rows R3-1 and R3-2 come from checking the
+recovery bound and the reset rules against the landed units.
 
 These figures were recomputed and close: the LUT and EBR sums, the pins per
 bank, the PCLK and PLL input pins, both PLLs' VCO and phase detector ranges,
@@ -219,3 +219,16 @@ per sector, and the HOLD threshold of the receive FIFO.
      - Not yet fixed in the cache. The sequencer proof assumes the engine's
        abort ends within 73.9 us, which this rule provides. The top-level
        test is not yet written.
+   * - R3-2
+     - Acknowledged writes can be lost after a ctl50 reset. The cache keeps its
+       dirty frames, but firmware restarts without its record of them, and
+       READ_STATE answers only the state and reader count. Firmware cannot
+       learn their LBAs, so it never writes them back, and FLUSH CACHE EXT
+       fails while they remain.
+     - high
+     - READ_STATE (or a new command) must answer the LBA of the frame's side
+       record, so that firmware can rebuild its list of dirty frames. Not
+       chosen yet.
+     - Top-level test of a ctl50 reset with dirty frames, then FLUSH CACHE EXT
+       and a media read-back of each LBA.
+     - Not yet fixed, test not yet written.
