@@ -220,7 +220,8 @@ per sector, and the HOLD threshold of the receive FIFO.
        abort ends within 73.9 us, which this rule provides. The top-level
        test is not yet written.
    * - R3-2
-     - Acknowledged writes can be lost after a ctl50 reset. The cache keeps its
+     - Acknowledged writes can be lost after a ctl50 reset, alone or with
+       core90 on a PLL_A lock loss. The cache keeps its
        dirty frames, but firmware restarts without its record of them, and
        READ_STATE answers only the state and reader count. Firmware cannot
        learn their LBAs, so it never writes them back, and FLUSH CACHE EXT
