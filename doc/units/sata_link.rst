@@ -479,7 +479,7 @@ No port accepts a transfer while the logic behind it is in reset.
        error marker. The PHY is held in reset for 256 cycles, COMINIT follows,
        and the signature goes out once the PHY is ready and SYNC is received.
    * - tx75
-     - The link state machine restarts. The transmit, line state and report
+     - The pads drive zero, and the link state machine restarts with ALIGN. The transmit, line state and report
        FIFOs flush. Every FIS between the transmit FIFO and its report ends
        with an error to its owner (``d2h_done`` with ``d2h_ok`` low, or the
        aborted result), and the rest of an engine FIS being written is taken

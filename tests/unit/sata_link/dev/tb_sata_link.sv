@@ -135,7 +135,9 @@ module tb_sata_link;
 
   task automatic device_dword(input logic [31:0] value, input logic is_primitive);
     dev_line_t code;
-    if (!(is_primitive && value == PRIM_ALIGN) && phy_ready) begin
+    // a gap across a tx75 reset does not count, the transmitter was down
+    if (rst_tx) dev_align_gap = 0;
+    else if (!(is_primitive && value == PRIM_ALIGN) && phy_ready) begin
       dev_align_gap++;
       if (dev_align_gap > dev_max_gap) dev_max_gap = dev_align_gap;
     end
@@ -623,6 +625,11 @@ module tb_sata_link;
     foreach (reg_fis[i]) fis.push_back(reg_fis[i]);
     host_queue.push_back(fis);
     host_bad_crc.push_back(1'b0);
+    wait (host_state == H_WTRM);
+    t_detect = $time;
+    wait (dut.u_transport.command_added);
+    $display("  entry complete %0.1f core90 cycles after the EOF left the host", real'($time - t_detect) / 11.111);
+    check(real'($time - t_detect) <= 20 * 11.111, "entry within 20 cycles of EOF");
     wait_host_results(1, 20000);
     check(host_result == "ok", "command answered R_OK");
     #500;
