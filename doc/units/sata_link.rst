@@ -166,9 +166,10 @@ of 6 words. Every refused FIS raises the FIS-refused event.
      - FIS dwords 0 to 4 as received
 
 The queue holds 512 words. A Register FIS waits in the receive FIFO while fewer
-than 12 words are free, so at least 83 entries fit. An entry becomes visible in COMMAND_LEVEL in
-the cycle after its end marker leaves the receive FIFO. The empty word is
-0000_0000h.
+than 12 words are free, so at least 83 entries fit. An entry becomes visible
+in COMMAND_LEVEL in the cycle after its end marker leaves the receive FIFO,
+which the smoke testbench measures as 13 core90 cycles after the host's EOF.
+The empty word is 0000_0000h.
 
 Transmitted FISes
 ~~~~~~~~~~~~~~~~~
