@@ -200,6 +200,7 @@ module tb_media;
   frame_state_t frame_states [int];
   cache_cmd_t   cache_queue [$];
   int           cache_ops [cache_op_t];
+  int           slow_frame = -1;
 
   function automatic logic [63:0] frame_word(input int frame, input int word);
     return frame_mem.exists(longint'(frame) * WORDS + word) ? frame_mem[longint'(frame) * WORDS + word] : '0;
@@ -229,7 +230,7 @@ module tb_media;
         CACHE_STAGE: begin
           if (prior inside {FRAME_VALID, FRAME_DIRTY, FRAME_WRITING, FRAME_RETIRED}) begin
             if (!slot_owned[command.slot]) fail("STAGE into a slot the sequencer does not hold");
-            repeat (600) @(negedge clk_core);
+            repeat ((frame == slow_frame) ? 12600 : 600) @(negedge clk_core);
             for (int w = 0; w < WORDS; w++) slot_mem[command.slot][w] = frame_word(frame, w);
             ok = 1'b1;
           end
@@ -290,6 +291,10 @@ module tb_media;
   // trace of the sequencer's traffic with +trace
   bit trace = 1'b0;
   initial trace = $test$plusargs("trace");
+  always @(negedge clk_nrz) if (trace) begin
+    if (u_formatter.enc_page_release) $display("%t formatter releases page %0d (%s)", $time, u_formatter.page_source, u_formatter.state.name());
+    if (u_formatter.page_check == 2'd1 && u_formatter.check_timer == 2'd2) $display("%t formatter reads page source %0d, expects %0d", $time, enc_rd_data, u_formatter.expect_source);
+  end
   always @(negedge clk_core) if (trace) begin
     if (fmt_cmd_valid && fmt_cmd_ready) $display("%t fmt cmd %s %h", $time, fmt_cmd.op.name(), fmt_cmd.lba);
     if (fmt_sts_valid && fmt_sts_ready) $display("%t fmt sts %s %s %h", $time, fmt_sts.op.name(), fmt_sts.status.name(), fmt_sts.lba);
@@ -656,6 +661,79 @@ module tb_media;
     check_event(events[0], 134, FORMAT_ABORTED, 0, 1'b0);
     if (frame_states[434] != FRAME_ERROR) fail("withdrawn fill not failed");
     u_decoder.hold_dest = 1'b0;
+    events.delete();
+
+    // a page that misses its pulse must never reach the media later
+    // Hold the pulses until the WRITE is at the formatter, then fire one at
+    // once, so the page is still being finished at its pulse.
+    $display("media: late encoder page");
+    base = 64'h0000_0000_8000_0000;
+    set_position(base);
+    u_channel.pulses_on = 1'b0;
+    make_write_frame(150, base);
+    make_write_frame(151, base + 5);
+    post_job(MEDIA_WRITE, 150, base, 150, epoch);
+    post_job(MEDIA_WRITE, 151, base + 5, 151, epoch);
+    while (!(fmt_cmd_valid && fmt_cmd_ready && fmt_cmd.op == MEDIA_WRITE && fmt_cmd.lba == base))
+      @(negedge clk_core);
+    repeat (50) @(negedge clk_nrz);
+    u_channel.counter = u_channel.PERIOD - 1;
+    u_channel.pulses_on = 1'b1;
+    wait_events(2, 800);
+    check_event(events[0], 150, FORMAT_NOT_READY, 0, 1'b0);
+    check_event(events[1], 151, FORMAT_OK, 0, 1'b0);
+    if (frame_states[150] != FRAME_DIRTY) fail("frame of the late write not dirty");
+    if (u_channel.platter.exists(base)) fail("the late page was written after all");
+    begin
+      byte unsigned media [$];
+      expected_media(151, media);
+      if (!u_channel.platter.exists(base + 5) || u_channel.platter[base + 5] != media)
+        fail("the write after a late page carries the wrong data");
+    end
+    events.delete();
+
+    // firmware may already have started the write-back
+    $display("media: write-back started by firmware");
+    base = u_channel.head_lba;
+    make_write_frame(152, base + 3);
+    frame_states[152] = FRAME_WRITING;
+    post_job(MEDIA_WRITE, 152, base + 3, 152, epoch);
+    wait_events(1, 400);
+    check_event(events[0], 152, FORMAT_OK, 0, 1'b0);
+    if (frame_states[152] != FRAME_VALID) fail("frame not valid after a write-back firmware started");
+    events.delete();
+
+    // a core90 reset alone in the middle of streamed reads
+    $display("media: core90 reset during reads");
+    set_position(base + 1);
+    for (int k = 0; k < 4; k++) begin
+      frame_states[440 + k] = FRAME_FILL_MEDIA;
+      post_job(MEDIA_READ, 140 + k, base + 3 + k, 440 + k, epoch);
+    end
+    wait (read_gate);
+    repeat (3000) @(negedge clk_nrz);
+    rst_core = 1'b1;
+    repeat (3) @(negedge clk_core);
+    if (fmt_cmd_valid || cache_cmd_valid || buf_alloc_req || event_valid || enc_src_valid
+        || dec_dest_valid || dec_done_ready || fmt_sts_ready || reg_ack || fmt_cmd_ready)
+      fail("a port is active while core90 is in reset");
+    repeat (20) @(negedge clk_nrz);
+    if (read_gate) fail("read gate still high during a core90 reset");
+    for (int k = 0; k < SLOTS; k++) slot_owned[k] = 1'b0;
+    slots_held = 0;
+    cache_queue.delete();
+    @(negedge clk_core);
+    rst_core = 1'b0;
+    reg_read(REG_JOB_SPACE, value);
+    if (value != 32'd48) fail($sformatf("JOB_SPACE %0d in the first access after reset", value));
+    repeat (2000) @(negedge clk_core);
+    events.delete();
+    base = 64'h0000_0000_9000_0000;
+    frame_states[445] = FRAME_FILL_MEDIA;
+    set_position(base + 1);
+    post_job(MEDIA_READ, 145, base + 3, 445, epoch);
+    wait_events(1, 400);
+    check_event(events[0], 145, FORMAT_NO_SYNC, 0, 1'b0);
     events.delete();
 
     reg_read(REG_MEDIA_STATUS, value);
