@@ -376,6 +376,7 @@ module sata_transport
   logic [8:0]  firmware_ram_address;
   logic [31:0] firmware_ram_data;
   logic        firmware_sent;
+  logic [8:0]  firmware_last;
 
   always_ff @(posedge clk) begin
     if (firmware_ram_write) firmware_ram[firmware_ram_address] <= firmware_ram_data;
@@ -418,7 +419,7 @@ module sata_transport
       end
       TX_FIRMWARE: begin
         tx_valid = firmware_primed;
-        tx_data = {2'b00, {1'b0, firmware_index} == firmware_count - 1'b1, firmware_index == 9'd0,
+        tx_data = {2'b00, firmware_index == firmware_last, firmware_index == 9'd0,
                    firmware_dword};
       end
       TX_ENGINE: begin
@@ -435,6 +436,7 @@ module sata_transport
       signature_index <= '0;
       engine_first <= 1'b0;
       firmware_index <= '0;
+      firmware_last <= '0;
       firmware_primed <= 1'b0;
       firmware_sent <= 1'b0;
       signature_queued <= 1'b0;
@@ -448,6 +450,7 @@ module sata_transport
       case (tx_state)
         TX_IDLE: begin
           firmware_index <= '0;
+          firmware_last <= 9'(firmware_count - 1'b1);
           firmware_primed <= 1'b0;
           signature_index <= '0;
           engine_first <= 1'b1;
@@ -478,7 +481,7 @@ module sata_transport
           end else if (firmware_primed && tx_ready) begin
             firmware_primed <= 1'b0;
             firmware_index <= firmware_index + 1'b1;
-            if ({1'b0, firmware_index} == firmware_count - 1'b1) begin
+            if (firmware_index == firmware_last) begin
               tx_state <= TX_IDLE;
               owner_push <= 1'b1;
               owner_push_value <= OWNER_FIRMWARE;
