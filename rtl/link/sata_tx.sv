@@ -484,7 +484,8 @@ module sata_tx
           cont_sent <= 1'b0;
         end else begin
           state <= d_state;
-          if (d_line_take) rx_line <= d_line;
+          if (line_flushing) rx_line <= RX_NONE;
+          else if (d_line_take) rx_line <= d_line;
 
           // link up once SYNC is seen with the PHY ready
           if (!phy_ready || line_flushing) sync_seen <= 1'b0;
