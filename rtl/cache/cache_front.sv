@@ -288,14 +288,12 @@ module cache_front
   assign {reply_status, reply_dropped, reply_fault, reply_ok, reply_pins, reply_state,
           reply_frame, reply_free, reply_dirty} = response_data;
 
-  // event queue
-  logic [3:0][31:0] event_queue;
-  logic [2:0]       event_count;
-  logic             event_push;
-  logic [31:0]      event_new;
-  logic             event_room;
+  // one event register keeps the events of this source in order
+  logic        event_push;
+  logic [31:0] event_new;
+  logic        event_room;
 
-  assign event_room = event_count < 3'd4;
+  assign event_room = !event_valid || event_ready;
 
   // firmware response queue
   (* ram_style = "distributed" *) logic [31:0] answer_memory [16];
@@ -341,7 +339,8 @@ module cache_front
         response_pop = 1'b1;
       end else if (pending_count != 0 && head.local_reply) begin
         deliver = 1'b1;
-      end else if (pending_count != 0 && response_valid && event_room &&
+      end else if (pending_count != 0 && response_valid &&
+                   (event_room || !(reply_dropped || reply_fault)) &&
                    (!reply_ok || head.op != CACHE_STAGE || stage_words == 10'(LAST_WORD + 1))) begin
         deliver = 1'b1;
         deliver_ok = reply_ok;
@@ -359,14 +358,15 @@ module cache_front
       end
     end
 
-    // free-low and cache-lost take the queue when no answer does
-    if (!event_push && lost_event) begin
+    // free-low and cache-lost take the register when no answer does
+    if (!event_push && lost_event && event_room) begin
       event_push = 1'b1;
-      lost_taken = event_room;
+      lost_taken = 1'b1;
       event_new = {4'(EVENT_CACHE), EVENT_CACHE_LOST, 24'd0};
-    end else if (!event_push && counts_known && frames_free < free_low && !free_was_low) begin
+    end else if (!event_push && counts_known && frames_free < free_low && !free_was_low &&
+                 event_room) begin
       event_push = 1'b1;
-      low_taken = event_room;
+      low_taken = 1'b1;
       event_new = {4'(EVENT_CACHE), EVENT_FREE_LOW, 9'd0, frames_free};
     end
   end
@@ -435,21 +435,15 @@ module cache_front
   // ---------------------------------------------------------------------
   // event port
 
-  assign event_valid = event_count != 0;
-  assign event_data = event_queue[0];
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      event_count <= '0;
-    end else begin
-      if (event_valid && event_ready) begin
-        for (int i = 0; i < 3; i++) event_queue[i] <= event_queue[i + 1];
-      end
-      if (event_push && event_room) begin
-        if (event_valid && event_ready) event_queue[event_count - 3'd1] <= event_new;
-        else event_queue[event_count] <= event_new;
-      end
-      event_count <= event_count + 3'(event_push && event_room) - 3'(event_valid && event_ready);
+      event_valid <= 1'b0;
+      event_data <= '0;
+    end else if (event_push) begin
+      event_valid <= 1'b1;
+      event_data <= event_new;
+    end else if (event_ready) begin
+      event_valid <= 1'b0;
     end
   end
 

@@ -140,31 +140,40 @@ module cache_pipe
   logic                  written_1;
   logic [FRAME_BITS-1:0] written_frame_1;
   entry_t                written_value_1;
-  logic                  written_2;
-  logic [FRAME_BITS-1:0] written_frame_2;
   entry_t                written_value_2;
   entry_t                read_value;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       written_1 <= 1'b0;
-      written_2 <= 1'b0;
     end else begin
       written_1 <= table_write;
-      written_2 <= written_1;
     end
   end
 
   always_ff @(posedge clk) begin
     written_frame_1 <= table_write_frame;
     written_value_1 <= table_write_value;
-    written_frame_2 <= written_frame_1;
     written_value_2 <= written_value_1;
   end
 
+  // compare one cycle early so that the bypass is a plain select
+  logic bypass_1;
+  logic bypass_2;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bypass_1 <= 1'b0;
+      bypass_2 <= 1'b0;
+    end else begin
+      bypass_1 <= table_write && table_write_frame == read_frame_1;
+      bypass_2 <= written_1 && written_frame_1 == read_frame_1;
+    end
+  end
+
   always_comb begin
-    if (written_1 && written_frame_1 == read_frame_2) read_value = written_value_1;
-    else if (written_2 && written_frame_2 == read_frame_2) read_value = written_value_2;
+    if (bypass_1) read_value = written_value_1;
+    else if (bypass_2) read_value = written_value_2;
     else read_value = table_read_data;
   end
 
@@ -175,70 +184,73 @@ module cache_pipe
   logic [14:0] frames_dirty;
   frame_state_t count_old;
   logic        count_update;
+  logic [1:0]  free_change;
+  logic [1:0]  dirty_change;
+  logic        count_clear;
 
+  // count one cycle after the write, as +1, -1 or nothing
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      free_change <= '0;
+      dirty_change <= '0;
+      count_clear <= 1'b0;
       frames_free <= '0;
       frames_dirty <= '0;
-    end else if (!count_update) begin
-      frames_free <= 15'(SECTOR_FRAMES);
-      frames_dirty <= '0;
-    end else if (table_write) begin
-      frames_free <= frames_free + 15'(table_write_value.state == FRAME_FREE)
-                                 - 15'(count_old == FRAME_FREE);
-      frames_dirty <= frames_dirty + 15'(table_write_value.state == FRAME_DIRTY)
-                                   - 15'(count_old == FRAME_DIRTY);
+    end else begin
+      count_clear <= !count_update;
+      free_change <= '0;
+      dirty_change <= '0;
+      if (table_write && count_update) begin
+        free_change <= {table_write_value.state == FRAME_FREE, count_old == FRAME_FREE};
+        dirty_change <= {table_write_value.state == FRAME_DIRTY, count_old == FRAME_DIRTY};
+      end
+      if (count_clear) begin
+        frames_free <= 15'(SECTOR_FRAMES);
+        frames_dirty <= '0;
+      end else begin
+        if (free_change == 2'b10) frames_free <= frames_free + 15'd1;
+        if (free_change == 2'b01) frames_free <= frames_free - 15'd1;
+        if (dirty_change == 2'b10) frames_dirty <= frames_dirty + 15'd1;
+        if (dirty_change == 2'b01) frames_dirty <= frames_dirty - 15'd1;
+      end
     end
   end
 
   // ---------------------------------------------------------------------
   // free frame finder, reads port B when the pipeline does not
 
-  logic [3:0][FRAME_BITS-1:0] free_queue;
-  logic [2:0]                 free_count;
-  logic                       free_take;
-  logic                       scan_enable;
-  logic                       scan_check_1;
-  logic                       scan_check_2;
-  logic [FRAME_BITS-1:0]      scan_checked;
-  logic                       scan_found;
-  logic                       scan_repeat;
+  logic                  free_ready;
+  logic [FRAME_BITS-1:0] free_frame;
+  logic                  free_take;
+  logic                  scan_enable;
+  logic                  scan_check_1;
+  logic                  scan_check_2;
+  logic                  scan_found;
 
-  // at most two reads in flight, so the queue of four never overflows
-  assign scan_read = scan_enable && !table_read && free_count < 3'd2;
-
-  always_comb begin
-    scan_repeat = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      if (3'(i) < free_count && free_queue[i] == read_frame_2) scan_repeat = 1'b1;
-    end
-    scan_found = scan_check_2 && table_read_data.state == FRAME_FREE && !scan_repeat;
-    scan_checked = read_frame_2;
-  end
-
-  always_ff @(posedge clk) begin
-    if (free_take) begin
-      for (int i = 0; i < 3; i++) free_queue[i] <= free_queue[i + 1];
-    end
-    if (scan_found && free_take) free_queue[free_count - 3'd1] <= scan_checked;
-    else if (scan_found) free_queue[free_count] <= scan_checked;
-  end
+  // A frame found here can be taken by the pipeline before it is used, so
+  // the allocator reads its state again before it takes it.
+  assign scan_read = scan_enable && !table_read && !free_ready && !scan_check_1 && !scan_check_2;
+  assign scan_found = scan_check_2 && table_read_data.state == FRAME_FREE;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       scan_frame <= '0;
       scan_check_1 <= 1'b0;
       scan_check_2 <= 1'b0;
-      free_count <= '0;
+      free_ready <= 1'b0;
+      free_frame <= '0;
     end else begin
       scan_check_1 <= scan_read;
       scan_check_2 <= scan_check_1;
       if (scan_read) begin
         scan_frame <= (scan_frame == FRAME_BITS'(SECTOR_FRAMES - 1)) ? '0 : scan_frame + 1'b1;
       end
-
-      if (scan_found && !free_take) free_count <= free_count + 3'd1;
-      else if (free_take && !scan_found) free_count <= free_count - 3'd1;
+      if (free_take) begin
+        free_ready <= 1'b0;
+      end else if (scan_found) begin
+        free_ready <= 1'b1;
+        free_frame <= read_frame_2;
+      end
     end
   end
 
@@ -258,6 +270,12 @@ module cache_pipe
   logic                  fast_issue;
   logic                  fast_read;
   logic                  fast_exec;
+  logic                  walk_active;
+  logic                  walk_clear;
+  logic [FRAME_BITS-1:0] walk_frame;
+  logic                  walk_issue;
+  logic                  walk_read;
+  logic                  walk_exec;
   cache_op_t             fast_read_op;
   cache_op_t             fast_exec_op;
   logic [FRAME_BITS-1:0] fast_exec_frame;
@@ -271,14 +289,19 @@ module cache_pipe
   assign pipe_empty = !fast_read && !fast_exec;
   assign fast_issue = fsm_idle && cmd_valid && fast_op(head_op) && response_room && !core_down;
   assign fsm_take = fsm_idle && cmd_valid && !fast_op(head_op) && pipe_empty && !core_down;
+  assign walk_issue = walk_active;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       fast_read <= 1'b0;
       fast_exec <= 1'b0;
+      walk_read <= 1'b0;
+      walk_exec <= 1'b0;
     end else begin
-      fast_read <= fast_issue;
+      fast_read <= fast_issue || walk_issue;
       fast_exec <= fast_read;
+      walk_read <= walk_issue;
+      walk_exec <= walk_read;
     end
   end
 
@@ -331,6 +354,20 @@ module cache_pipe
       fast_new = read_value;
     end
     fast_changes = fast_ok && (fast_new != read_value);
+
+    // the table walks: clear everything, or end what a core90 reset cut
+    if (walk_exec) begin
+      fast_changes = 1'b1;
+      fast_new = '{pins: '0, state: FRAME_FREE};
+      if (!walk_clear) begin
+        case (read_value.state)
+          FRAME_FILL_MEDIA: fast_new.state = FRAME_ERROR;
+          FRAME_WRITING: fast_new.state = FRAME_DIRTY;
+          FRAME_VALID, FRAME_DIRTY, FRAME_ERROR: fast_new.state = read_value.state;
+          default: ;
+        endcase
+      end
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -361,6 +398,7 @@ module cache_pipe
 
   assign scanned = map_entry_t'(group_memory[scan_position[2:0]]);
 
+
   // pending changes of one op
   logic                  change_frame;
   entry_t                change_frame_value;
@@ -368,7 +406,16 @@ module cache_pipe
   entry_t                change_other_value;
   logic                  change_entry;
   logic [14:0]           entry_position;
+  logic                  entry_clear;
+  logic                  entry_move;
   map_entry_t            entry_value;
+
+  // the entry to write: empty, the scanned entry moving back, or the command's
+  always_comb begin
+    if (entry_clear) entry_value = '0;
+    else if (entry_move) entry_value = scanned;
+    else entry_value = '{valid: 1'b1, reserved: 1'b0, frame: op_frame, lba: op_lba};
+  end
   logic                  remove_entry;
 
   // response fields
@@ -403,9 +450,8 @@ module cache_pipe
 
   typedef enum logic [4:0] {
     P_POWER_UP,
-    P_CLEAR_TABLE,
+    P_WALK,
     P_CLEAR_MAP,
-    P_CLEAR_WAIT,
     P_IDLE,
     P_FRAME_WAIT,
     P_FRAME,
@@ -415,6 +461,7 @@ module cache_pipe
     P_GROUP_WAIT,
     P_SHIFT_HOME,
     P_SHIFT,
+    P_SHIFT_NEXT,
     P_LOOKED,
     P_OTHER_WAIT,
     P_OTHER,
@@ -427,20 +474,21 @@ module cache_pipe
     P_MOVE,
     P_MOVE_WAIT,
     P_DRAIN,
-    P_RESPOND,
-    P_SWEEP_READ,
-    P_SWEEP_WAIT,
-    P_SWEEP_WRITE
+    P_RESPOND
   } pipe_state_t;
 
   pipe_state_t           state;
   pipe_state_t           after_group;
   pipe_state_t           after_entry;
-  logic [FRAME_BITS-1:0] sweep_frame;
   logic                  sweep_pending;
   logic [6:0]            clear_row;
 
   assign fsm_idle = state == P_IDLE && !sweep_pending;
+
+  // one hash, of the command's LBA or of the entry being moved
+  logic [14:0] home;
+
+  assign home = map_home(state == P_HOME ? op_lba : scanned.lba);
 
   // ---------------------------------------------------------------------
   // table port use by state
@@ -454,9 +502,9 @@ module cache_pipe
     count_update = 1'b1;
     count_old = frame_value.state;
 
-    if (fast_issue) begin
+    if (fast_issue || walk_issue) begin
       table_read = 1'b1;
-      table_read_frame = head_frame;
+      table_read_frame = walk_issue ? walk_frame : head_frame;
     end
 
     if (fast_exec && fast_changes) begin
@@ -464,15 +512,10 @@ module cache_pipe
       table_write_frame = fast_exec_frame;
       table_write_value = fast_new;
       count_old = read_value.state;
+      count_update = !(walk_exec && walk_clear);
     end
 
     case (state)
-      P_CLEAR_TABLE: begin
-        table_write = 1'b1;
-        table_write_frame = sweep_frame;
-        table_write_value = '{pins: '0, state: FRAME_FREE};
-        count_update = 1'b0;
-      end
       P_IDLE: begin
         if (fsm_take) begin
           table_read = 1'b1;
@@ -484,8 +527,8 @@ module cache_pipe
         table_read_frame = found_frame;
       end
       P_ALLOC: begin
-        table_read = free_count != 0;
-        table_read_frame = free_queue[0];
+        table_read = free_ready;
+        table_read_frame = free_frame;
       end
       P_APPLY_FRAME: begin
         table_write = change_frame;
@@ -499,30 +542,12 @@ module cache_pipe
         table_write_value = change_other_value;
         count_old = other_state;
       end
-      P_SWEEP_READ: begin
-        table_read = 1'b1;
-        table_read_frame = sweep_frame;
-      end
-      P_SWEEP_WRITE: begin
-        table_write = 1'b1;
-        table_write_frame = sweep_frame;
-        count_old = read_value.state;
-        table_write_value = read_value;
-        table_write_value.pins = '0;
-        case (read_value.state)
-          FRAME_FILL_HOST: table_write_value.state = FRAME_FREE;
-          FRAME_FILL_MEDIA: table_write_value.state = FRAME_ERROR;
-          FRAME_WRITING: table_write_value.state = FRAME_DIRTY;
-          FRAME_RETIRED: table_write_value.state = FRAME_FREE;
-          default: ;
-        endcase
-      end
       default: ;
     endcase
   end
 
-  assign free_take = state == P_ALLOC && free_count != 0;
-  assign scan_enable = state != P_POWER_UP && state != P_CLEAR_TABLE;
+  assign free_take = state == P_ALLOC && free_ready;
+  assign scan_enable = state != P_POWER_UP && !(walk_active && walk_clear);
 
   // ---------------------------------------------------------------------
   // SDRAM addresses
@@ -662,7 +687,9 @@ module cache_pipe
       state <= P_POWER_UP;
       after_group <= P_SCAN;
       after_entry <= P_RESPOND;
-      sweep_frame <= '0;
+      walk_active <= 1'b0;
+      walk_clear <= 1'b0;
+      walk_frame <= '0;
       sweep_pending <= 1'b0;
       clear_row <= '0;
       op <= CACHE_NOP;
@@ -689,7 +716,8 @@ module cache_pipe
       change_other_value <= '0;
       change_entry <= 1'b0;
       entry_position <= '0;
-      entry_value <= '0;
+      entry_clear <= 1'b0;
+      entry_move <= 1'b0;
       remove_entry <= 1'b0;
       reply_ok <= 1'b0;
       reply_frame <= '0;
@@ -702,8 +730,8 @@ module cache_pipe
       drain_count <= '0;
       cancelled <= 1'b0;
     end else begin
-      if (core_down && state != P_POWER_UP && state != P_CLEAR_TABLE &&
-          state != P_CLEAR_MAP && state != P_CLEAR_WAIT) begin
+      if (core_down && state != P_POWER_UP && !walk_clear &&
+          state != P_CLEAR_MAP) begin
         sweep_pending <= 1'b1;
       end
       if (core_down) cancelled <= 1'b1;
@@ -712,18 +740,30 @@ module cache_pipe
         // rebuild an empty table and map after power-up
         P_POWER_UP: begin
           if (seq_ready) begin
-            sweep_frame <= '0;
-            state <= P_CLEAR_TABLE;
+            walk_active <= 1'b1;
+            walk_clear <= 1'b1;
+            walk_frame <= '0;
+            state <= P_WALK;
           end
         end
 
-        P_CLEAR_TABLE: begin
-          sweep_frame <= sweep_frame + 1'b1;
-          if (sweep_frame == '1) begin
-            clear_row <= '0;
-            move <= MOVE_CLEAR;
-            state <= P_MOVE;
-            after_entry <= P_CLEAR_MAP;
+        // walk the table through the fast path, then clear the map or report
+        P_WALK: begin
+          if (walk_active) begin
+            walk_frame <= walk_frame + 1'b1;
+            if (walk_frame == (walk_clear ? FRAME_BITS'(FRAMES - 1) : FRAME_BITS'(SECTOR_FRAMES - 1)))
+              walk_active <= 1'b0;
+          end else if (pipe_empty) begin
+            if (walk_clear) begin
+              walk_clear <= 1'b0;
+              clear_row <= '0;
+              move <= MOVE_CLEAR;
+              after_entry <= P_CLEAR_MAP;
+              state <= P_MOVE;
+            end else begin
+              reply_status <= 1'b1;
+              state <= P_RESPOND;
+            end
           end
         end
 
@@ -745,6 +785,8 @@ module cache_pipe
           change_frame <= 1'b0;
           change_other <= 1'b0;
           change_entry <= 1'b0;
+          entry_clear <= 1'b0;
+          entry_move <= 1'b0;
           remove_entry <= 1'b0;
           found <= 1'b0;
           map_fault <= 1'b0;
@@ -752,8 +794,9 @@ module cache_pipe
           cancelled <= core_down;
           if (sweep_pending && pipe_empty) begin
             sweep_pending <= 1'b0;
-            sweep_frame <= '0;
-            state <= P_SWEEP_READ;
+            walk_active <= 1'b1;
+            walk_frame <= '0;
+            state <= P_WALK;
           end else if (fsm_take) begin
             op <= head_op;
             op_flag <= head_flag;
@@ -812,7 +855,7 @@ module cache_pipe
 
         // map lookup from the home entry of the LBA
         P_HOME: begin
-          scan_position <= map_home(op_lba);
+          scan_position <= home;
           scan_steps <= '0;
           state <= P_SCAN;
         end
@@ -853,7 +896,7 @@ module cache_pipe
             after_group <= P_SHIFT_HOME;
             state <= P_GROUP;
           end else begin
-            scanned_home <= map_home(scanned.lba);
+            scanned_home <= home;
             state <= P_SHIFT;
           end
         end
@@ -862,7 +905,7 @@ module cache_pipe
           if (!scanned.valid) begin
             change_entry <= 1'b1;
             entry_position <= hole_position;
-            entry_value <= '0;
+            entry_clear <= 1'b1;
             after_entry <= P_RESPOND;
             move <= MOVE_ENTRY;
             state <= P_MOVE;
@@ -876,14 +919,20 @@ module cache_pipe
             state <= P_SHIFT_HOME;
           end else begin
             entry_position <= hole_position;
-            entry_value <= scanned;
-            hole_position <= scan_position;
-            scan_position <= scan_position + 15'd1;
-            scan_steps <= scan_steps + 9'd1;
-            after_entry <= P_SHIFT_HOME;
+            entry_move <= 1'b1;
+            after_entry <= P_SHIFT_NEXT;
             move <= MOVE_ENTRY;
             state <= P_MOVE;
           end
+        end
+
+        // the moved entry leaves a new hole behind it
+        P_SHIFT_NEXT: begin
+          entry_move <= 1'b0;
+          hole_position <= scan_position;
+          scan_position <= scan_position + 15'd1;
+          scan_steps <= scan_steps + 9'd1;
+          state <= P_SHIFT_HOME;
         end
 
         // act on the lookup
@@ -913,7 +962,6 @@ module cache_pipe
                 change_frame_value <= '{pins: frame_value.pins, state: FRAME_DIRTY};
                 change_entry <= 1'b1;
                 entry_position <= found ? found_position : insert_position;
-                entry_value <= '{valid: 1'b1, reserved: 1'b0, frame: op_frame, lba: op_lba};
                 reply_ok <= 1'b1;
                 reply_value <= '{pins: frame_value.pins, state: FRAME_DIRTY};
                 if (found) state <= P_OTHER_WAIT;
@@ -1006,8 +1054,8 @@ module cache_pipe
 
         // take a free frame, checking that it is still free
         P_ALLOC: begin
-          if (free_count != 0) begin
-            other_frame <= free_queue[0];
+          if (free_ready) begin
+            other_frame <= free_frame;
             state <= P_ALLOC_WAIT;
           end else if (frames_free == '0) begin
             reply_ok <= 1'b0;
@@ -1034,7 +1082,6 @@ module cache_pipe
               reply_value <= '{pins: PIN_BITS'(op_flag), state: FRAME_FILL_MEDIA};
               change_entry <= 1'b1;
               entry_position <= insert_position;
-              entry_value <= '{valid: 1'b1, reserved: 1'b0, frame: other_frame, lba: op_lba};
             end else begin
               change_frame_value <= '{pins: '0, state: FRAME_FILL_HOST};
               reply_value <= '{pins: '0, state: FRAME_FILL_HOST};
@@ -1115,21 +1162,6 @@ module cache_pipe
           end
         end
 
-        // after a core90 reset: end fills and write-backs, drop every pin
-        P_SWEEP_READ: state <= P_SWEEP_WAIT;
-
-        P_SWEEP_WAIT: state <= P_SWEEP_WRITE;
-
-        P_SWEEP_WRITE: begin
-          sweep_frame <= sweep_frame + 1'b1;
-          if (sweep_frame == FRAME_BITS'(SECTOR_FRAMES - 1)) begin
-            reply_status <= 1'b1;
-            state <= P_RESPOND;
-          end else begin
-            state <= P_SWEEP_READ;
-          end
-        end
-
         default: state <= P_IDLE;
       endcase
 
@@ -1143,7 +1175,7 @@ module cache_pipe
 
   logic fast_push;
 
-  assign fast_push = fast_exec;
+  assign fast_push = fast_exec && !walk_exec;
   assign rsp_push = fast_push || (state == P_RESPOND && !core_down && rsp_level < 5'(RSP_DEPTH));
 
   always_comb begin
