@@ -66,7 +66,7 @@ are visited.
      - FETCH, DECODE, OPERAND, EXECUTE, then 3 cycles in ``ctl_muldiv``
    * - DIV, DIVU, REM, REMU
      - 39
-     - EXECUTE, then 35 cycles in ``ctl_muldiv``
+     - FETCH, DECODE, OPERAND, EXECUTE, then 35 cycles in ``ctl_muldiv``
 
 A ctl50 register answers within 3 cycles of the request and a core90 register
 within about 8, so a bridge read costs the core about 13 cycles. The data
@@ -76,10 +76,10 @@ instruction reads its operands. The core therefore needs no bypass.
 
 The multiplier splits each 33-bit operand into a signed 17-bit high half and
 an unsigned 16-bit low half, so the four partial products fit four 18 x 18
-signed multipliers. Division by zero and the signed overflow give the results
-that RISC-V defines without a special case: the loop runs on magnitudes, a
-negative divisor is added instead of negated, and the quotient of a division by
-zero keeps its sign.
+signed multipliers. The divider runs on magnitudes and adds a negative divisor
+instead of negating it. Division by zero and the signed overflow then give the
+results RISC-V defines, provided the quotient of a division by zero is never
+negated, which is the one special case.
 
 Traps and CSRs
 --------------
@@ -455,7 +455,7 @@ The unit alone meets 67 MHz with margin. The figures and the command are in
      - Used
      - Budget
    * - LUTs (TRELLIS_COMB after packing)
-     - 3,319
+     - 3,379
      - 3,500
    * - EBRs
      - 16
@@ -464,7 +464,7 @@ The unit alone meets 67 MHz with margin. The figures and the command are in
      - 4
      - 4
    * - Fmax, ctl50
-     - 82.2 MHz (seed 1)
+     - 83.1 to 84.3 MHz (seeds 1 to 3)
      - 67 MHz
 
 

@@ -360,7 +360,10 @@ static void run_start(uint32_t actuator, struct actuator *unit)
             if (request->state != REQUEST_WAITING || request->sector != sector ||
                 request->cylinder != unit->cylinder || request->head != unit->head)
                 continue;
+            /* a superseded frame needs no write-back, and a write-through
+               tag waiting for it counts it as written */
             if (request->kind == KIND_WRITE && write_ready(request) != 0) {
+                if (request->tag != NO_TAG) queue_written(request->tag);
                 request_free(unit, request);
                 continue;
             }

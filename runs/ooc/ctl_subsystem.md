@@ -23,28 +23,28 @@ with read_slang and nextpnr-ecp5 0.11.1.
 
 | Seed | Fmax ctl50 | Target |
 |---|---|---|
-| 1 | 82.18 MHz | 67 MHz |
-| 2 | 82.73 MHz | 67 MHz |
-| 3 | 82.10 MHz | 67 MHz |
+| 1 | 83.13 MHz | 67 MHz |
+| 2 | 83.29 MHz | 67 MHz |
+| 3 | 84.31 MHz | 67 MHz |
 
 | Resource | Used | Budget |
 |---|---|---|
-| TRELLIS_COMB (LUTs after packing) | 3,319 | 3,500 |
-| LUT4 in synthesis | 2,637 | |
-| CCU2C | 256 | |
-| TRELLIS_FF | 1,268 | |
+| TRELLIS_COMB (LUTs after packing) | 3,379 | 3,500 |
+| LUT4 in synthesis | 2,661 | |
+| CCU2C | 272 | |
+| TRELLIS_FF | 1,298 | |
 | TRELLIS_DPR16X4 (register file) | 16 | |
 | DP16KD | 16 | 16 |
 | MULT18X18D | 4 | 4 |
 
 The critical path of seed 1 runs from the instruction register through the
-ALU and the result select into the register file's write register:
+target adder and the trap decision into `mtval`:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source u_core.instruction_TRELLIS_FF_Q_1.Q
-Info:                          Sink u_core.write_value_TRELLIS_FF_Q_4.DI
-Info:      setup  0.00  12.17 Source u_core.write_value_TRELLIS_FF_Q_4.DI
-Info: Max frequency for clock 'clk': 82.18 MHz (PASS at 67.00 MHz)
+Info:                          Sink u_core.mtval_TRELLIS_FF_Q_26.DI
+Info:      setup  0.00  12.03 Source u_core.mtval_TRELLIS_FF_Q_26.DI
+Info: Max frequency for clock 'clk': 83.13 MHz (PASS at 67.00 MHz)
 ```
 
 ## How it got there
@@ -69,7 +69,9 @@ core, which holds them. x0 reads zero from the LUT RAM's initial value instead
 of through a mask. The millisecond counter became a sticky tick. Last, the
 register file got a single read port, reading rs2 in an extra OPERAND state
 only for instructions that have one. That halved the LUT RAM and cost about 6 %
-of core cycles in the self-test program (17,863 to 19,002 cycles).
+of core cycles in the self-test program (17,863 to 19,002 cycles). The
+millisecond tick was later turned back into the 32-bit MILLISECONDS count that
+the specification lists, at a cost of 60 LUTs.
 
 | Step | LUTs | FFs | Fmax |
 |---|---|---|---|
@@ -78,6 +80,7 @@ of core cycles in the self-test program (17,863 to 19,002 cycles).
 | One trap site, shared cycle count, smaller divider, x0 by initial value | 3,434 | 1,297 | 82.93 MHz |
 | Millisecond tick, firmware image loaded | 3,474 | 1,267 | 83.49 MHz |
 | One register file read port | 3,319 | 1,268 | 82.18 MHz |
+| MILLISECONDS restored as the specification lists it | 3,379 | 1,298 | 83.13 MHz |
 
 ## Not checked
 
