@@ -417,6 +417,12 @@ Open items
 
 What was run: the smoke test boots this firmware on the subsystem with only
 the system region behind the bridge, and the IDENTIFY and log pages are
-checked on the host by ``tests/unit/ctl/dev/fw_host_test.c``. The host
-commands, the queued paths and the scheduler have not run against the link,
-engine, cache and media units.
+checked on the host by ``tests/unit/ctl/dev/fw_host_test.c``.
+``tests/unit/ctl/dev/fw_model_test.c`` compiles the firmware for the host
+(``HOST_TEST`` routes ``reg_read`` and ``reg_write`` to a model) and runs it
+against a register model of the link, engine, cache and media sequencer:
+IDENTIFY, SET FEATURES, a queued read that misses and one that hits, a queued
+write and its write-back, FLUSH CACHE EXT, a FUA write, an uncorrectable sector
+through the NCQ error path and log 10h, a tag already open, a recovery abort
+and a lost cache. The model is the firmware's reading of the unit pages. The
+firmware has not run against the RTL of those units.

@@ -14,6 +14,24 @@
    an unspecified value and the caller must check. */
 extern volatile uint32_t bus_faults;
 
+#ifdef HOST_TEST
+
+/* the host-side model of the registers stands in for the bus */
+uint32_t model_read(uint32_t address);
+void model_write(uint32_t address, uint32_t value);
+
+static inline uint32_t reg_read(uint32_t address)
+{
+    return model_read(address);
+}
+
+static inline void reg_write(uint32_t address, uint32_t value)
+{
+    model_write(address, value);
+}
+
+#else
+
 static inline uint32_t reg_read(uint32_t address)
 {
     return *(volatile uint32_t *)address;
@@ -23,6 +41,8 @@ static inline void reg_write(uint32_t address, uint32_t value)
 {
     *(volatile uint32_t *)address = value;
 }
+
+#endif
 
 /* bracket accesses whose error response matters */
 static inline uint32_t fault_mark(void)

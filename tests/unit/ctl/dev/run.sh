@@ -26,6 +26,13 @@ gcc -O2 -Wall -Wextra -Werror -Ifw/include -o "$out/fw_host_test" tests/unit/ctl
 "$out/fw_host_test" > "$out/fw_host_test.log" || { cat "$out/fw_host_test.log"; exit 1; }
 tail -1 "$out/fw_host_test.log"
 
+echo "run: firmware against the register model on the host"
+gcc -O1 -g -Wall -Wextra -Werror -DHOST_TEST -Ifw/include -o "$out/fw_model_test" \
+  tests/unit/ctl/dev/fw_model_test.c fw/src/events.c fw/src/host.c fw/src/queue.c fw/src/cache.c \
+  fw/src/media.c fw/src/identify.c fw/src/flash.c
+"$out/fw_model_test" > "$out/fw_model_test.log" || { grep FAIL "$out/fw_model_test.log"; exit 1; }
+tail -1 "$out/fw_model_test.log"
+
 echo "run: firmware"
 make -s -f fw/fw.mk fw
 symbol() {

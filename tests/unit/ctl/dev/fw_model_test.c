@@ -1,0 +1,533 @@
+/* Firmware against a register model of the core90 units */
+
+#include <stdio.h>
+#include <stdlib.h>
+#include <string.h>
+
+#include "cache.h"
+#include "ctl.h"
+#include "engine.h"
+#include "fw.h"
+#include "link.h"
+#include "media.h"
+#include "system.h"
+
+volatile uint32_t bus_faults;
+uint32_t epoch;
+
+static int failures;
+
+static void expect(const char *name, unsigned long long value, unsigned long long expected)
+{
+    if (value != expected) {
+        printf("FAIL: %s: %llx, expected %llx\n", name, value, expected);
+        failures++;
+    } else {
+        printf("pass: %s: %llx\n", name, value);
+    }
+}
+
+/* time, one microsecond per read */
+static uint32_t now_us;
+
+/* event queue */
+static uint32_t events[256];
+static uint32_t event_head, event_tail;
+
+static void event_push(uint32_t source, uint32_t code, uint32_t argument)
+{
+    events[event_tail++ % 256] = (source << 28) | (code << 24) | argument;
+}
+
+/* command queue and FISes sent */
+static uint32_t commands[600];
+static uint32_t command_head, command_tail;
+static uint32_t fis_buffer[512];
+static uint32_t fis_count;
+static uint32_t fis_log[64][8];
+static uint32_t fis_length[64];
+static uint32_t fis_sent;
+
+static void command_push(uint8_t code, uint8_t features, uint64_t lba, uint16_t count, uint8_t device,
+                         uint8_t features_high)
+{
+    uint32_t entry[6];
+
+    entry[0] = (1u << 28) | (epoch << 24);
+    entry[1] = FIS_REG_H2D | (1u << 15) | ((uint32_t)code << 16) | ((uint32_t)features << 24);
+    entry[2] = (uint32_t)(lba & 0xFFFFFFu) | ((uint32_t)device << 24);
+    entry[3] = (uint32_t)((lba >> 24) & 0xFFFFFFu) | ((uint32_t)features_high << 24);
+    entry[4] = count;
+    entry[5] = 0;
+    for (int i = 0; i < 6; i++) commands[command_tail++] = entry[i];
+}
+
+static void queued(uint8_t code, uint8_t tag, uint64_t lba, uint16_t sectors, int fua)
+{
+    command_push(code, (uint8_t)sectors, lba, (uint16_t)(tag << 3), fua ? 0xC0 : 0x40,
+                 (uint8_t)(sectors >> 8));
+}
+
+/* engine */
+static uint32_t engine_config = CONFIG_SDB;
+static uint32_t engine_open;
+static uint32_t engine_pending;
+static uint32_t mailbox[4096];
+static uint32_t mailbox_words;
+
+/* cache: state, pins and LBA per frame, the map is a search */
+static struct {
+    uint8_t  state;
+    uint8_t  pins;
+    uint8_t  mapped;
+    uint64_t lba;
+} frames[SECTOR_FRAMES];
+static uint32_t cache_lba_low, cache_lba_high;
+static uint32_t cache_answer = 0x80000000u;
+static uint32_t next_free;
+
+static int map_find(uint64_t lba)
+{
+    for (uint32_t f = 0; f < SECTOR_FRAMES; f++) {
+        if (frames[f].mapped && frames[f].lba == lba) return (int)f;
+    }
+    return -1;
+}
+
+static int frame_take(void)
+{
+    for (uint32_t i = 0; i < SECTOR_FRAMES; i++) {
+        uint32_t f = (next_free + i) % SECTOR_FRAMES;
+        if (frames[f].state == FRAME_FREE) {
+            next_free = f + 1;
+            return (int)f;
+        }
+    }
+    return -1;
+}
+
+static uint32_t answer(uint32_t op, int ok, uint32_t frame)
+{
+    uint32_t state = frame < SECTOR_FRAMES ? frames[frame].state : 0;
+    uint32_t pins = frame < SECTOR_FRAMES ? frames[frame].pins : 0;
+    return op | ((uint32_t)(ok != 0) << 4) | (state << 5) | (pins << 8) | ((frame & 0x3FFFu) << 16);
+}
+
+static void cache_run(uint32_t word)
+{
+    uint32_t op = word & 0xFu;
+    uint32_t flag = (word >> 4) & 1u;
+    uint32_t frame = (word >> 16) & 0x3FFFu;
+    uint64_t lba = cache_lba_low | ((uint64_t)cache_lba_high << 32);
+    int found;
+
+    switch (op) {
+    case CACHE_PROBE:
+        found = map_find(lba);
+        if (found < 0) {
+            cache_answer = answer(op, 0, NO_FRAME);
+        } else {
+            if (flag) frames[found].pins++;
+            cache_answer = answer(op, 1, (uint32_t)found);
+        }
+        break;
+    case CACHE_ALLOC_MEDIA:
+        found = map_find(lba);
+        if (found >= 0) {
+            cache_answer = answer(op, 0, (uint32_t)found);
+            break;
+        }
+        found = frame_take();
+        if (found < 0) {
+            cache_answer = answer(op, 0, NO_FRAME);
+            break;
+        }
+        frames[found].state = FRAME_FILL_MEDIA;
+        frames[found].mapped = 1;
+        frames[found].lba = lba;
+        frames[found].pins = (uint8_t)flag;
+        cache_answer = answer(op, 1, (uint32_t)found);
+        break;
+    case CACHE_ALLOC_HOST:
+        found = frame_take();
+        if (found >= 0) frames[found].state = FRAME_FILL_HOST;
+        cache_answer = answer(op, found >= 0, found >= 0 ? (uint32_t)found : NO_FRAME);
+        break;
+    case CACHE_WB_START:
+        if (frames[frame].state == FRAME_DIRTY) frames[frame].state = FRAME_WRITING;
+        cache_answer = answer(op, frames[frame].state == FRAME_WRITING, frame);
+        break;
+    case CACHE_EVICT:
+        if ((frames[frame].state == FRAME_VALID || frames[frame].state == FRAME_ERROR) && !frames[frame].pins) {
+            memset(&frames[frame], 0, sizeof frames[frame]);
+            cache_answer = answer(op, 1, frame);
+        } else {
+            cache_answer = answer(op, 0, frame);
+        }
+        break;
+    case CACHE_UNPIN:
+        if (frames[frame].pins) frames[frame].pins--;
+        cache_answer = answer(op, 1, frame);
+        break;
+    case CACHE_FILL_DONE:
+        if (frames[frame].state == FRAME_FILL_MEDIA) frames[frame].state = flag ? FRAME_VALID : FRAME_ERROR;
+        cache_answer = answer(op, 1, frame);
+        break;
+    case CACHE_READ_STATE:
+        cache_answer = answer(op, 1, frame);
+        break;
+    default:
+        cache_answer = answer(op, 0, frame);
+        break;
+    }
+}
+
+/* what the engine does when a write frame has all its data */
+static void engine_commit(uint32_t frame, uint64_t lba)
+{
+    int old = map_find(lba);
+    if (old >= 0) {
+        frames[old].mapped = 0;
+        if (!frames[old].pins) frames[old].state = FRAME_FREE;
+    }
+    frames[frame].state = FRAME_DIRTY;
+    frames[frame].mapped = 1;
+    frames[frame].lba = lba;
+}
+
+/* media: actuator 0 only */
+static uint32_t jobs[256][3];
+static uint32_t job_words;
+static uint32_t serial_last;
+static uint32_t seeks;
+static uint32_t position_low;
+
+static uint32_t serial_answer(void)
+{
+    uint32_t reg = (serial_last >> 24) & 0x7Fu;
+    if (reg == 0x13) return 0x0002;
+    if (reg == 0x14) return 0;
+    return 0;
+}
+
+static uint32_t unmapped(void)
+{
+    bus_faults++;
+    return 0xDEADBEEFu;
+}
+
+uint32_t model_read(uint32_t address)
+{
+    if (address == CTL_MICROSECONDS) return ++now_us;
+    if (address == CTL_FLASH_DATA) return 0;
+    if (address == SYSTEM_EPOCH) return epoch;
+    if (address == SYSTEM_EVENT_POP) return event_head == event_tail ? EVENT_EMPTY : events[event_head++ % 256];
+    if (address == LINK_COMMAND_LEVEL) return command_tail - command_head;
+    if (address == LINK_COMMAND) return command_head < command_tail ? commands[command_head++] : 0;
+    if (address == LINK_FIS_STATUS) return FIS_STATUS_DONE;
+    if (address == ENGINE_OPEN) return engine_open;
+    if (address == ENGINE_PENDING) return engine_pending;
+    if (address == ENGINE_MAILBOX_FREE) return 512;
+    if (address >= ENGINE_TAG_STATUS(0) && address <= ENGINE_TAG_STATUS(31)) return 0;
+    if (address == CACHE_RESPONSE) {
+        uint32_t value = cache_answer;
+        cache_answer = 0x80000000u;
+        return value;
+    }
+    if (address == CACHE_FRAMES_FREE) {
+        uint32_t free = 0;
+        for (uint32_t f = 0; f < SECTOR_FRAMES; f++) free += frames[f].state == FRAME_FREE;
+        return free;
+    }
+    if (address == CACHE_FRAMES_DIRTY) {
+        uint32_t dirty = 0;
+        for (uint32_t f = 0; f < SECTOR_FRAMES; f++) dirty += frames[f].state == FRAME_DIRTY;
+        return dirty;
+    }
+    if (address == MEDIA_STATUS(0)) return MEDIA_STATUS_READY | MEDIA_STATUS_FORMATTER;
+    if (address == MEDIA_SERIAL_STATUS(0)) return serial_answer();
+    if (address == MEDIA_JOB_SPACE(0)) return 48;
+    return unmapped();
+}
+
+void model_write(uint32_t address, uint32_t value)
+{
+    if (address == CTL_FLASH_CONTROL || address == CTL_FLASH_DATA) return;
+    if (address == LINK_FIS_DATA) {
+        fis_buffer[fis_count++] = value;
+        return;
+    }
+    if (address == LINK_FIS_SEND) {
+        memcpy(fis_log[fis_sent], fis_buffer, sizeof fis_log[0]);
+        fis_length[fis_sent++] = fis_count;
+        fis_count = 0;
+        return;
+    }
+    if (address == ENGINE_CONFIG) {
+        engine_config = value;
+        return;
+    }
+    if (address == ENGINE_MAILBOX) {
+        mailbox[mailbox_words++] = value;
+        return;
+    }
+    if (address == ENGINE_COMMAND) {
+        for (uint32_t t = 0; t < 32; t++) {
+            if ((engine_open >> t) & 1u) event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_FAILED, (t << 19) | REASON_ABORTED);
+        }
+        engine_open = 0;
+        event_push(SOURCE_ENGINE, ENGINE_EVENT_ABORT_DONE, 0);
+        return;
+    }
+    if (address == ENGINE_PENDING) {
+        engine_pending &= ~value;
+        return;
+    }
+    if (address == CACHE_LBA_LOW) {
+        cache_lba_low = value;
+        return;
+    }
+    if (address == CACHE_LBA_HIGH) {
+        cache_lba_high = value;
+        return;
+    }
+    if (address == CACHE_COMMAND) {
+        cache_run(value);
+        return;
+    }
+    if (address == MEDIA_CHANNEL_CONTROL(0)) return;
+    if (address == MEDIA_SERIAL_COMMAND(0)) {
+        serial_last = value;
+        if (((value >> 24) & 0x7Fu) == 0x12) seeks++;
+        return;
+    }
+    if (address == MEDIA_POSITION_LOW(0)) {
+        position_low = value;
+        return;
+    }
+    if (address == MEDIA_POSITION_HIGH(0)) return;
+    if (address == MEDIA_JOB(0)) {
+        jobs[job_words / 3][job_words % 3] = value;
+        job_words++;
+        return;
+    }
+    unmapped();
+}
+
+/* walk the mailbox words into entries; open NEW_TAG tags in the engine */
+static uint32_t mailbox_read;
+
+static void engine_take(uint32_t *new_tags, uint32_t *extends)
+{
+    while (mailbox_read < mailbox_words) {
+        uint32_t header = mailbox[mailbox_read++];
+        uint32_t op = header >> 30;
+        uint32_t tag = (header >> 21) & 0x1Fu;
+        if (op == MAILBOX_NEW_TAG) {
+            uint32_t count = (mailbox[mailbox_read + 1] >> 16) & 0x1Fu;
+            mailbox_read += 2 + count;
+            engine_open |= 1u << tag;
+            (*new_tags)++;
+        } else if (op == MAILBOX_EXTEND) {
+            mailbox_read += header & 0x1Fu;
+            (*extends)++;
+        }
+    }
+}
+
+static void run(int loops)
+{
+    for (int i = 0; i < loops; i++) {
+        events_poll();
+        host_poll();
+        queue_poll();
+        media_poll();
+        flush_poll();
+        now_us += 10;
+    }
+}
+
+static void finish_jobs(uint32_t from, uint32_t status_bits)
+{
+    for (uint32_t j = from; j < job_words / 3; j++) {
+        uint32_t frame = jobs[j][2] & 0x3FFFu;
+        uint32_t write = (jobs[j][0] >> 28) == JOB_WRITE;
+        int good = status_bits == 0;
+        if (write) frames[frame].state = good ? FRAME_VALID : FRAME_DIRTY;
+        else if (frames[frame].state == FRAME_FILL_MEDIA) frames[frame].state = good ? FRAME_VALID : FRAME_ERROR;
+        event_push(SOURCE_MEDIA0, 0, (jobs[j][0] & 0xFFu) | status_bits);
+    }
+}
+
+int main(void)
+{
+    uint32_t new_tags = 0, extends = 0;
+    uint32_t jobs_before;
+    uint32_t header;
+
+    epoch = 2;
+    record_load(0);
+    queue_reset();
+    media_init();
+    host_reset();
+    expect("actuators found", actuators, 1);
+    expect("engine configured", engine_config, CONFIG_SDB);
+
+    /* IDENTIFY */
+    command_push(ATA_IDENTIFY, 0, 0, 0, 0, 0);
+    run(2);
+    expect("identify: two FISes", fis_sent, 2);
+    expect("identify: PIO Setup", fis_log[0][0] & 0xFFu, FIS_PIO_SETUP);
+    expect("identify: 129 dwords of data", fis_length[1], 129);
+
+    /* SET FEATURES, Auto-Activate on */
+    command_push(ATA_SET_FEATURES, 0x10, 0, 0x02, 0, 0);
+    run(2);
+    expect("set features: CONFIG", engine_config, CONFIG_SDB | CONFIG_AUTO_ACTIVATE);
+    expect("set features: status 50h", (fis_log[fis_sent - 1][0] >> 16) & 0xFFu, 0x50);
+
+    /* READ FPDMA QUEUED, tag 3, 8 sectors that miss */
+    fis_sent = 0;
+    queued(ATA_READ_FPDMA, 3, 1000, 8, 0);
+    run(20);
+    engine_take(&new_tags, &extends);
+    expect("read: release FIS", fis_log[0][0], FIS_REG_D2H | (0x40u << 16));
+    expect("read: one NEW_TAG", new_tags, 1);
+    header = mailbox[0];
+    expect("read: NEW_TAG tag", (header >> 21) & 0x1Fu, 3);
+    expect("read: NEW_TAG epoch", (header >> 26) & 0xFu, 2);
+    expect("read: NEW_TAG count", header & 0xFFFFu, 8);
+    expect("read: NEW_TAG LBA", mailbox[1], 1000);
+    expect("read: one extent of 8 frames", mailbox[2] >> 16, 1);
+    expect("read: extent", mailbox[3], EXTENT(0, 8));
+    expect("read: frame pinned", frames[0].pins, 1);
+    expect("read: seek issued", seeks, 1);
+    expect("read: 8 media jobs", job_words / 3, 8);
+    expect("read: first job LBA", jobs[0][1], 1000);
+    expect("read: position is the next sector", position_low, 768 + 1);
+
+    finish_jobs(0, 0);
+    event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_DONE, 3u << 19);
+    engine_open &= ~(1u << 3);
+    run(5);
+    expect("read: frames valid", frames[7].state, FRAME_VALID);
+
+    /* the same LBAs again hit the cache */
+    jobs_before = job_words;
+    queued(ATA_READ_FPDMA, 5, 1000, 8, 0);
+    run(5);
+    engine_take(&new_tags, &extends);
+    expect("hit: NEW_TAG posted", new_tags, 2);
+    expect("hit: no media job", job_words, jobs_before);
+    expect("hit: frame pinned again", frames[0].pins, 2);
+    event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_DONE, 5u << 19);
+    engine_open &= ~(1u << 5);
+
+    /* WRITE FPDMA QUEUED, tag 7, 4 sectors, then the engine commits them */
+    queued(ATA_WRITE_FPDMA, 7, 5000, 4, 0);
+    run(5);
+    engine_take(&new_tags, &extends);
+    expect("write: NEW_TAG posted", new_tags, 3);
+    for (uint32_t i = 0; i < 4; i++) {
+        uint32_t frame = 8 + i;
+        expect("write: host frame", frames[frame].state, FRAME_FILL_HOST);
+        engine_commit(frame, 5000 + i);
+        event_push(SOURCE_ENGINE, ENGINE_EVENT_COMMITTED, (7u << 19) | (i == 3 ? 1u << 14 : 0u) | frame);
+    }
+    event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_DONE, 7u << 19);
+    engine_open &= ~(1u << 7);
+    jobs_before = job_words;
+    run(50);
+    expect("write-back: 4 jobs", (job_words - jobs_before) / 3, 4);
+    expect("write-back: job is a write", jobs[jobs_before / 3][0] >> 28, JOB_WRITE);
+    expect("write-back: WB_START sent", frames[8].state, FRAME_WRITING);
+
+    /* FLUSH CACHE EXT completes once the write-backs are on media */
+    fis_sent = 0;
+    command_push(ATA_FLUSH_CACHE_EXT, 0, 0, 0, 0, 0);
+    run(5);
+    expect("flush: waits", fis_sent, 0);
+    finish_jobs(jobs_before / 3, 0);
+    run(5);
+    expect("flush: done", fis_sent, 1);
+    expect("flush: status 50h", (fis_log[0][0] >> 16) & 0xFFu, 0x50);
+
+    /* FUA: write-through, COMPLETE_TAG once both frames are on media */
+    queued(ATA_WRITE_FPDMA, 11, 7000, 2, 1);
+    run(5);
+    header = mailbox[mailbox_read];
+    engine_take(&new_tags, &extends);
+    expect("fua: write-through NEW_TAG", (header >> 19) & 3u, 3);
+    for (uint32_t i = 0; i < 2; i++) {
+        uint32_t frame = 12 + i;
+        engine_commit(frame, 7000 + i);
+        event_push(SOURCE_ENGINE, ENGINE_EVENT_COMMITTED, (11u << 19) | (i == 1 ? 1u << 14 : 0u) | frame);
+    }
+    jobs_before = job_words;
+    run(50);
+    expect("fua: 2 write jobs", (job_words - jobs_before) / 3, 2);
+    expect("fua: no COMPLETE_TAG yet", mailbox_words, mailbox_read);
+    finish_jobs(jobs_before / 3, 0);
+    run(5);
+    expect("fua: COMPLETE_TAG", mailbox[mailbox_read], MAILBOX_HEADER(MAILBOX_COMPLETE_TAG, 2, 11, 1));
+    mailbox_read = mailbox_words;
+    event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_DONE, 11u << 19);
+    engine_open &= ~(1u << 11);
+    run(2);
+
+    /* an uncorrectable sector fails its tag and starts the NCQ error path */
+    fis_sent = 0;
+    engine_pending = 1u << 5;
+    queued(ATA_READ_FPDMA, 2, 20000, 1, 0);
+    run(20);
+    engine_take(&new_tags, &extends);
+    jobs_before = job_words / 3 - 1;
+    expect("error read: job LBA", jobs[jobs_before][1], 20000);
+    finish_jobs(jobs_before, 1u << 11);
+    run(10);
+    expect("error: SDB with ERR", fis_log[1][0],
+           FIS_SET_BITS | (1u << 14) | (4u << 20) | (1u << 16) | ((uint32_t)ATA_ERROR_UNC << 24));
+    expect("error: SActive from PENDING", fis_log[1][1], 1u << 5);
+    expect("error: PENDING cleared", engine_pending, 0);
+    expect("error: Set Device Bits off", engine_config & CONFIG_SDB, 0);
+
+    fis_sent = 0;
+    command_push(ATA_IDENTIFY, 0, 0, 0, 0, 0);
+    run(2);
+    expect("error: IDENTIFY refused", fis_log[0][0], FIS_REG_D2H | (1u << 14) | (0x51u << 16) | (0x04u << 24));
+
+    fis_sent = 0;
+    command_push(ATA_READ_LOG_EXT, 0, 0x10, 1, 0, 0);
+    run(2);
+    expect("log: two FISes", fis_sent, 2);
+    expect("log: tag", fis_log[1][1] & 0xFFu, 2);
+    expect("log: error", (fis_log[1][1] >> 24) & 0xFFu, ATA_ERROR_UNC);
+    expect("log: LBA", fis_log[1][2] & 0xFFFFFFu, 20000);
+    expect("log: Set Device Bits on again", engine_config & CONFIG_SDB, CONFIG_SDB);
+
+    /* a tag that is already open is an NCQ error too */
+    fis_sent = 0;
+    engine_open = 1u << 9;
+    queued(ATA_READ_FPDMA, 9, 100, 1, 0);
+    run(5);
+    expect("duplicate tag: release, then SDB with ABRT", fis_log[1][0] >> 24, ATA_ERROR_ABRT);
+    command_push(ATA_READ_LOG_EXT, 0, 0x10, 1, 0, 0);
+    run(2);
+
+    /* recovery: the epoch moves on and later entries carry it */
+    event_push(SOURCE_RECOVERY, 0, (3u << 4));
+    run(2);
+    expect("recovery: epoch", epoch, 3);
+    expect("recovery: features back to default", engine_config, CONFIG_SDB);
+
+    /* the cache is lost: every command reports a device fault */
+    fis_sent = 0;
+    event_push(SOURCE_CACHE, CACHE_EVENT_LOST, 0);
+    command_push(ATA_FLUSH_CACHE_EXT, 0, 0, 0, 0, 0);
+    run(2);
+    expect("cache lost: status 61h", (fis_log[0][0] >> 16) & 0xFFu, 0x61);
+
+    printf("bus faults taken: %u\n", (unsigned)bus_faults);
+    printf(failures ? "fw_model_test: FAIL, %d failures\n" : "fw_model_test: PASS\n", failures);
+    return failures ? 1 : 0;
+}
