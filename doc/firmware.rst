@@ -424,5 +424,6 @@ against a register model of the link, engine, cache and media sequencer:
 IDENTIFY, SET FEATURES, a queued read that misses and one that hits, a queued
 write and its write-back, FLUSH CACHE EXT, a FUA write, an uncorrectable sector
 through the NCQ error path and log 10h, a tag already open, a recovery abort
-and a lost cache. The model is the firmware's reading of the unit pages. The
+and a lost cache. Built with ``GOLDEN``, it checks that the recovery image
+names itself in IDENTIFY and refuses queued and DMA commands. The model is the firmware's reading of the unit pages. The
 firmware has not run against the RTL of those units.

@@ -44,7 +44,7 @@ static uint32_t commands[600];
 static uint32_t command_head, command_tail;
 static uint32_t fis_buffer[512];
 static uint32_t fis_count;
-static uint32_t fis_log[64][8];
+static uint32_t fis_log[64][130];
 static uint32_t fis_length[64];
 static uint32_t fis_sent;
 
@@ -359,11 +359,49 @@ static void finish_jobs(uint32_t from, uint32_t status_bits)
     }
 }
 
+/* the recovery image: identifies itself and refuses media commands */
+static int golden_main(void)
+{
+    char model[9];
+
+    /* the model number is DESENZANO-HDC RECOVERY IMAGE, RECOVERY from character 14 */
+
+    epoch = 1;
+    record_load(1);
+    host_reset();
+
+    command_push(ATA_IDENTIFY, 0, 0, 0, 0, 0);
+    run(2);
+    expect("golden: identify FISes", fis_sent, 2);
+    for (int i = 0; i < 4; i++) {
+        int index = 27 + 7 + i;
+        uint16_t word = (uint16_t)(fis_log[1][1 + index / 2] >> ((index & 1) * 16));
+        model[2 * i] = (char)(word >> 8);
+        model[2 * i + 1] = (char)word;
+    }
+    model[8] = 0;
+    printf("golden: model characters 14 to 21 '%s'\n", model);
+    expect("golden: model says RECOVERY", strcmp(model, "RECOVERY"), 0);
+
+    fis_sent = 0;
+    queued(ATA_READ_FPDMA, 1, 0, 1, 0);
+    command_push(ATA_READ_DMA_EXT, 0, 0, 1, 0x40, 0);
+    run(4);
+    expect("golden: queued read refused", (fis_log[0][0] >> 16) & 0xFFu, 0x51);
+    expect("golden: READ DMA EXT refused", (fis_log[1][0] >> 16) & 0xFFu, 0x51);
+    expect("golden: no mailbox entry", mailbox_words, 0);
+
+    printf(failures ? "fw_model_test: FAIL, %d failures\n" : "fw_model_test: PASS\n", failures);
+    return failures ? 1 : 0;
+}
+
 int main(void)
 {
     uint32_t new_tags = 0, extends = 0;
     uint32_t jobs_before;
     uint32_t header;
+
+    if (GOLDEN_BUILD) return golden_main();
 
     epoch = 2;
     record_load(0);

@@ -32,6 +32,11 @@ gcc -O1 -g -Wall -Wextra -Werror -DHOST_TEST -Ifw/include -o "$out/fw_model_test
   fw/src/media.c fw/src/identify.c fw/src/flash.c
 "$out/fw_model_test" > "$out/fw_model_test.log" || { grep FAIL "$out/fw_model_test.log"; exit 1; }
 tail -1 "$out/fw_model_test.log"
+gcc -O1 -g -Wall -Wextra -Werror -DHOST_TEST -DGOLDEN -Ifw/include -o "$out/fw_model_golden" \
+  tests/unit/ctl/dev/fw_model_test.c fw/src/events.c fw/src/host.c fw/src/queue.c fw/src/cache.c \
+  fw/src/media.c fw/src/identify.c fw/src/flash.c
+"$out/fw_model_golden" > "$out/fw_model_golden.log" || { grep FAIL "$out/fw_model_golden.log"; exit 1; }
+echo "golden image: $(tail -1 "$out/fw_model_golden.log")"
 
 echo "run: firmware"
 make -s -f fw/fw.mk fw
