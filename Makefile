@@ -17,12 +17,19 @@ help:
 	@echo "targets: lint synth pack test ci (CI set), model, pnr-<build> SEED=n, release"
 
 # lint every build
+# Waived: unused parameters of the shared package, file names that differ from
+# module names in the cell models, unconnected PLL outputs, and the FIFO flush
+# signal that is both an asynchronous reset and a ready qualifier by design.
+# The single and golden builds leave the absent units' inputs unused.
+LINT_FLAGS := --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET
+
 lint:
-	@for params in "-GACTUATORS=2 -GGOLDEN=0" "-GACTUATORS=1 -GGOLDEN=0" "-GACTUATORS=1 -GGOLDEN=1"; do \
-	  echo "lint: hdc_top $$params"; \
-	  verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Itests/sim $$params \
-	    tests/sim/ecp5_cells.sv $(RTL) --top-module hdc_top || exit 1; \
-	done
+	@echo "lint: dual build"
+	verilator $(LINT_FLAGS) -GACTUATORS=2 -GGOLDEN=0 tests/sim/ecp5_cells.sv $(RTL) --top-module hdc_top
+	@echo "lint: single build"
+	verilator $(LINT_FLAGS) -Wno-UNUSEDSIGNAL -GACTUATORS=1 -GGOLDEN=0 tests/sim/ecp5_cells.sv $(RTL) --top-module hdc_top
+	@echo "lint: golden build"
+	verilator $(LINT_FLAGS) -Wno-UNUSEDSIGNAL -GACTUATORS=1 -GGOLDEN=1 tests/sim/ecp5_cells.sv $(RTL) --top-module hdc_top
 	@echo "lint: clean"
 
 # synthesis
@@ -46,6 +53,7 @@ pnr-%: synth-%
 
 # unit and model fragments
 include model/code/code.mk
+include fw/fw.mk
 
 clean:
 	rm -rf build/synth build/pnr build/fw build/tests

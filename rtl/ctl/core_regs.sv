@@ -56,7 +56,6 @@ module core_regs
   logic [$clog2(SOURCES)-1:0] event_pick;
   logic event_found;
   logic event_push;
-  logic event_pop;
 
   assign event_count = event_tail - event_head;
 
@@ -64,11 +63,11 @@ module core_regs
     event_found = 1'b0;
     event_pick = event_turn;
     for (int offset = 0; offset < SOURCES; offset++) begin
-      int candidate;
-      candidate = (int'(event_turn) + offset) % SOURCES;
+      logic [$clog2(SOURCES)-1:0] candidate;
+      candidate = $clog2(SOURCES)'((int'(event_turn) + offset) % SOURCES);
       if (!event_found && event_valid[candidate]) begin
         event_found = 1'b1;
-        event_pick = candidate[$clog2(SOURCES)-1:0];
+        event_pick = candidate;
       end
     end
   end
@@ -118,11 +117,9 @@ module core_regs
       event_head <= '0;
       event_tail <= '0;
       event_turn <= '0;
-      event_pop <= 1'b0;
     end else begin
       unit_valid <= '0;
       reg_ack <= 1'b0;
-      event_pop <= 1'b0;
 
       if (event_push) begin
         event_tail <= event_tail + 1'b1;

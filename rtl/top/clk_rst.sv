@@ -143,7 +143,10 @@ module clk_rst #(
   assign clk_nrz = nrz_clk_pin;
 
   // power-on reset, held for 1,024 oscillator cycles after configuration
+  // the configuration loads the initial value, no reset exists yet
+  /* verilator lint_off PROCASSINIT */
   logic [10:0] power_on_count = '0;
+  /* verilator lint_on PROCASSINIT */
   logic power_on_reset;
 
   always_ff @(posedge osc_clk) begin

@@ -11,7 +11,10 @@ module clock_monitor #(
 );
 
   // divide the monitored clock by 16
+  // free-running from its configured value, a stopped clock just holds it
+  /* verilator lint_off PROCASSINIT */
   logic [3:0] divider = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_monitored) divider <= divider + 1'b1;
 

@@ -357,9 +357,11 @@ module hdc_top
     assign rd_gnt   = '0;
     assign rd_valid = '0;
     assign rd_data  = '0;
-    assign alloc_req   = '0;
-    assign release_req = '0;
-    assign release_slot = '0;
+    assign alloc_req[BUF_ALLOC_ENGINE]    = 1'b0;
+    assign release_req[BUF_ALLOC_ENGINE]  = 1'b0;
+    assign release_slot[BUF_ALLOC_ENGINE] = '0;
+    assign alloc_gnt  = '0;
+    assign alloc_slot = '0;
     assign wr_req[BUF_CLIENT_ENGINE]  = 1'b0;
     assign wr_slot[BUF_CLIENT_ENGINE] = '0;
     assign wr_addr[BUF_CLIENT_ENGINE] = '0;

@@ -2,6 +2,11 @@
 
 `timescale 1ps / 1ps
 
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off ZERODLY */
+/* verilator lint_off PROCASSINIT */
+
 module EHXPLLL #(
   parameter int    CLKI_DIV = 1,
   parameter int    CLKFB_DIV = 1,
