@@ -585,14 +585,24 @@ module media_seq
   logic       load_position;
   logic       load_job;
 
-  // the command in the output register needs a place in the queue too
-  assign fmt_load      = (!fmt_cmd_valid || fmt_cmd_ready)
-                         && (6'(issued_count) + 6'(fmt_cmd_valid) < 6'(1 << ISSUED_DEPTH_LOG2));
+  // Commands loaded and not yet answered, including the one in the output
+  // register. The room flag is registered to keep the adder off the load path.
+  logic [ISSUED_DEPTH_LOG2:0] outstanding;
+  logic [ISSUED_DEPTH_LOG2:0] outstanding_next;
+  logic                       issue_room;
+
+  assign outstanding_next = outstanding + (ISSUED_DEPTH_LOG2 + 1)'(load_position || load_job)
+                            - (ISSUED_DEPTH_LOG2 + 1)'(issued_pop);
+  assign fmt_load = (!fmt_cmd_valid || fmt_cmd_ready) && issue_room;
+  // the next job waits in a register, off the queue's LUT RAM read path
+  slot_job_t issue_job;
+  logic      issue_valid;
+
+  assign stage2_pop    = !issue_valid && !stage2_empty;
   assign load_position = fmt_load && position_pending;
-  assign load_job      = fmt_load && !load_position && !stage2_empty
-                         && (!stage2_head.job.write || writes_encoded != 4'd0);
-  assign stage2_pop    = load_job;
-  assign write_issued  = load_job && stage2_head.job.write;
+  assign load_job      = fmt_load && !load_position && issue_valid
+                         && (!issue_job.job.write || writes_encoded != 4'd0);
+  assign write_issued  = load_job && issue_job.job.write;
   assign position_sent = load_position;
   assign issued_push   = fmt_cmd_valid && fmt_cmd_ready;
 
@@ -602,7 +612,7 @@ module media_seq
     if (load_position) begin
       issued_next.position = 1'b1;
     end else begin
-      issued_next.entry = stage2_head;
+      issued_next.entry = issue_job;
     end
   end
 
@@ -611,7 +621,20 @@ module media_seq
       fmt_cmd_valid    <= 1'b0;
       fmt_cmd          <= '0;
       issued_push_data <= '0;
+      outstanding      <= '0;
+      issue_room       <= 1'b1;
+      issue_job        <= '0;
+      issue_valid      <= 1'b0;
     end else begin
+      if (stage2_pop) begin
+        issue_job   <= stage2_head;
+        issue_valid <= 1'b1;
+      end else if (load_job) begin
+        issue_valid <= 1'b0;
+      end
+
+      outstanding <= outstanding_next;
+      issue_room  <= (outstanding_next < (ISSUED_DEPTH_LOG2 + 1)'(1 << ISSUED_DEPTH_LOG2));
       if (fmt_cmd_valid && fmt_cmd_ready) fmt_cmd_valid <= 1'b0;
       if (load_position) begin
         fmt_cmd_valid    <= 1'b1;
@@ -620,8 +643,8 @@ module media_seq
         issued_push_data <= issued_next;
       end else if (load_job) begin
         fmt_cmd_valid    <= 1'b1;
-        fmt_cmd.op       <= stage2_head.job.write ? MEDIA_WRITE : MEDIA_READ;
-        fmt_cmd.lba      <= stage2_head.job.lba;
+        fmt_cmd.op       <= issue_job.job.write ? MEDIA_WRITE : MEDIA_READ;
+        fmt_cmd.lba      <= issue_job.job.lba;
         issued_push_data <= issued_next;
       end
     end
@@ -895,12 +918,12 @@ module media_seq
   // Queue outputs that no stage needs. Responses and statuses are matched to
   // their jobs by order, so their echoed fields are not compared.
   logic unused_fields;
-  assign unused_fields = ^{job_full, stage2_count, issued_full, decode_count,
+  assign unused_fields = ^{job_full, stage2_count, issued_full, issued_count, decode_count,
                            cache_rsp.op, cache_rsp.seq[5:0], cache_rsp.frame, cache_rsp.pins,
                            fmt_sts.op, fmt_sts.lba};
   // verilator lint_on UNUSEDSIGNAL
 
-  assign job_running = (prepare_state != PREP_IDLE) || !stage2_empty || fmt_cmd_valid
+  assign job_running = (prepare_state != PREP_IDLE) || !stage2_empty || issue_valid || fmt_cmd_valid
                        || !issued_empty || (status_state != STS_IDLE) || !decode_empty
                        || (decode_state != DEC_IDLE);
 

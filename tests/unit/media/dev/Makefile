@@ -1,11 +1,13 @@
 # Media path smoke tests
 
+# Set RTL to a copy of rtl to run the tests on a planted fault.
 ROOT := $(abspath ../../../..)
+RTL ?= $(ROOT)/rtl
 MODEL := $(ROOT)/model/code
 OUT := $(ROOT)/build/media/dev
-COMMON := $(addprefix $(ROOT)/rtl/common/,hdc_pkg.sv cdc_sync.sv reset_bridge.sv toggle_sync.sv async_fifo.sv)
-ENCODER := $(addprefix $(ROOT)/rtl/code/,rs_enc_page.sv rs_encoder.sv)
-MEDIA := $(addprefix $(ROOT)/rtl/media/,media_fifo.sv media_serial.sv media_seq.sv formatter.sv)
+COMMON := $(addprefix $(RTL)/common/,hdc_pkg.sv cdc_sync.sv reset_bridge.sv toggle_sync.sv async_fifo.sv)
+ENCODER := $(addprefix $(RTL)/code/,rs_enc_page.sv rs_encoder.sv)
+MEDIA := $(addprefix $(RTL)/media/,media_fifo.sv media_serial.sv media_seq.sv formatter.sv)
 CXXFLAGS := -O1 -I$(MODEL)
 VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -CFLAGS "$(CXXFLAGS)"
 

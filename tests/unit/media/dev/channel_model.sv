@@ -41,6 +41,10 @@ module channel_model #(
   bit     reading = 1'b0;
   bit     pulses_on = 1'b1;
 
+  // gate timing of the last sector, in nrz clocks
+  int     write_delay = 0, write_length = 0, read_delay = 0, read_length = 0;
+  int     gate_start = 0;
+
   initial begin
     nrz_rd = '0;
     sector_pulse = 1'b0;
@@ -86,11 +90,13 @@ module channel_model #(
       writing = 1'b1;
       written_lba = pulse_lba;
       gate_rise_clock = clock_count;
+      write_delay = clock_count - last_pulse_clock;
       recording.delete();
     end
     if (writing && write_gate) recording.push_back(nrz_wr);
     if (writing && !write_gate) begin
       writing = 1'b0;
+      write_length = clock_count - gate_rise_clock;
       platter[written_lba] = recording;
     end
 
@@ -99,10 +105,12 @@ module channel_model #(
       reading = 1'b1;
       read_lba = pulse_lba;
       gate_rise_clock = clock_count;
+      read_delay = clock_count - last_pulse_clock;
       replay_index = -READ_LATENCY;
       replay.delete();
       if (platter.exists(read_lba)) replay = platter[read_lba];
     end
+    if (!read_gate && reading) read_length = clock_count - gate_rise_clock;
     if (!read_gate) reading = 1'b0;
     if (reading) begin
       if (replay_index >= 0 && replay_index < replay.size()) begin

@@ -4,6 +4,7 @@ set -eu
 
 unit=$1
 placer=${2:-static}
+seed=${3:-1}
 root=$(cd "$(dirname "$0")/../../../.." && pwd)
 out=$root/build/media/ooc/$unit
 mkdir -p "$out"
@@ -41,9 +42,10 @@ for clock in $clocks; do
   echo "ctx.addClock(\"${clock%%:*}\", ${clock##*:})" >> "$out/clocks.py"
 done
 
-echo "ooc: placing and routing $unit with the $placer placer"
+echo "ooc: placing and routing $unit with the $placer placer, seed $seed"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$unit.json" --out-of-context \
-  --placer "$placer" --pre-pack "$out/clocks.py" --threads 2 \
-  --report "$out/report.json" --log "$out/pnr.log" --quiet
-grep -E "Max frequency for clock|(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" "$out/pnr.log" | sed "s/^Info:[[:space:]]*//"
-echo "ooc: $unit done, log $out/pnr.log"
+  --placer "$placer" --seed "$seed" --pre-pack "$out/clocks.py" --threads 2 \
+  --report "$out/report_$placer$seed.json" --log "$out/pnr_$placer$seed.log" --quiet
+grep -E "Max frequency for clock|Total LUT4s|(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" \
+  "$out/pnr_$placer$seed.log" | sed "s/^Info:[[:space:]]*//"
+echo "ooc: $unit done, log $out/pnr_$placer$seed.log"

@@ -186,10 +186,21 @@ module tb_encoder;
     grant_percent = 100;
     begin
       time started;
+      int cycles;
       fill_slot(11, source);
       started = $time;
       give_source(11);
       source++;
+      cycles = 0;
+      while (!page_ready) begin
+        @(posedge clk_core);
+        cycles++;
+      end
+      $display("  page ready %0d core90 cycles after the source was taken", cycles);
+      if (cycles > 4760) begin
+        $display("  encoder slower than one byte per cycle");
+        errors++;
+      end
       wait (pages_checked == 9);
       $display("  sector encoded and drained in %0d ns", ($time - started) / 1000);
     end

@@ -499,6 +499,9 @@ module tb_media;
       if (frame_states[100 + k] != FRAME_VALID) fail($sformatf("frame %0d not valid after write-back", 100 + k));
     end
     $display("  slots held at most %0d", slots_peak);
+    $display("  write gate %0d clocks after the pulse, high for %0d", u_channel.write_delay,
+             u_channel.write_length);
+    if (u_channel.write_length != 4736) fail("write gate not high for 4,736 byte times");
     events.delete();
 
     // read them back into fresh frames, after a seek back
@@ -510,6 +513,8 @@ module tb_media;
     end
     wait_events(8, 1500);
     for (int k = 0; k < events.size(); k++) check_event(events[k], 16 + k, FORMAT_OK, 0, 1'b0);
+    $display("  read gate %0d clocks after the pulse, high for %0d", u_channel.read_delay,
+             u_channel.read_length);
     for (int k = 0; k < 8; k++) begin
       if (compare_frames(300 + k, 100 + k) != 0) fail($sformatf("frame %0d differs from what was written", 300 + k));
       if (frame_states[300 + k] != FRAME_VALID) fail($sformatf("frame %0d not valid after the fill", 300 + k));
