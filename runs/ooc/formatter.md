@@ -1,0 +1,43 @@
+# Formatter out of context
+
+The formatter was synthesized alone and placed and routed on the LFE5U-85F, speed grade 8, CABGA381, with nrz constrained to 107 MHz and core90 to 120 MHz, about a third above their 80 and 90 MHz. The script is `tests/unit/media/dev/ooc.sh formatter static <seed>`, which runs
+
+```
+yosys -p "read_slang <common cells> rtl/media/formatter.sv --top formatter; synth_ecp5 -top formatter -nowidelut;
+          setattr -unset syn_useioff t:TRELLIS_FF; write_json build/media/ooc/formatter/formatter.json"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/media/ooc/formatter/formatter.json --out-of-context \
+  --placer static --seed <seed> --pre-pack build/media/ooc/formatter/clocks.py --threads 2 --report ...
+```
+
+`clocks.py` holds `ctx.addClock("clk_nrz", 107)` and `ctx.addClock("clk_core", 120)`, which nextpnr-ecp5 applies to both clocks. The `setattr` line removes `syn_useioff` from the pad registers, because an out-of-context netlist has no pins and nextpnr refuses to pack such a flip-flop anywhere but an IOLOGIC. The pad registers are therefore timed as fabric flip-flops here. No allow-fail option was used. Yosys 0.69 with read_slang and nextpnr-0.11.1 were used.
+
+## Result
+
+The committed RTL meets both targets on seeds 1 and 2 at the first run.
+
+| Figure | Seed 1 | Seed 2 | Target or budget |
+|---|---|---|---|
+| nrz Fmax | 153.14 MHz | 156.54 MHz | 107 MHz |
+| core90 Fmax | 177.68 MHz | 176.96 MHz | 120 MHz |
+| LUT4 (nextpnr total, carry and LUT RAM included) | 948 | 948 | 2,500 per actuator |
+| Flip-flops | 564 | 564 | |
+| DP16KD | 0 | 0 | 6 per actuator |
+| MULT18X18D | 0 | 0 | 0 |
+
+Synthesis gave 474 LUT4, 111 CCU2C, 42 TRELLIS_DPR16X4 (the two crossing FIFOs and the shadow queue) and 564 TRELLIS_FF.
+
+```
+Info: Max frequency for clock  'clk_nrz': 153.14 MHz (PASS at 107.01 MHz)
+Info: Max frequency for clock 'clk_core': 177.68 MHz (PASS at 120.00 MHz)
+```
+
+The pad registers were checked separately with `tests/unit/media/dev/pads_check.sh`, which packs the formatter with channel 0's pins from `constraints/hdc.lpf`. All 18 (`nrz_rd`, `nrz_wr` and both gates) are IOLOGIC cells. On a copy of the formatter without `syn_useioff` the check reports the missing registers and fails.
+
+```
+pads: 18 of 18 pad registers in their IOLOGIC
+pads: PASS
+```
+
+## Not checked
+
+Out of context, nextpnr reports no hold figure, and the ports have no pins, so the numbers do not include the routes to the channel pins or to the code unit. The pad packing check runs nextpnr's packer only, not placement. Only seeds 1 and 2 were run.
