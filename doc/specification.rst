@@ -23,7 +23,8 @@ This document is the reference for the chip team. The behaviour at the ports
 and registers, including the outcome of each collision, is in
 ``doc/interface.rst``. The Murphi models of the link protocol and the cache
 pipeline are described in ``doc/protocol_models.rst``. Each RTL owner keeps a
-unit page under ``doc/units/`` (``sata_link.rst``, ``rs_decoder.rst`` and
+unit page under ``doc/units/`` (``sata_link.rst``, ``rs_decoder.rst``,
+``rs_encoder.rst``, ``formatter.rst``, ``media_seq.rst`` and
 ``ctl_subsystem.rst`` so far), and the firmware is described in
 ``doc/firmware.rst``. The findings of the design review and their fixes are in
 ``doc/design_review.rst``.
@@ -505,7 +506,8 @@ and the map live in sdram125 and survive a reset of any other domain.
      - Engine, buffer, media sequencers, code units, transport and the cache
        front end restart. The crossing FIFOs with a core90 end are flushed.
        The cache controller sweeps its frame state table once, one entry per
-       3 sdram125 cycles (390 us), and holds commands until it is done. The sweep
+       sdram125 cycle (16,256 cycles, 130 us), and holds commands until it is
+       done. The sweep
        sets filling from host to free, filling from media to error, writing to
        media back to dirty and reader counts to zero, and frees retired
        frames. When core90 leaves reset, the link asks the PHY to send COMINIT
