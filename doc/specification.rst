@@ -2266,6 +2266,8 @@ The encoder reads each 64-bit buffer word once, in stream order, and encodes
 one byte per cycle with the 19 parity states in a ring of 19 x 32 registers
 (D5). It reads 512 data words and the 2 side record words. The 4,104 payload
 bytes and the 608 parity bytes take 4,712 cycles, 52.4 us, 89 % of a sector.
+The encoder unit page reports 4,722 cycles (52.5 us) measured with a grant on
+every request.
 The encoder page is written in stream order and the formatter reads it in the
 same order.
 
