@@ -512,6 +512,7 @@ and a job starts at the pulse whose LBA matches its own.
      - A job whose LBA has not come under the head by the second index pulse
        after it started waiting ends with status missed.
 
+Gate timing to the nrz clock edge is given in ``doc/units/formatter.rst``.
 The preamble length (16 bytes) and the search window (64 bytes) are assumed
 channel figures, set as constants in ``rtl/media/formatter.sv``, and must be
 checked against the chosen channel's data sheet.
