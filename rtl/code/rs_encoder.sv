@@ -37,7 +37,8 @@ module rs_encoder
   localparam int SOURCE_INDEX = STREAM_BYTES;
   localparam int PAGE_DEPTH = 2 * (SOURCE_INDEX + 1);
 
-  typedef logic [PARITY-1:0][7:0] parity_t;
+  // byte j of a parity state is the coefficient of x^j
+  typedef logic [8*PARITY-1:0] parity_t;
 
   // GF(2^8) product, folded to XORs when one side is constant
   function automatic logic [7:0] gf_mul(input logic [7:0] a, input logic [7:0] b);
@@ -54,17 +55,17 @@ module rs_encoder
 
   // g(x) = (x - a^0)(x - a^1)...(x - a^31), low degree first, monic term dropped
   function automatic parity_t generator_coefficients();
-    logic [PARITY:0][7:0] g;
+    logic [8*PARITY+7:0] g;
     logic [7:0] root;
     g = '0;
-    g[0] = 8'h01;
+    g[7:0] = 8'h01;
     root = 8'h01;
     for (int i = 0; i < PARITY; i++) begin
-      for (int j = PARITY; j > 0; j--) g[j] = g[j-1] ^ gf_mul(g[j], root);
-      g[0] = gf_mul(g[0], root);
+      for (int j = PARITY; j > 0; j--) g[8*j +: 8] = g[8*(j-1) +: 8] ^ gf_mul(g[8*j +: 8], root);
+      g[7:0] = gf_mul(g[7:0], root);
       root = gf_mul(root, 8'h02);
     end
-    return g[PARITY-1:0];
+    return g[8*PARITY-1:0];
   endfunction
 
   localparam parity_t GENERATOR = generator_coefficients();
@@ -72,8 +73,9 @@ module rs_encoder
   // one division step of x^32 d(x) by g(x)
   function automatic parity_t parity_step(input parity_t state, input logic [7:0] feedback);
     parity_t next;
-    next[0] = gf_mul(feedback, GENERATOR[0]);
-    for (int j = 1; j < PARITY; j++) next[j] = state[j-1] ^ gf_mul(feedback, GENERATOR[j]);
+    next[7:0] = gf_mul(feedback, GENERATOR[7:0]);
+    for (int j = 1; j < PARITY; j++)
+      next[8*j +: 8] = state[8*(j-1) +: 8] ^ gf_mul(feedback, GENERATOR[8*j +: 8]);
     return next;
   endfunction
 
@@ -163,8 +165,8 @@ module rs_encoder
   assign consume     = (state == ENC_RUN) && data_phase && (word_bytes != 4'd0);
   assign step        = ((state == ENC_RUN) && (!data_phase || word_bytes != 4'd0))
                        || (state == ENC_CLEAR);
-  assign feedback    = data_phase ? (word_shift[7:0] ^ ring[0][PARITY-1]) : 8'h00;
-  assign stream_byte = data_phase ? word_shift[7:0] : ring[0][PARITY-1];
+  assign feedback    = data_phase ? (word_shift[7:0] ^ ring[0][8*PARITY-1 -: 8]) : 8'h00;
+  assign stream_byte = data_phase ? word_shift[7:0] : ring[0][8*PARITY-1 -: 8];
   assign load_word   = (fifo_count != 3'd0) && ((word_bytes == 4'd0) || (consume && word_bytes == 4'd1));
 
   always_ff @(posedge clk_core) begin
@@ -174,7 +176,7 @@ module rs_encoder
       fill_page     <= 1'b0;
       page_lost     <= 1'b0;
       source_count  <= '0;
-      page_source <= '0;
+      page_source   <= '0;
       request_addr  <= '0;
       requests_done <= 1'b0;
       words_held    <= '0;
@@ -210,7 +212,7 @@ module rs_encoder
             slot          <= src_slot;
             fill_page     <= write_page;
             page_lost     <= !link_up;
-            page_source <= source_count;
+            page_source   <= source_count;
             source_count  <= source_count + 1'b1;
             request_addr  <= '0;
             requests_done <= 1'b0;

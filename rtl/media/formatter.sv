@@ -142,6 +142,8 @@ module formatter
   // delivered. A flush of either FIFO loses the commands and statuses inside,
   // so the remaining shadow entries are answered ABORTED from here.
   shadow_entry_t shadow [SHADOW_DEPTH];
+  shadow_entry_t shadow_in;
+  shadow_entry_t shadow_out;
   logic [3:0]  shadow_head;
   logic [3:0]  shadow_tail;
   logic [4:0]  shadow_count;
@@ -154,6 +156,9 @@ module formatter
   logic [7:0]  write_source;
   logic        accept;
 
+  assign shadow_in.op  = cmd.op;
+  assign shadow_in.lba = cmd.lba;
+  assign shadow_out    = shadow[shadow_head];
   assign flushing    = cmd_flushing_core || sts_flushing_core;
   assign shadow_full = (shadow_count == 5'(SHADOW_DEPTH));
   assign nrz_down    = (down_count == 6'(DOWN_CYCLES));
@@ -183,7 +188,7 @@ module formatter
       shadow_count   <= '0;
       drain          <= 1'b1;
       down_count     <= '0;
-      write_source <= '0;
+      write_source   <= '0;
       sts_valid      <= 1'b0;
       sts            <= '0;
     end else begin
@@ -209,9 +214,9 @@ module formatter
         shadow_head <= shadow_head + 1'b1;
         sts_valid   <= 1'b1;
         if (drain) begin
-          sts.op     <= shadow[shadow_head].op;
+          sts.op     <= shadow_out.op;
           sts.status <= FORMAT_ABORTED;
-          sts.lba    <= shadow[shadow_head].lba;
+          sts.lba    <= shadow_out.lba;
         end else begin
           sts <= sts_fifo_data;
         end
@@ -220,7 +225,7 @@ module formatter
   end
 
   always_ff @(posedge clk_core) begin
-    if (accept) shadow[shadow_tail] <= '{op: cmd.op, lba: cmd.lba};
+    if (accept) shadow[shadow_tail] <= shadow_in;
   end
 
   // ------------------------------------------------------------------
@@ -587,11 +592,11 @@ module formatter
       enc_rd_index <= 13'(SOURCE_INDEX);
   end
 
-  // Encoder page check. Each page carries the source number of the source
-  // it was encoded from, and each WRITE the number of its own source. Pages
-  // older than the current WRITE belong to WRITEs that already failed, and
-  // are released here so they never reach the media.
-  assign source_gap = expect_source - page_source;
+  // Encoder page check. Each page carries the number of the source it was
+  // encoded from, and each WRITE the number of its own source. Pages older
+  // than the current WRITE belong to WRITEs that already failed, and are
+  // released here so they never reach the media.
+  assign source_gap   = expect_source - page_source;
   assign page_stale   = expect_valid && (source_gap != 8'd0) && !source_gap[7];
   assign page_match   = enc_page_ready && (page_check == PAGE_KNOWN)
                         && (page_source == job.source);

@@ -393,7 +393,8 @@ module media_seq
   assign enc_src_valid = (prepare_state == PREP_SOURCE) && !encoder_pending;
   assign enc_src_slot  = prepare_slot;
   assign stage2_push   = (prepare_state == PREP_PASS) && !stage2_full;
-  assign stage2_push_data = '{job: prepare_job, slot: prepare_slot};
+  assign stage2_push_data.job = prepare_job;
+  assign stage2_push_data.slot = prepare_slot;
 
   always_comb begin
     prepare_cache_cmd       = '0;
@@ -406,7 +407,8 @@ module media_seq
       PREP_STAGE:    prepare_cache_cmd.op = CACHE_STAGE;
       default: begin
         // undo a write-back, or fail the fill of a stale read
-        prepare_cache_cmd.op = prepare_job.write ? CACHE_WB_DONE : CACHE_FILL_DONE;
+        if (prepare_job.write) prepare_cache_cmd.op = CACHE_WB_DONE;
+        else prepare_cache_cmd.op = CACHE_FILL_DONE;
       end
     endcase
 
@@ -643,7 +645,8 @@ module media_seq
         issued_push_data <= issued_next;
       end else if (load_job) begin
         fmt_cmd_valid    <= 1'b1;
-        fmt_cmd.op       <= issue_job.job.write ? MEDIA_WRITE : MEDIA_READ;
+        if (issue_job.job.write) fmt_cmd.op <= MEDIA_WRITE;
+        else fmt_cmd.op <= MEDIA_READ;
         fmt_cmd.lba      <= issue_job.job.lba;
         issued_push_data <= issued_next;
       end
@@ -715,7 +718,8 @@ module media_seq
     status_cache_cmd.frame = status_entry.job.frame;
     status_cache_cmd.lba   = status_entry.job.lba;
     status_cache_cmd.flag  = (status_code == FORMAT_OK);
-    status_cache_cmd.op    = status_entry.job.write ? CACHE_WB_DONE : CACHE_FILL_DONE;
+    if (status_entry.job.write) status_cache_cmd.op = CACHE_WB_DONE;
+    else status_cache_cmd.op = CACHE_FILL_DONE;
 
     status_done         = '0;
     status_done.id      = status_entry.job.id;
@@ -841,12 +845,14 @@ module media_seq
     decode_cache_cmd.slot  = decode_entry.slot;
     decode_cache_cmd.lba   = decode_entry.job.lba;
     decode_cache_cmd.flag  = decode_good;
-    decode_cache_cmd.op    = (decode_state == DEC_STORE) ? CACHE_STORE : CACHE_FILL_DONE;
+    if (decode_state == DEC_STORE) decode_cache_cmd.op = CACHE_STORE;
+    else decode_cache_cmd.op = CACHE_FILL_DONE;
 
     // a sector cut by an nrz reset while the decoder read its page
     decode_done               = '0;
     decode_done.id            = decode_entry.job.id;
-    decode_done.status        = decode_status[STATUS_MEDIA_FAULT] ? FORMAT_ABORTED : FORMAT_OK;
+    if (decode_status[STATUS_MEDIA_FAULT]) decode_done.status = FORMAT_ABORTED;
+    else decode_done.status = FORMAT_OK;
     decode_done.corrected     = decode_status[STATUS_CORRECTED_LSB +: 9];
     decode_done.uncorrectable = decode_status[STATUS_UNCORRECTABLE];
     decode_done.mismatch      = decode_status[STATUS_LBA_MISMATCH];

@@ -11,9 +11,9 @@ MEDIA := $(addprefix $(RTL)/media/,media_fifo.sv media_serial.sv media_seq.sv fo
 CXXFLAGS := -O1 -I$(MODEL)
 VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -CFLAGS "$(CXXFLAGS)"
 
-.PHONY: all encoder media pads clean
+.PHONY: all encoder media xcheck pads clean
 
-all: encoder media pads
+all: encoder media xcheck pads
 
 encoder:
 	@echo "dev: building tb_encoder"
@@ -28,6 +28,12 @@ media:
 	$(VERILATOR) --top-module tb_media -Mdir $(OUT)/media $(COMMON) $(ENCODER) $(MEDIA) \
 	  channel_model.sv code_stub.sv tb_media.sv model_dpi.cpp $(MODEL)/sector_code.cpp
 	$(OUT)/media/Vtb_media
+
+xcheck:
+	@echo "dev: building tb_reset_x in Icarus"
+	mkdir -p $(OUT)/xcheck
+	iverilog -g2012 -o $(OUT)/xcheck/tb_reset_x.vvp $(COMMON) $(ENCODER) $(MEDIA) tb_reset_x.sv
+	vvp -n $(OUT)/xcheck/tb_reset_x.vvp
 
 pads:
 	./pads_check.sh

@@ -129,8 +129,8 @@ module tb_encoder;
     int source;
     $display("encoder: generator check");
     for (int j = 0; j < RS_N - RS_K; j++) begin
-      if (int'(dut.GENERATOR[j]) != model_generator(j)) begin
-        $display("  g[%0d]: rtl %02x, model %02x", j, dut.GENERATOR[j], model_generator(j));
+      if (int'(dut.GENERATOR[8*j +: 8]) != model_generator(j)) begin
+        $display("  g[%0d]: rtl %02x, model %02x", j, dut.GENERATOR[8*j +: 8], model_generator(j));
         errors++;
       end
     end
