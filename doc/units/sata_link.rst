@@ -245,7 +245,7 @@ read-only register and a read of a write-only register are answered with
      - [15:0] received FISes with a bad CRC, saturating
      - 0
    * - 0x14
-     - RERR_COUNTS
+     - RERR_SENT, RERR_RECEIVED
      - RWC
      - [15:0] refused FISes (R_ERR sent), [31:16] R_ERR received, retries
        included, saturating
@@ -583,28 +583,28 @@ are in ``runs/ooc/sata_link.md``.
      - Seed 2
      - Budget or target
    * - LUT4 (nextpnr total)
-     - 3,400
-     - 3,400
+     - 3,418
+     - 3,418
      - 5,000
    * - EBR (DP16KD)
      - 4
      - 4
      - 4
    * - tx75 Fmax
-     - 103.12 MHz
-     - 102.00 MHz
+     - 107.15 MHz
+     - 108.67 MHz
      - 100 MHz
    * - rx75 Fmax
-     - 103.43 MHz
-     - 109.03 MHz
+     - 109.39 MHz
+     - 113.70 MHz
      - 100 MHz
    * - core90 Fmax
-     - 122.55 MHz
-     - 124.27 MHz
+     - 123.53 MHz
+     - 129.30 MHz
      - 120 MHz
 
-The tx75 and rx75 paths are mostly routing, so their small margin must be
-checked again in the floorplanned shell.
+The tx75 and rx75 paths are mostly routing, so their margin must be checked
+again in the floorplanned shell.
 
 Tests
 -----

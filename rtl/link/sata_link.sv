@@ -215,13 +215,24 @@ module sata_link
     .rd_level(tx_fifo_rd_level), .rd_flushing(tx_fifo_rd_flushing)
   );
 
-  // the FIFO's full flag comes from a pointer subtraction, so the transport
-  // writes through a register stage as well
+  // The FIFO's full flag comes from a Gray decode and a subtraction, so the
+  // transport writes through a register stage, and that stage writes only
+  // while a registered room flag, one place short of full, allows it.
+  logic tx_fifo_room;
+  logic tx_fifo_in_taken;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) tx_fifo_room <= 1'b0;
+    else tx_fifo_room <= tx_fifo_wr_level <= 10'd510;
+  end
+
   link_skid #(.WIDTH(36)) u_tx_in_skid (
     .clk(clk_core), .rst(rst_core), .clear(tx_fifo_wr_flushing),
     .in_valid(tx_fifo_wr_valid), .in_data(tx_fifo_wr_data), .in_ready(tx_fifo_wr_ready),
-    .out_valid(tx_fifo_in_valid), .out_data(tx_fifo_in_data), .out_ready(tx_fifo_in_ready)
+    .out_valid(tx_fifo_in_taken), .out_data(tx_fifo_in_data), .out_ready(tx_fifo_room)
   );
+
+  assign tx_fifo_in_valid = tx_fifo_in_taken && tx_fifo_room;
 
   link_skid #(.WIDTH(36)) u_tx_skid (
     .clk(clk_tx), .rst(rst_tx), .clear(tx_fifo_rd_flushing),
@@ -270,8 +281,8 @@ module sata_link
   // FIFO levels the link does not use
   logic unused_levels;
 
-  assign unused_levels = ^{rx_fifo_rd_level, tx_fifo_wr_level, tx_fifo_rd_level, line_wr_level,
-                           line_rd_level, report_wr_level, report_rd_level};
+  assign unused_levels = ^{rx_fifo_rd_level, tx_fifo_rd_level, line_wr_level, line_rd_level,
+                           report_wr_level, report_rd_level, tx_fifo_in_ready};
 
   // receive front end, rx75
   sata_rx u_rx (
