@@ -25,14 +25,21 @@ if [ "$mode" = pack ]; then
 fi
 
 echo "pnr: $build seed $seed, log $out/pnr.log"
+export HDC_PNR_OUT=$out
 start=$(date +%s)
+status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$netlist" \
   --lpf constraints/hdc.lpf --lpf constraints/clocks.lpf \
-  --placer static --seed "$seed" \
+  --placer static --router router2 --seed "$seed" \
+  --pre-place flow/floorplan.py \
   --post-route flow/post_route.py \
   --report "$out/report.json" --textcfg "$out/hdc.config" \
-  --log "$out/pnr.log" --quiet
-echo "pnr: $build seed $seed routed in $(( $(date +%s) - start )) s"
+  --log "$out/pnr.log" --quiet || status=$?
+echo "pnr: $build seed $seed finished in $(( $(date +%s) - start )) s, nextpnr status $status"
 
-ecppack --compress "$out/hdc.config" "$out/hdc.bit"
-echo "pnr: $build seed $seed packed into $out/hdc.bit"
+# pack whatever was routed, so a timing failure still shows the bitstream packs
+if [ -s "$out/hdc.config" ]; then
+  ecppack --compress "$out/hdc.config" "$out/hdc.bit"
+  echo "pnr: $build seed $seed packed into $out/hdc.bit"
+fi
+exit $status

@@ -196,6 +196,10 @@ module hdc_top
     .epoch       (epoch)
   );
 
+  // recovery events leave through the link's own event port with source 5
+  assign event_valid[EVENT_RECOVERY] = 1'b0;
+  assign event_data[EVENT_RECOVERY]  = '0;
+
   // SATA link and transport
   logic        h2d_valid, h2d_last, h2d_good, h2d_ready;
   logic [31:0] h2d_data;
