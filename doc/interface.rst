@@ -144,8 +144,8 @@ response (ack with data, or ack with error).
 
    * - Access
      - Response
-   * - ctl50 register or core RAM
-     - Within a few ctl50 cycles of the grant
+   * - ctl50 register
+     - The ctl50 cycle after the grant
    * - core90 register, unit answers
      - Typically within 10 ctl50 cycles (a synchronizer each way and the
        unit's answer)
@@ -186,8 +186,10 @@ significant bit first. Multi-byte fields are little-endian.
      - ``E``
 
 ``E`` means the bus answered with an error. A request whose bytes are more than
-10 ms apart is dropped without a response. The UART reaches the ctl50 registers
-and the core90 window, and not the core RAM.
+10 ms apart is dropped without a response, and bytes that arrive while a reply
+is pending are dropped. The UART reaches the ctl50 registers and the core90
+window, and not the core RAM. It can hold the core in reset through
+CORE_HOLD.
 
 
 Collisions and ordering
