@@ -1067,7 +1067,8 @@ ctl50 registers
    * - 0x038
      - CORE_HOLD
      - RW
-     - [0] holds the control core in reset, for loading over the UART
+     - [0] holds the control core in reset, so that the UART can use the
+       flash port alone. Clearing it restarts the firmware.
    * - 0x03C
      - PROTECT
      - RW
