@@ -131,7 +131,8 @@ Commands and status on core90
 -----------------------------
 
 Commands cross to nrz through an 8-deep ``async_fifo`` and statuses come back
-through another. The core90 side keeps every accepted command in a 16-entry
+through another. An accepted command waits in a register for one cycle or more
+before it enters the FIFO, so ``cmd_ready`` is high at most every other cycle. The core90 side keeps every accepted command in a 16-entry
 shadow queue until its status has been delivered. When either FIFO flushes, the
 commands and statuses inside are lost, so every command still in the shadow
 queue is answered ABORTED. While the nrz side stays in reset (more than 32
@@ -295,8 +296,36 @@ Timing and size
 ``tests/unit/media/dev/ooc.sh formatter`` synthesizes the unit alone with
 ``synth_ecp5 -nowidelut`` and places and routes it out of context with the
 static placer, nrz at 107 MHz and core90 at 120 MHz. The run record is
-``runs/ooc/formatter.md``. The budget is 2,500 LUTs and 6 EBRs per actuator,
-and the formatter uses no EBR.
+``runs/ooc/formatter.md``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Seed 1
+     - Seed 2
+     - Target or budget
+   * - nrz Fmax
+     - 177.6 MHz
+     - 196.5 MHz
+     - 107 MHz
+   * - core90 Fmax
+     - 165.8 MHz
+     - 185.8 MHz
+     - 120 MHz
+   * - LUT4 (nextpnr total)
+     - 959
+     - 959
+     - 2,500 per actuator
+   * - Flip-flops
+     - 625
+     - 625
+     -
+   * - EBR
+     - 0
+     - 0
+     - 6 per actuator
 
 
 Testing

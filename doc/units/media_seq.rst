@@ -362,6 +362,31 @@ Timing and size
 ``synth_ecp5 -nowidelut`` and places and routes it out of context with the
 static placer at 120 MHz. The run record is ``runs/ooc/media_seq.md``.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Seed 1
+     - Seed 2
+     - Target
+   * - core90 Fmax
+     - 166.3 MHz
+     - 166.9 MHz
+     - 120 MHz
+   * - LUT4 (nextpnr total)
+     - 1,338
+     - 1,338
+     -
+   * - Flip-flops
+     - 933
+     - 933
+     -
+   * - EBR, MULT18
+     - 0, 0
+     - 0, 0
+     -
+
 
 Testing
 =======

@@ -227,28 +227,45 @@ The smoke test fails if this exceeds 4,760 cycles.
 
 ``tests/unit/media/dev/ooc.sh rs_encoder <placer> <seed>`` synthesizes the
 unit alone with ``synth_ecp5 -nowidelut`` and places and routes it out of
-context with core90 at 120 MHz and nrz at 107 MHz. The run record is
-``runs/ooc/rs_encoder.md``.
+context with core90 at 120 MHz and nrz at 107 MHz. The static placer did not
+converge on this unit, so the figures below come from the heap placer. The run
+record ``runs/ooc/rs_encoder.md`` has the commands and the placer runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Figure
-     - Encoder
-     - Budget
+     - Seed 1
+     - Seed 2
+     - Target or budget
+   * - core90 Fmax
+     - 193.5 MHz
+     - 186.1 MHz
+     - 120 MHz
+   * - nrz Fmax
+     - 149.6 MHz
+     - 146.2 MHz
+     - 107 MHz
    * - LUT4 (nextpnr total)
-     - see run record
+     - 698
+     - 698
      - 11,000 with the decoder
    * - Flip-flops
      - 5,071
+     - 5,071
      -
    * - EBR
+     - 5
      - 5
      - 12 with the decoder
    * - MULT18
      - 0
      - 0
+     - 0
+
+With the decoder's 7,519 LUTs and 6 EBRs the code unit uses 8,217 LUTs and
+11 EBRs.
 
 
 Testing

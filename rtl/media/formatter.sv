@@ -69,9 +69,7 @@ module formatter
     logic [47:0] lba;
   } shadow_entry_t;
 
-  // ------------------------------------------------------------------
   // core90 side
-  // ------------------------------------------------------------------
 
   logic        cmd_fifo_ready;
   logic        cmd_flushing_core;
@@ -160,18 +158,30 @@ module formatter
   assign shadow_in.lba = cmd.lba;
   assign shadow_out    = shadow[shadow_head];
   assign flushing    = cmd_flushing_core || sts_flushing_core;
-  assign shadow_full = (shadow_count == 5'(SHADOW_DEPTH));
-  assign nrz_down    = (down_count == 6'(DOWN_CYCLES));
+  logic [4:0]  shadow_count_next;
 
-  // While the nrz side stays down, commands are taken and answered ABORTED.
-  assign cmd_ready = !rst_core && !shadow_full && (drain ? nrz_down : cmd_fifo_ready);
+  assign shadow_count_next = shadow_count + 5'(accept) - 5'(shadow_pop);
+
+  // An accepted command waits one cycle or more in a register before the
+  // FIFO, which keeps the FIFO's ready path out of the shadow counters. While
+  // the nrz side stays down, commands are taken and answered ABORTED.
+  logic cmd_held;
+
+  assign cmd_ready = !rst_core && !shadow_full && (drain ? nrz_down : !cmd_held);
   assign accept    = cmd_valid && cmd_ready;
-  assign cmd_push  = accept && !drain;
+  assign cmd_push  = cmd_held && !drain && cmd_fifo_ready;
 
-  always_comb begin
-    cmd_push_entry.source = write_source;
-    cmd_push_entry.op       = cmd.op;
-    cmd_push_entry.lba      = cmd.lba;
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      cmd_held <= 1'b0;
+    end else if (accept && !drain) begin
+      cmd_held                <= 1'b1;
+      cmd_push_entry.source   <= write_source;
+      cmd_push_entry.op       <= cmd.op;
+      cmd_push_entry.lba      <= cmd.lba;
+    end else if (cmd_push || drain) begin
+      cmd_held <= 1'b0;
+    end
   end
 
   // status output register
@@ -188,6 +198,8 @@ module formatter
       shadow_count   <= '0;
       drain          <= 1'b1;
       down_count     <= '0;
+      nrz_down       <= 1'b0;
+      shadow_full    <= 1'b0;
       write_source   <= '0;
       sts_valid      <= 1'b0;
       sts            <= '0;
@@ -195,9 +207,11 @@ module formatter
       // watch for a flush of either crossing
       if (flushing) begin
         drain <= 1'b1;
-        if (!nrz_down) down_count <= down_count + 1'b1;
+        if (down_count == 6'(DOWN_CYCLES - 1)) nrz_down <= 1'b1;
+        else down_count <= down_count + 1'b1;
       end else begin
         down_count <= '0;
+        nrz_down   <= 1'b0;
         if (shadow_count == 5'd0) drain <= 1'b0;
       end
 
@@ -206,7 +220,8 @@ module formatter
         shadow_tail <= shadow_tail + 1'b1;
         if (cmd.op == MEDIA_WRITE) write_source <= write_source + 1'b1;
       end
-      shadow_count <= shadow_count + 5'(accept) - 5'(shadow_pop);
+      shadow_count <= shadow_count_next;
+      shadow_full  <= (shadow_count_next == 5'(SHADOW_DEPTH));
 
       // deliver one status per command
       if (status_load) sts_valid <= 1'b0;
@@ -228,9 +243,7 @@ module formatter
     if (accept) shadow[shadow_tail] <= shadow_in;
   end
 
-  // ------------------------------------------------------------------
   // nrz side
-  // ------------------------------------------------------------------
 
   // A core90 reset flushes both FIFOs, so the job in progress has no owner
   // left. The job logic therefore resets with either domain, the position

@@ -129,9 +129,7 @@ module media_seq
     OWNER_DECODE
   } owner_t;
 
-  // ------------------------------------------------------------------
   // channel state
-  // ------------------------------------------------------------------
 
   logic ready_sync;
   logic fault_sync;
@@ -158,9 +156,7 @@ module media_seq
     end
   end
 
-  // ------------------------------------------------------------------
   // registers
-  // ------------------------------------------------------------------
 
   logic [15:0] job_word0;
   logic [31:0] job_word1;
@@ -315,9 +311,7 @@ module media_seq
     .count     (job_count)
   );
 
-  // ------------------------------------------------------------------
   // shared port requests
-  // ------------------------------------------------------------------
 
   // cache commands: one requester holds the port until the command is taken
   logic       prepare_cache_req, status_cache_req, decode_cache_req;
@@ -340,9 +334,7 @@ module media_seq
   done_t      prepare_done, status_done, decode_done;
   logic       prepare_event_gnt, status_event_gnt, decode_event_gnt;
 
-  // ------------------------------------------------------------------
-  // stage 1: epoch check, write-back start, STAGE and encoder source
-  // ------------------------------------------------------------------
+  // prepare: epoch check, write-back start, STAGE and encoder source
 
   typedef enum logic [3:0] {
     PREP_IDLE,
@@ -569,9 +561,7 @@ module media_seq
     .count     (stage2_count)
   );
 
-  // ------------------------------------------------------------------
-  // stage 2: formatter commands in job order
-  // ------------------------------------------------------------------
+  // issue: formatter commands in job order
 
   localparam int ISSUED_DEPTH_LOG2 = 4;
 
@@ -665,9 +655,7 @@ module media_seq
     .count     (issued_count)
   );
 
-  // ------------------------------------------------------------------
-  // stage 3: formatter status
-  // ------------------------------------------------------------------
+  // status: formatter statuses in command order
 
   typedef enum logic [2:0] {
     STS_IDLE,
@@ -811,9 +799,7 @@ module media_seq
     .count     (decode_count)
   );
 
-  // ------------------------------------------------------------------
-  // stage 4: decoded sectors to their frames
-  // ------------------------------------------------------------------
+  // decode: decoded sectors to their frames
 
   typedef enum logic [2:0] {
     DEC_IDLE,
@@ -933,9 +919,7 @@ module media_seq
                        || !issued_empty || (status_state != STS_IDLE) || !decode_empty
                        || (decode_state != DEC_IDLE);
 
-  // ------------------------------------------------------------------
   // shared port arbitration, later stages first
-  // ------------------------------------------------------------------
 
   // cache command port
   always_ff @(posedge clk or posedge rst) begin

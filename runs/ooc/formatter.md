@@ -13,22 +13,22 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/media/ooc/formatter
 
 ## Result
 
-The committed RTL meets both targets on seeds 1 and 2 at the first run.
+The committed RTL meets both targets on seeds 1 and 2.
 
 | Figure | Seed 1 | Seed 2 | Target or budget |
 |---|---|---|---|
-| nrz Fmax | 153.14 MHz | 156.54 MHz | 107 MHz |
-| core90 Fmax | 177.68 MHz | 176.96 MHz | 120 MHz |
-| LUT4 (nextpnr total, carry and LUT RAM included) | 948 | 948 | 2,500 per actuator |
-| Flip-flops | 564 | 564 | |
+| nrz Fmax | 177.59 MHz | 196.54 MHz | 107 MHz |
+| core90 Fmax | 165.76 MHz | 185.80 MHz | 120 MHz |
+| LUT4 (nextpnr total, carry and LUT RAM included) | 959 | 959 | 2,500 per actuator |
+| Flip-flops | 625 | 625 | |
 | DP16KD | 0 | 0 | 6 per actuator |
 | MULT18X18D | 0 | 0 | 0 |
 
-Synthesis gave 474 LUT4, 111 CCU2C, 42 TRELLIS_DPR16X4 (the two crossing FIFOs and the shadow queue) and 564 TRELLIS_FF.
+The LUT RAM holds the two crossing FIFOs and the shadow queue.
 
 ```
-Info: Max frequency for clock  'clk_nrz': 153.14 MHz (PASS at 107.01 MHz)
-Info: Max frequency for clock 'clk_core': 177.68 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock  'clk_nrz': 177.59 MHz (PASS at 107.01 MHz)
+Info: Max frequency for clock 'clk_core': 165.76 MHz (PASS at 120.00 MHz)
 ```
 
 The pad registers were checked separately with `tests/unit/media/dev/pads_check.sh`, which packs the formatter with channel 0's pins from `constraints/hdc.lpf`. All 18 (`nrz_rd`, `nrz_wr` and both gates) are IOLOGIC cells. On a copy of the formatter without `syn_useioff` the check reports the missing registers and fails.
@@ -37,6 +37,25 @@ The pad registers were checked separately with `tests/unit/media/dev/pads_check.
 pads: 18 of 18 pad registers in their IOLOGIC
 pads: PASS
 ```
+
+## Cause and fix
+
+Every run passed, but after the changes that let Icarus elaborate the unit, core90 fell to 146 MHz on seed 1, short of the third in hand. The worst path ran from the command FIFO's write-side level, which decodes the synchronized Gray pointer and subtracts, through `cmd_ready` and the accept into the shadow queue counter and its full flag.
+
+```
+Info: Max frequency for clock 'clk_core': 146.24 MHz (PASS at 120.00 MHz)
+Info:      setup  0.00  6.84 Source shadow_full_TRELLIS_FF_Q.DI
+```
+
+An accepted command now waits in a register and moves into the FIFO from there, so `cmd_ready` depends only on registers of the formatter's own and the FIFO level drives only the push. A command therefore takes one more core90 cycle to reach the FIFO, and a second command can be accepted once the first has moved on.
+
+| Run | Change | nrz, seeds 1 and 2 | core90, seeds 1 and 2 |
+|---|---|---|---|
+| 1 | First RTL, default `synth_ecp5` | 175.96 MHz | 169.81 MHz |
+| 2 | `-nowidelut`, revolution limit while waiting | 153.14, 156.54 MHz | 177.68, 176.96 MHz |
+| 3 | Forms Icarus accepts | 158.20, 145.90 MHz | 152.77, 171.17 MHz |
+| 4 | Shadow full flag and nrz-down flag registered | 151.93, 151.52 MHz | 146.24, 160.23 MHz |
+| 5 | Command held in a register before the FIFO (committed) | 177.59, 196.54 MHz | 165.76, 185.80 MHz |
 
 ## Not checked
 

@@ -15,13 +15,13 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/media/ooc/media_seq
 
 | Figure | Seed 1 | Seed 2 | Target |
 |---|---|---|---|
-| core90 Fmax | 168.89 MHz | 173.55 MHz | 120 MHz |
-| LUT4 (nextpnr total) | 1,362 | 1,362 | |
+| core90 Fmax | 166.28 MHz | 166.94 MHz | 120 MHz |
+| LUT4 (nextpnr total) | 1,338 | 1,338 | |
 | Flip-flops | 933 | 933 | |
 | DP16KD | 0 | 0 | |
 | MULT18X18D | 0 | 0 | 0 |
 
-Synthesis gave 826 LUT4, 28 CCU2C, 80 TRELLIS_DPR16X4 (job queue and stage queues) and 933 TRELLIS_FF. The sequencer has no budget line of its own in the specification.
+The LUT RAM holds the job queue and the queues between the stages. The sequencer has no budget line of its own in the specification.
 
 ## Cause and fix
 
@@ -41,7 +41,8 @@ JOB_SPACE became a counter that loses one per accepted word and gains three per 
 | 2 | JOB_SPACE as a counter | 167.62 MHz | |
 | 3 | Withdrawal of dropped destinations added | 161.68 MHz | 148.37 MHz |
 | 4 | Outstanding count registered | 157.26 MHz | 157.13 MHz |
-| 5 | Next job held in a register (committed) | 168.89 MHz | 173.55 MHz |
+| 5 | Next job held in a register | 168.89 MHz | 173.55 MHz |
+| 6 | Forms Icarus accepts (committed) | 166.28 MHz | 166.94 MHz |
 
 Runs 1 and 2 used `synth_ecp5` without `-nowidelut`. The script matches the project's synthesis from run 3 on.
 
