@@ -59,8 +59,8 @@ order.
      - Decoder statuses in destination order. STORE, FILL_DONE, release and
        event.
 
-The formatter holds up to eight commands, so firmware can post a whole track
-ahead. A read of sector n + 1 is at the formatter while sector n is decoded
+The formatter queues up to eight commands, so firmware can post jobs several
+sectors ahead. A read of sector n + 1 is at the formatter while sector n is decoded
 and stored. The smoke test streams 16 reads in 19 sector times, the first two
 being the lead it was posted with. The sequencer holds at most 2 slots for
 writes (one at the encoder and one staged) and at most 2 for reads in
