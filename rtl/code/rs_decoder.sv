@@ -208,24 +208,34 @@ module rs_decoder
   // track the pages on the core side
   logic [1:0] page_ready;
   logic       decode_page;
+  logic       page_held;
   logic       page_done;
+  logic       page_release;
+  logic       accept;
 
+  // A sector that finishes after the handshake restarted must not release a
+  // page or move the pointer, so page_held falls with the handshake reset and
+  // gates the release.
   always_ff @(posedge clk_core or posedge page_rst_core) begin
     if (page_rst_core) begin
       page_ready <= 2'b00;
       decode_page <= 1'b0;
+      page_held <= 1'b0;
     end else begin
       for (int p = 0; p < 2; p++)
         if (commit_pulse_core[p]) page_ready[p] <= 1'b1;
-      if (page_done) begin
+      if (accept) page_held <= 1'b1;
+      if (page_release) begin
         page_ready[decode_page] <= 1'b0;
         decode_page <= !decode_page;
+        page_held <= 1'b0;
       end
     end
   end
 
-  assign release_pulse_core[0] = page_done && !decode_page;
-  assign release_pulse_core[1] = page_done && decode_page;
+  assign page_release = page_done && page_held;
+  assign release_pulse_core[0] = page_release && !decode_page;
+  assign release_pulse_core[1] = page_release && decode_page;
 
   // sequence the sector
   typedef enum logic [2:0] {
@@ -240,7 +250,6 @@ module rs_decoder
 
   state_t      state;
   state_t      state_next;
-  logic        accept;
   logic        page_lost;
   logic        no_fixes;
   logic        fix_start;

@@ -132,6 +132,7 @@ public:
     int last_cycles() const { return last_cycles_; }
     std::uint64_t core_cycle() const { return core_cycle_; }
     bool in_flight() const { return !flight_.empty(); }
+    unsigned state() const { return dut_->rootp->rs_decoder__DOT__state; }
 
 private:
     void step()
@@ -754,6 +755,29 @@ int main(int argc, char** argv)
         std::printf("  nrz reset 3300 cycles into the sector\n");
         bench.pulse_nrz_reset(4);
         bench.run_until_idle(2 * sector_cycles);
+
+        // A short nrz reset while the last words wait for grants. The sector
+        // completes, and the page order must survive for the next two.
+        model_case(code, random, "nrz reset while finishing", 11, interleave_errors(random, std::vector<int>(19, 2)),
+                   206, 206, fill, expected);
+        bench.queue_fill(fill);
+        bench.queue_dest(expected);
+        bench.set_grant_rate(20);
+        for (int wait = 0; bench.state() != 4 && wait < 3 * sector_cycles; ++wait)
+            bench.run_core(1);
+        if (bench.state() != 4)
+            fail("the decoder never reached its last write phase");
+        std::printf("  nrz reset while the last words wait for the buffer\n");
+        bench.pulse_nrz_reset(2);
+        bench.run_until_idle(2 * sector_cycles);
+        bench.set_grant_rate(70);
+        for (int n = 0; n < 2; ++n) {
+            model_case(code, random, "sector " + std::to_string(n + 1) + " after that reset", 12 + n,
+                       interleave_errors(random, std::vector<int>(19, 4)), 207 + n, 207 + n, fill, expected);
+            bench.queue_fill(fill);
+            bench.queue_dest(expected);
+        }
+        bench.run_until_idle(4 * sector_cycles);
 
         // the fill in progress is cut by the core reset and never decoded
         model_case(code, random, "fill cut by a core reset", 10, no_errors(), 205, 205, fill, expected);
