@@ -1,0 +1,102 @@
+// DPI functions of the host model
+
+#include "sata_host.hpp"
+
+#include <cstdio>
+#include <memory>
+
+namespace {
+
+std::unique_ptr<sata::SataHost> host;
+
+sata::SataHost& the_host()
+{
+    if (!host) host = std::make_unique<sata::SataHost>(1, 0x1000000);
+    return *host;
+}
+
+}
+
+extern "C" {
+
+void host_create(int seed, long long capacity)
+{
+    std::setvbuf(stdout, nullptr, _IOLBF, 0);
+    host = std::make_unique<sata::SataHost>(static_cast<std::uint64_t>(seed), static_cast<std::uint64_t>(capacity));
+}
+
+int host_tx_word(double now)
+{
+    return static_cast<int>(the_host().transmit_word(now));
+}
+
+void host_rx_word(double now, int data, int k)
+{
+    the_host().receive_word(now, static_cast<std::uint16_t>(data), static_cast<std::uint8_t>(k));
+}
+
+int host_pins(double now, int send_cominit, int send_comwake, int phy_reset_n)
+{
+    return static_cast<int>(the_host().pins(now, send_cominit != 0, send_comwake != 0, phy_reset_n != 0));
+}
+
+void host_option(const char* name, int value)
+{
+    the_host().option(name, value);
+}
+
+void host_identify() { the_host().identify(); }
+void host_set_features(int feature, int count)
+{
+    the_host().set_features(static_cast<std::uint8_t>(feature), static_cast<std::uint8_t>(count));
+}
+void host_flush() { the_host().flush(); }
+void host_read_log() { the_host().read_log(); }
+void host_other(int opcode) { the_host().other(static_cast<std::uint8_t>(opcode)); }
+
+int host_queue(int write, int tag, long long lba, int count, int fua)
+{
+    return static_cast<int>(the_host().queue(write != 0, tag, static_cast<std::uint64_t>(lba),
+                                             static_cast<std::uint32_t>(count), fua != 0));
+}
+
+void host_dma(int write, long long lba, int count)
+{
+    the_host().dma(write != 0, static_cast<std::uint64_t>(lba), static_cast<std::uint32_t>(count));
+}
+
+void host_comreset(double now) { the_host().comreset(now); }
+void host_device_reset(double now) { the_host().device_reset(now); }
+void host_abort_done(double now) { the_host().abort_done(now); }
+void host_arm_comreset(int direction, int position) { the_host().arm_comreset(direction, position); }
+void host_corrupt(int tag, int fis_index) { the_host().corrupt(tag, fis_index); }
+void host_expect_error(int tag, int error) { the_host().expect_error(tag, error); }
+void host_expect_fault(int on) { the_host().expect_fault(on != 0); }
+void host_collide(int offset) { the_host().collide(offset); }
+
+int host_idle() { return the_host().idle() ? 1 : 0; }
+int host_linked() { return the_host().linked() ? 1 : 0; }
+int host_open_tags() { return static_cast<int>(the_host().open_tags()); }
+int host_error_pending() { return the_host().error_pending() ? 1 : 0; }
+int host_identify_word(int index) { return the_host().identify_word(index & 0xFF); }
+int host_collisions() { return the_host().collisions(); }
+int host_log_tag() { return the_host().log_tag(); }
+int host_log_error() { return the_host().log_error(); }
+
+void host_check(int condition, const char* what) { the_host().check(condition != 0, what); }
+void host_preload(long long lba, int version)
+{
+    the_host().model().preload(static_cast<std::uint64_t>(lba), static_cast<std::uint32_t>(version));
+}
+int host_settled(long long lba) { return static_cast<int>(the_host().model().settled(static_cast<std::uint64_t>(lba))); }
+int host_new_version() { return static_cast<int>(the_host().model().new_version()); }
+
+double host_worst_abort() { return the_host().model().worst_abort_time(); }
+double host_worst_signature() { return the_host().model().worst_signature_time(); }
+int host_recoveries() { return static_cast<int>(the_host().model().recoveries().size()); }
+
+int host_passed() { return the_host().model().passed(); }
+int host_failed() { return the_host().model().failed(); }
+void host_report() { the_host().report(); }
+
+}

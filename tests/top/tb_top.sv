@@ -1,0 +1,315 @@
+// Top-level testbench
+
+`timescale 1ps / 1ps
+
+module tb_top;
+
+  parameter int     ACTUATORS = 2;
+  parameter string  FIRMWARE = "build/fw/firmware.hex";
+
+  // drive geometry, shared by the flash record and the media channels
+  localparam longint CAPACITY = 64'h0100_0000;
+  localparam int     SECTORS = 32;
+  localparam int     HEADS = 2;
+  localparam int     SECTOR_US = 60;
+  localparam longint SPAN = (CAPACITY + ACTUATORS - 1) / ACTUATORS;
+
+  // host model
+  import "DPI-C" function void host_create(input int seed, input longint capacity);
+  import "DPI-C" function int host_tx_word(input real now);
+  import "DPI-C" function void host_rx_word(input real now, input int data, input int k);
+  import "DPI-C" function int host_pins(input real now, input int send_cominit, input int send_comwake,
+                                        input int phy_reset_n);
+  import "DPI-C" function void host_option(input string name, input int value);
+  import "DPI-C" function void host_identify();
+  import "DPI-C" function void host_set_features(input int feature, input int count);
+  import "DPI-C" function void host_flush();
+  import "DPI-C" function void host_read_log();
+  import "DPI-C" function void host_other(input int opcode);
+  import "DPI-C" function int host_queue(input int write, input int tag, input longint lba, input int count,
+                                         input int fua);
+  import "DPI-C" function void host_dma(input int write, input longint lba, input int count);
+  import "DPI-C" function void host_comreset(input real now);
+  import "DPI-C" function void host_device_reset(input real now);
+  import "DPI-C" function void host_abort_done(input real now);
+  import "DPI-C" function void host_arm_comreset(input int direction, input int position);
+  import "DPI-C" function void host_corrupt(input int tag, input int fis_index);
+  import "DPI-C" function void host_expect_error(input int tag, input int error);
+  import "DPI-C" function void host_expect_fault(input int on);
+  import "DPI-C" function void host_collide(input int offset);
+  import "DPI-C" function int host_idle();
+  import "DPI-C" function int host_linked();
+  import "DPI-C" function int host_open_tags();
+  import "DPI-C" function int host_error_pending();
+  import "DPI-C" function int host_identify_word(input int index);
+  import "DPI-C" function int host_collisions();
+  import "DPI-C" function int host_log_tag();
+  import "DPI-C" function int host_log_error();
+  import "DPI-C" function void host_check(input int condition, input string what);
+  import "DPI-C" function void host_preload(input longint lba, input int version);
+  import "DPI-C" function int host_settled(input longint lba);
+  import "DPI-C" function int host_new_version();
+  import "DPI-C" function real host_worst_abort();
+  import "DPI-C" function real host_worst_signature();
+  import "DPI-C" function int host_recoveries();
+  import "DPI-C" function int host_passed();
+  import "DPI-C" function int host_failed();
+  import "DPI-C" function void host_report();
+
+  // media surface
+  import "DPI-C" function void media_inject(input int channel, input longint lba, input int kind, input int count);
+  import "DPI-C" function int media_readback(input int channel, input longint lba);
+  import "DPI-C" function int media_writes(input int channel);
+  import "DPI-C" function int media_bad_writes(input int channel);
+
+  // clock settings
+  real tx_ppm = 0.0;
+  real rx_ppm = -350.0;
+  bit  rx_spread = 1'b1;
+  bit  tx_stop = 1'b0;
+  bit  rx_stop = 1'b0;
+
+  // board nets
+  logic        osc_clk = 1'b0;
+  logic        phy_tx_clk = 1'b0;
+  logic        phy_rx_clk = 1'b0;
+  logic        phy_ref_clk = 1'b0;
+  logic [15:0] phy_tx_data;
+  logic [1:0]  phy_tx_k;
+  logic [15:0] phy_rx_data = '0;
+  logic [1:0]  phy_rx_k = '0;
+  logic        phy_reset_n;
+  logic        phy_ready = 1'b0;
+  logic        phy_comreset = 1'b0;
+  logic        phy_comwake = 1'b0;
+  logic        phy_rx_idle = 1'b1;
+  logic        phy_send_cominit, phy_send_comwake;
+  logic        uart_rx, uart_tx;
+  logic [1:0]       nrz_clk, read_gate, write_gate, sector_pulse, index_pulse;
+  logic [1:0]       chan_ready, chan_fault, chan_reset_n, ser_clk, ser_cs_n, ser_mosi, ser_miso;
+  logic [1:0][7:0]  nrz_rd, nrz_wr;
+  logic        sd_clk, sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n;
+  logic [1:0]  sd_ba;
+  logic [12:0] sd_a;
+  logic [3:0]  sd_dqm;
+  wire  [31:0] sd_dq;
+  logic        flash_cs_n, flash_mosi, flash_miso, flash_wp_n, flash_hold_n;
+
+  // oscillator and the PHY's own reference
+  always #20000 osc_clk = ~osc_clk;
+  always #6667 phy_ref_clk = ~phy_ref_clk;
+
+  // Edges are scheduled from an ideal edge time kept in real, so rounding to
+  // the picosecond never accumulates into a frequency error.
+  initial begin : transmit_clock
+    realtime edge_time = 0;
+    forever begin
+      edge_time += 1.0e12 / (75.0e6 * (1.0 + tx_ppm * 1.0e-6)) / 2.0;
+      #(edge_time - $realtime);
+      if (tx_stop) begin
+        phy_tx_clk = 1'b0;
+        wait (!tx_stop);
+        edge_time = $realtime;
+      end else begin
+        phy_tx_clk = ~phy_tx_clk;
+      end
+    end
+  end
+
+  // receive clock: offset, triangular 31.5 kHz down-spread of 0.5 %, stoppable
+  function automatic real spread_factor(realtime now);
+    real phase = now / 31746031.7;
+    phase = phase - $floor(phase);
+    return 1.0 - 0.005 * (phase < 0.5 ? 2.0 * phase : 2.0 - 2.0 * phase);
+  endfunction
+
+  initial begin : receive_clock
+    realtime edge_time = 0;
+    real frequency;
+    forever begin
+      frequency = 75.0e6 * (1.0 + rx_ppm * 1.0e-6);
+      if (rx_spread) frequency *= spread_factor($realtime);
+      edge_time += 1.0e12 / frequency / 2.0;
+      #(edge_time - $realtime);
+      if (rx_stop) begin
+        phy_rx_clk = 1'b0;
+        wait (!rx_stop);
+        edge_time = $realtime;
+      end else begin
+        phy_rx_clk = ~phy_rx_clk;
+      end
+    end
+  end
+
+  // device under test
+  hdc_top #(.ACTUATORS(ACTUATORS), .FIRMWARE_HEX(FIRMWARE)) dut (
+    .osc_clk          (osc_clk),
+    .phy_tx_clk       (phy_tx_clk),
+    .phy_tx_data      (phy_tx_data),
+    .phy_tx_k         (phy_tx_k),
+    .phy_rx_clk       (phy_rx_clk),
+    .phy_rx_data      (phy_rx_data),
+    .phy_rx_k         (phy_rx_k),
+    .phy_reset_n      (phy_reset_n),
+    .phy_ready        (phy_ready),
+    .phy_comreset     (phy_comreset),
+    .phy_comwake      (phy_comwake),
+    .phy_rx_idle      (phy_rx_idle),
+    .phy_send_cominit (phy_send_cominit),
+    .phy_send_comwake (phy_send_comwake),
+    .uart_rx          (uart_rx),
+    .uart_tx          (uart_tx),
+    .ch0_nrz_clk      (nrz_clk[0]),
+    .ch0_nrz_rd       (nrz_rd[0]),
+    .ch0_nrz_wr       (nrz_wr[0]),
+    .ch0_read_gate    (read_gate[0]),
+    .ch0_write_gate   (write_gate[0]),
+    .ch0_sector_pulse (sector_pulse[0]),
+    .ch0_index_pulse  (index_pulse[0]),
+    .ch0_ready        (chan_ready[0]),
+    .ch0_fault        (chan_fault[0]),
+    .ch0_reset_n      (chan_reset_n[0]),
+    .ch0_ser_clk      (ser_clk[0]),
+    .ch0_ser_cs_n     (ser_cs_n[0]),
+    .ch0_ser_mosi     (ser_mosi[0]),
+    .ch0_ser_miso     (ser_miso[0]),
+    .ch1_nrz_clk      (nrz_clk[1]),
+    .ch1_nrz_rd       (nrz_rd[1]),
+    .ch1_nrz_wr       (nrz_wr[1]),
+    .ch1_read_gate    (read_gate[1]),
+    .ch1_write_gate   (write_gate[1]),
+    .ch1_sector_pulse (sector_pulse[1]),
+    .ch1_index_pulse  (index_pulse[1]),
+    .ch1_ready        (chan_ready[1]),
+    .ch1_fault        (chan_fault[1]),
+    .ch1_reset_n      (chan_reset_n[1]),
+    .ch1_ser_clk      (ser_clk[1]),
+    .ch1_ser_cs_n     (ser_cs_n[1]),
+    .ch1_ser_mosi     (ser_mosi[1]),
+    .ch1_ser_miso     (ser_miso[1]),
+    .sd_clk           (sd_clk),
+    .sd_cke           (sd_cke),
+    .sd_cs_n          (sd_cs_n),
+    .sd_ras_n         (sd_ras_n),
+    .sd_cas_n         (sd_cas_n),
+    .sd_we_n          (sd_we_n),
+    .sd_ba            (sd_ba),
+    .sd_a             (sd_a),
+    .sd_dqm           (sd_dqm),
+    .sd_dq            (sd_dq),
+    .flash_cs_n       (flash_cs_n),
+    .flash_mosi       (flash_mosi),
+    .flash_miso       (flash_miso),
+    .flash_wp_n       (flash_wp_n),
+    .flash_hold_n     (flash_hold_n)
+  );
+
+  // device models
+  for (genvar n = 0; n < 2; n++) begin : g_channel
+    media_channel_model #(
+      .CHANNEL (n),
+      .SECTORS (SECTORS),
+      .HEADS   (HEADS),
+      .BASE    (n * SPAN)
+    ) u_channel (
+      .nrz_clk      (nrz_clk[n]),
+      .nrz_rd       (nrz_rd[n]),
+      .nrz_wr       (nrz_wr[n]),
+      .read_gate    (read_gate[n]),
+      .write_gate   (write_gate[n]),
+      .sector_pulse (sector_pulse[n]),
+      .index_pulse  (index_pulse[n]),
+      .chan_ready   (chan_ready[n]),
+      .chan_fault   (chan_fault[n]),
+      .chan_reset_n (chan_reset_n[n]),
+      .ser_clk      (ser_clk[n]),
+      .ser_cs_n     (ser_cs_n[n]),
+      .ser_mosi     (ser_mosi[n]),
+      .ser_miso     (ser_miso[n])
+    );
+  end
+
+  sdram_model u_sdram (
+    .sd_clk   (sd_clk),
+    .sd_cke   (sd_cke),
+    .sd_cs_n  (sd_cs_n),
+    .sd_ras_n (sd_ras_n),
+    .sd_cas_n (sd_cas_n),
+    .sd_we_n  (sd_we_n),
+    .sd_ba    (sd_ba),
+    .sd_a     (sd_a),
+    .sd_dqm   (sd_dqm),
+    .sd_dq    (sd_dq)
+  );
+
+  uart_model u_uart (
+    .tx (uart_rx),
+    .rx (uart_tx)
+  );
+
+  // The flash clock leaves through USRMCLK, which exists only in synthesis,
+  // so the model listens to the clock inside the control subsystem.
+  flash_model #(
+    .CAPACITY  (CAPACITY),
+    .SECTORS   (SECTORS),
+    .HEADS     (HEADS),
+    .SECTOR_US (SECTOR_US)
+  ) u_flash (
+    .cs_n  (flash_cs_n),
+    .clock (dut.u_ctl.flash_clock),
+    .mosi  (flash_mosi),
+    .miso  (flash_miso)
+  );
+
+  // host words on the two PHY clocks, out-of-band pins on the PHY reference
+  int host_word;
+  int host_pin_bits;
+
+  always @(posedge phy_rx_clk) begin
+    host_word = host_tx_word($realtime);
+    phy_rx_data <= host_word[15:0];
+    phy_rx_k    <= host_word[17:16];
+  end
+
+  always @(posedge phy_tx_clk) host_rx_word($realtime, 32'(phy_tx_data), 32'(phy_tx_k));
+
+  always @(posedge phy_ref_clk) begin
+    host_pin_bits = host_pins($realtime, 32'(phy_send_cominit), 32'(phy_send_comwake), 32'(phy_reset_n));
+    phy_comreset <= host_pin_bits[0];
+    phy_comwake  <= host_pin_bits[1];
+    phy_ready    <= host_pin_bits[2];
+    phy_rx_idle  <= host_pin_bits[3];
+  end
+
+  // out-of-band pins and resets, with +trace
+  initial begin
+    if ($test$plusargs("trace")) begin
+      forever begin
+        @(phy_reset_n or phy_send_cominit or phy_send_comwake or phy_ready or phy_comreset or phy_comwake or
+          dut.rst_core or dut.rst_ctl or dut.rst_sdram or dut.rst_tx or dut.rst_rx);
+        say($sformatf("pins: reset_n %b cominit %b comwake %b | comreset %b comwake %b ready %b | resets core %b ctl %b sdram %b tx %b rx %b",
+                      phy_reset_n, phy_send_cominit, phy_send_comwake, phy_comreset, phy_comwake, phy_ready,
+                      dut.rst_core, dut.rst_ctl, dut.rst_sdram, dut.rst_tx, dut.rst_rx));
+      end
+    end
+  end
+
+  // end of every engine abort, for the recovery bound
+  always @(posedge dut.abort_done) host_abort_done($realtime);
+
+  // progress and checks
+  function automatic void say(string text);
+    $display("[%10.3f us] %s", $realtime / 1.0e6, text);
+  endfunction
+
+  function automatic void check(bit condition, string what);
+    host_check(32'(condition), what);
+  endfunction
+
+  task automatic wait_us(real microseconds);
+    #(microseconds * 1.0e6);
+  endtask
+
+  `include "scenarios.svh"
+
+endmodule

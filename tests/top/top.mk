@@ -1,0 +1,55 @@
+# Top-level testbench
+
+# also usable on its own with make -f tests/top/top.mk
+RTL ?= $(shell grep -v '^\#' rtl/files.f)
+FIRMWARE ?= build/fw/firmware.hex
+ifndef FW_DIR
+include fw/fw.mk
+endif
+
+TB_DIR    := tests/top
+TB_BUILD  := build/tests/top
+TB_JOBS   ?= 4
+TB_SEED   ?= 1
+TB_CFLAGS := -std=c++17 -O2 -Wall -Wno-unused-parameter $(addprefix -I$(abspath .)/,model/drive model/code $(TB_DIR))
+
+# device models from tests/models once they are committed, the stand-ins until then
+TB_TRACKED := $(shell git ls-files tests/models)
+TB_MODELS := $(foreach model,media_channel_model sdram_model uart_model,\
+               $(firstword $(filter tests/models/$(model).sv,$(TB_TRACKED)) $(TB_DIR)/standin/$(model).sv))
+TB_MODEL_CPP := $(if $(filter tests/models/media_channel_model.sv,$(TB_TRACKED)),\
+                  $(filter %.cpp,$(TB_TRACKED)),$(TB_DIR)/standin/media_store.cpp)
+
+TB_CPP := $(TB_DIR)/link_layer.cpp $(TB_DIR)/sata_host.cpp $(TB_DIR)/host_dpi.cpp \
+          model/drive/drive_model.cpp model/code/sector_code.cpp $(TB_MODEL_CPP)
+TB_SV  := tests/sim/ecp5_cells.sv $(RTL) $(TB_MODELS) $(TB_DIR)/flash_model.sv $(TB_DIR)/tb_top.sv
+
+TB_VERILATOR := verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+                --top-module tb_top -I$(TB_DIR) -Itests/sim -CFLAGS "$(TB_CFLAGS)" -j 2
+
+SMOKE := link hits misses crc activate collision comreset
+
+.PHONY: tb-build tb-selftest tb-smoke tb-full
+
+$(TB_BUILD)/%/Vtb_top: $(TB_SV) $(TB_CPP) $(TB_DIR)/scenarios.svh $(wildcard $(TB_DIR)/*.hpp) $(FIRMWARE)
+	@mkdir -p $(@D)
+	$(TB_VERILATOR) $(if $(filter single,$*),-GACTUATORS=1) $(if $(filter coverage,$*),--coverage-line) \
+	  -GFIRMWARE='"$(abspath $(FIRMWARE))"' -Mdir $(@D) $(TB_SV) $(addprefix $(abspath .)/,$(TB_CPP)) \
+	  > $(@D)/verilator.log 2>&1 || (tail -40 $(@D)/verilator.log; exit 1)
+
+$(TB_BUILD)/link_loopback: $(TB_DIR)/link_loopback.cpp $(TB_DIR)/link_layer.cpp $(TB_DIR)/link_layer.hpp
+	@mkdir -p $(@D)
+	g++ $(TB_CFLAGS) -o $@ $(TB_DIR)/link_loopback.cpp $(TB_DIR)/link_layer.cpp
+
+$(TB_BUILD)/drive_selftest: model/drive/drive_selftest.cpp model/drive/drive_model.cpp model/drive/drive_model.hpp
+	@mkdir -p $(@D)
+	g++ $(TB_CFLAGS) -o $@ model/drive/drive_selftest.cpp model/drive/drive_model.cpp
+
+tb-build: $(TB_BUILD)/dual/Vtb_top $(TB_BUILD)/link_loopback $(TB_BUILD)/drive_selftest
+
+tb-selftest: $(TB_BUILD)/link_loopback $(TB_BUILD)/drive_selftest
+	$(TB_BUILD)/link_loopback $(TB_SEED)
+	$(TB_BUILD)/drive_selftest
+
+tb-smoke: tb-build tb-selftest
+	$(TB_DIR)/run.sh $(TB_BUILD)/dual $(TB_JOBS) $(TB_SEED) $(SMOKE)
