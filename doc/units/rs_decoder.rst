@@ -254,8 +254,10 @@ Resets
        none is committed. A fill in progress is never committed. If a sector
        in hand was still reading its page, the decoder stops, lets the words
        already read reach the slot, and reports status 0x1200 (uncorrectable
-       and media fault). The slot contents are then undefined. A committed
-       page that was not yet paired is dropped.
+       and media fault). The slot contents are then undefined. A sector that
+       had read its whole page completes with its own status, and its page is
+       not released a second time. A committed page that was not yet paired is
+       dropped.
    * - core90
      - The whole core90 side restarts, and the page handshake restarts at both
        ends. No status is reported for the sector in hand, because the media
@@ -307,8 +309,9 @@ Cycles per sector
 -----------------
 
 A sector arrives every 5,310 core90 cycles (59 us). The smoke test measures
-from the destination transfer to ``done_valid`` with a buffer grant in seven
-of ten cycles.
+from the destination transfer to ``done_valid``, with a buffer grant in seven
+of ten cycles unless the table says otherwise. The 304-correction figures vary
+with the error positions, which decide how often a read waits for a write.
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +332,11 @@ of ten cycles.
    * - 304 corrections, one 304-byte burst
      - 3,920 to 3,924
      - 74 %
+   * - Clean sector, a grant one cycle in four
+     - 4,547
+     - 86 %
    * - 304 corrections, a grant one cycle in four
-     - 5,043
+     - 5,035
      - 95 %
 
 The clean figure splits into 2,356 cycles of syndromes, about 200 cycles for
@@ -355,10 +361,10 @@ record is ``runs/ooc/rs_decoder.md``.
      - Decoder
      - Unit budget (with encoder)
    * - LUT4 (nextpnr total)
-     - 7,519
+     - 7,541
      - 11,000
    * - Flip-flops
-     - 3,712
+     - 3,713
      -
    * - EBR
      - 6
@@ -367,10 +373,10 @@ record is ``runs/ooc/rs_decoder.md``.
      - 0
      - 0
    * - core90 Fmax, seeds 1 and 2
-     - 144.8 and 147.8 MHz
+     - 145.3 and 147.1 MHz
      - 120 MHz target
    * - nrz Fmax, seeds 1 and 2
-     - 169.5 and 170.9 MHz
+     - 167.1 and 173.9 MHz
      - 107 MHz target
 
 The key-equation solver takes about 4,040 LUTs, the Chien and Forney stage
@@ -386,7 +392,8 @@ committed vectors in ``tests/cases/code``, 24 random sectors back to back at
 the media rate (up to 16 errors per interleave, 16 in every interleave,
 304-byte and 305-byte bursts, 17 errors in one interleave, LBA mismatches),
 sectors with slow buffer grants, interleaves that fail on the degree rule, cut
-fills, and resets of each domain during a fill, a decode and a drain. It
+fills, and resets of each domain during a fill, a decode, a drain and the
+wait for the last grants. It
 compares every slot word, the side record and the status with the model, and
 for every interleave the solver's degree L and the Chien root count and
 verdict, and exits non-zero on any difference. The script

@@ -16,23 +16,22 @@ The committed RTL meets both targets on seeds 1 and 2.
 
 | Figure | Seed 1 | Seed 2 | Target or budget |
 |---|---|---|---|
-| core90 Fmax | 144.80 MHz | 147.75 MHz | 120 MHz |
-| nrz Fmax | 169.49 MHz | 170.85 MHz | 107 MHz |
-| LUT4 (nextpnr total, carry and LUT RAM included) | 7,519 | 7,519 | 11,000 for decoder and encoder |
-| Flip-flops | 3,712 | 3,712 | |
+| core90 Fmax | 145.31 MHz | 147.08 MHz | 120 MHz |
+| nrz Fmax | 167.06 MHz | 173.94 MHz | 107 MHz |
+| LUT4 (nextpnr total, carry and LUT RAM included) | 7,541 | 7,541 | 11,000 for decoder and encoder |
+| Flip-flops | 3,713 | 3,713 | |
 | DP16KD | 6 | 6 | 12 for decoder and encoder |
 | MULT18X18D | 0 | 0 | 0 |
 
-Synthesis gave 6,985 LUT4, 201 CCU2C, 22 TRELLIS_DPR16X4, 3,712 TRELLIS_FF and 6 DP16KD. The five page banks take five EBRs and the error list one.
+Synthesis gave 7,007 LUT4, 201 CCU2C, 22 TRELLIS_DPR16X4, 3,713 TRELLIS_FF and 6 DP16KD. The five page banks take five EBRs and the error list one.
 
 ```
-Info:     Total LUT4s:      7519/83640     8%
-Info: 	          MULT18X18D:       0/    156     0%
-Info: Max frequency for clock  'clk_nrz': 169.49 MHz (PASS at 107.00 MHz)
-Info: Max frequency for clock 'clk_core': 144.80 MHz (PASS at 120.00 MHz)
+Info:     Total LUT4s:      7541/83640     9%
+Info: Max frequency for clock  'clk_nrz': 167.06 MHz (PASS at 107.00 MHz)
+Info: Max frequency for clock 'clk_core': 145.31 MHz (PASS at 120.00 MHz)
 ```
 
-The worst core90 path on seed 1 (6.91 ns) runs from the correction queue's read pointer through the LUT RAM, the bank compare against the write in flight and the pop to the credit counter. The key-equation loop is not among the worst paths, because each element's update is one AND-XOR level behind the registered broadcast multiples.
+The worst core90 paths are control paths. On seed 2 (6.80 ns) it runs from the Chien step counter through the last-step decode and the load enable to the evaluator registers. Before the last fix, seed 1 had the correction queue's read pointer through the LUT RAM, the bank compare and the pop to the credit counter (6.91 ns). The key-equation loop is not among the worst paths, because each element's update is one AND-XOR level behind the registered broadcast multiples.
 
 ## Cause and fix
 
@@ -55,7 +54,8 @@ These three runs used the default `synth_ecp5`. The project's synthesis uses `-n
 | 4 | Same RTL, synth_ecp5 -nowidelut | 139.16 MHz | 175.13 MHz |
 | 5 | One-pass corrections | 136.54 MHz | 166.44 MHz |
 | 6 | Inverse table and structs in forms Icarus accepts | 133.96 MHz | 167.64 MHz |
-| 7 | Entries counted down per interleave (committed) | 144.80 MHz | 169.49 MHz |
+| 7 | Entries counted down per interleave | 144.80 MHz | 169.49 MHz |
+| 8 | Page release gated after a handshake restart (committed) | 145.31 MHz | 167.06 MHz |
 
 ## Not checked
 
