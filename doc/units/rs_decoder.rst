@@ -20,7 +20,8 @@ A sector moves through these steps:
    and reports the status.
 
 The code, the failure rules and the status are those of the specification
-(section "Sector format and code"). This page covers how the unit meets them.
+(section "Sector format and code (Frozen)"). This page covers how the unit
+meets them.
 
 
 Design
