@@ -10,7 +10,7 @@ FIRMWARE := build/fw/firmware.hex
 GOLDEN_FIRMWARE := build/fw/golden.hex
 RTL := $(shell grep -v '^\#' rtl/files.f)
 
-.PHONY: help lint synth pack pnr release model test ci clean \
+.PHONY: help lint synth pack pnr release model test ci clean unit-tests check-builds \
         $(addprefix synth-,$(BUILDS)) $(addprefix pack-,$(BUILDS)) $(addprefix pnr-,$(BUILDS))
 
 help:
@@ -25,11 +25,11 @@ LINT_FLAGS := --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-PINCONNE
 
 lint:
 	@echo "lint: dual build"
-	verilator $(LINT_FLAGS) -GACTUATORS=2 -GGOLDEN=0 tests/sim/ecp5_cells.sv $(RTL) --top-module hdc_top
+	@verilator $(LINT_FLAGS) -GACTUATORS=2 -GGOLDEN=0 tests/sim/ecp5_cells.sv $(RTL) --top-module hdc_top
 	@echo "lint: single build"
-	verilator $(LINT_FLAGS) -Wno-UNUSEDSIGNAL -GACTUATORS=1 -GGOLDEN=0 tests/sim/ecp5_cells.sv $(RTL) --top-module hdc_top
+	@verilator $(LINT_FLAGS) -Wno-UNUSEDSIGNAL -GACTUATORS=1 -GGOLDEN=0 tests/sim/ecp5_cells.sv $(RTL) --top-module hdc_top
 	@echo "lint: golden build"
-	verilator $(LINT_FLAGS) -Wno-UNUSEDSIGNAL -GACTUATORS=1 -GGOLDEN=1 tests/sim/ecp5_cells.sv $(RTL) --top-module hdc_top
+	@verilator $(LINT_FLAGS) -Wno-UNUSEDSIGNAL -GACTUATORS=1 -GGOLDEN=1 tests/sim/ecp5_cells.sv $(RTL) --top-module hdc_top
 	@echo "lint: clean"
 
 # synthesis
@@ -50,6 +50,32 @@ pack-%: synth-%
 # full place and route, outside CI
 pnr-%: synth-%
 	./flow/pnr.sh $* $(SEED)
+
+# unit smoke tests, each self-checking
+unit-tests: fw
+	bash tests/unit/ctl/dev/run.sh
+	bash tests/unit/dma_engine/dev/run.sh
+	bash tests/unit/rs_decoder/dev/run.sh
+	bash tests/unit/sata_link/dev/run.sh
+	$(MAKE) -C tests/unit/media/dev
+	$(MAKE) -C tests/unit/sdram_cache/dev
+	$(MAKE) -C tests/unit/sector_buffer/dev
+
+# checks on the synthesized and packed builds
+check-builds: pack
+	python3 tools/check_pins.py build/synth/dual/hdc.json
+	python3 tools/check_pins.py build/synth/single/hdc.json
+	python3 tools/check_pins.py build/synth/golden/hdc.json
+	python3 tools/check_iologic.py build/pnr/dual/seed1/packed.json dual
+	python3 tools/check_iologic.py build/pnr/single/seed1/packed.json single
+
+# the continuous integration set
+ci: lint code-selftest unit-tests
+	./tools/cdc_selftest.sh
+	$(MAKE) -j3 synth
+	$(MAKE) check-builds
+	python3 tools/plant_bugs.py run
+	@echo "ci: all checks passed"
 
 # unit and model fragments
 include model/code/code.mk
