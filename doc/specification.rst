@@ -2354,9 +2354,10 @@ Architecture decisions
    * - D2
      - A 4-bit recovery epoch advances at each abort. Command queue entries
        carry the epoch of arrival. Descriptors, extents, media jobs and frame
-       allocations carry the epoch firmware read with the command. The engine
-       and the cache front end drop any entry with another epoch and release
-       its frames.
+       allocations carry the epoch firmware read with the command. The engine,
+       the media sequencers and the cache front end (for firmware's commands)
+       refuse any entry with another epoch, and the engine releases the frames
+       a refused entry names.
      - The mailbox and the command queue keep their entries over a COMRESET,
        and firmware can post an old descriptor just after any flush. A
        flush alone lets an old descriptor run against the host's new command
@@ -2409,8 +2410,8 @@ Architecture decisions
        commands. STAGE of a frame that is not readable answers not-ready and
        the client retries.
      - One read-modify-write pipeline that owns the state and the map makes
-       each change atomic, and the protocol models check that
-       pipeline.
+       each change atomic, and the cache pipeline model is written to check
+       that pipeline.
 
 
 References
