@@ -15,7 +15,7 @@ case "$build" in
 esac
 
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
-sources=$(grep -v '^#' rtl/files.f | tr '\n' ' ')
+sources=$(grep -v '^#' ${HDC_FILES:-rtl/files.f} | tr '\n' ' ')
 
 echo "synth: $build from $(echo $sources | wc -w) files, firmware $firmware"
 yosys -q -l "$out/synth.log" -p "
