@@ -145,9 +145,10 @@ per sector, and the HOLD threshold of the receive FIFO.
        its assumed part figures.
      - Place and route of the dual build with each SDRAM pad register in its
        IOLOGIC, checked in the packed design, and the SDRAM budget.
-     - The check exists (``tools/check_iologic.py``), and a full place and
-       route of the dual build with it has not been run here. The budget is in
-       the specification, with assumed part figures.
+     - The check exists (``tools/check_iologic.py``). The first full-size
+       place and route of the dual build (``runs/pnr/01-dual-first.md``)
+       missed timing and records no run of the check. The budget is in the
+       specification, with assumed part figures.
    * - R2-1
      - A read tag can return another LBA's data. Tag 3 reads LBA 100 and
        misses, frame 7 fills from media and tag 3 names frame 7. Tag 4 writes
