@@ -228,7 +228,8 @@ The smoke test fails if this exceeds 4,760 cycles.
 ``tests/unit/media/dev/ooc.sh rs_encoder <placer> <seed>`` synthesizes the
 unit alone with ``synth_ecp5 -nowidelut`` and places and routes it out of
 context with core90 at 120 MHz and nrz at 107 MHz. The static placer did not
-converge on this unit, so the figures below come from the heap placer. The run
+converge on this unit alone, though it did on the whole dual build, so the
+figures below come from the heap placer. The run
 record ``runs/ooc/rs_encoder.md`` has the commands and the placer runs.
 
 .. list-table::

@@ -38,6 +38,8 @@ pads: 18 of 18 pad registers in their IOLOGIC
 pads: PASS
 ```
 
+The dual build, synthesized from the working tree with the flow's commands and packed with `--pack-only` and both project pin files, also has all 36 pad registers of the two channels in IOLOGIC cells.
+
 ## Cause and fix
 
 Every run passed, but after the changes that let Icarus elaborate the unit, core90 fell to 146 MHz on seed 1, short of the third in hand. The worst path ran from the command FIFO's write-side level, which decodes the synchronized Gray pointer and subtracts, through `cmd_ready` and the accept into the shadow queue counter and its full flag.

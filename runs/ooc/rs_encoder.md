@@ -13,7 +13,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/media/ooc/rs_encode
 
 ## Result
 
-The static placer did not finish on this unit (see below), so the figures come from the heap placer. Both clocks meet their targets with more than a third in hand on seeds 1 and 2.
+The static placer did not finish on this unit out of context (see below), so the figures come from the heap placer. Both clocks meet their targets with more than a third in hand on seeds 1 and 2.
 
 | Figure | Seed 1 | Seed 2 | Target or budget |
 |---|---|---|---|
@@ -52,6 +52,17 @@ The page RAM alone (`rs_enc_page`, the same five DP16KD) places with the static 
 
 Removing the ring's synchronous clear (run 3) takes a reset net off 4,864 flip-flops and is kept, but it did not change the placer's behaviour.
 
-## Open
+## In the full build
 
-The full build runs nextpnr with the static placer. If it meets the same problem with two encoders in the design, the flow will not finish placement. This has not been tried, because the full build was not yet complete when these runs were made. Out of context, nextpnr reports no hold figure, and the routes to the buffer and the formatter are not included.
+To see whether the same happens in context, the dual build was synthesized from the working tree of that time with the flow's own commands (`read_slang -D SYNTHESIS ...; synth_ecp5 -top hdc_top -nowidelut`, 33,833 LUT4, 117 DP16KD) and placed with `nextpnr-ecp5 ... --lpf constraints/hdc.lpf --lpf constraints/clocks.lpf --placer static --seed 1 --threads 2 --no-route`. Global placement converged after 563 iterations with no RAM overlap, and the refinement finished.
+
+```
+Info: overlap: COMB=9.0%, FF=1.2%, RAM=0.0%, MUL=0.0%
+Info: Program finished normally.
+```
+
+So the non-convergence was seen out of context only. The full build was neither routed nor timed in this run, and it used other units' work in progress, so its frequency estimates are not recorded here.
+
+## Not checked
+
+Out of context, nextpnr reports no hold figure, and the routes to the buffer and the formatter are not included. Only seeds 1 and 2 were run with the heap placer.
