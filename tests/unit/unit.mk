@@ -1,6 +1,7 @@
 # Official unit testbenches
 
 # Set UNIT_RTL to a copy of rtl to run the testbenches on a planted fault.
+UNIT_MK := $(lastword $(MAKEFILE_LIST))
 UNIT_RTL ?= rtl
 UNIT_BUILD ?= build/unit
 UNIT_SEED ?= 1
@@ -27,8 +28,9 @@ UNIT_sector_buffer_COVER := buffer/
 
 UNIT_OFFICIAL := $(addprefix unit-official-,$(UNIT_BENCHES))
 UNIT_COVERAGE := $(addprefix unit-coverage-,$(UNIT_BENCHES))
+UNIT_PLANT := $(addprefix unit-plant-,$(UNIT_BENCHES))
 
-.PHONY: unit-official unit-coverage $(UNIT_OFFICIAL) $(UNIT_COVERAGE)
+.PHONY: unit-official unit-coverage unit-plant $(UNIT_OFFICIAL) $(UNIT_COVERAGE) $(UNIT_PLANT)
 
 unit-official: $(UNIT_OFFICIAL)
 	@echo "unit: official testbenches passed"
@@ -42,13 +44,16 @@ $(UNIT_OFFICIAL): unit-official-%:
 	@echo "unit: running $*"
 	$(UNIT_BUILD)/$*/tb_$* --seed $(UNIT_SEED) --vectors tests/cases/code
 
-# Line coverage of each unit's own files, common cells left out
+# Line coverage of each unit's own files, common cells left out. Verilator's
+# -O2 gave implausible counts on these units, so the coverage build omits it.
+UNIT_COVERAGE_VERILATOR := verilator --cc --exe --build -j 2 --coverage-line -Wno-fatal -Wno-lint -Wno-style
+
 unit-coverage: $(UNIT_COVERAGE)
 
 $(UNIT_COVERAGE): unit-coverage-%:
 	@echo "unit: building $* with line coverage"
 	@mkdir -p $(UNIT_BUILD)/coverage/$*
-	@$(UNIT_VERILATOR) --coverage-line --top-module $* -Mdir $(UNIT_BUILD)/coverage/$* -o tb_$* \
+	@$(UNIT_COVERAGE_VERILATOR) --top-module $* -Mdir $(UNIT_BUILD)/coverage/$* -o tb_$* \
 	  -CFLAGS "$(UNIT_CFLAGS)" $(UNIT_$*_RTL) $(abspath $(UNIT_$*_CPP)) \
 	  > $(UNIT_BUILD)/coverage/$*/build.log 2>&1 || { tail -30 $(UNIT_BUILD)/coverage/$*/build.log; exit 1; }
 	@echo "unit: running $* with line coverage"
@@ -63,3 +68,24 @@ $(UNIT_COVERAGE): unit-coverage-%:
 	         for (f in lines) printf "unit: %s %d of %d lines, %.1f %%\n", f, hit[f], lines[f], 100 * hit[f] / lines[f]; \
 	         printf "unit: %s line coverage %d of %d, %.1f %%\n", unit, covered, total, 100 * covered / total }' \
 	  $(UNIT_BUILD)/coverage/$*/coverage.info
+
+# Planted faults from tests/unit/<testbench>/plants.txt, each in its own copy
+# of the RTL. A fault counts as caught only when the testbench ran and reported
+# a failed case, so a build error or a missing rule is never taken as a catch.
+unit-plant: $(UNIT_PLANT)
+	@echo "unit: every planted fault was caught"
+
+$(UNIT_PLANT): unit-plant-%:
+	@list=tests/unit/$*/plants.txt; test -s $$list || { echo "unit: $$list missing"; exit 1; }; \
+	while IFS='|' read -r -u 3 name file expression; do \
+	  case "$$name" in ''|'#'*) continue ;; esac; \
+	  copy=$(UNIT_BUILD)/plant/$$name; rm -rf $$copy; mkdir -p $$copy; cp -r $(UNIT_RTL) $$copy/rtl; \
+	  sed -i "$$expression" $$copy/rtl/$$file; \
+	  if cmp -s $(UNIT_RTL)/$$file $$copy/rtl/$$file; then echo "unit: plant $$name did not apply"; exit 1; fi; \
+	  echo "unit: plant $$name in $$file"; \
+	  $(MAKE) --no-print-directory -f $(UNIT_MK) unit-official-$* UNIT_RTL=$$copy/rtl UNIT_BUILD=$$copy \
+	    > $$copy/run.log 2>&1; \
+	  grep -E '^  FAIL' $$copy/run.log | head -3; \
+	  if grep -qE ' passed, [1-9][0-9]* failed$$' $$copy/run.log; then echo "unit: plant $$name caught"; \
+	  else echo "unit: plant $$name NOT caught, see $$copy/run.log"; exit 1; fi; \
+	done 3< $$list

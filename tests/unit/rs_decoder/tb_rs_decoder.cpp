@@ -18,7 +18,6 @@
 #include <fstream>
 #include <functional>
 #include <memory>
-#include <sstream>
 #include <string>
 #include <vector>
 
@@ -405,6 +404,8 @@ void Bench::core_sample()
 
     if (dut_->dest_ready && !in_reset && accepted_waiting_ == 0 && !nrz_reset_seen_)
         fail("dest_ready high with no committed page waiting");
+    if (dut_->dest_ready && !in_reset && in_hand_)
+        fail("dest_ready high while " + in_hand_->name + " is in hand");
 
     // dest transfer
     if (dut_->dest_valid && dut_->dest_ready && !in_reset) {
@@ -1087,15 +1088,17 @@ void Bench::test_reset_nrz_decode()
     grant_ = {0.7, 0};
     int faults = 0;
     int completed = 0;
-    for (int n = 0; n < 8; ++n) {
+    for (int n = 0; n < 12; ++n) {
         Job* job = random_job("decode hit by nrz reset", [&](Bytes& stream) {
             for (int j = 0; j < format::interleaves; ++j)
-                add_interleave_errors(random_, stream, j, uniform(0, 16));
+                add_interleave_errors(random_, stream, j, n >= 8 ? 16 : uniform(0, 16));
         });
         fills_.push_back(job);
         dests_.push_back(job);
         run_until([&] { return job->transferred; }, 20000);
-        int delay = n < 4 ? uniform(0, 2400) : uniform(2400, 4200);
+
+        // the last four aim at the corrections, after the last Chien search
+        int delay = n < 4 ? uniform(0, 2400) : n < 8 ? uniform(2400, 4200) : uniform(2560, 2800);
         idle(delay);
         if (job->done)
             continue;
@@ -1276,11 +1279,9 @@ int main(int argc, char** argv)
             vectors = argv[++i];
     }
     std::printf("decoder: seed %llu\n", static_cast<unsigned long long>(seed));
-    int result;
-    {
-        Bench bench(seed, vectors);
-        result = bench.run_all();
-    }
+    // write the coverage while the model that holds its counters still exists
+    Bench bench(seed, vectors);
+    int result = bench.run_all();
 #if VM_COVERAGE
     Verilated::threadContextp()->coveragep()->write(coverage.c_str());
 #endif

@@ -54,7 +54,6 @@ struct Source {
     std::uint64_t ready_time = 0;
     bool released = false;
     bool dropped = false;
-    bool page_checked = false;
 };
 
 struct ReadReturn {
@@ -108,8 +107,6 @@ private:
     int nrz_reset_cycles_ = 0;
     int core_reset_cycles_ = 0;
     std::uint64_t core_reset_end_ = 0;
-    bool core_reset_checked_ = true;
-    std::uint64_t first_ready_after_reset_ = 0;
 
     // media sequencer and buffer read models
     std::deque<Source*> sources_;
@@ -330,7 +327,6 @@ void Bench::nrz_edge()
         release_wait_ = -1;
         if (reading_) {
             reading_->released = true;
-            reading_->page_checked = true;
             pages_.pop_front();
             reading_ = nullptr;
         }
@@ -431,6 +427,9 @@ void Bench::core_edge()
             source->done_cycle = core_cycle_;
             if (source->delivered != slot_words)
                 fail(source->name + ": src_done after " + std::to_string(source->delivered) + " words");
+            else if (core_cycle_ > source->last_word_cycle + 2)
+                fail(source->name + ": src_done " + std::to_string(core_cycle_ - source->last_word_cycle) +
+                     " cycles after word 513 arrived");
             else
                 done_offsets_.push_back(static_cast<int>(core_cycle_ - source->last_word_cycle));
         }
@@ -647,17 +646,19 @@ void Bench::test_random()
     begin_case("random slots back to back, random grant stalls and formatter gaps");
     read_gap_probability_ = 0.2;
     junk_releases_ = true;
-    std::vector<Source*> list;
-    for (int n = 0; n < 16; ++n)
-        list.push_back(random_source("random" + std::to_string(n)));
-    grant_probability_ = 0.5;
-    submit(list, 16 * 12000);
+    for (double probability : {0.5, 0.08, 0.9, 1.0}) {
+        grant_probability_ = probability;
+        std::vector<Source*> list;
+        for (int n = 0; n < 10; ++n)
+            list.push_back(random_source("random" + std::to_string(n) + " grant " + std::to_string(probability)));
+        submit(list, 10 * 25000);
+    }
     read_gap_probability_ = 0.0;
     junk_releases_ = false;
     int worst = 0;
     for (int cycles : done_cycles_)
         worst = std::max(worst, cycles);
-    end_case("16 sectors, src_done at most " + std::to_string(worst) + " cycles after the source");
+    end_case("40 sectors, src_done at most " + std::to_string(worst) + " cycles after the source");
 }
 
 // Both pages filled while the formatter is slow, src_ready low meanwhile
@@ -752,7 +753,7 @@ void Bench::test_reset_core()
 {
     begin_case("core90 reset alone during encodes");
     grant_probability_ = 0.7;
-    for (int n = 0; n < 6; ++n) {
+    for (int n = 0; n < 12; ++n) {
         Source* first = random_source("before core90 reset");
         Source* second = random_source("second before core90 reset");
         sources_.push_back(first);
@@ -779,7 +780,7 @@ void Bench::test_reset_nrz_fill()
 {
     begin_case("nrz reset alone while a page fills");
     grant_probability_ = 0.7;
-    for (int n = 0; n < 4; ++n) {
+    for (int n = 0; n < 8; ++n) {
         Source* cut = random_source("fill cut by nrz reset");
         sources_.push_back(cut);
         run_until([&] { return cut->taken; }, 12000);
@@ -878,11 +879,9 @@ int main(int argc, char** argv)
             vectors = argv[++i];
     }
     std::printf("encoder: seed %llu\n", static_cast<unsigned long long>(seed));
-    int result;
-    {
-        Bench bench(seed, vectors);
-        result = bench.run_all();
-    }
+    // write the coverage while the model that holds its counters still exists
+    Bench bench(seed, vectors);
+    int result = bench.run_all();
 #if VM_COVERAGE
     Verilated::threadContextp()->coveragep()->write(coverage.c_str());
 #endif

@@ -12,7 +12,6 @@
 #include <cstdio>
 #include <cstdlib>
 #include <deque>
-#include <functional>
 #include <memory>
 #include <random>
 #include <string>
@@ -43,35 +42,25 @@ constexpr std::uint16_t reg_ownership = 0x14;
 
 enum class Mode { off, random, saturate, follow, rate };
 
-struct Writer {
+struct Client {
     Mode mode = Mode::off;
     double probability = 0.0;
     std::vector<int> slots;
     bool pending = false;
     int slot = 0;
     int addr = 0;
-    std::uint64_t data = 0;
     std::uint64_t start = 0;
     int backlog = 0;
     std::uint64_t offered = 0;
     int follow_next = 0;
     std::uint64_t grants = 0;
-    int worst_wait = 0;
 };
 
-struct Reader {
-    Mode mode = Mode::off;
-    double probability = 0.0;
-    std::vector<int> slots;
-    bool pending = false;
-    int slot = 0;
-    int addr = 0;
-    std::uint64_t start = 0;
-    int backlog = 0;
-    std::uint64_t offered = 0;
-    int follow_next = 0;
-    std::uint64_t grants = 0;
-    int worst_wait = 0;
+struct Writer : Client {
+    std::uint64_t data = 0;
+};
+
+struct Reader : Client {
     std::uint64_t last_value = 0;
     bool value_ready = false;
 };
@@ -107,6 +96,9 @@ public:
         for (auto& slot : memory_)
             slot.fill(0);
         written_.fill({});
+        holder_.fill(-1);
+        slot_writer_.fill(-1);
+        slot_reader_.fill(-1);
     }
 
     ~Bench() { dut_->final(); }
@@ -125,7 +117,6 @@ private:
     std::array<int, allocators> held_{};
     std::array<int, slots> slot_writer_;
     std::array<int, slots> slot_reader_;
-    bool memory_known_ = false;
 
     // client models
     std::array<Writer, writers> writer_;
@@ -140,7 +131,6 @@ private:
     std::array<int, allocators> alloc_target_{};
     std::deque<Return> returns_;
     bool in_reset_ = false;
-    bool reset_was_on_ = false;
     int reset_left_ = 0;
     std::uint64_t reset_start_ = 0;
     std::uint64_t reset_end_ = 0;
@@ -155,7 +145,6 @@ private:
     Answer reg_answer_{};
     bool reg_answered_ = false;
     int reg_worst_ = 0;
-    int reg_acks_ = 0;
 
     // statistics
     std::uint64_t window_start_ = 0;
@@ -192,6 +181,7 @@ private:
     void cycle();
     void sample();
     void drive();
+    bool next_request(Client& client);
     void cycles(int count)
     {
         for (int n = 0; n < count; ++n)
@@ -327,18 +317,13 @@ void Bench::sample()
             continue;
         Reader& reader = reader_[c];
         int wait = static_cast<int>(cycle_ - reader.start);
-        reader.worst_wait = std::max(reader.worst_wait, wait);
         worst_read_wait_ = std::max(worst_read_wait_, wait);
         if (wait > wait_bound)
             fail("reader " + std::to_string(c) + " waited " + std::to_string(wait) + " cycles for its grant");
-        Return entry{cycle_ + read_latency, c, reader.slot, reader.addr, 0, memory_known_};
-        if (reader.addr >= slot_words) {
-            entry.value = 0;
-            entry.defined = true;
-        } else {
+        Return entry{cycle_ + read_latency, c, reader.slot, reader.addr, 0, true};
+        if (reader.addr < slot_words) {
             entry.value = memory_[reader.slot][reader.addr];
-            if (!written_[reader.slot][reader.addr])
-                entry.defined = false;
+            entry.defined = written_[reader.slot][reader.addr];
         }
         if (write_client >= 0 && writer_[write_client].slot == reader.slot &&
             writer_[write_client].addr == reader.addr)
@@ -355,7 +340,6 @@ void Bench::sample()
     if (write_client >= 0) {
         Writer& writer = writer_[write_client];
         int wait = static_cast<int>(cycle_ - writer.start);
-        writer.worst_wait = std::max(writer.worst_wait, wait);
         worst_write_wait_ = std::max(worst_write_wait_, wait);
         if (wait > wait_bound)
             fail("writer " + std::to_string(write_client) + " waited " + std::to_string(wait) +
@@ -417,7 +401,6 @@ void Bench::sample()
 
     // register answer
     if (dut_->reg_ack) {
-        ++reg_acks_;
         if (!reg_busy_ || reg_answered_) {
             fail("reg_ack with no access outstanding");
         } else {
@@ -435,6 +418,34 @@ void Bench::sample()
         reg_answered_ = true;
         reg_answer_.error = true;
     }
+}
+
+// Pick the next random word of a client that is not following a writer
+bool Bench::next_request(Client& client)
+{
+    bool start = false;
+    switch (client.mode) {
+    case Mode::random:
+        start = chance(client.probability);
+        break;
+    case Mode::saturate:
+        start = true;
+        break;
+    case Mode::rate:
+        if (chance(client.probability)) {
+            ++client.backlog;
+            ++client.offered;
+        }
+        start = client.backlog > 0;
+        break;
+    default:
+        break;
+    }
+    if (!start || client.slots.empty())
+        return false;
+    client.slot = client.slots[random_() % client.slots.size()];
+    client.addr = uniform(0, slot_words - 1);
+    return true;
 }
 
 // Drive the client models for this cycle
@@ -467,39 +478,14 @@ void Bench::drive()
         Writer& writer = writer_[c];
         if (!writer.pending) {
             bool start = false;
-            switch (writer.mode) {
-            case Mode::random:
-                start = !writer.slots.empty() && chance(writer.probability);
-                if (start) {
-                    writer.slot = writer.slots[random_() % writer.slots.size()];
-                    writer.addr = uniform(0, slot_words - 1);
-                }
-                break;
-            case Mode::saturate:
-                start = !writer.slots.empty();
-                if (start) {
-                    writer.slot = writer.slots[random_() % writer.slots.size()];
-                    writer.addr = uniform(0, slot_words - 1);
-                }
-                break;
-            case Mode::rate:
-                if (chance(writer.probability))
-                    ++writer.backlog, ++writer.offered;
-                start = writer.backlog > 0 && !writer.slots.empty();
-                if (start) {
-                    writer.slot = writer.slots[random_() % writer.slots.size()];
-                    writer.addr = uniform(0, slot_words - 1);
-                }
-                break;
-            case Mode::follow:
+            if (writer.mode == Mode::follow) {
                 start = writer.follow_next < slot_words && chance(writer.probability);
                 if (start) {
                     writer.slot = writer.slots.front();
                     writer.addr = writer.follow_next++;
                 }
-                break;
-            case Mode::off:
-                break;
+            } else {
+                start = next_request(writer);
             }
             if (start) {
                 writer.pending = true;
@@ -529,31 +515,7 @@ void Bench::drive()
         Reader& reader = reader_[c];
         if (!reader.pending) {
             bool start = false;
-            switch (reader.mode) {
-            case Mode::random:
-                start = !reader.slots.empty() && chance(reader.probability);
-                if (start) {
-                    reader.slot = reader.slots[random_() % reader.slots.size()];
-                    reader.addr = uniform(0, slot_words - 1);
-                }
-                break;
-            case Mode::saturate:
-                start = !reader.slots.empty();
-                if (start) {
-                    reader.slot = reader.slots[random_() % reader.slots.size()];
-                    reader.addr = uniform(0, slot_words - 1);
-                }
-                break;
-            case Mode::rate:
-                if (chance(reader.probability))
-                    ++reader.backlog, ++reader.offered;
-                start = reader.backlog > 0 && !reader.slots.empty();
-                if (start) {
-                    reader.slot = reader.slots[random_() % reader.slots.size()];
-                    reader.addr = uniform(0, slot_words - 1);
-                }
-                break;
-            case Mode::follow: {
+            if (reader.mode == Mode::follow) {
                 int slot = reader.slots.front();
                 int word = reader.follow_next;
                 bool written = false;
@@ -565,10 +527,8 @@ void Bench::drive()
                     reader.slot = slot;
                     reader.addr = reader.follow_next++;
                 }
-                break;
-            }
-            case Mode::off:
-                break;
+            } else {
+                start = next_request(reader);
             }
             if (start) {
                 reader.pending = true;
@@ -709,7 +669,7 @@ void Bench::write_word(int client, int slot, int addr, std::uint64_t data)
     writer.slot = slot;
     writer.addr = addr;
     writer.data = data;
-    writer.start = cycle_ + 1;
+    writer.start = cycle_;
     for (int n = 0; n < 20 && writer.pending; ++n)
         cycle();
     if (writer.pending) {
@@ -725,7 +685,7 @@ std::uint64_t Bench::read_word(int client, int slot, int addr)
     reader.pending = true;
     reader.slot = slot;
     reader.addr = addr;
-    reader.start = cycle_ + 1;
+    reader.start = cycle_;
     reader.value_ready = false;
     for (int n = 0; n < 20 && !reader.value_ready; ++n)
         cycle();
@@ -980,7 +940,15 @@ void Bench::test_pool_collisions()
 void Bench::test_random_traffic()
 {
     begin_case("random traffic from four writers, four readers and three allocators");
-    memory_known_ = true;
+
+    // fill every slot so that every read can be checked
+    for (int s = 0; s < slots; ++s)
+        for (int w = 0; w < slot_words; ++w)
+            write_word(0, s, w, random_());
+
+    // clear the free-slot flags once the last one has been raised
+    cycles(4);
+    reg(true, reg_ownership, 0x1F);
     auto_alloc_ = true;
     auto_release_ = true;
     alloc_target_ = {16, 4, 4};
@@ -993,7 +961,7 @@ void Bench::test_random_traffic()
         reader_[c].probability = 0.35;
     }
     start_window();
-    std::uint64_t end = cycle_ + 60000;
+    std::uint64_t end = cycle_ + 200000;
     while (cycle_ < end) {
         cycle();
 
@@ -1081,8 +1049,11 @@ void Bench::test_saturation()
         reader_[c].slots = {held[4 + c]};
     }
     for (int n = 0; n < 200; ++n) {
-        reg(true, reg_access_address, (held[4] << 10) | uniform(0, 513));
-        reg(false, reg_access_low);
+        int word = uniform(0, 513);
+        reg(true, reg_access_address, (held[4] << 10) | word);
+        std::uint32_t low = reg_read(reg_access_low);
+        if (written_[held[4]][word] && low != static_cast<std::uint32_t>(memory_[held[4]][word]))
+            fail("ACCESS_LOW under full load differs from the word");
         cycles(uniform(0, 20));
     }
     cycles(2000);
@@ -1408,11 +1379,9 @@ void Bench::test_reset()
     writer_[2].slot = held[0];
     writer_[2].addr = 100;
     writer_[2].data = 0xAAAA5555;
-    writer_[2].worst_wait = 0;
     reader_[3].pending = true;
     reader_[3].slot = held[1];
     reader_[3].addr = 7;
-    reader_[3].worst_wait = 0;
     reader_[3].start = cycle_;
     alloc_want_[0] = true;
     reset_left_ = 2;
@@ -1488,11 +1457,9 @@ int main(int argc, char** argv)
             coverage = argv[++i];
     }
     std::printf("buffer: seed %llu\n", static_cast<unsigned long long>(seed));
-    int result;
-    {
-        Bench bench(seed);
-        result = bench.run_all();
-    }
+    // write the coverage while the model that holds its counters still exists
+    Bench bench(seed);
+    int result = bench.run_all();
 #if VM_COVERAGE
     Verilated::threadContextp()->coveragep()->write(coverage.c_str());
 #endif
