@@ -2,19 +2,39 @@
 
 MODELS_DIR := tests/models
 MODELS_BUILD := build/tb-models
-MODELS_VERILATOR := verilator --binary --timing -j 2 -Wall -Wno-DECLFILENAME
+MODELS_VERILATOR := verilator --binary --timing -j 2 -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
 
 # files for the top-level testbench
 MODELS_SV := $(MODELS_DIR)/sdram_model.sv
+
+SDRAM_RTL := tests/sim/ecp5_cells.sv rtl/cache/sdram_ctrl.sv rtl/cache/sdram_pads.sv \
+             $(MODELS_DIR)/sdram_model.sv $(MODELS_DIR)/tb_sdram_rtl.sv
 
 .PHONY: models-test models-sdram
 
 models-test: models-sdram
 
-models-sdram: $(MODELS_BUILD)/sdram/Vtb_sdram_model
+# The sequencer run at a shift of 6.67 ns captures before the read window
+# and must fail, which shows that the window check bites.
+models-sdram: $(MODELS_BUILD)/sdram/Vtb_sdram_model $(MODELS_BUILD)/sdram_rtl/Vtb_sdram_rtl \
+              $(MODELS_BUILD)/sdram_late/Vtb_sdram_rtl
 	@echo "models: SDRAM model self-test"
 	$(MODELS_BUILD)/sdram/Vtb_sdram_model
+	@echo "models: SDRAM model against the sequencer and pads"
+	$(MODELS_BUILD)/sdram_rtl/Vtb_sdram_rtl
+	@echo "models: sequencer with the forwarded clock 2.67 ns late, must fail"
+	@if $(MODELS_BUILD)/sdram_late/Vtb_sdram_rtl > $(MODELS_BUILD)/sdram_late/run.txt 2>&1; then \
+	  echo "models: FAIL: a late forwarded clock was not caught"; exit 1; \
+	else grep -E 'passed|violations' $(MODELS_BUILD)/sdram_late/run.txt; echo "models: caught"; fi
 
 $(MODELS_BUILD)/sdram/Vtb_sdram_model: $(MODELS_DIR)/sdram_model.sv $(MODELS_DIR)/tb_sdram_model.sv
 	@mkdir -p $(@D)
 	$(MODELS_VERILATOR) --top-module tb_sdram_model -Mdir $(@D) $^
+
+$(MODELS_BUILD)/sdram_rtl/Vtb_sdram_rtl: $(SDRAM_RTL)
+	@mkdir -p $(@D)
+	$(MODELS_VERILATOR) --top-module tb_sdram_rtl -Mdir $(@D) $^
+
+$(MODELS_BUILD)/sdram_late/Vtb_sdram_rtl: $(SDRAM_RTL)
+	@mkdir -p $(@D)
+	$(MODELS_VERILATOR) -GSHIFT_CYCLES=5 --top-module tb_sdram_rtl -Mdir $(@D) $^
