@@ -40,6 +40,8 @@ for name, cell in ctx.cells:
         location = ctx.getBelLocation(cell.bel)
         entry["x"] = location.x
         entry["y"] = location.y
+        entry["z"] = location.z
+        entry["bel"] = str(cell.bel)
     clocks = {}
     for port in CLOCK_PORTS.get(cell.type, []):
         try:

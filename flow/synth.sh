@@ -15,12 +15,16 @@ case "$build" in
 esac
 
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+
+# shell units keep their own netlist, the same in every build
+shell="sata_link* sdram_cache* ctl_subsystem* reg_bridge* clk_rst*"
 sources=$(grep -v '^#' ${HDC_FILES:-rtl/files.f} | tr '\n' ' ')
 
 echo "synth: $build from $(echo $sources | wc -w) files, firmware $firmware"
 yosys -q -l "$out/synth.log" -p "
-  read_slang -D SYNTHESIS -v $cells $sources $params -G FIRMWARE_HEX=\"$firmware\" --top hdc_top;
+  read_slang -D SYNTHESIS --keep-hierarchy -v $cells $sources $params -G FIRMWARE_HEX=\"$firmware\" --top hdc_top;
   hierarchy -top hdc_top;
+  setattr -mod -set keep_hierarchy 1 $shell;
   synth_ecp5 -top hdc_top -nowidelut -json $out/hdc.json;
   tee -o $out/stat.txt stat -top hdc_top
 "
