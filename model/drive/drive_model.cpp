@@ -187,8 +187,19 @@ bool DriveModel::read_sector(int tag, std::uint32_t index, const std::uint8_t* d
     std::memcpy(&found_version, data + 8, 4);
     std::memcpy(&magic, data + 12, 4);
     if (magic == pattern_magic) {
+        // name whose data it is, and where it departs from that data
+        Bytes named = sector_pattern(found_lba, found_version);
+        int first = -1;
+        int count = 0;
+        for (int i = 0; i < sector_bytes; i++) {
+            if (named[i] == data[i]) continue;
+            if (first < 0) first = i;
+            count++;
+        }
+        std::string detail = count == 0 ? std::string(", which is not allowed here")
+                                        : format(", %llu bytes differ from it, the first at byte %llu", count, first);
         return check(false, format("tag %llu LBA %llu holds data of LBA %llu", tag, lba, found_lba) +
-                                format(" version %llu", found_version));
+                                format(" version %llu", found_version) + detail);
     }
     return check(false, format("tag %llu LBA %llu holds data of no write (first word %08llx)", tag, lba,
                                found_lba & 0xFFFFFFFFu));

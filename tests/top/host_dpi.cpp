@@ -77,6 +77,7 @@ void host_collide(int offset) { the_host().collide(offset); }
 int host_idle() { return the_host().idle() ? 1 : 0; }
 int host_linked() { return the_host().linked() ? 1 : 0; }
 int host_open_tags() { return static_cast<int>(the_host().open_tags()); }
+int host_comreset_armed() { return the_host().comreset_armed() ? 1 : 0; }
 int host_error_pending() { return the_host().error_pending() ? 1 : 0; }
 int host_identify_word(int index) { return the_host().identify_word(index & 0xFF); }
 int host_collisions() { return the_host().collisions(); }
@@ -94,6 +95,12 @@ int host_new_version() { return static_cast<int>(the_host().model().new_version(
 double host_worst_abort() { return the_host().model().worst_abort_time(); }
 double host_worst_signature() { return the_host().model().worst_signature_time(); }
 int host_recoveries() { return static_cast<int>(the_host().model().recoveries().size()); }
+
+void host_mark_rate() { the_host().mark_rate(); }
+double host_link_rate() { return the_host().link_rate(); }
+double host_mean_latency(int longer) { return the_host().mean_latency(longer != 0); }
+double host_worst_latency(int longer) { return the_host().worst_latency(longer != 0); }
+int host_completed(int longer) { return the_host().completed(longer != 0); }
 
 int host_passed() { return the_host().model().passed(); }
 int host_failed() { return the_host().model().failed(); }

@@ -88,6 +88,7 @@ void SataHost::option(const std::string& name, int value)
     else if (name == "cont") link_.use_cont = value != 0;
     else if (name == "lane") transmitter_.set_lane_offset(value);
     else if (name == "auto_log") auto_log_ = value != 0;
+    else if (name == "mix") mix_ = value != 0;
     else if (name == "verbose") verbose_ = value;
     else if (name == "timeout_us") command_timeout_ = value * microsecond;
     else check(false, "unknown host option " + name);
@@ -225,6 +226,8 @@ void SataHost::reset_link_side()
     pio_expected_ = false;
     log_needed_ = false;
     expectation_ = Expectation{};
+    error_state_ = false;
+    refusals_.clear();
     collide_armed_ = false;
     collide_countdown_ = -1;
     for (Transfer& transfer : transfers_) transfer = Transfer{};
@@ -370,6 +373,7 @@ void SataHost::service()
     HostCommand& next = commands_.front();
     bool queued = next.kind == CommandKind::read_queued || next.kind == CommandKind::write_queued;
     if (queued && model_.is_open(next.tag)) return;
+    if (!queued && !mix_ && model_.open_mask() != 0) return;
     if (collide_armed_) {
         if (collide_countdown_ != 0) return;
         collide_armed_ = false;
@@ -502,6 +506,7 @@ void SataHost::fis_sent(std::uint64_t id, Result result)
     if (result == Result::ok) {
         Transfer& data = transfer(tag);
         data.acknowledged += data_fis_bytes_;
+        payload_bytes_ += data_fis_bytes_;
         write_piece_.done += data_fis_bytes_;
         for (std::uint64_t i = 0; i < data.acknowledged / drive::sector_bytes; i++) {
             model_.write_sector_acknowledged(tag, static_cast<std::uint32_t>(i));
@@ -588,11 +593,17 @@ bool SataHost::register_fis(const std::vector<std::uint32_t>& fis)
 
     if (queued) {
         if (failed) {
+            // Until log 10h is read after an NCQ error, every command is refused
+            // with ABRT, and the error Set Device Bits may still be on its way.
             bool expected = expectation_.active && (expectation_.tag < 0 || expectation_.tag == command.tag);
-            check(expected, name + " tag " + std::to_string(command.tag) + " refused with status " + hex(status) +
-                                " error " + hex(error));
+            if (!expected && error == ERROR_ABRT && status == (0x40 | STATUS_ERR)) {
+                if (!error_state_) refusals_.push_back(now_);
+            } else {
+                check(expected, name + " tag " + std::to_string(command.tag) + " refused with status " +
+                                    hex(status) + " error " + hex(error));
+                if (expected) expectation_.active = false;
+            }
             model_.fail(command.tag, now_);
-            if (expected) expectation_.active = false;
             command_done(false);
             return true;
         }
@@ -615,11 +626,13 @@ bool SataHost::register_fis(const std::vector<std::uint32_t>& fis)
     }
 
     if (failed) {
-        bool expected = expectation_.active && expectation_.tag < 0;
+        // a refusal ends here, a failure that aborts queued tags also goes through log 10h
+        bool expected = expectation_.active && (expectation_.tag < 0 || expectation_.tag == drive::untagged);
         check(expected, name + " failed with status " + hex(status) + " error " + hex(error));
         if (expected) {
-            check(error == expectation_.error, name + " error " + hex(error) + ", expected " + hex(expectation_.error));
-            expectation_.active = false;
+            check(expectation_.error < 0 || error == expectation_.error,
+                  name + " error " + hex(error) + ", expected " + hex(expectation_.error));
+            if (expectation_.tag < 0) expectation_.active = false;
         }
         command_done(false);
         return true;
@@ -658,8 +671,23 @@ bool SataHost::set_device_bits(const std::vector<std::uint32_t>& fis)
         for (int tag = 0; tag < drive::queued_tags; tag++) {
             if (!(mask & (1u << tag))) continue;
             check(transfer(tag).released, "tag " + std::to_string(tag) + " completed before its release");
-            if (model_.is_open(tag) && model_.command(tag).direction == drive::Direction::read)
-                sectors_read_ += model_.command(tag).count;
+            if (fault_expected_ && model_.is_open(tag))
+                check(model_.command(tag).issued < fault_since_,
+                      "tag " + std::to_string(tag) + " completed while a device fault is expected");
+            if (model_.is_open(tag) && model_.command(tag).direction == drive::Direction::read) {
+                const drive::Command& command = model_.command(tag);
+                double latency = now_ - command.issued;
+                sectors_read_ += command.count;
+                if (command.count <= short_read) {
+                    short_total_ += latency;
+                    short_worst_ = std::max(short_worst_, latency);
+                    short_count_++;
+                } else {
+                    long_total_ += latency;
+                    long_worst_ = std::max(long_worst_, latency);
+                    long_count_++;
+                }
+            }
         }
         model_.set_device_bits(mask, false, now_);
         if (verbose_ > 1) say("Set Device Bits " + hex(mask, 8));
@@ -668,11 +696,14 @@ bool SataHost::set_device_bits(const std::vector<std::uint32_t>& fis)
 
     say("NCQ error: Set Device Bits status " + hex(status) + " error " + hex(error) + " completed " + hex(mask, 8));
     if (fault_expected_) {
-        check(status & STATUS_DF, "NCQ error without DF while a device fault is expected");
+        if (expectation_.active) expectation_.active = false;
     } else if (check(expectation_.active, "NCQ error nobody expected")) {
-        check(error == expectation_.error, "NCQ error register " + hex(error) + ", expected " + hex(expectation_.error));
+        check(expectation_.error < 0 || error == expectation_.error,
+              "NCQ error register " + hex(error) + ", expected " + hex(expectation_.error));
     }
     model_.set_device_bits(mask, true, now_);
+    refusals_.clear();
+    error_state_ = true;
     read_piece_ = Piece{};
     write_piece_ = Piece{};
     if (auto_log_) log_needed_ = true;
@@ -775,6 +806,7 @@ bool SataHost::data_fis(const std::vector<std::uint32_t>& fis)
         data.moved++;
     }
     read_piece_.done += bytes;
+    payload_bytes_ += bytes;
     if (read_piece_.done == read_piece_.count) {
         read_piece_.active = false;
         if (collide_armed_ && collide_countdown_ < 0) collide_countdown_ = collide_offset_;
@@ -855,14 +887,15 @@ void SataHost::check_log()
     for (std::uint8_t byte : pio_data_) sum = static_cast<std::uint8_t>(sum + byte);
     check(sum == 0, "log 10h checksum");
     log_tag_ = pio_data_[0] & 0x80 ? drive::untagged : pio_data_[0] & 0x1F;
+    error_state_ = false;
     log_error_ = pio_data_[3];
     say("log 10h: tag " + std::to_string(log_tag_) + " status " + hex(pio_data_[2]) + " error " + hex(log_error_));
     if (expectation_.active) {
         if (expectation_.tag >= 0)
             check(log_tag_ == expectation_.tag, "log 10h names tag " + std::to_string(log_tag_) + ", expected " +
                                                     std::to_string(expectation_.tag));
-        check(log_error_ == expectation_.error, "log 10h error " + hex(log_error_) + ", expected " +
-                                                    hex(expectation_.error));
+        check(expectation_.error < 0 || log_error_ == expectation_.error,
+              "log 10h error " + hex(log_error_) + ", expected " + hex(expectation_.error));
         expectation_.active = false;
     }
 }
@@ -882,11 +915,41 @@ void SataHost::check_timeouts()
             data.deadline = 0;
         }
     }
+    // a refusal stands unexplained when no NCQ error follows within a millisecond
+    if (!refusals_.empty() && now_ - refusals_.front() > 1000 * microsecond) {
+        check(false, "queued command refused with ABRT outside an NCQ error");
+        refusals_.clear();
+    }
     if (busy_ && now_ - active_.sent_at > command_timeout_ && active_.sent_at > 0) {
         check(false, std::string(command_name(active_.kind)) + " unanswered for " +
                          std::to_string(static_cast<long>((now_ - active_.sent_at) / microsecond)) + " us");
         active_.sent_at = 0;
     }
+}
+
+void SataHost::mark_rate()
+{
+    mark_bytes_ = payload_bytes_;
+    mark_time_ = now_;
+    short_total_ = short_worst_ = long_total_ = long_worst_ = 0;
+    short_count_ = long_count_ = 0;
+}
+
+// payload bytes per second through the link since the mark, in MB/s
+double SataHost::link_rate() const
+{
+    return now_ > mark_time_ ? (payload_bytes_ - mark_bytes_) / ((now_ - mark_time_) * 1e-12) / 1e6 : 0;
+}
+
+double SataHost::mean_latency(bool longer) const
+{
+    int count = longer ? long_count_ : short_count_;
+    return count ? (longer ? long_total_ : short_total_) / count : 0;
+}
+
+double SataHost::worst_latency(bool longer) const
+{
+    return longer ? long_worst_ : short_worst_;
 }
 
 void SataHost::report()

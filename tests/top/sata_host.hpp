@@ -87,7 +87,7 @@ public:
     void arm_comreset(int direction, int position);
     void corrupt(int tag, int fis_index);
     void expect_error(int tag, int error);
-    void expect_fault(bool on) { fault_expected_ = on; }
+    void expect_fault(bool on) { fault_expected_ = on; fault_since_ = now_; }
     void collide(int offset) { collide_offset_ = offset; collide_armed_ = true; }
     void option(const std::string& name, int value);
     void timeout(double picoseconds) { command_timeout_ = picoseconds; }
@@ -97,12 +97,23 @@ public:
     bool linked() const { return phy_state_ == PhyState::ready && !model_.signature_expected() && link_.idle(); }
     std::uint32_t open_tags() const { return model_.open_mask(); }
     bool error_pending() const { return expectation_.active; }
+    bool comreset_armed() const { return comreset_direction_ >= 0; }
     std::uint16_t identify_word(int index) const { return identify_[index]; }
     int collisions() const { return static_cast<int>(link_.collisions); }
     int log_tag() const { return log_tag_; }
     int log_error() const { return log_error_; }
     bool check(bool condition, const std::string& what) { return model_.check(condition, what); }
     void report();
+
+    // rates and latencies from a marked time on
+    void mark_rate();
+    double link_rate() const;
+    double mean_latency(bool longer) const;
+    double worst_latency(bool longer) const;
+    int completed(bool longer) const { return longer ? long_count_ : short_count_; }
+
+    // a read of at most this many sectors counts as short
+    static constexpr std::uint32_t short_read = 8;
 
 private:
     enum class PhyState { reset, wait_cominit, comreset, answer_cominit, comwake, wait_comwake, align, ready };
@@ -178,6 +189,10 @@ private:
     int log_tag_ = -1;
     int log_error_ = -1;
     bool fault_expected_ = false;
+    double fault_since_ = 0;
+    bool mix_ = false;
+    std::vector<double> refusals_;
+    bool error_state_ = false;
     int comreset_direction_ = -1;
     int comreset_position_ = 0;
     bool collide_armed_ = false;
@@ -193,6 +208,15 @@ private:
     std::uint64_t activates_ = 0;
     std::uint64_t set_device_bits_ = 0;
     std::uint64_t signatures_ = 0;
+    std::uint64_t payload_bytes_ = 0;
+    std::uint64_t mark_bytes_ = 0;
+    double mark_time_ = 0;
+    double short_total_ = 0;
+    double short_worst_ = 0;
+    int short_count_ = 0;
+    double long_total_ = 0;
+    double long_worst_ = 0;
+    int long_count_ = 0;
 };
 
 }

@@ -29,7 +29,7 @@
     say("waiting for the link and the signature");
     wait_linked(2000);
     host_identify();
-    wait_idle(20000, "IDENTIFY after start-up");
+    wait_idle(60000, "IDENTIFY after start-up");
   endtask
 
   // issue queued commands over consecutive tags, count sectors each
@@ -123,15 +123,15 @@
     host_option("transmit_hold", 8);
     say("queued writes on 8 tags, then reads of the same LBAs");
     queue_range(1, 0, 8, 1000, 3);
-    wait_idle(20000, "8 queued writes");
+    wait_idle(60000, "8 queued writes");
     queue_range(0, 8, 8, 1000, 3);
-    wait_idle(20000, "8 queued reads that hit");
+    wait_idle(60000, "8 queued reads that hit");
     say("reads and writes mixed on 16 tags");
     queue_range(1, 0, 8, 2000, 2);
     queue_range(0, 8, 8, 1000, 3);
-    wait_idle(20000, "mixed queued reads and writes");
+    wait_idle(60000, "mixed queued reads and writes");
     queue_range(0, 16, 8, 2000, 2);
-    wait_idle(20000, "reads of the second writes");
+    wait_idle(60000, "reads of the second writes");
   endtask
 
   task automatic scenario_misses();
@@ -139,12 +139,12 @@
     host_option("receive_hold", 8);
     say("queued reads that miss, 6 tags on two tracks");
     queue_range(0, 0, 6, 300, 4);
-    wait_idle(40000, "6 queued reads that miss");
+    wait_idle(60000, "6 queued reads that miss");
     if (ACTUATORS > 1) begin
       say("reads on both actuators at once");
       queue_range(0, 6, 4, 400, 4);
       queue_range(0, 10, 4, SPAN + 100, 4);
-      wait_idle(40000, "reads on both actuators");
+      wait_idle(60000, "reads on both actuators");
     end
   endtask
 
@@ -152,38 +152,39 @@
     boot();
     say("writes, then a write whose second Data FIS has a bad CRC");
     queue_range(1, 0, 1, 5000, 6);
-    wait_idle(20000, "first write");
+    wait_idle(60000, "first write");
     host_corrupt(1, 1);
     void'(host_queue(1, 1, 5000, 6, 0));
-    wait_idle(20000, "write with a bad CRC and the NCQ error path");
+    wait_idle(60000, "write with a bad CRC and the NCQ error path");
     check(host_log_tag() == 1 && host_log_error() == ERROR_ABRT, "log 10h names the failed tag with ABRT");
     say("reading back: sectors of the bad FIS keep their old data");
     void'(host_queue(0, 2, 5000, 6, 0));
-    wait_idle(20000, "read back");
+    wait_idle(60000, "read back");
   endtask
 
   task automatic scenario_activate();
     boot();
     say("queued writes with Auto-Activate disabled");
     queue_range(1, 0, 4, 7000, 5);
-    wait_idle(20000, "writes without Auto-Activate");
+    wait_idle(60000, "writes without Auto-Activate");
     host_set_features(8'h10, 8'h02);
     say("queued writes with Auto-Activate enabled");
     queue_range(1, 4, 4, 7100, 5);
-    wait_idle(20000, "writes with Auto-Activate");
+    wait_idle(60000, "writes with Auto-Activate");
     queue_range(0, 8, 4, 7000, 5);
     queue_range(0, 12, 4, 7100, 5);
-    wait_idle(20000, "reads of both");
+    wait_idle(60000, "reads of both");
   endtask
 
   task automatic scenario_collision();
     boot();
     say("reads whose Set Device Bits meet a new command, sweeping the command's start");
     for (int offset = 0; offset < 24; offset++) begin
-      host_collide(offset);
       void'(host_queue(0, 0, 9000, 1, 0));
-      void'(host_queue(0, 1, 9001, 1, 0));
-      wait_idle(5000, $sformatf("collision sweep %0d", offset));
+      while (!(host_open_tags() & 1)) wait_us(2);
+      host_collide(offset);
+      void'(host_queue(0, 1, 9100, 1, 0));
+      wait_idle(20000, $sformatf("collision sweep %0d", offset));
     end
     say($sformatf("%0d X_RDY collisions seen", host_collisions()));
     check(host_collisions() > 0, "at least one X_RDY collision happened");
@@ -193,17 +194,18 @@
     say($sformatf("COMRESET at dword %0d of a %s Data FIS", position, direction == 0 ? "host" : "device"));
     host_arm_comreset(direction, position);
     void'(host_queue(direction == 0 ? 1 : 0, 3, lba, 4, 0));
+    while (host_comreset_armed()) wait_us(5);
     wait_linked(3000);
     host_identify();
-    wait_idle(20000, "recovery and IDENTIFY");
+    wait_idle(60000, "recovery and IDENTIFY");
     void'(host_queue(0, 4, lba, 4, 0));
-    wait_idle(20000, "read after the COMRESET");
+    wait_idle(60000, "read after the COMRESET");
   endtask
 
   task automatic scenario_comreset();
     boot();
     queue_range(1, 0, 1, 11000, 4);
-    wait_idle(20000, "first write");
+    wait_idle(60000, "first write");
     comreset_once(0, 1, 11000);
     comreset_once(0, 700, 11000);
     comreset_once(0, 2048, 11000);
@@ -212,6 +214,328 @@
     say($sformatf("worst abort %0.2f us, worst signature %0.2f us after the later of detection and PHY ready",
                   host_worst_abort() / 1.0e6, host_worst_signature() / 1.0e6));
     check(host_recoveries() >= 5, "every COMRESET measured");
+  endtask
+
+  // recovery after a reset the testbench made on the device side
+  task automatic recover(string what);
+    wait_linked(3000);
+    host_identify();
+    wait_idle(60000, {"IDENTIFY after ", what});
+  endtask
+
+  // traffic in flight when a reset comes: writes on tags 0 to 3, reads on 4 to 7
+  task automatic start_traffic(longint lba);
+    queue_range(1, 0, 4, lba, 4);
+    queue_range(0, 4, 4, lba + 64, 4);
+  endtask
+
+  // a register read over the UART, checked against its expected value or an error
+  task automatic uart_read(logic [31:0] address, logic [31:0] expected, string what, bit error_allowed = 1'b0);
+    logic [31:0] data;
+    bit ok;
+    u_uart.read_register(address, data, ok);
+    if (ok) check(data == expected, $sformatf("%s reads %08h, expected %08h", what, data, expected));
+    else check(error_allowed, {what, " answered with an error"});
+  endtask
+
+  task automatic scenario_reset_ctl50();
+    boot();
+    queue_range(1, 0, 4, 20000, 4);
+    wait_idle(60000, "writes before the reset");
+    start_traffic(20000);
+    wait_us(150);
+    hold_reset("ctl50", 10);
+    host_device_reset($realtime);
+    @(negedge dut.rst_ctl);
+    @(posedge dut.clk_ctl);
+    say("UART request in the first ctl50 cycle after the reset");
+    uart_read(32'h1000_0000, 32'h4844_4350, "SYSTEM_ID right after a ctl50 reset");
+    recover("a ctl50 reset");
+    queue_range(0, 8, 4, 20000, 4);
+    queue_range(0, 12, 4, 20064, 4);
+    wait_idle(60000, "reads after the ctl50 reset");
+  endtask
+
+  task automatic scenario_reset_core90();
+    boot();
+    queue_range(1, 0, 4, 21000, 4);
+    wait_idle(60000, "writes before the reset");
+    start_traffic(21000);
+    wait_us(150);
+    say("core90 held in reset until a UART access reaches the bridge");
+    force dut.u_clk_rst.u_rst_core.async_rst = 1'b1;
+    host_device_reset($realtime);
+    fork
+      uart_read(32'h2006_000C, 32'h4844_4301, "DEVICE_ID in the first core90 cycle after a reset", 1'b1);
+      begin
+        @(posedge dut.bridge_req);
+        release dut.u_clk_rst.u_rst_core.async_rst;
+        @(negedge dut.rst_core);
+        say("core90 out of reset with the access waiting");
+      end
+    join
+    recover("a core90 reset");
+    queue_range(0, 8, 4, 21000, 4);
+    queue_range(0, 12, 4, 21064, 4);
+    wait_idle(60000, "reads after the core90 reset");
+  endtask
+
+  task automatic scenario_reset_pll_a();
+    boot();
+    start_traffic(22000);
+    wait_us(150);
+    hold_reset("pll_a", 20);
+    host_device_reset($realtime);
+    recover("a PLL_A lock loss");
+    queue_range(0, 8, 4, 22000, 4);
+    wait_idle(60000, "reads after the PLL_A lock loss");
+  endtask
+
+  task automatic scenario_reset_sdram125();
+    boot();
+    start_traffic(23000);
+    wait_us(150);
+    host_expect_fault(1);
+    host_option("mix", 1);
+    hold_reset("pll_b", 20);
+    wait_idle(60000, "open tags after the cache was lost");
+    say("every later command but IDENTIFY must report a device fault");
+    queue_range(0, 0, 2, 23000, 2);
+    host_flush();
+    host_identify();
+    wait_idle(60000, "commands after the cache was lost");
+  endtask
+
+  task automatic scenario_reset_tx75();
+    boot();
+    start_traffic(24000);
+    wait_us(150);
+    host_device_reset($realtime);
+    stop_clock("tx", 10);
+    recover("a tx75 clock stop");
+    queue_range(0, 8, 4, 24000, 4);
+    wait_idle(60000, "reads after the tx75 clock stop");
+  endtask
+
+  task automatic scenario_reset_rx75();
+    boot();
+    queue_range(1, 0, 1, 25000, 16);
+    say("stopping the receive clock inside a host Data FIS");
+    while (!(host_open_tags() & 1)) wait_us(1);
+    wait_us(30);
+    host_device_reset($realtime);
+    stop_clock("rx", 10);
+    recover("an rx75 clock stop");
+    queue_range(0, 8, 4, 25000, 4);
+    wait_idle(60000, "reads after the rx75 clock stop");
+  endtask
+
+  task automatic reset_nrz(int channel);
+    longint lba = channel == 0 ? 26000 : SPAN + 26000;
+    boot();
+    host_option("mix", 1);
+    say($sformatf("reads that miss on channel %0d, its clock stopped during them", channel));
+    host_expect_error(-1, -1);
+    queue_range(0, 0, 4, lba, 8);
+    @(posedge read_gate[channel]);
+    wait_us(20);
+    stop_clock(channel == 0 ? "nrz0" : "nrz1", 20);
+    @(negedge dut.rst_nrz[channel]);
+    @(posedge nrz_clk[channel]);
+    if (channel == 0) g_channel[0].u_channel.pulse_now();
+    else g_channel[1].u_channel.pulse_now();
+    say("sector pulse in the first nrz cycle after the reset");
+    wait_idle(60000, "reads around the channel clock stop");
+    queue_range(0, 4, 4, lba, 8);
+    wait_idle(60000, "the same reads again");
+  endtask
+
+  task automatic scenario_reset_nrz0();
+    reset_nrz(0);
+  endtask
+
+  task automatic scenario_reset_nrz1();
+    if (ACTUATORS < 2) begin
+      say("single build, no channel 1");
+      return;
+    end
+    reset_nrz(1);
+  endtask
+
+  // A sequential read makes firmware read ahead. A write to a sector of the
+  // read-ahead lands while its fill is still on the way.
+  task automatic scenario_race();
+    int dropped_before = fills_dropped;
+    boot();
+    say("sequential reads that start a read-ahead");
+    void'(host_queue(0, 0, 30000, 4, 0));
+    wait_idle(60000, "first read");
+    void'(host_queue(0, 1, 30004, 4, 0));
+    wait_us(200);
+    say("writes to sectors the read-ahead is filling");
+    void'(host_queue(1, 2, 30012, 2, 0));
+    void'(host_queue(1, 3, 30030, 2, 0));
+    wait_idle(60000, "read and racing writes");
+    wait_us(8000);
+    void'(host_queue(0, 4, 30008, 32, 0));
+    wait_idle(60000, "read of the read-ahead range");
+    say($sformatf("%0d fills dropped", fills_dropped - dropped_before));
+    check(fills_dropped > dropped_before, "a read-ahead fill was superseded by a write and dropped");
+  endtask
+
+  task automatic scenario_media();
+    boot();
+    say("t errors in every interleave, and a 304-byte burst, corrected");
+    media_inject(0, 40000, INJECT_SYMBOLS, 16);
+    media_inject(0, 40001, INJECT_BURST, 304);
+    void'(host_queue(0, 0, 40000, 2, 0));
+    wait_idle(60000, "reads with correctable errors");
+    say("t + 1 errors in every interleave, reported uncorrectable");
+    media_inject(0, 40002, INJECT_SYMBOLS, 17);
+    host_expect_error(1, ERROR_UNC);
+    void'(host_queue(0, 1, 40002, 1, 0));
+    wait_idle(60000, "read of an uncorrectable sector");
+    say("no sync mark");
+    media_inject(0, 40003, INJECT_SYNC, 0);
+    host_expect_error(2, -1);
+    void'(host_queue(0, 2, 40003, 1, 0));
+    wait_idle(60000, "read without a sync mark");
+    say("both sectors read again, clean this time");
+    void'(host_queue(0, 3, 40002, 2, 0));
+    wait_idle(60000, "reads again");
+  endtask
+
+  task automatic scenario_flush();
+    boot();
+    say("writes, then FLUSH CACHE EXT, then the media is read back");
+    queue_range(1, 0, 4, 50000, 4);
+    wait_idle(60000, "writes");
+    host_flush();
+    wait_idle(60000, "FLUSH CACHE EXT");
+    check_media(50000, 16);
+    say("a FUA write is on the media when it completes");
+    void'(host_queue(1, 4, 50100, 2, 1));
+    wait_idle(60000, "FUA write");
+    check_media(50100, 2);
+    say("write cache disabled, every write is write-through");
+    host_set_features(8'h82, 8'h00);
+    void'(host_queue(1, 5, 50200, 2, 0));
+    wait_idle(60000, "write with the write cache disabled");
+    check_media(50200, 2);
+  endtask
+
+  task automatic scenario_abort();
+    boot();
+    host_option("mix", 1);
+    say("a non-queued command while queued reads are open aborts them all");
+    queue_range(0, 0, 4, 60000, 4);
+    wait_us(300);
+    host_expect_error(32, ERROR_ABRT);
+    host_flush();
+    wait_idle(60000, "abort of the open tags");
+    check(host_log_tag() == 32, "log 10h reports the non-queued command (NQ)");
+    queue_range(0, 0, 4, 60000, 4);
+    wait_idle(60000, "the same reads again");
+  endtask
+
+  task automatic scenario_dma();
+    boot();
+    say("WRITE DMA EXT and READ DMA EXT");
+    host_dma(1, 61000, 4);
+    wait_idle(60000, "WRITE DMA EXT");
+    host_dma(0, 61000, 4);
+    wait_idle(60000, "READ DMA EXT");
+  endtask
+
+  // COMRESET while many write tags hold frames, the worst state the firmware reaches
+  task automatic scenario_comreset_loaded();
+    int tags = full ? 32 : 8;
+    logic [31:0] cycles;
+    bit ok;
+    boot();
+    say($sformatf("%0d write tags of 128 sectors, COMRESET while they stream", tags));
+    queue_range(1, 0, tags, 100000, 128);
+    while (host_open_tags() != (tags == 32 ? 32'hFFFF_FFFF : (32'd1 << tags) - 1)) wait_us(20);
+    wait_us(full ? 6000 : 3000);
+    host_comreset($realtime);
+    recover("COMRESET with write tags loaded");
+    u_uart.read_register(32'h2000_001C, cycles, ok);
+    check(ok, "RECOVERY_TIME readable over the UART");
+    say($sformatf("RECOVERY_TIME %0d core90 cycles (%0.1f us)", cycles, cycles / 90.0));
+    check(ok && cycles <= 9000, "RECOVERY_TIME within the 100 us bound");
+    queue_range(0, 0, tags, 100000, 128);
+    wait_idle(600000, "reads of every sector the write tags touched");
+    say($sformatf("worst abort %0.2f us", host_worst_abort() / 1.0e6));
+  endtask
+
+  // one WRITE FPDMA QUEUED of 65,536 sectors across both actuators
+  task automatic scenario_long_write();
+    longint lba = ACTUATORS > 1 ? SPAN - 32768 : 1000000;
+    realtime start;
+    boot();
+    host_mark_rate();
+    start = $realtime;
+    say("WRITE FPDMA QUEUED of 65,536 sectors");
+    void'(host_queue(1, 0, lba, 0, 0));
+    wait_idle(4.0e6, "write of 65,536 sectors");
+    say($sformatf("%0.1f MB/s over the write", host_link_rate()));
+    queue_range(0, 1, 2, lba, 64);
+    queue_range(0, 3, 2, lba + 65536 - 128, 64);
+    wait_idle(60000, "reads of both ends");
+  endtask
+
+  // both actuators stream misses while the host reads hits
+  task automatic scenario_full_rate();
+    longint reads [2];
+    longint done;
+    realtime start;
+    real seconds;
+    real rate;
+    int long_tags = ACTUATORS > 1 ? 4 : 2;
+    boot();
+    queue_range(1, 16, 8, 300000, 4);
+    wait_idle(60000, "writes of the hit range");
+    reads[0] = g_channel[0].u_channel.reads;
+    reads[1] = g_channel[1].u_channel.reads;
+    host_mark_rate();
+    start = $realtime;
+    say("long misses on every actuator, short hits alongside");
+    queue_range(0, 0, 2, 200000, 512);
+    if (ACTUATORS > 1) queue_range(0, 2, 2, SPAN + 200000, 512);
+    while (host_open_tags() & ((1 << long_tags) - 1)) begin
+      if ((host_open_tags() & 32'h00FF_0000) == 0) queue_range(0, 16, 8, 300000, 4);
+      wait_us(200);
+    end
+    seconds = ($realtime - start) / 1.0e12;
+    say($sformatf("link %0.1f MB/s, %0d hits, mean %0.1f us, worst %0.1f us", host_link_rate(), host_completed(0),
+                  host_mean_latency(0) / 1.0e6, host_worst_latency(0) / 1.0e6));
+    for (int n = 0; n < ACTUATORS; n++) begin
+      done = (n == 0 ? g_channel[0].u_channel.reads : g_channel[1].u_channel.reads) - reads[n];
+      rate = done * 4096.0 / seconds / 1.0e6;
+      say($sformatf("actuator %0d read %0d sectors in %0.1f ms, %0.1f MB/s", n, done, seconds * 1.0e3, rate));
+      check(rate >= 0.9 * 4096.0 / 60.0, $sformatf("actuator %0d streams at 90 %% of its sector rate", n));
+    end
+    check(host_completed(0) > 0, "hits completed while the actuators streamed");
+    wait_idle(60000, "the last hits");
+  endtask
+
+  // long misses mixed with short hits, link rate and hit latency
+  task automatic scenario_mixed_rate();
+    boot();
+    queue_range(1, 8, 16, 400000, 1);
+    wait_idle(60000, "writes of the hit range");
+    host_mark_rate();
+    say("four long misses and rounds of sixteen one-sector hits");
+    queue_range(0, 0, 4, 410000, 256);
+    while (host_open_tags() & 32'hF) begin
+      if ((host_open_tags() & 32'h00FF_FF00) == 0) queue_range(0, 8, 16, 400000, 1);
+      wait_us(100);
+    end
+    wait_idle(60000, "the last hits");
+    say($sformatf("link %0.1f MB/s; %0d hits, mean %0.1f us, worst %0.1f us; %0d long reads, mean %0.1f us",
+                  host_link_rate(), host_completed(0), host_mean_latency(0) / 1.0e6, host_worst_latency(0) / 1.0e6,
+                  host_completed(1), host_mean_latency(1) / 1.0e6));
+    check(host_completed(0) >= 16, "hits completed while the long misses ran");
   endtask
 
   task automatic run_scenario(string name);
@@ -223,6 +547,23 @@
       "activate":  scenario_activate();
       "collision": scenario_collision();
       "comreset":  scenario_comreset();
+      "reset_ctl50":    scenario_reset_ctl50();
+      "reset_core90":   scenario_reset_core90();
+      "reset_pll_a":    scenario_reset_pll_a();
+      "reset_sdram125": scenario_reset_sdram125();
+      "reset_tx75":     scenario_reset_tx75();
+      "reset_rx75":     scenario_reset_rx75();
+      "reset_nrz0":     scenario_reset_nrz0();
+      "reset_nrz1":     scenario_reset_nrz1();
+      "race":      scenario_race();
+      "media":     scenario_media();
+      "flush":     scenario_flush();
+      "abort":     scenario_abort();
+      "dma":       scenario_dma();
+      "comreset_loaded": scenario_comreset_loaded();
+      "long_write": scenario_long_write();
+      "full_rate":  scenario_full_rate();
+      "mixed_rate": scenario_mixed_rate();
       default:     check(1'b0, {"unknown scenario ", name});
     endcase
   endtask

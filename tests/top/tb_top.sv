@@ -41,6 +41,7 @@ module tb_top;
   import "DPI-C" function int host_linked();
   import "DPI-C" function int host_open_tags();
   import "DPI-C" function int host_error_pending();
+  import "DPI-C" function int host_comreset_armed();
   import "DPI-C" function int host_identify_word(input int index);
   import "DPI-C" function int host_collisions();
   import "DPI-C" function int host_log_tag();
@@ -52,6 +53,11 @@ module tb_top;
   import "DPI-C" function real host_worst_abort();
   import "DPI-C" function real host_worst_signature();
   import "DPI-C" function int host_recoveries();
+  import "DPI-C" function void host_mark_rate();
+  import "DPI-C" function real host_link_rate();
+  import "DPI-C" function real host_mean_latency(input int longer);
+  import "DPI-C" function real host_worst_latency(input int longer);
+  import "DPI-C" function int host_completed(input int longer);
   import "DPI-C" function int host_passed();
   import "DPI-C" function int host_failed();
   import "DPI-C" function void host_report();
@@ -282,8 +288,11 @@ module tb_top;
   end
 
   // out-of-band pins and resets, with +trace
+  bit trace_events = 1'b0;
+
   initial begin
     if ($test$plusargs("trace")) begin
+      trace_events = 1'b1;
       forever begin
         @(phy_reset_n or phy_send_cominit or phy_send_comwake or phy_ready or phy_comreset or phy_comwake or
           dut.rst_core or dut.rst_ctl or dut.rst_sdram or dut.rst_tx or dut.rst_rx);
@@ -292,6 +301,28 @@ module tb_top;
                       dut.rst_core, dut.rst_ctl, dut.rst_sdram, dut.rst_tx, dut.rst_rx));
       end
     end
+  end
+
+  // event words into the event queue, with +trace
+  always @(posedge dut.clk_core) begin
+    if (trace_events) begin
+      for (int source = 0; source < 6; source++)
+        if (dut.event_valid[source] && dut.event_ready[source])
+          say($sformatf("event %08h", dut.event_data[source]));
+    end
+  end
+
+  // register writes into the core90 window, with +trace
+  always @(posedge dut.clk_core) begin
+    if (trace_events && dut.core_reg_valid && dut.core_reg_write && !$past(dut.core_reg_valid))
+      say($sformatf("register %05h <= %08h", dut.core_reg_addr, dut.core_reg_wdata));
+  end
+
+  // read-ahead fills the cache dropped because a write superseded them
+  int fills_dropped = 0;
+
+  always @(posedge dut.clk_core) begin
+    if (dut.event_valid[2] && dut.event_ready[2] && dut.event_data[2][27:24] == 4'd1) fills_dropped++;
   end
 
   // end of every engine abort, for the recovery bound

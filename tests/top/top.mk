@@ -8,7 +8,7 @@ include fw/fw.mk
 endif
 
 TB_DIR    := tests/top
-TB_BUILD  := build/tests/top
+TB_BUILD  ?= build/tests/top
 TB_JOBS   ?= 4
 TB_SEED   ?= 1
 TB_CFLAGS := -std=c++17 -O2 -Wall -Wno-unused-parameter $(addprefix -I$(abspath .)/,model/drive model/code $(TB_DIR))
@@ -22,14 +22,19 @@ TB_MODEL_CPP := $(if $(filter tests/models/media_channel_model.sv,$(TB_TRACKED))
 
 TB_CPP := $(TB_DIR)/link_layer.cpp $(TB_DIR)/sata_host.cpp $(TB_DIR)/host_dpi.cpp \
           model/drive/drive_model.cpp model/code/sector_code.cpp $(TB_MODEL_CPP)
-TB_SV  := tests/sim/ecp5_cells.sv $(RTL) $(TB_MODELS) $(TB_DIR)/flash_model.sv $(TB_DIR)/tb_top.sv
+# RTL from another directory, for the planted-bug runs
+TB_RTL_DIR ?= rtl
+TB_SV  := tests/sim/ecp5_cells.sv $(patsubst rtl/%,$(TB_RTL_DIR)/%,$(RTL)) $(TB_MODELS) \
+          $(TB_DIR)/flash_model.sv $(TB_DIR)/tb_top.sv
 
 TB_VERILATOR := verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
                 --top-module tb_top -I$(TB_DIR) -Itests/sim -CFLAGS "$(TB_CFLAGS)" -j 2
 
-SMOKE := link hits misses crc activate collision comreset
+SMOKE := link hits misses crc activate collision comreset comreset_loaded reset_ctl50 reset_core90 \
+         reset_pll_a reset_sdram125 reset_tx75 reset_rx75 reset_nrz0 reset_nrz1 race media flush abort dma
+FULL  := $(SMOKE:%=%:+full=1) long_write:+limit_ms=6000 full_rate:+limit_ms=1000 mixed_rate:+limit_ms=1000
 
-.PHONY: tb-build tb-selftest tb-smoke tb-full
+.PHONY: tb-build tb-selftest tb-smoke tb-full tb-coverage tb-plant
 
 $(TB_BUILD)/%/Vtb_top: $(TB_SV) $(TB_CPP) $(TB_DIR)/scenarios.svh $(wildcard $(TB_DIR)/*.hpp) $(FIRMWARE)
 	@mkdir -p $(@D)
@@ -53,3 +58,19 @@ tb-selftest: $(TB_BUILD)/link_loopback $(TB_BUILD)/drive_selftest
 
 tb-smoke: tb-build tb-selftest
 	$(TB_DIR)/run.sh $(TB_BUILD)/dual $(TB_JOBS) $(TB_SEED) $(SMOKE)
+
+tb-full: tb-build tb-selftest
+	$(TB_DIR)/run.sh $(TB_BUILD)/dual $(TB_JOBS) $(TB_SEED) $(FULL)
+
+# line coverage of the RTL over the smoke scenarios
+tb-coverage: $(TB_BUILD)/coverage/Vtb_top
+	rm -f $(TB_BUILD)/coverage/logs/*.dat
+	-$(TB_DIR)/run.sh $(TB_BUILD)/coverage $(TB_JOBS) $(TB_SEED) \
+	  $(foreach s,$(SMOKE),$(s):+verilator+coverage+file+$(abspath $(TB_BUILD))/coverage/logs/$(s).dat)
+	verilator_coverage --write-info $(TB_BUILD)/coverage/rtl.info $(TB_BUILD)/coverage/logs/*.dat
+	python3 $(TB_DIR)/line_coverage.py $(TB_BUILD)/coverage/rtl.info rtl
+
+# Each planted bug must make its scenario fail.
+TB_PLANTS := $(TB_BUILD)/plants
+tb-plant: $(TB_BUILD)/link_loopback
+	$(TB_DIR)/plant.sh $(TB_PLANTS) $(TB_JOBS)

@@ -50,6 +50,7 @@ module media_channel_model #(
   int     slot_clock = 0;
   int     sector = 0;
   longint writes = 0;
+  longint reads = 0;
 
   always @(posedge nrz_clk) begin
     if (slot_clock == SLOT_CLOCKS - 1) begin
@@ -59,6 +60,11 @@ module media_channel_model #(
       slot_clock <= slot_clock + 1;
     end
   end
+
+  // start a new slot at the next clock edge, for an access right after a reset
+  task automatic pulse_now();
+    slot_clock = SLOT_CLOCKS - 1;
+  endtask
 
   assign sector_pulse = slot_clock < 8;
   assign index_pulse  = slot_clock < 8 && sector == 0;
@@ -121,6 +127,7 @@ module media_channel_model #(
         7'h10: target_cylinder = int'(shift_in[15:0]);
         7'h11: target_head = int'(shift_in[15:0]);
         7'h12: if (shift_in[0]) begin
+          if ($test$plusargs("trace")) $display("[%10.3f us] channel %0d: seek to cylinder %0d head %0d", $realtime / 1.0e6, CHANNEL, target_cylinder, target_head);
           seek_end = $realtime + SEEK_US * 1000000.0;
           cylinder = target_cylinder;
           head = target_head;
@@ -138,7 +145,9 @@ module media_channel_model #(
   always @(posedge nrz_clk) begin
     read_gate_seen <= read_gate;
     if (read_gate && !read_gate_seen) begin
+      if ($test$plusargs("trace")) $display("[%10.3f us] channel %0d: reading LBA %0d", $realtime / 1.0e6, CHANNEL, lba_under_head());
       void'(media_fetch(CHANNEL, lba_under_head(), image));
+      reads++;
       read_index <= 0;
       nrz_rd <= 8'h00;
     end else if (read_gate && read_index >= 0) begin

@@ -112,7 +112,11 @@ int media_store(int channel, long long lba, const svOpenArrayHandle captured, in
                  !decoded.status.lba_mismatch && decoded.status.corrected == 0;
     for (int i = 0; i < start; i++) clean = clean && bytes[i] == 0;
     if (!clean) {
-        std::printf("FAIL: media %d: sector written at LBA %lld is not a clean codeword of that LBA\n", channel, lba);
+        std::uint32_t tag = found ? sector_code::SectorCode::payload_lba(decoded.payload) : 0;
+        std::printf("FAIL: media %d: sector written at LBA %lld is not a clean codeword of that LBA "
+                    "(sync at %ld, uncorrectable %d, LBA tag %u, %d symbols corrected)\n",
+                    channel, lba, sector_code::SectorCode::find_sync(image), decoded.status.uncorrectable,
+                    tag, decoded.status.corrected);
         surface.bad_writes++;
         return 1;
     }
