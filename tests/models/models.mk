@@ -4,15 +4,17 @@ MODELS_DIR := tests/models
 MODELS_BUILD := build/tb-models
 MODELS_VERILATOR := verilator --binary --timing -j 2 -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
 
-# files for the top-level testbench
-MODELS_SV := $(MODELS_DIR)/sdram_model.sv
+# files for the top-level testbench; the C++ needs -I for both directories
+MODELS_SV := $(MODELS_DIR)/sdram_model.sv $(MODELS_DIR)/media_channel_model.sv
+MODELS_CPP := $(MODELS_DIR)/media_channel.cpp model/code/sector_code.cpp
+MODELS_INCLUDE := -I$(abspath $(MODELS_DIR)) -I$(abspath model/code)
 
 SDRAM_RTL := tests/sim/ecp5_cells.sv rtl/cache/sdram_ctrl.sv rtl/cache/sdram_pads.sv \
              $(MODELS_DIR)/sdram_model.sv $(MODELS_DIR)/tb_sdram_rtl.sv
 
-.PHONY: models-test models-sdram
+.PHONY: models-test models-sdram models-media
 
-models-test: models-sdram
+models-test: models-sdram models-media
 
 # The sequencer run at a shift of 6.67 ns captures before the read window
 # and must fail, which shows that the window check bites.
@@ -38,3 +40,13 @@ $(MODELS_BUILD)/sdram_rtl/Vtb_sdram_rtl: $(SDRAM_RTL)
 $(MODELS_BUILD)/sdram_late/Vtb_sdram_rtl: $(SDRAM_RTL)
 	@mkdir -p $(@D)
 	$(MODELS_VERILATOR) -GSHIFT_CYCLES=5 --top-module tb_sdram_rtl -Mdir $(@D) $^
+
+models-media: $(MODELS_BUILD)/media/Vtb_media_channel
+	@echo "models: media channel model self-test"
+	$(MODELS_BUILD)/media/Vtb_media_channel
+
+$(MODELS_BUILD)/media/Vtb_media_channel: $(MODELS_DIR)/media_channel_model.sv $(MODELS_DIR)/tb_media_channel.sv \
+                                         $(MODELS_CPP) $(MODELS_DIR)/media_channel.hpp model/code/sector_code.hpp
+	@mkdir -p $(@D)
+	$(MODELS_VERILATOR) -CFLAGS "-std=c++17 $(MODELS_INCLUDE)" --top-module tb_media_channel -Mdir $(@D) \
+	  $(filter %.sv %.cpp,$^)
