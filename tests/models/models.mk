@@ -41,12 +41,24 @@ $(MODELS_BUILD)/sdram_late/Vtb_sdram_rtl: $(SDRAM_RTL)
 	@mkdir -p $(@D)
 	$(MODELS_VERILATOR) -GSHIFT_CYCLES=5 --top-module tb_sdram_rtl -Mdir $(@D) $^
 
-models-media: $(MODELS_BUILD)/media/Vtb_media_channel
+FORMATTER_RTL := $(addprefix rtl/common/,hdc_pkg.sv cdc_sync.sv reset_bridge.sv async_fifo.sv) \
+                 rtl/code/rs_enc_page.sv rtl/media/formatter.sv
+
+models-media: $(MODELS_BUILD)/media/Vtb_media_channel $(MODELS_BUILD)/media_rtl/Vtb_media_formatter
 	@echo "models: media channel model self-test"
 	$(MODELS_BUILD)/media/Vtb_media_channel
+	@echo "models: media channel model against the formatter"
+	$(MODELS_BUILD)/media_rtl/Vtb_media_formatter
 
 $(MODELS_BUILD)/media/Vtb_media_channel: $(MODELS_DIR)/media_channel_model.sv $(MODELS_DIR)/tb_media_channel.sv \
                                          $(MODELS_CPP) $(MODELS_DIR)/media_channel.hpp model/code/sector_code.hpp
 	@mkdir -p $(@D)
 	$(MODELS_VERILATOR) -CFLAGS "-std=c++17 $(MODELS_INCLUDE)" --top-module tb_media_channel -Mdir $(@D) \
 	  $(filter %.sv %.cpp,$^)
+
+$(MODELS_BUILD)/media_rtl/Vtb_media_formatter: $(FORMATTER_RTL) $(MODELS_DIR)/media_channel_model.sv \
+                                               $(MODELS_DIR)/tb_media_formatter.sv $(MODELS_CPP) \
+                                               $(MODELS_DIR)/media_channel.hpp model/code/sector_code.hpp
+	@mkdir -p $(@D)
+	$(MODELS_VERILATOR) -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -CFLAGS "-std=c++17 $(MODELS_INCLUDE)" --top-module tb_media_formatter \
+	  -Mdir $(@D) $(filter %.sv %.cpp,$^)

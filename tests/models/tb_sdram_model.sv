@@ -190,7 +190,7 @@ module tb_sdram_model;
       if (wanted) check(grown > 0, $sformatf("%s: no %s violation counted", what, check_name(check_t'(k))));
       else check(grown == 0, $sformatf("%s: unexpected %s violation", what, check_name(check_t'(k))));
     end
-    $display("tb_sdram_model: %s caught", what);
+    $display("tb_sdram_model: %s checked", what);
   endtask
 
   logic [31:0] words [$];
@@ -353,7 +353,7 @@ module tb_sdram_model;
     write_burst(0, 9'd8, words, no_masks);
     idle(2);
     close_all();
-    expect_caught("WRITE two cycles after READ without DQM", {CHECK_BUS});
+    expect_caught("WRITE over read data without DQM", {CHECK_BUS});
 
     mark();
     cycle(MODE, 0, 13'h053);
