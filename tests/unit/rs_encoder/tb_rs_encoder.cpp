@@ -68,8 +68,8 @@ struct PageRead {
 
 class Bench {
 public:
-    Bench(std::uint64_t seed, const std::string& vectors)
-        : random_(seed), vectors_(vectors), dut_(std::make_unique<Vrs_encoder>())
+    Bench(std::uint64_t seed, const std::string& vectors, bool stale_reads)
+        : random_(seed), vectors_(vectors), stale_reads_(stale_reads), dut_(std::make_unique<Vrs_encoder>())
     {
         nrz_half_ = 6250 + static_cast<int>(random_() % 21) - 10;
         core_half_ = 5556;
@@ -89,6 +89,7 @@ public:
 private:
     Random random_;
     std::string vectors_;
+    bool stale_reads_;
     std::unique_ptr<Vrs_encoder> dut_;
     SectorCode code_;
 
@@ -471,8 +472,9 @@ void Bench::core_edge()
             source_count_ = 0;
 
             // The buffer shares rst_core and drops the reads it has in flight,
-            // so no word granted before the reset arrives after it.
-            while (!returns_.empty() && returns_.back().cycle > core_cycle_)
+            // so no word granted before the reset arrives after it. The
+            // option --stale-reads keeps them to show what the encoder does.
+            while (!stale_reads_ && !returns_.empty() && returns_.back().cycle > core_cycle_)
                 returns_.pop_back();
         }
         dut_->rst_core = 1;
@@ -728,7 +730,7 @@ void Bench::test_timing()
     int offset = done_offsets_.empty() ? -1 : *std::max_element(done_offsets_.begin(), done_offsets_.end());
     std::printf("  page ready %d core90 cycles after the source, %.0f %% of %d\n", worst,
                 100.0 * worst / sector_cycles, sector_cycles);
-    std::printf("  src_done %d cycles after the source, %d cycles after word 513 arrived\n", done_worst,
+    std::printf("  src_done %d cycles after the source, word 513 arrived %d cycles before it\n", done_worst,
                 offset);
     if (worst >= sector_cycles)
         fail("page ready after the sector time");
@@ -868,6 +870,7 @@ int main(int argc, char** argv)
     Verilated::commandArgs(argc, argv);
     std::uint64_t seed = 1;
     std::string coverage = "coverage.dat";
+    bool stale_reads = false;
     std::string vectors = "tests/cases/code";
     for (int i = 1; i < argc; ++i) {
         std::string arg = argv[i];
@@ -875,12 +878,14 @@ int main(int argc, char** argv)
             seed = std::strtoull(argv[++i], nullptr, 0);
         else if (arg == "--coverage" && i + 1 < argc)
             coverage = argv[++i];
+        else if (arg == "--stale-reads")
+            stale_reads = true;
         else if (arg == "--vectors" && i + 1 < argc)
             vectors = argv[++i];
     }
     std::printf("encoder: seed %llu\n", static_cast<unsigned long long>(seed));
     // write the coverage while the model that holds its counters still exists
-    Bench bench(seed, vectors);
+    Bench bench(seed, vectors, stale_reads);
     int result = bench.run_all();
 #if VM_COVERAGE
     Verilated::threadContextp()->coveragep()->write(coverage.c_str());
