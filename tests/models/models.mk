@@ -5,16 +5,16 @@ MODELS_BUILD := build/tb-models
 MODELS_VERILATOR := verilator --binary --timing -j 2 -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
 
 # files for the top-level testbench; the C++ needs -I for both directories
-MODELS_SV := $(MODELS_DIR)/sdram_model.sv $(MODELS_DIR)/media_channel_model.sv
+MODELS_SV := $(MODELS_DIR)/sdram_model.sv $(MODELS_DIR)/media_channel_model.sv $(MODELS_DIR)/uart_model.sv
 MODELS_CPP := $(MODELS_DIR)/media_channel.cpp model/code/sector_code.cpp
 MODELS_INCLUDE := -I$(abspath $(MODELS_DIR)) -I$(abspath model/code)
 
 SDRAM_RTL := tests/sim/ecp5_cells.sv rtl/cache/sdram_ctrl.sv rtl/cache/sdram_pads.sv \
              $(MODELS_DIR)/sdram_model.sv $(MODELS_DIR)/tb_sdram_rtl.sv
 
-.PHONY: models-test models-sdram models-media
+.PHONY: models-test models-sdram models-media models-uart
 
-models-test: models-sdram models-media
+models-test: models-sdram models-media models-uart
 
 # The sequencer run at a shift of 6.67 ns captures before the read window
 # and must fail, which shows that the window check bites.
@@ -62,3 +62,13 @@ $(MODELS_BUILD)/media_rtl/Vtb_media_formatter: $(FORMATTER_RTL) $(MODELS_DIR)/me
 	@mkdir -p $(@D)
 	$(MODELS_VERILATOR) -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -CFLAGS "-std=c++17 $(MODELS_INCLUDE)" --top-module tb_media_formatter \
 	  -Mdir $(@D) $(filter %.sv %.cpp,$^)
+
+UART_RTL := rtl/common/cdc_sync.sv rtl/ctl/ctl_uart.sv
+
+models-uart: $(MODELS_BUILD)/uart/Vtb_uart_model
+	@echo "models: UART model loopback and requests to the manufacturing port"
+	$(MODELS_BUILD)/uart/Vtb_uart_model
+
+$(MODELS_BUILD)/uart/Vtb_uart_model: $(UART_RTL) $(MODELS_DIR)/uart_model.sv $(MODELS_DIR)/tb_uart_model.sv
+	@mkdir -p $(@D)
+	$(MODELS_VERILATOR) -Wno-TIMESCALEMOD --top-module tb_uart_model -Mdir $(@D) $^
