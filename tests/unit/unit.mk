@@ -1,10 +1,14 @@
 # Official unit testbenches
 
-# Set UNIT_RTL to a copy of rtl to run the testbenches on a planted fault.
 UNIT_MK := $(lastword $(MAKEFILE_LIST))
+
+# Set UNIT_RTL to a copy of rtl to run the testbenches on a planted fault.
 UNIT_RTL ?= rtl
 UNIT_BUILD ?= build/unit
 UNIT_SEED ?= 1
+
+# Warnings do not stop these builds, because the lint target checks the RTL
+# and a planted fault may add width warnings of its own.
 UNIT_VERILATOR := verilator --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style
 UNIT_CFLAGS := -std=c++17 -O2 -I$(abspath model/code)
 UNIT_COMMON := $(addprefix $(UNIT_RTL)/common/,hdc_pkg.sv cdc_sync.sv reset_bridge.sv toggle_sync.sv)

@@ -979,7 +979,7 @@ void Bench::test_cut_fills()
     probe->withdraw_after = 3000;
     submit({cut, probe}, 20000);
 
-    // one write short, then one extra write of index 0
+    // one write short of a sector
     Job* short_fill = random_job("4711 writes", nullptr);
     short_fill->has_dest = false;
     short_fill->write_count = stream_bytes - 1;
