@@ -70,7 +70,7 @@ check-builds: pack
 	python3 tools/check_iologic.py build/pnr/single/seed1/packed.json single
 
 # the continuous integration set
-ci: lint code-selftest unit-tests
+ci: lint code-selftest unit-tests unit-official
 	./tools/cdc_selftest.sh
 	$(MAKE) -j3 synth
 	$(MAKE) check-builds
@@ -80,6 +80,7 @@ ci: lint code-selftest unit-tests
 # unit and model fragments
 include model/code/code.mk
 include fw/fw.mk
+include tests/unit/unit.mk
 
 clean:
 	rm -rf build/synth build/pnr build/fw build/tests
