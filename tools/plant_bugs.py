@@ -6,7 +6,9 @@
                                                   and run its check; every row must fail
 
 Each row names a file, the text of the drawn line, an operator from the fixed
-list below and the check that must catch it. The row follows its line by
+list below and the check that must catch it. A row whose verdict column says
+"equivalent: <reason>" has been shown not to change behaviour; it stays in
+the table and a further row is drawn in its place. The row follows its line by
 text: where the line has moved it is found again, and where it has been
 rewritten the most similar line of the file takes the fault.
 """
@@ -22,7 +24,7 @@ import sys
 import tempfile
 
 TABLE = "tests/planted_bugs.tsv"
-HEADER = "id\tfile\toperator\tcheck\tline"
+HEADER = "id\tfile\toperator\tcheck\tline\tverdict"
 
 # fixed operator list: name, pattern that must occur in the line, replacement
 OPERATORS = [
@@ -42,12 +44,22 @@ OPERATORS = [
 
 CHECK_FOR_FILE = [
     (r"^constraints/.*\.lpf$", "pins"),
-    (r"^rtl/", "tests"),
+    (r"^rtl/(code|buffer)/", "unit-official"),
+    (r"^rtl/link/", "link-smoke"),
+    (r"^rtl/engine/", "engine-smoke"),
+    (r"^rtl/media/", "media-smoke"),
+    (r"^rtl/cache/", "cache-smoke"),
+    (r"^rtl/ctl/", "ctl-smoke"),
 ]
 
 CHECK_COMMANDS = {
     "pins": ["python3", "tools/check_pins.py", "build/synth/dual/hdc.json"],
-    "tests": ["make", "-s", "unit-tests"],
+    "unit-official": ["make", "-s", "unit-official"],
+    "link-smoke": ["bash", "tests/unit/sata_link/dev/run.sh"],
+    "engine-smoke": ["bash", "tests/unit/dma_engine/dev/run.sh"],
+    "media-smoke": ["make", "-s", "-C", "tests/unit/media/dev"],
+    "cache-smoke": ["make", "-s", "-C", "tests/unit/sdram_cache/dev"],
+    "ctl-smoke": ["bash", "tests/unit/ctl/dev/run.sh"],
 }
 
 
@@ -81,9 +93,14 @@ def check_for(path):
     return None
 
 
+DECLARATION = re.compile(r"^(logic|wire|reg|input|output|inout|typedef|parameter|localparam|"
+                         r"module|function|task|import|genvar|int|integer|bit)\b")
+
+
 def candidate(line):
     stripped = line.strip()
-    return stripped and not stripped.startswith(("//", "#", "`")) and "localparam" not in stripped
+    return (stripped and not stripped.startswith(("//", "#", "`"))
+            and not DECLARATION.match(stripped))
 
 
 def read_table():
@@ -96,9 +113,11 @@ def read_table():
         raise SystemExit(f"plant_bugs: {TABLE} has no header line")
     for number, text in enumerate(lines[1:], 2):
         fields = text.split("\t")
-        if len(fields) != 5:
-            raise SystemExit(f"plant_bugs: {TABLE}:{number}: expected 5 fields")
-        rows.append(dict(zip(["id", "file", "operator", "check", "line"], fields)))
+        if len(fields) == 5:
+            fields.append("")
+        if len(fields) != 6:
+            raise SystemExit(f"plant_bugs: {TABLE}:{number}: expected 6 fields")
+        rows.append(dict(zip(["id", "file", "operator", "check", "line", "verdict"], fields)))
     return rows
 
 
@@ -126,14 +145,14 @@ def draw(arguments):
         operator = rng.choice(operators)
         row_id = f"B{len(rows) + 1:03d}"
         rows.append({"id": row_id, "file": path, "operator": operator,
-                     "check": check, "line": line.strip()})
+                     "check": check, "line": line.strip(), "verdict": ""})
         taken.add((path, line.strip()))
         added += 1
         print(f"plant_bugs: drew {row_id} {path}: {operator}: {line.strip()}")
     with open(TABLE, "w") as handle:
         handle.write(HEADER + "\n")
         for row in rows:
-            handle.write("\t".join(row[key] for key in ["id", "file", "operator", "check", "line"]) + "\n")
+            handle.write("\t".join(row[key] for key in ["id", "file", "operator", "check", "line", "verdict"]) + "\n")
     print(f"plant_bugs: {added} rows added, {len(rows)} in {TABLE}")
 
 
@@ -155,6 +174,9 @@ def run(arguments):
     missed = []
     for row in rows:
         if only and row["id"] not in only:
+            continue
+        if row["verdict"].startswith("equivalent"):
+            print(f"plant_bugs: {row['id']} listed as {row['verdict']}, not run")
             continue
         with open(row["file"]) as handle:
             lines = handle.read().split("\n")
