@@ -12,9 +12,9 @@ MODELS_INCLUDE := -I$(abspath $(MODELS_DIR)) -I$(abspath model/code)
 SDRAM_RTL := tests/sim/ecp5_cells.sv rtl/cache/sdram_ctrl.sv rtl/cache/sdram_pads.sv \
              $(MODELS_DIR)/sdram_model.sv $(MODELS_DIR)/tb_sdram_rtl.sv
 
-.PHONY: models-test models-sdram models-media models-uart
+.PHONY: models-test models-sdram models-media models-uart models-cells
 
-models-test: models-sdram models-media models-uart
+models-test: models-sdram models-media models-uart models-cells
 
 # The sequencer run at a shift of 6.67 ns captures before the read window
 # and must fail, which shows that the window check bites.
@@ -72,3 +72,11 @@ models-uart: $(MODELS_BUILD)/uart/Vtb_uart_model
 $(MODELS_BUILD)/uart/Vtb_uart_model: $(UART_RTL) $(MODELS_DIR)/uart_model.sv $(MODELS_DIR)/tb_uart_model.sv
 	@mkdir -p $(@D)
 	$(MODELS_VERILATOR) -Wno-TIMESCALEMOD --top-module tb_uart_model -Mdir $(@D) $^
+
+models-cells: $(MODELS_BUILD)/cells/Vtb_ecp5_cells
+	@echo "models: ECP5 cell models, with a PLL_A lock loss planned from the command line"
+	$(MODELS_BUILD)/cells/Vtb_ecp5_cells +pll_lock_loss=u_pll_a +pll_lock_loss_at_us=100 +pll_lock_loss_us=10
+
+$(MODELS_BUILD)/cells/Vtb_ecp5_cells: tests/sim/ecp5_cells.sv $(MODELS_DIR)/tb_ecp5_cells.sv
+	@mkdir -p $(@D)
+	$(MODELS_VERILATOR) --top-module tb_ecp5_cells -Mdir $(@D) $^
