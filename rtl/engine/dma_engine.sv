@@ -70,7 +70,7 @@ module dma_engine
   input  cache_rsp_t  cache_rsp
 );
 
-  localparam int READERS      = 4;
+  localparam int READERS      = 3;
   localparam int WRITER       = READERS;
   localparam int HOLDERS      = READERS + 1;
   localparam int TEARDOWN     = READERS + 1;
@@ -111,6 +111,18 @@ module dma_engine
   // teardown sequence
   typedef enum logic [2:0] {D_IDLE, D_KILL, D_RING, D_EXTENT, D_RELEASE, D_CLOSE, D_SETTLE} teardown_state_t;
 
+  // index of the lowest set bit: isolate it, then OR-trees per index bit
+  function automatic logic [4:0] lowest_index(input logic [31:0] vector);
+    logic [31:0] lowest;
+    logic [4:0]  index;
+    lowest = vector & (~vector + 1'b1);
+    index  = '0;
+    for (int b = 0; b < 5; b++)
+      for (int t = 0; t < 32; t++)
+        if (((t >> b) & 1) != 0) index[b] = index[b] | lowest[t];
+    return index;
+  endfunction
+
   // tag updates, one per cycle
   typedef enum logic [2:0] {
     U_NONE, U_INSTALL, U_ASSIGN, U_FAIL, U_DONE, U_COMPLETE, U_UNASSIGN, U_CLOSE
@@ -136,14 +148,17 @@ module dma_engine
   logic        mailbox_pop;
 
   logic [31:0] tag_open, tag_write, tag_through, tag_failing, tag_assigned, tag_waiting;
-  logic [31:0] in_read_queue, in_write_queue;
   logic [31:0] pending;
   logic        pending_any;
   logic [31:0] done_event;
   logic [3:0]  reason_memory [32];
   logic [2:0]  owner_memory [32];
-  logic [16:0] info_frames [32];
-  logic [47:0] info_lba [32];
+  // Tag info in block RAM, one copy per loader, read synchronously while
+  // the loader's request waits for its grant.
+  (* ram_style = "block" *) logic [16:0] read_info [32];
+  (* ram_style = "block" *) logic [64:0] write_info [32];
+  logic [16:0] read_info_q;
+  logic [64:0] write_info_q;
 
   update_t     update;
   logic [4:0]  update_tag;
@@ -164,6 +179,8 @@ module dma_engine
   logic [6:0]  ring_pushed [32];
   logic [6:0]  ring_popped [32];
   logic [31:0] ring_nonempty;
+  logic [RING_CLIENTS-1:0] ring_avail;
+  logic        td_ring_checked;
   logic        sweeping;
   logic [4:0]  sweep_tag;
 
@@ -171,6 +188,7 @@ module dma_engine
   logic [RING_CLIENTS-1:0][4:0] ring_request_tag;
   logic [RING_CLIENTS-1:0]      ring_grant;
   logic [RING_CLIENTS-1:0]      ring_valid;
+  logic [20:0]                  ring_raw;
   logic [20:0]                  ring_read;
   logic                         ring_push;
   logic [4:0]                   ring_push_tag;
@@ -212,11 +230,13 @@ module dma_engine
   logic        wc_piece_open, wc_receiving, wc_expecting;
   logic        wc_h2d_ready;
   logic        wc_event_valid, wc_event_last, wc_event_ready;
+  logic [6:0]  wc_ring_frames;
   logic [13:0] wc_event_frame;
 
   logic        retry_tick;
   logic [15:0] retry_count;
   teardown_state_t teardown;
+  logic [1:0]  request_reader;
   logic        abort_active;
   logic        abort_seen;
   logic        abort_start;
@@ -244,8 +264,8 @@ module dma_engine
   localparam logic [15:0] R_SENT         = 16'h0034;
 
   logic [15:0] release_errors;
-  logic [31:0] commit_count;
-  logic [31:0] sent_count;
+  logic [15:0] commit_count;
+  logic [15:0] sent_count;
 
   // tag status words read one tag at a time
   logic [4:0]  status_tag;
@@ -276,8 +296,8 @@ module dma_engine
         R_PENDING:      read_value = pending;
         R_THROUGH_WAIT: read_value = tag_waiting;
         R_RELEASE_ERR:  read_value = {16'd0, release_errors};
-        R_COMMITS:      read_value = commit_count;
-        R_SENT:         read_value = sent_count;
+        R_COMMITS:      read_value = {16'd0, commit_count};
+        R_SENT:         read_value = {16'd0, sent_count};
         default:        read_error = 1'b1;
       endcase
     end
@@ -356,7 +376,7 @@ module dma_engine
   // descriptor parser
 
   typedef enum logic [3:0] {
-    P_HEAD, P_DECODE, P_EXTEND, P_COMMAND, P_LBA_LOW, P_LBA_HIGH, P_INSTALL, P_EXTENT, P_HELD, P_CHECK,
+    P_HEAD, P_DECODE, P_LOOKUP, P_EXTEND, P_COMMAND, P_LBA_LOW, P_LBA_HIGH, P_INSTALL, P_EXTENT, P_HELD, P_CHECK,
     P_PLACE, P_RELEASE, P_REFUSED
   } parser_state_t;
 
@@ -386,13 +406,24 @@ module dma_engine
 
   logic        parser_go;
   logic        parse_current;
+  logic        queue_room;
   logic        tag_closing;
   logic        tag_usable;
   assign parser_go     = mailbox_valid && !abort_active && !sweeping;
   assign parse_current = (parse_epoch == epoch) && !abort_active;
-  assign tag_closing   = tag_open[parse_tag] && tag_failing[parse_tag];
-  assign tag_usable    = tag_open[parse_tag] && !tag_failing[parse_tag] && !tag_waiting[parse_tag]
-                         && (tag_write[parse_tag] == parse_write);
+  // The flags of the parsed tag are registered. They lag a cycle, which the
+  // parser tolerates: only it opens tags, and a tag that starts failing is
+  // seen long before teardown empties its ring.
+  logic parse_open, parse_failing, parse_waiting, parse_tag_write;
+  always_ff @(posedge clk) begin
+    parse_open      <= tag_open[parse_tag];
+    parse_failing   <= tag_failing[parse_tag];
+    parse_waiting   <= tag_waiting[parse_tag];
+    parse_tag_write <= tag_write[parse_tag];
+  end
+
+  assign tag_closing   = parse_open && parse_failing;
+  assign tag_usable    = parse_open && !parse_failing && !parse_waiting && (parse_tag_write == parse_write);
 
   // frames the tag holds: its ring plus its context
   logic [7:0]  parse_held;
@@ -417,18 +448,18 @@ module dma_engine
     parser_update_reason = '0;
     case (parser)
       P_COMMAND: begin
-        if (parse_current && parse_op == OP_COMPLETE_TAG && tag_waiting[parse_tag]) begin
+        if (parse_current && parse_op == OP_COMPLETE_TAG && parse_waiting) begin
           parser_update      = 1'b1;
           parser_update_kind = U_COMPLETE;
         end
-        if (parse_current && parse_op == OP_FAIL_TAG && tag_open[parse_tag] && !tag_failing[parse_tag]) begin
+        if (parse_current && parse_op == OP_FAIL_TAG && parse_open && !parse_failing) begin
           parser_update        = 1'b1;
           parser_update_kind   = U_FAIL;
           parser_update_reason = REASON_FIRMWARE;
         end
       end
       P_INSTALL: begin
-        if (parse_current && !tag_open[parse_tag]) begin
+        if (parse_current && !parse_open && queue_room) begin
           parser_update      = 1'b1;
           parser_update_kind = U_INSTALL;
         end
@@ -486,17 +517,16 @@ module dma_engine
           parse_frames  <= (parse_word[15:0] == 0) ? 17'h10000 : {1'b0, parse_word[15:0]};
           parse_extents <= parse_word[4:0];
           parse_accept  <= 1'b0;
-          case (parse_word[31:30])
-            OP_NEW_TAG: parser <= P_LBA_LOW;
-            OP_EXTEND:  parser <= P_EXTEND;
-            default:    parser <= P_COMMAND;
-          endcase
+          parser        <= (parse_word[31:30] == OP_NEW_TAG) ? P_LBA_LOW : P_LOOKUP;
         end
+
+        // one cycle for the registered flags of the new tag
+        P_LOOKUP: parser <= (parse_op == OP_EXTEND) ? P_EXTEND : P_COMMAND;
 
         P_EXTEND: begin
           parse_accept  <= parse_current && tag_usable;
           parse_refusal <= !parse_current ? REFUSE_STALE
-                         : (tag_open[parse_tag] && tag_write[parse_tag] != parse_write) ? REFUSE_DIRECTION
+                         : (parse_open && parse_tag_write != parse_write) ? REFUSE_DIRECTION
                          : REFUSE_TAG_STATE;
           parser <= P_EXTENT;
         end
@@ -527,7 +557,7 @@ module dma_engine
         // a tag that is still being closed is waited for, not refused
         P_INSTALL: begin
           parse_refusal <= parse_current ? REFUSE_TAG_STATE : REFUSE_STALE;
-          if (!(parse_current && tag_closing) && (!parser_update || parser_granted)) begin
+          if (!(parse_current && (tag_closing || (!parse_open && !queue_room))) && (!parser_update || parser_granted)) begin
             parse_accept <= parser_update;
             parser       <= P_EXTENT;
           end
@@ -589,11 +619,15 @@ module dma_engine
   assign parser_cmd_valid   = (parser == P_RELEASE) && (release_left != 0);
   assign parser_event_valid = (parser == P_REFUSED) && (parse_refusal != 0);
 
-  // tag info
+  // tag info, written with the install's second stage
+  logic [16:0] install_frames;
+  logic [47:0] install_lba;
   always_ff @(posedge clk) begin
-    if (update == U_INSTALL) begin
-      info_frames[update_tag] <= parse_frames;
-      info_lba[update_tag]    <= {parse_word[15:0], parse_lba_low};
+    install_frames <= parse_frames;
+    install_lba    <= {parse_word[15:0], parse_lba_low};
+    if (applied == U_INSTALL) begin
+      read_info[applied_tag]  <= install_frames;
+      write_info[applied_tag] <= {install_frames, install_lba};
     end
   end
 
@@ -611,26 +645,38 @@ module dma_engine
   logic [4:0] ring_grant_tag;
   logic [4:0] ring_read_tag;
   logic [4:0] ring_read_head;
+  logic       ring_pop;
+  logic       ring_pop_empties;
+  logic       ring_data_valid;
+  logic [4:0] ring_data_tag;
+  logic [2:0] ring_data_id;
+  logic [4:0] ring_pop_tag;
+  logic [2:0] ring_pop_id;
 
   // The choice is made a cycle ahead from the requests, and a client that
   // still requests when chosen is served, so no grant path is combinational.
   logic [RING_CLIENTS-1:0] ring_choice;
   logic [RING_CLIENTS-1:0] ring_choice_next;
   logic [RING_CLIENTS-1:0] ring_waiting;
+  logic [RING_CLIENTS-1:0] ring_request_seen;
+  always_ff @(posedge clk) ring_request_seen <= rst ? '0 : ring_request;
 
   // Fixed priority is enough here, because a client asks once per extent.
   always_comb begin
     ring_grant = sweeping ? '0 : (ring_choice & ring_request);
     ring_read_tag = '0;
     for (int k = 0; k < RING_CLIENTS; k++) if (ring_choice[k]) ring_read_tag = ring_request_tag[k];
-    ring_waiting     = ring_request & ~ring_grant;
+    ring_waiting     = ring_request_seen & ~ring_grant & ~ring_choice;
     ring_choice_next = ring_waiting & (~ring_waiting + 1'b1);
   end
 
-  assign ring_read_head = ring_head[ring_read_tag];
+  // The pop takes two cycles: the granted tag is registered, then its head
+  // is read, used as the address and advanced. Data follows a cycle later.
+  assign ring_read_head = ring_head[ring_pop_tag];
 
   always_ff @(posedge clk) begin
-    ring_read <= ring_memory[{ring_read_tag, ring_read_head[3:0]}];
+    ring_raw  <= ring_memory[{ring_pop_tag, ring_read_head[3:0]}];
+    ring_read <= ring_raw;
   end
 
   // The pointer and frame-count tables have one writer each and sit in LUT
@@ -640,8 +686,8 @@ module dma_engine
       ring_head[sweep_tag]   <= '0;
       ring_popped[sweep_tag] <= '0;
     end else begin
-      if (ring_grant != 0) ring_head[ring_read_tag] <= ring_read_head + 1'b1;
-      if (ring_grant_valid) ring_popped[ring_grant_tag] <= ring_popped[ring_grant_tag] + ring_read[20:14];
+      if (ring_pop) ring_head[ring_pop_tag] <= ring_read_head + 1'b1;
+      if (ring_data_valid) ring_popped[ring_data_tag] <= ring_popped[ring_data_tag] + ring_read[20:14];
     end
   end
 
@@ -660,7 +706,14 @@ module dma_engine
       sweeping         <= 1'b1;
       sweep_tag        <= '0;
       ring_choice      <= '0;
+      ring_pop         <= 1'b0;
+      ring_pop_empties <= 1'b0;
+      ring_pop_tag     <= '0;
+      ring_pop_id      <= '0;
       ring_grant_valid <= 1'b0;
+      ring_data_valid  <= 1'b0;
+      ring_data_tag    <= '0;
+      ring_data_id     <= '0;
       ring_grant_id    <= '0;
       ring_grant_tag   <= '0;
       ring_nonempty    <= '0;
@@ -669,19 +722,36 @@ module dma_engine
         sweep_tag <= sweep_tag + 1'b1;
         if (sweep_tag == 5'd31) sweeping <= 1'b0;
       end
-      ring_grant_valid <= (ring_grant != 0);
-      ring_grant_tag   <= ring_read_tag;
+      ring_pop         <= (ring_grant != 0);
+      ring_pop_tag     <= ring_read_tag;
+      for (int k = 0; k < RING_CLIENTS; k++) if (ring_grant[k]) ring_pop_id <= 3'(k);
+      ring_grant_valid <= ring_pop;
+      ring_grant_tag   <= ring_pop_tag;
+      ring_grant_id    <= ring_pop_id;
+      ring_data_valid  <= ring_grant_valid;
+      ring_data_tag    <= ring_grant_tag;
+      ring_data_id     <= ring_grant_id;
       ring_choice      <= ring_choice_next;
-      for (int k = 0; k < RING_CLIENTS; k++) if (ring_grant[k]) ring_grant_id <= 3'(k);
-      // cleared a cycle after the pop; the tag's only consumer waits that long for the data
-      if (ring_grant_valid && ring_head[ring_grant_tag] == ring_tail[ring_grant_tag]) ring_nonempty[ring_grant_tag] <= 1'b0;
+      // The pop that takes the last entry is known while the head is read,
+      // unless a push to the same tag lands meanwhile. The flag clears a
+      // cycle later; the tag's only consumer waits that long for its data.
+      ring_pop_empties <= ring_pop && (ring_read_head + 1'b1 == ring_tail[ring_pop_tag])
+                          && !(ring_push && ring_push_tag == ring_pop_tag);
+      if (ring_grant_valid && ring_pop_empties) ring_nonempty[ring_grant_tag] <= 1'b0;
       if (ring_push) ring_nonempty[ring_push_tag] <= 1'b1;
     end
   end
 
+  // Availability per client is registered. It can be stale for one cycle
+  // after the client's own pop, and a grant needs the request in two
+  // consecutive cycles, so an empty ring is never popped.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < RING_CLIENTS; k++) ring_avail[k] <= ring_nonempty[ring_request_tag[k]];
+  end
+
   always_comb begin
     ring_valid = '0;
-    if (ring_grant_valid) ring_valid[ring_grant_id] = 1'b1;
+    if (ring_data_valid) ring_valid[ring_data_id] = 1'b1;
   end
 
   // ------------------------------------------------------------------
@@ -694,8 +764,11 @@ module dma_engine
   logic       read_queue_full, write_queue_full;
   logic [5:0] read_queue_free, write_queue_free;
 
-  assign read_queue_push  = (applied == U_INSTALL) && !applied_write && !in_read_queue[applied_tag];
-  assign write_queue_push = (applied == U_INSTALL) && applied_write && !in_write_queue[applied_tag];
+  // Every install queues its tag. An entry whose tag is closed, failing or
+  // already loaded is dropped when it reaches the head.
+  always_ff @(posedge clk) queue_room <= (read_queue_free > 6'd3) && (write_queue_free > 6'd3);
+  assign read_queue_push  = (applied == U_INSTALL) && !applied_write;
+  assign write_queue_push = (applied == U_INSTALL) && applied_write;
 
   dma_fifo #(.WIDTH(5), .DEPTH_LOG2(5)) u_read_queue (
     .clk       (clk),
@@ -721,6 +794,12 @@ module dma_engine
     .out_data  (write_queue_tag)
   );
 
+  // tag info of the queue heads
+  always_ff @(posedge clk) begin
+    read_info_q  <= read_info[read_queue_tag];
+    write_info_q <= write_info[write_queue_tag];
+  end
+
   // load the oldest waiting tag into a free context
   logic       read_candidate, write_candidate;
   logic       read_loader_update, write_loader_update;
@@ -745,19 +824,38 @@ module dma_engine
                            && !tag_failing[write_queue_tag] && tag_write[write_queue_tag]
                            && !tag_waiting[write_queue_tag];
 
-  // A head is taken one cycle and popped the next, so the pop is a register
-  // and the head is ignored while its pop is pending.
+  // The head is judged one cycle and taken the next, and its pop is a
+  // register too, so a head is used only after a cycle without a pop. A tag
+  // cannot close in that cycle unless it was already failing, which the
+  // judgement has seen.
   logic read_take, write_take;
   logic read_head_valid, write_head_valid;
-  assign read_head_valid     = read_queue_valid && !read_queue_pop && !abort_active;
-  assign write_head_valid    = write_queue_valid && !write_queue_pop && !abort_active;
+  logic read_head_seen, write_head_seen;
+  logic read_candidate_q, write_candidate_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_head_seen    <= 1'b0;
+      write_head_seen   <= 1'b0;
+      read_candidate_q  <= 1'b0;
+      write_candidate_q <= 1'b0;
+    end else begin
+      read_head_seen    <= read_queue_valid && !read_queue_pop && !read_take;
+      write_head_seen   <= write_queue_valid && !write_queue_pop && !write_take;
+      read_candidate_q  <= read_candidate;
+      write_candidate_q <= write_candidate;
+    end
+  end
+
+  assign read_head_valid     = read_head_seen && read_queue_valid && !read_queue_pop && !abort_active;
+  assign write_head_valid    = write_head_seen && write_queue_valid && !write_queue_pop && !abort_active;
   // no load while a kill is on its way, or it could stop the new tag
   logic killing_any;
   assign killing_any         = (teardown == D_KILL) || (rc_kill != 0) || wc_kill;
-  assign read_loader_update  = read_head_valid && read_candidate && free_reader_found && !killing_any;
-  assign write_loader_update = write_head_valid && write_candidate && !wc_busy && !killing_any;
-  assign read_take           = read_head_valid && (!read_candidate || read_loader_granted);
-  assign write_take          = write_head_valid && (!write_candidate || write_loader_granted);
+  assign read_loader_update  = read_head_valid && read_candidate_q && free_reader_found;
+  assign write_loader_update = write_head_valid && write_candidate_q && !wc_busy;
+  assign read_take           = read_head_valid && (!read_candidate_q || read_loader_granted);
+  assign write_take          = write_head_valid && (!write_candidate_q || write_loader_granted);
   assign wc_load             = write_loader_granted;
 
   always_ff @(posedge clk) begin
@@ -772,7 +870,7 @@ module dma_engine
 
   always_comb begin
     rc_load = '0;
-    if (read_loader_granted) rc_load[free_reader] = 1'b1;
+    if (read_loader_granted) rc_load[request_reader] = 1'b1;
   end
 
   // ------------------------------------------------------------------
@@ -784,7 +882,7 @@ module dma_engine
       .rst           (rst),
       .load          (rc_load[c]),
       .load_tag      (read_queue_tag),
-      .load_frames   (info_frames[read_queue_tag]),
+      .load_frames   (read_info_q),
       .kill          (rc_kill[c]),
       .retry_tick    (retry_tick),
       .busy          (rc_busy[c]),
@@ -792,7 +890,7 @@ module dma_engine
       .failed        (rc_failed[c]),
       .fail_reason   (rc_reason[c]),
       .held_frames   (rc_held[c]),
-      .ring_avail    (ring_nonempty[rc_tag[c]]),
+      .ring_avail    (ring_avail[c]),
       .ring_req      (ring_request[c]),
       .ring_gnt      (ring_grant[c]),
       .ring_valid    (ring_valid[c]),
@@ -832,8 +930,8 @@ module dma_engine
     .rst            (rst),
     .load           (wc_load),
     .load_tag       (write_queue_tag),
-    .load_frames    (info_frames[write_queue_tag]),
-    .load_lba       (info_lba[write_queue_tag]),
+    .load_frames    (write_info_q[64:48]),
+    .load_lba       (write_info_q[47:0]),
     .kill           (wc_kill),
     .abort          (abort_active),
     .busy           (wc_busy),
@@ -845,8 +943,8 @@ module dma_engine
     .auto_activate  (cfg_auto_activate),
     .offsets_enable (cfg_offsets),
     .piece_sectors  (cfg_piece),
-    .ring_avail     (ring_nonempty[wc_tag]),
-    .ring_frames    (ring_pushed[wc_tag] - ring_popped[wc_tag]),
+    .ring_avail     (ring_avail[WRITER]),
+    .ring_frames    (wc_ring_frames),
     .ring_req       (ring_request[WRITER]),
     .ring_gnt       (ring_grant[WRITER]),
     .ring_valid     (ring_valid[WRITER]),
@@ -896,13 +994,16 @@ module dma_engine
   );
   assign ring_request_tag[WRITER] = wc_tag;
 
+  // the write tag's ring frames, registered for the write context's test
+  always_ff @(posedge clk) wc_ring_frames <= ring_pushed[wc_tag] - ring_popped[wc_tag];
+
   // ------------------------------------------------------------------
   // transmit side
 
   logic        sdb_taken, sdb_failed;
   logic [31:0] sdb_mask;
 
-  dma_transmit #(.READERS(READERS)) u_transmit (
+  dma_transmit #(.READERS(READERS), .SLOT_LIMIT(READ_SLOT_LIMIT)) u_transmit (
     .clk              (clk),
     .rst              (rst),
     .abort            (abort_active),
@@ -999,25 +1100,32 @@ module dma_engine
     end
   end
 
-  // one release per cycle, the pool accepts every one
-  always_comb begin
-    buf_release_req  = 1'b0;
-    buf_release_slot = '0;
-    rc_release_ready = '0;
-    wc_release_ready = 1'b0;
-    if (wc_release_valid) begin
-      buf_release_req  = 1'b1;
-      buf_release_slot = wc_release_slot;
-      wc_release_ready = 1'b1;
+  // One release per cycle, registered on its way out. The pool accepts every
+  // release, so a slot is the pool's again from the cycle after. The client
+  // is chosen a cycle ahead from last cycle's requests.
+  logic [HOLDERS-1:0]      release_valid_all, release_seen, release_choice, release_choice_next, release_grant;
+  logic [HOLDERS-1:0][4:0] release_slot_all;
+  logic [HOLDERS-1:0]      release_waiting;
+
+  assign release_valid_all = {wc_release_valid, rc_release_valid};
+  assign release_slot_all  = {wc_release_slot, rc_release_slot};
+  assign release_grant     = release_choice & release_valid_all;
+  assign wc_release_ready  = release_grant[WRITER];
+  assign rc_release_ready  = release_grant[READERS-1:0];
+  assign release_waiting   = release_seen & ~release_grant & ~release_choice;
+  assign release_choice_next = release_waiting & (~release_waiting + 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_seen     <= '0;
+      release_choice   <= '0;
+      buf_release_req  <= 1'b0;
+      buf_release_slot <= '0;
     end else begin
-      for (int c = READERS - 1; c >= 0; c--) begin
-        if (rc_release_valid[c]) begin
-          buf_release_req     = 1'b1;
-          buf_release_slot    = rc_release_slot[c];
-          rc_release_ready    = '0;
-          rc_release_ready[c] = 1'b1;
-        end
-      end
+      release_seen     <= release_valid_all;
+      release_choice   <= release_choice_next;
+      buf_release_req  <= (release_grant != 0);
+      for (int k = 0; k < HOLDERS; k++) if (release_choice[k]) buf_release_slot <= release_slot_all[k];
     end
   end
 
@@ -1074,9 +1182,14 @@ module dma_engine
   logic [CMD_CLIENTS-1:0] cmd_above;
   logic [CMD_CLIENTS-1:0] cmd_upper;
 
+  // The next choice looks at last cycle's requests; the grant itself still
+  // needs the live request.
+  logic [CMD_CLIENTS-1:0] cmd_request_seen;
+  always_ff @(posedge clk) cmd_request_seen <= rst ? '0 : cmd_request;
+
   always_comb begin
     cmd_grant       = cmd_load ? (cmd_choice & cmd_request) : '0;
-    cmd_waiting     = cmd_request & ~cmd_grant;
+    cmd_waiting     = cmd_request_seen & ~cmd_grant & ~cmd_choice;
     cmd_upper       = cmd_waiting & cmd_above;
     cmd_choice_next = (cmd_upper != 0) ? (cmd_upper & (~cmd_upper + 1'b1))
                                        : (cmd_waiting & (~cmd_waiting + 1'b1));
@@ -1137,6 +1250,8 @@ module dma_engine
 
   logic [6:0]  td_left;
   logic        td_found;
+  logic        no_open_tags;
+  logic        td_settle;
   logic [4:0]  td_next;
   logic [2:0]  td_owner;
   logic [3:0]  td_reason;
@@ -1148,19 +1263,16 @@ module dma_engine
   update_t     td_update_kind;
   logic        td_granted;
 
-  always_comb begin
-    td_found = 1'b0;
-    td_next  = '0;
-    for (int t = 31; t >= 0; t--) begin
-      if (tag_failing[t] && tag_open[t]) begin
-        td_found = 1'b1;
-        td_next  = 5'(t);
-      end
-    end
+  // The search for the next tag to tear down is registered. A close takes
+  // two cycles to show in it, which D_SETTLE waits out.
+  always_ff @(posedge clk) begin
+    td_found     <= ((tag_failing & tag_open) != 0);
+    td_next      <= lowest_index(tag_failing & tag_open);
+    no_open_tags <= (tag_open == 0);
   end
 
   assign td_owner      = owner_memory[td_tag];
-  assign td_reason     = reason_memory[td_tag];
+  always_ff @(posedge clk) td_reason <= reason_memory[td_tag];
   // The owner counts only while it still holds this tag: a context freed by
   // the kill may already have taken the next tag from the loader.
   always_ff @(posedge clk)
@@ -1182,7 +1294,7 @@ module dma_engine
     end
   end
 
-  assign ring_request[TEARDOWN]     = (teardown == D_RING) && ring_nonempty[td_tag];
+  assign ring_request[TEARDOWN]     = (teardown == D_RING) && ring_avail[TEARDOWN];
   assign ring_request_tag[TEARDOWN] = td_tag;
   assign td_cmd_valid               = (teardown == D_RELEASE) && (td_left != 0);
   assign td_event_valid             = (teardown == D_CLOSE) && !td_event_posted && !abort_active
@@ -1208,11 +1320,14 @@ module dma_engine
       td_frame        <= '0;
       td_left         <= '0;
       td_event_posted <= 1'b0;
+      td_ring_checked <= 1'b0;
+      td_settle       <= 1'b0;
       td_wait         <= '0;
     end else begin
       case (teardown)
         D_IDLE: begin
           td_event_posted <= 1'b0;
+          td_ring_checked <= 1'b0;
           td_wait         <= 2'd3;
           if (td_found) begin
             td_tag   <= td_next;
@@ -1226,7 +1341,8 @@ module dma_engine
           else if (!tag_assigned[td_tag] || td_granted) teardown <= D_RING;
         end
         D_RING: begin
-          if (!ring_nonempty[td_tag]) teardown <= D_CLOSE;
+          td_ring_checked <= 1'b1;
+          if (!ring_avail[TEARDOWN] && td_ring_checked) teardown <= D_CLOSE;
           else if (ring_grant[TEARDOWN]) teardown <= D_EXTENT;
         end
         D_EXTENT: begin
@@ -1247,8 +1363,12 @@ module dma_engine
           if (td_event_valid && td_event_ready) td_event_posted <= 1'b1;
           if (td_granted) teardown <= D_SETTLE;
         end
-        // the close reaches the tag table one cycle after its grant
-        D_SETTLE: teardown <= D_IDLE;
+        // the close reaches the tag table a cycle after its grant and the
+        // registered search a cycle after that
+        D_SETTLE: begin
+          td_settle <= !td_settle;
+          if (td_settle) teardown <= D_IDLE;
+        end
         default: teardown <= D_IDLE;
       endcase
     end
@@ -1276,70 +1396,122 @@ module dma_engine
     end
   end
 
-  logic [READERS-1:0] done_flag_taken, link_flag_taken;
+  // Every source's request and payload are registered, the choice among
+  // them is made a cycle ahead, and a request is ignored for one cycle after
+  // its grant while the source catches up.
+  localparam int SRC_TEARDOWN = 0;
+  localparam int SRC_PARSER   = 1;
+  localparam int SRC_WLOAD    = 2;
+  localparam int SRC_RLOAD    = 3;
+  localparam int SRC_WDONE    = 4;
+  localparam int SRC_RDONE    = 5;
+  localparam int SRC_WFAIL    = SRC_RDONE + READERS;
+  localparam int SRC_RFAIL    = SRC_WFAIL + 1;
+  localparam int UPDATE_SOURCES = SRC_RFAIL + READERS;
+
+  logic [UPDATE_SOURCES-1:0] source_want, source_request, source_granted_last, source_effective;
+  logic [UPDATE_SOURCES-1:0] source_choice, source_choice_next, source_grant;
+  update_t                   source_kind [UPDATE_SOURCES];
+  logic [4:0]                source_tag [UPDATE_SOURCES];
+  logic [3:0]                source_reason [UPDATE_SOURCES];
+  update_t                   request_kind [UPDATE_SOURCES];
+  logic [4:0]                request_tag [UPDATE_SOURCES];
+  logic [3:0]                request_reason [UPDATE_SOURCES];
+  logic                      request_write, request_through;
+  logic [READERS-1:0]        done_flag_taken, link_flag_taken;
 
   always_comb begin
-    update               = U_NONE;
-    update_tag           = '0;
-    update_reason        = '0;
-    update_owner         = '0;
-    update_write         = parse_write;
-    update_through       = parse_write && parse_through;
-    td_granted           = 1'b0;
-    parser_granted       = 1'b0;
-    read_loader_granted  = 1'b0;
-    write_loader_granted = 1'b0;
-    done_flag_taken      = '0;
-    link_flag_taken      = '0;
-
-    if (td_update) begin
-      update     = td_update_kind;
-      update_tag = td_tag;
-      td_granted = 1'b1;
-    end else if (parser_update) begin
-      update         = parser_update_kind;
-      update_tag     = parse_tag;
-      update_reason  = parser_update_reason;
-      parser_granted = 1'b1;
-    end else if (write_loader_update) begin
-      update               = U_ASSIGN;
-      update_tag           = write_queue_tag;
-      update_owner         = 3'(WRITER);
-      write_loader_granted = 1'b1;
-    end else if (read_loader_update) begin
-      update              = U_ASSIGN;
-      update_tag          = read_queue_tag;
-      update_owner        = {1'b0, free_reader};
-      read_loader_granted = 1'b1;
-    end else if (writer_done_request) begin
-      update        = U_DONE;
-      update_tag    = wc_tag;
-      update_reason = tag_through[wc_tag] ? REASON_THROUGH : REASON_DONE;
-    end else if (rc_done_flag != 0) begin
-      for (int c = READERS - 1; c >= 0; c--) begin
-        if (rc_done_flag[c]) begin
-          update          = U_DONE;
-          update_tag      = rc_tag[c];
-          update_reason   = REASON_DONE;
-          done_flag_taken = '0;
-          done_flag_taken[c] = 1'b1;
-        end
-      end
-    end else if (writer_fail_request) begin
-      update        = U_FAIL;
-      update_tag    = wc_tag;
-      update_reason = wc_reason;
-    end else if ((reader_fail_request | rc_link_flag) != 0) begin
-      for (int c = READERS - 1; c >= 0; c--) begin
-        if (reader_fail_request[c] || rc_link_flag[c]) begin
-          update          = U_FAIL;
-          update_tag      = rc_tag[c];
-          update_reason   = rc_link_flag[c] ? REASON_LINK : rc_reason[c];
-          link_flag_taken = '0;
-          link_flag_taken[c] = 1'b1;
-        end
-      end
+    for (int i = 0; i < UPDATE_SOURCES; i++) begin
+      source_want[i]   = 1'b0;
+      source_kind[i]   = U_NONE;
+      source_tag[i]    = '0;
+      source_reason[i] = '0;
     end
+    source_want[SRC_TEARDOWN]   = td_update;
+    source_kind[SRC_TEARDOWN]   = td_update_kind;
+    source_tag[SRC_TEARDOWN]    = td_tag;
+    source_want[SRC_PARSER]     = parser_update;
+    source_kind[SRC_PARSER]     = parser_update_kind;
+    source_tag[SRC_PARSER]      = parse_tag;
+    source_reason[SRC_PARSER]   = parser_update_reason;
+    source_want[SRC_WLOAD]      = write_loader_update;
+    source_kind[SRC_WLOAD]      = U_ASSIGN;
+    source_tag[SRC_WLOAD]       = write_queue_tag;
+    source_want[SRC_RLOAD]      = read_loader_update;
+    source_kind[SRC_RLOAD]      = U_ASSIGN;
+    source_tag[SRC_RLOAD]       = read_queue_tag;
+    source_want[SRC_WDONE]      = writer_done_request;
+    source_kind[SRC_WDONE]      = U_DONE;
+    source_tag[SRC_WDONE]       = wc_tag;
+    source_reason[SRC_WDONE]    = tag_through[wc_tag] ? REASON_THROUGH : REASON_DONE;
+    source_want[SRC_WFAIL]      = writer_fail_request;
+    source_kind[SRC_WFAIL]      = U_FAIL;
+    source_tag[SRC_WFAIL]       = wc_tag;
+    source_reason[SRC_WFAIL]    = wc_reason;
+    for (int c = 0; c < READERS; c++) begin
+      source_want[SRC_RDONE + c]   = rc_done_flag[c];
+      source_kind[SRC_RDONE + c]   = U_DONE;
+      source_tag[SRC_RDONE + c]    = rc_tag[c];
+      source_reason[SRC_RDONE + c] = REASON_DONE;
+      source_want[SRC_RFAIL + c]   = reader_fail_request[c] || rc_link_flag[c];
+      source_kind[SRC_RFAIL + c]   = U_FAIL;
+      source_tag[SRC_RFAIL + c]    = rc_tag[c];
+      source_reason[SRC_RFAIL + c] = rc_link_flag[c] ? REASON_LINK : rc_reason[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source_request      <= '0;
+      source_granted_last <= '0;
+      source_choice       <= '0;
+    end else begin
+      source_request      <= source_want;
+      source_granted_last <= source_grant;
+      source_choice       <= source_choice_next;
+    end
+    for (int i = 0; i < UPDATE_SOURCES; i++) begin
+      request_kind[i]   <= source_kind[i];
+      request_tag[i]    <= source_tag[i];
+      request_reason[i] <= source_reason[i];
+    end
+    request_reader  <= free_reader;
+    request_write   <= parse_write;
+    request_through <= parse_write && parse_through;
+  end
+
+  // loads also wait while a kill is on its way
+  logic [UPDATE_SOURCES-1:0] source_blocked;
+  always_comb begin
+    source_blocked = '0;
+    source_blocked[SRC_WLOAD] = killing_any;
+    source_blocked[SRC_RLOAD] = killing_any;
+    source_effective   = source_request & ~source_granted_last & ~source_blocked;
+    source_grant       = source_choice & source_effective;
+    source_choice_next = (source_effective & ~source_grant) & ~((source_effective & ~source_grant) - 1'b1);
+  end
+
+  always_comb begin
+    update         = U_NONE;
+    update_tag     = '0;
+    update_reason  = '0;
+    update_owner   = '0;
+    update_write   = request_write;
+    update_through = request_through;
+    // one-hot selects, so no priority chain forms
+    for (int i = 0; i < UPDATE_SOURCES; i++) begin
+      update_tag    = update_tag | (request_tag[i] & {5{source_choice[i]}});
+      update_reason = update_reason | (request_reason[i] & {4{source_choice[i]}});
+      update        = update_t'(update | (request_kind[i] & {3{source_grant[i]}}));
+    end
+    update_owner = source_choice[SRC_WLOAD] ? 3'(WRITER) : {1'b0, request_reader};
+
+    td_granted           = source_grant[SRC_TEARDOWN];
+    parser_granted       = source_grant[SRC_PARSER];
+    write_loader_granted = source_grant[SRC_WLOAD];
+    read_loader_granted  = source_grant[SRC_RLOAD];
+    done_flag_taken      = source_grant[SRC_RDONE +: READERS];
+    link_flag_taken      = source_grant[SRC_RFAIL +: READERS] & rc_link_flag;
   end
 
   // latch the transmit side's pulses until the update port takes them
@@ -1401,8 +1573,6 @@ module dma_engine
       tag_failing    <= '0;
       tag_assigned   <= '0;
       tag_waiting    <= '0;
-      in_read_queue  <= '0;
-      in_write_queue <= '0;
       pending        <= '0;
       pending_any    <= 1'b0;
       done_event     <= '0;
@@ -1444,13 +1614,11 @@ module dma_engine
         default: ;
       endcase
 
-      if (read_queue_push) in_read_queue[applied_tag] <= 1'b1;
-      if (write_queue_push) in_write_queue[applied_tag] <= 1'b1;
-      if (read_queue_pop) in_read_queue[read_queue_tag] <= 1'b0;
-      if (write_queue_pop) in_write_queue[write_queue_tag] <= 1'b0;
 
+      // A cycle behind the mask, and low in any cycle that clears bits, so
+      // the flag never claims a completion the mask no longer holds.
       pending     <= pending_next;
-      pending_any <= (pending_next != 0);
+      pending_any <= (pending != 0) && !sdb_taken && (pending_clear == 0) && !abort_start;
       if (done_event_taken) done_event[done_event_tag] <= 1'b0;
       if (abort_start) done_event <= '0;
     end
@@ -1463,12 +1631,15 @@ module dma_engine
   logic abort_finishing;
   assign abort_start     = abort_req && !abort_seen;
   assign contexts_idle   = (rc_busy == 0) && !wc_busy;
-  assign abort_finishing = abort_active && !abort_done && tag_open == 0 && teardown == D_IDLE && contexts_idle
+  assign abort_finishing = abort_active && !abort_done && no_open_tags && teardown == D_IDLE && !td_found && contexts_idle
                            && transmit_quiet && cmd_outstanding == 0 && !cache_cmd_valid;
 
   logic abort_all_finished;
   logic abort_all_taken;
-  assign abort_all_finished = abort_all_busy && !abort_all_request && teardown == D_IDLE && !td_found;
+  // the registered search needs two cycles to see the tags just marked
+  logic [1:0] abort_all_age;
+  assign abort_all_finished = abort_all_busy && abort_all_age == 0 && !abort_all_request && teardown == D_IDLE
+                              && !td_found;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1476,6 +1647,7 @@ module dma_engine
       abort_seen     <= 1'b0;
       abort_done     <= 1'b0;
       abort_all_busy <= 1'b0;
+      abort_all_age  <= '0;
     end else begin
       if (abort_start) begin
         abort_active <= 1'b1;
@@ -1488,8 +1660,13 @@ module dma_engine
         abort_seen   <= 1'b0;
       end
 
-      if (abort_all_request) abort_all_busy <= 1'b1;
-      else if (abort_all_taken) abort_all_busy <= 1'b0;
+      if (abort_all_request) begin
+        abort_all_busy <= 1'b1;
+        abort_all_age  <= 2'd2;
+      end else begin
+        if (abort_all_age != 0) abort_all_age <= abort_all_age - 1'b1;
+        if (abort_all_taken) abort_all_busy <= 1'b0;
+      end
     end
   end
 
@@ -1510,14 +1687,8 @@ module dma_engine
   assign unexpected_flag = h2d_valid && h2d_ready && !wc_receiving && !unexpected_open && !abort_active;
 
   always_comb begin
-    done_event_found = 1'b0;
-    done_event_tag   = '0;
-    for (int t = 31; t >= 0; t--) begin
-      if (done_event[t]) begin
-        done_event_found = 1'b1;
-        done_event_tag   = 5'(t);
-      end
-    end
+    done_event_found = (done_event != 0);
+    done_event_tag   = lowest_index(done_event);
     starve_found = 1'b0;
     starve_index = '0;
     for (int k = HOLDERS - 1; k >= 0; k--) begin
@@ -1592,7 +1763,7 @@ module dma_engine
 
       starving_before <= starving_now;
       for (int k = 0; k < HOLDERS; k++) if (starving_now[k] && !starving_before[k]) starving_flag[k] <= 1'b1;
-      if (starve_taken) starving_flag[starve_index] <= 1'b0;
+      for (int k = 0; k < HOLDERS; k++) if (starve_taken && starve_index == 3'(k)) starving_flag[k] <= 1'b0;
 
       if (unexpected_flag) unexpected_pending <= 1'b1;
       else if (unexpected_taken) unexpected_pending <= 1'b0;

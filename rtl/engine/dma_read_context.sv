@@ -3,7 +3,7 @@
 module dma_read_context
   import hdc_pkg::*;
 #(
-  parameter int SLOT_LIMIT = 5
+  parameter int SLOT_LIMIT = 6
 ) (
   input  logic               clk,
   input  logic               rst,

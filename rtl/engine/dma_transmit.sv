@@ -3,7 +3,8 @@
 module dma_transmit
   import hdc_pkg::*;
 #(
-  parameter int READERS = 4
+  parameter int READERS = 3,
+  parameter int SLOT_LIMIT = 6
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -77,7 +78,7 @@ module dma_transmit
   localparam logic [7:0] FIS_SET_BITS     = 8'hA1;
 
   typedef enum logic [3:0] {
-    T_IDLE, T_PREPARE, T_SDB, T_SDB_WAIT, T_SETUP, T_SETUP_WAIT, T_ACTIVATE, T_ACTIVATE_WAIT,
+    T_IDLE, T_PREPARE, T_PIECE, T_WRITER, T_SDB, T_SDB_WAIT, T_SETUP, T_SETUP_WAIT, T_ACTIVATE, T_ACTIVATE_WAIT,
     T_RECV, T_HEADER, T_DATA, T_PIECE_END, T_ABORT
   } transmit_state_t;
 
@@ -120,7 +121,7 @@ module dma_transmit
   );
 
   // Read eligibility is judged in whole staged frames, registered one cycle
-  // ahead of the choice. Every bound involved is at most five frames.
+  // ahead of the choice. Every bound involved is at most SLOT_LIMIT frames.
   logic [READERS-1:0] eligible;
   logic [2:0]         piece_small;
   logic [2:0]         start_limit;
@@ -129,7 +130,7 @@ module dma_transmit
   assign piece_limit = (piece_sectors == 0) ? 17'd1 : 17'(piece_sectors);
   assign piece_small = !offsets_enable ? 3'd7 : (piece_sectors > 16'd7) ? 3'd7
                      : (piece_sectors == 0) ? 3'd1 : piece_sectors[2:0];
-  assign start_limit = (start_slots == 0) ? 3'd1 : (start_slots > 3'd5) ? 3'd5 : start_slots;
+  assign start_limit = (start_slots == 0) ? 3'd1 : (start_slots > 3'(SLOT_LIMIT)) ? 3'(SLOT_LIMIT) : start_slots;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < READERS; c++) begin
@@ -166,10 +167,10 @@ module dma_transmit
   always_comb begin
     chosen       = '0;
     for (int k = 0; k < CANDIDATES; k++) if (pick[k]) chosen = 3'(k);
-    chosen_valid = (request != 0) && !(pick[WRITER] && !(wc_xmit_req && !wc_xmit_activate));
+    chosen_valid = (request != 0);
   end
 
-  assign active_left  = rc_send_left[active];
+  logic [16:0] active_total;
   assign active_piece = (offsets_enable && active_left > piece_limit) ? piece_limit : active_left;
 
   // read data pump
@@ -189,7 +190,7 @@ module dma_transmit
   logic        prefetch_flush;
 
   assign pump_enable = !piece_write && !stopping && !abort
-                       && (state == T_PREPARE || state == T_SETUP || state == T_SETUP_WAIT || state == T_HEADER
+                       && (state == T_PREPARE || state == T_PIECE || state == T_SETUP || state == T_SETUP_WAIT || state == T_HEADER
                            || state == T_DATA);
   assign buf_rd_req  = request_hold
                        || (pump_enable && request_left != 0 && settle == 0 && rc_send_ready[active]
@@ -341,11 +342,7 @@ module dma_transmit
               fis_index <= '0;
               if (chosen == 3'(WRITER)) begin
                 piece_write  <= 1'b1;
-                piece_auto   <= wc_setup_auto;
-                piece_tag    <= wc_tag;
-                piece_offset <= wc_setup_offset;
-                piece_frames <= wc_setup_frames;
-                state        <= T_SETUP;
+                state        <= T_WRITER;
               end else begin
                 piece_write  <= 1'b0;
                 piece_auto   <= 1'b0;
@@ -355,9 +352,27 @@ module dma_transmit
             end
           end
 
+          // the write context is acknowledged from this state, not from the choice
+          T_WRITER: begin
+            if (wc_xmit_req && !wc_xmit_activate) begin
+              piece_auto   <= wc_setup_auto;
+              piece_tag    <= wc_tag;
+              piece_offset <= wc_setup_offset;
+              piece_frames <= wc_setup_frames;
+              state        <= T_SETUP;
+            end else state <= T_IDLE;
+          end
+
+          // the context's counts are taken in one cycle and used in the next
           T_PREPARE: begin
             piece_tag    <= rc_tag[active];
-            piece_offset <= rc_total_frames[active] - rc_send_left[active];
+            active_left  <= rc_send_left[active];
+            active_total <= rc_total_frames[active];
+            state        <= T_PIECE;
+          end
+
+          T_PIECE: begin
+            piece_offset <= active_total - active_left;
             piece_frames <= active_piece;
             piece_dwords <= {active_piece, 10'd0};
             piece_last   <= 1'b0;
@@ -475,8 +490,7 @@ module dma_transmit
     sdb_failed   = (state == T_SDB_WAIT) && d2h_done && !d2h_ok;
     rc_complete  = '0;
     rc_link_fail = '0;
-    if (state == T_IDLE && !abort && !(sdb_enable && sdb_any) && chosen_valid && chosen == 3'(WRITER))
-      wc_xmit_ack = 1'b1;
+    if (state == T_WRITER && !abort && wc_xmit_req && !wc_xmit_activate) wc_xmit_ack = 1'b1;
     if (state == T_RECV && wc_piece_open && wc_xmit_req && wc_xmit_activate) wc_xmit_ack = 1'b1;
     if (piece_write && (state == T_SETUP_WAIT || state == T_ACTIVATE_WAIT) && d2h_done) wc_xmit_done = 1'b1;
     if (state == T_PIECE_END && data_outstanding == 0 && inflight == 0 && !request_hold) begin

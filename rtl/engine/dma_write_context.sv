@@ -112,7 +112,7 @@ module dma_write_context
   logic [16:0]  total_frames;
   logic [16:0]  unpieced;
   logic [16:0]  unstarted;
-  logic [16:0]  committed;
+  logic [16:0]  commit_left;
   logic [26:0]  piece_dwords;
   logic [47:0]  next_lba;
   logic [47:0]  commit_lba;
@@ -175,17 +175,21 @@ module dma_write_context
   // one, so two frames in hand (or all that remain) let the next one start.
   logic       frames_ready;
   logic [7:0] frames_in_hand;
-  assign frames_in_hand = 8'(run_left) + 8'(ring_frames);
 
   always_ff @(posedge clk) begin
-    frames_ready <= (frames_in_hand >= 8'd2) || (17'(frames_in_hand) >= unstarted);
+    frames_in_hand <= 8'(run_left) + 8'(ring_frames);
+    frames_ready   <= (frames_in_hand >= 8'd2) || (17'(frames_in_hand) >= unstarted);
   end
 
   // first piece size
+  // registered: unpieced changes only when a piece starts, many cycles
+  // before the next piece is asked for
   logic [16:0] piece_limit;
   logic [16:0] next_piece;
-  assign piece_limit = (piece_sectors == 0) ? 17'd1 : 17'(piece_sectors);
-  assign next_piece  = (offsets_enable && unpieced > piece_limit) ? piece_limit : unpieced;
+  always_ff @(posedge clk) begin
+    piece_limit <= (piece_sectors == 0) ? 17'd1 : 17'(piece_sectors);
+    next_piece  <= (offsets_enable && unpieced > piece_limit) ? piece_limit : unpieced;
+  end
 
   logic [SQ_LOG2:0] sq_count;
   logic [2:0]       slots_held;
@@ -202,7 +206,7 @@ module dma_write_context
   assign piece_open    = (state == W_ACTIVATE || state == W_ACTIVATE_WAIT || state == W_FIS || state == W_FIS_END);
   assign receiving     = (state == W_FIS);
   assign expecting     = (state == W_SETUP_WAIT || state == W_ACTIVATE_WAIT);
-  assign complete      = (state == W_HOLD) && (committed == total_frames) && !failed;
+  assign complete      = (state == W_HOLD) && (commit_left == 0) && !failed;
 
   assign ring_req  = busy && !killing && !kill && (run_left == 0) && (unstarted != 0) && !extent_pending && ring_avail;
   assign starving  = busy && !killing && (run_left == 0) && (unstarted != 0) && !extent_pending && !ring_avail;
@@ -293,7 +297,7 @@ module dma_write_context
 
   assign event_valid = commit_done;
   assign event_frame = sq_frame[sq_head[SQ_LOG2-1:0]];
-  assign event_last  = (committed + 1'b1 == total_frames);
+  assign event_last  = (commit_left == 17'd1);
 
   // control
   always_ff @(posedge clk) begin
@@ -393,7 +397,7 @@ module dma_write_context
 
         W_COMMITS: begin
           if (killing || kill) state <= W_DRAIN;
-          else if (failed || committed == total_frames) state <= W_HOLD;
+          else if (failed || commit_left == 0) state <= W_HOLD;
         end
 
         W_HOLD: begin
@@ -551,7 +555,7 @@ module dma_write_context
       sq_head     <= '0;
       commit_busy <= 1'b0;
       commit_done <= 1'b0;
-      committed   <= '0;
+      commit_left <= load_frames;
       if (load) commit_lba <= load_lba;
     end else begin
       if (rx == RX_STORE && wq_empty) sq_tail <= sq_tail + 1'b1;
@@ -571,7 +575,7 @@ module dma_write_context
         commit_done <= 1'b0;
         commit_busy <= 1'b0;
         sq_head     <= sq_head + 1'b1;
-        committed   <= committed + 1'b1;
+        commit_left <= commit_left - 1'b1;
         commit_lba  <= commit_lba + 1'b1;
       end
 
