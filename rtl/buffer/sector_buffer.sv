@@ -50,6 +50,28 @@ module sector_buffer
   localparam logic [15:0] REG_ACCESS_HIGH    = 16'h0010;
   localparam logic [15:0] REG_OWNERSHIP      = 16'h0014;
 
+  // Round robin from registered masks: client i is granted when it requests
+  // and none of the clients ahead of it does. The access port takes its turn
+  // with masks that block every client. The grant is then two LUT levels.
+  function automatic logic [3:0] grant_from(input logic [3:0] request, input logic [15:0] ahead);
+    logic [3:0] grant;
+    for (int i = 0; i < 4; i++) grant[i] = request[i] && !(|(request & ahead[i * 4 +: 4]));
+    return grant;
+  endfunction
+
+  // masks after a grant to client last: counting from the client after it,
+  // client j is ahead of client i when it comes first
+  function automatic logic [15:0] ahead_after(input logic [1:0] last);
+    logic [15:0] ahead;
+    ahead = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (2'(2'(j) - last - 2'd1) < 2'(2'(i) - last - 2'd1)) ahead[i * 4 + j] = 1'b1;
+      end
+    end
+    return ahead;
+  endfunction
+
   function automatic logic [1:0] round_robin(input logic [3:0] request, input logic [1:0] last);
     logic [1:0] pick;
     pick = last;
@@ -74,11 +96,29 @@ module sector_buffer
   logic [1:0]            release_bad_client;
   logic [4:0]            release_bad_slot;
 
-  // pick the lowest free slot
+  // The lowest free slot is found a cycle ahead. The register cannot be
+  // stale except for the slot just granted, so the pool skips a cycle after
+  // each grant.
+  logic [4:0] lowest_free;
+  logic       any_free;
+  logic       alloc_hold;
+
   always_comb begin
-    alloc_slot = '0;
+    lowest_free = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_free[s]) alloc_slot = 5'(s);
+      if (slot_free[s]) lowest_free = 5'(s);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_slot <= '0;
+      any_free <= 1'b0;
+      alloc_hold <= 1'b0;
+    end else begin
+      alloc_slot <= lowest_free;
+      any_free <= |slot_free;
+      alloc_hold <= alloc_any;
     end
   end
 
@@ -89,7 +129,7 @@ module sector_buffer
         (held[i] < 5'((i == BUF_ALLOC_ENGINE) ? ENGINE_SLOT_QUOTA : MEDIA_SLOT_QUOTA));
     end
     alloc_pick = round_robin({1'b0, alloc_eligible}, alloc_last);
-    alloc_any = !rst && (|alloc_eligible) && (|slot_free);
+    alloc_any = !rst && (|alloc_eligible) && any_free && !alloc_hold;
     for (int i = 0; i < BUF_ALLOCATORS; i++) begin
       alloc_gnt[i] = alloc_any && (alloc_pick == 2'(i));
     end
@@ -136,45 +176,96 @@ module sector_buffer
   logic        access_read_pending;
   logic        access_write_pending;
   logic [3:0]  access_wait;
-  logic        access_force;
+  logic        access_turn;
   logic [4:0]  access_slot;
   logic [9:0]  access_word;
   logic [31:0] access_low;
   logic [31:0] access_high;
 
-  assign access_force = access_wait >= 4'(ACCESS_PATIENCE);
+  // ---------------------------------------------------------------------
+  // requests registered at the buffer's edge
+
+  // A client granted in one cycle shows its next request in these registers
+  // only a cycle later, so it sits out the cycle after each grant.
+  logic [BUF_WRITERS-1:0]       wr_req_q;
+  logic [BUF_WRITERS-1:0]       wr_gnt_q;
+  logic [BUF_WRITERS-1:0][4:0]  wr_slot_q;
+  logic [BUF_WRITERS-1:0][9:0]  wr_addr_q;
+  logic [BUF_WRITERS-1:0][63:0] wr_data_q;
+  logic [BUF_WRITERS-1:0][3:0]  wr_group_q;
+  logic [BUF_READERS-1:0]       rd_req_q;
+  logic [BUF_READERS-1:0]       rd_gnt_q;
+  logic [BUF_READERS-1:0][4:0]  rd_slot_q;
+  logic [BUF_READERS-1:0][9:0]  rd_addr_q;
+  logic [BUF_WRITERS-1:0]       write_eligible;
+  logic [BUF_READERS-1:0]       read_eligible;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_req_q <= '0;
+      wr_gnt_q <= '0;
+      rd_req_q <= '0;
+      rd_gnt_q <= '0;
+    end else begin
+      wr_req_q <= wr_req;
+      wr_gnt_q <= wr_gnt;
+      rd_req_q <= rd_req;
+      rd_gnt_q <= rd_gnt;
+    end
+    wr_slot_q <= wr_slot;
+    wr_addr_q <= wr_addr;
+    wr_data_q <= wr_data;
+    rd_slot_q <= rd_slot;
+    rd_addr_q <= rd_addr;
+  end
+
+  // decode each client's bank group before the select
+  for (genvar i = 0; i < BUF_WRITERS; i++) begin : g_client
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      always_ff @(posedge clk) wr_group_q[i][g] <= wr_slot[i][4:3] == 2'(g) && !wr_addr[i][9];
+    end
+  end
+
+  assign write_eligible = wr_req_q & ~wr_gnt_q;
+  assign read_eligible = rd_req_q & ~rd_gnt_q;
 
   // ---------------------------------------------------------------------
   // write bus
 
+  logic [15:0] write_ahead;
   logic [1:0]  write_last;
   logic [1:0]  write_pick;
+  logic [3:0]  write_grant;
   logic        write_any;
   logic        access_write_gnt;
-
-  always_comb begin
-    write_pick = round_robin(wr_req, write_last);
-    access_write_gnt = !rst && access_write_pending && (!(|wr_req) || access_force);
-    write_any = !rst && (|wr_req) && !access_write_gnt;
-    for (int i = 0; i < BUF_WRITERS; i++) begin
-      wr_gnt[i] = write_any && (write_pick == 2'(i));
-    end
-  end
-
-  // bus into the banks, registered inside the EBRs
   logic [4:0]  write_slot;
   logic [9:0]  write_addr;
   logic [63:0] write_data;
+  logic [3:0]  write_group;
 
   always_comb begin
-    if (access_write_gnt) begin
-      write_slot = access_slot;
-      write_addr = access_word;
-      write_data = {access_high, access_low};
-    end else begin
-      write_slot = wr_slot[write_pick];
-      write_addr = wr_addr[write_pick];
-      write_data = wr_data[write_pick];
+    write_grant = grant_from(write_eligible, write_ahead);
+    access_write_gnt = !rst && access_write_pending && (!(|write_eligible) || access_turn);
+    write_any = !rst && (|write_grant);
+    wr_gnt = write_grant & {4{!rst}};
+    write_pick = '0;
+    for (int i = 0; i < BUF_WRITERS; i++) if (write_grant[i]) write_pick = 2'(i);
+  end
+
+  // bus into the banks, registered inside the EBRs, with each client's bank
+  // group decoded before the select
+  always_comb begin
+    write_slot = access_write_gnt ? access_slot : '0;
+    write_addr = access_write_gnt ? access_word : '0;
+    write_data = access_write_gnt ? {access_high, access_low} : '0;
+    for (int g = 0; g < 4; g++) begin
+      write_group[g] = access_write_gnt && access_slot[4:3] == 2'(g) && !access_word[9];
+    end
+    for (int i = 0; i < BUF_WRITERS; i++) begin
+      write_slot = write_slot | (wr_slot_q[i] & {5{write_grant[i]}});
+      write_addr = write_addr | (wr_addr_q[i] & {10{write_grant[i]}});
+      write_data = write_data | (wr_data_q[i] & {64{write_grant[i]}});
+      write_group = write_group | (wr_group_q[i] & {4{write_grant[i]}});
     end
   end
 
@@ -190,11 +281,16 @@ module sector_buffer
     if (rst) begin
       wa_valid <= 1'b0;
       wa_access <= 1'b0;
+      write_ahead <= ahead_after(2'd3);
       write_last <= 2'd3;
     end else begin
       wa_valid <= write_any || access_write_gnt;
       wa_access <= access_write_gnt;
       if (write_any) write_last <= write_pick;
+      if (access_write_pending && access_wait == 4'(ACCESS_PATIENCE - 1) && !access_write_gnt)
+        write_ahead <= '1;
+      else if (write_any) write_ahead <= ahead_after(write_pick);
+      else if (access_write_gnt) write_ahead <= ahead_after(write_last);
     end
     wa_client <= write_pick;
     wa_slot <= write_slot;
@@ -205,25 +301,29 @@ module sector_buffer
   // ---------------------------------------------------------------------
   // read bus
 
+  logic [15:0] read_ahead;
   logic [1:0]  read_last;
   logic [1:0]  read_pick;
+  logic [3:0]  read_grant;
   logic        read_any;
   logic        access_read_gnt;
-
-  always_comb begin
-    read_pick = round_robin(rd_req, read_last);
-    access_read_gnt = !rst && access_read_pending && (!(|rd_req) || access_force);
-    read_any = !rst && (|rd_req) && !access_read_gnt;
-    for (int i = 0; i < BUF_READERS; i++) begin
-      rd_gnt[i] = read_any && (read_pick == 2'(i));
-    end
-  end
-
   logic [4:0]  read_slot;
   logic [9:0]  read_addr;
 
-  assign read_slot = access_read_gnt ? access_slot : rd_slot[read_pick];
-  assign read_addr = access_read_gnt ? access_word : rd_addr[read_pick];
+  always_comb begin
+    read_grant = grant_from(read_eligible, read_ahead);
+    access_read_gnt = !rst && access_read_pending && (!(|read_eligible) || access_turn);
+    read_any = !rst && (|read_grant);
+    rd_gnt = read_grant & {4{!rst}};
+    read_pick = '0;
+    for (int i = 0; i < BUF_READERS; i++) if (read_grant[i]) read_pick = 2'(i);
+    read_slot = access_read_gnt ? access_slot : '0;
+    read_addr = access_read_gnt ? access_word : '0;
+    for (int i = 0; i < BUF_READERS; i++) begin
+      read_slot = read_slot | (rd_slot_q[i] & {5{read_grant[i]}});
+      read_addr = read_addr | (rd_addr_q[i] & {10{read_grant[i]}});
+    end
+  end
 
   logic        ra_valid;
   logic        ra_access;
@@ -235,11 +335,16 @@ module sector_buffer
     if (rst) begin
       ra_valid <= 1'b0;
       ra_access <= 1'b0;
+      read_ahead <= ahead_after(2'd3);
       read_last <= 2'd3;
     end else begin
       ra_valid <= read_any || access_read_gnt;
       ra_access <= access_read_gnt;
       if (read_any) read_last <= read_pick;
+      if (access_read_pending && access_wait == 4'(ACCESS_PATIENCE - 1) && !access_read_gnt)
+        read_ahead <= '1;
+      else if (read_any) read_ahead <= ahead_after(read_pick);
+      else if (access_read_gnt) read_ahead <= ahead_after(read_last);
     end
     ra_client <= read_pick;
     ra_slot <= read_slot;
@@ -252,21 +357,18 @@ module sector_buffer
   logic [BANKS-1:0][31:0] bank_data;
 
   logic [63:0]            bank_word;
-  logic                   write_go;
-
-  assign write_go = (write_any || access_write_gnt) && !write_addr[9];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     localparam int SLOT = b / 2;
 
     buffer_bank #(.SELECT(SLOT % 8)) u_bank (
       .clk       (clk),
-      .wr_group  (write_go && (write_slot[4:3] == 2'(SLOT / 8))),
+      .wr_group  (write_group[SLOT / 8]),
       .wr_select (write_slot[2:0]),
       .wr_addr   (write_addr[8:0]),
       .wr_data   (write_data[32 * (b % 2) +: 32]),
       .rd_addr   (read_addr[8:0]),
-      .rd_clear  (!(ra_valid && (ra_slot == 5'(SLOT)))),
+      .rd_clear  (!(ra_valid && (ra_slot == 5'(SLOT)) && !ra_addr[9])),
       .rd_data   (bank_data[b])
     );
   end
@@ -297,10 +399,7 @@ module sector_buffer
   logic        rb_valid;
   logic        rb_access;
   logic [1:0]  rb_client;
-  logic        rb_side;
-  logic        rb_beyond;
   logic [63:0] rb_side_data;
-  logic [63:0] rb_word;
   logic [BUF_READERS-1:0] rc_valid;
   logic        rc_access;
   logic [63:0] rc_data;
@@ -314,15 +413,7 @@ module sector_buffer
       rb_access <= ra_valid && ra_access;
     end
     rb_client <= ra_client;
-    rb_side <= ra_side;
-    rb_beyond <= ra_addr > 10'(LAST_WORD);
-    rb_side_data <= side_memory[{ra_slot, ra_addr[0]}];
-  end
-
-  always_comb begin
-    if (rb_side) rb_word = rb_side_data;
-    else if (rb_beyond) rb_word = '0;
-    else rb_word = bank_word;
+    rb_side_data <= ra_side ? side_memory[{ra_slot, ra_addr[0]}] : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -333,7 +424,7 @@ module sector_buffer
       for (int i = 0; i < BUF_READERS; i++) rc_valid[i] <= rb_valid && (rb_client == 2'(i));
       rc_access <= rb_access;
     end
-    rc_data <= rb_word;
+    rc_data <= bank_word | rb_side_data;
   end
 
   assign rd_valid = rc_valid;
@@ -341,6 +432,16 @@ module sector_buffer
 
   // ---------------------------------------------------------------------
   // owner bookkeeping, checked two cycles after the grant
+
+  // owners are forgotten a cycle after the release
+  logic [BUF_ALLOCATORS-1:0]      released;
+  logic [BUF_ALLOCATORS-1:0][4:0] released_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) released <= '0;
+    else released <= release_ok;
+    released_slot <= release_slot;
+  end
 
   logic [SLOTS-1:0]      writer_claimed;
   logic [SLOTS-1:0][1:0] writer_owner;
@@ -422,9 +523,9 @@ module sector_buffer
         reader_owner[ra_slot] <= ra_client;
       end
       for (int i = 0; i < BUF_ALLOCATORS; i++) begin
-        if (release_ok[i]) begin
-          writer_claimed[release_slot[i]] <= 1'b0;
-          reader_claimed[release_slot[i]] <= 1'b0;
+        if (released[i]) begin
+          writer_claimed[released_slot[i]] <= 1'b0;
+          reader_claimed[released_slot[i]] <= 1'b0;
         end
       end
       if (violation == '0 && found != '0) begin
@@ -456,6 +557,7 @@ module sector_buffer
       access_read_pending <= 1'b0;
       access_write_pending <= 1'b0;
       access_wait <= '0;
+      access_turn <= 1'b0;
       access_slot <= '0;
       access_word <= '0;
       access_low <= '0;
@@ -467,6 +569,11 @@ module sector_buffer
       reg_ack <= 1'b0;
       reg_error <= 1'b0;
       violation_clear <= 1'b0;
+
+      // the access port's own cycle after waiting
+      if (access_write_gnt || access_read_gnt) access_turn <= 1'b0;
+      else if ((access_write_pending || access_read_pending) &&
+               access_wait == 4'(ACCESS_PATIENCE - 1)) access_turn <= 1'b1;
 
       // wait count for the access port
       if ((access_read_pending && !access_read_gnt) || (access_write_pending && !access_write_gnt))

@@ -136,10 +136,16 @@ module cache_front
   pending_t   pending_new;
   logic       pending_pop;
 
-  assign head = pending_memory[pending_head];
-
   always_ff @(posedge clk) begin
     if (pending_push) pending_memory[pending_tail] <= pending_new;
+  end
+
+  // keep the oldest entry in a register, read ahead of its pop
+  always_ff @(posedge clk) begin
+    if (pending_push && (pending_count == 0 || (pending_count == 5'd1 && pending_pop)))
+      head <= pending_new;
+    else if (pending_pop)
+      head <= pending_memory[pending_head + 4'd1];
   end
 
   always_ff @(posedge clk) begin
@@ -161,6 +167,10 @@ module cache_front
   logic [2:0]                  store_count;
   logic                        store_accept;
   logic                        store_done;
+  logic                        store_full;
+  logic                        store_added;
+  logic [4:0]                  store_added_slot;
+  logic [2:0]                  store_booked;
 
   // ---------------------------------------------------------------------
   // command arbitration, round robin over three clients and firmware
@@ -181,8 +191,7 @@ module cache_front
       if (i == FIRMWARE) begin
         eligible[i] = want[i];
       end else begin
-        eligible[i] = want[i] &&
-          (cmd[i].op != CACHE_STORE || store_count < 3'(STORE_QUEUE));
+        eligible[i] = want[i] && (cmd[i].op != CACHE_STORE || !store_full);
       end
     end
 
@@ -192,7 +201,7 @@ module cache_front
     end
 
     take = !rst && link_state == LINK_RUN && command_open && (|eligible) &&
-           pending_count < 5'(OUTSTANDING);
+           !pending_count[4];
 
     if (pick == 2'(FIRMWARE)) begin
       chosen.op = firmware_op;
@@ -214,11 +223,16 @@ module cache_front
 
   assign command_push = take && !chosen_local;
   assign command_data = {chosen.op, chosen.flag, chosen.frame, chosen.lba};
-  assign store_accept = take && !chosen_local && chosen.op == CACHE_STORE;
+  // firmware moves are refused, so only a client's STORE enters the queue
+  always_comb begin
+    store_accept = 1'b0;
+    for (int i = 0; i < CACHE_CLIENTS; i++) begin
+      if (take && pick == 2'(i) && cmd[i].op == CACHE_STORE) store_accept = 1'b1;
+    end
+  end
 
   assign pending_push = take;
-  assign pending_new = '{local_reply: chosen_local, client: pick, op: chosen.op,
-                         seq: chosen.seq, slot: chosen.slot, frame: chosen.frame};
+  assign pending_new = {chosen_local, pick, chosen.op, chosen.seq, chosen.slot, chosen.frame};
 
   always_ff @(posedge clk) begin
     if (rst) last_taken <= 2'd3;
@@ -228,16 +242,33 @@ module cache_front
   // ---------------------------------------------------------------------
   // STAGE data into the slot of the oldest command
 
-  logic [9:0] stage_words;
-  logic       head_stage;
+  logic [9:0]       stage_words;
+  logic             head_stage;
+  logic [1:0][63:0] skid_data;
+  logic [1:0]       skid_count;
+  logic             skid_take;
+
+  // Two registers between the crossing and the write bus, so that the bus
+  // grant never reaches the FIFO's read pointer in the same cycle.
+  assign skid_take = stage_valid && skid_count != 2'd2 && link_state == LINK_RUN;
+  assign stage_pop = skid_take;
+
+  always_ff @(posedge clk) begin
+    if (rst || link_state != LINK_RUN) begin
+      skid_count <= '0;
+    end else begin
+      if (buf_wr_gnt) skid_data[0] <= skid_data[1];
+      if (skid_take) skid_data[skid_count - 2'(buf_wr_gnt)] <= stage_data;
+      skid_count <= skid_count + 2'(skid_take) - 2'(buf_wr_gnt);
+    end
+  end
 
   assign head_stage = pending_count != 0 && !head.local_reply && head.op == CACHE_STAGE &&
                       link_state == LINK_RUN;
-  assign buf_wr_req = head_stage && stage_valid && stage_words <= 10'(LAST_WORD);
+  assign buf_wr_req = head_stage && skid_count != 0 && stage_words <= 10'(LAST_WORD);
   assign buf_wr_slot = head.slot;
   assign buf_wr_addr = stage_words;
-  assign buf_wr_data = stage_data;
-  assign stage_pop = buf_wr_gnt;
+  assign buf_wr_data = skid_data[0];
 
   // ---------------------------------------------------------------------
   // STORE data out of the slots, in command order
@@ -246,7 +277,12 @@ module cache_front
   logic [2:0] store_in_flight;
   logic       store_room;
 
-  assign store_room = 7'(store_level) + 7'(store_in_flight) < 7'(STORE_FIFO_DEPTH);
+  // the words in the FIFO and in the read pipeline stay within its depth
+  always_ff @(posedge clk) begin
+    if (rst) store_room <= 1'b0;
+    else store_room <= 7'(store_level) + 7'(store_in_flight) + 7'(buf_rd_gnt) < 7'(STORE_FIFO_DEPTH);
+  end
+
   assign buf_rd_req = store_count != 0 && store_words <= 10'(LAST_WORD) && store_room &&
                       link_state == LINK_RUN;
   assign buf_rd_slot = store_slots[0];
@@ -255,20 +291,30 @@ module cache_front
   assign store_data = buf_rd_data;
   assign store_done = buf_rd_gnt && store_words == 10'(LAST_WORD);
 
+  // a taken STORE joins the queue in the next cycle
   always_ff @(posedge clk) begin
     if (rst || link_state != LINK_RUN) begin
       store_count <= '0;
       store_words <= '0;
       store_in_flight <= '0;
+      store_added <= 1'b0;
+      store_added_slot <= '0;
+      store_booked <= '0;
+      store_full <= 1'b0;
     end else begin
+      store_booked <= store_booked + 3'(store_accept) - 3'(store_done);
+      store_full <= (store_booked == 3'(STORE_QUEUE) && !(store_done && !store_accept)) ||
+                    (store_booked == 3'(STORE_QUEUE - 1) && store_accept && !store_done);
+      store_added <= store_accept;
+      store_added_slot <= chosen.slot;
       store_in_flight <= store_in_flight + 3'(buf_rd_gnt) - 3'(buf_rd_valid);
       if (buf_rd_gnt) store_words <= store_done ? 10'd0 : store_words + 10'd1;
       if (store_done) begin
         for (int i = 0; i < STORE_QUEUE - 1; i++) store_slots[i] <= store_slots[i + 1];
       end
-      if (store_accept && store_done) store_slots[store_count - 3'd1] <= chosen.slot;
-      else if (store_accept) store_slots[store_count] <= chosen.slot;
-      store_count <= store_count + 3'(store_accept) - 3'(store_done);
+      if (store_added && store_done) store_slots[store_count - 3'd1] <= store_added_slot;
+      else if (store_added) store_slots[store_count] <= store_added_slot;
+      store_count <= store_count + 3'(store_added) - 3'(store_done);
     end
   end
 
@@ -388,8 +434,7 @@ module cache_front
       rsp_valid <= '0;
       if (deliver && head.client != 2'(FIRMWARE)) begin
         rsp_valid[head.client] <= 1'b1;
-        rsp <= '{op: head.op, seq: head.seq, frame: deliver_frame, state: deliver_state,
-                 pins: deliver_pins, ok: deliver_ok};
+        rsp <= {head.op, head.seq, deliver_frame, deliver_state, deliver_pins, deliver_ok};
       end
 
       if (link_state != LINK_RUN) stage_words <= '0;
@@ -470,6 +515,7 @@ module cache_front
   // register port
 
   logic firmware_taken;
+  logic answered;
 
   assign firmware_taken = take && pick == 2'(FIRMWARE);
 
@@ -487,12 +533,14 @@ module cache_front
       firmware_outstanding <= '0;
       free_low <= 15'd256;
       answer_pop <= 1'b0;
+      answered <= 1'b0;
     end else begin
       reg_ack <= 1'b0;
       reg_error <= 1'b0;
       answer_pop <= 1'b0;
       if (firmware_taken) firmware_pending <= 1'b0;
-      firmware_outstanding <= firmware_outstanding + 5'(firmware_taken) - 5'(answer_push);
+      answered <= answer_push;
+      firmware_outstanding <= firmware_outstanding + 5'(firmware_taken) - 5'(answered);
 
       if (reg_valid) begin
         reg_ack <= 1'b1;

@@ -88,9 +88,12 @@ module cache_pipe
     return value[14:0];
   endfunction
 
+  function automatic entry_t entry(input logic [PIN_BITS-1:0] pins, input frame_state_t state);
+    return {pins, state};
+  endfunction
+
   function automatic entry_t released(input logic [PIN_BITS-1:0] pins);
-    released.pins = pins;
-    released.state = (pins == 0) ? FRAME_FREE : FRAME_RETIRED;
+    return entry(pins, frame_state_t'((pins == 0) ? FRAME_FREE : FRAME_RETIRED));
   endfunction
 
   function automatic logic readable(input frame_state_t state);
@@ -121,22 +124,54 @@ module cache_pipe
   logic                  scan_read;
   logic [FRAME_BITS-1:0] scan_frame;
 
-  always_ff @(posedge clk) begin
-    if (table_write) table_memory[table_write_frame] <= table_write_value;
+  // Every write is decided in one cycle and done in the next, from registers,
+  // because the decision is too slow to reach the EBR in the same cycle. An
+  // op in flight that writes nothing still passes its value on, so the bypass
+  // below only has to compare frame numbers.
+  logic                  table_value;
+  frame_state_t          count_old;
+  logic                  count_update;
+  logic                  late_valid;
+  logic                  late_write;
+  logic [FRAME_BITS-1:0] late_frame;
+  entry_t                late_value;
+  frame_state_t          late_old;
+  logic                  late_count;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      late_valid <= 1'b0;
+      late_write <= 1'b0;
+      late_count <= 1'b0;
+    end else begin
+      late_valid <= table_value;
+      late_write <= table_write;
+      late_count <= count_update;
+    end
   end
 
   always_ff @(posedge clk) begin
-    table_read_raw <= table_memory[table_read ? table_read_frame : scan_frame];
+    late_frame <= table_write_frame;
+    late_value <= table_write_value;
+    late_old <= count_old;
+  end
+
+  always_ff @(posedge clk) begin
+    if (late_write) table_memory[late_frame] <= late_value;
+  end
+
+  always_ff @(posedge clk) begin
+    table_read_raw <= table_memory[table_read_frame];
   end
 
   // the table output is slow, so register it before use
   always_ff @(posedge clk) begin
     table_read_data <= table_read_raw;
-    read_frame_1 <= table_read ? table_read_frame : scan_frame;
+    read_frame_1 <= table_read_frame;
     read_frame_2 <= read_frame_1;
   end
 
-  // writes of the last two cycles are missing from a read in flight
+  // values of the last three cycles are missing from a read in flight
   logic                  written_1;
   logic [FRAME_BITS-1:0] written_frame_1;
   entry_t                written_value_1;
@@ -144,35 +179,36 @@ module cache_pipe
   entry_t                read_value;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      written_1 <= 1'b0;
-    end else begin
-      written_1 <= table_write;
-    end
+    if (rst) written_1 <= 1'b0;
+    else written_1 <= late_valid;
   end
 
   always_ff @(posedge clk) begin
-    written_frame_1 <= table_write_frame;
-    written_value_1 <= table_write_value;
+    written_frame_1 <= late_frame;
+    written_value_1 <= late_value;
     written_value_2 <= written_value_1;
   end
 
   // compare one cycle early so that the bypass is a plain select
+  logic bypass_0;
   logic bypass_1;
   logic bypass_2;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      bypass_0 <= 1'b0;
       bypass_1 <= 1'b0;
       bypass_2 <= 1'b0;
     end else begin
-      bypass_1 <= table_write && table_write_frame == read_frame_1;
+      bypass_0 <= table_value && table_write_frame == read_frame_1;
+      bypass_1 <= late_valid && late_frame == read_frame_1;
       bypass_2 <= written_1 && written_frame_1 == read_frame_1;
     end
   end
 
   always_comb begin
-    if (bypass_1) read_value = written_value_1;
+    if (bypass_0) read_value = late_value;
+    else if (bypass_1) read_value = written_value_1;
     else if (bypass_2) read_value = written_value_2;
     else read_value = table_read_data;
   end
@@ -182,8 +218,6 @@ module cache_pipe
 
   logic [14:0] frames_free;
   logic [14:0] frames_dirty;
-  frame_state_t count_old;
-  logic        count_update;
   logic [1:0]  free_change;
   logic [1:0]  dirty_change;
   logic        count_clear;
@@ -197,12 +231,12 @@ module cache_pipe
       frames_free <= '0;
       frames_dirty <= '0;
     end else begin
-      count_clear <= !count_update;
+      count_clear <= late_write && !late_count;
       free_change <= '0;
       dirty_change <= '0;
-      if (table_write && count_update) begin
-        free_change <= {table_write_value.state == FRAME_FREE, count_old == FRAME_FREE};
-        dirty_change <= {table_write_value.state == FRAME_DIRTY, count_old == FRAME_DIRTY};
+      if (late_write && late_count) begin
+        free_change <= {late_value.state == FRAME_FREE, late_old == FRAME_FREE};
+        dirty_change <= {late_value.state == FRAME_DIRTY, late_old == FRAME_DIRTY};
       end
       if (count_clear) begin
         frames_free <= 15'(SECTOR_FRAMES);
@@ -272,7 +306,7 @@ module cache_pipe
   logic                  fast_exec;
   logic                  walk_active;
   logic                  walk_clear;
-  logic [FRAME_BITS-1:0] walk_frame;
+  logic [FRAME_BITS-1:0] aux_frame;
   logic                  walk_issue;
   logic                  walk_read;
   logic                  walk_exec;
@@ -284,9 +318,13 @@ module cache_pipe
   logic                  fsm_take;
   logic                  response_room;
 
-  // three ops can be in flight, so keep three places in the response FIFO
-  assign response_room = rsp_level <= 5'(RSP_DEPTH - 3);
-  assign pipe_empty = !fast_read && !fast_exec;
+  // Four ops can be in flight and this flag is a cycle old, so keep five
+  // places in the response FIFO.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) response_room <= 1'b0;
+    else response_room <= rsp_level <= 5'(RSP_DEPTH - 5);
+  end
+  assign pipe_empty = !fast_read && !fast_exec && !late_valid;
   assign fast_issue = fsm_idle && cmd_valid && fast_op(head_op) && response_room && !core_down;
   assign fsm_take = fsm_idle && cmd_valid && !fast_op(head_op) && pipe_empty && !core_down;
   assign walk_issue = walk_active;
@@ -327,7 +365,7 @@ module cache_pipe
         else fast_ok = 1'b0;
       end
       CACHE_DISCARD: begin
-        if (read_value.state == FRAME_FILL_HOST) fast_new = '{pins: '0, state: FRAME_FREE};
+        if (read_value.state == FRAME_FILL_HOST) fast_new = entry(6'd0, FRAME_FREE);
         else fast_ok = 1'b0;
       end
       CACHE_PIN: begin
@@ -358,7 +396,7 @@ module cache_pipe
     // the table walks: clear everything, or end what a core90 reset cut
     if (walk_exec) begin
       fast_changes = 1'b1;
-      fast_new = '{pins: '0, state: FRAME_FREE};
+      fast_new = entry(6'd0, FRAME_FREE);
       if (!walk_clear) begin
         case (read_value.state)
           FRAME_FILL_MEDIA: fast_new.state = FRAME_ERROR;
@@ -390,6 +428,11 @@ module cache_pipe
   (* ram_style = "distributed" *) logic [63:0] group_memory [8];
   map_entry_t            scanned;
   logic [14:0]           scanned_home;
+  logic                  scanned_valid;
+  logic                  scanned_match;
+  logic [FRAME_BITS-1:0] scanned_frame;
+  logic [14:0]           home_distance;
+  logic [14:0]           scan_distance;
   logic                  found;
   logic [14:0]           found_position;
   logic [FRAME_BITS-1:0] found_frame;
@@ -410,11 +453,12 @@ module cache_pipe
   logic                  entry_move;
   map_entry_t            entry_value;
 
-  // the entry to write: empty, the scanned entry moving back, or the command's
-  always_comb begin
-    if (entry_clear) entry_value = '0;
-    else if (entry_move) entry_value = scanned;
-    else entry_value = '{valid: 1'b1, reserved: 1'b0, frame: op_frame, lba: op_lba};
+  // the entry to write: empty, the scanned entry moving back, or the command's,
+  // copied every cycle and steady long before the sequencer takes it
+  always_ff @(posedge clk) begin
+    if (entry_clear) entry_value <= '0;
+    else if (entry_move) entry_value <= scanned;
+    else entry_value <= {1'b1, 1'b0, op_frame, op_lba};
   end
   logic                  remove_entry;
 
@@ -457,15 +501,18 @@ module cache_pipe
     P_FRAME,
     P_HOME,
     P_SCAN,
+    P_SCAN_CHECK,
     P_GROUP,
     P_GROUP_WAIT,
     P_SHIFT_HOME,
+    P_SHIFT_DISTANCE,
     P_SHIFT,
     P_SHIFT_NEXT,
     P_LOOKED,
     P_OTHER_WAIT,
     P_OTHER,
     P_ALLOC,
+    P_ALLOC_READ,
     P_ALLOC_WAIT,
     P_ALLOC_CHECK,
     P_APPLY_FRAME,
@@ -494,21 +541,17 @@ module cache_pipe
   // table port use by state
 
   always_comb begin
-    table_read = 1'b0;
-    table_read_frame = head_frame;
     table_write = 1'b0;
+    table_value = 1'b0;
     table_write_frame = op_frame;
     table_write_value = change_frame_value;
     count_update = 1'b1;
     count_old = frame_value.state;
 
-    if (fast_issue || walk_issue) begin
-      table_read = 1'b1;
-      table_read_frame = walk_issue ? walk_frame : head_frame;
-    end
 
-    if (fast_exec && fast_changes) begin
-      table_write = 1'b1;
+    if (fast_exec) begin
+      table_value = 1'b1;
+      table_write = fast_changes;
       table_write_frame = fast_exec_frame;
       table_write_value = fast_new;
       count_old = read_value.state;
@@ -516,28 +559,16 @@ module cache_pipe
     end
 
     case (state)
-      P_IDLE: begin
-        if (fsm_take) begin
-          table_read = 1'b1;
-          table_read_frame = head_frame;
-        end
-      end
-      P_LOOKED: begin
-        table_read = 1'b1;
-        table_read_frame = found_frame;
-      end
-      P_ALLOC: begin
-        table_read = free_ready;
-        table_read_frame = free_frame;
-      end
       P_APPLY_FRAME: begin
         table_write = change_frame;
+        table_value = change_frame;
         table_write_frame = op_frame;
         table_write_value = change_frame_value;
         count_old = frame_value.state;
       end
       P_APPLY_OTHER: begin
         table_write = change_other;
+        table_value = change_other;
         table_write_frame = other_frame;
         table_write_value = change_other_value;
         count_old = other_state;
@@ -547,6 +578,16 @@ module cache_pipe
   end
 
   assign free_take = state == P_ALLOC && free_ready;
+
+  // Reads come from the command at the head, from aux_frame (the walk, the
+  // frame the map held, a free frame to check), or else from the finder.
+  logic head_read;
+  logic aux_read;
+
+  assign head_read = fast_issue || fsm_take;
+  assign aux_read = walk_issue || state == P_LOOKED || state == P_ALLOC_READ;
+  assign table_read = head_read || aux_read;
+  assign table_read_frame = head_read ? head_frame : (aux_read ? aux_frame : scan_frame);
   assign scan_enable = state != P_POWER_UP && !(walk_active && walk_clear);
 
   // ---------------------------------------------------------------------
@@ -605,7 +646,34 @@ module cache_pipe
   assign req_bursts = move_bursts;
   assign data_move = move == MOVE_STAGE_DATA || move == MOVE_STAGE_SIDE ||
                      move == MOVE_STORE_DATA || move == MOVE_STORE_SIDE;
-  assign req_cancel = data_move && (cancelled || core_down);
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) req_cancel <= 1'b0;
+    else req_cancel <= data_move && (cancelled || core_down);
+  end
+
+  // Decide a cycle ahead whether a burst can start, so that no FIFO level
+  // reaches the sequencer directly. The STAGE margin covers a READ issued in
+  // this cycle and reported in the next.
+  logic [6:0] stage_free_words;
+  logic       store_ready;
+  logic       stage_ready;
+
+  assign stage_free_words = 7'd64 - {stage_level, 1'b0};
+  assign rd_burst_ready = (move == MOVE_GROUP) || stage_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      store_ready <= 1'b0;
+      stage_ready <= 1'b0;
+    end else begin
+      if (move == MOVE_STORE_SIDE)
+        store_ready <= !core_down && (store_pop ? store_level >= 6'd3 : store_level >= 6'd2);
+      else
+        store_ready <= !core_down && (store_pop ? store_level >= 6'd5 : store_level >= 6'd4);
+      stage_ready <= stage_open && !core_down && {1'b0, stage_free_words} >=
+                     reads_pending + 8'd18;
+    end
+  end
 
   // write data source
   always_comb begin
@@ -616,13 +684,13 @@ module cache_pipe
     case (move)
       MOVE_STORE_DATA: begin
         wr_data = store_high ? store_data[63:32] : store_data[31:0];
-        wr_burst_ready = store_level >= 6'd4 && !core_down;
+        wr_burst_ready = store_ready;
         store_pop = wr_take && store_high;
       end
       MOVE_STORE_SIDE: begin
         wr_data = store_high ? store_data[63:32] : store_data[31:0];
         wr_mask = write_word[2] ? 4'hF : 4'h0;
-        wr_burst_ready = store_level >= 6'd2 && !core_down;
+        wr_burst_ready = store_ready;
         store_pop = wr_take && store_high && !write_word[2];
       end
       MOVE_ENTRY: begin
@@ -633,14 +701,6 @@ module cache_pipe
     endcase
     if (state == P_DRAIN) store_pop = store_valid;
   end
-
-  // read data sink
-  logic [6:0] stage_free_words;
-
-  assign stage_free_words = 7'd64 - {stage_level, 1'b0};
-  assign rd_burst_ready = (move == MOVE_GROUP) ||
-                          (stage_open && !core_down &&
-                           {1'b0, stage_free_words} >= reads_pending + 8'd8);
 
   always_comb begin
     stage_push = 1'b0;
@@ -689,7 +749,7 @@ module cache_pipe
       after_entry <= P_RESPOND;
       walk_active <= 1'b0;
       walk_clear <= 1'b0;
-      walk_frame <= '0;
+      aux_frame <= '0;
       sweep_pending <= 1'b0;
       clear_row <= '0;
       op <= CACHE_NOP;
@@ -703,6 +763,11 @@ module cache_pipe
       hole_position <= '0;
       scan_steps <= '0;
       scanned_home <= '0;
+      scanned_valid <= 1'b0;
+      scanned_match <= 1'b0;
+      scanned_frame <= '0;
+      home_distance <= '0;
+      scan_distance <= '0;
       group_loaded <= 1'b0;
       group_number <= '0;
       found <= 1'b0;
@@ -742,7 +807,7 @@ module cache_pipe
           if (seq_ready) begin
             walk_active <= 1'b1;
             walk_clear <= 1'b1;
-            walk_frame <= '0;
+            aux_frame <= '0;
             state <= P_WALK;
           end
         end
@@ -750,8 +815,8 @@ module cache_pipe
         // walk the table through the fast path, then clear the map or report
         P_WALK: begin
           if (walk_active) begin
-            walk_frame <= walk_frame + 1'b1;
-            if (walk_frame == (walk_clear ? FRAME_BITS'(FRAMES - 1) : FRAME_BITS'(SECTOR_FRAMES - 1)))
+            aux_frame <= aux_frame + 1'b1;
+            if (aux_frame == (walk_clear ? FRAME_BITS'(FRAMES - 1) : FRAME_BITS'(SECTOR_FRAMES - 1)))
               walk_active <= 1'b0;
           end else if (pipe_empty) begin
             if (walk_clear) begin
@@ -795,7 +860,7 @@ module cache_pipe
           if (sweep_pending && pipe_empty) begin
             sweep_pending <= 1'b0;
             walk_active <= 1'b1;
-            walk_frame <= '0;
+            aux_frame <= '0;
             state <= P_WALK;
           end else if (fsm_take) begin
             op <= head_op;
@@ -860,17 +925,29 @@ module cache_pipe
           state <= P_SCAN;
         end
 
+        // read the entry and compare its LBA, then act on it
         P_SCAN: begin
+          scanned_valid <= scanned.valid;
+          scanned_match <= scanned.lba == op_lba;
+          scanned_frame <= scanned.frame;
           if (!group_loaded || group_number != scan_position[14:3]) begin
             after_group <= P_SCAN;
             state <= P_GROUP;
-          end else if (!scanned.valid) begin
+          end else begin
+            state <= P_SCAN_CHECK;
+          end
+        end
+
+        P_SCAN_CHECK: begin
+          state <= P_SCAN;
+          if (!scanned_valid) begin
             insert_position <= scan_position;
             state <= P_LOOKED;
-          end else if (scanned.lba == op_lba) begin
+          end else if (scanned_match) begin
             found <= 1'b1;
             found_position <= scan_position;
-            found_frame <= scanned.frame;
+            found_frame <= scanned_frame;
+            aux_frame <= scanned_frame;
             state <= P_LOOKED;
           end else if (scan_steps == 9'(SCAN_LIMIT - 1)) begin
             map_fault <= 1'b1;
@@ -897,8 +974,14 @@ module cache_pipe
             state <= P_GROUP;
           end else begin
             scanned_home <= home;
-            state <= P_SHIFT;
+            state <= P_SHIFT_DISTANCE;
           end
+        end
+
+        P_SHIFT_DISTANCE: begin
+          home_distance <= scanned_home - hole_position;
+          scan_distance <= scan_position - hole_position;
+          state <= P_SHIFT;
         end
 
         P_SHIFT: begin
@@ -912,8 +995,7 @@ module cache_pipe
           end else if (scan_steps == 9'(SCAN_LIMIT - 1)) begin
             reply_fault <= 1'b1;
             state <= P_RESPOND;
-          end else if ((15'(scanned_home - hole_position) != 15'd0) &&
-                       (15'(scanned_home - hole_position) <= 15'(scan_position - hole_position))) begin
+          end else if (home_distance != 15'd0 && home_distance <= scan_distance) begin
             scan_position <= scan_position + 15'd1;
             scan_steps <= scan_steps + 9'd1;
             state <= P_SHIFT_HOME;
@@ -959,21 +1041,19 @@ module cache_pipe
               end
               CACHE_COMMIT: begin
                 change_frame <= 1'b1;
-                change_frame_value <= '{pins: frame_value.pins, state: FRAME_DIRTY};
+                change_frame_value <= entry(frame_value.pins, FRAME_DIRTY);
                 change_entry <= 1'b1;
                 entry_position <= found ? found_position : insert_position;
                 reply_ok <= 1'b1;
-                reply_value <= '{pins: frame_value.pins, state: FRAME_DIRTY};
+                reply_value <= entry(frame_value.pins, FRAME_DIRTY);
                 if (found) state <= P_OTHER_WAIT;
               end
               CACHE_FILL_DONE: begin
                 change_frame <= 1'b1;
                 reply_ok <= 1'b1;
                 if (found && found_frame == op_frame) begin
-                  change_frame_value <= '{pins: frame_value.pins,
-                                          state: op_flag ? FRAME_VALID : FRAME_ERROR};
-                  reply_value <= '{pins: frame_value.pins,
-                                   state: op_flag ? FRAME_VALID : FRAME_ERROR};
+                  change_frame_value <= entry(frame_value.pins, frame_state_t'(op_flag ? FRAME_VALID : FRAME_ERROR));
+                  reply_value <= entry(frame_value.pins, frame_state_t'(op_flag ? FRAME_VALID : FRAME_ERROR));
                 end else begin
                   change_frame_value <= released(frame_value.pins);
                   reply_value <= released(frame_value.pins);
@@ -984,10 +1064,8 @@ module cache_pipe
                 change_frame <= 1'b1;
                 reply_ok <= 1'b1;
                 if (found && found_frame == op_frame) begin
-                  change_frame_value <= '{pins: frame_value.pins,
-                                          state: op_flag ? FRAME_VALID : FRAME_DIRTY};
-                  reply_value <= '{pins: frame_value.pins,
-                                   state: op_flag ? FRAME_VALID : FRAME_DIRTY};
+                  change_frame_value <= entry(frame_value.pins, frame_state_t'(op_flag ? FRAME_VALID : FRAME_DIRTY));
+                  reply_value <= entry(frame_value.pins, frame_state_t'(op_flag ? FRAME_VALID : FRAME_DIRTY));
                 end else begin
                   change_frame_value <= released(frame_value.pins);
                   reply_value <= released(frame_value.pins);
@@ -996,14 +1074,14 @@ module cache_pipe
               CACHE_EVICT: begin
                 if (found && found_frame == op_frame) begin
                   change_frame <= 1'b1;
-                  change_frame_value <= '{pins: '0, state: FRAME_FREE};
-                  reply_value <= '{pins: '0, state: FRAME_FREE};
+                  change_frame_value <= entry(6'd0, FRAME_FREE);
+                  reply_value <= entry(6'd0, FRAME_FREE);
                   remove_entry <= 1'b1;
                   reply_ok <= 1'b1;
                 end else if (frame_value.state == FRAME_ERROR) begin
                   change_frame <= 1'b1;
-                  change_frame_value <= '{pins: '0, state: FRAME_FREE};
-                  reply_value <= '{pins: '0, state: FRAME_FREE};
+                  change_frame_value <= entry(6'd0, FRAME_FREE);
+                  reply_value <= entry(6'd0, FRAME_FREE);
                   reply_ok <= 1'b1;
                 end else begin
                   state <= P_RESPOND;
@@ -1030,8 +1108,8 @@ module cache_pipe
                   reply_ok <= 1'b0;
                 end else begin
                   change_other <= 1'b1;
-                  change_other_value <= '{pins: read_value.pins + 1'b1, state: read_value.state};
-                  reply_value <= '{pins: read_value.pins + 1'b1, state: read_value.state};
+                  change_other_value <= entry(read_value.pins + 1'b1, read_value.state);
+                  reply_value <= entry(read_value.pins + 1'b1, read_value.state);
                 end
               end
             end
@@ -1056,7 +1134,8 @@ module cache_pipe
         P_ALLOC: begin
           if (free_ready) begin
             other_frame <= free_frame;
-            state <= P_ALLOC_WAIT;
+            aux_frame <= free_frame;
+            state <= P_ALLOC_READ;
           end else if (frames_free == '0) begin
             reply_ok <= 1'b0;
             reply_frame <= NO_FRAME;
@@ -1064,6 +1143,8 @@ module cache_pipe
             state <= P_RESPOND;
           end
         end
+
+        P_ALLOC_READ: state <= P_ALLOC_WAIT;
 
         P_ALLOC_WAIT: state <= P_ALLOC_CHECK;
 
@@ -1078,13 +1159,13 @@ module cache_pipe
             change_frame <= 1'b1;
             state <= P_APPLY_FRAME;
             if (op == CACHE_ALLOC_MEDIA) begin
-              change_frame_value <= '{pins: PIN_BITS'(op_flag), state: FRAME_FILL_MEDIA};
-              reply_value <= '{pins: PIN_BITS'(op_flag), state: FRAME_FILL_MEDIA};
+              change_frame_value <= entry(PIN_BITS'(op_flag), FRAME_FILL_MEDIA);
+              reply_value <= entry(PIN_BITS'(op_flag), FRAME_FILL_MEDIA);
               change_entry <= 1'b1;
               entry_position <= insert_position;
             end else begin
-              change_frame_value <= '{pins: '0, state: FRAME_FILL_HOST};
-              reply_value <= '{pins: '0, state: FRAME_FILL_HOST};
+              change_frame_value <= entry(6'd0, FRAME_FILL_HOST);
+              reply_value <= entry(6'd0, FRAME_FILL_HOST);
             end
           end
         end
@@ -1124,16 +1205,16 @@ module cache_pipe
               MOVE_STAGE_DATA: begin
                 move_step <= move_step + 2'd1;
                 if (move_step == 2'd1) move <= MOVE_STAGE_SIDE;
-                state <= (cancelled || core_down) ? P_IDLE : P_MOVE;
+                state <= pipe_state_t'((cancelled || core_down) ? P_IDLE : P_MOVE);
               end
               MOVE_STORE_DATA: begin
                 move_step <= move_step + 2'd1;
                 if (move_step == 2'd1) move <= MOVE_STORE_SIDE;
-                state <= (cancelled || core_down) ? P_IDLE : P_MOVE;
+                state <= pipe_state_t'((cancelled || core_down) ? P_IDLE : P_MOVE);
               end
               MOVE_STAGE_SIDE, MOVE_STORE_SIDE: begin
                 reply_ok <= 1'b1;
-                state <= (cancelled || core_down) ? P_IDLE : P_RESPOND;
+                state <= pipe_state_t'((cancelled || core_down) ? P_IDLE : P_RESPOND);
               end
               MOVE_GROUP: begin
                 group_loaded <= 1'b1;
@@ -1174,14 +1255,25 @@ module cache_pipe
   // responses, in command order
 
   logic fast_push;
+  logic fast_reply_ok;
 
-  assign fast_push = fast_exec && !walk_exec;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fast_push <= 1'b0;
+      fast_reply_ok <= 1'b0;
+    end else begin
+      fast_push <= fast_exec && !walk_exec;
+      fast_reply_ok <= fast_ok;
+    end
+  end
+
   assign rsp_push = fast_push || (state == P_RESPOND && !core_down && rsp_level < 5'(RSP_DEPTH));
 
+  // a refused fast op leaves the value as it was, so late_value answers both
   always_comb begin
     if (fast_push) begin
-      rsp_data = {1'b0, 1'b0, 1'b0, fast_ok, (fast_ok ? fast_new : read_value),
-                  fast_exec_frame, frames_free, frames_dirty};
+      rsp_data = {1'b0, 1'b0, 1'b0, fast_reply_ok, late_value, late_frame,
+                  frames_free, frames_dirty};
     end else begin
       rsp_data = {reply_status, reply_dropped, reply_fault, reply_ok, reply_value,
                   reply_frame, frames_free, frames_dirty};

@@ -115,6 +115,7 @@ module sdram_ctrl #(
   logic [8:0]  job_column;
   logic [6:0]  job_bursts;
   logic        job_open;
+  logic        bursts_done;
   logic [2:0]  beat;
   logic        burst_write;
 
@@ -122,12 +123,22 @@ module sdram_ctrl #(
   logic        burst_go;
   logic        must_close;
 
-  assign must_close = (job_bursts == 0) || cancel || (refresh_pending >= 4'd2);
+  // closing reasons from registers only, to keep the burst decision short
+  logic refresh_urgent;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) refresh_urgent <= 1'b0;
+    else refresh_urgent <= refresh_pending >= 4'd2;
+  end
+
+  assign must_close = bursts_done || cancel || refresh_urgent;
   assign burst_go = !must_close && (job_write ? wr_burst_ready : rd_burst_ready);
 
   assign wr_take = ((state == S_BURST) && burst_go && job_write) ||
                    ((state == S_DATA) && burst_write);
-  assign rd_issue = (state == S_BURST) && burst_go && !job_write;
+  logic read_now;
+
+  assign read_now = (state == S_BURST) && burst_go && !job_write;
   assign req_ready = (state == S_IDLE) && req_valid && (refresh_pending == 0);
 
   always_ff @(posedge clk or posedge rst) begin
@@ -145,6 +156,7 @@ module sdram_ctrl #(
       job_row <= '0;
       job_column <= '0;
       job_bursts <= '0;
+      bursts_done <= 1'b1;
       beat <= '0;
       burst_write <= 1'b0;
       pad_cke <= 1'b0;
@@ -223,6 +235,7 @@ module sdram_ctrl #(
             job_row <= req_row;
             job_column <= req_column;
             job_bursts <= req_bursts;
+            bursts_done <= 1'b0;
             job_open <= 1'b1;
             pad_command <= CMD_ACTIVE;
             pad_ba <= req_bank;
@@ -245,6 +258,7 @@ module sdram_ctrl #(
             pad_a <= {4'd0, job_column};
             job_column <= job_column + 9'(BURST);
             job_bursts <= job_bursts - 7'd1;
+            bursts_done <= job_bursts == 7'd1;
             burst_write <= job_write;
             if (job_write) begin
               pad_dq_out <= wr_data;
@@ -282,7 +296,7 @@ module sdram_ctrl #(
 
         S_PRECHARGE: begin
           if (wait_count == 0) begin
-            if (job_bursts != 0 && !cancel) begin
+            if (!bursts_done && !cancel) begin
               // reopen after the refresh that closed the row
               pad_command <= CMD_REFRESH;
               refresh_taken <= 1'b1;
@@ -324,11 +338,14 @@ module sdram_ctrl #(
       read_line <= '0;
       rd_valid <= 1'b0;
     end else begin
-      read_line <= {read_line[CAPTURE + BURST - 2:0], rd_issue};
+      read_line <= {read_line[CAPTURE + BURST - 2:0], read_now};
       rd_valid <= |read_line[CAPTURE + BURST - 1:CAPTURE];
     end
   end
 
   always_ff @(posedge clk) rd_data <= pad_dq_in;
+
+  // a READ is reported the cycle after it leaves, which is early enough
+  assign rd_issue = read_line[0];
 
 endmodule

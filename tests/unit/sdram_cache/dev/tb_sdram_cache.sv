@@ -125,6 +125,8 @@ module tb_sdram_cache;
   bit          model_has [int];
   int          dropped_expected = 0;
   bit          loss_mode = 0;
+  bit          fault_expected = 0;
+  int          faults_seen = 0;
   int          dropped_seen = 0;
   int          lost_seen = 0;
 
@@ -169,6 +171,10 @@ module tb_sdram_cache;
     if (loss_mode) begin
       expect_equal("error answer after cache loss", r.ok, 0);
       expect_equal("error answer state", r.state, FRAME_ERROR);
+      return;
+    end
+    if (fault_expected) begin
+      expect_equal("refused at the probe limit", r.ok, 0);
       return;
     end
     expect_equal("response op", r.op, c.op);
@@ -315,6 +321,7 @@ module tb_sdram_cache;
         end
         if (event_data[27:24] == 4'd1) dropped_seen++;
         if (event_data[27:24] == 4'd3) lost_seen++;
+        if (event_data[27:24] == 4'd2) faults_seen++;
       end
     end
   end
@@ -496,6 +503,100 @@ module tb_sdram_cache;
     $display("frames free %0d", value);
   endtask
 
+  // a fill that a commit supersedes is dropped, and its pinned frame retires
+  task automatic supersede_test();
+    int f1;
+    int f2;
+    longint lba = 48'h5555_0000_1234;
+    int dropped_before = dropped_seen;
+    issue(0, CACHE_ALLOC_MEDIA, 0, lba, 1, 0);
+    f1 = last_rsp[0].frame;
+    fill_slot(1, lba);
+    issue(0, CACHE_STORE, f1, 0, 0, 1);
+    issue(1, CACHE_ALLOC_HOST, 0, 0, 0, 0);
+    f2 = last_rsp[1].frame;
+    fill_slot(9, lba);
+    issue(1, CACHE_STORE, f2, 0, 0, 9);
+    issue(1, CACHE_COMMIT, f2, lba, 0, 0);
+    issue(0, CACHE_FILL_DONE, f1, lba, 1, 0);
+    expect_equal("superseded fill retired", last_rsp[0].state, FRAME_RETIRED);
+    issue(0, CACHE_STAGE, f1, 0, 0, 2);
+    expect_equal("retired frame still readable", last_rsp[0].ok, 1);
+    issue(0, CACHE_UNPIN, f1, 0, 0, 0);
+    expect_equal("retired frame freed at zero readers", last_rsp[0].state, FRAME_FREE);
+    issue(0, CACHE_PROBE, 0, lba, 0, 0);
+    expect_equal("map keeps the written frame", last_rsp[0].frame, f2);
+    repeat (10) @(posedge clk_core);
+    expect_equal("fill-dropped event", dropped_seen, dropped_before + 1);
+    $display("superseded fill dropped and retired at %0.1f us", $realtime / 1000.0);
+  endtask
+
+  // 257 LBAs with one home entry: the last insertion passes 256 entries
+  function automatic longint same_home(input longint base, input int index);
+    logic [14:0] inverse [logic [14:0]];
+    longint value = base;
+    int used = 0;
+    for (int y = 0; y < 32768; y++) inverse[home(48'(y))] = 15'(y);
+    for (int b = 15; b < 48 && used < 10; b++) begin
+      if (index[used]) value ^= (longint'(1) << b) ^ longint'(inverse[home(48'(longint'(1) << b))]);
+      used++;
+    end
+    return value;
+  endfunction
+
+  task automatic map_fault_test();
+    longint run [$];
+    int f;
+    int faults_before = faults_seen;
+    for (int i = 0; i < 257; i++) run.push_back(same_home(48'h0000_7777_0000, i));
+    for (int i = 0; i < 257; i++) expect_equal("same home", home(48'(run[i])), home(48'(run[0])));
+    for (int i = 0; i < 257; i++) begin
+      issue(1, CACHE_ALLOC_HOST, 0, 0, 0, 0);
+      f = last_rsp[1].frame;
+      if (i == 256) begin
+        @(negedge clk_core);
+        fault_expected = 1;
+        issue(1, CACHE_COMMIT, f, run[i], 0, 0);
+        @(negedge clk_core);
+        fault_expected = 0;
+        issue(1, CACHE_DISCARD, f, 0, 0, 0);
+      end else begin
+        issue(1, CACHE_COMMIT, f, run[i], 0, 0);
+      end
+    end
+    repeat (10) @(posedge clk_core);
+    expect_equal("map-fault event", faults_seen, faults_before + 1);
+    $display("probe limit reached at the 257th entry of one run at %0.1f us", $realtime / 1000.0);
+
+    // removing the head of the run moves every later entry back one place
+    for (int i = 0; i < 8; i++) begin
+      issue(1, CACHE_WB_START, model_map[run[i]], 0, 0, 0);
+      issue(1, CACHE_WB_DONE, model_map[run[i]], run[i], 1, 0);
+      issue(1, CACHE_EVICT, model_map[run[i]], run[i], 0, 0);
+    end
+    for (int i = 0; i < 256; i++) issue(2, CACHE_PROBE, 0, run[i], 0, 0);
+    $display("backward shift kept %0d entries of the run reachable at %0.1f us", 248,
+             $realtime / 1000.0);
+  endtask
+
+  task automatic count_check();
+    logic [31:0] value;
+    logic error;
+    int free_frames = 0;
+    int dirty_frames = 0;
+    for (int f = 0; f < SECTOR_FRAMES; f++) begin
+      if (model_frame[f].state == FRAME_FREE) free_frames++;
+      if (model_frame[f].state == FRAME_DIRTY) dirty_frames++;
+    end
+    issue(0, CACHE_READ_STATE, 0, 0, 0, 0);
+    issue(0, CACHE_READ_STATE, 0, 0, 0, 0);
+    reg_access(0, 16'h0014, 0, value, error);
+    expect_equal("FRAMES_FREE", value, free_frames);
+    reg_access(0, 16'h0018, 0, value, error);
+    expect_equal("FRAMES_DIRTY", value, dirty_frames);
+    $display("counts: %0d free, %0d dirty", free_frames, dirty_frames);
+  endtask
+
   // ---------------------------------------------------------------------
   // sweep after a core90 reset, as the model expects it
 
@@ -601,8 +702,10 @@ module tb_sdram_cache;
       firmware_checks();
     join
     $display("random traffic done at %0.1f us: %0d checks, %0d failures, dropped fills %0d of %0d",
-             $time, checked, failures, dropped_seen, dropped_expected);
+             $realtime / 1000.0, checked, failures, dropped_seen, dropped_expected);
     expect_equal("fill-dropped events", dropped_seen, dropped_expected);
+    supersede_test();
+    count_check();
 
     core_reset_test();
     check_frames("after core90 reset", 0, 64);
@@ -613,6 +716,8 @@ module tb_sdram_cache;
 
     sdram_reset_test();
     check_frames("after sdram125 reset", 0, 32);
+    map_fault_test();
+    count_check();
     fork
       client_run(0, operations / 4);
       client_run(2, operations / 4);

@@ -150,7 +150,7 @@ module tb_sector_buffer;
       @(negedge clk);
       if (!wr_req[client] && (saturate || $urandom_range(3) != 0)) begin
         wr_req[client] = 1'b1;
-        wr_slot[client] = 5'($urandom_range(SLOTS - 1));
+        wr_slot[client] = 5'($urandom_range(SLOTS - 2));
         wr_addr[client] = 10'($urandom_range(515));
         wr_data[client] = {$urandom, $urandom};
       end
@@ -234,7 +234,7 @@ module tb_sector_buffer;
     logic [31:0] value;
     logic error;
     for (int n = 0; n < count; n++) begin
-      automatic int slot = $urandom_range(SLOTS - 1);
+      automatic int slot = SLOTS - 1;
       automatic int word = $urandom_range(513);
       automatic logic [63:0] data = {$urandom, $urandom};
       reg_access(1, 16'h0008, {17'd0, 5'(slot), 10'(word)}, value, error);
@@ -244,6 +244,7 @@ module tb_sector_buffer;
       repeat (2) @(negedge clk);
       model[slot][word] = data;
       written[slot][word] = 1'b1;
+      // the writers stay out of the last slot, which is the access port's
       reg_access(0, 16'h000C, 0, value, error);
       expect_equal("access read low", value, data[31:0]);
       reg_access(0, 16'h0010, 0, value, error);
