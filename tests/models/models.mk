@@ -68,6 +68,10 @@ UART_RTL := rtl/common/cdc_sync.sv rtl/ctl/ctl_uart.sv
 models-uart: $(MODELS_BUILD)/uart/Vtb_uart_model
 	@echo "models: UART model loopback and requests to the manufacturing port"
 	$(MODELS_BUILD)/uart/Vtb_uart_model
+	@echo "models: host 6 % off rate, must fail"
+	@if $(MODELS_BUILD)/uart/Vtb_uart_model +uart_rate_ppm=60000 > $(MODELS_BUILD)/uart/off_rate.txt 2>&1; then \
+	  echo "models: FAIL: an off-rate host was not caught"; exit 1; \
+	else grep -E 'passed' $(MODELS_BUILD)/uart/off_rate.txt; echo "models: caught"; fi
 
 $(MODELS_BUILD)/uart/Vtb_uart_model: $(UART_RTL) $(MODELS_DIR)/uart_model.sv $(MODELS_DIR)/tb_uart_model.sv
 	@mkdir -p $(@D)

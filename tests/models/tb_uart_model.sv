@@ -70,6 +70,7 @@ module tb_uart_model;
   bit           ok;
   logic [31:0]  data;
   uart_result_t result;
+  real          rate_ppm;
 
   initial begin
     for (int i = 0; i < 16; i++) registers[i] = 32'h0;
@@ -92,6 +93,12 @@ module tb_uart_model;
     check(ok && value == 8'hA5, "2 % fast still received");
     u_left.set_rate_error(0.0);
     check(u_left.framing_errors == 0 && u_right.framing_errors == 0, "no framing error");
+
+    // +uart_rate_ppm puts the host off rate, to see the requests fail
+    if ($value$plusargs("uart_rate_ppm=%f", rate_ppm)) begin
+      $display("tb_uart_model: host at %0.0f ppm", rate_ppm);
+      u_host.set_rate_error(rate_ppm);
+    end
 
     $display("tb_uart_model: requests to the manufacturing port");
     repeat (10) @(posedge clk);
