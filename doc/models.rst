@@ -98,7 +98,9 @@ head)``, which is the firmware's mapping.
      - 12.5 ns
      - ``set_clock_period``
 
-The defaults follow the firmware's manufacturing-record defaults. The base of
+The parameters ``SECTORS``, ``HEADS``, ``CYLINDERS`` and ``BASE`` set the
+geometry at time zero, and ``set_geometry`` changes it after that. The
+defaults follow the firmware's manufacturing-record defaults. The base of
 channel 1 is the firmware's actuator span for a capacity of 1000_0000h sectors
 in the dual build. If the testbench's flash holds another record, set the
 geometry to match it. The cylinder count stops at 65,536 because the CYLINDER
@@ -364,17 +366,20 @@ in its middle and drops a byte without its stop bit, counting it in
 
    * - Task
      - Action
-   * - ``write_register(address, data, result)``
-     - Send W, the address and the data, and wait for K or E
-   * - ``read_register(address, data, result)``
-     - Send R and the address, and wait for D and the data, or E
+   * - ``write_register(address, data, ok)``
+     - Send W, the address and the data, and wait for K or E. ``ok`` is set
+       for K.
+   * - ``read_register(address, data, ok)``
+     - Send R and the address, and wait for D and the data, or E. ``ok`` is
+       set for D and four data bytes.
    * - ``send_byte``, ``receive_byte``, ``flush``
      - Bytes one at a time, for malformed requests
    * - ``set_rate_error(ppm)``, ``set_gap(ps)``
      - Run the host off rate, or idle between bytes
 
-``result`` is ``UART_OK``, ``UART_ERROR`` (E), ``UART_NO_REPLY`` after about
-100 byte times, or ``UART_GARBLED`` for any other reply. Wait for the reply of
+The variable ``result`` tells the outcome of the last request apart:
+``UART_OK``, ``UART_ERROR`` (E), ``UART_NO_REPLY`` after about 100 byte times,
+or ``UART_GARBLED`` for any other reply. Wait for the reply of
 one request before you send the next, because the port drops bytes that arrive
 while it answers.
 

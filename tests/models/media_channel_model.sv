@@ -55,7 +55,12 @@ endpackage
 module media_channel_model
   import media_model_dpi::*;
 #(
-  parameter int CHANNEL = 0
+  parameter int     CHANNEL = 0,
+  // geometry at the start, which scenarios can change later
+  parameter int     SECTORS = 256,
+  parameter int     HEADS = 4,
+  parameter int     CYLINDERS = 65536,
+  parameter longint BASE = CHANNEL * 64'h0800_0000
 ) (
   output logic       nrz_clk,
   output logic [7:0] nrz_rd,
@@ -89,6 +94,8 @@ module media_channel_model
   localparam logic [6:0] REG_HEADS          = 7'h16;
   localparam logic [6:0] REG_FAULT          = 7'h17;
   localparam logic [6:0] REG_CYLINDER_NOW   = 7'h18;
+
+  initial media_model_set_geometry(CHANNEL, SECTORS, HEADS, CYLINDERS, BASE);
 
   // scenario controls for SV callers
   task automatic stop_clock();

@@ -29,7 +29,7 @@ module tb_media_channel;
   logic       ser_mosi = 1'b0;
   logic       ser_miso;
 
-  media_channel_model #(.CHANNEL(0)) u_channel (
+  media_channel_model #(.CHANNEL(0), .SECTORS(8), .HEADS(2), .CYLINDERS(64), .BASE(0)) u_channel (
     .nrz_clk      (nrz_clk),
     .nrz_rd       (nrz_rd),
     .nrz_wr       (nrz_wr),
@@ -166,7 +166,6 @@ module tb_media_channel;
   initial begin
     for (int i = 0; i < DATA; i++) data[i] = byte'(i * 7 + 3);
     for (int i = 0; i < DATA; i++) other[i] = byte'(i) ^ 8'h5A;
-    media_model_set_geometry(0, 8, 2, 64, 0);
     media_model_set_seek_time(0, 2000.0, 10.0);
 
     $display("tb_media_channel: servo pulses");

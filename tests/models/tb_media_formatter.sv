@@ -36,7 +36,7 @@ module tb_media_formatter;
   logic       ser_mosi = 1'b0;
   logic       ser_miso;
 
-  media_channel_model #(.CHANNEL(0)) u_channel (
+  media_channel_model #(.CHANNEL(0), .SECTORS(8), .HEADS(2), .CYLINDERS(64), .BASE(0)) u_channel (
     .nrz_clk (nrz_clk), .nrz_rd (nrz_rd), .nrz_wr (nrz_wr), .read_gate (read_gate),
     .write_gate (write_gate), .sector_pulse (sector_pulse), .index_pulse (index_pulse),
     .chan_ready (chan_ready), .chan_fault (chan_fault), .chan_reset_n (chan_reset_n),
@@ -181,7 +181,6 @@ module tb_media_formatter;
 
   initial begin
     for (int i = 0; i < DATA; i++) data[i] = byte'(i * 13 + 1);
-    media_model_set_geometry(0, 8, 2, 64, 0);
     media_model_set_seek_time(0, 2000.0, 10.0);
 
     repeat (20) @(negedge clk_core);

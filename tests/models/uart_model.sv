@@ -82,9 +82,9 @@ module uart_model
     received.delete();
   endtask
 
-  task automatic receive_byte(output logic [7:0] value, output bit ok);
+  task automatic receive_byte(output logic [7:0] value, output bit ok, input realtime timeout = REPLY_TIMEOUT);
     realtime limit;
-    limit = $realtime + REPLY_TIMEOUT;
+    limit = $realtime + timeout;
     ok = 1'b0;
     value = '0;
     while (received.size() == 0 && $realtime < limit) #(bit_time);
@@ -97,31 +97,36 @@ module uart_model
     for (int b = 0; b < 4; b++) send_byte(word[8*b +: 8]);
   endtask
 
-  // 'W', address and data, answered by 'K' or 'E'
-  task automatic write_register(logic [31:0] address, logic [31:0] data, output uart_result_t result);
+  // outcome of the last request, beyond the ok flag
+  uart_result_t result = UART_OK;
+
+  // 'W', address and data, answered by 'K' or 'E'; ok means K
+  task automatic write_register(logic [31:0] address, logic [31:0] data, output bit ok);
     logic [7:0] reply;
-    bit ok;
+    bit received_one;
     flush();
     send_byte(8'h57);
     send_word(address);
     send_word(data);
-    receive_byte(reply, ok);
-    if (!ok) result = UART_NO_REPLY;
+    receive_byte(reply, received_one);
+    if (!received_one) result = UART_NO_REPLY;
     else if (reply == 8'h4B) result = UART_OK;
     else if (reply == 8'h45) result = UART_ERROR;
     else result = UART_GARBLED;
+    ok = result == UART_OK;
   endtask
 
-  // 'R' and address, answered by 'D' and the data, or 'E'
-  task automatic read_register(logic [31:0] address, output logic [31:0] data, output uart_result_t result);
+  // 'R' and address, answered by 'D' and the data, or 'E'; ok means D
+  task automatic read_register(logic [31:0] address, output logic [31:0] data, output bit ok);
     logic [7:0] reply;
-    bit ok;
+    bit received_one;
     data = '0;
+    ok = 1'b0;
     flush();
     send_byte(8'h52);
     send_word(address);
-    receive_byte(reply, ok);
-    if (!ok) begin
+    receive_byte(reply, received_one);
+    if (!received_one) begin
       result = UART_NO_REPLY;
       return;
     end
@@ -134,14 +139,15 @@ module uart_model
       return;
     end
     for (int b = 0; b < 4; b++) begin
-      receive_byte(reply, ok);
-      if (!ok) begin
+      receive_byte(reply, received_one);
+      if (!received_one) begin
         result = UART_NO_REPLY;
         return;
       end
       data[8*b +: 8] = reply;
     end
     result = UART_OK;
+    ok = 1'b1;
   endtask
 
 endmodule
