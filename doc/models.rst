@@ -251,12 +251,16 @@ stream.
    * - ``fail_seeks`` (``media_model_fail_seeks``)
      - Fail the next n seeks
    * - ``stop_clock``, ``start_clock`` (``media_model_clock``)
-     - Stop the NRZ clock low, or restart it. The SV tasks of the same names
-       call these.
+     - Stop the NRZ clock low, or restart it. From SV you can also set the
+       module's ``stop_clock`` bit.
+   * - (SV task ``pulse_now``)
+     - Start a new slot at the next byte time, for an access right after a
+       reset
    * - ``counters``, ``writes_of`` (``media_model_writes``,
        ``media_model_writes_of``, ``media_model_reads``,
        ``media_model_cut_writes``, ``media_model_errors``)
-     - Sector writes, writes of one LBA, reads, cut writes, errors
+     - Sector writes, writes of one LBA, reads, cut writes, errors. The
+       module's ``reads`` and ``writes`` count the same gates from SV.
    * - (``media_model_encode``, ``media_model_decode``)
      - Encode a sector for an LBA, or decode a stream against one
 

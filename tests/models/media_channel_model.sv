@@ -97,15 +97,6 @@ module media_channel_model
 
   initial media_model_set_geometry(CHANNEL, SECTORS, HEADS, CYLINDERS, BASE);
 
-  // scenario controls for SV callers
-  task automatic stop_clock();
-    media_model_clock(CHANNEL, 0);
-  endtask
-
-  task automatic start_clock();
-    media_model_clock(CHANNEL, 1);
-  endtask
-
   // head and rotation
   int  cylinder = 0;
   int  head = 0;
@@ -123,6 +114,16 @@ module media_channel_model
   assign chan_ready = chan_reset_n && !seeking && on_track;
   assign chan_fault = fault;
 
+  // scenario controls for SV callers: stop_clock stops the clock as the C++
+  // control does, and pulse_now starts a new slot at the next byte time
+  bit     stop_clock = 1'b0;
+  longint reads = 0;
+  longint writes = 0;
+
+  task automatic pulse_now();
+    slot_byte = 1 << 30;
+  endtask
+
   // clock, stopped low on request
   initial begin
     nrz_clk = 1'b0;
@@ -133,7 +134,7 @@ module media_channel_model
       if (flags[1]) fault = 1'b1;
       if (flags[2]) fault = 1'b0;
       #(half);
-      if (flags[0] || nrz_clk) nrz_clk = ~nrz_clk;
+      if ((flags[0] && !stop_clock) || nrz_clk) nrz_clk = ~nrz_clk;
     end
   end
 
@@ -153,6 +154,7 @@ module media_channel_model
   // gates
   bit reading = 1'b0;
   bit writing = 1'b0;
+  bit gate_on_track = 1'b0;
   int gate_bytes = 0;
 
   initial begin
@@ -186,6 +188,7 @@ module media_channel_model
     if (read_gate && !reading) begin
       reading = 1'b1;
       gate_bytes = 0;
+      gate_on_track = ready_now;
       if (!ready_now) media_model_error(CHANNEL, "read gate raised while the channel is not ready or faulted");
       if (slot_byte > GATE_WINDOW)
         media_model_error(CHANNEL, $sformatf("read gate raised %0d bytes into the slot", slot_byte));
@@ -197,6 +200,7 @@ module media_channel_model
     end else if (reading) begin
       reading = 1'b0;
       nrz_rd = '0;
+      if (gate_on_track) reads++;
       media_model_read_end(CHANNEL, gate_bytes);
     end
 
@@ -204,6 +208,7 @@ module media_channel_model
     if (write_gate && !writing) begin
       writing = 1'b1;
       gate_bytes = 0;
+      gate_on_track = ready_now;
       if (!ready_now) media_model_error(CHANNEL, "write gate raised while the channel is not ready or faulted");
       if (slot_byte > GATE_WINDOW)
         media_model_error(CHANNEL, $sformatf("write gate raised %0d bytes into the slot", slot_byte));
@@ -214,6 +219,7 @@ module media_channel_model
       gate_bytes++;
     end else if (writing) begin
       writing = 1'b0;
+      if (gate_on_track) writes++;
       media_model_write_end(CHANNEL);
     end
   end

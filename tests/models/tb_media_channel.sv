@@ -282,19 +282,29 @@ module tb_media_channel;
     seek(64, 0, value);
     check(value[2], "seek past the last cylinder fails");
     seek(3, 1, value);
-    u_channel.stop_clock();
+    u_channel.stop_clock = 1'b1;
     #(100_000);
     pulse_time = $realtime;
     #(1_000_000);
     check(!nrz_clk, "clock stopped low");
-    u_channel.start_clock();
+    u_channel.stop_clock = 1'b0;
     @(posedge nrz_clk);
     check($realtime - pulse_time >= 1_000_000, "no clock edge while stopped");
+    media_model_clock(0, 0);
+    #(1_000_000);
+    check(!nrz_clk, "clock stopped from the C++ side");
+    media_model_clock(0, 1);
+    u_channel.pulse_now();
+    @(posedge sector_pulse);
+    pulse_time = $realtime;
+    check(u_channel.slot_byte == 0, "pulse_now starts a slot");
     media_model_encode(TRACK + 1, other, stream);
     write_sector(1, stream);
     corrected = media_model_read_back(0, TRACK + 1, got);
     check(corrected == 0 && same_data(got, other), "write after a clock restart");
 
+    check(u_channel.writes == 64'(media_model_writes(0)) && u_channel.reads == 64'(media_model_reads(0)),
+          "SV counters agree with the C++ ones");
     check(media_model_errors(0) == errors_before, "no unexpected protocol error");
     $display("tb_media_channel: %0d writes, %0d reads, %0d protocol errors planted and caught",
              media_model_writes(0), media_model_reads(0), 4);
