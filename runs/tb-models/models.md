@@ -9,7 +9,7 @@ The models of `tests/models` and the cell models of `tests/sim/ecp5_cells.sv` we
 | models-sdram | SDRAM model alone, with one planted violation of every kind | 266 | 266 passed |
 | models-sdram | Sequencer, pads and PLL_B model, 12 rows written and read | 6,147 | 6,147 passed, 0 model violations |
 | models-sdram | The same, forwarded clock 2.67 ns late (must fail) | 6,147 | 6,144 failed, caught |
-| models-media | Media model alone, with four planted writer faults | 39 | 39 passed |
+| models-media | Media model alone, with four planted writer faults | 42 | 42 passed |
 | models-media | Formatter writing and reading through the model | 20 | 20 passed, 0 channel errors |
 | models-uart | Loopback and requests to the port parser | 26 | 26 passed |
 | models-uart | Host 6 % off rate (must fail) | 26 | 8 failed, caught |
@@ -51,7 +51,11 @@ A testbench process woken by a rising edge can see the values after that edge un
 
 ## Checks seen to fail
 
-Besides the two planted runs in the table, a copy of `ecp5_cells.sv` with ODDRX1F driving D1 in its high phase failed the cell self-test (19 passed, 1 failed), and a copy of `media_channel.cpp` without its LBA tag check failed the media self-test (36 passed, 3 failed). These copies were made by hand in `build/tb-models/plant` and are not part of the targets.
+Besides the two planted runs in the table, a copy of `ecp5_cells.sv` with ODDRX1F driving D1 in its high phase failed the cell self-test (19 passed, 1 failed), and a copy of `media_channel.cpp` without its LBA tag check failed the media self-test (36 passed, 3 failed, before three counter checks were added). These copies were made by hand in `build/tb-models/plant` and are not part of the targets.
+
+## Top-level testbench
+
+`tests/top/tb_top.sv` with the whole design and these three models was elaborated with `verilator --lint-only --timing` and gave no error. It was not built or run, because its harness still calls the stand-ins' DPI functions.
 
 ## Not run or not checked
 
