@@ -70,7 +70,7 @@ check-builds: pack
 	python3 tools/check_iologic.py build/pnr/single/seed1/packed.json single
 
 # the continuous integration set
-ci: lint code-selftest unit-tests unit-official
+ci: lint code-selftest unit-tests unit-official models-test
 	./tools/cdc_selftest.sh
 	$(MAKE) -j3 synth
 	$(MAKE) check-builds
@@ -81,6 +81,7 @@ ci: lint code-selftest unit-tests unit-official
 include model/code/code.mk
 include fw/fw.mk
 include tests/unit/unit.mk
+include tests/models/models.mk
 
 clean:
 	rm -rf build/synth build/pnr build/fw build/tests
