@@ -376,7 +376,7 @@ module dma_engine
   // descriptor parser
 
   typedef enum logic [3:0] {
-    P_HEAD, P_DECODE, P_LOOKUP, P_EXTEND, P_COMMAND, P_LBA_LOW, P_LBA_HIGH, P_INSTALL, P_EXTENT, P_HELD, P_CHECK,
+    P_HEAD, P_DECODE, P_LOOKUP, P_EXTEND, P_COMMAND, P_LBA_LOW, P_LBA_HIGH, P_INSTALL, P_EXTENT, P_HELD, P_SUM, P_CHECK,
     P_PLACE, P_RELEASE, P_REFUSED
   } parser_state_t;
 
@@ -394,6 +394,8 @@ module dma_engine
   logic [3:0]  parse_refusal;
   logic        parse_fits;
   logic [7:0]  parse_held_q;
+  logic [6:0]  parse_ring_q;
+  logic [7:0]  parse_context_q;
   logic [4:0]  parse_entries_q;
   logic [13:0] release_frame;
   logic [15:0] release_left;
@@ -426,7 +428,6 @@ module dma_engine
   assign tag_usable    = parse_open && !parse_failing && !parse_waiting && (parse_tag_write == parse_write);
 
   // frames the tag holds: its ring plus its context
-  logic [7:0]  parse_held;
   logic [7:0]  context_held;
   logic [2:0]  parse_owner;
   logic [15:0] extent_run;
@@ -438,7 +439,6 @@ module dma_engine
       if (parse_owner == 3'(WRITER)) context_held = wc_held;
       else context_held = rc_held[parse_owner[1:0]];
     end
-    parse_held = 8'(ring_pushed[parse_tag] - ring_popped[parse_tag]) + context_held;
   end
 
   // requests for the tag update port, all from registered decode
@@ -497,6 +497,8 @@ module dma_engine
       parse_refusal <= '0;
       parse_fits    <= 1'b0;
       parse_held_q  <= '0;
+      parse_ring_q  <= '0;
+      parse_context_q <= '0;
       parse_entries_q <= '0;
       release_frame <= '0;
       release_left  <= '0;
@@ -572,9 +574,15 @@ module dma_engine
         end
 
         P_HELD: begin
-          parse_held_q    <= parse_held;
+          parse_ring_q    <= ring_pushed[parse_tag] - ring_popped[parse_tag];
+          parse_context_q <= context_held;
           parse_entries_q <= ring_tail[parse_tag] - ring_head[parse_tag];
-          parser          <= P_CHECK;
+          parser          <= P_SUM;
+        end
+
+        P_SUM: begin
+          parse_held_q <= 8'(parse_ring_q) + parse_context_q;
+          parser       <= P_CHECK;
         end
 
         P_CHECK: begin

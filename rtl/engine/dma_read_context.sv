@@ -91,11 +91,11 @@ module dma_read_context
   assign ready_slots = 3'(staged_ptr - drained_ptr);
   assign stage_done  = (state == ST_WAIT) && rsp_valid && rsp_ok && !killing;
   // Slot room may lag a cycle, because it only matters back in ST_NEXT.
-  // stage_more is kept exact with stage_left.
+  // stage_more and run_empty are kept exact with their counts.
   logic stage_more;
   logic slot_room;
   logic run_empty;
-  assign run_empty = (run_left == 0);
+
   always_ff @(posedge clk) slot_room <= (entries < SLOT_LIMIT[QUEUE_LOG2:0]);
 
   assign starving    = (state == ST_NEXT) && !killing && stage_more && run_empty && !ring_avail;
@@ -108,7 +108,7 @@ module dma_read_context
   assign release_slot  = slot_of[freed_ptr[QUEUE_LOG2-1:0]];
 
   // command port, unpin of drained frames first
-  assign own_cmd_valid = (state == ST_STAGE && !killing) || (state == ST_PURGE && freed_ptr == tail_ptr && run_left != 0);
+  assign own_cmd_valid = (state == ST_STAGE && !killing) || (state == ST_PURGE && freed_ptr == tail_ptr && !run_empty);
   assign own_cmd_op    = (state == ST_STAGE) ? CACHE_STAGE : CACHE_UNPIN;
   assign cmd_valid     = free_unpin || own_cmd_valid;
   assign cmd_op        = free_unpin ? CACHE_UNPIN : own_cmd_op;
@@ -129,6 +129,7 @@ module dma_read_context
       stage_more  <= 1'b0;
       total_frames <= '0;
       run_left    <= '0;
+      run_empty   <= 1'b1;
       next_frame  <= '0;
       tail_ptr    <= '0;
       staged_ptr  <= '0;
@@ -147,6 +148,7 @@ module dma_read_context
             stage_more   <= 1'b1;
             total_frames <= load_frames;
             run_left     <= '0;
+            run_empty    <= 1'b1;
             tail_ptr     <= '0;
             staged_ptr   <= '0;
             state        <= ST_NEXT;
@@ -164,6 +166,7 @@ module dma_read_context
           if (ring_valid) begin
             next_frame <= ring_frame;
             run_left   <= ring_run;
+            run_empty  <= (ring_run == 0);
             state      <= ST_NEXT;
           end
         end
@@ -176,6 +179,7 @@ module dma_read_context
             stage_frame <= next_frame;
             next_frame  <= next_frame + 1'b1;
             run_left    <= run_left - 1'b1;
+            run_empty   <= (run_left == 7'd1);
             stage_left  <= stage_left - 1'b1;
             stage_more  <= (stage_left != 17'd1);
             tail_ptr    <= tail_ptr + 1'b1;
@@ -221,10 +225,11 @@ module dma_read_context
 
         ST_PURGE: begin
           if (freed_ptr == tail_ptr) begin
-            if (run_left == 0) state <= ST_IDLE;
+            if (run_empty) state <= ST_IDLE;
             else if (cmd_ready && !free_unpin) begin
               next_frame <= next_frame + 1'b1;
               run_left   <= run_left - 1'b1;
+              run_empty  <= (run_left == 7'd1);
             end
           end
         end
