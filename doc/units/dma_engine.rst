@@ -425,4 +425,32 @@ None. Every port of the engine is in core90.
 Out-of-context timing
 ---------------------
 
-See ``runs/ooc/dma_engine.md`` for the run, its command and its figures.
+``tests/unit/dma_engine/dev/ooc.sh`` synthesizes the engine alone with
+``synth_ecp5 -nowidelut`` and places and routes it with core90 asked for
+120 MHz. ``runs/ooc/dma_engine.md`` records the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure, seed 1
+     - Result
+     - Budget or target
+   * - core90 Fmax
+     - 123.62 MHz
+     - 120 MHz
+   * - LUT4, carry and LUT RAM included
+     - 6,905
+     - 6,000
+   * - Flip-flops
+     - 2,671
+     -
+   * - EBR
+     - 5
+     - 8
+   * - MULT18
+     - 0
+     - 0
+
+The LUT budget is missed by 905 LUT4s. The run record gives the cause and the
+three attempts to reduce it.

@@ -1,0 +1,106 @@
+# dma_engine out of context
+
+The engine was synthesized alone and placed and routed on the LFE5U-85F at
+speed grade 8 with core90 asked for 120 MHz, a third above its 90 MHz. The
+script is `tests/unit/dma_engine/dev/ooc.sh`:
+
+```
+yosys -p "read_slang rtl/common/hdc_pkg.sv rtl/engine/dma_fifo.sv rtl/engine/dma_read_context.sv \
+          rtl/engine/dma_write_context.sv rtl/engine/dma_transmit.sv rtl/engine/dma_engine.sv --top dma_engine;
+          synth_ecp5 -top dma_engine -nowidelut -json build/engine/ooc/dma_engine.json"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/engine/ooc/dma_engine.json --out-of-context \
+  --placer static --freq 120 --seed 1 --threads 2 --report build/engine/ooc/report.json
+```
+
+## Result
+
+| Figure | Final run (seed 1) | Budget or target |
+|---|---|---|
+| core90 Fmax | 123.62 MHz (seed 2: 126.12 MHz) | 120 MHz |
+| LUT4 (nextpnr total, carry and LUT RAM included) | 6,905 | 6,000 |
+| TRELLIS_FF | 2,671 | |
+| EBR (DP16KD) | 5 | 8 |
+| MULT18 | 0 | 0 |
+
+Synthesis gave 4,949 LUT4, 531 CCU2C, 149 TRELLIS_DPR16X4, 2,671 TRELLIS_FF
+and 5 DP16KD. The EBRs hold the mailbox, the scatter rings and three copies
+of the tag information (one for the read loader, two for the write loader's
+65 bits).
+
+```
+Info:     Total LUT4s:      6905/83640     8%
+Info:      Total DFFs:      2671/83640     3%
+Info: 	              DP16KD:       5/    208     2%
+Info: Max frequency for clock 'clk': 123.62 MHz (PASS at 120.00 MHz)
+```
+
+The LUT budget is not met. It stands open with the cause below.
+
+## Timing
+
+The first run reached 44.51 MHz. Nearly every worst path was a decision
+taken in one cycle across a table of 32 tags and an arbiter: a tag's flags
+read through a 32-way multiplexer, a priority chain among the requesters, and
+the grant fed straight back into the requester's state and enables. The fixes
+followed one pattern. Every arbiter (cache commands, ring, slot releases,
+transmit choice and the tag update port) now chooses a cycle ahead from
+registered requests, and the grant only ANDs the choice with the live request.
+Requests and payloads of the tag update port are registered, and an update
+reaches the tag table in a second stage. The parser registers each mailbox
+word and the flags of its tag before it decides.
+
+The paths that remained afterwards were single cones, each fixed where it
+started. The ring pop takes two cycles behind a registered RAM output (the
+EBR's 4.1 ns clock-to-output had run into the popped-frame sum). The
+write context registers its frames-ready test and its next piece size. The
+search for the next tag to tear down is a balanced lowest-bit encoder. The
+read contexts keep their run-empty flag exact in a register.
+
+| Run | Fmax (MHz) | LUTs | Worst path before the next change |
+|---|---|---|---|
+| 1 | 44.51 | 9,387 | write context's frames-needed arithmetic into the transmit choice |
+| 2 | 71.84 | 8,634 | parser cap check: owner lookup, held frames sum and compare |
+| 3 | 71.39 | 8,567 | teardown kill into a ring request and the rotating round robin |
+| 4 | 90.91 | 8,658 | tag flags through the loader's candidate test into the queue pop |
+| 8 | 102.44 | 8,272 | transmit pick into the write context's acknowledge |
+| 9 | 106.29 | 8,205 | ring grant tag through the head LUT RAM and its increment |
+| 10 | 101.49 | 7,725 | release arbiter into the slot counter (first run with `-nowidelut`) |
+| 11 | 108.14 | 7,028 | write context's frames-ready sum (three read contexts from here) |
+| 14 | 105.89 | 6,791 | update port into the pending mask and its non-empty flag |
+| 20 | 115.63 | 6,731 | release choice through the slot multiplexer |
+| 21 | 118.81 | 6,706 | 32-way priority chain of the teardown search |
+| 22 | 121.15 | 6,873 | read context's run-empty compare into the ring grant |
+| 24 | 123.62 | 6,905 | completion-event search into the event register |
+
+Runs 1 to 9 used `synth_ecp5` without `-nowidelut` and report TRELLIS_COMB.
+From run 10 the script matches the project's synthesis and reports nextpnr's
+total LUT4s. Runs 5 to 7, 12, 13, 15 to 19 and 23 are left out of the table;
+each moved one path of the same families.
+
+## LUT budget
+
+Three attempts lowered the unit, and it still misses the budget.
+
+1. The ring pointer and frame-count tables moved from flops to LUT RAM with
+   one writer each, cleared by a sweep after reset, and every tag-table change
+   went through one update port. Synthesis fell from 12,715 to 6,567 LUT4
+   cells (9,387 packed).
+2. Three read contexts of six slots replaced four of five, and the frame
+   counters lost width. The packed total fell from 7,725 to 7,028 LUT4s.
+3. The tag information moved from LUT RAM into three EBRs, read while a
+   loader's request waits. The total fell from 7,028 to 6,791 LUT4s.
+
+The pipeline registers that timing needed took back about 110. The remaining
+cost sits in the 32-tag table (flags, LUT RAM pointer tables with a read port
+for each user, the update port), in the three read contexts (about 300 LUT4
+each with their slot queues) and in the transmit side. Two read contexts
+would save about 580 and still not reach 6,000. They would also stop short
+hits from streaming at the link rate, because one context could not stage the
+next hit while it sends. The overrun is 905 LUT4s, 15 %.
+
+## Not checked
+
+The final netlist was routed on seeds 1 and 2 only (123.62 and 126.12 MHz).
+Hold is not reported by an out-of-context run.
+Inputs and outputs are unconstrained out of context, so paths through the
+engine's ports are timed only in the full design.
