@@ -66,7 +66,7 @@ module sdram_model #(
 
   task automatic fail(input string what);
     errors++;
-    if (errors <= 20) $display("sdram model: %0t ns: %s", $time, what);
+    if (errors <= 20) $display("sdram model: at %0.1f us: %s", $realtime / 1000.0, what);
   endtask
 
   initial begin

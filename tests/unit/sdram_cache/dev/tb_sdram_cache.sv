@@ -579,6 +579,55 @@ module tb_sdram_cache;
              $realtime / 1000.0);
   endtask
 
+  // every client pins and unpins one frame in the same cycles, so the table
+  // pipeline meets the same frame on back-to-back commands
+  task automatic same_frame_test();
+    int f;
+    int pins_before;
+    issue(0, CACHE_PROBE, 0, 48'h5555_0000_1234, 0, 0);
+    f = last_rsp[0].frame;
+    pins_before = model_frame[f].pins;
+    for (int round = 0; round < 20; round++) begin
+      fork
+        issue(0, CACHE_PIN, f, 0, 0, 0);
+        issue(1, CACHE_PIN, f, 0, 0, 0);
+        issue(2, CACHE_PIN, f, 0, 0, 0);
+      join
+      fork
+        issue(0, CACHE_UNPIN, f, 0, 0, 0);
+        issue(1, CACHE_UNPIN, f, 0, 0, 0);
+        issue(2, CACHE_UNPIN, f, 0, 0, 0);
+      join
+    end
+    issue(0, CACHE_READ_STATE, f, 0, 0, 0);
+    expect_equal("reader count after paired pins", last_rsp[0].pins, pins_before);
+    $display("back-to-back pins on frame %0d at %0.1f us", f, $realtime / 1000.0);
+  endtask
+
+  // SDRAM cycles per sector while three clients STAGE back to back
+  task automatic efficiency_test();
+    int frames [$];
+    longint start_cycle;
+    longint elapsed;
+    int stages;
+    foreach (model_map[lba]) begin
+      if (is_readable(model_frame[model_map[lba]].state) && frames.size() < 30)
+        frames.push_back(model_map[lba]);
+    end
+    stages = frames.size() / 3 * 3;
+    bus_busy = 0;
+    start_cycle = u_sdram.cycle;
+    fork
+      for (int i = 0; i < stages; i += 3) issue(0, CACHE_STAGE, frames[i], 0, 0, 20);
+      for (int i = 1; i < stages; i += 3) issue(1, CACHE_STAGE, frames[i], 0, 0, 21);
+      for (int i = 2; i < stages; i += 3) issue(2, CACHE_STAGE, frames[i], 0, 0, 22);
+    join
+    elapsed = u_sdram.cycle - start_cycle;
+    $display("efficiency: %0d STAGEs in %0d SDRAM cycles, %0d per sector, %0.1f %% data",
+             stages, elapsed, elapsed / stages, 100.0 * 1024 * stages / elapsed);
+    bus_busy = 25;
+  endtask
+
   task automatic count_check();
     logic [31:0] value;
     logic error;
@@ -705,6 +754,8 @@ module tb_sdram_cache;
              $realtime / 1000.0, checked, failures, dropped_seen, dropped_expected);
     expect_equal("fill-dropped events", dropped_seen, dropped_expected);
     supersede_test();
+    same_frame_test();
+    efficiency_test();
     count_check();
 
     core_reset_test();
@@ -728,16 +779,20 @@ module tb_sdram_cache;
     $display("SDRAM model: %0d reads, %0d writes, %0d refreshes, %0d timing errors",
              u_sdram.reads, u_sdram.writes, u_sdram.refreshes, u_sdram.errors);
     $display("%0d checks", checked);
-    if (failures == 0) $display("1 passed, 0 failed");
-    else $display("0 passed, 1 failed (%0d failures)", failures);
-    $finish(failures != 0);
+    if (failures == 0) begin
+      $display("1 passed, 0 failed");
+      $finish;
+    end else begin
+      $display("0 passed, 1 failed (%0d failures)", failures);
+      $fatal(1, "smoke test failed");
+    end
   end
 
   initial begin
     #50ms;
     $display("FAIL: time-out");
     $display("0 passed, 1 failed (time-out)");
-    $finish(1);
+    $fatal(1, "smoke test timed out");
   end
 
 endmodule

@@ -367,16 +367,20 @@ module tb_sector_buffer;
 
     repeat (10) @(posedge clk);
     $display("%0d checks", checked);
-    if (failures == 0) $display("1 passed, 0 failed");
-    else $display("0 passed, 1 failed (%0d failures)", failures);
-    $finish(failures != 0);
+    if (failures == 0) begin
+      $display("1 passed, 0 failed");
+      $finish;
+    end else begin
+      $display("0 passed, 1 failed (%0d failures)", failures);
+      $fatal(1, "smoke test failed");
+    end
   end
 
   initial begin
     #20ms;
     $display("FAIL: time-out");
     $display("0 passed, 1 failed (time-out)");
-    $finish(1);
+    $fatal(1, "smoke test timed out");
   end
 
 endmodule
