@@ -827,6 +827,64 @@ int main(int argc, char** argv) {
     finish("write rate", before);
   }
 
+  // 13: core90 reset in the middle of a read and a write, then an access in
+  // the first cycle after it
+  {
+    int before = b.failures;
+    std::printf("test 13: core90 reset in mid-traffic, register access in its first cycle after\n");
+    b.reset_link_state();
+    b.reg_write(R_CONFIG, 0x6);
+    b.new_tag(21, false, false, 180000, 12, b.read_frames(180000, 12, 800, false));
+    b.new_tag(22, true, false, 190000, 8, b.write_frames(8, nullptr));
+    b.run(5000);
+    top->rst = 1;
+    bool quiet_ports = true;
+    for (int i = 0; i < 6; ++i) {
+      b.tick();
+      if (i > 0 && (top->h2d_ready || top->reg_ack || top->buf_alloc_req || top->cache_cmd_valid ||
+                    top->d2h_valid || top->event_valid || top->buf_wr_req || top->buf_rd_req))
+        quiet_ports = false;
+    }
+    b.check(quiet_ports, "a port offered or took a transfer during reset");
+
+    // the rest of core90 resets too: the buffer takes its slots back and the
+    // cache drops the engine's open commands; pins stay with the frames
+    b.engine_slots.clear();
+    for (int slot = 0; slot < 32; ++slot) b.free_slots.insert(slot);
+    b.responses.clear();
+    b.read_pipe.clear();
+    b.done_queue.clear();
+    b.fis.clear();
+    b.reset_link_state();
+    top->rst = 0;
+    top->reg_valid = 1;
+    top->reg_write = 0;
+    top->reg_addr = R_MAILBOX_FREE;
+    b.tick();
+    top->reg_valid = 0;
+    bool answered = false;
+    for (int i = 0; i < 16 && !answered; ++i) {
+      if (top->reg_ack) {
+        answered = true;
+        b.check(top->reg_rdata == 512 && !top->reg_error, "mailbox empty after reset");
+      }
+      b.tick();
+    }
+    b.check(answered, "access in the first cycle after reset answered");
+    b.check(b.reg_read(R_OPEN) == 0, "no tag open after reset");
+
+    // firmware releases what the lost tags held
+    for (auto& [n, f] : b.frames) {
+      if (f.pins > 0 && f.lba >= 180000 && f.lba < 180012) f.pins = 0;
+      if (f.state == FILL_HOST) f.state = FREE;
+    }
+    b.run(100);
+    b.new_tag(23, false, false, 200000, 3, b.read_frames(200000, 3, 0, false));
+    b.run_until([&] { return (b.sdb_completed & (1u << 23)) != 0; }, 100000, "read after reset");
+    b.expect_quiet("test 13");
+    finish("core90 reset", before);
+  }
+
   // 10: a register outside the map answers with an error
   {
     int before = b.failures;
