@@ -515,7 +515,37 @@ Out-of-context timing
 =====================
 
 The unit was placed and routed alone with core90 at 120 MHz and sdram125 at
-167 MHz. The run and its history are in ``runs/ooc/sdram_cache.md``.
+167 MHz (``tests/unit/sdram_cache/dev/ooc.sh``, heap placer, without the pad
+cells). The run and its history are in ``runs/ooc/sdram_cache.md``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Result, seeds 1 and 2
+     - Target or budget
+   * - sdram125 Fmax
+     - 126.9 to 127.0 MHz
+     - 167 MHz (125 MHz clock)
+   * - core90 Fmax
+     - 122.9 to 132.9 MHz
+     - 120 MHz
+   * - LUT4, nextpnr total
+     - 3,836
+     - 2,000
+   * - Flip-flops
+     - 1,856
+     -
+   * - DP16KD
+     - 8
+     - 8
+   * - MULT18X18D
+     - 0
+     - 0
+
+sdram125 closes above its clock but with 1.6 % in hand instead of a third, and
+the LUT budget is missed by 92 %.
 
 
 Testing

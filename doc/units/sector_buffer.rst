@@ -238,28 +238,35 @@ None. Every port is on core90.
 Out-of-context timing
 =====================
 
-The buffer was placed and routed alone at 120 MHz, about a third above core90.
-The run and its history are in ``runs/ooc/sector_buffer.md``.
+The buffer was placed and routed alone with core90 at 120 MHz, about a third
+above its clock (``tests/unit/sector_buffer/dev/ooc.sh``, static placer). The
+run and its history are in ``runs/ooc/sector_buffer.md``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 44 28 28
 
    * - Figure
-     - Result
+     - Result, seeds 1 to 3
      - Target or budget
    * - core90 Fmax
-     - see run record
+     - 108.9 to 116.5 MHz
      - 120 MHz
-   * - LUT4 (synthesis)
-     - see run record
+   * - LUT4, nextpnr total
+     - 3,014
      - 3,000
+   * - Flip-flops
+     - 1,186
+     -
    * - DP16KD
      - 64
      - 64
    * - MULT18X18D
      - 0
      - 0
+
+The target is missed by 3 to 9 %. The worst paths end at the EBR inputs and are
+mostly routing from the write select to banks across the die.
 
 
 Testing
