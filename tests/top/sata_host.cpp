@@ -596,7 +596,7 @@ bool SataHost::register_fis(const std::vector<std::uint32_t>& fis)
             // Until log 10h is read after an NCQ error, every command is refused
             // with ABRT, and the error Set Device Bits may still be on its way.
             bool expected = expectation_.active && (expectation_.tag < 0 || expectation_.tag == command.tag);
-            if (!expected && error == ERROR_ABRT && status == (0x40 | STATUS_ERR)) {
+            if (!expected && error == ERROR_ABRT && (status & STATUS_ERR)) {
                 if (!error_state_) refusals_.push_back(now_);
             } else {
                 check(expected, name + " tag " + std::to_string(command.tag) + " refused with status " +

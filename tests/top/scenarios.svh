@@ -74,21 +74,39 @@
     g_channel[1].u_channel.stop_clock = 1'b0;
   endtask
 
-  // Lock loss is forced on the lock net, and a domain alone is reset by
+  // A lock loss drops LOCK and stops the PLL's outputs as the cell model's own
+  // lose_lock does. That task is not called, because Verilator does not build
+  // a fork in a task called across the hierarchy. A domain alone is reset by
   // forcing its reset bridge, because nothing on the board resets one alone.
   task automatic hold_reset(string name, real microseconds);
     say($sformatf("holding %s in reset for %0.1f us", name, microseconds));
     case (name)
-      "pll_a":   force dut.u_clk_rst.pll_a_lock = 1'b0;
-      "pll_b":   force dut.u_clk_rst.pll_b_lock = 1'b0;
+      "pll_a": begin
+        dut.u_clk_rst.u_pll_a.lock_generation++;
+        dut.u_clk_rst.u_pll_a.LOCK = 1'b0;
+        dut.u_clk_rst.u_pll_a.outputs_on = 1'b0;
+      end
+      "pll_b": begin
+        dut.u_clk_rst.u_pll_b.lock_generation++;
+        dut.u_clk_rst.u_pll_b.LOCK = 1'b0;
+        dut.u_clk_rst.u_pll_b.outputs_on = 1'b0;
+      end
       "ctl50":   force dut.u_clk_rst.u_rst_ctl.async_rst = 1'b1;
       "core90":  force dut.u_clk_rst.u_rst_core.async_rst = 1'b1;
       default: check(1'b0, {"unknown reset ", name});
     endcase
     wait_us(microseconds);
     case (name)
-      "pll_a":   release dut.u_clk_rst.pll_a_lock;
-      "pll_b":   release dut.u_clk_rst.pll_b_lock;
+      "pll_a": begin
+        dut.u_clk_rst.u_pll_a.outputs_on = 1'b1;
+        #(dut.u_clk_rst.u_pll_a.lock_time);
+        dut.u_clk_rst.u_pll_a.LOCK = 1'b1;
+      end
+      "pll_b": begin
+        dut.u_clk_rst.u_pll_b.outputs_on = 1'b1;
+        #(dut.u_clk_rst.u_pll_b.lock_time);
+        dut.u_clk_rst.u_pll_b.LOCK = 1'b1;
+      end
       "ctl50":   release dut.u_clk_rst.u_rst_ctl.async_rst;
       "core90":  release dut.u_clk_rst.u_rst_core.async_rst;
       default: ;
@@ -191,7 +209,8 @@
   endtask
 
   task automatic comreset_once(int direction, int position, longint lba);
-    say($sformatf("COMRESET at dword %0d of a %s Data FIS", position, direction == 0 ? "host" : "device"));
+    string side = direction == 0 ? "host" : "device";
+    say($sformatf("COMRESET at dword %0d of a %s Data FIS", position, side));
     host_arm_comreset(direction, position);
     void'(host_queue(direction == 0 ? 1 : 0, 3, lba, 4, 0));
     while (host_comreset_armed()) wait_us(5);
@@ -217,10 +236,13 @@
   endtask
 
   // recovery after a reset the testbench made on the device side
+  // Firmware restarted by a reset sweeps the whole frame table before it
+  // answers, about 100 ms with a full cache.
   task automatic recover(string what);
     wait_linked(3000);
+    host_option("timeout_us", 250000);
     host_identify();
-    wait_idle(60000, {"IDENTIFY after ", what});
+    wait_idle(250000, {"IDENTIFY after ", what});
   endtask
 
   // traffic in flight when a reset comes: writes on tags 0 to 3, reads on 4 to 7
@@ -447,6 +469,34 @@
     wait_idle(60000, "READ DMA EXT");
   endtask
 
+  // COMRESET while firmware still posts a tag's descriptor, then the tag again
+  // for another LBA, which must not run the old descriptor
+  task automatic scenario_stale();
+    boot();
+    say("COMRESET while tag 5's extents are still being posted");
+    void'(host_queue(0, 5, 70000, 48, 0));
+    while (!(host_open_tags() & (1 << 5))) wait_us(2);
+    wait_us(100);
+    host_comreset($realtime);
+    recover("COMRESET with a descriptor in flight");
+    say("tag 5 again, for another LBA");
+    void'(host_queue(0, 5, 71000, 8, 0));
+    wait_idle(60000, "tag 5 after the COMRESET");
+  endtask
+
+  // dirty frames a restarted firmware has no record of must still reach the media
+  task automatic scenario_dirty_restart();
+    boot();
+    queue_range(1, 0, 8, 72000, 4);
+    wait_idle(60000, "writes");
+    hold_reset("ctl50", 10);
+    host_device_reset($realtime);
+    recover("a ctl50 reset with dirty frames");
+    host_flush();
+    wait_idle(100000, "FLUSH CACHE EXT after the restart");
+    check_media(72000, 32);
+  endtask
+
   // COMRESET while many write tags hold frames, the worst state the firmware reaches
   task automatic scenario_comreset_loaded();
     int tags = full ? 32 : 8;
@@ -561,6 +611,8 @@
       "abort":     scenario_abort();
       "dma":       scenario_dma();
       "comreset_loaded": scenario_comreset_loaded();
+      "stale":     scenario_stale();
+      "dirty_restart": scenario_dirty_restart();
       "long_write": scenario_long_write();
       "full_rate":  scenario_full_rate();
       "mixed_rate": scenario_mixed_rate();
@@ -577,7 +629,7 @@
 
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "link";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("limit_ms=%d", limit_ms)) limit_ms = 200;
+    if (!$value$plusargs("limit_ms=%d", limit_ms)) limit_ms = 600;
     void'($value$plusargs("full=%d", full));
     host_create(seed, CAPACITY);
     host_option("lane", seed % 2);

@@ -213,10 +213,11 @@ module tb_top;
   // device models
   for (genvar n = 0; n < 2; n++) begin : g_channel
     media_channel_model #(
-      .CHANNEL (n),
-      .SECTORS (SECTORS),
-      .HEADS   (HEADS),
-      .BASE    (n * SPAN)
+      .CHANNEL   (n),
+      .SECTORS   (SECTORS),
+      .HEADS     (HEADS),
+      .CYLINDERS (int'(SPAN / (SECTORS * HEADS))),
+      .BASE      (n * SPAN)
     ) u_channel (
       .nrz_clk      (nrz_clk[n]),
       .nrz_rd       (nrz_rd[n]),

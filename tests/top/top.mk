@@ -11,14 +11,10 @@ TB_DIR    := tests/top
 TB_BUILD  ?= build/tests/top
 TB_JOBS   ?= 4
 TB_SEED   ?= 1
-TB_CFLAGS := -std=c++17 -O2 -Wall -Wno-unused-parameter $(addprefix -I$(abspath .)/,model/drive model/code $(TB_DIR))
+TB_CFLAGS := -std=c++17 -O2 -Wall -Wno-unused-parameter $(addprefix -I$(abspath .)/,model/drive model/code tests/models $(TB_DIR))
 
-# device models from tests/models once they are committed, the stand-ins until then
-TB_TRACKED := $(shell git ls-files tests/models)
-TB_MODELS := $(foreach model,media_channel_model sdram_model uart_model,\
-               $(firstword $(filter tests/models/$(model).sv,$(TB_TRACKED)) $(TB_DIR)/standin/$(model).sv))
-TB_MODEL_CPP := $(if $(filter tests/models/media_channel_model.sv,$(TB_TRACKED)),\
-                  $(filter %.cpp,$(TB_TRACKED)),$(TB_DIR)/standin/media_store.cpp)
+TB_MODELS := tests/models/media_channel_model.sv tests/models/sdram_model.sv tests/models/uart_model.sv
+TB_MODEL_CPP := tests/models/media_channel.cpp $(TB_DIR)/media_adapter.cpp
 
 TB_CPP := $(TB_DIR)/link_layer.cpp $(TB_DIR)/sata_host.cpp $(TB_DIR)/host_dpi.cpp \
           model/drive/drive_model.cpp model/code/sector_code.cpp $(TB_MODEL_CPP)
@@ -30,9 +26,10 @@ TB_SV  := tests/sim/ecp5_cells.sv $(patsubst rtl/%,$(TB_RTL_DIR)/%,$(RTL)) $(TB_
 TB_VERILATOR := verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
                 --top-module tb_top -I$(TB_DIR) -Itests/sim -CFLAGS "$(TB_CFLAGS)" -j 2
 
-SMOKE := link hits misses crc activate collision comreset comreset_loaded reset_ctl50 reset_core90 \
-         reset_pll_a reset_sdram125 reset_tx75 reset_rx75 reset_nrz0 reset_nrz1 race media flush abort dma
-FULL  := $(SMOKE:%=%:+full=1) long_write:+limit_ms=6000 full_rate:+limit_ms=1000 mixed_rate:+limit_ms=1000
+SMOKE := link crc activate collision comreset reset_tx75 media abort
+REGRESS := hits misses comreset_loaded reset_ctl50 reset_core90 reset_pll_a reset_sdram125 reset_rx75 \
+           reset_nrz0 reset_nrz1 race stale dirty_restart flush dma
+FULL  := $(SMOKE) $(REGRESS:%=%:+full=1) long_write:+limit_ms=6000 full_rate:+limit_ms=1000 mixed_rate:+limit_ms=1000
 
 .PHONY: tb-build tb-selftest tb-smoke tb-full tb-coverage tb-plant
 
@@ -66,7 +63,7 @@ tb-full: tb-build tb-selftest
 tb-coverage: $(TB_BUILD)/coverage/Vtb_top
 	rm -f $(TB_BUILD)/coverage/logs/*.dat
 	-$(TB_DIR)/run.sh $(TB_BUILD)/coverage $(TB_JOBS) $(TB_SEED) \
-	  $(foreach s,$(SMOKE),$(s):+verilator+coverage+file+$(abspath $(TB_BUILD))/coverage/logs/$(s).dat)
+	  $(foreach s,$(SMOKE) $(REGRESS),$(s):+verilator+coverage+file+$(abspath $(TB_BUILD))/coverage/logs/$(s).dat)
 	verilator_coverage --write-info $(TB_BUILD)/coverage/rtl.info $(TB_BUILD)/coverage/logs/*.dat
 	python3 $(TB_DIR)/line_coverage.py $(TB_BUILD)/coverage/rtl.info rtl
 
