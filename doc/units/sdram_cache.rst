@@ -102,11 +102,13 @@ needs it, reads the frame the map held, takes a free frame if it allocates, and
 then writes the changes. The outcome of each command is exactly the table in the
 interface document. Three points are this unit's reading of it:
 
-* FILL_DONE, WB_DONE and EVICT find the map entry by the command's LBA. A frame
+* FILL_DONE and WB_DONE find the map entry by the command's LBA. A frame
   counts as mapped when the entry for that LBA names it.
-* EVICT of a valid frame whose LBA entry does not name it is refused. An
-  unpinned frame in error is freed whether or not an entry names it, and the
-  entry goes only if it names the frame.
+* EVICT needs only the frame. It reads the LBA from the frame's side record
+  (bits 47:0 of word 512) and looks that up. If the entry does not name the
+  frame, because a failed fill never stored a side record, it searches the
+  whole map for an entry naming the frame (about 1.5 ms) and removes it if
+  there is one. The frame is freed in every case.
 * PROBE with the pin flag on a frame that already has 63 readers answers ok
   clear with the frame, its state and the count 63.
 
@@ -558,6 +560,6 @@ random commands on LBAs crowded into four groups of the map, and a reference
 model checks every answer, the copied data and the events. It then runs a
 superseded fill, back-to-back pins on one frame, 257 LBAs with one home entry
 (the probe limit and a long backward shift), a core90 reset during a STAGE with
-a command in the first cycle after it, and an sdram125 reset with a STAGE in
-flight. ``plant.sh`` plants faults in copies of the RTL and checks that the
+a command in the first cycle after it, an sdram125 reset with a STAGE in
+flight, and evictions of a frame given without its LBA. ``plant.sh`` plants faults in copies of the RTL and checks that the
 smoke test catches each.

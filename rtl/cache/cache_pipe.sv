@@ -434,6 +434,7 @@ module cache_pipe
   logic [14:0]           home_distance;
   logic [14:0]           scan_distance;
   logic                  found;
+  logic                  searched;
   logic [14:0]           found_position;
   logic [FRAME_BITS-1:0] found_frame;
   logic [14:0]           insert_position;
@@ -478,7 +479,8 @@ module cache_pipe
     MOVE_STORE_SIDE,
     MOVE_GROUP,
     MOVE_ENTRY,
-    MOVE_CLEAR
+    MOVE_CLEAR,
+    MOVE_SIDE_LBA
   } move_t;
 
   move_t       move;
@@ -489,6 +491,7 @@ module cache_pipe
   logic [31:0] read_low;
   logic        store_high;
   logic [9:0]  drain_count;
+  logic [47:0] side_lba;
   logic        cancelled;
   logic        data_move;
 
@@ -499,6 +502,9 @@ module cache_pipe
     P_IDLE,
     P_FRAME_WAIT,
     P_FRAME,
+    P_EVICT_LBA,
+    P_FIND,
+    P_FIND_CHECK,
     P_HOME,
     P_SCAN,
     P_SCAN_CHECK,
@@ -609,7 +615,7 @@ module cache_pipe
       MOVE_STAGE_DATA, MOVE_STORE_DATA: begin
         move_write = move == MOVE_STORE_DATA;
       end
-      MOVE_STAGE_SIDE, MOVE_STORE_SIDE: begin
+      MOVE_STAGE_SIDE, MOVE_STORE_SIDE, MOVE_SIDE_LBA: begin
         move_bank = {op_frame[8], op_frame[7]};
         move_row = {7'h7F, 1'b0, op_frame[13:9]};
         move_column = {op_frame[6:0], 2'b00};
@@ -659,7 +665,7 @@ module cache_pipe
   logic       stage_ready;
 
   assign stage_free_words = 7'd64 - {stage_level, 1'b0};
-  assign rd_burst_ready = (move == MOVE_GROUP) || stage_ready;
+  assign rd_burst_ready = (move == MOVE_GROUP) || (move == MOVE_SIDE_LBA) || stage_ready;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -708,6 +714,13 @@ module cache_pipe
     if (rd_valid && read_word[0]) begin
       if (move == MOVE_STAGE_DATA) stage_push = 1'b1;
       if (move == MOVE_STAGE_SIDE && read_word[3:2] == 2'd0) stage_push = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_valid && move == MOVE_SIDE_LBA) begin
+      if (read_word == 4'd0) side_lba[31:0] <= rd_data;
+      if (read_word == 4'd1) side_lba[47:32] <= rd_data[15:0];
     end
   end
 
@@ -771,6 +784,7 @@ module cache_pipe
       group_loaded <= 1'b0;
       group_number <= '0;
       found <= 1'b0;
+      searched <= 1'b0;
       found_position <= '0;
       found_frame <= '0;
       insert_position <= '0;
@@ -854,6 +868,7 @@ module cache_pipe
           entry_move <= 1'b0;
           remove_entry <= 1'b0;
           found <= 1'b0;
+          searched <= 1'b0;
           map_fault <= 1'b0;
           group_loaded <= 1'b0;
           cancelled <= core_down;
@@ -910,11 +925,49 @@ module cache_pipe
               CACHE_WB_DONE: if (read_value.state == FRAME_WRITING) state <= P_HOME;
               CACHE_EVICT: begin
                 if ((read_value.state == FRAME_VALID || read_value.state == FRAME_ERROR) &&
-                    read_value.pins == '0)
-                  state <= P_HOME;
+                    read_value.pins == '0) begin
+                  move <= MOVE_SIDE_LBA;
+                  after_entry <= P_EVICT_LBA;
+                  state <= P_MOVE;
+                end
               end
               default: ;
             endcase
+          end
+        end
+
+        // EVICT looks the frame up by the LBA its side record holds
+        P_EVICT_LBA: begin
+          op_lba <= side_lba;
+          state <= P_HOME;
+        end
+
+        // Search the whole map for an entry that names the frame, for an
+        // EVICT whose side record LBA does not lead to it (a fill cut before
+        // its STORE leaves an older side record).
+        P_FIND: begin
+          scanned_valid <= scanned.valid;
+          scanned_match <= scanned.frame == op_frame;
+          scanned_frame <= scanned.frame;
+          if (!group_loaded || group_number != scan_position[14:3]) begin
+            after_group <= P_FIND;
+            state <= P_GROUP;
+          end else begin
+            state <= P_FIND_CHECK;
+          end
+        end
+
+        P_FIND_CHECK: begin
+          state <= P_FIND;
+          scan_position <= scan_position + 15'd1;
+          if (scanned_valid && scanned_match) begin
+            found <= 1'b1;
+            found_position <= scan_position;
+            found_frame <= op_frame;
+            scan_position <= scan_position;
+            state <= P_LOOKED;
+          end else if (scan_position == '1) begin
+            state <= P_LOOKED;
           end
         end
 
@@ -1072,19 +1125,19 @@ module cache_pipe
                 end
               end
               CACHE_EVICT: begin
+                change_frame <= 1'b1;
+                change_frame_value <= entry(6'd0, FRAME_FREE);
+                reply_value <= entry(6'd0, FRAME_FREE);
+                reply_ok <= 1'b1;
                 if (found && found_frame == op_frame) begin
-                  change_frame <= 1'b1;
-                  change_frame_value <= entry(6'd0, FRAME_FREE);
-                  reply_value <= entry(6'd0, FRAME_FREE);
                   remove_entry <= 1'b1;
-                  reply_ok <= 1'b1;
-                end else if (frame_value.state == FRAME_ERROR) begin
-                  change_frame <= 1'b1;
-                  change_frame_value <= entry(6'd0, FRAME_FREE);
-                  reply_value <= entry(6'd0, FRAME_FREE);
-                  reply_ok <= 1'b1;
-                end else begin
-                  state <= P_RESPOND;
+                end else if (!searched) begin
+                  change_frame <= 1'b0;
+                  reply_ok <= 1'b0;
+                  searched <= 1'b1;
+                  found <= 1'b0;
+                  scan_position <= '0;
+                  state <= P_FIND;
                 end
               end
               default: state <= P_RESPOND;

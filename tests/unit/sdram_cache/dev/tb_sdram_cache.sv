@@ -242,13 +242,15 @@ module tb_sdram_cache;
         end
       end
       CACHE_EVICT: begin
-        bit named = mapped && g == f;
+        // the frame alone decides, whatever LBA the command carries
         bit allowed = model_frame[f].pins == 0 &&
-                      ((model_frame[f].state == FRAME_VALID && named) || model_frame[f].state == FRAME_ERROR);
+                      (model_frame[f].state == FRAME_VALID || model_frame[f].state == FRAME_ERROR);
         expect_equal($sformatf("EVICT %0d ok", f), r.ok, allowed);
         if (allowed) begin
+          longint named [$];
           model_frame[f] = '{FRAME_FREE, 0};
-          if (named) model_map.delete(c.lba);
+          foreach (model_map[lba]) if (model_map[lba] == f) named.push_back(lba);
+          foreach (named[i]) model_map.delete(named[i]);
         end
       end
       CACHE_DISCARD: begin
@@ -628,6 +630,28 @@ module tb_sdram_cache;
     bus_busy = 25;
   endtask
 
+  // EVICT by frame: a good frame through its side record, a failed fill with
+  // no side record of its own through a search of the map
+  task automatic evict_test();
+    int f;
+    longint lba = 48'h0000_4242_4242;
+    issue(0, CACHE_PROBE, 0, lbas[0], 0, 0);
+    if (last_rsp[0].ok && last_rsp[0].state == FRAME_VALID && last_rsp[0].pins == 0) begin
+      issue(0, CACHE_EVICT, last_rsp[0].frame, 48'h0, 0, 0);
+      issue(0, CACHE_PROBE, 0, lbas[0], 0, 0);
+      expect_equal("evicted LBA unmapped", last_rsp[0].ok, 0);
+    end
+    issue(1, CACHE_ALLOC_MEDIA, 0, lba, 0, 0);
+    f = last_rsp[1].frame;
+    issue(1, CACHE_FILL_DONE, f, lba, 0, 0);
+    expect_equal("failed fill in error", last_rsp[1].state, FRAME_ERROR);
+    issue(1, CACHE_EVICT, f, 48'h0, 0, 0);
+    expect_equal("error frame freed", last_rsp[1].state, FRAME_FREE);
+    issue(1, CACHE_PROBE, 0, lba, 0, 0);
+    expect_equal("error frame's entry removed", last_rsp[1].ok, 0);
+    $display("evictions by frame alone at %0.1f us", $realtime / 1000.0);
+  endtask
+
   task automatic count_check();
     logic [31:0] value;
     logic error;
@@ -755,6 +779,7 @@ module tb_sdram_cache;
     expect_equal("fill-dropped events", dropped_seen, dropped_expected);
     supersede_test();
     same_frame_test();
+    evict_test();
     efficiency_test();
     count_check();
 
