@@ -111,7 +111,7 @@ module dma_engine
   // teardown sequence
   typedef enum logic [2:0] {D_IDLE, D_KILL, D_RING, D_EXTENT, D_RELEASE, D_CLOSE, D_SETTLE} teardown_state_t;
 
-  // index of the lowest set bit: isolate it, then OR-trees per index bit
+  // find the lowest set bit
   function automatic logic [4:0] lowest_index(input logic [31:0] vector);
     logic [31:0] lowest;
     logic [4:0]  index;
@@ -147,14 +147,14 @@ module dma_engine
   logic [31:0] mailbox_word;
   logic        mailbox_pop;
 
-  logic [31:0] tag_open, tag_write, tag_through, tag_failing, tag_assigned, tag_waiting;
+  logic [31:0] tag_open, tag_write, tag_through, tag_direct, tag_failing, tag_assigned, tag_waiting;
   logic [31:0] pending;
   logic        pending_any;
   logic [31:0] done_event;
   logic [3:0]  reason_memory [32];
   logic [2:0]  owner_memory [32];
-  // Tag info in block RAM, one copy per loader, read synchronously while
-  // the loader's request waits for its grant.
+  // Keep tag info in block RAM, one copy per loader, read while the
+  // loader's request waits for its grant.
   (* ram_style = "block" *) logic [16:0] read_info [32];
   (* ram_style = "block" *) logic [64:0] write_info [32];
   logic [16:0] read_info_q;
@@ -172,6 +172,7 @@ module dma_engine
   logic [2:0]  applied_owner;
   logic        applied_write;
   logic        applied_through;
+  logic        applied_direct;
 
   logic [20:0] ring_memory [32 * RING_DEPTH];
   logic [4:0]  ring_head [32];
@@ -212,6 +213,7 @@ module dma_engine
   logic [READERS-1:0][4:0]  rc_send_slot;
   logic [READERS-1:0]       rc_complete, rc_link_fail, rc_stop;
   logic [READERS-1:0]       rc_done_flag, rc_link_flag;
+  logic [READERS-1:0]       rc_direct;
 
   logic        wc_load, wc_kill, wc_busy, wc_failed, wc_complete, wc_starving;
   logic [4:0]  wc_tag;
@@ -231,6 +233,7 @@ module dma_engine
   logic        wc_h2d_ready;
   logic        wc_event_valid, wc_event_last, wc_event_ready;
   logic [6:0]  wc_ring_frames;
+  logic        wc_direct;
   logic [13:0] wc_event_frame;
 
   logic        retry_tick;
@@ -267,11 +270,11 @@ module dma_engine
   logic [15:0] commit_count;
   logic [15:0] sent_count;
 
-  // tag status words read one tag at a time
+  // read one tag's status
   logic [4:0]  status_tag;
   logic [31:0] status_word;
   assign status_tag  = reg_addr[6:2];
-  assign status_word = {6'd0, tag_waiting[status_tag], tag_failing[status_tag], tag_assigned[status_tag],
+  assign status_word = {5'd0, tag_direct[status_tag], tag_waiting[status_tag], tag_failing[status_tag], tag_assigned[status_tag],
                         tag_through[status_tag], tag_write[status_tag], tag_open[status_tag],
                         reason_memory[status_tag], 3'd0, ring_tail[status_tag] - ring_head[status_tag],
                         1'b0, ring_pushed[status_tag] - ring_popped[status_tag]};
@@ -349,14 +352,14 @@ module dma_engine
     end
   end
 
-  // one tick per retry interval, shared by the read contexts
+  // tick the STAGE retry interval
   always_ff @(posedge clk) begin
     if (rst || retry_count == 0) retry_count <= cfg_retry;
     else retry_count <= retry_count - 1'b1;
   end
   assign retry_tick = (retry_count == 0);
 
-  // mailbox, one word per register write
+  // queue mailbox words
   logic [31:0] mailbox_in;
   always_ff @(posedge clk) if (reg_valid) mailbox_in <= reg_wdata;
 
@@ -387,6 +390,7 @@ module dma_engine
   logic [4:0]  parse_tag;
   logic        parse_write;
   logic        parse_through;
+  logic        parse_direct;
   logic        parse_accept;
   logic [16:0] parse_frames;
   logic [31:0] parse_lba_low;
@@ -427,7 +431,7 @@ module dma_engine
   assign tag_closing   = parse_open && parse_failing;
   assign tag_usable    = parse_open && !parse_failing && !parse_waiting && (parse_tag_write == parse_write);
 
-  // frames the tag holds: its ring plus its context
+  // count the frames the tag holds
   logic [7:0]  context_held;
   logic [2:0]  parse_owner;
   logic [15:0] extent_run;
@@ -441,7 +445,7 @@ module dma_engine
     end
   end
 
-  // requests for the tag update port, all from registered decode
+  // request tag updates
   always_comb begin
     parser_update        = 1'b0;
     parser_update_kind   = U_NONE;
@@ -490,6 +494,7 @@ module dma_engine
       parse_tag     <= '0;
       parse_write   <= 1'b0;
       parse_through <= 1'b0;
+      parse_direct  <= 1'b0;
       parse_accept  <= 1'b0;
       parse_frames  <= '0;
       parse_lba_low <= '0;
@@ -516,13 +521,14 @@ module dma_engine
           parse_tag     <= parse_word[25:21];
           parse_write   <= parse_word[20];
           parse_through <= parse_word[19];
+          parse_direct  <= parse_word[18];
           parse_frames  <= (parse_word[15:0] == 0) ? 17'h10000 : {1'b0, parse_word[15:0]};
           parse_extents <= parse_word[4:0];
           parse_accept  <= 1'b0;
           parser        <= (parse_word[31:30] == OP_NEW_TAG) ? P_LBA_LOW : P_LOOKUP;
         end
 
-        // one cycle for the registered flags of the new tag
+        // wait for the new tag's flags
         P_LOOKUP: parser <= (parse_op == OP_EXTEND) ? P_EXTEND : P_COMMAND;
 
         P_EXTEND: begin
@@ -533,7 +539,7 @@ module dma_engine
           parser <= P_EXTENT;
         end
 
-        // FAIL_TAG of a tag that is already being closed is taken quietly
+        // take a FAIL_TAG of a closing tag quietly
         P_COMMAND: begin
           parse_refusal <= parse_current ? REFUSE_TAG_STATE : REFUSE_STALE;
           if (parser_update) begin
@@ -627,7 +633,7 @@ module dma_engine
   assign parser_cmd_valid   = (parser == P_RELEASE) && (release_left != 0);
   assign parser_event_valid = (parser == P_REFUSED) && (parse_refusal != 0);
 
-  // tag info, written with the install's second stage
+  // write tag info with the install
   logic [16:0] install_frames;
   logic [47:0] install_lba;
   always_ff @(posedge clk) begin
@@ -647,7 +653,7 @@ module dma_engine
     if (ring_push) ring_memory[{ring_push_tag, ring_tail[ring_push_tag][3:0]}] <= ring_push_entry;
   end
 
-  // grant one ring read per cycle, data one cycle later
+  // grant one ring pop per cycle
   logic [2:0] ring_grant_id;
   logic       ring_grant_valid;
   logic [4:0] ring_grant_tag;
@@ -661,15 +667,15 @@ module dma_engine
   logic [4:0] ring_pop_tag;
   logic [2:0] ring_pop_id;
 
-  // The choice is made a cycle ahead from the requests, and a client that
-  // still requests when chosen is served, so no grant path is combinational.
+  // Choose a cycle ahead from last cycle's requests, so no grant path is
+  // combinational. Fixed priority is enough because a client asks once per
+  // extent.
   logic [RING_CLIENTS-1:0] ring_choice;
   logic [RING_CLIENTS-1:0] ring_choice_next;
   logic [RING_CLIENTS-1:0] ring_waiting;
   logic [RING_CLIENTS-1:0] ring_request_seen;
   always_ff @(posedge clk) ring_request_seen <= rst ? '0 : ring_request;
 
-  // Fixed priority is enough here, because a client asks once per extent.
   always_comb begin
     ring_grant = sweeping ? '0 : (ring_choice & ring_request);
     ring_read_tag = '0;
@@ -802,7 +808,7 @@ module dma_engine
     .out_data  (write_queue_tag)
   );
 
-  // tag info of the queue heads
+  // read the queue heads' tag info
   always_ff @(posedge clk) begin
     read_info_q  <= read_info[read_queue_tag];
     write_info_q <= write_info[write_queue_tag];
@@ -857,7 +863,7 @@ module dma_engine
 
   assign read_head_valid     = read_head_seen && read_queue_valid && !read_queue_pop && !abort_active;
   assign write_head_valid    = write_head_seen && write_queue_valid && !write_queue_pop && !abort_active;
-  // no load while a kill is on its way, or it could stop the new tag
+  // hold loads while a kill is on its way
   logic killing_any;
   assign killing_any         = (teardown == D_KILL) || (rc_kill != 0) || wc_kill;
   assign read_loader_update  = read_head_valid && read_candidate_q && free_reader_found;
@@ -890,6 +896,8 @@ module dma_engine
       .rst           (rst),
       .load          (rc_load[c]),
       .load_tag      (read_queue_tag),
+      .load_direct   (tag_direct[read_queue_tag]),
+      .direct        (rc_direct[c]),
       .load_frames   (read_info_q),
       .kill          (rc_kill[c]),
       .retry_tick    (retry_tick),
@@ -930,7 +938,7 @@ module dma_engine
       .drain         (rc_drain[c])
     );
     assign ring_request_tag[c] = rc_tag[c];
-    assign rc_stop[c] = tag_failing[rc_tag[c]] || rc_kill[c] || rc_failed[c];
+    always_ff @(posedge clk) rc_stop[c] <= tag_failing[rc_tag[c]] || rc_kill[c] || rc_failed[c];
   end
 
   dma_write_context u_write (
@@ -938,6 +946,8 @@ module dma_engine
     .rst            (rst),
     .load           (wc_load),
     .load_tag       (write_queue_tag),
+    .load_direct    (tag_direct[write_queue_tag]),
+    .direct         (wc_direct),
     .load_frames    (write_info_q[64:48]),
     .load_lba       (write_info_q[47:0]),
     .kill           (wc_kill),
@@ -1002,7 +1012,7 @@ module dma_engine
   );
   assign ring_request_tag[WRITER] = wc_tag;
 
-  // the write tag's ring frames, registered for the write context's test
+  // register the write tag's ring frames
   always_ff @(posedge clk) wc_ring_frames <= ring_pushed[wc_tag] - ring_popped[wc_tag];
 
   // ------------------------------------------------------------------
@@ -1028,6 +1038,7 @@ module dma_engine
     .rc_busy          (rc_busy),
     .rc_stop          (rc_stop),
     .rc_tag           (rc_tag),
+    .rc_direct        (rc_direct),
     .rc_send_left     (rc_send_left),
     .rc_total_frames  (rc_total_frames),
     .rc_ready_slots   (rc_ready_slots),
@@ -1040,6 +1051,7 @@ module dma_engine
     .rc_complete      (rc_complete),
     .rc_link_fail     (rc_link_fail),
     .wc_tag           (wc_tag),
+    .wc_direct        (wc_direct),
     .wc_xmit_req      (wc_xmit_req),
     .wc_xmit_activate (wc_xmit_activate),
     .wc_setup_auto    (wc_setup_auto),
@@ -1180,13 +1192,11 @@ module dma_engine
 
   assign cmd_load = !cache_cmd_valid || cache_cmd_ready;
 
-  // chosen a cycle ahead, as for the ring
   logic [CMD_CLIENTS-1:0] cmd_choice;
   logic [CMD_CLIENTS-1:0] cmd_choice_next;
   logic [CMD_CLIENTS-1:0] cmd_waiting;
 
-  // round robin: the lowest waiting client above the last one served, else
-  // the lowest waiting client
+  // pick round robin above the last client served
   logic [CMD_CLIENTS-1:0] cmd_above;
   logic [CMD_CLIENTS-1:0] cmd_upper;
 
@@ -1230,7 +1240,7 @@ module dma_engine
     end
   end
 
-  // responses come back in order; the sequence field names the requester
+  // route responses by their sequence field
   always_comb begin
     rc_rsp_valid = '0;
     wc_rsp_valid = 1'b0;
@@ -1287,7 +1297,7 @@ module dma_engine
     td_owner_busy <= (td_owner == 3'(WRITER)) ? (wc_busy && wc_tag == td_tag)
                    : (rc_busy[td_owner[1:0]] && rc_tag[td_owner[1:0]] == td_tag);
 
-  // kill lines are registered, so they reach the contexts a cycle later
+  // register the kill lines
   always_ff @(posedge clk) begin
     if (rst) begin
       rc_kill <= '0;
@@ -1425,7 +1435,7 @@ module dma_engine
   update_t                   request_kind [UPDATE_SOURCES];
   logic [4:0]                request_tag [UPDATE_SOURCES];
   logic [3:0]                request_reason [UPDATE_SOURCES];
-  logic                      request_write, request_through;
+  logic                      request_write, request_through, request_direct;
   logic [READERS-1:0]        done_flag_taken, link_flag_taken;
 
   always_comb begin
@@ -1486,9 +1496,10 @@ module dma_engine
     request_reader  <= free_reader;
     request_write   <= parse_write;
     request_through <= parse_write && parse_through;
+    request_direct  <= parse_direct;
   end
 
-  // loads also wait while a kill is on its way
+  // hold loads during a kill
   logic [UPDATE_SOURCES-1:0] source_blocked;
   always_comb begin
     source_blocked = '0;
@@ -1506,7 +1517,7 @@ module dma_engine
     update_owner   = '0;
     update_write   = request_write;
     update_through = request_through;
-    // one-hot selects, so no priority chain forms
+    // select one-hot, without a priority chain
     for (int i = 0; i < UPDATE_SOURCES; i++) begin
       update_tag    = update_tag | (request_tag[i] & {5{source_choice[i]}});
       update_reason = update_reason | (request_reason[i] & {4{source_choice[i]}});
@@ -1533,7 +1544,7 @@ module dma_engine
     end
   end
 
-  // second stage: apply the chosen update to the tag table
+  // apply the chosen update
   always_ff @(posedge clk) begin
     if (rst) begin
       applied         <= U_NONE;
@@ -1542,6 +1553,7 @@ module dma_engine
       applied_owner   <= '0;
       applied_write   <= 1'b0;
       applied_through <= 1'b0;
+      applied_direct  <= 1'b0;
     end else begin
       applied         <= update;
       applied_tag     <= update_tag;
@@ -1549,6 +1561,7 @@ module dma_engine
       applied_owner   <= update_owner;
       applied_write   <= update_write;
       applied_through <= update_through;
+      applied_direct  <= request_direct;
     end
   end
 
@@ -1568,7 +1581,9 @@ module dma_engine
   always_comb begin
     pending_next = (pending & ~(sdb_taken ? pending : 32'd0) & ~pending_clear)
                    | (sdb_failed ? sdb_mask : 32'd0);
-    if ((applied == U_DONE && applies && applied_reason == REASON_DONE) || applied == U_COMPLETE)
+    // a non-queued command is completed by firmware's Register FIS instead
+    if (((applied == U_DONE && applies && applied_reason == REASON_DONE) || applied == U_COMPLETE)
+        && !tag_direct[applied_tag])
       pending_next[applied_tag] = 1'b1;
     if (abort_start) pending_next = '0;
   end
@@ -1578,6 +1593,7 @@ module dma_engine
       tag_open       <= '0;
       tag_write      <= '0;
       tag_through    <= '0;
+      tag_direct     <= '0;
       tag_failing    <= '0;
       tag_assigned   <= '0;
       tag_waiting    <= '0;
@@ -1596,6 +1612,7 @@ module dma_engine
           tag_open[applied_tag]     <= 1'b1;
           tag_write[applied_tag]    <= applied_write;
           tag_through[applied_tag]  <= applied_through;
+          tag_direct[applied_tag]   <= applied_direct;
           tag_failing[applied_tag]  <= abort_active;
           tag_assigned[applied_tag] <= 1'b0;
           tag_waiting[applied_tag]  <= 1'b0;
@@ -1695,8 +1712,7 @@ module dma_engine
   assign unexpected_flag = h2d_valid && h2d_ready && !wc_receiving && !unexpected_open && !abort_active;
 
   always_comb begin
-    done_event_found = (done_event != 0);
-    done_event_tag   = lowest_index(done_event);
+
     starve_found = 1'b0;
     starve_index = '0;
     for (int k = HOLDERS - 1; k >= 0; k--) begin
@@ -1705,6 +1721,15 @@ module dma_engine
         starve_index = 3'(k);
       end
     end
+  end
+
+  // The completion-event search is registered; it sits out the cycle after
+  // each taken event, while it still shows the bit just cleared.
+  logic done_event_gap;
+  always_ff @(posedge clk) begin
+    done_event_found <= (done_event != 0) && !done_event_taken;
+    done_event_tag   <= lowest_index(done_event);
+    done_event_gap   <= done_event_taken;
   end
 
   logic        event_load;
@@ -1732,7 +1757,7 @@ module dma_engine
     end else if (wc_event_valid) begin
       event_next     = {EV_COMMIT, wc_tag, 4'd0, wc_event_last, wc_event_frame};
       wc_event_ready = event_load;
-    end else if (done_event_found) begin
+    end else if (done_event_found && !done_event_gap) begin
       event_next       = {EV_TAG_DONE, done_event_tag, 19'd0};
       done_event_taken = event_load;
     end else if (parser_event_valid) begin
@@ -1781,13 +1806,13 @@ module dma_engine
     end
   end
 
-  // queue levels and response fields the engine has no use for
+  // tie off unused levels and fields
   logic unused;
   assign unused = ^{read_queue_full, write_queue_full, read_queue_free, write_queue_free,
                     cache_rsp.frame, cache_rsp.pins, cache_rsp.seq[4:0]};
 
   // ------------------------------------------------------------------
-  // counters
+  // count commits and sent frames
 
   always_ff @(posedge clk) begin
     if (rst) begin

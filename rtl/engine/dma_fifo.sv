@@ -32,7 +32,7 @@ module dma_fifo #(
   assign full   = (stored == DEPTH[DEPTH_LOG2:0]);
   assign free   = DEPTH[DEPTH_LOG2:0] - stored;
 
-  // write side
+  // write the memory
   always_ff @(posedge clk) begin
     if (push && !full) memory[wr_ptr[DEPTH_LOG2-1:0]] <= push_data;
   end
@@ -42,7 +42,7 @@ module dma_fifo #(
     else if (push && !full) wr_ptr <= wr_ptr + 1'b1;
   end
 
-  // read side
+  // refill the output register
   always_ff @(posedge clk) begin
     if (fetch) out_data <= memory[rd_ptr[DEPTH_LOG2-1:0]];
   end

@@ -11,11 +11,13 @@ module dma_read_context
   // tag load and teardown
   input  logic               load,
   input  logic [4:0]         load_tag,
+  input  logic               load_direct,
   input  logic [16:0]        load_frames,
   input  logic               kill,
   input  logic               retry_tick,
   output logic               busy,
   output logic [4:0]         tag,
+  output logic               direct,
   output logic               failed,
   output logic [3:0]         fail_reason,
   output logic [7:0]         held_frames,
@@ -102,12 +104,12 @@ module dma_read_context
   assign ring_req    = (state == ST_NEXT) && !killing && !kill && stage_more && run_empty && ring_avail && slot_room;
   assign alloc_req   = (state == ST_ALLOC);
 
-  // release path: slot back to the pool, then the frame's pin
+  // free each drained slot, then unpin its frame
   assign free_unpin    = (freed_ptr != drained_ptr) && free_phase;
   assign release_valid = (freed_ptr != drained_ptr) && !free_phase;
   assign release_slot  = slot_of[freed_ptr[QUEUE_LOG2-1:0]];
 
-  // command port, unpin of drained frames first
+  // give unpins the command port first
   assign own_cmd_valid = (state == ST_STAGE && !killing) || (state == ST_PURGE && freed_ptr == tail_ptr && !run_empty);
   assign own_cmd_op    = (state == ST_STAGE) ? CACHE_STAGE : CACHE_UNPIN;
   assign cmd_valid     = free_unpin || own_cmd_valid;
@@ -117,11 +119,12 @@ module dma_read_context
   assign cmd_slot      = stage_slot;
   assign own_cmd_ready = cmd_ready && !free_unpin;
 
-  // stage sequence
+  // stage frames ahead of the transmit side
   always_ff @(posedge clk) begin
     if (rst) begin
       state       <= ST_IDLE;
       tag         <= '0;
+      direct      <= 1'b0;
       killing     <= 1'b0;
       failed      <= 1'b0;
       fail_reason <= '0;
@@ -144,6 +147,7 @@ module dma_read_context
           failed  <= 1'b0;
           if (load) begin
             tag          <= load_tag;
+            direct       <= load_direct;
             stage_left   <= load_frames;
             stage_more   <= 1'b1;
             total_frames <= load_frames;
@@ -239,7 +243,7 @@ module dma_read_context
     end
   end
 
-  // drain and release pointers
+  // track drained and freed entries
   always_ff @(posedge clk) begin
     if (rst) begin
       request_ptr <= '0;
@@ -270,7 +274,7 @@ module dma_read_context
     end
   end
 
-  // registered view for the transmit side
+  // register the next slot for the transmit side
   always_ff @(posedge clk) begin
     if (rst) begin
       send_ready <= 1'b0;

@@ -28,6 +28,7 @@ module dma_transmit
   input  logic [READERS-1:0]            rc_busy,
   input  logic [READERS-1:0]            rc_stop,
   input  logic [READERS-1:0][4:0]       rc_tag,
+  input  logic [READERS-1:0]            rc_direct,
   input  logic [READERS-1:0][16:0]      rc_send_left,
   input  logic [READERS-1:0][16:0]      rc_total_frames,
   input  logic [READERS-1:0][2:0]       rc_ready_slots,
@@ -42,6 +43,7 @@ module dma_transmit
 
   // write context
   input  logic [4:0]                    wc_tag,
+  input  logic                          wc_direct,
   input  logic                          wc_xmit_req,
   input  logic                          wc_xmit_activate,
   input  logic                          wc_setup_auto,
@@ -86,6 +88,7 @@ module dma_transmit
 
   logic [2:0]   fis_index;
   logic         piece_write;
+  logic         piece_direct;
   logic         piece_auto;
   logic [4:0]   piece_tag;
   logic [1:0]   active;
@@ -101,7 +104,7 @@ module dma_transmit
   logic         stopping;
   logic [12:0]  credit;
 
-  // output queue
+  // queue dwords for the link
   logic         out_push;
   logic [32:0]  out_word;
   logic         out_full;
@@ -127,27 +130,38 @@ module dma_transmit
   logic [2:0]         start_limit;
   logic [16:0]        piece_limit;
 
-  assign piece_limit = (piece_sectors == 0) ? 17'd1 : 17'(piece_sectors);
-  assign piece_small = !offsets_enable ? 3'd7 : (piece_sectors > 16'd7) ? 3'd7
-                     : (piece_sectors == 0) ? 3'd1 : piece_sectors[2:0];
-  assign start_limit = (start_slots == 0) ? 3'd1 : (start_slots > 3'(SLOT_LIMIT)) ? 3'(SLOT_LIMIT) : start_slots;
+  // limits follow the configuration a cycle late
+  always_ff @(posedge clk) begin
+    piece_limit <= (piece_sectors == 0) ? 17'd1 : 17'(piece_sectors);
+    piece_small <= !offsets_enable ? 3'd7 : (piece_sectors > 16'd7) ? 3'd7
+                 : (piece_sectors == 0) ? 3'd1 : piece_sectors[2:0];
+    start_limit <= (start_slots == 0) ? 3'd1 : (start_slots > 3'(SLOT_LIMIT)) ? 3'(SLOT_LIMIT) : start_slots;
+  end
+
+  // two stages: the frames left are clipped first, then compared
+  logic [READERS-1:0][2:0] left_small;
+  logic [READERS-1:0]      left_some;
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < READERS; c++) begin
+      left_small[c] <= (rc_send_left[c] > 17'd7) ? 3'd7 : rc_send_left[c][2:0];
+      left_some[c]  <= (rc_send_left[c] != 0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < READERS; c++) begin
-      logic [2:0] left_small;
       logic [2:0] need;
-      left_small = (rc_send_left[c] > 17'd7) ? 3'd7 : rc_send_left[c][2:0];
       need = start_limit;
-      if (left_small < need) need = left_small;
-      if (piece_small < need) need = piece_small;
-      eligible[c] <= rc_busy[c] && !rc_stop[c] && (rc_send_left[c] != 0) && (rc_ready_slots[c] >= need);
+      if (left_small[c] < need) need = left_small[c];
+      if (piece_small < need && !rc_direct[c]) need = piece_small;
+      eligible[c] <= rc_busy[c] && !rc_stop[c] && left_some[c] && (rc_ready_slots[c] >= need);
     end
   end
 
   logic [16:0] active_left;
   logic [16:0] active_piece;
 
-  // round robin: the lowest request above the last choice, else the lowest
+  // pick round robin above the last choice
   logic [CANDIDATES-1:0] request;
   logic [CANDIDATES-1:0] upper;
   logic [CANDIDATES-1:0] above;
@@ -171,9 +185,9 @@ module dma_transmit
   end
 
   logic [16:0] active_total;
-  assign active_piece = (offsets_enable && active_left > piece_limit) ? piece_limit : active_left;
+  assign active_piece = (offsets_enable && !piece_direct && active_left > piece_limit) ? piece_limit : active_left;
 
-  // read data pump
+  // pump read data from the slots
   logic        pump_enable;
   logic        request_hold;
   logic [8:0]  request_word;
@@ -249,7 +263,7 @@ module dma_transmit
     if (inflight != 0 || request_hold) rc_sending[active] = 1'b1;
   end
 
-  // FIS words
+  // build DMA Setup words
   logic [31:0] setup_word;
   always_comb begin
     case (fis_index)
@@ -271,7 +285,7 @@ module dma_transmit
         out_word = (fis_index == 0) ? {1'b0, 8'h00, 8'h40, 8'h40, FIS_SET_BITS} : {1'b1, sdb_mask};
       end
       T_SETUP: begin
-        out_push = out_room;
+        out_push = out_room && !piece_direct;
         out_word = {fis_index == 3'd6, setup_word};
       end
       T_ACTIVATE: begin
@@ -295,12 +309,13 @@ module dma_transmit
     endcase
   end
 
-  // sequence
+  // sequence the FISes
   always_ff @(posedge clk) begin
     if (rst) begin
       state            <= T_IDLE;
       fis_index        <= '0;
       piece_write      <= 1'b0;
+      piece_direct     <= 1'b0;
       piece_auto       <= 1'b0;
       piece_tag        <= '0;
       active           <= '0;
@@ -352,9 +367,10 @@ module dma_transmit
             end
           end
 
-          // the write context is acknowledged from this state, not from the choice
+          // acknowledge the write context from a register
           T_WRITER: begin
             if (wc_xmit_req && !wc_xmit_activate) begin
+              piece_direct <= wc_direct;
               piece_auto   <= wc_setup_auto;
               piece_tag    <= wc_tag;
               piece_offset <= wc_setup_offset;
@@ -363,21 +379,23 @@ module dma_transmit
             end else state <= T_IDLE;
           end
 
-          // the context's counts are taken in one cycle and used in the next
+          // take the context's counts, then size the piece
           T_PREPARE: begin
             piece_tag    <= rc_tag[active];
+            piece_direct <= rc_direct[active];
             active_left  <= rc_send_left[active];
             active_total <= rc_total_frames[active];
             state        <= T_PIECE;
           end
 
+          // the choice may be two cycles old; a context with nothing left is skipped
           T_PIECE: begin
             piece_offset <= active_total - active_left;
             piece_frames <= active_piece;
             piece_dwords <= {active_piece, 10'd0};
             piece_last   <= 1'b0;
             request_left <= {active_piece, 9'd0};
-            state        <= T_SETUP;
+            state        <= (active_left == 0) ? T_IDLE : T_SETUP;
           end
 
           T_SDB: begin
@@ -388,8 +406,10 @@ module dma_transmit
             if (d2h_done) state <= T_IDLE;
           end
 
+          // a non-queued transfer has no DMA Setup
           T_SETUP: begin
-            if (out_push && fis_index == 3'd6) state <= T_SETUP_WAIT;
+            if (piece_direct) state <= piece_write ? T_RECV : T_HEADER;
+            else if (out_push && fis_index == 3'd6) state <= T_SETUP_WAIT;
           end
 
           T_SETUP_WAIT: begin
@@ -460,7 +480,7 @@ module dma_transmit
     end
   end
 
-  // credit: dwords present in the active context's staged slots, not sent
+  // count the credit of the active piece
   always_ff @(posedge clk) begin
     if (rst || state == T_IDLE) credit <= '0;
     else if (state == T_PREPARE) credit <= {rc_ready_slots[active], 10'd0} + (rc_stage_done[active] ? 13'd1024 : 13'd0);
@@ -468,7 +488,7 @@ module dma_transmit
                           - ((state == T_DATA && out_push && prefetch_valid) ? 13'd1 : 13'd0);
   end
 
-  // room in the output queue, kept one entry ahead because it is registered
+  // keep output room one entry ahead
   always_ff @(posedge clk) begin
     if (rst || out_flush) out_room <= 1'b0;
     else out_room <= (out_free == 2'd2) || (out_free == 2'd1 && !out_push) || (d2h_valid && d2h_ready && !out_push);
@@ -481,11 +501,11 @@ module dma_transmit
   logic unused;
   assign unused = ^{out_full, prefetch_full};
 
-  // handshakes and results
+  // report handshakes and results
   always_comb begin
     wc_xmit_ack  = 1'b0;
     wc_xmit_done = 1'b0;
-    wc_xmit_ok   = d2h_ok;
+    wc_xmit_ok   = d2h_ok || state == T_SETUP;
     sdb_taken    = (state == T_IDLE) && !abort && sdb_enable && sdb_any;
     sdb_failed   = (state == T_SDB_WAIT) && d2h_done && !d2h_ok;
     rc_complete  = '0;
@@ -493,6 +513,7 @@ module dma_transmit
     if (state == T_WRITER && !abort && wc_xmit_req && !wc_xmit_activate) wc_xmit_ack = 1'b1;
     if (state == T_RECV && wc_piece_open && wc_xmit_req && wc_xmit_activate) wc_xmit_ack = 1'b1;
     if (piece_write && (state == T_SETUP_WAIT || state == T_ACTIVATE_WAIT) && d2h_done) wc_xmit_done = 1'b1;
+    if (piece_write && piece_direct && state == T_SETUP) wc_xmit_done = 1'b1;
     if (state == T_PIECE_END && data_outstanding == 0 && inflight == 0 && !request_hold) begin
       if (data_error) rc_link_fail[active] = 1'b1;
       else if (!stopping && rc_send_left[active] == 0) rc_complete[active] = 1'b1;

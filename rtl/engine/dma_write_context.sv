@@ -9,12 +9,14 @@ module dma_write_context
   // tag load and teardown
   input  logic               load,
   input  logic [4:0]         load_tag,
+  input  logic               load_direct,
   input  logic [16:0]        load_frames,
   input  logic [47:0]        load_lba,
   input  logic               kill,
   input  logic               abort,
   output logic               busy,
   output logic [4:0]         tag,
+  output logic               direct,
   output logic               failed,
   output logic [3:0]         fail_reason,
   output logic               complete,
@@ -143,7 +145,7 @@ module dma_write_context
   logic             commit_busy;
   logic             commit_done;
 
-  // write queue towards the buffer
+  // queue words for the buffer
   logic         wq_push;
   logic [78:0]  wq_in;
   logic         wq_full;
@@ -181,14 +183,12 @@ module dma_write_context
     frames_ready   <= (frames_in_hand >= 8'd2) || (17'(frames_in_hand) >= unstarted);
   end
 
-  // first piece size
-  // registered: unpieced changes only when a piece starts, many cycles
-  // before the next piece is asked for
+  // size the next piece; unpieced only changes when a piece starts
   logic [16:0] piece_limit;
   logic [16:0] next_piece;
   always_ff @(posedge clk) begin
     piece_limit <= (piece_sectors == 0) ? 17'd1 : 17'(piece_sectors);
-    next_piece  <= (offsets_enable && unpieced > piece_limit) ? piece_limit : unpieced;
+    next_piece  <= (offsets_enable && !direct && unpieced > piece_limit) ? piece_limit : unpieced;
   end
 
   logic [SQ_LOG2:0] sq_count;
@@ -200,7 +200,7 @@ module dma_write_context
 
   assign xmit_req      = !killing && !failed && ((state == W_PIECE && unpieced != 0) || state == W_ACTIVATE) && frames_ready;
   assign xmit_activate = (state == W_ACTIVATE);
-  assign setup_auto    = auto_activate;
+  assign setup_auto    = auto_activate && !direct;
   assign setup_offset  = total_frames - unpieced;
   assign setup_frames  = next_piece;
   assign piece_open    = (state == W_ACTIVATE || state == W_ACTIVATE_WAIT || state == W_FIS || state == W_FIS_END);
@@ -212,7 +212,6 @@ module dma_write_context
   assign starving  = busy && !killing && (run_left == 0) && (unstarted != 0) && !extent_pending && !ring_avail;
   assign alloc_req = alloc_pending;
 
-  // Data FIS payload
   // The slow parts of the take condition are registered. The room flags
   // keep one entry in hand, since at most one entry is added per cycle.
   logic rx_take;
@@ -248,7 +247,7 @@ module dma_write_context
     end
   end
 
-  // cache command selection: commit, store, then discards while purging
+  // choose commit, store, then purge discards
   logic store_pending;
   logic commit_ready;
   logic purge_sq;
@@ -284,7 +283,7 @@ module dma_write_context
     end
   end
 
-  // slot releases: stored entries, then everything held while purging
+  // release stored slots, then all held when purging
   logic release_sq;
   logic release_current;
   logic release_spare;
@@ -299,11 +298,12 @@ module dma_write_context
   assign event_frame = sq_frame[sq_head[SQ_LOG2-1:0]];
   assign event_last  = (commit_left == 17'd1);
 
-  // control
+  // run the tag's pieces
   always_ff @(posedge clk) begin
     if (rst) begin
       state        <= W_IDLE;
       tag          <= '0;
+      direct       <= 1'b0;
       killing      <= 1'b0;
       failed       <= 1'b0;
       fail_reason  <= '0;
@@ -322,6 +322,7 @@ module dma_write_context
           failed  <= 1'b0;
           if (load) begin
             tag          <= load_tag;
+            direct       <= load_direct;
             total_frames <= load_frames;
             unpieced     <= load_frames;
             piece_dwords <= '0;
@@ -332,7 +333,7 @@ module dma_write_context
 
         W_PIECE: begin
           if (xmit_ack) begin
-            auto_latched <= auto_activate;
+            auto_latched <= auto_activate && !direct;
             piece_dwords <= {next_piece[16:0], 10'd0};
             piece_more   <= 1'b1;
             unpieced     <= unpieced - next_piece;
@@ -421,7 +422,7 @@ module dma_write_context
         default: state <= W_IDLE;
       endcase
 
-      // failures found outside the control sequence
+      // catch refused stores and commits
       if (!failed && busy && !killing) begin
         if (rsp_valid && !rsp_ok && (rsp_op == CACHE_STORE || rsp_op == CACHE_COMMIT)) begin
           failed      <= 1'b1;
@@ -436,7 +437,7 @@ module dma_write_context
     end
   end
 
-  // receive datapath
+  // receive payload into slots
   always_ff @(posedge clk) begin
     if (rst) begin
       rx            <= RX_DATA;
@@ -513,7 +514,7 @@ module dma_write_context
         if (dword_index == 10'd1023) rx <= RX_SIDE_LBA;
       end
 
-      // side record, then hand the frame to the store queue
+      // write the side record, then queue the store
       case (rx)
         RX_SIDE_LBA:   if (!wq_full) rx <= RX_SIDE_GUARD;
         RX_SIDE_GUARD: if (!wq_full) rx <= RX_STORE;
@@ -529,7 +530,7 @@ module dma_write_context
         default: ;
       endcase
 
-      // purge bookkeeping
+      // drop what the purge released
       if (state == W_SLOTS && release_ready && !release_sq) begin
         if (release_current) current_slot_held <= 1'b0;
         if (release_spare) spare_valid <= 1'b0;
@@ -544,7 +545,7 @@ module dma_write_context
     end
   end
 
-  // store queue pointers
+  // advance the store queue
   always_ff @(posedge clk) begin
     if (rst || state == W_IDLE) begin
       sq_tail     <= '0;

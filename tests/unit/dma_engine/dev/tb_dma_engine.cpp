@@ -104,6 +104,7 @@ class Bench {
   uint32_t sdb_completed = 0;
   int sdb_count = 0;
   int setups = 0, activates = 0;
+  int direct_read_tag = -1, direct_write_tag = -1;
   int ready_percent = 85;
 
   // rate mode: the link drains a 512-dword FIFO at 37.5 Mdword/s against 90 MHz,
@@ -273,11 +274,25 @@ class Bench {
       }
     } else if (type == 0x39) {
       check(fis.size() == 1, "DMA Activate length");
+      if (write_left == 0 && direct_write_tag >= 0) {
+        // a non-queued write starts with its first DMA Activate
+        write_tag = direct_write_tag;
+        write_left = static_cast<uint64_t>(tags[write_tag].sectors) * 4096;
+        write_offset = 0;
+        direct_write_tag = -1;
+      }
       check(write_left > 0, "DMA Activate with no write open");
       ++write_permits;
       ++activates;
     } else if (type == 0x46) {
       check(fis.size() >= 2 && fis.size() <= 2049, "Data FIS length");
+      if (read_left == 0 && direct_read_tag >= 0) {
+        // a non-queued read sends its Data FISes without a DMA Setup
+        read_tag = direct_read_tag;
+        read_left = static_cast<uint64_t>(tags[read_tag].sectors) * 4096;
+        read_offset = 0;
+        direct_read_tag = -1;
+      }
       check(read_left > 0, "Data FIS with no read open");
       TagExpect& t = tags[read_tag];
       for (size_t i = 1; i < fis.size(); ++i) {
@@ -508,12 +523,12 @@ class Bench {
   }
 
   void new_tag(int tag, bool write, bool through, uint64_t lba, int sectors, const std::vector<uint32_t>& extents,
-               int epoch_value = -1) {
+               int epoch_value = -1, bool direct = false) {
     int e = epoch_value < 0 ? static_cast<int>(epoch()) : epoch_value;
     TagExpect t;
     t.write = write; t.lba = lba; t.sectors = sectors;
     tags[tag] = t;
-    std::vector<uint32_t> words = {head(0, e, tag, write, through, sectors & 0xFFFF),
+    std::vector<uint32_t> words = {head(0, e, tag, write, through, sectors & 0xFFFF) | (direct ? 1u << 18 : 0u),
                                    static_cast<uint32_t>(lba),
                                    static_cast<uint32_t>(lba >> 32 & 0xFFFF) | static_cast<uint32_t>(extents.size()) << 16};
     words.insert(words.end(), extents.begin(), extents.end());
@@ -883,6 +898,31 @@ int main(int argc, char** argv) {
     b.run_until([&] { return (b.sdb_completed & (1u << 23)) != 0; }, 100000, "read after reset");
     b.expect_quiet("test 13");
     finish("core90 reset", before);
+  }
+
+  // 14: non-queued read and write, no DMA Setup and no Set Device Bits
+  {
+    int before = b.failures;
+    std::printf("test 14: non-queued read of 3 sectors and write of 2 sectors, Auto-Activate on\n");
+    b.reset_link_state();
+    b.reg_write(R_CONFIG, 0x7);
+    int setups = b.setups, activates = b.activates, sdbs = b.sdb_count;
+    b.direct_read_tag = 24;
+    b.new_tag(24, false, false, 210000, 3, b.read_frames(210000, 3, 0, false), -1, true);
+    b.run_until([&] { return b.count_events(EV_TAG_DONE, 24) == 1; }, 100000, "non-queued read done");
+    b.check(b.tags[24].bytes_done == 3 * 4096, "non-queued read data");
+    b.direct_write_tag = 25;
+    b.new_tag(25, true, false, 220000, 2, b.write_frames(2, nullptr), -1, true);
+    b.run_until([&] { return b.count_events(EV_TAG_DONE, 25) == 1; }, 100000, "non-queued write done");
+    b.check(b.map_lba.count(220000) && b.map_lba.count(220001), "non-queued write committed");
+    b.run(2000);
+    std::printf("  DMA Setup FISes %d, DMA Activate FISes %d, Set Device Bits FISes %d\n", b.setups - setups,
+                b.activates - activates, b.sdb_count - sdbs);
+    b.check(b.setups == setups, "no DMA Setup for a non-queued transfer");
+    b.check(b.activates - activates == 1, "one DMA Activate for a one-FIS non-queued write");
+    b.check(b.sdb_count == sdbs && b.reg_read(R_PENDING) == 0, "no Set Device Bits for a non-queued command");
+    b.expect_quiet("test 14");
+    finish("non-queued transfers", before);
   }
 
   // 10: a register outside the map answers with an error
