@@ -47,7 +47,31 @@ module core_regs
   localparam logic [15:0] SYS_DEVICE_ID   = 16'h000C;
   localparam logic [15:0] SYS_SCRATCH     = 16'h0010;
 
-  // event queue, one source a cycle in turn
+  // event intake, one register a source
+  // Each source hands its event to its own register, so a source's ready
+  // never depends on the other sources or on the queue in the same cycle.
+  logic [SOURCES-1:0]       held_valid;
+  logic [SOURCES-1:0][31:0] held_data;
+  logic [SOURCES-1:0]       held_taken;
+
+  assign event_ready = ~held_valid;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      held_valid <= '0;
+      held_data <= '0;
+    end else begin
+      for (int source = 0; source < SOURCES; source++) begin
+        if (held_taken[source]) held_valid[source] <= 1'b0;
+        if (event_valid[source] && !held_valid[source]) begin
+          held_valid[source] <= 1'b1;
+          held_data[source] <= event_data[source];
+        end
+      end
+    end
+  end
+
+  // event queue, one held event a cycle in turn
   logic [31:0] event_memory [EVENT_DEPTH];
   logic [EVENT_DEPTH_LOG2:0] event_head;
   logic [EVENT_DEPTH_LOG2:0] event_tail;
@@ -65,7 +89,7 @@ module core_regs
     for (int offset = 0; offset < SOURCES; offset++) begin
       logic [$clog2(SOURCES)-1:0] candidate;
       candidate = $clog2(SOURCES)'((int'(event_turn) + offset) % SOURCES);
-      if (!event_found && event_valid[candidate]) begin
+      if (!event_found && held_valid[candidate]) begin
         event_found = 1'b1;
         event_pick = candidate;
       end
@@ -75,12 +99,12 @@ module core_regs
   assign event_push = event_found && !event_count[EVENT_DEPTH_LOG2];
 
   always_comb begin
-    event_ready = '0;
-    if (event_push) event_ready[event_pick] = 1'b1;
+    held_taken = '0;
+    if (event_push) held_taken[event_pick] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (event_push) event_memory[event_tail[EVENT_DEPTH_LOG2-1:0]] <= event_data[event_pick];
+    if (event_push) event_memory[event_tail[EVENT_DEPTH_LOG2-1:0]] <= held_data[event_pick];
   end
 
   // register access
