@@ -246,6 +246,11 @@ deselect and the data pins undriven.
 In simulation (``SYNTHESIS`` undefined) the BB, DELAYF and ODDRX1F are replaced
 by a tristate assignment, a wire and ``sd_clk = clk_sdram_shift``.
 
+The packed dual build (``make pack-dual``) was checked for this: all 57 SDRAM
+pins have their registers in IOLOGIC (32 data pins with output, tristate and
+input registers behind the DELAYF, 20 command and address pins, 4 masks and the
+ODDRX1F of ``sd_clk``), and no pad register of the unit is left in a slice.
+
 Interface timing
 ----------------
 
