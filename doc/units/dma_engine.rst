@@ -91,7 +91,9 @@ descriptor starts with a header word.
      - Write
    * - 19
      - Write-through (NEW_TAG only)
-   * - 18:16
+   * - 18
+     - Non-queued (NEW_TAG only), for READ DMA EXT and WRITE DMA EXT
+   * - 17:16
      - Reserved, zero
    * - 15:0
      - NEW_TAG: sector count, 0 meaning 65,536. EXTEND: [4:0] extent count.
@@ -203,6 +205,17 @@ beyond the piece's byte count fails the tag with reason 5.
 A write tag completes when its last frame is committed. A write-through tag
 instead waits, shown in THROUGH_WAIT, until you post COMPLETE_TAG once all its
 frames are on media.
+
+Non-queued transfers
+--------------------
+
+Set header bit 18 in the NEW_TAG of a READ DMA EXT or WRITE DMA EXT, with any
+tag number that is not open. Such a tag gets no DMA Setup FIS and is never cut
+into pieces. A read sends its Data FISes once READ_START frames (or all of
+them) are staged. A write gets a DMA Activate before every Data FIS, the first
+included, whether or not Auto-Activate is enabled. The tag never enters the
+pending mask. Its tag-done event tells you to send the Register Device-to-Host
+FIS that ends the command.
 
 Completion and errors
 ---------------------
@@ -344,7 +357,7 @@ answered with ``reg_error``.
      - Tag t: [6:0] frames in its ring, [12:8] extents in its ring, [19:16]
        last reason (14 write-through wait, 15 done), [20] open, [21] write,
        [22] write-through, [23] in a context, [24] failing or closing, [25]
-       waiting for COMPLETE_TAG
+       waiting for COMPLETE_TAG, [26] non-queued
      - 0
 
 Events
@@ -437,13 +450,13 @@ Out-of-context timing
      - Result
      - Budget or target
    * - core90 Fmax
-     - 123.62 MHz
+     - 135.19 MHz
      - 120 MHz
    * - LUT4, carry and LUT RAM included
-     - 6,905
+     - 7,049
      - 6,000
    * - Flip-flops
-     - 2,671
+     - 2,739
      -
    * - EBR
      - 5
@@ -452,5 +465,5 @@ Out-of-context timing
      - 0
      - 0
 
-The LUT budget is missed by 905 LUT4s. The run record gives the cause and the
-three attempts to reduce it.
+The LUT budget is missed by 1,049 LUT4s. The run record gives the cause and
+the three attempts to reduce it.

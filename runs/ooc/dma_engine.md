@@ -16,22 +16,22 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/engine/ooc/dma_engi
 
 | Figure | Final run (seed 1) | Budget or target |
 |---|---|---|
-| core90 Fmax | 123.62 MHz (seed 2: 126.12 MHz) | 120 MHz |
-| LUT4 (nextpnr total, carry and LUT RAM included) | 6,905 | 6,000 |
-| TRELLIS_FF | 2,671 | |
+| core90 Fmax | 135.19 MHz (seed 2: 133.73 MHz) | 120 MHz |
+| LUT4 (nextpnr total, carry and LUT RAM included) | 7,049 | 6,000 |
+| TRELLIS_FF | 2,739 | |
 | EBR (DP16KD) | 5 | 8 |
 | MULT18 | 0 | 0 |
 
-Synthesis gave 4,949 LUT4, 531 CCU2C, 149 TRELLIS_DPR16X4, 2,671 TRELLIS_FF
+Synthesis gave 5,093 LUT4, 531 CCU2C, 149 TRELLIS_DPR16X4, 2,739 TRELLIS_FF
 and 5 DP16KD. The EBRs hold the mailbox, the scatter rings and three copies
 of the tag information (one for the read loader, two for the write loader's
 65 bits).
 
 ```
-Info:     Total LUT4s:      6905/83640     8%
-Info:      Total DFFs:      2671/83640     3%
+Info:     Total LUT4s:      7049/83640     8%
+Info:      Total DFFs:      2739/83640     3%
 Info: 	              DP16KD:       5/    208     2%
-Info: Max frequency for clock 'clk': 123.62 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk': 135.19 MHz (PASS at 120.00 MHz)
 ```
 
 The LUT budget is not met. It stands open with the cause below.
@@ -54,7 +54,9 @@ started. The ring pop takes two cycles behind a registered RAM output (the
 EBR's 4.1 ns clock-to-output had run into the popped-frame sum). The
 write context registers its frames-ready test and its next piece size. The
 search for the next tag to tear down is a balanced lowest-bit encoder. The
-read contexts keep their run-empty flag exact in a register.
+read contexts keep their run-empty flag exact in a register. The stop signal of
+each read context, the transmit's piece limits, its read eligibility (now two
+stages) and the completion-event search are registered as well.
 
 | Run | Fmax (MHz) | LUTs | Worst path before the next change |
 |---|---|---|---|
@@ -71,10 +73,14 @@ read contexts keep their run-empty flag exact in a register.
 | 21 | 118.81 | 6,706 | 32-way priority chain of the teardown search |
 | 22 | 121.15 | 6,873 | read context's run-empty compare into the ring grant |
 | 24 | 123.62 | 6,905 | completion-event search into the event register |
+| 25 | 111.64 | 6,966 | tag failing flag into the transmit's stop (non-queued transfers added) |
+| 27 | 114.30 | 6,955 | read eligibility: frames-left compare and minimum chain |
+| 28 | 121.97 | 7,058 | completion-event search into the event register |
+| 29 | 135.19 | 7,049 | write context's extent request into the ring pop |
 
 Runs 1 to 9 used `synth_ecp5` without `-nowidelut` and report TRELLIS_COMB.
 From run 10 the script matches the project's synthesis and reports nextpnr's
-total LUT4s. Runs 5 to 7, 12, 13, 15 to 19 and 23 are left out of the table;
+total LUT4s. Runs 5 to 7, 12, 13, 15 to 19, 23 and 26 are left out of the table;
 each moved one path of the same families.
 
 ## LUT budget
@@ -90,17 +96,18 @@ Three attempts lowered the unit, and it still misses the budget.
 3. The tag information moved from LUT RAM into three EBRs, read while a
    loader's request waits. The total fell from 7,028 to 6,791 LUT4s.
 
-The pipeline registers that timing needed took back about 110. The remaining
+The pipeline registers that timing needed took back about 110, and the
+non-queued transfers added after the third attempt about 140. The remaining
 cost sits in the 32-tag table (flags, LUT RAM pointer tables with a read port
 for each user, the update port), in the three read contexts (about 300 LUT4
 each with their slot queues) and in the transmit side. Two read contexts
 would save about 580 and still not reach 6,000. They would also stop short
 hits from streaming at the link rate, because one context could not stage the
-next hit while it sends. The overrun is 905 LUT4s, 15 %.
+next hit while it sends. The overrun is 1,049 LUT4s, 17 %.
 
 ## Not checked
 
-The final netlist was routed on seeds 1 and 2 only (123.62 and 126.12 MHz).
+The final netlist was routed on seeds 1 and 2 only (135.19 MHz and 133.73 MHz).
 Hold is not reported by an out-of-context run.
 Inputs and outputs are unconstrained out of context, so paths through the
 engine's ports are timed only in the full design.
