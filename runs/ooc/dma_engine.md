@@ -96,6 +96,21 @@ Three attempts lowered the unit, and it still misses the budget.
 3. The tag information moved from LUT RAM into three EBRs, read while a
    loader's request waits. The total fell from 7,028 to 6,791 LUT4s.
 
+A synthesis that keeps the hierarchy splits the final unit as below (LUT4
+plus two per CCU2C and per LUT RAM, before packing).
+
+| Part | LUT4 equivalent |
+|---|---|
+| Unit top: tag table, update port, parser, ring tables, arbiters, registers, events | 3,548 |
+| Write context with its write queue | 1,019 |
+| Transmit side with its prefetch and output queues | 925 |
+| Three read contexts | 882 |
+| Mailbox and tag queues | 143 |
+
+The per-tag status register alone costs about 270, because it reads seven
+flags, the reason and four ring tables at any tag. It stays, since firmware
+needs the ring's room to extend a tag.
+
 The pipeline registers that timing needed took back about 110, and the
 non-queued transfers added after the third attempt about 140. The remaining
 cost sits in the 32-tag table (flags, LUT RAM pointer tables with a read port
