@@ -30,7 +30,7 @@ start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$netlist" \
   --lpf constraints/hdc.lpf --lpf constraints/clocks.lpf \
-  --placer static --router router2 --seed "$seed" \
+  --placer heap --router router1 --seed "$seed" \
   --pre-place flow/shell_lock.py \
   --post-route flow/post_route.py \
   --report "$out/report.json" --textcfg "$out/hdc.config" \
