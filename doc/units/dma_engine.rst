@@ -410,8 +410,8 @@ bit 0 set is raised. Descriptors posted before the abort carry the old epoch
 and are refused when the parser reaches them, with their frames released.
 
 The time to ``abort_done`` is set by the cache's answers. The engine itself
-needs a few cycles per tag and one cycle per released frame, at most 2,048
-frames for 32 tags at the cap.
+needs a few cycles per tag and issues one release per cycle while the cache
+command port is ready, at most 2,048 frames for 32 tags at the cap.
 
 Resets
 ------
@@ -450,13 +450,13 @@ Out-of-context timing
      - Result
      - Budget or target
    * - core90 Fmax
-     - 135.19 MHz
+     - 132.94 MHz (seed 2: 124.52 MHz)
      - 120 MHz
    * - LUT4, carry and LUT RAM included
-     - 7,049
+     - 7,044
      - 6,000
    * - Flip-flops
-     - 2,739
+     - 2,741
      -
    * - EBR
      - 5
@@ -465,5 +465,5 @@ Out-of-context timing
      - 0
      - 0
 
-The LUT budget is missed by 1,049 LUT4s. The run record gives the cause and
+The LUT budget is missed by 1,044 LUT4s. The run record gives the cause and
 the three attempts to reduce it.

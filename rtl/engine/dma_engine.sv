@@ -1200,14 +1200,15 @@ module dma_engine
   logic [CMD_CLIENTS-1:0] cmd_above;
   logic [CMD_CLIENTS-1:0] cmd_upper;
 
-  // The next choice looks at last cycle's requests; the grant itself still
-  // needs the live request.
+  // The next choice looks at last cycle's requests and the grant needs the
+  // live request. A client may be chosen again at once, so teardown issues
+  // one release per cycle; a client that has just stopped wastes one cycle.
   logic [CMD_CLIENTS-1:0] cmd_request_seen;
   always_ff @(posedge clk) cmd_request_seen <= rst ? '0 : cmd_request;
 
   always_comb begin
     cmd_grant       = cmd_load ? (cmd_choice & cmd_request) : '0;
-    cmd_waiting     = cmd_request_seen & ~cmd_grant & ~cmd_choice;
+    cmd_waiting     = cmd_request_seen;
     cmd_upper       = cmd_waiting & cmd_above;
     cmd_choice_next = (cmd_upper != 0) ? (cmd_upper & (~cmd_upper + 1'b1))
                                        : (cmd_waiting & (~cmd_waiting + 1'b1));

@@ -206,8 +206,14 @@ module dma_transmit
   assign pump_enable = !piece_write && !stopping && !abort
                        && (state == T_PREPARE || state == T_PIECE || state == T_SETUP || state == T_SETUP_WAIT || state == T_HEADER
                            || state == T_DATA);
+  // The active context's ready flag is registered once more. The settle
+  // count after each slot change outlasts that cycle, so no word of an
+  // unstaged slot is asked for.
+  logic active_ready;
+  always_ff @(posedge clk) active_ready <= rc_send_ready[active];
+
   assign buf_rd_req  = request_hold
-                       || (pump_enable && request_left != 0 && settle == 0 && rc_send_ready[active]
+                       || (pump_enable && request_left != 0 && settle == 0 && active_ready
                            && (inflight < prefetch_free));
   assign buf_rd_addr = {1'b0, request_word};
 
@@ -235,7 +241,7 @@ module dma_transmit
       request_hold <= buf_rd_req && !buf_rd_gnt;
 
       if (settle != 0) settle <= settle - 1'b1;
-      if (!request_hold && !buf_rd_req) buf_rd_slot <= rc_send_slot[active];
+      if (settle != 0) buf_rd_slot <= rc_send_slot[active];
 
       if (buf_rd_gnt) begin
         request_word <= request_word + 1'b1;
@@ -480,11 +486,16 @@ module dma_transmit
     end
   end
 
-  // count the credit of the active piece
+  // Count the credit of the active piece. A stage completion reaches it a
+  // cycle late; at the piece's start the staged slots already include any
+  // completion before that cycle, and one in that cycle follows next.
+  logic active_staged;
+  always_ff @(posedge clk) active_staged <= rc_stage_done[active];
+
   always_ff @(posedge clk) begin
     if (rst || state == T_IDLE) credit <= '0;
-    else if (state == T_PREPARE) credit <= {rc_ready_slots[active], 10'd0} + (rc_stage_done[active] ? 13'd1024 : 13'd0);
-    else credit <= credit + (rc_stage_done[active] && !piece_write ? 13'd1024 : 13'd0)
+    else if (state == T_PREPARE) credit <= {rc_ready_slots[active], 10'd0};
+    else credit <= credit + (active_staged && !piece_write ? 13'd1024 : 13'd0)
                           - ((state == T_DATA && out_push && prefetch_valid) ? 13'd1 : 13'd0);
   end
 

@@ -82,6 +82,8 @@ class Bench {
   std::deque<PendingResponse> responses;
   std::map<uint64_t, int> map_lba;
   int discards = 0, unpins = 0, commits = 0, bad_releases = 0;
+  std::vector<uint64_t> release_cycles;
+  bool cache_always_ready = false;
   int next_free_frame = 100;
 
   // link
@@ -162,7 +164,7 @@ class Bench {
     }
 
     // cache
-    top->cache_cmd_ready = chance(80);
+    top->cache_cmd_ready = cache_always_ready || chance(80);
     top->cache_rsp_valid = 0;
     if (!responses.empty() && responses.front().due <= now) {
       const PendingResponse& r = responses.front();
@@ -232,11 +234,13 @@ class Bench {
         ++commits;
         break;
       case DISCARD:
+        release_cycles.push_back(now);
         if (f.state != FILL_HOST) { r.ok = 0; ++bad_releases; }
         else f.state = FREE;
         ++discards;
         break;
       case UNPIN:
+        release_cycles.push_back(now);
         if (f.pins <= 0) { r.ok = 0; ++bad_releases; }
         else --f.pins;
         ++unpins;
@@ -923,6 +927,26 @@ int main(int argc, char** argv) {
     b.check(b.sdb_count == sdbs && b.reg_read(R_PENDING) == 0, "no Set Device Bits for a non-queued command");
     b.expect_quiet("test 14");
     finish("non-queued transfers", before);
+  }
+
+  // 15: teardown releases one frame per cycle while the cache is ready
+  {
+    int before = b.failures;
+    std::printf("test 15: FAIL_TAG of a read holding 64 frames, cache always ready\n");
+    b.reset_link_state();
+    b.cache_always_ready = true;
+    b.new_tag(26, false, false, 230000, 64, b.read_frames(230000, 64, 1000000, false));
+    b.run(3000);
+    b.release_cycles.clear();
+    b.post({Bench::head(3, static_cast<int>(b.epoch()), 26, false, false, 0)});
+    b.run_until([&] { return b.count_events(EV_TAG_FAILED, 26) == 1; }, 100000, "FAIL_TAG teardown");
+    size_t n = b.release_cycles.size();
+    uint64_t span = n ? b.release_cycles.back() - b.release_cycles.front() + 1 : 0;
+    std::printf("  %zu releases in %llu cycles\n", n, static_cast<unsigned long long>(span));
+    b.check(n >= 58 && span <= n + 8, "teardown releases below one per cycle");
+    b.cache_always_ready = false;
+    b.expect_quiet("test 15");
+    finish("release rate", before);
   }
 
   // 10: a register outside the map answers with an error

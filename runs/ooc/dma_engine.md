@@ -16,22 +16,22 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/engine/ooc/dma_engi
 
 | Figure | Final run (seed 1) | Budget or target |
 |---|---|---|
-| core90 Fmax | 135.19 MHz (seed 2: 133.73 MHz) | 120 MHz |
-| LUT4 (nextpnr total, carry and LUT RAM included) | 7,049 | 6,000 |
-| TRELLIS_FF | 2,739 | |
+| core90 Fmax | 132.94 MHz (seed 2: 124.52 MHz) | 120 MHz |
+| LUT4 (nextpnr total, carry and LUT RAM included) | 7,044 | 6,000 |
+| TRELLIS_FF | 2,741 | |
 | EBR (DP16KD) | 5 | 8 |
 | MULT18 | 0 | 0 |
 
-Synthesis gave 5,093 LUT4, 531 CCU2C, 149 TRELLIS_DPR16X4, 2,739 TRELLIS_FF
+Synthesis gave 5,088 LUT4, 531 CCU2C, 149 TRELLIS_DPR16X4, 2,741 TRELLIS_FF
 and 5 DP16KD. The EBRs hold the mailbox, the scatter rings and three copies
 of the tag information (one for the read loader, two for the write loader's
 65 bits).
 
 ```
-Info:     Total LUT4s:      7049/83640     8%
-Info:      Total DFFs:      2739/83640     3%
+Info:     Total LUT4s:      7044/83640     8%
+Info:      Total DFFs:      2741/83640     3%
 Info: 	              DP16KD:       5/    208     2%
-Info: Max frequency for clock 'clk': 135.19 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk': 132.94 MHz (PASS at 120.00 MHz)
 ```
 
 The LUT budget is not met. It stands open with the cause below.
@@ -56,7 +56,14 @@ write context registers its frames-ready test and its next piece size. The
 search for the next tag to tear down is a balanced lowest-bit encoder. The
 read contexts keep their run-empty flag exact in a register. The stop signal of
 each read context, the transmit's piece limits, its read eligibility (now two
-stages) and the completion-event search are registered as well.
+stages), the active context's ready flag and stage completion, and the
+completion-event search are registered as well.
+
+Run 30 also let the cache-command arbiter choose the same client twice in a
+row. Before, a client was never chosen in the cycle after its grant, so
+teardown released a frame only every other cycle (64 releases in 127 cycles
+in the smoke testbench, against 64 in 64 now). The specification's recovery
+bound assumes one release per cycle.
 
 | Run | Fmax (MHz) | LUTs | Worst path before the next change |
 |---|---|---|---|
@@ -77,6 +84,9 @@ stages) and the completion-event search are registered as well.
 | 27 | 114.30 | 6,955 | read eligibility: frames-left compare and minimum chain |
 | 28 | 121.97 | 7,058 | completion-event search into the event register |
 | 29 | 135.19 | 7,049 | write context's extent request into the ring pop |
+| 30 | 126.65 | 7,073 | active context's ready flag into the read request (teardown releases now one per cycle) |
+| 31 | 122.47 | 7,067 | active context's stage completion into the credit |
+| 32 | 132.94 | 7,044 | a read context's unpin request into its command port |
 
 Runs 1 to 9 used `synth_ecp5` without `-nowidelut` and report TRELLIS_COMB.
 From run 10 the script matches the project's synthesis and reports nextpnr's
@@ -118,11 +128,11 @@ for each user, the update port), in the three read contexts (about 300 LUT4
 each with their slot queues) and in the transmit side. Two read contexts
 would save about 580 and still not reach 6,000. They would also stop short
 hits from streaming at the link rate, because one context could not stage the
-next hit while it sends. The overrun is 1,049 LUT4s, 17 %.
+next hit while it sends. The overrun is 1,044 LUT4s, 17 %.
 
 ## Not checked
 
-The final netlist was routed on seeds 1 and 2 only (135.19 MHz and 133.73 MHz).
+The final netlist was routed on seeds 1 and 2 only (132.94 MHz and 124.52 MHz).
 Hold is not reported by an out-of-context run.
 Inputs and outputs are unconstrained out of context, so paths through the
 engine's ports are timed only in the full design.
