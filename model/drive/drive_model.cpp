@@ -164,6 +164,8 @@ std::uint32_t DriveModel::open_mask() const
     return mask;
 }
 
+// Data of a read that later fails is discarded by the host, so a wrong sector
+// counts only when its tag completes.
 bool DriveModel::read_sector(int tag, std::uint32_t index, const std::uint8_t* data, double now)
 {
     Command& command = commands_[tag];
@@ -181,11 +183,12 @@ bool DriveModel::read_sector(int tag, std::uint32_t index, const std::uint8_t* d
     command.sector_done[index] = true;
     command.sectors_done++;
 
-    if (match(lba, data, command.issued, now) >= 0) return check(true, "");
+    if (match(lba, data, command.issued, now) >= 0) return true;
 
     std::memcpy(&found_lba, data, 8);
     std::memcpy(&found_version, data + 8, 4);
     std::memcpy(&magic, data + 12, 4);
+    std::string what;
     if (magic == pattern_magic) {
         // name whose data it is, and where it departs from that data
         Bytes named = sector_pattern(found_lba, found_version);
@@ -198,11 +201,15 @@ bool DriveModel::read_sector(int tag, std::uint32_t index, const std::uint8_t* d
         }
         std::string detail = count == 0 ? std::string(", which is not allowed here")
                                         : format(", %llu bytes differ from it, the first at byte %llu", count, first);
-        return check(false, format("tag %llu LBA %llu holds data of LBA %llu", tag, lba, found_lba) +
-                                format(" version %llu", found_version) + detail);
+        what = format("tag %llu LBA %llu holds data of LBA %llu", tag, lba, found_lba) +
+               format(" version %llu", found_version) + detail;
+    } else {
+        what = format("tag %llu LBA %llu holds data of no write (first word %08llx)", tag, lba,
+                      found_lba & 0xFFFFFFFFu);
     }
-    return check(false, format("tag %llu LBA %llu holds data of no write (first word %08llx)", tag, lba,
-                               found_lba & 0xFFFFFFFFu));
+    command.wrong_data.push_back(what);
+    if (echo_) std::printf("note: %s, counted if the tag completes\n", what.c_str());
+    return false;
 }
 
 void DriveModel::write_sector_acknowledged(int tag, std::uint32_t index)
@@ -249,6 +256,8 @@ bool DriveModel::complete(int tag, double now)
     if (!check(command.open, format("tag %llu completed but not open", tag))) return false;
     bool whole = command.sectors_done == command.count;
     check(whole, format("tag %llu completed after %llu of %llu sectors", tag, command.sectors_done, command.count));
+    for (const std::string& what : command.wrong_data) check(false, what);
+    if (command.direction == Direction::read && command.wrong_data.empty()) check(true, "");
     end_versions(tag, whole ? VersionState::complete : VersionState::failed, now);
     command.open = false;
     return whole;
@@ -272,6 +281,7 @@ bool DriveModel::set_device_bits(std::uint32_t mask, bool error, double now)
 void DriveModel::fail(int tag, double now)
 {
     if (!commands_[tag].open) return;
+    discarded_ += static_cast<int>(commands_[tag].wrong_data.size());
     end_versions(tag, VersionState::failed, now);
     commands_[tag].open = false;
 }

@@ -44,6 +44,7 @@ struct Command {
     double issued = 0;
     std::vector<bool> sector_done;
     std::uint32_t sectors_done = 0;
+    std::vector<std::string> wrong_data;
 };
 
 // Recovery figures of one abort, all in picoseconds of simulation time
@@ -65,6 +66,7 @@ public:
     int passed() const { return passed_; }
     int failed() const { return failed_; }
     const std::vector<std::string>& failures() const { return failure_log_; }
+    int discarded() const { return discarded_; }
     bool check(bool condition, const std::string& what);
     void set_echo(bool echo) { echo_ = echo; }
 
@@ -117,6 +119,7 @@ private:
     std::vector<Recovery> recovery_log_;
 
     bool echo_ = true;
+    int discarded_ = 0;
     int passed_ = 0;
     int failed_ = 0;
     std::vector<std::string> failure_log_;

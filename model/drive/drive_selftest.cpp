@@ -63,7 +63,8 @@ int main()
         model.set_device_bits(1u << 1, false, 2 * us);
         model.issue(2, Direction::read, 200, 2, 0, false, 3 * us);
         expect(reads_as(model, 2, 0, version, 4 * us), "new data read");
-        reads_as(model, 2, 1, 0, 4 * us);   // stale data, one failure
+        reads_as(model, 2, 1, 0, 4 * us);   // stale data, one failure at completion
+        model.set_device_bits(1u << 2, false, 5 * us);
     });
 
     run("read overlapping a write may return either", 0, [&](DriveModel& model) {
@@ -97,14 +98,24 @@ int main()
         model.issue(9, Direction::read, 500, 4, 0, false, 3 * us);
         expect(reads_as(model, 9, 0, version, 4 * us), "committed sector may hold new data");
         expect(reads_as(model, 9, 1, 0, 4 * us), "uncommitted sector may hold old data");
-        reads_as(model, 9, 2, version, 4 * us);   // sector of the bad FIS, one failure
+        reads_as(model, 9, 2, version, 4 * us);   // sector of the bad FIS, one failure at completion
         expect(reads_as(model, 9, 3, 0, 4 * us), "sector of the bad FIS keeps old data");
+        model.set_device_bits(1u << 9, false, 5 * us);
     });
 
     run("data of another LBA is caught", 1, [&](DriveModel& model) {
         model.issue(10, Direction::read, 600, 1, 0, false, 1 * us);
         Bytes data = sector_pattern(601, 0);
         model.read_sector(10, 0, data.data(), 2 * us);
+        model.set_device_bits(1u << 10, false, 3 * us);
+    });
+
+    run("wrong data of a tag that fails is discarded", 0, [&](DriveModel& model) {
+        model.issue(17, Direction::read, 650, 1, 0, false, 1 * us);
+        Bytes data = sector_pattern(651, 0);
+        model.read_sector(17, 0, data.data(), 2 * us);
+        model.set_device_bits(0, true, 3 * us);
+        expect(model.discarded() == 1, "one wrong sector discarded with its tag");
     });
 
     run("each tag completes once and only when issued", 3, [&](DriveModel& model) {

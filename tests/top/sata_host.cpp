@@ -976,6 +976,9 @@ void SataHost::report()
                                           microsecond) + " us after the later of detection and PHY ready").c_str()
                         : "not seen");
     }
+    if (model_.discarded())
+        std::printf("host: %d wrong sectors arrived for tags that then failed, and were discarded\n",
+                    model_.discarded());
     check(!expectation_.active, "an expected error never came");
     for (int tag = 0; tag <= drive::queued_tags; tag++) {
         if (model_.is_open(tag)) check(false, "tag " + std::to_string(tag) + " still open at the end");

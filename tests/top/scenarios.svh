@@ -405,25 +405,29 @@
     check(fills_dropped > dropped_before, "a read-ahead fill was superseded by a write and dropped");
   endtask
 
+  // LBAs far apart, so that no read continues another and starts a read-ahead
+  // that would take the planted error first
   task automatic scenario_media();
     boot();
     say("t errors in every interleave, and a 304-byte burst, corrected");
     media_inject(0, 40000, INJECT_SYMBOLS, 16);
-    media_inject(0, 40001, INJECT_BURST, 304);
-    void'(host_queue(0, 0, 40000, 2, 0));
+    media_inject(0, 40100, INJECT_BURST, 304);
+    void'(host_queue(0, 0, 40000, 1, 0));
+    void'(host_queue(0, 1, 40100, 1, 0));
     wait_idle(60000, "reads with correctable errors");
     say("t + 1 errors in every interleave, reported uncorrectable");
-    media_inject(0, 40002, INJECT_SYMBOLS, 17);
-    host_expect_error(1, ERROR_UNC);
-    void'(host_queue(0, 1, 40002, 1, 0));
+    media_inject(0, 40200, INJECT_SYMBOLS, 17);
+    host_expect_error(2, ERROR_UNC);
+    void'(host_queue(0, 2, 40200, 1, 0));
     wait_idle(60000, "read of an uncorrectable sector");
     say("no sync mark");
-    media_inject(0, 40003, INJECT_SYNC, 0);
-    host_expect_error(2, -1);
-    void'(host_queue(0, 2, 40003, 1, 0));
+    media_inject(0, 40300, INJECT_SYNC, 0);
+    host_expect_error(3, -1);
+    void'(host_queue(0, 3, 40300, 1, 0));
     wait_idle(60000, "read without a sync mark");
     say("both sectors read again, clean this time");
-    void'(host_queue(0, 3, 40002, 2, 0));
+    void'(host_queue(0, 4, 40200, 1, 0));
+    void'(host_queue(0, 5, 40300, 1, 0));
     wait_idle(60000, "reads again");
   endtask
 
