@@ -13,6 +13,7 @@ run: build
 	$(OUT)/Vtb_sdram_cache +seed=$(SEED) +operations=$(OPERATIONS)
 
 build:
+	mkdir -p $(OUT)
 	verilator --binary --timing -O2 --output-split-cfuncs 0 --output-groups 0 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  --top-module tb_sdram_cache -Mdir $(OUT) -o Vtb_sdram_cache \
 	  $(RTL) sdram_model.sv tb_sdram_cache.sv > $(OUT).log 2>&1 || (tail -30 $(OUT).log; exit 1)
