@@ -9,6 +9,11 @@ checks each against the crossing rules:
                 named meta), fed straight from a flop with no logic between,
                 and the routed delay is below the faster clock's period
   async reset   the sink is the asynchronous reset of a flop
+  memory read   the source is a dual-clock memory (a FIFO or page RAM, named
+                memory) read through at most two LUTs: the word was written
+                before its pointer or ownership crossed through a synchronizer,
+                so it is stable; the routed delay must be below the faster
+                clock's period
   waived        the sink net matches a line of the waiver file (data held
                 stable by a synchronized handshake), and the routed delay is
                 below the faster clock's period
@@ -109,15 +114,29 @@ def main():
                 if re.match(RAM_COMB_WRITE, port):
                     sink_clock[(name, port)] = clock
             continue
+        # a dual-clock EBR reads on the port whose clock enable is driven, and
+        # in its 36-bit mode that port drives both DOA and DOB
+        read_port = None
+        if kind == "DP16KD" and ("CEA" in ports) != ("CEB" in ports):
+            read_port = "CLKA" if "CEA" in ports else "CLKB"
         for clock_port, (inputs, outputs) in SEQUENTIAL.get(kind, {}).items():
             if clock_port not in ports:
                 continue
             clock = ports[clock_port][0]
+            if read_port is not None:
+                write_port = "CLKB" if read_port == "CLKA" else "CLKA"
+                for port, (net, direction) in ports.items():
+                    if direction == "PORT_OUT" and re.match(r"^DO[AB]\d+$", port):
+                        source_clock[(name, port)] = ports[read_port][0]
+                    elif direction == "PORT_IN" and re.match(r"^DI[AB]\d+$", port) and write_port in ports:
+                        sink_clock[(name, port)] = ports[write_port][0]
             for port, (net, direction) in ports.items():
                 if direction == "PORT_OUT" and port_matches(outputs, port):
-                    source_clock[(name, port)] = clock
+                    if read_port is None:
+                        source_clock[(name, port)] = clock
                 elif direction == "PORT_IN" and port_matches(inputs, port):
-                    sink_clock[(name, port)] = clock
+                    if read_port is None or not re.match(r"^DI[AB]\d+$", port):
+                        sink_clock[(name, port)] = clock
 
     # worst arrival per source clock at every net, through the logic
     user_delay = {}
@@ -178,8 +197,13 @@ def main():
         sink_cell = cells[sink]
         sink_output = sink_cell.get("ports", {}).get("Q", [""])[0]
         leaf = sink_output.split(".")[-1]
+        memory_read = ".memory" in start and cells[start]["type"] in ("TRELLIS_COMB", "DP16KD") and luts <= 2
         if port == "LSR" and sink_cell.get("SRMODE") == "ASYNC":
             kind = "async reset"
+        elif memory_read:
+            kind = "memory read"
+            if delay >= bound:
+                failures.append(f"memory read {start} -> {sink}: {delay:.3f} ns >= {bound:.3f} ns")
         elif re.match(r"^meta(\[\d+\])?$", leaf):
             kind = "synchronizer"
             if luts:
