@@ -6,6 +6,7 @@ export TMPDIR := /tmp
 BUILDS := dual single golden
 SEEDS ?= 1 2 3 4
 SEED ?= 1
+comma := ,
 FIRMWARE := build/fw/firmware.hex
 GOLDEN_FIRMWARE := build/fw/golden.hex
 RTL := $(shell grep -v '^\#' rtl/files.f)
@@ -50,6 +51,25 @@ pack-%: synth-%
 # full place and route, outside CI
 pnr-%: synth-%
 	./flow/pnr.sh $* $(SEED)
+
+# full-size runs, outside CI: every build on every seed side by side, then
+# the timing table, the crossing check, the pad registers and the pictures
+ROUTES := $(foreach build,$(BUILDS),$(foreach seed,$(SEEDS),route-$(build)-$(seed)))
+
+route-%:
+	./flow/pnr.sh $(word 1,$(subst -, ,$*)) $(word 2,$(subst -, ,$*)) || true
+
+release: fw
+	$(MAKE) -j3 synth
+	$(MAKE) -j3 check-builds
+	$(MAKE) -j12 $(ROUTES)
+	set -o pipefail; python3 tools/timing_summary.py $(foreach build,$(BUILDS),$(build):$(subst $(eval) ,$(comma),$(SEEDS))) | tee build/pnr/summary.md
+	for build in $(BUILDS); do \
+	  python3 tools/cdc_check.py build/pnr/$$build/seed1/routed.json.gz build/pnr/$$build/seed1/report.json \
+	    constraints/cdc_waivers.txt build/pnr/$$build/seed1/cdc.txt || exit 1; \
+	  python3 tools/placement_png.py build/pnr/$$build/seed1/routed.json.gz build/pnr/$$build/placement.png || exit 1; \
+	done
+	python3 tools/check_shell.py $(foreach build,$(BUILDS),build/pnr/$(build)/seed1/routed.json.gz)
 
 # unit smoke tests, each self-checking
 unit-tests: fw
