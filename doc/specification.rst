@@ -761,6 +761,13 @@ An interleave fails (uncorrectable) when any of these holds:
   locator degree, which includes roots that fall in the 7 shortened positions,
 * a Forney denominator is zero.
 
+The locator degree in these rules is the register length L = t - k/2 that the
+solver holds after its 32 iterations (k being its final step counter), not the
+index of the highest non-zero locator coefficient. The two differ for some
+words beyond t, and only L keeps every delivered interleave a codeword: on the
+reduced code RS(248,242) the highest-coefficient reading let 3,546 of 2,000,000
+random words through as non-codewords, L let none (runs/code-model/rates.md).
+
 A sector is uncorrectable when any interleave fails. It is rejected (LBA
 mismatch) when the corrected LBA tag differs from the expected LBA[31:0]. When
 a sector is uncorrectable, no correction is applied to any interleave, and the
