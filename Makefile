@@ -102,6 +102,7 @@ include model/code/code.mk
 include fw/fw.mk
 include tests/unit/unit.mk
 include tests/models/models.mk
+include model/murphi/murphi.mk
 
 clean:
 	rm -rf build/synth build/pnr build/fw build/tests
