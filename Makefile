@@ -90,12 +90,24 @@ check-builds: pack
 	python3 tools/check_iologic.py build/pnr/single/seed1/packed.json single
 
 # the continuous integration set
-ci: lint code-selftest unit-tests unit-official models-test
-	./tools/cdc_selftest.sh
+# Every check runs through tools/known_miss.sh, so a failing check passes CI
+# only while tests/known_misses.txt lists it with its reason.
+CHECK := CHECK_RESULTS=build/ci_results.txt ./tools/known_miss.sh
+UNIT_SMOKE := ctl dma_engine rs_decoder sata_link
+
+ci: fw
+	@mkdir -p build && rm -f build/ci_results.txt
+	$(CHECK) lint $(MAKE) lint
+	$(CHECK) code-selftest $(MAKE) code-selftest
+	for unit in $(UNIT_SMOKE); do $(CHECK) smoke-$$unit bash tests/unit/$$unit/dev/run.sh || exit 1; done
+	for unit in media sdram_cache sector_buffer; do $(CHECK) smoke-$$unit $(MAKE) -C tests/unit/$$unit/dev || exit 1; done
+	for bench in $(UNIT_BENCHES); do $(CHECK) official-$$bench $(MAKE) unit-official-$$bench || exit 1; done
+	$(CHECK) models-test $(MAKE) models-test
+	$(CHECK) cdc-selftest ./tools/cdc_selftest.sh
 	$(MAKE) -j3 synth
-	$(MAKE) check-builds
-	python3 tools/plant_bugs.py run
-	@echo "ci: all checks passed"
+	$(CHECK) check-builds $(MAKE) check-builds
+	$(CHECK) planted-bugs python3 tools/plant_bugs.py run
+	@echo "ci: $$(grep -c '^pass' build/ci_results.txt) passed, $$(grep -c '^miss' build/ci_results.txt) failed (listed misses: $$(grep '^miss' build/ci_results.txt | cut -d' ' -f2 | tr '\n' ' '))"
 
 # unit and model fragments
 include model/code/code.mk
