@@ -122,6 +122,7 @@ public:
     bool transmitting() const;
     bool idle() const { return state_ == State::idle && queue_.empty(); }
     State state() const { return state_; }
+    std::uint32_t line() const { return line_; }
     std::size_t queued() const { return queue_.size(); }
 
     // a good CRC is answered R_OK only when the receiver takes the FIS

@@ -103,7 +103,14 @@ std::uint32_t SataHost::transmit_word(double now)
 
     service();
     if (transmitter_.needs_dword()) {
-        transmitter_.push(link_.transmit());
+        Dword sent = link_.transmit();
+        transmitter_.push(sent);
+        if (verbose_ > 2 && (link_.state() != traced_state_ || link_.line() != traced_line_)) {
+            traced_state_ = link_.state();
+            traced_line_ = link_.line();
+            say("link state " + std::to_string(static_cast<int>(traced_state_)) + ", sends " +
+                (sent.primitive ? primitive_name(sent.value) : "data") + ", line " + primitive_name(traced_line_));
+        }
         if (collide_countdown_ > 0) collide_countdown_--;
         if (comreset_direction_ == 0 && link_.transmit_type() == FIS_DATA &&
             link_.transmit_position() >= comreset_position_) {

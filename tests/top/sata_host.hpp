@@ -199,6 +199,8 @@ private:
     int collide_offset_ = 0;
     int collide_countdown_ = -1;
     int verbose_ = 1;
+    LinkLayer::State traced_state_ = LinkLayer::State::no_comm;
+    std::uint32_t traced_line_ = 0;
 
     // figures
     std::uint64_t commands_done_ = 0;

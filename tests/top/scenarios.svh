@@ -624,29 +624,13 @@
     endcase
   endtask
 
-  initial begin
-    string scenario;
-    int seed;
-    int limit_ms;
+  string scenario;
+  int limit_ms;
+
+  // report and end the run, from the scenario or from its time limit
+  task automatic finish_run();
     int passed;
     int failed;
-
-    if (!$value$plusargs("scenario=%s", scenario)) scenario = "link";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("limit_ms=%d", limit_ms)) limit_ms = 600;
-    void'($value$plusargs("full=%d", full));
-    host_create(seed, CAPACITY);
-    host_option("lane", seed % 2);
-    say($sformatf("scenario %s, seed %0d, %0d actuators", scenario, seed, ACTUATORS));
-
-    fork
-      run_scenario(scenario);
-      begin
-        #(real'(limit_ms) * 1.0e9);
-        check(1'b0, $sformatf("scenario ended by its %0d ms limit", limit_ms));
-      end
-    join_any
-
     for (int n = 0; n < ACTUATORS; n++)
       check(media_bad_writes(n) == 0, $sformatf("channel %0d wrote only clean sectors", n));
     check(u_sdram.violations == 0, "SDRAM saw only legal commands");
@@ -657,4 +641,29 @@
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "scenario %s failed", scenario);
     $finish;
+  endtask
+
+  initial begin
+    int seed;
+    int verbosity;
+
+    if (!$value$plusargs("scenario=%s", scenario)) scenario = "link";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("limit_ms=%d", limit_ms)) limit_ms = 600;
+    void'($value$plusargs("full=%d", full));
+    host_create(seed, CAPACITY);
+    host_option("lane", seed % 2);
+    if ($value$plusargs("host_verbose=%d", verbosity)) host_option("verbose", verbosity);
+    say($sformatf("scenario %s, seed %0d, %0d actuators", scenario, seed, ACTUATORS));
+    run_scenario(scenario);
+    finish_run();
+  end
+
+  // The limit runs in a process of its own, because a fork here does not
+  // build with line coverage.
+  initial begin
+    #1;
+    #(real'(limit_ms) * 1.0e9);
+    check(1'b0, $sformatf("scenario ended by its %0d ms limit", limit_ms));
+    finish_run();
   end

@@ -1,0 +1,154 @@
+# Top-level testbench, first runs on the landed RTL
+
+The top-level testbench (`tests/top`, described in `doc/verification.rst`) was
+run on the dual build with the firmware of `build/fw/firmware.hex`, seed 1, on
+the committed device models of `tests/models`. Each scenario ran in its own
+Verilator process, four at a time, with `tests/top/run.sh`. The simulator runs
+at about 270 us of simulated time per second of wall time, and each scenario
+spends its first 8.9 ms of simulated time (about 35 s) on firmware start-up.
+
+## What passes
+
+The link comes up through the out-of-band handshake, the signature is right,
+and every IDENTIFY word of the specification's table matches. SET FEATURES
+moves words 79 and 85 and an unknown subcommand ends with ABRT. A Data FIS with
+a bad CRC fails its tag through the NCQ error path, log 10h names it, and the
+sectors it carried keep their old data (D3). Auto-Activate is set in the DMA
+Setup exactly when the host enabled it (DR-7). The collision sweep met the
+device's Set Device Bits 16 times with the host's X_RDY, and every command
+completed after the host backed off (DR-5). Every COMRESET inside a Data FIS,
+in both directions, was followed first by a clean signature (DR-4).
+
+```
+[ 21345.000 us] 16 X_RDY collisions seen
+[ 18680.000 us] worst abort 0.54 us, worst signature 5.39 us after the later of detection and PHY ready
+[ 23047.056 us] RECOVERY_TIME 161 core90 cycles (1.8 us)
+```
+
+The recovery bound held with a wide margin in every recovery measured: the
+engine's abort ended within 2.1 us of detection and the signature's SOF within
+12.3 us of the later of detection and PHY ready, against 100 us each. These
+are not the worst states of the specification, because firmware never had
+more than a few frames per tag in the engine when the reset came.
+
+## Results
+
+| Scenario | Result | Checks passed, failed | Cause of the failures |
+|---|---|---|---|
+| link | pass | 719, 0 | |
+| crc | pass | 332, 0 | |
+| activate | pass | 735, 0 | |
+| collision | pass | 1,414, 0 | |
+| stale | pass | 528, 0 | |
+| comreset | fail | 1,677, 1 | media position one sector late (1) |
+| hits | fail | 1,280, 1 | (1) |
+| flush | fail | 360, 2 | (1), media read-back of the flushed sectors wrong |
+| race | fail | 405, 2 | (1) and the IDNF it causes |
+| misses | fail | 406, 4 | (1), IDNF and UNC NCQ errors, reads over 50 ms |
+| comreset_loaded | fail | 902, 2 | (1), IDNF NCQ errors on the read-back |
+| media | fail | 260, 17 | sector 0 of a track never read (2) |
+| reset_ctl50 | fail | 711, 6 | ALIGN gap at the reset (3), reads over 60 ms |
+| dirty_restart | fail | 625, 3 | ALIGN gap (3), dirty frames never written back (R3-2) |
+| reset_core90 | fail | 348, 1 | every command refused after the reset (4) |
+| reset_pll_a | fail | 501, 1 | IDNF from (1) |
+| reset_sdram125 | fail | 291, 21 | D2H FISes after the release of queued commands (5) |
+| reset_tx75 | fail | 493, 5 | reads open over 60 ms after the recovery |
+| reset_rx75 | fail | 239, 3 | no signature after the receive clock returned (6) |
+| reset_nrz0 | fail | 364, 1 | IDNF from (1) on the re-read |
+| reset_nrz1 | fail | 352, 3 | reads open over 50 ms, IDNF |
+| abort | fail | 256, 12 | non-queued command while tags open: no abort, no answer (7) |
+| dma | fail | 245, 2 | READ and WRITE DMA EXT refused with ABRT (8) |
+
+## Causes
+
+(1) Media jobs run one sector late. Firmware reads SERVO_SECTOR, adds one and
+writes the sum to POSITION as the LBA under the next sector pulse. When a
+pulse falls between the servo read and the position reaching the formatter,
+about 11 us of every 60 us slot in these runs, every job of the run executes
+one slot late. A write then lands on the next LBA's sector and destroys it,
+and a read takes the wrong sector and fails with IDNF. The channel model saw
+it as
+
+```
+media_channel_model 0: ERROR: sector with LBA tag 00002AF8 written at LBA 11001
+media_channel_model 0: ERROR: sector with LBA tag 00002AF9 written at LBA 11002
+```
+
+The trace of `hits` shows the servo read at 9,892.5 us, the sector pulse at
+9,900.0 us and the POSITION write at 9,903.6 us. The position must be tied to a
+pulse, for example by reading the servo sector right after a pulse, or by a
+formatter command that sets the position of the pulse just seen.
+
+(2) Firmware posts only the requests of the current track that are still ahead
+of the head, and waits until the end of the track before it looks again. By
+then the servo reads sector 0 or later, so a request for sector 0 is never
+ahead of the head. LBAs 40000, 40100, 40200 and 40300 of `media` start tracks
+or fall early in them, and none of their reads ended in 60 ms:
+
+```
+[  9608.550 us] register 40014 <= 14000000
+[  9619.350 us] register 40008 <= 00009c41
+[ 13133.706 us] register 40008 <= 00009c5b
+```
+
+(3) A ctl50 reset alone also resets tx75, rx75 and both nrz domains. The clock
+monitors run in ctl50 and report every clock stopped while ctl50 is in reset,
+which asserts those domains' resets. The link's transmit path restarts in the
+middle of its ALIGN schedule, which the host saw as
+
+```
+FAIL: link: more than 254 dwords without an ALIGN pair
+```
+
+The specification says the core90 units keep running through a ctl50 reset.
+
+(4) After core90 alone is reset, firmware keeps its view from before the reset
+and refuses every command, IDENTIFY included, with ABRT, although the host got
+a new signature:
+
+```
+FAIL: IDENTIFY DEVICE failed with status 51h error 04h
+```
+
+(5) After PLL_B loses lock, firmware releases queued commands with status 40h
+and then sends a further Register D2H FIS with the device fault, which a host
+cannot assign to a command. Four tags opened before the loss stayed open for
+the rest of the run.
+
+(6) When the receive clock stops, the device aborts (cause 1, the abort and
+recovered events arrive) but sends no signature after the clock returns, and
+the host waits for it for 250 ms. The testbench side is not ruled out for this
+one: the host model keeps `phy_ready` high through the stop.
+
+(7) A FLUSH CACHE EXT sent while four queued reads were open got no answer,
+and none of the reads completed in 120 ms. The specification wants all open
+tags aborted with NQ in log 10h.
+
+(8) The specification lists READ DMA EXT and WRITE DMA EXT as supported, and
+the engine and firmware do not implement them yet. The scenario stays in and
+fails.
+
+## Decisions taken from these runs
+
+| Change | Before | After |
+|---|---|---|
+| SDRAM model | stand-in without board delay: `crc` read back data with bytes wrong | `tests/models/sdram_model.sv`: `crc` passes, 332 checks |
+| PLL lock loss | LOCK forced and released: the domains never left reset | the cell model's own outputs stopped and LOCK restored after its lock time: recovery in 5.5 us |
+| Firmware restart | IDENTIFY timeout 50 ms | 250 ms, because the frame-table sweep after a restart takes about 95 ms |
+| Wrong read data | counted at once | counted when the tag completes, because a host discards the data of a failed read |
+
+## Planted bugs
+
+`make -f tests/top/top.mk tb-plant` caught all three: the device-role link
+backing off at X_RDY (link loopback, 12 failed checks), the transport passing
+every Data FIS as good (`crc`, 8 failed checks), and a signature with sector
+count 00h (`link`, 1 failed check).
+
+## Not run or not checked
+
+The full-length runs (`long_write`, `full_rate`, `mixed_rate`) were not run,
+so DR-1 (streaming part), DR-8 and DR-9 have no figure yet. The smoke test on
+the synthesized netlist is not written. The single build was not run. The
+COMRESET positions cover five dwords, not every dword of a Data FIS. The line
+coverage figure is in `coverage.md` once the coverage run has finished. Each
+scenario ran with seed 1 only.
