@@ -69,7 +69,7 @@ release: fw
 	    constraints/cdc_waivers.txt build/pnr/$$build/seed1/cdc.txt || exit 1; \
 	  python3 tools/placement_png.py build/pnr/$$build/seed1/routed.json.gz build/pnr/$$build/placement.png || exit 1; \
 	done
-	python3 tools/check_shell.py $(foreach build,$(BUILDS),build/pnr/$(build)/seed1/routed.json.gz)
+	python3 tools/check_shell.py build/pnr/dual/seed1/routed.json.gz build/pnr/single/seed1/routed.json.gz
 
 # unit smoke tests, each self-checking
 unit-tests: fw
