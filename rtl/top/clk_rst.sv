@@ -169,15 +169,20 @@ module clk_rst #(
   // monitors of the external clocks, in ctl50
   // A stopped clock holds its domain in reset, and the domain leaves reset
   // only after 16 divided edges, so a glitching clock does not release it.
+  // The monitors are reset at power-on only: a ctl50 reset alone must not
+  // report the external clocks stopped and reset the link and channels.
   logic tx_stopped;
   logic rx_stopped;
   logic [1:0] nrz_stopped;
+  logic rst_monitor;
 
-  clock_monitor u_mon_tx (.clk_monitored(clk_tx), .clk(clk_ctl), .rst(rst_ctl), .stopped(tx_stopped));
-  clock_monitor u_mon_rx (.clk_monitored(clk_rx), .clk(clk_ctl), .rst(rst_ctl), .stopped(rx_stopped));
+  reset_bridge u_rst_monitor (.clk(clk_ctl), .async_rst(power_on_reset), .rst(rst_monitor));
+
+  clock_monitor u_mon_tx (.clk_monitored(clk_tx), .clk(clk_ctl), .rst(rst_monitor), .stopped(tx_stopped));
+  clock_monitor u_mon_rx (.clk_monitored(clk_rx), .clk(clk_ctl), .rst(rst_monitor), .stopped(rx_stopped));
 
   for (genvar n = 0; n < 2; n++) begin : g_nrz
-    clock_monitor u_mon (.clk_monitored(clk_nrz[n]), .clk(clk_ctl), .rst(rst_ctl), .stopped(nrz_stopped[n]));
+    clock_monitor u_mon (.clk_monitored(clk_nrz[n]), .clk(clk_ctl), .rst(rst_monitor), .stopped(nrz_stopped[n]));
     reset_bridge u_rst (.clk(clk_nrz[n]), .async_rst(nrz_stopped[n]), .rst(rst_nrz[n]));
   end
 
