@@ -104,6 +104,8 @@ ci: fw
 	for bench in $(UNIT_BENCHES); do $(CHECK) official-$$bench $(MAKE) unit-official-$$bench || exit 1; done
 	$(CHECK) models-test $(MAKE) models-test
 	$(CHECK) cdc-selftest ./tools/cdc_selftest.sh
+	$(CHECK) top-build $(MAKE) tb-build tb-selftest
+	for scenario in $(SMOKE); do $(CHECK) top-$$scenario tests/top/run.sh $(TB_BUILD)/dual 1 1 $$scenario || exit 1; done
 	$(MAKE) -j3 synth
 	$(CHECK) check-builds $(MAKE) check-builds
 	$(CHECK) planted-bugs python3 tools/plant_bugs.py run
@@ -115,6 +117,7 @@ include fw/fw.mk
 include tests/unit/unit.mk
 include tests/models/models.mk
 include model/murphi/murphi.mk
+include tests/top/top.mk
 
 clean:
 	rm -rf build/synth build/pnr build/fw build/tests
