@@ -266,11 +266,21 @@ next request:
    reads come first.
 
 If the request is on another track, the firmware seeks through the channel
-serial port and polls the seek status. On track, it reads the servo sector,
-writes the LBA under the next sector pulse to POSITION, and posts a run: the
+serial port and polls the seek status. On track, it polls the servo sector
+until it changes, so that a sector pulse has just passed, and at once writes
+the LBA under the following pulse to POSITION. It then reads the servo sector
+again. If another pulse has passed, the formatter may have taken the position
+one pulse late, and every job of the run would land on the next sector, so the
+firmware waits for the next pulse and writes the position again (at most 3
+tries). The wait costs up to one sector time. It then posts a run: the
 requests of this track still ahead of the head, in LBA order, at most 12 jobs.
 A run never passes the end of the track, because the formatter counts LBAs from
-the position. Before a write-back job the firmware checks with PROBE that the
+the position.
+
+When no request of the track is ahead of the head, the actuator sleeps until
+two sectors before the first request behind it, so that a request at the start
+of the track (sector 0 included) is ahead of the position on the next
+revolution. Before a write-back job the firmware checks with PROBE that the
 frame is still the current frame of its LBA, and sends WB_START.
 
 .. list-table::
@@ -283,8 +293,10 @@ frame is still the current frame of its LBA, and sends WB_START.
      - Request done. The sequencer has sent FILL_DONE.
    * - Read, any failure
      - The sequencer has sent FILL_DONE with the fail flag, so the frame is in
-       error. The tag that waits fails: IDNF for an LBA mismatch, ABRT for a
-       missed or not-ready job or a cache refusal, UNC otherwise. A later read
+       error. The tag that waits fails: UNC for an uncorrectable sector, IDNF
+       for an LBA mismatch of a corrected sector, ABRT for a missed or
+       not-ready job or a cache refusal, UNC otherwise. An uncorrectable
+       sector also fails its LBA check, so UNC is chosen first. A later read
        of the sector finds the frame in error and reads it again.
    * - Read, aborted (stale epoch)
      - Request dropped

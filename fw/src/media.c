@@ -18,6 +18,7 @@
 #define WRITE_TRIES        4u
 #define LOST_REVOLUTIONS   4u
 #define SEEK_TRIES         3u
+#define POSITION_TRIES     3u
 
 enum request_state {
     REQUEST_FREE,
@@ -331,28 +332,80 @@ static void job_post(uint32_t actuator, uint32_t index, const struct request *re
     reg_write(MEDIA_JOB(actuator), (request->frame & 0x3FFFu) | ((uint32_t)(request->lba >> 32) << 16));
 }
 
+/* Wait for the next sector pulse and give the formatter the LBA under the
+   pulse after it. The servo sector is read again once the position is
+   written, and a pulse that fell in between starts the wait over, because
+   the formatter would then count every job one sector late. Returns the
+   sector under the next pulse, or -1 when the servo does not answer. */
+static int32_t position_set(uint32_t actuator, struct actuator *unit)
+{
+    uint64_t base = track_base(actuator, unit->cylinder, unit->head);
+
+    for (uint32_t tries = 0; tries < POSITION_TRIES; tries++) {
+        uint32_t start = microseconds();
+        uint32_t first = serial(actuator, 0, CHANNEL_SERVO_SECTOR, 0);
+        uint32_t servo;
+        uint32_t seen;
+        uint32_t next;
+        uint64_t position;
+
+        if (first == 0xFFFFFFFFu) return -1;
+
+        /* wait for the pulse */
+        do {
+            servo = serial(actuator, 0, CHANNEL_SERVO_SECTOR, 0);
+            if (servo == 0xFFFFFFFFu) return -1;
+            if (microseconds() - start > 2 * record.sector_time_us) return -1;
+        } while (servo == first);
+        seen = microseconds();
+
+        /* write the position of the following pulse */
+        next = (servo + 1) % record.sectors_per_track;
+        position = base + next;
+        reg_write(MEDIA_POSITION_LOW(actuator), (uint32_t)position);
+        reg_write(MEDIA_POSITION_HIGH(actuator), (uint32_t)(position >> 32));
+
+        /* check that no pulse passed meanwhile */
+        if (serial(actuator, 0, CHANNEL_SERVO_SECTOR, 0) == servo) {
+            unit->sector_at = next;
+            unit->time_at = seen;
+            return (int32_t)next;
+        }
+    }
+    return -1;
+}
+
+/* first waiting sector of the present track behind the given sector */
+static uint32_t first_behind(const struct actuator *unit, uint32_t next)
+{
+    uint32_t first = record.sectors_per_track;
+
+    for (uint32_t i = 0; i < REQUESTS; i++) {
+        const struct request *request = &unit->requests[i];
+        if (request->state == REQUEST_WAITING && request->cylinder == unit->cylinder &&
+            request->head == unit->head && request->sector < next && request->sector < first)
+            first = request->sector;
+    }
+    return first;
+}
+
 /* Set the position and post the requests of this track that are still
    ahead of the head, in LBA order. The formatter counts LBAs from the
    position, so a run never wraps past the end of the track. */
 static void run_start(uint32_t actuator, struct actuator *unit)
 {
-    uint32_t servo = serial(actuator, 0, CHANNEL_SERVO_SECTOR, 0);
+    int32_t found;
     uint32_t next;
     uint32_t posted = 0;
-    uint64_t position;
     uint32_t space;
+    uint32_t behind;
 
     unit->state = ACTUATOR_IDLE;
-    if (servo == 0xFFFFFFFFu) return;
-    next = (servo + 1) % record.sectors_per_track;
-    unit->sector_at = next;
-    unit->time_at = microseconds();
-
     space = (reg_read_or(MEDIA_JOB_SPACE(actuator), 0) & 0x3Fu) / JOB_WORDS;
     if (space > RUN_JOBS) space = RUN_JOBS;
-    position = track_base(actuator, unit->cylinder, unit->head) + next;
-    reg_write(MEDIA_POSITION_LOW(actuator), (uint32_t)position);
-    reg_write(MEDIA_POSITION_HIGH(actuator), (uint32_t)(position >> 32));
+    found = position_set(actuator, unit);
+    if (found < 0) return;
+    next = (uint32_t)found;
 
     for (uint32_t sector = next; sector < record.sectors_per_track && posted < space; sector++) {
         for (uint32_t i = 0; i < REQUESTS; i++) {
@@ -376,8 +429,21 @@ static void run_start(uint32_t actuator, struct actuator *unit)
 
     unit->posted = posted;
     unit->posted_at = microseconds();
-    if (posted) unit->state = ACTUATOR_RUNNING;
-    else unit->not_before = microseconds() + (record.sectors_per_track - next) * record.sector_time_us;
+    if (posted) {
+        unit->state = ACTUATOR_RUNNING;
+        return;
+    }
+
+    /* Wake two sectors ahead of the first request behind the head, so that
+       a request at the start of the track (sector 0 included) is ahead of
+       the position at the next start. */
+    behind = first_behind(unit, next);
+    if (behind < record.sectors_per_track) {
+        uint32_t sectors = (behind + record.sectors_per_track - next) % record.sectors_per_track;
+        unit->not_before = unit->time_at + (sectors > 2 ? sectors - 2 : 0) * record.sector_time_us;
+    } else {
+        unit->not_before = unit->time_at + (record.sectors_per_track - next) * record.sector_time_us;
+    }
 }
 
 static void fail_target(struct actuator *unit)
@@ -496,8 +562,11 @@ void media_job_done(uint32_t actuator, uint32_t argument)
        of the sector finds the error and reads it again. */
     if (request->kind == KIND_READ) {
         if (!good && status != FORMAT_ABORTED) {
+            /* An uncorrectable sector also fails its LBA check, so it is
+               reported as UNC ahead of the mismatch. */
             uint8_t error = ATA_ERROR_UNC;
-            if (JOB_DONE_MISMATCH(argument)) error = ATA_ERROR_IDNF;
+            if (JOB_DONE_MISMATCH(argument) && !JOB_DONE_UNCORRECTABLE(argument))
+                error = ATA_ERROR_IDNF;
             else if (status == FORMAT_MISSED || status == FORMAT_NOT_READY || JOB_DONE_REFUSED(argument))
                 error = ATA_ERROR_ABRT;
             queue_fill_done(request->tag, request->frame, request->lba, 0, error);
