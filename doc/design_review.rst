@@ -36,8 +36,11 @@ per sector, and the HOLD threshold of the receive FIFO.
      - Top-level tests of a 65,536-sector WRITE FPDMA QUEUED at media rate
        and of a COMRESET in the middle of a long write, with RECOVERY_TIME
        against the bound.
-     - The sequencer's part of the bound is proved (``formal/recovery``).
-       The top-level tests are not yet written.
+     - The sequencer's part of the bound is proved (``formal/recovery``). The
+       top-level COMRESET scenarios measured the engine's abort within
+       2.1 us and the signature within 12.3 us (``runs/tb/top-
+       level.md``), from states with few frames per tag. The
+       65,536-sector write has not been run.
    * - DR-2
      - The LBA-to-frame map does not fit in 32 KiB of firmware RAM (16,320
        entries need at least 64 KiB). A read-ahead fill of LBA 1100 that
@@ -49,7 +52,9 @@ per sector, and the HOLD threshold of the receive FIFO.
      - Murphi model of the cache pipeline with fill, commit, write-back and
        eviction on one LBA, and a top-level test of a read-ahead racing a
        write to the same LBA.
-     - Not yet written.
+     - The Murphi cache model passes with fill, commit, write-back and eviction
+       on one LBA (``runs/murphi/cache.md``). The top-level ``race``
+       scenario runs; its result is in ``runs/tb/top-level.md``.
    * - DR-3
      - A COMRESET after 30 of a tag's 64 commits leaves 30 dirty frames that
        no map entry names. A read issued after a write's Set Device Bits can
@@ -60,7 +65,9 @@ per sector, and the HOLD threshold of the receive FIFO.
        tag enters the Set Device Bits mask only after its last commit.
      - Murphi model (abort against commit) and a top-level test of a COMRESET
        at each point of a commit, with the frame count conserved.
-     - Not yet written.
+     - The Murphi cache model passes commit against abort
+       (``runs/murphi/cache.md``). The top-level ``comreset_loaded``
+       scenario runs; its result is in ``runs/tb/top-level.md``.
    * - DR-4
      - A COMRESET in the middle of an 8,192-byte Data FIS leaves about 500
        dwords in the transmit FIFO. After the PHY is ready the link sends them
@@ -70,9 +77,9 @@ per sector, and the HOLD threshold of the receive FIFO.
        FIFOs with both sides acknowledging before the signature is queued.
      - Top-level test of a COMRESET at each dword of a Data FIS in both
        directions, each followed by a clean signature within the bound.
-     - The link smoke test (``tests/unit/sata_link/dev``) cuts one
-       transmitted Data FIS with a COMRESET and checks the signature. The
-       top-level test is not yet written.
+     - Top-level ``comreset``: a COMRESET inside a Data FIS in both directions
+       was followed first by a clean signature, at five dword positions
+       rather than every one (``runs/tb/top-level.md``).
    * - DR-5
      - The device backed off on an X_RDY collision. The standard has the host
        back off. Both back off and collide again on each retry until the
@@ -82,8 +89,9 @@ per sector, and the HOLD threshold of the receive FIFO.
        follows the standard's link state machine.
      - Murphi model of the link with both sides transmitting at once, and a
        top-level test of a Set Device Bits colliding with a new command.
-     - The link smoke test runs the collision at unit level. The Murphi model
-       is not yet committed and the top-level test is not yet written.
+     - The Murphi link model passes, and shows the old plan's livelock
+       (``runs/murphi/link_livelock.md``). Top-level ``collision``: 16
+       collisions, every command completed.
    * - DR-6
      - A reset of one domain alone drops data silently. A PLL_B lock loss
        flushes a write's SDRAM FIFOs and the tag completes with a stale frame.
@@ -99,10 +107,9 @@ per sector, and the HOLD threshold of the receive FIFO.
      - Top-level tests of each domain's reset alone in mid-traffic and of an
        access in the first cycle after it ends, checked against the reference
        model.
-     - Unit-level parts exist: the link smoke test resets rx75, tx75 and
-       ctl50 alone, the decoder smoke test resets nrz and core90 during fills
-       and decodes, and the cache smoke test resets core90 and sdram125. The
-       top-level tests are not yet written.
+     - Top-level ``reset_*`` scenarios reset each domain alone in mid-traffic;
+       several fail, each cause listed in ``runs/tb/top-level.md`` and
+       the README's known issues.
    * - DR-7
      - Auto-Activate was set on all DMA Setups. A host that had not enabled it
        waits for a DMA Activate while the device waits for data.
@@ -112,7 +119,8 @@ per sector, and the HOLD threshold of the receive FIFO.
        Data FIS.
      - Top-level tests of queued writes with Auto-Activate enabled and
        disabled.
-     - Not yet written.
+     - Top-level ``activate`` passes: Auto-Activate is set in the DMA Setup
+       exactly when the host enabled it.
    * - DR-8
      - A 128 MiB read that misses takes the link at once and holds it at
        69.4 MB/s with HOLD while 31 hits wait. In the dual build two such reads
@@ -123,7 +131,7 @@ per sector, and the HOLD threshold of the receive FIFO.
        host has enabled them.
      - Full-length Verilator run with long misses and short hits, reporting
        the link rate and the hits' latency.
-     - Not yet written.
+     - Not run: the full-length mixed run has no figure yet.
    * - DR-9
      - A registered multiplexer per bank port for each client costs about
        8,250 LUTs against 3,000 for the buffer, taking the dual build to about
@@ -134,7 +142,9 @@ per sector, and the HOLD threshold of the receive FIFO.
      - Out-of-context synthesis of the buffer with its LUT count, and a
        full-length run with both actuators and the host at full rate showing
        no client starved.
-     - Not yet written.
+     - The buffer alone uses 3,014 LUT4 (``runs/ooc/sector_buffer.md``). The
+       official buffer testbench measures the worst grant wait; the
+       full-rate run with both actuators and the host has not been run.
    * - DR-10
      - SDRAM data pads captured on CLKOS and launched on CLKOP need two clocks
        in one IOLOGIC, which the ECP5 does not have. The registers move to
@@ -145,10 +155,9 @@ per sector, and the HOLD threshold of the receive FIFO.
        its assumed part figures.
      - Place and route of the dual build with each SDRAM pad register in its
        IOLOGIC, checked in the packed design, and the SDRAM budget.
-     - The check exists (``tools/check_iologic.py``). The first full-size
-       place and route of the dual build (``runs/pnr/01-dual-first.md``)
-       missed timing and records no run of the check. The budget is in the
-       specification, with assumed part figures.
+     - ``tools/check_iologic.py`` passes on the packed dual and single builds
+       in CI, with every SDRAM pad register in its IOLOGIC. The budget
+       is in the specification, with assumed part figures.
    * - R2-1
      - A read tag can return another LBA's data. Tag 3 reads LBA 100 and
        misses, frame 7 fills from media and tag 3 names frame 7. Tag 4 writes
@@ -162,7 +171,9 @@ per sector, and the HOLD threshold of the receive FIFO.
        zero.
      - Murphi model of the cache pipeline with pins and the retired state, and
        a top-level test of the case above.
-     - Not yet written.
+     - The RETIRED state is in the cache RTL, and the Murphi cache model checks
+       that a reader of a superseded frame gets the old data. The top-
+       level ``race`` result is in ``runs/tb/top-level.md``.
    * - R2-2
      - Descriptors from before a COMRESET run against the host's new commands.
        The mailbox and command queue keep their entries, the host reissues tag
@@ -174,7 +185,8 @@ per sector, and the HOLD threshold of the receive FIFO.
        and release their frames.
      - Top-level test of a COMRESET with descriptors in the mailbox and a
        descriptor posted after the abort, then tag 5 reissued.
-     - Not yet written.
+     - Top-level ``stale`` passes: descriptors and commands from before a
+       COMRESET are refused by epoch.
    * - R2-3
      - Write data is committed before its CRC is checked. An 8,192-byte Data
        FIS with a bit error in its first 4 KiB makes LBA 100's frame dirty and
@@ -185,7 +197,9 @@ per sector, and the HOLD threshold of the receive FIFO.
        tag fails through the NCQ error path.
      - Top-level test of the case above, then a read of LBA 100 returning the
        old data.
-     - Not yet written.
+     - Top-level ``crc`` passes: the sectors of a Data FIS with a bad CRC keep
+       their old data. The engine smoke test catches a planted commit
+       before the verdict.
    * - R2-4
      - FUA writes, and writes with the write cache disabled, are reported
        complete while only in volatile SDRAM.
@@ -194,7 +208,8 @@ per sector, and the HOLD threshold of the receive FIFO.
        priority and completes the tag when all its frames are on media.
      - Top-level test of a FUA write, checking that its Set Device Bits
        follows the media write of its last sector.
-     - Not yet written.
+     - The engine's write-through path is covered by its smoke test. No top-
+       level FUA scenario exists yet.
    * - R2-5
      - Two encoders reading the slot in codeword order (stride 19 bytes) need
        8,192 read bus words per 59 us against 5,310 cycles.
@@ -203,7 +218,9 @@ per sector, and the HOLD threshold of the receive FIFO.
        parity states in a ring of registers, 514 words per sector.
      - Encoder unit test against the bit-exact model, and a full-length run
        with both actuators writing.
-     - Not yet written.
+     - The official encoder testbench reads each word once and has the page
+       ready 4,723 cycles after the source is taken, 89% of the
+       5,310-cycle sector time.
    * - R3-1
      - Releases wait behind frame bursts. The engine can have 4 STAGEs and 4
        STOREs open at the cache, the media sequencers more, and the cache
@@ -217,9 +234,8 @@ per sector, and the HOLD threshold of the receive FIFO.
      - Formal property on the recovery sequencer with that assumption, and a
        top-level test of a COMRESET with both actuators backlogging the
        cache.
-     - Not yet fixed in the cache. The sequencer proof assumes the engine's
-       abort ends within 73.9 us, which this rule provides. The top-level
-       test is not yet written.
+     - Not fixed in the cache. The top-level recoveries measured stay well
+       inside the bound, but none started with a backlog of copies.
    * - R3-2
      - Acknowledged writes can be lost after a ctl50 reset, alone or with
        core90 on a PLL_A lock loss. The cache keeps its
@@ -233,4 +249,5 @@ per sector, and the HOLD threshold of the receive FIFO.
        chosen yet.
      - Top-level test of a ctl50 reset with dirty frames, then FLUSH CACHE EXT
        and a media read-back of each LBA.
-     - Not yet fixed, test not yet written.
+     - Not fixed. The top-level ``dirty_restart`` scenario shows the dirty
+       frames never written back.
