@@ -149,8 +149,10 @@ Host commands
    * - READ LOG EXT
      - Log 10h, page 0, one sector. Reading it clears the NCQ error state.
    * - READ DMA EXT, WRITE DMA EXT
-     - Refused with ABRT until the engine implements a transfer without DMA
-       Setup
+     - Set up like a queued tag on tag 0, with the non-queued bit (18) in
+       NEW_TAG. The tag-done event ends the command with a Register D2H with
+       status 50h. A failure takes the NCQ error path with NQ set, and a range
+       past the capacity ends with IDNF.
    * - Anything else
      - Refused: Register D2H with status 51h and error 04h
 
@@ -418,8 +420,6 @@ defaults below are used and the serial number reads ``UNSET``.
 Open items
 ==========
 
-* READ DMA EXT and WRITE DMA EXT are refused, because the engine has no
-  transfer without DMA Setup yet.
 * READ_STATE answers no LBA through the cache registers, so the firmware
   cannot find the LBA of a dirty frame it has no record of. After a firmware
   restart such frames are not written back, and FLUSH CACHE EXT fails while

@@ -37,6 +37,7 @@
     (((uint32_t)(op) << 30) | (((uint32_t)(epoch) & 0xFu) << 26) | \
      (((uint32_t)(tag) & 0x1Fu) << 21) | ((uint32_t)(write) << 20))
 #define MAILBOX_THROUGH        (1u << 19)
+#define MAILBOX_DIRECT         (1u << 18)
 
 /* extent word: first frame and run length */
 #define EXTENT(frame, length)  (((uint32_t)(frame) & 0x3FFFu) | ((uint32_t)(length) << 14))

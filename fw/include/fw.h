@@ -102,6 +102,7 @@ void log_ncq_build(uint8_t *bytes, uint8_t tag, int non_queued, uint8_t status, 
 /* queue.c */
 void queue_reset(void);
 void queue_command(const struct command *command);
+void queue_direct(const struct command *command);
 void queue_poll(void);
 void queue_tag_done(uint32_t tag);
 void queue_tag_failed(uint32_t tag, uint32_t reason);

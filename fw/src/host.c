@@ -327,8 +327,12 @@ static void dispatch(const struct command *command)
     case ATA_READ_LOG_EXT:
         read_log(command);
         break;
+    case ATA_READ_DMA_EXT:
+    case ATA_WRITE_DMA_EXT:
+        if (GOLDEN_BUILD) reply_refused();
+        else queue_direct(command);
+        break;
     default:
-        /* READ and WRITE DMA EXT wait for the engine's non-queued transfer */
         reply_refused();
         break;
     }

@@ -25,6 +25,7 @@ struct tag {
     uint8_t  through;
     uint8_t  opened;
     uint8_t  completed;
+    uint8_t  direct;
     uint64_t lba;
     uint32_t count;
     uint32_t posted;
@@ -152,7 +153,8 @@ static void post(uint8_t tag, struct tag *entry, const uint32_t *frames, uint32_
 
     if (!entry->opened) {
         header = MAILBOX_HEADER(MAILBOX_NEW_TAG, epoch, tag, entry->state == TAG_WRITE) |
-                 (entry->through ? MAILBOX_THROUGH : 0u) | (entry->count & 0xFFFFu);
+                 (entry->through ? MAILBOX_THROUGH : 0u) | (entry->direct ? MAILBOX_DIRECT : 0u) |
+                 (entry->count & 0xFFFFu);
         reg_write(ENGINE_MAILBOX, header);
         reg_write(ENGINE_MAILBOX, (uint32_t)entry->lba);
         reg_write(ENGINE_MAILBOX, ((uint32_t)(entry->lba >> 32) & 0xFFFFu) | (used << 16));
@@ -212,6 +214,17 @@ static void advance(uint8_t tag)
         stream_end = entry->lba + entry->count;
 }
 
+static void tag_open(uint8_t tag, const struct command *command, uint32_t count, int write)
+{
+    struct tag *entry = &tags[tag];
+
+    memset(entry, 0, sizeof *entry);
+    entry->state = write ? TAG_WRITE : TAG_READ;
+    entry->through = write && ((command->device & 0x80u) || !write_cache_enabled());
+    entry->lba = command->lba;
+    entry->count = count;
+}
+
 void queue_command(const struct command *command)
 {
     uint8_t tag = (uint8_t)((command->count >> 3) & 0x1Fu);
@@ -229,12 +242,31 @@ void queue_command(const struct command *command)
         return;
     }
 
-    memset(entry, 0, sizeof *entry);
-    entry->state = command->code == ATA_WRITE_FPDMA ? TAG_WRITE : TAG_READ;
-    entry->through = entry->state == TAG_WRITE && ((command->device & 0x80u) || !write_cache_enabled());
-    entry->lba = command->lba;
-    entry->count = count;
+    tag_open(tag, command, count, command->code == ATA_WRITE_FPDMA);
     advance(tag);
+}
+
+/* READ DMA EXT and WRITE DMA EXT run as a non-queued engine tag, which ends
+   with a Register FIS on its tag-done event. No queued tag is open here, so
+   tag 0 is free. */
+void queue_direct(const struct command *command)
+{
+    uint32_t count = command->count ? command->count : 65536u;
+
+    if (command->lba + count > record.capacity) {
+        reply_register(ATA_STATUS_DRDY | ATA_STATUS_DSC | ATA_STATUS_ERR, ATA_ERROR_IDNF, 1);
+        return;
+    }
+
+    tag_open(0, command, count, command->code == ATA_WRITE_DMA_EXT);
+    tags[0].direct = 1;
+    advance(0);
+}
+
+/* fail a tag through the NCQ error path, with NQ for a non-queued one */
+static void tag_fail(uint32_t tag, uint8_t error, uint64_t lba)
+{
+    ncq_fail((uint8_t)tag, error, lba, tags[tag].direct);
 }
 
 void queue_poll(void)
@@ -251,6 +283,8 @@ void queue_ring_empty(uint32_t tag)
 
 void queue_tag_done(uint32_t tag)
 {
+    if (tags[tag].direct && tags[tag].state != TAG_IDLE)
+        reply_register(ATA_STATUS_DRDY | ATA_STATUS_DSC, 0, 1);
     tags[tag].state = TAG_IDLE;
 }
 
@@ -263,13 +297,13 @@ void queue_tag_failed(uint32_t tag, uint32_t reason)
 {
     struct tag *entry = &tags[tag];
 
-    if (reason != REASON_ABORTED) ncq_fail((uint8_t)tag, reason_error(reason), entry->lba, 0);
+    if (reason != REASON_ABORTED) tag_fail(tag, reason_error(reason), entry->lba);
     entry->state = TAG_IDLE;
 }
 
 void queue_refused(uint32_t tag)
 {
-    ncq_fail((uint8_t)tag, ATA_ERROR_ABRT, tags[tag].lba, 0);
+    tag_fail(tag, ATA_ERROR_ABRT, tags[tag].lba);
 }
 
 /* Frames of a tag commit in LBA order, so the count gives the LBA. */
@@ -301,5 +335,5 @@ void queue_fill_done(uint32_t tag, uint32_t frame, uint64_t lba, int good, uint8
 {
     (void)frame;
     if (good || tag >= TAGS || tags[tag].state == TAG_IDLE) return;
-    ncq_fail((uint8_t)tag, error, lba, 0);
+    tag_fail(tag, error, lba);
 }
