@@ -358,6 +358,17 @@ mailbox entry and media job carries the epoch.
 A ctl50 reset alone, or a release of CORE_HOLD, restarts the firmware from
 the start-up code. Its view is rebuilt as described under Cache policy.
 
+A core90 reset alone leaves the firmware running, but the engine, the
+sequencers, the event queue and the channel controls lose their state. The
+firmware writes 4844_4301h to the system SCRATCH register at start-up and
+reads it on every pass of the main loop. A cleared mark means core90 was
+reset. The firmware then writes the mark again, reads the new epoch, forgets
+every tag, drops its media reads, queues its write-backs again, releases the
+channels from reset, restores the default features and leaves the NCQ error
+state. The cache sweep has already set fills to error and write-backs back to
+dirty, so nothing else is rebuilt. IDENTIFY DEVICE and new commands are then
+answered after the new signature.
+
 
 Golden image
 ============

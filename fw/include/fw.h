@@ -125,6 +125,7 @@ void cache_sweep(void);
 #define MEDIA_REQUESTS 64u
 void media_init(void);
 void media_reset(void);
+void media_resync(void);
 int media_read(uint64_t lba, uint32_t frame, uint8_t tag);
 int media_dirty(uint64_t lba, uint32_t frame, uint8_t tag);
 void media_poll(void);

@@ -4,7 +4,8 @@
 #include "fw.h"
 #include "system.h"
 
-#define SETTLE_US 5000u
+#define SETTLE_US   5000u
+#define CORE90_MARK 0x48444301u
 
 uint32_t epoch;
 
@@ -17,8 +18,29 @@ static void settle(void)
     while (microseconds() - start < SETTLE_US) events_poll();
 }
 
+/* The system SCRATCH register resets with core90, so a cleared mark means
+   core90 was reset alone. Its units, the engine's tags and the event queue
+   are gone, and the firmware state is rebuilt from the new epoch. */
+static void core90_check(void)
+{
+    uint32_t mark = fault_mark();
+    uint32_t value = reg_read(SYSTEM_SCRATCH);
+
+    if (faulted_since(mark) || value == CORE90_MARK) return;
+
+    reg_write(SYSTEM_SCRATCH, CORE90_MARK);
+    if (faulted_since(mark)) return;
+    epoch = reg_read(SYSTEM_EPOCH) & 0xFu;
+    if (!GOLDEN_BUILD) {
+        queue_abort_all();
+        media_resync();
+    }
+    host_reset();
+}
+
 int main(void)
 {
+    reg_write(SYSTEM_SCRATCH, CORE90_MARK);
     epoch = reg_read(SYSTEM_EPOCH) & 0xFu;
     record_load(GOLDEN_BUILD);
 
@@ -31,6 +53,7 @@ int main(void)
     if (!GOLDEN_BUILD) cache_sweep();
 
     for (;;) {
+        core90_check();
         events_poll();
         host_poll();
         if (!GOLDEN_BUILD) {

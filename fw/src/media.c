@@ -247,6 +247,32 @@ static void request_free(struct actuator *unit, struct request *request)
     request->state = REQUEST_FREE;
 }
 
+/* After a core90 reset the sequencers have forgotten their jobs and the
+   channels are held in reset again. The cache sweep has set the fills to
+   error and the write-backs back to dirty, so reads are dropped and
+   write-backs wait to run again. */
+void media_resync(void)
+{
+    for (uint32_t a = 0; a < actuators; a++) {
+        struct actuator *unit = &units[a];
+
+        reg_write(MEDIA_CHANNEL_CONTROL(a), CHANNEL_RESET_RELEASED | CHANNEL_DIVIDER(SERIAL_DIVIDER));
+
+        for (uint32_t i = 0; i < REQUESTS; i++) {
+            struct request *request = &unit->requests[i];
+            if (request->state == REQUEST_FREE) continue;
+            request->tag = NO_TAG;
+            if (request->kind == KIND_READ) request_free(unit, request);
+            else request->state = REQUEST_WAITING;
+        }
+        unit->posted = 0;
+        unit->cylinder = 0xFFFFu;
+        unit->target_cylinder = 0xFFFFu;
+        unit->not_before = microseconds();
+        unit->state = ACTUATOR_IDLE;
+    }
+}
+
 /* positioning time from the present head position */
 static uint32_t seek_time(const struct actuator *unit, const struct request *request)
 {
