@@ -159,9 +159,12 @@ Host commands
 A device control FIS with SRST set aborts every tag. When SRST clears, the
 firmware restores the default features and sends the signature itself.
 
-After the cache-lost or map-fault event the firmware answers every command but
-IDENTIFY DEVICE with status 61h (DF and ERR) and ABRT until the next power-up.
-A queued command is released first.
+After the cache-lost or map-fault event the firmware answers every non-queued
+command but IDENTIFY DEVICE and READ LOG EXT of log 10h with status 61h (DF
+and ERR) and ABRT until the next power-up. A queued command is released and
+then fails through the NCQ error path, because a Register D2H after the
+release would belong to no command. DF is then set in the Set Device Bits
+status and in log 10h.
 
 Queued reads
 ------------

@@ -150,6 +150,11 @@ static void set_device_bits(uint8_t status, uint8_t error, uint32_t active)
     fis_send(fis, 2);
 }
 
+static uint8_t fault_status(void)
+{
+    return device_fault ? ATA_STATUS_DF : 0u;
+}
+
 /* first failure wins; later ones while aborting are its consequences */
 void ncq_fail(uint8_t tag, uint8_t error, uint64_t lba, int non_queued)
 {
@@ -182,9 +187,9 @@ void ncq_abort_done(void)
     if (!GOLDEN_BUILD) pending = reg_read_or(ENGINE_PENDING, 0);
     if (failure.non_queued) {
         if (pending) set_device_bits(ATA_STATUS_DRDY, 0, pending);
-        reply_register(ATA_STATUS_DRDY | ATA_STATUS_DSC | ATA_STATUS_ERR, failure.error, 1);
+        reply_register(ATA_STATUS_DRDY | ATA_STATUS_DSC | ATA_STATUS_ERR | fault_status(), failure.error, 1);
     } else {
-        set_device_bits(ATA_STATUS_DRDY | ATA_STATUS_ERR, failure.error, pending);
+        set_device_bits(ATA_STATUS_DRDY | ATA_STATUS_ERR | fault_status(), failure.error, pending);
     }
     if (!GOLDEN_BUILD && pending) reg_write(ENGINE_PENDING, pending);
     ncq_state = NCQ_LOGGED;
@@ -243,7 +248,7 @@ static void read_log(const struct command *command)
 
     if (ncq_state == NCQ_LOGGED) {
         log_ncq_build(page.bytes, failure.tag, failure.non_queued,
-                      ATA_STATUS_DRDY | ATA_STATUS_ERR, failure.error, failure.lba, 0);
+                      ATA_STATUS_DRDY | ATA_STATUS_ERR | fault_status(), failure.error, failure.lba, 0);
         ncq_state = NCQ_NORMAL;
         engine_config();
     } else {
@@ -282,18 +287,26 @@ static void signature(void)
 static void dispatch(const struct command *command)
 {
     int queued = command->code == ATA_READ_FPDMA || command->code == ATA_WRITE_FPDMA;
+    int log_read = command->code == ATA_READ_LOG_EXT && (uint8_t)command->lba == LOG_NCQ;
 
-    /* once the cache is lost every command reports a device fault */
-    if (device_fault && command->code != ATA_IDENTIFY) {
-        if (queued) reply_queued_release();
-        reply_register(ATA_STATUS_DRDY | ATA_STATUS_DF | ATA_STATUS_ERR, ATA_ERROR_ABRT, 1);
+    /* after an NCQ error only log 10h may be read */
+    if (ncq_state != NCQ_NORMAL && !log_read) {
+        if (device_fault) reply_register(ATA_STATUS_DRDY | ATA_STATUS_DF | ATA_STATUS_ERR, ATA_ERROR_ABRT, 1);
+        else reply_refused();
         return;
     }
 
-    /* after an NCQ error only log 10h may be read */
-    if (ncq_state != NCQ_NORMAL &&
-        !(command->code == ATA_READ_LOG_EXT && (uint8_t)command->lba == LOG_NCQ)) {
-        reply_refused();
+    /* Once the cache is lost every command but IDENTIFY and log 10h reports
+       a device fault. A queued command is released and then fails through
+       the NCQ error path, because a Register FIS after the release would
+       belong to no command. */
+    if (device_fault && command->code != ATA_IDENTIFY && !log_read) {
+        if (queued) {
+            reply_queued_release();
+            ncq_fail((uint8_t)((command->count >> 3) & 0x1Fu), ATA_ERROR_ABRT, command->lba, 0);
+        } else {
+            reply_register(ATA_STATUS_DRDY | ATA_STATUS_DF | ATA_STATUS_ERR, ATA_ERROR_ABRT, 1);
+        }
         return;
     }
 
