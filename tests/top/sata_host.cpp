@@ -711,6 +711,8 @@ bool SataHost::set_device_bits(const std::vector<std::uint32_t>& fis)
     model_.set_device_bits(mask, true, now_);
     refusals_.clear();
     error_state_ = true;
+    collide_armed_ = false;
+    collide_countdown_ = -1;
     read_piece_ = Piece{};
     write_piece_ = Piece{};
     if (auto_log_) log_needed_ = true;
