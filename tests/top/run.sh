@@ -26,6 +26,7 @@ run_one() {
   local name=${entry%%:*}
   local extra=""
   [ "$name" != "$entry" ] && extra=${entry#*:}
+  extra=${extra//:/ }
   local log=$logs/$name.log
   local start=$SECONDS
   "$binary" +scenario="$name" +seed="$seed" $extra > "$log" 2>&1

@@ -639,7 +639,9 @@
     failed = host_failed();
     say($sformatf("scenario %s %s", scenario, failed == 0 ? "passed" : "FAILED"));
     $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0) $fatal(1, "scenario %s failed", scenario);
+    // A coverage run ends with $finish even on a failure, because $fatal
+    // would not write the coverage file. The runner reads the summary line.
+    if (failed != 0 && !$test$plusargs("no_fatal")) $fatal(1, "scenario %s failed", scenario);
     $finish;
   endtask
 

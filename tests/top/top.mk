@@ -63,7 +63,7 @@ tb-full: tb-build tb-selftest
 tb-coverage: $(TB_BUILD)/coverage/Vtb_top
 	rm -f $(TB_BUILD)/coverage/logs/*.dat
 	-$(TB_DIR)/run.sh $(TB_BUILD)/coverage $(TB_JOBS) $(TB_SEED) \
-	  $(foreach s,$(SMOKE) $(REGRESS),$(s):+verilator+coverage+file+$(abspath $(TB_BUILD))/coverage/logs/$(s).dat)
+	  $(foreach s,$(SMOKE) $(REGRESS),$(s):+no_fatal:+verilator+coverage+file+$(abspath $(TB_BUILD))/coverage/logs/$(s).dat)
 	verilator_coverage --write-info $(TB_BUILD)/coverage/rtl.info $(TB_BUILD)/coverage/logs/*.dat
 	python3 $(TB_DIR)/line_coverage.py $(TB_BUILD)/coverage/rtl.info rtl
 
