@@ -70,12 +70,14 @@ module netlist_ff (
 
   // Sleep while idle instead of waking at every clock edge, which halves
   // the run time of a design that sits in reset or waits. An asynchronous
-  // reset acts without waiting for the clock.
+  // reset acts without waiting for the clock. Only one event control may
+  // name the clock: Icarus compares every pair of event controls on a net,
+  // and a second one made the dual build take five minutes to compile.
   always begin
     wait (!idle);
     if (SRMODE == "ASYNC" && LSR !== 1'b0) begin
       update;
-      @(LSR or Q or posedge CLK);
+      @(async_reset or Q or DI or enable);
     end else begin
       @(posedge CLK or posedge async_reset);
       update;
