@@ -105,7 +105,8 @@ ci: fw
 	$(CHECK) models-test $(MAKE) models-test
 	$(CHECK) cdc-selftest ./tools/cdc_selftest.sh
 	$(CHECK) top-build $(MAKE) tb-build tb-selftest
-	for scenario in $(SMOKE); do $(CHECK) top-$$scenario tests/top/run.sh $(TB_BUILD)/dual 1 1 $$scenario || exit 1; done
+	tests/top/run.sh $(TB_BUILD)/dual 8 1 $(SMOKE) > build/top_smoke.log 2>&1 || true
+	for scenario in $(SMOKE); do $(CHECK) top-$$scenario grep -q "^PASS $$scenario " build/top_smoke.log || exit 1; done
 	$(MAKE) -j3 synth
 	$(CHECK) check-builds $(MAKE) check-builds
 	$(CHECK) planted-bugs python3 tools/plant_bugs.py run

@@ -59,7 +59,7 @@ CHECK_COMMANDS = {
     "engine-smoke": ["bash", "tests/unit/dma_engine/dev/run.sh"],
     "media-smoke": ["make", "-s", "-C", "tests/unit/media/dev"],
     "cache-smoke": ["make", "-s", "-C", "tests/unit/sdram_cache/dev"],
-    "ctl-smoke": ["bash", "tests/unit/ctl/dev/run.sh"],
+    "ctl-smoke": ["env", "CTL_RTL_ONLY=1", "bash", "tests/unit/ctl/dev/run.sh"],
 }
 
 

@@ -206,7 +206,8 @@ static uint32_t serial_answer(void)
 {
     uint32_t reg = (serial_last >> 24) & 0x7Fu;
     if (reg == 0x13) return 0x0002;
-    if (reg == 0x14) return 0;
+    /* servo sector advances with the model's time, one sector per 60 us */
+    if (reg == 0x14) return (now_us / 60u) % 64u;
     return 0;
 }
 

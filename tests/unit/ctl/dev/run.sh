@@ -26,6 +26,9 @@ gcc -O2 -Wall -Wextra -Werror -Ifw/include -o "$out/fw_host_test" tests/unit/ctl
 "$out/fw_host_test" > "$out/fw_host_test.log" || { cat "$out/fw_host_test.log"; exit 1; }
 tail -1 "$out/fw_host_test.log"
 
+# The planted-bug runs of the core RTL skip the host model and the firmware
+# simulation, which test firmware, not RTL (CTL_RTL_ONLY=1).
+if [ "${CTL_RTL_ONLY:-0}" != 1 ]; then
 echo "run: firmware against the register model on the host"
 gcc -O1 -g -Wall -Wextra -Werror -DHOST_TEST -Ifw/include -o "$out/fw_model_test" \
   tests/unit/ctl/dev/fw_model_test.c fw/src/events.c fw/src/host.c fw/src/queue.c fw/src/cache.c \
@@ -37,6 +40,7 @@ gcc -O1 -g -Wall -Wextra -Werror -DHOST_TEST -DGOLDEN -Ifw/include -o "$out/fw_m
   fw/src/media.c fw/src/identify.c fw/src/flash.c
 "$out/fw_model_golden" > "$out/fw_model_golden.log" || { grep FAIL "$out/fw_model_golden.log"; exit 1; }
 echo "golden image: $(tail -1 "$out/fw_model_golden.log")"
+fi
 
 echo "run: firmware"
 make -s -f fw/fw.mk fw
@@ -63,6 +67,8 @@ build firmware -GMODE='"firmware"' -GFIRMWARE_HEX='"build/fw/firmware.hex"' \
 status=0
 echo "run: simulation, core test"
 "$out/obj_core/tb_ctl" || status=1
-echo "run: simulation, firmware"
-"$out/obj_firmware/tb_ctl" || status=1
+if [ "${CTL_RTL_ONLY:-0}" != 1 ]; then
+  echo "run: simulation, firmware"
+  "$out/obj_firmware/tb_ctl" || status=1
+fi
 exit $status
