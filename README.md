@@ -109,12 +109,20 @@ its reason. CI passes while a failing check is listed in
    (a freed slot is allocatable two cycles late, not always the lowest free
    slot, an allocator can wait 3 cycles), from a timing change to the
    allocator.
-6. Top-level scenarios that fail are listed in `runs/tb/top-level.md` with
-   their causes: media jobs one sector late (firmware position race), track
-   sector 0 never posted, no resynchronisation after a core90 reset, an extra
-   D2H after a PLL_B loss, a non-queued command while tags are open getting
-   no answer, READ/WRITE DMA EXT refused by firmware, and no signature after
-   the receive clock returns.
+6. Top-level scenarios: `link`, `crc`, `activate`, `collision`, `comreset`
+   and `media` pass on the landed design; `abort` fails (a FLUSH CACHE EXT
+   while queued reads are open gets no answer) and `reset_tx75` fails (reads
+   still open at the end). Of the wider set in `runs/tb/top-level.md`, the
+   firmware now ties the media position to a sector pulse, posts early
+   sectors, resynchronises after a core90 reset, fails queued commands through
+   the NCQ error path after a PLL_B loss, and runs READ/WRITE DMA EXT; `hits`,
+   `race`, `media`, `reset_sdram125` and `dma` passed after those changes.
+   `misses` and `reset_core90` still leave reads open for too long (cache
+   commands take 100 to 160 us each through the register bridge, and the
+   actuator misses its sectors), and the receive-clock stop gives no
+   signature when the clock returns. The clock monitors no longer reset the
+   link and channels on a ctl50 reset alone; the `reset_ctl50` scenario has
+   not been re-run since.
 7. The full-length runs (65,536-sector write, both actuators and the host at
    full rate, mixed long misses and short hits) have not been run, so DR-1's
    streaming part, DR-8 and DR-9 have no figure. Line coverage of the
