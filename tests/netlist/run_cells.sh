@@ -45,8 +45,10 @@ iverilog -g2012 -DNO_INCLUDES -o "$out/cells.vvp" -s tb_cells -I "$cells" \
   tests/cases/netlist/memory_shapes.v rtl/buffer/buffer_bank.sv \
   "$out/shapes_netlist.v" "$out/bank_netlist.v"
 
-status=0
-vvp -n "$out/cells.vvp" ${CELLS_ARGS:-} | tee "$out/cells.log" || status=$?
+rm -f "$out/status"
+{ vvp -n "$out/cells.vvp" ${CELLS_ARGS:-} 2>&1 && echo 0 > "$out/status" || echo $? > "$out/status"; } \
+  | tee "$out/cells.log"
+status=$(cat "$out/status" 2>/dev/null || echo 1)
 if [ "$status" -ne 0 ] || ! tail -n 3 "$out/cells.log" | grep -q "^cells: [0-9]* passed, 0 failed$"; then
   echo "cells: FAIL, see $out/cells.log" >&2
   exit 1

@@ -57,7 +57,8 @@ fi
 compiled=$(date +%s)
 echo "xcheck: compiled in $((compiled - start)) s, simulating"
 rm -f "$out/status"
-{ vvp -n "$out/xcheck.vvp" +build="$build" ${XCHECK_ARGS:-} 2>&1; echo $? > "$out/status"; } | tee "$out/xcheck.log"
+{ vvp -n "$out/xcheck.vvp" +build="$build" ${XCHECK_ARGS:-} 2>&1 && echo 0 > "$out/status" || echo $? > "$out/status"; } \
+  | tee "$out/xcheck.log"
 status=$(cat "$out/status" 2>/dev/null || echo 1)
 finish=$(date +%s)
 echo "xcheck: $build simulated in $((finish - compiled)) s, $((finish - start)) s in all"
