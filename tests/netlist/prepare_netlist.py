@@ -16,7 +16,7 @@ CONFIGURED = [
 
 # Flops that yosys adds on the write side of a block RAM are named only after
 # the RAM cell and its port (ring_memory.0.0_ADA11). Yosys relies on their
-# configuration value of zero, so they start there too.
+# configuration value, so they start there too.
 WRITE_DELAY = r"\.\d+\.\d+_(AD|DI|WE|CE|CS)[AB]?\d*$"
 
 CELL_MODELS = {"TRELLIS_FF": "netlist_ff", "DP16KD": "netlist_ebr"}
