@@ -61,6 +61,7 @@ route-%:
 
 release: fw
 	$(MAKE) -j3 synth
+	$(MAKE) netlist-xcheck-release
 	$(MAKE) -j3 check-builds
 	$(MAKE) -j12 $(ROUTES)
 	set -o pipefail; python3 tools/timing_summary.py $(foreach build,$(BUILDS),$(build):$(subst $(eval) ,$(comma),$(SEEDS))) | tee build/pnr/summary.md
@@ -106,8 +107,11 @@ ci: fw
 	$(CHECK) cdc-selftest ./tools/cdc_selftest.sh
 	$(CHECK) top-build $(MAKE) tb-build tb-selftest
 	tests/top/run.sh $(TB_BUILD)/dual 8 1 $(SMOKE) > build/top_smoke.log 2>&1 || true
-	for scenario in $(SMOKE); do $(CHECK) top-$$scenario grep -q "^PASS $$scenario " build/top_smoke.log || exit 1; done
+	for scenario in $(SMOKE); do \
+	  $(CHECK) top-$$scenario grep -qE '^[0-9]+ passed, 0 failed$$' $(TB_BUILD)/dual/logs/$$scenario.log || exit 1; \
+	done
 	$(MAKE) -j3 synth
+	$(CHECK) netlist-xcheck $(MAKE) netlist-xcheck
 	$(CHECK) check-builds $(MAKE) check-builds
 	$(CHECK) planted-bugs python3 tools/plant_bugs.py run
 	@echo "ci: $$(grep -c '^pass' build/ci_results.txt) passed, $$(grep -c '^miss' build/ci_results.txt) failed (listed misses: $$(grep '^miss' build/ci_results.txt | cut -d' ' -f2 | tr '\n' ' '))"
@@ -119,6 +123,7 @@ include tests/unit/unit.mk
 include tests/models/models.mk
 include model/murphi/murphi.mk
 include tests/top/top.mk
+include tests/netlist/netlist.mk
 
 clean:
 	rm -rf build/synth build/pnr build/fw build/tests

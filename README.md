@@ -55,9 +55,12 @@ that the checkout stays small.
 ## Status
 
 The figures below come from the runs recorded in `runs/`, made on the commits
-each record names; the newest full-size figures are those of
-`runs/pnr/03-all-builds.md`. This section and the known issues describe the
-tree as landed in the commit that last changed this file.
+each record names. The full-size dual figures come from the netlist of
+commit 67a6e91 and the single and golden figures from commit 1707a38, both
+with the unit RTL of that hour (`runs/pnr/02-dual-placers.md`,
+`runs/pnr/03-all-builds.md`); the top-level smoke results and the CI run come
+from commit 225d724. This section and the known issues describe the tree as
+landed in the commit that last changed this file.
 
 | Item | State | Record |
 |---|---|---|
