@@ -1726,6 +1726,15 @@ region. The flag bit has one meaning per operation.
 
 Each command gets one response, in order per client.
 
+The Murphi model of the cache pipeline (``doc/protocol_models.rst``) found
+three rules that this table and the RTL do not yet enforce, and the model
+enforces them instead. A pinned frame in the error state that loses its map
+entry must stay in error, not become RETIRED, or its readers get the failed
+fill's contents. EVICT must check that the frame it frees is not mapped under
+another LBA, which needs a mapped bit per frame, because firmware may pass a
+stale LBA. Two write-backs of one LBA must not overlap, which today only the
+firmware's rule of one write-back run per actuator prevents.
+
 
 Host commands and features
 ==========================
