@@ -74,7 +74,7 @@ Pipeline on sdram125
 --------------------
 
 Commands that change only the frame state table (WB_START, DISCARD, PIN, UNPIN,
-READ_STATE and NOP) run on a fast path of four stages, one command per cycle.
+READ_STATE and NOP) run on a fast path of five stages, one command per cycle.
 NOP, and any of these for a frame above 16,255, is refused there.
 
 
@@ -88,9 +88,12 @@ NOP, and any of these for a frame above 16,255, is refused there.
      - Pop the command, address port B of the table
    * - Read
      - Register the table output
-   * - Execute
+   * - Select
      - Take the value from the table, or from one of the three writes still
-       in flight for the same frame, and compute the new value and the answer
+       in flight for the same frame, and register it with the decoded op
+   * - Execute
+     - Compute the new value and the answer, from the registered value or,
+       when the op just before was on the same frame, from its result
    * - Write
      - Write port A, push the answer
 
