@@ -12,7 +12,7 @@ GOLDEN_FIRMWARE := build/fw/golden.hex
 RTL := $(shell grep -v '^\#' rtl/files.f)
 
 .PHONY: help lint synth pack pnr release model test ci clean unit-tests check-builds \
-        $(addprefix synth-,$(BUILDS)) $(addprefix pack-,$(BUILDS)) $(addprefix pnr-,$(BUILDS))
+        $(addprefix synth-,$(BUILDS))
 
 help:
 	@echo "targets: lint synth pack test ci (CI set), model, pnr-<build> SEED=n, release"
@@ -42,10 +42,11 @@ synth-dual synth-single: synth-%: $(FIRMWARE)
 synth-golden: $(GOLDEN_FIRMWARE)
 	./flow/synth.sh golden $(GOLDEN_FIRMWARE)
 
-# packing for the device, CI
-pack: $(addprefix pack-,$(BUILDS))
+# packing for the device, CI; pack-<build> packs the netlist already synthesized
+pack: synth
+	$(MAKE) -j3 $(addprefix pack-,$(BUILDS))
 
-pack-%: synth-%
+pack-%:
 	./flow/pnr.sh $* 1 pack
 
 # full place and route, outside CI
@@ -83,7 +84,8 @@ unit-tests: fw
 	$(MAKE) -C tests/unit/sector_buffer/dev
 
 # checks on the synthesized and packed builds
-check-builds: pack
+check-builds:
+	$(MAKE) -j3 $(addprefix pack-,$(BUILDS))
 	python3 tools/check_pins.py build/synth/dual/hdc.json
 	python3 tools/check_pins.py build/synth/single/hdc.json
 	python3 tools/check_pins.py build/synth/golden/hdc.json
