@@ -59,7 +59,9 @@ each record names. The full-size dual figures come from the netlist of
 commit 67a6e91 and the single and golden figures from commit 1707a38, both
 with the unit RTL of that hour (`runs/pnr/02-dual-placers.md`,
 `runs/pnr/03-all-builds.md`); the top-level smoke results and the CI run come
-from commit 225d724. This section and the known issues describe the tree as
+from commit 225d724, and the last full CI run from commit f7ec203, whose tree
+the landed one keeps apart from documents and the pack rule of the Makefile
+(checked on its own). This section and the known issues describe the tree as
 landed in the commit that last changed this file.
 
 | Item | State | Record |
@@ -91,9 +93,11 @@ its reason. CI passes while a failing check is listed in
    handshakes whose ready or grant is combinational across units (cache
    command ready, buffer grants, the engine's Data FIS ready) and 10-level
    paths in the cache's sdram125 pipeline (`runs/pnr/03-all-builds.md`,
-   `tools/logic_depth.py`). Two well-founded attempts have been made so far
-   (registering the event hand-off, then these handshakes), and the second
-   was not yet routed.
+   `tools/logic_depth.py`). The event hand-off into the register decode has
+   been registered. Changes that register the buffer grants, the cache
+   command ports and the engine's host-word port and split the cache's fast
+   path were written but are held back (reverted in commit 30a0841, kept in
+   the history) because neither CI nor place and route had run on them.
 2. The golden build meets every clock on seed 1 only; seeds 2 to 4 miss
    sdram125 (116.3 to 121.4 MHz), so it does not yet meet the release rule of
    the committed seed and one other.
@@ -148,8 +152,9 @@ its reason. CI passes while a failing check is listed in
     the link busy.
 12. Firmware keeps the cylinder in 16 bits, so LBAs at or above 0400_0000h
     within an actuator would seek to the wrong cylinder.
-13. CI takes longer than the twenty minutes aimed at, mainly synthesis of the
-    three builds and the top-level scenarios.
+13. CI takes about 45 minutes (2,508 s to the build checks in the last run),
+    past the twenty minutes aimed at, mainly synthesis of the three builds
+    and the top-level scenarios.
 14. The golden image's fallback from the configuration flash cannot be
     exercised without a board.
 
