@@ -1,8 +1,12 @@
 # Top-level testbench, first runs on the landed RTL
 
 The top-level testbench (`tests/top`, described in `doc/verification.rst`) was
-run on the dual build with the firmware of `build/fw/firmware.hex`, seed 1, on
-the committed device models of `tests/models`. Each scenario ran in its own
+run twice on the dual build, seed 1, on the committed device models of
+`tests/models`. The first run took the RTL and firmware of the working tree at
+commit add396a, with other units' edits of that hour in it. The second took a
+clean export of commit f7e0470 (`git archive`), after the RTL and firmware had
+taken fixes for causes 1 to 5 and 8 below. Both used the firmware built from
+the same tree. Each scenario ran in its own
 Verilator process, four at a time, with `tests/top/run.sh`. The simulator runs
 at about 270 us of simulated time per second of wall time, and each scenario
 spends its first 8.9 ms of simulated time (about 35 s) on firmware start-up.
@@ -31,7 +35,7 @@ engine's abort ended within 2.1 us of detection and the signature's SOF within
 are not the worst states of the specification, because firmware never had
 more than a few frames per tag in the engine when the reset came.
 
-## Results
+## Results of the first run
 
 | Scenario | Result | Checks passed, failed | Cause of the failures |
 |---|---|---|---|
@@ -117,8 +121,13 @@ the rest of the run.
 
 (6) When the receive clock stops, the device aborts (cause 1, the abort and
 recovered events arrive) but sends no signature after the clock returns, and
-the host waits for it for 250 ms. The testbench side is not ruled out for this
-one: the host model keeps `phy_ready` high through the stop.
+the host waits for it for 250 ms. In the second run the end of a ctl50 reset
+does the same: the device asks for COMINIT, the host answers with COMWAKE,
+`phy_ready` rises, and no signature follows. The link page has the end of a
+ctl50 reset do only the abort steps, not the flush and the signature, while
+the interface page has the link send the signature after every handshake.
+The testbench side is not ruled out for the receive clock case, because the
+host model keeps `phy_ready` high through the stop.
 
 (7) A FLUSH CACHE EXT sent while four queued reads were open got no answer,
 and none of the reads completed in 120 ms. The specification wants all open
@@ -127,6 +136,31 @@ tags aborted with NQ in log 10h.
 (8) The specification lists READ DMA EXT and WRITE DMA EXT as supported, and
 the engine and firmware do not implement them yet. The scenario stays in and
 fails.
+
+## Second run, commit f7e0470
+
+| Scenario | First run | Second run | Failures left |
+|---|---|---|---|
+| link, crc, activate, collision, stale | pass | pass | |
+| comreset | fail (1) | pass | |
+| hits | fail (1) | pass | |
+| media | fail (2) | pass | |
+| race | fail (1) | pass, 4 fills dropped | |
+| flush | fail (1) | pass | |
+| dma | fail (8) | pass | |
+| reset_sdram125 | fail (5) | pass | |
+| reset_core90 | fail (4) | fail, 698 and 5 | IDENTIFY answered, but four reads after the reset stay open past 60 ms |
+| reset_ctl50 | fail (3) | fail, 317 and 3 | no signature after the COMINIT that ends the reset (6) |
+| misses | fail (1) | fail, 359 and 17 | a read job ends MISSED (status 2 in event 3000020E), the frame goes to error and tag 3 fails with UNC; reads on both actuators then stay open |
+| comreset_loaded | fail (1) | fail, 827 and 2 | two NCQ errors with ABRT on the read-back after the COMRESET |
+| reset_pll_a | fail (1) | fail, 589 and 1 | an NCQ error with UNC on a read after the recovery |
+| reset_nrz0, reset_nrz1 | fail | fail, 8 each | the reads again after the channel clock stop stay open past 60 ms |
+| reset_tx75 | fail | fail, 493 and 5 | reads after the recovery stay open past 60 ms |
+| abort | fail (7) | fail, 256 and 12 | unchanged |
+| reset_rx75, dirty_restart | fail (6), R3-2 | not finished when this record was written | |
+
+The recovery figures of the second run stay within a few microseconds, as in
+the first.
 
 ## Decisions taken from these runs
 
@@ -149,6 +183,28 @@ count 00h (`link`, 1 failed check).
 The full-length runs (`long_write`, `full_rate`, `mixed_rate`) were not run,
 so DR-1 (streaming part), DR-8 and DR-9 have no figure yet. The smoke test on
 the synthesized netlist is not written. The single build was not run. The
-COMRESET positions cover five dwords, not every dword of a Data FIS. The line
-coverage figure is in `coverage.md` once the coverage run has finished. Each
-scenario ran with seed 1 only.
+COMRESET positions cover five dwords, not every dword of a Data FIS. Each
+scenario ran with seed 1 only, and the media path's outcome depends on where
+in a slot firmware reads the servo, so a pass of `comreset` or `hits` in one
+run and a fail in the other is not by itself a fix.
+
+## Line coverage
+
+Ten scenarios (the eight of the CI set, `hits` and `stale`) were run with
+`--coverage-line` on the working tree between 12:00 and 12:40. They hit
+5,676 of 6,391 RTL lines, 88.8 %, against the 90 % target. The runs came from
+two builds about 40 minutes apart while the RTL was changing, so lines of
+files that changed in between are merged by number. The lowest files:
+
+```
+  35.5 %     43 of   121  rtl/ctl/ctl_uart.sv
+  77.5 %     55 of    71  rtl/link/link_oob.sv
+  80.4 %    270 of   336  rtl/link/sata_tx.sv
+  81.0 %    213 of   263  rtl/ctl/ctl_core.sv
+  82.4 %    402 of   488  rtl/buffer/sector_buffer.sv
+  88.8 %   5676 of  6391  all RTL lines, target 90 %
+```
+
+The twelve scenarios of the regression set, which exercise the UART, the
+resets and both actuators, were not included, so `tb-coverage` as committed
+(all 22) has not been run to its end.
