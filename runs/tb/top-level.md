@@ -157,7 +157,8 @@ fails.
 | reset_nrz0, reset_nrz1 | fail | fail, 8 each | the reads again after the channel clock stop stay open past 60 ms |
 | reset_tx75 | fail | fail, 493 and 5 | reads after the recovery stay open past 60 ms |
 | abort | fail (7) | fail, 256 and 12 | unchanged |
-| reset_rx75, dirty_restart | fail (6), R3-2 | not finished when this record was written | |
+| reset_rx75 | fail (6) | fail, 239 and 3 | no signature after the receive clock returned (6) |
+| dirty_restart | fail, R3-2 | failing, not finished when this record was written | no signature after the ctl50 reset (6), so the write-back of R3-2 was not reached |
 
 The recovery figures of the second run stay within a few microseconds, as in
 the first.
