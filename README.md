@@ -133,8 +133,9 @@ its reason. CI passes while a failing check is listed in
 7. The full-length runs (65,536-sector write, both actuators and the host at
    full rate, mixed long misses and short hits) have not been run, so DR-1's
    streaming part, DR-8 and DR-9 have no figure. Line coverage of the
-   top-level testbench is not yet measured against the 90% target, and the
-   smoke test on the synthesized netlist is not written.
+   top-level testbench is 88.8% of RTL lines over 10 scenarios, below the 90%
+   target, and the full coverage run has not finished; the smoke test on the
+   synthesized netlist is not written.
 8. The recovery bound holds with margin in every top-level recovery measured
    (engine abort within 2.1 us, signature within 12.3 us), but the cache runs
    commands in order, so with a backlog of frame copies the releases of an
