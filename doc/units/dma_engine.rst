@@ -451,13 +451,13 @@ Out-of-context timing
      - Result
      - Budget or target
    * - core90 Fmax
-     - 132.94 MHz (seed 2: 124.52 MHz)
+     - 125.25 MHz
      - 120 MHz
    * - LUT4, carry and LUT RAM included
-     - 7,044
+     - 7,142
      - 6,000
    * - Flip-flops
-     - 2,741
+     - 2,814
      -
    * - EBR
      - 5
@@ -466,5 +466,5 @@ Out-of-context timing
      - 0
      - 0
 
-The LUT budget is missed by 1,044 LUT4s. The run record gives the cause and
+The LUT budget is missed by 1,142 LUT4s. The run record gives the cause and
 the three attempts to reduce it.

@@ -576,31 +576,25 @@ are in ``runs/ooc/sata_link.md``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 30 30
 
-   * - Figure
-     - Seed 1
-     - Seed 2
+   * - Figure, seed 1
+     - Result
      - Budget or target
    * - LUT4 (nextpnr total)
-     - 3,418
-     - 3,418
+     - 3,412
      - 5,000
    * - EBR (DP16KD)
      - 4
      - 4
-     - 4
    * - tx75 Fmax
-     - 107.15 MHz
-     - 108.67 MHz
+     - 106.09 MHz
      - 100 MHz
    * - rx75 Fmax
-     - 109.39 MHz
-     - 113.70 MHz
+     - 111.16 MHz
      - 100 MHz
    * - core90 Fmax
-     - 123.53 MHz
-     - 129.30 MHz
+     - 126.14 MHz
      - 120 MHz
 
 The tx75 and rx75 paths are mostly routing, so their margin must be checked

@@ -538,19 +538,19 @@ cells). The run and its history are in ``runs/ooc/sdram_cache.md``.
    :widths: 44 28 28
 
    * - Figure
-     - Result, seeds 1 and 2
+     - Result, seed 1
      - Target or budget
    * - sdram125 Fmax
-     - 126.9 to 127.0 MHz
+     - 125.9 MHz
      - 167 MHz (125 MHz clock)
    * - core90 Fmax
-     - 122.9 to 132.9 MHz
+     - 128.2 MHz
      - 120 MHz
    * - LUT4, nextpnr total
-     - 3,836
+     - 4,281
      - 2,000
    * - Flip-flops
-     - 1,856
+     - 2,219
      -
    * - DP16KD
      - 8
@@ -559,8 +559,8 @@ cells). The run and its history are in ``runs/ooc/sdram_cache.md``.
      - 0
      - 0
 
-sdram125 closes above its clock but with 1.6 % in hand instead of a third, and
-the LUT budget is missed by 92 %.
+sdram125 closes above its clock but with under 1 % in hand instead of a third,
+and the LUT budget is missed by 114 %.
 
 
 Testing

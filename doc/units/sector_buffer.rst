@@ -264,16 +264,16 @@ run and its history are in ``runs/ooc/sector_buffer.md``.
    :widths: 44 28 28
 
    * - Figure
-     - Result, seeds 1 to 3
+     - Result, seed 1
      - Target or budget
    * - core90 Fmax
-     - 108.9 to 116.5 MHz
+     - 151.8 MHz
      - 120 MHz
    * - LUT4, nextpnr total
-     - 3,014
+     - 3,260
      - 3,000
    * - Flip-flops
-     - 1,186
+     - 1,003
      -
    * - DP16KD
      - 64
@@ -282,8 +282,9 @@ run and its history are in ``runs/ooc/sector_buffer.md``.
      - 0
      - 0
 
-The target is missed by 3 to 9 %. The worst paths end at the EBR inputs and are
-mostly routing from the write select to banks across the die.
+The target is met with 26 % in hand, and the LUT budget is missed by 8.7 %.
+The worst path runs from the held-slot masks through a release check into the
+quota flags.
 
 
 Testing

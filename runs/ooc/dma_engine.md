@@ -87,6 +87,14 @@ bound assumes one release per cycle.
 | 30 | 126.65 | 7,073 | active context's ready flag into the read request (teardown releases now one per cycle) |
 | 31 | 122.47 | 7,067 | active context's stage completion into the credit |
 | 32 | 132.94 | 7,044 | a read context's unpin request into its command port |
+| 33 | 125.25 | 7,142 | host words through a two-entry register stage, read request terms registered |
+
+Run 33 was made for the full build, whose buffer grant now comes back into
+the requester's cycle. The host-word port gets a two-entry register stage, so
+``h2d_ready`` depends on its count alone, and the transmit keeps its
+remaining-word, settle and prefetch-room terms of the buffer read request in
+registers. Out of context the engine loses 8 MHz on seed 1 and still meets
+120 MHz.
 
 Runs 1 to 9 used `synth_ecp5` without `-nowidelut` and report TRELLIS_COMB.
 From run 10 the script matches the project's synthesis and reports nextpnr's
@@ -132,7 +140,8 @@ next hit while it sends. The overrun is 1,044 LUT4s, 17 %.
 
 ## Not checked
 
-The final netlist was routed on seeds 1 and 2 only (132.94 MHz and 124.52 MHz).
+The netlist of run 32 was routed on seeds 1 and 2 (132.94 MHz and 124.52 MHz),
+and that of run 33 on seed 1 only.
 Hold is not reported by an out-of-context run.
 Inputs and outputs are unconstrained out of context, so paths through the
 engine's ports are timed only in the full design.

@@ -51,6 +51,7 @@ The largest delay between domains on seed 1 is 2.36 ns, far inside the 11.1 ns b
 | 7 | CRC as one XOR tree per bit | 109.61 | 108.58 | 118.75 |
 | 8 | Transport writes the transmit FIFO through a register stage | 103.12 | 103.43 | 122.55 |
 | 9 | That stage writes only while a registered room flag allows it | 107.15 | 109.39 | 123.53 |
+| 10 | Register offsets decoded into registers with a registered command-queue flag, crossing FIFOs' full and empty compared in Gray code, seed 1 | 106.09 | 111.16 | 126.14 |
 
 Figures are MHz on seed 1.
 

@@ -76,8 +76,20 @@ The table walks (clear and sweep) moved onto the fast path, the free-frame queue
 | 11 | Cancel and refresh urgency registered | 120.05 MHz | 132.15 MHz | 2,611 |
 | 12 | Burst count end registered (committed), seeds 1 and 2 | 126.97, 126.86 MHz | 122.91, 132.86 MHz | 2,604 |
 
-To reach 167 MHz the fast path's execute stage would have to be split, which adds a stage and a fourth bypass entry, and the map state machine would need the same treatment on its wider compares. That was not done.
+To reach 167 MHz the fast path's execute stage would have to be split, which adds a stage and a fourth bypass entry, and the map state machine would need the same treatment on its wider compares.
+
+Both were then done to shorten the cache's paths in the full build, together with the front end's registered port choice. The fast path selects and registers the table value in one stage and executes in the next (the op just before on the same frame is taken from its result), the state machine is one-hot and decides its frame checks a cycle ahead, the command's LBA is hashed into a register when the command is taken, and the sequencer keeps its wait counts' zero flags in registers. The front end's register port, event and answer logic start from registers. Out of context this did not raise sdram125: seed 1 gives 125.91 MHz. Its worst path (7.94 ns, 5.75 ns of it routing) still crosses nine LUTs of the state machine's next-state logic, from the sequencer's read report to a decision register. core90 gains 5 MHz.
+
+| Run | Change | sdram125 | core90 | LUT4 (synthesis) |
+|---|---|---|---|---|
+| 13 | Registered port choice and command queue, split fast path, one-hot state machine, sequencer zero flags, seed 1 | 125.91 MHz | 128.22 MHz | 3,037 |
+
+```
+Info:     Total LUT4s:      4281/83640     5%
+ERROR: Max frequency for clock 'clk_sdram': 125.91 MHz (FAIL at 166.67 MHz)
+Info: Max frequency for clock  'clk_core': 128.22 MHz (PASS at 120.00 MHz)
+```
 
 ## Not checked
 
-Out of context nextpnr reports no hold figure, and the pad registers, DELAYF and the forwarded clock are left out, so the SDRAM interface timing is only covered by the budget in the unit page. The crossing bounds are checked on the routed full build. Only seeds 1 and 2 were run on the committed RTL.
+Out of context nextpnr reports no hold figure, and the pad registers, DELAYF and the forwarded clock are left out, so the SDRAM interface timing is only covered by the budget in the unit page. The crossing bounds are checked on the routed full build. Run 13 was made on seed 1 only, and its LUT count (4,281 with carry and LUT RAM) is 445 above run 12.

@@ -12,24 +12,27 @@ No allow-fail option was used. Two runs of seed 1 on one netlist gave 108.87 and
 
 ## Result
 
-The committed RTL does not meet 120 MHz on the three seeds run. It fits the EBR budget exactly and the LUT budget within 0.5 %.
+The RTL with registered grants meets 120 MHz on seed 1 with 26 % in hand. It
+fits the EBR budget exactly and misses the LUT budget by 8.7 %.
 
-| Figure | Seed 1 | Seed 2 | Seed 3 | Target or budget |
-|---|---|---|---|---|
-| core90 Fmax | 108.87 MHz (110.56 MHz rerun) | 116.48 MHz | 114.14 MHz | 120 MHz |
-| LUT4 (nextpnr total, carry and LUT RAM included) | 3,014 | 3,014 | 3,014 | 3,000 |
-| Flip-flops | 1,186 | 1,186 | 1,186 | |
-| DP16KD | 64 | 64 | 64 | 64 |
-| MULT18X18D | 0 | 0 | 0 | 0 |
+| Figure | Seed 1 | Target or budget |
+|---|---|---|
+| core90 Fmax | 151.79 MHz | 120 MHz |
+| LUT4 (nextpnr total, carry and LUT RAM included) | 3,260 | 3,000 |
+| Flip-flops | 1,003 | |
+| DP16KD | 64 | 64 |
+| MULT18X18D | 0 | 0 |
 
-Synthesis gave 2,612 LUT4, 9 CCU2C, 64 TRELLIS_DPR16X4 (the side records) and 1,186 TRELLIS_FF.
+Synthesis gave 2,858 LUT4, 9 CCU2C, 64 TRELLIS_DPR16X4 and 1,003 TRELLIS_FF.
 
 ```
-Info:     Total LUT4s:      3014/83640     3%
-ERROR: Max frequency for clock 'clk': 108.87 MHz (FAIL at 120.00 MHz)
+Info:     Total LUT4s:      3260/83640     3%
+Info: Max frequency for clock 'clk': 151.79 MHz (PASS at 120.00 MHz)
 ```
 
-Every worst path now ends at an EBR input and is mostly routing. On seed 1 it runs from a client's registered grant flag through the two-level grant and the two-level AND-OR data select to port A of bank 48, 9.18 ns, of which 4.23 ns is the last net. The 64 EBRs spread over the die, and each write data bit goes to 32 of them.
+The worst path (6.59 ns, 4.55 ns of it routing) now runs from the held-slot
+masks through a release check and the held count into the quota flag, and no
+longer ends at an EBR.
 
 ## Cause and fix
 
@@ -52,8 +55,12 @@ Last, the client requests were registered at the buffer's edge, so that in the f
 | 9 | Side record in the OR tree | 113.73 MHz | 2,997 |
 | 10 | Requests registered at the edge (committed), seeds 1, 2, 3 | 108.87, 116.48, 114.14 MHz | 3,014 |
 
-The remaining fix is a register stage for the write bus next to each group of banks. It needs writes to land one cycle later, so a reader could only follow its writer two cycles behind instead of one, which the interface document does not allow today.
+That fix was then made as part of removing the combinational grants from the full build. Each bus and the slot pool now decide a cycle ahead from the live requests and register the choice, the granted word is registered and written into the banks a cycle later, and a read granted in the cycle after a write of the same word gets the written word forwarded, so a reader can still follow its writer one cycle behind. The register port decodes its offsets into registers first.
+
+| Run | Change | core90 | LUT4 |
+|---|---|---|---|
+| 11 | Registered grants and allocation, banks written from registers, seed 1 | 151.79 MHz | 3,260 |
 
 ## Not checked
 
-Out of context nextpnr reports no hold figure and the ports have no placement, so the numbers leave out the client routing of the full build and the floorplan's EBR rows. Only seeds 1 to 3 were run on the committed RTL.
+Out of context nextpnr reports no hold figure and the ports have no placement, so the numbers leave out the client routing of the full build and the floorplan's EBR rows. Run 11 was made on seed 1 only. The LUT budget is missed by 260 LUT4, mostly the forwarding registers' select and the per-client AND of the grants.
