@@ -69,6 +69,8 @@ depth. For a STAGE it writes the words from the STAGE FIFO, through a
 two-word holding register, into the slot of the oldest open command, and
 delivers the answer only when all 514 words have been granted on the buffer
 write bus. A reader that gets the answer can therefore read the whole slot.
+The write request comes from a register, and a new oldest command waits one
+cycle after a delivery before its first word is requested.
 
 Pipeline on sdram125
 --------------------

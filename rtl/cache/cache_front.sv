@@ -140,10 +140,11 @@ module cache_front
   end
 
   // keep the oldest entry in a register, read ahead of its pop
+  logic       head_stage_open_next;
+  logic       head_stage_open;
   pending_t   head_next;
   logic [3:0] pending_after_head;
   logic       pending_any;
-  logic       head_stage_open;
 
   always_comb begin
     head_next = head;
@@ -155,13 +156,16 @@ module cache_front
 
   always_ff @(posedge clk) head <= head_next;
 
+  assign head_stage_open_next = head_next.stage &&
+                                (pending_push || (pending_count > 5'd1) ||
+                                 (pending_count == 5'd1 && !pending_pop));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_after_head <= 4'd1;
       pending_tail <= '0;
       pending_count <= '0;
       pending_any <= 1'b0;
-      head_stage_open <= 1'b0;
     end else begin
       if (pending_push) pending_tail <= pending_tail + 4'd1;
       if (pending_pop) begin
@@ -169,8 +173,6 @@ module cache_front
       end
       pending_count <= pending_count + 5'(pending_push) - 5'(pending_pop);
       pending_any <= pending_push || (pending_count > 5'd1) || (pending_count == 5'd1 && !pending_pop);
-      head_stage_open <= head_next.stage &&
-                         (pending_push || (pending_count > 5'd1) || (pending_count == 5'd1 && !pending_pop));
     end
   end
 
@@ -310,7 +312,6 @@ module cache_front
   // STAGE data into the slot of the oldest command
 
   logic [9:0]       stage_words;
-  logic             head_stage;
   logic [1:0][63:0] skid_data;
   logic [1:0]       skid_count;
   logic             skid_take;
@@ -335,8 +336,15 @@ module cache_front
   logic stage_open;
   logic stage_complete;
 
-  assign head_stage = head_stage_open && link_state == LINK_RUN;
-  assign buf_wr_req = head_stage && skid_count != 0 && stage_open;
+  // The bus request is a register, set from the next values of what it
+  // needs, because the buffer's grant comes back into its cycle.
+  logic       stage_request;
+  logic       link_run_next;
+  logic [1:0] skid_count_next;
+  logic       stage_open_next;
+
+  assign buf_wr_req = stage_request;
+
   assign buf_wr_slot = head.slot;
   assign buf_wr_addr = stage_words;
   assign buf_wr_data = skid_data[0];
@@ -500,6 +508,29 @@ module cache_front
   end
 
   assign pending_pop = deliver;
+
+  // next values of what the STAGE bus request needs
+  always_comb begin
+    link_run_next = !rst && (link_state == LINK_WAIT || link_state == LINK_RUN) && !flushing;
+    skid_count_next = (rst || link_state != LINK_RUN) ? 2'd0 :
+                      skid_count + 2'(skid_take) - 2'(buf_wr_gnt);
+    if (link_state != LINK_RUN || deliver) stage_open_next = 1'b1;
+    else if (buf_wr_gnt) stage_open_next = stage_words < 10'(LAST_WORD);
+    else stage_open_next = stage_open;
+  end
+
+  // A new head waits a cycle after a delivery, so that the request needs
+  // the registered head flag only.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_stage_open <= 1'b0;
+      stage_request <= 1'b0;
+    end else begin
+      head_stage_open <= head_stage_open_next;
+      stage_request <= !deliver && head_stage_open && link_run_next && skid_count_next != 2'd0 &&
+                       stage_open_next;
+    end
+  end
   assign answer_push = deliver && head.client == 2'(FIRMWARE);
   assign answer_new = {2'b00, deliver_frame, 2'b00, deliver_pins, deliver_state, deliver_ok, head.op};
 
