@@ -247,8 +247,8 @@ otherwise.
      - Both happen in the same cycle. A full queue holds the unit until a
        pop makes room.
    * - Two clients release slots in one cycle
-     - Both releases take effect. The slots become allocatable in the next
-       cycle.
+     - Both releases take effect. The pool decides each grant a cycle ahead,
+       so the slots can be granted from the second cycle after the release.
    * - Release and allocation in one cycle
      - The allocation is granted from the slots free before the cycle and
        cannot get the slot being released.

@@ -43,7 +43,8 @@ Ports
    * - ``h2d_valid``, ``h2d_data``, ``h2d_last``, ``h2d_good``, ``h2d_ready``
      - in/out
      - Data FIS payload from the transport, header removed. ``h2d_good`` is the
-       CRC verdict, valid with ``h2d_last``.
+       CRC verdict, valid with ``h2d_last``. The words enter a two-entry
+       register stage, and ``h2d_ready`` depends on its count alone.
    * - ``d2h_valid``, ``d2h_data``, ``d2h_last``, ``d2h_ready``
      - out/in
      - Whole FISes to the transport, header dword first, ``d2h_last`` on the last
@@ -190,7 +191,7 @@ A DMA Activate is sent only when two frames beyond the current one are in hand
 Data FIS of 8,192 bytes opens at most two new frames. Otherwise the context
 raises the ring-empty event and waits for an EXTEND. A Data FIS that arrives
 while its DMA Setup or DMA Activate is still waiting for its outcome is held
-with ``h2d_ready`` low, not dropped.
+in the register stage and then with ``h2d_ready`` low, not dropped.
 
 The payload is written into the slot exactly as the host sent it, payload byte
 k at slot byte k. After the last dword of a sector the context writes the side

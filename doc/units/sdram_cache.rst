@@ -43,9 +43,14 @@ Design
 Front end
 ---------
 
-The front end takes one command per cycle, round-robin over the three client
-ports and the firmware COMMAND register. Each taken command enters a 16-entry
-queue of open commands, and, unless it is refused locally, the command FIFO to
+The front end accepts one command per cycle from the three client ports.
+Which port may hand over a command is decided a cycle ahead, round-robin over
+the ports that request, so ``cmd_ready`` comes from a register. The port chosen
+last takes part again at the lowest priority, so a client that sends commands
+back to back gets one per cycle when it is alone. Accepted commands wait in a
+queue of two, in the order they were accepted, and the queue and the firmware
+COMMAND register take turns. Each taken command enters a 16-entry queue of
+open commands, and, unless it is refused locally, the command FIFO to
 sdram125. The sdram125 side runs commands in the order it receives them and
 answers each one, so the answer at the head of the response FIFO always belongs
 to the oldest open command. The front end delivers it as a one-cycle
@@ -64,12 +69,14 @@ depth. For a STAGE it writes the words from the STAGE FIFO, through a
 two-word holding register, into the slot of the oldest open command, and
 delivers the answer only when all 514 words have been granted on the buffer
 write bus. A reader that gets the answer can therefore read the whole slot.
+The write request comes from a register, and a new oldest command waits one
+cycle after a delivery before its first word is requested.
 
 Pipeline on sdram125
 --------------------
 
 Commands that change only the frame state table (WB_START, DISCARD, PIN, UNPIN,
-READ_STATE and NOP) run on a fast path of four stages, one command per cycle.
+READ_STATE and NOP) run on a fast path of five stages, one command per cycle.
 NOP, and any of these for a frame above 16,255, is refused there.
 
 
@@ -83,9 +90,12 @@ NOP, and any of these for a frame above 16,255, is refused there.
      - Pop the command, address port B of the table
    * - Read
      - Register the table output
-   * - Execute
+   * - Select
      - Take the value from the table, or from one of the three writes still
-       in flight for the same frame, and compute the new value and the answer
+       in flight for the same frame, and register it with the decoded op
+   * - Execute
+     - Compute the new value and the answer, from the registered value or,
+       when the op just before was on the same frame, from its result
    * - Write
      - Write port A, push the answer
 
@@ -320,7 +330,7 @@ Ports
    * - ``reg_valid``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
      - in
      - core90
-     - Register access, answered in the next cycle
+     - Register access, answered two cycles later
    * - ``reg_ack``, ``reg_error``, ``reg_rdata[31:0]``
      - out
      - core90
@@ -337,7 +347,7 @@ Ports
    * - ``cmd_ready[2:0]``
      - out
      - core90
-     - Command taken in this cycle
+     - Command taken in this cycle. From a register, chosen a cycle ahead.
    * - ``rsp_valid[2:0]``, ``rsp``
      - out
      - core90

@@ -23,37 +23,47 @@ bits 63:32. Slot byte 8w + b is bits 8b + 7 to 8b of word w.
 Words 512 and 513 of every slot are its side record. They live in a separate
 64 x 64 LUT RAM, not in the banks.
 
-Requests
---------
+Requests and grants
+-------------------
 
-Every client's request, slot, word and data are registered at the buffer's
-edge, and both arbiters work from these registers, so no path runs from a
-client straight into the banks. A request is granted at the earliest in the
-cycle after the client first shows it. The register only shows a client's next
-request one cycle after a grant, so a client sits out the cycle after each of
-its grants and gets at most every other cycle (360 MB/s). Two or more clients
-still fill every cycle of a bus.
+Every grant leaves a register. Each bus decides in cycle t, from the requests
+shown in t, which client it grants in t + 1, and registers that choice. The
+client granted in t takes part too, at the lowest priority, because it shows
+its next word in t + 1 if it has one. A registered choice becomes a grant only
+while its client still requests, so a client that has dropped its request is
+never granted, and the bus is idle in that cycle. No other client had asked in
+time for it.
+
+A request is therefore granted at the earliest in the cycle after the client
+first shows it, and a client that keeps requesting can be granted in every
+cycle. Under full load the round robin grants each of the four clients one
+cycle in four. The grant itself is one LUT level from the choice register and
+the live request, so a client should present its request from registers or
+little logic, since its own grant comes back into the same cycle.
 
 Write bus
 ---------
 
-Each cycle the write arbiter grants one waiting writer, round-robin from the
-writer after the last one granted. The grant is two LUT levels from registered
-priority masks. The granted slot, word and data are selected by an AND-OR of
-the registered requests and go straight to the bank inputs, so the word is
-written at the end of the grant cycle. The register inside the EBR is the last
-register before the banks. The two bank enables of a slot come from a chip
-select decoded inside the EBR (``CSDECODE``) for the low three slot bits and a
-group enable, decoded for each client before the select, for the high two.
+Each cycle the write arbiter chooses one requesting writer for the next cycle,
+round-robin from the writer after the last one chosen. In the grant cycle the
+client's slot, word and data are selected by an AND-OR with the choice
+register and registered, together with the bank group enables, and the banks
+are written from these registers in the next cycle. The register inside the
+EBR is the last one before the array. The two bank enables of a slot come from
+a chip select decoded inside the EBR (``CSDECODE``) for the low three slot bits
+and a group enable for the high two. Because the write reaches the array one
+cycle after its grant, a read granted in the cycle after the write of the same
+word would meet it at the EBR. The buffer detects that case and returns the
+written word instead of the bank's.
 
 Read bus
 --------
 
-The read arbiter works the same way on the read requests. The granted address
-goes to port B of all 64 banks, which read in every cycle, and the output
-register of every bank not named by the grant is cleared. The 64 output
-registers and the side record are then combined by an OR tree into one
-registered word. A read therefore takes exactly three cycles.
+The read arbiter works the same way on the read requests. In the grant cycle
+the granted address goes to port B of all 64 banks, which read in every cycle,
+and the output register of every bank not named by the grant is cleared. The
+64 output registers and the side record are then combined by an OR tree into
+one registered word. A read therefore takes exactly three cycles.
 
 .. list-table::
    :header-rows: 1
@@ -75,30 +85,34 @@ decode of the slot number, which is what keeps the unit near its budget.
 
 A word written in cycle t can be read by a read granted in cycle t + 1 or
 later. A read granted in the same cycle as the write of that word returns
-undefined data, because the two ports of the EBR meet on one address. A word
-address from 514 to 1023 writes nothing and reads as zero.
+undefined data. A word address from 514 to 1023 writes nothing and reads as
+zero.
 
 Access port
 -----------
 
 The register port reaches any slot word as a low-priority client on both buses.
-It uses a cycle in which no client waits. After 8 cycles without one it takes
-the next cycle anyway, and the client that would have been granted waits one
-cycle. An access therefore answers within 14 cycles, inside the 16 that the
-register port allows (the smoke test measures 12 under full load). The access
-port bypasses slot ownership.
+It takes a cycle in which no client requests. When 8 cycles have passed since
+the register access without one, the clients are left out of the next decision
+and the port takes the cycle after it, and the client that would have been
+granted waits one cycle. An access therefore answers within 14 cycles, inside
+the 16 that the register port allows (the smoke test measures 12 and the unit
+testbench 13 under full load). The access port bypasses slot ownership.
 
 Slot pool
 ---------
 
-The pool starts with all 32 slots free. Each cycle one requesting allocator is
-granted, round-robin, if a slot is free and the allocator is under its quota
-(engine 24, each media sequencer 4). ``alloc_slot`` is the lowest free slot,
-found one cycle ahead from the slots free before the cycle. The pool grants
-nothing in the cycle after a grant, so the register is never stale. A release takes effect at the end
-of its cycle, so the slot can be allocated in the next cycle. Two or three
-releases in one cycle all take effect. A release of a slot that the allocator
-does not hold is ignored and flagged.
+The pool starts with all 32 slots free. The allocation, like the bus grants,
+is decided a cycle ahead from the live requests and registered, and it counts
+only while the request is still held. Each cycle one requesting allocator is
+chosen, round-robin, if a slot is free and the allocator is under its quota
+(engine 24, each media sequencer 4). The decision counts the grant shown in its
+own cycle as taken, so the pool can grant in every cycle. ``alloc_slot`` is
+the lowest slot that was free when the grant was decided, one cycle before it
+shows. A release takes effect at the end of its cycle. Its slot is counted by
+the decision in the next cycle and can be granted in the cycle after that. Two
+or three releases in one cycle all take effect. A release of a slot that the
+allocator does not hold is ignored and flagged.
 
 Ownership
 ---------
@@ -137,7 +151,8 @@ Ports
      - Register access, one-cycle strobe
    * - ``reg_ack``, ``reg_error``, ``reg_rdata[31:0]``
      - out
-     - One-cycle answer within 14 cycles
+     - One-cycle answer, two cycles after the access for a register and within
+       14 cycles for a slot word
    * - ``alloc_req[2:0]``
      - in
      - Held until ``alloc_gnt``. Index 0 engine, 1 and 2 media sequencers.
@@ -224,9 +239,11 @@ Reset
 
 The buffer has only the core90 domain. While ``rst`` is high, no request is
 granted. Reset frees every slot, clears the quotas, the owners and OWNERSHIP,
-and restarts both arbiters. The bank and side record contents are kept. A bus or
-allocation request shown in the first cycle after the reset ends is granted at
-the earliest in the next cycle.
+and restarts both arbiters. The bank and side record contents are kept. The
+arbiters decide during reset from the reset state, so a bus or allocation
+request held through the reset is granted at the earliest in the first cycle
+after it, and one first shown in that cycle is granted at the earliest in the
+next.
 
 
 Clock crossings

@@ -50,9 +50,8 @@ module sector_buffer
   localparam logic [15:0] REG_ACCESS_HIGH    = 16'h0010;
   localparam logic [15:0] REG_OWNERSHIP      = 16'h0014;
 
-  // Round robin from registered masks: client i is granted when it requests
-  // and none of the clients ahead of it does. The access port takes its turn
-  // with masks that block every client. The grant is then two LUT levels.
+  // Round robin: client i is granted when it requests and none of the
+  // clients ahead of it does.
   function automatic logic [3:0] grant_from(input logic [3:0] request, input logic [15:0] ahead);
     logic [3:0] grant;
     for (int i = 0; i < 4; i++) grant[i] = request[i] && !(|(request & ahead[i * 4 +: 4]));
@@ -72,6 +71,11 @@ module sector_buffer
     return ahead;
   endfunction
 
+  // index of a one-hot choice, from its upper three bits
+  function automatic logic [1:0] index_of(input logic [3:1] onehot);
+    return {onehot[3] || onehot[2], onehot[3] || onehot[1]};
+  endfunction
+
   function automatic logic [1:0] round_robin(input logic [3:0] request, input logic [1:0] last);
     logic [1:0] pick;
     pick = last;
@@ -81,92 +85,135 @@ module sector_buffer
     return pick;
   endfunction
 
+  // Lowest set bit of 32, as a mask and as a number, from groups of four so
+  // that the search stays about five LUT levels deep.
+  typedef struct packed {
+    logic        any;
+    logic [31:0] mask;
+    logic [4:0]  number;
+  } lowest_t;
+
+  function automatic lowest_t lowest_of(input logic [31:0] bits);
+    logic [7:0]       group_any;
+    logic [7:0]       group_first;
+    logic [7:0][3:0]  local_first;
+    logic [7:0][1:0]  local_number;
+    lowest_t          found;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |bits[4 * g +: 4];
+      for (int b = 0; b < 4; b++) begin
+        local_first[g][b] = bits[4 * g + b] && !(|(bits[4 * g +: 4] & 4'((1 << b) - 1)));
+      end
+      local_number[g] = {!bits[4 * g] && !bits[4 * g + 1],
+                         !bits[4 * g] && (bits[4 * g + 1] || !bits[4 * g + 2])};
+    end
+    for (int g = 0; g < 8; g++) group_first[g] = group_any[g] && !(|(group_any & 8'((1 << g) - 1)));
+    found.any = |group_any;
+    found.number = '0;
+    for (int g = 0; g < 8; g++) begin
+      found.mask[4 * g +: 4] = local_first[g] & {4{group_first[g]}};
+      if (group_first[g]) found.number = found.number | {3'(g), local_number[g]};
+    end
+    return found;
+  endfunction
+
   // ---------------------------------------------------------------------
   // slot pool
 
   logic [SLOTS-1:0]      slot_free;
-  logic [SLOTS-1:0][1:0] slot_holder;
+  logic [BUF_ALLOCATORS-1:0][SLOTS-1:0] holds;
   logic [BUF_ALLOCATORS-1:0][4:0] held;
   logic [1:0]            alloc_last;
-  logic [BUF_ALLOCATORS-1:0] alloc_eligible;
-  logic [1:0]            alloc_pick;
-  logic                  alloc_any;
   logic [BUF_ALLOCATORS-1:0] release_ok;
-  logic                  release_bad;
-  logic [1:0]            release_bad_client;
-  logic [4:0]            release_bad_slot;
 
-  // The lowest free slot is found a cycle ahead. The register cannot be
-  // stale except for the slot just granted, so the pool skips a cycle after
-  // each grant.
-  logic [4:0] lowest_free;
-  logic       any_free;
-  logic       alloc_hold;
+  // The allocation is decided a cycle ahead from the live requests and
+  // registered, and it counts only while the request is still held. The
+  // next decision counts the choice shown in this cycle as taken even if
+  // its request was dropped, which can only skip a slot for a cycle. During
+  // reset the decision uses the reset state, so that a request held through
+  // the reset is granted in the first cycle after it.
+  logic [BUF_ALLOCATORS-1:0] alloc_choice;
+  logic [SLOTS-1:0]          alloc_mask;
+  logic                      alloc_offered;
+  logic [BUF_ALLOCATORS-1:0] alloc_shown;
+  logic [1:0]                alloc_pick;
+  logic [BUF_ALLOCATORS-1:0] alloc_taking;
+  logic [SLOTS-1:0]          free_after;
+  lowest_t                   free_lowest;
+  logic [BUF_ALLOCATORS-1:0] under_quota;
+  logic [BUF_ALLOCATORS-1:0] room_one;
+  logic [BUF_ALLOCATORS-1:0] room_two;
+  logic [BUF_ALLOCATORS-1:0][4:0] held_next;
+  logic [BUF_ALLOCATORS-1:0] alloc_eligible;
+  logic [BUF_ALLOCATORS-1:0] alloc_next;
+  logic [1:0]                alloc_next_pick;
+  logic                      alloc_decide;
+
+  function automatic int quota_of(input int allocator);
+    return (allocator == BUF_ALLOC_ENGINE) ? ENGINE_SLOT_QUOTA : MEDIA_SLOT_QUOTA;
+  endfunction
+
+  assign alloc_shown = alloc_choice & {BUF_ALLOCATORS{!rst}};
+  assign alloc_taking = alloc_shown & alloc_req;
+  assign alloc_gnt = alloc_taking;
 
   always_comb begin
-    lowest_free = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_free[s]) lowest_free = 5'(s);
+    free_after = rst ? '1 : (slot_free & ~(alloc_mask & {SLOTS{alloc_offered}}));
+    free_lowest = lowest_of(free_after);
+    for (int i = 0; i < BUF_ALLOCATORS; i++) begin
+      under_quota[i] = rst || (alloc_shown[i] ? room_two[i] : room_one[i]);
+      alloc_eligible[i] = alloc_req[i] && !alloc_shown[i] && under_quota[i];
     end
+    alloc_next_pick = round_robin({1'b0, alloc_eligible}, rst ? 2'd2 : alloc_last);
+    alloc_decide = (|alloc_eligible) && free_lowest.any;
+    for (int i = 0; i < BUF_ALLOCATORS; i++) alloc_next[i] = alloc_decide && alloc_next_pick == 2'(i);
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      alloc_slot <= '0;
-      any_free <= 1'b0;
-      alloc_hold <= 1'b0;
-    end else begin
-      alloc_slot <= lowest_free;
-      any_free <= |slot_free;
-      alloc_hold <= alloc_any;
-    end
+    alloc_choice <= alloc_next;
+    alloc_pick <= alloc_next_pick;
+    alloc_slot <= free_lowest.number;
+    alloc_mask <= free_lowest.mask;
+    alloc_offered <= alloc_decide;
   end
 
-  // quotas and round robin over allocators
+  // Check releases against the holder. Each allocator's held slots are kept
+  // as a bit mask, so the check is one bit select, and the update of a
+  // slot needs no lookup at all.
   always_comb begin
     for (int i = 0; i < BUF_ALLOCATORS; i++) begin
-      alloc_eligible[i] = alloc_req[i] &&
-        (held[i] < 5'((i == BUF_ALLOC_ENGINE) ? ENGINE_SLOT_QUOTA : MEDIA_SLOT_QUOTA));
-    end
-    alloc_pick = round_robin({1'b0, alloc_eligible}, alloc_last);
-    alloc_any = !rst && (|alloc_eligible) && any_free && !alloc_hold;
-    for (int i = 0; i < BUF_ALLOCATORS; i++) begin
-      alloc_gnt[i] = alloc_any && (alloc_pick == 2'(i));
-    end
-  end
-
-  // check releases against the holder
-  always_comb begin
-    release_bad = 1'b0;
-    release_bad_client = '0;
-    release_bad_slot = '0;
-    for (int i = 0; i < BUF_ALLOCATORS; i++) begin
-      release_ok[i] = release_req[i] && !slot_free[release_slot[i]] &&
-                      (slot_holder[release_slot[i]] == 2'(i));
-      if (release_req[i] && !release_ok[i]) begin
-        release_bad = 1'b1;
-        release_bad_client = 2'(i);
-        release_bad_slot = release_slot[i];
-      end
+      release_ok[i] = release_req[i] && holds[i][release_slot[i]];
+      held_next[i] = held[i] + 5'(alloc_taking[i]) - 5'(release_ok[i]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_free <= '1;
-      slot_holder <= '0;
+      holds <= '0;
       held <= '0;
+      room_one <= '1;
+      room_two <= '1;
       alloc_last <= 2'd2;
     end else begin
       for (int i = 0; i < BUF_ALLOCATORS; i++) begin
-        held[i] <= held[i] + 5'(alloc_gnt[i]) - 5'(release_ok[i]);
-        if (release_ok[i]) slot_free[release_slot[i]] <= 1'b1;
+        held[i] <= held_next[i];
+        room_one[i] <= held_next[i] < 5'(quota_of(i));
+        room_two[i] <= held_next[i] < 5'(quota_of(i) - 1);
       end
-      if (alloc_any) begin
-        slot_free[alloc_slot] <= 1'b0;
-        slot_holder[alloc_slot] <= alloc_pick;
-        alloc_last <= alloc_pick;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        for (int i = 0; i < BUF_ALLOCATORS; i++) begin
+          if (release_req[i] && release_slot[i] == 5'(slot) && holds[i][slot]) begin
+            slot_free[slot] <= 1'b1;
+            holds[i][slot] <= 1'b0;
+          end
+        end
+        if (alloc_mask[slot] && |alloc_taking) begin
+          slot_free[slot] <= 1'b0;
+          holds[alloc_pick][slot] <= 1'b1;
+        end
       end
+      if (alloc_decide) alloc_last <= alloc_next_pick;
     end
   end
 
@@ -183,77 +230,85 @@ module sector_buffer
   logic [31:0] access_high;
 
   // ---------------------------------------------------------------------
-  // requests registered at the buffer's edge
+  // bus grants
 
-  // A client granted in one cycle shows its next request in these registers
-  // only a cycle later, so it sits out the cycle after each grant.
-  logic [BUF_WRITERS-1:0]       wr_req_q;
-  logic [BUF_WRITERS-1:0]       wr_gnt_q;
-  logic [BUF_WRITERS-1:0][4:0]  wr_slot_q;
-  logic [BUF_WRITERS-1:0][9:0]  wr_addr_q;
-  logic [BUF_WRITERS-1:0][63:0] wr_data_q;
-  logic [BUF_WRITERS-1:0][3:0]  wr_group_q;
-  logic [BUF_READERS-1:0]       rd_req_q;
-  logic [BUF_READERS-1:0]       rd_gnt_q;
-  logic [BUF_READERS-1:0][4:0]  rd_slot_q;
-  logic [BUF_READERS-1:0][9:0]  rd_addr_q;
-  logic [BUF_WRITERS-1:0]       write_eligible;
-  logic [BUF_READERS-1:0]       read_eligible;
+  // Each bus decides one cycle ahead from the live requests and registers
+  // its choice, so every grant leaves a register. The client granted in
+  // this cycle takes part at the lowest priority, on the guess that it shows
+  // its next word in the next cycle, and a choice counts only while its
+  // client still requests. A wrong guess leaves a cycle idle that no other
+  // client had asked for in time. The word, slot and address are taken
+  // from the client in the grant cycle.
+  logic [1:0]  write_last;
+  logic        write_blocked;
+  logic [3:0]  write_next;
+  logic        write_access_next;
+  logic [3:0]  write_choice;
+  logic        access_write_gnt;
+  logic [3:0]  write_grant;
+  logic        write_any;
+  logic [1:0]  read_last;
+  logic        read_blocked;
+  logic [3:0]  read_next;
+  logic        read_access_next;
+  logic [3:0]  read_choice;
+  logic        access_read_gnt;
+  logic [3:0]  read_grant;
+  logic        read_any;
+  logic        access_force;
+
+  assign access_force = (access_write_pending || access_read_pending) &&
+                        access_wait == 4'(ACCESS_PATIENCE - 1);
+
+  // the clients are blocked for one decision when the access port's wait
+  // has run out
+  always_comb begin
+    write_next = grant_from(wr_req, ahead_after(write_last)) & {4{!write_blocked}};
+    write_access_next = !rst && access_write_pending && (!(|wr_req) || access_turn);
+    read_next = grant_from(rd_req, ahead_after(read_last)) & {4{!read_blocked}};
+    read_access_next = !rst && access_read_pending && (!(|rd_req) || access_turn);
+  end
 
   always_ff @(posedge clk) begin
+    write_choice <= write_next;
+    read_choice <= read_next;
     if (rst) begin
-      wr_req_q <= '0;
-      wr_gnt_q <= '0;
-      rd_req_q <= '0;
-      rd_gnt_q <= '0;
+      access_write_gnt <= 1'b0;
+      access_read_gnt <= 1'b0;
+      write_last <= 2'd3;
+      write_blocked <= 1'b0;
+      read_last <= 2'd3;
+      read_blocked <= 1'b0;
     end else begin
-      wr_req_q <= wr_req;
-      wr_gnt_q <= wr_gnt;
-      rd_req_q <= rd_req;
-      rd_gnt_q <= rd_gnt;
-    end
-    wr_slot_q <= wr_slot;
-    wr_addr_q <= wr_addr;
-    wr_data_q <= wr_data;
-    rd_slot_q <= rd_slot;
-    rd_addr_q <= rd_addr;
-  end
-
-  // decode each client's bank group before the select
-  for (genvar i = 0; i < BUF_WRITERS; i++) begin : g_client
-    for (genvar g = 0; g < 4; g++) begin : g_group
-      always_ff @(posedge clk) wr_group_q[i][g] <= wr_slot[i][4:3] == 2'(g) && !wr_addr[i][9];
+      access_write_gnt <= write_access_next;
+      access_read_gnt <= read_access_next;
+      if (|write_next) write_last <= index_of(write_next[3:1]);
+      write_blocked <= access_write_pending && access_force && !write_access_next;
+      if (|read_next) read_last <= index_of(read_next[3:1]);
+      read_blocked <= access_read_pending && access_force && !read_access_next;
     end
   end
 
-  assign write_eligible = wr_req_q & ~wr_gnt_q;
-  assign read_eligible = rd_req_q & ~rd_gnt_q;
+  assign write_grant = write_choice & wr_req & {4{!rst}};
+  assign write_any = |write_grant;
+  assign wr_gnt = write_grant;
+  assign read_grant = read_choice & rd_req & {4{!rst}};
+  assign read_any = |read_grant;
+  assign rd_gnt = read_grant;
 
   // ---------------------------------------------------------------------
   // write bus
 
-  logic [15:0] write_ahead;
-  logic [1:0]  write_last;
-  logic [1:0]  write_pick;
-  logic [3:0]  write_grant;
-  logic        write_any;
-  logic        access_write_gnt;
   logic [4:0]  write_slot;
   logic [9:0]  write_addr;
   logic [63:0] write_data;
   logic [3:0]  write_group;
+  logic [1:0]  write_pick;
 
-  always_comb begin
-    write_grant = grant_from(write_eligible, write_ahead);
-    access_write_gnt = !rst && access_write_pending && (!(|write_eligible) || access_turn);
-    write_any = !rst && (|write_grant);
-    wr_gnt = write_grant & {4{!rst}};
-    write_pick = '0;
-    for (int i = 0; i < BUF_WRITERS; i++) if (write_grant[i]) write_pick = 2'(i);
-  end
-
-  // bus into the banks, registered inside the EBRs, with each client's bank
-  // group decoded before the select
+  // The granted word is selected with the registered choice, and only the
+  // bank enables wait for the live request. It is registered here and
+  // written into the banks in the next cycle, so that no client's routing
+  // reaches the EBR inputs.
   always_comb begin
     write_slot = access_write_gnt ? access_slot : '0;
     write_addr = access_write_gnt ? access_word : '0;
@@ -262,35 +317,35 @@ module sector_buffer
       write_group[g] = access_write_gnt && access_slot[4:3] == 2'(g) && !access_word[9];
     end
     for (int i = 0; i < BUF_WRITERS; i++) begin
-      write_slot = write_slot | (wr_slot_q[i] & {5{write_grant[i]}});
-      write_addr = write_addr | (wr_addr_q[i] & {10{write_grant[i]}});
-      write_data = write_data | (wr_data_q[i] & {64{write_grant[i]}});
-      write_group = write_group | (wr_group_q[i] & {4{write_grant[i]}});
+      write_slot = write_slot | (wr_slot[i] & {5{write_choice[i]}});
+      write_addr = write_addr | (wr_addr[i] & {10{write_choice[i]}});
+      write_data = write_data | (wr_data[i] & {64{write_choice[i]}});
+      for (int g = 0; g < 4; g++) begin
+        write_group[g] = write_group[g] ||
+                         (write_grant[i] && wr_slot[i][4:3] == 2'(g) && !wr_addr[i][9]);
+      end
     end
+    write_pick = index_of(write_choice[3:1]);
   end
 
-  // keep the granted write for the side records and owner checks
+  // the granted write, for the banks, the side records and owner checks
   logic        wa_valid;
   logic        wa_access;
   logic [1:0]  wa_client;
   logic [4:0]  wa_slot;
   logic [9:0]  wa_addr;
   logic [63:0] wa_data;
+  logic [3:0]  wa_group;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       wa_valid <= 1'b0;
       wa_access <= 1'b0;
-      write_ahead <= ahead_after(2'd3);
-      write_last <= 2'd3;
+      wa_group <= '0;
     end else begin
       wa_valid <= write_any || access_write_gnt;
       wa_access <= access_write_gnt;
-      if (write_any) write_last <= write_pick;
-      if (access_write_pending && access_wait == 4'(ACCESS_PATIENCE - 1) && !access_write_gnt)
-        write_ahead <= '1;
-      else if (write_any) write_ahead <= ahead_after(write_pick);
-      else if (access_write_gnt) write_ahead <= ahead_after(write_last);
+      wa_group <= write_group;
     end
     wa_client <= write_pick;
     wa_slot <= write_slot;
@@ -301,28 +356,18 @@ module sector_buffer
   // ---------------------------------------------------------------------
   // read bus
 
-  logic [15:0] read_ahead;
-  logic [1:0]  read_last;
-  logic [1:0]  read_pick;
-  logic [3:0]  read_grant;
-  logic        read_any;
-  logic        access_read_gnt;
   logic [4:0]  read_slot;
   logic [9:0]  read_addr;
+  logic [1:0]  read_pick;
 
   always_comb begin
-    read_grant = grant_from(read_eligible, read_ahead);
-    access_read_gnt = !rst && access_read_pending && (!(|read_eligible) || access_turn);
-    read_any = !rst && (|read_grant);
-    rd_gnt = read_grant & {4{!rst}};
-    read_pick = '0;
-    for (int i = 0; i < BUF_READERS; i++) if (read_grant[i]) read_pick = 2'(i);
     read_slot = access_read_gnt ? access_slot : '0;
     read_addr = access_read_gnt ? access_word : '0;
     for (int i = 0; i < BUF_READERS; i++) begin
-      read_slot = read_slot | (rd_slot_q[i] & {5{read_grant[i]}});
-      read_addr = read_addr | (rd_addr_q[i] & {10{read_grant[i]}});
+      read_slot = read_slot | (rd_slot[i] & {5{read_choice[i]}});
+      read_addr = read_addr | (rd_addr[i] & {10{read_choice[i]}});
     end
+    read_pick = index_of(read_choice[3:1]);
   end
 
   logic        ra_valid;
@@ -331,20 +376,25 @@ module sector_buffer
   logic [4:0]  ra_slot;
   logic [9:0]  ra_addr;
 
+  // A read granted in the cycle after the write of its word meets that
+  // write at the EBR, so the written word is carried along and replaces
+  // what the bank returns.
+  logic        ra_forward;
+  logic [63:0] ra_forward_data;
+
+  always_ff @(posedge clk) begin
+    ra_forward <= (read_any || access_read_gnt) && (|wa_group) && wa_slot == read_slot &&
+                  wa_addr == read_addr;
+    ra_forward_data <= wa_data;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ra_valid <= 1'b0;
       ra_access <= 1'b0;
-      read_ahead <= ahead_after(2'd3);
-      read_last <= 2'd3;
     end else begin
       ra_valid <= read_any || access_read_gnt;
       ra_access <= access_read_gnt;
-      if (read_any) read_last <= read_pick;
-      if (access_read_pending && access_wait == 4'(ACCESS_PATIENCE - 1) && !access_read_gnt)
-        read_ahead <= '1;
-      else if (read_any) read_ahead <= ahead_after(read_pick);
-      else if (access_read_gnt) read_ahead <= ahead_after(read_last);
     end
     ra_client <= read_pick;
     ra_slot <= read_slot;
@@ -363,10 +413,10 @@ module sector_buffer
 
     buffer_bank #(.SELECT(SLOT % 8)) u_bank (
       .clk       (clk),
-      .wr_group  (write_group[SLOT / 8]),
-      .wr_select (write_slot[2:0]),
-      .wr_addr   (write_addr[8:0]),
-      .wr_data   (write_data[32 * (b % 2) +: 32]),
+      .wr_group  (wa_group[SLOT / 8]),
+      .wr_select (wa_slot[2:0]),
+      .wr_addr   (wa_addr[8:0]),
+      .wr_data   (wa_data[32 * (b % 2) +: 32]),
       .rd_addr   (read_addr[8:0]),
       .rd_clear  (!(ra_valid && (ra_slot == 5'(SLOT)) && !ra_addr[9])),
       .rd_data   (bank_data[b])
@@ -400,6 +450,8 @@ module sector_buffer
   logic        rb_access;
   logic [1:0]  rb_client;
   logic [63:0] rb_side_data;
+  logic        rb_forward;
+  logic [63:0] rb_forward_data;
   logic [BUF_READERS-1:0] rc_valid;
   logic        rc_access;
   logic [63:0] rc_data;
@@ -414,6 +466,8 @@ module sector_buffer
     end
     rb_client <= ra_client;
     rb_side_data <= ra_side ? side_memory[{ra_slot, ra_addr[0]}] : '0;
+    rb_forward <= ra_forward;
+    rb_forward_data <= ra_forward_data;
   end
 
   always_ff @(posedge clk) begin
@@ -424,7 +478,7 @@ module sector_buffer
       for (int i = 0; i < BUF_READERS; i++) rc_valid[i] <= rb_valid && (rb_client == 2'(i));
       rc_access <= rb_access;
     end
-    rc_data <= bank_word | rb_side_data;
+    rc_data <= rb_forward ? rb_forward_data : (bank_word | rb_side_data);
   end
 
   assign rd_valid = rc_valid;
@@ -433,14 +487,37 @@ module sector_buffer
   // ---------------------------------------------------------------------
   // owner bookkeeping, checked two cycles after the grant
 
-  // owners are forgotten a cycle after the release
+  // Owners are forgotten a cycle after the release, and a release of a slot
+  // its allocator did not hold is found from the same registers.
+  logic [BUF_ALLOCATORS-1:0]      release_asked;
   logic [BUF_ALLOCATORS-1:0]      released;
   logic [BUF_ALLOCATORS-1:0][4:0] released_slot;
+  logic                           release_bad;
+  logic [1:0]                     release_bad_client;
+  logic [4:0]                     release_bad_slot;
 
   always_ff @(posedge clk) begin
-    if (rst) released <= '0;
-    else released <= release_ok;
+    if (rst) begin
+      release_asked <= '0;
+      released <= '0;
+    end else begin
+      release_asked <= release_req;
+      released <= release_ok;
+    end
     released_slot <= release_slot;
+  end
+
+  always_comb begin
+    release_bad = 1'b0;
+    release_bad_client = '0;
+    release_bad_slot = '0;
+    for (int i = 0; i < BUF_ALLOCATORS; i++) begin
+      if (release_asked[i] && !released[i]) begin
+        release_bad = 1'b1;
+        release_bad_client = 2'(i);
+        release_bad_slot = released_slot[i];
+      end
+    end
   end
 
   logic [SLOTS-1:0]      writer_claimed;
@@ -514,13 +591,15 @@ module sector_buffer
       violation_slot <= '0;
       violation_client <= '0;
     end else begin
-      if (wa_valid && !wa_access && !slot_free[wa_slot] && !writer_claimed[wa_slot]) begin
-        writer_claimed[wa_slot] <= 1'b1;
-        writer_owner[wa_slot] <= wa_client;
-      end
-      if (ra_valid && !ra_access && !slot_free[ra_slot] && !reader_claimed[ra_slot]) begin
-        reader_claimed[ra_slot] <= 1'b1;
-        reader_owner[ra_slot] <= ra_client;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (wa_valid && !wa_access && wa_slot == 5'(slot) && !slot_free[slot] && !writer_claimed[slot]) begin
+          writer_claimed[slot] <= 1'b1;
+          writer_owner[slot] <= wa_client;
+        end
+        if (ra_valid && !ra_access && ra_slot == 5'(slot) && !slot_free[slot] && !reader_claimed[slot]) begin
+          reader_claimed[slot] <= 1'b1;
+          reader_owner[slot] <= ra_client;
+        end
       end
       for (int i = 0; i < BUF_ALLOCATORS; i++) begin
         if (released[i]) begin
@@ -548,6 +627,25 @@ module sector_buffer
   port_state_t port_state;
   logic        fetch_granted;
 
+  // Register the access and decode its offset before it is acted on, so
+  // that the answer logic starts from registers. Every answer comes a cycle
+  // later for it.
+  logic        access_valid;
+  logic        access_write;
+  logic [31:0] access_wdata;
+  logic [5:0]  access_hit;
+  logic        access_word_bad;
+
+  always_ff @(posedge clk) begin
+    if (rst) access_valid <= 1'b0;
+    else access_valid <= reg_valid;
+    access_write <= reg_write;
+    access_wdata <= reg_wdata;
+    access_hit <= {reg_addr == REG_OWNERSHIP, reg_addr == REG_ACCESS_HIGH,
+                   reg_addr == REG_ACCESS_LOW, reg_addr == REG_ACCESS_ADDRESS,
+                   reg_addr == REG_SLOTS_HELD, reg_addr == REG_SLOTS_FREE};
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       port_state <= PORT_IDLE;
@@ -560,6 +658,7 @@ module sector_buffer
       access_turn <= 1'b0;
       access_slot <= '0;
       access_word <= '0;
+      access_word_bad <= 1'b0;
       access_low <= '0;
       access_high <= '0;
       fetch_granted <= 1'b0;
@@ -571,78 +670,81 @@ module sector_buffer
       violation_clear <= 1'b0;
 
       // the access port's own cycle after waiting
-      if (access_write_gnt || access_read_gnt) access_turn <= 1'b0;
-      else if ((access_write_pending || access_read_pending) &&
-               access_wait == 4'(ACCESS_PATIENCE - 1)) access_turn <= 1'b1;
+      if (write_access_next || read_access_next) access_turn <= 1'b0;
+      else if (access_force) access_turn <= 1'b1;
 
-      // wait count for the access port
-      if ((access_read_pending && !access_read_gnt) || (access_write_pending && !access_write_gnt))
-        access_wait <= access_wait + 4'd1;
-      else
-        access_wait <= '0;
+      // Count the wait from the register access itself, two cycles before
+      // the request, because the grant leaves a register one cycle after
+      // the decision.
+      if (access_read_pending || access_write_pending) access_wait <= access_wait + 4'd1;
+      else access_wait <= '0;
 
       case (port_state)
         PORT_IDLE: begin
-          if (reg_valid) begin
+          if (access_valid) begin
             reg_ack <= 1'b1;
             reg_rdata <= '0;
-            case (reg_addr)
-              REG_SLOTS_FREE: begin
-                if (reg_write) reg_error <= 1'b1;
-                else reg_rdata <= slot_free;
+            reg_error <= access_hit == '0;
+
+            // read-only registers
+            if (access_hit[0] || access_hit[1]) reg_error <= access_write;
+            if (access_hit[0] && !access_write) reg_rdata <= slot_free;
+            if (access_hit[1] && !access_write) begin
+              reg_rdata <= {17'd0, held[BUF_ALLOC_MEDIA1][2:0], 1'b0,
+                            held[BUF_ALLOC_MEDIA0][2:0], 3'd0, held[BUF_ALLOC_ENGINE]};
+            end
+
+            // slot word access
+            if (access_hit[2]) begin
+              if (access_write) begin
+                access_slot <= access_wdata[14:10];
+                access_word <= access_wdata[9:0];
+                access_word_bad <= access_wdata[9:0] > 10'(LAST_WORD);
+              end else begin
+                reg_rdata <= {17'd0, access_slot, access_word};
               end
-              REG_SLOTS_HELD: begin
-                if (reg_write) reg_error <= 1'b1;
-                else reg_rdata <= {17'd0, held[BUF_ALLOC_MEDIA1][2:0], 1'b0,
-                                   held[BUF_ALLOC_MEDIA0][2:0], 3'd0, held[BUF_ALLOC_ENGINE]};
+            end
+            if (access_hit[3]) begin
+              if (access_write) begin
+                access_low <= access_wdata;
+              end else if (access_word_bad) begin
+                reg_error <= 1'b1;
+              end else begin
+                reg_ack <= 1'b0;
+                access_read_pending <= 1'b1;
+                access_wait <= 4'd2;
+                fetch_granted <= 1'b0;
+                port_state <= PORT_FETCH;
               end
-              REG_ACCESS_ADDRESS: begin
-                if (reg_write) begin
-                  access_slot <= reg_wdata[14:10];
-                  access_word <= reg_wdata[9:0];
-                end else begin
-                  reg_rdata <= {17'd0, access_slot, access_word};
-                end
+            end
+            if (access_hit[4]) begin
+              if (!access_write) begin
+                reg_rdata <= access_high;
+              end else if (access_word_bad) begin
+                reg_error <= 1'b1;
+              end else begin
+                reg_ack <= 1'b0;
+                access_high <= access_wdata;
+                access_write_pending <= 1'b1;
+                access_wait <= 4'd2;
+                port_state <= PORT_STORE;
               end
-              REG_ACCESS_LOW: begin
-                if (reg_write) begin
-                  access_low <= reg_wdata;
-                end else if (access_word > 10'(LAST_WORD)) begin
-                  reg_error <= 1'b1;
-                end else begin
-                  reg_ack <= 1'b0;
-                  access_read_pending <= 1'b1;
-                  fetch_granted <= 1'b0;
-                  port_state <= PORT_FETCH;
-                end
+            end
+
+            // ownership flags, write one to clear
+            if (access_hit[5]) begin
+              if (access_write) begin
+                violation_clear <= 1'b1;
+                violation_clear_bits <= access_wdata[4:0];
+              end else begin
+                reg_rdata <= {13'd0, violation_client, 3'd0, violation_slot, 3'd0, violation};
               end
-              REG_ACCESS_HIGH: begin
-                if (!reg_write) begin
-                  reg_rdata <= access_high;
-                end else if (access_word > 10'(LAST_WORD)) begin
-                  reg_error <= 1'b1;
-                end else begin
-                  reg_ack <= 1'b0;
-                  access_high <= reg_wdata;
-                  access_write_pending <= 1'b1;
-                  port_state <= PORT_STORE;
-                end
-              end
-              REG_OWNERSHIP: begin
-                if (reg_write) begin
-                  violation_clear <= 1'b1;
-                  violation_clear_bits <= reg_wdata[4:0];
-                end else begin
-                  reg_rdata <= {13'd0, violation_client, 3'd0, violation_slot, 3'd0, violation};
-                end
-              end
-              default: reg_error <= 1'b1;
-            endcase
+            end
           end
         end
 
         PORT_FETCH: begin
-          if (access_read_gnt) begin
+          if (read_access_next) begin
             access_read_pending <= 1'b0;
             fetch_granted <= 1'b1;
           end
@@ -657,8 +759,8 @@ module sector_buffer
         end
 
         PORT_STORE: begin
+          if (write_access_next) access_write_pending <= 1'b0;
           if (access_write_gnt) begin
-            access_write_pending <= 1'b0;
             reg_ack <= 1'b1;
             port_state <= PORT_IDLE;
           end

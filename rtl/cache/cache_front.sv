@@ -59,7 +59,6 @@ module cache_front
   output logic        stage_pop
 );
 
-  localparam int REQUESTERS = CACHE_CLIENTS + 1;
   localparam int FIRMWARE = CACHE_CLIENTS;
   localparam int OUTSTANDING = 16;
   localparam int STORE_QUEUE = 4;
@@ -86,6 +85,7 @@ module cache_front
 
   typedef struct packed {
     logic                  local_reply;
+    logic                  stage;
     logic [1:0]            client;
     cache_op_t             op;
     logic [7:0]            seq;
@@ -128,7 +128,6 @@ module cache_front
   // outstanding commands, oldest first
 
   (* ram_style = "distributed" *) pending_t pending_memory [OUTSTANDING];
-  logic [3:0] pending_head;
   logic [3:0] pending_tail;
   logic [4:0] pending_count;
   pending_t   head;
@@ -141,22 +140,39 @@ module cache_front
   end
 
   // keep the oldest entry in a register, read ahead of its pop
-  always_ff @(posedge clk) begin
+  logic       head_stage_open_next;
+  logic       head_stage_open;
+  pending_t   head_next;
+  logic [3:0] pending_after_head;
+  logic       pending_any;
+
+  always_comb begin
+    head_next = head;
     if (pending_push && (pending_count == 0 || (pending_count == 5'd1 && pending_pop)))
-      head <= pending_new;
+      head_next = pending_new;
     else if (pending_pop)
-      head <= pending_memory[pending_head + 4'd1];
+      head_next = pending_memory[pending_after_head];
   end
+
+  always_ff @(posedge clk) head <= head_next;
+
+  assign head_stage_open_next = head_next.stage &&
+                                (pending_push || (pending_count > 5'd1) ||
+                                 (pending_count == 5'd1 && !pending_pop));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending_head <= '0;
+      pending_after_head <= 4'd1;
       pending_tail <= '0;
       pending_count <= '0;
+      pending_any <= 1'b0;
     end else begin
       if (pending_push) pending_tail <= pending_tail + 4'd1;
-      if (pending_pop) pending_head <= pending_head + 4'd1;
+      if (pending_pop) begin
+        pending_after_head <= pending_after_head + 4'd1;
+      end
       pending_count <= pending_count + 5'(pending_push) - 5'(pending_pop);
+      pending_any <= pending_push || (pending_count > 5'd1) || (pending_count == 5'd1 && !pending_pop);
     end
   end
 
@@ -173,37 +189,94 @@ module cache_front
   logic [2:0]                  store_booked;
 
   // ---------------------------------------------------------------------
-  // command arbitration, round robin over three clients and firmware
+  // command ports
 
-  logic [REQUESTERS-1:0] want;
-  logic [REQUESTERS-1:0] eligible;
-  logic [1:0]            last_taken;
-  logic [1:0]            pick;
-  logic                  take;
-  cache_cmd_t            chosen;
-  logic                  chosen_local;
+  // The port that may hand over a command is chosen a cycle ahead, round
+  // robin over the live requests, and cmd_ready leaves that register. The
+  // client chosen last takes part at the lowest priority, in case it has a
+  // next command. Commands are accepted one per cycle into a queue of two,
+  // so they run in the order in which they were accepted.
+  logic [CACHE_CLIENTS-1:0] port_token;
+  logic [CACHE_CLIENTS-1:0] token_next;
+  logic [1:0]               token_pick;
+  logic [1:0]               token_last;
+  logic                     queue_room;
+  logic [1:0]               queue_count;
+  logic [1:0][1:0]          queue_client;
+  cache_cmd_t [1:0]         queue_cmd;
+  logic [1:0]               queue_store;
+  logic                     queue_pop;
+  logic                     accept;
+  logic [1:0]               accepted_client;
+  cache_cmd_t               accepted;
+  logic                     queue_place;
+
+  assign queue_place = queue_count[1] || (queue_count[0] && !queue_pop);
+
+  assign cmd_ready = port_token & {CACHE_CLIENTS{queue_room}};
 
   always_comb begin
-    for (int i = 0; i < CACHE_CLIENTS; i++) want[i] = cmd_valid[i];
-    want[FIRMWARE] = firmware_pending;
-
-    for (int i = 0; i < REQUESTERS; i++) begin
-      if (i == FIRMWARE) begin
-        eligible[i] = want[i];
-      end else begin
-        eligible[i] = want[i] && (cmd[i].op != CACHE_STORE || !store_full);
-      end
+    accept = |(cmd_valid & cmd_ready);
+    accepted = '0;
+    accepted_client = '0;
+    for (int i = 0; i < CACHE_CLIENTS; i++) begin
+      accepted = accepted | (cmd[i] & {$bits(cache_cmd_t){port_token[i]}});
+      if (port_token[i]) accepted_client = 2'(i);
     end
 
-    pick = last_taken;
-    for (int step = 4; step >= 1; step--) begin
-      if (eligible[2'(last_taken + 2'(step))]) pick = 2'(last_taken + 2'(step));
+    case (token_last)
+      2'd0: token_pick = cmd_valid[1] ? 2'd1 : cmd_valid[2] ? 2'd2 : 2'd0;
+      2'd1: token_pick = cmd_valid[2] ? 2'd2 : cmd_valid[0] ? 2'd0 : 2'd1;
+      default: token_pick = cmd_valid[0] ? 2'd0 : cmd_valid[1] ? 2'd1 : 2'd2;
+    endcase
+    for (int i = 0; i < CACHE_CLIENTS; i++) begin
+      token_next[i] = !rst && link_state == LINK_RUN && cmd_valid[i] && token_pick == 2'(i);
     end
+  end
 
-    take = !rst && link_state == LINK_RUN && command_open && (|eligible) &&
+  always_ff @(posedge clk) begin
+    port_token <= token_next;
+    if (rst) begin
+      token_last <= 2'd2;
+      queue_count <= '0;
+      queue_room <= 1'b0;
+    end else begin
+      if (|cmd_valid) token_last <= token_pick;
+      queue_count <= queue_count + 2'(accept) - 2'(queue_pop);
+      queue_room <= queue_count + 2'(accept) - 2'(queue_pop) < 2'd2;
+    end
+    if (queue_pop) begin
+      queue_cmd[0] <= queue_cmd[1];
+      queue_client[0] <= queue_client[1];
+      queue_store[0] <= queue_store[1];
+    end
+    if (accept) begin
+      queue_cmd[queue_place] <= accepted;
+      queue_client[queue_place] <= accepted_client;
+      queue_store[queue_place] <= accepted.op == CACHE_STORE;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // command arbitration between the queue and firmware, in turn
+
+  logic       queue_ready;
+  logic       firmware_last;
+  logic       pick_firmware;
+  logic [1:0] pick;
+  logic       take;
+  cache_cmd_t chosen;
+  logic       chosen_local;
+
+  always_comb begin
+    queue_ready = queue_count != 0 && (!queue_store[0] || !store_full);
+    pick_firmware = firmware_pending && (!queue_ready || !firmware_last);
+    pick = pick_firmware ? 2'(FIRMWARE) : queue_client[0];
+
+    take = !rst && link_state == LINK_RUN && command_open && (queue_ready || firmware_pending) &&
            !pending_count[4];
 
-    if (pick == 2'(FIRMWARE)) begin
+    if (pick_firmware) begin
       chosen.op = firmware_op;
       chosen.seq = '0;
       chosen.slot = '0;
@@ -214,36 +287,31 @@ module cache_front
       chosen_local = firmware_epoch != epoch || firmware_op == CACHE_STAGE ||
                      firmware_op == CACHE_STORE;
     end else begin
-      chosen = cmd[pick];
+      chosen = queue_cmd[0];
       chosen_local = 1'b0;
     end
 
-    for (int i = 0; i < CACHE_CLIENTS; i++) cmd_ready[i] = take && pick == 2'(i);
+    queue_pop = take && !pick_firmware;
   end
 
   assign command_push = take && !chosen_local;
   assign command_data = {chosen.op, chosen.flag, chosen.frame, chosen.lba};
   // firmware moves are refused, so only a client's STORE enters the queue
-  always_comb begin
-    store_accept = 1'b0;
-    for (int i = 0; i < CACHE_CLIENTS; i++) begin
-      if (take && pick == 2'(i) && cmd[i].op == CACHE_STORE) store_accept = 1'b1;
-    end
-  end
+  assign store_accept = queue_pop && queue_store[0];
 
   assign pending_push = take;
-  assign pending_new = {chosen_local, pick, chosen.op, chosen.seq, chosen.slot, chosen.frame};
+  assign pending_new = {chosen_local, !chosen_local && chosen.op == CACHE_STAGE, pick, chosen.op,
+                        chosen.seq, chosen.slot, chosen.frame};
 
   always_ff @(posedge clk) begin
-    if (rst) last_taken <= 2'd3;
-    else if (take) last_taken <= pick;
+    if (rst) firmware_last <= 1'b0;
+    else if (take) firmware_last <= pick_firmware;
   end
 
   // ---------------------------------------------------------------------
   // STAGE data into the slot of the oldest command
 
   logic [9:0]       stage_words;
-  logic             head_stage;
   logic [1:0][63:0] skid_data;
   logic [1:0]       skid_count;
   logic             skid_take;
@@ -263,9 +331,20 @@ module cache_front
     end
   end
 
-  assign head_stage = pending_count != 0 && !head.local_reply && head.op == CACHE_STAGE &&
-                      link_state == LINK_RUN;
-  assign buf_wr_req = head_stage && skid_count != 0 && stage_words <= 10'(LAST_WORD);
+  // the request comes from registers and two LUT levels, because the bus
+  // grant that answers it is used again in this cycle
+  logic stage_open;
+  logic stage_complete;
+
+  // The bus request is a register, set from the next values of what it
+  // needs, because the buffer's grant comes back into its cycle.
+  logic       stage_request;
+  logic       link_run_next;
+  logic [1:0] skid_count_next;
+  logic       stage_open_next;
+
+  assign buf_wr_req = stage_request;
+
   assign buf_wr_slot = head.slot;
   assign buf_wr_addr = stage_words;
   assign buf_wr_data = skid_data[0];
@@ -274,6 +353,8 @@ module cache_front
   // STORE data out of the slots, in command order
 
   logic [9:0] store_words;
+  logic       store_open;
+  logic       store_at_last;
   logic [2:0] store_in_flight;
   logic       store_room;
 
@@ -283,19 +364,20 @@ module cache_front
     else store_room <= 7'(store_level) + 7'(store_in_flight) + 7'(buf_rd_gnt) < 7'(STORE_FIFO_DEPTH);
   end
 
-  assign buf_rd_req = store_count != 0 && store_words <= 10'(LAST_WORD) && store_room &&
-                      link_state == LINK_RUN;
+  assign buf_rd_req = store_count != 0 && store_open && store_room && link_state == LINK_RUN;
   assign buf_rd_slot = store_slots[0];
   assign buf_rd_addr = store_words;
   assign store_push = buf_rd_valid;
   assign store_data = buf_rd_data;
-  assign store_done = buf_rd_gnt && store_words == 10'(LAST_WORD);
+  assign store_done = buf_rd_gnt && store_at_last;
 
   // a taken STORE joins the queue in the next cycle
   always_ff @(posedge clk) begin
     if (rst || link_state != LINK_RUN) begin
       store_count <= '0;
       store_words <= '0;
+      store_open <= 1'b1;
+      store_at_last <= 1'b0;
       store_in_flight <= '0;
       store_added <= 1'b0;
       store_added_slot <= '0;
@@ -308,7 +390,11 @@ module cache_front
       store_added <= store_accept;
       store_added_slot <= chosen.slot;
       store_in_flight <= store_in_flight + 3'(buf_rd_gnt) - 3'(buf_rd_valid);
-      if (buf_rd_gnt) store_words <= store_done ? 10'd0 : store_words + 10'd1;
+      if (buf_rd_gnt) begin
+        store_words <= store_done ? 10'd0 : store_words + 10'd1;
+        store_open <= store_done || store_words < 10'(LAST_WORD);
+        store_at_last <= !store_done && store_words == 10'(LAST_WORD - 1);
+      end
       if (store_done) begin
         for (int i = 0; i < STORE_QUEUE - 1; i++) store_slots[i] <= store_slots[i + 1];
       end
@@ -346,6 +432,7 @@ module cache_front
   logic [3:0]  answer_head;
   logic [3:0]  answer_tail;
   logic [4:0]  answer_count;
+  logic        answer_empty;
   logic        answer_push;
   logic [31:0] answer_new;
   logic        answer_pop;
@@ -365,59 +452,85 @@ module cache_front
   logic          lost_taken;
   logic          low_taken;
 
+  // The free-low comparison is registered, with the counts it was made on,
+  // and raises its event a cycle late.
+  logic free_below;
+
+  always_ff @(posedge clk) begin
+    if (rst) free_below <= 1'b0;
+    else free_below <= counts_known && frames_free < free_low;
+  end
+
+  logic link_run;
+  logic link_lost;
+  logic reply_plain;
+  logic reply_event;
+  logic deliver_reply;
+
   always_comb begin
-    deliver = 1'b0;
-    deliver_ok = 1'b0;
-    deliver_state = FRAME_ERROR;
-    deliver_pins = '0;
-    deliver_frame = head.frame;
-    response_pop = 1'b0;
-    event_push = 1'b0;
-    event_new = '0;
+    link_run = link_state == LINK_RUN;
+    link_lost = link_state == LINK_LOST;
+
+    // a status reply only reports the counts, and a reply that raises an
+    // event waits for the event register
+    reply_plain = response_valid && !reply_status;
+    reply_event = reply_dropped || reply_fault;
+    deliver_reply = link_run && pending_any && !head.local_reply && reply_plain &&
+                    (event_room || !reply_event) &&
+                    (!reply_ok || !head.stage || stage_complete);
+
+    deliver = (link_lost && pending_any) || (link_run && pending_any && head.local_reply &&
+               !(response_valid && reply_status)) || deliver_reply;
+    response_pop = link_run && ((response_valid && reply_status) || deliver_reply);
+
+    deliver_ok = deliver_reply && reply_ok;
+    deliver_state = deliver_reply ? reply_state : FRAME_ERROR;
+    deliver_pins = deliver_reply ? reply_pins : '0;
+    deliver_frame = deliver_reply ? reply_frame : head.frame;
+
+    // events, the answer's own first, then cache-lost, then free-low
     lost_taken = 1'b0;
     low_taken = 1'b0;
-
-    if (link_state == LINK_LOST) begin
-      // the sdram125 side was reset: every command still open fails
-      deliver = pending_count != 0;
-    end else if (link_state == LINK_RUN) begin
-      if (response_valid && reply_status) begin
-        response_pop = 1'b1;
-      end else if (pending_count != 0 && head.local_reply) begin
-        deliver = 1'b1;
-      end else if (pending_count != 0 && response_valid &&
-                   (event_room || !(reply_dropped || reply_fault)) &&
-                   (!reply_ok || head.op != CACHE_STAGE || stage_words == 10'(LAST_WORD + 1))) begin
-        deliver = 1'b1;
-        deliver_ok = reply_ok;
-        deliver_state = reply_state;
-        deliver_pins = reply_pins;
-        deliver_frame = reply_frame;
-        response_pop = 1'b1;
-        if (reply_dropped) begin
-          event_push = 1'b1;
-          event_new = {4'(EVENT_CACHE), EVENT_FILL_DROPPED, 10'd0, reply_frame};
-        end else if (reply_fault) begin
-          event_push = 1'b1;
-          event_new = {4'(EVENT_CACHE), EVENT_MAP_FAULT, 10'd0, reply_frame};
-        end
-      end
-    end
-
-    // free-low and cache-lost take the register when no answer does
-    if (!event_push && lost_event && event_room) begin
+    event_push = 1'b0;
+    event_new = {4'(EVENT_CACHE), EVENT_FREE_LOW, 9'd0, frames_free};
+    if (deliver_reply && reply_event) begin
+      event_push = 1'b1;
+      event_new = {4'(EVENT_CACHE), reply_dropped ? EVENT_FILL_DROPPED : EVENT_MAP_FAULT, 10'd0,
+                   reply_frame};
+    end else if (lost_event && event_room) begin
       event_push = 1'b1;
       lost_taken = 1'b1;
       event_new = {4'(EVENT_CACHE), EVENT_CACHE_LOST, 24'd0};
-    end else if (!event_push && counts_known && frames_free < free_low && !free_was_low &&
-                 event_room) begin
+    end else if (free_below && !free_was_low && event_room) begin
       event_push = 1'b1;
       low_taken = 1'b1;
-      event_new = {4'(EVENT_CACHE), EVENT_FREE_LOW, 9'd0, frames_free};
     end
   end
 
   assign pending_pop = deliver;
+
+  // next values of what the STAGE bus request needs
+  always_comb begin
+    link_run_next = !rst && (link_state == LINK_WAIT || link_state == LINK_RUN) && !flushing;
+    skid_count_next = (rst || link_state != LINK_RUN) ? 2'd0 :
+                      skid_count + 2'(skid_take) - 2'(buf_wr_gnt);
+    if (link_state != LINK_RUN || deliver) stage_open_next = 1'b1;
+    else if (buf_wr_gnt) stage_open_next = stage_words < 10'(LAST_WORD);
+    else stage_open_next = stage_open;
+  end
+
+  // A new head waits a cycle after a delivery, so that the request needs
+  // the registered head flag only.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_stage_open <= 1'b0;
+      stage_request <= 1'b0;
+    end else begin
+      head_stage_open <= head_stage_open_next;
+      stage_request <= !deliver && head_stage_open && link_run_next && skid_count_next != 2'd0 &&
+                       stage_open_next;
+    end
+  end
   assign answer_push = deliver && head.client == 2'(FIRMWARE);
   assign answer_new = {2'b00, deliver_frame, 2'b00, deliver_pins, deliver_state, deliver_ok, head.op};
 
@@ -426,6 +539,8 @@ module cache_front
       rsp_valid <= '0;
       rsp <= '0;
       stage_words <= '0;
+      stage_open <= 1'b1;
+      stage_complete <= 1'b0;
       frames_free <= '0;
       frames_dirty <= '0;
       free_was_low <= 1'b0;
@@ -437,9 +552,15 @@ module cache_front
         rsp <= {head.op, head.seq, deliver_frame, deliver_state, deliver_pins, deliver_ok};
       end
 
-      if (link_state != LINK_RUN) stage_words <= '0;
-      else if (deliver) stage_words <= '0;
-      else if (buf_wr_gnt) stage_words <= stage_words + 10'd1;
+      if (link_state != LINK_RUN || deliver) begin
+        stage_words <= '0;
+        stage_open <= 1'b1;
+        stage_complete <= 1'b0;
+      end else if (buf_wr_gnt) begin
+        stage_words <= stage_words + 10'd1;
+        stage_open <= stage_words < 10'(LAST_WORD);
+        stage_complete <= stage_words == 10'(LAST_WORD);
+      end
 
       if (response_pop) begin
         frames_free <= reply_free;
@@ -504,10 +625,12 @@ module cache_front
       answer_head <= '0;
       answer_tail <= '0;
       answer_count <= '0;
+      answer_empty <= 1'b1;
     end else begin
       if (answer_push) answer_tail <= answer_tail + 4'd1;
       if (answer_pop) answer_head <= answer_head + 4'd1;
       answer_count <= answer_count + 5'(answer_push) - 5'(answer_pop);
+      answer_empty <= !answer_push && (answer_count == 5'd0 || (answer_count == 5'd1 && answer_pop));
     end
   end
 
@@ -517,7 +640,41 @@ module cache_front
   logic firmware_taken;
   logic answered;
 
-  assign firmware_taken = take && pick == 2'(FIRMWARE);
+  assign firmware_taken = take && pick_firmware;
+
+  // Register the access and decode its offset before it is acted on, so
+  // that the answer logic starts from registers. Every answer comes a cycle
+  // later for it.
+  logic        access_valid;
+  logic        access_write;
+  logic [31:0] access_wdata;
+  logic [8:0]  access_hit;
+
+  always_ff @(posedge clk) begin
+    if (rst) access_valid <= 1'b0;
+    else access_valid <= reg_valid;
+    access_write <= reg_write;
+    access_wdata <= reg_wdata;
+    access_hit <= {reg_addr == REG_STATUS, reg_addr == REG_FREE_LOW, reg_addr == REG_FRAMES_DIRTY,
+                   reg_addr == REG_FRAMES_FREE, reg_addr == REG_RESPONSE_LEVEL,
+                   reg_addr == REG_RESPONSE, reg_addr == REG_COMMAND,
+                   reg_addr == REG_COMMAND_LBA_HIGH, reg_addr == REG_COMMAND_LBA_LOW};
+  end
+
+  // read data, an OR of the decoded registers
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    if (access_hit[0]) read_value |= firmware_lba[31:0];
+    if (access_hit[1]) read_value |= {16'd0, firmware_lba[47:32]};
+    if (access_hit[3]) read_value |= answer_empty ? RESPONSE_EMPTY : answer_memory[answer_head];
+    if (access_hit[4]) read_value |= {27'd0, answer_count};
+    if (access_hit[5]) read_value |= {17'd0, frames_free};
+    if (access_hit[6]) read_value |= {17'd0, frames_dirty};
+    if (access_hit[7]) read_value |= {17'd0, free_low};
+    if (access_hit[8]) read_value |= {30'd0, link_state == LINK_LOST, link_state == LINK_RUN};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -542,63 +699,37 @@ module cache_front
       answered <= answer_push;
       firmware_outstanding <= firmware_outstanding + 5'(firmware_taken) - 5'(answered);
 
-      if (reg_valid) begin
+      if (access_valid) begin
         reg_ack <= 1'b1;
         reg_rdata <= '0;
-        case (reg_addr)
-          REG_COMMAND_LBA_LOW: begin
-            if (reg_write) firmware_lba[31:0] <= reg_wdata;
-            else reg_rdata <= firmware_lba[31:0];
+        reg_error <= access_hit == '0;
+
+        if (!access_write) reg_rdata <= read_value;
+
+        if (access_hit[0] && access_write) firmware_lba[31:0] <= access_wdata;
+        if (access_hit[1] && access_write) firmware_lba[47:32] <= access_wdata[15:0];
+
+        // refuse a command whose answer could not be queued
+        if (access_hit[2]) begin
+          if (!access_write || firmware_pending ||
+              5'(answer_count) + firmware_outstanding >= 5'd16) begin
+            reg_error <= 1'b1;
+          end else begin
+            firmware_pending <= 1'b1;
+            firmware_op <= cache_op_t'(access_wdata[3:0]);
+            firmware_flag <= access_wdata[4];
+            firmware_epoch <= access_wdata[11:8];
+            firmware_frame <= access_wdata[29:16];
           end
-          REG_COMMAND_LBA_HIGH: begin
-            if (reg_write) firmware_lba[47:32] <= reg_wdata[15:0];
-            else reg_rdata <= {16'd0, firmware_lba[47:32]};
-          end
-          REG_COMMAND: begin
-            // refuse a command whose answer could not be queued
-            if (!reg_write || firmware_pending ||
-                5'(answer_count) + firmware_outstanding >= 5'd16) begin
-              reg_error <= 1'b1;
-            end else begin
-              firmware_pending <= 1'b1;
-              firmware_op <= cache_op_t'(reg_wdata[3:0]);
-              firmware_flag <= reg_wdata[4];
-              firmware_epoch <= reg_wdata[11:8];
-              firmware_frame <= reg_wdata[29:16];
-            end
-          end
-          REG_RESPONSE: begin
-            if (reg_write) begin
-              reg_error <= 1'b1;
-            end else if (answer_count == 0) begin
-              reg_rdata <= RESPONSE_EMPTY;
-            end else begin
-              reg_rdata <= answer_memory[answer_head];
-              answer_pop <= 1'b1;
-            end
-          end
-          REG_RESPONSE_LEVEL: begin
-            if (reg_write) reg_error <= 1'b1;
-            else reg_rdata <= {27'd0, answer_count};
-          end
-          REG_FRAMES_FREE: begin
-            if (reg_write) reg_error <= 1'b1;
-            else reg_rdata <= {17'd0, frames_free};
-          end
-          REG_FRAMES_DIRTY: begin
-            if (reg_write) reg_error <= 1'b1;
-            else reg_rdata <= {17'd0, frames_dirty};
-          end
-          REG_FREE_LOW: begin
-            if (reg_write) free_low <= reg_wdata[14:0];
-            else reg_rdata <= {17'd0, free_low};
-          end
-          REG_STATUS: begin
-            if (reg_write) reg_error <= 1'b1;
-            else reg_rdata <= {30'd0, link_state == LINK_LOST, link_state == LINK_RUN};
-          end
-          default: reg_error <= 1'b1;
-        endcase
+        end
+
+        // the response queue and the levels and counts are read-only
+        if (access_hit[3] || access_hit[4] || access_hit[5] || access_hit[6] || access_hit[8]) begin
+          reg_error <= access_write;
+        end
+        if (access_hit[3] && !access_write && !answer_empty) answer_pop <= 1'b1;
+
+        if (access_hit[7] && access_write) free_low <= access_wdata[14:0];
       end
     end
   end

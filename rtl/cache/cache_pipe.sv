@@ -78,14 +78,25 @@ module cache_pipe
     logic [47:0]           lba;
   } map_entry_t;
 
-  function automatic logic [14:0] map_home(input logic [47:0] lba);
-    logic [62:0] value;
-    value = {lba, 15'd0};
+  // Each home bit is the parity of a fixed set of LBA bits. The sets are
+  // worked out once, by folding masks instead of bits, so that every home
+  // bit becomes one balanced XOR instead of a chain of folding steps.
+  function automatic logic [14:0][47:0] home_sets();
+    logic [62:0][47:0] value;
+    for (int k = 0; k < 63; k++) value[k] = (k >= 15) ? 48'(1) << (k - 15) : 48'd0;
     for (int k = 62; k >= 15; k--) begin
       value[k - 14] = value[k - 14] ^ value[k];
       value[k - 15] = value[k - 15] ^ value[k];
     end
     return value[14:0];
+  endfunction
+
+  localparam logic [14:0][47:0] HOME_SETS = home_sets();
+
+  function automatic logic [14:0] map_home(input logic [47:0] lba);
+    logic [14:0] home;
+    for (int h = 0; h < 15; h++) home[h] = ^(lba & HOME_SETS[h]);
+    return home;
   endfunction
 
   function automatic entry_t entry(input logic [PIN_BITS-1:0] pins, input frame_state_t state);
@@ -189,22 +200,14 @@ module cache_pipe
     written_value_2 <= written_value_1;
   end
 
-  // compare one cycle early so that the bypass is a plain select
+  // Compare one cycle early so that the bypass is a plain select. The
+  // write being decided is compared per source, with no select in front.
+  logic apply_frame;
+  logic apply_other;
   logic bypass_0;
   logic bypass_1;
   logic bypass_2;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      bypass_0 <= 1'b0;
-      bypass_1 <= 1'b0;
-      bypass_2 <= 1'b0;
-    end else begin
-      bypass_0 <= table_value && table_write_frame == read_frame_1;
-      bypass_1 <= late_valid && late_frame == read_frame_1;
-      bypass_2 <= written_1 && written_frame_1 == read_frame_1;
-    end
-  end
 
   always_comb begin
     if (bypass_0) read_value = late_value;
@@ -303,28 +306,30 @@ module cache_pipe
 
   logic                  fast_issue;
   logic                  fast_read;
+  logic                  fast_select;
   logic                  fast_exec;
   logic                  walk_active;
   logic                  walk_clear;
   logic [FRAME_BITS-1:0] aux_frame;
   logic                  walk_issue;
   logic                  walk_read;
+  logic                  walk_select;
   logic                  walk_exec;
   cache_op_t             fast_read_op;
-  cache_op_t             fast_exec_op;
+  cache_op_t             fast_select_op;
   logic [FRAME_BITS-1:0] fast_exec_frame;
   logic                  pipe_empty;
   logic                  fsm_idle;
   logic                  fsm_take;
   logic                  response_room;
 
-  // Four ops can be in flight and this flag is a cycle old, so keep five
+  // Five ops can be in flight and this flag is a cycle old, so keep six
   // places in the response FIFO.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) response_room <= 1'b0;
-    else response_room <= rsp_level <= 5'(RSP_DEPTH - 5);
+    else response_room <= rsp_level <= 5'(RSP_DEPTH - 6);
   end
-  assign pipe_empty = !fast_read && !fast_exec && !late_valid;
+  assign pipe_empty = !fast_read && !fast_select && !fast_exec && !late_valid;
   assign fast_issue = fsm_idle && cmd_valid && fast_op(head_op) && response_room && !core_down;
   assign fsm_take = fsm_idle && cmd_valid && !fast_op(head_op) && pipe_empty && !core_down;
   assign walk_issue = walk_active;
@@ -332,76 +337,99 @@ module cache_pipe
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       fast_read <= 1'b0;
+      fast_select <= 1'b0;
       fast_exec <= 1'b0;
       walk_read <= 1'b0;
+      walk_select <= 1'b0;
       walk_exec <= 1'b0;
     end else begin
       fast_read <= fast_issue || walk_issue;
-      fast_exec <= fast_read;
+      fast_select <= fast_read;
+      fast_exec <= fast_select;
       walk_read <= walk_issue;
-      walk_exec <= walk_read;
+      walk_select <= walk_read;
+      walk_exec <= walk_select;
     end
   end
+
+  // The op is decoded while its value is selected, and executed in the
+  // next cycle on the registered value. The one case the register cannot
+  // hold is the op right before on the same frame, whose result is still
+  // in late_value, so that one is taken from there.
+  entry_t read_value_q;
+  logic   bypass_exec;
+  logic   exec_wb_start;
+  logic   exec_discard;
+  logic   exec_pin;
+  logic   exec_unpin;
+  logic   exec_read_state;
+  logic   fast_reserved;
 
   always_ff @(posedge clk) begin
     fast_read_op <= head_op;
-    fast_exec_op <= fast_read_op;
-    fast_exec_frame <= read_frame_1;
+    fast_select_op <= fast_read_op;
+    fast_exec_frame <= read_frame_2;
+    read_value_q <= read_value;
+    exec_wb_start <= fast_select_op == CACHE_WB_START;
+    exec_discard <= fast_select_op == CACHE_DISCARD;
+    exec_pin <= fast_select_op == CACHE_PIN;
+    exec_unpin <= fast_select_op == CACHE_UNPIN;
+    exec_read_state <= fast_select_op == CACHE_READ_STATE;
+    fast_reserved <= read_frame_2 >= FRAME_BITS'(SECTOR_FRAMES);
   end
 
-  // execute a fast op on the bypassed table value
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) bypass_exec <= 1'b0;
+    else bypass_exec <= fast_exec && fast_exec_frame == read_frame_2;
+  end
+
+  // execute a fast op
+  entry_t exec_value;
   entry_t fast_new;
   logic   fast_ok;
   logic   fast_changes;
-  logic   fast_reserved;
+
+  assign exec_value = bypass_exec ? late_value : read_value_q;
 
   always_comb begin
-    fast_new = read_value;
-    fast_ok = 1'b1;
-    fast_reserved = fast_exec_frame >= FRAME_BITS'(SECTOR_FRAMES);
-    case (fast_exec_op)
-      CACHE_WB_START: begin
-        if (read_value.state == FRAME_DIRTY) fast_new.state = FRAME_WRITING;
-        else fast_ok = 1'b0;
-      end
-      CACHE_DISCARD: begin
-        if (read_value.state == FRAME_FILL_HOST) fast_new = entry(6'd0, FRAME_FREE);
-        else fast_ok = 1'b0;
-      end
-      CACHE_PIN: begin
-        if (read_value.state != FRAME_FREE && read_value.state != FRAME_FILL_HOST &&
-            read_value.state != FRAME_ERROR && read_value.pins != '1)
-          fast_new.pins = read_value.pins + 1'b1;
-        else
-          fast_ok = 1'b0;
-      end
-      CACHE_UNPIN: begin
-        if (read_value.pins != '0) begin
-          fast_new.pins = read_value.pins - 1'b1;
-          if (read_value.state == FRAME_RETIRED && read_value.pins == 6'd1)
-            fast_new.state = FRAME_FREE;
-        end else begin
-          fast_ok = 1'b0;
-        end
-      end
-      CACHE_READ_STATE: ;
-      default: fast_ok = 1'b0;
-    endcase
+    fast_new = exec_value;
+    fast_ok = 1'b0;
+    if (exec_wb_start && exec_value.state == FRAME_DIRTY) begin
+      fast_ok = 1'b1;
+      fast_new.state = FRAME_WRITING;
+    end
+    if (exec_discard && exec_value.state == FRAME_FILL_HOST) begin
+      fast_ok = 1'b1;
+      fast_new = entry(6'd0, FRAME_FREE);
+    end
+    if (exec_pin && exec_value.state != FRAME_FREE && exec_value.state != FRAME_FILL_HOST &&
+        exec_value.state != FRAME_ERROR && exec_value.pins != '1) begin
+      fast_ok = 1'b1;
+      fast_new.pins = exec_value.pins + 1'b1;
+    end
+    if (exec_unpin && exec_value.pins != '0) begin
+      fast_ok = 1'b1;
+      fast_new.pins = exec_value.pins - 1'b1;
+      if (exec_value.state == FRAME_RETIRED && exec_value.pins == 6'd1) fast_new.state = FRAME_FREE;
+    end
+    if (exec_read_state) fast_ok = 1'b1;
     if (fast_reserved) begin
       fast_ok = 1'b0;
-      fast_new = read_value;
+      fast_new = exec_value;
     end
-    fast_changes = fast_ok && (fast_new != read_value);
+
+    // every successful op except READ_STATE changes the entry
+    fast_changes = fast_ok && !exec_read_state;
 
     // the table walks: clear everything, or end what a core90 reset cut
     if (walk_exec) begin
       fast_changes = 1'b1;
       fast_new = entry(6'd0, FRAME_FREE);
       if (!walk_clear) begin
-        case (read_value.state)
+        case (exec_value.state)
           FRAME_FILL_MEDIA: fast_new.state = FRAME_ERROR;
           FRAME_WRITING: fast_new.state = FRAME_DIRTY;
-          FRAME_VALID, FRAME_DIRTY, FRAME_ERROR: fast_new.state = read_value.state;
+          FRAME_VALID, FRAME_DIRTY, FRAME_ERROR: fast_new.state = exec_value.state;
           default: ;
         endcase
       end
@@ -495,12 +523,13 @@ module cache_pipe
   logic        cancelled;
   logic        data_move;
 
-  typedef enum logic [4:0] {
+  typedef enum logic [5:0] {
     P_POWER_UP,
     P_WALK,
     P_CLEAR_MAP,
     P_IDLE,
     P_FRAME_WAIT,
+    P_FRAME_SELECT,
     P_FRAME,
     P_EVICT_LBA,
     P_FIND,
@@ -509,17 +538,18 @@ module cache_pipe
     P_SCAN,
     P_SCAN_CHECK,
     P_GROUP,
-    P_GROUP_WAIT,
     P_SHIFT_HOME,
     P_SHIFT_DISTANCE,
     P_SHIFT,
     P_SHIFT_NEXT,
     P_LOOKED,
     P_OTHER_WAIT,
+    P_OTHER_SELECT,
     P_OTHER,
     P_ALLOC,
     P_ALLOC_READ,
     P_ALLOC_WAIT,
+    P_ALLOC_SELECT,
     P_ALLOC_CHECK,
     P_APPLY_FRAME,
     P_APPLY_OTHER,
@@ -530,21 +560,65 @@ module cache_pipe
     P_RESPOND
   } pipe_state_t;
 
-  pipe_state_t           state;
-  pipe_state_t           after_group;
-  pipe_state_t           after_entry;
+  // The state is kept one-hot, a bit per state, so that every test of it
+  // is one bit and the next-state logic is an OR of terms.
+  localparam int STATES = int'(P_RESPOND) + 1;
+  typedef logic [STATES-1:0] state_hot_t;
+
+  function automatic state_hot_t hot(input pipe_state_t value);
+    return state_hot_t'(1) << value;
+  endfunction
+
+  state_hot_t            state;
+  logic                  op_reserved;
+  logic                  frame_fits;
+  state_hot_t            after_group;
+  state_hot_t            after_entry;
   logic                  sweep_pending;
   logic [6:0]            clear_row;
 
-  assign fsm_idle = state == P_IDLE && !sweep_pending;
+  assign fsm_idle = state[P_IDLE] && !sweep_pending;
 
-  // one hash, of the command's LBA or of the entry being moved
+  // whether the command's frame is in a state its op accepts
+  always_ff @(posedge clk) begin
+    case (op)
+      CACHE_STAGE: frame_fits <= readable(read_value.state);
+      CACHE_STORE: frame_fits <= read_value.state == FRAME_FILL_HOST || read_value.state == FRAME_FILL_MEDIA;
+      CACHE_COMMIT: frame_fits <= read_value.state == FRAME_FILL_HOST;
+      CACHE_FILL_DONE: frame_fits <= read_value.state == FRAME_FILL_MEDIA;
+      CACHE_WB_DONE: frame_fits <= read_value.state == FRAME_WRITING;
+      CACHE_EVICT: frame_fits <= (read_value.state == FRAME_VALID || read_value.state == FRAME_ERROR) &&
+                                 read_value.pins == '0;
+      default: frame_fits <= 1'b0;
+    endcase
+  end
+
+  // home of the entry being moved, and of the command's LBA, hashed once
+  // into a register when the command is taken
   logic [14:0] home;
+  logic [14:0] op_home;
 
-  assign home = map_home(state == P_HOME ? op_lba : scanned.lba);
+  assign home = map_home(scanned.lba);
 
   // ---------------------------------------------------------------------
   // table port use by state
+
+  assign apply_frame = state[P_APPLY_FRAME] && change_frame;
+  assign apply_other = state[P_APPLY_OTHER] && change_other;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bypass_0 <= 1'b0;
+      bypass_1 <= 1'b0;
+      bypass_2 <= 1'b0;
+    end else begin
+      bypass_0 <= (fast_exec && fast_exec_frame == read_frame_1) ||
+                  (apply_frame && op_frame == read_frame_1) ||
+                  (apply_other && other_frame == read_frame_1);
+      bypass_1 <= late_valid && late_frame == read_frame_1;
+      bypass_2 <= written_1 && written_frame_1 == read_frame_1;
+    end
+  end
 
   always_comb begin
     table_write = 1'b0;
@@ -560,19 +634,19 @@ module cache_pipe
       table_write = fast_changes;
       table_write_frame = fast_exec_frame;
       table_write_value = fast_new;
-      count_old = read_value.state;
+      count_old = exec_value.state;
       count_update = !(walk_exec && walk_clear);
     end
 
-    case (state)
-      P_APPLY_FRAME: begin
+    unique case (1'b1)
+      state[P_APPLY_FRAME]: begin
         table_write = change_frame;
         table_value = change_frame;
         table_write_frame = op_frame;
         table_write_value = change_frame_value;
         count_old = frame_value.state;
       end
-      P_APPLY_OTHER: begin
+      state[P_APPLY_OTHER]: begin
         table_write = change_other;
         table_value = change_other;
         table_write_frame = other_frame;
@@ -583,7 +657,7 @@ module cache_pipe
     endcase
   end
 
-  assign free_take = state == P_ALLOC && free_ready;
+  assign free_take = state[P_ALLOC] && free_ready;
 
   // Reads come from the command at the head, from aux_frame (the walk, the
   // frame the map held, a free frame to check), or else from the finder.
@@ -591,10 +665,10 @@ module cache_pipe
   logic aux_read;
 
   assign head_read = fast_issue || fsm_take;
-  assign aux_read = walk_issue || state == P_LOOKED || state == P_ALLOC_READ;
+  assign aux_read = walk_issue || state[P_LOOKED] || state[P_ALLOC_READ];
   assign table_read = head_read || aux_read;
   assign table_read_frame = head_read ? head_frame : (aux_read ? aux_frame : scan_frame);
-  assign scan_enable = state != P_POWER_UP && !(walk_active && walk_clear);
+  assign scan_enable = !state[P_POWER_UP] && !(walk_active && walk_clear);
 
   // ---------------------------------------------------------------------
   // SDRAM addresses
@@ -644,7 +718,7 @@ module cache_pipe
     endcase
   end
 
-  assign req_valid = state == P_MOVE;
+  assign req_valid = state[P_MOVE];
   assign req_write = move_write;
   assign req_bank = move_bank;
   assign req_row = move_row;
@@ -705,7 +779,7 @@ module cache_pipe
       end
       default: ;
     endcase
-    if (state == P_DRAIN) store_pop = store_valid;
+    if (state[P_DRAIN]) store_pop = store_valid;
   end
 
   always_comb begin
@@ -737,7 +811,7 @@ module cache_pipe
       read_word <= '0;
       store_high <= 1'b0;
       reads_pending <= '0;
-    end else if (state == P_MOVE) begin
+    end else if (state[P_MOVE]) begin
       write_word <= '0;
       read_word <= '0;
       store_high <= 1'b0;
@@ -757,9 +831,9 @@ module cache_pipe
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state <= P_POWER_UP;
-      after_group <= P_SCAN;
-      after_entry <= P_RESPOND;
+      state <= hot(P_POWER_UP);
+      after_group <= hot(P_SCAN);
+      after_entry <= hot(P_RESPOND);
       walk_active <= 1'b0;
       walk_clear <= 1'b0;
       aux_frame <= '0;
@@ -769,6 +843,8 @@ module cache_pipe
       op_flag <= 1'b0;
       op_frame <= '0;
       op_lba <= '0;
+      op_reserved <= 1'b0;
+      op_home <= '0;
       frame_value <= '0;
       other_state <= FRAME_FREE;
       other_frame <= '0;
@@ -809,25 +885,25 @@ module cache_pipe
       drain_count <= '0;
       cancelled <= 1'b0;
     end else begin
-      if (core_down && state != P_POWER_UP && !walk_clear &&
-          state != P_CLEAR_MAP) begin
+      if (core_down && !state[P_POWER_UP] && !walk_clear &&
+          !state[P_CLEAR_MAP]) begin
         sweep_pending <= 1'b1;
       end
       if (core_down) cancelled <= 1'b1;
 
-      case (state)
+      unique case (1'b1)
         // rebuild an empty table and map after power-up
-        P_POWER_UP: begin
+        state[P_POWER_UP]: begin
           if (seq_ready) begin
             walk_active <= 1'b1;
             walk_clear <= 1'b1;
             aux_frame <= '0;
-            state <= P_WALK;
+            state <= hot(P_WALK);
           end
         end
 
         // walk the table through the fast path, then clear the map or report
-        P_WALK: begin
+        state[P_WALK]: begin
           if (walk_active) begin
             aux_frame <= aux_frame + 1'b1;
             if (aux_frame == (walk_clear ? FRAME_BITS'(FRAMES - 1) : FRAME_BITS'(SECTOR_FRAMES - 1)))
@@ -837,27 +913,27 @@ module cache_pipe
               walk_clear <= 1'b0;
               clear_row <= '0;
               move <= MOVE_CLEAR;
-              after_entry <= P_CLEAR_MAP;
-              state <= P_MOVE;
+              after_entry <= hot(P_CLEAR_MAP);
+              state <= hot(P_MOVE);
             end else begin
               reply_status <= 1'b1;
-              state <= P_RESPOND;
+              state <= hot(P_RESPOND);
             end
           end
         end
 
-        P_CLEAR_MAP: begin
+        state[P_CLEAR_MAP]: begin
           clear_row <= clear_row + 7'd1;
           if (clear_row == '1) begin
             reply_status <= 1'b1;
-            state <= P_RESPOND;
+            state <= hot(P_RESPOND);
           end else begin
-            state <= P_MOVE;
+            state <= hot(P_MOVE);
           end
         end
 
         // take a command that needs more than the table
-        P_IDLE: begin
+        state[P_IDLE]: begin
           reply_status <= 1'b0;
           reply_dropped <= 1'b0;
           reply_fault <= 1'b0;
@@ -876,59 +952,60 @@ module cache_pipe
             sweep_pending <= 1'b0;
             walk_active <= 1'b1;
             aux_frame <= '0;
-            state <= P_WALK;
+            state <= hot(P_WALK);
           end else if (fsm_take) begin
             op <= head_op;
             op_flag <= head_flag;
             op_frame <= head_frame;
             op_lba <= head_lba;
+            op_reserved <= head_frame >= FRAME_BITS'(SECTOR_FRAMES);
+            op_home <= map_home(head_lba);
             reply_frame <= head_frame;
-            state <= P_FRAME_WAIT;
+            state <= hot(P_FRAME_WAIT);
           end
         end
 
-        P_FRAME_WAIT: state <= P_FRAME;
+        // the table value is selected and registered before it is used
+        state[P_FRAME_WAIT]: state <= hot(P_FRAME_SELECT);
 
-        // decide from the state of the command's frame
-        P_FRAME: begin
-          frame_value <= read_value;
-          reply_value <= read_value;
+        state[P_FRAME_SELECT]: state <= hot(P_FRAME);
+
+        // decide from the state of the command's frame, checked a cycle
+        // earlier in frame_fits
+        state[P_FRAME]: begin
+          frame_value <= read_value_q;
+          reply_value <= read_value_q;
           reply_ok <= 1'b0;
-          state <= P_RESPOND;
+          state <= hot(P_RESPOND);
           if (op == CACHE_PROBE || op == CACHE_ALLOC_MEDIA) begin
-            state <= P_HOME;
+            state <= hot(P_HOME);
           end else if (op == CACHE_ALLOC_HOST) begin
-            state <= P_ALLOC;
-          end else if (op_frame >= FRAME_BITS'(SECTOR_FRAMES)) begin
-            state <= P_RESPOND;
-          end else begin
+            state <= hot(P_ALLOC);
+          end else if (!op_reserved) begin
             case (op)
               CACHE_STAGE: begin
-                if (readable(read_value.state)) begin
+                if (frame_fits) begin
                   move <= MOVE_STAGE_DATA;
                   move_step <= '0;
-                  state <= P_MOVE;
+                  state <= hot(P_MOVE);
                 end
               end
               CACHE_STORE: begin
-                if (read_value.state == FRAME_FILL_HOST || read_value.state == FRAME_FILL_MEDIA) begin
+                if (frame_fits) begin
                   move <= MOVE_STORE_DATA;
                   move_step <= '0;
-                  state <= P_MOVE;
+                  state <= hot(P_MOVE);
                 end else begin
                   drain_count <= '0;
-                  state <= P_DRAIN;
+                  state <= hot(P_DRAIN);
                 end
               end
-              CACHE_COMMIT: if (read_value.state == FRAME_FILL_HOST) state <= P_HOME;
-              CACHE_FILL_DONE: if (read_value.state == FRAME_FILL_MEDIA) state <= P_HOME;
-              CACHE_WB_DONE: if (read_value.state == FRAME_WRITING) state <= P_HOME;
+              CACHE_COMMIT, CACHE_FILL_DONE, CACHE_WB_DONE: if (frame_fits) state <= hot(P_HOME);
               CACHE_EVICT: begin
-                if ((read_value.state == FRAME_VALID || read_value.state == FRAME_ERROR) &&
-                    read_value.pins == '0) begin
+                if (frame_fits) begin
                   move <= MOVE_SIDE_LBA;
-                  after_entry <= P_EVICT_LBA;
-                  state <= P_MOVE;
+                  after_entry <= hot(P_EVICT_LBA);
+                  state <= hot(P_MOVE);
                 end
               end
               default: ;
@@ -937,74 +1014,75 @@ module cache_pipe
         end
 
         // EVICT looks the frame up by the LBA its side record holds
-        P_EVICT_LBA: begin
+        state[P_EVICT_LBA]: begin
           op_lba <= side_lba;
-          state <= P_HOME;
+          op_home <= map_home(side_lba);
+          state <= hot(P_HOME);
         end
 
         // Search the whole map for an entry that names the frame, for an
         // EVICT whose side record LBA does not lead to it (a fill cut before
         // its STORE leaves an older side record).
-        P_FIND: begin
+        state[P_FIND]: begin
           scanned_valid <= scanned.valid;
           scanned_match <= scanned.frame == op_frame;
           scanned_frame <= scanned.frame;
           if (!group_loaded || group_number != scan_position[14:3]) begin
-            after_group <= P_FIND;
-            state <= P_GROUP;
+            after_group <= hot(P_FIND);
+            state <= hot(P_GROUP);
           end else begin
-            state <= P_FIND_CHECK;
+            state <= hot(P_FIND_CHECK);
           end
         end
 
-        P_FIND_CHECK: begin
-          state <= P_FIND;
+        state[P_FIND_CHECK]: begin
+          state <= hot(P_FIND);
           scan_position <= scan_position + 15'd1;
           if (scanned_valid && scanned_match) begin
             found <= 1'b1;
             found_position <= scan_position;
             found_frame <= op_frame;
             scan_position <= scan_position;
-            state <= P_LOOKED;
+            state <= hot(P_LOOKED);
           end else if (scan_position == '1) begin
-            state <= P_LOOKED;
+            state <= hot(P_LOOKED);
           end
         end
 
         // map lookup from the home entry of the LBA
-        P_HOME: begin
-          scan_position <= home;
+        state[P_HOME]: begin
+          scan_position <= op_home;
           scan_steps <= '0;
-          state <= P_SCAN;
+          state <= hot(P_SCAN);
         end
 
         // read the entry and compare its LBA, then act on it
-        P_SCAN: begin
+        state[P_SCAN]: begin
           scanned_valid <= scanned.valid;
           scanned_match <= scanned.lba == op_lba;
           scanned_frame <= scanned.frame;
           if (!group_loaded || group_number != scan_position[14:3]) begin
-            after_group <= P_SCAN;
-            state <= P_GROUP;
+            after_group <= hot(P_SCAN);
+            state <= hot(P_GROUP);
           end else begin
-            state <= P_SCAN_CHECK;
+            state <= hot(P_SCAN_CHECK);
           end
         end
 
-        P_SCAN_CHECK: begin
-          state <= P_SCAN;
+        state[P_SCAN_CHECK]: begin
+          state <= hot(P_SCAN);
           if (!scanned_valid) begin
             insert_position <= scan_position;
-            state <= P_LOOKED;
+            state <= hot(P_LOOKED);
           end else if (scanned_match) begin
             found <= 1'b1;
             found_position <= scan_position;
             found_frame <= scanned_frame;
             aux_frame <= scanned_frame;
-            state <= P_LOOKED;
+            state <= hot(P_LOOKED);
           end else if (scan_steps == 9'(SCAN_LIMIT - 1)) begin
             map_fault <= 1'b1;
-            state <= P_LOOKED;
+            state <= hot(P_LOOKED);
           end else begin
             scan_position <= scan_position + 15'd1;
             scan_steps <= scan_steps + 9'd1;
@@ -1012,85 +1090,85 @@ module cache_pipe
         end
 
         // read the group of 8 entries that holds scan_position
-        P_GROUP: begin
+        state[P_GROUP]: begin
           move <= MOVE_GROUP;
           group_number <= scan_position[14:3];
           group_loaded <= 1'b0;
           after_entry <= after_group;
-          state <= P_MOVE;
+          state <= hot(P_MOVE);
         end
 
         // backward shift after a removal
-        P_SHIFT_HOME: begin
+        state[P_SHIFT_HOME]: begin
           if (!group_loaded || group_number != scan_position[14:3]) begin
-            after_group <= P_SHIFT_HOME;
-            state <= P_GROUP;
+            after_group <= hot(P_SHIFT_HOME);
+            state <= hot(P_GROUP);
           end else begin
             scanned_home <= home;
-            state <= P_SHIFT_DISTANCE;
+            state <= hot(P_SHIFT_DISTANCE);
           end
         end
 
-        P_SHIFT_DISTANCE: begin
+        state[P_SHIFT_DISTANCE]: begin
           home_distance <= scanned_home - hole_position;
           scan_distance <= scan_position - hole_position;
-          state <= P_SHIFT;
+          state <= hot(P_SHIFT);
         end
 
-        P_SHIFT: begin
+        state[P_SHIFT]: begin
           if (!scanned.valid) begin
             change_entry <= 1'b1;
             entry_position <= hole_position;
             entry_clear <= 1'b1;
-            after_entry <= P_RESPOND;
+            after_entry <= hot(P_RESPOND);
             move <= MOVE_ENTRY;
-            state <= P_MOVE;
+            state <= hot(P_MOVE);
           end else if (scan_steps == 9'(SCAN_LIMIT - 1)) begin
             reply_fault <= 1'b1;
-            state <= P_RESPOND;
+            state <= hot(P_RESPOND);
           end else if (home_distance != 15'd0 && home_distance <= scan_distance) begin
             scan_position <= scan_position + 15'd1;
             scan_steps <= scan_steps + 9'd1;
-            state <= P_SHIFT_HOME;
+            state <= hot(P_SHIFT_HOME);
           end else begin
             entry_position <= hole_position;
             entry_move <= 1'b1;
-            after_entry <= P_SHIFT_NEXT;
+            after_entry <= hot(P_SHIFT_NEXT);
             move <= MOVE_ENTRY;
-            state <= P_MOVE;
+            state <= hot(P_MOVE);
           end
         end
 
         // the moved entry leaves a new hole behind it
-        P_SHIFT_NEXT: begin
+        state[P_SHIFT_NEXT]: begin
           entry_move <= 1'b0;
           hole_position <= scan_position;
           scan_position <= scan_position + 15'd1;
           scan_steps <= scan_steps + 9'd1;
-          state <= P_SHIFT_HOME;
+          state <= hot(P_SHIFT_HOME);
         end
 
         // act on the lookup
-        P_LOOKED: begin
+        state[P_LOOKED]: begin
           other_frame <= found_frame;
-          state <= P_APPLY_FRAME;
+          state <= hot(P_APPLY_FRAME);
           if (map_fault) begin
             reply_fault <= 1'b1;
-            state <= P_RESPOND;
+            state <= hot(P_RESPOND);
           end else begin
             case (op)
               CACHE_PROBE: begin
                 if (found) begin
-                  state <= P_OTHER_WAIT;
+                  state <= hot(P_OTHER_WAIT);
                 end else begin
                   reply_frame <= NO_FRAME;
                   reply_value <= '0;
-                  state <= P_RESPOND;
+                  state <= hot(P_RESPOND);
                 end
               end
               CACHE_ALLOC_MEDIA: begin
-                if (found) state <= P_OTHER_WAIT;
-                else state <= P_ALLOC;
+                if (found) state <= hot(P_OTHER_WAIT);
+                else state <= hot(P_ALLOC);
               end
               CACHE_COMMIT: begin
                 change_frame <= 1'b1;
@@ -1099,7 +1177,7 @@ module cache_pipe
                 entry_position <= found ? found_position : insert_position;
                 reply_ok <= 1'b1;
                 reply_value <= entry(frame_value.pins, FRAME_DIRTY);
-                if (found) state <= P_OTHER_WAIT;
+                if (found) state <= hot(P_OTHER_WAIT);
               end
               CACHE_FILL_DONE: begin
                 change_frame <= 1'b1;
@@ -1137,80 +1215,84 @@ module cache_pipe
                   searched <= 1'b1;
                   found <= 1'b0;
                   scan_position <= '0;
-                  state <= P_FIND;
+                  state <= hot(P_FIND);
                 end
               end
-              default: state <= P_RESPOND;
+              default: state <= hot(P_RESPOND);
             endcase
           end
         end
 
-        P_OTHER_WAIT: state <= P_OTHER;
+        state[P_OTHER_WAIT]: state <= hot(P_OTHER_SELECT);
+
+        state[P_OTHER_SELECT]: state <= hot(P_OTHER);
 
         // the frame the map held for the LBA
-        P_OTHER: begin
-          other_state <= read_value.state;
+        state[P_OTHER]: begin
+          other_state <= read_value_q.state;
           reply_frame <= other_frame;
-          state <= P_APPLY_FRAME;
+          state <= hot(P_APPLY_FRAME);
           case (op)
             CACHE_PROBE: begin
-              reply_value <= read_value;
+              reply_value <= read_value_q;
               reply_ok <= 1'b1;
               if (op_flag) begin
-                if (read_value.pins == '1) begin
+                if (read_value_q.pins == '1) begin
                   reply_ok <= 1'b0;
                 end else begin
                   change_other <= 1'b1;
-                  change_other_value <= entry(read_value.pins + 1'b1, read_value.state);
-                  reply_value <= entry(read_value.pins + 1'b1, read_value.state);
+                  change_other_value <= entry(read_value_q.pins + 1'b1, read_value_q.state);
+                  reply_value <= entry(read_value_q.pins + 1'b1, read_value_q.state);
                 end
               end
             end
             CACHE_ALLOC_MEDIA: begin
-              reply_value <= read_value;
+              reply_value <= read_value_q;
               reply_ok <= 1'b0;
-              state <= P_RESPOND;
+              state <= hot(P_RESPOND);
             end
             CACHE_COMMIT: begin
               reply_frame <= op_frame;
-              if (read_value.state == FRAME_VALID || read_value.state == FRAME_DIRTY ||
-                  read_value.state == FRAME_ERROR) begin
+              if (read_value_q.state == FRAME_VALID || read_value_q.state == FRAME_DIRTY ||
+                  read_value_q.state == FRAME_ERROR) begin
                 change_other <= 1'b1;
-                change_other_value <= released(read_value.pins);
+                change_other_value <= released(read_value_q.pins);
               end
             end
-            default: state <= P_RESPOND;
+            default: state <= hot(P_RESPOND);
           endcase
         end
 
         // take a free frame, checking that it is still free
-        P_ALLOC: begin
+        state[P_ALLOC]: begin
           if (free_ready) begin
             other_frame <= free_frame;
             aux_frame <= free_frame;
-            state <= P_ALLOC_READ;
+            state <= hot(P_ALLOC_READ);
           end else if (frames_free == '0) begin
             reply_ok <= 1'b0;
             reply_frame <= NO_FRAME;
             reply_value <= '0;
-            state <= P_RESPOND;
+            state <= hot(P_RESPOND);
           end
         end
 
-        P_ALLOC_READ: state <= P_ALLOC_WAIT;
+        state[P_ALLOC_READ]: state <= hot(P_ALLOC_WAIT);
 
-        P_ALLOC_WAIT: state <= P_ALLOC_CHECK;
+        state[P_ALLOC_WAIT]: state <= hot(P_ALLOC_SELECT);
 
-        P_ALLOC_CHECK: begin
-          if (read_value.state != FRAME_FREE) begin
-            state <= P_ALLOC;
+        state[P_ALLOC_SELECT]: state <= hot(P_ALLOC_CHECK);
+
+        state[P_ALLOC_CHECK]: begin
+          if (read_value_q.state != FRAME_FREE) begin
+            state <= hot(P_ALLOC);
           end else begin
             op_frame <= other_frame;
-            frame_value <= read_value;
+            frame_value <= read_value_q;
             reply_frame <= other_frame;
             reply_ok <= 1'b1;
             change_frame <= 1'b1;
-            state <= P_APPLY_FRAME;
+            state <= hot(P_APPLY_FRAME);
             if (op == CACHE_ALLOC_MEDIA) begin
               change_frame_value <= entry(PIN_BITS'(op_flag), FRAME_FILL_MEDIA);
               reply_value <= entry(PIN_BITS'(op_flag), FRAME_FILL_MEDIA);
@@ -1224,50 +1306,50 @@ module cache_pipe
         end
 
         // write the changes: frame, other frame, map entry, removal
-        P_APPLY_FRAME: state <= P_APPLY_OTHER;
+        state[P_APPLY_FRAME]: state <= hot(P_APPLY_OTHER);
 
-        P_APPLY_OTHER: begin
+        state[P_APPLY_OTHER]: begin
           if (change_entry) begin
             move <= MOVE_ENTRY;
-            after_entry <= P_RESPOND;
-            state <= P_MOVE;
+            after_entry <= hot(P_RESPOND);
+            state <= hot(P_MOVE);
           end else if (remove_entry) begin
             hole_position <= found_position;
             scan_position <= found_position + 15'd1;
             scan_steps <= '0;
-            state <= P_SHIFT_HOME;
+            state <= hot(P_SHIFT_HOME);
           end else begin
-            state <= P_RESPOND;
+            state <= hot(P_RESPOND);
           end
         end
 
         // one SDRAM request
-        P_MOVE: begin
-          if (req_ready) state <= P_MOVE_WAIT;
-          else if (data_move && (cancelled || core_down)) state <= P_IDLE;
+        state[P_MOVE]: begin
+          if (req_ready) state <= hot(P_MOVE_WAIT);
+          else if (data_move && (cancelled || core_down)) state <= hot(P_IDLE);
         end
 
-        P_MOVE_WAIT: begin
-          if (req_done) state <= P_ENTRY_WAIT;
+        state[P_MOVE_WAIT]: begin
+          if (req_done) state <= hot(P_ENTRY_WAIT);
         end
 
         // wait for read data still in flight, then go on
-        P_ENTRY_WAIT: begin
+        state[P_ENTRY_WAIT]: begin
           if (reads_pending == 0) begin
             case (move)
               MOVE_STAGE_DATA: begin
                 move_step <= move_step + 2'd1;
                 if (move_step == 2'd1) move <= MOVE_STAGE_SIDE;
-                state <= pipe_state_t'((cancelled || core_down) ? P_IDLE : P_MOVE);
+                state <= (cancelled || core_down) ? hot(P_IDLE) : hot(P_MOVE);
               end
               MOVE_STORE_DATA: begin
                 move_step <= move_step + 2'd1;
                 if (move_step == 2'd1) move <= MOVE_STORE_SIDE;
-                state <= pipe_state_t'((cancelled || core_down) ? P_IDLE : P_MOVE);
+                state <= (cancelled || core_down) ? hot(P_IDLE) : hot(P_MOVE);
               end
               MOVE_STAGE_SIDE, MOVE_STORE_SIDE: begin
                 reply_ok <= 1'b1;
-                state <= pipe_state_t'((cancelled || core_down) ? P_IDLE : P_RESPOND);
+                state <= (cancelled || core_down) ? hot(P_IDLE) : hot(P_RESPOND);
               end
               MOVE_GROUP: begin
                 group_loaded <= 1'b1;
@@ -1279,24 +1361,24 @@ module cache_pipe
         end
 
         // a refused STORE still empties its data from the FIFO
-        P_DRAIN: begin
+        state[P_DRAIN]: begin
           if (core_down) begin
-            state <= P_IDLE;
+            state <= hot(P_IDLE);
           end else if (store_valid) begin
             drain_count <= drain_count + 10'd1;
-            if (drain_count == 10'(SIDE_WORD_GUARD)) state <= P_RESPOND;
+            if (drain_count == 10'(SIDE_WORD_GUARD)) state <= hot(P_RESPOND);
           end
         end
 
-        P_RESPOND: begin
+        state[P_RESPOND]: begin
           if (core_down && !reply_status) begin
-            state <= P_IDLE;
+            state <= hot(P_IDLE);
           end else if (rsp_level < 5'(RSP_DEPTH) || core_down) begin
-            state <= P_IDLE;
+            state <= hot(P_IDLE);
           end
         end
 
-        default: state <= P_IDLE;
+        default: state <= hot(P_IDLE);
       endcase
 
     end
@@ -1320,7 +1402,7 @@ module cache_pipe
     end
   end
 
-  assign rsp_push = fast_push || (state == P_RESPOND && !core_down && rsp_level < 5'(RSP_DEPTH));
+  assign rsp_push = fast_push || (state[P_RESPOND] && !core_down && rsp_level < 5'(RSP_DEPTH));
 
   // a refused fast op leaves the value as it was, so late_value answers both
   always_comb begin

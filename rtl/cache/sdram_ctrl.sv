@@ -86,6 +86,8 @@ module sdram_ctrl #(
   seq_state_t state;
   logic [14:0] wait_count;
   logic [2:0]  active_count;
+  logic        wait_zero;
+  logic        active_zero;
   logic [3:0]  init_refreshes;
 
   // refresh bookkeeping
@@ -145,7 +147,9 @@ module sdram_ctrl #(
     if (rst) begin
       state <= S_POWER_UP;
       wait_count <= 15'(POWER_UP_CYCLES);
+      wait_zero <= POWER_UP_CYCLES == 0;
       active_count <= '0;
+      active_zero <= 1'b1;
       init_refreshes <= '0;
       ready <= 1'b0;
       req_done <= 1'b0;
@@ -173,26 +177,36 @@ module sdram_ctrl #(
       pad_command <= CMD_NOP;
       pad_dq_drive <= 1'b0;
       pad_dqm <= '0;
-      if (wait_count != 0) wait_count <= wait_count - 15'd1;
-      if (active_count != 0) active_count <= active_count - 3'd1;
+      // the counts being zero are kept in registers, so that no state
+      // decision waits for a 15-bit compare
+      if (!wait_zero) begin
+        wait_count <= wait_count - 15'd1;
+        wait_zero <= wait_count == 15'd1;
+      end
+      if (!active_zero) begin
+        active_count <= active_count - 3'd1;
+        active_zero <= active_count == 3'd1;
+      end
 
       case (state)
         // power-up: NOP with CKE high, precharge all, refreshes, mode
         S_POWER_UP: begin
           pad_dqm <= '1;
-          if (wait_count == 0) begin
+          if (wait_zero) begin
             pad_command <= CMD_PRECHARGE;
             pad_a <= 13'h0400;
             wait_count <= 15'(T_RP - 1);
+            wait_zero <= 15'(T_RP - 1) == 15'd0;
             state <= S_INIT_PRECHARGE;
           end
         end
 
         S_INIT_PRECHARGE: begin
           pad_dqm <= '1;
-          if (wait_count == 0) begin
+          if (wait_zero) begin
             pad_command <= CMD_REFRESH;
             wait_count <= 15'(T_RFC - 1);
+            wait_zero <= 15'(T_RFC - 1) == 15'd0;
             init_refreshes <= 4'd1;
             state <= S_INIT_REFRESH;
           end
@@ -200,23 +214,25 @@ module sdram_ctrl #(
 
         S_INIT_REFRESH: begin
           pad_dqm <= '1;
-          if (wait_count == 0) begin
+          if (wait_zero) begin
             if (init_refreshes == 4'(INIT_REFRESHES)) begin
               pad_command <= CMD_MODE;
               pad_ba <= '0;
               pad_a <= MODE_REGISTER;
               wait_count <= 15'(T_MRD - 1);
+              wait_zero <= 15'(T_MRD - 1) == 15'd0;
               state <= S_INIT_MODE;
             end else begin
               pad_command <= CMD_REFRESH;
               wait_count <= 15'(T_RFC - 1);
+              wait_zero <= 15'(T_RFC - 1) == 15'd0;
               init_refreshes <= init_refreshes + 4'd1;
             end
           end
         end
 
         S_INIT_MODE: begin
-          if (wait_count == 0) begin
+          if (wait_zero) begin
             ready <= 1'b1;
             state <= S_IDLE;
           end
@@ -228,6 +244,7 @@ module sdram_ctrl #(
             pad_command <= CMD_REFRESH;
             refresh_taken <= 1'b1;
             wait_count <= 15'(T_RFC - 1);
+            wait_zero <= 15'(T_RFC - 1) == 15'd0;
             state <= S_REFRESH;
           end else if (req_valid) begin
             job_write <= req_write;
@@ -241,13 +258,15 @@ module sdram_ctrl #(
             pad_ba <= req_bank;
             pad_a <= req_row;
             wait_count <= 15'(T_RCD - 1);
+            wait_zero <= 15'(T_RCD - 1) == 15'd0;
             active_count <= 3'(T_RAS - 1);
+            active_zero <= T_RAS == 1;
             state <= S_ACTIVATE;
           end
         end
 
         S_ACTIVATE: begin
-          if (wait_count == 0) state <= S_BURST;
+          if (wait_zero) state <= S_BURST;
         end
 
         // start the next burst, wait for data or room, or close the row
@@ -269,6 +288,7 @@ module sdram_ctrl #(
             state <= S_DATA;
           end else if (must_close) begin
             wait_count <= job_write ? 15'(T_WR - 1) : 15'd0;
+            wait_zero <= !job_write || T_WR == 1;
             state <= S_RECOVER;
           end
         end
@@ -285,22 +305,24 @@ module sdram_ctrl #(
 
         // write recovery and tRAS, then close the row
         S_RECOVER: begin
-          if (wait_count == 0 && active_count == 0) begin
+          if (wait_zero && active_zero) begin
             pad_command <= CMD_PRECHARGE;
             pad_ba <= job_bank;
             pad_a <= 13'h0000;
             wait_count <= 15'(T_RP - 1);
+            wait_zero <= 15'(T_RP - 1) == 15'd0;
             state <= S_PRECHARGE;
           end
         end
 
         S_PRECHARGE: begin
-          if (wait_count == 0) begin
+          if (wait_zero) begin
             if (!bursts_done && !cancel) begin
               // reopen after the refresh that closed the row
               pad_command <= CMD_REFRESH;
               refresh_taken <= 1'b1;
               wait_count <= 15'(T_RFC - 1);
+              wait_zero <= 15'(T_RFC - 1) == 15'd0;
               state <= S_REFRESH;
             end else begin
               job_open <= 1'b0;
@@ -311,13 +333,15 @@ module sdram_ctrl #(
         end
 
         S_REFRESH: begin
-          if (wait_count == 0) begin
+          if (wait_zero) begin
             if (job_open) begin
               pad_command <= CMD_ACTIVE;
               pad_ba <= job_bank;
               pad_a <= job_row;
               wait_count <= 15'(T_RCD - 1);
+              wait_zero <= 15'(T_RCD - 1) == 15'd0;
               active_count <= 3'(T_RAS - 1);
+              active_zero <= T_RAS == 1;
               state <= S_ACTIVATE;
             end else begin
               state <= S_IDLE;

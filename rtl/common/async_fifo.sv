@@ -67,9 +67,15 @@ module async_fifo #(
     .clk(wr_clk), .rst(wr_flush), .async_in(rd_ptr_gray_out), .sync_out(rd_ptr_gray_sync)
   );
 
+  // Full and empty are compared in Gray code, which leaves the conversion
+  // back to binary out of the handshake paths. Full is the read pointer a
+  // whole depth behind: its two top Gray bits inverted.
+  logic wr_full;
+
   assign rd_ptr_at_wr = from_gray(rd_ptr_gray_sync);
   assign wr_level = wr_ptr - rd_ptr_at_wr;
-  assign wr_ready = !wr_flush && !wr_level[DEPTH_LOG2];
+  assign wr_full = wr_ptr_gray == {~rd_ptr_gray_sync[DEPTH_LOG2 -: 2], rd_ptr_gray_sync[DEPTH_LOG2-2:0]};
+  assign wr_ready = !wr_flush && !wr_full;
 
   always_ff @(posedge wr_clk or posedge wr_flush) begin
     if (wr_flush) begin
@@ -94,7 +100,7 @@ module async_fifo #(
   assign wr_ptr_at_rd = from_gray(wr_ptr_gray_sync);
 
   // fetch into the output register whenever it is empty or being taken
-  assign fetch = !rd_flush && (wr_ptr_at_rd != rd_ptr) && (!out_valid || rd_ready);
+  assign fetch = !rd_flush && (wr_ptr_gray_sync != rd_ptr_gray_out) && (!out_valid || rd_ready);
 
   always_ff @(posedge rd_clk or posedge rd_flush) begin
     if (rd_flush) begin

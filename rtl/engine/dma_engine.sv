@@ -231,6 +231,8 @@ module dma_engine
   logic [16:0] wc_setup_offset, wc_setup_frames;
   logic        wc_piece_open, wc_receiving, wc_expecting;
   logic        wc_h2d_ready;
+  logic        host_valid, host_last, host_good, host_ready;
+  logic [31:0] host_data;
   logic        wc_event_valid, wc_event_last, wc_event_ready;
   logic [6:0]  wc_ring_frames;
   logic        wc_direct;
@@ -1000,10 +1002,10 @@ module dma_engine
     .piece_open     (wc_piece_open),
     .receiving      (wc_receiving),
     .expecting      (wc_expecting),
-    .h2d_valid      (h2d_valid),
-    .h2d_data       (h2d_data),
-    .h2d_last       (h2d_last),
-    .h2d_good       (h2d_good),
+    .h2d_valid      (host_valid),
+    .h2d_data       (host_data),
+    .h2d_last       (host_last),
+    .h2d_good       (host_good),
     .h2d_ready      (wc_h2d_ready),
     .event_valid    (wc_event_valid),
     .event_frame    (wc_event_frame),
@@ -1075,15 +1077,38 @@ module dma_engine
     .d2h_ok           (d2h_ok)
   );
 
+  // Host words pass a two-entry register stage first, so that h2d_ready
+  // depends on its count alone and the link's logic behind it starts from
+  // a register.
+  logic [1:0]       host_count;
+  logic [1:0][33:0] host_stage;
+  logic             host_push;
+  logic             host_pop;
+  logic             host_place;
+
+  assign h2d_ready = !rst && host_count != 2'd2;
+  assign host_valid = host_count != 2'd0;
+  assign {host_last, host_good, host_data} = host_stage[0];
+  assign host_push = h2d_valid && h2d_ready;
+  assign host_pop = host_valid && host_ready;
+  assign host_place = host_count[1] || (host_count[0] && !host_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) host_count <= '0;
+    else host_count <= host_count + 2'(host_push) - 2'(host_pop);
+    if (host_pop) host_stage[0] <= host_stage[1];
+    if (host_push) host_stage[host_place] <= {h2d_last, h2d_good, h2d_data};
+  end
+
   // Data FIS payload goes to the write context while it expects it. A FIS
   // that arrives before the DMA Setup or Activate outcome is held, not lost.
   logic unexpected_open;
   logic unexpected_flag;
-  assign h2d_ready = !rst && (wc_receiving ? wc_h2d_ready : (abort_active || !wc_expecting));
+  assign host_ready = wc_receiving ? wc_h2d_ready : (abort_active || !wc_expecting);
 
   always_ff @(posedge clk) begin
     if (rst) unexpected_open <= 1'b0;
-    else if (h2d_valid && h2d_ready && !wc_receiving) unexpected_open <= !h2d_last;
+    else if (host_pop && !wc_receiving) unexpected_open <= !host_last;
   end
 
   // ------------------------------------------------------------------
@@ -1710,7 +1735,7 @@ module dma_engine
   logic               starve_found;
 
   assign starving_now    = {wc_starving, rc_starving};
-  assign unexpected_flag = h2d_valid && h2d_ready && !wc_receiving && !unexpected_open && !abort_active;
+  assign unexpected_flag = host_pop && !wc_receiving && !unexpected_open && !abort_active;
 
   always_comb begin
 

@@ -212,9 +212,16 @@ module dma_transmit
   logic active_ready;
   always_ff @(posedge clk) active_ready <= rc_send_ready[active];
 
+  // The parts of the request that are not a state decode are kept in
+  // registers, because the buffer's grant comes back into this cycle. The
+  // prefetch room leaves out this cycle's pop, so it can be a word short
+  // for one cycle.
+  logic request_more;
+  logic settled;
+  logic room;
+
   assign buf_rd_req  = request_hold
-                       || (pump_enable && request_left != 0 && settle == 0 && active_ready
-                           && (inflight < prefetch_free));
+                       || (pump_enable && request_more && settled && active_ready && room);
   assign buf_rd_addr = {1'b0, request_word};
 
   dma_fifo #(.WIDTH(64), .DEPTH_LOG2(3)) u_prefetch (
@@ -232,6 +239,8 @@ module dma_transmit
   always_ff @(posedge clk) begin
     if (rst) begin
       request_hold <= 1'b0;
+      room         <= 1'b0;
+      settled      <= 1'b0;
       request_word <= '0;
       settle       <= '0;
       inflight     <= '0;
@@ -239,6 +248,9 @@ module dma_transmit
       buf_rd_slot  <= '0;
     end else begin
       request_hold <= buf_rd_req && !buf_rd_gnt;
+      room <= 5'(inflight) + 5'(buf_rd_gnt) < 5'(prefetch_free);
+      settled <= (settle == 2'd0 || settle == 2'd1) && !(buf_rd_gnt && request_word == 9'd511) &&
+                 state != T_IDLE;
 
       if (settle != 0) settle <= settle - 1'b1;
       if (settle != 0) buf_rd_slot <= rc_send_slot[active];
@@ -338,10 +350,14 @@ module dma_transmit
       sdb_mask         <= '0;
       high_half        <= 1'b0;
       request_left     <= '0;
+      request_more     <= 1'b0;
     end else begin
       if (out_push) fis_index <= fis_index + 1'b1;
       if (prefetch_pop || (state == T_DATA && out_push && !high_half && prefetch_valid)) high_half <= !high_half;
-      if (buf_rd_gnt) request_left <= request_left - 1'b1;
+      if (buf_rd_gnt) begin
+        request_left <= request_left - 1'b1;
+        request_more <= request_left != 26'd1;
+      end
       if (!piece_write && rc_stop[active] && state != T_IDLE) stopping <= 1'b1;
 
       if (abort && state != T_ABORT) begin
@@ -401,6 +417,7 @@ module dma_transmit
             piece_dwords <= {active_piece, 10'd0};
             piece_last   <= 1'b0;
             request_left <= {active_piece, 9'd0};
+            request_more <= active_piece != 0;
             state        <= (active_left == 0) ? T_IDLE : T_SETUP;
           end
 

@@ -596,7 +596,6 @@ module sata_transport
   logic [15:0] rerr_received;
   logic        access;
   logic        access_write;
-  logic [15:0] access_address;
   logic [31:0] access_data;
   logic        command_pop;
   logic        clear_crc_errors;
@@ -604,20 +603,34 @@ module sata_transport
   logic        firmware_append;
   logic        firmware_start;
 
-  // decode one cycle after the request, answer in the next
+  // Register the access with its offset already decoded, and answer in the
+  // next cycle. Whether the command queue holds a word is kept in a
+  // register as well. It is cleared for the cycle after a pop or a
+  // recovery, because it still compares the pointers from before them, and
+  // a new command only shows a cycle later.
+  logic [11:0] access_hit;
+  logic        command_any;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       access <= 1'b0;
       access_write <= 1'b0;
-      access_address <= '0;
       access_data <= '0;
+      access_hit <= '0;
+      command_any <= 1'b0;
     end else begin
       access <= reg_valid;
       if (reg_valid) begin
         access_write <= reg_write;
-        access_address <= reg_addr;
         access_data <= reg_wdata;
+        access_hit <= {reg_addr == REG_FIS_STATUS, reg_addr == REG_FIS_SEND, reg_addr == REG_FIS_DATA,
+                       reg_addr == REG_PHY_STATUS, reg_addr == REG_SIGNATURE_TIME,
+                       reg_addr == REG_RECOVERY_TIME, reg_addr == REG_RECOVERY_CAUSE,
+                       reg_addr == REG_RERR, reg_addr == REG_CRC_ERRORS,
+                       reg_addr == REG_COMMAND_LEVEL, reg_addr == REG_COMMAND,
+                       reg_addr == REG_LINK_STATUS};
       end
+      command_any <= command_write != command_read && !command_pop && !announce_abort;
     end
   end
 
@@ -633,56 +646,56 @@ module sata_transport
     firmware_append = 1'b0;
     firmware_start = 1'b0;
 
-    case (access_address)
-      REG_LINK_STATUS: begin
+    unique case (1'b1)
+      access_hit[0]: begin
         answer_error = access_write;
         answer_data = {19'd0, recovery_busy, epoch, 3'd0, rx_flushing, tx_flushing, signature_seen,
                        link_up, phy_ready};
       end
-      REG_COMMAND: begin
+      access_hit[1]: begin
         answer_error = access_write;
-        command_pop = !access_write && command_write != command_read;
+        command_pop = !access_write && command_any;
         answer_data = command_pop ? command_head : 32'h0000_0000;
       end
-      REG_COMMAND_LEVEL: begin
+      access_hit[2]: begin
         answer_error = access_write;
         answer_data = {22'd0, command_level};
       end
-      REG_CRC_ERRORS: begin
+      access_hit[3]: begin
         clear_crc_errors = access_write;
         answer_data = {16'd0, crc_errors};
       end
-      REG_RERR: begin
+      access_hit[4]: begin
         clear_rerr = access_write;
         answer_data = {rerr_received, rerr_sent};
       end
-      REG_RECOVERY_CAUSE: begin
+      access_hit[5]: begin
         answer_error = access_write;
         answer_data = {29'd0, recovery_cause};
       end
-      REG_RECOVERY_TIME: begin
+      access_hit[6]: begin
         answer_error = access_write;
         answer_data = recovery_time;
       end
-      REG_SIGNATURE_TIME: begin
+      access_hit[7]: begin
         answer_error = access_write;
         answer_data = signature_time;
       end
-      REG_PHY_STATUS: begin
+      access_hit[8]: begin
         answer_error = access_write;
         answer_data = {17'd0, recovery_state, 4'd0, oob_state, phy_rx_idle};
       end
-      REG_FIS_DATA: begin
+      access_hit[9]: begin
         answer_error = !access_write || firmware_busy || firmware_send || recovery_busy ||
                        firmware_count == 10'(FIRMWARE_WORDS);
         firmware_append = !answer_error;
       end
-      REG_FIS_SEND: begin
+      access_hit[10]: begin
         answer_error = !access_write || firmware_busy || firmware_send || recovery_busy ||
                        firmware_count == 10'd0;
         firmware_start = !answer_error;
       end
-      REG_FIS_STATUS: begin
+      access_hit[11]: begin
         answer_error = access_write;
         answer_data = {12'd0, firmware_result, firmware_done, firmware_busy || firmware_send, 6'd0,
                        firmware_count};

@@ -43,7 +43,7 @@ plant() {
 }
 
 plant bypass cache_pipe.sv \
-  "bypass_0 <= table_value && table_write_frame == read_frame_1;" "bypass_0 <= 1'b0;"
+  "bypass_0 <= (fast_exec" "bypass_0 <= 1'b0 \&\& (fast_exec"
 plant retired cache_pipe.sv \
   "(pins == 0) ? FRAME_FREE : FRAME_RETIRED" "FRAME_FREE"
 plant activate sdram_ctrl.sv \

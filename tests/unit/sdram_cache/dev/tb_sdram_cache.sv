@@ -321,6 +321,12 @@ module tb_sdram_cache;
           failures++;
           $display("FAIL: event source %0d", event_data[31:28]);
         end
+        // FREE_LOW keeps its reset value of 256 here
+        if (event_data[27:24] == 4'd0 && event_data[14:0] >= 15'd256) begin
+          failures++;
+          $display("FAIL at %0.1f us: free-low event with %0d frames free", $realtime / 1000.0,
+                   event_data[14:0]);
+        end
         if (event_data[27:24] == 4'd1) dropped_seen++;
         if (event_data[27:24] == 4'd3) lost_seen++;
         if (event_data[27:24] == 4'd2) faults_seen++;

@@ -40,8 +40,8 @@ plant() {
   fi
 }
 
-plant side_record "    rc_data <= bank_word \| rb_side_data;" "    rc_data <= bank_word;"
-plant quota "(held\[i\] < 5'(" "(held[i] <= 5'("
+plant side_record "(bank_word \| rb_side_data)" "(bank_word)"
+plant quota "? ENGINE_SLOT_QUOTA :" "? ENGINE_SLOT_QUOTA + 1 :"
 plant patience "localparam int ACCESS_PATIENCE = 8;" "localparam int ACCESS_PATIENCE = 15;"
 
 echo "$caught passed, $failed failed"

@@ -180,13 +180,16 @@ module tb_sector_buffer;
     rd_req[client] = 1'b0;
   endtask
 
-  // allocators take and give back slots at random
+  // allocators take and give back slots at random, each request held until
+  // its grant
   task automatic allocator(input int client);
     int mine [$];
+    bit granted = 1'b1;
     while (traffic) begin
       @(negedge clk);
       release_req[client] = 1'b0;
-      alloc_req[client] = $urandom_range(2) == 0;
+      if (granted || !alloc_req[client]) alloc_req[client] = $urandom_range(2) == 0;
+      granted = 1'b0;
       if (mine.size() != 0 && $urandom_range(2) == 0) begin
         automatic int k = $urandom_range(mine.size() - 1);
         release_req[client] = 1'b1;
@@ -194,7 +197,10 @@ module tb_sector_buffer;
         mine.delete(k);
       end
       @(posedge clk);
-      if (alloc_gnt[client]) mine.push_back(alloc_slot);
+      if (alloc_gnt[client]) begin
+        mine.push_back(alloc_slot);
+        granted = 1'b1;
+      end
     end
     @(negedge clk);
     alloc_req[client] = 1'b0;
@@ -312,6 +318,28 @@ module tb_sector_buffer;
     $display("full load: register answers within %0d cycles", worst_answer);
     repeat (10) @(posedge clk);
 
+    // the engine is granted exactly its quota while it holds its request
+    begin
+      automatic int taken [$];
+      @(negedge clk);
+      alloc_req[0] = 1'b1;
+      for (int n = 0; n < 200; n++) begin
+        @(posedge clk);
+        if (alloc_gnt[0]) taken.push_back(alloc_slot);
+      end
+      @(negedge clk);
+      alloc_req[0] = 1'b0;
+      expect_equal("engine slots held at its quota", taken.size(), ENGINE_SLOT_QUOTA);
+      $display("quota: the engine got %0d slots in 200 cycles", taken.size());
+      foreach (taken[k]) begin
+        release_req[0] = 1'b1;
+        release_slot[0] = 5'(taken[k]);
+        @(negedge clk);
+      end
+      release_req[0] = 1'b0;
+      repeat (4) @(posedge clk);
+    end
+
     // a second writer on a held slot is flagged
     reg_access(1, 16'h0014, 32'h1F, value, error);
     @(negedge clk);
@@ -361,7 +389,9 @@ module tb_sector_buffer;
     @(negedge clk);
     alloc_req[2] = 1'b1;
     @(posedge clk);
-    expect_equal("allocation in the first cycle after reset", alloc_gnt[2], 1);
+    expect_equal("no allocation in the cycle of the request", alloc_gnt[2], 0);
+    @(posedge clk);
+    expect_equal("allocation in the cycle after the request", alloc_gnt[2], 1);
     @(negedge clk);
     alloc_req[2] = 1'b0;
 
