@@ -92,32 +92,6 @@ check-builds:
 	python3 tools/check_iologic.py build/pnr/dual/seed1/packed.json dual
 	python3 tools/check_iologic.py build/pnr/single/seed1/packed.json single
 
-# the continuous integration set
-# Every check runs through tools/known_miss.sh, so a failing check passes CI
-# only while tests/known_misses.txt lists it with its reason.
-CHECK := CHECK_RESULTS=build/ci_results.txt ./tools/known_miss.sh
-UNIT_SMOKE := ctl dma_engine rs_decoder sata_link
-
-ci: fw
-	@mkdir -p build && rm -f build/ci_results.txt
-	$(CHECK) lint $(MAKE) lint
-	$(CHECK) code-selftest $(MAKE) code-selftest
-	for unit in $(UNIT_SMOKE); do $(CHECK) smoke-$$unit bash tests/unit/$$unit/dev/run.sh || exit 1; done
-	for unit in media sdram_cache sector_buffer; do $(CHECK) smoke-$$unit $(MAKE) -C tests/unit/$$unit/dev || exit 1; done
-	for bench in $(UNIT_BENCHES); do $(CHECK) official-$$bench $(MAKE) unit-official-$$bench || exit 1; done
-	$(CHECK) models-test $(MAKE) models-test
-	$(CHECK) cdc-selftest ./tools/cdc_selftest.sh
-	$(CHECK) top-build $(MAKE) tb-build tb-selftest
-	tests/top/run.sh $(TB_BUILD)/dual 8 1 $(SMOKE) > build/top_smoke.log 2>&1 || true
-	for scenario in $(SMOKE); do \
-	  $(CHECK) top-$$scenario grep -qE '^[0-9]+ passed, 0 failed$$' $(TB_BUILD)/dual/logs/$$scenario.log || exit 1; \
-	done
-	$(MAKE) -j3 synth
-	$(CHECK) netlist-xcheck $(MAKE) netlist-xcheck
-	$(CHECK) check-builds $(MAKE) check-builds
-	$(CHECK) planted-bugs python3 tools/plant_bugs.py run
-	@echo "ci: $$(grep -c '^pass' build/ci_results.txt) passed, $$(grep -c '^miss' build/ci_results.txt) failed (listed misses: $$(grep '^miss' build/ci_results.txt | cut -d' ' -f2 | tr '\n' ' '))"
-
 # unit and model fragments
 include model/code/code.mk
 include fw/fw.mk
@@ -126,6 +100,47 @@ include tests/models/models.mk
 include model/murphi/murphi.mk
 include tests/top/top.mk
 include tests/netlist/netlist.mk
+
+# the continuous integration set
+# Every check runs through tools/known_miss.sh, so a failing check passes CI
+# only while tests/known_misses.txt lists it with its reason. Synthesis of the
+# three builds runs in the background from the start, and the simulation
+# checks run side by side, each target's output kept together.
+CHECK := CHECK_RESULTS=build/ci_results.txt ./tools/known_miss.sh
+UNIT_SMOKE := ctl dma_engine rs_decoder sata_link
+CI_CHECKS := top-build lint code-selftest $(addprefix smoke-,$(UNIT_SMOKE) media sdram_cache sector_buffer) \
+             $(addprefix official-,$(UNIT_BENCHES)) models-test cdc-selftest
+CI_JOBS ?= 8
+
+CI_COMMAND_top-build := $(MAKE) tb-build tb-selftest
+CI_COMMAND_lint := $(MAKE) lint
+CI_COMMAND_code-selftest := $(MAKE) code-selftest
+CI_COMMAND_models-test := $(MAKE) models-test
+CI_COMMAND_cdc-selftest := ./tools/cdc_selftest.sh
+$(foreach unit,$(UNIT_SMOKE),$(eval CI_COMMAND_smoke-$(unit) := bash tests/unit/$(unit)/dev/run.sh))
+$(foreach unit,media sdram_cache sector_buffer,$(eval CI_COMMAND_smoke-$(unit) := $(MAKE) -C tests/unit/$(unit)/dev))
+$(foreach bench,$(UNIT_BENCHES),$(eval CI_COMMAND_official-$(bench) := $(MAKE) unit-official-$(bench)))
+
+.PHONY: $(addprefix ci-check-,$(CI_CHECKS))
+$(addprefix ci-check-,$(CI_CHECKS)): ci-check-%:
+	@start=$$SECONDS; $(CHECK) $* $(CI_COMMAND_$*); status=$$?; \
+	  echo "check: $* took $$((SECONDS - start)) s"; exit $$status
+
+ci: fw
+	@mkdir -p build && rm -f build/ci_results.txt build/ci_synth.status
+	@echo "ci: synthesis of the three builds starts in the background, log build/ci_synth.log"
+	@( $(MAKE) -j3 synth > build/ci_synth.log 2>&1; echo $$? > build/ci_synth.status ) &
+	$(MAKE) -j$(CI_JOBS) -O --no-print-directory $(addprefix ci-check-,$(CI_CHECKS))
+	tests/top/run.sh $(TB_BUILD)/dual 8 1 $(SMOKE) > build/top_smoke.log 2>&1 || true
+	for scenario in $(SMOKE); do \
+	  $(CHECK) top-$$scenario grep -qE '^[0-9]+ passed, 0 failed$$' $(TB_BUILD)/dual/logs/$$scenario.log || exit 1; \
+	done
+	@echo "ci: waiting for synthesis"; while [ ! -f build/ci_synth.status ]; do sleep 10; done
+	$(CHECK) synth sh -c 'grep -E "^synth: " build/ci_synth.log; test "$$(cat build/ci_synth.status)" = 0 || { tail -30 build/ci_synth.log; exit 1; }'
+	$(CHECK) netlist-xcheck $(MAKE) netlist-xcheck
+	$(CHECK) check-builds $(MAKE) check-builds
+	$(CHECK) planted-bugs python3 tools/plant_bugs.py run
+	@echo "ci: $$(grep -c '^pass' build/ci_results.txt) passed, $$(grep -c '^miss' build/ci_results.txt) failed (listed misses: $$(grep '^miss' build/ci_results.txt | cut -d' ' -f2 | tr '\n' ' '))"
 
 clean:
 	rm -rf build/synth build/pnr build/fw build/tests

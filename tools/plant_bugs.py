@@ -2,7 +2,7 @@
 """Planted-bug table: draw faults, then check that the project's checks catch them.
 
   plant_bugs.py draw --seed N --count K FILE...   append K drawn rows to the table
-  plant_bugs.py run [--only ID,...]               plant each row in a scratch copy
+  plant_bugs.py run [--only ID,...] [--jobs N]    plant each row in a scratch copy
                                                   and run its check; every row must fail
 
 Each row names a file, the text of the drawn line, an operator from the fixed
@@ -14,6 +14,7 @@ rewritten the most similar line of the file takes the fault.
 """
 
 import argparse
+import concurrent.futures
 import difflib
 import os
 import random
@@ -166,12 +167,47 @@ def locate(lines, text):
     return None, "lost"
 
 
+def scratch_check(check, timeout, plant=None):
+    """Run one check in a scratch copy of the tracked tree, with a line
+    replaced when plant is (file, index, text). Returns (status, last line),
+    status None on a time-out."""
+    scratch = tempfile.mkdtemp(prefix="planted-")
+    try:
+        tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True,
+                                 check=True).stdout.split()
+        for path in tracked:
+            target = os.path.join(scratch, path)
+            os.makedirs(os.path.dirname(target), exist_ok=True)
+            shutil.copy2(path, target)
+        os.makedirs(os.path.join(scratch, "build"), exist_ok=True)
+        if os.path.exists("build/synth"):
+            shutil.copytree("build/synth", os.path.join(scratch, "build/synth"))
+        if plant:
+            path, index, text = plant
+            with open(path) as handle:
+                lines = handle.read().split("\n")
+            lines[index] = text
+            with open(os.path.join(scratch, path), "w") as handle:
+                handle.write("\n".join(lines))
+        result = subprocess.run(CHECK_COMMANDS[check], cwd=scratch,
+                                capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return None, "timed out"
+    finally:
+        shutil.rmtree(scratch, ignore_errors=True)
+    # report the last failure line, or the last line
+    output = (result.stdout + result.stderr).strip().splitlines() or [""]
+    failures = [line for line in output if re.search(r"FAIL|[Ee]rror", line)]
+    return result.returncode, (failures or output)[-1].strip()[:120]
+
+
 def run(arguments):
     rows = read_table()
     if not rows:
         raise SystemExit(f"plant_bugs: FAIL: {TABLE} is empty")
     only = set(arguments.only.split(",")) if arguments.only else None
     missed = []
+    plants = []
     for row in rows:
         if only and row["id"] not in only:
             continue
@@ -190,35 +226,29 @@ def run(arguments):
             continue
         print(f"plant_bugs: {row['id']} {row['file']}:{index + 1} ({how}) {row['operator']}")
         print(f"  - {lines[index].strip()}\n  + {planted.strip()}")
+        plants.append((row, (row["file"], index, planted)))
 
-        # plant in a scratch copy of the tracked tree, sharing build results
-        scratch = tempfile.mkdtemp(prefix="planted-")
-        try:
-            tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True,
-                                     check=True).stdout.split()
-            for path in tracked:
-                target = os.path.join(scratch, path)
-                os.makedirs(os.path.dirname(target), exist_ok=True)
-                shutil.copy2(path, target)
-            os.makedirs(os.path.join(scratch, "build"), exist_ok=True)
-            if os.path.exists("build/synth"):
-                shutil.copytree("build/synth", os.path.join(scratch, "build/synth"))
-            lines[index] = planted
-            with open(os.path.join(scratch, row["file"]), "w") as handle:
-                handle.write("\n".join(lines))
-            result = subprocess.run(CHECK_COMMANDS[row["check"]], cwd=scratch,
-                                    capture_output=True, text=True, timeout=arguments.timeout)
-        except subprocess.TimeoutExpired:
-            missed.append(f"{row['id']}: check {row['check']} timed out")
-            continue
-        finally:
-            shutil.rmtree(scratch, ignore_errors=True)
-        if result.returncode == 0:
-            missed.append(f"{row['id']}: check {row['check']} passed with the bug planted")
-            print(f"plant_bugs: {row['id']} MISSED")
-        else:
-            tail = (result.stdout + result.stderr).strip().splitlines()[-1:] or [""]
-            print(f"plant_bugs: {row['id']} caught by {row['check']}: {tail[0][:120]}")
+    # A check that already fails on the design as committed cannot catch a
+    # planted bug, so every check must first pass without one.
+    checks = sorted({row["check"] for row, _ in plants})
+    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+        clean = dict(zip(checks, pool.map(lambda check: scratch_check(check, arguments.timeout), checks)))
+        for check in checks:
+            status, tail = clean[check]
+            if status != 0:
+                missed.append(f"check {check} fails without a planted bug ({tail}), its rows cannot be judged")
+            else:
+                print(f"plant_bugs: check {check} passes on the committed design")
+        judged = [(row, plant) for row, plant in plants if clean[row["check"]][0] == 0]
+        outcomes = pool.map(lambda item: scratch_check(item[0]["check"], arguments.timeout, item[1]), judged)
+        for (row, _), (status, tail) in zip(judged, outcomes):
+            if status is None:
+                missed.append(f"{row['id']}: check {row['check']} timed out")
+            elif status == 0:
+                missed.append(f"{row['id']}: check {row['check']} passed with the bug planted")
+                print(f"plant_bugs: {row['id']} MISSED")
+            else:
+                print(f"plant_bugs: {row['id']} caught by {row['check']}: {tail}")
     if missed:
         for line in missed:
             print("plant_bugs: FAIL: " + line)
@@ -236,6 +266,7 @@ def main():
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--only")
     run_parser.add_argument("--timeout", type=int, default=1800)
+    run_parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments)
