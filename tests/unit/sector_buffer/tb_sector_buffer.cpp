@@ -12,6 +12,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <deque>
+#include <map>
 #include <memory>
 #include <random>
 #include <string>
@@ -27,11 +28,14 @@ constexpr int allocators = 3;
 constexpr int read_latency = 3;
 constexpr std::array<int, allocators> quota = {24, 4, 4};
 
-// Round-robin over four clients grants any requester within three cycles,
-// and the access port can take one more cycle in any nine.
+// Each bus chooses a cycle ahead, round-robin over four clients, so a new
+// request is granted within three cycles, and a forced access port cycle can
+// add one. The pool also chooses a cycle ahead, so an eligible allocator with
+// two others ahead of it is granted in the third cycle.
 constexpr int wait_bound = 4;
-constexpr int allocator_wait_bound = 2;
-constexpr int reg_answer_bound = 13;
+constexpr int allocator_wait_bound = 3;
+constexpr int reg_answer_bound = 14;
+constexpr int reg_register_answer = 2;
 
 constexpr std::uint16_t reg_slots_free = 0x00;
 constexpr std::uint16_t reg_slots_held = 0x04;
@@ -86,9 +90,23 @@ struct Answer {
     int cycles = 0;
 };
 
+// The pool's choice for the next cycle, from the requests and the pool as
+// the bench sees them in the deciding cycle. After a reset the round-robin
+// start is not specified, so any eligible allocator is accepted once.
+struct Decision {
+    bool made = false;
+    bool any_order = false;
+    std::uint64_t cycle = 0;
+    int slot = -1;
+    std::array<bool, allocators> eligible{};
+    std::array<bool, allocators> chosen{};
+};
+
 class Bench {
 public:
-    explicit Bench(std::uint64_t seed) : random_(seed), dut_(std::make_unique<Vsector_buffer>())
+    Bench(std::uint64_t seed, int print_limit, std::uint64_t trace_first, std::uint64_t trace_last)
+        : random_(seed), dut_(std::make_unique<Vsector_buffer>()), print_limit_(print_limit),
+          trace_first_(trace_first), trace_last_(trace_last)
     {
         dut_->clk = 0;
         dut_->rst = 1;
@@ -108,6 +126,9 @@ public:
 private:
     std::mt19937_64 random_;
     std::unique_ptr<Vsector_buffer> dut_;
+    int print_limit_;
+    std::uint64_t trace_first_;
+    std::uint64_t trace_last_;
     std::uint64_t cycle_ = 0;
 
     // model state
@@ -124,7 +145,13 @@ private:
     std::array<bool, allocators> alloc_want_{};
     std::array<bool, allocators> alloc_hold_{};
     std::array<int, allocators> last_alloc_{};
-    std::array<int, allocators> alloc_wait_{};
+    std::array<std::uint64_t, allocators> last_alloc_cycle_{};
+    std::array<bool, allocators> alloc_waiting_{};
+    std::array<std::uint64_t, allocators> eligible_since_{};
+    Decision decision_;
+    int pool_last_ = -1;
+    unsigned previous_wr_req_ = 0;
+    unsigned previous_rd_req_ = 0;
     std::array<int, allocators> release_now_{};
     bool auto_release_ = false;
     bool auto_alloc_ = false;
@@ -142,6 +169,7 @@ private:
     bool reg_strobe_ = false;
     Access reg_access_{};
     std::uint64_t reg_start_ = 0;
+    std::uint32_t access_address_ = 0;
     Answer reg_answer_{};
     bool reg_answered_ = false;
     int reg_worst_ = 0;
@@ -155,17 +183,27 @@ private:
     int worst_alloc_wait_ = 0;
     std::uint64_t undefined_reads_ = 0;
     std::uint64_t checked_reads_ = 0;
+    std::uint64_t forwarded_reads_ = 0;
+    std::uint64_t last_write_cycle_ = 0;
+    int last_write_slot_ = -1;
+    int last_write_addr_ = -1;
 
     int case_failures_ = 0;
     int passed_ = 0;
     int failed_ = 0;
     std::vector<std::string> report_;
+    std::map<std::string, int> failure_kinds_;
 
-    void fail(const std::string& text)
+    void fail(const std::string& text) { fail("other", text); }
+
+    // Count failures by kind, so that a case with many shows them all in its
+    // summary and not only the first few.
+    void fail(const std::string& kind, const std::string& text)
     {
-        if (case_failures_ < 8)
+        if (case_failures_ < print_limit_)
             std::printf("  FAIL %s (cycle %llu)\n", text.c_str(), static_cast<unsigned long long>(cycle_));
         ++case_failures_;
+        ++failure_kinds_[kind];
     }
 
     bool chance(double probability)
@@ -180,6 +218,9 @@ private:
 
     void cycle();
     void sample();
+    void check_allocation(int granted, unsigned alloc_req);
+    void decide_allocation(unsigned alloc_req, bool in_reset);
+    void track_allocation_wait(int granted, unsigned alloc_req);
     void drive();
     bool next_request(Client& client);
     void cycles(int count)
@@ -198,6 +239,7 @@ private:
     std::uint32_t reg_read(std::uint16_t addr);
     void reg_expect(std::uint16_t addr, std::uint32_t value, std::uint32_t mask, const std::string& what);
     int allocate(int allocator);
+    void expect_allocation(int allocator, int slot, std::uint64_t cycle, const std::string& what);
     void release(int allocator, int slot);
     void write_word(int client, int slot, int addr, std::uint64_t data);
     std::uint64_t read_word(int client, int slot, int addr);
@@ -256,6 +298,15 @@ void Bench::sample()
     unsigned wr_req = dut_->wr_req;
     unsigned rd_req = dut_->rd_req;
     unsigned alloc_req = dut_->alloc_req;
+
+    // pool ports for a trace
+    if (cycle_ >= trace_first_ && cycle_ <= trace_last_)
+        std::printf("  trace cycle %llu: rst %d alloc_req %u alloc_gnt %u alloc_slot %d release_req %u "
+                    "release_slot %d,%d,%d free %08X held %d,%d,%d\n",
+                    static_cast<unsigned long long>(cycle_), in_reset ? 1 : 0, alloc_req, alloc_gnt,
+                    static_cast<int>(dut_->alloc_slot), static_cast<unsigned>(dut_->release_req),
+                    static_cast<int>(dut_->release_slot & 31), static_cast<int>((dut_->release_slot >> 5) & 31),
+                    static_cast<int>((dut_->release_slot >> 10) & 31), free_mask(), held_[0], held_[1], held_[2]);
     if (wr_gnt & (wr_gnt - 1))
         fail("two write grants in one cycle");
     if (rd_gnt & (rd_gnt - 1))
@@ -270,8 +321,14 @@ void Bench::sample()
         fail("allocation grant without a request");
     if (in_reset && (wr_gnt || rd_gnt || alloc_gnt || dut_->reg_ack))
         fail("grant or answer while rst is high");
-    if (in_reset)
-        alloc_wait_.fill(0);
+
+    // a bus grant is chosen in the cycle before, from a request shown then
+    if (wr_gnt & ~previous_wr_req_)
+        fail("bus", "write grant " + std::to_string(wr_gnt) + " with no request in the cycle before");
+    if (rd_gnt & ~previous_rd_req_)
+        fail("bus", "read grant " + std::to_string(rd_gnt) + " with no request in the cycle before");
+    previous_wr_req_ = wr_req;
+    previous_rd_req_ = rd_req;
 
     // read data exactly three cycles after the grant
     while (!returns_.empty() && returns_.front().cycle < cycle_)
@@ -328,6 +385,9 @@ void Bench::sample()
         if (write_client >= 0 && writer_[write_client].slot == reader.slot &&
             writer_[write_client].addr == reader.addr)
             entry.defined = false;
+        else if (entry.defined && last_write_cycle_ + 1 == cycle_ && last_write_slot_ == reader.slot &&
+                 last_write_addr_ == reader.addr)
+            ++forwarded_reads_;
         returns_.push_back(entry);
         reader.pending = false;
         ++reader.grants;
@@ -348,6 +408,9 @@ void Bench::sample()
             memory_[writer.slot][writer.addr] = writer.data;
             written_[writer.slot][writer.addr] = true;
         }
+        last_write_cycle_ = cycle_;
+        last_write_slot_ = writer.slot;
+        last_write_addr_ = writer.addr;
         writer.pending = false;
         ++writer.grants;
         ++write_grants_;
@@ -355,35 +418,27 @@ void Bench::sample()
             --writer.backlog;
     }
 
-    // allocation from the slots free before this cycle
-    for (int a = 0; a < allocators; ++a) {
-        bool eligible = alloc_want_[a] && held_[a] < quota[a] && free_mask() != 0 && !in_reset;
-        if (!(alloc_req & (1u << a)))
-            eligible = false;
-        if (alloc_gnt & (1u << a)) {
-            int slot = dut_->alloc_slot;
-            int lowest = __builtin_ctz(free_mask() | 0x80000000u);
-            if (!eligible)
-                fail("allocator " + std::to_string(a) + " granted at its quota or with no free slot");
-            else if (slot != lowest)
-                fail("allocator " + std::to_string(a) + " got slot " + std::to_string(slot) +
-                     ", lowest free is " + std::to_string(lowest));
-            if (holder_[slot] >= 0)
-                fail("slot " + std::to_string(slot) + " allocated twice");
-            holder_[slot] = a;
-            ++held_[a];
-            last_alloc_[a] = slot;
-            alloc_want_[a] = alloc_hold_[a];
-            alloc_wait_[a] = 0;
-        } else if (eligible) {
-            if (++alloc_wait_[a] > allocator_wait_bound)
-                fail("allocator " + std::to_string(a) + " not granted for " + std::to_string(alloc_wait_[a]) +
-                     " eligible cycles");
-            worst_alloc_wait_ = std::max(worst_alloc_wait_, alloc_wait_[a]);
-        } else {
-            alloc_wait_[a] = 0;
-        }
+    // allocation against the decision of the cycle before
+    int granted = -1;
+    for (int a = 0; a < allocators; ++a)
+        if (alloc_gnt & (1u << a))
+            granted = a;
+    if (!in_reset)
+        check_allocation(granted, alloc_req);
+    track_allocation_wait(granted, alloc_req);
+    if (granted >= 0) {
+        int slot = dut_->alloc_slot;
+        if (holder_[slot] >= 0)
+            fail("pool", "slot " + std::to_string(slot) + " allocated twice");
+        holder_[slot] = granted;
+        ++held_[granted];
+        last_alloc_[granted] = slot;
+        last_alloc_cycle_[granted] = cycle_;
+        alloc_want_[granted] = alloc_hold_[granted];
     }
+
+    // next decision, with this cycle's grant taken and its releases not yet
+    decide_allocation(alloc_req, in_reset);
 
     // releases take effect at the end of their cycle
     unsigned release_req = dut_->release_req;
@@ -409,14 +464,125 @@ void Bench::sample()
             reg_answer_.error = dut_->reg_error;
             reg_answer_.cycles = static_cast<int>(cycle_ - reg_start_);
             reg_worst_ = std::max(reg_worst_, reg_answer_.cycles);
-            if (reg_answer_.cycles > reg_answer_bound)
-                fail("register answer after " + std::to_string(reg_answer_.cycles) + " cycles");
+
+            // only a fetch or store of a slot word waits for a bus
+            bool fetch = !reg_access_.write && reg_access_.addr == reg_access_low;
+            bool store = reg_access_.write && reg_access_.addr == reg_access_high;
+            bool slot_word = (fetch || store) && (access_address_ & 1023) < slot_words;
+            if (slot_word && reg_answer_.cycles > reg_answer_bound)
+                fail("register", "slot word answer after " + std::to_string(reg_answer_.cycles) + " cycles");
+            if (!slot_word && reg_answer_.cycles != reg_register_answer)
+                fail("register", "register answer after " + std::to_string(reg_answer_.cycles) + " cycles, not " +
+                                     std::to_string(reg_register_answer));
         }
     }
     if (reg_busy_ && !reg_answered_ && cycle_ > reg_start_ + 16) {
         fail("no register answer within 16 cycles");
         reg_answered_ = true;
         reg_answer_.error = true;
+    }
+}
+
+// Check this cycle's allocation grant against the choice made a cycle before
+void Bench::check_allocation(int granted, unsigned alloc_req)
+{
+    const Decision& decision = decision_;
+    std::string when = " in cycle " + std::to_string(decision.cycle);
+    int chosen = -1;
+    bool chosen_held = false;
+    for (int a = 0; a < allocators; ++a) {
+        if (!decision.chosen[a])
+            continue;
+        chosen = a;
+        chosen_held |= (alloc_req & (1u << a)) != 0;
+    }
+    if (granted >= 0) {
+        std::string who = "allocator " + std::to_string(granted);
+        int slot = dut_->alloc_slot;
+        if (!decision.made || !decision.eligible[granted])
+            fail("pool", who + " granted, not eligible at the decision" + when + " (request, quota or free slot)");
+        else if (!decision.chosen[granted])
+            fail("pool", who + " granted, round robin chose allocator " + std::to_string(chosen) + when);
+        else if (slot != decision.slot)
+            fail("pool", who + " got slot " + std::to_string(slot) + ", lowest free at the decision" + when + " was " +
+                             std::to_string(decision.slot));
+        pool_last_ = granted;
+        return;
+    }
+    if (chosen_held) {
+        fail("pool", "allocator " + std::to_string(chosen) + " chosen" + when + " and still requesting, not granted");
+        return;
+    }
+
+    // a choice whose request was dropped still moves the round robin on
+    if (chosen >= 0 && !decision.any_order)
+        pool_last_ = chosen;
+}
+
+// Choose the allocator and slot for the next cycle by the pool's rule: one
+// requester under its quota, round-robin from the one after the last chosen,
+// and the lowest free slot. This cycle's grant counts as taken, and its
+// releases are not yet counted. In reset the choice is made from the reset
+// state.
+void Bench::decide_allocation(unsigned alloc_req, bool in_reset)
+{
+    Decision decision;
+    decision.made = true;
+    decision.cycle = cycle_;
+    std::uint32_t free = in_reset ? 0xFFFFFFFFu : free_mask();
+    if (free)
+        decision.slot = __builtin_ctz(free);
+    if (in_reset)
+        pool_last_ = -1;
+    for (int a = 0; a < allocators; ++a) {
+        bool under_quota = in_reset || held_[a] < quota[a];
+        decision.eligible[a] = (alloc_req & (1u << a)) && free && under_quota;
+    }
+
+    // pick round-robin, or accept any eligible allocator after a reset
+    decision.any_order = pool_last_ < 0;
+    if (decision.any_order) {
+        decision.chosen = decision.eligible;
+    } else {
+        for (int step = 1; step <= allocators; ++step) {
+            int a = (pool_last_ + step) % allocators;
+            if (decision.eligible[a]) {
+                decision.chosen[a] = true;
+                break;
+            }
+        }
+    }
+    decision_ = decision;
+
+    // start the wait of each newly eligible allocator
+    for (int a = 0; a < allocators; ++a) {
+        if (in_reset || !decision.eligible[a])
+            alloc_waiting_[a] = false;
+        if (decision.eligible[a] && !alloc_waiting_[a]) {
+            alloc_waiting_[a] = true;
+            eligible_since_[a] = cycle_;
+        }
+    }
+}
+
+// Measure each wait from the first decision at which the allocator was eligible
+void Bench::track_allocation_wait(int granted, unsigned alloc_req)
+{
+    for (int a = 0; a < allocators; ++a) {
+        if (!alloc_waiting_[a])
+            continue;
+        int wait = static_cast<int>(cycle_ - eligible_since_[a]);
+        if (granted == a) {
+            worst_alloc_wait_ = std::max(worst_alloc_wait_, wait);
+            alloc_waiting_[a] = false;
+        } else if (!(alloc_req & (1u << a))) {
+            alloc_waiting_[a] = false;
+        } else if (wait >= allocator_wait_bound) {
+            worst_alloc_wait_ = std::max(worst_alloc_wait_, wait + 1);
+            fail("pool", "allocator " + std::to_string(a) + " eligible since cycle " +
+                             std::to_string(eligible_since_[a]) + ", not granted by cycle " + std::to_string(cycle_));
+            alloc_waiting_[a] = false;
+        }
     }
 }
 
@@ -463,6 +629,7 @@ void Bench::drive()
                 slot_reader_[s] = -1;
             }
             held_.fill(0);
+            access_address_ = 0;
         }
         --reset_left_;
         dut_->rst = 1;
@@ -619,6 +786,8 @@ Answer Bench::reg(bool write, std::uint16_t addr, std::uint32_t data)
     while (!reg_answered_)
         cycle();
     reg_busy_ = false;
+    if (write && addr == reg_access_address && !reg_answer_.error)
+        access_address_ = data & 0x7FFF;
     return reg_answer_;
 }
 
@@ -641,8 +810,12 @@ void Bench::reg_expect(std::uint16_t addr, std::uint32_t value, std::uint32_t ma
     }
 }
 
+// Leave a cycle after this allocator's last grant, so that only the cases
+// about the pool request again in the cycle after a grant.
 int Bench::allocate(int allocator)
 {
+    if (last_alloc_cycle_[allocator] + 1 == cycle_)
+        cycle();
     alloc_want_[allocator] = true;
     for (int n = 0; n < 40 && alloc_want_[allocator]; ++n)
         cycle();
@@ -653,6 +826,15 @@ int Bench::allocate(int allocator)
         return -1;
     }
     return last_alloc_[allocator];
+}
+
+void Bench::expect_allocation(int allocator, int slot, std::uint64_t cycle, const std::string& what)
+{
+    if (last_alloc_[allocator] != slot || last_alloc_cycle_[allocator] != cycle)
+        fail("pool", what + ": allocator " + std::to_string(allocator) + " got slot " +
+                         std::to_string(last_alloc_[allocator]) + " in cycle " +
+                         std::to_string(last_alloc_cycle_[allocator]) + ", expected slot " + std::to_string(slot) +
+                         " in cycle " + std::to_string(cycle));
 }
 
 void Bench::release(int allocator, int slot)
@@ -756,6 +938,7 @@ void Bench::empty_pool()
 void Bench::begin_case(const std::string& name)
 {
     case_failures_ = 0;
+    failure_kinds_.clear();
     std::printf("buffer: %s\n", name.c_str());
     std::fflush(stdout);
 }
@@ -767,6 +950,8 @@ void Bench::end_case(const std::string& detail)
         std::printf("  pass%s%s\n", detail.empty() ? "" : ", ", detail.c_str());
     } else {
         ++failed_;
+        for (const auto& [kind, count] : failure_kinds_)
+            std::printf("  %d %s errors\n", count, kind.c_str());
         std::printf("  failed with %d errors\n", case_failures_);
     }
     std::fflush(stdout);
@@ -867,7 +1052,27 @@ void Bench::test_pool()
     if (order.size() < 11)
         fail("only " + std::to_string(order.size()) + " allocations in 12 cycles with three requesters");
     empty_pool();
-    end_case("worst eligible wait " + std::to_string(worst_alloc_wait_) + " cycles");
+
+    // one allocator holding its request takes a slot in every cycle up to its quota
+    std::vector<std::uint64_t> granted;
+    alloc_hold_[2] = true;
+    alloc_want_[2] = true;
+    for (int n = 0; n < 10; ++n) {
+        int before = held_[2];
+        cycle();
+        if (held_[2] != before)
+            granted.push_back(cycle_ - 1);
+    }
+    alloc_hold_[2] = false;
+    alloc_want_[2] = false;
+    cycle();
+    if (granted.size() != 4)
+        fail("pool", "media sequencer 1 holding its request got " + std::to_string(granted.size()) + " slots, not 4");
+    else if (granted[3] - granted[0] != 3)
+        fail("pool", "media sequencer 1 holding its request got its 4 slots in " +
+                         std::to_string(granted[3] - granted[0] + 1) + " cycles, not in 4 consecutive ones");
+    empty_pool();
+    end_case("worst allocation wait " + std::to_string(worst_alloc_wait_) + " cycles");
 }
 
 // Releases and allocations that meet in one cycle
@@ -883,43 +1088,51 @@ void Bench::test_pool_collisions()
     if (holder_[25] != 1 || holder_[29] != 2 || holder_[3] != 0)
         fail("pool not filled in slot order");
 
-    // media 0 at its quota releases and requests in one cycle
+    // media 0 at its quota releases and requests in one cycle, and the slot
+    // is counted by the next decision
+    std::uint64_t released = cycle_;
     release_now_[1] = 25;
     alloc_want_[1] = true;
-    cycle();
-    if (holder_[25] >= 0 || held_[1] != 3)
-        fail("release not taken, or the released slot granted in its own cycle");
-    cycle();
-    if (alloc_want_[1] || holder_[25] != 1)
-        fail("released slot not granted in the next cycle");
+    for (int n = 0; n < 10 && alloc_want_[1]; ++n)
+        cycle();
     alloc_want_[1] = false;
+    expect_allocation(1, 25, released + 2, "slot 25 released by its holder at quota");
 
-    // media 1 gets the slot free before the cycle, not the one released in it
-    release(2, 29);
+    // a lower slot released in the decision cycle or in the grant cycle is not granted
+    std::uint64_t start = cycle_;
+    release_now_[2] = 29;
+    cycle();
     release_now_[0] = 3;
     alloc_want_[2] = true;
     cycle();
-    if (holder_[29] != 2 || holder_[3] >= 0)
-        fail("media 1 did not get slot 29 while slot 3 was released");
-    if (allocate(0) != 3)
-        fail("slot 3 not allocatable in the cycle after its release");
+    release_now_[1] = 24;
+    alloc_want_[0] = true;
+    cycle();
+    alloc_want_[1] = true;
+    for (int n = 0; n < 10 && (alloc_want_[0] || alloc_want_[1] || alloc_want_[2]); ++n)
+        cycle();
+    alloc_want_.fill(false);
+    expect_allocation(2, 29, start + 2, "slots 3 and 24 released in the decision and the grant cycle");
+    expect_allocation(0, 3, start + 3, "slot 3 two cycles after its release");
+    expect_allocation(1, 24, start + 4, "slot 24 two cycles after its release");
 
     // two and then three releases in one cycle
+    start = cycle_;
     release_now_[0] = 0;
     release_now_[1] = 24;
     cycle();
     if (holder_[0] >= 0 || holder_[24] >= 0)
         fail("model missed a release");
-    check_pool_registers();
     release_now_[0] = 1;
     release_now_[1] = 26;
     release_now_[2] = 28;
-    cycle();
+    alloc_want_[1] = alloc_want_[2] = true;
+    for (int n = 0; n < 10 && (alloc_want_[1] || alloc_want_[2]); ++n)
+        cycle();
+    alloc_want_.fill(false);
+    expect_allocation(1, 0, start + 2, "slot 0 two cycles after a double release");
+    expect_allocation(2, 1, start + 3, "slot 1 two cycles after a triple release");
     check_pool_registers();
-    int a = allocate(1);
-    int b = allocate(2);
-    if (a != 0 || b != 1)
-        fail("slots released together not allocatable");
 
     // a release of a slot the allocator does not hold is ignored
     reg(true, reg_ownership, 0x1F);
@@ -986,9 +1199,11 @@ void Bench::test_random_traffic()
     empty_pool();
     check_pool_registers();
     char detail[200];
-    std::snprintf(detail, sizeof detail, "%llu reads checked, %llu undefined, bus use write %.0f %% read %.0f %%",
-                  static_cast<unsigned long long>(checked_reads_), static_cast<unsigned long long>(undefined_reads_),
-                  write_use_seen, read_use_seen);
+    std::snprintf(detail, sizeof detail,
+                  "%llu reads checked, %llu in the cycle after the write of their word, %llu undefined, "
+                  "bus use write %.0f %% read %.0f %%",
+                  static_cast<unsigned long long>(checked_reads_), static_cast<unsigned long long>(forwarded_reads_),
+                  static_cast<unsigned long long>(undefined_reads_), write_use_seen, read_use_seen);
     report_.push_back(std::string("random traffic: ") + detail);
     end_case(detail);
 }
@@ -998,6 +1213,7 @@ void Bench::test_follow()
 {
     begin_case("reader following its writer through a slot");
     std::uint64_t checked = checked_reads_;
+    std::uint64_t forwarded = forwarded_reads_;
     for (int round = 0; round < 4; ++round) {
         int slot = allocate(round % 2 == 0 ? 1 : 0);
         int writer = round % 2 == 0 ? 2 : 0;
@@ -1027,7 +1243,8 @@ void Bench::test_follow()
         release(holder_[slot], slot);
         release(0, side);
     }
-    end_case(std::to_string(checked_reads_ - checked) + " reads checked");
+    end_case(std::to_string(checked_reads_ - checked) + " reads checked, " +
+             std::to_string(forwarded_reads_ - forwarded) + " in the cycle after the write of their word");
 }
 
 // Every client requests in every cycle, with register accesses in between
@@ -1436,7 +1653,7 @@ int Bench::run_all()
     std::printf("buffer: summary\n");
     for (const std::string& line : report_)
         std::printf("  %s\n", line.c_str());
-    std::printf("  worst grant wait: write %d, read %d, allocation %d eligible cycles, register answer %d cycles\n",
+    std::printf("  worst grant wait: write %d, read %d, allocation %d cycles, register answer %d cycles\n",
                 worst_write_wait_, worst_read_wait_, worst_alloc_wait_, reg_worst_);
     std::printf("buffer: %d passed, %d failed\n", passed_, failed_);
     return failed_ == 0 ? 0 : 1;
@@ -1449,16 +1666,25 @@ int main(int argc, char** argv)
     Verilated::commandArgs(argc, argv);
     std::uint64_t seed = 1;
     std::string coverage = "coverage.dat";
+    int print_limit = 8;
+    std::uint64_t trace_first = 1;
+    std::uint64_t trace_last = 0;
     for (int i = 1; i < argc; ++i) {
         std::string arg = argv[i];
         if (arg == "--seed" && i + 1 < argc)
             seed = std::strtoull(argv[++i], nullptr, 0);
         else if (arg == "--coverage" && i + 1 < argc)
             coverage = argv[++i];
+        else if (arg == "--failures" && i + 1 < argc)
+            print_limit = std::atoi(argv[++i]);
+        else if (arg == "--trace" && i + 2 < argc) {
+            trace_first = std::strtoull(argv[++i], nullptr, 0);
+            trace_last = std::strtoull(argv[++i], nullptr, 0);
+        }
     }
     std::printf("buffer: seed %llu\n", static_cast<unsigned long long>(seed));
     // write the coverage while the model that holds its counters still exists
-    Bench bench(seed);
+    Bench bench(seed, print_limit, trace_first, trace_last);
     int result = bench.run_all();
 #if VM_COVERAGE
     Verilated::threadContextp()->coveragep()->write(coverage.c_str());
