@@ -92,6 +92,9 @@ module tb_uart_model;
     check(ok && value == 8'hA5, "2 % fast still received");
     u_left.set_rate_error(0.0);
     check(u_left.framing_errors == 0 && u_right.framing_errors == 0, "no framing error");
+    u_left.send_broken_byte(8'h5A);
+    u_right.receive_byte(value, ok, 2.0 * u_right.bit_time);
+    check(!ok && u_right.framing_errors == 1, "byte without its stop bit counted as a framing error");
 
     // +uart_rate_ppm puts the host off rate, to see the requests fail
     if ($value$plusargs("uart_rate_ppm=%f", rate_ppm)) begin
@@ -125,6 +128,12 @@ module tb_uart_model;
     #(12.0e9);
     u_host.read_register(32'h0000_0014, data, ok);
     check(ok && data == 32'hCAFE_0123, "request after a 12 ms gap starts afresh");
+
+    $display("tb_uart_model: a byte without its stop bit before a request");
+    u_host.flush();
+    u_host.send_broken_byte(8'h52);
+    u_host.read_register(32'h0000_0014, data, ok);
+    check(ok && data == 32'hCAFE_0123, "the port dropped the byte and answered the request after it");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_uart_model: failed");

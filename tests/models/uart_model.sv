@@ -58,6 +58,22 @@ module uart_model
     if (gap > 0) #(gap);
   endtask
 
+  // A byte whose stop bit is low. The line returns high three quarters into
+  // the stop bit, so a receiver that samples its middle drops the byte and
+  // sees no new start bit after it.
+  task automatic send_broken_byte(logic [7:0] value);
+    tx = 1'b0;
+    #(bit_time);
+    for (int i = 0; i < 8; i++) begin
+      tx = value[i];
+      #(bit_time);
+    end
+    tx = 1'b0;
+    #(bit_time * 0.75);
+    tx = 1'b1;
+    #(bit_time * 2.0);
+  endtask
+
   // receiver: sample the middle of each bit, drop a byte without its stop bit
   logic [7:0] received [$];
   int         framing_errors = 0;

@@ -68,6 +68,7 @@ void host_dma(int write, long long lba, int count)
 void host_comreset(double now) { the_host().comreset(now); }
 void host_device_reset(double now) { the_host().device_reset(now); }
 void host_abort_done(double now) { the_host().abort_done(now); }
+void host_drop_ready(double now) { the_host().drop_ready(now); }
 void host_arm_comreset(int direction, int position) { the_host().arm_comreset(direction, position); }
 void host_corrupt(int tag, int fis_index) { the_host().corrupt(tag, fis_index); }
 void host_expect_error(int tag, int error) { the_host().expect_error(tag, error); }
@@ -77,6 +78,7 @@ void host_collide(int offset) { the_host().collide(offset); }
 int host_idle() { return the_host().idle() ? 1 : 0; }
 int host_linked() { return the_host().linked() ? 1 : 0; }
 int host_open_tags() { return static_cast<int>(the_host().open_tags()); }
+int host_busy_tags() { return static_cast<int>(the_host().busy_tags()); }
 int host_comreset_armed() { return the_host().comreset_armed() ? 1 : 0; }
 int host_error_pending() { return the_host().error_pending() ? 1 : 0; }
 int host_identify_word(int index) { return the_host().identify_word(index & 0xFF); }
@@ -101,6 +103,11 @@ double host_link_rate() { return the_host().link_rate(); }
 double host_mean_latency(int longer) { return the_host().mean_latency(longer != 0); }
 double host_worst_latency(int longer) { return the_host().worst_latency(longer != 0); }
 int host_completed(int longer) { return the_host().completed(longer != 0); }
+double host_fis_rate(int longer) { return the_host().fis_rate(longer != 0); }
+double host_fis_share(int longer) { return the_host().fis_share(longer != 0); }
+int host_fis_count(int longer) { return the_host().fis_count(longer != 0); }
+int host_fis_holds(int longer) { return the_host().fis_holds(longer != 0); }
+long long host_sectors_written() { return static_cast<long long>(the_host().sectors_written()); }
 
 int host_passed() { return the_host().model().passed(); }
 int host_failed() { return the_host().model().failed(); }

@@ -71,7 +71,10 @@ SataHost::SataHost(std::uint64_t seed, std::uint64_t capacity)
     : link_(Role::host, seed), random_(seed ^ 0x51A7E), capacity_(capacity)
 {
     link_.received = [this](const std::vector<std::uint32_t>& fis, bool good) { return take_fis(fis, good); };
-    link_.frame_started = [this]() { sof_time_ = now_; };
+    link_.frame_started = [this]() {
+        sof_time_ = now_;
+        holds_at_sof_ = link_.holds_received;
+    };
     link_.sent = [this](std::uint64_t id, Result result) { fis_sent(id, result); };
     link_.violation = [this](const std::string& text) { check(false, "link: " + text); };
 }
@@ -91,6 +94,8 @@ void SataHost::option(const std::string& name, int value)
     else if (name == "mix") mix_ = value != 0;
     else if (name == "verbose") verbose_ = value;
     else if (name == "timeout_us") command_timeout_ = value * microsecond;
+    else if (name == "ignore_cominit") ignore_cominit_ = value;
+    else if (name == "withhold_ready") withhold_ready_ = value;
     else check(false, "unknown host option " + name);
 }
 
@@ -153,6 +158,9 @@ std::uint32_t SataHost::pins(double now, bool send_cominit, bool send_comwake, b
         ready_pin_ = false;
         idle_pin_ = true;
         comwake_pin_ = false;
+    } else if (cominit_rise && phy_state_ == PhyState::wait_cominit && ignore_cominit_ > 0) {
+        ignore_cominit_--;
+        say("COMINIT received and left unanswered");
     } else if (cominit_rise && phy_state_ != PhyState::comreset) {
         if (phy_state_ != PhyState::wait_cominit && phy_state_ != PhyState::reset &&
             !model_.signature_expected()) {
@@ -202,7 +210,11 @@ std::uint32_t SataHost::pins(double now, bool send_cominit, bool send_comwake, b
         }
         break;
     case PhyState::align:
-        if (now >= phy_until_) {
+        if (now >= phy_until_ && withhold_ready_ > 0) {
+            withhold_ready_--;
+            say("ALIGN sent, PHY ready withheld");
+            phy_state_ = PhyState::wait_cominit;
+        } else if (now >= phy_until_) {
             ready_pin_ = true;
             link_.set_ready(true);
             model_.phy_ready(now);
@@ -218,6 +230,19 @@ std::uint32_t SataHost::pins(double now, bool send_cominit, bool send_comwake, b
     check_timeouts();
     return static_cast<std::uint32_t>(comreset_pin_) | static_cast<std::uint32_t>(comwake_pin_) << 1 |
            static_cast<std::uint32_t>(ready_pin_) << 2 | static_cast<std::uint32_t>(idle_pin_) << 3;
+}
+
+// The PHY loses the line: phy_ready falls while the link is up, and the
+// device must start again with COMINIT and send a new signature.
+void SataHost::drop_ready(double now)
+{
+    if (phy_state_ != PhyState::ready) return;
+    say("PHY ready lost");
+    device_reset(now);
+    link_.set_ready(false);
+    ready_pin_ = false;
+    idle_pin_ = true;
+    phy_state_ = PhyState::wait_cominit;
 }
 
 // resets
@@ -358,6 +383,16 @@ bool SataHost::idle() const
 {
     return commands_.empty() && !busy_ && !command_in_link_ && model_.open_mask() == 0 && !log_needed_ &&
            !pio_expected_ && link_.idle() && phy_state_ == PhyState::ready && !model_.signature_expected();
+}
+
+// tags open in the drive, being sent or still waiting in the host
+std::uint32_t SataHost::busy_tags() const
+{
+    std::uint32_t mask = model_.open_mask();
+    for (const HostCommand& command : commands_)
+        if (command.tag < drive::queued_tags) mask |= 1u << command.tag;
+    if ((busy_ || command_in_link_) && active_.tag < drive::queued_tags) mask |= 1u << active_.tag;
+    return mask;
 }
 
 // Send the next command when the device is not busy. A queued command may go
@@ -816,6 +851,17 @@ bool SataHost::data_fis(const std::vector<std::uint32_t>& fis)
     }
     read_piece_.done += bytes;
     payload_bytes_ += bytes;
+
+    // time on the line against SOF to EOF at 37.5 M dwords/s with an ALIGN pair every 256 dwords
+    if (model_.is_open(tag)) {
+        FisTime& times = fis_[model_.command(tag).count > staged_read];
+        times.bytes += bytes;
+        times.line += now_ - sof_time_;
+        times.ideal += (fis.size() + 2) * (256.0 / 254.0) * (1e12 / 37.5e6);
+        times.fises++;
+        if (link_.holds_received != holds_at_sof_) times.held++;
+    }
+
     if (read_piece_.done == read_piece_.count) {
         read_piece_.active = false;
         if (collide_armed_ && collide_countdown_ < 0) collide_countdown_ = collide_offset_;
@@ -942,6 +988,21 @@ void SataHost::mark_rate()
     mark_time_ = now_;
     short_total_ = short_worst_ = long_total_ = long_worst_ = 0;
     short_count_ = long_count_ = 0;
+    fis_[0] = fis_[1] = FisTime{};
+}
+
+// payload MB/s of the device's read Data FISes while they were on the line
+double SataHost::fis_rate(bool longer) const
+{
+    const FisTime& times = fis_[longer];
+    return times.line > 0 ? times.bytes / (times.line * 1e-12) / 1e6 : 0;
+}
+
+// share of the full Gen1 rate those FISes reached
+double SataHost::fis_share(bool longer) const
+{
+    const FisTime& times = fis_[longer];
+    return times.line > 0 ? times.ideal / times.line : 0;
 }
 
 // payload bytes per second through the link since the mark, in MB/s

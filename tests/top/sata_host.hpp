@@ -84,6 +84,7 @@ public:
     void comreset(double now);
     void device_reset(double now);
     void abort_done(double now);
+    void drop_ready(double now);
     void arm_comreset(int direction, int position);
     void corrupt(int tag, int fis_index);
     void expect_error(int tag, int error);
@@ -96,6 +97,7 @@ public:
     bool idle() const;
     bool linked() const { return phy_state_ == PhyState::ready && !model_.signature_expected() && link_.idle(); }
     std::uint32_t open_tags() const { return model_.open_mask(); }
+    std::uint32_t busy_tags() const;
     bool error_pending() const { return expectation_.active; }
     bool comreset_armed() const { return comreset_direction_ >= 0; }
     std::uint16_t identify_word(int index) const { return identify_[index]; }
@@ -112,8 +114,19 @@ public:
     double worst_latency(bool longer) const;
     int completed(bool longer) const { return longer ? long_count_ : short_count_; }
 
+    // device Data FISes of reads, on the line from SOF to EOF
+    double fis_rate(bool longer) const;
+    double fis_share(bool longer) const;
+    int fis_count(bool longer) const { return fis_[longer].fises; }
+    int fis_holds(bool longer) const { return fis_[longer].held; }
+    std::uint64_t sectors_written() const { return sectors_written_; }
+
     // a read of at most this many sectors counts as short
     static constexpr std::uint32_t short_read = 8;
+
+    // A read of at most READ_START sectors (reset value 4) is staged whole
+    // before its DMA Setup, so its Data FISes must run at the full rate.
+    static constexpr std::uint32_t staged_read = 4;
 
 private:
     enum class PhyState { reset, wait_cominit, comreset, answer_cominit, comwake, wait_comwake, align, ready };
@@ -155,6 +168,8 @@ private:
     bool ready_pin_ = false;
     bool idle_pin_ = true;
     bool host_reset_ = false;
+    int ignore_cominit_ = 0;
+    int withhold_ready_ = 0;
 
     // commands and transfers
     std::deque<HostCommand> commands_;
@@ -219,6 +234,16 @@ private:
     double long_total_ = 0;
     double long_worst_ = 0;
     int long_count_ = 0;
+
+    struct FisTime {
+        std::uint64_t bytes = 0;
+        double line = 0;
+        double ideal = 0;
+        int fises = 0;
+        int held = 0;
+    };
+    FisTime fis_[2];
+    std::uint64_t holds_at_sof_ = 0;
 };
 
 }

@@ -56,6 +56,75 @@
     check(wrong == 0, $sformatf("media holds the written data of LBAs %0d to %0d", lba, lba + count - 1));
   endtask
 
+  // streaming figures from a mark on
+  int mark_good [2];
+  int mark_bad [2];
+  int mark_skipped [2];
+
+  task automatic mark_streaming();
+    host_mark_rate();
+    for (int n = 0; n < 2; n++) begin
+      window_gates[n] = gates[n];
+      mark_good[n] = media_good[n];
+      mark_bad[n] = media_bad[n];
+      mark_skipped[n] = slots_skipped[n];
+    end
+    for (int c = 0; c < 4; c++) begin
+      worst_write_wait[c] = 0;
+      worst_read_wait[c] = 0;
+    end
+    for (int c = 0; c < 3; c++) worst_alloc_wait[c] = 0;
+  endtask
+
+  // One actuator's transfers since the mark. Its rate runs from the first
+  // gate to the end of the last sector's slot, against one sector per slot.
+  task automatic report_actuator(int n, string what, real share);
+    longint sectors = gates[n] - window_gates[n];
+    longint slots;
+    real span_us;
+    real rate;
+    if (sectors == 0) begin
+      check(1'b0, $sformatf("actuator %0d %s sectors while streaming", n, what));
+      return;
+    end
+    span_us = (last_gate[n] - first_gate[n]) / 1.0e6 + SECTOR_US;
+    slots = last_pulse[n] - first_pulse[n] + 1;
+    rate = sectors * 4096.0 / span_us;
+    say($sformatf("actuator %0d %s %0d sectors in %0.2f ms, %0.1f MB/s against %0.1f MB/s, %0d of %0d slots",
+                  n, what, sectors, span_us / 1.0e3, rate, 4096.0 / SECTOR_US, sectors, slots));
+    say($sformatf("actuator %0d: %0d slots skipped inside a track, %0d formatter statuses other than OK", n,
+                  slots_skipped[n] - mark_skipped[n], media_bad[n] - mark_bad[n]));
+    check(media_bad[n] == mark_bad[n], $sformatf("actuator %0d ended every transfer OK while streaming", n));
+    check(slots_skipped[n] == mark_skipped[n], $sformatf("actuator %0d skipped no slot inside a track", n));
+    check(rate >= share * 4096.0 / SECTOR_US,
+          $sformatf("actuator %0d %s at %0.0f %% of its sector rate or more", n, what, share * 100.0));
+  endtask
+
+  // worst waits since the mark, per client
+  task automatic report_grants();
+    say($sformatf("worst write bus wait: engine %0d, cache %0d, decoder 0 %0d, decoder 1 %0d cycles, bound %0d",
+                  worst_write_wait[0], worst_write_wait[1], worst_write_wait[2], worst_write_wait[3], grant_bound));
+    say($sformatf("worst read bus wait: engine %0d, cache %0d, encoder 0 %0d, encoder 1 %0d cycles, bound %0d",
+                  worst_read_wait[0], worst_read_wait[1], worst_read_wait[2], worst_read_wait[3], grant_bound));
+    say($sformatf("worst slot allocation wait: engine %0d, media 0 %0d, media 1 %0d cycles",
+                  worst_alloc_wait[0], worst_alloc_wait[1], worst_alloc_wait[2]));
+  endtask
+
+  // Link rate since the mark. The Data FISes of reads staged whole before
+  // their DMA Setup must run at the full rate, 95 % of it allowing for the
+  // clock offsets.
+  task automatic report_link(bit staged_expected);
+    say($sformatf("link %0.1f MB/s of the 150 MB/s Gen1 payload rate", host_link_rate()));
+    for (int longer = 0; longer < 2; longer++) begin
+      if (host_fis_count(longer) > 0)
+        say($sformatf("%s reads: %0d Data FISes at %0.1f MB/s on the line, %0.1f %% of the full rate, %0d with HOLD",
+                      longer ? "longer" : "staged", host_fis_count(longer), host_fis_rate(longer),
+                      host_fis_share(longer) * 100.0, host_fis_holds(longer)));
+    end
+    if (staged_expected)
+      check(host_fis_count(0) > 0 && host_fis_share(0) >= 0.95, "staged reads' Data FISes at the full link rate");
+  endtask
+
   // resets and clock stops
 
   task automatic stop_clock(string name, real microseconds);
@@ -258,6 +327,190 @@
     u_uart.read_register(address, data, ok);
     if (ok) check(data == expected, $sformatf("%s reads %08h, expected %08h", what, data, expected));
     else check(error_allowed, {what, " answered with an error"});
+  endtask
+
+  // Out-of-band paths: PHY ready withheld after COMWAKE, a COMINIT left
+  // unanswered, and PHY ready lost while the link is up. Each of the first two
+  // costs the device's 10 ms wait before it sends COMINIT again. A COMRESET
+  // follows the loss of PHY ready, so the later steps run even when no
+  // signature came.
+  task automatic scenario_oob();
+    boot();
+    queue_range(1, 0, 2, 82000, 4);
+    wait_idle(60000, "writes before the out-of-band steps");
+    say("COMRESET, and PHY ready withheld after the first COMWAKE");
+    host_option("withhold_ready", 1);
+    host_comreset($realtime);
+    wait_linked(30000);
+    host_identify();
+    wait_idle(60000, "IDENTIFY after the COMRESET");
+    say("PHY ready lost, and the device's first COMINIT left unanswered");
+    host_option("ignore_cominit", 1);
+    host_drop_ready($realtime);
+    wait_linked(30000);
+    if (!host_linked()) begin
+      say("COMRESET to bring the link back");
+      host_comreset($realtime);
+      wait_linked(3000);
+    end
+    host_identify();
+    wait_idle(60000, "IDENTIFY after the PHY came back");
+    say("COMRESET while a read is on the line");
+    void'(host_queue(0, 2, 82000, 8, 0));
+    while (!(host_open_tags() & 32'h4)) wait_us(2);
+    wait_us(40);
+    host_comreset($realtime);
+    wait_linked(3000);
+    host_identify();
+    wait_idle(60000, "IDENTIFY after the COMRESET during a read");
+    queue_range(0, 3, 2, 82000, 4);
+    wait_idle(60000, "reads of the written LBAs");
+  endtask
+
+  task automatic uart_write(logic [31:0] address, logic [31:0] data, string what, bit error_expected = 1'b0);
+    bit ok;
+    u_uart.write_register(address, data, ok);
+    if (error_expected) check(!ok && u_uart.result == UART_ERROR, {what, " answered with E"});
+    else check(ok, {what, " answered with K"});
+  endtask
+
+  task automatic uart_refused(logic [31:0] address, string what);
+    logic [31:0] data;
+    bit ok;
+    u_uart.read_register(address, data, ok);
+    check(!ok && u_uart.result == UART_ERROR, {what, " answered with E"});
+  endtask
+
+  // one byte through the flash port, with the firmware held
+  task automatic flash_byte(logic [7:0] out, output logic [7:0] in);
+    logic [31:0] data;
+    bit ok;
+    uart_write(32'h1000_0044, 32'(out), $sformatf("FLASH_DATA %02h", out));
+    u_uart.read_register(32'h1000_0044, data, ok);
+    check(ok && !data[31], "FLASH_DATA read back idle");
+    in = data[7:0];
+  endtask
+
+  // The manufacturing port in both clock domains, its error replies and the
+  // bytes it must drop, then the flash read with the firmware held. The core90
+  // SCRATCH is left alone, because firmware keeps a mark there and takes any
+  // other value for a core90 reset.
+  task automatic scenario_uart();
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [7:0]  reply;
+    logic [7:0]  flash [4];
+    bit ok;
+    bit received;
+    boot();
+    say("register reads and writes over the UART");
+    uart_read(32'h1000_0000, 32'h4844_4350, "SYSTEM_ID");
+    uart_read(32'h2006_000C, 32'h4844_4301, "DEVICE_ID");
+    uart_read(32'h1000_0004, 32'h0000_0003, "CLOCK_STATUS");
+    uart_read(32'h1000_0020, 32'h0000_0004, "IRQ_PENDING during a UART request");
+    uart_write(32'h1000_0024, 32'h0000_0005, "IRQ_ENABLE write");
+    uart_read(32'h1000_0024, 32'h0000_0005, "IRQ_ENABLE");
+    u_uart.read_register(32'h1000_000C, first, ok);
+    u_uart.read_register(32'h1000_000C, second, received);
+    check(ok && received && second > first && second - first < 2000,
+          $sformatf("MICROSECONDS advanced by %0d over a request", second - first));
+    u_uart.read_register(32'h1000_0018, first, ok);
+    check(ok && first >= 32'(longint'($realtime / 1.0e9)) - 1 && first <= 32'(longint'($realtime / 1.0e9)),
+          $sformatf("MILLISECONDS reads %0d at %0.3f ms", first, $realtime / 1.0e9));
+    u_uart.read_register(32'h1000_0010, first, ok);
+    uart_read(32'h1000_0014, 32'h0000_0000, "CYCLE_HIGH latched with CYCLE_LOW");
+    check(ok && first > 32'd400_000, $sformatf("CYCLE_LOW reads %0d", first));
+
+    say("buffer registers and a slot word through the access port");
+    uart_read(32'h2002_0000, 32'hFFFF_FFFF, "SLOTS_FREE while idle");
+    uart_read(32'h2002_0004, 32'h0000_0000, "SLOTS_HELD while idle");
+    uart_write(32'h2002_0008, {17'd0, 5'd31, 10'd5}, "ACCESS_ADDRESS write");
+    uart_write(32'h2002_000C, 32'h1234_5678, "ACCESS_LOW write");
+    uart_write(32'h2002_0010, 32'h9ABC_DEF0, "ACCESS_HIGH write");
+    uart_read(32'h2002_000C, 32'h1234_5678, "slot 31 word 5, low half");
+    uart_read(32'h2002_0010, 32'h9ABC_DEF0, "slot 31 word 5, high half");
+    uart_read(32'h2002_0014, 32'h0000_0000, "OWNERSHIP after the access port");
+    uart_write(32'h2002_0008, {17'd0, 5'd31, 10'd600}, "ACCESS_ADDRESS of word 600");
+    uart_refused(32'h2002_000C, "ACCESS_LOW of word 600");
+
+    say("error replies");
+    uart_refused(32'h0000_0100, "a core RAM address");
+    uart_refused(32'h1000_0800, "an unmapped ctl50 offset");
+    uart_refused(32'h2006_0100, "an unmapped core90 offset");
+    uart_refused(32'h3000_0000, "an address outside every window");
+    uart_write(32'h1000_0000, 32'h0, "a write to SYSTEM_ID", 1'b1);
+    uart_write(32'h2002_0000, 32'h0, "a write to SLOTS_FREE", 1'b1);
+    u_uart.flush();
+    u_uart.send_byte(8'h3F);
+    u_uart.receive_byte(reply, received);
+    check(received && reply == 8'h45, "an unknown request byte answered with E");
+
+    say("requests cut short are dropped after 10 ms without a byte");
+    u_uart.flush();
+    u_uart.send_byte(8'h52);
+    u_uart.send_byte(8'h10);
+    wait_us(11000);
+    check(u_uart.received.size() == 0, "no reply to a read cut short");
+    uart_read(32'h1000_0000, 32'h4844_4350, "SYSTEM_ID after a read cut short");
+    u_uart.send_byte(8'h57);
+    u_uart.send_word(32'h2002_0008);
+    u_uart.send_byte(8'h11);
+    wait_us(11000);
+    check(u_uart.received.size() == 0, "no reply to a write cut short");
+    uart_read(32'h2002_0008, {17'd0, 5'd31, 10'd600}, "ACCESS_ADDRESS after a write cut short");
+
+    say("a byte without its stop bit, and a byte during a reply, are dropped");
+    u_uart.flush();
+    u_uart.send_broken_byte(8'h52);
+    uart_read(32'h1000_0000, 32'h4844_4350, "SYSTEM_ID after a byte without its stop bit");
+    u_uart.flush();
+    u_uart.send_byte(8'h52);
+    u_uart.send_word(32'h1000_0000);
+    u_uart.send_byte(8'h52);
+    first = '0;
+    for (int b = 0; b < 5; b++) begin
+      u_uart.receive_byte(reply, received);
+      if (b == 0) check(received && reply == 8'h44, "reply D with a byte arriving during it");
+      else first[8 * (b - 1) +: 8] = reply;
+    end
+    check(first == 32'h4844_4350, $sformatf("SYSTEM_ID %08h with a byte arriving during the reply", first));
+    wait_us(200);
+    check(u_uart.received.size() == 0, "no reply to the byte sent during a reply");
+    uart_read(32'h2006_000C, 32'h4844_4301, "DEVICE_ID after the dropped byte");
+
+    say("requests 2 % fast and 2 % slow");
+    u_uart.set_rate_error(20000.0);
+    uart_read(32'h1000_0000, 32'h4844_4350, "SYSTEM_ID 2 % fast");
+    u_uart.set_rate_error(-20000.0);
+    uart_read(32'h1000_0000, 32'h4844_4350, "SYSTEM_ID 2 % slow");
+    u_uart.set_rate_error(0.0);
+
+    say("flash ID and manufacturing record with the firmware held");
+    uart_write(32'h1000_0038, 32'h1, "CORE_HOLD set");
+    uart_write(32'h1000_0040, 32'h0000_0301, "FLASH_CONTROL chip select");
+    flash_byte(8'h9F, reply);
+    for (int b = 0; b < 3; b++) flash_byte(8'h00, flash[b]);
+    check(flash[0] == 8'hEF && flash[1] == 8'h40 && flash[2] == 8'h18,
+          $sformatf("flash ID %02h %02h %02h", flash[0], flash[1], flash[2]));
+    uart_write(32'h1000_0040, 32'h0000_0300, "FLASH_CONTROL chip select released");
+    uart_write(32'h1000_0040, 32'h0000_0301, "FLASH_CONTROL chip select");
+    flash_byte(8'h03, reply);
+    flash_byte(8'hFF, reply);
+    flash_byte(8'h00, reply);
+    flash_byte(8'h00, reply);
+    for (int b = 0; b < 4; b++) flash_byte(8'h00, flash[b]);
+    check({flash[3], flash[2], flash[1], flash[0]} == 32'h5243_4448,
+          $sformatf("record magic %02h %02h %02h %02h", flash[0], flash[1], flash[2], flash[3]));
+    uart_write(32'h1000_0040, 32'h0000_0300, "FLASH_CONTROL chip select released");
+    uart_write(32'h1000_0038, 32'h0, "CORE_HOLD cleared");
+    say("firmware restarted, IDENTIFY and a write and read");
+    host_option("timeout_us", 250000);
+    host_identify();
+    wait_idle(250000, "IDENTIFY after the firmware restart");
+    void'(host_queue(1, 0, 80000, 4, 0));
+    wait_idle(60000, "write after the restart");
+    void'(host_queue(0, 1, 80000, 4, 0));
+    wait_idle(60000, "read after the restart");
   endtask
 
   task automatic scenario_reset_ctl50();
@@ -526,13 +779,24 @@
   task automatic scenario_long_write();
     longint lba = ACTUATORS > 1 ? SPAN - 32768 : 1000000;
     realtime start;
+    longint written;
     boot();
-    host_mark_rate();
+    mark_streaming();
     start = $realtime;
     say("WRITE FPDMA QUEUED of 65,536 sectors");
+    host_option("timeout_us", 4000000);
     void'(host_queue(1, 0, lba, 0, 0));
-    wait_idle(4.0e6, "write of 65,536 sectors");
-    say($sformatf("%0.1f MB/s over the write", host_link_rate()));
+    while (!host_idle() && $realtime - start < 4.0e12) begin
+      wait_us(5000);
+      written = host_sectors_written();
+      say($sformatf("%0d sectors sent, %0.1f MB/s, media writes %0d and %0d", written, host_link_rate(),
+                    gates[0] - window_gates[0], gates[1] - window_gates[1]));
+    end
+    check(host_idle() != 0, "write of 65,536 sectors finished within 4 s");
+    say($sformatf("write of 65,536 sectors took %0.1f ms", ($realtime - start) / 1.0e9));
+    report_link(1'b0);
+    for (int n = 0; n < ACTUATORS; n++) report_actuator(n, "wrote", 0.9);
+    report_grants();
     queue_range(0, 1, 2, lba, 64);
     queue_range(0, 3, 2, lba + 65536 - 128, 64);
     wait_idle(60000, "reads of both ends");
@@ -540,56 +804,62 @@
 
   // both actuators stream misses while the host reads hits
   task automatic scenario_full_rate();
-    longint reads [2];
-    longint done;
-    realtime start;
-    real seconds;
-    real rate;
     int long_tags = ACTUATORS > 1 ? 4 : 2;
+    realtime next_progress;
     boot();
     queue_range(1, 16, 8, 300000, 4);
     wait_idle(60000, "writes of the hit range");
-    reads[0] = g_channel[0].u_channel.reads;
-    reads[1] = g_channel[1].u_channel.reads;
-    host_mark_rate();
-    start = $realtime;
+    mark_streaming();
+    next_progress = $realtime + 2.0e9;
     say("long misses on every actuator, short hits alongside");
     queue_range(0, 0, 2, 200000, 512);
     if (ACTUATORS > 1) queue_range(0, 2, 2, SPAN + 200000, 512);
-    while (host_open_tags() & ((1 << long_tags) - 1)) begin
-      if ((host_open_tags() & 32'h00FF_0000) == 0) queue_range(0, 16, 8, 300000, 4);
+    while (host_busy_tags() & ((1 << long_tags) - 1)) begin
+      if ((host_busy_tags() & 32'h00FF_0000) == 0) queue_range(0, 16, 8, 300000, 4);
       wait_us(200);
+      if ($realtime >= next_progress) begin
+        say($sformatf("media reads %0d and %0d, %0d hits done", gates[0] - window_gates[0],
+                      gates[1] - window_gates[1], host_completed(0)));
+        next_progress += 2.0e9;
+      end
     end
-    seconds = ($realtime - start) / 1.0e12;
-    say($sformatf("link %0.1f MB/s, %0d hits, mean %0.1f us, worst %0.1f us", host_link_rate(), host_completed(0),
-                  host_mean_latency(0) / 1.0e6, host_worst_latency(0) / 1.0e6));
-    for (int n = 0; n < ACTUATORS; n++) begin
-      done = (n == 0 ? g_channel[0].u_channel.reads : g_channel[1].u_channel.reads) - reads[n];
-      rate = done * 4096.0 / seconds / 1.0e6;
-      say($sformatf("actuator %0d read %0d sectors in %0.1f ms, %0.1f MB/s", n, done, seconds * 1.0e3, rate));
-      check(rate >= 0.9 * 4096.0 / 60.0, $sformatf("actuator %0d streams at 90 %% of its sector rate", n));
-    end
+    say($sformatf("%0d hits, mean %0.1f us, worst %0.1f us", host_completed(0), host_mean_latency(0) / 1.0e6,
+                  host_worst_latency(0) / 1.0e6));
+    report_link(1'b1);
+    for (int n = 0; n < ACTUATORS; n++) report_actuator(n, "read", 0.9);
+    report_grants();
     check(host_completed(0) > 0, "hits completed while the actuators streamed");
     wait_idle(60000, "the last hits");
   endtask
 
-  // long misses mixed with short hits, link rate and hit latency
+  // Long misses mixed with short hits, first with one DMA Setup per command,
+  // then with non-zero buffer offsets, so that long reads go in pieces
   task automatic scenario_mixed_rate();
     boot();
     queue_range(1, 8, 16, 400000, 1);
     wait_idle(60000, "writes of the hit range");
-    host_mark_rate();
-    say("four long misses and rounds of sixteen one-sector hits");
-    queue_range(0, 0, 4, 410000, 256);
-    while (host_open_tags() & 32'hF) begin
-      if ((host_open_tags() & 32'h00FF_FF00) == 0) queue_range(0, 8, 16, 400000, 1);
-      wait_us(100);
+    for (int offsets = 0; offsets < 2; offsets++) begin
+      longint lba = offsets ? 420000 : 410000;
+      if (offsets) begin
+        host_set_features(8'h10, 8'h01);
+        wait_idle(60000, "SET FEATURES of non-zero buffer offsets");
+      end
+      mark_streaming();
+      say($sformatf("four long misses and rounds of sixteen one-sector hits, non-zero buffer offsets %s",
+                    offsets ? "enabled" : "disabled"));
+      queue_range(0, 0, 4, lba, 256);
+      while (host_busy_tags() & 32'hF) begin
+        if ((host_busy_tags() & 32'h00FF_FF00) == 0) queue_range(0, 8, 16, 400000, 1);
+        wait_us(100);
+      end
+      wait_idle(60000, "the last hits");
+      say($sformatf("%0d hits, mean %0.1f us, worst %0.1f us; %0d long reads, mean %0.1f us", host_completed(0),
+                    host_mean_latency(0) / 1.0e6, host_worst_latency(0) / 1.0e6, host_completed(1),
+                    host_mean_latency(1) / 1.0e6));
+      report_link(1'b1);
+      report_grants();
+      check(host_completed(0) >= 16, "hits completed while the long misses ran");
     end
-    wait_idle(60000, "the last hits");
-    say($sformatf("link %0.1f MB/s; %0d hits, mean %0.1f us, worst %0.1f us; %0d long reads, mean %0.1f us",
-                  host_link_rate(), host_completed(0), host_mean_latency(0) / 1.0e6, host_worst_latency(0) / 1.0e6,
-                  host_completed(1), host_mean_latency(1) / 1.0e6));
-    check(host_completed(0) >= 16, "hits completed while the long misses ran");
   endtask
 
   task automatic run_scenario(string name);
@@ -614,6 +884,8 @@
       "flush":     scenario_flush();
       "abort":     scenario_abort();
       "dma":       scenario_dma();
+      "uart":      scenario_uart();
+      "oob":       scenario_oob();
       "comreset_loaded": scenario_comreset_loaded();
       "stale":     scenario_stale();
       "dirty_restart": scenario_dirty_restart();
@@ -634,6 +906,7 @@
     for (int n = 0; n < ACTUATORS; n++)
       check(media_bad_writes(n) == 0, $sformatf("channel %0d wrote only clean sectors", n));
     check(u_sdram.violations == 0, "SDRAM saw only legal commands");
+    check(late_grants == 0, $sformatf("every buffer bus grant within %0d cycles and the access port's", grant_bound));
     host_report();
     passed = host_passed();
     failed = host_failed();
@@ -653,6 +926,7 @@
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("limit_ms=%d", limit_ms)) limit_ms = 600;
     void'($value$plusargs("full=%d", full));
+    void'($value$plusargs("grant_bound=%d", grant_bound));
     host_create(seed, CAPACITY);
     host_option("lane", seed % 2);
     if ($value$plusargs("host_verbose=%d", verbosity)) host_option("verbose", verbosity);

@@ -4,13 +4,18 @@
 
 module tb_top;
 
+  import hdc_pkg::*;
+  import uart_model_types::*;
+
   parameter int     ACTUATORS = 2;
   parameter string  FIRMWARE = "build/fw/firmware.hex";
 
-  // drive geometry, shared by the flash record and the media channels
+  // Drive geometry, shared by the flash record and the media channels. The
+  // heads keep each actuator within 65,536 cylinders, the reach of the
+  // channel's 16-bit CYLINDER register.
   localparam longint CAPACITY = 64'h0100_0000;
   localparam int     SECTORS = 32;
-  localparam int     HEADS = 2;
+  localparam int     HEADS = ACTUATORS > 1 ? 4 : 8;
   localparam int     SECTOR_US = 60;
   localparam longint SPAN = (CAPACITY + ACTUATORS - 1) / ACTUATORS;
 
@@ -32,6 +37,7 @@ module tb_top;
   import "DPI-C" function void host_comreset(input real now);
   import "DPI-C" function void host_device_reset(input real now);
   import "DPI-C" function void host_abort_done(input real now);
+  import "DPI-C" function void host_drop_ready(input real now);
   import "DPI-C" function void host_arm_comreset(input int direction, input int position);
   import "DPI-C" function void host_corrupt(input int tag, input int fis_index);
   import "DPI-C" function void host_expect_error(input int tag, input int error);
@@ -40,6 +46,7 @@ module tb_top;
   import "DPI-C" function int host_idle();
   import "DPI-C" function int host_linked();
   import "DPI-C" function int host_open_tags();
+  import "DPI-C" function int host_busy_tags();
   import "DPI-C" function int host_error_pending();
   import "DPI-C" function int host_comreset_armed();
   import "DPI-C" function int host_identify_word(input int index);
@@ -58,6 +65,11 @@ module tb_top;
   import "DPI-C" function real host_mean_latency(input int longer);
   import "DPI-C" function real host_worst_latency(input int longer);
   import "DPI-C" function int host_completed(input int longer);
+  import "DPI-C" function real host_fis_rate(input int longer);
+  import "DPI-C" function real host_fis_share(input int longer);
+  import "DPI-C" function int host_fis_count(input int longer);
+  import "DPI-C" function int host_fis_holds(input int longer);
+  import "DPI-C" function longint host_sectors_written();
   import "DPI-C" function int host_passed();
   import "DPI-C" function int host_failed();
   import "DPI-C" function void host_report();
@@ -328,6 +340,131 @@ module tb_top;
 
   // end of every engine abort, for the recovery bound
   always @(posedge dut.abort_done) host_abort_done($realtime);
+
+  // Buffer bus grant waits, counted in core90 cycles from the first cycle a
+  // client shows a request to its grant cycle, both included. The round robin
+  // over four clients bounds this at 4, and each cycle the access port takes
+  // during the wait adds one. grant_bound can be lowered to see the check fail.
+  int grant_bound = 4;
+  int write_wait [4] = '{default: 0};
+  int read_wait [4] = '{default: 0};
+  int write_stolen [4] = '{default: 0};
+  int read_stolen [4] = '{default: 0};
+  int worst_write_wait [4] = '{default: 0};
+  int worst_read_wait [4] = '{default: 0};
+  longint write_grants [4] = '{default: 0};
+  longint read_grants [4] = '{default: 0};
+  int late_grants = 0;
+  int alloc_wait [3] = '{default: 0};
+  int worst_alloc_wait [3] = '{default: 0};
+
+  function automatic void grant_late(string bus, int client, int waited, int bound);
+    late_grants++;
+    if (late_grants <= 4) say($sformatf("%s bus client %0d granted after %0d cycles, bound %0d", bus, client, waited, bound));
+  endfunction
+
+  always @(posedge dut.clk_core) begin
+    for (int c = 0; c < 4; c++) begin
+      if (dut.rst_core || !dut.wr_req[c]) begin
+        write_wait[c] = 0;
+        write_stolen[c] = 0;
+      end else begin
+        write_wait[c]++;
+        if (dut.g_variant.u_buffer.access_write_gnt) write_stolen[c]++;
+        if (dut.wr_gnt[c]) begin
+          write_grants[c]++;
+          worst_write_wait[c] = write_wait[c] > worst_write_wait[c] ? write_wait[c] : worst_write_wait[c];
+          if (write_wait[c] > grant_bound + write_stolen[c]) grant_late("write", c, write_wait[c], grant_bound + write_stolen[c]);
+          write_wait[c] = 0;
+          write_stolen[c] = 0;
+        end
+      end
+      if (dut.rst_core || !dut.rd_req[c]) begin
+        read_wait[c] = 0;
+        read_stolen[c] = 0;
+      end else begin
+        read_wait[c]++;
+        if (dut.g_variant.u_buffer.access_read_gnt) read_stolen[c]++;
+        if (dut.rd_gnt[c]) begin
+          read_grants[c]++;
+          worst_read_wait[c] = read_wait[c] > worst_read_wait[c] ? read_wait[c] : worst_read_wait[c];
+          if (read_wait[c] > grant_bound + read_stolen[c]) grant_late("read", c, read_wait[c], grant_bound + read_stolen[c]);
+          read_wait[c] = 0;
+          read_stolen[c] = 0;
+        end
+      end
+    end
+    for (int c = 0; c < 3; c++) begin
+      if (dut.rst_core || !dut.alloc_req[c]) begin
+        alloc_wait[c] = 0;
+      end else begin
+        alloc_wait[c]++;
+        if (dut.alloc_gnt[c]) begin
+          worst_alloc_wait[c] = alloc_wait[c] > worst_alloc_wait[c] ? alloc_wait[c] : worst_alloc_wait[c];
+          alloc_wait[c] = 0;
+        end
+      end
+    end
+  end
+
+  // Formatter statuses and media slots per actuator. A slot is skipped when a
+  // transfer follows one of the previous LBA on the same track more than one
+  // sector pulse later.
+  int     media_good [2] = '{default: 0};
+  int     media_bad [2] = '{default: 0};
+  int     slots_skipped [2] = '{default: 0};
+  longint media_pulses [2] = '{default: 0};
+  longint gate_pulse [2] = '{default: -10};
+  longint gate_position [2] = '{default: -10};
+  int     gate_track [2] = '{default: -1};
+  longint gates [2] = '{default: 0};
+  longint window_gates [2] = '{default: 0};
+  realtime first_gate [2];
+  realtime last_gate [2];
+  longint first_pulse [2];
+  longint last_pulse [2];
+
+  function automatic void media_status(int actuator, bit valid, bit ready, format_sts_t status);
+    if (valid && ready && status.op != MEDIA_SET_POSITION) begin
+      if (status.status == FORMAT_OK) begin
+        media_good[actuator]++;
+      end else begin
+        media_bad[actuator]++;
+        if (media_bad[actuator] <= 4)
+          say($sformatf("actuator %0d: %s of LBA %0d ended %s", actuator, status.op.name(), status.lba,
+                        status.status.name()));
+      end
+    end
+  endfunction
+
+  function automatic void media_gate(int actuator, int track, longint position);
+    if (gates[actuator] == window_gates[actuator]) begin
+      first_gate[actuator] = $realtime;
+      first_pulse[actuator] = media_pulses[actuator];
+    end
+    last_gate[actuator] = $realtime;
+    last_pulse[actuator] = media_pulses[actuator];
+    gates[actuator]++;
+    if (track == gate_track[actuator] && position == gate_position[actuator] + 1 &&
+        media_pulses[actuator] - gate_pulse[actuator] > 1) begin
+      slots_skipped[actuator] += int'(media_pulses[actuator] - gate_pulse[actuator] - 1);
+      if (slots_skipped[actuator] <= 8) say($sformatf("actuator %0d: %0d slots skipped before the sector after position %0d", actuator,
+                    media_pulses[actuator] - gate_pulse[actuator] - 1, gate_position[actuator]));
+    end
+    gate_track[actuator] = track;
+    gate_position[actuator] = position;
+    gate_pulse[actuator] = media_pulses[actuator];
+  endfunction
+
+  for (genvar n = 0; n < ACTUATORS; n++) begin : g_media_monitor
+    always @(posedge dut.clk_core)
+      media_status(n, dut.g_actuator[n].g_present.fmt_sts_valid, dut.g_actuator[n].g_present.fmt_sts_ready,
+                   dut.g_actuator[n].g_present.fmt_sts);
+    always @(posedge sector_pulse[n]) media_pulses[n]++;
+    always @(posedge read_gate[n] or posedge write_gate[n])
+      media_gate(n, g_channel[n].u_channel.cylinder * HEADS + g_channel[n].u_channel.head,
+                 g_channel[n].u_channel.position());
+  end
 
   // progress and checks
   function automatic void say(string text);
