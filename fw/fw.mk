@@ -5,7 +5,7 @@ FW_BUILD    := build/fw
 FW_CC       := riscv64-unknown-elf-gcc
 FW_OBJCOPY  := riscv64-unknown-elf-objcopy
 FW_SIZE     := riscv64-unknown-elf-size
-FW_CFLAGS   := -march=rv32im_zicsr -mabi=ilp32 -O2 -g -Wall -Wextra -Werror \
+FW_CFLAGS   := -march=rv32im_zicsr -mabi=ilp32 -Os -g -Wall -Wextra -Werror \
                -ffreestanding -ffunction-sections -fdata-sections -fno-common \
                -I$(FW_DIR)/include --specs=picolibc.specs
 FW_LDFLAGS  := -nostartfiles -T $(FW_DIR)/link.ld -Wl,--gc-sections -Wl,--no-relax

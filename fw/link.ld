@@ -8,7 +8,7 @@ MEMORY
   ram (rwx) : ORIGIN = 0x00000000, LENGTH = 32K
 }
 
-STACK_SIZE = 2K;
+STACK_SIZE = 1K;
 
 SECTIONS
 {
