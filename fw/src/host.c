@@ -186,7 +186,13 @@ void ncq_abort_done(void)
 
     if (!GOLDEN_BUILD) pending = reg_read_or(ENGINE_PENDING, 0);
     if (failure.non_queued) {
-        if (pending) set_device_bits(ATA_STATUS_DRDY, 0, pending);
+        /* A non-queued command that met open queued tags aborts them with
+           the error Set Device Bits FIS, ahead of its own answer. A failed
+           READ or WRITE DMA EXT had no queued tag beside it. */
+        if (failure.tag == NO_TAG)
+            set_device_bits(ATA_STATUS_DRDY | ATA_STATUS_ERR | fault_status(), failure.error, pending);
+        else if (pending)
+            set_device_bits(ATA_STATUS_DRDY, 0, pending);
         reply_register(ATA_STATUS_DRDY | ATA_STATUS_DSC | ATA_STATUS_ERR | fault_status(), failure.error, 1);
     } else {
         set_device_bits(ATA_STATUS_DRDY | ATA_STATUS_ERR | fault_status(), failure.error, pending);
