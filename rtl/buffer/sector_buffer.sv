@@ -85,36 +85,24 @@ module sector_buffer
     return pick;
   endfunction
 
-  // Lowest set bit of 32, as a mask and as a number, from groups of four so
-  // that the search stays about five LUT levels deep.
-  typedef struct packed {
-    logic        any;
-    logic [31:0] mask;
-    logic [4:0]  number;
-  } lowest_t;
-
-  function automatic lowest_t lowest_of(input logic [31:0] bits);
+  // Lowest set bit of 32, from groups of four so that the search stays
+  // about five LUT levels deep
+  function automatic logic [4:0] lowest_of(input logic [31:0] bits);
     logic [7:0]       group_any;
     logic [7:0]       group_first;
-    logic [7:0][3:0]  local_first;
     logic [7:0][1:0]  local_number;
-    lowest_t          found;
+    logic [4:0]       number;
     for (int g = 0; g < 8; g++) begin
       group_any[g] = |bits[4 * g +: 4];
-      for (int b = 0; b < 4; b++) begin
-        local_first[g][b] = bits[4 * g + b] && !(|(bits[4 * g +: 4] & 4'((1 << b) - 1)));
-      end
       local_number[g] = {!bits[4 * g] && !bits[4 * g + 1],
                          !bits[4 * g] && (bits[4 * g + 1] || !bits[4 * g + 2])};
     end
     for (int g = 0; g < 8; g++) group_first[g] = group_any[g] && !(|(group_any & 8'((1 << g) - 1)));
-    found.any = |group_any;
-    found.number = '0;
+    number = '0;
     for (int g = 0; g < 8; g++) begin
-      found.mask[4 * g +: 4] = local_first[g] & {4{group_first[g]}};
-      if (group_first[g]) found.number = found.number | {3'(g), local_number[g]};
+      if (group_first[g]) number = number | {3'(g), local_number[g]};
     end
-    return found;
+    return number;
   endfunction
 
   // ---------------------------------------------------------------------
@@ -128,21 +116,29 @@ module sector_buffer
 
   // The allocation is decided a cycle ahead from the live requests and
   // registered, and it counts only while the request is still held. The
-  // next decision counts the choice shown in this cycle as taken even if
-  // its request was dropped, which can only skip a slot for a cycle. During
-  // reset the decision uses the reset state, so that a request held through
-  // the reset is granted in the first cycle after it.
+  // allocator granted in this cycle takes part at the lowest priority, and
+  // the shown slot counts as taken only when its grant is real. The lowest
+  // free slot is searched from registers both with and without the shown
+  // slot, and the live request only selects between the two, so that it
+  // stays out of the search. During reset the decision uses the reset state,
+  // so that a request held through the reset is granted in the first cycle
+  // after it.
   logic [BUF_ALLOCATORS-1:0] alloc_choice;
   logic [SLOTS-1:0]          alloc_mask;
   logic                      alloc_offered;
   logic [BUF_ALLOCATORS-1:0] alloc_shown;
   logic [1:0]                alloc_pick;
   logic [BUF_ALLOCATORS-1:0] alloc_taking;
+  logic                      alloc_taken;
   logic [SLOTS-1:0]          free_after;
-  lowest_t                   free_lowest;
+  (* keep *) logic [4:0]     free_lowest;
+  (* keep *) logic [4:0]     free_kept_lowest;
+  logic [4:0]                free_next;
   logic [BUF_ALLOCATORS-1:0] under_quota;
-  logic [BUF_ALLOCATORS-1:0] room_one;
-  logic [BUF_ALLOCATORS-1:0] room_two;
+  (* keep *) logic [BUF_ALLOCATORS-1:0] room_one;
+  (* keep *) logic [BUF_ALLOCATORS-1:0] room_two;
+  logic [BUF_ALLOCATORS-1:0][2:0] below_limit;
+  logic [BUF_ALLOCATORS-1:0] released;
   logic [BUF_ALLOCATORS-1:0][4:0] held_next;
   logic [BUF_ALLOCATORS-1:0] alloc_eligible;
   logic [BUF_ALLOCATORS-1:0] alloc_next;
@@ -155,25 +151,49 @@ module sector_buffer
 
   assign alloc_shown = alloc_choice & {BUF_ALLOCATORS{!rst}};
   assign alloc_taking = alloc_shown & alloc_req;
+  assign alloc_taken = |alloc_taking;
   assign alloc_gnt = alloc_taking;
 
+  // decode the shown slot instead of registering its mask, to save LUTs
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) alloc_mask[slot] = alloc_slot == 5'(slot);
+  end
+
+  // The quotas add up to no more than the slots, so an allocator under its
+  // quota always finds a free slot. The decision therefore does not wait for
+  // the search.
+  if (ENGINE_SLOT_QUOTA + 2 * MEDIA_SLOT_QUOTA > SLOTS) begin : g_quota_check
+    $error("slot quotas exceed the pool");
+  end
+
+  // Search both candidates from registers. Their results are kept as nets,
+  // because synthesis otherwise moves the live request into the search and
+  // puts it seven LUT levels deep.
   always_comb begin
     free_after = rst ? '1 : (slot_free & ~(alloc_mask & {SLOTS{alloc_offered}}));
     free_lowest = lowest_of(free_after);
+    free_kept_lowest = lowest_of(rst ? '1 : slot_free);
+  end
+
+  // Select with the live request last. The quota flags are kept as nets for
+  // the same reason as the search results.
+  always_comb begin
+    free_next = alloc_taken ? free_lowest : free_kept_lowest;
     for (int i = 0; i < BUF_ALLOCATORS; i++) begin
-      under_quota[i] = rst || (alloc_shown[i] ? room_two[i] : room_one[i]);
-      alloc_eligible[i] = alloc_req[i] && !alloc_shown[i] && under_quota[i];
+      room_one[i] = released[i] ? below_limit[i][2] : below_limit[i][1];
+      room_two[i] = released[i] ? below_limit[i][1] : below_limit[i][0];
+      under_quota[i] = rst || (alloc_taking[i] ? room_two[i] : room_one[i]);
+      alloc_eligible[i] = alloc_req[i] && under_quota[i];
     end
     alloc_next_pick = round_robin({1'b0, alloc_eligible}, rst ? 2'd2 : alloc_last);
-    alloc_decide = (|alloc_eligible) && free_lowest.any;
+    alloc_decide = |alloc_eligible;
     for (int i = 0; i < BUF_ALLOCATORS; i++) alloc_next[i] = alloc_decide && alloc_next_pick == 2'(i);
   end
 
   always_ff @(posedge clk) begin
     alloc_choice <= alloc_next;
     alloc_pick <= alloc_next_pick;
-    alloc_slot <= free_lowest.number;
-    alloc_mask <= free_lowest.mask;
+    alloc_slot <= free_next;
     alloc_offered <= alloc_decide;
   end
 
@@ -192,14 +212,21 @@ module sector_buffer
       slot_free <= '1;
       holds <= '0;
       held <= '0;
-      room_one <= '1;
-      room_two <= '1;
-      alloc_last <= 2'd2;
+      below_limit <= '1;
+
+      // keep the choice shown after reset as the last one
+      alloc_last <= alloc_decide ? alloc_next_pick : 2'd2;
     end else begin
+      // Bit k of below_limit is set when the count after this cycle's grant
+      // is below the quota plus k - 1. The release of this cycle picks the
+      // bit in the next cycle from its register, because the release check
+      // is a 32-way bit select that leaves no time for a compare after it.
       for (int i = 0; i < BUF_ALLOCATORS; i++) begin
         held[i] <= held_next[i];
-        room_one[i] <= held_next[i] < 5'(quota_of(i));
-        room_two[i] <= held_next[i] < 5'(quota_of(i) - 1);
+        for (int k = 0; k < 3; k++) begin
+          below_limit[i][k] <= alloc_taking[i] ? held[i] < 5'(quota_of(i) + k - 2)
+                                               : held[i] < 5'(quota_of(i) + k - 1);
+        end
       end
       for (int slot = 0; slot < SLOTS; slot++) begin
         for (int i = 0; i < BUF_ALLOCATORS; i++) begin
@@ -208,7 +235,7 @@ module sector_buffer
             holds[i][slot] <= 1'b0;
           end
         end
-        if (alloc_mask[slot] && |alloc_taking) begin
+        if (alloc_mask[slot] && alloc_taken) begin
           slot_free[slot] <= 1'b0;
           holds[alloc_pick][slot] <= 1'b1;
         end
@@ -263,9 +290,9 @@ module sector_buffer
   // the clients are blocked for one decision when the access port's wait
   // has run out
   always_comb begin
-    write_next = grant_from(wr_req, ahead_after(write_last)) & {4{!write_blocked}};
+    write_next = grant_from(wr_req, ahead_after(rst ? 2'd3 : write_last)) & {4{!write_blocked}};
     write_access_next = !rst && access_write_pending && (!(|wr_req) || access_turn);
-    read_next = grant_from(rd_req, ahead_after(read_last)) & {4{!read_blocked}};
+    read_next = grant_from(rd_req, ahead_after(rst ? 2'd3 : read_last)) & {4{!read_blocked}};
     read_access_next = !rst && access_read_pending && (!(|rd_req) || access_turn);
   end
 
@@ -275,10 +302,12 @@ module sector_buffer
     if (rst) begin
       access_write_gnt <= 1'b0;
       access_read_gnt <= 1'b0;
-      write_last <= 2'd3;
       write_blocked <= 1'b0;
-      read_last <= 2'd3;
       read_blocked <= 1'b0;
+
+      // keep the choices shown after reset as the last ones
+      write_last <= (|write_next) ? index_of(write_next[3:1]) : 2'd3;
+      read_last <= (|read_next) ? index_of(read_next[3:1]) : 2'd3;
     end else begin
       access_write_gnt <= write_access_next;
       access_read_gnt <= read_access_next;
@@ -490,7 +519,6 @@ module sector_buffer
   // Owners are forgotten a cycle after the release, and a release of a slot
   // its allocator did not hold is found from the same registers.
   logic [BUF_ALLOCATORS-1:0]      release_asked;
-  logic [BUF_ALLOCATORS-1:0]      released;
   logic [BUF_ALLOCATORS-1:0][4:0] released_slot;
   logic                           release_bad;
   logic [1:0]                     release_bad_client;

@@ -4,7 +4,7 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../../../.." && pwd)
 seed=${1:-1}
-out=$root/build/buffer/ooc
+out=${OOC_OUT:-$root/build/buffer/ooc}
 mkdir -p "$out"
 cd "$root"
 

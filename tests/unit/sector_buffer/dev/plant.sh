@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../../.." && pwd)
 dev=$root/tests/unit/sector_buffer/dev
-work=$root/build/buffer/plant
+work=${PLANT_WORK:-$root/build/buffer/plant}
 failed=0
 caught=0
 
@@ -43,6 +43,10 @@ plant() {
 plant side_record "(bank_word \| rb_side_data)" "(bank_word)"
 plant quota "? ENGINE_SLOT_QUOTA :" "? ENGINE_SLOT_QUOTA + 1 :"
 plant patience "localparam int ACCESS_PATIENCE = 8;" "localparam int ACCESS_PATIENCE = 15;"
+plant alloc_granted_left_out "alloc_eligible\[i\] = alloc_req\[i\] \&\& under" \
+  "alloc_eligible[i] = alloc_req[i] \&\& !alloc_shown[i] \&\& under"
+plant alloc_dropped_taken "free_next = alloc_taken ? free_lowest : free_kept_lowest;" "free_next = free_lowest;"
+plant alloc_reset_order "alloc_last <= alloc_decide ? alloc_next_pick : 2'd2;" "alloc_last <= 2'd2;"
 
 echo "$caught passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -318,18 +318,27 @@ module tb_sector_buffer;
     $display("full load: register answers within %0d cycles", worst_answer);
     repeat (10) @(posedge clk);
 
-    // the engine is granted exactly its quota while it holds its request
+    // the engine is granted exactly its quota while it holds its request,
+    // one slot in every cycle from the cycle after the request
     begin
       automatic int taken [$];
+      automatic int taken_cycle [$];
       @(negedge clk);
       alloc_req[0] = 1'b1;
       for (int n = 0; n < 200; n++) begin
         @(posedge clk);
-        if (alloc_gnt[0]) taken.push_back(alloc_slot);
+        if (alloc_gnt[0]) begin
+          taken.push_back(alloc_slot);
+          taken_cycle.push_back(n);
+        end
       end
       @(negedge clk);
       alloc_req[0] = 1'b0;
       expect_equal("engine slots held at its quota", taken.size(), ENGINE_SLOT_QUOTA);
+      foreach (taken[k]) begin
+        expect_equal("engine granted in every cycle", taken_cycle[k], k + 1);
+        expect_equal("engine granted the lowest free slot", taken[k], k);
+      end
       $display("quota: the engine got %0d slots in 200 cycles", taken.size());
       foreach (taken[k]) begin
         release_req[0] = 1'b1;
@@ -339,6 +348,26 @@ module tb_sector_buffer;
       release_req[0] = 1'b0;
       repeat (4) @(posedge clk);
     end
+
+    // a choice whose request is dropped leaves its slot to the next grant
+    @(negedge clk);
+    alloc_req[1] = 1'b1;
+    @(negedge clk);
+    alloc_req[1] = 1'b0;
+    alloc_req[2] = 1'b1;
+    @(posedge clk);
+    expect_equal("no grant after a dropped request", alloc_gnt, 0);
+    @(posedge clk);
+    expect_equal("grant after a dropped choice", alloc_gnt, 3'b100);
+    expect_equal("slot of a dropped choice granted next", alloc_slot, 0);
+    $display("pool: after a dropped choice, allocator 2 got slot %0d", alloc_slot);
+    release_slot[2] = alloc_slot;
+    @(negedge clk);
+    alloc_req[2] = 1'b0;
+    release_req[2] = 1'b1;
+    @(negedge clk);
+    release_req[2] = 1'b0;
+    repeat (4) @(posedge clk);
 
     // a second writer on a held slot is flagged
     reg_access(1, 16'h0014, 32'h1F, value, error);
@@ -394,6 +423,72 @@ module tb_sector_buffer;
     expect_equal("allocation in the cycle after the request", alloc_gnt[2], 1);
     @(negedge clk);
     alloc_req[2] = 1'b0;
+
+    // requests held through a reset are granted round-robin from the engine
+    repeat (4) @(negedge clk);
+    rst = 1'b1;
+    alloc_req = '1;
+    repeat (3) @(negedge clk);
+    rst = 1'b0;
+    for (int i = 0; i < BUF_ALLOCATORS; i++) held_count[i] = 0;
+    for (int s = 0; s < SLOTS; s++) held[s] = 1'b0;
+    begin
+      automatic int order [$];
+      automatic int slots [$];
+      repeat (4) begin
+        @(posedge clk);
+        for (int i = 0; i < BUF_ALLOCATORS; i++) begin
+          if (alloc_gnt[i]) begin
+            order.push_back(i);
+            slots.push_back(alloc_slot);
+          end
+        end
+      end
+      @(negedge clk);
+      alloc_req = '0;
+      expect_equal("grants in the first four cycles after reset", order.size(), 4);
+      foreach (order[k]) expect_equal("round robin from the engine after reset", order[k], k % 3);
+      $display("reset: allocators granted in the order %p", order);
+      foreach (order[k]) begin
+        release_req[order[k]] = 1'b1;
+        release_slot[order[k]] = 5'(slots[k]);
+        @(negedge clk);
+        release_req = '0;
+      end
+    end
+
+    // bus requests held through a reset are granted round-robin from client 0,
+    // on a word above the side record so that nothing is written
+    repeat (4) @(negedge clk);
+    rst = 1'b1;
+    reads.delete();
+    for (int c = 0; c < 4; c++) begin
+      wr_slot[c] = 5'd31; wr_addr[c] = 10'd600; wr_data[c] = '0;
+      rd_slot[c] = 5'd31; rd_addr[c] = 10'd600;
+    end
+    wr_req = '1;
+    rd_req = '1;
+    repeat (3) @(negedge clk);
+    rst = 1'b0;
+    begin
+      automatic int write_order [$];
+      automatic int read_order [$];
+      repeat (4) begin
+        @(posedge clk);
+        for (int c = 0; c < 4; c++) begin
+          if (wr_gnt[c]) write_order.push_back(c);
+          if (rd_gnt[c]) read_order.push_back(c);
+        end
+      end
+      @(negedge clk);
+      wr_req = '0;
+      rd_req = '0;
+      expect_equal("write grants in the first four cycles after reset", write_order.size(), 4);
+      expect_equal("read grants in the first four cycles after reset", read_order.size(), 4);
+      foreach (write_order[k]) expect_equal("write round robin from client 0 after reset", write_order[k], k);
+      foreach (read_order[k]) expect_equal("read round robin from client 0 after reset", read_order[k], k);
+      $display("reset: writers granted in the order %p, readers %p", write_order, read_order);
+    end
 
     repeat (10) @(posedge clk);
     $display("%0d checks", checked);
