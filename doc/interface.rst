@@ -247,14 +247,16 @@ otherwise.
      - Both happen in the same cycle. A full queue holds the unit until a
        pop makes room.
    * - Two clients release slots in one cycle
-     - Both releases take effect. The pool decides each grant a cycle ahead,
-       so the slots can be granted from the second cycle after the release.
+     - Both releases take effect at the end of that cycle. When the slots
+       can be granted again is given by the slot pool rules in
+       ``doc/units/sector_buffer.rst``.
    * - Release and allocation in one cycle
-     - The allocation is granted from the slots free before the cycle and
+     - The grant shown in that cycle was decided in the cycle before, so it
        cannot get the slot being released.
    * - Two allocators request in one cycle
-     - One grant per cycle, round-robin. An allocator at its quota (engine
-       24, media sequencer 4) is not granted.
+     - One allocator is granted per cycle, and two that keep requesting are
+       granted in turn. The order, the quotas and the start after reset are
+       given by the slot pool rules in ``doc/units/sector_buffer.rst``.
    * - Writer and reader on one slot
      - The reader may follow the writer word by word, on the other port of the
        bank. A read of a word in the cycle it is written is undefined on the

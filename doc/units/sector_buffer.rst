@@ -45,10 +45,10 @@ Write bus
 ---------
 
 Each cycle the write arbiter chooses one requesting writer for the next cycle,
-round-robin from the writer after the last one chosen. In the grant cycle the
-client's slot, word and data are selected by an AND-OR with the choice
-register and registered, together with the bank group enables, and the banks
-are written from these registers in the next cycle. The register inside the
+round-robin in index order from the writer after the last one chosen. In the
+grant cycle the client's slot, word and data are selected by an AND-OR with the
+choice register and registered, together with the bank group enables, and the
+banks are written from these registers in the next cycle. The register inside the
 EBR is the last one before the array. The two bank enables of a slot come from
 a chip select decoded inside the EBR (``CSDECODE``) for the low three slot bits
 and a group enable for the high two. Because the write reaches the array one
@@ -102,15 +102,26 @@ testbench 13 under full load). The access port bypasses slot ownership.
 Slot pool
 ---------
 
-The pool starts with all 32 slots free. The allocation, like the bus grants,
-is decided a cycle ahead from the live requests and registered, and it counts
-only while the request is still held. Each cycle one requesting allocator is
-chosen, round-robin, if a slot is free and the allocator is under its quota
-(engine 24, each media sequencer 4). The decision counts the grant shown in its
-own cycle as taken, so the pool can grant in every cycle. ``alloc_slot`` is
-the lowest slot that was free when the grant was decided, one cycle before it
-shows. A release takes effect at the end of its cycle. Its slot is counted by
-the decision in the next cycle and can be granted in the cycle after that. Two
+The pool starts with all 32 slots free. Like the bus grants, the allocation is
+decided a cycle ahead from the live requests and registered, and a choice
+becomes a grant only while its request is still held. In each cycle t the pool
+chooses one requesting allocator that is under its quota (engine 24, each media
+sequencer 4), and the grant shows in t + 1. The allocator granted in t takes
+part too, at the lowest priority. The decision in t counts the grant of t as
+taken, both its slot and its quota, so an allocator that keeps requesting is
+granted in every cycle until it reaches its quota. Only a real grant counts. A
+choice shown in t whose request has been dropped is not granted, and its slot
+is still free for the decision in t.
+
+The round robin runs over the engine, media sequencer 0 and media sequencer 1
+in that order, starting from the allocator after the one chosen last. Every
+choice moves it on, including one whose request is dropped before its grant.
+``alloc_slot`` is the lowest free slot at the decision. The quotas add up to
+the 32 slots, so an allocator under its quota always finds a free slot.
+
+A release takes effect at the end of its cycle. Its slot is counted by the
+decision in the next cycle and can be granted in the cycle after that, so a
+grant shown in the cycle of a release never gets the slot being released. Two
 or three releases in one cycle all take effect. A release of a slot that the
 allocator does not hold is ignored and flagged.
 
@@ -239,11 +250,12 @@ Reset
 
 The buffer has only the core90 domain. While ``rst`` is high, no request is
 granted. Reset frees every slot, clears the quotas, the owners and OWNERSHIP,
-and restarts both arbiters. The bank and side record contents are kept. The
-arbiters decide during reset from the reset state, so a bus or allocation
-request held through the reset is granted at the earliest in the first cycle
-after it, and one first shown in that cycle is granted at the earliest in the
-next.
+and restarts the round robin of both buses and of the pool with client 0 (the
+engine) first. The bank and side record contents are kept. The arbiters decide
+during reset from the reset state, so a bus or allocation request held through
+the reset is granted at the earliest in the first cycle after it, and one first
+shown in that cycle is granted at the earliest in the next. The client granted
+in that first cycle is last in the next decision, as after any grant.
 
 
 Clock crossings
@@ -256,35 +268,43 @@ Out-of-context timing
 =====================
 
 The buffer was placed and routed alone with core90 at 120 MHz, about a third
-above its clock (``tests/unit/sector_buffer/dev/ooc.sh``, static placer). The
-run and its history are in ``runs/ooc/sector_buffer.md``.
+above its clock (``tests/unit/sector_buffer/dev/ooc.sh``, static placer), on
+seeds 1, 2 and 3. The runs and their history are in
+``runs/ooc/sector_buffer.md``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 34 22 22 22
 
    * - Figure
-     - Result, seed 1
+     - Result
+     - Seeds
      - Target or budget
    * - core90 Fmax
-     - 151.8 MHz
+     - 133.9 MHz
+     - worst of 135.5, 148.3, 133.9
      - 120 MHz
    * - LUT4, nextpnr total
-     - 3,260
+     - 3,386
+     - all three
      - 3,000
    * - Flip-flops
-     - 1,003
+     - 977
+     - all three
      -
    * - DP16KD
      - 64
+     - all three
      - 64
    * - MULT18X18D
      - 0
+     - all three
      - 0
 
-The target is met with 26 % in hand, and the LUT budget is missed by 8.7 %.
-The worst path runs from the held-slot masks through a release check into the
-quota flags.
+The target is met with 11.6 % in hand on the worst seed, short of the third
+aimed for, and the LUT budget is missed by 12.9 %. The worst path is the
+allocation loop, from ``alloc_slot`` through the decode of the shown slot and
+the lowest-free search back to ``alloc_slot``.
 
 
 Testing
@@ -297,4 +317,8 @@ It drives four writers, four readers, three allocators and the register port at
 random, checks every read word against a model and its three-cycle latency,
 checks grants, quotas and that no slot is allocated twice, measures the register
 answer under a fully loaded bus, raises an ownership flag, and resets the unit
-in mid-traffic with an allocation in the first cycle after.
+in mid-traffic with an allocation in the first cycle after. It also checks that
+an allocator that keeps requesting gets the lowest free slot in every cycle,
+that a dropped choice leaves its slot to the next grant, and that requests held
+through a reset are granted round-robin from client 0 on both buses and in the
+pool.

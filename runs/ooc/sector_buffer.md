@@ -8,31 +8,34 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/buffer/ooc/sector_b
   --placer static --seed <seed> --freq 120 --threads 2 --report build/buffer/ooc/report_<seed>.json
 ```
 
-No allow-fail option was used. Two runs of seed 1 on one netlist gave 108.87 and 110.56 MHz, so placement with two threads is not fully repeatable. Yosys 0.69 with read_slang and nextpnr-0.11.1 were used. The EBRs are DP16KD instances with output registers, declared as a black box for synthesis only.
+`OOC_OUT` names another output folder. No allow-fail option was used. Two runs of seed 1 on one netlist gave 108.87 and 110.56 MHz, so placement with two threads is not fully repeatable. Yosys 0.69 with read_slang and nextpnr-0.11.1 were used. The EBRs are DP16KD instances with output registers, declared as a black box for synthesis only.
 
 ## Result
 
-The RTL with registered grants meets 120 MHz on seed 1 with 26 % in hand. It
-fits the EBR budget exactly and misses the LUT budget by 8.7 %.
+The RTL with the slot pool at full rate meets 120 MHz on three seeds with 12 to
+24 % in hand. It fits the EBR budget exactly and misses the LUT budget of 3,000
+(DR-9 in the design review) by 12.9 %.
 
-| Figure | Seed 1 | Target or budget |
-|---|---|---|
-| core90 Fmax | 151.79 MHz | 120 MHz |
-| LUT4 (nextpnr total, carry and LUT RAM included) | 3,260 | 3,000 |
-| Flip-flops | 1,003 | |
-| DP16KD | 64 | 64 |
-| MULT18X18D | 0 | 0 |
+| Figure | Seed 1 | Seed 2 | Seed 3 | Target or budget |
+|---|---|---|---|---|
+| core90 Fmax | 135.52 MHz | 148.26 MHz | 133.87 MHz | 120 MHz |
+| LUT4 (nextpnr total, carry and LUT RAM included) | 3,386 | 3,386 | 3,386 | 3,000 |
+| Flip-flops | 977 | 977 | 977 | |
+| DP16KD | 64 | 64 | 64 | 64 |
+| MULT18X18D | 0 | 0 | 0 | 0 |
 
-Synthesis gave 2,858 LUT4, 9 CCU2C, 64 TRELLIS_DPR16X4 and 1,003 TRELLIS_FF.
+Synthesis gave 2,960 LUT4, 21 CCU2C, 64 TRELLIS_DPR16X4 and 977 TRELLIS_FF.
 
 ```
-Info:     Total LUT4s:      3260/83640     3%
-Info: Max frequency for clock 'clk': 151.79 MHz (PASS at 120.00 MHz)
+Info:     Total LUT4s:      3386/83640     4%
+Info: Max frequency for clock 'clk': 135.52 MHz (PASS at 120.00 MHz)
 ```
 
-The worst path (6.59 ns, 4.55 ns of it routing) now runs from the held-slot
-masks through a release check and the held count into the quota flag, and no
-longer ends at an EBR.
+On seeds 1 and 3 the worst path (7.4 to 7.5 ns, about 5.6 ns of it routing)
+is the allocation loop. It runs from `alloc_slot` through the decode of the
+shown slot and the search for the lowest free slot, and back to `alloc_slot`
+through the select, eight LUT levels in all. On seed 2 it is the held-slot
+masks through the release check into the held count (6.74 ns).
 
 ## Cause and fix
 
@@ -61,6 +64,66 @@ That fix was then made as part of removing the combinational grants from the ful
 |---|---|---|---|
 | 11 | Registered grants and allocation, banks written from registers, seed 1 | 151.79 MHz | 3,260 |
 
+### Slot pool at full rate
+
+Run 11 left the allocator granted in a cycle out of that cycle's decision, so
+an allocator that kept requesting was granted only every other cycle, and the
+unit testbench failed 2 of its 13 cases. The granted allocator now takes part
+at the lowest priority, and the shown slot counts as taken only when its grant
+is real. The lowest free slot is therefore searched twice from registers, with
+and without the shown slot, and the live request selects between the two
+results.
+
+That alone (run 12) cost 127 LUT4 and moved the worst path to the quota flags,
+from the held-slot masks through the release check, the held-count adder and
+the compare (7.92 ns). The quota flags now compare the count before the
+cycle's changes and then select by the grant and the release (run 13). The
+two searches had returned the slot as a one-hot mask as well, and the shown
+slot is now decoded from `alloc_slot` instead, which saved 64 LUT4 for two
+LUT levels in the allocation loop (run 14). The quotas add up to the 32
+slots, so an allocator under its quota always finds a free slot, and the
+decision no longer waits for the search (run 15, the check is an elaboration
+error if the quotas grow).
+
+Two more fixes came from the smoke test. The round-robin pointers of the pool
+and of both buses were held at their reset value during reset, so the client
+granted in the first cycle after reset was first again in that cycle's
+decision. Each pointer now takes the choice made in the last reset cycle (run
+16). Last, synthesis had moved the live request into the search, seven LUT
+levels deep from `alloc_req` to `alloc_slot`. The two search results are
+now kept as nets, which puts the request three levels from `alloc_slot` (two
+for the grant and one for the select) at a cost of 30 LUT4 (run 17).
+
+The quota flags still took the release check, and `release_slot` was eight
+LUT levels from them against five in run 11. They are now registered for the
+count after the cycle's grant only, and the registered release of that cycle
+selects the flag in the next one, so the release check ends at registers (run
+18). The table gives the deepest path from each input port in LUT levels,
+counted on the synthesized netlists with a carry cell as 0.05.
+
+| Input port | Run 11 | Run 17 | Run 18 |
+|---|---|---|---|
+| `alloc_req` | 8 | 6 | 7 |
+| `release_slot` | 5.15 | 8 | 6.15 |
+| `wr_req` | 6 | 7 | 7 |
+| `rd_req` | 7 | 8 | 8 |
+
+| Run | Change | core90, seed 1 | LUT4 |
+|---|---|---|---|
+| 11 | Run 11 again, same RTL | 151.79 MHz | 3,260 |
+| 12 | Granted allocator kept eligible, two searches with masks | 126.23 MHz | 3,387 |
+| 13 | Quota flags selected after the compare | 143.97 MHz | 3,439 |
+| 14 | Shown slot decoded from `alloc_slot` | 138.29 MHz | 3,375 |
+| 15 | Decision without the search, seeds 1, 2, 3 | 142.31, 148.57, 149.93 MHz | 3,369 |
+| 16 | Round-robin pointers take the last reset-cycle choice, seeds 1, 2, 3 | 138.54, 133.07, 145.77 MHz | 3,363 |
+| 17 | Search results kept as nets, seeds 1, 2, 3 | 141.12, 137.76, 144.47 MHz | 3,393 |
+| 18 | Release applied to the quota flags a cycle later (committed), seeds 1, 2, 3 | 135.52, 148.26, 133.87 MHz | 3,386 |
+
+Run 11 gave the same figures as before on this setup, so the runs compare.
+Run 13 kept the masks and reached 143.97 MHz with its worst path in the side
+record write enable, so decoding the slot traded about 4 % of Fmax for 64
+LUT4. Runs 17 and 18 differ by no more than the spread between seeds.
+
 ## Not checked
 
-Out of context nextpnr reports no hold figure and the ports have no placement, so the numbers leave out the client routing of the full build and the floorplan's EBR rows. Run 11 was made on seed 1 only. The LUT budget is missed by 260 LUT4, mostly the forwarding registers' select and the per-client AND of the grants.
+Out of context nextpnr reports no hold figure and the ports have no placement, so the numbers leave out the client routing of the full build and the floorplan's EBR rows. The port depths are LUT levels only, and the one-level rise on the bus requests since run 11 was not traced to a cause. The margin is below the third aimed for on every seed, and the allocation loop is the limit on two of them. Registering the shown slot as a mask would take about two LUT levels out of the loop for about 64 LUT4, which the budget does not allow. The LUT budget is missed by 386 LUT4. Run 11 was already 260 over, which the earlier record put mostly in the forwarding registers' select and the per-client AND of the grants. The slot pool changes added 126, for the second search, the decode of the shown slot and the kept nets.
