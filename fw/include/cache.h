@@ -52,6 +52,7 @@
 #define FRAME_RETIRED          7u
 
 #define SECTOR_FRAMES          16256u
+#define FREE_LEVEL             1024u
 #define NO_FRAME               0x3FFFu
 
 /* cache events */

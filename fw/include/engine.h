@@ -69,4 +69,7 @@
 #define REASON_ABORTED         7u
 #define REASON_CACHE_REFUSED   8u
 
+/* refusals of a mailbox entry */
+#define REFUSAL_EPOCH          1u
+
 #endif

@@ -83,7 +83,6 @@ void record_load(int golden);
 /* host.c */
 void host_reset(void);
 void host_poll(void);
-int fis_send(const uint32_t *words, uint32_t count);
 void reply_register(uint8_t status, uint8_t error, int interrupt);
 void reply_queued_release(void);
 void reply_refused(void);
@@ -108,17 +107,25 @@ void queue_tag_done(uint32_t tag);
 void queue_tag_failed(uint32_t tag, uint32_t reason);
 void queue_committed(uint32_t tag, uint32_t frame, int last);
 void queue_ring_empty(uint32_t tag);
-void queue_refused(uint32_t tag);
+void queue_refused(uint32_t tag, uint32_t refusal);
 void queue_fill_done(uint32_t tag, uint32_t frame, uint64_t lba, int good, uint8_t error);
+void queue_fill_ready(uint32_t tag, uint32_t frame);
+void queue_frame_moved(uint32_t tag, uint32_t frame, uint32_t fresh);
 void queue_written(uint32_t tag);
-void queue_abort_all(void);
+void queue_abort_all(int unpin);
 uint32_t queue_open_tags(void);
 
 /* cache.c */
 int cache_command(uint32_t op, uint32_t flag, uint32_t frame, uint64_t lba, uint32_t *response);
+uint32_t cache_batch(uint32_t op, const uint16_t *frames, uint32_t count, uint32_t *answers);
+void cache_drain(void);
 uint32_t cache_free_frames(void);
 uint32_t cache_dirty_frames(void);
 void cache_reclaim(uint32_t wanted);
+uint32_t cache_host_frame(void);
+void cache_host_return(const uint32_t *frames, uint32_t count);
+void cache_stash_drop(void);
+void cache_poll(void);
 void cache_sweep(void);
 
 /* media.c */
@@ -128,6 +135,7 @@ void media_reset(void);
 void media_resync(void);
 int media_read(uint64_t lba, uint32_t frame, uint8_t tag);
 int media_dirty(uint64_t lba, uint32_t frame, uint8_t tag);
+int media_adopt(uint32_t frame, uint8_t tag);
 void media_poll(void);
 void media_job_done(uint32_t actuator, uint32_t argument);
 uint32_t media_writes_pending(void);
@@ -135,5 +143,6 @@ uint32_t media_room(void);
 
 /* events.c */
 void events_poll(void);
+int core90_check(void);
 
 #endif

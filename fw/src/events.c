@@ -6,7 +6,7 @@
 #include "link.h"
 #include "system.h"
 
-#define EVENTS_PER_POLL 32u
+#define EVENTS_PER_POLL 4u
 #define RECLAIM_FRAMES  512u
 
 uint32_t device_fault;
@@ -30,7 +30,7 @@ static void engine_event(uint32_t code, uint32_t argument)
         queue_ring_empty(tag);
         break;
     case ENGINE_EVENT_REFUSED:
-        queue_refused(tag);
+        queue_refused(tag, ENGINE_EVENT_REASON(argument));
         break;
     case ENGINE_EVENT_ABORT_DONE:
         if (!(argument & 1u)) ncq_abort_done();
@@ -46,8 +46,31 @@ static void recovery_event(uint32_t code, uint32_t argument)
 
     /* every tag is gone and the host will see a new signature */
     epoch = (argument >> 4) & 0xFu;
-    if (!GOLDEN_BUILD) queue_abort_all();
+    if (!GOLDEN_BUILD) queue_abort_all(1);
     host_reset();
+}
+
+/* FREE_LOW resets with core90 to 256, and firmware keeps its own level in
+   it, so any other value means core90 was reset alone. Its units, the
+   engine's tags and the event queue are gone, and the firmware state is
+   rebuilt from the new epoch. */
+int core90_check(void)
+{
+    uint32_t mark = fault_mark();
+    uint32_t level = reg_read(CACHE_FREE_LOW);
+
+    if (faulted_since(mark) || (level & 0x7FFFu) == FREE_LEVEL) return 0;
+
+    reg_write(CACHE_FREE_LOW, FREE_LEVEL);
+    if (faulted_since(mark)) return 0;
+    epoch = reg_read(SYSTEM_EPOCH) & 0xFu;
+    if (!GOLDEN_BUILD) {
+        queue_abort_all(0);
+        cache_stash_drop();
+        media_resync();
+    }
+    host_reset();
+    return 1;
 }
 
 void events_poll(void)

@@ -6,6 +6,7 @@
 #include "engine.h"
 #include "fw.h"
 #include "link.h"
+#include "system.h"
 
 #define FIS_TIMEOUT_US   5000u
 #define LOG_NCQ          0x10u
@@ -41,7 +42,7 @@ static union {
     uint32_t dwords[128];
 } page;
 
-static uint32_t fis[2 + 128];
+static uint32_t fis[5];
 
 uint32_t write_cache_enabled(void)
 {
@@ -75,24 +76,25 @@ void host_reset(void)
     engine_config();
 }
 
-int fis_send(const uint32_t *words, uint32_t count)
+/* Send a FIS from its first words and an optional payload. The link takes
+   the next FIS only when the last one has ended, so the wait comes before
+   the FIS, and the firmware goes on while the link sends it. */
+static int fis_send(const uint32_t *words, uint32_t count, const uint32_t *payload, uint32_t length)
 {
     uint32_t mark = fault_mark();
-    uint32_t start;
+    uint32_t start = microseconds();
     uint32_t status;
 
-    for (uint32_t i = 0; i < count; i++) reg_write(LINK_FIS_DATA, words[i]);
-    reg_write(LINK_FIS_SEND, 1);
-    if (faulted_since(mark)) return -1;
-
-    start = microseconds();
     do {
         status = reg_read(LINK_FIS_STATUS);
         if (faulted_since(mark)) return -1;
         if (microseconds() - start > FIS_TIMEOUT_US) return -1;
     } while (status & FIS_STATUS_SENDING);
 
-    return (status & FIS_STATUS_DONE) && FIS_STATUS_RESULT(status) == FIS_RESULT_OK ? 0 : -1;
+    for (uint32_t i = 0; i < count; i++) reg_write(LINK_FIS_DATA, words[i]);
+    for (uint32_t i = 0; i < length; i++) reg_write(LINK_FIS_DATA, payload[i]);
+    reg_write(LINK_FIS_SEND, 1);
+    return faulted_since(mark) ? -1 : 0;
 }
 
 static void register_fis(uint8_t status, uint8_t error, int interrupt, uint64_t lba, uint16_t count)
@@ -103,7 +105,7 @@ static void register_fis(uint8_t status, uint8_t error, int interrupt, uint64_t 
     fis[2] = (uint32_t)((lba >> 24) & 0xFFFFFFu);
     fis[3] = count;
     fis[4] = 0;
-    fis_send(fis, 5);
+    fis_send(fis, 5, 0, 0);
 }
 
 void reply_register(uint8_t status, uint8_t error, int interrupt)
@@ -135,11 +137,10 @@ static void reply_pio_page(void)
     fis[2] = 0;
     fis[3] = 0x50u << 24;
     fis[4] = 512;
-    if (fis_send(fis, 5) != 0) return;
+    if (fis_send(fis, 5, 0, 0) != 0) return;
 
     fis[0] = FIS_DATA;
-    memcpy(&fis[1], page.dwords, 512);
-    fis_send(fis, 129);
+    fis_send(fis, 1, page.dwords, 128);
 }
 
 static void set_device_bits(uint8_t status, uint8_t error, uint32_t active)
@@ -147,7 +148,7 @@ static void set_device_bits(uint8_t status, uint8_t error, uint32_t active)
     fis[0] = FIS_SET_BITS | (1u << 14) | ((uint32_t)((status >> 4) & 7u) << 20) |
              ((uint32_t)(status & 7u) << 16) | ((uint32_t)error << 24);
     fis[1] = active;
-    fis_send(fis, 2);
+    fis_send(fis, 2, 0, 0);
 }
 
 static uint8_t fault_status(void)
@@ -174,7 +175,7 @@ void ncq_fail(uint8_t tag, uint8_t error, uint64_t lba, int non_queued)
     if (tag != NO_TAG && (reg_read_or(ENGINE_OPEN, 0) >> tag) & 1u)
         reg_write(ENGINE_MAILBOX, MAILBOX_HEADER(MAILBOX_FAIL_TAG, epoch, tag, 0));
     reg_write(ENGINE_COMMAND, ENGINE_COMMAND_ABORT);
-    queue_abort_all();
+    queue_abort_all(1);
 }
 
 /* the engine has failed every open tag */
@@ -325,10 +326,15 @@ static void dispatch(const struct command *command)
         return;
     }
 
-    /* a non-queued command among open tags is an NCQ error with NQ set */
+    /* A non-queued command among open tags is an NCQ error with NQ set. The
+       host sends one as soon as the Set Device Bits FIS of its last tag has
+       arrived, so the tag-done events still waiting are taken first. */
     if (!GOLDEN_BUILD && queue_open_tags() != 0) {
-        ncq_fail(NO_TAG, ATA_ERROR_ABRT, command->lba, 1);
-        return;
+        for (uint32_t i = 0; i < 8 && queue_open_tags() != 0; i++) events_poll();
+        if (queue_open_tags() != 0) {
+            ncq_fail(NO_TAG, ATA_ERROR_ABRT, command->lba, 1);
+            return;
+        }
     }
 
     switch (command->code) {
@@ -366,7 +372,7 @@ static void device_control(const uint32_t *entry)
         if (!soft_reset && !GOLDEN_BUILD) {
             reg_write(ENGINE_CONFIG, 0);
             reg_write(ENGINE_COMMAND, ENGINE_COMMAND_ABORT);
-            queue_abort_all();
+            queue_abort_all(1);
         }
         soft_reset = 1;
     } else if (soft_reset) {
@@ -387,7 +393,13 @@ void host_poll(void)
     for (uint32_t i = 0; i < COMMAND_ENTRY_WORDS; i++) entry[i] = reg_read(LINK_COMMAND);
     if (faulted_since(mark)) return;
 
-    /* an entry from before the last abort belongs to a dead command */
+    /* An entry of the epoch now current arrived after an abort whose event
+       still waits in the queue, so the events go first. An entry from
+       before the last abort belongs to a dead command. */
+    if (COMMAND_EPOCH(entry[0]) != epoch &&
+        COMMAND_EPOCH(entry[0]) == (reg_read_or(SYSTEM_EPOCH, epoch) & 0xFu)) {
+        for (uint32_t i = 0; i < 64 && COMMAND_EPOCH(entry[0]) != epoch; i++) events_poll();
+    }
     if (COMMAND_EPOCH(entry[0]) != epoch) return;
 
     if (COMMAND_KIND(entry[0]) == COMMAND_KIND_CONTROL) {

@@ -1,11 +1,12 @@
 /* Firmware main loop */
 
+#include "cache.h"
 #include "ctl.h"
 #include "fw.h"
 #include "system.h"
 
 #define SETTLE_US   5000u
-#define CORE90_MARK 0x48444301u
+#define READY_US    5000u
 
 uint32_t epoch;
 
@@ -18,29 +19,20 @@ static void settle(void)
     while (microseconds() - start < SETTLE_US) events_poll();
 }
 
-/* The system SCRATCH register resets with core90, so a cleared mark means
-   core90 was reset alone. Its units, the engine's tags and the event queue
-   are gone, and the firmware state is rebuilt from the new epoch. */
-static void core90_check(void)
+/* The cache's free-frame counts are known once it has answered after its
+   own start. Returns 1 when every sector frame is free. */
+static int cache_empty(void)
 {
-    uint32_t mark = fault_mark();
-    uint32_t value = reg_read(SYSTEM_SCRATCH);
+    uint32_t start = microseconds();
+    uint32_t free = 0;
 
-    if (faulted_since(mark) || value == CORE90_MARK) return;
-
-    reg_write(SYSTEM_SCRATCH, CORE90_MARK);
-    if (faulted_since(mark)) return;
-    epoch = reg_read(SYSTEM_EPOCH) & 0xFu;
-    if (!GOLDEN_BUILD) {
-        queue_abort_all();
-        media_resync();
-    }
-    host_reset();
+    while (free == 0 && microseconds() - start < READY_US) free = cache_free_frames();
+    return free >= SECTOR_FRAMES;
 }
 
 int main(void)
 {
-    reg_write(SYSTEM_SCRATCH, CORE90_MARK);
+    reg_write(CACHE_FREE_LOW, FREE_LEVEL);
     epoch = reg_read(SYSTEM_EPOCH) & 0xFu;
     record_load(GOLDEN_BUILD);
 
@@ -49,16 +41,26 @@ int main(void)
         media_init();
     }
     host_reset();
-    settle();
-    if (!GOLDEN_BUILD) cache_sweep();
 
+    /* an empty cache needs no sweep and no wait for an abort */
+    cache_drain();
+    if (!GOLDEN_BUILD && !cache_empty()) {
+        settle();
+        cache_sweep();
+    }
+
+    /* a new command is looked for between the steps, so that its release
+       waits for one step at most */
     for (;;) {
         core90_check();
         events_poll();
         host_poll();
         if (!GOLDEN_BUILD) {
             queue_poll();
+            host_poll();
             media_poll();
+            host_poll();
+            cache_poll();
         }
         flush_poll();
     }

@@ -14,11 +14,22 @@
 #define RUN_JOBS           12u
 #define AGE_LIMIT_US       250000u
 #define WRITE_BIAS_US      4000u
+#define AHEAD_BIAS_US      4000u
 #define SERIAL_TIMEOUT_US  100u
 #define WRITE_TRIES        4u
 #define LOST_REVOLUTIONS   4u
 #define SEEK_TRIES         3u
 #define POSITION_TRIES     3u
+#define NO_SECTOR          0xFFFFu
+
+/* A pulse may come up to two serial transfers before the servo read that
+   shows it. A read job needs its command at the formatter before its pulse,
+   and a write job also its STAGE and encoding (about 60 us), so each is
+   posted only with this much time left before the earliest estimate of its
+   pulse. A job posted later would end MISSED. */
+#define PULSE_EARLY_US     10u
+#define READ_LEAD_US       20u
+#define WRITE_LEAD_US      150u
 
 enum request_state {
     REQUEST_FREE,
@@ -58,13 +69,21 @@ struct actuator {
     uint8_t  seek_tries;
     uint16_t target_cylinder;
     uint8_t  target_head;
+    uint16_t last_sector;
+    uint16_t first_sector;
+    uint16_t end_sector;
     uint32_t seek_start;
     uint32_t sector_at;
     uint32_t time_at;
     uint32_t not_before;
     uint32_t posted;
     uint32_t posted_at;
+    uint32_t used;
+    uint32_t waiting;
     uint32_t writes;
+    uint32_t hint;
+    uint8_t  fresh;
+    uint8_t  list[REQUESTS];
     struct request requests[REQUESTS];
 };
 
@@ -73,6 +92,7 @@ static uint64_t actuator_span;
 static uint32_t cylinders;
 static uint32_t root_cylinders;
 uint32_t actuators;
+uint32_t media_missed;
 
 static uint32_t square_root(uint32_t value)
 {
@@ -85,19 +105,69 @@ static uint32_t square_root(uint32_t value)
     return root;
 }
 
+/* Divide by a 32-bit divisor. The hardware divider serves values below
+   2^32, and larger ones take a bit at a time, which keeps the library's
+   64-bit division out of the image. */
+static uint64_t divide(uint64_t value, uint32_t divisor, uint32_t *remainder)
+{
+    uint64_t quotient = 0;
+    uint64_t rest = 0;
+
+    if ((value >> 32) == 0) {
+        *remainder = (uint32_t)value % divisor;
+        return (uint32_t)value / divisor;
+    }
+    for (int bit = 63; bit >= 0; bit--) {
+        rest = (rest << 1) | ((value >> bit) & 1u);
+        if (rest >= divisor) {
+            rest -= divisor;
+            quotient |= 1ull << bit;
+        }
+    }
+    *remainder = (uint32_t)rest;
+    return quotient;
+}
+
 /* LBA to actuator, cylinder, head and sector; each actuator serves its own
-   contiguous half of the LBA space */
+   contiguous half of the LBA space. Requests mostly follow each other on
+   one track, so the last track found is kept and the divisions skipped. */
 static uint32_t locate(uint64_t lba, struct request *request)
 {
-    uint32_t actuator = (uint32_t)(lba / actuator_span);
+    static uint64_t track_first;
+    static uint64_t track_end;
+    static uint32_t track_actuator;
+    static uint16_t track_cylinder;
+    static uint8_t  track_head;
+    uint32_t actuator = 0;
+    uint32_t sector;
+    uint32_t head;
     uint64_t track;
 
-    if (actuator >= actuators) actuator = actuators - 1;
-    lba -= actuator * actuator_span;
-    track = lba / record.sectors_per_track;
-    request->sector = (uint16_t)(lba % record.sectors_per_track);
-    request->cylinder = (uint16_t)(track / record.heads);
-    request->head = (uint8_t)(track % record.heads);
+    if (lba >= track_first && lba < track_end) {
+        request->sector = (uint16_t)(lba - track_first);
+        request->cylinder = track_cylinder;
+        request->head = track_head;
+        return track_actuator;
+    }
+
+    track_first = lba;
+    while (actuator + 1 < actuators && lba >= actuator_span) {
+        lba -= actuator_span;
+        actuator++;
+    }
+    track = divide(lba, record.sectors_per_track, &sector);
+    request->sector = (uint16_t)sector;
+    request->cylinder = (uint16_t)divide(track, record.heads, &head);
+    request->head = (uint8_t)head;
+
+    /* a track cut by the end of an actuator's share stops there */
+    track_first -= sector;
+    track_end = track_first + record.sectors_per_track;
+    if (actuator + 1 < actuators && track_end > (actuator + 1) * actuator_span)
+        track_end = (actuator + 1) * actuator_span;
+    track_actuator = actuator;
+    track_cylinder = request->cylinder;
+    track_head = request->head;
     return actuator;
 }
 
@@ -126,6 +196,7 @@ static uint32_t serial(uint32_t actuator, int write, uint32_t address, uint32_t 
 void media_init(void)
 {
     uint32_t mark;
+    uint32_t remainder;
 
     memset(units, 0, sizeof units);
     actuators = 0;
@@ -141,8 +212,8 @@ void media_init(void)
     }
     if (actuators == 0) return;
 
-    actuator_span = (record.capacity + actuators - 1) / actuators;
-    cylinders = (uint32_t)(actuator_span / ((uint64_t)record.sectors_per_track * record.heads)) + 1;
+    actuator_span = divide(record.capacity + actuators - 1, actuators, &remainder);
+    cylinders = (uint32_t)divide(actuator_span, record.sectors_per_track * record.heads, &remainder) + 1;
     root_cylinders = square_root(cylinders);
 }
 
@@ -154,21 +225,41 @@ void media_reset(void)
     }
 }
 
-static struct request *request_new(uint64_t lba, uint32_t frame, uint8_t tag, uint8_t kind,
-                                   uint32_t *actuator_out)
+/* The waiting requests are also kept in a list, so that the scheduler
+   looks at those alone. */
+static void request_state(struct actuator *unit, struct request *request, uint8_t state)
+{
+    uint8_t index = (uint8_t)(request - unit->requests);
+
+    if (request->state == REQUEST_WAITING && state != REQUEST_WAITING) {
+        for (uint32_t k = 0; k < unit->waiting; k++) {
+            if (unit->list[k] != index) continue;
+            unit->list[k] = unit->list[--unit->waiting];
+            break;
+        }
+    }
+    if (state == REQUEST_WAITING && request->state != REQUEST_WAITING) {
+        unit->list[unit->waiting++] = index;
+        unit->fresh = 1;
+    }
+    request->state = state;
+}
+
+static struct request *request_new(uint64_t lba, uint32_t frame, uint8_t tag, uint8_t kind)
 {
     struct request probe;
-    uint32_t actuator;
     struct actuator *unit;
 
     if (actuators == 0) return 0;
-    actuator = locate(lba, &probe);
-    unit = &units[actuator];
+    unit = &units[locate(lba, &probe)];
     if (kind == KIND_WRITE && unit->writes >= REQUESTS - READ_RESERVE) return 0;
+    if (unit->used >= REQUESTS) return 0;
 
-    for (uint32_t i = 0; i < REQUESTS; i++) {
+    for (uint32_t n = 0; n < REQUESTS; n++) {
+        uint32_t i = (unit->hint + n) % REQUESTS;
         struct request *request = &unit->requests[i];
         if (request->state != REQUEST_FREE) continue;
+        unit->hint = i + 1;
         *request = probe;
         request->lba = lba;
         request->frame = (uint16_t)frame;
@@ -176,9 +267,10 @@ static struct request *request_new(uint64_t lba, uint32_t frame, uint8_t tag, ui
         request->kind = kind;
         request->tries = 0;
         request->since = microseconds();
-        request->state = REQUEST_WAITING;
+        request->state = REQUEST_FREE;
+        request_state(unit, request, REQUEST_WAITING);
+        unit->used++;
         if (kind == KIND_WRITE) unit->writes++;
-        *actuator_out = actuator;
         return request;
     }
     return 0;
@@ -186,16 +278,12 @@ static struct request *request_new(uint64_t lba, uint32_t frame, uint8_t tag, ui
 
 int media_read(uint64_t lba, uint32_t frame, uint8_t tag)
 {
-    uint32_t actuator;
-
-    return request_new(lba, frame, tag, KIND_READ, &actuator) ? 0 : -1;
+    return request_new(lba, frame, tag, KIND_READ) ? 0 : -1;
 }
 
 int media_dirty(uint64_t lba, uint32_t frame, uint8_t tag)
 {
-    uint32_t actuator;
-
-    return request_new(lba, frame, tag, KIND_WRITE, &actuator) ? 0 : -1;
+    return request_new(lba, frame, tag, KIND_WRITE) ? 0 : -1;
 }
 
 /* room for one more read of any LBA */
@@ -204,9 +292,7 @@ uint32_t media_room(void)
     uint32_t room = REQUESTS;
 
     for (uint32_t a = 0; a < actuators; a++) {
-        uint32_t used = 0;
-        for (uint32_t i = 0; i < REQUESTS; i++) used += units[a].requests[i].state != REQUEST_FREE;
-        if (REQUESTS - used < room) room = REQUESTS - used;
+        if (REQUESTS - units[a].used < room) room = REQUESTS - units[a].used;
     }
     return actuators ? room : 0;
 }
@@ -230,21 +316,36 @@ uint32_t media_writes_pending(void)
     return writes;
 }
 
-int media_has_request(uint32_t frame)
+/* the read request that fills a frame, or 0 */
+static struct request *fill_request(uint32_t frame)
 {
     for (uint32_t a = 0; a < actuators; a++) {
         for (uint32_t i = 0; i < REQUESTS; i++) {
-            const struct request *request = &units[a].requests[i];
-            if (request->state != REQUEST_FREE && request->frame == frame) return 1;
+            struct request *request = &units[a].requests[i];
+            if (request->state != REQUEST_FREE && request->kind == KIND_READ && request->frame == frame)
+                return request;
         }
     }
     return 0;
 }
 
+/* A read tag that hits a frame still filling takes over the request that
+   fills it, unless another tag already waits for it. Returns 0 when the tag
+   will hear of the fill, 1 when another tag owns it, -1 without a request. */
+int media_adopt(uint32_t frame, uint8_t tag)
+{
+    struct request *request = fill_request(frame);
+
+    if (!request) return -1;
+    if (request->tag == NO_TAG) request->tag = tag;
+    return request->tag == tag ? 0 : 1;
+}
+
 static void request_free(struct actuator *unit, struct request *request)
 {
     if (request->kind == KIND_WRITE) unit->writes--;
-    request->state = REQUEST_FREE;
+    unit->used--;
+    request_state(unit, request, REQUEST_FREE);
 }
 
 /* After a core90 reset the sequencers have forgotten their jobs and the
@@ -263,7 +364,7 @@ void media_resync(void)
             if (request->state == REQUEST_FREE) continue;
             request->tag = NO_TAG;
             if (request->kind == KIND_READ) request_free(unit, request);
-            else request->state = REQUEST_WAITING;
+            else request_state(unit, request, REQUEST_WAITING);
         }
         unit->posted = 0;
         unit->cylinder = 0xFFFFu;
@@ -292,9 +393,8 @@ static uint32_t sector_at(const struct actuator *unit, uint32_t when)
 }
 
 static uint32_t positioning_time(const struct actuator *unit, const struct request *request,
-                                 uint32_t now)
+                                 uint32_t now, uint32_t seek)
 {
-    uint32_t seek = seek_time(unit, request);
     uint32_t arrive = sector_at(unit, now + seek);
     uint32_t wait = (request->sector + record.sectors_per_track - arrive) % record.sectors_per_track;
 
@@ -302,23 +402,30 @@ static uint32_t positioning_time(const struct actuator *unit, const struct reque
 }
 
 /* Shortest positioning time first. A request older than the age limit goes
-   first whatever its cost, and background write-back carries a bias so that
-   host reads are served ahead of it. */
+   first whatever its cost, and background write-back and read-ahead carry
+   a bias so that the host's own reads are served ahead of them. */
 static struct request *pick(struct actuator *unit, uint32_t now)
 {
     struct request *best = 0;
     struct request *oldest = 0;
     uint32_t best_cost = 0xFFFFFFFFu;
+    uint32_t track = 0xFFFFFFFFu;
+    uint32_t seek = 0;
 
-    for (uint32_t i = 0; i < REQUESTS; i++) {
-        struct request *request = &unit->requests[i];
+    for (uint32_t k = 0; k < unit->waiting; k++) {
+        struct request *request = &unit->requests[unit->list[k]];
         uint32_t cost;
 
-        if (request->state != REQUEST_WAITING) continue;
         if (now - request->since > AGE_LIMIT_US && (!oldest || request->since - oldest->since > 0x80000000u))
             oldest = request;
-        cost = positioning_time(unit, request, now);
-        if (request->kind == KIND_WRITE && request->tag == NO_TAG) cost += WRITE_BIAS_US;
+
+        /* requests come in runs on one track, so keep the last seek */
+        if (((uint32_t)request->cylinder << 8 | request->head) != track) {
+            track = (uint32_t)request->cylinder << 8 | request->head;
+            seek = seek_time(unit, request);
+        }
+        cost = positioning_time(unit, request, now, seek);
+        if (request->tag == NO_TAG) cost += request->kind == KIND_WRITE ? WRITE_BIAS_US : AHEAD_BIAS_US;
         if (cost < best_cost) {
             best_cost = cost;
             best = request;
@@ -358,22 +465,54 @@ static void job_post(uint32_t actuator, uint32_t index, const struct request *re
     reg_write(MEDIA_JOB(actuator), (request->frame & 0x3FFFu) | ((uint32_t)(request->lba >> 32) << 16));
 }
 
+/* smallest waiting sector of the present track from a sector on */
+static uint32_t track_first(const struct actuator *unit, uint32_t from)
+{
+    uint32_t first = record.sectors_per_track;
+
+    for (uint32_t k = 0; k < unit->waiting; k++) {
+        const struct request *request = &unit->requests[unit->list[k]];
+        if (request->cylinder == unit->cylinder && request->head == unit->head && request->sector >= from &&
+            request->sector < first)
+            first = request->sector;
+    }
+    return first;
+}
+
 /* Wait for the next sector pulse and give the formatter the LBA under the
    pulse after it. The servo sector is read again once the position is
    written, and a pulse that fell in between starts the wait over, because
-   the formatter would then count every job one sector late. Returns the
-   sector under the next pulse, or -1 when the servo does not answer. */
-static int32_t position_set(uint32_t actuator, struct actuator *unit)
+   the formatter would then count every job one sector late. When a wanted
+   sector is up to two pulses away, the wait goes on until the pulse before
+   it. Returns the sector under the next pulse, or -1 when the servo does
+   not answer.
+
+   The formatter counts LBAs on from the position and a job whose LBA is
+   below the count has passed. When every waiting request of the track lies
+   behind the head, the position is therefore set a track lower, so that
+   the LBAs come right again after the index pulse and those requests go in
+   this run. The first track of the drive has no track below it. */
+static int32_t position_set(uint32_t actuator, struct actuator *unit, uint32_t want)
 {
     uint64_t base = track_base(actuator, unit->cylinder, unit->head);
+    uint32_t track = record.sectors_per_track;
+    uint32_t last = 0;
 
-    for (uint32_t tries = 0; tries < POSITION_TRIES; tries++) {
+    /* the last waiting sector of the track, found before the pulse comes */
+    for (uint32_t k = 0; k < unit->waiting; k++) {
+        const struct request *request = &unit->requests[unit->list[k]];
+        if (request->cylinder == unit->cylinder && request->head == unit->head && request->sector + 1u > last)
+            last = request->sector + 1u;
+    }
+
+    for (uint32_t tries = 0; tries < POSITION_TRIES + 2; tries++) {
         uint32_t start = microseconds();
         uint32_t first = serial(actuator, 0, CHANNEL_SERVO_SECTOR, 0);
         uint32_t servo;
         uint32_t seen;
         uint32_t next;
         uint64_t position;
+        int wrap;
 
         if (first == 0xFFFFFFFFu) return -1;
 
@@ -384,100 +523,125 @@ static int32_t position_set(uint32_t actuator, struct actuator *unit)
             if (microseconds() - start > 2 * record.sector_time_us) return -1;
         } while (servo == first);
         seen = microseconds();
+        next = (servo + 1) % track;
+        if (want < track && next != want && (want + track - next) % track <= 2) continue;
 
         /* write the position of the following pulse */
-        next = (servo + 1) % record.sectors_per_track;
+        wrap = base + next >= track && last != 0 && last <= next;
         position = base + next;
+        if (wrap) position -= track;
         reg_write(MEDIA_POSITION_LOW(actuator), (uint32_t)position);
         reg_write(MEDIA_POSITION_HIGH(actuator), (uint32_t)(position >> 32));
 
         /* check that no pulse passed meanwhile */
         if (serial(actuator, 0, CHANNEL_SERVO_SECTOR, 0) == servo) {
-            unit->sector_at = next;
-            unit->time_at = seen;
+            unit->sector_at = servo;
+            unit->time_at = seen - PULSE_EARLY_US;
+            unit->first_sector = (uint16_t)(wrap ? 0 : next);
+            unit->end_sector = (uint16_t)(wrap ? next : track);
             return (int32_t)next;
         }
     }
     return -1;
 }
 
-/* first waiting sector of the present track behind the given sector */
-static uint32_t first_behind(const struct actuator *unit, uint32_t next)
+/* earliest time the next pulse of a sector can come, a full turn for the
+   sector just passed */
+static uint32_t pulse_time(const struct actuator *unit, uint32_t sector)
 {
-    uint32_t first = record.sectors_per_track;
+    uint32_t ahead = (sector + record.sectors_per_track - unit->sector_at) % record.sectors_per_track;
 
-    for (uint32_t i = 0; i < REQUESTS; i++) {
-        const struct request *request = &unit->requests[i];
-        if (request->state == REQUEST_WAITING && request->cylinder == unit->cylinder &&
-            request->head == unit->head && request->sector < next && request->sector < first)
-            first = request->sector;
-    }
-    return first;
+    return unit->time_at + (ahead ? ahead : record.sectors_per_track) * record.sector_time_us;
 }
 
-/* Set the position and post the requests of this track that are still
-   ahead of the head, in LBA order. The formatter counts LBAs from the
-   position, so a run never wraps past the end of the track. */
+/* Post the waiting requests of this track that the position covers, in
+   sector order, while the job queue has room. The formatter runs its jobs
+   in order, so a run never goes back behind a job already posted. */
+static void run_post(uint32_t actuator, struct actuator *unit)
+{
+    uint8_t order[REQUESTS];
+    uint32_t count = 0;
+    uint32_t space;
+    uint32_t from = unit->last_sector == NO_SECTOR ? unit->first_sector : unit->last_sector + 1u;
+
+    unit->fresh = 0;
+    space = (reg_read_or(MEDIA_JOB_SPACE(actuator), 0) & 0x3Fu) / JOB_WORDS;
+    if (space > RUN_JOBS - unit->posted) space = RUN_JOBS - unit->posted;
+    if (space == 0) return;
+
+    /* collect the track's requests from the sector on, sorted */
+    for (uint32_t k = 0; k < unit->waiting; k++) {
+        const struct request *request = &unit->requests[unit->list[k]];
+        uint32_t place;
+
+        if (request->sector < from || request->sector >= unit->end_sector || request->cylinder != unit->cylinder ||
+            request->head != unit->head)
+            continue;
+        for (place = count; place > 0 && unit->requests[order[place - 1]].sector > request->sector; place--)
+            order[place] = order[place - 1];
+        order[place] = unit->list[k];
+        count++;
+    }
+
+    for (uint32_t k = 0; k < count && space > 0; k++) {
+        struct request *request = &unit->requests[order[k]];
+        uint32_t lead = request->kind == KIND_WRITE ? WRITE_LEAD_US : READ_LEAD_US;
+
+        /* two requests for one sector go in separate runs */
+        if (unit->last_sector != NO_SECTOR && request->sector <= unit->last_sector) continue;
+        if ((int32_t)(pulse_time(unit, request->sector) - microseconds()) < (int32_t)lead) continue;
+
+        /* a superseded frame needs no write-back, and a write-through tag
+           waiting for it counts it as written */
+        if (core90_check()) return;
+        if (request->kind == KIND_WRITE && write_ready(request) != 0) {
+            if (request->tag != NO_TAG) queue_written(request->tag);
+            request_free(unit, request);
+            continue;
+        }
+        job_post(actuator, order[k], request);
+        request_state(unit, request, REQUEST_POSTED);
+        unit->last_sector = request->sector;
+        unit->posted++;
+        space--;
+    }
+    if (unit->posted) {
+        unit->posted_at = microseconds();
+        unit->state = ACTUATOR_RUNNING;
+    }
+}
+
+/* Set the position and post the requests of this track. When none could
+   go, sleep until four sectors before the next one comes round. */
 static void run_start(uint32_t actuator, struct actuator *unit)
 {
+    uint32_t track = record.sectors_per_track;
+    uint32_t want = NO_SECTOR;
     int32_t found;
-    uint32_t next;
-    uint32_t posted = 0;
-    uint32_t space;
-    uint32_t behind;
+    uint32_t first;
 
     unit->state = ACTUATOR_IDLE;
-    space = (reg_read_or(MEDIA_JOB_SPACE(actuator), 0) & 0x3Fu) / JOB_WORDS;
-    if (space > RUN_JOBS) space = RUN_JOBS;
-    found = position_set(actuator, unit);
+    unit->last_sector = NO_SECTOR;
+    if (track_base(actuator, unit->cylinder, unit->head) < track) want = track_first(unit, 0);
+    found = position_set(actuator, unit, want);
     if (found < 0) return;
-    next = (uint32_t)found;
 
-    for (uint32_t sector = next; sector < record.sectors_per_track && posted < space; sector++) {
-        for (uint32_t i = 0; i < REQUESTS; i++) {
-            struct request *request = &unit->requests[i];
-            if (request->state != REQUEST_WAITING || request->sector != sector ||
-                request->cylinder != unit->cylinder || request->head != unit->head)
-                continue;
-            /* a superseded frame needs no write-back, and a write-through
-               tag waiting for it counts it as written */
-            if (request->kind == KIND_WRITE && write_ready(request) != 0) {
-                if (request->tag != NO_TAG) queue_written(request->tag);
-                request_free(unit, request);
-                continue;
-            }
-            job_post(actuator, i, request);
-            request->state = REQUEST_POSTED;
-            posted++;
-            break;
-        }
-    }
+    run_post(actuator, unit);
+    if (unit->posted) return;
 
-    unit->posted = posted;
-    unit->posted_at = microseconds();
-    if (posted) {
-        unit->state = ACTUATOR_RUNNING;
-        return;
-    }
-
-    /* Wake two sectors ahead of the first request behind the head, so that
-       a request at the start of the track (sector 0 included) is ahead of
-       the position at the next start. */
-    behind = first_behind(unit, next);
-    if (behind < record.sectors_per_track) {
-        uint32_t sectors = (behind + record.sectors_per_track - next) % record.sectors_per_track;
-        unit->not_before = unit->time_at + (sectors > 2 ? sectors - 2 : 0) * record.sector_time_us;
-    } else {
-        unit->not_before = unit->time_at + (record.sectors_per_track - next) * record.sector_time_us;
-    }
+    first = track_first(unit, (uint32_t)found);
+    if (first == track) first = track_first(unit, 0);
+    unit->not_before = microseconds();
+    if (first == track) return;
+    unit->not_before = pulse_time(unit, first) - 4 * record.sector_time_us;
+    if ((int32_t)(unit->not_before - microseconds()) < 0) unit->not_before += track * record.sector_time_us;
 }
 
 static void fail_target(struct actuator *unit)
 {
-    for (uint32_t i = 0; i < REQUESTS; i++) {
-        struct request *request = &unit->requests[i];
-        if (request->state != REQUEST_WAITING || request->cylinder != unit->target_cylinder ||
-            request->head != unit->target_head)
+    for (uint32_t k = unit->waiting; k > 0; k--) {
+        struct request *request = &unit->requests[unit->list[k - 1]];
+        if (request->cylinder != unit->target_cylinder || request->head != unit->target_head)
             continue;
         if (request->kind == KIND_READ) {
             /* no job ran, so the fill is ended here */
@@ -500,7 +664,7 @@ static void jobs_lost(struct actuator *unit)
             queue_fill_done(request->tag, request->frame, request->lba, 0, ATA_ERROR_ABRT);
             request_free(unit, request);
         } else {
-            request->state = REQUEST_WAITING;
+            request_state(unit, request, REQUEST_WAITING);
         }
     }
     unit->posted = 0;
@@ -516,7 +680,7 @@ static void actuator_poll(uint32_t actuator, struct actuator *unit)
 
     switch (unit->state) {
     case ACTUATOR_IDLE:
-        if ((int32_t)(now - unit->not_before) < 0) return;
+        if (unit->waiting == 0 || (int32_t)(now - unit->not_before) < 0) return;
         if (!(reg_read_or(MEDIA_STATUS(actuator), 0) & MEDIA_STATUS_READY)) return;
         request = pick(unit, now);
         if (!request) return;
@@ -550,7 +714,10 @@ static void actuator_poll(uint32_t actuator, struct actuator *unit)
         break;
 
     case ACTUATOR_RUNNING:
-        if (now - unit->posted_at > LOST_REVOLUTIONS * record.sectors_per_track * record.sector_time_us &&
+        /* keep the formatter fed with the track's later sectors */
+        if (unit->fresh && unit->waiting != 0 && unit->posted < RUN_JOBS) run_post(actuator, unit);
+        if ((int32_t)(now - unit->posted_at) >
+                (int32_t)(LOST_REVOLUTIONS * record.sectors_per_track * record.sector_time_us) &&
             !(reg_read_or(MEDIA_STATUS(actuator), MEDIA_STATUS_RUNNING) &
               (MEDIA_STATUS_RUNNING | 0xF0u)))
             jobs_lost(unit);
@@ -566,6 +733,28 @@ void media_poll(void)
     for (uint32_t a = 0; a < actuators; a++) actuator_poll(a, &units[a]);
 }
 
+/* A missed read has nothing wrong with the sector: its job goes back to
+   the queue for the next pass. The sequencer has ended the fill, so the
+   frame is in error, and a fresh frame takes its place. */
+static int read_again(struct request *request)
+{
+    uint32_t answer;
+    int ok;
+
+    if (cache_command(CACHE_READ_STATE, 0, request->frame, 0, &answer) != 1) return -1;
+    if (RESPONSE_STATE(answer) == FRAME_FILL_MEDIA) return 0;
+    if (RESPONSE_STATE(answer) != FRAME_ERROR) return -1;
+
+    if (request->tag != NO_TAG) cache_command(CACHE_UNPIN, 0, request->frame, 0, 0);
+    if (cache_command(CACHE_EVICT, 0, request->frame, 0, 0) != 1) return -1;
+    if (request->tag == NO_TAG) return -1;
+    ok = cache_command(CACHE_ALLOC_MEDIA, 1, 0, request->lba, &answer);
+    if (ok != 1) return -1;
+    queue_frame_moved(request->tag, request->frame, RESPONSE_FRAME(answer));
+    request->frame = (uint16_t)RESPONSE_FRAME(answer);
+    return 0;
+}
+
 void media_job_done(uint32_t actuator, uint32_t argument)
 {
     struct actuator *unit;
@@ -579,21 +768,35 @@ void media_job_done(uint32_t actuator, uint32_t argument)
     if (request->state != REQUEST_POSTED) return;
     if (unit->posted && --unit->posted == 0 && unit->state == ACTUATOR_RUNNING)
         unit->state = ACTUATOR_IDLE;
+    unit->fresh = 1;
 
     good = status == FORMAT_OK && !JOB_DONE_UNCORRECTABLE(argument) && !JOB_DONE_MISMATCH(argument) &&
            !JOB_DONE_REFUSED(argument);
 
-    /* The sequencer has already ended a failed fill with FILL_DONE (fail),
-       so the frame is in error and only the tag can be failed. A later read
-       of the sector finds the error and reads it again. */
+    if (status == FORMAT_MISSED && !JOB_DONE_REFUSED(argument)) media_missed++;
+
     if (request->kind == KIND_READ) {
-        if (!good && status != FORMAT_ABORTED) {
-            /* An uncorrectable sector also fails its LBA check, so it is
-               reported as UNC ahead of the mismatch. */
+        if (good) {
+            if (request->tag != NO_TAG) queue_fill_ready(request->tag, request->frame);
+            request_free(unit, request);
+            return;
+        }
+        if (status == FORMAT_MISSED && !JOB_DONE_REFUSED(argument) && read_again(request) == 0) {
+            request_state(unit, request, REQUEST_WAITING);
+            return;
+        }
+
+        /* The sequencer has already ended a failed fill with FILL_DONE
+           (fail), so the frame is in error and only the tag can be failed.
+           A later read of the sector finds the error and reads it again. An
+           uncorrectable sector also fails its LBA check, so it is reported
+           as UNC ahead of the mismatch. */
+        if (status != FORMAT_ABORTED || request->tag != NO_TAG) {
             uint8_t error = ATA_ERROR_UNC;
             if (JOB_DONE_MISMATCH(argument) && !JOB_DONE_UNCORRECTABLE(argument))
                 error = ATA_ERROR_IDNF;
-            else if (status == FORMAT_MISSED || status == FORMAT_NOT_READY || JOB_DONE_REFUSED(argument))
+            else if (status == FORMAT_MISSED || status == FORMAT_NOT_READY || status == FORMAT_ABORTED ||
+                     JOB_DONE_REFUSED(argument))
                 error = ATA_ERROR_ABRT;
             queue_fill_done(request->tag, request->frame, request->lba, 0, error);
         }
@@ -605,12 +808,12 @@ void media_job_done(uint32_t actuator, uint32_t argument)
     if (good) {
         if (request->tag != NO_TAG) queue_written(request->tag);
         request_free(unit, request);
-    } else if (++request->tries < WRITE_TRIES || request->tag == NO_TAG) {
-        request->state = REQUEST_WAITING;
+    } else if (status == FORMAT_MISSED || ++request->tries < WRITE_TRIES || request->tag == NO_TAG) {
+        request_state(unit, request, REQUEST_WAITING);
         request->since = microseconds();
     } else {
         queue_fill_done(request->tag, request->frame, request->lba, 0, ATA_ERROR_ABRT);
         request->tag = NO_TAG;
-        request->state = REQUEST_WAITING;
+        request_state(unit, request, REQUEST_WAITING);
     }
 }
