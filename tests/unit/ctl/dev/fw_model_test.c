@@ -83,8 +83,15 @@ static struct {
     uint64_t lba;
 } frames[SECTOR_FRAMES];
 static uint32_t cache_lba_low, cache_lba_high;
-static uint32_t cache_answer = 0x80000000u;
+static uint32_t cache_answers[16];
+static uint32_t answer_head, answer_tail;
 static uint32_t next_free;
+static uint32_t free_low = 256;
+
+static void answer_push(uint32_t value)
+{
+    cache_answers[answer_tail++ % 16] = value;
+}
 
 static int map_find(uint64_t lba)
 {
@@ -125,59 +132,63 @@ static void cache_run(uint32_t word)
     case CACHE_PROBE:
         found = map_find(lba);
         if (found < 0) {
-            cache_answer = answer(op, 0, NO_FRAME);
+            answer_push(answer(op, 0, NO_FRAME));
         } else {
             if (flag) frames[found].pins++;
-            cache_answer = answer(op, 1, (uint32_t)found);
+            answer_push(answer(op, 1, (uint32_t)found));
         }
         break;
     case CACHE_ALLOC_MEDIA:
         found = map_find(lba);
         if (found >= 0) {
-            cache_answer = answer(op, 0, (uint32_t)found);
+            answer_push(answer(op, 0, (uint32_t)found));
             break;
         }
         found = frame_take();
         if (found < 0) {
-            cache_answer = answer(op, 0, NO_FRAME);
+            answer_push(answer(op, 0, NO_FRAME));
             break;
         }
         frames[found].state = FRAME_FILL_MEDIA;
         frames[found].mapped = 1;
         frames[found].lba = lba;
         frames[found].pins = (uint8_t)flag;
-        cache_answer = answer(op, 1, (uint32_t)found);
+        answer_push(answer(op, 1, (uint32_t)found));
         break;
     case CACHE_ALLOC_HOST:
         found = frame_take();
         if (found >= 0) frames[found].state = FRAME_FILL_HOST;
-        cache_answer = answer(op, found >= 0, found >= 0 ? (uint32_t)found : NO_FRAME);
+        answer_push(answer(op, found >= 0, found >= 0 ? (uint32_t)found : NO_FRAME));
         break;
     case CACHE_WB_START:
         if (frames[frame].state == FRAME_DIRTY) frames[frame].state = FRAME_WRITING;
-        cache_answer = answer(op, frames[frame].state == FRAME_WRITING, frame);
+        answer_push(answer(op, frames[frame].state == FRAME_WRITING, frame));
         break;
     case CACHE_EVICT:
         if ((frames[frame].state == FRAME_VALID || frames[frame].state == FRAME_ERROR) && !frames[frame].pins) {
             memset(&frames[frame], 0, sizeof frames[frame]);
-            cache_answer = answer(op, 1, frame);
+            answer_push(answer(op, 1, frame));
         } else {
-            cache_answer = answer(op, 0, frame);
+            answer_push(answer(op, 0, frame));
         }
         break;
     case CACHE_UNPIN:
         if (frames[frame].pins) frames[frame].pins--;
-        cache_answer = answer(op, 1, frame);
+        answer_push(answer(op, 1, frame));
         break;
     case CACHE_FILL_DONE:
         if (frames[frame].state == FRAME_FILL_MEDIA) frames[frame].state = flag ? FRAME_VALID : FRAME_ERROR;
-        cache_answer = answer(op, 1, frame);
+        answer_push(answer(op, 1, frame));
+        break;
+    case CACHE_DISCARD:
+        if (frames[frame].state == FRAME_FILL_HOST) frames[frame].state = FRAME_FREE;
+        answer_push(answer(op, 1, frame));
         break;
     case CACHE_READ_STATE:
-        cache_answer = answer(op, 1, frame);
+        answer_push(answer(op, 1, frame));
         break;
     default:
-        cache_answer = answer(op, 0, frame);
+        answer_push(answer(op, 0, frame));
         break;
     }
 }
@@ -195,19 +206,37 @@ static void engine_commit(uint32_t frame, uint64_t lba)
     frames[frame].lba = lba;
 }
 
-/* media: actuator 0 only */
+/* media: actuator 0 only. The servo sector follows the model's time, one
+   sector per 64 us and 256 to the track as in the record's defaults, and a
+   position written is checked against the sector under the head then. */
+#define SECTOR_US     64u
+#define TRACK_SECTORS 256u
+
 static uint32_t jobs[256][3];
 static uint32_t job_words;
 static uint32_t serial_last;
 static uint32_t seeks;
+static uint32_t cylinder_set, head_set;
 static uint32_t position_low;
+static uint32_t position_wanted;
+
+static uint32_t sector_now(void)
+{
+    return (now_us / SECTOR_US) % TRACK_SECTORS;
+}
+
+/* put the head a few sectors before a sector, on a later revolution */
+static void head_before(uint32_t sector)
+{
+    uint32_t revolution = SECTOR_US * TRACK_SECTORS;
+    now_us = (now_us / revolution + 2u) * revolution + (sector - 6u) * SECTOR_US;
+}
 
 static uint32_t serial_answer(void)
 {
     uint32_t reg = (serial_last >> 24) & 0x7Fu;
     if (reg == 0x13) return 0x0002;
-    /* servo sector advances with the model's time, one sector per 60 us */
-    if (reg == 0x14) return (now_us / 60u) % 64u;
+    if (reg == 0x14) return sector_now();
     return 0;
 }
 
@@ -230,11 +259,9 @@ uint32_t model_read(uint32_t address)
     if (address == ENGINE_PENDING) return engine_pending;
     if (address == ENGINE_MAILBOX_FREE) return 512;
     if (address >= ENGINE_TAG_STATUS(0) && address <= ENGINE_TAG_STATUS(31)) return 0;
-    if (address == CACHE_RESPONSE) {
-        uint32_t value = cache_answer;
-        cache_answer = 0x80000000u;
-        return value;
-    }
+    if (address == CACHE_RESPONSE) return answer_head == answer_tail ? 0x80000000u : cache_answers[answer_head++ % 16];
+    if (address == CACHE_RESPONSE_LEVEL) return answer_tail - answer_head;
+    if (address == CACHE_FREE_LOW) return free_low;
     if (address == CACHE_FRAMES_FREE) {
         uint32_t free = 0;
         for (uint32_t f = 0; f < SECTOR_FRAMES; f++) free += frames[f].state == FRAME_FREE;
@@ -293,17 +320,29 @@ void model_write(uint32_t address, uint32_t value)
         return;
     }
     if (address == CACHE_COMMAND) {
+        if (answer_tail - answer_head >= 16) {
+            unmapped();
+            return;
+        }
         cache_run(value);
+        return;
+    }
+    if (address == CACHE_FREE_LOW) {
+        free_low = value & 0x7FFFu;
         return;
     }
     if (address == MEDIA_CHANNEL_CONTROL(0)) return;
     if (address == MEDIA_SERIAL_COMMAND(0)) {
+        uint32_t reg = (value >> 24) & 0x7Fu;
         serial_last = value;
-        if (((value >> 24) & 0x7Fu) == 0x12) seeks++;
+        if (reg == 0x10) cylinder_set = value & 0xFFFFu;
+        if (reg == 0x11) head_set = value & 0xFFFFu;
+        if (reg == 0x12) seeks++;
         return;
     }
     if (address == MEDIA_POSITION_LOW(0)) {
         position_low = value;
+        position_wanted = (cylinder_set * 4u + head_set) * TRACK_SECTORS + (sector_now() + 1u) % TRACK_SECTORS;
         return;
     }
     if (address == MEDIA_POSITION_HIGH(0)) return;
@@ -315,8 +354,21 @@ void model_write(uint32_t address, uint32_t value)
     unmapped();
 }
 
-/* walk the mailbox words into entries; open NEW_TAG tags in the engine */
+/* walk the mailbox words into entries; open NEW_TAG tags in the engine and
+   keep the frames of the last entry */
 static uint32_t mailbox_read;
+static uint32_t entry_frames[64];
+static uint32_t entry_count;
+
+static void extents_take(uint32_t count)
+{
+    entry_count = 0;
+    for (uint32_t i = 0; i < count; i++) {
+        uint32_t extent = mailbox[mailbox_read++];
+        for (uint32_t k = 0; k < (extent >> 14) && entry_count < 64; k++)
+            entry_frames[entry_count++] = (extent & 0x3FFFu) + k;
+    }
+}
 
 static void engine_take(uint32_t *new_tags, uint32_t *extends)
 {
@@ -326,11 +378,12 @@ static void engine_take(uint32_t *new_tags, uint32_t *extends)
         uint32_t tag = (header >> 21) & 0x1Fu;
         if (op == MAILBOX_NEW_TAG) {
             uint32_t count = (mailbox[mailbox_read + 1] >> 16) & 0x1Fu;
-            mailbox_read += 2 + count;
+            mailbox_read += 2;
+            extents_take(count);
             engine_open |= 1u << tag;
             (*new_tags)++;
         } else if (op == MAILBOX_EXTEND) {
-            mailbox_read += header & 0x1Fu;
+            extents_take(header & 0x1Fu);
             (*extends)++;
         }
     }
@@ -339,15 +392,18 @@ static void engine_take(uint32_t *new_tags, uint32_t *extends)
 static void run(int loops)
 {
     for (int i = 0; i < loops; i++) {
+        core90_check();
         events_poll();
         host_poll();
         queue_poll();
         media_poll();
+        cache_poll();
         flush_poll();
         now_us += 10;
     }
 }
 
+/* end the jobs from one on, as the sequencer would, with one status */
 static void finish_jobs(uint32_t from, uint32_t status_bits)
 {
     for (uint32_t j = from; j < job_words / 3; j++) {
@@ -401,6 +457,7 @@ int main(void)
     uint32_t new_tags = 0, extends = 0;
     uint32_t jobs_before;
     uint32_t header;
+    uint32_t frame;
 
     if (GOLDEN_BUILD) return golden_main();
 
@@ -409,6 +466,7 @@ int main(void)
     queue_reset();
     media_init();
     host_reset();
+    model_write(CACHE_FREE_LOW, FREE_LEVEL);
     expect("actuators found", actuators, 1);
     expect("engine configured", engine_config, CONFIG_SDB);
 
@@ -418,6 +476,7 @@ int main(void)
     expect("identify: two FISes", fis_sent, 2);
     expect("identify: PIO Setup", fis_log[0][0] & 0xFFu, FIS_PIO_SETUP);
     expect("identify: 129 dwords of data", fis_length[1], 129);
+    expect("stash: host frames taken ahead", frames[0].state, FRAME_FILL_HOST);
 
     /* SET FEATURES, Auto-Activate on */
     command_push(ATA_SET_FEATURES, 0x10, 0, 0x02, 0, 0);
@@ -425,31 +484,37 @@ int main(void)
     expect("set features: CONFIG", engine_config, CONFIG_SDB | CONFIG_AUTO_ACTIVATE);
     expect("set features: status 50h", (fis_log[fis_sent - 1][0] >> 16) & 0xFFu, 0x50);
 
-    /* READ FPDMA QUEUED, tag 3, 8 sectors that miss */
+    /* READ FPDMA QUEUED, tag 3, 8 sectors that miss: LBA 1000 is sector 232
+       of cylinder 0, head 3 */
     fis_sent = 0;
+    head_before(232);
     queued(ATA_READ_FPDMA, 3, 1000, 8, 0);
     run(20);
     engine_take(&new_tags, &extends);
     expect("read: release FIS", fis_log[0][0], FIS_REG_D2H | (0x40u << 16));
-    expect("read: one NEW_TAG", new_tags, 1);
+    expect("read: seek issued", seeks, 1);
+    expect("read: 8 media jobs", job_words / 3, 8);
+    expect("read: first job LBA", jobs[0][1], 1000);
+    expect("read: position is the LBA under the next pulse", position_low, position_wanted);
+    expect("read: no NEW_TAG before the data is there", new_tags, 0);
+    frame = jobs[0][2] & 0x3FFFu;
+    expect("read: frame pinned", frames[frame].pins, 1);
+
+    finish_jobs(0, 0);
+    run(5);
+    engine_take(&new_tags, &extends);
+    expect("read: one NEW_TAG once filled", new_tags, 1);
     header = mailbox[0];
     expect("read: NEW_TAG tag", (header >> 21) & 0x1Fu, 3);
     expect("read: NEW_TAG epoch", (header >> 26) & 0xFu, 2);
     expect("read: NEW_TAG count", header & 0xFFFFu, 8);
     expect("read: NEW_TAG LBA", mailbox[1], 1000);
-    expect("read: one extent of 8 frames", mailbox[2] >> 16, 1);
-    expect("read: extent", mailbox[3], EXTENT(0, 8));
-    expect("read: frame pinned", frames[0].pins, 1);
-    expect("read: seek issued", seeks, 1);
-    expect("read: 8 media jobs", job_words / 3, 8);
-    expect("read: first job LBA", jobs[0][1], 1000);
-    expect("read: position is the next sector", position_low, 768 + 1);
-
-    finish_jobs(0, 0);
+    expect("read: first extent from the first frame", mailbox[3] & 0x3FFFu, frame);
+    expect("read: last frame posted", entry_count ? entry_frames[entry_count - 1] : 0, frame + 7);
+    expect("read: frames valid", frames[frame + 7].state, FRAME_VALID);
     event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_DONE, 3u << 19);
     engine_open &= ~(1u << 3);
-    run(5);
-    expect("read: frames valid", frames[7].state, FRAME_VALID);
+    frames[frame].pins = 0;
 
     /* the same LBAs again hit the cache */
     jobs_before = job_words;
@@ -458,28 +523,57 @@ int main(void)
     engine_take(&new_tags, &extends);
     expect("hit: NEW_TAG posted", new_tags, 2);
     expect("hit: no media job", job_words, jobs_before);
-    expect("hit: frame pinned again", frames[0].pins, 2);
+    expect("hit: frame pinned again", frames[frame].pins, 1);
     event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_DONE, 5u << 19);
     engine_open &= ~(1u << 5);
 
-    /* WRITE FPDMA QUEUED, tag 7, 4 sectors, then the engine commits them */
+    /* a missed sector is read again, and the tag gets the data */
+    jobs_before = job_words / 3;
+    fis_sent = 0;
+    head_before(100);
+    queued(ATA_READ_FPDMA, 6, 868, 2, 0);
+    run(20);
+    expect("missed: 2 jobs", job_words / 3 - jobs_before, 2);
+    frame = jobs[jobs_before][2] & 0x3FFFu;
+    finish_jobs(jobs_before, (uint32_t)FORMAT_MISSED << 8);
+    run(5);
+    expect("missed: old frame evicted", frames[frame].state, FRAME_FREE);
+    head_before(100);
+    run(20);
+    engine_take(&new_tags, &extends);
+    expect("missed: jobs posted again", job_words / 3 - jobs_before, 4);
+    expect("missed: no NCQ error, the release only", fis_sent, 1);
+    finish_jobs(jobs_before + 2, 0);
+    run(5);
+    engine_take(&new_tags, &extends);
+    expect("missed: NEW_TAG once read again", new_tags, 3);
+    expect("missed: tag names the fresh frames", entry_frames[0], jobs[jobs_before + 2][2] & 0x3FFFu);
+    expect("missed: fresh frame valid", frames[entry_frames[0]].state, FRAME_VALID);
+    event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_DONE, 6u << 19);
+    engine_open &= ~(1u << 6);
+
+    /* WRITE FPDMA QUEUED, tag 7, 4 sectors from the stash, then the engine
+       commits them */
     queued(ATA_WRITE_FPDMA, 7, 5000, 4, 0);
     run(5);
     engine_take(&new_tags, &extends);
-    expect("write: NEW_TAG posted", new_tags, 3);
-    for (uint32_t i = 0; i < 4; i++) {
-        uint32_t frame = 8 + i;
+    expect("write: NEW_TAG posted", new_tags, 4);
+    expect("write: 4 frames in the entry", entry_count, 4);
+    for (uint32_t i = 0; i < 4 && i < entry_count; i++) {
+        frame = entry_frames[i];
         expect("write: host frame", frames[frame].state, FRAME_FILL_HOST);
         engine_commit(frame, 5000 + i);
         event_push(SOURCE_ENGINE, ENGINE_EVENT_COMMITTED, (7u << 19) | (i == 3 ? 1u << 14 : 0u) | frame);
     }
+    frame = entry_frames[0];
     event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_DONE, 7u << 19);
     engine_open &= ~(1u << 7);
     jobs_before = job_words;
+    head_before(5000 % TRACK_SECTORS);
     run(50);
     expect("write-back: 4 jobs", (job_words - jobs_before) / 3, 4);
     expect("write-back: job is a write", jobs[jobs_before / 3][0] >> 28, JOB_WRITE);
-    expect("write-back: WB_START sent", frames[8].state, FRAME_WRITING);
+    expect("write-back: WB_START sent", frames[frame].state, FRAME_WRITING);
 
     /* FLUSH CACHE EXT completes once the write-backs are on media */
     fis_sent = 0;
@@ -497,12 +591,13 @@ int main(void)
     header = mailbox[mailbox_read];
     engine_take(&new_tags, &extends);
     expect("fua: write-through NEW_TAG", (header >> 19) & 3u, 3);
-    for (uint32_t i = 0; i < 2; i++) {
-        uint32_t frame = 12 + i;
+    for (uint32_t i = 0; i < 2 && i < entry_count; i++) {
+        frame = entry_frames[i];
         engine_commit(frame, 7000 + i);
         event_push(SOURCE_ENGINE, ENGINE_EVENT_COMMITTED, (11u << 19) | (i == 1 ? 1u << 14 : 0u) | frame);
     }
     jobs_before = job_words;
+    head_before(7000 % TRACK_SECTORS);
     run(50);
     expect("fua: 2 write jobs", (job_words - jobs_before) / 3, 2);
     expect("fua: no COMPLETE_TAG yet", mailbox_words, mailbox_read);
@@ -514,14 +609,47 @@ int main(void)
     engine_open &= ~(1u << 11);
     run(2);
 
+    /* A non-queued command right behind the last tag's Set Device Bits is
+       not an NCQ error, even when the tag-done event waits behind others. */
+    queued(ATA_READ_FPDMA, 12, 1000, 1, 0);
+    run(3);
+    engine_take(&new_tags, &extends);
+    for (int i = 0; i < 6; i++) event_push(SOURCE_LINK, LINK_EVENT_FIS_DONE, 0);
+    event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_DONE, 12u << 19);
+    engine_open &= ~(1u << 12);
+    fis_sent = 0;
+    command_push(ATA_SET_FEATURES, 0x02, 0, 0, 0, 0);
+    run(2);
+    expect("completion, then SET FEATURES: one answer", fis_sent, 1);
+    expect("completion, then SET FEATURES: status 50h", (fis_log[0][0] >> 16) & 0xFFu, 0x50);
+    frames[map_find(1000)].pins = 0;
+
+    /* a sector just behind the head goes in this run, with the position a
+       track lower so that its LBA comes right after the index pulse */
+    jobs_before = job_words / 3;
+    head_before(150);
+    queued(ATA_READ_FPDMA, 10, 888, 1, 0);
+    run(20);
+    expect("behind: one job", job_words / 3 - jobs_before, 1);
+    expect("behind: job LBA", jobs[jobs_before][1], 888);
+    expect("behind: position a track lower", position_low, position_wanted - TRACK_SECTORS);
+    finish_jobs(jobs_before, 0);
+    run(5);
+    engine_take(&new_tags, &extends);
+    event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_DONE, 10u << 19);
+    engine_open &= ~(1u << 10);
+    run(2);
+
     /* an uncorrectable sector fails its tag and starts the NCQ error path */
     fis_sent = 0;
     engine_pending = 1u << 5;
+    head_before(20000 % TRACK_SECTORS);
     queued(ATA_READ_FPDMA, 2, 20000, 1, 0);
     run(20);
     engine_take(&new_tags, &extends);
     jobs_before = job_words / 3 - 1;
     expect("error read: job LBA", jobs[jobs_before][1], 20000);
+    frame = jobs[jobs_before][2] & 0x3FFFu;
     finish_jobs(jobs_before, 1u << 11);
     run(10);
     expect("error: SDB with ERR", fis_log[1][0],
@@ -529,6 +657,7 @@ int main(void)
     expect("error: SActive from PENDING", fis_log[1][1], 1u << 5);
     expect("error: PENDING cleared", engine_pending, 0);
     expect("error: Set Device Bits off", engine_config & CONFIG_SDB, 0);
+    expect("error: the tag's frame unpinned", frames[frame].pins, 0);
 
     fis_sent = 0;
     command_push(ATA_IDENTIFY, 0, 0, 0, 0, 0);
@@ -553,11 +682,35 @@ int main(void)
     command_push(ATA_READ_LOG_EXT, 0, 0x10, 1, 0, 0);
     run(2);
 
+    /* a non-queued command while a tag is open aborts it, with NQ in the log */
+    fis_sent = 0;
+    engine_open = 0;
+    head_before(10);
+    queued(ATA_READ_FPDMA, 4, 30010, 1, 0);
+    run(3);
+    command_push(ATA_FLUSH_CACHE_EXT, 0, 0, 0, 0, 0);
+    run(5);
+    expect("non-queued among tags: release, error SDB, D2H with ERR", fis_sent, 3);
+    expect("non-queued among tags: SDB status 41h", (fis_log[1][0] >> 16) & 0xFFu, 0x41);
+    expect("non-queued among tags: D2H status 51h", (fis_log[2][0] >> 16) & 0xFFu, 0x51);
+    fis_sent = 0;
+    command_push(ATA_READ_LOG_EXT, 0, 0x10, 1, 0, 0);
+    run(2);
+    expect("log: NQ", fis_log[1][1] & 0x80u, 0x80);
+
     /* recovery: the epoch moves on and later entries carry it */
     event_push(SOURCE_RECOVERY, 0, (3u << 4));
     run(2);
     expect("recovery: epoch", epoch, 3);
     expect("recovery: features back to default", engine_config, CONFIG_SDB);
+
+    /* a core90 reset alone returns FREE_LOW to 256 */
+    engine_config = 0;
+    free_low = 256;
+    epoch = 3;
+    run(2);
+    expect("core90 reset: FREE_LOW set again", free_low, FREE_LEVEL);
+    expect("core90 reset: engine configured again", engine_config, CONFIG_SDB);
 
     /* the cache is lost: every command reports a device fault */
     fis_sent = 0;

@@ -43,9 +43,9 @@ echo "golden image: $(tail -1 "$out/fw_model_golden.log")"
 fi
 
 echo "run: firmware"
-make -s -f fw/fw.mk fw
+make -s -f fw/fw.mk fw FW_BUILD="$out/fw"
 symbol() {
-  printf '%d' "0x$(riscv64-unknown-elf-nm build/fw/firmware.elf | awk -v name="$1" '$3 == name {print $1}')"
+  printf '%d' "0x$(riscv64-unknown-elf-nm "$out/fw/firmware.elf" | awk -v name="$1" '$3 == name {print $1}')"
 }
 protect=$(symbol __protect_end)
 faults=$(symbol bus_faults)
@@ -61,7 +61,7 @@ build() {
 echo "run: verilator build, core test"
 build core -GMODE='"core"' -GFIRMWARE_HEX="\"$out/core_test.hex\"" -GEXPECTED_CHECKS="$checks"
 echo "run: verilator build, firmware"
-build firmware -GMODE='"firmware"' -GFIRMWARE_HEX='"build/fw/firmware.hex"' \
+build firmware -GMODE='"firmware"' -GFIRMWARE_HEX="\"$out/fw/firmware.hex\"" \
   -GPROTECT_END="$protect" -GBUS_FAULTS_ADDRESS="$faults"
 
 status=0

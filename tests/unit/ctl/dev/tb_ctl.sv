@@ -401,7 +401,10 @@ module tb_ctl #(
     end else begin
       $display("pass: firmware read the flash %0d times", flash_reads);
     end
+    // SCRATCH belongs to this port, so a value written must survive the
+    // firmware's own loop
     expect_write("scratch write under firmware", 32'h2006_0010, 32'hA5A5_0001, "K");
+    #(2_000_000);
     expect_read("scratch read under firmware", 32'h2006_0010, "D", 32'hA5A5_0001);
     expect_read("device id under firmware", 32'h2006_000C, "D", 32'h4844_4301);
 
