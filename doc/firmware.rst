@@ -22,11 +22,13 @@ Build both images with::
 
 The images land in ``build/fw/``. Synthesis loads them into the core RAM
 through the ``FIRMWARE_HEX`` parameter. The compiler is Debian's
-``riscv64-unknown-elf-gcc`` with picolibc, at ``-O2``, for
+``riscv64-unknown-elf-gcc`` with picolibc, at ``-Os``, for
 ``-march=rv32im_zicsr -mabi=ilp32``. The ``_zicsr`` suffix only lets GCC 12 and
 later assemble the CSR instructions, and the link uses the ``rv32im/ilp32``
-libraries. ``fw/mkhex.py`` turns the flat binary into one 32-bit word per line,
-padded to the 8,192 words of the RAM, and fails when the image does not fit.
+libraries. At ``-O2`` the primary image no longer fits below the stack, so
+``-Os`` is used. ``fw/mkhex.py`` turns the flat binary into one 32-bit word per
+line, padded to the 8,192 words of the RAM, and fails when the image does not
+fit.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +39,7 @@ padded to the 8,192 words of the RAM, and fails when the image does not fit.
    * - ``fw/link.ld``, ``fw/src/start.S``
      - Memory layout, start-up, trap entry
    * - ``fw/src/main.c``, ``events.c``
-     - Main loop and event dispatch
+     - Main loop, event dispatch and the core90 reset check
    * - ``fw/src/host.c``, ``identify.c``
      - Command queue, replies, non-queued commands, NCQ error path
    * - ``fw/src/queue.c``
@@ -50,6 +52,9 @@ padded to the 8,192 words of the RAM, and fails when the image does not fit.
      - Flash access and the manufacturing record
    * - ``fw/src/trap.c``
      - Trap handler
+   * - ``fw/src/string.c``
+     - Word-wide ``memset`` and ``memcpy``, because the library's move a
+       byte at a time
    * - ``fw/include/*.h``
      - One header per unit with its register offsets, and ``fw.h``
 
@@ -73,7 +78,7 @@ Memory layout and start-up
      - The load image of ``.data``, never written
    * - ``.data``, ``.bss``
      - Working data, placed right after the image
-   * - Top 2 KiB
+   * - Top 1 KiB
      - Stack
 
 At every start, including a ctl50 reset alone and a release of CORE_HOLD, the
@@ -83,8 +88,10 @@ store by the core to code, constants or the image ends with a store access
 fault. It then calls ``main``. The link fails when ``.bss`` reaches into the
 stack.
 
-The primary image uses about 18 KiB of code and 8.5 KiB of data. The golden
-image uses about 5 KiB and 1.2 KiB.
+The primary image uses about 20.1 KiB of code and 9.6 KiB of data, which
+leaves about 1.4 KiB between the data and the stack. The golden image uses
+about 4.8 KiB and 0.7 KiB. The deepest call chain needs under 800 bytes of
+stack (``gcc -fstack-usage``), so the stack is 1 KiB.
 
 
 Register access and faults
@@ -107,21 +114,42 @@ it over the UART.
 Main loop
 =========
 
-``main`` reads the recovery epoch, loads the manufacturing record from the
-flash, finds the actuators, and applies the default features. It then polls
-the event queue for 5 ms, so that the abort that ends a ctl50 reset has
-released the engine's frames, and sweeps the frame table (see Cache policy).
-The loop then runs forever:
+``main`` writes the firmware's free-frame level to the cache's FREE_LOW,
+reads the recovery epoch, loads the manufacturing record from the flash,
+finds the actuators, and applies the default features. When the cache reports
+every sector frame free, as it does after power-up, the firmware goes straight
+into its loop. Otherwise a ctl50 reset alone has restarted it, and it polls the
+event queue for 5 ms, so that the abort that ends the reset has released the
+engine's frames, and then sweeps the frame table (see Cache policy). The loop
+then runs forever:
 
-1. Pop up to 32 events and dispatch them.
-2. Take one command queue entry and handle it.
-3. Give each open queued tag its next frames.
-4. Run each actuator's scheduler.
-5. Finish a FLUSH CACHE EXT when nothing is dirty.
+1. Check for a core90 reset (see Recovery and restarts).
+2. Pop up to 4 events and dispatch them.
+3. Take one command queue entry and handle it.
+4. Give the open queued tags their next frames, 4 frames at most.
+5. Look for a command again.
+6. Run each actuator's scheduler.
+7. Look for a command again.
+8. Do one batch of background cache work: eight EVICTs while an eviction is
+   wanted, otherwise eight ALLOC_HOSTs while the host-frame stash has room.
+9. Finish a FLUSH CACHE EXT when nothing is dirty.
+
+Each step is bounded, so that a new command waits for one step at most before
+its release goes out. The core runs about 12 million instructions a second and
+a core90 register access costs it about 0.7 us, so a loop over 128 media
+requests costs about 100 us. The firmware therefore keeps counts and short
+lists instead of scanning its tables on the common paths.
 
 Firmware FISes (command releases, replies, PIO data, the error Set Device
-Bits) go through the link's FIS_DATA, FIS_SEND and FIS_STATUS. The firmware
-waits for each FIS to end, at most 5 ms.
+Bits) go through the link's FIS_DATA, FIS_SEND and FIS_STATUS. The link takes
+one FIS at a time, so the firmware waits, at most 5 ms, for the previous one to
+end before it writes the next, and goes on without waiting after FIS_SEND.
+
+A command queue entry carries the epoch in which it arrived. An entry of an
+older epoch belongs to a command that an abort has ended and is dropped. An
+entry of the epoch now current (EPOCH in the system region) arrived after an
+abort whose event still waits in the event queue, so the firmware takes its
+events first and then handles the entry.
 
 
 Host commands
@@ -170,26 +198,35 @@ Queued reads
 ------------
 
 For each sector of a read tag, in LBA order, the firmware sends PROBE with the
-pin flag. A hit names the frame as it is, unless the frame is in error (an
-earlier fill failed), which is unpinned, evicted and read again. A miss takes a
-frame by ALLOC_MEDIA with the pin flag and queues a media read. The frames go
-to the engine in NEW_TAG and then EXTEND entries, at most 16 frames per entry,
-with runs of consecutive frame numbers merged into one extent. The firmware
-reads TAG_STATUS before each EXTEND and keeps the frames in the ring at most
-56, because the context holds up to 8 more and the cap is 64, and the extents
-at most 16.
+pin flag. A hit on a valid, dirty or writing frame is ready at once. A hit on a
+frame in error (an earlier fill failed) is unpinned, evicted and read again. A
+hit on a frame still filling from media waits for that fill, and the tag takes
+over the read-ahead request that fills it. A miss takes a frame by ALLOC_MEDIA
+with the pin flag and queues a media read.
+
+A read tag holds up to 16 such pinned frames of its own. The engine is given a
+frame only once its data is there, in LBA order, in NEW_TAG and then EXTEND
+entries with runs of consecutive frame numbers merged into one extent. The
+firmware reads TAG_STATUS before each EXTEND and keeps the frames in the ring
+at most 56, because the context holds up to 8 more and the cap is 64, and the
+extents at most 16. Because the engine never sees a frame that is still
+filling, a sector whose media job is missed can be read again into a fresh
+frame on the next pass of the head, and the tag completes with good data.
 
 When a read starts where the previous read ended, the firmware also reads
-ahead the next 32 sectors into unpinned frames.
+ahead the next 32 sectors into unpinned frames, 16 sectors a pass. ALLOC_MEDIA
+refuses an LBA that is already mapped, so read-ahead needs no PROBE.
 
 Queued writes
 -------------
 
-The firmware takes frames by ALLOC_HOST and names them in extents the same
-way. The engine stores and commits them. Each frame-committed event gives the
-frame, and the tag's LBA plus the number of commits so far gives its LBA,
-because frames of a tag commit in LBA order. The firmware then queues the
-frame for write-back.
+The firmware keeps a stash of up to 64 frames filling from host, taken with
+ALLOC_HOST in the background, so that a write tag gets its frames without a
+trip to the cache each. Frames leave the stash in the order they were
+allocated, and runs of consecutive frames make one extent. The engine stores
+and commits them. Each frame-committed event gives the frame, and the tag's LBA
+plus the number of commits so far gives its LBA, because frames of a tag commit
+in LBA order. The firmware then queues the frame for write-back.
 
 A write with FUA, or any write while the write cache is disabled, is
 write-through. Its write-backs go ahead of background write-back, and the
@@ -229,24 +266,42 @@ again.
      - ABRT (04h)
 
 A non-queued command while queued tags are open aborts them as well. The
-firmware then answers the command with a Register D2H with ERR, and log 10h
-reports NQ.
+host may send it as soon as the Set Device Bits FIS of its last tag has
+arrived, so the firmware first takes the tag-done events still waiting. Once
+the engine reports the abort done, the firmware sends the error Set Device Bits
+FIS (status 41h, ABRT, the PENDING tags), which tells the host that its open
+tags are aborted, and then answers the command with a Register D2H with status
+51h and ABRT. Log 10h reports NQ. A failed READ or WRITE DMA EXT has no queued
+tag beside it and ends with the Register D2H alone.
+
+An entry the engine refuses for its epoch was posted just before an abort,
+which has already ended its tag, so the refusal is not an error.
 
 
 Cache policy
 ============
 
-The firmware evicts with a clock hand over the frame table. It sends EVICT to
-each frame in turn, which the cache refuses for anything dirty, filling or
-pinned, until enough frames are free or 1,024 frames have been tried. It
-evicts 512 frames on the free-low event and 16 when an allocation finds no
-free frame.
+Cache commands with an LBA go one at a time, because the cache reads the LBA
+registers when the command enters its pipeline. Commands without an LBA
+(EVICT, ALLOC_HOST, UNPIN, READ_STATE) are issued back to back, up to 16, and
+their answers are taken afterwards in order, so that their trips through the
+bridge overlap. COMMAND_LBA_HIGH is written only when it changes. An answer of
+another operation than the one awaited belongs to a command given up on after
+its 2 ms time-out and is dropped.
 
-At start-up, unless the cache is empty, the firmware sweeps the whole frame
-table with READ_STATE (about 16,256 commands). It removes the pins of the old
-firmware, discards host frames that were never handed to the engine, and
-evicts frames in error. A frame left filling from media without a job is found
-later, when a read hits it, and gets its media read then.
+The firmware sets FREE_LOW to 1,024 frames. On the free-low event it asks for
+512 frames to be evicted, and on an allocation that finds no free frame for 16.
+It evicts with a clock hand over the frame table, eight EVICTs a pass, which
+the cache refuses for anything dirty, filling or pinned, until enough frames
+are free or 2,048 frames have been tried. An ALLOC_HOST refused for want of a
+free frame (answer frame 3FFFh) stops the stash refill for 1 ms.
+
+At start-up after a ctl50 reset alone, unless the cache is empty, the firmware
+sweeps the whole frame table with READ_STATE, 16 commands at a time. It
+removes the pins of the old firmware, discards host frames that were never
+handed to the engine (the old stash among them), and evicts frames in error. A
+frame left filling from media without a job is found later, when a read hits
+it, and gets its media read then.
 
 
 Media scheduling
@@ -267,8 +322,8 @@ next request:
    is the seek time (track-to-track time plus the rest of the full-stroke time
    in proportion to the square root of the distance, half the track-to-track
    time for a head switch) plus the rotational wait from the head's estimated
-   sector at the end of the seek. Background write-back pays 4 ms extra, so
-   reads come first.
+   sector at the end of the seek. Background write-back and read-ahead pay
+   4 ms extra, so the host's own reads come first.
 
 If the request is on another track, the firmware seeks through the channel
 serial port and polls the seek status. On track, it polls the servo sector
@@ -277,16 +332,35 @@ the LBA under the following pulse to POSITION. It then reads the servo sector
 again. If another pulse has passed, the formatter may have taken the position
 one pulse late, and every job of the run would land on the next sector, so the
 firmware waits for the next pulse and writes the position again (at most 3
-tries). The wait costs up to one sector time. It then posts a run: the
-requests of this track still ahead of the head, in LBA order, at most 12 jobs.
-A run never passes the end of the track, because the formatter counts LBAs from
-the position.
+tries). The wait costs up to one sector time.
 
-When no request of the track is ahead of the head, the actuator sleeps until
-two sectors before the first request behind it, so that a request at the start
-of the track (sector 0 included) is ahead of the position on the next
-revolution. Before a write-back job the firmware checks with PROBE that the
-frame is still the current frame of its LBA, and sends WB_START.
+It then posts a run: the waiting requests of this track still ahead of the
+head, in sector order, at most 12 jobs in flight. A run never passes the end of
+the track, because the formatter counts LBAs from the position, and never goes
+back behind a job already posted, because the formatter runs its jobs in order.
+While the run lasts, requests that arrive for later sectors of the track are
+added to it, so that a stream keeps the formatter fed without setting the
+position again.
+
+When every waiting request of the track lies behind the head, the firmware
+writes a position one track lower: the pulses left in this revolution count
+the LBAs of the track below, and the LBAs of this track come right again after
+the index pulse. The formatter passes over the lower LBAs, because no job
+names them, and the requests behind the head go in this run instead of a
+revolution later. The first track of the drive has no track below it (see
+Open items).
+
+A job is posted only while there is time for it before its pulse. The
+firmware takes the earliest time the pulse can come, from the time it saw the
+servo change less 10 us (two serial transfers), and posts a read job with at
+least 20 us left and a write job with at least 150 us left, because a write
+also needs its STAGE and about 52 us of encoding before its pulse. A job posted
+later would end MISSED. Requests that are too late wait for the next pass.
+
+When a run posts nothing, because each request lacks its lead, the actuator
+sleeps until four sectors before the next of them comes round. Before a
+write-back job the firmware checks with PROBE that the frame is still the
+current frame of its LBA, and sends WB_START.
 
 .. list-table::
    :header-rows: 1
@@ -296,20 +370,26 @@ frame is still the current frame of its LBA, and sends WB_START.
      - Firmware action
    * - Read, good
      - Request done. The sequencer has sent FILL_DONE.
-   * - Read, any failure
-     - The sequencer has sent FILL_DONE with the fail flag, so the frame is in
-       error. The tag that waits fails: UNC for an uncorrectable sector, IDNF
-       for an LBA mismatch of a corrected sector, ABRT for a missed or
-       not-ready job or a cache refusal, UNC otherwise. An uncorrectable
-       sector also fails its LBA check, so UNC is chosen first. A later read
-       of the sector finds the frame in error and reads it again.
-   * - Read, aborted (stale epoch)
+   * - Read, missed
+     - Nothing is wrong with the sector. READ_STATE of the frame: one still
+       filling gets its job again. One in error (the sequencer has sent
+       FILL_DONE with the fail flag) is unpinned and evicted, and a tag's
+       request gets a fresh frame by ALLOC_MEDIA with the pin flag and its job
+       again on the next pass. A read-ahead request is dropped.
+   * - Read, any other failure
+     - The frame is in error. The tag that waits fails: UNC for an
+       uncorrectable sector, IDNF for an LBA mismatch of a corrected sector,
+       ABRT for a not-ready or aborted job or a cache refusal, UNC otherwise.
+       An uncorrectable sector also fails its LBA check, so UNC is chosen
+       first. A later read of the sector finds the frame in error and reads it
+       again.
+   * - Read, aborted (stale epoch), no tag waiting
      - Request dropped
    * - Write-back, good
      - Request done, counted for a write-through tag
    * - Write-back, any failure
      - Queued again. A write-through tag fails after 4 tries, and the frame
-       keeps being written back.
+       keeps being written back. A missed job does not count as a try.
    * - Seek error or no on-track after 4 full-stroke times
      - Seek again, at most 3 times, then FILL_DONE with the fail flag for the
        reads of that track, whose tags fail
@@ -362,15 +442,21 @@ A ctl50 reset alone, or a release of CORE_HOLD, restarts the firmware from
 the start-up code. Its view is rebuilt as described under Cache policy.
 
 A core90 reset alone leaves the firmware running, but the engine, the
-sequencers, the event queue and the channel controls lose their state. The
-firmware writes 4844_4301h to the system SCRATCH register at start-up and
-reads it on every pass of the main loop. A cleared mark means core90 was
-reset. The firmware then writes the mark again, reads the new epoch, forgets
-every tag, drops its media reads, queues its write-backs again, releases the
-channels from reset, restores the default features and leaves the NCQ error
-state. The cache sweep has already set fills to error and write-backs back to
-dirty, so nothing else is rebuilt. IDENTIFY DEVICE and new commands are then
-answered after the new signature.
+sequencers, the event queue, the channel controls and the cache front end lose
+their state, and the recovery epoch starts again from zero. FREE_LOW resets to
+256 with core90, and the firmware keeps its own level of 1,024 in it, so a
+read of FREE_LOW that answers anything else means core90 was reset. The
+firmware checks it at the start of every pass of the main loop and right
+before every mailbox entry and media job, because the restarted epoch may equal
+the one the firmware holds, and an entry posted then would be accepted. On a
+reset the firmware writes its level again, reads the new epoch, forgets every
+tag without unpinning (the cache's sweep has cleared the pins), drops its
+host-frame stash (the sweep has freed those frames), drops its media reads,
+queues its write-backs again, releases the channels from reset, restores the
+default features and leaves the NCQ error state. The cache sweep has already
+set fills to error and write-backs back to dirty, so nothing else is rebuilt.
+IDENTIFY DEVICE and new commands are then answered after the new signature.
+The system SCRATCH register is left to the manufacturing port.
 
 
 Golden image
@@ -431,25 +517,80 @@ defaults below are used and the serial number reads ``UNSET``.
      - 12,000
 
 
+Timing
+======
+
+The figures below come from the top-level testbench (dual build, seed 1)
+with the register trace of a scratch copy of the testbench, which notes each
+core90 access at its answer and the time from a firmware cache command's
+acceptance to its answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Before
+     - Now
+   * - IDENTIFY DEVICE answered after power-up
+     - 8,840 us
+     - 2,345 us
+   * - Spacing of queued commands in ``hits``, median
+     - 1,742 us
+     - 178 us
+   * - Cache command answer, PROBE, ALLOC_MEDIA, ALLOC_HOST, WB_START, UNPIN
+     - 0.2 to 0.7 us
+     - unchanged
+   * - Cache command answer, EVICT of a mapped frame
+     - not measured
+     - 516 us
+
+Before the changes, a read's PROBE and ALLOC_MEDIA pair took 160 us of firmware
+time, almost all of it in loops over the media requests, and a refused
+allocation started a scan of 1,024 EVICTs. The remaining spacing of queued
+commands is the longest step of the loop: the positioning of an actuator, which
+waits for a servo pulse (up to one sector time) and reads the servo three
+times over the serial port, and the handling of several events.
+
+
 Open items
 ==========
 
+* EVICT of a mapped frame takes about 516 us in the cache controller, and the
+  pipeline takes no other command meanwhile. A read that finds its frame in
+  error, and the eviction batches, wait that long for each frame.
+* The formatter counts LBAs without wrapping, so on the first track of
+  actuator 0 the position can only be set in the last sector of the track for
+  a job at sector 0. A read there is positioned by catching that pulse. A
+  write at sectors 0 to 2 of that track cannot get its 150 us lead and is
+  tried again on every pass without success.
+* A core90 reset restarts the recovery epoch at zero, so an entry posted in
+  the microsecond between the FREE_LOW check and the mailbox write can still
+  carry an epoch that the new engine accepts.
 * READ_STATE answers no LBA through the cache registers, so the firmware
   cannot find the LBA of a dirty frame it has no record of. After a firmware
   restart such frames are not written back, and FLUSH CACHE EXT fails while
   they remain.
 * The channel register map above is assumed.
-* The dirty frames the firmware tracks are capped at 96 per actuator by its RAM.
+* The dirty frames the firmware tracks are capped at 96 per actuator by its RAM,
+  and the image leaves about 1.4 KiB of the RAM unused.
 
-What was run: the smoke test boots this firmware on the subsystem with only
-the system region behind the bridge, and the IDENTIFY and log pages are
-checked on the host by ``tests/unit/ctl/dev/fw_host_test.c``.
-``tests/unit/ctl/dev/fw_model_test.c`` compiles the firmware for the host
-(``HOST_TEST`` routes ``reg_read`` and ``reg_write`` to a model) and runs it
-against a register model of the link, engine, cache and media sequencer:
-IDENTIFY, SET FEATURES, a queued read that misses and one that hits, a queued
-write and its write-back, FLUSH CACHE EXT, a FUA write, an uncorrectable sector
-through the NCQ error path and log 10h, a tag already open, a recovery abort
-and a lost cache. Built with ``GOLDEN``, it checks that the recovery image
-names itself in IDENTIFY and refuses queued and DMA commands. The model is the firmware's reading of the unit pages. The
-firmware has not run against the RTL of those units.
+What was run: ``bash tests/unit/ctl/dev/run.sh`` passes. It boots this
+firmware on the subsystem with only the system region behind the bridge,
+checks that a value the UART writes to the system SCRATCH register survives
+the firmware's loop, and checks the IDENTIFY and log pages on the host
+(``tests/unit/ctl/dev/fw_host_test.c``). ``tests/unit/ctl/dev/fw_model_test.c``
+compiles the firmware for the host (``HOST_TEST`` routes ``reg_read`` and
+``reg_write`` to a model) and runs it against a register model of the link,
+engine, cache and media sequencer, whose servo sector follows the model's
+clock: IDENTIFY, SET FEATURES, a queued read that misses and one that hits, a
+missed sector read again, a sector behind the head, a queued write from the
+stash and its write-back, FLUSH CACHE EXT, a FUA write, an uncorrectable sector
+through the NCQ error path and log 10h, a tag already open, a non-queued
+command among open tags and one right behind the last tag-done event, a
+recovery abort, a core90 reset seen in FREE_LOW and a lost cache. Built with
+``GOLDEN``, it checks that the recovery image names itself in IDENTIFY and
+refuses queued and DMA commands. ``tests/unit/ctl/dev/fw_mutate.sh`` plants
+six firmware bugs in a copy, and the model test fails on each. The model is the
+firmware's reading of the unit pages. The top-level scenarios of
+``doc/verification.rst`` run this firmware against the RTL.
