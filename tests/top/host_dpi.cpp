@@ -83,6 +83,9 @@ int host_comreset_armed() { return the_host().comreset_armed() ? 1 : 0; }
 int host_error_pending() { return the_host().error_pending() ? 1 : 0; }
 int host_identify_word(int index) { return the_host().identify_word(index & 0xFF); }
 int host_collisions() { return the_host().collisions(); }
+int host_pmnaks() { return the_host().pmnaks(); }
+int host_frames_rejected() { return the_host().frames_rejected(); }
+int host_frames_aborted() { return the_host().frames_aborted(); }
 int host_log_tag() { return the_host().log_tag(); }
 int host_log_error() { return the_host().log_error(); }
 

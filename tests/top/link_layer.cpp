@@ -192,6 +192,7 @@ void LinkLayer::reset()
     check_gap_ = false;
     gap_ = 0;
     holding_ = false;
+    discarding_ = false;
     pause_left_ = 0;
     in_frame_ = false;
     align_left_ = 0;
@@ -260,7 +261,38 @@ Dword LinkLayer::link_dword()
             state_ = State::receive_ready;
             return primitive(R_RDY);
         }
+        if (power_requests > 0 && role_ == Role::host) {
+            power_dwords_ = 0;
+            state_ = State::power_request;
+            return primitive(PMREQ_P);
+        }
         return primitive(SYNC);
+
+    // SYNC until the sender of the aborted FIS answers with SYNC
+    case State::receive_abort:
+        if (line_ == SYNC) state_ = State::idle;
+        return primitive(SYNC);
+
+    // A device without power management answers PMNAK. X_RDY from it ends
+    // the request, which is made again once the line is idle.
+    case State::power_request:
+        if (line_ == PMNAK) {
+            pmnaks_received++;
+            power_requests--;
+            state_ = State::idle;
+            return primitive(SYNC);
+        }
+        if (line_ == X_RDY) {
+            state_ = State::receive_ready;
+            return primitive(R_RDY);
+        }
+        if (++power_dwords_ == 1000) {
+            report("no PMNAK within 1,000 dwords of PMREQ_P");
+            power_requests = 0;
+            state_ = State::idle;
+            return primitive(SYNC);
+        }
+        return primitive(PMREQ_P);
 
     case State::send_ready:
         if (line_ == R_RDY) {
@@ -364,6 +396,16 @@ Dword LinkLayer::link_dword()
             state_ = State::idle;
             return primitive(SYNC);
         }
+        if (abort_frames > 0 && receiving_ && !frame_.empty() && (frame_[0] & 0xFF) != 0x46) {
+            abort_frames--;
+            frames_aborted++;
+            receiving_ = false;
+            discarding_ = true;
+            frame_.clear();
+            holding_ = false;
+            state_ = State::receive_abort;
+            return primitive(SYNC);
+        }
         if (line_ == HOLD) return primitive(HOLDA);
         if (holding_) {
             if (--hold_length_ > 0) {
@@ -427,6 +469,7 @@ void LinkLayer::receive(Dword dword)
             return;
         }
         line_ = dword.value;
+        if (dword.value != HOLD && dword.value != HOLDA) discarding_ = false;
 
         if (dword.value == SOF) {
             if (state_ != State::receive_ready && state_ != State::receive_data)
@@ -443,7 +486,12 @@ void LinkLayer::receive(Dword dword)
             frames_received++;
             bool crc_good = frame_.size() >= 2 && frame_crc(frame_.data(), frame_.size() - 1) == frame_.back();
             if (!frame_.empty()) frame_.pop_back();
-            bool good = received ? received(frame_, crc_good) : crc_good;
+            bool refuse = reject_frames > 0 && crc_good && !frame_.empty() && (frame_[0] & 0xFF) != 0x46;
+            if (refuse) {
+                reject_frames--;
+                frames_rejected++;
+            }
+            bool good = refuse ? false : received ? received(frame_, crc_good) : crc_good;
             if (!good) bad_frames_received++;
             frame_good_ = good;
             frame_done_ = true;
@@ -467,7 +515,7 @@ void LinkLayer::receive(Dword dword)
     if (cont_) return;
     line_ = LINE_DATA;
     if (!receiving_) {
-        if (ready_ && state_ != State::no_comm) report("data dword outside a frame");
+        if (ready_ && state_ != State::no_comm && !discarding_) report("data dword outside a frame");
         return;
     }
     if (holding_) {

@@ -106,7 +106,7 @@ class LinkLayer {
 public:
     enum class State {
         no_comm, idle, send_ready, send_data, send_crc, send_eof, wait, sync_escape,
-        receive_ready, receive_data, good_end, bad_end,
+        receive_ready, receive_data, good_end, bad_end, power_request, receive_abort,
     };
 
     LinkLayer(Role role, std::uint64_t seed);
@@ -145,6 +145,13 @@ public:
     int align_interval = 254;
     int hold_response_limit = 20;
 
+    // link-level refusals for the device to answer: power management
+    // requests, good FISes other than Data answered R_ERR, and FISes other
+    // than Data aborted with SYNC after their first dword
+    int power_requests = 0;
+    int reject_frames = 0;
+    int abort_frames = 0;
+
     // counters
     std::uint64_t collisions = 0;
     std::uint64_t holds_sent = 0;
@@ -154,6 +161,9 @@ public:
     std::uint64_t frames_received = 0;
     std::uint64_t bad_frames_received = 0;
     int worst_hold_response = 0;
+    std::uint64_t pmnaks_received = 0;
+    std::uint64_t frames_rejected = 0;
+    std::uint64_t frames_aborted = 0;
     int worst_align_gap = 0;
 
 private:
@@ -197,6 +207,8 @@ private:
     bool holding_ = false;
     int hold_length_ = 0;
     int data_during_hold_ = 0;
+    int power_dwords_ = 0;
+    bool discarding_ = false;
 };
 
 }

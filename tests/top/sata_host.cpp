@@ -94,6 +94,9 @@ void SataHost::option(const std::string& name, int value)
     else if (name == "mix") mix_ = value != 0;
     else if (name == "verbose") verbose_ = value;
     else if (name == "timeout_us") command_timeout_ = value * microsecond;
+    else if (name == "power_requests") link_.power_requests = value;
+    else if (name == "reject_frames") link_.reject_frames = value;
+    else if (name == "abort_frames") link_.abort_frames = value;
     else if (name == "ignore_cominit") ignore_cominit_ = value;
     else if (name == "withhold_ready") withhold_ready_ = value;
     else check(false, "unknown host option " + name);

@@ -102,6 +102,9 @@ public:
     bool comreset_armed() const { return comreset_direction_ >= 0; }
     std::uint16_t identify_word(int index) const { return identify_[index]; }
     int collisions() const { return static_cast<int>(link_.collisions); }
+    int pmnaks() const { return static_cast<int>(link_.pmnaks_received); }
+    int frames_rejected() const { return static_cast<int>(link_.frames_rejected); }
+    int frames_aborted() const { return static_cast<int>(link_.frames_aborted); }
     int log_tag() const { return log_tag_; }
     int log_error() const { return log_error_; }
     bool check(bool condition, const std::string& what) { return model_.check(condition, what); }

@@ -60,11 +60,20 @@
   int mark_good [2];
   int mark_bad [2];
   int mark_skipped [2];
+  realtime mark_time;
+
+  // the LBAs an actuator streams, for its slot and rate figures
+  function automatic void stream(int n, longint lba, longint count);
+    stream_first[n] = lba - longint'(n) * SPAN;
+    stream_last[n] = stream_first[n] + count - 1;
+  endfunction
 
   task automatic mark_streaming();
     host_mark_rate();
+    mark_time = $realtime;
     for (int n = 0; n < 2; n++) begin
       window_gates[n] = gates[n];
+      gate_track[n] = -1;
       mark_good[n] = media_good[n];
       mark_bad[n] = media_bad[n];
       mark_skipped[n] = slots_skipped[n];
@@ -80,22 +89,23 @@
   // gate to the end of the last sector's slot, against one sector per slot.
   task automatic report_actuator(int n, string what, real share);
     longint sectors = gates[n] - window_gates[n];
+    longint wanted = stream_last[n] - stream_first[n] + 1;
     longint slots;
     real span_us;
     real rate;
-    if (sectors == 0) begin
-      check(1'b0, $sformatf("actuator %0d %s sectors while streaming", n, what));
-      return;
-    end
-    span_us = (last_gate[n] - first_gate[n]) / 1.0e6 + SECTOR_US;
-    slots = last_pulse[n] - first_pulse[n] + 1;
-    rate = sectors * 4096.0 / span_us;
-    say($sformatf("actuator %0d %s %0d sectors in %0.2f ms, %0.1f MB/s against %0.1f MB/s, %0d of %0d slots",
-                  n, what, sectors, span_us / 1.0e3, rate, 4096.0 / SECTOR_US, sectors, slots));
     say($sformatf("actuator %0d: %0d slots skipped inside a track, %0d formatter statuses other than OK", n,
                   slots_skipped[n] - mark_skipped[n], media_bad[n] - mark_bad[n]));
     check(media_bad[n] == mark_bad[n], $sformatf("actuator %0d ended every transfer OK while streaming", n));
     check(slots_skipped[n] == mark_skipped[n], $sformatf("actuator %0d skipped no slot inside a track", n));
+    check(sectors >= wanted, $sformatf("actuator %0d %s all %0d sectors of its stream, %0d seen", n, what, wanted,
+                                       sectors));
+    if (sectors == 0) return;
+    span_us = (last_gate[n] - first_gate[n]) / 1.0e6 + SECTOR_US;
+    slots = last_pulse[n] - first_pulse[n] + 1;
+    rate = sectors * 4096.0 / span_us;
+    say($sformatf("actuator %0d %s %0d sectors from %0.2f ms after the mark, in %0.2f ms, %0.1f MB/s against %0.1f MB/s, %0d of %0d slots",
+                  n, what, sectors, (first_gate[n] - mark_time) / 1.0e9, span_us / 1.0e3, rate, 4096.0 / SECTOR_US,
+                  sectors, slots));
     check(rate >= share * 4096.0 / SECTOR_US,
           $sformatf("actuator %0d %s at %0.0f %% of its sector rate or more", n, what, share * 100.0));
   endtask
@@ -365,6 +375,32 @@
     wait_idle(60000, "IDENTIFY after the COMRESET during a read");
     queue_range(0, 3, 2, 82000, 4);
     wait_idle(60000, "reads of the written LBAs");
+  endtask
+
+  // Link-level refusals by the host: power management requests, FISes of
+  // the device answered R_ERR, and FISes aborted with SYNC. The device must
+  // answer PMNAK and send every refused FIS other than Data again.
+  task automatic scenario_link_errors();
+    boot();
+    say("three power management requests");
+    host_option("power_requests", 3);
+    wait_us(200);
+    check(host_pmnaks() == 3, $sformatf("PMNAK answered %0d of 3 power management requests", host_pmnaks()));
+    say("a write whose first two FISes from the device are answered R_ERR");
+    host_option("reject_frames", 2);
+    void'(host_queue(1, 0, 84000, 4, 0));
+    wait_idle(60000, "write with two FISes refused");
+    check(host_frames_rejected() == 2, $sformatf("%0d FISes answered R_ERR, 2 wanted", host_frames_rejected()));
+    say("a read whose first two FISes from the device are aborted with SYNC");
+    host_option("abort_frames", 2);
+    void'(host_queue(0, 1, 84000, 4, 0));
+    wait_idle(60000, "read with two FISes aborted");
+    check(host_frames_aborted() == 2, $sformatf("%0d FISes aborted with SYNC, 2 wanted", host_frames_aborted()));
+    say("IDENTIFY whose PIO Setup is answered R_ERR");
+    host_option("reject_frames", 1);
+    host_identify();
+    wait_idle(60000, "IDENTIFY with its PIO Setup refused");
+    check(host_frames_rejected() == 3, "the PIO Setup was refused and sent again");
   endtask
 
   task automatic uart_write(logic [31:0] address, logic [31:0] data, string what, bit error_expected = 1'b0);
@@ -781,6 +817,8 @@
     realtime start;
     longint written;
     boot();
+    stream(0, lba, ACTUATORS > 1 ? SPAN - lba : 65536);
+    if (ACTUATORS > 1) stream(1, SPAN, lba + 65536 - SPAN);
     mark_streaming();
     start = $realtime;
     say("WRITE FPDMA QUEUED of 65,536 sectors");
@@ -809,6 +847,8 @@
     boot();
     queue_range(1, 16, 8, 300000, 4);
     wait_idle(60000, "writes of the hit range");
+    stream(0, 200000, 1024);
+    if (ACTUATORS > 1) stream(1, SPAN + 200000, 1024);
     mark_streaming();
     next_progress = $realtime + 2.0e9;
     say("long misses on every actuator, short hits alongside");
@@ -886,6 +926,7 @@
       "dma":       scenario_dma();
       "uart":      scenario_uart();
       "oob":       scenario_oob();
+      "link_errors": scenario_link_errors();
       "comreset_loaded": scenario_comreset_loaded();
       "stale":     scenario_stale();
       "dirty_restart": scenario_dirty_restart();

@@ -51,6 +51,9 @@ module tb_top;
   import "DPI-C" function int host_comreset_armed();
   import "DPI-C" function int host_identify_word(input int index);
   import "DPI-C" function int host_collisions();
+  import "DPI-C" function int host_pmnaks();
+  import "DPI-C" function int host_frames_rejected();
+  import "DPI-C" function int host_frames_aborted();
   import "DPI-C" function int host_log_tag();
   import "DPI-C" function int host_log_error();
   import "DPI-C" function void host_check(input int condition, input string what);
@@ -407,16 +410,19 @@ module tb_top;
     end
   end
 
-  // Formatter statuses and media slots per actuator. A slot is skipped when a
-  // transfer follows one of the previous LBA on the same track more than one
-  // sector pulse later.
+  // Formatter statuses and media slots per actuator. Inside the LBA range a
+  // scenario streams, a slot is skipped when a transfer follows the one of
+  // the previous LBA on the same track more than one sector pulse later.
   int     media_good [2] = '{default: 0};
   int     media_bad [2] = '{default: 0};
   int     slots_skipped [2] = '{default: 0};
+  int     skips [2] = '{default: 0};
   longint media_pulses [2] = '{default: 0};
   longint gate_pulse [2] = '{default: -10};
   longint gate_position [2] = '{default: -10};
   int     gate_track [2] = '{default: -1};
+  longint stream_first [2] = '{default: 0};
+  longint stream_last [2] = '{default: -1};
   longint gates [2] = '{default: 0};
   longint window_gates [2] = '{default: 0};
   realtime first_gate [2];
@@ -438,6 +444,7 @@ module tb_top;
   endfunction
 
   function automatic void media_gate(int actuator, int track, longint position);
+    if (position < stream_first[actuator] || position > stream_last[actuator]) return;
     if (gates[actuator] == window_gates[actuator]) begin
       first_gate[actuator] = $realtime;
       first_pulse[actuator] = media_pulses[actuator];
@@ -448,7 +455,8 @@ module tb_top;
     if (track == gate_track[actuator] && position == gate_position[actuator] + 1 &&
         media_pulses[actuator] - gate_pulse[actuator] > 1) begin
       slots_skipped[actuator] += int'(media_pulses[actuator] - gate_pulse[actuator] - 1);
-      if (slots_skipped[actuator] <= 8) say($sformatf("actuator %0d: %0d slots skipped before the sector after position %0d", actuator,
+      skips[actuator]++;
+      if (skips[actuator] <= 8) say($sformatf("actuator %0d: %0d slots skipped before the sector after position %0d", actuator,
                     media_pulses[actuator] - gate_pulse[actuator] - 1, gate_position[actuator]));
     end
     gate_track[actuator] = track;

@@ -28,7 +28,7 @@ TB_VERILATOR := verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-style 
 
 SMOKE := link crc activate collision comreset reset_tx75 media abort
 REGRESS := hits misses comreset_loaded reset_ctl50 reset_core90 reset_pll_a reset_sdram125 reset_rx75 \
-           reset_nrz0 reset_nrz1 race stale dirty_restart flush dma uart oob
+           reset_nrz0 reset_nrz1 race stale dirty_restart flush dma uart oob link_errors
 FULL  := $(SMOKE) $(REGRESS:%=%:+full=1) long_write:+limit_ms=6000 full_rate:+limit_ms=1000 mixed_rate:+limit_ms=1000
 
 .PHONY: tb-build tb-selftest tb-smoke tb-full tb-coverage tb-plant
