@@ -27,6 +27,7 @@
 #define CONFIG_SDB             (1u << 2)
 
 #define ENGINE_COMMAND_ABORT   (1u << 0)
+#define STATUS_ABORT_RUNNING   (1u << 2)
 
 /* mailbox header */
 #define MAILBOX_NEW_TAG        0u

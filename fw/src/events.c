@@ -6,7 +6,7 @@
 #include "link.h"
 #include "system.h"
 
-#define EVENTS_PER_POLL 4u
+#define EVENTS_PER_POLL 8u
 #define RECLAIM_FRAMES  512u
 
 uint32_t device_fault;

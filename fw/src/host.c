@@ -11,6 +11,7 @@
 #define FIS_TIMEOUT_US   5000u
 #define LOG_NCQ          0x10u
 #define FLUSH_STALL_US   1000000u
+#define ABORT_WAIT_US    200u
 
 /* features as SET FEATURES left them, bits as identify_build reads them */
 #define FEATURE_OFFSETS        0x0002u
@@ -176,6 +177,16 @@ void ncq_fail(uint8_t tag, uint8_t error, uint64_t lba, int non_queued)
         reg_write(ENGINE_MAILBOX, MAILBOX_HEADER(MAILBOX_FAIL_TAG, epoch, tag, 0));
     reg_write(ENGINE_COMMAND, ENGINE_COMMAND_ABORT);
     queue_abort_all(1);
+
+    /* The host goes on sending commands until the error Set Device Bits
+       FIS arrives, so it goes out as soon as the engine's abort has ended
+       rather than when the abort-done event comes round. */
+    for (uint32_t start = microseconds(); microseconds() - start < ABORT_WAIT_US;) {
+        if (!(reg_read_or(ENGINE_STATUS, STATUS_ABORT_RUNNING) & STATUS_ABORT_RUNNING)) {
+            ncq_abort_done();
+            break;
+        }
+    }
 }
 
 /* the engine has failed every open tag */

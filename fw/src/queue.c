@@ -7,7 +7,7 @@
 #include "fw.h"
 
 #define BATCH          16u
-#define PASS_FRAMES    4u
+#define PASS_FRAMES    8u
 #define AHEAD_STEPS    16u
 
 /* A read tag holds up to PREPARED pinned frames of its own that the engine
@@ -309,8 +309,10 @@ static uint32_t advance_read(uint8_t tag, struct tag *entry, uint32_t budget)
 }
 
 /* Hand the engine the next frames of a write tag while its ring has room.
-   Each needs a write-back place once committed. */
-static uint32_t advance_write(uint8_t tag, struct tag *entry, uint32_t budget)
+   Each needs a write-back place once committed. The frames come from the
+   stash without a trip to the cache, so a tag of up to 16 sectors goes in
+   one entry whatever the pass's budget. */
+static uint32_t advance_write(uint8_t tag, struct tag *entry)
 {
     uint32_t frames[BATCH];
     uint32_t count = 0;
@@ -318,7 +320,6 @@ static uint32_t advance_write(uint8_t tag, struct tag *entry, uint32_t budget)
     uint32_t spare = media_write_room();
 
     if (entry->count - entry->posted < room) room = entry->count - entry->posted;
-    if (room > budget) room = budget;
     spare = spare > write_frames_open ? spare - write_frames_open : 0;
     if (room > spare) room = spare;
 
@@ -331,7 +332,7 @@ static uint32_t advance_write(uint8_t tag, struct tag *entry, uint32_t budget)
         if (entry->state == TAG_WRITE) cache_host_return(frames, count);
         return 0;
     }
-    return count;
+    return count ? 1u : 0u;
 }
 
 static uint32_t advance(uint8_t tag, uint32_t budget)
@@ -354,7 +355,7 @@ static uint32_t advance(uint8_t tag, uint32_t budget)
         }
         return done;
     }
-    if (entry->state == TAG_WRITE && entry->posted < entry->count) return advance_write(tag, entry, budget);
+    if (entry->state == TAG_WRITE && entry->posted < entry->count) return advance_write(tag, entry);
     return 0;
 }
 
@@ -386,9 +387,11 @@ void queue_command(const struct command *command)
 
     reply_queued_release();
 
-    /* the tag-done event of its last use may still wait in the queue */
+    /* The tag-done event of its last use may still wait in the queue. The
+       engine may still be closing the tag, and its NEW_TAG waits for that,
+       so the firmware's own view decides whether the tag is open. */
     if (entry->state != TAG_IDLE) events_poll();
-    if (entry->state != TAG_IDLE || ((reg_read_or(ENGINE_OPEN, 0) >> tag) & 1u)) {
+    if (entry->state != TAG_IDLE) {
         ncq_fail(tag, ATA_ERROR_ABRT, command->lba, 0);
         return;
     }
