@@ -256,6 +256,7 @@ uint32_t model_read(uint32_t address)
     if (address == LINK_COMMAND) return command_head < command_tail ? commands[command_head++] : 0;
     if (address == LINK_FIS_STATUS) return FIS_STATUS_DONE;
     if (address == ENGINE_OPEN) return engine_open;
+    if (address == ENGINE_STATUS) return 0;
     if (address == ENGINE_PENDING) return engine_pending;
     if (address == ENGINE_MAILBOX_FREE) return 512;
     if (address >= ENGINE_TAG_STATUS(0) && address <= ENGINE_TAG_STATUS(31)) return 0;
@@ -614,7 +615,7 @@ int main(void)
     queued(ATA_READ_FPDMA, 12, 1000, 1, 0);
     run(3);
     engine_take(&new_tags, &extends);
-    for (int i = 0; i < 6; i++) event_push(SOURCE_LINK, LINK_EVENT_FIS_DONE, 0);
+    for (int i = 0; i < 12; i++) event_push(SOURCE_LINK, LINK_EVENT_FIS_DONE, 0);
     event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_DONE, 12u << 19);
     engine_open &= ~(1u << 12);
     fis_sent = 0;
@@ -674,8 +675,10 @@ int main(void)
     expect("log: Set Device Bits on again", engine_config & CONFIG_SDB, CONFIG_SDB);
 
     /* a tag that is already open is an NCQ error too */
+    head_before(100);
+    queued(ATA_READ_FPDMA, 9, 100, 1, 0);
+    run(3);
     fis_sent = 0;
-    engine_open = 1u << 9;
     queued(ATA_READ_FPDMA, 9, 100, 1, 0);
     run(5);
     expect("duplicate tag: release, then SDB with ABRT", fis_log[1][0] >> 24, ATA_ERROR_ABRT);
