@@ -124,9 +124,10 @@ engine's frames, and then sweeps the frame table (see Cache policy). The loop
 then runs forever:
 
 1. Check for a core90 reset (see Recovery and restarts).
-2. Pop up to 4 events and dispatch them.
+2. Pop up to 8 events and dispatch them.
 3. Take one command queue entry and handle it.
-4. Give the open queued tags their next frames, 4 frames at most.
+4. Give the open queued tags their next frames: 8 read frames at most, and
+   for a write tag up to 16 frames from the stash in one entry.
 5. Look for a command again.
 6. Run each actuator's scheduler.
 7. Look for a command again.
@@ -164,7 +165,10 @@ Host commands
    * - READ FPDMA QUEUED, WRITE FPDMA QUEUED
      - Register D2H with status 40h releases the command, then the tag is
        set up as below. A tag that is already open, or a range past the
-       capacity, starts the NCQ error path (ABRT or IDNF).
+       capacity, starts the NCQ error path (ABRT or IDNF). Whether a tag is
+       open is the firmware's own view after the waiting events are taken,
+       because the host may reuse a tag while the engine still closes it,
+       and the engine holds the NEW_TAG until then.
    * - IDENTIFY DEVICE
      - PIO Setup and one Data FIS with the words of the specification
    * - SET FEATURES
@@ -223,7 +227,8 @@ Queued writes
 The firmware keeps a stash of up to 64 frames filling from host, taken with
 ALLOC_HOST in the background, so that a write tag gets its frames without a
 trip to the cache each. Frames leave the stash in the order they were
-allocated, and runs of consecutive frames make one extent. The engine stores
+allocated, and runs of consecutive frames make one extent. A write tag of up to
+16 sectors therefore goes to the engine in its NEW_TAG alone. The engine stores
 and commits them. Each frame-committed event gives the frame, and the tag's LBA
 plus the number of commits so far gives its LBA, because frames of a tag commit
 in LBA order. The firmware then queues the frame for write-back.
@@ -243,9 +248,12 @@ NCQ errors
 The firmware follows the specification's rules. On the first failure it
 records the tag, the error and the LBA, clears CONFIG bit 2, posts FAIL_TAG
 for a tag the engine holds, and writes the engine's COMMAND bit 0. Failures
-that follow, including the aborted tags, are ignored. On the abort-done event
-it sends a Set Device Bits FIS with status 41h, the error and the PENDING
-tags, and clears those PENDING bits. Every command but READ LOG EXT of log
+that follow, including the aborted tags, are ignored. It then polls the
+engine's STATUS for up to 200 us, and as soon as the abort of all tags has
+ended (bit 2 clear) it sends a Set Device Bits FIS with status 41h, the error
+and the PENDING tags, and clears those PENDING bits. The host goes on sending
+commands until that FIS arrives, so it is not left for the abort-done event,
+which then only serves when the abort takes longer. Every command but READ LOG EXT of log
 10h is then refused until the host reads the log, which sets CONFIG bit 2
 again.
 
