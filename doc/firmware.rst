@@ -545,7 +545,7 @@ acceptance to its answer.
      - 2,345 us
    * - Spacing of queued commands in ``hits``, median
      - 1,742 us
-     - 178 us
+     - 164 us
    * - Cache command answer, PROBE, ALLOC_MEDIA, ALLOC_HOST, WB_START, UNPIN
      - 0.2 to 0.7 us
      - unchanged
