@@ -1160,11 +1160,16 @@ Region 0, link
      - FIS_STATUS
      - RO
      - [9:0] dwords buffered, [16] sending, [17] done, [19:18] result (0 R_OK,
-       1 R_ERR, 2 aborted, 3 DMAT)
+       1 R_ERR, 2 aborted, 3 DMAT), [20] buffer broken
 
 FIS_DATA and FIS_SEND answer with an error while a FIS is being sent, while
 recovery runs, when the buffer is full (FIS_DATA) or empty (FIS_SEND).
-Recovery empties the buffer and the command queue.
+Recovery empties the buffer and the command queue. A FIS never leaves with a
+dword missing: a refused FIS_DATA write, or a recovery that empties a FIS
+still being written, marks the buffer broken. FIS_DATA and FIS_SEND then
+answer with an error until the next FIS_SEND, which empties the buffer and
+clears the mark. Firmware that sees an error while it writes a FIS must
+therefore still write FIS_SEND before it starts the next FIS.
 
 Region 1, engine
 ----------------

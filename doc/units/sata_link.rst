@@ -286,12 +286,16 @@ read-only register and a read of a write-only register are answered with
      - FIS_STATUS
      - RO
      - [9:0] dwords buffered, [16] sending, [17] done, [19:18] result (0
-       R_OK, 1 R_ERR, 2 aborted, 3 DMAT)
+       R_OK, 1 R_ERR, 2 aborted, 3 DMAT), [20] buffer broken
      - 0
 
 FIS_DATA and FIS_SEND answer with an error while a FIS is being sent, while
 recovery runs, when the buffer is full (FIS_DATA) or empty (FIS_SEND). An abort
-empties the buffer and the command queue. The reset value of LINK_STATUS shows
+empties the buffer and the command queue. A refused FIS_DATA write, or an
+abort that empties a FIS still being written (dwords in the buffer and no
+FIS_SEND yet), marks the buffer broken. FIS_DATA and FIS_SEND then answer
+with an error until the next FIS_SEND, which empties the buffer and clears the
+mark, so a FIS never leaves with a dword missing. The reset value of LINK_STATUS shows
 the FIFOs flushing and recovery in progress until the flushes end.
 
 The out-of-band state is 0 PHY reset, 1 COMINIT, 2 waiting for COMWAKE, 3
@@ -610,12 +614,14 @@ examples, then the out-of-band sequence and signature, a command into the
 queue, a Data FIS each way with HOLD from both sides and CONT, a bad CRC, a
 firmware FIS answered R_ERR twice, an X_RDY collision, register errors, an
 rx75 reset and a tx75 reset in mid-FIS, a COMRESET in the middle of a Data
-FIS, the end of a ctl50 reset and a core90 reset. It prints each step and
+FIS while a firmware FIS is half written (which must then be refused and
+never sent in part), the end of a ctl50 reset and a core90 reset. It prints each step and
 ends with PASS or FAIL. ``lint.sh`` runs Verilator's lint on the unit, and
 ``iologic.sh`` checks the pad registers. ``run.sh`` and ``iologic.sh`` take
 ``RTL=<directory>`` to run on a changed copy of the RTL. A copy whose transport
 passes every Data FIS to the engine as good fails the bad-CRC step, and a copy
-without ``syn_useioff`` on the transmit word fails ``iologic.sh``.
+without ``syn_useioff`` on the transmit word fails ``iologic.sh``. The link of commit 58a6876, without
+the broken mark, fails 10 checks of the firmware FIS step.
 
 The smoke testbench does not cover power management requests, DMAT, a FIS
 longer than its type allows, a full command queue or a receive FIFO that

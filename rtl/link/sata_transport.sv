@@ -602,6 +602,9 @@ module sata_transport
   logic        clear_rerr;
   logic        firmware_append;
   logic        firmware_start;
+  logic        firmware_refused;
+  logic        firmware_discard;
+  logic        firmware_broken;
 
   // Register the access with its offset already decoded, and answer in the
   // next cycle. Whether the command queue holds a word is kept in a
@@ -645,6 +648,8 @@ module sata_transport
     clear_rerr = 1'b0;
     firmware_append = 1'b0;
     firmware_start = 1'b0;
+    firmware_refused = 1'b0;
+    firmware_discard = 1'b0;
 
     unique case (1'b1)
       access_hit[0]: begin
@@ -687,18 +692,20 @@ module sata_transport
       end
       access_hit[9]: begin
         answer_error = !access_write || firmware_busy || firmware_send || recovery_busy ||
-                       firmware_count == 10'(FIRMWARE_WORDS);
+                       firmware_broken || firmware_count == 10'(FIRMWARE_WORDS);
         firmware_append = !answer_error;
+        firmware_refused = access_write && answer_error;
       end
       access_hit[10]: begin
         answer_error = !access_write || firmware_busy || firmware_send || recovery_busy ||
-                       firmware_count == 10'd0;
+                       firmware_broken || firmware_count == 10'd0;
         firmware_start = !answer_error;
+        firmware_discard = access_write && firmware_broken;
       end
       access_hit[11]: begin
         answer_error = access_write;
-        answer_data = {12'd0, firmware_result, firmware_done, firmware_busy || firmware_send, 6'd0,
-                       firmware_count};
+        answer_data = {11'd0, firmware_broken, firmware_result, firmware_done, firmware_busy || firmware_send,
+                       6'd0, firmware_count};
       end
       default: answer_error = 1'b1;
     endcase
@@ -709,6 +716,8 @@ module sata_transport
       clear_rerr = 1'b0;
       firmware_append = 1'b0;
       firmware_start = 1'b0;
+      firmware_refused = 1'b0;
+      firmware_discard = 1'b0;
     end
   end
 
@@ -725,6 +734,7 @@ module sata_transport
       firmware_count <= '0;
       firmware_send <= 1'b0;
       firmware_busy <= 1'b0;
+      firmware_broken <= 1'b0;
       firmware_ram_write <= 1'b0;
       firmware_ram_address <= '0;
       firmware_ram_data <= '0;
@@ -768,11 +778,22 @@ module sata_transport
         firmware_count <= '0;
       end
 
+      // A FIS that lost a dword is never sent. A refused FIS_DATA write, or
+      // an abort that empties a FIS still being written, breaks the buffer
+      // until the next FIS_SEND, which is refused and empties it.
+      if (firmware_refused) firmware_broken <= 1'b1;
+      if (firmware_discard) begin
+        firmware_broken <= 1'b0;
+        firmware_count <= '0;
+      end
+
       // recovery discards the buffer and the queue
       if (announce_abort) begin
         firmware_send <= 1'b0;
         firmware_count <= '0;
         command_read <= command_write;
+        if (firmware_count != 10'd0 && !firmware_send && !firmware_busy && !firmware_start)
+          firmware_broken <= 1'b1;
       end
     end
   end

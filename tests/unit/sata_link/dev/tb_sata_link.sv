@@ -784,6 +784,7 @@ module tb_sata_link;
     events.delete();
     d2h_queue.push_back(data_fis(2048, 5));
     wait (dev_in_frame && dev_frame.size() > 300);
+    reg_write_ok(16'h0040, 32'h0040_0034);
     phy_ready = 1'b0;
     phy_comreset = 1'b1;
     t_detect = $time;
@@ -803,6 +804,22 @@ module tb_sata_link;
     check(d2h_results.size() == 0, "no d2h_done for the aborted FIS");
     #30000;
     check(!abort_req, "abort finished");
+
+    // a firmware FIS that the abort cut is never sent in part
+    do reg_read(16'h0000, value); while (value[12]);
+    reg_access(1'b1, 16'h0040, 32'h0, value, error);
+    check(error, "FIS_DATA refused after an abort emptied a FIS being written");
+    reg_read(16'h0048, value);
+    check(value[20] && value[9:0] == 10'd0, "FIS_STATUS shows the buffer broken and empty");
+    reg_access(1'b1, 16'h0044, 32'h1, value, error);
+    check(error, "FIS_SEND of the broken FIS refused");
+    reg_read(16'h0048, value);
+    check(!value[20], "FIS_SEND cleared the broken mark");
+    for (int i = 0; i < 5; i++) reg_write_ok(16'h0040, i == 0 ? 32'h0040_0034 : 32'h0);
+    reg_write_ok(16'h0044, 32'h1);
+    wait_dev_fises(2, 50000);
+    check(dev_fises.size() == 2 && dev_fises[1].size() == 5 && dev_fises[1][0] == 32'h0040_0034,
+          "the next firmware FIS goes out whole");
     reg_read(16'h001C, value);
     $display("  RECOVERY_TIME %0d cycles, abort_done after %0d", value, abort_delay);
     check(value >= 32'(abort_delay) && value < 32'(abort_delay + 20), "RECOVERY_TIME");
