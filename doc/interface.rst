@@ -22,9 +22,18 @@ COMINIT. When the PHY reports the end of a COMRESET (``phy_comreset`` falls),
 the link requests COMINIT again. When the PHY reports the end of a COMWAKE from
 the host, the link requests COMWAKE. Each request is a pulse of 32 core90
 cycles on ``phy_send_cominit`` or ``phy_send_comwake``. Without a COMWAKE
-within 10 ms the link requests COMINIT again. The link then waits for ``phy_ready`` and for
-SYNC from the host, and sends the signature as a Register Device-to-Host FIS
-with the I bit clear.
+within 10 ms the link requests COMINIT again. The link then waits for
+``phy_ready`` and for SYNC from the host, and sends the signature as a
+Register Device-to-Host FIS with the I bit clear.
+
+Every handshake ends with the signature, whichever side started it. The link
+starts one itself after each recovery that was not caused by a COMRESET: a
+stopped receive or transmit clock, the end of a ctl50 reset, or a fall of
+``phy_ready`` while the line was up. It requests COMINIT once its FIFOs are
+flushed, so that the host restarts its link and sends SYNC again, which a host
+idling in CONT filler would not do otherwise. After a fall of ``phy_ready``
+the link requests COMINIT at once and again after the flush. Open commands
+are aborted in every case (see Recovery in the specification).
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +297,8 @@ otherwise.
    * - Non-queued command while queued tags are open
      - Aborted as an NCQ error with NQ set in log 10h.
    * - Receive clock stops during a host-to-device Data FIS
-     - Treated as a FIS with a bad CRC, then as an abort (cause 1).
+     - Treated as a FIS with a bad CRC, then as an abort (cause 1), followed
+       by COMINIT and the signature.
    * - Channel clock stops during a media read
      - The job ends with status aborted and FILL_DONE fails. The frame
        goes to the error state. A read tag waiting for it is failed by
@@ -435,7 +445,10 @@ that it accepts no transfer while the logic behind it is in reset.
        bridge access that was in flight is answered on the core90 side and
        discarded.
      - The core starts from its reset vector. A UART byte received in this
-       cycle starts a new request. The recovery sequencer aborts (cause 3).
+       cycle starts a new request. The recovery sequencer aborts (cause 3),
+       flushes the link, requests COMINIT and sends the signature when the
+       handshake ends. A ctl50 reset that ends before the first signature
+       changes nothing at the host port.
    * - core90
      - Register accesses to the core90 window end with an error after 256
        ctl50 cycles. The link sends no FIS, and the transmit and receive FIFOs
@@ -452,12 +465,15 @@ that it accepts no transfer while the logic behind it is in reset.
        later command.
    * - tx75
      - Nothing is transmitted. The transmit and primitive FIFOs are closed.
-     - The link starts the out-of-band handshake again and sends the
-       signature when the PHY is ready.
+       The recovery sequencer aborts (cause 2).
+     - Once every FIFO side has finished its flush, the link requests COMINIT
+       and sends the signature when the handshake ends.
    * - rx75
      - Nothing is received. The receive and primitive FIFOs are closed.
-     - Received words are taken once the flush completes. A FIS is accepted
-       only after the signature.
+       The recovery sequencer aborts (cause 1).
+     - Received words are taken once the flush completes. The link then
+       requests COMINIT and sends the signature when the handshake ends. A
+       FIS is accepted only after the signature.
    * - nrzN
      - Gates low, ``chN_nrz_wr`` zero. Jobs end with status aborted or
        not-ready.

@@ -495,9 +495,10 @@ and the map live in sdram125 and survive a reset of any other domain.
        image before ``main``. An access in flight in the bridge completes on
        the core90 side and its answer is discarded. The core90 units keep
        running. The recovery sequencer
-       treats the end of the reset as an abort (cause 3) so that no tag outlives
-       the firmware that owned it. A ctl50 reset that ends before the first
-       signature is ignored, because no tag can be open. Firmware rebuilds its
+       treats the end of the reset as a recovery (cause 3) so that no tag
+       outlives the firmware that owned it. The host sees COMINIT and then the
+       signature. A ctl50 reset that ends before the first signature is
+       ignored, because no tag can be open. Firmware rebuilds its
        view of the cache with READ_STATE, which carries no LBA, so dirty frames
        it has no record of are not written back. This is open.
    * - core90
@@ -524,11 +525,14 @@ and the map live in sdram125 and survive a reset of any other domain.
      - ``phy_tx_clk`` stops
      - The link transmit path and link state machine restart. The transmit and
        primitive FIFOs are flushed. The recovery sequencer aborts (cause 2).
-       The signature is sent once the clock is back and the PHY is ready.
+       Once the clock is back and the flush has finished, the link requests
+       COMINIT and sends the signature when the handshake ends.
    * - rx75
      - ``phy_rx_clk`` stops, seen by its clock monitor
      - The receive front end restarts. The receive and primitive FIFOs are
-       flushed. The recovery sequencer aborts (cause 1).
+       flushed. The recovery sequencer aborts (cause 1). Once the clock is
+       back and the flush has finished, the link requests COMINIT and sends
+       the signature when the handshake ends.
    * - nrzN
      - ``chN_nrz_clk`` stops
      - Formatter N restarts and its page hand-offs reset at both ends. A media
@@ -1132,7 +1136,8 @@ Region 0, link
      - RECOVERY_CAUSE
      - RO
      - [2:0] cause of the last abort (0 COMRESET, 1 receive clock lost, 2
-       transmit clock lost, 3 control reset), [31:8] reserved
+       transmit clock lost, 3 control reset, 4 PHY ready lost while the line
+       was up), [31:8] reserved
    * - 0x1C
      - RECOVERY_TIME
      - RO
@@ -1141,8 +1146,8 @@ Region 0, link
    * - 0x20
      - SIGNATURE_TIME
      - RO
-     - core90 cycles from the later of detection and PHY ready to the SOF of
-       the signature FIS
+     - core90 cycles from the later of detection and the end of the
+       out-of-band handshake to the SOF of the signature FIS
    * - 0x24
      - PHY_STATUS
      - RO
@@ -1980,7 +1985,8 @@ Recovery
 
 Recovery is sequenced in hardware by the recovery sequencer in ``sata_link``,
 and firmware is told afterwards. A COMRESET, a lost receive clock, a lost
-transmit clock or the end of a ctl50 reset starts it.
+transmit clock, a fall of PHY ready while the line is up, or the end of a
+ctl50 reset starts it.
 
 1. The sequencer advances the recovery epoch and raises the abort event.
 2. It flushes the link's four FIFOs (receive, transmit, primitive and
@@ -1991,8 +1997,16 @@ transmit clock or the end of a ctl50 reset starts it.
    completes first. The engine asserts ``abort_done`` when the cache has
    answered all releases.
 4. The sequencer raises the recovered event.
-5. The signature FIS is queued once the flush is acknowledged and the PHY is
-   ready. It does not wait for step 3.
+5. Unless a COMRESET started the recovery, the link requests COMINIT once the
+   flush has finished. A host idling in CONT filler sends SYNC again only
+   when its link restarts, so a receiver that was reset or flushed would
+   otherwise wait for SYNC for ever. After a fall of PHY ready the link also
+   requests COMINIT at once, as the out-of-band sequence always does.
+6. The signature FIS is queued once the out-of-band handshake that follows
+   the detection has ended. It does not wait for step 3.
+
+Every handshake therefore ends with the signature, whether the host or the
+device started it.
 
 A media write in progress finishes its sector, which does not hold the host
 side. Stale media jobs and mailbox entries are dropped by their epoch when
@@ -2010,7 +2024,8 @@ The specification's recovery bound has three parts.
 * All tags are aborted and the cache is consistent within 100 us of the
   COMRESET or clock loss being detected.
 * The SOF of the signature FIS leaves within 100 us of the later of that
-  detection and the PHY reporting ready.
+  detection and the end of the out-of-band handshake that follows it (PHY
+  ready after COMWAKE).
 * A lost receive clock is detected within 5 us (2.2 us, derived under
   Resets).
 
@@ -2067,7 +2082,8 @@ takes about 132 + 23 = 155 us, and even with the engine's 8 alone it takes
 about 66 + 23 + 33 (media bursts in the window) = 122 us. The cache front end
 as it stands keeps one in-order queue, so this rule is open (review row R3-1).
 
-The signature part needs only the flush (0.26 us) before the PHY is ready.
+The signature part needs only the flush (0.26 us) before the handshake, and
+the handshake itself is timed by the host.
 Once the PHY is ready and the host sends SYNC, the link sends X_RDY and the SOF
 follows the host's R_RDY within a few dword times. It does not wait for the
 frame releases, so the 100 us is used almost entirely by the host's link
@@ -2079,10 +2095,12 @@ Proof assumptions
 The proof in ``formal/recovery`` (``run.sh``, SymbiYosys with yices) shows by
 k-induction that every detection is covered by a finished engine abort within
 6,657 core90 cycles (74.0 us), and that the signature is queued within 670
-cycles of the later of detection and PHY ready. It assumes that the engine
+cycles of the later of detection and the end of the handshake. It assumes that the engine
 answers ``abort_req`` within 6,650 cycles (73.9 us) and that each FIFO side
-sees the flush within 8 cycles and clears it within 640. A run of its prove
-task on the committed RTL passed. The proof covers the sequencer alone. The
+sees the flush within 8 cycles and clears it within 640. The committed
+harness does not yet treat the end of a ctl50 reset and a lost PHY as full
+recoveries and fails on the present sequencer. With its detection widened to
+them, the prove and cover tasks pass. The proof covers the sequencer alone. The
 engine's 73.9 us rests on the worst case above (41.2 us), which in turn rests
 on these assumptions on the neighbours:
 

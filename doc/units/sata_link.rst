@@ -57,10 +57,10 @@ Ports
      - core90 and its reset
    * - ``rx_clock_lost``
      - in
-     - Receive clock monitor, ctl50, starts an abort when it rises
+     - Receive clock monitor, ctl50, starts a recovery when it rises
    * - ``ctl_reset``
      - in
-     - ctl50 reset, asynchronous. Its end starts an abort.
+     - ctl50 reset, asynchronous. Its end starts a recovery.
    * - ``reg_*``
      - in/out
      - Register port, region 0
@@ -254,7 +254,8 @@ read-only register and a read of a write-only register are answered with
      - RECOVERY_CAUSE
      - RO
      - [2:0] cause of the last abort: 0 COMRESET, 1 receive clock lost, 2
-       transmit clock lost, 3 end of a ctl50 reset
+       transmit clock lost, 3 end of a ctl50 reset, 4 PHY ready lost while
+       the line was up
      - 0
    * - 0x1C
      - RECOVERY_TIME
@@ -264,8 +265,8 @@ read-only register and a read of a write-only register are answered with
    * - 0x20
      - SIGNATURE_TIME
      - RO
-     - core90 cycles from the later of detection and PHY ready to the SOF of
-       the signature
+     - core90 cycles from the later of detection and the end of the
+       out-of-band handshake to the SOF of the signature
      - 0
    * - 0x24
      - PHY_STATUS
@@ -295,7 +296,9 @@ empties the buffer and the command queue. A refused FIS_DATA write, or an
 abort that empties a FIS still being written (dwords in the buffer and no
 FIS_SEND yet), marks the buffer broken. FIS_DATA and FIS_SEND then answer
 with an error until the next FIS_SEND, which empties the buffer and clears the
-mark, so a FIS never leaves with a dword missing. The reset value of LINK_STATUS shows
+mark, so a FIS never leaves with a dword missing. Without the mark, a FIS
+whose first dwords were refused during a recovery went out without them, and
+the host refused it as type 00h. The reset value of LINK_STATUS shows
 the FIFOs flushing and recovery in progress until the flushes end.
 
 The out-of-band state is 0 PHY reset, 1 COMINIT, 2 waiting for COMWAKE, 3
@@ -303,7 +306,7 @@ waiting for its end, 4 COMWAKE, 5 waiting for ``phy_ready``, 6 ready, 7
 waiting for the end of a COMRESET. The recovery state is [6] a signature has
 been sent since reset, [5] a second abort is pending, [4:3] abort handshake (0
 idle, 1 request, 2 release) and [2:0] link side (0 flush, 1 settle, 2 waiting
-for the PHY, 3 signature, 4 waiting for its end, 5 running).
+for the handshake to end, 3 signature, 4 waiting for its end, 5 running).
 
 Events
 ------
@@ -389,14 +392,18 @@ testbench's PHY model follows it.
      - 
      - Sends SYNC, waits for SYNC from the host, then sends the signature
 
-A fall of ``phy_ready`` sends the link back to step 3, and ``phy_comreset``
-restarts it at step 2 from any step.
+A fall of ``phy_ready`` after step 7 sends the link back to step 3 and is a
+recovery detection (cause 4). ``phy_comreset`` restarts the sequence at step 2
+from any step, and the recovery sequencer sends it to step 3 after every other
+detection. The handshake ends when the link reaches step 7 with ``phy_ready``
+high.
 
 Recovery
 --------
 
-A COMRESET, a rise of ``rx_clock_lost``, a tx75 reset or the end of a ctl50
-reset is a detection. The sequencer then:
+A COMRESET, a rise of ``rx_clock_lost``, a tx75 reset, a fall of
+``phy_ready`` while the line is up, or the end of a ctl50 reset is a
+detection. The sequencer then:
 
 1. advances the epoch, records the cause and raises the abort event,
 2. raises ``abort_req`` and holds it until ``abort_done``, then lowers it and
@@ -405,22 +412,38 @@ reset is a detection. The sequencer then:
 3. flushes the receive, transmit, line state and report FIFOs, holding the
    flush until every side of every FIFO shows it and then waiting until every
    side has finished, and empties the command queue and the firmware buffer,
-4. queues the signature once the flush has finished and the PHY is ready,
-   without waiting for ``abort_done``,
-5. raises the recovered event at ``abort_done`` and the signature-sent event
+4. asks the out-of-band sequence for COMINIT once the flush has finished,
+   unless the detection was a COMRESET,
+5. queues the signature once the out-of-band handshake has ended, without
+   waiting for ``abort_done``,
+6. raises the recovered event at ``abort_done`` and the signature-sent event
    at the signature's R_OK, and queues the signature again if it failed.
 
-The end of a ctl50 reset does steps 1 and 2, empties the command queue and the
-firmware buffer, raises the recovered event, and asks the PHY for COMINIT, so that the host resets the link and receives a new signature. One
-that ends before the first signature since core90 reset is ignored, because no
-tag can be open. While ``abort_req`` is high the transport takes and drops
-everything the engine offers, and no ``d2h_done`` or ``h2d`` word follows for
-a FIS from before the abort.
+So every detection ends with a handshake and the signature, whichever side
+started it. Step 4 is needed because a host that idles in SYNC sends CONT and
+then scrambled filler, and sends SYNC again only when its link restarts. A
+receiver that was reset or flushed while the host idled would otherwise never
+see SYNC, and the link would never send the signature. COMINIT makes the host
+restart its link, and the flush is over by then, so the receiver is running
+when the host's first SYNC arrives. After a fall of ``phy_ready`` the
+out-of-band sequence sends COMINIT at once, and step 4 sends it once more,
+because the first handshake may have ended while the receiver was still in
+reset.
+
+The end of a ctl50 reset that comes before the first signature since core90
+reset is ignored, because no tag can be open. While ``abort_req`` is high the
+transport takes and drops everything the engine offers, and no ``d2h_done``
+or ``h2d`` word follows for a FIS from before the abort.
 
 Every wait of the sequencer is on one of these named handshakes. The bound is
 proved by sby on ``link_recovery`` under the assumptions below, all in core90
 cycles. The run is ``formal/recovery/run.sh`` and its record is
-``runs/formal/recovery.md``.
+``runs/formal/recovery.md``. The committed harness still takes the end of a
+ctl50 reset as an abort without the link steps and has no input for a lost
+PHY, so its prove task fails on this sequencer in the base case, at a flush
+that it does not count as a detection. With its detection widened to all five causes and ``phy_lost``
+connected, the prove and cover tasks pass and the broken task fails as it
+should.
 
 .. list-table::
    :header-rows: 1
@@ -439,8 +462,8 @@ cycles. The run is ``formal/recovery/run.sh`` and its record is
      - 8
      - 
    * - Every side finishes the flush after the later of its release and
-       ``phy_ready`` (it covers the clock monitor's 16 edges before rx75
-       leaves reset)
+       the end of the handshake (it covers the clock monitor's 16 edges before
+       rx75 leaves reset)
      - 640
      - 7.1 us
    * - The transport queues the signature after the request
@@ -457,7 +480,8 @@ cycles. The run is ``formal/recovery/run.sh`` and its record is
    * - Detection to a finished engine abort that covers it
      - 6,657
      - 74.0 us
-   * - Later of detection and PHY ready to the signature queued
+   * - Later of detection and the end of the handshake to the signature
+       queued
      - 670
      - 7.4 us
 
@@ -489,14 +513,16 @@ No port accepts a transfer while the logic behind it is in reset.
        with an error to its owner (``d2h_done`` with ``d2h_ok`` low, or the
        aborted result), and the rest of an engine FIS being written is taken
        and dropped. A FIS being received ends at the engine with ``h2d_good``
-       low. The sequencer aborts with cause 2 and sends the signature once
-       tx75 runs and the PHY is ready.
+       low. The sequencer aborts with cause 2. Once tx75 runs and every FIFO
+       side has finished its flush, it requests COMINIT and sends the
+       signature when the handshake ends.
    * - rx75
      - The receive front end restarts. The receive and line state FIFOs
        flush. A Data FIS being received ends at the engine with ``h2d_good``
        low, and a Register FIS is dropped. The link ends the FIS with SYNC
-       escape. The clock monitor's ``rx_clock_lost`` then starts an abort with
-       cause 1.
+       escape. The clock monitor's ``rx_clock_lost`` then starts a recovery
+       with cause 1, which requests COMINIT once rx75 runs again and the flush
+       has finished.
 
 Clock crossings
 ---------------
@@ -613,15 +639,27 @@ word-level host with its own link state machine runs on a recovered clock
 examples, then the out-of-band sequence and signature, a command into the
 queue, a Data FIS each way with HOLD from both sides and CONT, a bad CRC, a
 firmware FIS answered R_ERR twice, an X_RDY collision, register errors, an
-rx75 reset and a tx75 reset in mid-FIS, a COMRESET in the middle of a Data
-FIS while a firmware FIS is half written (which must then be refused and
-never sent in part), the end of a ctl50 reset and a core90 reset. It prints each step and
-ends with PASS or FAIL. ``lint.sh`` runs Verilator's lint on the unit, and
-``iologic.sh`` checks the pad registers. ``run.sh`` and ``iologic.sh`` take
-``RTL=<directory>`` to run on a changed copy of the RTL. A copy whose transport
-passes every Data FIS to the engine as good fails the bad-CRC step, and a copy
-without ``syn_useioff`` on the transmit word fails ``iologic.sh``. The link of commit 58a6876, without
-the broken mark, fails 10 checks of the firmware FIS step.
+rx75 reset in mid-FIS, a COMRESET in the middle of a Data FIS while a firmware
+FIS is half written, a tx75 reset in mid-FIS, the end of a ctl50 reset, a
+stopped receive clock while the host idles in CONT filler, a fall of
+``phy_ready`` while the line is up, and a core90 reset. After each recovery
+it checks the cause, the epoch, the COMINIT request, that the next FIS on the
+line is the signature, and that a firmware FIS cut by the recovery is refused
+and never sent in part. Its PHY
+model answers every COMINIT with COMWAKE and drops ``phy_ready`` until the
+handshake ends, and its host restarts its link whenever ``phy_ready`` is low.
+Like a real host, it does not end a run of CONT filler at an ALIGN pair, so it
+sends SYNC again only when its link restarts. It prints each step and ends
+with PASS or FAIL.
+
+``lint.sh`` runs Verilator's lint on the unit, and ``iologic.sh`` checks the
+pad registers. ``run.sh`` and ``iologic.sh`` take ``RTL=<directory>`` to run
+on a changed copy of the RTL. A copy whose transport passes every Data FIS to
+the engine as good fails the bad-CRC step, and a copy without ``syn_useioff``
+on the transmit word fails ``iologic.sh``. The link of commit 58a6876, before
+the rules above, fails 15 checks (the broken firmware FIS, the COMINIT after
+a tx75 reset, the signature after the ctl50 reset and after the receive clock
+returns) and then stops at the watchdog, because its recovery never ends.
 
 The smoke testbench does not cover power management requests, DMAT, a FIS
 longer than its type allows, a full command queue or a receive FIFO that

@@ -13,6 +13,8 @@ module link_oob (
   output logic       phy_reset_n,
   output logic       send_cominit,
   output logic       send_comwake,
+  output logic       handshake_done,
+  output logic       line_lost,
   output logic [2:0] state_code
 );
 
@@ -45,8 +47,12 @@ module link_oob (
       phy_reset_n <= 1'b0;
       send_cominit <= 1'b0;
       send_comwake <= 1'b0;
+      line_lost <= 1'b0;
     end else begin
       count <= count + 1'b1;
+
+      // the PHY dropped a ready line by itself, neither COMRESET nor a request
+      line_lost <= state == O_READY && !phy_ready && !comreset && !request_cominit;
 
       // a COMRESET from the host restarts the sequence from any step
       if (comreset && state != O_RESET) begin
@@ -141,6 +147,7 @@ module link_oob (
     end
   end
 
+  assign handshake_done = state == O_READY;
   assign state_code = state;
 
 endmodule

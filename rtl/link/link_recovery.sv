@@ -11,6 +11,7 @@ module link_recovery
   input  logic        rx_lost,
   input  logic        tx_lost,
   input  logic        ctl_reset,
+  input  logic        phy_lost,
   input  logic        phy_ready,
 
   // engine
@@ -48,22 +49,24 @@ module link_recovery
   logic comreset_last;
   logic rx_lost_last;
   logic tx_lost_last;
+  logic phy_lost_last;
   logic ctl_reset_last;
   logic served;
   logic trigger;
   logic [2:0] trigger_cause;
-  logic link_trigger;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       comreset_last <= 1'b0;
       rx_lost_last <= 1'b1;
       tx_lost_last <= 1'b1;
+      phy_lost_last <= 1'b0;
       ctl_reset_last <= 1'b1;
     end else begin
       comreset_last <= comreset;
       rx_lost_last <= rx_lost;
       tx_lost_last <= tx_lost;
+      phy_lost_last <= phy_lost;
       ctl_reset_last <= ctl_reset;
     end
   end
@@ -75,20 +78,12 @@ module link_recovery
     if (comreset && !comreset_last) trigger_cause = 3'd0;
     else if (rx_lost && !rx_lost_last) trigger_cause = 3'd1;
     else if (tx_lost && !tx_lost_last) trigger_cause = 3'd2;
+    else if (phy_lost && !phy_lost_last) trigger_cause = 3'd4;
     else if (!ctl_reset && ctl_reset_last && served) trigger_cause = 3'd3;
     else begin
       trigger = 1'b0;
       trigger_cause = 3'd0;
     end
-  end
-
-  // A control reset leaves the line alone: the abort covers the tags, and
-  // COMINIT makes the host reset the link and ask for a new signature.
-  assign link_trigger = trigger && trigger_cause != 3'd3;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) request_cominit <= 1'b0;
-    else request_cominit <= trigger && trigger_cause == 3'd3;
   end
 
   // abort handshake with the engine
@@ -176,6 +171,7 @@ module link_recovery
 
   link_state_t link_state;
   logic        timing_signature;
+  logic        handshake_pending;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -187,11 +183,14 @@ module link_recovery
       timing_signature <= 1'b1;
       signature_time <= '0;
       announce_signature <= 1'b0;
+      handshake_pending <= 1'b0;
+      request_cominit <= 1'b0;
     end else begin
       announce_signature <= 1'b0;
+      request_cominit <= 1'b0;
 
-      // cycles from the later of detection and PHY ready to the SOF
-      if (link_trigger) begin
+      // cycles from the later of detection and handshake end to the SOF
+      if (trigger) begin
         timing_signature <= 1'b1;
         signature_time <= '0;
       end else if (timing_signature) begin
@@ -200,11 +199,18 @@ module link_recovery
         else if (signature_time != '1) signature_time <= signature_time + 1'b1;
       end
 
-      if (link_trigger) begin
+      // A host may keep its idle line in CONT filler, so a receiver that
+      // restarted without a COMRESET would never see SYNC again. Every
+      // detection other than a COMRESET therefore asks for COMINIT once the
+      // flush is over, and the host restarts its link before the signature.
+      // A lost PHY asks again, because the handshake that link_oob started
+      // at once may have ended while the receiver was still in reset.
+      if (trigger) begin
         link_state <= S_FLUSH;
         flush <= 1'b1;
         signature_req <= 1'b0;
         host_open <= 1'b0;
+        if (trigger_cause != 3'd0) handshake_pending <= 1'b1;
       end else begin
         case (link_state)
           S_FLUSH: begin
@@ -215,7 +221,11 @@ module link_recovery
           end
 
           S_SETTLE: begin
-            if (flush_clear) link_state <= S_WAIT_PHY;
+            if (flush_clear) begin
+              link_state <= S_WAIT_PHY;
+              request_cominit <= handshake_pending;
+              handshake_pending <= 1'b0;
+            end
           end
 
           S_WAIT_PHY: begin

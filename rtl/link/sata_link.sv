@@ -329,6 +329,8 @@ module sata_link
   // out-of-band sequence, core90
   logic [2:0] oob_state;
   logic       request_cominit;
+  logic       handshake_done;
+  logic       line_lost;
 
   link_oob u_oob (
     .clk          (clk_core),
@@ -340,8 +342,17 @@ module sata_link
     .phy_reset_n  (phy_reset_n),
     .send_cominit (phy_send_cominit),
     .send_comwake (phy_send_comwake),
+    .handshake_done (handshake_done),
+    .line_lost    (line_lost),
     .state_code   (oob_state)
   );
+
+  // The sequencer takes the line as ready only once the out-of-band
+  // sequence has finished, and not in the cycle of its own COMINIT request,
+  // which link_oob has not yet acted on.
+  logic line_ready;
+
+  assign line_ready = phy_ready_core && handshake_done && !request_cominit;
 
   // recovery sequencer, core90
   logic        signature_req;
@@ -365,7 +376,8 @@ module sata_link
     .rx_lost            (rx_lost_core),
     .tx_lost            (tx_lost_core),
     .ctl_reset          (ctl_reset_core),
-    .phy_ready          (phy_ready_core),
+    .phy_lost           (line_lost),
+    .phy_ready          (line_ready),
     .abort_req          (abort_req),
     .abort_done         (abort_done),
     .flush              (flush),

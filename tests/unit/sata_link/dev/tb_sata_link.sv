@@ -12,7 +12,9 @@ module tb_sata_link;
   logic clk_core = 1'b0;
 
   always #6.667 clk_tx = !clk_tx;
-  always #6.653 clk_rx = !clk_rx;
+  bit rx_stop = 1'b0;
+
+  always #6.653 if (!rx_stop) clk_rx = !clk_rx;
   always #5.556 clk_core = !clk_core;
 
   logic rst_tx = 1'b1;
@@ -247,11 +249,12 @@ module tb_sata_link;
     value = PRIM_SYNC;
     is_primitive = 1'b1;
 
+    // an ALIGN pair does not end a CONT run, so an idle host sends SYNC
+    // again only when its link restarts
     if (host_align >= 254) begin
       host_dword = PRIM_ALIGN;
       host_is_primitive = 1'b1;
       host_align = (host_align == 255) ? 0 : host_align + 1;
-      host_repeat = 0;
       return;
     end
     host_align++;
@@ -371,10 +374,18 @@ module tb_sata_link;
     host_is_primitive = is_primitive;
   endtask
 
+  // restart the host link whenever the PHY is not ready
   always @(posedge clk_rx) begin
     if (!host_phase) begin
       if (phy_ready) host_step();
       else begin
+        if (host_state inside {H_X_RDY, H_DATA, H_CRC, H_EOF, H_WTRM}) begin
+          host_result = "aborted";
+          host_results++;
+        end
+        host_state = H_IDLE;
+        host_last_primitive = '0;
+        host_repeat = 0;
         host_dword = PRIM_ALIGN;
         host_is_primitive = 1'b1;
       end
@@ -508,8 +519,16 @@ module tb_sata_link;
   // ------------------------------------------------------------------
   // PHY out-of-band model
 
-  task automatic phy_bring_up();
+  // answer every COMINIT, dropping ready until the handshake ends
+  int cominit_count = 0;
+  int handshake_requests = 0;
+
+  always @(posedge clk_core) if (dut.request_cominit) handshake_requests++;
+
+  always begin
     wait (phy_send_cominit);
+    cominit_count++;
+    phy_ready = 1'b0;
     wait (!phy_send_cominit);
     #500;
     phy_comwake = 1'b1;
@@ -518,7 +537,7 @@ module tb_sata_link;
     wait (phy_send_comwake);
     #1000;
     phy_ready = 1'b1;
-  endtask
+  end
 
   task automatic wait_host_results(input int count, input int timeout_ns);
     int start;
@@ -565,6 +584,8 @@ module tb_sata_link;
   bit          error;
   fis_t        fis;
   time         t_detect;
+  int          start_cominits;
+  int          start_requests;
 
   initial begin
     automatic logic [15:0] scrambler = SCRAMBLE_SEED;
@@ -602,7 +623,7 @@ module tb_sata_link;
     #50;
     rst_tx = 1'b0;
     rst_rx = 1'b0;
-    phy_bring_up();
+    wait (phy_ready);
     wait_dev_fises(1, 20000);
     check(dev_fises.size() == 1, "signature received");
     if (dev_fises.size() == 1) begin
@@ -792,9 +813,6 @@ module tb_sata_link;
     phy_comreset = 1'b0;
     check(abort_req, "abort requested");
     check(epoch == 4'd1, "epoch advanced");
-    fork
-      phy_bring_up();
-    join_none
     dev_fises.delete();
     dev_fis_good.delete();
     wait_dev_fises(1, 100000);
@@ -853,12 +871,15 @@ module tb_sata_link;
     check(value == 32'd2, "cause transmit clock lost");
     check(d2h_results.size() == 0 || d2h_results[0] == 0, "no good d2h_done for the cut FIS");
     check(event_seen(32'hFF00_00FF, 32'h5000_0022), "abort event, cause 2, epoch 2");
+    check(cominit_count == 3, "COMINIT requested after the flush");
 
     // end of a control reset
     $display("recovery: end of a ctl50 reset");
     wait (!abort_req);
     #1000;
     saw_cominit = 1'b0;
+    dev_fises.delete();
+    dev_fis_good.delete();
     ctl_reset = 1'b1;
     #200;
     ctl_reset = 1'b0;
@@ -868,8 +889,91 @@ module tb_sata_link;
     check(value == 32'd3, "cause control reset");
     check(aborts_seen == 3, $sformatf("abort requested (%0d aborts)", aborts_seen));
     check(saw_cominit, "COMINIT requested");
+    wait_dev_fises(1, 100000);
+    check(dev_fises.size() == 1 && dev_fises[0].size() == 5 && dev_fises[0][0] == 32'h0150_0034,
+          "signature after the handshake that ends the ctl50 reset");
+    host_queue.push_back(command_fis());
+    host_bad_crc.push_back(1'b0);
+    wait_host_results(1, 50000);
+    check(host_result == "ok", "command taken after the ctl50 reset");
+    #1000;
+    reg_read(16'h0008, value);
+    check(value == 32'd6, "command queued after the ctl50 reset");
+    for (int i = 0; i < 6; i++) reg_read(16'h0004, value);
+
+    // receive clock lost while the host idles in CONT filler
+    $display("recovery: receive clock lost with the host line in CONT");
+    wait (!abort_req);
+    #2000;
+    check(dut.u_rx.line_state == RX_SYNC, "host line idle in SYNC");
+    check(dut.u_rx.continued, "host line in CONT filler");
+    dev_fises.delete();
+    dev_fis_good.delete();
+    events.delete();
+    saw_cominit = 1'b0;
+    rx_stop = 1'b1;
+    rst_rx = 1'b1;
+    rx_clock_lost = 1'b1;
+    t_detect = $time;
+    #1000;
+    reg_access(1'b1, 16'h0040, 32'h0040_0034, value, error);
+    check(error, "FIS_DATA refused while recovery runs");
+    #2000;
+    rx_stop = 1'b0;
+    repeat (40) @(posedge clk_rx);
+    rx_clock_lost = 1'b0;
+    repeat (2) @(posedge clk_rx);
+    rst_rx = 1'b0;
+    wait_dev_fises(1, 100000);
+    $display("  signature %0t ns after the clock stopped", ($time - t_detect) / 1000);
+    #2000;
+    check(dev_fises.size() == 1 && dev_fises[0].size() == 5 && dev_fises[0][0] == 32'h0150_0034,
+          "signature after the receive clock returned");
+    check(saw_cominit, "COMINIT requested");
+    check(epoch == 4'd4, "epoch advanced for the lost receive clock");
+    reg_read(16'h0018, value);
+    check(value == 32'd1, "cause receive clock lost");
+    check(event_seen(32'hFF00_00FF, 32'h5000_0041), "abort event, cause 1, epoch 4");
+    check(event_seen(32'hFF00_0000, 32'h5200_0000), "signature event");
+    wait (!abort_req);
+    do reg_read(16'h0000, value); while (value[12]);
+    reg_access(1'b1, 16'h0040, 32'h0, value, error);
+    check(error, "FIS_DATA still refused after the recovery, the FIS lost its first dword");
+    reg_access(1'b1, 16'h0044, 32'h1, value, error);
+    check(error, "FIS_SEND of that FIS refused");
+    check(dev_fises.size() == 1, "no FIS but the signature on the line");
+    host_queue.push_back(command_fis());
+    host_bad_crc.push_back(1'b0);
+    wait_host_results(1, 50000);
+    check(host_result == "ok", "command taken after the receive clock returned");
+    #1000;
+    reg_read(16'h0008, value);
+    check(value == 32'd6, "command queued after the receive clock returned");
+    for (int i = 0; i < 6; i++) reg_read(16'h0004, value);
 
     check(dev_max_gap <= 254, "at most 254 dwords between ALIGN pairs");
+    // PHY ready lost while the line is up
+    $display("recovery: PHY ready lost while the line is up");
+    wait (!abort_req);
+    #2000;
+    dev_fises.delete();
+    dev_fis_good.delete();
+    events.delete();
+    start_cominits = cominit_count;
+    start_requests = handshake_requests;
+    phy_ready = 1'b0;
+    wait_dev_fises(1, 100000);
+    #2000;
+    check(dev_fises.size() == 1 && dev_fises[0].size() == 5 && dev_fises[0][0] == 32'h0150_0034,
+          "signature after the PHY came back");
+    check(cominit_count > start_cominits, "COMINIT at the loss");
+    check(handshake_requests - start_requests == 1, "COMINIT requested again after the flush");
+    check(epoch == 4'd5, "epoch advanced for the lost PHY");
+    reg_read(16'h0018, value);
+    check(value == 32'd4, "cause PHY ready lost");
+    check(event_seen(32'hFF00_00FF, 32'h5000_0054), "abort event, cause 4, epoch 5");
+    check(aborts_seen == 5, $sformatf("abort requested (%0d aborts)", aborts_seen));
+
     // core90 reset alone
     $display("reset: core90 alone");
     wait (!abort_req);
@@ -882,7 +986,7 @@ module tb_sata_link;
     check(epoch == 4'd0, "epoch back to 0");
     wait (!phy_reset_n);
     phy_ready = 1'b0;
-    phy_bring_up();
+    wait (phy_ready);
     wait_dev_fises(1, 50000);
     check(dev_fises.size() == 1 && dev_fises[0].size() == 5 && dev_fises[0][0] == 32'h0150_0034,
           "signature after the core90 reset");
