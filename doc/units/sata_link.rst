@@ -179,8 +179,9 @@ buffer, then the engine. At most four FISes are between the transmit FIFO and
 their report at once. Each FIS ends with one report from tx75 (R_OK, R_ERR,
 aborted or DMAT), which goes to its owner: ``d2h_done`` for the engine,
 FIS_STATUS and an event for firmware, the recovery sequencer for the
-signature. Before the signature has been sent, and while recovery runs, only
-the signature is sent.
+signature. A FIS cut by a flush of the transmit FIFO is the exception for the
+engine, which learns of it from the abort (see Recovery). Before the
+signature has been sent, and while recovery runs, only the signature is sent.
 
 You send a FIS of your own by writing its dwords to FIS_DATA and any value to
 FIS_SEND. The link adds SOF, CRC and EOF. FIS_STATUS shows the result, and the
@@ -433,7 +434,10 @@ reset.
 The end of a ctl50 reset that comes before the first signature since core90
 reset is ignored, because no tag can be open. While ``abort_req`` is high the
 transport takes and drops everything the engine offers, and no ``d2h_done``
-or ``h2d`` word follows for a FIS from before the abort.
+or ``h2d`` word follows for a FIS from before the abort. Every flush of the
+transmit FIFO comes with an abort, and a FIS that the flush cuts gets no
+``d2h_done`` even when the flush starts first, as it does when tx75 resets.
+The engine therefore sees a tx75 reset exactly as it sees a COMRESET.
 
 Every wait of the sequencer is on one of these named handshakes. The bound is
 proved by sby on ``link_recovery`` under the assumptions below, all in core90
@@ -508,14 +512,15 @@ No port accepts a transfer while the logic behind it is in reset.
        error marker. The PHY is held in reset for 256 cycles, COMINIT follows,
        and the signature goes out once the PHY is ready and SYNC is received.
    * - tx75
-     - The pads drive zero, and the link state machine restarts with ALIGN. The transmit, line state and report
-       FIFOs flush. Every FIS between the transmit FIFO and its report ends
-       with an error to its owner (``d2h_done`` with ``d2h_ok`` low, or the
-       aborted result), and the rest of an engine FIS being written is taken
-       and dropped. A FIS being received ends at the engine with ``h2d_good``
-       low. The sequencer aborts with cause 2. Once tx75 runs and every FIFO
-       side has finished its flush, it requests COMINIT and sends the
-       signature when the handshake ends.
+     - The pads drive zero, and the link state machine restarts with ALIGN.
+       The transmit, line state and report FIFOs flush at once, and the
+       sequencer aborts with cause 2 a few cycles later. The engine gets no
+       ``d2h_done`` for a FIS that the flush cuts, and its port takes nothing
+       until the abort, which drops the rest of an engine FIS being written.
+       A firmware FIS ends with the aborted result. A FIS being received is
+       dropped by the abort without a last word. Once tx75 runs and every
+       FIFO side has finished its flush, the sequencer requests COMINIT and
+       sends the signature when the handshake ends.
    * - rx75
      - The receive front end restarts. The receive and line state FIFOs
        flush. A Data FIS being received ends at the engine with ``h2d_good``
@@ -640,12 +645,13 @@ examples, then the out-of-band sequence and signature, a command into the
 queue, a Data FIS each way with HOLD from both sides and CONT, a bad CRC, a
 firmware FIS answered R_ERR twice, an X_RDY collision, register errors, an
 rx75 reset in mid-FIS, a COMRESET in the middle of a Data FIS while a firmware
-FIS is half written, a tx75 reset in mid-FIS, the end of a ctl50 reset, a
-stopped receive clock while the host idles in CONT filler, a fall of
-``phy_ready`` while the line is up, and a core90 reset. After each recovery
-it checks the cause, the epoch, the COMINIT request, that the next FIS on the
-line is the signature, and that a firmware FIS cut by the recovery is refused
-and never sent in part. Its PHY
+FIS is half written, a tx75 reset in mid-FIS and another with a Set Device
+Bits FIS waiting to be sent, the end of a ctl50 reset, a stopped receive clock
+while the host idles in CONT filler, a fall of ``phy_ready`` while the line
+is up, and a core90 reset. After each recovery it checks the cause, the
+epoch, the COMINIT request, that the next FIS on the line is the signature,
+that the engine got no ``d2h_done`` for a FIS the recovery cut, and that a
+firmware FIS cut by the recovery is refused and never sent in part. Its PHY
 model answers every COMINIT with COMWAKE and drops ``phy_ready`` until the
 handshake ends, and its host restarts its link whenever ``phy_ready`` is low.
 Like a real host, it does not end a run of CONT filler at an ALIGN pair, so it
@@ -657,9 +663,10 @@ pad registers. ``run.sh`` and ``iologic.sh`` take ``RTL=<directory>`` to run
 on a changed copy of the RTL. A copy whose transport passes every Data FIS to
 the engine as good fails the bad-CRC step, and a copy without ``syn_useioff``
 on the transmit word fails ``iologic.sh``. The link of commit 58a6876, before
-the rules above, fails 15 checks (the broken firmware FIS, the COMINIT after
-a tx75 reset, the signature after the ctl50 reset and after the receive clock
-returns) and then stops at the watchdog, because its recovery never ends.
+the rules above, fails 16 checks (the broken firmware FIS, the COMINIT after
+a tx75 reset, a ``d2h_done`` for the cut Set Device Bits FIS, the signature
+after the ctl50 reset and after the receive clock returns) and then stops at
+the watchdog, because its recovery never ends.
 
 The smoke testbench does not cover power management requests, DMAT, a FIS
 longer than its type allows, a full command queue or a receive FIFO that

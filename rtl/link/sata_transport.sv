@@ -406,7 +406,7 @@ module sata_transport
   logic engine_write;
 
   assign engine_write = tx_state == TX_ENGINE && d2h_valid && tx_ready && !abort_req;
-  assign d2h_ready = engine_write || (tx_state == TX_DROP && !owner_pop) || abort_req;
+  assign d2h_ready = engine_write || abort_req;
 
   always_comb begin
     tx_valid = 1'b0;
@@ -507,9 +507,10 @@ module sata_transport
           end
         end
 
-        // the rest of an engine FIS cut by a flush
+        // An engine FIS cut by a flush waits for the abort that comes with
+        // every flush, which then drops the rest of it.
         TX_DROP: begin
-          if (abort_req || (d2h_valid && d2h_last && !owner_pop)) tx_state <= TX_IDLE;
+          if (abort_req) tx_state <= TX_IDLE;
         end
 
         default: tx_state <= TX_IDLE;
@@ -518,10 +519,6 @@ module sata_transport
   end
 
   // owner queue, and the outcome of each FIS
-  logic engine_cut;
-
-  assign engine_cut = tx_state == TX_DROP && d2h_valid && d2h_last && !abort_req && !owner_pop;
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       owner_write <= '0;
@@ -550,9 +547,12 @@ module sata_transport
 
       if (owner_pop) begin
         case (owner_head)
+          // A transmit flush starts a few cycles ahead of its abort when
+          // tx75 resets. The engine gets no d2h_done for the FISes it cuts,
+          // so that it sees the same abort whichever comes first.
           OWNER_ENGINE: begin
-            d2h_done <= !abort_req;
-            d2h_ok <= !flush_unwind && report_result == TX_OK;
+            d2h_done <= !abort_req && !flush_unwind;
+            d2h_ok <= report_result == TX_OK;
           end
           OWNER_FIRMWARE: begin
             firmware_done <= 1'b1;
@@ -563,11 +563,6 @@ module sata_transport
             signature_ok <= !flush_unwind && report_result == TX_OK;
           end
         endcase
-      end
-
-      if (engine_cut) begin
-        d2h_done <= 1'b1;
-        d2h_ok <= 1'b0;
       end
 
       if (firmware_sent) firmware_done <= 1'b0;

@@ -869,9 +869,38 @@ module tb_sata_link;
     check(epoch == 4'd2, "epoch advanced for the lost transmit clock");
     reg_read(16'h0018, value);
     check(value == 32'd2, "cause transmit clock lost");
-    check(d2h_results.size() == 0 || d2h_results[0] == 0, "no good d2h_done for the cut FIS");
+    check(d2h_results.size() == 0, "no d2h_done for the cut FIS, the abort covers it");
     check(event_seen(32'hFF00_00FF, 32'h5000_0022), "abort event, cause 2, epoch 2");
     check(cominit_count == 3, "COMINIT requested after the flush");
+
+    // transmit clock lost with a Set Device Bits FIS queued behind a received Data FIS
+    $display("reset: tx75 alone with a Set Device Bits FIS waiting to be sent");
+    wait (!abort_req);
+    wait (dut.u_recovery.host_open);
+    #2000;
+    d2h_results.delete();
+    dev_fises.delete();
+    dev_fis_good.delete();
+    host_queue.push_back(data_fis(2048, 7));
+    host_bad_crc.push_back(1'b0);
+    wait (host_state == H_DATA && host_index > 100);
+    fis.delete();
+    fis.push_back(32'h0000_40A1);
+    fis.push_back(32'h0000_0001);
+    d2h_queue.push_back(fis);
+    wait (dut.u_transport.owner_count != 0);
+    rst_tx = 1'b1;
+    #300;
+    @(posedge clk_tx);
+    rst_tx = 1'b0;
+    wait_dev_fises(1, 100000);
+    check(dev_fises.size() == 1 && dev_fises[0].size() == 5 && dev_fises[0][0] == 32'h0150_0034,
+          "next complete FIS is the signature");
+    #5000;
+    check(epoch == 4'd3, "epoch advanced for the second lost transmit clock");
+    check(d2h_results.size() == 0, "no d2h_done for the Set Device Bits FIS, the abort covers it");
+    h2d_fises.delete();
+    h2d_good_list.delete();
 
     // end of a control reset
     $display("recovery: end of a ctl50 reset");
@@ -884,10 +913,10 @@ module tb_sata_link;
     #200;
     ctl_reset = 1'b0;
     #3000;
-    check(epoch == 4'd3, "epoch advanced again");
+    check(epoch == 4'd4, "epoch advanced again");
     reg_read(16'h0018, value);
     check(value == 32'd3, "cause control reset");
-    check(aborts_seen == 3, $sformatf("abort requested (%0d aborts)", aborts_seen));
+    check(aborts_seen == 4, $sformatf("abort requested (%0d aborts)", aborts_seen));
     check(saw_cominit, "COMINIT requested");
     wait_dev_fises(1, 100000);
     check(dev_fises.size() == 1 && dev_fises[0].size() == 5 && dev_fises[0][0] == 32'h0150_0034,
@@ -930,10 +959,10 @@ module tb_sata_link;
     check(dev_fises.size() == 1 && dev_fises[0].size() == 5 && dev_fises[0][0] == 32'h0150_0034,
           "signature after the receive clock returned");
     check(saw_cominit, "COMINIT requested");
-    check(epoch == 4'd4, "epoch advanced for the lost receive clock");
+    check(epoch == 4'd5, "epoch advanced for the lost receive clock");
     reg_read(16'h0018, value);
     check(value == 32'd1, "cause receive clock lost");
-    check(event_seen(32'hFF00_00FF, 32'h5000_0041), "abort event, cause 1, epoch 4");
+    check(event_seen(32'hFF00_00FF, 32'h5000_0051), "abort event, cause 1, epoch 5");
     check(event_seen(32'hFF00_0000, 32'h5200_0000), "signature event");
     wait (!abort_req);
     do reg_read(16'h0000, value); while (value[12]);
@@ -968,11 +997,11 @@ module tb_sata_link;
           "signature after the PHY came back");
     check(cominit_count > start_cominits, "COMINIT at the loss");
     check(handshake_requests - start_requests == 1, "COMINIT requested again after the flush");
-    check(epoch == 4'd5, "epoch advanced for the lost PHY");
+    check(epoch == 4'd6, "epoch advanced for the lost PHY");
     reg_read(16'h0018, value);
     check(value == 32'd4, "cause PHY ready lost");
-    check(event_seen(32'hFF00_00FF, 32'h5000_0054), "abort event, cause 4, epoch 5");
-    check(aborts_seen == 5, $sformatf("abort requested (%0d aborts)", aborts_seen));
+    check(event_seen(32'hFF00_00FF, 32'h5000_0064), "abort event, cause 4, epoch 6");
+    check(aborts_seen == 6, $sformatf("abort requested (%0d aborts)", aborts_seen));
 
     // core90 reset alone
     $display("reset: core90 alone");
