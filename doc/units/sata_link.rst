@@ -148,9 +148,11 @@ Received FISes
 
 The receive FIFO carries each accepted FIS as its dwords (the first one marked
 SOF), followed by one end marker with the verdict. A Data FIS loses its header
-and goes to the engine. The transport holds two dwords back, so that a FIFO
-flush can still put ``h2d_last`` with ``h2d_good`` low on the last dword it has
-handed over. A good Register Host-to-Device FIS becomes a command queue entry
+and goes to the engine. The transport keeps the newest dword in a hold
+register, so that a FIFO flush can still put ``h2d_last`` with ``h2d_good``
+low on it, and passes the older ones through a two-entry output stage. The
+hold register moves on only while the output's spare entry is empty, so the
+FIFO pop never waits on the engine's ``h2d_ready`` in the same cycle. A good Register Host-to-Device FIS becomes a command queue entry
 of 6 words. Every refused FIS raises the FIS-refused event.
 
 .. list-table::

@@ -36,20 +36,48 @@ module link_oob (
 
   oob_state_t  state;
   logic [19:0] count;
+  logic        restart;
   logic        timeout;
+  logic        reset_done;
+  logic        request_done;
 
-  assign timeout = count == 20'(TIMEOUT_CYCLES);
+  // The count restarts from a flag that the state logic sets, and each
+  // compare is registered a count ahead, so neither the counter nor the
+  // compares sit in the state logic. In the flag's cycle the count is stale
+  // and every compare is masked. A step of N cycles ends in its cycle N,
+  // where the count reads N - 1.
+  logic timeout_reached;
+  logic reset_reached;
+  logic request_reached;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      count <= '0;
+      timeout_reached <= 1'b0;
+      reset_reached <= 1'b0;
+      request_reached <= 1'b0;
+    end else begin
+      count <= restart ? 20'd1 : count + 1'b1;
+      timeout_reached <= !restart && count == 20'(TIMEOUT_CYCLES - 2);
+      reset_reached <= !restart && count == 20'(RESET_CYCLES - 2);
+      request_reached <= !restart && count == 20'(REQUEST_CYCLES - 2);
+    end
+  end
+
+  assign timeout = !restart && timeout_reached;
+  assign reset_done = !restart && reset_reached;
+  assign request_done = !restart && request_reached;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state <= O_RESET;
-      count <= '0;
+      restart <= 1'b0;
       phy_reset_n <= 1'b0;
       send_cominit <= 1'b0;
       send_comwake <= 1'b0;
       line_lost <= 1'b0;
     end else begin
-      count <= count + 1'b1;
+      restart <= 1'b0;
 
       // the PHY dropped a ready line by itself, neither COMRESET nor a request
       line_lost <= state == O_READY && !phy_ready && !comreset && !request_cominit;
@@ -63,20 +91,20 @@ module link_oob (
         state <= O_COMINIT;
         send_cominit <= 1'b1;
         send_comwake <= 1'b0;
-        count <= '0;
+        restart <= 1'b1;
       end else begin
         case (state)
           O_RESET: begin
-            if (count == 20'(RESET_CYCLES)) begin
+            if (reset_done) begin
               state <= O_COMINIT;
               phy_reset_n <= 1'b1;
               send_cominit <= 1'b1;
-              count <= '0;
+              restart <= 1'b1;
             end
           end
 
           O_WAIT_COMRESET_END: begin
-            count <= '0;
+            restart <= 1'b1;
             if (!comreset) begin
               state <= O_COMINIT;
               send_cominit <= 1'b1;
@@ -84,21 +112,21 @@ module link_oob (
           end
 
           O_COMINIT: begin
-            if (count == 20'(REQUEST_CYCLES)) begin
+            if (request_done) begin
               state <= O_WAIT_COMWAKE;
               send_cominit <= 1'b0;
-              count <= '0;
+              restart <= 1'b1;
             end
           end
 
           O_WAIT_COMWAKE: begin
             if (comwake) begin
               state <= O_WAIT_COMWAKE_END;
-              count <= '0;
+              restart <= 1'b1;
             end else if (timeout) begin
               state <= O_COMINIT;
               send_cominit <= 1'b1;
-              count <= '0;
+              restart <= 1'b1;
             end
           end
 
@@ -106,19 +134,19 @@ module link_oob (
             if (!comwake) begin
               state <= O_COMWAKE;
               send_comwake <= 1'b1;
-              count <= '0;
+              restart <= 1'b1;
             end else if (timeout) begin
               state <= O_COMINIT;
               send_cominit <= 1'b1;
-              count <= '0;
+              restart <= 1'b1;
             end
           end
 
           O_COMWAKE: begin
-            if (count == 20'(REQUEST_CYCLES)) begin
+            if (request_done) begin
               state <= O_WAIT_READY;
               send_comwake <= 1'b0;
-              count <= '0;
+              restart <= 1'b1;
             end
           end
 
@@ -128,13 +156,13 @@ module link_oob (
             end else if (timeout) begin
               state <= O_COMINIT;
               send_cominit <= 1'b1;
-              count <= '0;
+              restart <= 1'b1;
             end
           end
 
           // a lost line is started again from COMINIT
           O_READY: begin
-            count <= '0;
+            restart <= 1'b1;
             if (!phy_ready) begin
               state <= O_COMINIT;
               send_cominit <= 1'b1;

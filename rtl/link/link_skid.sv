@@ -28,6 +28,8 @@ module link_skid #(
   assign push = in_valid && in_ready;
   assign pop = out_valid && out_ready;
 
+  // The output loads from the second entry only when both are full, so the
+  // consumer's pop reaches the enables alone and never the data select.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       count <= '0;
@@ -36,25 +38,10 @@ module link_skid #(
     end else if (clear) begin
       count <= '0;
     end else begin
-      case ({push, pop})
-        2'b10: begin
-          if (count == 2'd0) out_data <= in_data;
-          else second <= in_data;
-          count <= count + 1'b1;
-        end
-        2'b01: begin
-          out_data <= second;
-          count <= count - 1'b1;
-        end
-        2'b11: begin
-          if (count == 2'd1) out_data <= in_data;
-          else begin
-            out_data <= second;
-            second <= in_data;
-          end
-        end
-        default: ;
-      endcase
+      count <= count + 2'(push) - 2'(pop);
+      if ((push && count == 2'd0) || (pop && (push || count == 2'd2)))
+        out_data <= (count == 2'd2) ? second : in_data;
+      if (push && count == 2'd1 && !pop) second <= in_data;
     end
   end
 

@@ -120,19 +120,25 @@ module sata_transport
   assign rx_marker = rx_data[33];
   assign rx_marker_good = rx_data[34];
 
-  // payload to the engine through two registers, so that a flush can
-  // still mark the last word handed over
+  // Payload goes to the engine through a hold register, so that a flush
+  // can still mark the last word handed over, and then a two-entry output.
+  // The output takes a word whenever its spare entry is empty, so the pop
+  // decision sees a register there and not the engine's ready.
   logic        hold_valid;
   logic [31:0] hold_data;
   logic        hold_last;
   logic        hold_good;
-  logic        out_free;
+  logic        spare_valid;
+  logic [31:0] spare_data;
+  logic        spare_last;
+  logic        spare_good;
   logic        hold_moves;
   logic        head_is_payload;
+  logic        out_taken;
 
-  assign out_free = !h2d_valid || h2d_ready;
   assign head_is_payload = rx_state == RX_PAYLOAD && rx_valid && !rx_marker;
-  assign hold_moves = out_free && hold_valid && (hold_last || head_is_payload);
+  assign hold_moves = !spare_valid && hold_valid && (hold_last || head_is_payload);
+  assign out_taken = h2d_valid && h2d_ready;
 
   // command queue in one EBR
   logic [31:0] command_ram [COMMAND_WORDS];
@@ -163,13 +169,26 @@ module sata_transport
   logic        crc_error;
   logic        command_added;
 
+  // The state and register updates below use these head terms and not the
+  // pop itself, which keeps the FIFO head out of a long decode chain.
   logic        pop_rx;
+  logic        head_start;
+  logic        head_end;
+  logic        head_word;
+  logic        command_taken;
+  logic        payload_taken;
+
+  assign head_start = rx_valid && rx_first;
+  assign head_end = rx_valid && rx_marker;
+  assign head_word = rx_valid && !rx_marker;
+  assign command_taken = !rx_command || !host_open || command_room;
+  assign payload_taken = !hold_valid || !spare_valid;
 
   always_comb begin
     pop_rx = 1'b0;
     case (rx_state)
-      RX_IDLE: pop_rx = rx_valid && !(rx_command && host_open && !command_room);
-      RX_PAYLOAD: pop_rx = rx_valid && (rx_marker || hold_moves && !hold_last || !hold_valid);
+      RX_IDLE: pop_rx = rx_valid && command_taken;
+      RX_PAYLOAD: pop_rx = head_end || (head_word && payload_taken);
       RX_COMMAND, RX_SKIP: pop_rx = rx_valid;
       default: pop_rx = 1'b0;
     endcase
@@ -185,6 +204,10 @@ module sata_transport
       hold_data <= '0;
       hold_last <= 1'b0;
       hold_good <= 1'b0;
+      spare_valid <= 1'b0;
+      spare_data <= '0;
+      spare_last <= 1'b0;
+      spare_good <= 1'b0;
       h2d_valid <= 1'b0;
       h2d_data <= '0;
       h2d_last <= 1'b0;
@@ -202,18 +225,32 @@ module sata_transport
       crc_error <= 1'b0;
       command_added <= 1'b0;
 
-      // engine output register
-      if (h2d_valid && h2d_ready) h2d_valid <= 1'b0;
-      if (hold_moves) begin
-        h2d_valid <= 1'b1;
-        h2d_data <= hold_data;
-        h2d_last <= hold_last;
-        h2d_good <= hold_good;
-        hold_valid <= 1'b0;
+      // engine output, head and spare entry
+      if (out_taken || !h2d_valid) begin
+        if (spare_valid) begin
+          h2d_valid <= 1'b1;
+          h2d_data <= spare_data;
+          h2d_last <= spare_last;
+          h2d_good <= spare_good;
+        end else begin
+          h2d_valid <= hold_moves;
+          h2d_data <= hold_data;
+          h2d_last <= hold_last;
+          h2d_good <= hold_good;
+        end
+      end
+      if (hold_moves) hold_valid <= 1'b0;
+      if (hold_moves && h2d_valid && !out_taken) begin
+        spare_valid <= 1'b1;
+        spare_data <= hold_data;
+        spare_last <= hold_last;
+        spare_good <= hold_good;
+      end else if (out_taken || !h2d_valid) begin
+        spare_valid <= 1'b0;
       end
 
       // a bad FIS is refused whatever its type
-      if (pop_rx && rx_marker && !rx_marker_good) begin
+      if (head_end && rx_state != RX_FINAL && !rx_marker_good) begin
         refused <= 1'b1;
         refused_info <= rx_data[8:0];
         crc_error <= rx_data[8];
@@ -221,7 +258,7 @@ module sata_transport
 
       case (rx_state)
         RX_IDLE: begin
-          if (pop_rx && rx_first) begin
+          if (head_start && command_taken) begin
             if (!host_open) begin
               rx_state <= RX_SKIP;
             end else if (rx_command) begin
@@ -244,7 +281,7 @@ module sata_transport
             end else begin
               rx_state <= RX_IDLE;
             end
-          end else if (pop_rx && rx_marker) begin
+          end else if (head_end) begin
             if (hold_valid) begin
               hold_last <= 1'b1;
               hold_good <= rx_marker_good;
@@ -252,7 +289,7 @@ module sata_transport
             end else begin
               rx_state <= RX_IDLE;
             end
-          end else if (pop_rx) begin
+          end else if (head_word && payload_taken) begin
             hold_valid <= 1'b1;
             hold_data <= rx_data[31:0];
             hold_last <= 1'b0;
@@ -267,20 +304,20 @@ module sata_transport
         RX_COMMAND: begin
           if (rx_flushing) begin
             rx_state <= RX_IDLE;
-          end else if (pop_rx && rx_marker) begin
+          end else if (head_end) begin
             rx_state <= RX_IDLE;
             if (rx_marker_good && command_count == 3'(REG_H2D_DWORDS)) begin
               command_write <= command_write + 10'(ENTRY_WORDS);
               command_sequence <= command_sequence + 1'b1;
               command_added <= 1'b1;
             end
-          end else if (pop_rx) begin
+          end else if (head_word) begin
             if (command_count != 3'(REG_H2D_DWORDS)) command_count <= command_count + 1'b1;
           end
         end
 
         RX_SKIP: begin
-          if (rx_flushing || (pop_rx && rx_marker)) rx_state <= RX_IDLE;
+          if (rx_flushing || head_end) rx_state <= RX_IDLE;
         end
 
         default: rx_state <= RX_IDLE;
@@ -290,6 +327,7 @@ module sata_transport
       if (abort_start) begin
         rx_state <= RX_IDLE;
         hold_valid <= 1'b0;
+        spare_valid <= 1'b0;
         h2d_valid <= 1'b0;
       end
     end
@@ -307,10 +345,10 @@ module sata_transport
       command_ram_address <= '0;
       command_ram_data <= '0;
     end else begin
-      command_ram_write <= pop_rx && (rx_state == RX_IDLE ? rx_first && rx_command && host_open :
-                                      rx_state == RX_COMMAND && !rx_flushing &&
-                                      (rx_marker ? rx_marker_good && command_count == 3'(REG_H2D_DWORDS) :
-                                                   command_count != 3'(REG_H2D_DWORDS)));
+      command_ram_write <= rx_state == RX_IDLE ? head_start && rx_command && host_open && command_room :
+                           rx_state == RX_COMMAND &&
+                           (head_end ? rx_marker_good && command_count == 3'(REG_H2D_DWORDS) :
+                                       head_word && command_count != 3'(REG_H2D_DWORDS));
       command_ram_address <= command_header ? command_write[8:0] :
                              command_write[8:0] + 9'(rx_state == RX_COMMAND ? command_count : 3'd0) + 9'd1;
       command_ram_data <= command_header ? {command_control ? 4'd2 : 4'd1, epoch, 8'd0, command_sequence} :
@@ -377,6 +415,8 @@ module sata_transport
   logic [31:0] firmware_ram_data;
   logic        firmware_sent;
   logic [8:0]  firmware_last;
+  logic        firmware_first;
+  logic        firmware_final;
 
   always_ff @(posedge clk) begin
     if (firmware_ram_write) firmware_ram[firmware_ram_address] <= firmware_ram_data;
@@ -419,7 +459,7 @@ module sata_transport
       end
       TX_FIRMWARE: begin
         tx_valid = firmware_primed;
-        tx_data = {2'b00, firmware_index == firmware_last, firmware_index == 9'd0,
+        tx_data = {2'b00, firmware_final, firmware_first,
                    firmware_dword};
       end
       TX_ENGINE: begin
@@ -438,6 +478,8 @@ module sata_transport
       firmware_index <= '0;
       firmware_last <= '0;
       firmware_primed <= 1'b0;
+      firmware_first <= 1'b0;
+      firmware_final <= 1'b0;
       firmware_sent <= 1'b0;
       signature_queued <= 1'b0;
       owner_push <= 1'b0;
@@ -454,7 +496,7 @@ module sata_transport
           firmware_primed <= 1'b0;
           signature_index <= '0;
           engine_first <= 1'b1;
-          if (owner_room && tx_ready && !owner_push) begin
+          if (owner_room && !tx_flushing && !owner_push) begin
             if (signature_req && !signature_queued) tx_state <= TX_SIGNATURE;
             else if (host_open && firmware_send && !firmware_busy) tx_state <= TX_FIRMWARE;
             else if (host_open && d2h_valid && !abort_req) tx_state <= TX_ENGINE;
@@ -481,7 +523,7 @@ module sata_transport
           end else if (firmware_primed && tx_ready) begin
             firmware_primed <= 1'b0;
             firmware_index <= firmware_index + 1'b1;
-            if (firmware_index == firmware_last) begin
+            if (firmware_final) begin
               tx_state <= TX_IDLE;
               owner_push <= 1'b1;
               owner_push_value <= OWNER_FIRMWARE;
@@ -489,6 +531,8 @@ module sata_transport
             end
           end else begin
             firmware_primed <= 1'b1;
+            firmware_first <= firmware_index == 9'd0;
+            firmware_final <= firmware_index == firmware_last;
           end
         end
 

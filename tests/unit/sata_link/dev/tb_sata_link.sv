@@ -525,6 +525,25 @@ module tb_sata_link;
 
   always @(posedge clk_core) if (dut.request_cominit) handshake_requests++;
 
+  // length of each out-of-band request, in core90 cycles
+  int cominit_cycles = 0;
+  int comwake_cycles = 0;
+  int cominit_width = 0;
+  int comwake_width = 0;
+
+  always @(posedge clk_core) begin
+    if (phy_send_cominit) cominit_cycles++;
+    else if (cominit_cycles != 0) begin
+      cominit_width = cominit_cycles;
+      cominit_cycles = 0;
+    end
+    if (phy_send_comwake) comwake_cycles++;
+    else if (comwake_cycles != 0) begin
+      comwake_width = comwake_cycles;
+      comwake_cycles = 0;
+    end
+  end
+
   always begin
     wait (phy_send_cominit);
     cominit_count++;
@@ -639,6 +658,8 @@ module tb_sata_link;
     reg_read(16'h0020, value);
     $display("  SIGNATURE_TIME %0d cycles", value);
     check(event_seen(32'hFF00_0000, 32'h5200_0000), "signature event");
+    $display("  COMINIT %0d and COMWAKE %0d core90 cycles", cominit_width, comwake_width);
+    check(cominit_width == 32 && comwake_width == 32, "out-of-band requests 32 cycles long");
 
     // command from the host
     $display("command: Register Host-to-Device FIS into the command queue");
@@ -1015,6 +1036,14 @@ module tb_sata_link;
     check(epoch == 4'd0, "epoch back to 0");
     wait (!phy_reset_n);
     phy_ready = 1'b0;
+    begin
+      int held = 0;
+      while (!phy_reset_n) begin
+        @(posedge clk_core);
+        held++;
+      end
+      check(held == 256, $sformatf("PHY reset held for 256 core90 cycles (%0d)", held));
+    end
     wait (phy_ready);
     wait_dev_fises(1, 50000);
     check(dev_fises.size() == 1 && dev_fises[0].size() == 5 && dev_fises[0][0] == 32'h0150_0034,
