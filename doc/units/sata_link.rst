@@ -613,29 +613,36 @@ are in ``runs/ooc/sata_link.md``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
-   * - Figure, seed 1
-     - Result
+   * - Figure
+     - Seed 1
+     - Seed 2
      - Budget or target
    * - LUT4 (nextpnr total)
-     - 3,412
+     - 3,358
+     - 3,358
      - 5,000
    * - EBR (DP16KD)
      - 4
      - 4
+     - 4
    * - tx75 Fmax
-     - 106.09 MHz
+     - 124.27 MHz
+     - 120.67 MHz
      - 100 MHz
    * - rx75 Fmax
-     - 111.16 MHz
+     - 136.84 MHz
+     - 133.48 MHz
      - 100 MHz
    * - core90 Fmax
-     - 126.14 MHz
+     - 140.25 MHz
+     - 149.14 MHz
      - 120 MHz
 
-The tx75 and rx75 paths are mostly routing, so their margin must be checked
-again in the floorplanned shell.
+The worst core90 path starts at the command queue's EBR output, whose
+clock-to-output alone takes 4.1 ns. The tx75 and rx75 margins depend on
+placement, so they must be checked again in the floorplanned shell.
 
 Tests
 -----

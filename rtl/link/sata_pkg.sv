@@ -107,7 +107,7 @@ package sata_pkg;
   endfunction
 
   // scrambler mask for one dword; the first bit out is bit 0
-  function automatic logic [31:0] scramble_mask(input logic [15:0] state);
+  function automatic logic [31:0] scramble_mask_serial(input logic [15:0] state);
     logic [15:0] lfsr;
     logic [31:0] mask;
     lfsr = state;
@@ -119,12 +119,52 @@ package sata_pkg;
   endfunction
 
   // scrambler state 32 steps on
-  function automatic logic [15:0] scramble_step(input logic [15:0] state);
+  function automatic logic [15:0] scramble_step_serial(input logic [15:0] state);
     logic [15:0] lfsr;
     lfsr = state;
     for (int i = 0; i < 32; i++) begin
       lfsr = lfsr[15] ? ({lfsr[14:0], 1'b0} ^ 16'hA011) : {lfsr[14:0], 1'b0};
     end
+    return lfsr;
+  endfunction
+
+  // The scrambler is linear too, so both functions are built from constant
+  // masks in the same way as the CRC.
+  typedef logic [31:0][15:0] mask_matrix_t;
+  typedef logic [15:0][15:0] step_matrix_t;
+
+  function automatic mask_matrix_t scramble_mask_matrix();
+    mask_matrix_t matrix;
+    logic [31:0] column;
+    for (int i = 0; i < 16; i++) begin
+      column = scramble_mask_serial(16'd1 << i);
+      for (int j = 0; j < 32; j++) matrix[j][i] = column[j];
+    end
+    return matrix;
+  endfunction
+
+  function automatic step_matrix_t scramble_step_matrix();
+    step_matrix_t matrix;
+    logic [15:0] column;
+    for (int i = 0; i < 16; i++) begin
+      column = scramble_step_serial(16'd1 << i);
+      for (int j = 0; j < 16; j++) matrix[j][i] = column[j];
+    end
+    return matrix;
+  endfunction
+
+  localparam mask_matrix_t SCRAMBLE_MASK = scramble_mask_matrix();
+  localparam step_matrix_t SCRAMBLE_STEP = scramble_step_matrix();
+
+  function automatic logic [31:0] scramble_mask(input logic [15:0] state);
+    logic [31:0] mask;
+    for (int j = 0; j < 32; j++) mask[j] = ^(state & SCRAMBLE_MASK[j]);
+    return mask;
+  endfunction
+
+  function automatic logic [15:0] scramble_step(input logic [15:0] state);
+    logic [15:0] lfsr;
+    for (int j = 0; j < 16; j++) lfsr[j] = ^(state & SCRAMBLE_STEP[j]);
     return lfsr;
   endfunction
 
