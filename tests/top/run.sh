@@ -44,7 +44,9 @@ export -f run_one
 export binary logs seed
 
 echo "running $# scenarios on $jobs processes, seed $seed"
-results=$(printf '%s\n' "$@" | xargs -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} | tee /dev/stderr)
+# Progress goes to stderr through its open descriptor, because reopening
+# /dev/stderr would truncate a log file that holds both streams.
+results=$(printf '%s\n' "$@" | xargs -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} | tee >(cat >&2))
 passed=$(grep -c '^PASS' <<< "$results")
 failed=$(( $# - passed ))
 echo "$passed passed, $failed failed"
