@@ -20,6 +20,7 @@ module recovery_props
   input logic rx_lost,
   input logic tx_lost,
   input logic ctl_reset,
+  input logic phy_lost,
   input logic phy_ready,
   input logic abort_done,
   input logic flush_seen,
@@ -46,7 +47,7 @@ module recovery_props
   logic [6:0]  state_code;
 
   link_recovery dut (
-    .clk, .rst, .comreset, .rx_lost, .tx_lost, .ctl_reset, .phy_ready,
+    .clk, .rst, .comreset, .rx_lost, .tx_lost, .ctl_reset, .phy_lost, .phy_ready,
     .abort_req, .abort_done, .flush, .flush_seen, .flush_clear,
     .signature_req, .signature_queued, .signature_sof, .signature_end, .signature_ok,
     .epoch, .host_open, .busy, .cause, .recovery_time, .signature_time,
@@ -82,7 +83,7 @@ module recovery_props
   end
 
   // detection, as the sequencer must see it
-  logic comreset_last, rx_lost_last, tx_lost_last, ctl_reset_last, served_before;
+  logic comreset_last, rx_lost_last, tx_lost_last, phy_lost_last, ctl_reset_last, served_before;
   logic trigger, link_trigger;
 
   always @(posedge clk) begin
@@ -90,21 +91,23 @@ module recovery_props
       comreset_last <= 1'b0;
       rx_lost_last <= 1'b1;
       tx_lost_last <= 1'b1;
+      phy_lost_last <= 1'b0;
       ctl_reset_last <= 1'b1;
       served_before <= 1'b0;
     end else begin
       comreset_last <= comreset;
       rx_lost_last <= rx_lost;
       tx_lost_last <= tx_lost;
+      phy_lost_last <= phy_lost;
       ctl_reset_last <= ctl_reset;
       served_before <= served_before || host_open;
     end
   end
 
-  assign link_trigger = !rst && ((comreset && !comreset_last) || (rx_lost && !rx_lost_last) ||
-                                 (tx_lost && !tx_lost_last));
-  assign trigger = link_trigger ||
-                   (!rst && !ctl_reset && ctl_reset_last && (served_before || host_open));
+  assign trigger = !rst && ((comreset && !comreset_last) || (rx_lost && !rx_lost_last) ||
+                            (tx_lost && !tx_lost_last) || (phy_lost && !phy_lost_last) ||
+                            (!ctl_reset && ctl_reset_last && (served_before || host_open)));
+  assign link_trigger = trigger;
 
   // ages of the requests to the neighbours
   logic [15:0] abort_age, release_age, flush_age, unflush_age, ready_age, queue_age;

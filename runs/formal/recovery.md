@@ -57,3 +57,23 @@ Once, by hand, a copy of the RTL was planted with a flush that ends without wait
 ## Not covered
 
 The proof is on the sequencer alone. The limits of its neighbours are assumed, not proved: the engine's abort time, the FIFOs' flush handshake and the transport's signature write. The link's time from the queued signature to its SOF, which waits for the host's SYNC and R_RDY, is outside it. The smoke testbench measured 40 to 51 cycles for SIGNATURE_TIME and 2,001 cycles of RECOVERY_TIME with a 2,000-cycle engine.
+
+## Re-run after the recovery change
+
+Every recovery now ends with COMINIT and the signature, and a fall of
+`phy_ready` while the line is up is a fifth detection cause (`phy_lost`). The
+harness takes `phy_lost` as a free input and counts every cause, including
+the end of a ctl50 reset, as a link detection, so the signature bound now
+applies after each of them. Unchanged, the old harness failed in the base
+case on the new sequencer. With the change, `formal/recovery/run.sh` gave:
+
+```
+formal: prove   summary: successful proof by k-induction.   DONE (PASS, rc=0)
+formal: cover   DONE (PASS, rc=0)
+formal: broken  Assert failed in recovery_props: recovery_props.sv:201.7-201.47
+formal: all tasks as expected
+```
+
+The whole script took 15 s. The signature bound is counted from the later of
+the detection and `phy_ready`, so the time the host takes to answer COMINIT
+is not part of it.
