@@ -208,4 +208,6 @@ files that changed in between are merged by number. The lowest files:
 
 The twelve scenarios of the regression set, which exercise the UART, the
 resets and both actuators, were not included, so `tb-coverage` as committed
-(all 22) has not been run to its end.
+(all 22) has not been run to its end. Its full run, with the scenarios added
+since, is in `runs/tb/coverage.md`, and the full-length runs are in
+`runs/tb/full-length.md`.
