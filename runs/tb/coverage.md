@@ -7,7 +7,7 @@ later (commit 10ed367). It was run with its own coverage build on the same
 RTL, and its coverage file was merged with the others. Every RTL line keeps
 its number across the two builds, because only the testbench changed.
 
-The scenarios ran three at a time, not six, because the machine was shared.
+The scenarios ran three at a time, not six, because the machine was busy.
 The run was restarted once after its first five scenarios to raise the
 number of processes. Their coverage files were kept, and the rest ran with
 `tests/top/run.sh` and the same arguments as the target. The merge and the

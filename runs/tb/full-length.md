@@ -6,7 +6,7 @@ export (`git archive`) with the firmware of the same tree, seed 1, dual build,
 one Verilator process per scenario. The first runs used the testbench of that
 commit. The testbench was then changed and the runs repeated on the same RTL
 and firmware with the testbench of commit b3daa19 and its follow-up (the
-streamed LBA range of the slot check). The machine was shared and loaded, so
+streamed LBA range of the slot check). The machine was heavily loaded, so
 the simulator ran at 90 to 140 us of simulated time per second, not the 270
 of the earlier record.
 
