@@ -209,6 +209,8 @@ module dma_transmit
   // The active context's ready flag is registered once more. The settle
   // count after each slot change outlasts that cycle, so no word of an
   // unstaged slot is asked for.
+  // The slot follows the context until the flag rises, because the
+  // context may allocate its next slot only after the settle count ends.
   logic active_ready;
   always_ff @(posedge clk) active_ready <= rc_send_ready[active];
 
@@ -253,7 +255,7 @@ module dma_transmit
                  state != T_IDLE;
 
       if (settle != 0) settle <= settle - 1'b1;
-      if (settle != 0) buf_rd_slot <= rc_send_slot[active];
+      if (settle != 0 || !active_ready) buf_rd_slot <= rc_send_slot[active];
 
       if (buf_rd_gnt) begin
         request_word <= request_word + 1'b1;
