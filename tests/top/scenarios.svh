@@ -947,6 +947,7 @@
     for (int n = 0; n < ACTUATORS; n++)
       check(media_bad_writes(n) == 0, $sformatf("channel %0d wrote only clean sectors", n));
     check(u_sdram.violations == 0, "SDRAM saw only legal commands");
+    check(foreign_reads == 0, "the engine reads only slots it holds");
     check(late_grants == 0, $sformatf("every buffer bus grant within %0d cycles and the access port's", grant_bound));
     host_report();
     passed = host_passed();

@@ -410,6 +410,25 @@ module tb_top;
     end
   end
 
+  // Slot holders from the allocation port. The engine may read only a slot
+  // that the engine's allocator holds, because any other slot belongs to a
+  // media sequencer or to nobody and its words can change under the read.
+  logic [31:0] engine_slots = '0;
+  int foreign_reads = 0;
+
+  always @(posedge dut.clk_core) begin
+    if (dut.rst_core) begin
+      engine_slots = '0;
+    end else begin
+      if (dut.rd_gnt[0] && !engine_slots[dut.rd_slot[0]]) begin
+        foreign_reads++;
+        if (foreign_reads <= 4) say($sformatf("engine reads slot %0d, which it does not hold", dut.rd_slot[0]));
+      end
+      if (dut.release_req[0]) engine_slots[dut.release_slot[0]] = 1'b0;
+      if (dut.alloc_gnt[0]) engine_slots[dut.alloc_slot] = 1'b1;
+    end
+  end
+
   // Formatter statuses and media slots per actuator. Inside the LBA range a
   // scenario streams, a slot is skipped when a transfer follows the one of
   // the previous LBA on the same track more than one sector pulse later.
