@@ -1,0 +1,48 @@
+# CI run time after running the checks side by side
+
+The CI set ran one check after another and took 2,326 s at its last landing
+(38.8 minutes), mostly the unit test builds, the top-level testbench build
+and the synthesis of the three builds in series. `make ci` now starts the
+synthesis of the three builds in the background at its start, runs the
+simulation checks as parallel make targets (`CI_JOBS`, 8 by default) with
+each target's output kept together, and waits for the synthesis only before
+the netlist and build checks. Each check prints its own time.
+
+The run below is `.ci/run` on a fresh clone of commit 550ee40 with an empty
+`HOME`, on the 15-core project machine, with other simulations running.
+
+| Step | Time |
+|---|---|
+| Packages, firmware | under 1 minute |
+| Parallel checks (lint, code model, 7 unit smoke tests, 3 official benches, device models, crossing self-test, top-level build) | 6 minutes, the top-level build 343 s the longest |
+| Top-level smoke scenarios, 8 side by side | 98 s |
+| Waiting for synthesis (started at the beginning) | 3 minutes |
+| Four-state netlist check, packing and build checks, planted bugs | 7 minutes |
+| Whole run | 17 minutes 31 s |
+
+```
+check: top-build took 343 s
+check: smoke-media took 184 s
+check: smoke-sdram_cache took 158 s
+ci: 27 passed, 0 failed (listed misses: )
+real	17m31.329s
+```
+
+## Planted-bug runner
+
+The runner now runs each check it needs on the unplanted tree first and
+fails when one of them already fails there, because such a check cannot show
+that it catches a planted fault. It was seen to fail on a clone without
+synthesized netlists, where the pin check cannot run:
+
+```
+plant_bugs: FAIL: check pins fails without a planted bug (FileNotFoundError: [Errno 2] No such file or directory: 'build/synth/dual/hdc.json'), its rows cannot be judged
+```
+
+The rows then run four at a time, each in its own scratch copy.
+
+## Not measured
+
+The run time on a machine without other load was not measured, and the
+earlier serial run on this commit was not repeated for a like-for-like
+comparison.
