@@ -55,6 +55,21 @@ stall is not the machine load alone. Its cause was not found in these runs:
 nextpnr 0.11 prints no congestion map for router1, and no placement-only
 run was made to compare the densities of the two netlists.
 
+A fourth dual run of the same netlist used router2 after the heap placer
+(seed 1, placement 6 minutes, same estimates as seed 1 above). It came down
+from 62,521 overused wires to 2,109 at iteration 22 and then rose again to
+7,134 at iteration 49, when it was stopped after 90 minutes:
+
+```
+Info:     iter=1 wires=823880 overused=62521 overuse=76336 archfail=NA
+Info:     iter=22 wires=899634 overused=2109 overuse=2122 archfail=NA
+Info:     iter=49 wires=940319 overused=7134 overuse=7227 archfail=NA
+```
+
+Neither router finishes the re-timed dual netlist with this placement. A
+placement with more room around the buffer and the cache, which hold most of
+the wide buses, is the next thing to try; it has not been run.
+
 ## Crossing check
 
 `tools/cdc_check.py` passed on the routed single build, seed 1 (604 crossing
