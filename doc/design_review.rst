@@ -40,7 +40,8 @@ per sector, and the HOLD threshold of the receive FIFO.
        top-level COMRESET scenarios measured the engine's abort within
        2.1 us and the signature within 12.3 us (``runs/tb/top-
        level.md``), from states with few frames per tag. The
-       65,536-sector write has not been run.
+       65,536-sector write was run and reached 1,024 sectors, because the
+       write-back ran at 17 % of the media rate (``runs/tb/full-length.md``).
    * - DR-2
      - The LBA-to-frame map does not fit in 32 KiB of firmware RAM (16,320
        entries need at least 64 KiB). A read-ahead fill of LBA 1100 that
@@ -131,7 +132,10 @@ per sector, and the HOLD threshold of the receive FIFO.
        host has enabled them.
      - Full-length Verilator run with long misses and short hits, reporting
        the link rate and the hits' latency.
-     - Not run: the full-length mixed run has no figure yet.
+     - Run and failing: the hits took 0.3 ms and more while the Data FISes
+       ran at the full Gen1 rate, and the long reads ended with ABRT because
+       firmware posted extents past the engine's 64-frame limit
+       (``runs/tb/full-length.md``).
    * - DR-9
      - A registered multiplexer per bank port for each client costs about
        8,250 LUTs against 3,000 for the buffer, taking the dual build to about
@@ -142,9 +146,12 @@ per sector, and the HOLD threshold of the receive FIFO.
      - Out-of-context synthesis of the buffer with its LUT count, and a
        full-length run with both actuators and the host at full rate showing
        no client starved.
-     - The buffer alone uses 3,014 LUT4 (``runs/ooc/sector_buffer.md``). The
-       official buffer testbench measures the worst grant wait; the
-       full-rate run with both actuators and the host has not been run.
+     - The buffer alone uses 3,386 LUT4 against 3,000
+       (``runs/ooc/sector_buffer.md``). The official buffer testbench checks
+       the grant bound. In the full-rate run no buffer client waited more
+       than 3 cycles for a grant against the bound of 4, but the run fails
+       because firmware serves read misses too slowly for the actuators to
+       stream (``runs/tb/full-length.md``).
    * - DR-10
      - SDRAM data pads captured on CLKOS and launched on CLKOP need two clocks
        in one IOLOGIC, which the ECP5 does not have. The registers move to
