@@ -36,7 +36,8 @@ Ports
      - core90 and its reset
    * - ``reg_*``
      - in/out
-     - Register port, region 1. Every access is answered on the next cycle.
+     - Register port, region 1. Every access is answered two cycles after
+       ``reg_valid``, because the offset is decoded into a register first.
    * - ``event_valid``, ``event_data``, ``event_ready``
      - out/in
      - Events, source 1
@@ -66,7 +67,9 @@ Ports
      - Buffer read client (read data)
    * - ``cache_cmd_*``, ``cache_rsp_*``
      - out/in
-     - Cache controller client 0
+     - Cache controller client 0. A granted command reaches ``cache_cmd`` one
+       cycle after its grant, through a two-entry queue that keeps one command
+       per cycle.
 
 Descriptors
 -----------
@@ -451,13 +454,13 @@ Out-of-context timing
      - Result
      - Budget or target
    * - core90 Fmax
-     - 125.25 MHz
+     - 123.62 MHz
      - 120 MHz
    * - LUT4, carry and LUT RAM included
-     - 7,142
+     - 7,117
      - 6,000
    * - Flip-flops
-     - 2,814
+     - 3,248
      -
    * - EBR
      - 5
@@ -466,5 +469,5 @@ Out-of-context timing
      - 0
      - 0
 
-The LUT budget is missed by 1,142 LUT4s. The run record gives the cause and
+The LUT budget is missed by 1,117 LUT4s. The run record gives the cause and
 the three attempts to reduce it.
