@@ -267,7 +267,8 @@ Ports
      - core90 clock and reset
    * - ``reg_*``
      - in, out
-     - Register port, answered in the cycle after ``reg_valid``
+     - Register port, answered two cycles after ``reg_valid``, because the
+       offset is decoded into a register first
    * - ``event_valid``, ``event_data``, ``event_ready``
      - out, out, in
      - Job-done events, held until taken
@@ -371,16 +372,16 @@ static placer at 120 MHz. The run record is ``runs/ooc/media_seq.md``.
      - Seed 2
      - Target
    * - core90 Fmax
-     - 166.3 MHz
-     - 166.9 MHz
+     - 192.0 MHz
+     - 187.1 MHz
      - 120 MHz
    * - LUT4 (nextpnr total)
-     - 1,338
-     - 1,338
+     - 1,325
+     - 1,325
      -
    * - Flip-flops
-     - 933
-     - 933
+     - 976
+     - 976
      -
    * - EBR, MULT18
      - 0, 0
