@@ -211,3 +211,39 @@ resets and both actuators, were not included, so `tb-coverage` as committed
 (all 22) has not been run to its end. Its full run, with the scenarios added
 since, is in `runs/tb/coverage.md`, and the full-length runs are in
 `runs/tb/full-length.md`.
+
+## Third run, commit 555a46c
+
+The third run took a clean export of commit 555a46c, with the firmware's
+fixes (missed sectors read again, shorter command handling, the error Set
+Device Bits before the answer to a non-queued command, the core90 reset mark
+in FREE_LOW), the link's recovery change (every recovery ends with COMINIT
+and the signature), the re-timed buffer and slot pool, the engine's read-slot
+fix and the engine slot monitor. All 26 scenarios ran side by side, 13 at a
+time, seed 1.
+
+| Scenarios | Result |
+|---|---|
+| link, crc, activate, collision, comreset, reset_tx75, media, abort, hits, misses, reset_ctl50, reset_core90, reset_pll_a, reset_sdram125, reset_rx75, reset_nrz0, reset_nrz1, race, stale, flush, dma, oob, link_errors | pass, 23 scenarios |
+| comreset_loaded | no result: nothing printed after 11.3 ms of simulated time for over 20 minutes, stopped |
+| dirty_restart | no result: nothing printed after the FLUSH CACHE EXT at 111.4 ms that follows the ctl50 reset with dirty frames, stopped |
+| uart | no result: nothing printed after the IDENTIFY at 79.4 ms that follows the firmware restart from the UART, stopped; it stopped at the same point on commit e0c8772 |
+
+`reset_nrz0` and `reset_nrz1` had failed on the run before with another
+LBA's sector, or one torn part-way, in a host read. The engine's transmit
+side took its read slot only in the settle window after each sector, and a
+read context that staged its next slot after that window left the engine
+reading a slot it had released. The fix (commit 550ee40) lets the slot
+follow the context until the staged flag rises. A new monitor fails any run
+in which the engine reads a slot its allocator does not hold; on the engine
+before the fix it failed both scenarios:
+
+```
+FAIL: tag 6 LBA 26021 holds data of LBA 26029 version 0, which is not allowed here
+FAIL: the engine reads only slots it holds
+```
+
+`comreset_loaded` had shown the same wrong data before the fix. Whether it
+still does is not known, because the run gave no result. The three runs
+without a result were not traced, so it is open whether the device, the
+firmware or the host model stops them.
