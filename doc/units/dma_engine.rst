@@ -36,8 +36,7 @@ Ports
      - core90 and its reset
    * - ``reg_*``
      - in/out
-     - Register port, region 1. Every access is answered two cycles after
-       ``reg_valid``, because the offset is decoded into a register first.
+     - Register port, region 1. Every access is answered on the next cycle.
    * - ``event_valid``, ``event_data``, ``event_ready``
      - out/in
      - Events, source 1
@@ -67,9 +66,7 @@ Ports
      - Buffer read client (read data)
    * - ``cache_cmd_*``, ``cache_rsp_*``
      - out/in
-     - Cache controller client 0. A granted command reaches ``cache_cmd`` one
-       cycle after its grant, through a two-entry queue that keeps one command
-       per cycle.
+     - Cache controller client 0
 
 Descriptors
 -----------
@@ -454,13 +451,13 @@ Out-of-context timing
      - Result
      - Budget or target
    * - core90 Fmax
-     - 123.62 MHz
+     - 125.25 MHz
      - 120 MHz
    * - LUT4, carry and LUT RAM included
-     - 7,117
+     - 7,142
      - 6,000
    * - Flip-flops
-     - 3,248
+     - 2,814
      -
    * - EBR
      - 5
@@ -469,5 +466,5 @@ Out-of-context timing
      - 0
      - 0
 
-The LUT budget is missed by 1,117 LUT4s. The run record gives the cause and
+The LUT budget is missed by 1,142 LUT4s. The run record gives the cause and
 the three attempts to reduce it.

@@ -307,16 +307,16 @@ static placer, nrz at 107 MHz and core90 at 120 MHz. The run record is
      - Seed 2
      - Target or budget
    * - nrz Fmax
-     - 186.7 MHz
-     - 191.6 MHz
+     - 177.6 MHz
+     - 196.5 MHz
      - 107 MHz
    * - core90 Fmax
-     - 181.9 MHz
-     - 193.1 MHz
+     - 165.8 MHz
+     - 185.8 MHz
      - 120 MHz
    * - LUT4 (nextpnr total)
-     - 954
-     - 954
+     - 959
+     - 959
      - 2,500 per actuator
    * - Flip-flops
      - 625

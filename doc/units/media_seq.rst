@@ -267,8 +267,7 @@ Ports
      - core90 clock and reset
    * - ``reg_*``
      - in, out
-     - Register port, answered two cycles after ``reg_valid``, because the
-       offset is decoded into a register first
+     - Register port, answered in the cycle after ``reg_valid``
    * - ``event_valid``, ``event_data``, ``event_ready``
      - out, out, in
      - Job-done events, held until taken
@@ -372,16 +371,16 @@ static placer at 120 MHz. The run record is ``runs/ooc/media_seq.md``.
      - Seed 2
      - Target
    * - core90 Fmax
-     - 192.0 MHz
-     - 187.1 MHz
+     - 166.3 MHz
+     - 166.9 MHz
      - 120 MHz
    * - LUT4 (nextpnr total)
-     - 1,325
-     - 1,325
+     - 1,338
+     - 1,338
      -
    * - Flip-flops
-     - 976
-     - 976
+     - 933
+     - 933
      -
    * - EBR, MULT18
      - 0, 0

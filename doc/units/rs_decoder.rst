@@ -67,10 +67,7 @@ cycles per interleave.
    * - Chien and Forney
      - Two positions per cycle, from position 247 (z = 1) down to 0, so the
        coefficients load unscaled. The evaluator registers carry z^32, which
-       makes the error value their sum divided by the odd locator terms. The
-       inverse of the odd terms is read from a quarter of the table chosen by
-       the top two bits, one register stage each, and the verdict is formed a
-       cycle after the last position.
+       makes the error value their sum divided by the odd locator terms.
 
 The locator degree is the register length L = 16 - k/2 from the solver's final
 k, as the model defines it. The degree fails when k is negative. The Chien
@@ -325,22 +322,22 @@ with the error positions, which decide how often a read waits for a write.
      - Cycles
      - Share of 5,310
    * - Clean or uncorrectable sector
-     - 3,592 to 3,594
+     - 3,589
      - 68 %
    * - 137 corrections (vector sector 1)
-     - 3,768
+     - 3,765
      - 71 %
    * - 304 corrections, 16 in every interleave
-     - 3,957 to 3,973
+     - 3,952 to 3,971
      - 75 %
    * - 304 corrections, one 304-byte burst
-     - 3,924 to 3,926
+     - 3,920 to 3,924
      - 74 %
    * - Clean sector, a grant one cycle in four
-     - 4,549
+     - 4,547
      - 86 %
    * - 304 corrections, a grant one cycle in four
-     - 5,069
+     - 5,035
      - 95 %
 
 The clean figure splits into 2,356 cycles of syndromes, about 200 cycles for
@@ -365,10 +362,10 @@ record is ``runs/ooc/rs_decoder.md``.
      - Decoder
      - Unit budget (with encoder)
    * - LUT4 (nextpnr total)
-     - 7,402
+     - 7,541
      - 11,000
    * - Flip-flops
-     - 3,846
+     - 3,713
      -
    * - EBR
      - 6
@@ -377,10 +374,10 @@ record is ``runs/ooc/rs_decoder.md``.
      - 0
      - 0
    * - core90 Fmax, seeds 1 and 2
-     - 150.0 and 155.8 MHz
+     - 145.3 and 147.1 MHz
      - 120 MHz target
    * - nrz Fmax, seeds 1 and 2
-     - 174.5 and 170.1 MHz
+     - 167.1 and 173.9 MHz
      - 107 MHz target
 
 The key-equation solver takes about 4,040 LUTs, the Chien and Forney stage

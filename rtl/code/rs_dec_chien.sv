@@ -129,8 +129,8 @@ module rs_dec_chien
     logic [7:0] position;
   } context_t;
 
-  logic [3:0] stage_valid;
-  context_t   context1, context2, context3, context4;
+  logic [2:0] stage_valid;
+  context_t   context1, context2, context3;
   logic [1:0][7:0] even1;
   logic [1:0][7:0] odd1;
   logic [1:0][7:0] numerator1;
@@ -138,7 +138,7 @@ module rs_dec_chien
   always_ff @(posedge clk or posedge rst) begin
     if (rst) stage_valid <= '0;
     else if (flush) stage_valid <= '0;
-    else stage_valid <= {stage_valid[2:0], active};
+    else stage_valid <= {stage_valid[1:0], active};
   end
 
   always_ff @(posedge clk) begin
@@ -153,52 +153,33 @@ module rs_dec_chien
     numerator1 <= numerator;
   end
 
-  // Test for roots and invert. The inverse table is read in two steps: a
-  // quarter table per value of the top two bits, then a choice of quarter.
+  // test for roots and invert
   logic [1:0] root2;
   logic [1:0] zero2;
+  logic [1:0][7:0] inverse2;
   logic [1:0][7:0] numerator2;
-  logic [1:0] root3;
-  logic [1:0] zero3;
-  logic [1:0][7:0] inverse3;
-  logic [1:0][7:0] numerator3;
-  logic [1:0] root4;
-  logic [1:0] zero4;
-  logic [1:0][7:0] value4;
 
   always_ff @(posedge clk) begin
     context2 <= context1;
-    context3 <= context2;
-    context4 <= context3;
-  end
-
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic [3:0][7:0] quarter2;
-    logic [1:0]      top2;
-
-    always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
       root2[lane] <= (even1[lane] == odd1[lane]);
       zero2[lane] <= (odd1[lane] == 8'h00);
-      top2 <= odd1[lane][7:6];
+      inverse2[lane] <= INVERSE[8 * odd1[lane] +: 8];
       numerator2[lane] <= numerator1[lane];
     end
+  end
 
-    for (genvar q = 0; q < 4; q++) begin : g_quarter
-      always_ff @(posedge clk) quarter2[q] <= INVERSE[8 * {2'(q), odd1[lane][5:0]} +: 8];
-    end
+  // form the error values
+  logic [1:0] root3;
+  logic [1:0] zero3;
+  logic [1:0][7:0] value3;
 
-    always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
+    context3 <= context2;
+    for (int lane = 0; lane < 2; lane++) begin
       root3[lane] <= root2[lane];
       zero3[lane] <= zero2[lane];
-      inverse3[lane] <= quarter2[top2];
-      numerator3[lane] <= numerator2[lane];
-    end
-
-    // form the error values
-    always_ff @(posedge clk) begin
-      root4[lane] <= root3[lane];
-      zero4[lane] <= zero3[lane];
-      value4[lane] <= gf_mul(numerator3[lane], inverse3[lane]);
+      value3[lane] <= gf_mul(numerator2[lane], inverse2[lane]);
     end
   end
 
@@ -211,15 +192,15 @@ module rs_dec_chien
   logic       zero_after;
   logic [1:0][7:0] lane_index;
 
-  assign count_before = context4.first ? 8'd0 : count;
-  assign zero_before = context4.first ? 1'b0 : zero_seen;
+  assign count_before = context3.first ? 8'd0 : count;
+  assign zero_before = context3.first ? 1'b0 : zero_seen;
   assign lane_index[0] = count_before;
-  assign lane_index[1] = count_before + {7'd0, root4[0]};
-  assign count_after = count_before + {7'd0, root4[0]} + {7'd0, root4[1]};
-  assign zero_after = zero_before || (root4[0] && zero4[0]) || (root4[1] && zero4[1]);
+  assign lane_index[1] = count_before + {7'd0, root3[0]};
+  assign count_after = count_before + {7'd0, root3[0]} + {7'd0, root3[1]};
+  assign zero_after = zero_before || (root3[0] && zero3[0]) || (root3[1] && zero3[1]);
 
   always_ff @(posedge clk) begin
-    if (stage_valid[3]) begin
+    if (stage_valid[2]) begin
       count <= count_after;
       zero_seen <= zero_after;
     end
@@ -228,42 +209,22 @@ module rs_dec_chien
   // Keep only the first t roots. More roots than t always fail the
   // interleave, because a passing locator has degree t at most.
   for (genvar lane = 0; lane < 2; lane++) begin : g_entry
-    assign entry_write[lane] = stage_valid[3] && root4[lane] && (lane_index[lane] < 8'(RS_T));
-    assign entry_index[lane] = {context4.interleave, lane_index[lane][3:0]};
-    assign entry_position[lane] = context4.position - 8'(lane);
-    assign entry_value[lane] = value4[lane];
+    assign entry_write[lane] = stage_valid[2] && root3[lane] && (lane_index[lane] < 8'(RS_T));
+    assign entry_index[lane] = {context3.interleave, lane_index[lane][3:0]};
+    assign entry_position[lane] = context3.position - 8'(lane);
+    assign entry_value[lane] = value3[lane];
   end
 
-  // The verdict is formed from registered counts a cycle after the last
-  // position, so the count's adder and the degree compare sit in
-  // different cycles.
-  logic       verdict_valid;
-  logic [4:0] verdict_interleave;
-  logic [7:0] verdict_count;
-  logic [4:0] verdict_degree;
-  logic       verdict_fail;
-
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      verdict_valid <= 1'b0;
-      final_valid <= 1'b0;
-    end else if (flush) begin
-      verdict_valid <= 1'b0;
-      final_valid <= 1'b0;
-    end else begin
-      verdict_valid <= stage_valid[3] && context4.last;
-      final_valid <= verdict_valid;
-    end
+    if (rst) final_valid <= 1'b0;
+    else if (flush) final_valid <= 1'b0;
+    else final_valid <= stage_valid[2] && context3.last;
   end
 
   always_ff @(posedge clk) begin
-    verdict_interleave <= context4.interleave;
-    verdict_count <= count_after;
-    verdict_degree <= context4.degree;
-    verdict_fail <= context4.degree_fail || zero_after;
-    final_interleave <= verdict_interleave;
-    final_count <= verdict_count;
-    final_fail <= verdict_fail || (verdict_count != {3'd0, verdict_degree});
+    final_interleave <= context3.interleave;
+    final_count <= count_after;
+    final_fail <= context3.degree_fail || zero_after || (count_after != {3'd0, context3.degree});
   end
 
 endmodule

@@ -104,24 +104,16 @@ module rs_decoder
 
   // Count a fill only from index 0 on a free page and commit it only with
   // every stream byte in, so that a fill cut by a reset is never decoded.
-  // The count's compares with the stream length are kept in registers.
-  logic fill_last;
-  logic fill_done;
-  logic index_zero;
-
-  assign index_zero = (page_wr_index == 13'd0);
-
   always_comb begin
     fill_count_now = fill_count;
     if (page_wr_en) begin
       if (!page_available) fill_count_now = '0;
-      else if (index_zero) fill_count_now = 13'd1;
+      else if (page_wr_index == 13'd0) fill_count_now = 13'd1;
       else fill_count_now = fill_count + 13'd1;
     end
   end
 
-  assign commit_accept = page_commit && page_available
-                         && (page_wr_en ? (!index_zero && fill_last) : fill_done);
+  assign commit_accept = page_commit && page_available && (fill_count_now == 13'(STREAM_BYTES));
 
   always_ff @(posedge clk_nrz or posedge page_rst_nrz) begin
     if (page_rst_nrz) begin
@@ -131,14 +123,9 @@ module rs_decoder
       commit_delay <= '0;
       commit_delay_page <= '0;
       nrz_running <= 1'b0;
-      fill_last <= 1'b0;
-      fill_done <= 1'b0;
     end else begin
       nrz_running <= 1'b1;
       fill_count <= page_commit ? 13'd0 : fill_count_now;
-      fill_done <= !page_commit && (page_wr_en ? (page_available && !index_zero && fill_last) : fill_done);
-      fill_last <= !page_commit && (page_wr_en ? (page_available && !index_zero && fill_count == 13'(STREAM_BYTES - 2))
-                                               : fill_last);
       for (int p = 0; p < 2; p++)
         if (release_pulse_nrz[p]) page_free[p] <= 1'b1;
       if (commit_accept) begin
@@ -273,7 +260,6 @@ module rs_decoder
   logic [8:0]  corrected_total;
   logic [4:0]  worst;
   logic [INTERLEAVES-1:0][4:0] fix_count;
-  logic        fix_advance;
   logic        decode_done;
   logic        fix_issue_done;
   logic        fix_empty;
@@ -290,6 +276,7 @@ module rs_decoder
   assign dest_ready = (state == S_IDLE) && page_ready[decode_page];
   assign accept = dest_valid && dest_ready;
   assign page_lost = !nrz_running_core;
+  assign no_fixes = sector_fail || (corrected_total == 9'd0);
   assign decode_flush = (state == S_ABORT);
 
   always_comb begin
@@ -574,30 +561,20 @@ module rs_decoder
     .final_fail       (final_fail)
   );
 
-  // Collect the verdicts. The end of the decode is seen a cycle late, once
-  // the test for a sector without fixes has its own register.
-  logic verdicts_done;
-
+  // collect the verdicts
   always_ff @(posedge clk_core) begin
     if (state == S_IDLE) begin
       sector_fail <= 1'b0;
       corrected_total <= '0;
       worst <= '0;
-      verdicts_done <= 1'b0;
       decode_done <= 1'b0;
-    end else begin
-      if (final_valid) begin
-        if (final_fail) sector_fail <= 1'b1;
-        corrected_total <= corrected_total + {1'b0, final_count};
-        if (final_count[4:0] > worst) worst <= final_count[4:0];
-        if (final_interleave == 5'(INTERLEAVES - 1)) verdicts_done <= 1'b1;
-      end
-      decode_done <= verdicts_done;
+    end else if (final_valid) begin
+      if (final_fail) sector_fail <= 1'b1;
+      corrected_total <= corrected_total + {1'b0, final_count};
+      if (final_count[4:0] > worst) worst <= final_count[4:0];
+      if (final_interleave == 5'(INTERLEAVES - 1)) decode_done <= 1'b1;
     end
-    no_fixes <= sector_fail || (corrected_total == 9'd0);
-    // the counts move down as the fixes walk the interleaves
     if (final_valid) fix_count[final_interleave] <= final_count[4:0];
-    else if (fix_advance) fix_count <= fix_count >> 5;
   end
 
   // Keep entry n of interleave j at j * 16 + n. Both Chien lanes can find a
@@ -651,7 +628,6 @@ module rs_decoder
   assign fix_issue = fix_active && (fix_left != 5'd0) && (fix_credit != 4'd0);
   assign fix_issue_done = !fix_active;
   assign fix_last = (fix_interleave == 5'(INTERLEAVES - 1));
-  assign fix_advance = fix_active && fix_left == 5'd0 && !fix_last;
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
@@ -677,7 +653,7 @@ module rs_decoder
     end else if (fix_active && fix_left == 5'd0 && !fix_last) begin
       fix_interleave <= fix_interleave + 5'd1;
       fix_entry <= '0;
-      fix_left <= fix_count[1];
+      fix_left <= fix_count[fix_interleave + 5'd1];
     end
   end
 
@@ -715,12 +691,10 @@ module rs_decoder
     logic [7:0] value;
   } fix_item_t;
 
-  // The pointers carry a wrap bit, so that the queue is empty when they are
-  // equal and needs no count.
   fix_item_t   fix_queue [QUEUE_DEPTH];
-  logic [3:0]  queue_write_ptr;
-  logic [3:0]  queue_read_ptr;
-  logic        queue_filled;
+  logic [2:0]  queue_write_ptr;
+  logic [2:0]  queue_read_ptr;
+  logic [3:0]  queue_used;
   fix_item_t   queue_head;
   logic        queue_push;
   logic        queue_pop;
@@ -729,30 +703,32 @@ module rs_decoder
   logic        rmw_write;
   logic [7:0]  rmw_data;
 
-  assign queue_head = fix_queue[queue_read_ptr[2:0]];
-  assign queue_filled = (queue_write_ptr != queue_read_ptr);
+  assign queue_head = fix_queue[queue_read_ptr];
   assign queue_push = fix_valid[4];
   assign rmw_write = rmw_valid[1];
   assign rmw_data = bank_data[rmw2.location.bank] ^ rmw2.value;
-  assign queue_pop = queue_filled && !(rmw_write && queue_head.location.bank == rmw2.location.bank);
-  assign fix_empty = (fix_valid == 5'd0) && !queue_filled && (rmw_valid == 2'd0);
+  assign queue_pop = (queue_used != 4'd0) && !(rmw_write && queue_head.location.bank == rmw2.location.bank);
+  assign fix_empty = (fix_valid == 5'd0) && (queue_used == 4'd0) && (rmw_valid == 2'd0);
 
   always_ff @(posedge clk_core) begin
-    if (queue_push) fix_queue[queue_write_ptr[2:0]] <= {fix_location5, fix_value5};
+    if (queue_push) fix_queue[queue_write_ptr] <= {fix_location5, fix_value5};
   end
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       queue_write_ptr <= '0;
       queue_read_ptr <= '0;
+      queue_used <= '0;
       rmw_valid <= '0;
     end else if (state == S_ABORT) begin
       queue_write_ptr <= '0;
       queue_read_ptr <= '0;
+      queue_used <= '0;
       rmw_valid <= '0;
     end else begin
-      if (queue_push) queue_write_ptr <= queue_write_ptr + 4'd1;
-      if (queue_pop) queue_read_ptr <= queue_read_ptr + 4'd1;
+      if (queue_push) queue_write_ptr <= queue_write_ptr + 3'd1;
+      if (queue_pop) queue_read_ptr <= queue_read_ptr + 3'd1;
+      queue_used <= queue_used + {3'd0, queue_push} - {3'd0, queue_pop};
       rmw_valid <= {rmw_valid[0], queue_pop};
     end
   end
@@ -788,12 +764,8 @@ module rs_decoder
   logic         fifo_pop;
 
   // reserve room per word, two for the side record
-  // the group compares are registered beside the group count
-  logic drain_side;
-  logic drain_last;
-
-  assign credit_need = drain_side ? 2'd2 : 2'd1;
-  assign drain_issue = drain_active && (drain_group[0] || (drain_side ? credit[4:1] != 0 : credit != 0));
+  assign credit_need = (drain_group == 11'(GROUPS - 2)) ? 2'd2 : 2'd1;
+  assign drain_issue = drain_active && (drain_group[0] || credit >= {3'd0, credit_need});
   assign credit_take = drain_issue && !drain_group[0];
   assign drain_issue_done = !drain_active;
   assign drain_empty = (drain_valid == 2'd0) && !side_pending;
@@ -805,7 +777,7 @@ module rs_decoder
       drain_active <= 1'b0;
     end else if (drain_start) begin
       drain_active <= 1'b1;
-    end else if (drain_issue && drain_last) begin
+    end else if (drain_issue && drain_group == 11'(GROUPS - 1)) begin
       drain_active <= 1'b0;
     end
   end
@@ -813,13 +785,9 @@ module rs_decoder
   always_ff @(posedge clk_core) begin
     if (drain_start) begin
       drain_group <= '0;
-      drain_side <= 1'b0;
-      drain_last <= 1'b0;
       drain_at <= '0;
     end else if (drain_issue) begin
       drain_group <= drain_group + 11'd1;
-      drain_side <= (drain_group == 11'(GROUPS - 3));
-      drain_last <= drain_side;
 
       // step four bytes
       drain_at.bank <= bank_add(drain_at.bank, 3'd4);

@@ -71,95 +71,57 @@ module core_regs
     end
   end
 
-  // pick one held event a cycle in turn
-  // The picked word is written a cycle later, straight from its source
-  // register, which keeps it until the end of that cycle. The full flag
-  // counts that word as well and is registered from the next count.
-  logic                      event_full;
-  logic [SOURCES-1:0]        event_above;
-  logic [SOURCES-1:0]        event_upper;
-  logic [SOURCES-1:0]        event_pick;
-  logic [SOURCES-1:0]        event_write_pick;
-  logic                      event_pop;
-
-  always_comb begin
-    event_upper = held_valid & event_above;
-    event_pick = '0;
-    for (int source = SOURCES - 1; source >= 0; source--) begin
-      if (event_upper != '0) begin
-        if (event_upper[source]) event_pick = SOURCES'(1) << source;
-      end else if (held_valid[source]) begin
-        event_pick = SOURCES'(1) << source;
-      end
-    end
-    held_taken = event_full ? '0 : event_pick;
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      event_above <= '0;
-      event_write_pick <= '0;
-    end else begin
-      event_write_pick <= held_taken;
-      if (held_taken != '0) begin
-        for (int source = 0; source < SOURCES; source++)
-          event_above[source] <= (held_taken & ((SOURCES'(1) << source) - 1'b1)) != '0;
-      end
-    end
-  end
-
-  // write the picked event
-  logic [31:0]               event_write_data;
-  logic [31:0]               event_memory [EVENT_DEPTH];
+  // event queue, one held event a cycle in turn
+  logic [31:0] event_memory [EVENT_DEPTH];
   logic [EVENT_DEPTH_LOG2:0] event_head;
   logic [EVENT_DEPTH_LOG2:0] event_tail;
   logic [EVENT_DEPTH_LOG2:0] event_count;
-  logic [EVENT_DEPTH_LOG2:0] event_count_next;
-  logic                      event_push;
+  logic [$clog2(SOURCES)-1:0] event_turn;
+  logic [$clog2(SOURCES)-1:0] event_pick;
+  logic event_found;
+  logic event_push;
+
+  assign event_count = event_tail - event_head;
 
   always_comb begin
-    event_write_data = '0;
-    for (int source = 0; source < SOURCES; source++)
-      event_write_data = event_write_data | (held_data[source] & {32{event_write_pick[source]}});
+    event_found = 1'b0;
+    event_pick = event_turn;
+    for (int offset = 0; offset < SOURCES; offset++) begin
+      logic [$clog2(SOURCES)-1:0] candidate;
+      candidate = $clog2(SOURCES)'((int'(event_turn) + offset) % SOURCES);
+      if (!event_found && held_valid[candidate]) begin
+        event_found = 1'b1;
+        event_pick = candidate;
+      end
+    end
   end
 
-  assign event_push = (event_write_pick != '0);
-  assign event_count_next = event_count + (EVENT_DEPTH_LOG2 + 1)'(event_push) - (EVENT_DEPTH_LOG2 + 1)'(event_pop);
+  assign event_push = event_found && !event_count[EVENT_DEPTH_LOG2];
 
-  // the next count's two top values, from compares of the present count
-  logic event_to_full;
-  logic event_to_last;
-  assign event_to_full = (event_count == (EVENT_DEPTH_LOG2 + 1)'(EVENT_DEPTH) && !event_pop)
-                         || (event_count == (EVENT_DEPTH_LOG2 + 1)'(EVENT_DEPTH - 1) && event_push && !event_pop);
-  assign event_to_last = (event_count == (EVENT_DEPTH_LOG2 + 1)'(EVENT_DEPTH - 1) && event_push == event_pop)
-                         || (event_count == (EVENT_DEPTH_LOG2 + 1)'(EVENT_DEPTH) && event_pop)
-                         || (event_count == (EVENT_DEPTH_LOG2 + 1)'(EVENT_DEPTH - 2) && event_push && !event_pop);
+  always_comb begin
+    held_taken = '0;
+    if (event_push) held_taken[event_pick] = 1'b1;
+  end
 
   always_ff @(posedge clk) begin
-    if (event_push) event_memory[event_tail[EVENT_DEPTH_LOG2-1:0]] <= event_write_data;
+    if (event_push) event_memory[event_tail[EVENT_DEPTH_LOG2-1:0]] <= held_data[event_pick];
   end
 
-  // register the request with its decode
+  // register access
   typedef enum logic [1:0] {
     ACCESS_IDLE,
-    ACCESS_DECODE,
     ACCESS_UNIT,
     ACCESS_EVENT
   } access_state_t;
 
   access_state_t access_state;
-  logic [UNITS-1:0] request_unit;
-  logic             request_system;
-  logic             request_write;
-  logic [31:0]      request_wdata;
-  logic [4:0]       request_offset;
-  logic [4:0]       unit_wait;
-  logic [31:0]      scratch;
-  logic [31:0]      event_word;
-  logic             event_filled;
+  logic [3:0] region;
+  logic [4:0] unit_wait;
+  logic [31:0] scratch;
+  logic [31:0] event_word;
 
-  // A word counted in the cycle of the read is not yet readable, so the
-  // pop looks at the count of that cycle, kept in event_filled.
+  assign region = reg_addr[19:16];
+
   always_ff @(posedge clk) begin
     event_word <= event_memory[event_head[EVENT_DEPTH_LOG2-1:0]];
   end
@@ -167,11 +129,6 @@ module core_regs
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       access_state <= ACCESS_IDLE;
-      request_unit <= '0;
-      request_system <= 1'b0;
-      request_write <= 1'b0;
-      request_wdata <= '0;
-      request_offset <= '0;
       unit_valid <= '0;
       unit_write <= 1'b0;
       unit_addr <= '0;
@@ -183,71 +140,61 @@ module core_regs
       scratch <= '0;
       event_head <= '0;
       event_tail <= '0;
-      event_count <= '0;
-      event_full <= 1'b0;
-      event_filled <= 1'b0;
+      event_turn <= '0;
     end else begin
       unit_valid <= '0;
       reg_ack <= 1'b0;
 
-      if (event_push) event_tail <= event_tail + 1'b1;
-      if (event_pop) event_head <= event_head + 1'b1;
-      event_count <= event_count_next;
-      event_full <= event_to_full || (event_to_last && held_valid != '0 && !event_full);
-      event_filled <= (event_count != '0);
+      if (event_push) begin
+        event_tail <= event_tail + 1'b1;
+        event_turn <= (event_pick == SOURCES[$clog2(SOURCES)-1:0] - 1'b1) ? '0 : event_pick + 1'b1;
+      end
 
       case (access_state)
         ACCESS_IDLE: begin
           if (reg_valid) begin
-            for (int unit = 0; unit < UNITS; unit++)
-              request_unit[unit] <= (reg_addr[19:16] == 4'(unit));
-            request_system <= (reg_addr[19:16] == REGION_SYSTEM[3:0]);
-            request_write <= reg_write;
-            request_wdata <= reg_wdata;
-            // one bit per system register, none for an unmapped offset
-            request_offset[0] <= (reg_addr[15:0] == SYS_EVENT_COUNT);
-            request_offset[1] <= (reg_addr[15:0] == SYS_EVENT_POP);
-            request_offset[2] <= (reg_addr[15:0] == SYS_EPOCH);
-            request_offset[3] <= (reg_addr[15:0] == SYS_DEVICE_ID);
-            request_offset[4] <= (reg_addr[15:0] == SYS_SCRATCH);
             unit_write <= reg_write;
             unit_addr <= reg_addr[15:0];
             unit_wdata <= reg_wdata;
             unit_wait <= '0;
-            access_state <= ACCESS_DECODE;
-          end
-        end
-
-        ACCESS_DECODE: begin
-          reg_rdata <= '0;
-          reg_error <= 1'b0;
-          if (request_unit != '0) begin
-            unit_valid <= request_unit;
-            access_state <= ACCESS_UNIT;
-          end else if (request_system && request_offset[1] && !request_write) begin
-            access_state <= ACCESS_EVENT;
-          end else begin
-            reg_ack <= 1'b1;
-            access_state <= ACCESS_IDLE;
-            if (!request_system || request_offset == '0 || (request_write && request_offset[1])) reg_error <= 1'b1;
-            if (request_offset[0]) reg_rdata <= 32'(event_count);
-            if (request_offset[2]) reg_rdata <= 32'(epoch);
-            if (request_offset[3]) reg_rdata <= DEVICE_ID;
-            if (request_offset[4]) begin
-              reg_rdata <= scratch;
-              if (request_write) scratch <= request_wdata;
+            if (int'(region) < UNITS) begin
+              unit_valid[region[$clog2(UNITS)-1:0]] <= 1'b1;
+              access_state <= ACCESS_UNIT;
+            end else if (region == REGION_SYSTEM[3:0]) begin
+              reg_ack <= 1'b1;
+              reg_error <= 1'b0;
+              reg_rdata <= '0;
+              case (reg_addr[15:0])
+                SYS_EVENT_COUNT: reg_rdata <= 32'(event_count);
+                SYS_EVENT_POP: begin
+                  if (reg_write) reg_error <= 1'b1;
+                  else begin
+                    reg_ack <= 1'b0;
+                    access_state <= ACCESS_EVENT;
+                  end
+                end
+                SYS_EPOCH: reg_rdata <= 32'(epoch);
+                SYS_DEVICE_ID: reg_rdata <= DEVICE_ID;
+                SYS_SCRATCH: begin
+                  if (reg_write) scratch <= reg_wdata;
+                  reg_rdata <= scratch;
+                end
+                default: reg_error <= 1'b1;
+              endcase
+            end else begin
+              reg_ack <= 1'b1;
+              reg_error <= 1'b1;
+              reg_rdata <= '0;
             end
           end
         end
 
         // a unit must answer within 16 cycles
         ACCESS_UNIT: begin
-          if ((unit_ack & request_unit) != '0) begin
+          if (unit_ack[region[$clog2(UNITS)-1:0]]) begin
             reg_ack <= 1'b1;
-            reg_error <= (unit_error & request_unit) != '0;
-            reg_rdata <= '0;
-            for (int unit = 0; unit < UNITS; unit++)
-              if (request_unit[unit]) reg_rdata <= unit_rdata[unit];
+            reg_error <= unit_error[region[$clog2(UNITS)-1:0]];
+            reg_rdata <= unit_rdata[region[$clog2(UNITS)-1:0]];
             access_state <= ACCESS_IDLE;
           end else if (unit_wait == 5'(REG_ACK_LIMIT + 4)) begin
             reg_ack <= 1'b1;
@@ -263,7 +210,12 @@ module core_regs
         ACCESS_EVENT: begin
           reg_ack <= 1'b1;
           reg_error <= 1'b0;
-          reg_rdata <= event_filled ? event_word : EVENT_EMPTY;
+          if (event_count == '0) begin
+            reg_rdata <= EVENT_EMPTY;
+          end else begin
+            reg_rdata <= event_word;
+            event_head <= event_head + 1'b1;
+          end
           access_state <= ACCESS_IDLE;
         end
 
@@ -271,7 +223,5 @@ module core_regs
       endcase
     end
   end
-
-  assign event_pop = (access_state == ACCESS_EVENT) && event_filled;
 
 endmodule

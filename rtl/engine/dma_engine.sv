@@ -111,23 +111,15 @@ module dma_engine
   // teardown sequence
   typedef enum logic [2:0] {D_IDLE, D_KILL, D_RING, D_EXTENT, D_RELEASE, D_CLOSE, D_SETTLE} teardown_state_t;
 
-  // Find the lowest set bit in groups of four: the lowest group with a bit
-  // set gives the upper index bits, and its own lowest bit the lower two.
+  // find the lowest set bit
   function automatic logic [4:0] lowest_index(input logic [31:0] vector);
-    logic [7:0]      group_any;
-    logic [7:0]      group_first;
-    logic [7:0][1:0] group_low;
-    logic [4:0]      index;
-    for (int g = 0; g < 8; g++) begin
-      group_any[g] = vector[4*g +: 4] != 0;
-      group_low[g] = vector[4*g] ? 2'd0 : vector[4*g+1] ? 2'd1 : vector[4*g+2] ? 2'd2 : 2'd3;
-    end
-    for (int g = 0; g < 8; g++) group_first[g] = group_any[g] && (group_any & ((8'd1 << g) - 8'd1)) == 0;
-    index = '0;
-    for (int g = 0; g < 8; g++) begin
-      if (group_first[g]) index[4:2] = index[4:2] | 3'(g);
-      index[1:0] = index[1:0] | (group_low[g] & {2{group_first[g]}});
-    end
+    logic [31:0] lowest;
+    logic [4:0]  index;
+    lowest = vector & (~vector + 1'b1);
+    index  = '0;
+    for (int b = 0; b < 5; b++)
+      for (int t = 0; t < 32; t++)
+        if (((t >> b) & 1) != 0) index[b] = index[b] | lowest[t];
     return index;
   endfunction
 
@@ -148,7 +140,6 @@ module dma_engine
   logic        abort_all_request;
   logic [31:0] pending_clear;
 
-  logic [4:0]  parse_tag;
   logic        mailbox_push;
   logic        mailbox_full;
   logic [9:0]  mailbox_free;
@@ -177,9 +168,6 @@ module dma_engine
   logic        update_through;
   update_t     applied;
   logic [4:0]  applied_tag;
-  logic [3:0]  applied_high;
-  logic [7:0]  applied_low;
-  logic [31:0] applied_hot;
   logic [3:0]  applied_reason;
   logic [2:0]  applied_owner;
   logic        applied_write;
@@ -284,76 +272,40 @@ module dma_engine
   logic [15:0] commit_count;
   logic [15:0] sent_count;
 
-  // Register the access with its offset decoded, so that the read multiplexer
-  // and the write enables start from registers. Every access is answered two
-  // cycles after reg_valid.
-  localparam int REGISTERS = 14;
-
-  logic                 access_valid;
-  logic                 access_write;
-  logic [31:0]          access_wdata;
-  logic                 access_status;
-  logic [4:0]           status_tag;
-  logic [REGISTERS-1:0] access_register;
-
-  always_ff @(posedge clk) begin
-    if (rst) access_valid <= 1'b0;
-    else access_valid <= reg_valid;
-    if (reg_valid) begin
-      access_write  <= reg_write;
-      access_wdata  <= reg_wdata;
-      access_status <= (reg_addr[15:7] == 9'h002);
-      status_tag    <= reg_addr[6:2];
-      for (int r = 0; r < REGISTERS; r++)
-        access_register[r] <= (reg_addr == 16'(4 * r));
-    end
-  end
-
-  // Read one tag's status. It shares the parser's lookup port of the ring
-  // tables, and a P_HELD that meets it waits a cycle. The port's tag is
-  // chosen into a register with the access.
-  logic        status_look;
-  logic [4:0]  look_tag;
-  logic [6:0]  look_frames;
-  logic [4:0]  look_entries;
+  // read one tag's status
+  logic [4:0]  status_tag;
   logic [31:0] status_word;
+  assign status_tag  = reg_addr[6:2];
+  assign status_word = {5'd0, tag_direct[status_tag], tag_waiting[status_tag], tag_failing[status_tag], tag_assigned[status_tag],
+                        tag_through[status_tag], tag_write[status_tag], tag_open[status_tag],
+                        reason_memory[status_tag], 3'd0, ring_tail[status_tag] - ring_head[status_tag],
+                        1'b0, ring_pushed[status_tag] - ring_popped[status_tag]};
 
-  always_ff @(posedge clk) begin
-    status_look <= !rst && reg_valid && !reg_write && (reg_addr[15:7] == 9'h002);
-    look_tag    <= (reg_valid && !reg_write && reg_addr[15:7] == 9'h002) ? reg_addr[6:2] : parse_tag;
-  end
-
-  assign look_frames  = ring_pushed[look_tag] - ring_popped[look_tag];
-  assign look_entries = ring_tail[look_tag] - ring_head[look_tag];
-  assign status_word  = {5'd0, tag_direct[status_tag], tag_waiting[status_tag], tag_failing[status_tag],
-                         tag_assigned[status_tag], tag_through[status_tag], tag_write[status_tag], tag_open[status_tag],
-                         reason_memory[status_tag], 3'd0, look_entries, 1'b0, look_frames};
-
-  // select one-hot, without a priority chain
-  logic [REGISTERS-1:0][31:0] register_value;
   logic [31:0] read_value;
   logic        read_error;
 
   always_comb begin
-    register_value = '0;
-    register_value[R_CONFIG / 4]       = {29'd0, cfg_sdb_enable, cfg_offsets, cfg_auto_activate};
-    register_value[R_READ_START / 4]   = {29'd0, cfg_start_slots};
-    register_value[R_PIECE / 4]        = {16'd0, cfg_piece};
-    register_value[R_STAGE_RETRY / 4]  = {16'd0, cfg_retry};
-    register_value[R_MAILBOX_FREE / 4] = {22'd0, mailbox_free};
-    register_value[R_STATUS / 4]       = {11'd0, slots_held, 4'd0, epoch, 5'd0, abort_all_busy, abort_done, abort_active};
-    register_value[R_OPEN / 4]         = tag_open;
-    register_value[R_PENDING / 4]      = pending;
-    register_value[R_THROUGH_WAIT / 4] = tag_waiting;
-    register_value[R_RELEASE_ERR / 4]  = {16'd0, release_errors};
-    register_value[R_COMMITS / 4]      = {16'd0, commit_count};
-    register_value[R_SENT / 4]         = {16'd0, sent_count};
-
-    read_value = access_status ? status_word : '0;
-    for (int r = 0; r < REGISTERS; r++)
-      read_value = read_value | (register_value[r] & {32{access_register[r]}});
-    read_error = !access_status && (access_register[R_MAILBOX / 4] || access_register[R_COMMAND / 4]
-                                    || access_register == '0);
+    read_value = '0;
+    read_error = 1'b0;
+    if (reg_addr[15:7] == 9'h002) begin
+      read_value = status_word;
+    end else begin
+      case (reg_addr)
+        R_CONFIG:       read_value = {29'd0, cfg_sdb_enable, cfg_offsets, cfg_auto_activate};
+        R_READ_START:   read_value = {29'd0, cfg_start_slots};
+        R_PIECE:        read_value = {16'd0, cfg_piece};
+        R_STAGE_RETRY:  read_value = {16'd0, cfg_retry};
+        R_MAILBOX_FREE: read_value = {22'd0, mailbox_free};
+        R_STATUS:       read_value = {11'd0, slots_held, 4'd0, epoch, 5'd0, abort_all_busy, abort_done, abort_active};
+        R_OPEN:         read_value = tag_open;
+        R_PENDING:      read_value = pending;
+        R_THROUGH_WAIT: read_value = tag_waiting;
+        R_RELEASE_ERR:  read_value = {16'd0, release_errors};
+        R_COMMITS:      read_value = {16'd0, commit_count};
+        R_SENT:         read_value = {16'd0, sent_count};
+        default:        read_error = 1'b1;
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -371,32 +323,31 @@ module dma_engine
       pending_clear     <= '0;
       mailbox_push      <= 1'b0;
     end else begin
-      reg_ack           <= access_valid;
+      reg_ack           <= reg_valid;
       reg_error         <= 1'b0;
       reg_rdata         <= '0;
       abort_all_request <= 1'b0;
       pending_clear     <= '0;
       mailbox_push      <= 1'b0;
-      if (access_valid && access_write) begin
-        if (access_register[R_CONFIG / 4]) begin
-          cfg_auto_activate <= access_wdata[0];
-          cfg_offsets       <= access_wdata[1];
-          cfg_sdb_enable    <= access_wdata[2];
-        end
-        if (access_register[R_READ_START / 4])  cfg_start_slots <= access_wdata[2:0];
-        if (access_register[R_PIECE / 4])       cfg_piece <= access_wdata[15:0];
-        if (access_register[R_STAGE_RETRY / 4]) cfg_retry <= access_wdata[15:0];
-        if (access_register[R_MAILBOX / 4]) begin
-          if (mailbox_full) reg_error <= 1'b1;
-          else mailbox_push <= 1'b1;
-        end
-        if (access_register[R_COMMAND / 4])     abort_all_request <= access_wdata[0];
-        if (access_register[R_PENDING / 4])     pending_clear <= access_wdata;
-        if (!access_register[R_CONFIG / 4] && !access_register[R_READ_START / 4] && !access_register[R_PIECE / 4]
-            && !access_register[R_STAGE_RETRY / 4] && !access_register[R_MAILBOX / 4]
-            && !access_register[R_COMMAND / 4] && !access_register[R_PENDING / 4])
-          reg_error <= 1'b1;
-      end else if (access_valid) begin
+      if (reg_valid && reg_write) begin
+        case (reg_addr)
+          R_CONFIG: begin
+            cfg_auto_activate <= reg_wdata[0];
+            cfg_offsets       <= reg_wdata[1];
+            cfg_sdb_enable    <= reg_wdata[2];
+          end
+          R_READ_START:  cfg_start_slots <= reg_wdata[2:0];
+          R_PIECE:       cfg_piece <= reg_wdata[15:0];
+          R_STAGE_RETRY: cfg_retry <= reg_wdata[15:0];
+          R_MAILBOX: begin
+            if (mailbox_full) reg_error <= 1'b1;
+            else mailbox_push <= 1'b1;
+          end
+          R_COMMAND:     abort_all_request <= reg_wdata[0];
+          R_PENDING:     pending_clear <= reg_wdata;
+          default:       reg_error <= 1'b1;
+        endcase
+      end else if (reg_valid) begin
         reg_rdata <= read_value;
         reg_error <= read_error;
       end
@@ -412,7 +363,7 @@ module dma_engine
 
   // queue mailbox words
   logic [31:0] mailbox_in;
-  always_ff @(posedge clk) if (access_valid) mailbox_in <= access_wdata;
+  always_ff @(posedge clk) if (reg_valid) mailbox_in <= reg_wdata;
 
   dma_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) u_mailbox (
     .clk       (clk),
@@ -421,7 +372,6 @@ module dma_engine
     .push_data (mailbox_in),
     .full      (mailbox_full),
     .free      (mailbox_free),
-    .empty     (),
     .pop       (mailbox_pop),
     .out_valid (mailbox_valid),
     .out_data  (mailbox_word)
@@ -430,29 +380,16 @@ module dma_engine
   // ------------------------------------------------------------------
   // descriptor parser
 
-  // The parser's state is one-hot, one bit per step below.
-  localparam int P_HEAD     = 0;
-  localparam int P_DECODE   = 1;
-  localparam int P_LOOKUP   = 2;
-  localparam int P_EXTEND   = 3;
-  localparam int P_COMMAND  = 4;
-  localparam int P_LBA_LOW  = 5;
-  localparam int P_LBA_HIGH = 6;
-  localparam int P_INSTALL  = 7;
-  localparam int P_EXTENT   = 8;
-  localparam int P_HELD     = 9;
-  localparam int P_SUM      = 10;
-  localparam int P_CHECK    = 11;
-  localparam int P_PLACE    = 12;
-  localparam int P_RELEASE  = 13;
-  localparam int P_REFUSED  = 14;
-  localparam int PARSER_STATES = 15;
+  typedef enum logic [3:0] {
+    P_HEAD, P_DECODE, P_LOOKUP, P_EXTEND, P_COMMAND, P_LBA_LOW, P_LBA_HIGH, P_INSTALL, P_EXTENT, P_HELD, P_SUM, P_CHECK,
+    P_PLACE, P_RELEASE, P_REFUSED
+  } parser_state_t;
 
-  logic [PARSER_STATES-1:0] parser;
-  logic [PARSER_STATES-1:0] parser_next;
+  parser_state_t parser;
   logic [31:0] parse_word;
   logic [1:0]  parse_op;
   logic [3:0]  parse_epoch;
+  logic [4:0]  parse_tag;
   logic        parse_write;
   logic        parse_through;
   logic        parse_direct;
@@ -460,7 +397,6 @@ module dma_engine
   logic [16:0] parse_frames;
   logic [31:0] parse_lba_low;
   logic [4:0]  parse_extents;
-  logic        parse_extents_some;
   logic [3:0]  parse_refusal;
   logic        parse_fits;
   logic [7:0]  parse_held_q;
@@ -469,7 +405,6 @@ module dma_engine
   logic [4:0]  parse_entries_q;
   logic [13:0] release_frame;
   logic [15:0] release_left;
-  logic        release_more;
   logic        parser_cmd_valid, parser_cmd_ready;
   logic        parser_event_valid, parser_event_ready;
   logic        parser_update;
@@ -483,28 +418,20 @@ module dma_engine
   logic        tag_closing;
   logic        tag_usable;
   assign parser_go     = mailbox_valid && !abort_active && !sweeping;
-  // The epoch compare is registered with the abort state of the next
-  // cycle. The parsed epoch settles in the cycle after P_DECODE, before any
-  // state that reads the result, and an epoch step comes with the abort
-  // request, which is checked live.
-  logic parse_current_q;
-  always_ff @(posedge clk)
-    parse_current_q <= (parse_epoch == epoch) && !abort_start && !(abort_active && !(abort_done && !abort_req));
-  assign parse_current = parse_current_q && !abort_start;
-
-  // The flags of the parsed tag are registered from its one-hot tag. They
-  // lag a cycle, which the parser tolerates: only it opens tags, and a tag
-  // that starts failing is seen long before teardown empties its ring.
-  logic [31:0] parse_hot;
+  assign parse_current = (parse_epoch == epoch) && !abort_active;
+  // The flags of the parsed tag are registered. They lag a cycle, which the
+  // parser tolerates: only it opens tags, and a tag that starts failing is
+  // seen long before teardown empties its ring.
   logic parse_open, parse_failing, parse_waiting, parse_tag_write;
   always_ff @(posedge clk) begin
-    parse_open      <= (parse_hot & tag_open) != 0;
-    parse_failing   <= (parse_hot & tag_failing) != 0;
-    parse_waiting   <= (parse_hot & tag_waiting) != 0;
-    parse_tag_write <= (parse_hot & tag_write) != 0;
-    tag_closing     <= (parse_hot & tag_open & tag_failing) != 0;
-    tag_usable      <= (parse_hot & tag_open & ~tag_failing & ~tag_waiting & ~(tag_write ^ {32{parse_write}})) != 0;
+    parse_open      <= tag_open[parse_tag];
+    parse_failing   <= tag_failing[parse_tag];
+    parse_waiting   <= tag_waiting[parse_tag];
+    parse_tag_write <= tag_write[parse_tag];
   end
+
+  assign tag_closing   = parse_open && parse_failing;
+  assign tag_usable    = parse_open && !parse_failing && !parse_waiting && (parse_tag_write == parse_write);
 
   // count the frames the tag holds
   logic [7:0]  context_held;
@@ -520,94 +447,53 @@ module dma_engine
     end
   end
 
-  // request tag updates, each step's own condition apart
-  logic command_complete, command_fail, command_update, command_quiet;
-  logic install_update, install_go, place_update, place_go, refused_go;
-
-  assign command_complete = parse_current && parse_op == OP_COMPLETE_TAG && parse_waiting;
-  assign command_fail     = parse_current && parse_op == OP_FAIL_TAG && parse_open && !parse_failing;
-  assign command_update   = command_complete || command_fail;
-  assign command_quiet    = parse_op == OP_FAIL_TAG && parse_current && tag_closing;
-  assign install_update   = parse_current && !parse_open && queue_room;
-  // a tag that is still being closed is waited for, not refused
-  assign install_go       = !(parse_current && (tag_closing || (!parse_open && !queue_room)))
-                            && (!install_update || parser_granted);
-  assign place_update     = parse_accept && parse_current && tag_usable && !parse_fits;
-  assign place_go         = !place_update || parser_granted;
-  assign refused_go       = parse_refusal == 0 || parser_event_ready;
-
+  // request tag updates
   always_comb begin
     parser_update        = 1'b0;
     parser_update_kind   = U_NONE;
     parser_update_reason = '0;
-    if (parser[P_COMMAND] && command_complete) begin
-      parser_update      = 1'b1;
-      parser_update_kind = U_COMPLETE;
-    end
-    if (parser[P_COMMAND] && command_fail) begin
-      parser_update        = 1'b1;
-      parser_update_kind   = U_FAIL;
-      parser_update_reason = REASON_FIRMWARE;
-    end
-    if (parser[P_INSTALL] && install_update) begin
-      parser_update      = 1'b1;
-      parser_update_kind = U_INSTALL;
-    end
-    if (parser[P_PLACE] && place_update) begin
-      parser_update        = 1'b1;
-      parser_update_kind   = U_FAIL;
-      parser_update_reason = REASON_CAP;
-    end
+    case (parser)
+      P_COMMAND: begin
+        if (parse_current && parse_op == OP_COMPLETE_TAG && parse_waiting) begin
+          parser_update      = 1'b1;
+          parser_update_kind = U_COMPLETE;
+        end
+        if (parse_current && parse_op == OP_FAIL_TAG && parse_open && !parse_failing) begin
+          parser_update        = 1'b1;
+          parser_update_kind   = U_FAIL;
+          parser_update_reason = REASON_FIRMWARE;
+        end
+      end
+      P_INSTALL: begin
+        if (parse_current && !parse_open && queue_room) begin
+          parser_update      = 1'b1;
+          parser_update_kind = U_INSTALL;
+        end
+      end
+      P_PLACE: begin
+        if (parse_accept && parse_current && tag_usable && !parse_fits) begin
+          parser_update        = 1'b1;
+          parser_update_kind   = U_FAIL;
+          parser_update_reason = REASON_CAP;
+        end
+      end
+      default: ;
+    endcase
   end
 
-  assign mailbox_pop     = parser_go && (parser[P_HEAD] || parser[P_LBA_LOW] || parser[P_LBA_HIGH]
-                                         || (parser[P_EXTENT] && parse_extents_some));
-  assign ring_push       = parser[P_PLACE] && parse_accept && parse_current && tag_usable && parse_fits;
+  assign mailbox_pop     = parser_go && (parser == P_HEAD || parser == P_LBA_LOW || parser == P_LBA_HIGH
+                                         || (parser == P_EXTENT && parse_extents != 0));
+  assign ring_push       = (parser == P_PLACE) && parse_accept && parse_current && tag_usable && parse_fits;
   assign ring_push_tag   = parse_tag;
   assign ring_push_entry = {parse_word[20:14], parse_word[13:0]};
 
-  // next step, one term per transition
-  logic new_tag;
-  logic op_extend;
-  assign new_tag   = (parse_word[31:30] == OP_NEW_TAG);
-  assign op_extend = (parse_op == OP_EXTEND);
-
-  always_comb begin
-    parser_next[P_HEAD]     = (parser[P_HEAD] && !parser_go)
-                              || (parser[P_COMMAND] && (command_update ? parser_granted : command_quiet))
-                              || (parser[P_EXTENT] && !parse_extents_some && parse_accept)
-                              || (parser[P_REFUSED] && refused_go);
-    parser_next[P_DECODE]   = parser[P_HEAD] && parser_go;
-    // wait for the new tag's flags
-    parser_next[P_LOOKUP]   = parser[P_DECODE] && !new_tag;
-    parser_next[P_EXTEND]   = parser[P_LOOKUP] && op_extend;
-    parser_next[P_COMMAND]  = (parser[P_LOOKUP] && !op_extend) || (parser[P_COMMAND] && command_update && !parser_granted);
-    parser_next[P_LBA_LOW]  = (parser[P_DECODE] && new_tag) || (parser[P_LBA_LOW] && !parser_go);
-    parser_next[P_LBA_HIGH] = (parser[P_LBA_LOW] && parser_go) || (parser[P_LBA_HIGH] && !parser_go);
-    parser_next[P_INSTALL]  = (parser[P_LBA_HIGH] && parser_go) || (parser[P_INSTALL] && !install_go);
-    parser_next[P_EXTENT]   = parser[P_EXTEND] || (parser[P_INSTALL] && install_go)
-                              || (parser[P_EXTENT] && parse_extents_some && !parser_go)
-                              || ring_push || (parser[P_RELEASE] && !release_more);
-    parser_next[P_HELD]     = (parser[P_EXTENT] && parse_extents_some && parser_go) || (parser[P_HELD] && status_look);
-    parser_next[P_SUM]      = parser[P_HELD] && !status_look;
-    parser_next[P_CHECK]    = parser[P_SUM];
-    // An extent that cannot be placed is released. Past the cap the tag
-    // fails; a tag that failed or went stale meanwhile just drops it.
-    parser_next[P_PLACE]    = parser[P_CHECK] || (parser[P_PLACE] && !ring_push && !place_go);
-    parser_next[P_RELEASE]  = (parser[P_PLACE] && !ring_push && place_go) || (parser[P_RELEASE] && release_more);
-    parser_next[P_REFUSED]  = (parser[P_COMMAND] && !command_update && !command_quiet)
-                              || (parser[P_EXTENT] && !parse_extents_some && !parse_accept)
-                              || (parser[P_REFUSED] && !refused_go);
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      parser        <= PARSER_STATES'(1) << P_HEAD;
+      parser        <= P_HEAD;
       parse_word    <= '0;
       parse_op      <= '0;
       parse_epoch   <= '0;
       parse_tag     <= '0;
-      parse_hot     <= '0;
       parse_write   <= 1'b0;
       parse_through <= 1'b0;
       parse_direct  <= 1'b0;
@@ -615,7 +501,6 @@ module dma_engine
       parse_frames  <= '0;
       parse_lba_low <= '0;
       parse_extents <= '0;
-      parse_extents_some <= 1'b0;
       parse_refusal <= '0;
       parse_fits    <= 1'b0;
       parse_held_q  <= '0;
@@ -624,81 +509,131 @@ module dma_engine
       parse_entries_q <= '0;
       release_frame <= '0;
       release_left  <= '0;
-      release_more  <= 1'b0;
     end else begin
-      parser <= parser_next;
       if (mailbox_pop) parse_word <= mailbox_word;
 
-      if (parser[P_DECODE]) begin
-        parse_op      <= parse_word[31:30];
-        parse_epoch   <= parse_word[29:26];
-        parse_tag     <= parse_word[25:21];
-        parse_hot     <= 32'(1) << parse_word[25:21];
-        parse_write   <= parse_word[20];
-        parse_through <= parse_word[19];
-        parse_direct  <= parse_word[18];
-        parse_frames  <= (parse_word[15:0] == 0) ? 17'h10000 : {1'b0, parse_word[15:0]};
-        parse_extents <= parse_word[4:0];
-        parse_extents_some <= (parse_word[4:0] != 0);
-        parse_accept  <= 1'b0;
-      end
+      case (parser)
+        P_HEAD: begin
+          if (mailbox_pop) parser <= P_DECODE;
+        end
 
-      if (parser[P_EXTEND]) begin
-        parse_accept  <= parse_current && tag_usable;
-        parse_refusal <= !parse_current ? REFUSE_STALE
-                       : (parse_open && parse_tag_write != parse_write) ? REFUSE_DIRECTION
-                       : REFUSE_TAG_STATE;
-      end
+        P_DECODE: begin
+          parse_op      <= parse_word[31:30];
+          parse_epoch   <= parse_word[29:26];
+          parse_tag     <= parse_word[25:21];
+          parse_write   <= parse_word[20];
+          parse_through <= parse_word[19];
+          parse_direct  <= parse_word[18];
+          parse_frames  <= (parse_word[15:0] == 0) ? 17'h10000 : {1'b0, parse_word[15:0]};
+          parse_extents <= parse_word[4:0];
+          parse_accept  <= 1'b0;
+          parser        <= (parse_word[31:30] == OP_NEW_TAG) ? P_LBA_LOW : P_LOOKUP;
+        end
 
-      if (parser[P_COMMAND] || parser[P_INSTALL]) parse_refusal <= parse_current ? REFUSE_TAG_STATE : REFUSE_STALE;
+        // wait for the new tag's flags
+        P_LOOKUP: parser <= (parse_op == OP_EXTEND) ? P_EXTEND : P_COMMAND;
 
-      if (parser[P_LBA_LOW] && mailbox_pop) parse_lba_low <= mailbox_word;
+        P_EXTEND: begin
+          parse_accept  <= parse_current && tag_usable;
+          parse_refusal <= !parse_current ? REFUSE_STALE
+                         : (parse_open && parse_tag_write != parse_write) ? REFUSE_DIRECTION
+                         : REFUSE_TAG_STATE;
+          parser <= P_EXTENT;
+        end
 
-      if (parser[P_LBA_HIGH] && mailbox_pop) begin
-        parse_extents      <= mailbox_word[20:16];
-        parse_extents_some <= (mailbox_word[20:16] != 0);
-      end
+        // take a FAIL_TAG of a closing tag quietly
+        P_COMMAND: begin
+          parse_refusal <= parse_current ? REFUSE_TAG_STATE : REFUSE_STALE;
+          if (parser_update) begin
+            if (parser_granted) parser <= P_HEAD;
+          end else if (parse_op == OP_FAIL_TAG && parse_current && tag_closing) parser <= P_HEAD;
+          else parser <= P_REFUSED;
+        end
 
-      if (parser[P_INSTALL] && install_go) parse_accept <= install_update;
+        P_LBA_LOW: begin
+          if (mailbox_pop) begin
+            parse_lba_low <= mailbox_word;
+            parser        <= P_LBA_HIGH;
+          end
+        end
 
-      if (parser[P_EXTENT] && parse_extents_some && mailbox_pop) begin
-        parse_extents      <= parse_extents - 1'b1;
-        parse_extents_some <= (parse_extents != 5'd1);
-      end
+        P_LBA_HIGH: begin
+          if (mailbox_pop) begin
+            parse_extents <= mailbox_word[20:16];
+            parser        <= P_INSTALL;
+          end
+        end
 
-      if (parser[P_HELD] && !status_look) begin
-        parse_ring_q    <= look_frames;
-        parse_context_q <= context_held;
-        parse_entries_q <= look_entries;
-      end
+        // a tag that is still being closed is waited for, not refused
+        P_INSTALL: begin
+          parse_refusal <= parse_current ? REFUSE_TAG_STATE : REFUSE_STALE;
+          if (!(parse_current && (tag_closing || (!parse_open && !queue_room))) && (!parser_update || parser_granted)) begin
+            parse_accept <= parser_update;
+            parser       <= P_EXTENT;
+          end
+        end
 
-      if (parser[P_SUM]) parse_held_q <= 8'(parse_ring_q) + parse_context_q;
+        P_EXTENT: begin
+          if (parse_extents == 0) parser <= parse_accept ? P_HEAD : P_REFUSED;
+          else if (mailbox_pop) begin
+            parse_extents <= parse_extents - 1'b1;
+            parser        <= P_HELD;
+          end
+        end
 
-      // the release run is loaded here, since only a release reads it
-      if (parser[P_CHECK]) begin
-        parse_fits <= (extent_run != 0) && (extent_run <= 16'(TAG_FILL_CAP))
-                      && ({8'd0, parse_held_q} + extent_run <= 16'(TAG_FILL_CAP))
-                      && (parse_entries_q < 5'(RING_DEPTH));
-        release_frame <= parse_word[13:0];
-        release_left  <= extent_run;
-        release_more  <= (extent_run != 0);
-      end
+        P_HELD: begin
+          parse_ring_q    <= ring_pushed[parse_tag] - ring_popped[parse_tag];
+          parse_context_q <= context_held;
+          parse_entries_q <= ring_tail[parse_tag] - ring_head[parse_tag];
+          parser          <= P_SUM;
+        end
 
-      if (parser[P_PLACE] && !ring_push && place_go && parse_accept) begin
-        parse_accept  <= 1'b0;
-        parse_refusal <= '0;
-      end
+        P_SUM: begin
+          parse_held_q <= 8'(parse_ring_q) + parse_context_q;
+          parser       <= P_CHECK;
+        end
 
-      if (parser[P_RELEASE] && release_more && parser_cmd_ready) begin
-        release_frame <= release_frame + 1'b1;
-        release_left  <= release_left - 1'b1;
-        release_more  <= (release_left != 16'd1);
-      end
+        P_CHECK: begin
+          parse_fits <= (extent_run != 0) && (extent_run <= 16'(TAG_FILL_CAP))
+                        && ({8'd0, parse_held_q} + extent_run <= 16'(TAG_FILL_CAP))
+                        && (parse_entries_q < 5'(RING_DEPTH));
+          parser <= P_PLACE;
+        end
+
+        // An extent that cannot be placed is released. Past the cap the tag
+        // fails; a tag that failed or went stale meanwhile just drops it.
+        P_PLACE: begin
+          if (ring_push) parser <= P_EXTENT;
+          else if (!parser_update || parser_granted) begin
+            if (parse_accept) begin
+              parse_accept  <= 1'b0;
+              parse_refusal <= '0;
+            end
+            release_frame <= parse_word[13:0];
+            release_left  <= extent_run;
+            parser        <= P_RELEASE;
+          end
+        end
+
+        P_RELEASE: begin
+          if (release_left == 0) parser <= P_EXTENT;
+          else if (parser_cmd_ready) begin
+            release_frame <= release_frame + 1'b1;
+            release_left  <= release_left - 1'b1;
+          end
+        end
+
+        P_REFUSED: begin
+          if (parse_refusal == 0 || parser_event_ready) parser <= P_HEAD;
+        end
+
+        default: parser <= P_HEAD;
+      endcase
     end
   end
 
-  assign parser_cmd_valid   = parser[P_RELEASE] && release_more;
-  assign parser_event_valid = parser[P_REFUSED] && (parse_refusal != 0);
+  assign parser_cmd_valid   = (parser == P_RELEASE) && (release_left != 0);
+  assign parser_event_valid = (parser == P_REFUSED) && (parse_refusal != 0);
 
   // write tag info with the install
   logic [16:0] install_frames;
@@ -728,9 +663,6 @@ module dma_engine
   logic [4:0] ring_read_head;
   logic       ring_pop;
   logic       ring_pop_empties;
-  logic [4:0] pop_next_head;
-  logic [4:0] pop_tail;
-  logic       pop_collides;
   logic       ring_data_valid;
   logic [4:0] ring_data_tag;
   logic [2:0] ring_data_id;
@@ -791,9 +723,7 @@ module dma_engine
       sweep_tag        <= '0;
       ring_choice      <= '0;
       ring_pop         <= 1'b0;
-      pop_next_head    <= '0;
-      pop_tail         <= '0;
-      pop_collides     <= 1'b0;
+      ring_pop_empties <= 1'b0;
       ring_pop_tag     <= '0;
       ring_pop_id      <= '0;
       ring_grant_valid <= 1'b0;
@@ -818,19 +748,15 @@ module dma_engine
       ring_data_tag    <= ring_grant_tag;
       ring_data_id     <= ring_grant_id;
       ring_choice      <= ring_choice_next;
-      // The pop that takes the last entry is found a cycle after the head is
-      // read, from the registered head and tail, unless a push to the same
-      // tag landed meanwhile. The tag's only consumer waits that long for
-      // its data.
-      pop_next_head <= ring_read_head + 1'b1;
-      pop_tail      <= ring_tail[ring_pop_tag];
-      pop_collides  <= ring_push && ring_push_tag == ring_pop_tag;
+      // The pop that takes the last entry is known while the head is read,
+      // unless a push to the same tag lands meanwhile. The flag clears a
+      // cycle later; the tag's only consumer waits that long for its data.
+      ring_pop_empties <= ring_pop && (ring_read_head + 1'b1 == ring_tail[ring_pop_tag])
+                          && !(ring_push && ring_push_tag == ring_pop_tag);
       if (ring_grant_valid && ring_pop_empties) ring_nonempty[ring_grant_tag] <= 1'b0;
       if (ring_push) ring_nonempty[ring_push_tag] <= 1'b1;
     end
   end
-
-  assign ring_pop_empties = (pop_next_head == pop_tail) && !pop_collides;
 
   // Availability per client is registered. It can be stale for one cycle
   // after the client's own pop, and a grant needs the request in two
@@ -867,7 +793,6 @@ module dma_engine
     .push_data (applied_tag),
     .full      (read_queue_full),
     .free      (read_queue_free),
-    .empty     (),
     .pop       (read_queue_pop),
     .out_valid (read_queue_valid),
     .out_data  (read_queue_tag)
@@ -880,7 +805,6 @@ module dma_engine
     .push_data (applied_tag),
     .full      (write_queue_full),
     .free      (write_queue_free),
-    .empty     (),
     .pop       (write_queue_pop),
     .out_valid (write_queue_valid),
     .out_data  (write_queue_tag)
@@ -910,13 +834,11 @@ module dma_engine
     end
   end
 
-  // combine the flags first, so that each head reads one multiplexer
-  logic [31:0] read_loadable;
-  logic [31:0] write_loadable;
-  assign read_loadable   = tag_open & ~tag_assigned & ~tag_failing & ~tag_write;
-  assign write_loadable  = tag_open & ~tag_assigned & ~tag_failing & tag_write & ~tag_waiting;
-  assign read_candidate  = read_loadable[read_queue_tag];
-  assign write_candidate = write_loadable[write_queue_tag];
+  assign read_candidate  = tag_open[read_queue_tag] && !tag_assigned[read_queue_tag]
+                           && !tag_failing[read_queue_tag] && !tag_write[read_queue_tag];
+  assign write_candidate = tag_open[write_queue_tag] && !tag_assigned[write_queue_tag]
+                           && !tag_failing[write_queue_tag] && tag_write[write_queue_tag]
+                           && !tag_waiting[write_queue_tag];
 
   // The head is judged one cycle and taken the next, and its pop is a
   // register too, so a head is used only after a cycle without a pop. A tag
@@ -1157,32 +1079,25 @@ module dma_engine
 
   // Host words pass a two-entry register stage first, so that h2d_ready
   // depends on its count alone and the link's logic behind it starts from
-  // a register. The entries are addressed by pointers, so a pop only moves
-  // the read pointer.
+  // a register.
   logic [1:0]       host_count;
   logic [1:0][33:0] host_stage;
-  logic             host_write_ptr;
-  logic             host_read_ptr;
   logic             host_push;
   logic             host_pop;
+  logic             host_place;
 
   assign h2d_ready = !rst && host_count != 2'd2;
   assign host_valid = host_count != 2'd0;
-  assign {host_last, host_good, host_data} = host_stage[host_read_ptr];
+  assign {host_last, host_good, host_data} = host_stage[0];
   assign host_push = h2d_valid && h2d_ready;
   assign host_pop = host_valid && host_ready;
+  assign host_place = host_count[1] || (host_count[0] && !host_pop);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      host_count     <= '0;
-      host_write_ptr <= 1'b0;
-      host_read_ptr  <= 1'b0;
-    end else begin
-      host_count <= host_count + 2'(host_push) - 2'(host_pop);
-      if (host_push) host_write_ptr <= !host_write_ptr;
-      if (host_pop) host_read_ptr <= !host_read_ptr;
-    end
-    if (host_push) host_stage[host_write_ptr] <= {h2d_last, h2d_good, h2d_data};
+    if (rst) host_count <= '0;
+    else host_count <= host_count + 2'(host_push) - 2'(host_pop);
+    if (host_pop) host_stage[0] <= host_stage[1];
+    if (host_push) host_stage[host_place] <= {h2d_last, h2d_good, h2d_data};
   end
 
   // Data FIS payload goes to the write context while it expects it. A FIS
@@ -1273,6 +1188,7 @@ module dma_engine
   cache_op_t [CMD_CLIENTS-1:0]  cmd_op_of;
   logic [CMD_CLIENTS-1:0][13:0] cmd_frame_of;
   logic [CMD_CLIENTS-1:0][4:0]  cmd_slot_of;
+  logic                         cmd_load;
 
   logic        td_cmd_valid;
   logic [13:0] td_frame;
@@ -1299,6 +1215,8 @@ module dma_engine
     cmd_slot_of[PARSER]    = '0;
   end
 
+  assign cmd_load = !cache_cmd_valid || cache_cmd_ready;
+
   logic [CMD_CLIENTS-1:0] cmd_choice;
   logic [CMD_CLIENTS-1:0] cmd_choice_next;
   logic [CMD_CLIENTS-1:0] cmd_waiting;
@@ -1313,94 +1231,37 @@ module dma_engine
   logic [CMD_CLIENTS-1:0] cmd_request_seen;
   always_ff @(posedge clk) cmd_request_seen <= rst ? '0 : cmd_request;
 
-  // Every client's command is registered in each cycle, and a grant takes
-  // the copy of its own cycle into a two-entry queue a cycle later. The
-  // queue's head is the port. Its room counts the command in flight, so the
-  // port keeps one command per cycle.
-  logic                         cmd_pop;
-  logic                         cmd_room;
-  logic [CMD_CLIENTS-1:0]       cmd_granted;
-  cache_op_t [CMD_CLIENTS-1:0]  cmd_op_q;
-  logic [CMD_CLIENTS-1:0][13:0] cmd_frame_q;
-  logic [CMD_CLIENTS-1:0][4:0]  cmd_slot_q;
-  logic [47:0]                  cmd_lba_q;
-  cache_cmd_t                   cmd_push_data;
-  logic                         cmd_spare_valid;
-  cache_cmd_t                   cmd_spare;
-  logic                         cmd_queue_idle;
-
-  assign cmd_pop  = cache_cmd_valid && cache_cmd_ready;
-  assign cmd_room = !cache_cmd_valid || (!cmd_spare_valid && (cmd_pop || cmd_granted == 0))
-                    || (cmd_spare_valid && cmd_pop && cmd_granted == 0);
-  assign cmd_queue_idle = !cache_cmd_valid && cmd_granted == 0;
-
-  // A client sees the port offered when it is the choice and there is room.
-  // It acts on the offer only together with its own request, so the offer
-  // can skip the request and its depth.
-  logic [CMD_CLIENTS-1:0] cmd_offer;
-  assign cmd_offer = cmd_room ? cmd_choice : '0;
-
   always_comb begin
-    cmd_grant       = cmd_offer & cmd_request;
+    cmd_grant       = cmd_load ? (cmd_choice & cmd_request) : '0;
     cmd_waiting     = cmd_request_seen;
     cmd_upper       = cmd_waiting & cmd_above;
     cmd_choice_next = (cmd_upper != 0) ? (cmd_upper & (~cmd_upper + 1'b1))
                                        : (cmd_waiting & (~cmd_waiting + 1'b1));
   end
 
-  assign rc_cmd_ready     = cmd_offer[READERS-1:0];
-  assign wc_cmd_ready     = cmd_offer[WRITER];
-  assign parser_cmd_ready = cmd_offer[PARSER];
-
-  always_ff @(posedge clk) begin
-    cmd_op_q    <= cmd_op_of;
-    cmd_frame_q <= cmd_frame_of;
-    cmd_slot_q  <= cmd_slot_of;
-    cmd_lba_q   <= wc_cmd_lba;
-  end
-
-  always_comb begin
-    cmd_push_data = '0;
-    for (int k = 0; k < CMD_CLIENTS; k++) begin
-      if (cmd_granted[k]) begin
-        cmd_push_data.op    = cmd_op_q[k];
-        cmd_push_data.seq   = {3'(k), 5'd0};
-        cmd_push_data.slot  = cmd_slot_q[k];
-        cmd_push_data.frame = cmd_frame_q[k];
-      end
-    end
-    if (cmd_granted[WRITER]) cmd_push_data.lba = cmd_lba_q;
-  end
+  assign rc_cmd_ready     = cmd_grant[READERS-1:0];
+  assign wc_cmd_ready     = cmd_grant[WRITER];
+  assign parser_cmd_ready = cmd_grant[PARSER];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cache_cmd_valid <= 1'b0;
       cache_cmd       <= '0;
-      cmd_spare_valid <= 1'b0;
-      cmd_spare       <= '0;
-      cmd_granted     <= '0;
       cmd_above       <= '0;
       cmd_choice      <= '0;
-    end else begin
-      cmd_granted <= cmd_grant;
-      if (cmd_room) cmd_choice <= cmd_choice_next;
-      // the rotation follows the grant a cycle late
-      for (int k = 0; k < CMD_CLIENTS; k++)
-        if (cmd_granted[k]) cmd_above <= ~(((CMD_CLIENTS)'(2) << k) - 1'b1);
-
-      // queue the granted command behind the port
-      if (cmd_pop || !cache_cmd_valid) begin
-        if (cmd_spare_valid) begin
-          cache_cmd       <= cmd_spare;
-          cmd_spare_valid <= (cmd_granted != 0);
-          cmd_spare       <= cmd_push_data;
-        end else begin
-          cache_cmd_valid <= (cmd_granted != 0);
-          cache_cmd       <= cmd_push_data;
+    end else if (cmd_load) begin
+      cmd_choice      <= cmd_choice_next;
+      cache_cmd_valid <= (cmd_grant != 0);
+      for (int k = 0; k < CMD_CLIENTS; k++) begin
+        if (cmd_choice[k]) begin
+          cache_cmd.op    <= cmd_op_of[k];
+          cache_cmd.seq   <= {3'(k), 5'd0};
+          cache_cmd.slot  <= cmd_slot_of[k];
+          cache_cmd.frame <= cmd_frame_of[k];
+          cache_cmd.lba   <= (k == WRITER) ? wc_cmd_lba : 48'd0;
+          cache_cmd.flag  <= 1'b0;
+          if (cmd_grant[k]) cmd_above <= ~(((CMD_CLIENTS)'(2) << k) - 1'b1);
         end
-      end else if (cmd_granted != 0) begin
-        cmd_spare_valid <= 1'b1;
-        cmd_spare       <= cmd_push_data;
       end
     end
   end
@@ -1454,15 +1315,8 @@ module dma_engine
     no_open_tags <= (tag_open == 0);
   end
 
-  // The owner is read into a register. It lags td_tag by a cycle, which the
-  // kill tolerates because it also compares the owner's tag, and the busy
-  // flag is read only after td_wait.
-  always_ff @(posedge clk) td_owner <= owner_memory[td_tag];
-  logic td_reports;
-  always_ff @(posedge clk) begin
-    td_reason  <= reason_memory[td_tag];
-    td_reports <= td_reason != REASON_DONE && td_reason != REASON_THROUGH;
-  end
+  assign td_owner      = owner_memory[td_tag];
+  always_ff @(posedge clk) td_reason <= reason_memory[td_tag];
   // The owner counts only while it still holds this tag: a context freed by
   // the kill may already have taken the next tag from the loader.
   always_ff @(posedge clk)
@@ -1487,7 +1341,8 @@ module dma_engine
   assign ring_request[TEARDOWN]     = (teardown == D_RING) && ring_avail[TEARDOWN];
   assign ring_request_tag[TEARDOWN] = td_tag;
   assign td_cmd_valid               = (teardown == D_RELEASE) && (td_left != 0);
-  assign td_event_valid             = (teardown == D_CLOSE) && !td_event_posted && !abort_active && td_reports;
+  assign td_event_valid             = (teardown == D_CLOSE) && !td_event_posted && !abort_active
+                                      && td_reason != REASON_DONE && td_reason != REASON_THROUGH;
 
   always_comb begin
     td_update      = 1'b0;
@@ -1543,7 +1398,7 @@ module dma_engine
         end
         D_RELEASE: begin
           if (td_left == 0) teardown <= D_RING;
-          else if (cmd_offer[TEARDOWN]) begin
+          else if (cmd_grant[TEARDOWN]) begin
             td_frame <= td_frame + 1'b1;
             td_left  <= td_left - 1'b1;
           end
@@ -1720,8 +1575,6 @@ module dma_engine
     if (rst) begin
       applied         <= U_NONE;
       applied_tag     <= '0;
-      applied_high    <= '0;
-      applied_low     <= '0;
       applied_reason  <= '0;
       applied_owner   <= '0;
       applied_write   <= 1'b0;
@@ -1730,8 +1583,6 @@ module dma_engine
     end else begin
       applied         <= update;
       applied_tag     <= update_tag;
-      applied_high    <= 4'(1) << update_tag[4:3];
-      applied_low     <= 8'(1) << update_tag[2:0];
       applied_reason  <= update_reason;
       applied_owner   <= update_owner;
       applied_write   <= update_write;
@@ -1740,15 +1591,8 @@ module dma_engine
     end
   end
 
-  // The applied tag is also kept as two one-hot halves, so that its flags are
-  // read by an AND-OR and written without a decoder.
-  always_comb
-    for (int t = 0; t < 32; t++) applied_hot[t] = applied_high[t / 8] && applied_low[t % 8];
-
   logic applies;
-  logic applied_direct_tag;
-  assign applies            = (applied_hot & tag_open & ~tag_failing) != 0;
-  assign applied_direct_tag = (applied_hot & tag_direct) != 0;
+  assign applies = tag_open[applied_tag] && !tag_failing[applied_tag];
 
   always_ff @(posedge clk) begin
     if (applied == U_INSTALL || ((applied == U_FAIL || applied == U_DONE) && applies))
@@ -1765,8 +1609,8 @@ module dma_engine
                    | (sdb_failed ? sdb_mask : 32'd0);
     // a non-queued command is completed by firmware's Register FIS instead
     if (((applied == U_DONE && applies && applied_reason == REASON_DONE) || applied == U_COMPLETE)
-        && !applied_direct_tag)
-      pending_next = pending_next | applied_hot;
+        && !tag_direct[applied_tag])
+      pending_next[applied_tag] = 1'b1;
     if (abort_start) pending_next = '0;
   end
 
@@ -1789,41 +1633,38 @@ module dma_engine
       // while it lasts, so a tag installed in its first cycle is caught too.
       if (abort_all_request || abort_start || abort_active) tag_failing <= tag_failing | tag_open;
 
-      for (int t = 0; t < 32; t++) begin
-        if (applied_hot[t]) begin
-          case (applied)
-            U_INSTALL: begin
-              tag_open[t]     <= 1'b1;
-              tag_write[t]    <= applied_write;
-              tag_through[t]  <= applied_through;
-              tag_direct[t]   <= applied_direct;
-              tag_failing[t]  <= abort_active;
-              tag_assigned[t] <= 1'b0;
-              tag_waiting[t]  <= 1'b0;
-            end
-            U_ASSIGN:   tag_assigned[t] <= 1'b1;
-            U_FAIL:     if (applies) tag_failing[t] <= 1'b1;
-            U_DONE:     if (applies) tag_failing[t] <= 1'b1;
-            U_COMPLETE: begin
-              tag_waiting[t] <= 1'b0;
-              tag_open[t]    <= 1'b0;
-              done_event[t]  <= 1'b1;
-            end
-            U_UNASSIGN: tag_assigned[t] <= 1'b0;
-            U_CLOSE: begin
-              tag_failing[t]  <= 1'b0;
-              tag_assigned[t] <= 1'b0;
-              if (!abort_active && td_reason == REASON_THROUGH) tag_waiting[t] <= 1'b1;
-              else begin
-                tag_open[t]    <= 1'b0;
-                tag_waiting[t] <= 1'b0;
-              end
-              if (!abort_active && td_reason == REASON_DONE) done_event[t] <= 1'b1;
-            end
-            default: ;
-          endcase
+      case (applied)
+        U_INSTALL: begin
+          tag_open[applied_tag]     <= 1'b1;
+          tag_write[applied_tag]    <= applied_write;
+          tag_through[applied_tag]  <= applied_through;
+          tag_direct[applied_tag]   <= applied_direct;
+          tag_failing[applied_tag]  <= abort_active;
+          tag_assigned[applied_tag] <= 1'b0;
+          tag_waiting[applied_tag]  <= 1'b0;
         end
-      end
+        U_ASSIGN:   tag_assigned[applied_tag] <= 1'b1;
+        U_FAIL:     if (applies) tag_failing[applied_tag] <= 1'b1;
+        U_DONE:     if (applies) tag_failing[applied_tag] <= 1'b1;
+        U_COMPLETE: begin
+          tag_waiting[applied_tag] <= 1'b0;
+          tag_open[applied_tag]    <= 1'b0;
+          done_event[applied_tag]  <= 1'b1;
+        end
+        U_UNASSIGN: tag_assigned[applied_tag] <= 1'b0;
+        U_CLOSE: begin
+          tag_failing[applied_tag]  <= 1'b0;
+          tag_assigned[applied_tag] <= 1'b0;
+          if (!abort_active && td_reason == REASON_THROUGH) tag_waiting[applied_tag] <= 1'b1;
+          else begin
+            tag_open[applied_tag]    <= 1'b0;
+            tag_waiting[applied_tag] <= 1'b0;
+          end
+          if (!abort_active && td_reason == REASON_DONE) done_event[applied_tag] <= 1'b1;
+        end
+        default: ;
+      endcase
+
 
       // A cycle behind the mask, and low in any cycle that clears bits, so
       // the flag never claims a completion the mask no longer holds.
@@ -1842,7 +1683,7 @@ module dma_engine
   assign abort_start     = abort_req && !abort_seen;
   assign contexts_idle   = (rc_busy == 0) && !wc_busy;
   assign abort_finishing = abort_active && !abort_done && no_open_tags && teardown == D_IDLE && !td_found && contexts_idle
-                           && transmit_quiet && cmd_outstanding == 0 && cmd_queue_idle;
+                           && transmit_quiet && cmd_outstanding == 0 && !cache_cmd_valid;
 
   logic abort_all_finished;
   logic abort_all_taken;
@@ -1896,20 +1737,14 @@ module dma_engine
   assign starving_now    = {wc_starving, rc_starving};
   assign unexpected_flag = host_pop && !wc_receiving && !unexpected_open && !abort_active;
 
-  // The ring-empty search is registered. It is cleared in the cycle after
-  // each taken event, while it still shows the flag just taken.
-  logic [4:0] starve_tag;
+  always_comb begin
 
-  always_ff @(posedge clk) begin
-    starve_found <= (starving_flag != 0) && !starve_taken;
-    if (starving_flag[WRITER]) begin
-      starve_index <= 3'(WRITER);
-      starve_tag   <= wc_tag;
-    end
-    for (int k = READERS - 1; k >= 0; k--) begin
+    starve_found = 1'b0;
+    starve_index = '0;
+    for (int k = HOLDERS - 1; k >= 0; k--) begin
       if (starving_flag[k]) begin
-        starve_index <= 3'(k);
-        starve_tag   <= rc_tag[k];
+        starve_found = 1'b1;
+        starve_index = 3'(k);
       end
     end
   end
@@ -1926,47 +1761,49 @@ module dma_engine
   logic        event_load;
   logic        event_next_valid;
   logic [27:0] event_next;
+  logic [4:0]  starve_tag;
 
   assign event_load = !event_valid || event_ready;
-
-  // The teardown's event word is registered, since td_tag and td_reason
-  // hold still for many cycles before D_CLOSE.
-  logic [27:0] td_event_word;
-  always_ff @(posedge clk) td_event_word <= {EV_TAG_FAILED, td_tag, 15'd0, (td_reason == 0) ? REASON_ABORTED : td_reason};
-
-  // choose by fixed priority, then select one-hot
-  localparam int EVENT_KINDS = 8;
-  logic [EVENT_KINDS-1:0]        event_want;
-  logic [EVENT_KINDS-1:0]        event_pick;
-  logic [EVENT_KINDS-1:0][27:0]  event_word;
+  assign starve_tag = (starve_index == 3'(WRITER)) ? wc_tag : rc_tag[starve_index[1:0]];
 
   always_comb begin
-    event_want = {recovery_event, abort_all_finished, unexpected_pending, starve_found, parser_event_valid,
-                  done_event_found && !done_event_gap, wc_event_valid, td_event_valid};
-    event_word[0] = td_event_word;
-    event_word[1] = {EV_COMMIT, wc_tag, 4'd0, wc_event_last, wc_event_frame};
-    event_word[2] = {EV_TAG_DONE, done_event_tag, 19'd0};
-    event_word[3] = {EV_REFUSED, parse_tag, 3'd0, parse_op, parse_write, 9'd0, parse_refusal};
-    event_word[4] = {EV_RING_EMPTY, starve_tag, 19'd0};
-    event_word[5] = {EV_UNEXPECTED, 24'd0};
-    event_word[6] = {EV_ABORT_DONE, 24'd0};
-    event_word[7] = {EV_ABORT_DONE, 23'd0, 1'b1};
-
-    event_pick = event_want & ~((event_want << 1) | (event_want << 2) | (event_want << 3) | (event_want << 4)
-                                | (event_want << 5) | (event_want << 6) | (event_want << 7));
-    event_next_valid = (event_want != 0);
-    event_next = '0;
-    for (int k = 0; k < EVENT_KINDS; k++)
-      event_next = event_next | (event_word[k] & {28{event_pick[k]}});
-
-    td_event_ready     = event_load && event_pick[0];
-    wc_event_ready     = event_load && event_pick[1];
-    done_event_taken   = event_load && event_pick[2];
-    parser_event_ready = event_load && event_pick[3];
-    starve_taken       = event_load && event_pick[4];
-    unexpected_taken   = event_load && event_pick[5];
-    abort_all_taken    = event_load && event_pick[6];
-    recovery_taken     = event_load && event_pick[7];
+    event_next_valid   = 1'b1;
+    event_next         = '0;
+    td_event_ready     = 1'b0;
+    wc_event_ready     = 1'b0;
+    parser_event_ready = 1'b0;
+    done_event_taken   = 1'b0;
+    starve_taken       = 1'b0;
+    abort_all_taken    = 1'b0;
+    unexpected_taken   = 1'b0;
+    recovery_taken     = 1'b0;
+    if (td_event_valid) begin
+      event_next     = {EV_TAG_FAILED, td_tag, 15'd0, (td_reason == 0) ? REASON_ABORTED : td_reason};
+      td_event_ready = event_load;
+    end else if (wc_event_valid) begin
+      event_next     = {EV_COMMIT, wc_tag, 4'd0, wc_event_last, wc_event_frame};
+      wc_event_ready = event_load;
+    end else if (done_event_found && !done_event_gap) begin
+      event_next       = {EV_TAG_DONE, done_event_tag, 19'd0};
+      done_event_taken = event_load;
+    end else if (parser_event_valid) begin
+      event_next         = {EV_REFUSED, parse_tag, 3'd0, parse_op, parse_write, 9'd0, parse_refusal};
+      parser_event_ready = event_load;
+    end else if (starve_found) begin
+      event_next   = {EV_RING_EMPTY, starve_tag, 19'd0};
+      starve_taken = event_load;
+    end else if (unexpected_pending) begin
+      event_next       = {EV_UNEXPECTED, 24'd0};
+      unexpected_taken = event_load;
+    end else if (abort_all_finished) begin
+      event_next      = {EV_ABORT_DONE, 24'd0};
+      abort_all_taken = event_load;
+    end else if (recovery_event) begin
+      event_next     = {EV_ABORT_DONE, 23'd0, 1'b1};
+      recovery_taken = event_load;
+    end else begin
+      event_next_valid = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -11,7 +11,6 @@ module dma_fifo #(
   input  logic [WIDTH-1:0]      push_data,
   output logic                  full,
   output logic [DEPTH_LOG2:0]   free,
-  output logic                  empty,
 
   input  logic                  pop,
   output logic                  out_valid,
@@ -32,7 +31,6 @@ module dma_fifo #(
   assign fetch  = (stored != 0) && (!out_valid || pop);
   assign full   = (stored == DEPTH[DEPTH_LOG2:0]);
   assign free   = DEPTH[DEPTH_LOG2:0] - stored;
-  assign empty  = (stored == 0) && !out_valid;
 
   // write the memory
   always_ff @(posedge clk) begin

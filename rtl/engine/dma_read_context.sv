@@ -104,39 +104,20 @@ module dma_read_context
   assign ring_req    = (state == ST_NEXT) && !killing && !kill && stage_more && run_empty && ring_avail && slot_room;
   assign alloc_req   = (state == ST_ALLOC);
 
-  // Free each drained slot, then unpin its frame. The pointer compares are
-  // registered and so lag a cycle. A lag behind the drained pointer only
-  // delays a release, and the cycle after freed_ptr moves is sat out.
-  logic free_waiting;
-  logic freed_all;
-  logic free_settle;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      free_waiting <= 1'b0;
-      freed_all    <= 1'b1;
-      free_settle  <= 1'b0;
-    end else begin
-      free_waiting <= (freed_ptr != drained_ptr);
-      freed_all    <= (freed_ptr == tail_ptr);
-      free_settle  <= free_unpin && cmd_ready;
-    end
-  end
-
-  assign free_unpin    = free_waiting && free_phase;
-  assign release_valid = free_waiting && !free_phase && !free_settle;
+  // free each drained slot, then unpin its frame
+  assign free_unpin    = (freed_ptr != drained_ptr) && free_phase;
+  assign release_valid = (freed_ptr != drained_ptr) && !free_phase;
   assign release_slot  = slot_of[freed_ptr[QUEUE_LOG2-1:0]];
 
   // give unpins the command port first
-  assign own_cmd_valid = (state == ST_STAGE && !killing) || (state == ST_PURGE && freed_all && !free_settle && !run_empty);
+  assign own_cmd_valid = (state == ST_STAGE && !killing) || (state == ST_PURGE && freed_ptr == tail_ptr && !run_empty);
   assign own_cmd_op    = (state == ST_STAGE) ? CACHE_STAGE : CACHE_UNPIN;
   assign cmd_valid     = free_unpin || own_cmd_valid;
   assign cmd_op        = free_unpin ? CACHE_UNPIN : own_cmd_op;
   assign cmd_frame     = free_unpin ? frame_of[freed_ptr[QUEUE_LOG2-1:0]]
                        : (state == ST_STAGE) ? stage_frame : next_frame;
   assign cmd_slot      = stage_slot;
-  // cmd_ready offers the port; it takes a command only with cmd_valid
-  assign own_cmd_ready = cmd_ready && !free_unpin && own_cmd_valid;
+  assign own_cmd_ready = cmd_ready && !free_unpin;
 
   // stage frames ahead of the transmit side
   always_ff @(posedge clk) begin
@@ -247,7 +228,7 @@ module dma_read_context
         end
 
         ST_PURGE: begin
-          if (freed_all && !free_settle) begin
+          if (freed_ptr == tail_ptr) begin
             if (run_empty) state <= ST_IDLE;
             else if (cmd_ready && !free_unpin) begin
               next_frame <= next_frame + 1'b1;

@@ -103,12 +103,6 @@ module dma_transmit
   logic         data_error;
   logic         stopping;
   logic [12:0]  credit;
-  logic         credit_some;
-  logic         header_settled;
-  logic         piece_quiet;
-  logic         piece_drained;
-  logic         active_left_zero;
-  logic         end_settled;
 
   // queue dwords for the link
   logic         out_push;
@@ -124,7 +118,6 @@ module dma_transmit
     .push_data (out_word),
     .full      (out_full),
     .free      (out_free),
-    .empty     (),
     .pop       (d2h_ready && d2h_valid),
     .out_valid (d2h_valid),
     .out_data  ({d2h_last, d2h_data})
@@ -155,30 +148,23 @@ module dma_transmit
     end
   end
 
-  // The smallest bound is registered before the compare with the staged
-  // count. Its three compares run side by side.
-  logic [READERS-1:0][2:0] need;
   always_ff @(posedge clk) begin
     for (int c = 0; c < READERS; c++) begin
-      logic left_first, piece_under_left, piece_under_start;
-      left_first        = left_small[c] < start_limit;
-      piece_under_left  = piece_small < left_small[c];
-      piece_under_start = piece_small < start_limit;
-      if (!rc_direct[c] && (left_first ? piece_under_left : piece_under_start)) need[c] <= piece_small;
-      else need[c] <= left_first ? left_small[c] : start_limit;
-      eligible[c] <= rc_busy[c] && !rc_stop[c] && left_some[c] && (rc_ready_slots[c] >= need[c]);
+      logic [2:0] need;
+      need = start_limit;
+      if (left_small[c] < need) need = left_small[c];
+      if (piece_small < need && !rc_direct[c]) need = piece_small;
+      eligible[c] <= rc_busy[c] && !rc_stop[c] && left_some[c] && (rc_ready_slots[c] >= need);
     end
   end
 
   logic [16:0] active_left;
   logic [16:0] active_piece;
 
-  // Pick round robin above the last choice, a cycle ahead. The pick is
-  // taken only while its request still stands.
+  // pick round robin above the last choice
   logic [CANDIDATES-1:0] request;
   logic [CANDIDATES-1:0] upper;
   logic [CANDIDATES-1:0] above;
-  logic [CANDIDATES-1:0] pick_next;
   logic [CANDIDATES-1:0] pick;
   logic                  chosen_valid;
   logic [2:0]            chosen;
@@ -188,19 +174,14 @@ module dma_transmit
   logic writer_ready;
   always_ff @(posedge clk) writer_ready <= wc_xmit_req && !wc_xmit_activate;
 
-  assign request   = {writer_ready, eligible};
-  assign upper     = request & above;
-  assign pick_next = (upper != 0) ? (upper & (~upper + 1'b1)) : (request & (~request + 1'b1));
-
-  always_ff @(posedge clk) begin
-    if (rst) pick <= '0;
-    else pick <= pick_next;
-  end
+  assign request = {writer_ready, eligible};
+  assign upper   = request & above;
+  assign pick    = (upper != 0) ? (upper & (~upper + 1'b1)) : (request & (~request + 1'b1));
 
   always_comb begin
     chosen       = '0;
     for (int k = 0; k < CANDIDATES; k++) if (pick[k]) chosen = 3'(k);
-    chosen_valid = (pick & request) != 0;
+    chosen_valid = (request != 0);
   end
 
   logic [16:0] active_total;
@@ -252,7 +233,6 @@ module dma_transmit
     .push_data (buf_rd_data),
     .full      (prefetch_full),
     .free      (prefetch_free),
-    .empty     (),
     .pop       (prefetch_pop),
     .out_valid (prefetch_valid),
     .out_data  (prefetch_data)
@@ -333,10 +313,8 @@ module dma_transmit
         out_word = {1'b1, 24'd0, FIS_DMA_ACTIVATE};
       end
       // A Data FIS opens only once the credit shows data present for it.
-      // The credit test is registered, and the first cycle here waits for
-      // it to cover the last dword of the FIS before.
       T_HEADER: begin
-        out_push = out_room && !stopping && credit_some && header_settled;
+        out_push = out_room && !stopping && credit != 0;
         out_word = {1'b0, 24'd0, FIS_DATA};
       end
       // A stopped tag ends its Data FIS at the next dword, with zero fill
@@ -507,7 +485,7 @@ module dma_transmit
           // A stopped piece leaves words in flight; they are dropped here
           // before the context is told it may release its slots.
           T_PIECE_END: begin
-            if (piece_drained) state <= T_IDLE;
+            if (data_outstanding == 0 && inflight == 0 && !request_hold) state <= T_IDLE;
           end
 
           T_ABORT: begin
@@ -533,41 +511,11 @@ module dma_transmit
   logic active_staged;
   always_ff @(posedge clk) active_staged <= rc_stage_done[active];
 
-  // The three changes of the credit are formed from the register, and the
-  // dword taken only chooses among them.
-  logic        credit_add;
-  logic        credit_take;
-  logic [12:0] credit_added;
-  logic [12:0] credit_taken;
-  logic [12:0] credit_both;
-
-  assign credit_add   = active_staged && !piece_write;
-  assign credit_take  = (state == T_DATA) && out_push && prefetch_valid;
-  assign credit_added = credit + 13'd1024;
-  assign credit_taken = credit - 13'd1;
-  assign credit_both  = credit + 13'd1023;
-
   always_ff @(posedge clk) begin
     if (rst || state == T_IDLE) credit <= '0;
     else if (state == T_PREPARE) credit <= {rc_ready_slots[active], 10'd0};
-    else if (credit_add && credit_take) credit <= credit_both;
-    else if (credit_add) credit <= credit_added;
-    else if (credit_take) credit <= credit_taken;
-  end
-
-  always_ff @(posedge clk) begin
-    credit_some    <= (credit != 0);
-    header_settled <= (state == T_HEADER);
-  end
-
-  // A piece ends after a cycle with nothing outstanding, so the registered
-  // test of the frames left has seen the last drain.
-  assign piece_quiet = (data_outstanding == 0) && (inflight == 0) && !request_hold;
-  assign piece_drained = piece_quiet && end_settled;
-
-  always_ff @(posedge clk) begin
-    end_settled      <= (state == T_PIECE_END) && piece_quiet;
-    active_left_zero <= (rc_send_left[active] == 0);
+    else credit <= credit + (active_staged && !piece_write ? 13'd1024 : 13'd0)
+                          - ((state == T_DATA && out_push && prefetch_valid) ? 13'd1 : 13'd0);
   end
 
   // keep output room one entry ahead
@@ -596,9 +544,9 @@ module dma_transmit
     if (state == T_RECV && wc_piece_open && wc_xmit_req && wc_xmit_activate) wc_xmit_ack = 1'b1;
     if (piece_write && (state == T_SETUP_WAIT || state == T_ACTIVATE_WAIT) && d2h_done) wc_xmit_done = 1'b1;
     if (piece_write && piece_direct && state == T_SETUP) wc_xmit_done = 1'b1;
-    if (state == T_PIECE_END && piece_drained) begin
+    if (state == T_PIECE_END && data_outstanding == 0 && inflight == 0 && !request_hold) begin
       if (data_error) rc_link_fail[active] = 1'b1;
-      else if (!stopping && active_left_zero) rc_complete[active] = 1'b1;
+      else if (!stopping && rc_send_left[active] == 0) rc_complete[active] = 1'b1;
     end
   end
 

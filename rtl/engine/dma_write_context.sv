@@ -115,17 +115,6 @@ module dma_write_context
   logic [16:0]  unpieced;
   logic [16:0]  unstarted;
   logic [16:0]  commit_left;
-
-  // Zero tests of the wide counts, kept in registers beside them. The tests
-  // of load_frames are registered from the block RAM output, which holds the
-  // tag's count for several cycles before the load.
-  logic         load_some;
-  logic         load_one;
-  logic         unpieced_some;
-  logic         unstarted_some;
-  logic         commit_left_zero;
-  logic         commit_left_one;
-  logic         run_empty;
   logic [26:0]  piece_dwords;
   logic [47:0]  next_lba;
   logic [47:0]  commit_lba;
@@ -161,7 +150,6 @@ module dma_write_context
   logic [78:0]  wq_in;
   logic         wq_full;
   logic         wq_valid;
-  logic         wq_empty;
   logic [78:0]  wq_out;
   logic [2:0]   wq_free;
 
@@ -172,7 +160,6 @@ module dma_write_context
     .push_data (wq_in),
     .full      (wq_full),
     .free      (wq_free),
-    .empty     (wq_empty),
     .pop       (buf_wr_gnt),
     .out_valid (wq_valid),
     .out_data  (wq_out)
@@ -183,6 +170,8 @@ module dma_write_context
   assign buf_wr_addr = wq_out[73:64];
   assign buf_wr_data = wq_out[63:0];
 
+  logic wq_empty;
+  assign wq_empty = !wq_valid && (wq_free == 3'd4);
 
   // A Data FIS of 8,192 bytes opens at most two frames beyond the current
   // one, so two frames in hand (or all that remain) let the next one start.
@@ -209,7 +198,7 @@ module dma_write_context
   assign held_frames = 8'(run_left) + 8'(current_valid) + 8'(sq_count);
   assign busy        = (state != W_IDLE);
 
-  assign xmit_req      = !killing && !failed && ((state == W_PIECE && unpieced_some) || state == W_ACTIVATE) && frames_ready;
+  assign xmit_req      = !killing && !failed && ((state == W_PIECE && unpieced != 0) || state == W_ACTIVATE) && frames_ready;
   assign xmit_activate = (state == W_ACTIVATE);
   assign setup_auto    = auto_activate && !direct;
   assign setup_offset  = total_frames - unpieced;
@@ -217,10 +206,10 @@ module dma_write_context
   assign piece_open    = (state == W_ACTIVATE || state == W_ACTIVATE_WAIT || state == W_FIS || state == W_FIS_END);
   assign receiving     = (state == W_FIS);
   assign expecting     = (state == W_SETUP_WAIT || state == W_ACTIVATE_WAIT);
-  assign complete      = (state == W_HOLD) && commit_left_zero && !failed;
+  assign complete      = (state == W_HOLD) && (commit_left == 0) && !failed;
 
-  assign ring_req  = busy && !killing && !kill && run_empty && unstarted_some && !extent_pending && ring_avail;
-  assign starving  = busy && !killing && run_empty && unstarted_some && !extent_pending && !ring_avail;
+  assign ring_req  = busy && !killing && !kill && (run_left == 0) && (unstarted != 0) && !extent_pending && ring_avail;
+  assign starving  = busy && !killing && (run_left == 0) && (unstarted != 0) && !extent_pending && !ring_avail;
   assign alloc_req = alloc_pending;
 
   // The slow parts of the take condition are registered. The room flags
@@ -258,38 +247,17 @@ module dma_write_context
     end
   end
 
-  // The store queue's pointer compares are registered, because the cache
-  // port's grant depends on them. A compare that lags a pointer that has
-  // just moved could repeat a command, so whatever reads it sits out the
-  // cycle after each move of sq_head, sq_issue or sq_released, and every
-  // cycle after W_IDLE. The other pointers only move towards a command.
-  logic head_ne_good, head_ne_stored, head_ne_tail, issue_ne_tail, released_ne_stored, released_ne_tail;
-  logic head_moved, issue_moved, released_moved;
-  logic head_step, issue_step, released_step;
-
-  always_ff @(posedge clk) begin
-    head_ne_good       <= (sq_head != sq_good);
-    head_ne_stored     <= (sq_head != sq_stored);
-    head_ne_tail       <= (sq_head != sq_tail);
-    issue_ne_tail      <= (sq_issue != sq_tail);
-    released_ne_stored <= (sq_released != sq_stored);
-    released_ne_tail   <= (sq_released != sq_tail);
-    head_moved         <= rst || state == W_IDLE || head_step;
-    issue_moved        <= rst || state == W_IDLE || issue_step;
-    released_moved     <= rst || state == W_IDLE || released_step;
-  end
-
   // choose commit, store, then purge discards
   logic store_pending;
   logic commit_ready;
   logic purge_sq;
   logic purge_current;
   logic purge_run;
-  assign store_pending = issue_ne_tail && !issue_moved && !killing;
-  assign commit_ready  = !commit_busy && head_ne_good && head_ne_stored && !head_moved && !killing && !failed;
-  assign purge_sq      = (state == W_FRAMES) && head_ne_tail && !head_moved;
-  assign purge_current = (state == W_FRAMES) && !head_ne_tail && !head_moved && current_valid;
-  assign purge_run     = (state == W_FRAMES) && !head_ne_tail && !head_moved && !current_valid && !run_empty;
+  assign store_pending = (sq_issue != sq_tail) && !killing;
+  assign commit_ready  = !commit_busy && (sq_head != sq_good) && (sq_head != sq_stored) && !killing && !failed;
+  assign purge_sq      = (state == W_FRAMES) && (sq_head != sq_tail);
+  assign purge_current = (state == W_FRAMES) && (sq_head == sq_tail) && current_valid;
+  assign purge_run     = (state == W_FRAMES) && (sq_head == sq_tail) && !current_valid && run_left != 0;
 
   always_comb begin
     cmd_valid = 1'b1;
@@ -319,22 +287,16 @@ module dma_write_context
   logic release_sq;
   logic release_current;
   logic release_spare;
-  assign release_sq      = (released_ne_stored || (state == W_SLOTS && released_ne_tail)) && !released_moved;
-  assign release_current = (state == W_SLOTS) && !released_moved && !release_sq && current_slot_held;
-  assign release_spare   = (state == W_SLOTS) && !released_moved && !release_sq && !current_slot_held && spare_valid;
+  assign release_sq      = (sq_released != sq_stored) || (state == W_SLOTS && sq_released != sq_tail);
+  assign release_current = (state == W_SLOTS) && !release_sq && current_slot_held;
+  assign release_spare   = (state == W_SLOTS) && !release_sq && !current_slot_held && spare_valid;
   assign release_valid   = release_sq || release_current || release_spare;
   assign release_slot    = release_sq ? sq_slot[sq_released[SQ_LOG2-1:0]]
                          : release_current ? current_slot : spare_slot;
 
-  // sq_head holds still while a commit is in flight
   assign event_valid = commit_done;
-  always_ff @(posedge clk) event_frame <= sq_frame[sq_head[SQ_LOG2-1:0]];
-  assign event_last  = commit_left_one;
-
-  always_ff @(posedge clk) begin
-    load_some <= (load_frames != 0);
-    load_one  <= (load_frames == 17'd1);
-  end
+  assign event_frame = sq_frame[sq_head[SQ_LOG2-1:0]];
+  assign event_last  = (commit_left == 17'd1);
 
   // run the tag's pieces
   always_ff @(posedge clk) begin
@@ -347,7 +309,6 @@ module dma_write_context
       fail_reason  <= '0;
       total_frames <= '0;
       unpieced     <= '0;
-      unpieced_some <= 1'b0;
       piece_dwords <= '0;
       piece_more   <= 1'b0;
       fis_good     <= 1'b0;
@@ -364,7 +325,6 @@ module dma_write_context
             direct       <= load_direct;
             total_frames <= load_frames;
             unpieced     <= load_frames;
-            unpieced_some <= load_some;
             piece_dwords <= '0;
             piece_more   <= 1'b0;
             state        <= W_PIECE;
@@ -377,11 +337,10 @@ module dma_write_context
             piece_dwords <= {next_piece[16:0], 10'd0};
             piece_more   <= 1'b1;
             unpieced     <= unpieced - next_piece;
-            unpieced_some <= (unpieced != next_piece);
             state        <= W_SETUP_WAIT;
           end else if (killing || kill) state <= W_DRAIN;
           else if (failed) state <= W_HOLD;
-          else if (!unpieced_some) state <= W_COMMITS;
+          else if (unpieced == 0) state <= W_COMMITS;
         end
 
         W_SETUP_WAIT: begin
@@ -439,7 +398,7 @@ module dma_write_context
 
         W_COMMITS: begin
           if (killing || kill) state <= W_DRAIN;
-          else if (failed || commit_left_zero) state <= W_HOLD;
+          else if (failed || commit_left == 0) state <= W_HOLD;
         end
 
         W_HOLD: begin
@@ -453,11 +412,11 @@ module dma_write_context
         end
 
         W_SLOTS: begin
-          if (!release_valid && !released_moved) state <= W_FRAMES;
+          if (!release_valid) state <= W_FRAMES;
         end
 
         W_FRAMES: begin
-          if (!purge_sq && !purge_current && !purge_run && !head_moved) state <= W_IDLE;
+          if (!purge_sq && !purge_current && !purge_run) state <= W_IDLE;
         end
 
         default: state <= W_IDLE;
@@ -492,11 +451,9 @@ module dma_write_context
       low_dword     <= '0;
       overrun       <= 1'b0;
       unstarted     <= '0;
-      unstarted_some <= 1'b0;
       next_lba      <= '0;
       next_frame    <= '0;
       run_left      <= '0;
-      run_empty     <= 1'b1;
       extent_pending <= 1'b0;
       spare_valid   <= 1'b0;
       spare_slot    <= '0;
@@ -507,12 +464,10 @@ module dma_write_context
       alloc_pending <= 1'b0;
       spare_valid   <= 1'b0;
       run_left      <= '0;
-      run_empty     <= 1'b1;
       overrun       <= 1'b0;
       extent_pending <= 1'b0;
       if (load) begin
         unstarted <= load_frames;
-        unstarted_some <= load_some;
         next_lba  <= load_lba;
       end
     end else begin
@@ -523,7 +478,6 @@ module dma_write_context
         extent_pending <= 1'b0;
         next_frame     <= ring_frame;
         run_left       <= ring_run;
-        run_empty      <= (ring_run == 0);
       end
 
       // keep a spare slot; a request once raised is held until granted
@@ -531,13 +485,13 @@ module dma_write_context
         alloc_pending <= 1'b0;
         spare_valid   <= 1'b1;
         spare_slot    <= alloc_slot;
-      end else if (!alloc_pending && !spare_valid && unstarted_some && slots_held < 3'(SLOT_LIMIT)
+      end else if (!alloc_pending && !spare_valid && unstarted != 0 && slots_held < 3'(SLOT_LIMIT)
                    && !killing && !kill && state != W_DRAIN && state != W_SLOTS && state != W_FRAMES) begin
         alloc_pending <= 1'b1;
       end
 
       // open the next frame
-      if (!current_valid && rx == RX_DATA && spare_valid && !run_empty && unstarted_some && !killing
+      if (!current_valid && rx == RX_DATA && spare_valid && run_left != 0 && unstarted != 0 && !killing
           && state != W_SLOTS && state != W_FRAMES) begin
         current_valid <= 1'b1;
         current_slot_held <= 1'b1;
@@ -548,9 +502,7 @@ module dma_write_context
         spare_valid   <= 1'b0;
         next_frame    <= next_frame + 1'b1;
         run_left      <= run_left - 1'b1;
-        run_empty     <= (run_left == 7'd1);
         unstarted     <= unstarted - 1'b1;
-        unstarted_some <= (unstarted != 17'd1);
         next_lba      <= next_lba + 1'b1;
       end
 
@@ -588,17 +540,12 @@ module dma_write_context
         if (purge_run) begin
           next_frame <= next_frame + 1'b1;
           run_left   <= run_left - 1'b1;
-          run_empty  <= (run_left == 7'd1);
         end
       end
     end
   end
 
   // advance the store queue
-  assign head_step     = (commit_done && event_ready) || (state == W_FRAMES && cmd_ready && purge_sq);
-  assign issue_step    = cmd_ready && !commit_ready && store_pending;
-  assign released_step = release_sq && release_ready;
-
   always_ff @(posedge clk) begin
     if (rst || state == W_IDLE) begin
       sq_tail     <= '0;
@@ -610,15 +557,13 @@ module dma_write_context
       commit_busy <= 1'b0;
       commit_done <= 1'b0;
       commit_left <= load_frames;
-      commit_left_zero <= !load_some;
-      commit_left_one  <= load_one;
       if (load) commit_lba <= load_lba;
     end else begin
       if (rx == RX_STORE && wq_empty) sq_tail <= sq_tail + 1'b1;
 
-      if (issue_step) sq_issue <= sq_issue + 1'b1;
+      if (cmd_ready && cmd_valid && cmd_op == CACHE_STORE) sq_issue <= sq_issue + 1'b1;
       if (rsp_valid && rsp_op == CACHE_STORE) sq_stored <= sq_stored + 1'b1;
-      if (released_step) sq_released <= sq_released + 1'b1;
+      if (release_sq && release_ready) sq_released <= sq_released + 1'b1;
 
       if (state == W_FIS_END && rx == RX_DATA && fis_good && !overrun && !killing && !kill) sq_good <= sq_tail;
 
@@ -630,13 +575,12 @@ module dma_write_context
       if (commit_done && event_ready) begin
         commit_done <= 1'b0;
         commit_busy <= 1'b0;
+        sq_head     <= sq_head + 1'b1;
         commit_left <= commit_left - 1'b1;
-        commit_left_zero <= (commit_left == 17'd1);
-        commit_left_one  <= (commit_left == 17'd2);
         commit_lba  <= commit_lba + 1'b1;
       end
 
-      if (head_step) sq_head <= sq_head + 1'b1;
+      if (state == W_FRAMES && cmd_ready && purge_sq) sq_head <= sq_head + 1'b1;
     end
   end
 

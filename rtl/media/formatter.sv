@@ -220,10 +220,8 @@ module formatter
         shadow_tail <= shadow_tail + 1'b1;
         if (cmd.op == MEDIA_WRITE) write_source <= write_source + 1'b1;
       end
-      // the full flag follows from the registered count, off the adder
       shadow_count <= shadow_count_next;
-      if (accept && !shadow_pop) shadow_full <= (shadow_count == 5'(SHADOW_DEPTH - 1));
-      else if (shadow_pop && !accept) shadow_full <= 1'b0;
+      shadow_full  <= (shadow_count_next == 5'(SHADOW_DEPTH));
 
       // deliver one status per command
       if (status_load) sts_valid <= 1'b0;
@@ -320,43 +318,15 @@ module formatter
   logic [7:0] rx_d1;
   logic [7:0] rx_d2;
   logic [7:0] rx_d3;
-  // Each byte's distance from its mark byte is kept as a thermometer code
-  // up to the limit (bit j set for at most j differing bits), so the match
-  // combines pairs of codes instead of adding counts.
-  localparam int LIMIT = SYNC_MAX_BIT_ERRORS;
+  logic [3:0] byte_distance [4];
+  logic       sync_match;
 
-  logic [LIMIT:0] byte_within [4];
-  logic           sync_match;
-
-  function automatic logic [LIMIT:0] within8(input logic [7:0] value);
-    logic [3:0]     count;
-    logic [LIMIT:0] close;
+  function automatic logic [3:0] popcount8(input logic [7:0] value);
+    logic [3:0] count;
     count = '0;
     for (int i = 0; i < 8; i++) count = count + 4'(value[i]);
-    for (int j = 0; j <= LIMIT; j++) close[j] = (count <= 4'(j));
-    return close;
+    return count;
   endfunction
-
-  function automatic logic [LIMIT:0] pair_within(input logic [LIMIT:0] first, input logic [LIMIT:0] second);
-    logic [LIMIT:0] close;
-    for (int j = 0; j <= LIMIT; j++) begin
-      close[j] = 1'b0;
-      for (int a = 0; a <= j; a++) close[j] = close[j] | (first[a] && second[j - a]);
-    end
-    return close;
-  endfunction
-
-  logic [LIMIT:0] front_within;
-  logic [LIMIT:0] back_within;
-  logic           pairs_within;
-
-  assign front_within = pair_within(byte_within[0], byte_within[1]);
-  assign back_within  = pair_within(byte_within[2], byte_within[3]);
-
-  always_comb begin
-    pairs_within = 1'b0;
-    for (int j = 0; j <= LIMIT; j++) pairs_within = pairs_within | (front_within[j] && back_within[LIMIT - j]);
-  end
 
   always_ff @(posedge clk_nrz) begin
     rx_byte <= nrz_rd_pad;
@@ -365,11 +335,12 @@ module formatter
     rx_d3   <= rx_d2;
 
     // first mark byte is the oldest
-    byte_within[0] <= within8(rx_d3 ^ SYNC_MARK[31:24]);
-    byte_within[1] <= within8(rx_d2 ^ SYNC_MARK[23:16]);
-    byte_within[2] <= within8(rx_d1 ^ SYNC_MARK[15:8]);
-    byte_within[3] <= within8(rx_byte ^ SYNC_MARK[7:0]);
-    sync_match <= pairs_within;
+    byte_distance[0] <= popcount8(rx_d3 ^ SYNC_MARK[31:24]);
+    byte_distance[1] <= popcount8(rx_d2 ^ SYNC_MARK[23:16]);
+    byte_distance[2] <= popcount8(rx_d1 ^ SYNC_MARK[15:8]);
+    byte_distance[3] <= popcount8(rx_byte ^ SYNC_MARK[7:0]);
+    sync_match <= (6'(byte_distance[0]) + 6'(byte_distance[1]) + 6'(byte_distance[2])
+                   + 6'(byte_distance[3])) <= 6'(SYNC_MAX_BIT_ERRORS);
   end
 
   // sector sequencer

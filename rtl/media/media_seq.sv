@@ -168,7 +168,6 @@ module media_seq
   logic        job_empty;
   logic        job_full;
   logic [JOB_DEPTH_LOG2:0] job_count;
-  logic [3:0]  status_jobs;
   logic [5:0]  job_space;
 
   logic [31:0] position_low;
@@ -191,49 +190,22 @@ module media_seq
 
   logic        word_accept;
 
-  // Register the access with its offset decoded, so that the write enables
-  // and the read multiplexer start from registers. Every access is answered
-  // two cycles after reg_valid.
-  localparam int REGISTERS = 9;
-
-  logic                 access_valid;
-  logic                 access_write_q;
-  logic [31:0]          access_wdata;
-  logic [REGISTERS-1:0] access_register;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      access_valid    <= 1'b0;
-      access_write_q  <= 1'b0;
-      access_wdata    <= '0;
-      access_register <= '0;
-    end else begin
-      access_valid <= reg_valid;
-      if (reg_valid) begin
-        access_write_q <= reg_write;
-        access_wdata   <= reg_wdata;
-        for (int r = 0; r < REGISTERS; r++) access_register[r] <= (reg_addr == 16'(4 * r));
-      end
-    end
-  end
-
-  assign status_jobs  = (job_count > 5'd15) ? 4'd15 : job_count[3:0];
-  assign access_write = access_valid && access_write_q;
-  assign access_read  = access_valid && !access_write_q;
-  assign word0_valid_op = (access_wdata[31:28] == 4'(MEDIA_READ)) || (access_wdata[31:28] == 4'(MEDIA_WRITE));
+  assign access_write = reg_valid && reg_write;
+  assign access_read  = reg_valid && !reg_write;
+  assign word0_valid_op = (reg_wdata[31:28] == 4'(MEDIA_READ)) || (reg_wdata[31:28] == 4'(MEDIA_WRITE));
 
   always_comb begin
     job_push_data.write = (job_word0[15:12] == 4'(MEDIA_WRITE));
     job_push_data.epoch = job_word0[11:8];
     job_push_data.id    = job_word0[7:0];
-    job_push_data.lba   = {access_wdata[31:16], job_word1};
-    job_push_data.frame = access_wdata[FRAME_BITS-1:0];
+    job_push_data.lba   = {reg_wdata[31:16], job_word1};
+    job_push_data.frame = reg_wdata[FRAME_BITS-1:0];
   end
 
-  assign word_accept = access_write && access_register[REG_JOB / 4] && (job_space != 6'd0)
+  assign word_accept = access_write && (reg_addr == REG_JOB) && (job_space != 6'd0)
                        && (job_words != 2'd0 || word0_valid_op);
   assign job_push = word_accept && (job_words == 2'd2);
-  assign serial_start = access_write && access_register[REG_SERIAL_COMMAND / 4] && !serial_busy;
+  assign serial_start = access_write && (reg_addr == REG_SERIAL_COMMAND) && !serial_busy;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -251,7 +223,7 @@ module media_seq
       serial_divider   <= 8'd4;
       channel_released <= 1'b0;
     end else begin
-      reg_ack   <= access_valid;
+      reg_ack   <= reg_valid;
       reg_error <= 1'b0;
       reg_rdata <= '0;
 
@@ -262,49 +234,51 @@ module media_seq
 
       // writes
       if (access_write) begin
-        if (access_register[REG_JOB / 4]) begin
-          if (!word_accept) begin
-            reg_error <= 1'b1;
-          end else begin
-            case (job_words)
-              2'd0:    job_word0 <= {access_wdata[31:24], access_wdata[7:0]};
-              2'd1:    job_word1 <= access_wdata;
-              default: ;
-            endcase
-            job_words <= (job_words == 2'd2) ? 2'd0 : job_words + 1'b1;
+        case (reg_addr)
+          REG_JOB: begin
+            if (!word_accept) begin
+              reg_error <= 1'b1;
+            end else begin
+              case (job_words)
+                2'd0:    job_word0 <= {reg_wdata[31:24], reg_wdata[7:0]};
+                2'd1:    job_word1 <= reg_wdata;
+                default: ;
+              endcase
+              job_words <= (job_words == 2'd2) ? 2'd0 : job_words + 1'b1;
+            end
           end
-        end
-        if (access_register[REG_POSITION_LOW / 4]) position_low <= access_wdata;
-        if (access_register[REG_POSITION_HIGH / 4]) begin
-          position_high    <= access_wdata[15:0];
-          position_pending <= 1'b1;
-        end
-        if (access_register[REG_SERIAL_COMMAND / 4]) begin
-          if (serial_busy) reg_error <= 1'b1;
-          else serial_frame <= {access_wdata[31:24], access_wdata[15:0]};
-        end
-        if (access_register[REG_CHANNEL_CONTROL / 4]) begin
-          channel_released <= access_wdata[0];
-          serial_divider   <= access_wdata[15:8];
-        end
-        if (!access_register[REG_JOB / 4] && !access_register[REG_POSITION_LOW / 4]
-            && !access_register[REG_POSITION_HIGH / 4] && !access_register[REG_SERIAL_COMMAND / 4]
-            && !access_register[REG_CHANNEL_CONTROL / 4])
-          reg_error <= 1'b1;
+          REG_POSITION_LOW: position_low <= reg_wdata;
+          REG_POSITION_HIGH: begin
+            position_high    <= reg_wdata[15:0];
+            position_pending <= 1'b1;
+          end
+          REG_SERIAL_COMMAND: begin
+            if (serial_busy) reg_error <= 1'b1;
+            else serial_frame <= {reg_wdata[31:24], reg_wdata[15:0]};
+          end
+          REG_CHANNEL_CONTROL: begin
+            channel_released <= reg_wdata[0];
+            serial_divider   <= reg_wdata[15:8];
+          end
+          default: reg_error <= 1'b1;
+        endcase
       end
 
-      // reads, one-hot without a priority chain
+      // reads
       if (access_read) begin
-        reg_rdata <= ({32{access_register[REG_JOB_SPACE / 4]}} & {26'd0, job_space})
-                   | ({32{access_register[REG_POSITION_LOW / 4]}} & position_low)
-                   | ({32{access_register[REG_POSITION_HIGH / 4]}} & {16'd0, position_high})
-                   | ({32{access_register[REG_MEDIA_STATUS / 4]}} & {24'd0, status_jobs, job_running,
-                                                                       !nrz_rst_sync, fault_sync, ready_sync})
-                   | ({32{access_register[REG_SERIAL_COMMAND / 4]}} & {serial_frame[23:16], 8'd0, serial_frame[15:0]})
-                   | ({32{access_register[REG_SERIAL_STATUS / 4]}} & {serial_busy, 15'd0, serial_data})
-                   | ({32{access_register[REG_CHANNEL_CONTROL / 4]}} & {16'd0, serial_divider, 7'd0, channel_released})
-                   | ({32{access_register[REG_LAST_STATUS / 4]}} & {16'd0, last_status});
-        if (access_register[REG_JOB / 4] || access_register == '0) reg_error <= 1'b1;
+        case (reg_addr)
+          REG_JOB_SPACE:       reg_rdata <= {26'd0, job_space};
+          REG_POSITION_LOW:    reg_rdata <= position_low;
+          REG_POSITION_HIGH:   reg_rdata <= {16'd0, position_high};
+          REG_MEDIA_STATUS:    reg_rdata <= {24'd0,
+                                             (job_count > 5'd15) ? 4'd15 : job_count[3:0],
+                                             job_running, !nrz_rst_sync, fault_sync, ready_sync};
+          REG_SERIAL_COMMAND:  reg_rdata <= {serial_frame[23:16], 8'd0, serial_frame[15:0]};
+          REG_SERIAL_STATUS:   reg_rdata <= {serial_busy, 15'd0, serial_data};
+          REG_CHANNEL_CONTROL: reg_rdata <= {16'd0, serial_divider, 7'd0, channel_released};
+          REG_LAST_STATUS:     reg_rdata <= {16'd0, last_status};
+          default:             reg_error <= 1'b1;
+        endcase
       end
     end
   end
@@ -315,7 +289,7 @@ module media_seq
     .clk       (clk),
     .rst       (rst),
     .start     (serial_start),
-    .frame     ({access_wdata[31:24], access_wdata[15:0]}),
+    .frame     ({reg_wdata[31:24], reg_wdata[15:0]}),
     .divider   (serial_divider),
     .busy      (serial_busy),
     .read_data (serial_data),
@@ -604,18 +578,13 @@ module media_seq
   logic       load_job;
 
   // Commands loaded and not yet answered, including the one in the output
-  // register. The room flag is registered, and found from compares of the
-  // registered count so that no adder sits on the load path.
+  // register. The room flag is registered to keep the adder off the load path.
   logic [ISSUED_DEPTH_LOG2:0] outstanding;
   logic [ISSUED_DEPTH_LOG2:0] outstanding_next;
   logic                       issue_room;
-  logic                       outstanding_up;
-  logic                       outstanding_down;
 
-  assign outstanding_up   = load_position || load_job;
-  assign outstanding_down = issued_pop;
-  assign outstanding_next = outstanding + (ISSUED_DEPTH_LOG2 + 1)'(outstanding_up)
-                            - (ISSUED_DEPTH_LOG2 + 1)'(outstanding_down);
+  assign outstanding_next = outstanding + (ISSUED_DEPTH_LOG2 + 1)'(load_position || load_job)
+                            - (ISSUED_DEPTH_LOG2 + 1)'(issued_pop);
   assign fmt_load = (!fmt_cmd_valid || fmt_cmd_ready) && issue_room;
   // the next job waits in a register, off the queue's LUT RAM read path
   slot_job_t issue_job;
@@ -657,10 +626,7 @@ module media_seq
       end
 
       outstanding <= outstanding_next;
-      if (outstanding_up && !outstanding_down)
-        issue_room <= (outstanding != (ISSUED_DEPTH_LOG2 + 1)'((1 << ISSUED_DEPTH_LOG2) - 1));
-      else if (outstanding_down && !outstanding_up)
-        issue_room <= 1'b1;
+      issue_room  <= (outstanding_next < (ISSUED_DEPTH_LOG2 + 1)'(1 << ISSUED_DEPTH_LOG2));
       if (fmt_cmd_valid && fmt_cmd_ready) fmt_cmd_valid <= 1'b0;
       if (load_position) begin
         fmt_cmd_valid    <= 1'b1;
@@ -721,9 +687,7 @@ module media_seq
   assign status_alloc_req = (status_state == STS_ALLOC);
   assign status_cache_req = (status_state == STS_CACHE);
   assign status_event_req = (status_state == STS_EVENT);
-  // The decoder only takes a destination with its ready, so the withdrawal
-  // need not gate the valid.
-  assign dec_dest_valid   = (status_state == STS_DEST) && !decode_full;
+  assign dec_dest_valid   = (status_state == STS_DEST) && !decode_full && !withdraw;
   assign status_release_req  = (status_state == STS_RELEASE);
   assign status_release_slot = status_entry.slot;
 

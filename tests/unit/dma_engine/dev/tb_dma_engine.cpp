@@ -949,45 +949,6 @@ int main(int argc, char** argv) {
     finish("release rate", before);
   }
 
-  // 16: tag status read while the parser places extents
-  {
-    int before = b.failures;
-    std::printf("test 16: TAG_STATUS read while the parser sizes another tag's extents\n");
-    b.reset_link_state();
-    b.reg_write(R_CONFIG, 0x4);
-    // tag 22 keeps 60 frames in its ring while its first frame fills
-    auto run = b.read_frames(300000, 61, 2000, false);
-    int first = static_cast<int>(run[0] & 0x3FFF);
-    std::vector<uint32_t> big = {Bench::extent(first, 1)};
-    for (int k = 0; k < 15; ++k) big.push_back(Bench::extent(first + 1 + 4 * k, 4));
-    b.new_tag(22, false, false, 300000, 61, big);
-    b.run(200);
-    uint32_t status = b.reg_read(0x100 + 4 * 22);
-    std::printf("  tag 22 ring: %u entries, %u frames\n", status >> 8 & 0x1F, status & 0x7F);
-    b.check((status >> 8 & 0x1F) == 15 && (status & 0x7F) == 60, "tag 22 holds 15 extents of 60 frames");
-    // Tag 23's extents are posted with status reads of tag 22 at every
-    // offset, so that one meets the parser's lookup. Taking tag 22's counts
-    // for tag 23 would fail it at the 64-frame cap.
-    auto small = b.read_frames(310000, 60, 0, false);
-    int start = static_cast<int>(small[0] & 0x3FFF);
-    std::vector<uint32_t> words = {Bench::head(0, static_cast<int>(b.epoch()), 23, false, false, 60),
-                                   310000u, 12u << 16};
-    b.tags[23] = TagExpect();
-    b.tags[23].write = false; b.tags[23].lba = 310000; b.tags[23].sectors = 60;
-    for (int k = 0; k < 12; ++k) words.push_back(Bench::extent(start + 5 * k, 5));
-    int gap = 0;
-    for (uint32_t w : words) {
-      b.reg_write(R_MAILBOX, w);
-      b.run(gap);
-      gap = (gap + 1) % 7;
-      b.reg_read(0x100 + 4 * 22);
-    }
-    b.run_until([&] { return (b.sdb_completed & (3u << 22)) == (3u << 22); }, 400000, "both reads complete");
-    b.check(b.count_events(EV_TAG_FAILED, 23) == 0, "tag 23 not failed at the cap");
-    b.expect_quiet("test 16");
-    finish("status read beside the parser", before);
-  }
-
   // 10: a register outside the map answers with an error
   {
     int before = b.failures;

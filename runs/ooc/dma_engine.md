@@ -14,24 +14,24 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/engine/ooc/dma_engi
 
 ## Result
 
-| Figure | Run 34 (seed 1) | Budget or target |
+| Figure | Final run (seed 1) | Budget or target |
 |---|---|---|
-| core90 Fmax | 123.62 MHz (seed 2: 123.21 MHz) | 120 MHz |
-| LUT4 (nextpnr total, carry and LUT RAM included) | 7,117 | 6,000 |
-| TRELLIS_FF | 3,248 | |
+| core90 Fmax | 132.94 MHz (seed 2: 124.52 MHz) | 120 MHz |
+| LUT4 (nextpnr total, carry and LUT RAM included) | 7,044 | 6,000 |
+| TRELLIS_FF | 2,741 | |
 | EBR (DP16KD) | 5 | 8 |
 | MULT18 | 0 | 0 |
 
-Run 34 synthesized to 5,263 LUT4, 504 CCU2C, 141 TRELLIS_DPR16X4, 3,248
-TRELLIS_FF and 5 DP16KD. The EBRs hold the mailbox, the scatter rings and three copies
+Synthesis gave 5,088 LUT4, 531 CCU2C, 149 TRELLIS_DPR16X4, 2,741 TRELLIS_FF
+and 5 DP16KD. The EBRs hold the mailbox, the scatter rings and three copies
 of the tag information (one for the read loader, two for the write loader's
 65 bits).
 
 ```
-Info:     Total LUT4s:      7117/83640     8%
-Info:      Total DFFs:      3248/83640     3%
+Info:     Total LUT4s:      7044/83640     8%
+Info:      Total DFFs:      2741/83640     3%
 Info: 	              DP16KD:       5/    208     2%
-Info: Max frequency for clock 'clk': 123.62 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk': 132.94 MHz (PASS at 120.00 MHz)
 ```
 
 The LUT budget is not met. It stands open with the cause below.
@@ -88,7 +88,6 @@ bound assumes one release per cycle.
 | 31 | 122.47 | 7,067 | active context's stage completion into the credit |
 | 32 | 132.94 | 7,044 | a read context's unpin request into its command port |
 | 33 | 125.25 | 7,142 | host words through a two-entry register stage, read request terms registered |
-| 34 | 123.62 | 7,117 | tag information EBR output into the write context's load tests |
 
 Run 33 was made for the full build, whose buffer grant now comes back into
 the requester's cycle. The host-word port gets a two-entry register stage, so
@@ -96,52 +95,6 @@ the requester's cycle. The host-word port gets a two-entry register stage, so
 remaining-word, settle and prefetch-room terms of the buffer read request in
 registers. Out of context the engine loses 8 MHz on seed 1 and still meets
 120 MHz.
-
-Run 34 cut the engine's paths by LUT levels rather than by the
-out-of-context slack, because in the full build routing is about two thirds
-of a path's delay and the aim there is at most 7 levels on core90. In the dual
-build of commit 29c5f73 the engine had paths of 9 levels: the register read
-multiplexer from `reg_addr`, the parser from the recovery epoch, each read
-context's unpin choice through the cache-command grant, the write context's
-command and piece logic, the transmit choice, the completion and failure
-searches, and the tag update's 32-way flag read. The changes, in the order of
-the paths:
-
-* Every register access is registered first with its offset decoded, and is
-  answered two cycles after `reg_valid`. The tag-status read shares the
-  parser's lookup port of the ring tables, with the port's tag chosen into a
-  register, which also saves eight LUT RAM cells.
-* The parser is one-hot with one term per transition, compares the epoch in a
-  register, and reads its tag's flags as AND-OR reductions of a one-hot tag.
-* Each cache-command client is offered the port a cycle ahead and acts on the
-  offer only with its own request. Every client's command is registered in
-  each cycle, and a grant takes the copy of its cycle into a two-entry queue
-  whose head is the port, so a command leaves a cycle later than before and
-  the port still takes one per cycle (64 teardown releases in 66 cycles).
-* The read contexts register their freed-pointer compares and sit out the
-  cycle after each unpin. The write context registers its store-queue compares
-  beside a moved flag for each pointer, and its wide counts have zero flags.
-* The transmit picks a cycle ahead, registers its eligibility bound, its
-  credit test and the frames-left test, and forms the credit's three changes
-  from the register.
-* The pop that empties a ring is found from the registered head and tail, the
-  applied tag is kept as two one-hot halves, the host stage uses pointers, the
-  event choice is one-hot and the ring-empty search and the teardown's event
-  word are registered.
-
-Out of context the engine keeps 120 MHz on two seeds. The tag information EBR
-now feeds the write context's load tests, a 4.1 ns clock-to-output followed by
-three levels. The LUT total fell by 25 from run 33.
-
-Synthesized alone, the engine's deepest path went from 9 to 8 LUT levels, and
-the 8-level paths left are the completion search, the tag update's flag
-reduction into the pending mask, the read contexts' state enables behind the
-cache-command offer, the parser's abort term and the write context's ring
-request. Most of them are AND-OR reductions over 32 tags that ABC maps as
-chains when the unit's worst path allows it. In the dual build of run 34 the
-engine still shows 9 levels, because ABC maps the flattened variant logic to
-the delay of its worst path, which lies in other units. The aim of 7 is not
-met for this unit.
 
 Runs 1 to 9 used `synth_ecp5` without `-nowidelut` and report TRELLIS_COMB.
 From run 10 the script matches the project's synthesis and reports nextpnr's
@@ -174,9 +127,7 @@ plus two per CCU2C and per LUT RAM, before packing).
 
 The per-tag status register alone costs about 270, because it reads seven
 flags, the reason and four ring tables at any tag. It stays, since firmware
-needs the ring's room to extend a tag. Since run 34 it reads the ring tables
-through the parser's port, which saved eight LUT RAM cells (48 LUT4 in the
-packed total).
+needs the ring's room to extend a tag.
 
 The pipeline registers that timing needed took back about 110, and the
 non-queued transfers added after the third attempt about 140. The remaining
@@ -185,14 +136,12 @@ for each user, the update port), in the three read contexts (about 300 LUT4
 each with their slot queues) and in the transmit side. Two read contexts
 would save about 580 and still not reach 6,000. They would also stop short
 hits from streaming at the link rate, because one context could not stage the
-next hit while it sends. The overrun is 1,117 LUT4s, 19 %. Against run 33,
-run 34 added 87 LUT4 cells and 434 flip-flops and removed 32 carry cells and
-eight LUT RAM cells, a saving of 25 in the packed total.
+next hit while it sends. The overrun is 1,044 LUT4s, 17 %.
 
 ## Not checked
 
 The netlist of run 32 was routed on seeds 1 and 2 (132.94 MHz and 124.52 MHz),
-that of run 33 on seed 1 only, and that of run 34 on seeds 1 and 2.
+and that of run 33 on seed 1 only.
 Hold is not reported by an out-of-context run.
 Inputs and outputs are unconstrained out of context, so paths through the
 engine's ports are timed only in the full design.

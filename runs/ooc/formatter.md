@@ -17,9 +17,9 @@ The committed RTL meets both targets on seeds 1 and 2.
 
 | Figure | Seed 1 | Seed 2 | Target or budget |
 |---|---|---|---|
-| nrz Fmax | 186.74 MHz | 191.61 MHz | 107 MHz |
-| core90 Fmax | 181.92 MHz | 193.09 MHz | 120 MHz |
-| LUT4 (nextpnr total, carry and LUT RAM included) | 954 | 954 | 2,500 per actuator |
+| nrz Fmax | 177.59 MHz | 196.54 MHz | 107 MHz |
+| core90 Fmax | 165.76 MHz | 185.80 MHz | 120 MHz |
+| LUT4 (nextpnr total, carry and LUT RAM included) | 959 | 959 | 2,500 per actuator |
 | Flip-flops | 625 | 625 | |
 | DP16KD | 0 | 0 | 6 per actuator |
 | MULT18X18D | 0 | 0 | 0 |
@@ -27,8 +27,8 @@ The committed RTL meets both targets on seeds 1 and 2.
 The LUT RAM holds the two crossing FIFOs and the shadow queue.
 
 ```
-Info: Max frequency for clock  'clk_nrz': 186.74 MHz (PASS at 107.01 MHz)
-Info: Max frequency for clock 'clk_core': 181.92 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock  'clk_nrz': 177.59 MHz (PASS at 107.01 MHz)
+Info: Max frequency for clock 'clk_core': 165.76 MHz (PASS at 120.00 MHz)
 ```
 
 The pad registers were checked separately with `tests/unit/media/dev/pads_check.sh`, which packs the formatter with channel 0's pins from `constraints/hdc.lpf`. All 18 (`nrz_rd`, `nrz_wr` and both gates) are IOLOGIC cells. On a copy of the formatter without `syn_useioff` the check reports the missing registers and fails.
@@ -57,21 +57,7 @@ An accepted command now waits in a register and moves into the FIFO from there, 
 | 2 | `-nowidelut`, revolution limit while waiting | 153.14, 156.54 MHz | 177.68, 176.96 MHz |
 | 3 | Forms Icarus accepts | 158.20, 145.90 MHz | 152.77, 171.17 MHz |
 | 4 | Shadow full flag and nrz-down flag registered | 151.93, 151.52 MHz | 146.24, 160.23 MHz |
-| 5 | Command held in a register before the FIFO | 177.59, 196.54 MHz | 165.76, 185.80 MHz |
-| 6 | Shadow full flag from the registered count, sync distance as thermometer codes | 186.74, 191.61 MHz | 181.92, 193.09 MHz |
-
-Run 6 followed the logic depth of the dual build. In the dual build of commit
-29c5f73 the shadow queue's full flag was 8.1 LUT levels deep, from the count
-through its adder into the compare. The flag now changes from a compare of the
-registered count when an accepted command is not matched by a status. The
-sync mark search added four 4-bit bit counts and compared the sum with 3, a
-carry chain in the middle of the nrz path that set the delay ABC fitted the
-rest of the flattened logic to. Each byte's distance is now kept as a
-thermometer code up to the limit, and the match combines the codes in pairs.
-A SAT proof with yosys over all 32-bit mark
-windows showed the new match equal to the old sum compare, and the same proof
-failed on a copy that paired the codes wrongly. In the dual build of run 6 the
-formatter's deepest path is 7 levels.
+| 5 | Command held in a register before the FIFO (committed) | 177.59, 196.54 MHz | 165.76, 185.80 MHz |
 
 ## Not checked
 

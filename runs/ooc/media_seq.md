@@ -15,9 +15,9 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/media/ooc/media_seq
 
 | Figure | Seed 1 | Seed 2 | Target |
 |---|---|---|---|
-| core90 Fmax | 191.98 MHz | 187.09 MHz | 120 MHz |
-| LUT4 (nextpnr total) | 1,325 | 1,325 | |
-| Flip-flops | 976 | 976 | |
+| core90 Fmax | 166.28 MHz | 166.94 MHz | 120 MHz |
+| LUT4 (nextpnr total) | 1,338 | 1,338 | |
+| Flip-flops | 933 | 933 | |
 | DP16KD | 0 | 0 | |
 | MULT18X18D | 0 | 0 | 0 |
 
@@ -42,24 +42,7 @@ JOB_SPACE became a counter that loses one per accepted word and gains three per 
 | 3 | Withdrawal of dropped destinations added | 161.68 MHz | 148.37 MHz |
 | 4 | Outstanding count registered | 157.26 MHz | 157.13 MHz |
 | 5 | Next job held in a register | 168.89 MHz | 173.55 MHz |
-| 6 | Forms Icarus accepts | 166.28 MHz | 166.94 MHz |
-| 7 | Register access decoded into a register, issue room from compares | 191.98 MHz | 187.09 MHz |
-
-Run 7 followed the logic depth of the dual build rather than the slack here.
-In the dual build of commit 29c5f73 the register port decoded `reg_addr` in
-the cycle of `reg_valid`, and the write strobes ran on into the serial port
-and the job queue (9 LUT levels from the register decode's address register
-into `media_serial`, 8 into the job queue and the channel control). The
-access is now registered first with each offset decoded, and is answered two
-cycles after `reg_valid`. The issue room flag follows from compares of the
-registered outstanding count, not from its adder, and the decoder
-destination's valid no longer waits for the withdrawal test, which the decoder
-never needed because it takes a destination only with its ready. Synthesized
-alone, the unit's deepest path is 5 levels, against 6.1 before. In the dual
-build of run 7 it is 8 levels, from the decode stage's state into the
-release and encoder registers and into the decoder's done handshake. ABC maps
-the flattened variant logic to the delay of its worst path, which lies in other
-units, and so lets a path that is 5 levels alone grow to 8.
+| 6 | Forms Icarus accepts (committed) | 166.28 MHz | 166.94 MHz |
 
 Runs 1 and 2 used `synth_ecp5` without `-nowidelut`. The script matches the project's synthesis from run 3 on.
 

@@ -16,24 +16,22 @@ The committed RTL meets both targets on seeds 1 and 2.
 
 | Figure | Seed 1 | Seed 2 | Target or budget |
 |---|---|---|---|
-| core90 Fmax | 149.97 MHz | 155.79 MHz | 120 MHz |
-| nrz Fmax | 174.49 MHz | 170.07 MHz | 107 MHz |
-| LUT4 (nextpnr total, carry and LUT RAM included) | 7,402 | 7,402 | 11,000 for decoder and encoder |
-| Flip-flops | 3,846 | 3,846 | |
+| core90 Fmax | 145.31 MHz | 147.08 MHz | 120 MHz |
+| nrz Fmax | 167.06 MHz | 173.94 MHz | 107 MHz |
+| LUT4 (nextpnr total, carry and LUT RAM included) | 7,541 | 7,541 | 11,000 for decoder and encoder |
+| Flip-flops | 3,713 | 3,713 | |
 | DP16KD | 6 | 6 | 12 for decoder and encoder |
 | MULT18X18D | 0 | 0 | 0 |
 
-The five page banks take five EBRs and the error list one.
+Synthesis gave 7,007 LUT4, 201 CCU2C, 22 TRELLIS_DPR16X4, 3,713 TRELLIS_FF and 6 DP16KD. The five page banks take five EBRs and the error list one.
 
 ```
-Info:     Total LUT4s:      7402/83640     8%
-Info: Max frequency for clock  'clk_nrz': 174.49 MHz (PASS at 107.00 MHz)
-Info: Max frequency for clock 'clk_core': 149.97 MHz (PASS at 120.00 MHz)
+Info:     Total LUT4s:      7541/83640     9%
+Info: Max frequency for clock  'clk_nrz': 167.06 MHz (PASS at 107.00 MHz)
+Info: Max frequency for clock 'clk_core': 145.31 MHz (PASS at 120.00 MHz)
 ```
 
-The worst core90 path on seed 1 (6.67 ns) runs from the correction's divide
-estimate through the 19 m + j correction step into the bank and word register.
-Before run 9 the worst core90 paths were control paths: the Chien step counter through the last-step decode and the load enable to the evaluator registers (6.80 ns on seed 2), and the correction queue's read pointer through the LUT RAM, the bank compare and the pop to the credit counter (6.91 ns on seed 1). The key-equation loop is not among the worst paths, because each element's update is one AND-XOR level behind the registered broadcast multiples.
+The worst core90 paths are control paths. On seed 2 (6.80 ns) it runs from the Chien step counter through the last-step decode and the load enable to the evaluator registers. Before the last fix, seed 1 had the correction queue's read pointer through the LUT RAM, the bank compare and the pop to the credit counter (6.91 ns). The key-equation loop is not among the worst paths, because each element's update is one AND-XOR level behind the registered broadcast multiples.
 
 ## Cause and fix
 
@@ -57,34 +55,7 @@ These three runs used the default `synth_ecp5`. The project's synthesis uses `-n
 | 5 | One-pass corrections | 136.54 MHz | 166.44 MHz |
 | 6 | Inverse table and structs in forms Icarus accepts | 133.96 MHz | 167.64 MHz |
 | 7 | Entries counted down per interleave | 144.80 MHz | 169.49 MHz |
-| 8 | Page release gated after a handshake restart | 145.31 MHz | 167.06 MHz |
-| 9 | Logic depth: inverse table in two steps, counts and compares in registers | 149.97 MHz | 174.49 MHz |
-
-Run 9 followed the logic depth of the dual build. In the dual build of commit
-29c5f73 the decoder had paths of 8 and 9 LUT levels: the inverse table read in
-the Chien stage (an 8-input function of `odd1`, 9 levels), the count of the
-next interleave read through an adder and a 19-way multiplexer, the fix
-queue's count updated from the pop, the drain's group compares in front of its
-credit test, and on nrz the commit's compare of the incremented fill count
-with the stream length. The changes:
-
-* The inverse is read from a quarter table chosen by the two top bits, one
-  register stage each, the error value is formed a stage later and the
-  verdict a cycle after the last position. The Chien stage is two cycles
-  longer per interleave.
-* The interleave counts move down a shift register as the fixes advance, the
-  fix queue's pointers carry a wrap bit instead of a count, the test for a
-  sector without fixes is registered and the decode's end is seen a cycle
-  late, and the drain keeps its side-record and last-group compares beside
-  the group count.
-* The nrz side keeps the fill count's compares with the stream length in two
-  registers, so a commit is judged from registers and the index-zero test.
-
-A sector now takes 3 to 4 more cycles (3,592 clean against 3,589), and 5,069
-with a grant one cycle in four and 304 corrections (5,035 before). Synthesized
-alone, the decoder's deepest path is 7 levels, against 8 before. In the dual
-build of run 9 it shows 8 to 9 levels, because ABC maps the flattened variant
-logic to the delay of its worst path, which lies in other units.
+| 8 | Page release gated after a handshake restart (committed) | 145.31 MHz | 167.06 MHz |
 
 ## Not checked
 
