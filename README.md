@@ -32,37 +32,47 @@ The test command is:
 make ci
 ```
 
-It runs, in order: lint of the three builds, the code model's self-test, the
+It starts the synthesis of the three builds in the background and meanwhile
+runs, side by side, lint of the three builds, the code model's self-test, the
 unit smoke tests, the official unit testbenches, the device-model self-tests,
-the crossing-check self-test, synthesis of the three builds, the pin, bank,
-PLL and pad-register checks on the packed builds, and the planted-bug table
-(`tests/planted_bugs.tsv`). `.ci/run` installs the packages and calls it.
+the crossing-check self-test and the build of the top-level testbench. It then
+runs the eight top-level smoke scenarios, and, once synthesis has finished, the
+four-state netlist check, the pin, bank, PLL and pad-register checks on the
+packed builds, and the planted-bug table (`tests/planted_bugs.tsv`). Each check
+that fails makes the run fail unless `tests/known_misses.txt` lists it with its
+reason. `.ci/run` installs the packages and calls it.
 
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of the dual, single and golden builds |
 | `make fw` | Firmware images `build/fw/firmware.hex` and `golden.hex` |
 | `make synth-<build>` | Synthesis to `build/synth/<build>/hdc.json` |
-| `make pack-<build>` | Synthesis and nextpnr packing for the device |
+| `make pack-<build>` | nextpnr packing of the synthesized build |
 | `make pnr-<build> SEED=n` | Full place and route, bitstream in `build/pnr/<build>/seed<n>/` |
+| `make release` | Every build on seeds 1 to 4, the timing table, crossing check, pictures and shell check |
 | `make unit-tests`, `make unit-official` | Unit smoke tests, official unit testbenches |
+| `make -f tests/top/top.mk tb-smoke` | The top-level smoke scenarios |
+| `make -f tests/top/top.mk tb-full` | Every top-level scenario and the full-length runs |
+| `make -f tests/top/top.mk tb-coverage` | Line coverage of the RTL over the smoke and regression scenarios |
 | `make code-rates` | Full correction and miscorrection report of the code model |
 | `make model` | The Murphi models of the link protocol and the cache pipeline |
+| `sh formal/recovery/run.sh` | The recovery sequencer's proof, cover and planted failure |
 
 Make `build/` a link to a folder outside the checkout before a long run, so
 that the checkout stays small.
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`, made on the commits
-each record names. The full-size dual figures come from the netlist of
-commit 67a6e91 and the single and golden figures from commit 1707a38, both
-with the unit RTL of that hour (`runs/pnr/02-dual-placers.md`,
-`runs/pnr/03-all-builds.md`); the top-level smoke results and the CI run come
-from commit 225d724, and the last full CI run from commit f7ec203, whose tree
-the landed one keeps apart from documents and the pack rule of the Makefile
-(checked on its own). This section and the known issues describe the tree as
-landed in the commit that last changed this file.
+The figures below come from the runs recorded in `runs/`, each on the commit
+its record names. CI passed on commit 0cc4993 (27 checks, no listed misses,
+15 minutes on a fresh clone with an empty `HOME`; the record of the same set
+on commit 550ee40 is `runs/ci/parallel-ci.md`), and the landed tree is that
+tree with documents and run records added. The top-level regression figures
+come from commit 555a46c, whose RTL and firmware are those of 0cc4993. The
+latest place and route is of commit 58a6876 (`runs/pnr/04-retimed-builds.md`);
+the read-slot fix and the link, buffer and firmware changes made since have
+not been placed and routed. This section and the known issues describe the
+tree as landed in the commit that last changed this file.
 
 | Item | State | Record |
 |---|---|---|
@@ -72,90 +82,91 @@ landed in the commit that last changed this file.
 | Bit-exact code model: t errors in every interleave and 304-byte bursts corrected, no word past t (17 to 20 errors, 500,000 trials each) miscorrected; miscorrection measured on reduced codes and matching the bounded-distance figure | Met | `runs/code-model/rates.md` |
 | Murphi models of the link protocol and the cache pipeline, `make model` | Passing, each broken variant caught | `runs/murphi/` |
 | Every unit in RTL at full width, lint clean in the three builds | Done | `doc/units/` |
-| Units timed alone a third above their clocks | Met for the link, decoder, encoder, formatter, media sequencer, engine and control core; not met by the buffer (109 to 117 MHz against 120) or the cache's sdram125 side (127 against 167) | `runs/ooc/` |
-| Recovery bound of the sequencer, formal | Proved under stated assumptions | `runs/formal/recovery.md` |
-| Top-level testbench against the reference model | Runs end to end; several scenarios fail (known issues) | `runs/tb/top-level.md` |
+| Units timed alone a third above their clocks | Met for the link (core90 142.6 MHz, tx75 129.9, rx75 136.5), buffer (133.9 to 148.3 MHz), decoder, encoder, formatter, media sequencer, engine and control core; not met by the cache's sdram125 side (127 against 167) | `runs/ooc/` |
+| Recovery bound of the sequencer, formal | Proved under stated assumptions, re-run after the recovery change | `runs/formal/recovery.md` |
+| Top-level scenarios, dual build, seed 1 | 23 of 26 pass; see the known issues for the others | `runs/tb/top-level.md` |
+| Line coverage of the RTL by the top-level testbench | 93.4 % over 26 scenarios (target 90 %), on the RTL of 58a6876 | `runs/tb/coverage.md` |
+| Full-length runs (DR-1, DR-8, DR-9) | Fail; no buffer client was starved (worst grant wait 3 cycles against 4) | `runs/tb/full-length.md` |
 | Pin and bank plan, PLLs, pad registers in IOLOGIC | Checked on every build in CI | `tools/check_pins.py`, `tools/check_iologic.py` |
-| Clock crossings, routed | Every crossing synchronized and below the faster period on the routed golden, single and dual builds | `runs/pnr/03-all-builds.md` |
-| Golden build timing | Every clock met on seed 1, sdram125 missed on seeds 2 to 4 | `runs/pnr/03-all-builds.md` |
-| Single build timing | core90, tx75, rx75, nrz and ctl50 met; sdram125 at 97.4 MHz against 125 | `runs/pnr/03-all-builds.md` |
-| Dual build timing | core90 at 61.3 MHz against 90 and sdram125 at 119.7 against 125; the other clocks met | `runs/pnr/02-dual-placers.md` |
-| Planted-bug table | Every drawn fault caught (one shown equivalent) | `tests/planted_bugs.tsv` |
+| Clock crossings, routed | Every crossing synchronized and below the faster period on the routed single and golden builds of 58a6876 | `runs/pnr/04-retimed-builds.md` |
+| Golden build timing | Every clock met on seed 2; seed 1 misses sdram125 (122.9 MHz); seeds 3 and 4 not run on this netlist | `runs/pnr/04-retimed-builds.md` |
+| Single build timing | core90 met (108.0 and 100.6 MHz), sdram125 missed (114.8 and 115.7 against 125), the other clocks met | `runs/pnr/04-retimed-builds.md` |
+| Dual build timing | Not routed on the re-timed netlist (router1 and router2 stalled); placement estimates core90 67 to 69 MHz, sdram125 100 to 109; the last routed dual netlist gave core90 61.3 and sdram125 119.7 | `runs/pnr/04-retimed-builds.md`, `runs/pnr/02-dual-placers.md` |
+| CI | Passes in 15 to 17.5 minutes on a fresh clone | `runs/ci/parallel-ci.md` |
+| Planted-bug table | Every drawn fault caught (one shown equivalent), each check first shown to pass unplanted | `tests/planted_bugs.tsv` |
 
 ## Known issues
 
 Each entry is a missed target, a failing test or a part not yet built, with
 its reason. CI passes while a failing check is listed in
-`tests/known_misses.txt`; the list there names the same checks.
+`tests/known_misses.txt`; no check is listed at present.
 
-1. The dual build misses core90 (61.3 MHz against 90) and sdram125 (119.7
-   against 125), and the single build misses sdram125 (97.4). The causes are
-   handshakes whose ready or grant is combinational across units (cache
-   command ready, buffer grants, the engine's Data FIS ready) and 10-level
-   paths in the cache's sdram125 pipeline (`runs/pnr/03-all-builds.md`,
-   `tools/logic_depth.py`). The event hand-off into the register decode has
-   been registered. Changes that register the buffer grants, the cache
-   command ports and the engine's host-word port and split the cache's fast
-   path were written but are held back (reverted in commit 30a0841, kept in
-   the history) because neither CI nor place and route had run on them.
-2. The golden build meets every clock on seed 1 only; seeds 2 to 4 miss
-   sdram125 (116.3 to 121.4 MHz), so it does not yet meet the release rule of
-   the committed seed and one other.
+1. sdram125 is missed in the single build (114.8 and 115.7 MHz) and on the
+   golden build's seed 1 (122.9 MHz), on the cache's free-frame scan and on
+   the STAGE FIFO's fill count into the cache's read-issue decision. The
+   dual build's placement estimates core90 at 67 to 69 MHz. Paths of 8 to 10
+   LUT levels remain in the cache pipeline, the engine, the decoder, the
+   register block and the buffer's allocation loop (`tools/logic_depth.py`).
+   A change that cut the engine, decoder, media units and register block
+   to 5 to 8 levels alone was held back (commit ecab505), because with it
+   `reset_tx75` and `reset_core90` fail; the pipelining of the cache's
+   sdram125 side was still under way and is not in this tree.
+2. Neither router finishes the re-timed dual netlist with the heap
+   placement: router1 stalled at 126,000 to 151,000 unrouted arcs after
+   more than two hours, and router2 came down to 2,109 overused wires and
+   then rose again. A placement with more room around the buffer and the
+   cache has not been tried. The golden build meets every clock on seed 2
+   only, so no build yet meets the release rule of the committed seed and
+   one other.
 3. The shell is not yet locked to the same sites in the dual and single
-   builds. nextpnr 0.11 would not legalise region constraints (the heap
-   placer gave up, the static legaliser did not finish), so the shell is to
-   be locked by site from a routed dual build; the mechanism
-   (`flow/shell_lock.py`, `tools/shell_sites.py`, `tools/check_shell.py`) is
-   in place, but no closed dual build exists to take the sites from. The
-   shell netlists of the dual and single builds are identical; the golden
-   build's differ.
-4. Unit budgets: the engine uses 7,044 LUT4 against 6,000 and the cache
-   controller 3,836 against 2,000 (the map moved into it after the budget
-   was set). The buffer misses 120 MHz alone (108.9 to 116.5).
-5. The official buffer testbench fails 3 of 13 cases on the committed buffer
-   (a freed slot is allocatable two cycles late, not always the lowest free
-   slot, an allocator can wait 3 cycles), from a timing change to the
-   allocator.
-6. Top-level scenarios: `link`, `crc`, `activate`, `collision`, `comreset`
-   and `media` pass on the landed design; `abort` fails (a FLUSH CACHE EXT
-   while queued reads are open gets no answer) and `reset_tx75` fails (reads
-   still open at the end). Of the wider set in `runs/tb/top-level.md`, the
-   firmware now ties the media position to a sector pulse, posts early
-   sectors, resynchronises after a core90 reset, fails queued commands through
-   the NCQ error path after a PLL_B loss, and runs READ/WRITE DMA EXT; `hits`,
-   `race`, `media`, `reset_sdram125` and `dma` passed after those changes.
-   `misses` and `reset_core90` still leave reads open for too long (cache
-   commands take 100 to 160 us each through the register bridge, and the
-   actuator misses its sectors), and the receive-clock stop gives no
-   signature when the clock returns. The clock monitors no longer reset the
-   link and channels on a ctl50 reset alone; the `reset_ctl50` scenario has
-   not been re-run since.
-7. The full-length runs (65,536-sector write, both actuators and the host at
-   full rate, mixed long misses and short hits) have not been run, so DR-1's
-   streaming part, DR-8 and DR-9 have no figure. Line coverage of the
-   top-level testbench is 88.8% of RTL lines over 10 scenarios, below the 90%
-   target, and the full coverage run has not finished; the smoke test on the
-   synthesized netlist is not written.
-8. The recovery bound holds with margin in every top-level recovery measured
-   (engine abort within 2.1 us, signature within 12.3 us), but the cache runs
-   commands in order, so with a backlog of frame copies the releases of an
-   abort could wait about 155 us (review row R3-1), and an EVICT that must
-   search the map can take about 1.5 ms ahead of them.
-9. Acknowledged writes can be lost after a ctl50 reset: firmware restarts
+   builds. nextpnr 0.11 would not legalise region constraints, so the shell
+   is to be locked by site from a routed dual build (`flow/shell_lock.py`,
+   `tools/shell_sites.py`, `tools/check_shell.py`), and no routed dual build
+   of the current netlist exists. The shell netlists of the dual and single
+   builds are identical; the golden build's differ.
+4. Unit budgets: the engine uses 7,044 LUT4 against 6,000, the cache
+   controller 3,836 against 2,000 (the map moved into it after the budget was
+   set) and the buffer 3,386 against 3,000.
+5. Three top-level scenarios give no result on commit 555a46c: each stops
+   printing and was stopped after 20 minutes (`runs/tb/top-level.md`).
+   `comreset_loaded` stops at 11.3 ms and had returned other LBAs' data
+   before the engine's read-slot fix, `dirty_restart` stops at the FLUSH
+   CACHE EXT after a ctl50 reset with dirty frames (review row R3-2), and
+   `uart` stops at the IDENTIFY after the firmware restart from the UART.
+   None of the three was traced.
+6. The full-length runs fail, so DR-1's streaming part, DR-8 and DR-9 have no
+   passing figure. In `full_rate` each read miss costs firmware about 165 us
+   against a 60 us sector, and firmware posts read extents past the engine's
+   64-frame limit, which ends the tag with ABRT. In `mixed_rate` the hits
+   took 0.3 ms and more. The write-back ran at 11 MB/s, 17 % of the media
+   rate, so `long_write` reached only 1,024 of 65,536 sectors in the time
+   run. The buffer itself starved no client in any run. The firmware's
+   queued command spacing in `hits` is 164 us (median).
+7. An EVICT of a mapped frame takes 516 us, and the cache runs commands in
+   order, so with a backlog of copies an abort's releases could wait about
+   155 us (review row R3-1).
+8. Acknowledged writes can be lost after a ctl50 reset: firmware restarts
    without its list of dirty frames and READ_STATE does not return a frame's
    LBA (review row R3-2).
-10. The Murphi cache model found three faults that the RTL and specification
-    still carry: a failed fill retired under a reader becomes readable, an
-    EVICT with a stale LBA can free a mapped frame, and overlapping
-    write-backs of one LBA are excluded only by a firmware rule.
-11. A read's DMA Setup goes out after a fixed number of staged frames (4 at
+9. The Murphi cache model found three faults that the RTL and specification
+   still carry: a failed fill retired under a reader becomes readable, an
+   EVICT with a stale LBA can free a mapped frame, and overlapping
+   write-backs of one LBA are excluded only by a firmware rule.
+10. A read's DMA Setup goes out after a fixed number of staged frames (4 at
     reset), which is weaker than the rule that staged data and fill rate keep
     the link busy.
-12. Firmware keeps the cylinder in 16 bits, so LBAs at or above 0400_0000h
-    within an actuator would seek to the wrong cylinder.
-13. CI takes about 45 minutes (2,508 s to the build checks in the last run),
-    past the twenty minutes aimed at, mainly synthesis of the three builds
-    and the top-level scenarios.
+11. Firmware keeps the cylinder in 16 bits, so LBAs at or above 0400_0000h
+    within an actuator would seek to the wrong cylinder. Writes to LBAs 0 to 2
+    of actuator 0 cannot get their lead before the sector, because the
+    formatter counts LBAs without wrapping round the track.
+12. After a core90 reset alone there is a window of about 1 us in which an
+    entry with a stale epoch could still be accepted, because the epoch
+    restarts from zero. The firmware image leaves about 1.4 KiB of the core
+    RAM free.
+13. The smoke test on the synthesized netlist is not written, the single
+    build is not simulated at the top level, and every scenario ran with
+    seed 1 only. The host model's device reset also resets its own link
+    layer, which a real host would not do.
 14. The golden image's fallback from the configuration flash cannot be
     exercised without a board.
 
