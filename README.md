@@ -115,9 +115,9 @@ its reason. CI passes while a failing check is listed in
    placement: router1 stalled at 126,000 to 151,000 unrouted arcs after
    more than two hours, and router2 came down to 2,109 overused wires and
    then rose again. A placement with more room around the buffer and the
-   cache has not been tried. The golden build meets every clock on seed 2
-   only, so no build yet meets the release rule of the committed seed and
-   one other.
+   cache has not been tried. The golden build met every clock on seed 2 of
+   the two seeds run, so no build yet meets the release rule of the
+   committed seed and one other.
 3. The shell is not yet locked to the same sites in the dual and single
    builds. nextpnr 0.11 would not legalise region constraints, so the shell
    is to be locked by site from a routed dual build (`flow/shell_lock.py`,
