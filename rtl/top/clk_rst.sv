@@ -29,6 +29,8 @@ module clk_rst #(
 
   // PLL_A: 25 MHz / 5 * 18 = 90 MHz, VCO 450 MHz, 50 MHz on CLKOS
   logic pll_a_lock;
+  logic pll_core;
+  logic pll_ctl;
 
   (* FREQUENCY_PIN_CLKI = "25" *)
   (* FREQUENCY_PIN_CLKOP = "90" *)
@@ -59,9 +61,9 @@ module clk_rst #(
     .RST          (1'b0),
     .STDBY        (1'b0),
     .CLKI         (osc_clk),
-    .CLKFB        (clk_core),
-    .CLKOP        (clk_core),
-    .CLKOS        (clk_ctl),
+    .CLKFB        (pll_core),
+    .CLKOP        (pll_core),
+    .CLKOS        (pll_ctl),
     .CLKOS2       (),
     .CLKOS3       (),
     .CLKINTFB     (),
@@ -86,6 +88,8 @@ module clk_rst #(
   localparam int SHIFT_CYCLES = SDRAM_SHIFT_STEPS / 8;
   localparam int SHIFT_FINE = SDRAM_SHIFT_STEPS % 8;
   logic pll_b_lock;
+  logic pll_sdram;
+  logic pll_sdram_shift;
 
   (* FREQUENCY_PIN_CLKI = "25" *)
   (* FREQUENCY_PIN_CLKOP = "125" *)
@@ -116,9 +120,9 @@ module clk_rst #(
     .RST          (1'b0),
     .STDBY        (1'b0),
     .CLKI         (osc_clk),
-    .CLKFB        (clk_sdram),
-    .CLKOP        (clk_sdram),
-    .CLKOS        (clk_sdram_shift),
+    .CLKFB        (pll_sdram),
+    .CLKOP        (pll_sdram),
+    .CLKOS        (pll_sdram_shift),
     .CLKOS2       (),
     .CLKOS3       (),
     .CLKINTFB     (),
@@ -137,10 +141,20 @@ module clk_rst #(
     .REFCLK       ()
   );
 
-  // external clocks straight from their PCLK pins
-  assign clk_tx = phy_tx_clk;
-  assign clk_rx = phy_rx_clk;
-  assign clk_nrz = nrz_clk_pin;
+  // global buffers, one per clock domain
+  // Left to nextpnr 0.11, the automatic buffers took the eight global lines
+  // that also reach block RAM and fabric pins in an order that left core90,
+  // the largest clock, on general routing. Buffers placed here come first.
+  DCCA u_global_core  (.CLKI(pll_core),        .CE(1'b1), .CLKO(clk_core));
+  DCCA u_global_ctl   (.CLKI(pll_ctl),         .CE(1'b1), .CLKO(clk_ctl));
+  DCCA u_global_sdram (.CLKI(pll_sdram),       .CE(1'b1), .CLKO(clk_sdram));
+  DCCA u_global_shift (.CLKI(pll_sdram_shift), .CE(1'b1), .CLKO(clk_sdram_shift));
+  DCCA u_global_tx    (.CLKI(phy_tx_clk),      .CE(1'b1), .CLKO(clk_tx));
+  DCCA u_global_rx    (.CLKI(phy_rx_clk),      .CE(1'b1), .CLKO(clk_rx));
+
+  for (genvar n = 0; n < 2; n++) begin : g_nrz_global
+    DCCA u_global (.CLKI(nrz_clk_pin[n]), .CE(1'b1), .CLKO(clk_nrz[n]));
+  end
 
   // power-on reset, held for 1,024 oscillator cycles after configuration
   // the configuration loads the initial value, no reset exists yet

@@ -333,6 +333,17 @@ module DELAYG #(
 
 endmodule
 
+// Global clock buffer with its enable
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+
+  assign CLKO = CLKI & CE;
+
+endmodule
+
 // Configuration clock pin after configuration; the pin is not a port of
 // the design, so a testbench reads it here
 module USRMCLK (
