@@ -41,10 +41,14 @@ module uart_model
     gap = picoseconds;
   endtask
 
+  // bytes on either line, for a testbench's progress watchdog
+  int bytes_moved = 0;
+
   // transmitter, 8N1, least significant bit first
   initial tx = 1'b1;
 
   task automatic send_byte(logic [7:0] value);
+    bytes_moved++;
     // a receiver sees no start bit on a line that was never idle
     if ($realtime < bit_time) #(bit_time);
     tx = 1'b0;
@@ -62,6 +66,7 @@ module uart_model
   // the stop bit, so a receiver that samples its middle drops the byte and
   // sees no new start bit after it.
   task automatic send_broken_byte(logic [7:0] value);
+    bytes_moved++;
     tx = 1'b0;
     #(bit_time);
     for (int i = 0; i < 8; i++) begin
@@ -89,6 +94,7 @@ module uart_model
         value[i] = rx;
       end
       #(bit_time);
+      bytes_moved++;
       if (rx) received.push_back(value);
       else framing_errors++;
     end

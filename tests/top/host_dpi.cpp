@@ -2,12 +2,65 @@
 
 #include "sata_host.hpp"
 
+#include <atomic>
+#include <chrono>
 #include <cstdio>
+#include <cstdlib>
 #include <memory>
+#include <thread>
 
 namespace {
 
 std::unique_ptr<sata::SataHost> host;
+
+// simulated time of the latest pin call, read by the wall-clock watchdog
+std::atomic<double> latest_time{0};
+const std::chrono::steady_clock::time_point started = std::chrono::steady_clock::now();
+
+double wall_seconds()
+{
+    return std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
+}
+
+// End the run from the watchdog thread. The counts are read while the
+// simulation runs, which is harmless for a summary line.
+[[noreturn]] void end_run(const char* what)
+{
+    int passed = host ? host->model().passed() : 0;
+    int failed = host ? host->model().failed() : 0;
+    std::printf("FAIL: %s\n%d passed, %d failed\n", what, passed, failed + 1);
+    std::fflush(stdout);
+    std::_Exit(3);
+}
+
+// A stuck simulated time (a zero-delay loop, or a DPI call that never
+// returns) stops every process of the simulation, so only a thread can end
+// the run.
+void watch(int stuck_seconds, int limit_seconds)
+{
+    double seen = latest_time.load();
+    double since = wall_seconds();
+    char text[160];
+
+    for (;;) {
+        std::this_thread::sleep_for(std::chrono::seconds(1));
+        double time = latest_time.load();
+        double wall = wall_seconds();
+        if (time != seen) {
+            seen = time;
+            since = wall;
+        } else if (wall - since >= stuck_seconds) {
+            std::snprintf(text, sizeof text, "simulated time stuck at %.3f us for %.0f s of wall time", time / 1e6,
+                          wall - since);
+            end_run(text);
+        }
+        if (limit_seconds > 0 && wall >= limit_seconds) {
+            std::snprintf(text, sizeof text, "run ended by its wall-clock limit of %d s, at %.3f us", limit_seconds,
+                          time / 1e6);
+            end_run(text);
+        }
+    }
+}
 
 sata::SataHost& the_host()
 {
@@ -37,8 +90,16 @@ void host_rx_word(double now, int data, int k)
 
 int host_pins(double now, int send_cominit, int send_comwake, int phy_reset_n)
 {
+    latest_time.store(now, std::memory_order_relaxed);
     return static_cast<int>(the_host().pins(now, send_cominit != 0, send_comwake != 0, phy_reset_n != 0));
 }
+
+void host_watchdog(int stuck_seconds, int limit_seconds)
+{
+    std::thread(watch, stuck_seconds, limit_seconds).detach();
+}
+
+double host_wall_seconds() { return wall_seconds(); }
 
 void host_option(const char* name, int value)
 {
@@ -88,6 +149,8 @@ int host_frames_rejected() { return the_host().frames_rejected(); }
 int host_frames_aborted() { return the_host().frames_aborted(); }
 int host_log_tag() { return the_host().log_tag(); }
 int host_log_error() { return the_host().log_error(); }
+long long host_frames() { return static_cast<long long>(the_host().frames()); }
+int host_timeouts() { return the_host().timeouts(); }
 
 void host_check(int condition, const char* what) { the_host().check(condition != 0, what); }
 void host_preload(long long lba, int version)

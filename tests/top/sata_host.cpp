@@ -967,6 +967,7 @@ void SataHost::check_timeouts()
         if (!model_.is_open(tag)) continue;
         Transfer& data = transfer(tag);
         if (now_ > data.deadline && data.deadline > 0) {
+            timeouts_++;
             check(false, "tag " + std::to_string(tag) + " open for " +
                              std::to_string(static_cast<long>((now_ - model_.command(tag).issued) / microsecond)) +
                              " us");
@@ -979,6 +980,7 @@ void SataHost::check_timeouts()
         refusals_.clear();
     }
     if (busy_ && now_ - active_.sent_at > command_timeout_ && active_.sent_at > 0) {
+        timeouts_++;
         check(false, std::string(command_name(active_.kind)) + " unanswered for " +
                          std::to_string(static_cast<long>((now_ - active_.sent_at) / microsecond)) + " us");
         active_.sent_at = 0;

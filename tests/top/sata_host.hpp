@@ -107,6 +107,8 @@ public:
     int frames_aborted() const { return static_cast<int>(link_.frames_aborted); }
     int log_tag() const { return log_tag_; }
     int log_error() const { return log_error_; }
+    std::uint64_t frames() const { return link_.frames_sent + link_.frames_received; }
+    int timeouts() const { return timeouts_; }
     bool check(bool condition, const std::string& what) { return model_.check(condition, what); }
     void report();
 
@@ -194,6 +196,7 @@ private:
     double sof_time_ = 0;
     double command_timeout_ = 50e9;
     double next_timeout_check_ = 0;
+    int timeouts_ = 0;
 
     // features the host has set
     bool auto_activate_ = false;

@@ -10,16 +10,23 @@
 
   int full = 0;
 
+  // what the scenario waits for, named by the stall watchdog
+  string waiting_for = "the start";
+  int    stall_ms = 100;
+  int    stall_default = 100;
+
   // common steps
 
   task automatic wait_linked(real limit_us);
     realtime start = $realtime;
+    waiting_for = "the signature";
     while (!host_linked() && $realtime - start < limit_us * 1.0e6) wait_us(2);
     check(host_linked() != 0, $sformatf("signature within %0.0f us", limit_us));
   endtask
 
   task automatic wait_idle(real limit_us, string what);
     realtime start = $realtime;
+    waiting_for = what;
     while (!host_idle() && $realtime - start < limit_us * 1.0e6) wait_us(5);
     check(host_idle() != 0, $sformatf("%s finished within %0.0f us", what, limit_us));
     say($sformatf("%s took %0.1f us", what, ($realtime - start) / 1.0e6));
@@ -30,6 +37,14 @@
     wait_linked(2000);
     host_identify();
     wait_idle(60000, "IDENTIFY after start-up");
+  endtask
+
+  // wait until every tag of a mask is open in the device
+  task automatic wait_open(logic [31:0] mask, real limit_us, string what);
+    realtime start = $realtime;
+    waiting_for = what;
+    while ((host_open_tags() & mask) != mask && $realtime - start < limit_us * 1.0e6) wait_us(1);
+    check((host_open_tags() & mask) == mask, $sformatf("%s within %0.0f us", what, limit_us));
   endtask
 
   // issue queued commands over consecutive tags, count sectors each
@@ -278,7 +293,7 @@
     say("reads whose Set Device Bits meet a new command, sweeping the command's start");
     for (int offset = 0; offset < 24; offset++) begin
       void'(host_queue(0, 0, 9000, 1, 0));
-      while (!(host_open_tags() & 1)) wait_us(2);
+      wait_open(32'h1, 5000, "tag 0 open");
       host_collide(offset);
       void'(host_queue(0, 1, 9100, 1, 0));
       wait_idle(20000, $sformatf("collision sweep %0d", offset));
@@ -292,7 +307,12 @@
     say($sformatf("COMRESET at dword %0d of a %s Data FIS", position, side));
     host_arm_comreset(direction, position);
     void'(host_queue(direction == 0 ? 1 : 0, 3, lba, 4, 0));
-    while (host_comreset_armed()) wait_us(5);
+    begin
+      realtime start = $realtime;
+      waiting_for = "the armed COMRESET";
+      while (host_comreset_armed() && $realtime - start < 10.0e9) wait_us(5);
+      check(!host_comreset_armed(), $sformatf("COMRESET sent at dword %0d within 10 ms", position));
+    end
     wait_linked(3000);
     host_identify();
     wait_idle(60000, "recovery and IDENTIFY");
@@ -314,14 +334,22 @@
     check(host_recoveries() >= 5, "every COMRESET measured");
   endtask
 
+  // The sweep of a restarted firmware keeps the link silent, so the stall
+  // bound is widened to the IDENTIFY's own.
+  task automatic restart_identify(string what);
+    stall_ms = stall_default > 260 ? stall_default : 260;
+    host_identify();
+    wait_idle(250000, what);
+    stall_ms = stall_default;
+  endtask
+
   // recovery after a reset the testbench made on the device side
   // Firmware restarted by a reset sweeps the whole frame table before it
-  // answers, about 100 ms with a full cache.
+  // answers, about 107 ms whenever a frame is held.
   task automatic recover(string what);
     wait_linked(3000);
     host_option("timeout_us", 250000);
-    host_identify();
-    wait_idle(250000, {"IDENTIFY after ", what});
+    restart_identify({"IDENTIFY after ", what});
   endtask
 
   // traffic in flight when a reset comes: writes on tags 0 to 3, reads on 4 to 7
@@ -367,7 +395,7 @@
     wait_idle(60000, "IDENTIFY after the PHY came back");
     say("COMRESET while a read is on the line");
     void'(host_queue(0, 2, 82000, 8, 0));
-    while (!(host_open_tags() & 32'h4)) wait_us(2);
+    wait_open(32'h4, 5000, "tag 2 open");
     wait_us(40);
     host_comreset($realtime);
     wait_linked(3000);
@@ -541,8 +569,7 @@
     uart_write(32'h1000_0038, 32'h0, "CORE_HOLD cleared");
     say("firmware restarted, IDENTIFY and a write and read");
     host_option("timeout_us", 250000);
-    host_identify();
-    wait_idle(250000, "IDENTIFY after the firmware restart");
+    restart_identify("IDENTIFY after the firmware restart");
     void'(host_queue(1, 0, 80000, 4, 0));
     wait_idle(60000, "write after the restart");
     void'(host_queue(0, 1, 80000, 4, 0));
@@ -557,6 +584,7 @@
     wait_us(150);
     hold_reset("ctl50", 10);
     host_device_reset($realtime);
+    waiting_for = "the end of the ctl50 reset";
     @(negedge dut.rst_ctl);
     @(posedge dut.clk_ctl);
     say("UART request in the first ctl50 cycle after the reset");
@@ -576,6 +604,7 @@
     say("core90 held in reset until a UART access reaches the bridge");
     force dut.u_clk_rst.u_rst_core.async_rst = 1'b1;
     host_device_reset($realtime);
+    waiting_for = "the UART access at the bridge";
     fork
       uart_read(32'h2006_000C, 32'h4844_4301, "DEVICE_ID in the first core90 cycle after a reset", 1'b1);
       begin
@@ -632,7 +661,7 @@
     boot();
     queue_range(1, 0, 1, 25000, 16);
     say("stopping the receive clock inside a host Data FIS");
-    while (!(host_open_tags() & 1)) wait_us(1);
+    wait_open(32'h1, 5000, "tag 0 open");
     wait_us(30);
     host_device_reset($realtime);
     stop_clock("rx", 10);
@@ -648,9 +677,11 @@
     say($sformatf("reads that miss on channel %0d, its clock stopped during them", channel));
     host_expect_error(-1, -1);
     queue_range(0, 0, 4, lba, 8);
+    waiting_for = "the first read gate";
     @(posedge read_gate[channel]);
     wait_us(20);
     stop_clock(channel == 0 ? "nrz0" : "nrz1", 20);
+    waiting_for = "the end of the nrz reset";
     @(negedge dut.rst_nrz[channel]);
     @(posedge nrz_clk[channel]);
     if (channel == 0) g_channel[0].u_channel.pulse_now();
@@ -768,7 +799,7 @@
     boot();
     say("COMRESET while tag 5's extents are still being posted");
     void'(host_queue(0, 5, 70000, 48, 0));
-    while (!(host_open_tags() & (1 << 5))) wait_us(2);
+    wait_open(32'h20, 5000, "tag 5 open");
     wait_us(100);
     host_comreset($realtime);
     recover("COMRESET with a descriptor in flight");
@@ -798,7 +829,7 @@
     boot();
     say($sformatf("%0d write tags of 128 sectors, COMRESET while they stream", tags));
     queue_range(1, 0, tags, 100000, 128);
-    while (host_open_tags() != (tags == 32 ? 32'hFFFF_FFFF : (32'd1 << tags) - 1)) wait_us(20);
+    wait_open(tags == 32 ? 32'hFFFF_FFFF : (32'd1 << tags) - 1, 20000, "every write tag open");
     wait_us(full ? 6000 : 3000);
     host_comreset($realtime);
     recover("COMRESET with write tags loaded");
@@ -854,6 +885,7 @@
     say("long misses on every actuator, short hits alongside");
     queue_range(0, 0, 2, 200000, 512);
     if (ACTUATORS > 1) queue_range(0, 2, 2, SPAN + 200000, 512);
+    waiting_for = "the long misses";
     while (host_busy_tags() & ((1 << long_tags) - 1)) begin
       if ((host_busy_tags() & 32'h00FF_0000) == 0) queue_range(0, 16, 8, 300000, 4);
       wait_us(200);
@@ -888,6 +920,7 @@
       say($sformatf("four long misses and rounds of sixteen one-sector hits, non-zero buffer offsets %s",
                     offsets ? "enabled" : "disabled"));
       queue_range(0, 0, 4, lba, 256);
+      waiting_for = "the long misses";
       while (host_busy_tags() & 32'hF) begin
         if ((host_busy_tags() & 32'h00FF_FF00) == 0) queue_range(0, 8, 16, 400000, 1);
         wait_us(100);
@@ -984,4 +1017,53 @@
     #(real'(limit_ms) * 1.0e9);
     check(1'b0, $sformatf("scenario ended by its %0d ms limit", limit_ms));
     finish_run();
+  end
+
+  // Progress line and watchdogs. A scenario step, a FIS on the link in
+  // either direction and a UART byte count as progress.
+  int progress_ms = 10;
+  int stuck_s = 120;
+  int wall_limit_s = 0;
+
+  initial begin
+    longint activity;
+    longint seen = -1;
+    realtime since = 0;
+    realtime next_line;
+
+    void'($value$plusargs("progress_ms=%d", progress_ms));
+    void'($value$plusargs("stall_ms=%d", stall_ms));
+    stall_default = stall_ms;
+    void'($value$plusargs("stuck_s=%d", stuck_s));
+    void'($value$plusargs("wall_limit_s=%d", wall_limit_s));
+    host_watchdog(stuck_s, wall_limit_s);
+    next_line = real'(progress_ms) * 1.0e9;
+    forever begin
+      #1.0e8;
+
+      // progress line
+      if (progress_ms > 0 && $realtime >= next_line) begin
+        $display("[%10.3f us] progress: %0.0f s of wall time, tags open %08h, %0d FISes, firmware pc %05h",
+                 $realtime / 1.0e6, host_wall_seconds(), host_open_tags(), host_frames(), dut.u_ctl.u_core.pc);
+        next_line += real'(progress_ms) * 1.0e9;
+      end
+
+      // stall bound on simulated time
+      activity = steps + host_frames() + longint'(u_uart.bytes_moved);
+      if (activity != seen) begin
+        seen = activity;
+        since = $realtime;
+      end else if ($realtime - since >= real'(stall_ms) * 1.0e9) begin
+        check(1'b0, $sformatf("no scenario step, FIS or UART byte for %0d ms while waiting for %s", stall_ms,
+                              waiting_for));
+        finish_run();
+      end
+
+      // A command past its time-out holds up every later step, so the run
+      // ends with it.
+      if (host_timeouts() > 0) begin
+        say("a command timed out, ending the run");
+        finish_run();
+      end
+    end
   end

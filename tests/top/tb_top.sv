@@ -56,6 +56,10 @@ module tb_top;
   import "DPI-C" function int host_frames_aborted();
   import "DPI-C" function int host_log_tag();
   import "DPI-C" function int host_log_error();
+  import "DPI-C" function longint host_frames();
+  import "DPI-C" function int host_timeouts();
+  import "DPI-C" function void host_watchdog(input int stuck_seconds, input int limit_seconds);
+  import "DPI-C" function real host_wall_seconds();
   import "DPI-C" function void host_check(input int condition, input string what);
   import "DPI-C" function void host_preload(input longint lba, input int version);
   import "DPI-C" function int host_settled(input longint lba);
@@ -307,12 +311,15 @@ module tb_top;
   bit trace_events = 1'b0;
 
   initial begin
+    int trace_from_us = 0;
     if ($test$plusargs("trace")) begin
+      void'($value$plusargs("trace_from_us=%d", trace_from_us));
+      #(real'(trace_from_us) * 1.0e6);
       trace_events = 1'b1;
       forever begin
         @(phy_reset_n or phy_send_cominit or phy_send_comwake or phy_ready or phy_comreset or phy_comwake or
           dut.rst_core or dut.rst_ctl or dut.rst_sdram or dut.rst_tx or dut.rst_rx);
-        say($sformatf("pins: reset_n %b cominit %b comwake %b | comreset %b comwake %b ready %b | resets core %b ctl %b sdram %b tx %b rx %b",
+        trace_line($sformatf("pins: reset_n %b cominit %b comwake %b | comreset %b comwake %b ready %b | resets core %b ctl %b sdram %b tx %b rx %b",
                       phy_reset_n, phy_send_cominit, phy_send_comwake, phy_comreset, phy_comwake, phy_ready,
                       dut.rst_core, dut.rst_ctl, dut.rst_sdram, dut.rst_tx, dut.rst_rx));
       end
@@ -324,14 +331,14 @@ module tb_top;
     if (trace_events) begin
       for (int source = 0; source < 6; source++)
         if (dut.event_valid[source] && dut.event_ready[source])
-          say($sformatf("event %08h", dut.event_data[source]));
+          trace_line($sformatf("event %08h", dut.event_data[source]));
     end
   end
 
   // register writes into the core90 window, with +trace
   always @(posedge dut.clk_core) begin
     if (trace_events && dut.core_reg_valid && dut.core_reg_write && !$past(dut.core_reg_valid))
-      say($sformatf("register %05h <= %08h", dut.core_reg_addr, dut.core_reg_wdata));
+      trace_line($sformatf("register %05h <= %08h", dut.core_reg_addr, dut.core_reg_wdata));
   end
 
   // read-ahead fills the cache dropped because a write superseded them
@@ -494,8 +501,16 @@ module tb_top;
   end
 
   // progress and checks
-  function automatic void say(string text);
+  longint steps = 0;
+
+  // a trace line is not a scenario step
+  function automatic void trace_line(string text);
     $display("[%10.3f us] %s", $realtime / 1.0e6, text);
+  endfunction
+
+  function automatic void say(string text);
+    steps++;
+    trace_line(text);
   endfunction
 
   function automatic void check(bit condition, string what);
