@@ -34,7 +34,7 @@ yosys -q -l "$out/write.log" -p "read_json $out/prepared.json; write_verilog -no
 cells=$(yosys-config --datdir)/ecp5
 project_models=tests/sim/ecp5_cells.sv
 echo '`timescale 1ps / 1ps' > "$out/project_cells.sv"
-for cell in EHXPLLL ODDRX1F DELAYF USRMCLK; do
+for cell in EHXPLLL ODDRX1F DELAYF USRMCLK DCCA; do
   if ! grep -q "^module $cell\b" "$project_models"; then
     echo "xcheck: FAIL no model of $cell in $project_models" >&2
     exit 1
