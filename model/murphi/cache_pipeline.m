@@ -26,6 +26,7 @@ const
   FILL_WAITS_FOR_PINS : 10;
   ERROR_RETIRED : 11;
   EVICT_TRUSTS_COMMAND_LBA : 12;
+  WB_START_IGNORES_HELD : 13;
   VARIANT : DESIGN;
 
 type
@@ -55,6 +56,7 @@ type
   map_entry_t : record
     valid : boolean;
     frame : frame_t;
+    held : boolean;
   end;
 
   data_t : record
@@ -108,6 +110,9 @@ var
   unpin_frame : frame_t;
   aborts_left : 0..1;
 
+  -- superseded frames still being written to media
+  writers : 0..FRAMES;
+
   -- data, for checking only
   data : array [frame_t] of data_t;
   current : array [lba_t] of version_t;
@@ -117,9 +122,18 @@ var
 
 -- Helpers
 
+-- With no superseded frame writing, WB_START is a table command. Otherwise it
+-- looks its frame's map entry up, so it runs as a map command. The choice is
+-- made when the command issues.
 function fast(o : op_t) : boolean;
 begin
-  return o = CACHE_WB_START | o = CACHE_DISCARD | o = CACHE_UNPIN;
+  return o = CACHE_WB_START & (writers = 0 | VARIANT = WB_START_IGNORES_HELD)
+         | o = CACHE_DISCARD | o = CACHE_UNPIN;
+end;
+
+function map_command(o : op_t) : boolean;
+begin
+  return o != CACHE_DISCARD & o != CACHE_UNPIN;
 end;
 
 function fast_path_empty() : boolean;
@@ -152,7 +166,7 @@ procedure post(c : client_t; o : op_t; l : lba_t; f : frame_t; flag : boolean);
 begin
   assert !request[c].pending "second request from one client";
   request[c].pending := true;
-  request[c].accepted := !fast(o);
+  request[c].accepted := map_command(o) & o != CACHE_WB_START;
   request[c].command.op := o;
   request[c].command.lba := l;
   request[c].command.frame := f;
@@ -164,7 +178,7 @@ procedure post_lba(c : client_t; o : op_t; l : lba_t; flag : boolean);
 begin
   assert !request[c].pending "second request from one client";
   request[c].pending := true;
-  request[c].accepted := !fast(o);
+  request[c].accepted := map_command(o) & o != CACHE_WB_START;
   request[c].command.op := o;
   request[c].command.lba := l;
   undefine request[c].command.frame;
@@ -301,7 +315,7 @@ end;
 
 procedure run_map_command(c : client_t; g : frame_t);
 var command : command_t; l : lba_t; f : frame_t; e : entry_t; old : entry_t;
-    same : boolean; ok : boolean;
+    same : boolean; ok : boolean; own : lba_t;
 begin
   command := request[c].command;
   l := command.lba;
@@ -343,6 +357,7 @@ begin
         e.state := FRAME_FILL_MEDIA;
         map[l].valid := true;
         map[l].frame := g;
+        map[l].held := false;
       else
         e.state := FRAME_FILL_HOST;
       endif;
@@ -352,7 +367,8 @@ begin
   case CACHE_COMMIT:
     assert e.state = FRAME_FILL_HOST "commit of a frame that is not filling from host";
 
-    -- release the superseded frame
+    -- release the superseded frame; one still writing holds the new one
+    -- back from its own write-back
     if map[l].valid then
       old := frame[map[l].frame];
       if old.state = FRAME_VALID | old.state = FRAME_DIRTY
@@ -363,9 +379,16 @@ begin
           release(old);
         endif;
         store_frame(map[l].frame, old, command.op);
+      elsif old.state = FRAME_WRITING then
+        map[l].held := true;
+        writers := writers + 1;
       endif;
+    else
+      map[l].held := false;
     endif;
 
+    -- the pipeline keeps the frame's LBA in its side record
+    e.lba := l;
     e.state := FRAME_DIRTY;
     frame[f] := e;
     map[l].valid := true;
@@ -398,6 +421,15 @@ begin
       store_frame(f, e, command.op);
     endif;
 
+  case CACHE_WB_START:
+    -- refused while a superseded frame of its LBA is still writing
+    if e.state = FRAME_DIRTY & mapped_to(f) & !map[e.lba].held then
+      e.state := FRAME_WRITING;
+      frame[f] := e;
+    else
+      ok := false;
+    endif;
+
   case CACHE_WB_DONE:
     assert e.state = FRAME_WRITING "write-back completion of a frame not writing";
     if same then
@@ -409,24 +441,33 @@ begin
     elsif VARIANT = WB_DONE_REMAPS & command.flag then
       e.state := FRAME_VALID;
     else
+      -- the superseded write has ended, so the newer frame may start its own
       release(e);
+      writers := writers - 1;
+      if map[l].valid then
+        map[l].held := false;
+      endif;
     endif;
     store_frame(f, e, command.op);
 
   case CACHE_EVICT:
-    if (e.state = FRAME_VALID | e.state = FRAME_ERROR) & same
+    -- The frame is looked up by its own LBA, which the pipeline keeps in the
+    -- side record whenever it maps the frame. The command's LBA can be stale.
+    if (e.state = FRAME_VALID | e.state = FRAME_ERROR)
        & (e.pins = 0 | VARIANT = EVICT_IGNORES_PINS) then
-      free_entry(e);
-      store_frame(f, e, command.op);
-      if VARIANT != EVICT_KEEPS_MAP then
-        map[l].valid := false;
-        undefine map[l].frame;
+      if VARIANT = EVICT_TRUSTS_COMMAND_LBA then
+        own := l;
+      else
+        own := e.lba;
       endif;
-    elsif e.state = FRAME_ERROR & !same & e.pins = 0
-          & (!mapped_to(f) | VARIANT = EVICT_TRUSTS_COMMAND_LBA) then
-      -- the command's LBA can be stale, so the frame's own mapped bit decides
+      same := map[own].valid & map[own].frame = f;
       free_entry(e);
       store_frame(f, e, command.op);
+      if same & VARIANT != EVICT_KEEPS_MAP then
+        map[own].valid := false;
+        undefine map[own].frame;
+        undefine map[own].held;
+      endif;
     else
       ok := false;
     endif;
@@ -528,7 +569,8 @@ end;
 ruleset c : client_t do
   ruleset g : frame_t do
     rule "run a map command"
-      request[c].pending & request[c].accepted & !fast(request[c].command.op)
+      request[c].pending & !fast(request[c].command.op)
+      & (request[c].accepted != (request[c].command.op = CACHE_WB_START))
       & (fast_path_empty() | VARIANT = SLOW_SKIPS_DRAIN)
       & (free_list[g]
          | !exists f : frame_t do free_list[f] endexists
@@ -766,6 +808,7 @@ begin
   abort_unpin := false;
   aborts_left := r;
   writes_left := WRITE_LIMIT;
+  writers := 0;
 end;
 end;
 
@@ -929,6 +972,9 @@ cover "abort discards a filling frame"
 cover "abort unpins a read"
   ABORTS = 0
   | client[ABORTER].phase = WAIT & request[ABORTER].command.op = CACHE_UNPIN;
+
+cover "write-back held behind a superseded one"
+  exists l : lba_t do map[l].valid & map[l].held endexists;
 
 cover "two LBAs cached"
   LBAS = 1

@@ -39,10 +39,11 @@ model-link:
 	$(MURPHI_RUN) link_resend_after_hold $(LINK_MODEL) --set VARIANT=RESEND_AFTER_HOLD \
 	  --expect "data word lost or repeated"
 
-# cache pipeline, two configurations of the design and then each broken variant
+# cache pipeline, three configurations of the design and then each broken variant
 model-cache:
 	$(MURPHI_RUN) cache_one_lba $(CACHE_MODEL) --set LBAS=1
 	$(MURPHI_RUN) cache_two_lbas $(CACHE_MODEL) --set ABORTS=0
+	$(MURPHI_RUN) cache_two_cleaners $(CACHE_MODEL) --set LBAS=1 --set ABORTS=0 --set CLEANERS=2
 	$(MURPHI_RUN) cache_no_supersede_check $(CACHE_MODEL) --set LBAS=1 \
 	  --set VARIANT=NO_SUPERSEDE_CHECK --expect "a mapped frame holds the current data"
 	$(MURPHI_RUN) cache_no_supersede_check_reads $(CACHE_MODEL) --set LBAS=1 \
@@ -78,5 +79,5 @@ model-cache:
 	$(MURPHI_RUN) cache_evict_trusts_command_lba $(CACHE_MODEL) --set ABORTS=0 \
 	  --set VARIANT=EVICT_TRUSTS_COMMAND_LBA --expect "the map names no free frame"
 	$(MURPHI_RUN) cache_overlapped_write_backs $(CACHE_MODEL) --set LBAS=1 \
-	  --set ABORTS=0 --set CLEANERS=2 \
+	  --set ABORTS=0 --set CLEANERS=2 --set VARIANT=WB_START_IGNORES_HELD \
 	  --expect "a clean or unmapped LBA has its current data on media"

@@ -45,26 +45,26 @@ module cache_front
 
   // crossing FIFOs, core90 ends
   output logic        command_push,
-  output logic [66:0] command_data,
+  output logic [70:0] command_data,
   input  logic        command_open,
   input  logic        command_flushing,
   input  logic        response_valid,
-  input  logic [56:0] response_data,
+  input  logic [60:0] response_data,
   output logic        response_pop,
   output logic        store_push,
   output logic [63:0] store_data,
   input  logic [5:0]  store_level,
   input  logic        stage_valid,
-  input  logic [63:0] stage_data,
+  input  logic [67:0] stage_data,
   output logic        stage_pop
 );
 
   localparam int FIRMWARE = CACHE_CLIENTS;
-  localparam int OUTSTANDING = 16;
+  localparam int SOURCES = CACHE_CLIENTS + 1;
+  localparam int OPEN = 16;
   localparam int STORE_QUEUE = 4;
   localparam int STORE_FIFO_DEPTH = 32;
   localparam int LAST_WORD = SIDE_WORD_GUARD;
-  localparam logic [FRAME_BITS-1:0] NO_FRAME = '1;
 
   localparam logic [15:0] REG_COMMAND_LBA_LOW  = 16'h0000;
   localparam logic [15:0] REG_COMMAND_LBA_HIGH = 16'h0004;
@@ -82,16 +82,6 @@ module cache_front
   localparam logic [3:0] EVENT_FILL_DROPPED = 4'd1;
   localparam logic [3:0] EVENT_MAP_FAULT    = 4'd2;
   localparam logic [3:0] EVENT_CACHE_LOST   = 4'd3;
-
-  typedef struct packed {
-    logic                  local_reply;
-    logic                  stage;
-    logic [1:0]            client;
-    cache_op_t             op;
-    logic [7:0]            seq;
-    logic [4:0]            slot;
-    logic [FRAME_BITS-1:0] frame;
-  } pending_t;
 
   // ---------------------------------------------------------------------
   // link to the sdram125 side: running, or lost and answering with errors
@@ -125,55 +115,52 @@ module cache_front
   logic [4:0]            firmware_outstanding;
 
   // ---------------------------------------------------------------------
-  // outstanding commands, oldest first
+  // Open commands. Each taken command gets a free tag, which it carries to
+  // sdram125 and back. The answers can come back in any order, and each
+  // source keeps its tags in a queue of its own, so that its answers leave
+  // in the order its commands were taken.
 
-  (* ram_style = "distributed" *) pending_t pending_memory [OUTSTANDING];
-  logic [3:0] pending_tail;
-  logic [4:0] pending_count;
-  pending_t   head;
-  logic       pending_push;
-  pending_t   pending_new;
-  logic       pending_pop;
+  // tag pool, filled with every tag after reset
+  (* ram_style = "distributed" *) logic [3:0] pool_memory [OPEN];
+  logic [3:0] pool_head;
+  logic [3:0] pool_tail;
+  logic [4:0] pool_count;
+  logic       pool_any;
+  logic       pool_filled;
+  logic [3:0] pool_tag;
+  logic       pool_return;
+  logic [3:0] pool_returned;
 
-  always_ff @(posedge clk) begin
-    if (pending_push) pending_memory[pending_tail] <= pending_new;
-  end
+  assign pool_tag = pool_memory[pool_head];
 
-  // keep the oldest entry in a register, read ahead of its pop
-  logic       head_stage_open_next;
-  logic       head_stage_open;
-  pending_t   head_next;
-  logic [3:0] pending_after_head;
-  logic       pending_any;
+  // what the answer needs of the command, by tag
+  (* ram_style = "distributed" *) logic [27:0] info_memory [OPEN];
+  (* ram_style = "distributed" *) logic [4:0]  slot_memory [OPEN];
+  (* ram_style = "distributed" *) logic [23:0] answer_memory [OPEN];
+  logic [OPEN-1:0] is_stage;
+  logic [OPEN-1:0] is_local;
+  logic [OPEN-1:0] done;
+  logic [OPEN-1:0] staged;
+  logic [OPEN-1:0] good;
+  logic [OPEN-1:0] raises;
 
-  always_comb begin
-    head_next = head;
-    if (pending_push && (pending_count == 0 || (pending_count == 5'd1 && pending_pop)))
-      head_next = pending_new;
-    else if (pending_pop)
-      head_next = pending_memory[pending_after_head];
-  end
+  // tags of each source in the order taken
+  logic [SOURCES-1:0][3:0] order_head;
+  logic [SOURCES-1:0][3:0] order_tail;
+  logic [SOURCES-1:0][4:0] order_count;
+  logic [SOURCES-1:0]      order_any;
+  logic [SOURCES-1:0][3:0] oldest;
+  logic                    take;
+  logic [1:0]              pick;
 
-  always_ff @(posedge clk) head <= head_next;
+  for (genvar s = 0; s < SOURCES; s++) begin : g_order
+    (* ram_style = "distributed" *) logic [3:0] memory [OPEN];
 
-  assign head_stage_open_next = head_next.stage &&
-                                (pending_push || (pending_count > 5'd1) ||
-                                 (pending_count == 5'd1 && !pending_pop));
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pending_after_head <= 4'd1;
-      pending_tail <= '0;
-      pending_count <= '0;
-      pending_any <= 1'b0;
-    end else begin
-      if (pending_push) pending_tail <= pending_tail + 4'd1;
-      if (pending_pop) begin
-        pending_after_head <= pending_after_head + 4'd1;
-      end
-      pending_count <= pending_count + 5'(pending_push) - 5'(pending_pop);
-      pending_any <= pending_push || (pending_count > 5'd1) || (pending_count == 5'd1 && !pending_pop);
+    always_ff @(posedge clk) begin
+      if (take && pick == 2'(s)) memory[order_tail[s]] <= pool_tag;
     end
+
+    assign oldest[s] = memory[order_head[s]];
   end
 
   // ---------------------------------------------------------------------
@@ -263,8 +250,6 @@ module cache_front
   logic       queue_ready;
   logic       firmware_last;
   logic       pick_firmware;
-  logic [1:0] pick;
-  logic       take;
   cache_cmd_t chosen;
   logic       chosen_local;
 
@@ -274,7 +259,7 @@ module cache_front
     pick = pick_firmware ? 2'(FIRMWARE) : queue_client[0];
 
     take = !rst && link_state == LINK_RUN && command_open && (queue_ready || firmware_pending) &&
-           !pending_count[4];
+           pool_any;
 
     if (pick_firmware) begin
       chosen.op = firmware_op;
@@ -295,26 +280,64 @@ module cache_front
   end
 
   assign command_push = take && !chosen_local;
-  assign command_data = {chosen.op, chosen.flag, chosen.frame, chosen.lba};
+  assign command_data = {pool_tag, chosen.op, chosen.flag, chosen.frame, chosen.lba};
   // firmware moves are refused, so only a client's STORE enters the queue
   assign store_accept = queue_pop && queue_store[0];
-
-  assign pending_push = take;
-  assign pending_new = {chosen_local, !chosen_local && chosen.op == CACHE_STAGE, pick, chosen.op,
-                        chosen.seq, chosen.slot, chosen.frame};
 
   always_ff @(posedge clk) begin
     if (rst) firmware_last <= 1'b0;
     else if (take) firmware_last <= pick_firmware;
   end
 
-  // ---------------------------------------------------------------------
-  // STAGE data into the slot of the oldest command
+  // record the taken command under its tag
+  always_ff @(posedge clk) begin
+    if (take) begin
+      info_memory[pool_tag] <= {pick, chosen.op, chosen.seq, chosen.frame};
+      slot_memory[pool_tag] <= chosen.slot;
+    end
+  end
 
-  logic [9:0]       stage_words;
-  logic [1:0][63:0] skid_data;
+  // ---------------------------------------------------------------------
+  // answers from the sdram125 side
+
+  logic [3:0]            reply_tag;
+  logic                  reply_status;
+  logic                  reply_dropped;
+  logic                  reply_fault;
+  logic                  reply_ok;
+  frame_state_t          reply_state;
+  logic [PIN_BITS-1:0]   reply_pins;
+  logic [FRAME_BITS-1:0] reply_frame;
+  logic [14:0]           reply_free;
+  logic [14:0]           reply_dirty;
+  logic                  reply_in;
+
+  assign {reply_tag, reply_status, reply_dropped, reply_fault, reply_ok, reply_pins, reply_state,
+          reply_frame, reply_free, reply_dirty} = response_data;
+
+  // an answer is stored under its tag as it arrives, so the FIFO never waits
+  assign response_pop = link_state == LINK_RUN && response_valid;
+  assign reply_in = response_pop && !reply_status;
+
+  always_ff @(posedge clk) begin
+    if (reply_in) answer_memory[reply_tag] <= {reply_pins, reply_state, reply_frame, reply_dropped};
+  end
+
+  // ---------------------------------------------------------------------
+  // STAGE data into the slot of its command, found by the tag it carries
+
   logic [1:0]       skid_count;
+  logic [1:0][63:0] skid_data;
+  logic [1:0][4:0]  skid_slot;
+  logic [1:0][9:0]  skid_word;
+  logic [1:0][3:0]  skid_tag;
+  logic [1:0]       skid_last;
   logic             skid_take;
+  logic [9:0]       stage_words;
+  logic             stage_request;
+  logic             link_run_next;
+  logic [1:0]       skid_count_next;
+  logic             staged_now;
 
   // Two registers between the crossing and the write bus, so that the bus
   // grant never reaches the FIFO's read pointer in the same cycle.
@@ -324,30 +347,45 @@ module cache_front
   always_ff @(posedge clk) begin
     if (rst || link_state != LINK_RUN) begin
       skid_count <= '0;
+      stage_words <= '0;
     end else begin
-      if (buf_wr_gnt) skid_data[0] <= skid_data[1];
-      if (skid_take) skid_data[skid_count - 2'(buf_wr_gnt)] <= stage_data;
+      if (buf_wr_gnt) begin
+        skid_data[0] <= skid_data[1];
+        skid_slot[0] <= skid_slot[1];
+        skid_word[0] <= skid_word[1];
+        skid_tag[0] <= skid_tag[1];
+        skid_last[0] <= skid_last[1];
+      end
+      if (skid_take) begin
+        skid_data[skid_count - 2'(buf_wr_gnt)] <= stage_data[63:0];
+        skid_slot[skid_count - 2'(buf_wr_gnt)] <= slot_memory[stage_data[67:64]];
+        skid_word[skid_count - 2'(buf_wr_gnt)] <= stage_words;
+        skid_tag[skid_count - 2'(buf_wr_gnt)] <= stage_data[67:64];
+        skid_last[1'(skid_count - 2'(buf_wr_gnt))] <= stage_words == 10'(LAST_WORD);
+        stage_words <= (stage_words == 10'(LAST_WORD)) ? 10'd0 : stage_words + 10'd1;
+      end
       skid_count <= skid_count + 2'(skid_take) - 2'(buf_wr_gnt);
     end
   end
 
-  // the request comes from registers and two LUT levels, because the bus
-  // grant that answers it is used again in this cycle
-  logic stage_open;
-  logic stage_complete;
-
   // The bus request is a register, set from the next values of what it
   // needs, because the buffer's grant comes back into its cycle.
-  logic       stage_request;
-  logic       link_run_next;
-  logic [1:0] skid_count_next;
-  logic       stage_open_next;
+  always_comb begin
+    link_run_next = !rst && (link_state == LINK_WAIT || link_state == LINK_RUN) && !flushing;
+    skid_count_next = (rst || link_state != LINK_RUN) ? 2'd0 :
+                      skid_count + 2'(skid_take) - 2'(buf_wr_gnt);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) stage_request <= 1'b0;
+    else stage_request <= link_run_next && skid_count_next != 2'd0;
+  end
 
   assign buf_wr_req = stage_request;
-
-  assign buf_wr_slot = head.slot;
-  assign buf_wr_addr = stage_words;
+  assign buf_wr_slot = skid_slot[0];
+  assign buf_wr_addr = skid_word[0];
   assign buf_wr_data = skid_data[0];
+  assign staged_now = buf_wr_gnt && skid_last[0];
 
   // ---------------------------------------------------------------------
   // STORE data out of the slots, in command order
@@ -405,20 +443,8 @@ module cache_front
   end
 
   // ---------------------------------------------------------------------
-  // responses from the sdram125 side
-
-  logic                  reply_status;
-  logic                  reply_dropped;
-  logic                  reply_fault;
-  logic                  reply_ok;
-  frame_state_t          reply_state;
-  logic [PIN_BITS-1:0]   reply_pins;
-  logic [FRAME_BITS-1:0] reply_frame;
-  logic [14:0]           reply_free;
-  logic [14:0]           reply_dirty;
-
-  assign {reply_status, reply_dropped, reply_fault, reply_ok, reply_pins, reply_state,
-          reply_frame, reply_free, reply_dirty} = response_data;
+  // delivery: each source's oldest command, once its answer is in and, for
+  // a STAGE, its words are in the slot; one source per cycle, round robin
 
   // one event register keeps the events of this source in order
   logic        event_push;
@@ -427,8 +453,192 @@ module cache_front
 
   assign event_room = !event_valid || event_ready;
 
+  logic link_run;
+  logic link_lost;
+
+  assign link_run = link_state == LINK_RUN;
+  assign link_lost = link_state == LINK_LOST;
+
+  // answer complete, by tag
+  logic [OPEN-1:0] answer_ready;
+
+  assign answer_ready = done & (~is_stage | ~good | staged | is_local);
+
+  // A source's head was ready a cycle ago. The pick is registered and the
+  // source's queue moves on a cycle after it, so a source just picked
+  // waits two cycles for its next head.
+  logic [SOURCES-1:0] head_ready;
+  logic [SOURCES-1:0] head_raises;
+  logic [SOURCES-1:0] head_local;
+  logic               pick_valid;
+  logic [1:0]         pick_source;
+  logic [1:0]         pick_last;
+  logic [3:0]         pick_tag;
+  logic               deliver_valid;
+  logic [1:0]         deliver_source;
+  logic [3:0]         deliver_tag;
+  logic               deliver_lost;
+  logic               deliver_raises;
+  logic               raise_busy;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SOURCES; s++) begin
+      head_ready[s] <= !rst && order_any[s] && !(pick_valid && pick_source == 2'(s)) &&
+                       !(deliver_valid && deliver_source == 2'(s)) &&
+                       (link_lost || (link_run && answer_ready[oldest[s]]));
+      head_raises[s] <= raises[oldest[s]] && !is_local[oldest[s]] && !link_lost;
+      head_local[s] <= is_local[oldest[s]];
+    end
+  end
+
+  // An answer that raises an event waits for the event register. The other
+  // events wait while such an answer is ready, so that the event register
+  // is free when the answer is delivered.
+  logic answer_event_ahead;
+
+  assign raise_busy = event_valid || (deliver_valid && deliver_raises);
+  assign answer_event_ahead = |(head_ready & head_raises);
+
+  always_comb begin
+    logic [SOURCES-1:0] candidates;
+    candidates = head_ready & ~(head_raises & {SOURCES{raise_busy}});
+    pick_valid = candidates != 0;
+    pick_source = pick_last;
+    for (int k = SOURCES; k >= 1; k--) begin
+      if (candidates[2'(pick_last + 2'(k))]) pick_source = 2'(pick_last + 2'(k));
+    end
+    pick_tag = oldest[pick_source];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_last <= '0;
+      deliver_valid <= 1'b0;
+      deliver_source <= '0;
+      deliver_tag <= '0;
+      deliver_lost <= 1'b0;
+      deliver_raises <= 1'b0;
+    end else begin
+      if (pick_valid) pick_last <= pick_source;
+      deliver_valid <= pick_valid;
+      deliver_source <= pick_source;
+      deliver_tag <= pick_tag;
+      deliver_lost <= link_lost || head_local[pick_source];
+      deliver_raises <= pick_valid && head_raises[pick_source];
+    end
+  end
+
+  // the delivered answer, read under its tag
+  logic [1:0]            deliver_client;
+  cache_op_t             deliver_op;
+  logic [7:0]            deliver_seq;
+  logic [FRAME_BITS-1:0] deliver_frame;
+  logic                  deliver_ok;
+  frame_state_t          deliver_state;
+  logic [PIN_BITS-1:0]   deliver_pins;
+  logic                  deliver_dropped;
+
+  always_comb begin
+    {deliver_client, deliver_op, deliver_seq, deliver_frame} = info_memory[deliver_tag];
+    {deliver_pins, deliver_state, deliver_frame, deliver_dropped} = answer_memory[deliver_tag];
+    deliver_ok = good[deliver_tag];
+    if (deliver_lost) begin
+      deliver_frame = info_memory[deliver_tag][FRAME_BITS-1:0];
+      deliver_ok = 1'b0;
+      deliver_state = FRAME_ERROR;
+      deliver_pins = '0;
+      deliver_dropped = 1'b0;
+    end
+  end
+
+  assign pool_return = deliver_valid;
+  assign pool_returned = deliver_tag;
+
+  // ---------------------------------------------------------------------
+  // tag state
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done <= '0;
+      staged <= '0;
+      is_stage <= '0;
+      is_local <= '0;
+      good <= '0;
+      raises <= '0;
+    end else begin
+      if (deliver_valid) begin
+        done[deliver_tag] <= 1'b0;
+        staged[deliver_tag] <= 1'b0;
+      end
+      if (take) begin
+        done[pool_tag] <= chosen_local;
+        is_local[pool_tag] <= chosen_local;
+        is_stage[pool_tag] <= !chosen_local && chosen.op == CACHE_STAGE;
+        staged[pool_tag] <= 1'b0;
+      end
+      if (reply_in) begin
+        done[reply_tag] <= 1'b1;
+        good[reply_tag] <= reply_ok;
+        raises[reply_tag] <= reply_dropped || reply_fault;
+      end
+      if (staged_now) staged[skid_tag[0]] <= 1'b1;
+    end
+  end
+
+  // tag pool and the sources' queues
+  logic [4:0] pool_fill;
+
+  always_ff @(posedge clk) begin
+    if (pool_return) pool_memory[pool_tail] <= pool_returned;
+    else if (!pool_filled) pool_memory[pool_fill[3:0]] <= pool_fill[3:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pool_head <= '0;
+      pool_tail <= '0;
+      pool_count <= '0;
+      pool_any <= 1'b0;
+      pool_fill <= '0;
+      pool_filled <= 1'b0;
+    end else if (!pool_filled) begin
+      pool_fill <= pool_fill + 5'd1;
+      if (pool_fill == 5'(OPEN - 1)) begin
+        pool_filled <= 1'b1;
+        pool_count <= 5'(OPEN);
+        pool_any <= 1'b1;
+      end
+    end else begin
+      if (take) pool_head <= pool_head + 4'd1;
+      if (pool_return) pool_tail <= pool_tail + 4'd1;
+      pool_count <= pool_count + 5'(pool_return) - 5'(take);
+      pool_any <= pool_count + 5'(pool_return) - 5'(take) != 0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SOURCES; s++) begin
+      if (rst) begin
+        order_head[s] <= '0;
+        order_tail[s] <= '0;
+        order_count[s] <= '0;
+        order_any[s] <= 1'b0;
+      end else begin
+        if (take && pick == 2'(s)) order_tail[s] <= order_tail[s] + 4'd1;
+        if (deliver_valid && deliver_source == 2'(s)) order_head[s] <= order_head[s] + 4'd1;
+        order_count[s] <= order_count[s] + 5'(take && pick == 2'(s)) -
+                          5'(deliver_valid && deliver_source == 2'(s));
+        order_any[s] <= (take && pick == 2'(s)) || order_count[s] > 5'd1 ||
+                        (order_count[s] == 5'd1 && !(deliver_valid && deliver_source == 2'(s)));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // answers out, counts and events
+
   // firmware response queue
-  (* ram_style = "distributed" *) logic [31:0] answer_memory [16];
+  (* ram_style = "distributed" *) logic [31:0] firmware_answers [16];
   logic [3:0]  answer_head;
   logic [3:0]  answer_tail;
   logic [4:0]  answer_count;
@@ -437,12 +647,6 @@ module cache_front
   logic [31:0] answer_new;
   logic        answer_pop;
 
-  // deliver the oldest command's answer
-  logic          deliver;
-  logic          deliver_ok;
-  frame_state_t  deliver_state;
-  logic [PIN_BITS-1:0]   deliver_pins;
-  logic [FRAME_BITS-1:0] deliver_frame;
   logic [14:0]   frames_free;
   logic [14:0]   frames_dirty;
   logic [14:0]   free_low;
@@ -461,105 +665,43 @@ module cache_front
     else free_below <= counts_known && frames_free < free_low;
   end
 
-  logic link_run;
-  logic link_lost;
-  logic reply_plain;
-  logic reply_event;
-  logic deliver_reply;
-
   always_comb begin
-    link_run = link_state == LINK_RUN;
-    link_lost = link_state == LINK_LOST;
-
-    // a status reply only reports the counts, and a reply that raises an
-    // event waits for the event register
-    reply_plain = response_valid && !reply_status;
-    reply_event = reply_dropped || reply_fault;
-    deliver_reply = link_run && pending_any && !head.local_reply && reply_plain &&
-                    (event_room || !reply_event) &&
-                    (!reply_ok || !head.stage || stage_complete);
-
-    deliver = (link_lost && pending_any) || (link_run && pending_any && head.local_reply &&
-               !(response_valid && reply_status)) || deliver_reply;
-    response_pop = link_run && ((response_valid && reply_status) || deliver_reply);
-
-    deliver_ok = deliver_reply && reply_ok;
-    deliver_state = deliver_reply ? reply_state : FRAME_ERROR;
-    deliver_pins = deliver_reply ? reply_pins : '0;
-    deliver_frame = deliver_reply ? reply_frame : head.frame;
-
     // events, the answer's own first, then cache-lost, then free-low
     lost_taken = 1'b0;
     low_taken = 1'b0;
     event_push = 1'b0;
     event_new = {4'(EVENT_CACHE), EVENT_FREE_LOW, 9'd0, frames_free};
-    if (deliver_reply && reply_event) begin
+    if (deliver_valid && deliver_raises) begin
       event_push = 1'b1;
-      event_new = {4'(EVENT_CACHE), reply_dropped ? EVENT_FILL_DROPPED : EVENT_MAP_FAULT, 10'd0,
-                   reply_frame};
-    end else if (lost_event && event_room) begin
+      event_new = {4'(EVENT_CACHE), deliver_dropped ? EVENT_FILL_DROPPED : EVENT_MAP_FAULT, 10'd0,
+                   deliver_frame};
+    end else if (lost_event && event_room && !answer_event_ahead) begin
       event_push = 1'b1;
       lost_taken = 1'b1;
       event_new = {4'(EVENT_CACHE), EVENT_CACHE_LOST, 24'd0};
-    end else if (free_below && !free_was_low && event_room) begin
+    end else if (free_below && !free_was_low && event_room && !answer_event_ahead) begin
       event_push = 1'b1;
       low_taken = 1'b1;
     end
   end
 
-  assign pending_pop = deliver;
-
-  // next values of what the STAGE bus request needs
-  always_comb begin
-    link_run_next = !rst && (link_state == LINK_WAIT || link_state == LINK_RUN) && !flushing;
-    skid_count_next = (rst || link_state != LINK_RUN) ? 2'd0 :
-                      skid_count + 2'(skid_take) - 2'(buf_wr_gnt);
-    if (link_state != LINK_RUN || deliver) stage_open_next = 1'b1;
-    else if (buf_wr_gnt) stage_open_next = stage_words < 10'(LAST_WORD);
-    else stage_open_next = stage_open;
-  end
-
-  // A new head waits a cycle after a delivery, so that the request needs
-  // the registered head flag only.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_stage_open <= 1'b0;
-      stage_request <= 1'b0;
-    end else begin
-      head_stage_open <= head_stage_open_next;
-      stage_request <= !deliver && head_stage_open && link_run_next && skid_count_next != 2'd0 &&
-                       stage_open_next;
-    end
-  end
-  assign answer_push = deliver && head.client == 2'(FIRMWARE);
-  assign answer_new = {2'b00, deliver_frame, 2'b00, deliver_pins, deliver_state, deliver_ok, head.op};
+  assign answer_push = deliver_valid && deliver_source == 2'(FIRMWARE);
+  assign answer_new = {2'b00, deliver_frame, 2'b00, deliver_pins, deliver_state, deliver_ok,
+                       deliver_op};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rsp_valid <= '0;
       rsp <= '0;
-      stage_words <= '0;
-      stage_open <= 1'b1;
-      stage_complete <= 1'b0;
       frames_free <= '0;
       frames_dirty <= '0;
       free_was_low <= 1'b0;
       counts_known <= 1'b0;
     end else begin
       rsp_valid <= '0;
-      if (deliver && head.client != 2'(FIRMWARE)) begin
-        rsp_valid[head.client] <= 1'b1;
-        rsp <= {head.op, head.seq, deliver_frame, deliver_state, deliver_pins, deliver_ok};
-      end
-
-      if (link_state != LINK_RUN || deliver) begin
-        stage_words <= '0;
-        stage_open <= 1'b1;
-        stage_complete <= 1'b0;
-      end else if (buf_wr_gnt) begin
-        stage_words <= stage_words + 10'd1;
-        stage_open <= stage_words < 10'(LAST_WORD);
-        stage_complete <= stage_words == 10'(LAST_WORD);
+      if (deliver_valid && deliver_source != 2'(FIRMWARE)) begin
+        rsp_valid[deliver_client] <= 1'b1;
+        rsp <= {deliver_op, deliver_seq, deliver_frame, deliver_state, deliver_pins, deliver_ok};
       end
 
       if (response_pop) begin
@@ -590,8 +732,9 @@ module cache_front
             link_state <= LINK_LOST;
           end
         end
+        // every open command is answered, and the last answer has left
         LINK_LOST: begin
-          if (pending_count == 0 || (pending_count == 5'd1 && deliver)) link_state <= LINK_WAIT;
+          if (order_any == '0 && !pick_valid && !deliver_valid) link_state <= LINK_WAIT;
         end
         default: link_state <= LINK_WAIT;
       endcase
@@ -617,7 +760,7 @@ module cache_front
   // firmware answers
 
   always_ff @(posedge clk) begin
-    if (answer_push) answer_memory[answer_tail] <= answer_new;
+    if (answer_push) firmware_answers[answer_tail] <= answer_new;
   end
 
   always_ff @(posedge clk) begin
@@ -668,7 +811,7 @@ module cache_front
     read_value = '0;
     if (access_hit[0]) read_value |= firmware_lba[31:0];
     if (access_hit[1]) read_value |= {16'd0, firmware_lba[47:32]};
-    if (access_hit[3]) read_value |= answer_empty ? RESPONSE_EMPTY : answer_memory[answer_head];
+    if (access_hit[3]) read_value |= answer_empty ? RESPONSE_EMPTY : firmware_answers[answer_head];
     if (access_hit[4]) read_value |= {27'd0, answer_count};
     if (access_hit[5]) read_value |= {17'd0, frames_free};
     if (access_hit[6]) read_value |= {17'd0, frames_dirty};

@@ -64,33 +64,33 @@ module sdram_cache
 
   // core90 ends of the crossings
   logic        command_push;
-  logic [66:0] command_data;
+  logic [70:0] command_data;
   logic        command_open;
   logic        command_flushing;
   logic        response_valid;
-  logic [56:0] response_data;
+  logic [60:0] response_data;
   logic        response_pop;
   logic        store_push;
   logic [63:0] store_data;
   logic [5:0]  store_level;
   logic        stage_valid;
-  logic [63:0] stage_data;
+  logic [67:0] stage_data;
   logic        stage_pop;
 
   // sdram125 ends
   logic        cmd_fifo_valid;
-  logic [66:0] cmd_fifo_data;
+  logic [70:0] cmd_fifo_data;
   logic        cmd_fifo_pop;
   logic        core_down;
   logic        rsp_fifo_push;
-  logic [56:0] rsp_fifo_data;
+  logic [60:0] rsp_fifo_data;
   logic [4:0]  rsp_fifo_level;
   logic        store_fifo_valid;
   logic [63:0] store_fifo_data;
   logic [5:0]  store_fifo_level;
   logic        store_fifo_pop;
   logic        stage_fifo_push;
-  logic [63:0] stage_fifo_data;
+  logic [67:0] stage_fifo_data;
   logic        stage_fifo_open;
   logic [5:0]  stage_fifo_level;
 
@@ -154,7 +154,7 @@ module sdram_cache
   );
 
   // crossings, all in LUT RAM
-  async_fifo #(.WIDTH(67), .DEPTH_LOG2(4)) u_command (
+  async_fifo #(.WIDTH(71), .DEPTH_LOG2(4)) u_command (
     .wr_clk      (clk_core),
     .wr_rst      (rst_core),
     .wr_valid    (command_push),
@@ -171,7 +171,7 @@ module sdram_cache
     .rd_flushing (core_down)
   );
 
-  async_fifo #(.WIDTH(57), .DEPTH_LOG2(4)) u_response (
+  async_fifo #(.WIDTH(61), .DEPTH_LOG2(4)) u_response (
     .wr_clk      (clk_sdram),
     .wr_rst      (rst_sdram),
     .wr_valid    (rsp_fifo_push),
@@ -205,7 +205,7 @@ module sdram_cache
     .rd_flushing (store_flushing_sdram)
   );
 
-  async_fifo #(.WIDTH(64), .DEPTH_LOG2(5)) u_stage (
+  async_fifo #(.WIDTH(68), .DEPTH_LOG2(5)) u_stage (
     .wr_clk      (clk_sdram),
     .wr_rst      (rst_sdram),
     .wr_valid    (stage_fifo_push),
@@ -231,36 +231,108 @@ module sdram_cache
                        store_flushing_sdram, stage_level_core, stage_flushing_sdram,
                        stage_flushing_core};
 
-  // sdram125 pipeline and sequencer
+  // sdram125 pipeline, copy engine and sequencer
   logic        seq_ready;
-  logic        req_valid;
-  logic        req_write;
-  logic [1:0]  req_bank;
-  logic [12:0] req_row;
-  logic [8:0]  req_column;
-  logic [6:0]  req_bursts;
-  logic        req_ready;
-  logic        req_done;
-  logic        req_cancel;
-  logic        wr_burst_ready;
-  logic        wr_take;
-  logic [31:0] wr_data;
-  logic [3:0]  wr_mask;
-  logic        rd_burst_ready;
-  logic        rd_issue;
-  logic        rd_valid;
+  logic        map_valid;
+  logic        map_write;
+  logic [1:0]  map_bank;
+  logic [12:0] map_row;
+  logic [8:0]  map_column;
+  logic [6:0]  map_bursts;
+  logic        map_taken;
+  logic        map_done;
+  logic [63:0] map_wr_word;
+  logic [31:0] map_wr_masks;
+  logic        map_rd_valid;
+  logic        copy_valid;
+  logic        copy_write;
+  logic [1:0]  copy_bank;
+  logic [12:0] copy_row;
+  logic [8:0]  copy_column;
+  logic [6:0]  copy_bursts;
+  logic        copy_taken;
+  logic        copy_done;
+  logic        copy_cancel;
+  logic        copy_wr_ready;
+  logic        copy_word_taken;
+  logic [63:0] copy_wr_word;
+  logic [31:0] copy_wr_masks;
+  logic        copy_rd_ready;
+  logic        copy_rd_issue;
+  logic        copy_rd_valid;
   logic [31:0] rd_data;
 
+  logic                  copy_push;
+  logic [28:0]           copy_job;
+  logic                  copy_room;
+  logic                  copy_idle;
+  logic                  query_start;
+  logic [FRAME_BITS-1:0] query_frame;
+  logic                  query_done;
+  logic                  query_busy;
+  logic                  copy_answer_valid;
+  logic [27:0]           copy_answer;
+  logic                  copy_answer_taken;
+
   cache_pipe u_pipe (
+    .clk               (clk_sdram),
+    .rst               (rst_sdram),
+    .core_flushing     (core_down),
+    .cmd_valid         (cmd_fifo_valid),
+    .cmd_data          (cmd_fifo_data),
+    .cmd_pop           (cmd_fifo_pop),
+    .rsp_push          (rsp_fifo_push),
+    .rsp_data          (rsp_fifo_data),
+    .rsp_level         (rsp_fifo_level),
+    .copy_push         (copy_push),
+    .copy_job          (copy_job),
+    .copy_room         (copy_room),
+    .copy_idle         (copy_idle),
+    .query_start       (query_start),
+    .query_frame       (query_frame),
+    .query_done        (query_done),
+    .query_busy        (query_busy),
+    .copy_answer_valid (copy_answer_valid),
+    .copy_answer       (copy_answer),
+    .copy_answer_taken (copy_answer_taken),
+    .seq_ready         (seq_ready),
+    .req_valid         (map_valid),
+    .req_write         (map_write),
+    .req_bank          (map_bank),
+    .req_row           (map_row),
+    .req_column        (map_column),
+    .req_bursts        (map_bursts),
+    .req_taken         (map_taken),
+    .req_done          (map_done),
+    .wr_word           (map_wr_word),
+    .wr_masks          (map_wr_masks),
+    .rd_valid          (map_rd_valid),
+    .rd_data           (rd_data)
+  );
+
+  // the core90 reset that flushes the crossings also cuts the copies
+  logic copy_core_down;
+
+  always_ff @(posedge clk_sdram or posedge core_down) begin
+    if (core_down) copy_core_down <= 1'b1;
+    else copy_core_down <= 1'b0;
+  end
+
+  cache_copy u_copy (
     .clk            (clk_sdram),
     .rst            (rst_sdram),
-    .core_flushing  (core_down),
-    .cmd_valid      (cmd_fifo_valid),
-    .cmd_data       (cmd_fifo_data),
-    .cmd_pop        (cmd_fifo_pop),
-    .rsp_push       (rsp_fifo_push),
-    .rsp_data       (rsp_fifo_data),
-    .rsp_level      (rsp_fifo_level),
+    .core_down      (copy_core_down),
+    .job_push       (copy_push),
+    .job_data       (copy_job),
+    .job_room       (copy_room),
+    .idle           (copy_idle),
+    .query_start    (query_start),
+    .query_frame    (query_frame),
+    .query_done     (query_done),
+    .query_busy     (query_busy),
+    .answer_valid   (copy_answer_valid),
+    .answer_data    (copy_answer),
+    .answer_taken   (copy_answer_taken),
     .store_valid    (store_fifo_valid),
     .store_data     (store_fifo_data),
     .store_level    (store_fifo_level),
@@ -269,23 +341,22 @@ module sdram_cache
     .stage_data     (stage_fifo_data),
     .stage_open     (stage_fifo_open),
     .stage_level    (stage_fifo_level),
-    .seq_ready      (seq_ready),
-    .req_valid      (req_valid),
-    .req_write      (req_write),
-    .req_bank       (req_bank),
-    .req_row        (req_row),
-    .req_column     (req_column),
-    .req_bursts     (req_bursts),
-    .req_ready      (req_ready),
-    .req_done       (req_done),
-    .req_cancel     (req_cancel),
-    .wr_burst_ready (wr_burst_ready),
-    .wr_take        (wr_take),
-    .wr_data        (wr_data),
-    .wr_mask        (wr_mask),
-    .rd_burst_ready (rd_burst_ready),
-    .rd_issue       (rd_issue),
-    .rd_valid       (rd_valid),
+    .req_valid      (copy_valid),
+    .req_write      (copy_write),
+    .req_bank       (copy_bank),
+    .req_row        (copy_row),
+    .req_column     (copy_column),
+    .req_bursts     (copy_bursts),
+    .req_taken      (copy_taken),
+    .req_done       (copy_done),
+    .req_cancel     (copy_cancel),
+    .wr_burst_ready (copy_wr_ready),
+    .word_taken     (copy_word_taken),
+    .wr_word        (copy_wr_word),
+    .wr_masks       (copy_wr_masks),
+    .rd_burst_ready (copy_rd_ready),
+    .rd_issue       (copy_rd_issue),
+    .rd_valid       (copy_rd_valid),
     .rd_data        (rd_data)
   );
 
@@ -299,34 +370,45 @@ module sdram_cache
   logic [31:0] pad_dq_in;
 
   sdram_ctrl #(.POWER_UP_CYCLES(POWER_UP_CYCLES)) u_ctrl (
-    .clk            (clk_sdram),
-    .rst            (rst_sdram),
-    .ready          (seq_ready),
-    .req_valid      (req_valid),
-    .req_write      (req_write),
-    .req_bank       (req_bank),
-    .req_row        (req_row),
-    .req_column     (req_column),
-    .req_bursts     (req_bursts),
-    .req_ready      (req_ready),
-    .req_done       (req_done),
-    .cancel         (req_cancel),
-    .wr_burst_ready (wr_burst_ready),
-    .wr_take        (wr_take),
-    .wr_data        (wr_data),
-    .wr_mask        (wr_mask),
-    .rd_burst_ready (rd_burst_ready),
-    .rd_issue       (rd_issue),
-    .rd_valid       (rd_valid),
-    .rd_data        (rd_data),
-    .pad_cke        (pad_cke),
-    .pad_command    (pad_command),
-    .pad_ba         (pad_ba),
-    .pad_a          (pad_a),
-    .pad_dqm        (pad_dqm),
-    .pad_dq_out     (pad_dq_out),
-    .pad_dq_drive   (pad_dq_drive),
-    .pad_dq_in      (pad_dq_in)
+    .clk           (clk_sdram),
+    .rst           (rst_sdram),
+    .ready         (seq_ready),
+    .map_valid     (map_valid),
+    .map_write     (map_write),
+    .map_bank      (map_bank),
+    .map_row       (map_row),
+    .map_column    (map_column),
+    .map_bursts    (map_bursts),
+    .map_taken     (map_taken),
+    .map_done      (map_done),
+    .map_wr_word   (map_wr_word),
+    .map_wr_masks  (map_wr_masks),
+    .map_rd_valid  (map_rd_valid),
+    .copy_valid    (copy_valid),
+    .copy_write    (copy_write),
+    .copy_bank     (copy_bank),
+    .copy_row      (copy_row),
+    .copy_column   (copy_column),
+    .copy_bursts   (copy_bursts),
+    .copy_taken    (copy_taken),
+    .copy_done     (copy_done),
+    .copy_cancel   (copy_cancel),
+    .copy_wr_ready (copy_wr_ready),
+    .copy_wr_word  (copy_wr_word),
+    .copy_wr_masks (copy_wr_masks),
+    .copy_word_taken (copy_word_taken),
+    .copy_rd_ready (copy_rd_ready),
+    .copy_rd_issue (copy_rd_issue),
+    .copy_rd_valid (copy_rd_valid),
+    .rd_data       (rd_data),
+    .pad_cke       (pad_cke),
+    .pad_command   (pad_command),
+    .pad_ba        (pad_ba),
+    .pad_a         (pad_a),
+    .pad_dqm       (pad_dqm),
+    .pad_dq_out    (pad_dq_out),
+    .pad_dq_drive  (pad_dq_drive),
+    .pad_dq_in     (pad_dq_in)
   );
 
   sdram_pads #(.DQ_DELAY(DQ_DELAY)) u_pads (

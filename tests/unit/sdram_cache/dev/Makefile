@@ -2,7 +2,7 @@
 
 ROOT := ../../../..
 RTL := $(addprefix $(ROOT)/rtl/, common/hdc_pkg.sv common/cdc_sync.sv common/reset_bridge.sv \
-  common/async_fifo.sv cache/sdram_pads.sv cache/sdram_ctrl.sv cache/cache_pipe.sv \
+  common/async_fifo.sv cache/sdram_pads.sv cache/sdram_ctrl.sv cache/cache_copy.sv cache/cache_pipe.sv \
   cache/cache_front.sv cache/sdram_cache.sv)
 OUT := $(ROOT)/build/cache/tb_sdram_cache
 SEED ?= 1

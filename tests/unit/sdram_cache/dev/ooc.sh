@@ -15,7 +15,7 @@ cd "$root"
 # syn_useioff so that the pad registers stay in the fabric.
 sources="rtl/common/hdc_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_bridge.sv"
 sources="$sources rtl/common/async_fifo.sv rtl/cache/sdram_pads.sv rtl/cache/sdram_ctrl.sv"
-sources="$sources rtl/cache/cache_pipe.sv rtl/cache/cache_front.sv rtl/cache/sdram_cache.sv"
+sources="$sources rtl/cache/cache_copy.sv rtl/cache/cache_pipe.sv rtl/cache/cache_front.sv rtl/cache/sdram_cache.sv"
 sources="$sources $dev/sdram_cache_ooc.sv"
 
 echo "ooc: synthesis"

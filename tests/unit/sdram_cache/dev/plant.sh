@@ -27,7 +27,7 @@ plant() {
   if ! verilator --binary --timing -O2 --output-split-cfuncs 0 --output-groups 0 -Wno-fatal \
       -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_sdram_cache -Mdir "$work/$name/obj" \
       -o Vtb "$rtl/hdc_pkg.sv" "$rtl/cdc_sync.sv" "$rtl/reset_bridge.sv" "$rtl/async_fifo.sv" \
-      "$rtl/sdram_pads.sv" "$rtl/sdram_ctrl.sv" "$rtl/cache_pipe.sv" "$rtl/cache_front.sv" \
+      "$rtl/sdram_pads.sv" "$rtl/sdram_ctrl.sv" "$rtl/cache_copy.sv" "$rtl/cache_pipe.sv" "$rtl/cache_front.sv" \
       "$rtl/sdram_cache.sv" "$dev/sdram_model.sv" "$dev/tb_sdram_cache.sv" > "$work/$name/build.log" 2>&1; then
     echo "plant: $name does not build"
     failed=$((failed + 1))

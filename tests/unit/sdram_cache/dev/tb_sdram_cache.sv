@@ -121,6 +121,9 @@ module tb_sdram_cache;
 
   frame_t      model_frame [FRAMES];
   int          model_map [longint];
+  bit          model_held [longint];
+  longint      model_lba [int];
+  int          model_writers = 0;
   logic [63:0] model_data [int];
   bit          model_has [int];
   int          dropped_expected = 0;
@@ -133,8 +136,11 @@ module tb_sdram_cache;
   function automatic void model_clear();
     for (int f = 0; f < FRAMES; f++) model_frame[f] = '{FRAME_FREE, 0};
     model_map.delete();
+    model_held.delete();
+    model_lba.delete();
     model_data.delete();
     model_has.delete();
+    model_writers = 0;
   endfunction
 
   function automatic void release_frame(int f);
@@ -142,17 +148,36 @@ module tb_sdram_cache;
     else model_frame[f].state = FRAME_RETIRED;
   endfunction
 
+  // a failed fill keeps its readers away from its contents
+  function automatic void release_failed(int f);
+    if (model_frame[f].pins == 0) model_frame[f] = '{FRAME_FREE, 0};
+    else model_frame[f].state = FRAME_ERROR;
+  endfunction
+
   function automatic bit is_readable(frame_state_t s);
     return s == FRAME_VALID || s == FRAME_DIRTY || s == FRAME_WRITING || s == FRAME_RETIRED;
   endfunction
 
-  // commands in the order the cache took them
+  // Commands are applied to the model in the order the sdram125 pipeline
+  // took them, which the answers no longer follow across clients. Each
+  // taken command is work, known by its serial number and its tag.
+  typedef logic [63:0] slot_words_t [514];
+
   typedef struct {
     int         client;
     cache_cmd_t command;
   } taken_t;
 
-  taken_t taken [$];
+  taken_t          work [int];
+  cache_rsp_t      work_answer [int];
+  slot_words_t     work_slot [int];
+  bit              work_answered [int];
+  int              tag_work [16];
+  int              open_source [$];
+  int              open_serial [$];
+  taken_t          accepted [$];
+  int              run_order [$];
+  int              next_serial = 0;
 
   function automatic void expect_equal(string what, longint got, longint want);
     checked++;
@@ -162,17 +187,12 @@ module tb_sdram_cache;
     end
   endfunction
 
-  // apply a command to the model when its response arrives and compare
-  function automatic void check_response(taken_t t, cache_rsp_t r);
+  // apply a command to the model in pipeline order and compare its answer
+  function automatic void check_response(taken_t t, cache_rsp_t r, slot_words_t slot);
     cache_cmd_t c = t.command;
     int f = c.frame;
     int g;
     bit mapped;
-    if (loss_mode) begin
-      expect_equal("error answer after cache loss", r.ok, 0);
-      expect_equal("error answer state", r.state, FRAME_ERROR);
-      return;
-    end
     if (fault_expected) begin
       expect_equal("refused at the probe limit", r.ok, 0);
       return;
@@ -201,6 +221,8 @@ module tb_sdram_cache;
           if (c.op == CACHE_ALLOC_MEDIA) begin
             model_frame[r.frame] = '{FRAME_FILL_MEDIA, c.flag};
             model_map[c.lba] = r.frame;
+            model_held[c.lba] = 0;
+            model_lba[r.frame] = c.lba;
           end else begin
             model_frame[r.frame] = '{FRAME_FILL_HOST, 0};
           end
@@ -212,11 +234,18 @@ module tb_sdram_cache;
       CACHE_COMMIT: begin
         expect_equal("COMMIT ok", r.ok, model_frame[f].state == FRAME_FILL_HOST);
         if (model_frame[f].state == FRAME_FILL_HOST) begin
+          if (!mapped) model_held[c.lba] = 0;
           if (mapped && g != f) begin
-            if (model_frame[g].state inside {FRAME_VALID, FRAME_DIRTY, FRAME_ERROR}) release_frame(g);
+            if (model_frame[g].state inside {FRAME_VALID, FRAME_DIRTY}) release_frame(g);
+            if (model_frame[g].state == FRAME_ERROR) release_failed(g);
+            if (model_frame[g].state == FRAME_WRITING) begin
+              model_held[c.lba] = 1;
+              model_writers++;
+            end
           end
           model_frame[f].state = FRAME_DIRTY;
           model_map[c.lba] = f;
+          model_lba[f] = c.lba;
         end
       end
       CACHE_FILL_DONE: begin
@@ -225,20 +254,31 @@ module tb_sdram_cache;
           if (mapped && g == f) begin
             model_frame[f].state = c.flag ? FRAME_VALID : FRAME_ERROR;
           end else begin
-            release_frame(f);
+            if (c.flag) release_frame(f);
+            else release_failed(f);
             dropped_expected++;
           end
         end
       end
       CACHE_WB_START: begin
-        expect_equal("WB_START ok", r.ok, model_frame[f].state == FRAME_DIRTY);
-        if (model_frame[f].state == FRAME_DIRTY) model_frame[f].state = FRAME_WRITING;
+        // refused while an older frame of the LBA is still being written
+        bit held = model_writers != 0 &&
+                   !(model_lba.exists(f) && model_map.exists(model_lba[f]) &&
+                     model_map[model_lba[f]] == f && !model_held[model_lba[f]]);
+        bit allowed = model_frame[f].state == FRAME_DIRTY && !held;
+        expect_equal($sformatf("WB_START %0d ok", f), r.ok, allowed);
+        if (allowed) model_frame[f].state = FRAME_WRITING;
       end
       CACHE_WB_DONE: begin
         expect_equal("WB_DONE ok", r.ok, model_frame[f].state == FRAME_WRITING);
         if (model_frame[f].state == FRAME_WRITING) begin
-          if (mapped && g == f) model_frame[f].state = c.flag ? FRAME_VALID : FRAME_DIRTY;
-          else release_frame(f);
+          if (mapped && g == f) begin
+            model_frame[f].state = c.flag ? FRAME_VALID : FRAME_DIRTY;
+          end else begin
+            release_frame(f);
+            if (model_writers > 0) model_writers--;
+            if (mapped) model_held[c.lba] = 0;
+          end
         end
       end
       CACHE_EVICT: begin
@@ -278,9 +318,12 @@ module tb_sdram_cache;
       CACHE_STAGE: begin
         expect_equal($sformatf("STAGE %0d ok", f), r.ok, is_readable(model_frame[f].state));
         if (r.ok && model_has.exists(f)) begin
-          for (int w = 0; w <= LAST_WORD; w++)
-            expect_equal($sformatf("STAGE frame %0d word %0d", f, w), slot_memory[c.slot][w],
-                         model_data[f * 1024 + w]);
+          for (int w = 0; w <= LAST_WORD; w++) begin
+            logic [63:0] want = model_data[f * 1024 + w];
+            // the pipeline keeps the LBA of the side record itself
+            if (w == SIDE_WORD_LBA) want[47:0] = 48'(model_lba[f]);
+            expect_equal($sformatf("STAGE frame %0d word %0d", f, w), slot[w], want);
+          end
         end
       end
       CACHE_STORE: begin
@@ -288,7 +331,7 @@ module tb_sdram_cache;
         expect_equal("STORE ok", r.ok, allowed);
         if (allowed) begin
           model_has[f] = 1'b1;
-          for (int w = 0; w <= LAST_WORD; w++) model_data[f * 1024 + w] = slot_memory[c.slot][w];
+          for (int w = 0; w <= LAST_WORD; w++) model_data[f * 1024 + w] = slot[w];
         end
       end
       default: expect_equal("refused op", r.ok, 0);
@@ -300,21 +343,108 @@ module tb_sdram_cache;
     end
   endfunction
 
-  // record each command as it is taken, and check each response
+  // apply every answered command whose turn in the pipeline has come
+  function automatic void drain_work();
+    while (run_order.size() != 0 && work_answered.exists(run_order[0])) begin
+      int serial = run_order.pop_front();
+      check_response(work[serial], work_answer[serial], work_slot[serial]);
+      work.delete(serial);
+      work_answer.delete(serial);
+      work_slot.delete(serial);
+      work_answered.delete(serial);
+    end
+  endfunction
+
+  // an answer for the oldest open command of a source
+  function automatic void answer_work(int source, cache_rsp_t r);
+    int serial;
+    int found = -1;
+    foreach (open_source[i]) begin
+      if (found < 0 && open_source[i] == source) found = i;
+    end
+    if (found < 0) begin
+      failures++;
+      $display("FAIL at %0.1f us: answer for source %0d with nothing open", $realtime / 1000.0, source);
+      return;
+    end
+    serial = open_serial[found];
+    open_source.delete(found);
+    open_serial.delete(found);
+    if (loss_mode || serial < 0) begin
+      // refused without reaching the pipeline: nothing changes
+      expect_equal("answer without the pipeline ok", r.ok, 0);
+      expect_equal("answer without the pipeline state", r.state, FRAME_ERROR);
+      if (serial >= 0) begin
+        foreach (run_order[i]) if (run_order[i] == serial) begin
+          run_order.delete(i);
+          break;
+        end
+        work.delete(serial);
+      end
+      return;
+    end
+    work_answer[serial] = r;
+    // a STORE's slot stays as it was until its answer, a STAGE's is filled
+    if (work[serial].command.op inside {CACHE_STAGE, CACHE_STORE} && source < CACHE_CLIENTS)
+      work_slot[serial] = slot_memory[work[serial].command.slot];
+    work_answered[serial] = 1;
+    drain_work();
+  endfunction
+
+  function automatic void forget_work();
+    work.delete();
+    work_answer.delete();
+    work_slot.delete();
+    work_answered.delete();
+    run_order.delete();
+    open_source.delete();
+    open_serial.delete();
+    accepted.delete();
+  endfunction
+
+  // follow each command from its port through the front end's take to the
+  // pipeline, and each answer back
+  int answers [CACHE_CLIENTS];
+
+  always @(posedge clk_core) begin
+    for (int i = 0; i < CACHE_CLIENTS; i++) if (rsp_valid[i]) answers[i]++;
+  end
+
   always @(posedge clk_core) begin
     if (!rst_core) begin
-      for (int i = 0; i < CACHE_CLIENTS; i++) begin
-        if (cmd_valid[i] && cmd_ready[i]) taken.push_back('{i, cmd[i]});
-      end
-      for (int i = 0; i < CACHE_CLIENTS; i++) begin
-        if (rsp_valid[i]) begin
-          if (taken.size() == 0 || taken[0].client != i) begin
-            failures++;
-            $display("FAIL at %0.1f us: response for client %0d out of order", $realtime / 1000.0, i);
-          end else begin
-            check_response(taken.pop_front(), rsp);
+      if (dut.u_front.take) begin
+        automatic taken_t t;
+        automatic int source = dut.u_front.pick;
+        if (dut.u_front.pick_firmware) begin
+          t.command = '{op: dut.u_front.firmware_op, seq: 8'd0, slot: 5'd0,
+                        frame: dut.u_front.firmware_frame, lba: dut.u_front.firmware_lba,
+                        flag: dut.u_front.firmware_flag};
+        end else begin
+          foreach (accepted[i]) begin
+            if (accepted[i].client == source) begin
+              t.command = accepted[i].command;
+              accepted.delete(i);
+              break;
+            end
           end
         end
+        t.client = source;
+        if (dut.u_front.chosen_local) begin
+          open_source.push_back(source);
+          open_serial.push_back(-1);
+        end else begin
+          work[next_serial] = t;
+          tag_work[dut.u_front.pool_tag] = next_serial;
+          open_source.push_back(source);
+          open_serial.push_back(next_serial);
+          next_serial++;
+        end
+      end
+      for (int i = 0; i < CACHE_CLIENTS; i++) begin
+        if (cmd_valid[i] && cmd_ready[i]) accepted.push_back('{i, cmd[i]});
+      end
+      for (int i = 0; i < CACHE_CLIENTS; i++) begin
+        if (rsp_valid[i]) answer_work(i, rsp);
       end
       if (event_valid && event_ready) begin
         if (event_data[31:28] != 4'(EVENT_CACHE)) begin
@@ -332,6 +462,10 @@ module tb_sdram_cache;
         if (event_data[27:24] == 4'd2) faults_seen++;
       end
     end
+  end
+
+  always @(posedge clk_sdram) begin
+    if (!rst_sdram && dut.u_pipe.issue_go) run_order.push_back(tag_work[dut.u_pipe.head_tag]);
   end
 
   // ---------------------------------------------------------------------
@@ -361,7 +495,7 @@ module tb_sdram_cache;
 
   task automatic fill_slot(input int slot, input longint lba);
     for (int w = 0; w < 512; w++) slot_memory[slot][w] = {$urandom, $urandom};
-    slot_memory[slot][SIDE_WORD_LBA] = {16'h0, 48'(lba)};
+    slot_memory[slot][SIDE_WORD_LBA] = {16'($urandom), 48'(lba) ^ 48'h5A5A};
     slot_memory[slot][SIDE_WORD_GUARD] = {32'h0, $urandom};
   endtask
 
@@ -464,6 +598,11 @@ module tb_sdram_cache;
   // ---------------------------------------------------------------------
   // register port
 
+  function automatic cache_rsp_t firmware_answer(input logic [31:0] value);
+    return '{op: cache_op_t'(value[3:0]), seq: 8'd0, frame: value[29:16],
+             state: frame_state_t'(value[7:5]), pins: value[13:8], ok: value[4]};
+  endfunction
+
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] value, output logic error);
     @(negedge clk_core);
@@ -490,18 +629,20 @@ module tb_sdram_cache;
     reg_access(1, 16'h0004, 32'h0000_0001, value, error);
     reg_access(1, 16'h0008, {2'b00, 14'd16200, 4'd0, 4'(epoch), 3'd0, 1'b0, 4'(CACHE_READ_STATE)}, value, error);
     expect_equal("firmware command accepted", error, 0);
-    repeat (200) @(posedge clk_core);
-    reg_access(0, 16'h0010, 0, value, error);
+    do reg_access(0, 16'h0010, 0, value, error); while (value[4:0] == 0);
     expect_equal("response level", value, 1);
     reg_access(0, 16'h000C, 0, value, error);
+    answer_work(CACHE_CLIENTS, firmware_answer(value));
     expect_equal("firmware READ_STATE op", value[3:0], CACHE_READ_STATE);
     expect_equal("firmware READ_STATE ok", value[4], 1);
     expect_equal("firmware READ_STATE frame", value[29:16], 16200);
     expect_equal("firmware READ_STATE state", value[7:5], model_frame[16200].state);
     // a command from an old epoch is refused without reaching the pipeline
     reg_access(1, 16'h0008, {2'b00, 14'd5, 4'd0, 4'(epoch - 1), 3'd0, 1'b0, 4'(CACHE_PIN)}, value, error);
-    repeat (50) @(posedge clk_core);
+    do reg_access(0, 16'h0010, 0, value, error); while (value[4:0] == 0);
     reg_access(0, 16'h000C, 0, value, error);
+    answer_work(CACHE_CLIENTS, firmware_answer(value));
+    expect_equal("stale epoch op", value[3:0], CACHE_PIN);
     expect_equal("stale epoch refused", value[4], 0);
     reg_access(0, 16'h000C, 0, value, error);
     expect_equal("empty response word", value, 32'h8000_0000);
@@ -636,8 +777,8 @@ module tb_sdram_cache;
     bus_busy = 25;
   endtask
 
-  // EVICT by frame: a good frame through its side record, a failed fill with
-  // no side record of its own through a search of the map
+  // EVICT by frame: a good frame, and a failed fill that never stored a side
+  // record, both found through the LBA the pipeline keeps in the side record
   task automatic evict_test();
     int f;
     longint lba = 48'h0000_4242_4242;
@@ -674,6 +815,460 @@ module tb_sdram_cache;
     reg_access(0, 16'h0018, 0, value, error);
     expect_equal("FRAMES_DIRTY", value, dirty_frames);
     $display("counts: %0d free, %0d dirty", free_frames, dirty_frames);
+  endtask
+
+
+  // ---------------------------------------------------------------------
+  // the model's counterexamples, tests/cases/protocol
+
+  // cache_error_frame_retired: a failed fill that loses its map entry while
+  // a reader holds it stays in error, so the reader's STAGE is refused
+  task automatic error_frame_test();
+    int f0;
+    int f1;
+    longint l0 = 48'h0000_7000_0001;
+    longint l2 = 48'h0000_7000_0002;
+
+    // the fill is superseded and then fails
+    issue(1, CACHE_ALLOC_MEDIA, 0, l0, 0, 0);
+    f0 = last_rsp[1].frame;
+    issue(0, CACHE_PROBE, 0, l0, 1, 0);
+    expect_equal("reader pinned on the fill", last_rsp[0].pins, 1);
+    issue(0, CACHE_ALLOC_HOST, 0, 0, 0, 0);
+    f1 = last_rsp[0].frame;
+    fill_slot(3, l0);
+    issue(0, CACHE_STORE, f1, 0, 0, 3);
+    issue(0, CACHE_COMMIT, f1, l0, 0, 0);
+    issue(1, CACHE_FILL_DONE, f0, l0, 0, 0);
+    expect_equal("superseded failed fill ok", last_rsp[1].ok, 1);
+    expect_equal("superseded failed fill stays in error", last_rsp[1].state, FRAME_ERROR);
+    issue(0, CACHE_STAGE, f0, 0, 0, 4);
+    expect_equal("reader's STAGE of the failed fill refused", last_rsp[0].ok, 0);
+    issue(0, CACHE_UNPIN, f0, 0, 0, 0);
+    expect_equal("unpinned failed fill in error", last_rsp[0].state, FRAME_ERROR);
+    issue(2, CACHE_EVICT, f0, 0, 0, 0);
+    expect_equal("unmapped failed fill evicted", last_rsp[2].state, FRAME_FREE);
+    issue(0, CACHE_PROBE, 0, l0, 0, 0);
+    expect_equal("the written frame stays mapped", last_rsp[0].frame, f1);
+
+    // the fill fails and is then superseded
+    issue(1, CACHE_ALLOC_MEDIA, 0, l2, 0, 0);
+    f0 = last_rsp[1].frame;
+    issue(0, CACHE_PROBE, 0, l2, 1, 0);
+    issue(1, CACHE_FILL_DONE, f0, l2, 0, 0);
+    expect_equal("failed fill in error", last_rsp[1].state, FRAME_ERROR);
+    issue(0, CACHE_ALLOC_HOST, 0, 0, 0, 0);
+    f1 = last_rsp[0].frame;
+    fill_slot(3, l2);
+    issue(0, CACHE_STORE, f1, 0, 0, 3);
+    issue(0, CACHE_COMMIT, f1, l2, 0, 0);
+    issue(0, CACHE_READ_STATE, f0, 0, 0, 0);
+    expect_equal("superseded pinned frame in error stays in error", last_rsp[0].state, FRAME_ERROR);
+    expect_equal("superseded pinned frame in error keeps its reader", last_rsp[0].pins, 1);
+    issue(0, CACHE_STAGE, f0, 0, 0, 4);
+    expect_equal("reader's STAGE of the superseded failed fill refused", last_rsp[0].ok, 0);
+    issue(0, CACHE_UNPIN, f0, 0, 0, 0);
+    issue(2, CACHE_EVICT, f0, 0, 0, 0);
+    expect_equal("failed fill evicted after its reader", last_rsp[2].ok, 1);
+    $display("failed fills under a reader stay in error at %0.1f us", $realtime / 1000.0);
+  endtask
+
+  // cache_evict_stale_lba: an EVICT sent from a view older than a COMMIT
+  // names a frame that has since been taken for another LBA; the map must
+  // never name a free frame. It runs with every other frame held, so that
+  // the frame freed is the one taken again.
+  task automatic stale_evict_test(input int spare, input int host);
+    int f0;
+    longint l0 = 48'h0000_7100_0000;
+    longint l1 = 48'h0000_7100_0001;
+
+    issue(1, CACHE_DISCARD, spare, 0, 0, 0);
+    make_valid(l0, f0);
+    expect_equal("the only free frame filled", f0, spare);
+    fill_slot(3, l0);
+    issue(0, CACHE_STORE, host, 0, 0, 3);
+    issue(0, CACHE_COMMIT, host, l0, 0, 0);
+    issue(0, CACHE_READ_STATE, f0, 0, 0, 0);
+    expect_equal("superseded frame freed", last_rsp[0].state, FRAME_FREE);
+    issue(1, CACHE_ALLOC_MEDIA, 0, l1, 0, 0);
+    expect_equal("freed frame taken again", last_rsp[1].frame, f0);
+    issue(1, CACHE_FILL_DONE, f0, l1, 0, 0);
+    expect_equal("its new fill failed", last_rsp[1].state, FRAME_ERROR);
+
+    // the stale EVICT: the frame's own LBA decides, so it leaves with its entry
+    issue(2, CACHE_EVICT, f0, l0, 0, 0);
+    expect_equal("stale EVICT frees the frame", last_rsp[2].state, FRAME_FREE);
+    issue(2, CACHE_PROBE, 0, l1, 0, 0);
+    expect_equal("its new LBA is no longer mapped", last_rsp[2].ok, 0);
+    issue(2, CACHE_PROBE, 0, l0, 0, 0);
+    expect_equal("the old LBA keeps its written frame", last_rsp[2].frame, host);
+    $display("stale EVICT of a frame taken again: no map entry names a free frame, at %0.1f us",
+             $realtime / 1000.0);
+  endtask
+
+  // cache_overlapped_write_backs: a write-back of the new frame of an LBA
+  // waits until the superseded frame's write-back has ended
+  task automatic write_back_order_test();
+    int f0;
+    int f1;
+    int other;
+    longint l0 = 48'h0000_7200_0000;
+    longint l1 = 48'h0000_7200_0001;
+
+    issue(0, CACHE_ALLOC_HOST, 0, 0, 0, 0);
+    other = last_rsp[0].frame;
+    fill_slot(3, l1);
+    issue(0, CACHE_STORE, other, 0, 0, 3);
+    issue(0, CACHE_COMMIT, other, l1, 0, 0);
+    issue(0, CACHE_ALLOC_HOST, 0, 0, 0, 0);
+    f0 = last_rsp[0].frame;
+    fill_slot(3, l0);
+    issue(0, CACHE_STORE, f0, 0, 0, 3);
+    issue(0, CACHE_COMMIT, f0, l0, 0, 0);
+    issue(1, CACHE_WB_START, f0, 0, 0, 0);
+    expect_equal("first write-back starts", last_rsp[1].ok, 1);
+    issue(0, CACHE_ALLOC_HOST, 0, 0, 0, 0);
+    f1 = last_rsp[0].frame;
+    fill_slot(3, l0);
+    issue(0, CACHE_STORE, f1, 0, 0, 3);
+    issue(0, CACHE_COMMIT, f1, l0, 0, 0);
+    issue(0, CACHE_READ_STATE, f0, 0, 0, 0);
+    expect_equal("superseded frame still writing", last_rsp[0].state, FRAME_WRITING);
+
+    issue(1, CACHE_WB_START, f1, 0, 0, 0);
+    expect_equal("second write-back of the LBA refused", last_rsp[1].ok, 0);
+    expect_equal("refused frame stays dirty", last_rsp[1].state, FRAME_DIRTY);
+    issue(2, CACHE_WB_START, other, 0, 0, 0);
+    expect_equal("write-back of another LBA starts", last_rsp[2].ok, 1);
+    issue(2, CACHE_WB_DONE, other, l1, 1, 0);
+
+    issue(1, CACHE_WB_DONE, f0, l0, 1, 0);
+    expect_equal("superseded write-back ends, frame freed", last_rsp[1].state, FRAME_FREE);
+    issue(1, CACHE_WB_START, f1, 0, 0, 0);
+    expect_equal("second write-back starts after the first", last_rsp[1].ok, 1);
+    issue(1, CACHE_WB_DONE, f1, l0, 1, 0);
+    expect_equal("second write-back ends valid", last_rsp[1].state, FRAME_VALID);
+    issue(2, CACHE_EVICT, f1, 0, 0, 0);
+    expect_equal("clean frame evicted", last_rsp[2].ok, 1);
+    $display("write-backs of one LBA kept in order at %0.1f us", $realtime / 1000.0);
+  endtask
+
+  // A STAGE of an unpinned frame waits behind other copies while an EVICT
+  // frees the frame. The frame must not be allocated again until the STAGE
+  // has read it, or the slot would get the new use's side record.
+  task automatic copy_order_test();
+    int f;
+    int stage_answers;
+    int taken_again = 0;
+    longint lba = 48'h0000_7300_0000;
+    cache_rsp_t a;
+
+    make_valid(lba, f);
+    bus_busy = 60;
+    stage_answers = answers[1];
+    fork
+      // a backlog of copies ahead of the STAGE
+      for (int i = 0; i < 3; i++) issue(0, CACHE_STAGE, readable_frame(), 0, 0, 5);
+      begin
+        repeat (4) @(posedge clk_core);
+        issue(1, CACHE_STAGE, f, 0, 0, 12);
+      end
+      begin
+        repeat (30) @(posedge clk_core);
+        firmware_command("EVICT behind a STAGE", CACHE_EVICT, 0, f, 0, a);
+        expect_equal("EVICT of an unpinned frame ahead of its STAGE", a.ok, 1);
+        while (answers[1] == stage_answers) begin
+          issue(2, CACHE_ALLOC_MEDIA, 0, lba + 1 + taken_again, 0, 0);
+          if (last_rsp[2].frame == f && answers[1] == stage_answers) begin
+            failures++;
+            $display("FAIL at %0.1f us: frame %0d allocated while a STAGE still names it",
+                     $realtime / 1000.0, f);
+          end
+          issue(2, CACHE_FILL_DONE, last_rsp[2].frame, lba + 1 + taken_again, 0, 0);
+          issue(2, CACHE_EVICT, last_rsp[2].frame, 0, 0, 0);
+          taken_again++;
+        end
+      end
+    join
+    bus_busy = 25;
+    $display("STAGE ahead of an EVICT read the old frame, %0d allocations meanwhile, at %0.1f us",
+             taken_again, $realtime / 1000.0);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // answer times seen from firmware while the three clients copy
+
+  localparam int LOAD_WINDOW = 4;
+
+  bit      load_on = 0;
+  realtime firmware_pace = 0;
+  real   time_total [string];
+  real   time_worst [string];
+  int    time_count [string];
+  string time_names [$];
+
+  function automatic void record_time(input string name, input real elapsed);
+    if (!time_count.exists(name)) begin
+      time_names.push_back(name);
+      time_total[name] = 0.0;
+      time_worst[name] = 0.0;
+      time_count[name] = 0;
+    end
+    time_total[name] += elapsed;
+    time_count[name]++;
+    if (elapsed > time_worst[name]) time_worst[name] = elapsed;
+  endfunction
+
+  // STAGE and STORE back to back, at most LOAD_WINDOW open, as the engine and
+  // the media sequencers keep them at full rate
+  task automatic load_client(input int client, input int stage_frames [$], input int store_frames [$]);
+    cache_cmd_t c;
+    int sent = 0;
+    int base = answers[client];
+    int slot;
+    while (load_on) begin
+      if (sent - (answers[client] - base) >= LOAD_WINDOW) begin
+        @(posedge clk_core);
+        continue;
+      end
+      slot = client * CLIENT_SLOTS + sent % LOAD_WINDOW;
+      c = '0;
+      c.seq = 8'(sequence_number[client]++);
+      c.slot = 5'(slot);
+      if (sent % 2 == 0) begin
+        c.op = CACHE_STAGE;
+        c.frame = FRAME_BITS'(stage_frames[(sent / 2) % stage_frames.size()]);
+      end else begin
+        c.op = CACHE_STORE;
+        c.frame = FRAME_BITS'(store_frames[(sent / 2) % store_frames.size()]);
+        fill_slot(slot, 0);
+      end
+      @(negedge clk_core);
+      cmd[client] = c;
+      cmd_valid[client] = 1'b1;
+      do @(posedge clk_core); while (!cmd_ready[client]);
+      sent++;
+      @(negedge clk_core);
+      cmd_valid[client] = 1'b0;
+    end
+    while (sent != answers[client] - base) @(posedge clk_core);
+  endtask
+
+  // one firmware command through the registers, timed from the COMMAND write
+  // to its answer in RESPONSE_LEVEL, and applied to the reference model
+  task automatic firmware_command(input string name, input cache_op_t op, input bit flag,
+                                  input int frame, input longint lba, output cache_rsp_t answer);
+    logic [31:0] value;
+    logic error;
+    realtime start;
+    realtime elapsed;
+    reg_access(1, 16'h0000, lba[31:0], value, error);
+    reg_access(1, 16'h0004, {16'h0, lba[47:32]}, value, error);
+    reg_access(1, 16'h0008, {2'b00, 14'(frame), 4'd0, 4'(epoch), 3'd0, flag, 4'(op)}, value, error);
+    expect_equal({name, " taken"}, error, 0);
+    start = $realtime;
+    do reg_access(0, 16'h0010, 0, value, error);
+    while (value[4:0] == 0 && $realtime - start < 5ms);
+    elapsed = $realtime - start;
+    reg_access(0, 16'h000C, 0, value, error);
+    answer = firmware_answer(value);
+    answer_work(CACHE_CLIENTS, answer);
+    if (firmware_pace == 0) record_time(name, elapsed / 1000.0);
+    while ($realtime - start < firmware_pace) @(posedge clk_core);
+  endtask
+
+  // one round of every firmware command; a frame to evict if not negative,
+  // and a failed fill to evict if asked
+  task automatic firmware_round(input longint lba, input int evict_frame, input bit failed_fill);
+    cache_rsp_t a;
+    int fill;
+    int host;
+    firmware_command("PROBE, miss", CACHE_PROBE, 0, 0, lba, a);
+    firmware_command("ALLOC_MEDIA", CACHE_ALLOC_MEDIA, 0, 0, lba, a);
+    fill = a.frame;
+    firmware_command("FILL_DONE", CACHE_FILL_DONE, 1, fill, lba, a);
+    firmware_command("PROBE, hit", CACHE_PROBE, 0, 0, lba, a);
+    firmware_command("PIN", CACHE_PIN, 0, fill, 0, a);
+    firmware_command("UNPIN", CACHE_UNPIN, 0, fill, 0, a);
+    firmware_command("READ_STATE", CACHE_READ_STATE, 0, fill, 0, a);
+    firmware_command("ALLOC_HOST", CACHE_ALLOC_HOST, 0, 0, 0, a);
+    host = a.frame;
+    firmware_command("COMMIT", CACHE_COMMIT, 0, host, lba, a);
+    firmware_command("WB_START", CACHE_WB_START, 0, host, 0, a);
+    firmware_command("WB_DONE", CACHE_WB_DONE, 1, host, lba, a);
+    if (evict_frame >= 0) firmware_command("EVICT, side record", CACHE_EVICT, 0, evict_frame, 0, a);
+    firmware_command("ALLOC_HOST", CACHE_ALLOC_HOST, 0, 0, 0, a);
+    firmware_command("DISCARD", CACHE_DISCARD, 0, a.frame, 0, a);
+    if (failed_fill) begin
+      // a failed fill never stored a side record of its own
+      firmware_command("ALLOC_MEDIA", CACHE_ALLOC_MEDIA, 0, 0, lba + 1, a);
+      fill = a.frame;
+      firmware_command("FILL_DONE", CACHE_FILL_DONE, 0, fill, lba + 1, a);
+      firmware_command("EVICT, failed fill", CACHE_EVICT, 0, fill, 0, a);
+    end
+  endtask
+
+  // valid frames with their side records, filled through client 0
+  task automatic make_valid(input longint lba, output int frame);
+    issue(0, CACHE_ALLOC_MEDIA, 0, lba, 0, 0);
+    frame = last_rsp[0].frame;
+    fill_slot(7, lba);
+    issue(0, CACHE_STORE, frame, 0, 0, 7);
+    issue(0, CACHE_FILL_DONE, frame, lba, 1, 0);
+  endtask
+
+  task automatic latency_test();
+    int stage_frames [CACHE_CLIENTS][$];
+    int store_frames [CACHE_CLIENTS][$];
+    int evict_frames [$];
+    int f;
+    cache_rsp_t a;
+    longint base = 48'h0000_6100_0000;
+    int window_answers [CACHE_CLIENTS];
+    int window_copies;
+    realtime window_start;
+    realtime window_time;
+    realtime paced_start;
+    realtime paced_time;
+    int paced_copies;
+
+    // frames the clients copy, and frames firmware evicts
+    for (int c = 0; c < CACHE_CLIENTS; c++) begin
+      for (int i = 0; i < 4; i++) begin
+        make_valid(base + 64 * c + i, f);
+        stage_frames[c].push_back(f);
+      end
+      for (int i = 0; i < 2; i++) begin
+        issue(c, CACHE_ALLOC_HOST, 0, 0, 0, 0);
+        store_frames[c].push_back(last_rsp[c].frame);
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      make_valid(base + 512 + i, f);
+      evict_frames.push_back(f);
+    end
+    bus_busy = 10;
+    $display("latency: load of %0d clients starts at %0.1f us", CACHE_CLIENTS, $realtime / 1000.0);
+
+    load_on = 1;
+    fork
+      load_client(0, stage_frames[0], store_frames[0]);
+      load_client(1, stage_frames[1], store_frames[1]);
+      load_client(2, stage_frames[2], store_frames[2]);
+      begin
+        // the load alone, then with firmware
+        repeat (2000) @(posedge clk_core);
+        window_start = $realtime;
+        for (int c = 0; c < CACHE_CLIENTS; c++) window_answers[c] = answers[c];
+        #400us;
+        window_copies = 0;
+        for (int c = 0; c < CACHE_CLIENTS; c++) window_copies += answers[c] - window_answers[c];
+        $display("latency: the clients alone moved %0d sectors in 400 us, %0.1f MB/s",
+                 window_copies, window_copies * 4096.0 / 400.0);
+        window_start = $realtime;
+        for (int c = 0; c < CACHE_CLIENTS; c++) window_answers[c] = answers[c];
+        // at least 8 rounds and 400 us, so that the load's rate is seen
+        for (int i = 0; i < 8 || $realtime - window_start < 400us; i++)
+          firmware_round(base + 1024 + 4 * i, i < 8 ? evict_frames[i] : -1, i < 3);
+        window_copies = 0;
+        for (int c = 0; c < CACHE_CLIENTS; c++) window_copies += answers[c] - window_answers[c];
+        window_time = $realtime - window_start;
+
+        // firmware at the pace its register bus allows
+        firmware_pace = 1.5us;
+        paced_start = $realtime;
+        for (int c = 0; c < CACHE_CLIENTS; c++) window_answers[c] = answers[c];
+        for (int i = 100; $realtime - paced_start < 400us; i++)
+          firmware_round(base + 1024 + 4 * i, -1, 0);
+        paced_copies = 0;
+        for (int c = 0; c < CACHE_CLIENTS; c++) paced_copies += answers[c] - window_answers[c];
+        paced_time = $realtime - paced_start;
+        firmware_pace = 0;
+        load_on = 0;
+      end
+    join
+    bus_busy = 25;
+
+    $display("latency: the clients moved %0d sectors in %0.1f us, %0.1f MB/s, while firmware was timed",
+             window_copies, window_time / 1000.0, window_copies * 4096.0 / window_time * 1000.0);
+    $display("latency: with firmware paced at one command per 1.5 us they moved %0d in %0.1f us, %0.1f MB/s",
+             paced_copies, paced_time / 1000.0, paced_copies * 4096.0 / paced_time * 1000.0);
+    $display("latency: firmware answer times under the copy load, in us");
+    $display("latency:   %-22s %6s %9s %9s", "command", "count", "mean", "worst");
+    foreach (time_names[i]) begin
+      string name = time_names[i];
+      $display("latency:   %-22s %6d %9.2f %9.2f", name, time_count[name],
+               time_total[name] / time_count[name], time_worst[name]);
+    end
+    for (int c = 0; c < CACHE_CLIENTS; c++) begin
+      foreach (store_frames[c][i]) issue(c, CACHE_DISCARD, store_frames[c][i], 0, 0, 0);
+    end
+    $display("latency: done at %0.1f us", $realtime / 1000.0);
+  endtask
+
+  // allocation from a free list spread thinly over the table
+  task automatic fragmented_alloc_test();
+    int held [$];
+    int spare [$];
+    cache_rsp_t a;
+    bit more = 1;
+
+    // take every free frame, three clients at once
+    fork
+      while (more) begin
+        issue(0, CACHE_ALLOC_HOST, 0, 0, 0, 0);
+        if (last_rsp[0].ok) held.push_back(last_rsp[0].frame); else more = 0;
+      end
+      while (more) begin
+        issue(1, CACHE_ALLOC_HOST, 0, 0, 0, 0);
+        if (last_rsp[1].ok) held.push_back(last_rsp[1].frame); else more = 0;
+      end
+      while (more) begin
+        issue(2, CACHE_ALLOC_HOST, 0, 0, 0, 0);
+        if (last_rsp[2].ok) held.push_back(last_rsp[2].frame); else more = 0;
+      end
+    join
+    $display("fragmented: %0d frames allocated at %0.1f us", held.size(), $realtime / 1000.0);
+    stale_evict_test(held[0], held[1]);
+    void'(held.pop_front());
+    void'(held.pop_front());
+
+    // free one frame in 64, then allocate them again from firmware
+    foreach (held[i]) if (held[i] % 64 == 32) spare.push_back(held[i]);
+    foreach (spare[i]) issue(1, CACHE_DISCARD, spare[i], 0, 0, 0);
+    repeat (100) @(posedge clk_core);
+    foreach (spare[i]) firmware_command("ALLOC_HOST, 1 in 64 free", CACHE_ALLOC_HOST, 0, 0, 0, a);
+
+    // Near the worst case: sixteen frames are freed while the free-frame
+    // queue takes fifteen, the last one chosen two rows behind the finder,
+    // and sixteen are then allocated. The finder runs meanwhile, so which
+    // frame the queue misses depends on its timing.
+    begin
+      int behind;
+      int row;
+      int frees [$];
+      row = (int'(dut.u_pipe.scan_row) + SECTOR_FRAMES / 8 - 2) % (SECTOR_FRAMES / 8);
+      behind = -1;
+      foreach (held[i]) begin
+        if (behind < 0 && held[i] / 8 == row) behind = held[i];
+        else if (frees.size() < 15 && held[i] / 8 != row) frees.push_back(held[i]);
+      end
+      frees.push_back(behind);
+      foreach (frees[i]) begin
+        issue(1, CACHE_DISCARD, frees[i], 0, 0, 0);
+      end
+      for (int i = 0; i < 16; i++) begin
+        firmware_command(i < 15 ? "ALLOC_HOST, queued" : "ALLOC_HOST, queue run dry",
+                         CACHE_ALLOC_HOST, 0, 0, 0, a);
+        expect_equal("allocation with one frame left", a.ok, 1);
+      end
+    end
+    foreach (time_names[i]) begin
+      string name = time_names[i];
+      if (name.substr(0, 10) == "ALLOC_HOST,")
+        $display("fragmented:   %-26s %6d %9.2f %9.2f", name, time_count[name],
+                 time_total[name] / time_count[name], time_worst[name]);
+    end
   endtask
 
   // ---------------------------------------------------------------------
@@ -720,7 +1315,7 @@ module tb_sdram_cache;
     cmd_valid[1] = 1'b0;
     repeat (300) @(posedge clk_core);
     rst_core = 1'b1;
-    taken.delete();
+    forget_work();
     repeat (20) @(posedge clk_core);
     @(negedge clk_core);
     rst_core = 1'b0;
@@ -749,6 +1344,7 @@ module tb_sdram_cache;
     repeat (10) @(posedge clk_sdram);
     rst_sdram = 1'b0;
     model_clear();
+    forget_work();
     issue(2, CACHE_READ_STATE, 1, 0, 0, 0);
     expect_equal("cache-lost event", lost_seen, 1);
     $display("sdram125 reset and rebuild done at %0.1f us", $realtime / 1000.0);
@@ -786,8 +1382,13 @@ module tb_sdram_cache;
     supersede_test();
     same_frame_test();
     evict_test();
+    error_frame_test();
+    write_back_order_test();
+    copy_order_test();
     efficiency_test();
     count_check();
+    latency_test();
+    fragmented_alloc_test();
 
     core_reset_test();
     check_frames("after core90 reset", 0, 64);
@@ -820,7 +1421,7 @@ module tb_sdram_cache;
   end
 
   initial begin
-    #50ms;
+    #200ms;
     $display("FAIL: time-out");
     $display("0 passed, 1 failed (time-out)");
     $fatal(1, "smoke test timed out");
