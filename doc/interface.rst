@@ -237,17 +237,21 @@ otherwise.
    * - STAGE of a frame filling from media or host, or in error
      - Answered not-ready. The client retries, and nothing changes.
    * - STAGE against EVICT of the same frame
-     - The pipeline runs one command at a time, so an EVICT that arrives
-       during the copy runs after it. A frame that a read tag names is pinned,
-       and that EVICT is refused. An EVICT of an unpinned frame that the
-       pipeline runs first frees the frame, and the STAGE is then answered
+     - The STAGE's check and the EVICT run in the order the cache takes them.
+       A STAGE taken first copies the frame as it was checked, even when the
+       EVICT frees the frame before the copy runs, because a frame that a
+       waiting copy names is not allocated again. A frame that a read tag
+       names is pinned, and that EVICT is refused. An EVICT of an unpinned
+       frame taken first frees the frame, and the STAGE is then answered
        not-ready.
    * - PROBE with pin against EVICT of the same LBA
      - Pipeline order decides. If PROBE runs first, the EVICT is refused. If
        EVICT runs first, the PROBE misses.
    * - Two pipeline commands on one frame from different clients
      - They run in the order the cache front end takes them (round-robin
-       over clients), and each sees the state the previous one left.
+       over clients), and each sees the state the previous one left. Their
+       answers can leave in the other order, because a STAGE or a STORE is
+       answered only when its copy ends.
    * - UART and core on the register bus at once
      - Both complete, one after the other. Which goes first is free.
    * - UART and core popping the same queue
@@ -338,8 +342,8 @@ state is refused with ok clear and changes nothing.
      - ok clear (miss)
    * - ALLOC_MEDIA
      - LBA not mapped, a frame free
-     - f from free to filling from media, map LBA to f, count one if the flag
-       is set
+     - f from free to filling from media, map LBA to f, LBA into f's side
+       record, count one if the flag is set
      - ok, frame f
    * - ALLOC_MEDIA
      - LBA mapped, or no frame free
@@ -351,8 +355,9 @@ state is refused with ok clear and changes nothing.
      - ok, frame f
    * - COMMIT
      - f filling from host
-     - f to dirty, map LBA to f, g released if valid, dirty or in error, g left
-       in its state if filling from media or writing
+     - f to dirty, map LBA to f, LBA into f's side record, g released if
+       valid, dirty or in error, g left in its state if filling from media or
+       writing
      - ok
    * - FILL_DONE
      - f filling from media and mapped
@@ -375,7 +380,8 @@ state is refused with ok clear and changes nothing.
      - f released
      - ok
    * - EVICT
-     - f valid or in error, count zero, mapped to its LBA
+     - f valid or in error, count zero, mapped (the entry of the LBA in f's
+       side record names f)
      - f to free, map entry removed by backward shift
      - ok
    * - EVICT
@@ -397,8 +403,8 @@ state is refused with ok clear and changes nothing.
      - ok
    * - STAGE
      - f valid, dirty, writing or retired
-     - copy frame and side record to the slot, taking no other command
-       meanwhile
+     - copy frame and side record to the slot, after the copies taken
+       before it
      - ok when the copy ends
    * - STAGE
      - f free, filling or in error
@@ -406,7 +412,8 @@ state is refused with ok clear and changes nothing.
      - ok clear (not ready)
    * - STORE
      - f filling from host or from media
-     - copy slot and side record to the frame
+     - copy slot and side record, except the LBA, to the frame, after the
+       copies taken before it
      - ok when the copy ends
    * - STORE
      - f in any other state
@@ -420,6 +427,12 @@ state is refused with ok clear and changes nothing.
 Every command except PROBE and the two ALLOCs is refused when it names a frame
 of the side-record or map area (16,256 and above). A map lookup that passes 256
 entries ends with ok clear and the map-fault event.
+
+Each client gets the answers to its commands in the order it sent them, and
+firmware likewise through RESPONSE. Answers to different clients leave in no
+fixed order. The LBA in a frame's side record (word 512, bits 47:0) is written
+only by ALLOC_MEDIA and COMMIT, so a STAGE returns the LBA the frame was
+mapped to, whatever the STOREd slot held there.
 
 The engine sends COMMIT for a frame only after its STORE has answered and
 each Data FIS that touched it has ended with a good CRC. The media sequencer

@@ -1695,11 +1695,11 @@ region. The flag bit has one meaning per operation.
    * - STAGE
      - none
      - Copies the frame and its side record into the slot. Answers not-ready
-       (ok clear) when the frame is free, filling or in error. The pipeline
-       takes no other command until the copy ends.
+       (ok clear) when the frame is free, filling or in error. Copies run in
+       the order they were taken, beside the other commands.
    * - STORE
      - none
-     - Copies the slot and its side record into the frame.
+     - Copies the slot and its side record, except the LBA, into the frame.
    * - PROBE
      - pin on hit
      - Looks the LBA up. Answers the frame and its state.
@@ -1734,16 +1734,19 @@ region. The flag bit has one meaning per operation.
      - none
      - Answers the frame's state and reader count.
 
-Each command gets one response, in order per client.
+Each command gets one response, in order per client. Responses to different
+clients are in no fixed order.
 
 The Murphi model of the cache pipeline (``doc/protocol_models.rst``) found
-three rules that this table and the RTL do not yet enforce, and the model
-enforces them instead. A pinned frame in the error state that loses its map
-entry must stay in error, not become RETIRED, or its readers get the failed
-fill's contents. EVICT must check that the frame it frees is not mapped under
-another LBA, which needs a mapped bit per frame, because firmware may pass a
-stale LBA. Two write-backs of one LBA must not overlap, which today only the
-firmware's rule of one write-back run per actuator prevents.
+three rules that this table and the RTL did not enforce at first. EVICT must
+not free a frame that is mapped under another LBA than the one a stale view
+gives. The cache controller follows this rule: EVICT carries no LBA and looks
+its frame up by the LBA that the pipeline writes into the frame's side record
+whenever it maps the frame. The other two are still enforced by the model
+alone. A pinned frame in the error state that loses its map entry must stay in
+error, not become RETIRED, or its readers get the failed fill's contents. Two
+write-backs of one LBA must not overlap, which today only the firmware's rule
+of one write-back run per actuator prevents.
 
 
 Host commands and features
@@ -2032,16 +2035,20 @@ The specification's recovery bound has three parts.
 The first part depends on what stands ahead of the engine's releases in the
 cache. A frame burst (STAGE or STORE) holds the SDRAM for 1,035 sdram125
 cycles, 8.3 us. The landed engine can have 4 STAGEs (one per read context) and
-4 STOREs (one per write slot) open at the cache, and the cache front end keeps
-up to 16 commands in one in-order queue, so with the media sequencers' moves up
-to 16 bursts (132 us) can stand ahead of the first release. The bound therefore
-needs this rule in the cache pipeline.
+4 STOREs (one per write slot) open at the cache, and with the media sequencers'
+moves up to 16 bursts (132 us) can stand ahead of the first release. The bound
+therefore needs this rule in the cache pipeline.
 
 * A state-only command (DISCARD, UNPIN) does not wait for SDRAM bursts ahead of
   it, unless a burst ahead names the same frame. Map commands (PROBE, COMMIT
   and the rest) keep their order.
 
-With the rule, the worst case is as below.
+The cache controller runs its copies beside the other commands, so it keeps
+the rule in a stronger form: no command waits for a copy, not even a DISCARD
+of a frame whose STORE is still running, because a frame that a waiting copy
+names is not allocated again. A copy gives up its SDRAM row between two
+eight-beat bursts, so each SDRAM access of a map command waits for at most one
+such burst, the row's recovery and a refresh. The worst case is as below.
 
 .. list-table::
    :header-rows: 1
@@ -2056,31 +2063,29 @@ With the rule, the worst case is as below.
    * - FIFO flush handshakes, core90 side
      - 20 core90
      - 0.22 us
-   * - A commit already in the pipeline, waiting for the burst in progress
-       and one refresh before its map access
-     - 1,083 sdram125
-     - 8.7 us
+   * - A commit already in the pipeline, each of its four SDRAM accesses
+       waiting for one eight-beat copy burst, the row's recovery and a
+       refresh
+     - 300 sdram125
+     - 2.4 us
    * - Tags and slots released (32 tags, 24 slots, one per cycle)
      - 56 core90
      - 0.62 us
    * - Frame releases, 32 tags x 64 frames at one per core90 cycle
      - 2,048 core90
      - 22.8 us
-   * - A release that waits for a burst on its own frame (a STORE of a
-       write frame being discarded)
-     - 1,035 sdram125
-     - 8.3 us
    * - Last responses back through the response FIFO
      - 50 core90
      - 0.56 us
    * - Total
      -
-     - 41.2 us
+     - 26.6 us
 
 Without the rule the first part is not met. With 16 bursts ahead the abort
 takes about 132 + 23 = 155 us, and even with the engine's 8 alone it takes
-about 66 + 23 + 33 (media bursts in the window) = 122 us. The cache front end
-as it stands keeps one in-order queue, so this rule is open (review row R3-1).
+about 66 + 23 + 33 (media bursts in the window) = 122 us (review row R3-1).
+The cache's smoke test measures a DISCARD answered in 0.2 us and a COMMIT in
+1.3 us at most while three clients keep four copies each in flight.
 
 The signature part needs only the flush (0.26 us) before the handshake, and
 the handshake itself is timed by the host.

@@ -46,4 +46,5 @@ rtl/cache/cache_front.sv
 rtl/code/rs_enc_page.sv
 rtl/media/media_fifo.sv
 rtl/media/media_serial.sv
+rtl/cache/cache_copy.sv
 rtl/top/hdc_top.sv

@@ -17,20 +17,23 @@ runs on core90 and everything behind it on sdram125.
      - Job
    * - ``cache_front``
      - core90
-     - Command arbitration, responses in order, buffer write and read
-       clients, registers, events
+     - Command arbitration, tags, answers in order per source, buffer write
+       and read clients, registers, events
    * - ``cache_pipe``
      - sdram125
-     - Frame state table, map, free-frame finder, STAGE and STORE moves
+     - Issue queue, frame state table, map, free frames, answers
+   * - ``cache_copy``
+     - sdram125
+     - STAGE and STORE copies, in command order, beside the map work
    * - ``sdram_ctrl``
      - sdram125
-     - Power-up, refresh, row requests in bursts of 8 words
+     - Power-up, refresh, a map port and a copy port, bursts of 8 words
    * - ``sdram_pads``
      - sdram125
      - IOLOGIC registers, data input delay, forwarded clock
    * - four ``async_fifo``
      - both
-     - Commands, responses, STORE data and STAGE data
+     - Commands, answers, STORE data and STAGE data
 
 The command semantics and the frame states are those of the specification
 (section "SDRAM layout") and of the interface document (section "Cache
@@ -39,6 +42,12 @@ commands"). This page covers how the unit carries them out.
 
 Design
 ======
+
+Copies take most of the SDRAM's time: a STAGE or a STORE holds it for about
+8.3 us, and the full-rate case keeps a backlog of them from three clients. So
+copies run on an engine of their own, in command order, and every other
+command is answered in well under 2 us while they run. Answers are in order
+for each source but not across sources.
 
 Front end
 ---------
@@ -49,36 +58,41 @@ the ports that request, so ``cmd_ready`` comes from a register. The port chosen
 last takes part again at the lowest priority, so a client that sends commands
 back to back gets one per cycle when it is alone. Accepted commands wait in a
 queue of two, in the order they were accepted, and the queue and the firmware
-COMMAND register take turns. Each taken command enters a 16-entry queue of
-open commands, and, unless it is refused locally, the command FIFO to
-sdram125. The sdram125 side runs commands in the order it receives them and
-answers each one, so the answer at the head of the response FIFO always belongs
-to the oldest open command. The front end delivers it as a one-cycle
-``rsp_valid`` for that client with ``rsp``, or queues it for firmware.
-Responses are therefore in order for every client, and in order overall.
+COMMAND register take turns.
+
+Each taken command gets one of 16 tags, which it carries through the command
+FIFO and back with its answer. The front end keeps the command's source,
+operation, sequence number, frame and slot under the tag, and each source
+(the three clients and firmware) keeps its tags in a queue of its own, in the
+order they were taken. An answer is stored under its tag as it arrives, so
+the answer FIFO never waits. Each cycle the front end delivers, round-robin
+over the sources, the oldest command of one source whose answer is in, as a
+one-cycle ``rsp_valid`` for that client with ``rsp``, or into the firmware
+answer queue. A source just served waits two cycles for its next answer.
 
 A command is refused in the front end without reaching the pipeline when it
 comes from firmware with an epoch other than the current one, or when firmware
 sends STAGE or STORE, which need a slot that the COMMAND register does not
-carry. Its answer has ok clear, state error and the command's frame.
+carry. Its answer has ok clear, state error and the command's frame, and it
+leaves in its source's order like any other.
 
-For a STORE the front end reads the slot, words 0 to 513, into the STORE FIFO as
-soon as the command is taken, in the order STOREs were taken (at most 4 waiting).
-It keeps the words in the FIFO and the buffer read pipeline within the FIFO
-depth. For a STAGE it writes the words from the STAGE FIFO, through a
-two-word holding register, into the slot of the oldest open command, and
-delivers the answer only when all 514 words have been granted on the buffer
-write bus. A reader that gets the answer can therefore read the whole slot.
-The write request comes from a register, and a new oldest command waits one
-cycle after a delivery before its first word is requested.
+For a STORE the front end reads the slot, words 0 to 513, into the STORE FIFO
+as soon as the command is taken, in the order STOREs were taken (at most 4
+waiting). It keeps the words in the FIFO and the buffer read pipeline within
+the FIFO depth. STAGE words come back with the tag of their command, which
+names the slot, and pass through a two-word holding register to the buffer
+write bus. A STAGE answered ok is delivered only when all 514 of its words
+have been granted on the bus, so a reader that gets the answer can read the
+whole slot. The write request comes from a register.
 
 Pipeline on sdram125
 --------------------
 
-Commands that change only the frame state table (WB_START, DISCARD, PIN, UNPIN,
-READ_STATE and NOP) run on a fast path of five stages, one command per cycle.
-NOP, and any of these for a frame above 16,255, is refused there.
-
+Commands wait in an issue queue of two, filled from its registered count,
+with their class decoded. Commands that change only the frame state table,
+and the frame checks of STAGE and STORE, run on a fast path of six stages, one
+command per cycle. NOP, and any of these for a frame above 16,255, is refused
+there.
 
 .. list-table::
    :header-rows: 1
@@ -87,52 +101,120 @@ NOP, and any of these for a frame above 16,255, is refused there.
    * - Stage
      - Work
    * - Issue
-     - Pop the command, address port B of the table
+     - Take the command from the queue, read the table
    * - Read
-     - Register the table output
+     - The EBRs answer
+   * - Hold
+     - Copy the EBR outputs into registers
    * - Select
-     - Take the value from the table, or from one of the three writes still
-       in flight for the same frame, and register it with the decoded op
+     - Take the frame's bank, then the value from it or from one of the four
+       writes still in flight for the frame. Decode the value's state and step
+       its reader count both ways into registers.
    * - Execute
-     - Compute the new value and the answer, from the registered value or,
-       when the op just before was on the same frame, from its result
+     - Select the new value and the answer
    * - Write
-     - Write port A, push the answer
+     - Write the table, push the answer or hand the copy to the copy engine
 
-Every other command (PROBE, the allocations, COMMIT, FILL_DONE, WB_DONE, EVICT,
-STAGE, STORE) waits until the fast path is empty and then runs alone on one
-state machine until it has answered. That includes the whole STAGE or STORE
-copy, so nothing else changes the frame while it is copied. A command that
-changes the map writes the frame states first and the map entry after, and no
-other command runs in between, so every step of the pipeline sees state and map
-that agree.
+A fast op on the frame of the op issued in the cycle before waits one cycle,
+so that its value comes through the select stage's bypass. The frame of each
+write in flight is compared with the frame being read two cycles before the
+select, in two halves, so that the bypass is a one-hot select of registers.
+The fast ops are DISCARD, PIN, UNPIN, READ_STATE, NOP and WB_START while no
+superseded frame is being written to media.
+
+Every other command (PROBE, the allocations, COMMIT, FILL_DONE, WB_DONE,
+EVICT, and WB_START while a superseded frame is being written) waits until the
+fast path is empty and then runs alone on one state machine until it has
+answered. It takes no copy with it: its SDRAM requests use the sequencer's map
+port, which is served ahead of a copy. A command that changes the map writes
+the frame states first, then the map entry, then the side record's LBA, and
+no other command runs in between, so every step of the pipeline sees state
+and map that agree.
 
 The state machine reads the frame, looks up the LBA in the map if the command
-needs it, reads the frame the map held, takes a free frame if it allocates, and
-then writes the changes. The outcome of each command is exactly the table in the
-interface document. Three points are this unit's reading of it:
+needs it, reads the frame the map held, takes a free frame if it allocates,
+and then writes the changes. The outcome of each command is exactly the table
+in the interface document. Four points are this unit's reading of it:
 
 * FILL_DONE and WB_DONE find the map entry by the command's LBA. A frame
   counts as mapped when the entry for that LBA names it.
 * EVICT needs only the frame. It reads the LBA from the frame's side record
-  (bits 47:0 of word 512) and looks that up. If the entry does not name the
-  frame, because a failed fill never stored a side record, it searches the
-  whole map for an entry naming the frame (about 1.5 ms) and removes it if
-  there is one. The frame is freed in every case.
+  (bits 47:0 of word 512) and looks that up. This pipeline writes that LBA
+  itself whenever it maps a frame (ALLOC_MEDIA and COMMIT), and a STORE never
+  writes it, so a mapped frame's entry is always found there. If the entry
+  does not name the frame, the frame is not mapped and is freed alone. The
+  lookup is the only search, at most 256 entries.
+* A failed fill that loses its map entry while it is pinned (FILL_DONE with
+  the flag clear of a superseded frame, or a COMMIT over a frame in error)
+  stays in error, not retired, so that none of its readers can stage it. It
+  is freed at once when it has no reader, and otherwise by an EVICT after the
+  last UNPIN.
 * PROBE with the pin flag on a frame that already has 63 readers answers ok
   clear with the frame, its state and the count 63.
+
+Write-backs of one LBA never overlap. When a COMMIT supersedes a frame that
+is being written to media, the map entry's bit 62 is set, and a WB_START of
+the LBA's new frame is answered ok clear, with the frame still dirty, until
+the WB_DONE of the superseded frame clears the bit. WB_START then looks its
+frame up by the LBA of its side record, so it leaves the fast path while a
+count of superseded frames being written is above zero. A core90 reset sweep
+clears the count, and a bit left set is then not looked at until a new
+superseded write-back starts.
+
+Copies
+------
+
+A STAGE or STORE whose frame check passes is handed to the copy engine, which
+keeps a queue of 16 and copies one at a time, in command order: for a STAGE
+the frame's two rows into the STAGE FIFO and then its side record, for a STORE
+the STORE FIFO's words into the frame and then the side record with the LBA
+bytes masked. It answers each copy when it ends. A STAGE whose check fails is
+answered at once. A STORE whose check fails still passes through the queue,
+which takes its 514 words from the FIFO and drops them, and is answered then.
+
+The check is made when the command issues and the data is moved at its turn
+in the queue, so the two orders have to agree. Copies keep command order among
+themselves, so a STORE issued after a STAGE of the same frame writes after the
+STAGE has read. A frame that a waiting copy still names is never allocated
+again: the allocator asks the copy engine about each frame it takes (one queue
+entry per cycle) and skips a frame that a copy names. A frame freed behind a
+copy is therefore not reused, and its side record not rewritten, until the
+copy has read it, and every STAGE copies the frame as it was when it was
+checked.
+
+STORE words pass through two holding registers, refilled from their registered
+count, and the sequencer takes 64-bit words and reports each word taken a cycle
+later, so that no FIFO pointer depends on the sequencer's decision in the same
+cycle. The copy engine tells the sequencer three cycles ahead whether a burst
+can start, with a margin of two words for a STORE and 20 words of room for a
+STAGE.
 
 Frame state table and free frames
 ---------------------------------
 
-The table holds 16,384 entries of 9 bits ({reader count, state}) in 8 EBRs as
-2,048 x 9. Port A only writes and port B only reads. When neither the fast path
-nor the state machine reads, a free-frame finder reads port B, walking frames 0
-to 16,255, and keeps the next free frame it finds in a register. An allocation
-takes that frame and reads its state again before it uses it, because the
-finder's read can be older than a write. If no frame is waiting and the free
-count is zero, the allocation is refused with frame 3FFFh. Otherwise it waits
-for the finder, which takes at most one pass (16,256 cycles).
+The table holds 16,384 entries of 9 bits ({reader count, state}) in 8 EBRs of
+2,048 x 9, one bank per value of f[2:0], so that a row of the banks holds eight
+consecutive frames. Each bank's port A only writes and port B only reads. The
+state machine's own writes need no bypass, because it reads nothing it
+writes and the next command reads the table at least three cycles after the
+last write.
+
+Free frames wait in a queue of 16. Every frame that a command frees goes into
+it while there is room. When fewer than eight are queued and a frame is free,
+a finder reads a row of eight entries on each cycle that the pipeline leaves
+port B idle, walking the 2,032 sector rows, and queues the free frames of a
+row one per cycle. The pipeline reads the head command's row whenever the
+state machine is idle, whether or not the command issues, so the finder works
+while a command runs on the state machine or when no command waits.
+
+An allocation takes the frame at the head of the queue, reads its state again
+(the finder's read can be older than a write, and a frame can be queued
+twice) and asks the copy engine whether a waiting copy names it, and takes it
+when it is free and no copy names it. Otherwise it tries the next. If the
+queue is empty and the free count is zero, the allocation is refused with
+frame 3FFFh. An allocation from the queue takes about 30 sdram125 cycles. The
+worst case is an empty queue with the only free frame a whole walk behind the
+finder: 2,032 row reads, about 16 us.
 
 The free and dirty counts are kept from every table write and sent with every
 answer, which is how FRAMES_FREE and FRAMES_DIRTY reach core90.
@@ -143,15 +225,20 @@ Map
 The map follows the specification: 32,768 entries of 8 bytes, home entry
 h(LBA) = (LBA(x) x^15) mod (x^15 + x + 1), linear probing, removal by backward
 shift. Entry e is word 2e (bits 31:0) and 2e + 1 (bits 63:32) of the map area.
+Bit 62 of an entry is the write-back hold described above.
 
 A lookup reads the group of 8 entries that holds the current position (16
-words, two bursts) into a LUT RAM and then checks one entry per two cycles. It
-stops at the LBA, at an empty entry (where an insertion goes) or when it has
+words, two bursts) into a LUT RAM and then checks one entry per three cycles.
+It stops at the LBA, at an empty entry (where an insertion goes) or when it has
 passed 256 entries. The last case answers ok clear with the map-fault flag and
 changes nothing. An update or insertion writes one entry, a burst of 8 with
 the other 6 words masked. A removal clears the entry and then walks the run
 after it. Each valid entry whose home is not between the hole and itself moves
 back into the hole and leaves a new one. The first empty entry ends the walk.
+
+The side record's LBA is written by ALLOC_MEDIA and COMMIT with one masked
+burst: word 0 whole, the low half of word 1, the status bits left as the last
+STORE wrote them.
 
 SDRAM addresses
 ---------------
@@ -181,26 +268,38 @@ SDRAM addresses
      - 8,160 + e[14:10]
      - 2 e[7:0] and 2 e[7:0] + 1
 
-A STAGE or a STORE is three requests to the sequencer: 64 bursts for each half
-of the frame and one burst for the side record, of which only the first four
-words are used.
+A STAGE or a STORE is three requests to the sequencer's copy port: 64 bursts
+for each half of the frame and one burst for the side record, of which only
+the first four words are used.
 
 Sequencer
 ---------
 
 After reset the sequencer holds NOP with CKE high for ``POWER_UP_CYCLES`` (25,000,
 200 us), then issues PRECHARGE ALL, 8 AUTO REFRESH and LOAD MODE REGISTER 033h
-(burst length 8, sequential, CL3). It then serves one request at a time:
-ACTIVATE, 1 to 64 READ or WRITE bursts in that row, PRECHARGE. A burst starts
-only when the STORE FIFO holds its 4 double words, or when the STAGE FIFO has
-room for the words already in flight plus 18. Otherwise the row stays open and
-the sequencer waits.
+(burst length 8, sequential, CL3). It then serves requests on two ports, one
+row at a time: ACTIVATE, 1 to 64 READ or WRITE bursts in that row, PRECHARGE.
+The map port carries the state machine's requests (at most two bursts, or 64
+for the map clear after power-up) and is served first. The copy port carries
+one row of a copy. A copy's row is closed after the burst in progress when a
+map request waits or two refreshes are due, and opened again where it left
+off once the map request and the refresh are done, so a map request waits at
+most one burst, the row's recovery and a refresh. A copy burst starts only
+when the copy engine has said three cycles earlier that its words or its room
+are there. Otherwise the row stays open and the sequencer waits.
+
+A map request is registered on its way in. A request is taken in the idle
+state and reported to its port by a register a cycle later. Write data comes
+as 64-bit words: the low half goes out on an even beat and the high half on
+the next from a register, and each request names the byte masks of its eight
+beats. Each timed command loads its wait count from the pad register in the
+cycle after it leaves.
 
 A refresh falls due every 960 cycles. The sequencer refreshes between requests
-when one is due, and closes the row in the middle of a request when two are
-due, refreshes and opens it again. Its own timing, in 8 ns cycles, is below.
-The part figures are assumed for a typical 512 Mbit x32 CL3 part and must be
-checked against the chosen part's data sheet.
+when one is due, and closes a copy's row in the middle of its request when two
+are due. Its own timing, in 8 ns cycles, is below. The part figures are assumed
+for a typical 512 Mbit x32 CL3 part and must be checked against the chosen
+part's data sheet.
 
 .. list-table::
    :header-rows: 1
@@ -474,13 +573,16 @@ Resets
      - What a reset of that domain alone does
    * - core90
      - The front end restarts and every crossing FIFO is flushed. The sdram125
-       side sees the flush, cancels a STAGE or STORE copy in progress, finishes
-       any other command, and then sweeps the frame table once through the
-       fast path, one frame per cycle (16,256 cycles, 130 us): filling from host
-       to free, filling from media to error, writing to media back to dirty,
-       retired to free, every reader count to zero. A frame whose STORE was cut
-       is partly written and is then free or in error. Commands taken after
-       the reset wait in the command FIFO until the sweep has ended.
+       side sees the flush, drops the issue queue and the copies waiting,
+       cancels the copy in progress, finishes the state machine's command
+       without answering it, and once the copy engine is idle sweeps the frame
+       table once through the fast path, one frame per cycle (16,256 cycles,
+       130 us): filling from host to free, filling from media to error,
+       writing to media back to dirty, retired to free, every reader count to
+       zero. The count of superseded frames being written returns to zero. A
+       frame whose STORE was cut is partly written and is then free or in
+       error. Commands taken after the reset wait in the command FIFO until
+       the sweep has ended.
    * - sdram125
      - The SDRAM loses its refresh and its contents. The front end answers
        every open command with ok clear and state error, raises the cache-lost
@@ -507,24 +609,24 @@ Clock crossings
      - From, to
      - Bound
    * - Commands
-     - ``async_fifo`` 16 x 67 in LUT RAM
+     - ``async_fifo`` 16 x 71 in LUT RAM
      - core90, sdram125
      - 8.0 ns
    * - Answers with the counts
-     - ``async_fifo`` 16 x 57 in LUT RAM
+     - ``async_fifo`` 16 x 61 in LUT RAM
      - sdram125, core90
      - 8.0 ns
    * - STORE data
      - ``async_fifo`` 32 x 64 in LUT RAM
      - core90, sdram125
      - 8.0 ns
-   * - STAGE data
-     - ``async_fifo`` 32 x 64 in LUT RAM
+   * - STAGE data with the tag
+     - ``async_fifo`` 32 x 68 in LUT RAM
      - sdram125, core90
      - 8.0 ns
 
 There is no other crossing. Each side learns that the other side is in reset
-from the flush flag of the command FIFO, which sets a local register
+from the flush flag of the command FIFO, which sets local registers
 asynchronously and is used nowhere else.
 
 
@@ -533,36 +635,47 @@ Out-of-context timing
 
 The unit was placed and routed alone with core90 at 120 MHz and sdram125 at
 167 MHz (``tests/unit/sdram_cache/dev/ooc.sh``, heap placer, without the pad
-cells). The run and its history are in ``runs/ooc/sdram_cache.md``.
+cells). The runs and their history are in ``runs/ooc/sdram_cache.md``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 40 20 20 20
 
    * - Figure
-     - Result, seed 1
+     - Seed 1
+     - Seed 2
      - Target or budget
    * - sdram125 Fmax
-     - 125.9 MHz
+     - 151.7 MHz
+     - 152.8 MHz
      - 167 MHz (125 MHz clock)
    * - core90 Fmax
-     - 128.2 MHz
+     - 137.0 MHz
+     - 140.6 MHz
      - 120 MHz
    * - LUT4, nextpnr total
-     - 4,281
+     - 5,660
+     - 5,660
      - 2,000
    * - Flip-flops
-     - 2,219
+     - 3,547
+     - 3,547
      -
    * - DP16KD
+     - 8
      - 8
      - 8
    * - MULT18X18D
      - 0
      - 0
+     - 0
 
-sdram125 closes above its clock but with under 1 % in hand instead of a third,
-and the LUT budget is missed by 114 %.
+sdram125 closes with 21 to 22 % in hand instead of a third, core90 meets its
+target, and the LUT budget is missed by 183 %. In the synthesized dual build
+no sdram125 path inside the cache is deeper than 6 LUT levels except one of
+6.1 (six levels and two carry bits), which runs from the STAGE FIFO's read
+pointer synchronizer through the shared FIFO's level arithmetic into the
+first register of this unit.
 
 
 Testing
@@ -572,9 +685,19 @@ Testing
 a behavioural SDRAM that checks the power-up sequence, tRCD, tRP, tRAS, tWR,
 tRFC, tMRD, the refresh gap and bus contention. Three clients and firmware run
 random commands on LBAs crowded into four groups of the map, and a reference
-model checks every answer, the copied data and the events. It then runs a
-superseded fill, back-to-back pins on one frame, 257 LBAs with one home entry
-(the probe limit and a long backward shift), a core90 reset during a STAGE with
-a command in the first cycle after it, an sdram125 reset with a STAGE in
-flight, and evictions of a frame given without its LBA. ``plant.sh`` plants faults in copies of the RTL and checks that the
-smoke test catches each.
+model checks every answer, the copied data and the events. The model applies
+each command in the order the pipeline issued it, which it follows through the
+front end's tags, because answers no longer arrive in that order.
+
+The test then runs, in this order: a superseded fill, back-to-back pins on one
+frame, evictions of a frame given without its LBA, two of the model's
+counterexamples (a failed fill superseded under a reader, and write-backs of
+one LBA), a STAGE of an unpinned frame that an EVICT frees while the STAGE
+waits behind other copies, the copy rate, firmware's answer times while the
+three clients keep four copies each in flight, allocation with every frame
+held (the third counterexample, a stale EVICT of a frame taken again for
+another LBA, then one frame in 64 free, then a queue run dry), a core90 reset
+during a STAGE with a command in the first cycle after it, an sdram125 reset
+with a STAGE in flight, and 257 LBAs with one home entry (the probe limit and
+a long backward shift). ``plant.sh`` plants faults
+in copies of the RTL and checks that the smoke test catches each.

@@ -368,14 +368,14 @@ module cache_copy
   assign wr_word = hold[0];
   assign wr_masks = (move == MOVE_SIDE) ? 32'hFFFF_003F : 32'h0;
 
-  always_comb begin
-    stage_push = 1'b0;
-    stage_data = {tag, rd_data, read_low};
-    if (rd_valid && read_word[0]) begin
-      if (move != MOVE_SIDE) stage_push = 1'b1;
-      else if (read_word[3:2] == 2'd0) stage_push = 1'b1;
-    end
+  // STAGE words leave from a register, because the FIFO's write enable
+  // reaches every cell of its memory
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) stage_push <= 1'b0;
+    else stage_push <= rd_valid && read_word[0] && (move != MOVE_SIDE || read_word[3:2] == 2'd0);
   end
+
+  always_ff @(posedge clk) stage_data <= {tag, rd_data, read_low};
 
   always_ff @(posedge clk) begin
     if (rd_valid) read_low <= rd_data;

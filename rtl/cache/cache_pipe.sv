@@ -174,80 +174,6 @@ module cache_pipe
     late_old <= count_old;
   end
 
-  // The EBR output is slow, so it is copied into a register before the bank
-  // is selected, and the entry selected is registered again.
-  logic [TABLE_BANKS-1:0][$bits(entry_t)-1:0] bank_held;
-
-  for (genvar b = 0; b < TABLE_BANKS; b++) begin : g_bank
-    (* no_rw_check *) entry_t memory [ROWS];
-    entry_t raw;
-    entry_t held;
-
-    always_ff @(posedge clk) begin
-      if (late_write && late_frame[2:0] == 3'(b)) memory[late_frame[13:3]] <= late_value;
-    end
-
-    always_ff @(posedge clk) begin
-      raw <= memory[table_read_row];
-      held <= raw;
-    end
-
-    assign bank_held[b] = held;
-  end
-
-  always_ff @(posedge clk) begin
-    table_read_data <= bank_held[read_frame_2[2:0]];
-    read_frame_1 <= table_read_frame;
-    read_frame_2 <= read_frame_1;
-    read_frame_3 <= read_frame_2;
-  end
-
-  // values of the last four cycles are missing from a read in flight
-  logic                  written_1;
-  logic                  written_2;
-  logic [FRAME_BITS-1:0] written_frame_1;
-  logic [FRAME_BITS-1:0] written_frame_2;
-  entry_t                written_value_1;
-  entry_t                written_value_2;
-  entry_t                written_value_3;
-  entry_t                read_value;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      written_1 <= 1'b0;
-      written_2 <= 1'b0;
-    end else begin
-      written_1 <= late_valid;
-      written_2 <= written_1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    written_frame_1 <= late_frame;
-    written_frame_2 <= written_frame_1;
-    written_value_1 <= late_value;
-    written_value_2 <= written_value_1;
-    written_value_3 <= written_value_2;
-  end
-
-  // Compare one cycle early so that the bypass is a plain select. The state
-  // machine's own writes need no bypass: it reads nothing it writes, and
-  // the next command reads the table three cycles after the last write.
-  logic apply_frame;
-  logic apply_other;
-  logic bypass_0;
-  logic bypass_1;
-  logic bypass_2;
-  logic bypass_3;
-
-  always_comb begin
-    if (bypass_0) read_value = late_value;
-    else if (bypass_1) read_value = written_value_1;
-    else if (bypass_2) read_value = written_value_2;
-    else if (bypass_3) read_value = written_value_3;
-    else read_value = table_read_data;
-  end
-
   // What the ops test of a value, decoded from each source before the
   // select rather than after it.
   typedef struct packed {
@@ -281,14 +207,88 @@ module cache_pipe
     return f;
   endfunction
 
+  // The EBR output is slow, so it is copied into a register before the bank
+  // is selected, and the entry selected is registered again.
+  logic [TABLE_BANKS-1:0][$bits(entry_t)-1:0] bank_held;
+
+  for (genvar b = 0; b < TABLE_BANKS; b++) begin : g_bank
+    (* no_rw_check *) entry_t memory [ROWS];
+    entry_t raw;
+    entry_t held;
+
+    always_ff @(posedge clk) begin
+      if (late_write && late_frame[2:0] == 3'(b)) memory[late_frame[13:3]] <= late_value;
+    end
+
+    always_ff @(posedge clk) begin
+      raw <= memory[table_read_row];
+      held <= raw;
+    end
+
+    assign bank_held[b] = held;
+  end
+
+  always_ff @(posedge clk) begin
+    table_read_data <= bank_held[read_frame_2[2:0]];
+    read_frame_1 <= table_read_frame;
+    read_frame_2 <= read_frame_1;
+    read_frame_3 <= read_frame_2;
+  end
+
+  // values of the last four cycles are missing from a read in flight
+  logic                  written_1;
+  logic [FRAME_BITS-1:0] written_frame_1;
+  entry_t                written_value_1;
+  entry_t                written_value_2;
+  entry_t                written_value_3;
+  value_flags_t          written_flags_1;
+  value_flags_t          written_flags_2;
+  value_flags_t          written_flags_3;
+  entry_t                read_value;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) written_1 <= 1'b0;
+    else written_1 <= late_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    written_frame_1 <= late_frame;
+    written_value_1 <= late_value;
+    written_value_2 <= written_value_1;
+    written_value_3 <= written_value_2;
+    written_flags_1 <= flags_of(late_value);
+    written_flags_2 <= written_flags_1;
+    written_flags_3 <= written_flags_2;
+  end
+
+  // Compare two cycles early, newest write first, so that the bypass is a
+  // one-hot select of registers. The state machine's own writes need no
+  // bypass: it reads nothing it writes, and the next command reads the table
+  // three cycles after the last write.
+  logic apply_frame;
+  logic apply_other;
+  logic bypass_0;
+  logic bypass_1;
+  logic bypass_2;
+  logic bypass_3;
+  logic bypass_none;
+
+  always_comb begin
+    read_value = ({$bits(entry_t){bypass_0}} & late_value) |
+                 ({$bits(entry_t){bypass_1}} & written_value_1) |
+                 ({$bits(entry_t){bypass_2}} & written_value_2) |
+                 ({$bits(entry_t){bypass_3}} & written_value_3) |
+                 ({$bits(entry_t){bypass_none}} & table_read_data);
+  end
+
   value_flags_t read_flags;
 
   always_comb begin
-    if (bypass_0) read_flags = flags_of(late_value);
-    else if (bypass_1) read_flags = flags_of(written_value_1);
-    else if (bypass_2) read_flags = flags_of(written_value_2);
-    else if (bypass_3) read_flags = flags_of(written_value_3);
-    else read_flags = flags_of(table_read_data);
+    read_flags = ({$bits(value_flags_t){bypass_0}} & flags_of(late_value)) |
+                 ({$bits(value_flags_t){bypass_1}} & written_flags_1) |
+                 ({$bits(value_flags_t){bypass_2}} & written_flags_2) |
+                 ({$bits(value_flags_t){bypass_3}} & written_flags_3) |
+                 ({$bits(value_flags_t){bypass_none}} & flags_of(table_read_data));
   end
 
   // ---------------------------------------------------------------------
@@ -899,17 +899,62 @@ module cache_pipe
   assign apply_frame = state[P_APPLY_FRAME] && change_frame;
   assign apply_other = state[P_APPLY_OTHER] && change_other;
 
+  // Every source and the read move down fixed register chains, so each
+  // compare can be made a cycle before its operands reach the read's stage.
+  // It is made in two halves, which the bypass select joins.
+  function automatic logic [1:0] halves(input logic [FRAME_BITS-1:0] a,
+                                        input logic [FRAME_BITS-1:0] b);
+    return {a[13:7] == b[13:7], a[6:0] == b[6:0]};
+  endfunction
+
+  logic [1:0] same_0;
+  logic [1:0] same_1_fast;
+  logic [1:0] same_1_frame;
+  logic [1:0] same_1_other;
+  logic [1:0] same_2;
+  logic [1:0] same_3;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      same_0 <= '0;
+      same_1_fast <= '0;
+      same_1_frame <= '0;
+      same_1_other <= '0;
+      same_2 <= '0;
+      same_3 <= '0;
+    end else begin
+      same_0 <= {2{fast_select}} & halves(read_frame_3, read_frame_1);
+      same_1_fast <= {2{fast_exec}} & halves(fast_exec_frame, read_frame_1);
+      same_1_frame <= {2{apply_frame}} & halves(op_frame, read_frame_1);
+      same_1_other <= {2{apply_other}} & halves(other_frame, read_frame_1);
+      same_2 <= {2{late_valid}} & halves(late_frame, read_frame_1);
+      same_3 <= {2{written_1}} & halves(written_frame_1, read_frame_1);
+    end
+  end
+
+  logic match_0;
+  logic match_1;
+  logic match_2;
+  logic match_3;
+
+  assign match_0 = &same_0;
+  assign match_1 = &same_1_fast || &same_1_frame || &same_1_other;
+  assign match_2 = &same_2;
+  assign match_3 = &same_3;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       bypass_0 <= 1'b0;
       bypass_1 <= 1'b0;
       bypass_2 <= 1'b0;
       bypass_3 <= 1'b0;
+      bypass_none <= 1'b1;
     end else begin
-      bypass_0 <= fast_exec && fast_exec_frame == read_frame_2;
-      bypass_1 <= late_valid && late_frame == read_frame_2;
-      bypass_2 <= written_1 && written_frame_1 == read_frame_2;
-      bypass_3 <= written_2 && written_frame_2 == read_frame_2;
+      bypass_0 <= match_0;
+      bypass_1 <= match_1 && !match_0;
+      bypass_2 <= match_2 && !match_1 && !match_0;
+      bypass_3 <= match_3 && !match_2 && !match_1 && !match_0;
+      bypass_none <= !(match_0 || match_1 || match_2 || match_3);
     end
   end
 
@@ -934,16 +979,21 @@ module cache_pipe
     count_update = !(walk_exec && walk_clear);
   end
 
-  // Reads come from the command at the head, from aux_frame (the walk, the
-  // frame the map held, a free frame to check), or else from the finder.
+  // Reads come from aux_frame (the walk, the frame the map held, a free
+  // frame to check), from the command at the head, or else from the
+  // finder. The head's row is read whenever the state machine is idle,
+  // whether or not the command issues, so that the issue decision does not
+  // steer the EBR address; a read nobody issued is dropped.
   logic head_read;
   logic aux_read;
+  logic head_row;
 
   assign head_read = fast_issue || fsm_take;
   assign aux_read = walk_issue || state[P_LOOKED] || state[P_ALLOC_READ];
-  assign table_read = head_read || aux_read;
+  assign head_row = fsm_idle && head_valid;
+  assign table_read = aux_read || head_row;
   assign table_read_frame = head_read ? head_frame : aux_frame;
-  assign table_read_row = head_read ? head_frame[13:3] : (aux_read ? aux_frame[13:3] : scan_row);
+  assign table_read_row = aux_read ? aux_frame[13:3] : (head_row ? head_frame[13:3] : scan_row);
   assign scan_enable = !state[P_POWER_UP] && !walk_active && !state[P_WALK];
 
   assign free_take = state[P_ALLOC] && free_any;
@@ -1036,6 +1086,13 @@ module cache_pipe
                      (move == MOVE_SIDE_LBA) ? read_word == 5'd8 : 1'b1;
   end
 
+  // The map is cleared once after reset, and the row count wraps back to
+  // zero at its end.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) clear_row <= '0;
+    else if (state[P_CLEAR_MAP]) clear_row <= clear_row + 7'd1;
+  end
+
   // ---------------------------------------------------------------------
   // state machine
 
@@ -1048,7 +1105,6 @@ module cache_pipe
       walk_clear <= 1'b0;
       aux_frame <= '0;
       sweep_pending <= 1'b0;
-      clear_row <= '0;
       op_probe <= 1'b0;
       op_alloc_media <= 1'b0;
       op_alloc_host <= 1'b0;
@@ -1147,7 +1203,6 @@ module cache_pipe
           end else if (pipe_empty) begin
             if (walk_clear) begin
               walk_clear <= 1'b0;
-              clear_row <= '0;
               move <= MOVE_CLEAR;
               after_entry <= hot(P_CLEAR_MAP);
               state <= hot(P_MOVE);
@@ -1159,7 +1214,6 @@ module cache_pipe
         end
 
         state[P_CLEAR_MAP]: begin
-          clear_row <= clear_row + 7'd1;
           if (clear_row == '1) begin
             reply_status <= 1'b1;
             state <= hot(P_RESPOND);

@@ -164,12 +164,35 @@ module sdram_ctrl #(
   logic [2:0]  beat;
   logic        burst_write;
 
-  // A request is taken in S_IDLE and reported a cycle later by a register.
-  // The port's request is still up in that cycle, which S_IDLE never sees,
-  // because a taken request leaves S_IDLE.
-  logic map_take;
+  // The map request is registered on the way in, to keep the pipeline's
+  // request select out of the pad decision. A request is taken in S_IDLE and
+  // reported a cycle later by a register. Its copy here is still up in the
+  // cycle after the take, which S_IDLE never sees, because a taken request
+  // leaves S_IDLE.
+  logic        map_asked;
+  logic        map_ask_write;
+  logic [1:0]  map_ask_bank;
+  logic [12:0] map_ask_row;
+  logic [8:0]  map_ask_column;
+  logic [6:0]  map_ask_bursts;
+  logic [31:0] map_ask_masks;
+  logic        map_take;
 
-  assign map_take = (state == S_IDLE) && map_valid && !refresh_due;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) map_asked <= 1'b0;
+    else map_asked <= map_valid && !map_taken;
+  end
+
+  always_ff @(posedge clk) begin
+    map_ask_write <= map_write;
+    map_ask_bank <= map_bank;
+    map_ask_row <= map_row;
+    map_ask_column <= map_column;
+    map_ask_bursts <= map_bursts;
+    map_ask_masks <= map_wr_masks;
+  end
+
+  assign map_take = (state == S_IDLE) && map_asked && !refresh_due;
 
   // Every reason to close the row is a register, so that the burst decision
   // is a few gates on registers and the two readiness inputs.
@@ -185,7 +208,7 @@ module sdram_ctrl #(
       map_waiting <= 1'b0;
     end else begin
       refresh_urgent <= refresh_pending >= 4'd2;
-      map_waiting <= map_valid && !map_take;
+      map_waiting <= map_asked && !map_take;
     end
   end
 
@@ -389,18 +412,18 @@ module sdram_ctrl #(
             refresh_taken <= 1'b1;
             wait_zero <= 1'b0;
             state <= S_REFRESH;
-          end else if (map_valid) begin
+          end else if (map_asked) begin
             map_taken <= 1'b1;
             serving_map <= 1'b1;
-            map_job_write <= map_write;
-            map_job_bank <= map_bank;
-            map_job_column <= map_column;
-            map_job_bursts <= map_bursts;
-            map_job_masks <= map_wr_masks;
+            map_job_write <= map_ask_write;
+            map_job_bank <= map_ask_bank;
+            map_job_column <= map_ask_column;
+            map_job_bursts <= map_ask_bursts;
+            map_job_masks <= map_ask_masks;
             map_bursts_done <= 1'b0;
             pad_command <= CMD_ACTIVE;
-            pad_ba <= map_bank;
-            pad_a <= map_row;
+            pad_ba <= map_ask_bank;
+            pad_a <= map_ask_row;
             wait_zero <= 1'b0;
             state <= S_ACTIVATE;
           end else if (copy_open && (copy_bursts_done || copy_cancel)) begin

@@ -17,7 +17,7 @@ plant() {
   rm -rf "$work/$name"
   mkdir -p "$work/$name/rtl"
   cp "$root"/rtl/common/*.sv "$root"/rtl/cache/*.sv "$work/$name/rtl/"
-  sed -i "s|$pattern|$replacement|" "$work/$name/rtl/$file"
+  sed -i "s#$pattern#$replacement#" "$work/$name/rtl/$file"
   if cmp -s "$root/rtl/cache/$file" "$work/$name/rtl/$file"; then
     echo "plant: $name did not change $file"
     failed=$((failed + 1))
@@ -43,11 +43,21 @@ plant() {
 }
 
 plant bypass cache_pipe.sv \
-  "bypass_0 <= (fast_exec" "bypass_0 <= 1'b0 \&\& (fast_exec"
+  "same_0 <= {2{fast_select}}" "same_0 <= {2{1'b0}}"
 plant retired cache_pipe.sv \
-  "(pins == 0) ? FRAME_FREE : FRAME_RETIRED" "FRAME_FREE"
-plant activate sdram_ctrl.sv \
-  "localparam int T_RCD = 3;" "localparam int T_RCD = 1;"
+  "unpinned ? FRAME_FREE : FRAME_RETIRED" "FRAME_FREE"
+plant copy_query cache_pipe.sv \
+  "if (!candidate_free || query_busy) begin" "if (!candidate_free) begin"
+plant evict_lba cache_pipe.sv \
+  "op_lba <= side_lba;" "op_lba <= op_lba;"
+plant failed_fill cache_pipe.sv \
+  "unpinned ? FRAME_FREE : FRAME_ERROR" "unpinned ? FRAME_FREE : FRAME_RETIRED"
+plant held cache_pipe.sv \
+  "if (found_this && !found_held) begin" "if (found_this) begin"
+plant stage_answer cache_front.sv \
+  "(~is_stage | ~good | staged | is_local)" "(~is_stage | ~good | is_local)"
+plant refresh sdram_ctrl.sv \
+  "localparam int T_RFC = 8;" "localparam int T_RFC = 4;"
 
 echo "$caught passed, $failed failed"
 [ "$failed" -eq 0 ]

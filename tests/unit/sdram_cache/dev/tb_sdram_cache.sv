@@ -959,7 +959,7 @@ module tb_sdram_cache;
   task automatic copy_order_test();
     int f;
     int stage_answers;
-    int taken_again = 0;
+    int taken [$];
     longint lba = 48'h0000_7300_0000;
     cache_rsp_t a;
 
@@ -977,22 +977,28 @@ module tb_sdram_cache;
         repeat (30) @(posedge clk_core);
         firmware_command("EVICT behind a STAGE", CACHE_EVICT, 0, f, 0, a);
         expect_equal("EVICT of an unpinned frame ahead of its STAGE", a.ok, 1);
+      end
+
+      // Allocations drain the free-frame queue from before the EVICT, so that
+      // the frame it frees goes in and comes round while the STAGE waits.
+      begin
+        repeat (10) @(posedge clk_core);
         while (answers[1] == stage_answers) begin
-          issue(2, CACHE_ALLOC_MEDIA, 0, lba + 1 + taken_again, 0, 0);
+          issue(2, CACHE_ALLOC_HOST, 0, 0, 0, 0);
+          expect_equal("ALLOC_HOST behind a STAGE", last_rsp[2].ok, 1);
           if (last_rsp[2].frame == f && answers[1] == stage_answers) begin
             failures++;
             $display("FAIL at %0.1f us: frame %0d allocated while a STAGE still names it",
                      $realtime / 1000.0, f);
           end
-          issue(2, CACHE_FILL_DONE, last_rsp[2].frame, lba + 1 + taken_again, 0, 0);
-          issue(2, CACHE_EVICT, last_rsp[2].frame, 0, 0, 0);
-          taken_again++;
+          taken.push_back(last_rsp[2].frame);
         end
       end
     join
+    foreach (taken[i]) issue(2, CACHE_DISCARD, taken[i], 0, 0, 0);
     bus_busy = 25;
     $display("STAGE ahead of an EVICT read the old frame, %0d allocations meanwhile, at %0.1f us",
-             taken_again, $realtime / 1000.0);
+             taken.size(), $realtime / 1000.0);
   endtask
 
   // ---------------------------------------------------------------------

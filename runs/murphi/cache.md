@@ -2,16 +2,20 @@
 
 `make model` ran `model/murphi/cache_pipeline.m` with rumur v2025.02.02, the
 verifier compiled by gcc 12.4.0 with `-O2 -mcx16` and run on 2 threads of the
-shared 15-core Xeon at 2.00 GHz (load average 10 to 20).
+shared 15-core Xeon at 2.00 GHz (load average about 3).
 
 ```
-model cache_one_lba: pass, 763127 states, 2623814 rules fired in 77s.
-model cache_two_lbas: pass, 238911 states, 924082 rules fired in 25s.
+model cache_one_lba: pass, 763127 states, 2623814 rules fired in 85s.
+model cache_two_lbas: pass, 238911 states, 924082 rules fired in 30s.
+model cache_two_cleaners: pass, 664673 states, 2146626 rules fired in 71s.
+model: every run ended as expected
 ```
 
 The complete model (3 frames, 2 LBAs, COMRESET) was run once by hand with the
-limit raised to 1,200 s. It passed, but past the 300 s limit, so `make model`
-runs the two cut configurations instead.
+limit raised to 1,200 s, before the write-back hold was added. It passed, but
+past the 300 s limit, so `make model` runs three cut configurations instead:
+one LBA, two LBAs without COMRESET, and one LBA with two write-back agents and
+no COMRESET.
 
 ```
 model cache_full: pass, 3020489 states, 11410345 rules fired in 322s.
@@ -32,54 +36,73 @@ frame went to error, and a COMMIT of the same LBA then released it. Released
 means retired when pinned, and STAGE accepts a retired frame, so the read
 copied a failed fill (`read returns a failed fill`, 1,887 states as
 `cache_error_retired`). The same happens when the fill is superseded first
-and then fails. The model now keeps a pinned frame in error when it loses its
-map entry, and EVICT frees it after the last UNPIN. The cache controller still
-follows the old table.
+and then fails. The model keeps a pinned frame in error when it loses its map
+entry, and EVICT frees it after the last UNPIN. The cache controller does the
+same.
 
 With two LBAs, a stale EVICT freed a mapped frame. Firmware sent EVICT F0 L0
 from a view that predated a COMMIT of L0, which had already freed F0. F0 was
 then taken for a fill of L1, which failed. The entry of L0 no longer named F0,
 so the rule "an unpinned frame in error is freed whether or not an entry names
 it" freed F0 while L1's entry still named it (`the map names no free frame`,
-11,460 states as `cache_evict_trusts_command_lba`). The model now frees such a
-frame only when no entry names it. The cache controller needs a mapped bit per
-frame to do the same.
+11,460 states as `cache_evict_trusts_command_lba`). The model first freed such
+a frame only when no entry named it. The cache controller instead keeps each
+frame's LBA in its side record whenever it maps the frame, and EVICT looks the
+frame up by that LBA, never by the command's. The model now does the same: a
+frame carries the LBA it was last mapped to, and the variant takes the
+command's LBA.
 
 With two write-back agents, the write-back of a new frame started while the
 superseded frame was still writing. The old media write landed last, under a
 clean frame (`a clean or unmapped LBA has its current data on media`, 262,696
-states as `cache_overlapped_write_backs`). The design keeps one write-back per
-LBA through the firmware's scheduler, which posts the next run of an actuator
-only when the last has ended, so the design runs use one agent.
+states as `cache_overlapped_write_backs`). At first only the firmware's
+scheduler kept one write-back per LBA. The cache controller now does it
+itself, and so does the model: a COMMIT that supersedes a frame being written
+sets a held bit in the new map entry and counts the superseded frame, WB_START
+is a map command while the count is above zero and is refused while the bit is
+set, and the superseded frame's WB_DONE clears the bit. With this,
+`cache_two_cleaners` passes with two agents, and the old behaviour is kept as
+the variant `WB_START_IGNORES_HELD`.
 
 | Fault | Before | After |
 |---|---|---|
 | Frame in error retired under a reader | fails at 1,887 states | passes, 763,127 states |
 | EVICT with a stale LBA | fails at 11,460 states | passes, 238,911 states |
-| Overlapping write-backs of one LBA | fails at 262,696 states | excluded by the firmware's rule, not by the cache |
+| Overlapping write-backs of one LBA | fails at 262,696 states | passes, 664,673 states (`cache_two_cleaners`) |
+
+Copies (STAGE and STORE) now run beside the map state machine, and answers to
+different clients leave in no fixed order. The model already lets each client
+wait for its own answer alone, so the order across clients needs no change.
+It takes a STAGE's frame check as the moment of the read, which holds because
+a frame that a waiting copy names is not allocated again, so nothing can
+write it before the copy has read it.
 
 ## Broken variants
 
 The verifier stops at the first error that one of its two threads reaches,
 so the state count of a failing run changes from run to run (176,758 and
-262,696 in two runs of `cache_overlapped_write_backs`). The counts below
-are from one run. The counts of passing runs are exact and repeat.
+262,696 in two runs of `cache_overlapped_write_backs` before the held bit,
+56,735 in the run below). The counts below are from the last `make model`
+run. The counts of passing runs are exact and repeat.
 
 | Run | Changed rule | First error | States |
 |---|---|---|---|
-| `cache_no_supersede_check` | FILL_DONE maps a superseded fill | a mapped frame holds the current data | 475 |
-| `cache_no_supersede_check_reads` | same, table invariants off | read returns data that was never current | 2,872 |
-| `cache_free_pinned_old` | COMMIT frees a pinned old frame | pin count matches the open readers | 894 |
+| `cache_no_supersede_check` | FILL_DONE maps a superseded fill | a mapped frame holds the current data | 489 |
+| `cache_no_supersede_check_reads` | same, table invariants off | read returns data that was never current | 2,324 |
+| `cache_free_pinned_old` | COMMIT frees a pinned old frame | pin count matches the open readers | 1,108 |
 | `cache_free_pinned_old_reads` | same, table invariants off | pinned frame was freed, another LBA's data, never current | 305,615 |
-| `cache_no_forwarding` | execute uses the value read at issue | pin count matches the open readers | 5,699 |
-| `cache_skips_drain` | map command runs beside the fast path | pin count matches the open readers | 2,780 |
-| `cache_abort_skips_commit_wait` | abort discards the frame of a queued COMMIT | a frame has at most one owner | 95 |
-| `cache_abort_skips_commit_wait_reads` | same, table invariants off | discard of a frame that is not filling from host | 4,048 |
-| `cache_evict_ignores_pins` | EVICT ignores the reader count | pin count matches the open readers | 575 |
-| `cache_wb_done_remaps` | WB_DONE makes a superseded frame valid | every frame is accounted for | 9,345 |
-| `cache_discard_loses_frame` | DISCARD misses the free list | free list matches the frame table | 448 |
-| `cache_evict_keeps_map` | EVICT leaves the map entry | the map names no free frame | 149 |
+| `cache_no_forwarding` | execute uses the value read at issue | pin count matches the open readers | 4,700 |
+| `cache_skips_drain` | map command runs beside the fast path | pin count matches the open readers | 3,131 |
+| `cache_abort_skips_commit_wait` | abort discards the frame of a queued COMMIT | a frame has at most one owner | 86 |
+| `cache_abort_skips_commit_wait_reads` | same, table invariants off | discard of a frame that is not filling from host | 4,625 |
+| `cache_evict_ignores_pins` | EVICT ignores the reader count | pin count matches the open readers | 567 |
+| `cache_wb_done_remaps` | WB_DONE makes a superseded frame valid | every frame is accounted for | 11,029 |
+| `cache_discard_loses_frame` | DISCARD misses the free list | free list matches the frame table | 472 |
+| `cache_evict_keeps_map` | EVICT leaves the map entry | the map names no free frame | 174 |
 | `cache_fill_waits_for_pins` | FILL_DONE refused while pinned | liveness property violated | 801,361 |
+| `cache_error_retired` | a superseded frame in error is retired | read returns a failed fill | 1,915 |
+| `cache_evict_trusts_command_lba` | EVICT looks up the command's LBA | the map names no free frame | 11,569 |
+| `cache_overlapped_write_backs` | WB_START ignores the held bit, two agents | a clean or unmapped LBA has its current data on media | 56,735 |
 
 The runs with the table invariants off show that the reads alone catch the
 same faults. `cache_free_pinned_old_reads` runs with up to 100,000 errors and
@@ -93,4 +116,6 @@ frame not writing" guard the model itself, and no kept run makes them fire.
 "unpin of a frame that is not pinned" fires among the errors of
 `cache_free_pinned_old_reads`. The data ghost is
 checked only where a read stages a frame. STAGE and STORE copies and the map
-hashing are outside the model.
+hashing are outside the model, and so is the bound on the count of superseded
+frames being written (7 bits in the RTL). The rule that a waiting copy's frame
+is not allocated again is checked by the unit's smoke test, not here.

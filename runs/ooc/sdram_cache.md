@@ -18,37 +18,40 @@ The static placer did not finish on this design. On four attempts its RAM overla
 
 ## Result
 
-core90 meets 120 MHz. sdram125 closes above its 125 MHz clock but not at 167 MHz. The LUT budget is missed by about 90 %.
+The figures below are from the design with the copy engine beside the map
+state machine, answers in order per source, the eight-bank frame table, the
+pipelined state machine and the three rules of the cache model (run 20
+below). core90 meets 120 MHz on both seeds. sdram125 closes above its 125 MHz
+clock with 21 to 22 % in hand, not a third. The LUT budget is missed by
+183 %.
 
 | Figure | Seed 1 | Seed 2 | Target or budget |
 |---|---|---|---|
-| sdram125 Fmax | 126.97 MHz | 126.86 MHz | 167 MHz (125 MHz clock) |
-| core90 Fmax | 122.91 MHz | 132.86 MHz | 120 MHz |
-| LUT4 (nextpnr total, carry and LUT RAM included) | 3,836 | 3,836 | 2,000 |
-| Flip-flops | 1,856 | 1,856 | |
+| sdram125 Fmax | 151.72 MHz | 152.81 MHz | 167 MHz (125 MHz clock) |
+| core90 Fmax | 136.95 MHz | 140.61 MHz | 120 MHz |
+| LUT4 (nextpnr total, carry and LUT RAM included) | 5,660 | 5,660 | 2,000 |
+| Flip-flops | 3,547 | 3,547 | |
 | DP16KD | 8 | 8 | 8 |
 | MULT18X18D | 0 | 0 | 0 |
 
-Synthesis gave 2,604 LUT4, 232 CCU2C, 128 TRELLIS_DPR16X4 and 1,856 TRELLIS_FF. The frame state table takes the 8 EBRs, so the four crossings, the map group and the two small queues are in LUT RAM.
+Synthesis gave 4,110 LUT4, 298 CCU2C, 159 TRELLIS_DPR16X4 and 3,547
+TRELLIS_FF. The frame state table takes the 8 EBRs, as eight banks of
+2,048 x 9.
 
 ```
-Info:     Total LUT4s:      3836/83640     4%
-ERROR: Max frequency for clock 'clk_sdram': 126.97 MHz (FAIL at 166.67 MHz)
-Info: Max frequency for clock  'clk_core': 122.91 MHz (PASS at 120.00 MHz)
+Info:     Total LUT4s:      5660/83640     6%
+ERROR: Max frequency for clock 'clk_sdram': 151.72 MHz (FAIL at 166.67 MHz)
+Info: Max frequency for clock  'clk_core': 136.95 MHz (PASS at 120.00 MHz)
 ```
 
-The worst sdram125 path on seed 1 (7.88 ns) runs from the registered table output through the bypass select and the fast path's new-value logic into the write-stage registers. The worst core90 path (8.14 ns) runs from the command ports through the round-robin pick and the command select into the command FIFO's LUT RAM.
+The worst sdram125 paths left are mostly routing. On seed 1 (6.59 ns, 5.30 ns
+of it routing) the path runs from the fast path's issue logic to a clock
+enable in the sequencer, and on seed 2 (6.54 ns, 4.80 ns routing) from the
+STAGE FIFO's write pointer through its full flag into the write enable of its
+LUT RAM. The cell names of the routed netlist are made up by yosys, so the
+ends are read from them only roughly.
 
-Synthesized alone, the parts come to these LUT4 counts (carry cells and LUT RAM not included):
-
-| Part | LUT4 | CCU2C | DPR16X4 |
-|---|---|---|---|
-| `cache_pipe` | 1,415 | 132 | 16 |
-| `cache_front` | 789 | 37 | 16 |
-| `sdram_ctrl` | 183 | 20 | 0 |
-| four `async_fifo` | 282 | 48 | 96 |
-
-The budget of 2,000 was set before the map moved from firmware into the controller. The hash, the probe scan, the backward shift and the one-command-per-cycle state path that the recovery bound needs take most of `cache_pipe`, and the crossings alone take about 500 LUT4 with their LUT RAM.
+The figures of the design before this work (run 13) are kept below.
 
 ## Cause and fix
 
@@ -90,6 +93,91 @@ ERROR: Max frequency for clock 'clk_sdram': 125.91 MHz (FAIL at 166.67 MHz)
 Info: Max frequency for clock  'clk_core': 128.22 MHz (PASS at 120.00 MHz)
 ```
 
+## Latency and depth rework
+
+The copies moved off the map state machine onto an engine of their own, the
+front end answers each source in its own order, the frame table became eight
+banks so that a finder reads eight frames at once, and a second port on the
+sequencer lets the map work close a copy's row. Synthesized alone, the first
+version of this had sdram125 paths of 11 LUT levels (the 48-bit LBA compare,
+the backward shift's distance compare, the sequencer's wait counts, the
+fast path's execute stage, the copy engine's STORE pop behind the sequencer's
+write take) and lost the table EBRs to LUT RAM because the bank outputs were
+an array assigned inside a generate loop. Each was cut in turn:
+
+* the bank outputs are registered inside each bank, so the EBRs are inferred
+  again, and copied once more into fabric registers before the bank select,
+  because the EBR's clock-to-out (4.26 ns) and the eight-way select took
+  7.8 ns together;
+* commands wait in a two-entry issue queue filled from its registered count;
+  a fast op on the frame of the op just issued waits one cycle instead of
+  taking the execute stage's bypass; the select stage decodes the value's
+  state and steps its reader count both ways into registers, so the execute
+  stage only selects;
+* the state machine's op is one-hot flags, its frame check has a state of its
+  own, the LBA compare and the shift's distance compare each have a cycle,
+  and the wide test for an empty state vector is gone;
+* the sequencer takes its decision to start a burst a cycle ahead, loads its
+  wait counts from the pad register a cycle after a command leaves, takes
+  64-bit write words with the byte masks of each request, and reports its
+  requests taken and its copy words taken from registers;
+* the copy engine feeds the sequencer from two holding registers refilled
+  from their registered count, registers its readiness, its job count and its
+  STAGE pushes, and compares a query's frames a cycle after reading them;
+* the response FIFO's write and the room flags come from registers;
+* the table's read address takes the head command's row whenever the state
+  machine is idle, so that the issue decision does not steer all eight EBRs;
+* in the front end the delivery's pick is registered, a source's queue moves
+  a cycle later, and the other events wait from registered flags.
+
+| Run | Change | sdram125 | core90 | LUT4 (nextpnr total) |
+|---|---|---|---|---|
+| 14 | Copy engine, tags, eight banks, two sequencer ports, first cuts, seed 1 | 128.24 MHz | 109.49 MHz | 5,566 |
+| 15 | Extra register after the EBRs, registered event gating, seed 1 | 148.21 MHz | 112.87 MHz | 5,626 |
+| 16 | Registered pipe-empty flag, delivery clears a stage later, seed 1 | 134.35 MHz | 111.71 MHz | |
+| 17 | Registered pick, queue moved a cycle later, seeds 1 and 2 | 162.07, 155.50 MHz | 146.74, 138.54 MHz | |
+| 18 | Head row read whenever the state machine is idle, seeds 1 and 2 | 136.46, 145.37 MHz | 123.93, 123.72 MHz | |
+| 19 | STAGE pushes from a register, seeds 1 and 2 | 144.97, 140.77 MHz | 129.13, 134.03 MHz | 5,668 |
+| 20 | Model rules, bypass compares a cycle early, map request registered, seeds 1 and 2 | 151.72, 152.81 MHz | 136.95, 140.61 MHz | 5,660 |
+
+Between runs 16 to 19 the worst sdram125 path moved between the issue queue,
+the table's read address and the STAGE FIFO's write enable, each with about
+5.4 ns of routing in a path of 6 to 7.5 ns, and the same netlist gave 136 to
+162 MHz depending on the seed. Run 18's change is kept although its seeds
+came out below run 17's, because it takes the issue decision off the EBR
+address.
+
+The three rules of the cache model (the map entry's held bit, the count of
+superseded write-backs and the failed-fill rule) brought three paths back to
+7 LUT levels in the dual build: the table value's flags through the
+five-way bypass select into the fast path's answer, the reader count's
+increment behind the same select, and the map request's row select into the
+sequencer's address register. Run 20 cut them. Each write in flight is now
+compared with the frame being read two cycles before the select instead of
+one, in two 7-bit halves held in registers, so that the bypass is a one-hot
+select. The flags of the older writes travel with their values in registers,
+the sequencer registers the map request on its way in (one cycle more per map
+access), and the map clear's row count has a register of its own.
+
+In the synthesized dual build (`flow/synth.sh dual` on the exported tree,
+`tools/logic_depth.py ... clk_sdram`) the deepest sdram125 path inside the
+cache went from 10.0 LUT levels to 6.1. Every path of this unit's own logic is
+at 6.0 or less. The 6.1 runs from the STAGE FIFO's read-pointer synchronizer
+through the shared `async_fifo`'s level arithmetic (six levels and two carry
+bits) into the first register of `cache_copy`, and would need the shared cell
+to register its level.
+
+```
+logic_depth: cache2_final2, 5058 register inputs, clocks matching 'clk_sdram'
+  6.1  clk_sdram          u_cache
+  2.0  clk_sdram          u_cache <- u_clk_rst
+  1.0  clk_sdram          u_clk_rst
+```
+
+The core90 side of the cache has paths of 9 LUT levels in the same build, in
+the front end's delivery of answers. They meet 120 MHz out of context, and
+they are the first to look at if core90 fails in the full build.
+
 ## Not checked
 
-Out of context nextpnr reports no hold figure, and the pad registers, DELAYF and the forwarded clock are left out, so the SDRAM interface timing is only covered by the budget in the unit page. The crossing bounds are checked on the routed full build. Run 13 was made on seed 1 only, and its LUT count (4,281 with carry and LUT RAM) is 445 above run 12.
+The static placer was not tried again. Out of context nextpnr reports no hold figure, and the pad registers, DELAYF and the forwarded clock are left out, so the SDRAM interface timing is only covered by the budget in the unit page. The crossing bounds are checked on the routed full build. Run 13 was made on seed 1 only, and its LUT count (4,281 with carry and LUT RAM) is 445 above run 12. Runs 14 to 16 were made on seed 1 only. The rework adds 1,379 LUT4 (nextpnr total) to run 13: the copy engine and its queue, the tag table and the four source queues, the issue queue, the free-frame queue and finder, the second sequencer port and the pipeline registers.
