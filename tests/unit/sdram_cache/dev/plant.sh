@@ -8,11 +8,15 @@ work=$root/build/cache/plant
 failed=0
 caught=0
 
+# plant names on the command line run those alone
+only=" $* "
+
 plant() {
   name=$1
   file=$2
   pattern=$3
   replacement=$4
+  [ "$only" = "  " ] || case $only in *" $name "*) ;; *) return ;; esac
   echo "plant: $name in $file"
   rm -rf "$work/$name"
   mkdir -p "$work/$name/rtl"
@@ -58,6 +62,9 @@ plant stage_answer cache_front.sv \
   "(~is_stage | ~good | staged | is_local)" "(~is_stage | ~good | is_local)"
 plant refresh sdram_ctrl.sv \
   "localparam int T_RFC = 8;" "localparam int T_RFC = 4;"
+plant map_first sdram_ctrl.sv \
+  "refresh_urgent || map_waiting)" "refresh_urgent)"
 
 echo "$caught passed, $failed failed"
+[ $((caught + failed)) -gt 0 ] || { echo "plant: no plant matched"; exit 1; }
 [ "$failed" -eq 0 ]

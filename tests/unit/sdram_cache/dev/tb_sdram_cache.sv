@@ -956,6 +956,15 @@ module tb_sdram_cache;
   // A STAGE of an unpinned frame waits behind other copies while an EVICT
   // frees the frame. The frame must not be allocated again until the STAGE
   // has read it, or the slot would get the new use's side record.
+  int skip_frame = -1;
+  int skips = 0;
+
+  // count the allocator's refusals of the frame a waiting copy names
+  always @(posedge clk_sdram) begin
+    if (dut.u_copy.query_done && dut.u_copy.query_busy && int'(dut.u_copy.query_against) == skip_frame)
+      skips++;
+  end
+
   task automatic copy_order_test();
     int f;
     int stage_answers;
@@ -966,6 +975,8 @@ module tb_sdram_cache;
     make_valid(lba, f);
     bus_busy = 60;
     stage_answers = answers[1];
+    skip_frame = f;
+    skips = 0;
     fork
       // a backlog of copies ahead of the STAGE
       for (int i = 0; i < 3; i++) issue(0, CACHE_STAGE, readable_frame(), 0, 0, 5);
@@ -997,14 +1008,27 @@ module tb_sdram_cache;
     join
     foreach (taken[i]) issue(2, CACHE_DISCARD, taken[i], 0, 0, 0);
     bus_busy = 25;
-    $display("STAGE ahead of an EVICT read the old frame, %0d allocations meanwhile, at %0.1f us",
-             taken.size(), $realtime / 1000.0);
+    skip_frame = -1;
+
+    // the case means nothing unless the allocator met the frame meanwhile
+    if (skips == 0) begin
+      failures++;
+      $display("FAIL at %0.1f us: the allocator never met frame %0d while its STAGE waited",
+               $realtime / 1000.0, f);
+    end
+    $display("STAGE ahead of an EVICT read the old frame, %0d allocations and %0d skips of it meanwhile, at %0.1f us",
+             taken.size(), skips, $realtime / 1000.0);
   endtask
 
   // ---------------------------------------------------------------------
   // answer times seen from firmware while the three clients copy
 
   localparam int LOAD_WINDOW = 4;
+
+  // A command that needs the SDRAM waits for at most one copy burst, the
+  // row's recovery and a refresh per access. The recovery budget allows a
+  // COMMIT 2.4 us for that, and every firmware command is held to it here.
+  localparam real MAP_ANSWER_LIMIT = 2.4;
 
   bit      load_on = 0;
   realtime firmware_pace = 0;
@@ -1024,6 +1048,32 @@ module tb_sdram_cache;
     time_count[name]++;
     if (elapsed > time_worst[name]) time_worst[name] = elapsed;
   endfunction
+
+  // time each copy of the load from its acceptance to its answer
+  typedef struct {
+    int      client;
+    bit      stage;
+    realtime start;
+  } copy_open_t;
+
+  bit         copy_timing = 0;
+  copy_open_t copies_open [$];
+
+  always @(posedge clk_core) begin
+    for (int i = 0; i < CACHE_CLIENTS; i++) begin
+      if (copy_timing && rsp_valid[i]) begin
+        int found = -1;
+        foreach (copies_open[k]) if (found < 0 && copies_open[k].client == i) found = k;
+        if (found >= 0) begin
+          record_time(copies_open[found].stage ? "STAGE, from a client" : "STORE, from a client",
+                      ($realtime - copies_open[found].start) / 1000.0);
+          copies_open.delete(found);
+        end
+      end
+      if (copy_timing && cmd_valid[i] && cmd_ready[i])
+        copies_open.push_back('{i, cmd[i].op == CACHE_STAGE, $realtime});
+    end
+  end
 
   // STAGE and STORE back to back, at most LOAD_WINDOW open, as the engine and
   // the media sequencers keep them at full rate
@@ -1157,6 +1207,7 @@ module tb_sdram_cache;
     $display("latency: load of %0d clients starts at %0.1f us", CACHE_CLIENTS, $realtime / 1000.0);
 
     load_on = 1;
+    copy_timing = 1;
     fork
       load_client(0, stage_frames[0], store_frames[0]);
       load_client(1, stage_frames[1], store_frames[1]);
@@ -1193,18 +1244,34 @@ module tb_sdram_cache;
         load_on = 0;
       end
     join
+    copy_timing = 0;
     bus_busy = 25;
 
     $display("latency: the clients moved %0d sectors in %0.1f us, %0.1f MB/s, while firmware was timed",
              window_copies, window_time / 1000.0, window_copies * 4096.0 / window_time * 1000.0);
     $display("latency: with firmware paced at one command per 1.5 us they moved %0d in %0.1f us, %0.1f MB/s",
              paced_copies, paced_time / 1000.0, paced_copies * 4096.0 / paced_time * 1000.0);
-    $display("latency: firmware answer times under the copy load, in us");
+    $display("latency: answer times under the copy load, in us, copies from the clients and the rest from firmware");
     $display("latency:   %-22s %6s %9s %9s", "command", "count", "mean", "worst");
     foreach (time_names[i]) begin
       string name = time_names[i];
       $display("latency:   %-22s %6d %9.2f %9.2f", name, time_count[name],
                time_total[name] / time_count[name], time_worst[name]);
+    end
+
+    // hold every firmware command to the limit, and make sure copies were timed
+    foreach (time_names[i]) begin
+      string name = time_names[i];
+      bit copy = name.substr(0, 5) == "STAGE," || name.substr(0, 5) == "STORE,";
+      if (!copy && time_worst[name] > MAP_ANSWER_LIMIT) begin
+        failures++;
+        $display("FAIL: %s answered in %0.2f us under the copy load, over %0.1f us", name,
+                 time_worst[name], MAP_ANSWER_LIMIT);
+      end
+    end
+    if (!time_count.exists("STAGE, from a client") || !time_count.exists("STORE, from a client")) begin
+      failures++;
+      $display("FAIL: the copies of the load were not timed");
     end
     for (int c = 0; c < CACHE_CLIENTS; c++) begin
       foreach (store_frames[c][i]) issue(c, CACHE_DISCARD, store_frames[c][i], 0, 0, 0);
