@@ -320,8 +320,10 @@ Cache commands
 
 The table gives all state changes. Frame f is the command's frame, g the
 frame the map held for the LBA before the command, and "released" means freed
-when its reader count is zero and retired otherwise. A command not listed for a
-state is refused with ok clear and changes nothing.
+when its reader count is zero and retired otherwise. A frame in error is never
+retired: where the table releases it, it is freed when its reader count is
+zero and stays in error otherwise. A command not listed for a state is refused
+with ok clear and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +359,7 @@ state is refused with ok clear and changes nothing.
      - f filling from host
      - f to dirty, map LBA to f, LBA into f's side record, g released if
        valid, dirty or in error, g left in its state if filling from media or
-       writing
+       writing, and the entry's held bit set if g is writing
      - ok
    * - FILL_DONE
      - f filling from media and mapped
@@ -365,19 +367,24 @@ state is refused with ok clear and changes nothing.
      - ok
    * - FILL_DONE
      - f filling from media and superseded
-     - f released, fill-dropped event
+     - f released if good, freed or left in error (count above zero) if not,
+       fill-dropped event
      - ok
    * - WB_START
-     - f dirty
+     - f dirty, the held bit of its LBA's entry clear
      - f to writing
      - ok
+   * - WB_START
+     - f dirty, the held bit set
+     - none
+     - ok clear
    * - WB_DONE
      - f writing and mapped
      - f to valid if good, to dirty if not
      - ok
    * - WB_DONE
      - f writing and superseded
-     - f released
+     - f released, the held bit of the LBA's entry cleared
      - ok
    * - EVICT
      - f valid or in error, count zero, mapped (the entry of the LBA in f's

@@ -888,7 +888,8 @@ mapped frame, at most 16,256, and is therefore at most 49.6 % full.
    * - 61:48
      - Frame
    * - 62
-     - Reserved, zero
+     - Held. Set while a frame that this entry superseded is still being
+       written to media, cleared by that frame's WB_DONE.
    * - 63
      - Valid
 
@@ -945,8 +946,9 @@ Each frame has a 3-bit state and a 6-bit reader count in the frame state table
      - Write-back in progress
    * - 6
      - error
-     - yes
-     - Fill failed. STAGE answers not-ready.
+     - yes, until superseded
+     - Fill failed. STAGE answers not-ready. Superseded while readers hold
+       it, it stays in error until an EVICT after the last UNPIN.
    * - 7
      - retired
      - no
@@ -1717,13 +1719,15 @@ region. The flag bit has one meaning per operation.
      - Ends a media fill.
    * - WB_START
      - none
-     - Starts a write-back of a dirty frame.
+     - Starts a write-back of a dirty frame. Answers ok clear while a
+       superseded frame of the same LBA is still being written.
    * - WB_DONE
      - good
      - Ends a write-back.
    * - EVICT
      - none
-     - Frees a valid, unpinned frame and removes its map entry.
+     - Frees a valid or failed, unpinned frame and removes its map entry.
+       The LBA is taken from the frame's side record, not from the command.
    * - DISCARD
      - none
      - Frees a host-filling frame.
@@ -1738,15 +1742,16 @@ Each command gets one response, in order per client. Responses to different
 clients are in no fixed order.
 
 The Murphi model of the cache pipeline (``doc/protocol_models.rst``) found
-three rules that this table and the RTL did not enforce at first. EVICT must
-not free a frame that is mapped under another LBA than the one a stale view
-gives. The cache controller follows this rule: EVICT carries no LBA and looks
-its frame up by the LBA that the pipeline writes into the frame's side record
-whenever it maps the frame. The other two are still enforced by the model
-alone. A pinned frame in the error state that loses its map entry must stay in
-error, not become RETIRED, or its readers get the failed fill's contents. Two
-write-backs of one LBA must not overlap, which today only the firmware's rule
-of one write-back run per actuator prevents.
+three rules that the first version of this table did not state, and the cache
+controller now keeps all three. EVICT must not free a frame that is mapped
+under another LBA than the one a stale view gives, so EVICT ignores the
+command's LBA and looks its frame up by the LBA that the pipeline writes into
+the frame's side record whenever it maps the frame. A pinned frame in the
+error state that loses its map entry stays in error, not retired, or its
+readers would get the failed fill's contents. Two write-backs of one LBA never
+overlap, because a WB_START is refused while the map entry's held bit is set.
+Firmware's rule of one write-back run per actuator is no longer needed for
+this.
 
 
 Host commands and features
