@@ -2,12 +2,12 @@
 
 `make model` ran `model/murphi/cache_pipeline.m` with rumur v2025.02.02, the
 verifier compiled by gcc 12.4.0 with `-O2 -mcx16` and run on 2 threads of the
-shared 15-core Xeon at 2.00 GHz (load average about 3).
+shared 15-core Xeon at 2.00 GHz (load average 15 to 50 from other jobs).
 
 ```
-model cache_one_lba: pass, 763127 states, 2623814 rules fired in 85s.
-model cache_two_lbas: pass, 238911 states, 924082 rules fired in 30s.
-model cache_two_cleaners: pass, 664673 states, 2146626 rules fired in 71s.
+model cache_one_lba: pass, 763127 states, 2623814 rules fired in 87s.
+model cache_two_lbas: pass, 238911 states, 924082 rules fired in 27s.
+model cache_two_cleaners: pass, 664673 states, 2146626 rules fired in 109s.
 model: every run ended as expected
 ```
 
@@ -82,27 +82,27 @@ write it before the copy has read it.
 The verifier stops at the first error that one of its two threads reaches,
 so the state count of a failing run changes from run to run (176,758 and
 262,696 in two runs of `cache_overlapped_write_backs` before the held bit,
-56,735 in the run below). The counts below are from the last `make model`
-run. The counts of passing runs are exact and repeat.
+56,735 and 235,146 in two runs since). The counts below are from the last
+`make model` run, which took 21 minutes with the link model. The counts of passing runs are exact and repeat.
 
 | Run | Changed rule | First error | States |
 |---|---|---|---|
-| `cache_no_supersede_check` | FILL_DONE maps a superseded fill | a mapped frame holds the current data | 489 |
-| `cache_no_supersede_check_reads` | same, table invariants off | read returns data that was never current | 2,324 |
-| `cache_free_pinned_old` | COMMIT frees a pinned old frame | pin count matches the open readers | 1,108 |
+| `cache_no_supersede_check` | FILL_DONE maps a superseded fill | a mapped frame holds the current data | 342 |
+| `cache_no_supersede_check_reads` | same, table invariants off | read returns data that was never current | 1,992 |
+| `cache_free_pinned_old` | COMMIT frees a pinned old frame | pin count matches the open readers | 1,245 |
 | `cache_free_pinned_old_reads` | same, table invariants off | pinned frame was freed, another LBA's data, never current | 305,615 |
-| `cache_no_forwarding` | execute uses the value read at issue | pin count matches the open readers | 4,700 |
-| `cache_skips_drain` | map command runs beside the fast path | pin count matches the open readers | 3,131 |
-| `cache_abort_skips_commit_wait` | abort discards the frame of a queued COMMIT | a frame has at most one owner | 86 |
-| `cache_abort_skips_commit_wait_reads` | same, table invariants off | discard of a frame that is not filling from host | 4,625 |
-| `cache_evict_ignores_pins` | EVICT ignores the reader count | pin count matches the open readers | 567 |
-| `cache_wb_done_remaps` | WB_DONE makes a superseded frame valid | every frame is accounted for | 11,029 |
-| `cache_discard_loses_frame` | DISCARD misses the free list | free list matches the frame table | 472 |
-| `cache_evict_keeps_map` | EVICT leaves the map entry | the map names no free frame | 174 |
+| `cache_no_forwarding` | execute uses the value read at issue | pin count matches the open readers | 5,306 |
+| `cache_skips_drain` | map command runs beside the fast path | pin count matches the open readers | 2,439 |
+| `cache_abort_skips_commit_wait` | abort discards the frame of a queued COMMIT | a frame has at most one owner | 136 |
+| `cache_abort_skips_commit_wait_reads` | same, table invariants off | discard of a frame that is not filling from host | 3,803 |
+| `cache_evict_ignores_pins` | EVICT ignores the reader count | pin count matches the open readers | 497 |
+| `cache_wb_done_remaps` | WB_DONE makes a superseded frame valid | every frame is accounted for | 9,538 |
+| `cache_discard_loses_frame` | DISCARD misses the free list | free list matches the frame table | 487 |
+| `cache_evict_keeps_map` | EVICT leaves the map entry | the map names no free frame | 152 |
 | `cache_fill_waits_for_pins` | FILL_DONE refused while pinned | liveness property violated | 801,361 |
-| `cache_error_retired` | a superseded frame in error is retired | read returns a failed fill | 1,915 |
-| `cache_evict_trusts_command_lba` | EVICT looks up the command's LBA | the map names no free frame | 11,569 |
-| `cache_overlapped_write_backs` | WB_START ignores the held bit, two agents | a clean or unmapped LBA has its current data on media | 56,735 |
+| `cache_error_retired` | a superseded frame in error is retired | read returns a failed fill | 1,849 |
+| `cache_evict_trusts_command_lba` | EVICT looks up the command's LBA | the map names no free frame | 6,009 |
+| `cache_overlapped_write_backs` | WB_START ignores the held bit, two agents | a clean or unmapped LBA has its current data on media | 235,146 |
 
 The runs with the table invariants off show that the reads alone catch the
 same faults. `cache_free_pinned_old_reads` runs with up to 100,000 errors and
