@@ -22,8 +22,10 @@ The figures below are from the design with the copy engine beside the map
 state machine, answers in order per source, the eight-bank frame table, the
 pipelined state machine and the three rules of the cache model (run 20
 below). core90 meets 120 MHz on both seeds. sdram125 closes above its 125 MHz
-clock with 21 to 22 % in hand, not a third. The LUT budget is missed by
-183 %.
+clock with 21 to 22 % in hand, not a third, so the 167 MHz target is missed.
+The LUT budget is missed by 183 %. Both seeds were run again on the finished
+tree, whose cache RTL is that of run 20, and gave the same figures to the
+last digit.
 
 | Figure | Seed 1 | Seed 2 | Target or budget |
 |---|---|---|---|
@@ -50,6 +52,38 @@ enable in the sequencer, and on seed 2 (6.54 ns, 4.80 ns routing) from the
 STAGE FIFO's write pointer through its full flag into the write enable of its
 LUT RAM. The cell names of the routed netlist are made up by yosys, so the
 ends are read from them only roughly.
+
+## Where the LUTs go
+
+Each part was also synthesized as its own top with the same options. The
+last column counts the way nextpnr does, two LUT4 per CCU2C and six per
+TRELLIS_DPR16X4. The parts add up to 146 more than the flat run, which
+shares logic across their boundaries.
+
+| Part | LUT4 | CCU2C | DPR16X4 | nextpnr LUT4 | Run 12, LUT4 alone |
+|---|---|---|---|---|---|
+| `cache_pipe` | 1,762 | 129 | 20 | 2,140 | 1,415 |
+| `cache_front` | 1,455 | 60 | 27 | 1,737 | 789 |
+| four `async_fifo` | 309 | 48 | 100 | 1,005 | 282 |
+| `cache_copy` | 301 | 42 | 12 | 457 | |
+| `sdram_ctrl` | 380 | 27 | 0 | 434 | 183 |
+| `sdram_pads`, registers in the fabric here | 33 | 0 | 0 | 33 | |
+
+The map alone, which the budget of 2,000 did not foresee, takes much of
+`cache_pipe`: three 15-bit hash units of about 120 LUT4 each (the command's
+LBA, the side record's LBA and the entry being shifted), the 48-bit LBA
+compare, the group memory, the probe and backward-shift counters and their
+distance compares. The crossings take 1,005 because the 8 EBRs all hold the
+frame state table, so the four FIFOs are in LUT RAM (STORE 32 x 64 and STAGE
+32 x 68 alone are 66 of the 100 DPR16X4). The rework's growth is mostly in
+`cache_front` (the 16-tag table, four per-source queues, per-source delivery
+and the STAGE words steered by tag), in the copy engine and in the second
+sequencer port. Three smaller savings were seen and not made, because each
+would need the unit and top-level runs again: one hash unit shared between
+the command's and the side record's LBA (about 120 LUT4 and a cycle per
+EVICT), a STORE FIFO of 16 words (about 100, with a risk to the copy rate),
+and the tag carried once per STAGE instead of with every word (about 15).
+None of them comes near the 3,660 by which the budget is missed.
 
 The figures of the design before this work (run 13) are kept below.
 
