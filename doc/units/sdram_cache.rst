@@ -671,7 +671,11 @@ cells). The runs and their history are in ``runs/ooc/sdram_cache.md``.
      - 0
 
 sdram125 closes with 21 to 22 % in hand instead of a third, core90 meets its
-target, and the LUT budget is missed by 183 %. In the synthesized dual build
+target, and the LUT budget is missed by 183 %. Of the 5,660 LUT4, about 2,140
+are in ``cache_pipe`` (the map's hash units, compares and counters among
+them), 1,740 in ``cache_front``, 1,000 in the four crossing FIFOs, which are
+in LUT RAM because the frame state table holds all 8 EBRs, 460 in
+``cache_copy`` and 430 in ``sdram_ctrl``. In the synthesized dual build
 no sdram125 path inside the cache is deeper than 6 LUT levels except one of
 6.1 (six levels and two carry bits), which runs from the STAGE FIFO's read
 pointer synchronizer through the shared FIFO's level arithmetic into the
@@ -693,11 +697,106 @@ The test then runs, in this order: a superseded fill, back-to-back pins on one
 frame, evictions of a frame given without its LBA, two of the model's
 counterexamples (a failed fill superseded under a reader, and write-backs of
 one LBA), a STAGE of an unpinned frame that an EVICT frees while the STAGE
-waits behind other copies, the copy rate, firmware's answer times while the
-three clients keep four copies each in flight, allocation with every frame
-held (the third counterexample, a stale EVICT of a frame taken again for
-another LBA, then one frame in 64 free, then a queue run dry), a core90 reset
-during a STAGE with a command in the first cycle after it, an sdram125 reset
-with a STAGE in flight, and 257 LBAs with one home entry (the probe limit and
-a long backward shift). ``plant.sh`` plants faults
-in copies of the RTL and checks that the smoke test catches each.
+waits behind other copies, the copy rate, the answer times while the three
+clients keep four copies each in flight, allocation with every frame held
+(the third counterexample, a stale EVICT of a frame taken again for another
+LBA, then one frame in 64 free, then a queue run dry), a core90 reset during a
+STAGE with a command in the first cycle after it, an sdram125 reset with a
+STAGE in flight, and 257 LBAs with one home entry (the probe limit and a long
+backward shift).
+
+The copy-order case fails unless the allocator met the STAGE's frame at least
+once while the STAGE waited, because otherwise it proves nothing. Under the
+copy load every firmware command must be answered within 2.4 us, the time the
+recovery budget allows a COMMIT. The answer times of seed 1 are below, the
+copies timed from the client's handshake and the rest from the COMMAND write
+to RESPONSE_LEVEL. A copy waits for the copies ahead of it, up to eleven.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Command
+     - Count
+     - Mean
+     - Worst
+   * - STAGE, from a client
+     - 68
+     - 100.1 us
+     - 156.0 us
+   * - STORE, from a client
+     - 66
+     - 106.5 us
+     - 161.4 us
+   * - PROBE, hit or miss
+     - 92
+     - 0.6 us
+     - 0.7 us
+   * - ALLOC_MEDIA
+     - 49
+     - 1.25 us
+     - 1.33 us
+   * - ALLOC_HOST
+     - 92
+     - 0.33 us
+     - 0.37 us
+   * - COMMIT
+     - 46
+     - 1.18 us
+     - 1.27 us
+   * - FILL_DONE, WB_DONE
+     - 95
+     - 0.6 us
+     - 0.67 us
+   * - EVICT
+     - 12
+     - 1.2 us
+     - 1.5 us
+   * - PIN, UNPIN, READ_STATE, WB_START, DISCARD
+     - 230
+     - 0.2 us
+     - 0.2 us
+
+The clients alone move 471 MB/s through the copies, 327 MB/s while firmware
+sends commands back to back and 414 MB/s with firmware at one command per
+1.5 us. Seeds 1 to 6 pass with 300 operations per client, and seed 7 with
+1,000.
+
+``plant.sh`` plants faults in copies of the RTL and checks that the smoke
+test catches each (``plant.sh NAME ...`` runs some of them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Plant
+     - Fault
+   * - ``bypass``
+     - The select stage takes no value from the newest write in flight
+   * - ``retired``
+     - A superseded frame is freed under its readers
+   * - ``copy_query``
+     - The allocator takes a frame that a waiting copy names
+   * - ``evict_lba``
+     - EVICT looks up the command's LBA instead of the side record's
+   * - ``failed_fill``
+     - A superseded failed fill is retired under its readers
+   * - ``held``
+     - WB_START ignores the held bit
+   * - ``stage_answer``
+     - A STAGE is answered before its words are in the slot
+   * - ``refresh``
+     - tRFC of 4 cycles
+   * - ``map_first``
+     - A map request waits for the copy's whole row
+
+Each of the nine is caught. ``stage_answer`` is caught by the time-out of the
+test, because the early answer frees the tag while the STAGE's words still
+carry it, and the other eight by a failed check. ``map_first`` raises the
+firmware answer times under the copy load to 4 to 15 us.
+
+The top-level testbench ran with this unit on seed 1 (``link``, ``crc``,
+``activate``, ``collision``, ``comreset``, ``reset_tx75``, ``reset_ctl50``,
+``reset_core90``, ``reset_sdram125``, ``reset_nrz0``, ``media``, ``abort``,
+``hits``, ``misses``, ``race``, ``stale``, ``flush`` and ``dma``) and on seed
+2 (the eleven of these that use the cache most), and every scenario passed.
