@@ -11,14 +11,18 @@ model cache_two_cleaners: pass, 664673 states, 2146626 rules fired in 109s.
 model: every run ended as expected
 ```
 
-The complete model (3 frames, 2 LBAs, COMRESET) was run once by hand with the
-limit raised to 1,200 s, before the write-back hold was added. It passed, but
-past the 300 s limit, so `make model` runs three cut configurations instead:
-one LBA, two LBAs without COMRESET, and one LBA with two write-back agents and
-no COMRESET.
+The complete model (3 frames, 2 LBAs, COMRESET, one write-back agent) was run
+by hand with the limit raised, once before the write-back hold was added and
+once after it (`MURPHI_LIMIT=1500 model/murphi/check_model.sh cache_full
+model/murphi/cache_pipeline.m`). Both passed with the same state count, because
+the held bit and the count of superseded writers follow from the frame states
+and the map. Both ran past the 300 s limit, so `make model` runs three cut
+configurations instead: one LBA, two LBAs without COMRESET, and one LBA with
+two write-back agents and no COMRESET.
 
 ```
 model cache_full: pass, 3020489 states, 11410345 rules fired in 322s.
+model cache_full: pass, 3020489 states, 11410345 rules fired in 395s.
 ```
 
 Every cover was hit in the configuration that has its feature, for example

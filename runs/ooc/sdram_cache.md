@@ -79,11 +79,16 @@ frame state table, so the four FIFOs are in LUT RAM (STORE 32 x 64 and STAGE
 `cache_front` (the 16-tag table, four per-source queues, per-source delivery
 and the STAGE words steered by tag), in the copy engine and in the second
 sequencer port. Three smaller savings were seen and not made, because each
-would need the unit and top-level runs again: one hash unit shared between
-the command's and the side record's LBA (about 120 LUT4 and a cycle per
-EVICT), a STORE FIFO of 16 words (about 100, with a risk to the copy rate),
-and the tag carried once per STAGE instead of with every word (about 15).
-None of them comes near the 3,660 by which the budget is missed.
+would need the unit and top-level runs again and none comes near the 3,660
+LUT4 by which the budget is missed:
+
+* one hash unit for both the command's and the side record's LBA, hashed
+  from `op_lba` every cycle with one more state before an EVICT's lookup.
+  Tried on a copy of `cache_pipe` alone, it saves 65 LUT4 (1,762 to 1,697).
+* a STORE FIFO of 16 words. From the 16-deep command FIFO's figures it
+  would save about 200 in nextpnr's count, at a risk to the copy rate,
+  because the crossing's latency then takes a larger share of the FIFO.
+* the tag carried once per STAGE instead of with every word, about 15.
 
 The figures of the design before this work (run 13) are kept below.
 
