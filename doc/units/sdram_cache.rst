@@ -800,3 +800,9 @@ The top-level testbench ran with this unit on seed 1 (``link``, ``crc``,
 ``reset_core90``, ``reset_sdram125``, ``reset_nrz0``, ``media``, ``abort``,
 ``hits``, ``misses``, ``race``, ``stale``, ``flush`` and ``dma``) and on seed
 2 (the eleven of these that use the cache most), and every scenario passed.
+``reset_pll_a``, ``reset_rx75``, ``reset_nrz1``, ``oob`` and ``link_errors``
+passed on seed 1 as well. ``dirty_restart`` fails at its FLUSH CACHE EXT after
+the ctl50 reset, because the restarted firmware has no list of the dirty
+frames, and ``comreset_loaded`` recovers in 1.2 us but had not finished its
+1,024 read misses after 11.2 ms of simulated time when it was stopped. Both
+stop where ``runs/tb/top-level.md`` has them stop without the copy engine.
