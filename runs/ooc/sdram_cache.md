@@ -213,6 +213,12 @@ logic_depth: cache2_final2, 5058 register inputs, clocks matching 'clk_sdram'
   1.0  clk_sdram          u_clk_rst
 ```
 
+The dual build was synthesized again on the finished tree (`flow/synth.sh
+dual build/fw/firmware.hex`, 7.5 minutes), and `tools/logic_depth.py` gave
+the same 6.1 levels. There the cache keeps its own hierarchy, with 4,111 LUT4,
+298 CCU2C, 159 TRELLIS_DPR16X4 and 3,579 TRELLIS_FF, the same as out of
+context apart from the pad registers.
+
 The core90 side of the cache has paths of 9 LUT levels in the same build, in
 the front end's delivery of answers. They meet 120 MHz out of context, and
 they are the first to look at if core90 fails in the full build.
