@@ -803,6 +803,7 @@ The top-level testbench ran with this unit on seed 1 (``link``, ``crc``,
 ``reset_pll_a``, ``reset_rx75``, ``reset_nrz1``, ``oob`` and ``link_errors``
 passed on seed 1 as well. ``dirty_restart`` fails at its FLUSH CACHE EXT after
 the ctl50 reset, because the restarted firmware has no list of the dirty
-frames, and ``comreset_loaded`` recovers in 1.2 us but had not finished its
-1,024 read misses after 11.2 ms of simulated time when it was stopped. Both
-stop where ``runs/tb/top-level.md`` has them stop without the copy engine.
+frames. ``comreset_loaded`` recovers in 1.2 us, but six of its eight reads of
+128 sectors (tags 2 to 7) are still open 250 ms after they were sent, and it
+was stopped there. The testbench built from the tree without the copy engine
+was run on ``comreset_loaded`` for comparison and left the same six tags open.
