@@ -804,6 +804,8 @@ The top-level testbench ran with this unit on seed 1 (``link``, ``crc``,
 passed on seed 1 as well. ``dirty_restart`` fails at its FLUSH CACHE EXT after
 the ctl50 reset, because the restarted firmware has no list of the dirty
 frames. ``comreset_loaded`` recovers in 1.2 us, but six of its eight reads of
-128 sectors (tags 2 to 7) are still open 250 ms after they were sent, and it
-was stopped there. The testbench built from the tree without the copy engine
-was run on ``comreset_loaded`` for comparison and left the same six tags open.
+128 sectors (tags 2 to 7) are still open 250 ms after they were sent, and the
+run ends at its 600 ms limit with 512 of the 1,024 sectors read and 11 failed
+checks. The testbench built from the tree without the copy engine was run on
+``comreset_loaded`` for comparison, left the same six tags open at 250 ms and
+was stopped there, so its end state is not known.
