@@ -237,12 +237,15 @@ per sector, and the HOLD threshold of the receive FIFO.
        bound.
      - high
      - A DISCARD or UNPIN does not wait for bursts ahead of it unless one
-       names its frame. The bound is then 41 us.
+       names its frame. The bound is then 41 us. The cache keeps a stronger
+       form: copies run beside every other command, and the bound is 26.6 us.
      - Formal property on the recovery sequencer with that assumption, and a
        top-level test of a COMRESET with both actuators backlogging the
        cache.
-     - Not fixed in the cache. The top-level recoveries measured stay well
-       inside the bound, but none started with a backlog of copies.
+     - Fixed in the cache. Under twelve open copies from three clients the
+       unit's smoke test answers a DISCARD in 0.2 us and every map command
+       in 1.5 us at most. No top-level recovery has yet started with a
+       backlog of copies.
    * - R3-2
      - Acknowledged writes can be lost after a ctl50 reset, alone or with
        core90 on a PLL_A lock loss. The cache keeps its

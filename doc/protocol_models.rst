@@ -155,12 +155,12 @@ Design
 The model holds the frame state table (free, filling from host, filling from
 media, valid, dirty, writing, error and retired), the map from LBA to frame as
 a small array, each frame's LBA and reader count, and the free list. The
-pipeline follows the cache controller's RTL. WB_START, DISCARD and UNPIN take
-the fast path, whose four stages (issue, read, execute, write) are modelled
+pipeline follows the cache controller's RTL. DISCARD and UNPIN take the fast
+path, and so does WB_START while no superseded frame is being written, whose four stages (issue, read, execute, write) are modelled
 cycle by cycle. The table is read at issue, and the execute stage takes the
 newest value, forwarded from the writes still in flight. Every other command
-(PROBE, ALLOC_MEDIA, ALLOC_HOST, COMMIT, FILL_DONE, WB_DONE, EVICT) waits
-until the fast path is empty and then runs alone, so it is one step in the
+(PROBE, ALLOC_MEDIA, ALLOC_HOST, COMMIT, FILL_DONE, WB_DONE, EVICT, and
+WB_START while a superseded frame is being written) waits until the fast path is empty and then runs alone, so it is one step in the
 model. Those are the only stall and the only bypass.
 
 Clients issue commands at any time, one at a time each:
@@ -234,8 +234,8 @@ Sizes
 
 The model with three frames, two LBAs and COMRESET needs 3,020,489 states and
 ran for 322 s, which is past the 300 s limit. It was run once with a longer
-limit and found no error. ``make model`` therefore runs two cut
-configurations, each leaving one feature out.
+limit, before the write-back hold was added, and found no error. ``make
+model`` therefore runs three cut configurations, each leaving features out.
 
 .. list-table::
    :header-rows: 1
@@ -253,9 +253,13 @@ configurations, each leaving one feature out.
      - 3 frames, LBAs 0 and 1, the filler on both
      - 238,911
      - COMRESET
+   * - ``cache_two_cleaners``
+     - 3 frames, LBA 0, two write-back agents
+     - 664,673
+     - A second LBA and COMRESET
 
-The write and read tags work on LBA 0 only. One write-back agent runs at a
-time, which is the firmware's rule (see below).
+The write and read tags work on LBA 0 only. One write-back agent runs in the
+first two configurations.
 
 Decisions
 ---------
@@ -271,25 +275,25 @@ copies it (variant ``FREE_PINNED_OLD``).
 A frame in error is never retired. A failed FILL_DONE of a superseded frame
 that is pinned leaves the frame in error, unmapped, and a COMMIT that
 supersedes a pinned frame in error leaves it in error as well. The pinned read
-then fails at its STAGE, and EVICT frees the frame once it is unpinned. The
-interface table today releases such a frame to retired, which lets the read
-stage a failed fill (variant ``ERROR_RETIRED``). The cache controller must
-change FILL_DONE and COMMIT to the model's rule.
+then fails at its STAGE, and EVICT frees the frame once it is unpinned.
+Releasing such a frame to retired lets the read stage a failed fill (variant
+``ERROR_RETIRED``). The cache controller keeps the model's rule.
 
-EVICT frees an unpinned frame in error that the command's LBA entry does not
-name only if no entry names it. Firmware can send EVICT with a stale LBA, and
-by then the frame may be mapped to another LBA, so trusting the command's LBA
-frees a mapped frame (variant ``EVICT_TRUSTS_COMMAND_LBA``). The cache
-controller's table has no LBA per frame, so it needs a mapped bit per frame,
-set and cleared with the map entry, to follow this rule.
+EVICT looks its frame up by the LBA the frame was last mapped to, which the
+cache controller writes into the frame's side record whenever it maps the
+frame, and removes that entry if it names the frame. Firmware can send EVICT
+with a stale LBA, and by then the frame may be mapped to another LBA, so
+trusting the command's LBA frees a mapped frame (variant
+``EVICT_TRUSTS_COMMAND_LBA``).
 
 Write-backs of one LBA must not overlap. If the write-back of a new frame
 starts while the superseded frame is still being written, the old media write
 can land last and leave a clean frame over stale media (the run
-``cache_overlapped_write_backs``, with two write-back agents). The cache
-controller does not check this. The firmware provides it, because each LBA
-belongs to one actuator, and an actuator's scheduler posts the next run only
-when all jobs of the last one have ended.
+``cache_overlapped_write_backs``, with two write-back agents and the variant
+``WB_START_IGNORES_HELD``). A COMMIT that supersedes a frame being written sets
+the held bit of the new map entry and counts the superseded frame, WB_START is
+a map command while that count is above zero and is refused while the bit is
+set, and the superseded frame's WB_DONE clears the bit.
 
 The fast path forwards the newest value to its execute stage. Without it, a
 WB_START right behind an UNPIN of the same frame writes the old count back
@@ -356,13 +360,13 @@ Findings
    * - ``cache_error_retired``
      - A pinned reader stages a failed fill after the frame loses its map
        entry
-     - Frame stays in error, open in the cache controller
+     - Frame stays in error
    * - ``cache_evict_trusts_command_lba``
      - EVICT with a stale LBA frees a frame in error that another LBA maps
-     - Mapped bit per frame, open in the cache controller
+     - EVICT takes the LBA from the frame's side record
    * - ``cache_overlapped_write_backs``
      - Two write-backs of one LBA finish out of order and leave stale media
-     - One write-back per LBA, kept by the firmware's scheduler
+     - Held bit in the map entry, WB_START refused while it is set
    * - ``cache_abort_skips_commit_wait``
      - The abort discards the frame of a queued COMMIT
      - Abort waits for commands already sent
