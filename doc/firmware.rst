@@ -88,10 +88,17 @@ store by the core to code, constants or the image ends with a store access
 fault. It then calls ``main``. The link fails when ``.bss`` reaches into the
 stack.
 
-The primary image uses about 20.1 KiB of code and 9.6 KiB of data, which
-leaves about 1.4 KiB between the data and the stack. The golden image uses
-about 4.8 KiB and 0.7 KiB. The deepest call chain needs under 800 bytes of
-stack (``gcc -fstack-usage``), so the stack is 1 KiB.
+The primary image uses about 24.1 KiB of code and 6.9 KiB of data, which
+leaves 36 bytes between the data and the stack. Most of the data is the
+media requests (4.2 KiB), the read frame pool (1.1 KiB) and the tags
+(1.1 KiB). A tag's LBA is kept at word alignment, so that a tag takes 36
+bytes. The 512-byte page of IDENTIFY DEVICE and log 10h is built on the
+stack while it is sent. The golden image uses about 5.1 KiB and 0.2 KiB. The
+deepest call chain, IDENTIFY with its page and a bus fault on top, needs about
+820 bytes of stack (``gcc -fstack-usage``), so the stack is 1 KiB.
+``-msave-restore`` would give back about 2 KiB of code, but the calls to its
+save routines took a quarter of the core's time in the read path, so it is not
+used.
 
 
 Register access and faults
@@ -124,10 +131,13 @@ engine's frames, and then sweeps the frame table (see Cache policy). The loop
 then runs forever:
 
 1. Check for a core90 reset (see Recovery and restarts).
-2. Pop up to 8 events and dispatch them.
-3. Take one command queue entry and handle it.
-4. Give the open queued tags their next frames: 8 read frames at most, and
-   for a write tag up to 16 frames from the stash in one entry.
+2. Pop up to 16 events and dispatch them.
+3. Take one command queue entry and handle it. A queued command is released
+   at once, and its frames come in the next step.
+4. Give the engine the filled frames of every open tag, and prepare new
+   frames: 4 sectors of short reads, then 4 sectors of the oldest long read
+   on each actuator, and for a write tag up to 16 frames from the stash in
+   one entry.
 5. Look for a command again.
 6. Run each actuator's scheduler.
 7. Look for a command again.
@@ -136,15 +146,23 @@ then runs forever:
 9. Finish a FLUSH CACHE EXT when nothing is dirty.
 
 Each step is bounded, so that a new command waits for one step at most before
-its release goes out. The core runs about 12 million instructions a second and
-a core90 register access costs it about 0.7 us, so a loop over 128 media
-requests costs about 100 us. The firmware therefore keeps counts and short
-lists instead of scanning its tables on the common paths.
+its release goes out. The core takes about 3 clocks for a plain instruction
+and about 15 for a core90 register read, so it runs roughly 12 million
+instructions a second. A loop over 96 media requests costs about 100 us, so
+the firmware keeps free lists, counts and sorted short lists instead of
+scanning its tables on the common paths.
 
 Firmware FISes (command releases, replies, PIO data, the error Set Device
 Bits) go through the link's FIS_DATA, FIS_SEND and FIS_STATUS. The link takes
 one FIS at a time, so the firmware waits, at most 5 ms, for the previous one to
-end before it writes the next, and goes on without waiting after FIS_SEND.
+end before it writes the next, and goes on without waiting after FIS_SEND. A
+core90 reset between the words of a FIS empties the link's buffer, so the
+firmware stops writing at the first faulted word, because the words after
+the reset would go out as a FIS of their own. It still writes FIS_SEND, which
+then finds the buffer empty and sends nothing, or, after an abort that cut
+the FIS, clears the buffer's broken mark. When the first word is refused,
+the buffer was broken before the FIS began (an abort cut a FIS of the
+firmware before it restarted), so the firmware writes the FIS once more.
 
 A command queue entry carries the epoch in which it arrived. An entry of an
 older epoch belongs to a command that an abort has ended and is dropped. An
@@ -168,7 +186,9 @@ Host commands
        capacity, starts the NCQ error path (ABRT or IDNF). Whether a tag is
        open is the firmware's own view after the waiting events are taken,
        because the host may reuse a tag while the engine still closes it,
-       and the engine holds the NEW_TAG until then.
+       and the engine holds the NEW_TAG until then. The firmware takes
+       events for up to 1 ms until the tag's done event has come, because
+       it may wait behind many others.
    * - IDENTIFY DEVICE
      - PIO Setup and one Data FIS with the words of the specification
    * - SET FEATURES
@@ -206,20 +226,41 @@ pin flag. A hit on a valid, dirty or writing frame is ready at once. A hit on a
 frame in error (an earlier fill failed) is unpinned, evicted and read again. A
 hit on a frame still filling from media waits for that fill, and the tag takes
 over the read-ahead request that fills it. A miss takes a frame by ALLOC_MEDIA
-with the pin flag and queues a media read.
+with the pin flag and queues a media read. Once a sector of the tag has
+missed, the next sector goes to ALLOC_MEDIA first, because it refuses an LBA
+that is mapped (answering with the mapped frame), so one cache command serves
+each sector of a run of misses. A refusal sends that sector back to PROBE.
 
-A read tag holds up to 16 such pinned frames of its own. The engine is given a
-frame only once its data is there, in LBA order, in NEW_TAG and then EXTEND
-entries with runs of consecutive frame numbers merged into one extent. The
-firmware reads TAG_STATUS before each EXTEND and keeps the frames in the ring
-at most 56, because the context holds up to 8 more and the cap is 64, and the
-extents at most 16. Because the engine never sees a frame that is still
-filling, a sector whose media job is missed can be read again into a fresh
-frame on the next pass of the head, and the tag completes with good data.
+The pinned frames that the engine has not been given yet are kept in LBA
+order in a pool shared by all tags, in chunks of 16 frames. A request for a
+media read names the frame's place in the pool, so the fill-done event marks
+the frame ready without a search. The pool holds 544 frames. A tag that
+already holds a chunk takes another only while more than 8 are free, so that
+a new tag always finds one. The pool lets one actuator read on into the cache
+while a tag of the other actuator holds the link, because without non-zero
+buffer offsets a read keeps the transmit side from its DMA Setup to its last
+Data FIS.
+
+Each pass, short reads (16 sectors or fewer) prepare first, and then the
+oldest long read on each actuator that still has sectors to prepare, so that
+a long read is not held up by the one behind it and both actuators are fed.
+An actuator takes at most 64 reads in flight (see Media scheduling), which is
+two tracks of the test geometry and the reach of its positioning.
+
+The engine is given a frame only once its data is there, in LBA order, in
+NEW_TAG and then EXTEND entries with runs of consecutive frame numbers merged
+into one extent. The firmware reads TAG_STATUS before each EXTEND and keeps
+the frames in the ring at most 56, because the context holds up to 8 more and
+the cap is 64, and the extents at most 16. The rest of a long read waits in
+the pool and goes in as the ring drains. Because the engine never sees a frame
+that is still filling, a sector whose media job is missed can be read again
+into a fresh frame on the next pass of the head, and the tag completes with
+good data.
 
 When a read starts where the previous read ended, the firmware also reads
-ahead the next 32 sectors into unpinned frames, 16 sectors a pass. ALLOC_MEDIA
-refuses an LBA that is already mapped, so read-ahead needs no PROBE.
+ahead the next 32 sectors into unpinned frames, 8 sectors a pass, while no
+long read is open. ALLOC_MEDIA refuses an LBA that is already mapped, so
+read-ahead needs no PROBE.
 
 Queued writes
 -------------
@@ -238,7 +279,7 @@ write-through. Its write-backs go ahead of background write-back, and the
 firmware posts COMPLETE_TAG once every frame of the tag is on media.
 
 The firmware hands out a write frame only when the write-back queue has room
-for it once committed, which caps the dirty frames it tracks at 96 per
+for it once committed, which caps the dirty frames it tracks at 64 per
 actuator. A long write therefore streams at media rate once that many frames
 wait.
 
@@ -253,9 +294,11 @@ engine's STATUS for up to 200 us, and as soon as the abort of all tags has
 ended (bit 2 clear) it sends a Set Device Bits FIS with status 41h, the error
 and the PENDING tags, and clears those PENDING bits. The host goes on sending
 commands until that FIS arrives, so it is not left for the abort-done event,
-which then only serves when the abort takes longer. Every command but READ LOG EXT of log
-10h is then refused until the host reads the log, which sets CONFIG bit 2
-again.
+which then only serves when the abort takes longer. A queued command that
+arrives while the abort still runs was sent before the host could know of the
+error, so it is released like any other and ends with the open tags. Once the
+error Set Device Bits FIS has gone out, every command but READ LOG EXT of log
+10h is refused until the host reads the log, which sets CONFIG bit 2 again.
 
 .. list-table::
    :header-rows: 1
@@ -321,9 +364,13 @@ actuators present by writing CHANNEL_CONTROL (which releases the channel
 reset and sets the serial clock to 9 MHz) and reading MEDIA_STATUS. Within an
 actuator, LBA = ((cylinder x heads) + head) x sectors per track + sector.
 
-Each actuator keeps up to 128 requests (media reads and write-backs, with 32
-places kept for reads). When its jobs have all ended, the scheduler picks the
-next request:
+Each actuator keeps up to 96 requests (media reads and write-backs, with 32
+places kept for reads, and at most 64 reads). Free requests are kept on a free
+list, and waiting ones in an unordered list in which each knows its place, so
+a request is made, posted or freed without a search. The waiting requests of
+the track under the head are also kept in a run list in sector order, which
+a new run compacts rather than sorts again. When its jobs have all ended,
+the scheduler picks the next request:
 
 1. A request older than 250 ms goes first, oldest first.
 2. Otherwise the request with the shortest positioning time goes first. That
@@ -334,13 +381,18 @@ next request:
    4 ms extra, so the host's own reads come first.
 
 If the request is on another track, the firmware seeks through the channel
-serial port and polls the seek status. On track, it polls the servo sector
-until it changes, so that a sector pulse has just passed, and at once writes
-the LBA under the following pulse to POSITION. It then reads the servo sector
-again. If another pulse has passed, the formatter may have taken the position
-one pulse late, and every job of the run would land on the next sector, so the
-firmware waits for the next pulse and writes the position again (at most 3
-tries). The wait costs up to one sector time.
+serial port and polls the seek status. On track, the first time (and again
+after 50 ms, against drift) it polls the servo sector until it changes, so
+that a sector pulse has just passed, and at once writes the LBA under the
+following pulse to POSITION. It then reads the servo sector again. If another
+pulse has passed, the formatter may have taken the position one pulse late,
+and every job of the run would land on the next sector, so the firmware waits
+for the next pulse and writes the position again (at most 3 tries). The wait
+costs up to one sector time. The pulse it caught gives the spindle's phase,
+and later positions are written from it without a wait: the firmware keeps
+12 us clear of a pulse's uncertain time and 16 us ahead of the next one, and
+writes the position between two servo reads that must both show the sector
+before it. When they do not, it falls back to the wait.
 
 It then posts a run: the waiting requests of this track still ahead of the
 head, in sector order, at most 12 jobs in flight. A run never passes the end of
@@ -358,12 +410,31 @@ names them, and the requests behind the head go in this run instead of a
 revolution later. The first track of the drive has no track below it (see
 Open items).
 
+When waiting requests lie on both sides of the head, as they do when a
+stream arrives on a new track, the run takes those ahead, and in the last
+sector time of the track the firmware writes the track's first LBA to
+POSITION and posts those behind. The formatter runs its commands in order, so
+it takes the position after the track's last job, and the sequencer sends it
+ahead of the jobs posted after it. The index pulse then starts the track
+again, and the whole track is read in one revolution from wherever the head
+arrived. The firmware waits up to 100 us for that sector time and reads the
+servo sector first. When the servo does not show the last sector, the
+requests behind wait for a later run.
+
+Once the last job of a run has had its sector, no host read is left on the
+track and one waits on another track, the firmware starts that seek at once
+instead of waiting for the last job-done events. Background write-back and
+read-ahead wait for the run to end as before.
+
 A job is posted only while there is time for it before its pulse. The
 firmware takes the earliest time the pulse can come, from the time it saw the
 servo change less 10 us (two serial transfers), and posts a read job with at
 least 20 us left and a write job with at least 150 us left, because a write
 also needs its STAGE and about 52 us of encoding before its pulse. A job posted
-later would end MISSED. Requests that are too late wait for the next pass.
+later would end MISSED. The lead is checked again right before the job words
+are written, because a missed read costs far more than a pass: its frame is
+in error without a side record, and the EVICT that frees it searches the
+whole map. Requests that are too late wait for the next pass.
 
 When a run posts nothing, because each request lacks its lead, the actuator
 sleeps until four sectors before the next of them comes round. Before a
@@ -529,9 +600,9 @@ Timing
 ======
 
 The figures below come from the top-level testbench (dual build, seed 1)
-with the register trace of a scratch copy of the testbench, which notes each
-core90 access at its answer and the time from a firmware cache command's
-acceptance to its answer.
+with the register trace (``+trace``), and from a scratch copy of the
+testbench that counts ctl50 cycles per instruction word over a window. The
+record of the runs is in ``runs/tb/full-length.md``.
 
 .. list-table::
    :header-rows: 1
@@ -541,24 +612,36 @@ acceptance to its answer.
      - Before
      - Now
    * - IDENTIFY DEVICE answered after power-up
-     - 8,840 us
      - 2,345 us
-   * - Spacing of queued commands in ``hits``, median
-     - 1,742 us
-     - 164 us
+     - 1,950 us
+   * - Release of a queued command in ``full_rate``, median and worst
+     - 396 and 607 us
+     - 231 and 418 us
+   * - Release of a queued command in ``misses``, median and worst
+     - 256 and 619 us
+     - 89 and 603 us
+   * - ALLOC_MEDIA to ALLOC_MEDIA in a run of misses
+     - 31 us, with a PROBE between
+     - 31 us
+   * - Core cycles per sector read, 20 to 30 ms into ``full_rate``
+     - 9,800
+     - 9,260
+   * - ``full_rate``, sectors read 44 ms after the mark, actuators 0 and 1
+     - 101 and 100
+     - 126 and 121
    * - Cache command answer, PROBE, ALLOC_MEDIA, ALLOC_HOST, WB_START, UNPIN
      - 0.2 to 0.7 us
      - unchanged
    * - Cache command answer, EVICT of a mapped frame
-     - not measured
      - 516 us
+     - unchanged
 
-Before the changes, a read's PROBE and ALLOC_MEDIA pair took 160 us of firmware
-time, almost all of it in loops over the media requests, and a refused
-allocation started a scan of 1,024 EVICTs. The remaining spacing of queued
-commands is the longest step of the loop: the positioning of an actuator, which
-waits for a servo pulse (up to one sector time) and reads the servo three
-times over the serial port, and the handling of several events.
+Full rate on both actuators needs one sector each per 60 us, so the core has
+about 1,500 clocks for everything a sector costs: its ALLOC_MEDIA, its media
+request, its job, its job-done event and its share of the engine entries and
+the loop. The firmware is still well above that, so ``full_rate`` fails on
+the rate. The largest shares are the job posting, the request bookkeeping
+and the cache commands.
 
 
 Open items
@@ -574,14 +657,27 @@ Open items
   tried again on every pass without success.
 * A core90 reset restarts the recovery epoch at zero, so an entry posted in
   the microsecond between the FREE_LOW check and the mailbox write can still
-  carry an epoch that the new engine accepts.
+  carry an epoch that the new engine accepts. In the same way, a FIS whose
+  first word meets the reset itself is written again after it.
 * READ_STATE answers no LBA through the cache registers, so the firmware
   cannot find the LBA of a dirty frame it has no record of. After a firmware
   restart such frames are not written back, and FLUSH CACHE EXT fails while
   they remain.
 * The channel register map above is assumed.
-* The dirty frames the firmware tracks are capped at 96 per actuator by its RAM,
-  and the image leaves about 1.4 KiB of the RAM unused.
+* The dirty frames the firmware tracks are capped at 64 per actuator by its RAM,
+  and the image leaves 36 bytes of the RAM unused. Any new feature must give
+  back RAM first, for example from the read frame pool.
+* The core needs several times the 1,500 clocks per sector that full rate on
+  both actuators allows (see Timing).
+* EVICT of a frame whose fill failed without storing a side record searches
+  the whole map, about 1.5 ms, and the cache takes no STORE meanwhile. A
+  missed read needs that EVICT before it is read again, so the decoders can
+  run out of pages and the next reads end NOT_READY, which fails their tags.
+* Without non-zero buffer offsets a long read keeps the link at its
+  actuator's rate, and short reads wait for its end.
+* The test drive's 32-sector tracks, 200 us track change and unskewed
+  sectors lose at least 4 slots a track, so a stream reaches at most 89 %
+  of the slot rate.
 
 What was run: ``bash tests/unit/ctl/dev/run.sh`` passes. It boots this
 firmware on the subsystem with only the system region behind the bridge,
@@ -593,12 +689,18 @@ compiles the firmware for the host (``HOST_TEST`` routes ``reg_read`` and
 engine, cache and media sequencer, whose servo sector follows the model's
 clock: IDENTIFY, SET FEATURES, a queued read that misses and one that hits, a
 missed sector read again, a sector behind the head, a queued write from the
-stash and its write-back, FLUSH CACHE EXT, a FUA write, an uncorrectable sector
-through the NCQ error path and log 10h, a tag already open, a non-queued
-command among open tags and one right behind the last tag-done event, a
-recovery abort, a core90 reset seen in FREE_LOW and a lost cache. Built with
+stash and its write-back, FLUSH CACHE EXT, a FUA write, a read of 100
+sectors whose ring never passes 56 frames while the rest goes in as the ring
+drains, a tag reused while its tag-done event waits behind 40 others, an
+uncorrectable sector through the NCQ error path and log 10h, a tag already
+open, a queued command that arrives while the abort of an NCQ error runs, a
+non-queued command among open tags and one right behind the last tag-done
+event, a recovery abort, a core90 reset seen in FREE_LOW, a FIS cut by a
+core90 reset, a FIS buffer left broken by an abort, and a lost cache. The
+model's TAG_STATUS counts the frames and extents each tag holds, and its
+engine parses the mailbox before it answers TAG_STATUS. Built with
 ``GOLDEN``, it checks that the recovery image names itself in IDENTIFY and
 refuses queued and DMA commands. ``tests/unit/ctl/dev/fw_mutate.sh`` plants
-six firmware bugs in a copy, and the model test fails on each. The model is the
+twelve firmware bugs in a copy, and the model test fails on each. The model is the
 firmware's reading of the unit pages. The top-level scenarios of
 ``doc/verification.rst`` run this firmware against the RTL.

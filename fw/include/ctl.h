@@ -44,4 +44,9 @@ static inline uint32_t microseconds(void)
     return reg_read(CTL_MICROSECONDS);
 }
 
+static inline uint32_t milliseconds(void)
+{
+    return reg_read(CTL_MILLISECONDS);
+}
+
 #endif

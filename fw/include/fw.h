@@ -105,12 +105,12 @@ void queue_direct(const struct command *command);
 void queue_poll(void);
 void queue_tag_done(uint32_t tag);
 void queue_tag_failed(uint32_t tag, uint32_t reason);
-void queue_committed(uint32_t tag, uint32_t frame, int last);
+void queue_committed(uint32_t tag, uint32_t frame);
 void queue_ring_empty(uint32_t tag);
 void queue_refused(uint32_t tag, uint32_t refusal);
 void queue_fill_done(uint32_t tag, uint32_t frame, uint64_t lba, int good, uint8_t error);
-void queue_fill_ready(uint32_t tag, uint32_t frame);
-void queue_frame_moved(uint32_t tag, uint32_t frame, uint32_t fresh);
+void queue_fill_ready(uint32_t tag, uint32_t slot, uint32_t frame);
+void queue_frame_moved(uint32_t tag, uint32_t slot, uint32_t frame, uint32_t fresh);
 void queue_written(uint32_t tag);
 void queue_abort_all(int unpin);
 uint32_t queue_open_tags(void);
@@ -129,20 +129,22 @@ void cache_poll(void);
 void cache_sweep(void);
 
 /* media.c */
-#define MEDIA_REQUESTS 64u
 void media_init(void);
 void media_reset(void);
 void media_resync(void);
-int media_read(uint64_t lba, uint32_t frame, uint8_t tag);
+int media_read(uint64_t lba, uint32_t frame, uint8_t tag, uint32_t slot);
 int media_dirty(uint64_t lba, uint32_t frame, uint8_t tag);
-int media_adopt(uint32_t frame, uint8_t tag);
+int media_adopt(uint32_t frame, uint8_t tag, uint32_t slot);
+void media_forget(uint8_t tag);
+uint32_t media_read_room(uint64_t lba);
+uint32_t media_actuator(uint64_t lba);
 void media_poll(void);
 void media_job_done(uint32_t actuator, uint32_t argument);
 uint32_t media_writes_pending(void);
-uint32_t media_room(void);
 
 /* events.c */
 void events_poll(void);
+void events_drain(uint8_t tag);
 int core90_check(void);
 
 #endif

@@ -1,13 +1,15 @@
 /* Event queue */
 
 #include "cache.h"
+#include "ctl.h"
 #include "engine.h"
 #include "fw.h"
 #include "link.h"
 #include "system.h"
 
-#define EVENTS_PER_POLL 8u
+#define EVENTS_PER_POLL 16u
 #define RECLAIM_FRAMES  512u
+#define DRAIN_US        1000u
 
 uint32_t device_fault;
 uint32_t event_counts[6];
@@ -21,7 +23,7 @@ static void engine_event(uint32_t code, uint32_t argument)
         queue_tag_done(tag);
         break;
     case ENGINE_EVENT_COMMITTED:
-        queue_committed(tag, ENGINE_EVENT_FRAME(argument), (int)ENGINE_EVENT_LAST(argument));
+        queue_committed(tag, ENGINE_EVENT_FRAME(argument));
         break;
     case ENGINE_EVENT_TAG_FAILED:
         queue_tag_failed(tag, ENGINE_EVENT_REASON(argument));
@@ -103,5 +105,19 @@ void events_poll(void)
         default:
             break;
         }
+    }
+}
+
+/* Take events until a tag that the host reuses is closed in the firmware's
+   view. Its tag-done event went into the queue before the Set Device Bits
+   FIS that let the host reuse it, but may wait behind many others. A
+   core90 reset meanwhile empties the queue and ends every tag. */
+void events_drain(uint8_t tag)
+{
+    uint32_t start = microseconds();
+
+    while (((queue_open_tags() >> tag) & 1u) && microseconds() - start < DRAIN_US) {
+        if (core90_check()) return;
+        events_poll();
     }
 }

@@ -37,11 +37,15 @@ static struct {
     uint64_t lba;
 } failure;
 
-static union {
+/* A data page lives on the stack only while it is built and sent, which
+   leaves its 512 bytes of RAM to the read frames. The functions that hold
+   one are kept out of host_poll, so that the deep paths below host_poll do
+   not carry it. */
+union page {
     uint16_t words[256];
     uint8_t  bytes[512];
     uint32_t dwords[128];
-} page;
+};
 
 static uint32_t fis[5];
 
@@ -82,20 +86,34 @@ void host_reset(void)
    the FIS, and the firmware goes on while the link sends it. */
 static int fis_send(const uint32_t *words, uint32_t count, const uint32_t *payload, uint32_t length)
 {
-    uint32_t mark = fault_mark();
-    uint32_t start = microseconds();
-    uint32_t status;
+    for (uint32_t tries = 0; tries < 2; tries++) {
+        uint32_t mark = fault_mark();
+        uint32_t start = microseconds();
+        uint32_t status;
+        uint32_t sent = 0;
 
-    do {
-        status = reg_read(LINK_FIS_STATUS);
-        if (faulted_since(mark)) return -1;
-        if (microseconds() - start > FIS_TIMEOUT_US) return -1;
-    } while (status & FIS_STATUS_SENDING);
+        do {
+            status = reg_read(LINK_FIS_STATUS);
+            if (faulted_since(mark)) return -1;
+            if (microseconds() - start > FIS_TIMEOUT_US) return -1;
+        } while (status & FIS_STATUS_SENDING);
 
-    for (uint32_t i = 0; i < count; i++) reg_write(LINK_FIS_DATA, words[i]);
-    for (uint32_t i = 0; i < length; i++) reg_write(LINK_FIS_DATA, payload[i]);
-    reg_write(LINK_FIS_SEND, 1);
-    return faulted_since(mark) ? -1 : 0;
+        /* A core90 reset between the words empties the link's buffer, and
+           the words after it would go out as a FIS of their own, so the
+           words stop at the first fault. FIS_SEND is still written: after a
+           reset it finds the buffer empty and sends nothing, and after an
+           abort it clears the buffer's broken mark. */
+        for (; sent < count + length && !faulted_since(mark); sent++)
+            reg_write(LINK_FIS_DATA, sent < count ? words[sent] : payload[sent - count]);
+        reg_write(LINK_FIS_SEND, 1);
+        if (!faulted_since(mark)) return 0;
+
+        /* A buffer that an abort broke before this FIS began, as one cut by
+           a restart of the firmware, refuses the first word, and the
+           FIS_SEND above has cleared it, so the FIS goes once more. */
+        if (sent != 1) return -1;
+    }
+    return -1;
 }
 
 static void register_fis(uint8_t status, uint8_t error, int interrupt, uint64_t lba, uint16_t count)
@@ -130,8 +148,8 @@ static void reply_done(void)
     reply_register(ATA_STATUS_DRDY | ATA_STATUS_DSC, 0, 1);
 }
 
-/* PIO Setup and one Data FIS of 512 bytes from page */
-static void reply_pio_page(void)
+/* PIO Setup and one Data FIS of 512 bytes from a page */
+static void reply_pio_page(const union page *page)
 {
     fis[0] = FIS_PIO_SETUP | (1u << 13) | (1u << 14) | (0x58u << 16);
     fis[1] = 0;
@@ -141,7 +159,7 @@ static void reply_pio_page(void)
     if (fis_send(fis, 5, 0, 0) != 0) return;
 
     fis[0] = FIS_DATA;
-    fis_send(fis, 1, page.dwords, 128);
+    fis_send(fis, 1, page->dwords, 128);
 }
 
 static void set_device_bits(uint8_t status, uint8_t error, uint32_t active)
@@ -213,10 +231,12 @@ void ncq_abort_done(void)
     ncq_state = NCQ_LOGGED;
 }
 
-static void identify(void)
+__attribute__((noinline)) static void identify(void)
 {
+    union page page;
+
     identify_build(page.words, &record, features, GOLDEN_BUILD);
-    reply_pio_page();
+    reply_pio_page(&page);
 }
 
 static void set_features(const struct command *command)
@@ -254,10 +274,11 @@ static void set_features(const struct command *command)
     reply_done();
 }
 
-static void read_log(const struct command *command)
+__attribute__((noinline)) static void read_log(const struct command *command)
 {
     uint8_t log = (uint8_t)command->lba;
     uint32_t page_number = (uint32_t)((command->lba >> 8) & 0xFFu);
+    union page page;
 
     if (log != LOG_NCQ || page_number != 0 || command->count != 1) {
         reply_refused();
@@ -272,7 +293,7 @@ static void read_log(const struct command *command)
     } else {
         log_ncq_build(page.bytes, 0, 0, 0, 0, 0, 0);
     }
-    reply_pio_page();
+    reply_pio_page(&page);
 }
 
 /* FLUSH CACHE EXT ends once nothing is dirty or on its way to media. Dirty
@@ -306,6 +327,15 @@ static void dispatch(const struct command *command)
 {
     int queued = command->code == ATA_READ_FPDMA || command->code == ATA_WRITE_FPDMA;
     int log_read = command->code == ATA_READ_LOG_EXT && (uint8_t)command->lba == LOG_NCQ;
+
+    /* A queued command that arrives while the abort of an NCQ error is
+       still running was sent before the host saw the error. It is released
+       and ends with the other open tags, because a refusal now would come
+       ahead of the error Set Device Bits FIS that explains it. */
+    if (ncq_state == NCQ_ABORTING && queued) {
+        reply_queued_release();
+        return;
+    }
 
     /* after an NCQ error only log 10h may be read */
     if (ncq_state != NCQ_NORMAL && !log_read) {

@@ -47,6 +47,8 @@ static uint32_t fis_count;
 static uint32_t fis_log[64][130];
 static uint32_t fis_length[64];
 static uint32_t fis_sent;
+static int fis_fault_after = -1;
+static int fis_broken;
 
 static void command_push(uint8_t code, uint8_t features, uint64_t lba, uint16_t count, uint8_t device,
                          uint8_t features_high)
@@ -68,8 +70,11 @@ static void queued(uint8_t code, uint8_t tag, uint64_t lba, uint16_t sectors, in
                  (uint8_t)(sectors >> 8));
 }
 
-/* engine */
+/* engine: the frames and extents each tag holds in its ring */
+static uint32_t ring_frames[32];
+static uint32_t ring_extents[32];
 static uint32_t engine_config = CONFIG_SDB;
+static int abort_running;
 static uint32_t engine_open;
 static uint32_t engine_pending;
 static uint32_t mailbox[4096];
@@ -240,6 +245,9 @@ static uint32_t serial_answer(void)
     return 0;
 }
 
+static void engine_take(uint32_t *new_tags, uint32_t *extends);
+static uint32_t new_tags, extends;
+
 static uint32_t unmapped(void)
 {
     bus_faults++;
@@ -249,6 +257,7 @@ static uint32_t unmapped(void)
 uint32_t model_read(uint32_t address)
 {
     if (address == CTL_MICROSECONDS) return ++now_us;
+    if (address == CTL_MILLISECONDS) return now_us / 1000u;
     if (address == CTL_FLASH_DATA) return 0;
     if (address == SYSTEM_EPOCH) return epoch;
     if (address == SYSTEM_EVENT_POP) return event_head == event_tail ? EVENT_EMPTY : events[event_head++ % 256];
@@ -256,10 +265,16 @@ uint32_t model_read(uint32_t address)
     if (address == LINK_COMMAND) return command_head < command_tail ? commands[command_head++] : 0;
     if (address == LINK_FIS_STATUS) return FIS_STATUS_DONE;
     if (address == ENGINE_OPEN) return engine_open;
-    if (address == ENGINE_STATUS) return 0;
+    if (address == ENGINE_STATUS) return abort_running ? STATUS_ABORT_RUNNING : 0;
     if (address == ENGINE_PENDING) return engine_pending;
     if (address == ENGINE_MAILBOX_FREE) return 512;
-    if (address >= ENGINE_TAG_STATUS(0) && address <= ENGINE_TAG_STATUS(31)) return 0;
+    if (address >= ENGINE_TAG_STATUS(0) && address <= ENGINE_TAG_STATUS(31)) {
+        uint32_t tag = (address - ENGINE_TAG_STATUS(0)) / 4u;
+
+        /* the engine parses an entry within cycles of its last word */
+        engine_take(&new_tags, &extends);
+        return ring_frames[tag] | (ring_extents[tag] << 8);
+    }
     if (address == CACHE_RESPONSE) return answer_head == answer_tail ? 0x80000000u : cache_answers[answer_head++ % 16];
     if (address == CACHE_RESPONSE_LEVEL) return answer_tail - answer_head;
     if (address == CACHE_FREE_LOW) return free_low;
@@ -283,10 +298,31 @@ void model_write(uint32_t address, uint32_t value)
 {
     if (address == CTL_FLASH_CONTROL || address == CTL_FLASH_DATA) return;
     if (address == LINK_FIS_DATA) {
+        /* an abort that cut a FIS leaves the buffer broken until FIS_SEND */
+        if (fis_broken) {
+            unmapped();
+            return;
+        }
+
+        /* a core90 reset between two words empties the buffer */
+        if (fis_fault_after == 0) {
+            fis_fault_after = -1;
+            fis_count = 0;
+            unmapped();
+            return;
+        }
+        if (fis_fault_after > 0) fis_fault_after--;
         fis_buffer[fis_count++] = value;
         return;
     }
     if (address == LINK_FIS_SEND) {
+        /* an empty or broken buffer sends nothing and answers with an error */
+        if (fis_broken || fis_count == 0) {
+            fis_broken = 0;
+            fis_count = 0;
+            unmapped();
+            return;
+        }
         memcpy(fis_log[fis_sent], fis_buffer, sizeof fis_log[0]);
         fis_length[fis_sent++] = fis_count;
         fis_count = 0;
@@ -305,7 +341,7 @@ void model_write(uint32_t address, uint32_t value)
             if ((engine_open >> t) & 1u) event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_FAILED, (t << 19) | REASON_ABORTED);
         }
         engine_open = 0;
-        event_push(SOURCE_ENGINE, ENGINE_EVENT_ABORT_DONE, 0);
+        if (!abort_running) event_push(SOURCE_ENGINE, ENGINE_EVENT_ABORT_DONE, 0);
         return;
     }
     if (address == ENGINE_PENDING) {
@@ -361,13 +397,23 @@ static uint32_t mailbox_read;
 static uint32_t entry_frames[64];
 static uint32_t entry_count;
 
-static void extents_take(uint32_t count)
+static uint32_t cap_passed;
+static uint32_t posted_frames[32];
+
+static void extents_take(uint32_t tag, uint32_t count)
 {
     entry_count = 0;
     for (uint32_t i = 0; i < count; i++) {
         uint32_t extent = mailbox[mailbox_read++];
         for (uint32_t k = 0; k < (extent >> 14) && entry_count < 64; k++)
             entry_frames[entry_count++] = (extent & 0x3FFFu) + k;
+        ring_frames[tag] += extent >> 14;
+        posted_frames[tag] += extent >> 14;
+    }
+    ring_extents[tag] += count;
+    if (ring_frames[tag] > TAG_FRAME_CAP - 8u || ring_extents[tag] > RING_EXTENTS) {
+        printf("tag %u: %u frames and %u extents in its ring\n", (unsigned)tag, (unsigned)ring_frames[tag], (unsigned)ring_extents[tag]);
+        cap_passed++;
     }
 }
 
@@ -380,11 +426,11 @@ static void engine_take(uint32_t *new_tags, uint32_t *extends)
         if (op == MAILBOX_NEW_TAG) {
             uint32_t count = (mailbox[mailbox_read + 1] >> 16) & 0x1Fu;
             mailbox_read += 2;
-            extents_take(count);
+            extents_take(tag, count);
             engine_open |= 1u << tag;
             (*new_tags)++;
         } else if (op == MAILBOX_EXTEND) {
-            extents_take(header & 0x1Fu);
+            extents_take(tag, header & 0x1Fu);
             (*extends)++;
         }
     }
@@ -455,7 +501,6 @@ static int golden_main(void)
 
 int main(void)
 {
-    uint32_t new_tags = 0, extends = 0;
     uint32_t jobs_before;
     uint32_t header;
     uint32_t frame;
@@ -511,8 +556,8 @@ int main(void)
     expect("read: NEW_TAG count", header & 0xFFFFu, 8);
     expect("read: NEW_TAG LBA", mailbox[1], 1000);
     expect("read: first extent from the first frame", mailbox[3] & 0x3FFFu, frame);
-    expect("read: last frame posted", entry_count ? entry_frames[entry_count - 1] : 0, frame + 7);
-    expect("read: frames valid", frames[frame + 7].state, FRAME_VALID);
+    expect("read: last frame posted", entry_count ? entry_frames[entry_count - 1] : 0, jobs[7][2] & 0x3FFFu);
+    expect("read: frames valid", frames[jobs[7][2] & 0x3FFFu].state, FRAME_VALID);
     event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_DONE, 3u << 19);
     engine_open &= ~(1u << 3);
     frames[frame].pins = 0;
@@ -615,7 +660,7 @@ int main(void)
     queued(ATA_READ_FPDMA, 12, 1000, 1, 0);
     run(3);
     engine_take(&new_tags, &extends);
-    for (int i = 0; i < 12; i++) event_push(SOURCE_LINK, LINK_EVENT_FIS_DONE, 0);
+    for (int i = 0; i < 40; i++) event_push(SOURCE_LINK, LINK_EVENT_FIS_DONE, 0);
     event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_DONE, 12u << 19);
     engine_open &= ~(1u << 12);
     fis_sent = 0;
@@ -639,6 +684,47 @@ int main(void)
     engine_take(&new_tags, &extends);
     event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_DONE, 10u << 19);
     engine_open &= ~(1u << 10);
+    run(2);
+
+    /* A read longer than the engine's cap: the ring never passes it, and
+       the frames read meanwhile go in as the ring drains. */
+    jobs_before = job_words / 3;
+    head_before(0);
+    queued(ATA_READ_FPDMA, 13, 40960, 100, 0);
+    for (int pass = 0; pass < 200 && posted_frames[13] < 100; pass++) {
+        run(10);
+        finish_jobs(jobs_before, 0);
+        jobs_before = job_words / 3;
+        run(2);
+        engine_take(&new_tags, &extends);
+        if (pass % 8 == 7) {
+            ring_frames[13] = 0;
+            ring_extents[13] = 0;
+        }
+    }
+    expect("long read: every sector handed over", posted_frames[13], 100);
+    expect("long read: the ring never past its cap", cap_passed, 0);
+    event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_DONE, 13u << 19);
+    engine_open &= ~(1u << 13);
+    run(2);
+
+    /* The host reuses a tag once its Set Device Bits FIS has come, while
+       the tag-done event still waits behind more events than one poll
+       takes. That is no NCQ error. */
+    queued(ATA_READ_FPDMA, 14, 40960, 1, 0);
+    run(5);
+    engine_take(&new_tags, &extends);
+    for (int i = 0; i < 40; i++) event_push(SOURCE_LINK, LINK_EVENT_FIS_DONE, 0);
+    event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_DONE, 14u << 19);
+    engine_open &= ~(1u << 14);
+    fis_sent = 0;
+    queued(ATA_READ_FPDMA, 14, 40961, 1, 0);
+    run(5);
+    expect("reused tag: the release alone", fis_sent, 1);
+    expect("reused tag: status 40h", (fis_log[0][0] >> 16) & 0xFFu, 0x40);
+    engine_take(&new_tags, &extends);
+    event_push(SOURCE_ENGINE, ENGINE_EVENT_TAG_DONE, 14u << 19);
+    engine_open &= ~(1u << 14);
     run(2);
 
     /* an uncorrectable sector fails its tag and starts the NCQ error path */
@@ -685,6 +771,28 @@ int main(void)
     command_push(ATA_READ_LOG_EXT, 0, 0x10, 1, 0, 0);
     run(2);
 
+    /* A queued command that comes while the abort of an NCQ error still
+       runs is released like any other, and the error Set Device Bits FIS
+       follows when the abort ends. */
+    abort_running = 1;
+    engine_open = 0;
+    head_before(100);
+    queued(ATA_READ_FPDMA, 9, 100, 1, 0);
+    run(3);
+    fis_sent = 0;
+    queued(ATA_READ_FPDMA, 9, 100, 1, 0);
+    run(3);
+    queued(ATA_READ_FPDMA, 10, 200, 1, 0);
+    run(3);
+    expect("during the abort: two releases", fis_sent, 2);
+    expect("during the abort: second release status 40h", (fis_log[1][0] >> 16) & 0xFFu, 0x40);
+    abort_running = 0;
+    event_push(SOURCE_ENGINE, ENGINE_EVENT_ABORT_DONE, 0);
+    run(3);
+    expect("after the abort: error Set Device Bits with ABRT", fis_log[2][0] >> 24, ATA_ERROR_ABRT);
+    command_push(ATA_READ_LOG_EXT, 0, 0x10, 1, 0, 0);
+    run(2);
+
     /* a non-queued command while a tag is open aborts it, with NQ in the log */
     fis_sent = 0;
     engine_open = 0;
@@ -714,6 +822,23 @@ int main(void)
     run(2);
     expect("core90 reset: FREE_LOW set again", free_low, FREE_LEVEL);
     expect("core90 reset: engine configured again", engine_config, CONFIG_SDB);
+
+    /* a FIS cut by a core90 reset is not sent as a shorter FIS */
+    fis_sent = 0;
+    fis_fault_after = 1;
+    command_push(ATA_IDENTIFY, 0, 0, 0, 0, 0);
+    run(2);
+    expect("FIS cut by a reset: nothing sent", fis_sent, 0);
+
+    /* An abort that cut a FIS of the firmware before a restart leaves the
+       buffer refusing words until the next FIS_SEND. The first FIS after
+       it still goes out. */
+    fis_sent = 0;
+    fis_broken = 1;
+    command_push(ATA_IDENTIFY, 0, 0, 0, 0, 0);
+    run(2);
+    expect("broken FIS buffer: IDENTIFY answered", fis_sent, 2);
+    expect("broken FIS buffer: PIO Setup first", fis_log[0][0] & 0xFFu, FIS_PIO_SETUP);
 
     /* the cache is lost: every command reports a device fault */
     fis_sent = 0;

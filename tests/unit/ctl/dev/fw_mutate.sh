@@ -13,7 +13,13 @@ core90-reset-unnoticed~events.c~(level & 0x7FFFu) == FREE_LEVEL) return 0;~1) re
 no-error-set-device-bits~host.c~if (failure.tag == NO_TAG)~if (0)
 position-not-a-track-lower~media.c~if (wrap) position -= track;~if (wrap) position += 0;
 non-queued-before-tag-done~host.c~for (uint32_t i = 0; i < 8 && queue_open_tags() != 0; i++) events_poll();~;
-read-frame-posted-unfilled~queue.c~if (media_read(lba, frame, tag) != 0) {~if (media_read(lba, frame, tag) != 0 || (frame |= FRAME_READY, 0)) {'
+read-frame-posted-unfilled~queue.c~if (media_read(lba, frame, tag, slot) != 0) {~if (media_read(lba, frame, tag, slot) != 0 || (frame |= FRAME_READY, 0)) {
+read-ring-past-cap~queue.c~room = frame_room < extent_room ? frame_room : extent_room;~room = BATCH;
+reused-tag-one-poll~queue.c~if (tags[tag].state != TAG_IDLE) events_drain(tag);~if (tags[tag].state != TAG_IDLE) events_poll();
+refused-before-error~host.c~if (ncq_state == NCQ_ABORTING && queued) {~if (0) {
+fis-words-after-fault~host.c~for (; sent < count + length && !faulted_since(mark); sent++)~for (; sent < count + length; sent++)
+fis-broken-buffer-kept~host.c~        reg_write(LINK_FIS_SEND, 1);~        if (!faulted_since(mark)) reg_write(LINK_FIS_SEND, 1);
+fis-not-tried-again~host.c~if (sent != 1) return -1;~return -1;'
 
 echo "$mutants" | while IFS='~' read -r name file text replacement; do
   dir="$out/$name"

@@ -243,3 +243,123 @@ DR-9 (both actuators writing while the host reads) has no scenario of its
 own, and `long_write`'s write-back figures were not reached. The recovery
 part of DR-1 was not run at full length (`comreset_loaded` covers 32 tags of
 128 sectors). The `oob` results are in `runs/tb/coverage.md`.
+
+## Firmware for full-rate reads
+
+The firmware of commit 1bcb5d4 was profiled in `full_rate` and changed for
+causes 1, 2, 3 and 5. Each run used a clean export with its own firmware,
+seed 1, dual build and the testbench of 1bcb5d4, one Verilator process per
+scenario, and `full_rate` was stopped by its time limit (`+limit_ms=50`)
+rather than run to its end. The core was profiled in a scratch copy of the
+testbench that counts ctl50 cycles per instruction word over a window and
+notes the entries of chosen functions; the cycles were summed per function
+from the image's symbols. No RTL and no testbench file was changed.
+
+### What the profile showed
+
+On 1bcb5d4 the core spent 9,800 cycles per sector read from 20 to 30 ms
+into the streams, against the 1,500 cycles that both actuators allow at one
+sector each per 60 us. A sector of a miss took a PROBE
+and an ALLOC_MEDIA 31 us apart, the loop step that prepared 8 sectors held
+the release of the next command (median 396 us), and a read tag kept at most
+16 prepared frames, so an actuator stopped while a tag of the other held the
+link. No tag failed on the frame cap, because `engine_room` already kept the
+ring at 56 frames.
+
+```
+media_poll     30.7 %    run_post       14.5 %    request_state   9.2 %
+queue_fill_ready 8.1 %   advance         5.7 %    run_start       5.0 %
+```
+
+Most of `media_poll` is the scheduler's pick, inlined, with two divisions
+and a square root for every waiting request. `run_post` and
+`queue_fill_ready` scan the requests and the tag's frames.
+
+### Fixes
+
+* A run of misses takes one ALLOC_MEDIA per sector, and the frames wait in a
+  pool of 544 shared by all tags until the engine's ring has room, so one
+  actuator reads on while the other's tag holds the link.
+* Requests come from free lists, the waiting list is kept without search, the
+  track under the head has a sorted run list that is compacted rather than
+  sorted again, and each actuator keeps its own track for `locate`. Each
+  actuator prepares a few sectors of short reads a pass and then some of its
+  oldest long read, and at most two long reads hold engine contexts.
+* A queued command is released at once and prepares nothing itself. A reused
+  tag's done event is waited for up to 1 ms behind other events, with the
+  core90 check inside, and a queued command that arrives while the abort of
+  an NCQ error runs is released, not refused ahead of the error FIS.
+* Positions after the first are written from the spindle's phase without a
+  wait, a track entered in the middle is finished with a second position at
+  the index, the seek to the next host read starts once the last job's
+  sector has passed, and the read lead is checked again right before a job
+  is written.
+* `-msave-restore` was tried to gain RAM and dropped: its save routines took
+  24 % of the core's time.
+* Two commit checks failed on the way and were fixed. `race` saw no
+  read-ahead fill dropped, because read-ahead waited for a pass with budget
+  left and started after the racing writes; it now has its own share of
+  each pass. `reset_core90` failed twice: once with an NCQ error after the
+  reset, because the wait for a reused tag's done event did not look for the
+  reset that had emptied the event queue, and once with `device sent FIS
+  type 00h`, because a release FIS was cut by the reset after its first word
+  and its last four words went out as a FIS of their own. The firmware now
+  stops a FIS's words at the first fault. A first version of that fix also
+  left out FIS_SEND, and `reset_ctl50` then never had its IDENTIFY answered:
+  the firmware's release of tag 0 was being written when ctl50 was reset,
+  the COMRESET's abort left the link's FIS buffer broken, and only a
+  FIS_SEND clears that mark. FIS_SEND is now always written, and a FIS whose
+  first word is refused is written once more, so the restarted firmware's
+  first answer is not lost. The model test checks the three cases.
+
+### Results
+
+| Figure | 1bcb5d4 | Now |
+|---|---|---|
+| `full_rate`, sectors read 44 ms after the mark, actuators 0 and 1 | 101 and 100 | 126 and 121 |
+| `full_rate`, rate over those 44 ms | 9.4 and 9.3 MB/s | 11.7 and 11.3 MB/s |
+| `full_rate`, hits done in that time | 14 | 2 |
+| `full_rate`, queued command release, median and worst | 396 and 607 us | 231 and 418 us |
+| `misses`, queued command release, median and worst | 256 and 619 us | 89 and 603 us |
+| `misses`, six reads on one actuator, then reads on both | 11.5 and 9.0 ms | 8.3 and 7.0 ms |
+| ALLOC_MEDIA to ALLOC_MEDIA within a run of misses | 31 us (PROBE between) | 31 us |
+| Core cycles per sector read, 20 to 30 ms into `full_rate` | 9,800 | 9,260 |
+| Formatter statuses other than OK in `full_rate` | 0 | 0 |
+| Commit checks (`link crc comreset abort hits misses race flush stale dma reset_ctl50 reset_core90`) | 12 pass | 12 pass |
+
+`full_rate` still fails. Both actuators read without a formatter error, but
+at about a fifth of the media rate, and the tags stay open past the host's
+50 ms command limit. The hits now wait behind the first long read: without
+non-zero buffer offsets it keeps the link from its DMA Setup to its last
+Data FIS, at the rate of its actuator.
+
+### What remains
+
+* The core is the bound. From 20 to 30 ms into `full_rate` it spent 9,260
+  cycles per sector read (54 sectors in 500,000 cycles) against the 1,500
+  that full rate allows. `pick` took 28 % of that, because a stream empties
+  the formatter's queue often and each new run weighs every waiting request
+  (about 100, a third of them the write-backs of the hit range); `run_post`
+  took 9 % and the request bookkeeping (`request_new`, `request_state`,
+  `on_track`) 17 %. An attempt to keep the head on its track without a pick
+  let write-backs on that track hold it while the stream waited, and was
+  taken out. An ALLOC_MEDIA costs about 9 us, of which 3.5 us is the wait
+  for its answer.
+* A missed read is expensive beyond its revolution. Its frame is in error
+  without a side record, and the EVICT that frees it for the next read
+  searches the whole map (about 1.5 ms, as `doc/units/sdram_cache.rst`
+  says), during which the cache takes no STORE. In an early run of these
+  changes a job posted 46 us after its lead check ended MISSED at 12,309 us,
+  and the next read on that actuator ended NOT_READY at 12,771 us because
+  the decoder had no free page. The tag failed with ABRT. The lead is now
+  checked again right before the job is written, and no MISSED or NOT_READY
+  was seen since.
+* The test geometry bounds any firmware. A track holds 32 sectors, every
+  track change takes 200 us and the sectors are not skewed, so a stream
+  loses at least 4 slots per track: 1,024 sectors on 32 tracks take at
+  least 1,148 slots, 89.2 % of the slot rate, below the 90 % that
+  `full_rate` checks.
+* Write-back (cause 6) was not worked on. The requests had to shrink from
+  128 to 96 per actuator to make room for the frame pool, so the firmware
+  now tracks at most 64 dirty frames per actuator instead of 96.
+* `mixed_rate`, `long_write` and the single build were not run.
