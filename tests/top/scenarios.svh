@@ -100,6 +100,32 @@
     for (int c = 0; c < 3; c++) worst_alloc_wait[c] = 0;
   endtask
 
+  // Actuator 0 of the single build serves the whole LBA space. The reads of
+  // the dual build's second half since the mark must have run on it, and
+  // channel 1 must not have moved.
+  task automatic check_second_range(longint sectors);
+    longint seen = gates[0] - window_gates[0];
+    say($sformatf("actuator 0 gated %0d sectors of LBAs %0d to %0d, channel 1 idle for %0d samples, %0d breaks",
+                  seen, stream_first[0], stream_last[0], idle_samples, idle_breaks));
+    check(seen >= sectors, $sformatf("actuator 0 read the %0d sectors of the second actuator's range", sectors));
+    check(media_bad[0] == mark_bad[0], "actuator 0 ended every transfer OK since the mark");
+    check(idle_samples > 0 && idle_breaks == 0, "channel 1 stayed at its idle levels");
+  endtask
+
+  // The absent actuator's register window must answer every access with an
+  // error and change nothing.
+  task automatic check_absent_window();
+    logic [31:0] status;
+    bit ok;
+    say("single build: register windows of both media sequencers over the UART");
+    u_uart.read_register(32'h2004_0010, status, ok);
+    check(ok, $sformatf("MEDIA_STATUS of actuator 0 answered, %08h", status));
+    uart_refused(32'h2005_0010, "MEDIA_STATUS of the absent actuator 1");
+    uart_write(32'h2005_001C, 32'h0000_0301, "CHANNEL_CONTROL of the absent actuator 1", 1'b1);
+    wait_us(20);
+    check(chan_reset_n[1] === 1'b0 && idle_breaks == 0, "channel 1 still idle after the refused write");
+  endtask
+
   // One actuator's transfers since the mark. Its rate runs from the first
   // gate to the end of the last sector's slot, against one sector per slot.
   task automatic report_actuator(int n, string what, real share);
@@ -257,6 +283,15 @@
       queue_range(0, 6, 4, 400, 4);
       queue_range(0, 10, 4, SPAN + 100, 4);
       wait_idle(60000, "reads on both actuators");
+    end else begin
+      check_absent_window();
+      say("single build, no actuator 1: reads at both ends of the dual build's halves at once, all on actuator 0");
+      stream(0, DUAL_SPAN + 100, 16);
+      mark_streaming();
+      queue_range(0, 6, 4, 400, 4);
+      queue_range(0, 10, 4, DUAL_SPAN + 100, 4);
+      wait_idle(60000, "reads at both ends on actuator 0");
+      check_second_range(16);
     end
   endtask
 
@@ -696,12 +731,26 @@
     reset_nrz(0);
   endtask
 
+  // The single build leaves the nrz1 clock unused, so stopping it must not
+  // touch reads of the dual build's second half, which actuator 0 serves.
+  task automatic reset_nrz1_single();
+    longint lba = DUAL_SPAN + 26000;
+    boot();
+    say("single build, no actuator 1: reads of the second actuator's range on actuator 0, nrz1 stopped during them");
+    stream(0, lba, 32);
+    mark_streaming();
+    queue_range(0, 0, 4, lba, 8);
+    waiting_for = "the first read gate";
+    @(posedge read_gate[0]);
+    wait_us(20);
+    stop_clock("nrz1", 20);
+    wait_idle(60000, "reads around the unused channel's clock stop");
+    check_second_range(32);
+  endtask
+
   task automatic scenario_reset_nrz1();
-    if (ACTUATORS < 2) begin
-      say("single build, no channel 1");
-      return;
-    end
-    reset_nrz(1);
+    if (ACTUATORS < 2) reset_nrz1_single();
+    else reset_nrz(1);
   endtask
 
   // A sequential read makes firmware read ahead. A write to a sector of the
@@ -979,6 +1028,9 @@
     int failed;
     for (int n = 0; n < ACTUATORS; n++)
       check(media_bad_writes(n) == 0, $sformatf("channel %0d wrote only clean sectors", n));
+    if (ACTUATORS < 2)
+      check(idle_samples > 0 && idle_breaks == 0 && media_writes(1) == 0,
+            $sformatf("channel 1 held at its idle levels over %0d samples", idle_samples));
     check(u_sdram.violations == 0, "SDRAM saw only legal commands");
     check(foreign_reads == 0, "the engine reads only slots it holds");
     check(late_grants == 0, $sformatf("every buffer bus grant within %0d cycles and the access port's", grant_bound));

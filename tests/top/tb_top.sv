@@ -18,6 +18,7 @@ module tb_top;
   localparam int     HEADS = ACTUATORS > 1 ? 4 : 8;
   localparam int     SECTOR_US = 60;
   localparam longint SPAN = (CAPACITY + ACTUATORS - 1) / ACTUATORS;
+  localparam longint DUAL_SPAN = CAPACITY / 2;
 
   // host model
   import "DPI-C" function void host_create(input int seed, input longint capacity);
@@ -498,6 +499,36 @@ module tb_top;
     always @(posedge read_gate[n] or posedge write_gate[n])
       media_gate(n, g_channel[n].u_channel.cylinder * HEADS + g_channel[n].u_channel.head,
                  g_channel[n].u_channel.position());
+  end
+
+  // Channel 1 of the single build must keep its gates and reset low and its
+  // chip select high, and its data and serial lines must never move.
+  longint idle_samples = 0;
+  int     idle_breaks = 0;
+
+  if (ACTUATORS < 2) begin : g_idle_monitor
+    logic [7:0] first_nrz_wr;
+    logic       first_ser_clk;
+    logic       first_ser_mosi;
+
+    initial begin
+      #1;
+      first_nrz_wr = nrz_wr[1];
+      first_ser_clk = ser_clk[1];
+      first_ser_mosi = ser_mosi[1];
+    end
+
+    always @(posedge osc_clk) begin
+      idle_samples++;
+      if (read_gate[1] !== 1'b0 || write_gate[1] !== 1'b0 || chan_reset_n[1] !== 1'b0 || ser_cs_n[1] !== 1'b1 ||
+          nrz_wr[1] !== first_nrz_wr || ser_clk[1] !== first_ser_clk || ser_mosi[1] !== first_ser_mosi) begin
+        idle_breaks++;
+        if (idle_breaks <= 4)
+          say($sformatf("channel 1 left its idle levels: read gate %b, write gate %b, reset_n %b, cs_n %b, nrz_wr %h, ser_clk %b, mosi %b",
+                        read_gate[1], write_gate[1], chan_reset_n[1], ser_cs_n[1], nrz_wr[1], ser_clk[1],
+                        ser_mosi[1]));
+      end
+    end
   end
 
   // progress and checks

@@ -30,8 +30,11 @@ SMOKE := link crc activate collision comreset reset_tx75 media abort
 REGRESS := hits misses comreset_loaded reset_ctl50 reset_core90 reset_pll_a reset_sdram125 reset_rx75 \
            reset_nrz0 reset_nrz1 race stale dirty_restart flush dma uart oob link_errors
 FULL  := $(SMOKE) $(REGRESS:%=%:+full=1) long_write:+limit_ms=6000 full_rate:+limit_ms=1000 mixed_rate:+limit_ms=1000
+# scenarios of the single build
+SINGLE := $(SMOKE) hits misses reset_ctl50 reset_core90 reset_pll_a reset_sdram125 reset_rx75 reset_nrz0 \
+          reset_nrz1 race stale flush dma oob link_errors
 
-.PHONY: tb-build tb-selftest tb-smoke tb-full tb-coverage tb-plant
+.PHONY: tb-build tb-selftest tb-smoke tb-full tb-single tb-coverage tb-plant
 
 $(TB_BUILD)/%/Vtb_top: $(TB_SV) $(TB_CPP) $(TB_DIR)/scenarios.svh $(wildcard $(TB_DIR)/*.hpp) $(FIRMWARE)
 	@mkdir -p $(@D)
@@ -58,6 +61,9 @@ tb-smoke: tb-build tb-selftest
 
 tb-full: tb-build tb-selftest
 	$(TB_DIR)/run.sh $(TB_BUILD)/dual $(TB_JOBS) $(TB_SEED) $(FULL)
+
+tb-single: $(TB_BUILD)/single/Vtb_top
+	$(TB_DIR)/run.sh $(TB_BUILD)/single $(TB_JOBS) $(TB_SEED) $(SINGLE)
 
 # line coverage of the RTL over the smoke scenarios
 tb-coverage: $(TB_BUILD)/coverage/Vtb_top
