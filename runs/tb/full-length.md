@@ -327,6 +327,12 @@ and a square root for every waiting request. `run_post` and
 | Formatter statuses other than OK in `full_rate` | 0 | 0 |
 | Commit checks (`link crc comreset abort hits misses race flush stale dma reset_ctl50 reset_core90`) | 12 pass | 12 pass |
 
+The `full_rate` counts of the new firmware come from an export of 43b3622,
+whose testbench bounds every wait and whose RTL only adds clock buffers; the
+other figures come from 1bcb5d4. On ae5d5e2, with the cache's copy engine,
+the same firmware read 158 and 98 sectors in those 44 ms (14.7 and
+9.1 MB/s), and the twelve commit checks pass there as well.
+
 `full_rate` still fails. Both actuators read without a formatter error, but
 at about a fifth of the media rate, and the tags stay open past the host's
 50 ms command limit. The hits now wait behind the first long read: without
