@@ -442,6 +442,7 @@ void host_poll(void)
         for (uint32_t i = 0; i < 64 && COMMAND_EPOCH(entry[0]) != epoch; i++) events_poll();
     }
     if (COMMAND_EPOCH(entry[0]) != epoch) return;
+    if (COMMAND_KIND(entry[0]) != COMMAND_KIND_COMMAND && COMMAND_KIND(entry[0]) != COMMAND_KIND_CONTROL) return;
 
     if (COMMAND_KIND(entry[0]) == COMMAND_KIND_CONTROL) {
         device_control(entry);
