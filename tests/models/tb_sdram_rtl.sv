@@ -44,7 +44,7 @@ module tb_sdram_rtl #(
     else rst <= 1'b0;
   end
 
-  // sequencer
+  // sequencer, through its copy port; the map port stays idle
   logic        ready;
   logic        req_valid = 1'b0, req_write = 1'b0;
   logic [1:0]  req_bank = '0;
@@ -52,8 +52,9 @@ module tb_sdram_rtl #(
   logic [8:0]  req_column = '0;
   logic [6:0]  req_bursts = '0;
   logic        req_ready, req_done;
-  logic        wr_take, rd_issue, rd_valid;
-  logic [31:0] wr_data, rd_data;
+  logic        word_taken, rd_issue, rd_valid;
+  logic [63:0] wr_word;
+  logic [31:0] rd_data;
   logic        cke, dq_drive;
   logic [3:0]  command, dqm;
   logic [1:0]  ba;
@@ -62,11 +63,15 @@ module tb_sdram_rtl #(
 
   sdram_ctrl u_ctrl (
     .clk (clk), .rst (rst), .ready (ready),
-    .req_valid (req_valid), .req_write (req_write), .req_bank (req_bank), .req_row (req_row),
-    .req_column (req_column), .req_bursts (req_bursts), .req_ready (req_ready), .req_done (req_done),
-    .cancel (1'b0),
-    .wr_burst_ready (1'b1), .wr_take (wr_take), .wr_data (wr_data), .wr_mask (4'h0),
-    .rd_burst_ready (1'b1), .rd_issue (rd_issue), .rd_valid (rd_valid), .rd_data (rd_data),
+    .map_valid (1'b0), .map_write (1'b0), .map_bank (2'd0), .map_row (13'd0), .map_column (9'd0),
+    .map_bursts (7'd0), .map_taken (), .map_done (), .map_wr_word (64'd0), .map_wr_masks (32'd0),
+    .map_rd_valid (),
+    .copy_valid (req_valid), .copy_write (req_write), .copy_bank (req_bank), .copy_row (req_row),
+    .copy_column (req_column), .copy_bursts (req_bursts), .copy_taken (req_ready),
+    .copy_done (req_done), .copy_cancel (1'b0),
+    .copy_wr_ready (1'b1), .copy_wr_word (wr_word), .copy_wr_masks (32'd0),
+    .copy_word_taken (word_taken),
+    .copy_rd_ready (1'b1), .copy_rd_issue (rd_issue), .copy_rd_valid (rd_valid), .rd_data (rd_data),
     .pad_cke (cke), .pad_command (command), .pad_ba (ba), .pad_a (a), .pad_dqm (dqm),
     .pad_dq_out (dq_out), .pad_dq_drive (dq_drive), .pad_dq_in (dq_in)
   );
@@ -96,13 +101,13 @@ module tb_sdram_rtl #(
     return 32'(row) * 32'h9E37_79B1 ^ 32'(index) * 32'h85EB_CA6B ^ 32'h5BD1_E995;
   endfunction
 
-  // write data follows the sequencer's take strobe
+  // write data follows the copy port's taken strobe, two words at a time
   int write_row = 0;
   int write_index = 0;
 
-  assign wr_data = pattern(write_row, write_index);
+  assign wr_word = {pattern(write_row, 2 * write_index + 1), pattern(write_row, 2 * write_index)};
 
-  always @(posedge clk) if (wr_take) write_index <= write_index + 1;
+  always @(posedge clk) if (word_taken) write_index <= write_index + 1;
 
   // read data is checked word by word
   int read_row = 0;
