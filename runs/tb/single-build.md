@@ -137,14 +137,21 @@ firmware's extents. The failing extent of 10 frames was posted 2 us
 before the failure, when 61 frames had been posted to tag 2 since its first
 entry at 71.35 ms. The smallest fix keeps 16 + 6 frames for the context (`CONTEXT_FRAMES` set
 to `BATCH + 6u` in `fw/src/queue.c`), and it is not in the tree yet. With
-it, the same run passed 78 ms without the failure and was still reading at
-100 ms when this record was written.
+it, the same run passed 78 ms without the failure, and at 160 ms tags 0 to
+3 had completed and it was still reading when this record was written.
 
-Whether the dual build meets it is open. The dual testbench on the same
-tree and firmware had no NCQ error up to 100 ms. The scenario reads on
-actuator 0 in both builds, so only the geometry (8 heads here, 4 there) and
-the timing differ, and the firmware's reserve is the same in both. The fix
-has not been run on any other scenario.
+The dual build meets it too. The dual testbench on the same tree and
+firmware failed the same tag with the same error at 114.1 ms, which was not
+traced:
+
+```
+[114093.967 us] host: NCQ error: Set Device Bits status 41h error 04h completed 00000001h
+[114697.007 us] host: log 10h: tag 2 status 41h error 04h
+```
+
+The scenario reads on actuator 0 in both builds, so the fault is the
+firmware's and not the single build's. The fix has not been run on any
+other scenario.
 
 ## Planted faults
 
