@@ -137,8 +137,19 @@ firmware's extents. The failing extent of 10 frames was posted 2 us
 before the failure, when 61 frames had been posted to tag 2 since its first
 entry at 71.35 ms. The smallest fix keeps 16 + 6 frames for the context (`CONTEXT_FRAMES` set
 to `BATCH + 6u` in `fw/src/queue.c`), and it is not in the tree yet. With
-it, the same run passed 78 ms without the failure, and at 160 ms tags 0 to
-3 had completed and it was still reading when this record was written.
+it, the same run passed 78 ms without the failure and read 512 of the
+1,024 sectors (tags 0 to 4 completed), and then failed on another cause,
+which was not traced:
+
+```
+[177233.247 us] host: NCQ error: Set Device Bits status 41h error 10h completed 00000010h
+[177816.340 us] host: log 10h: tag 7 status 41h error 10h
+3125 passed, 1 failed
+```
+
+The firmware reports IDNF when a media read returns a sector whose LBA tag
+does not match. Whether the fix, the firmware's new positioning or a sector
+torn by the COMRESET causes it is open.
 
 The dual build meets it too. The dual testbench on the same tree and
 firmware failed the same tag with the same error at 114.1 ms, which was not
