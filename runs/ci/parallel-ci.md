@@ -46,3 +46,24 @@ The rows then run four at a time, each in its own scratch copy.
 The run time on a machine without other load was not measured, and the
 earlier serial run on this commit was not repeated for a like-for-like
 comparison.
+
+## Runs after the clock buffers and the cache's copy engine
+
+Each run took a fresh clone with an empty `HOME`, with `CI_JOBS=4` because
+the machine also carried place and route and top-level simulations.
+
+| Commit | Result | Time |
+|---|---|---|
+| 77002e6 | fail: `netlist-xcheck` did not compile, no model of the new DCCA cells | 14 minutes 48 s |
+| ce7315f | pass, 27 checks | 19 minutes 17 s |
+| ad8bb68 | fail: `models-test`, the SDRAM model testbench still used the sequencer's single request port, which the copy engine split in two | stopped at the first group |
+| 07e0cc7 | pass, 27 checks | 18 minutes 20 s |
+
+```
+ci: 27 passed, 0 failed (listed misses: )
+real	18m19.502s
+```
+
+The two failures were fixed by ce7315f (the X check takes the DCCA model
+from the project's cell models) and 07e0cc7 (the model testbench drives the
+copy port).

@@ -85,9 +85,8 @@ far below the routed figures.
 The dual runs placed in 309 and 441 s and routed in 3,635 and 3,998 s, the
 single run in 370 and 4,996 s. `ecppack` packed the routed dual design of
 seed 2, and `tools/cdc_check.py` passed on the dual builds (697 crossing
-paths) and the single build (604). `dual-placement.png` is seed 2 of the
-dual build, `single-placement.png` seed 1 of the single build and
-`golden-placement.png` seed 1 of the golden build.
+paths) and the single build (604). `golden-placement.png` is seed 1 of the
+golden build of 77002e6.
 
 In all three runs the sdram125 path starts at an unregistered read port of
 the cache's frame table and ends at the register that takes the word (8.31,
@@ -100,6 +99,41 @@ Info:      setup  0.00  8.31 Source u_cache.u_pipe.table_read_data_TRELLIS_FF_Q_
 Info: 4.62 ns logic, 3.68 ns routing
 ```
 
+## Results with the cache's copy engine (netlist of 9c94e21)
+
+The cache with the copy engine beside its map state machine registers the
+frame table's read port. The netlists of commit 9c94e21 were synthesized
+from a clean export with that commit's firmware. The landed tree differs from
+it in firmware only, which changes block RAM contents and not the logic.
+
+| Build | Seed | core90 | sdram125 | tx75 | rx75 | ctl50 | nrz0 | nrz1 | Result | Run time |
+|---|---|---|---|---|---|---|---|---|---|---|
+| dual | 1 | 106.28 | 148.37 | 123.40 | 127.42 | 81.27 | 142.76 | 135.87 | every clock met | 64 minutes |
+| dual | 2 | 98.63 | 142.31 | 128.16 | 130.80 | 80.52 | 136.67 | 145.84 | every clock met | 58 minutes |
+| single | 1 | 104.33 | 147.06 | 122.70 | 122.73 | 86.71 | 135.78 | 718.91 | every clock met | 38 minutes |
+| golden | 1 | 107.34 | 165.34 | 120.48 | 132.50 | 74.59 | 741.84 | 741.84 | every clock met | 6 minutes |
+| golden | 2 | 117.19 | 148.63 | 127.39 | 132.71 | 78.46 | 741.84 | 741.84 | every clock met | 5 minutes |
+
+Every clock is met in all five runs, so the dual and golden builds meet
+their clocks on two seeds. The cache's registered table read took sdram125
+from 112 to 120 MHz up to 142 to 148 MHz.
+
+| Resource | Dual | Single | Golden | Available |
+|---|---|---|---|---|
+| TRELLIS_COMB | 45,627 | 34,620 | 13,513 | 83,640 |
+| TRELLIS_FF | 31,494 | 21,225 | 7,243 | 83,640 |
+| TRELLIS_RAMW | 668 | 534 | 187 | 10,455 |
+| DP16KD | 120 | 109 | 29 | 208 |
+| MULT18X18D | 4 | 4 | 4 | 156 |
+| IOLOGIC, SIOLOGIC | 71, 57 | 53, 57 | 35, 57 | 224, 141 |
+
+The dual runs placed in 266 and 227 s and routed in 2,926 and 2,421 s, the
+single run in 415 and 1,128 s. `ecppack` packed the dual build of seed 2.
+`tools/cdc_check.py` passed on the dual builds (709 crossing paths), the
+single build (616) and the golden build (523). `dual-placement.png` is the
+dual build of seed 2 and `single-placement.png` the single build of seed 1.
+No run reported a hold violation.
+
 ## Routing congestion
 
 router1 finishes the dual netlist, but slowly and with stalls. Batches of
@@ -109,7 +143,15 @@ seed 1 stood at 110,000 unrouted arcs with batches of 129 s and was stopped,
 and seed 2 came down to 22,600 unrouted arcs after 4,230 s and was stopped
 when its batches reached 149 s. router2 on the same netlist came down to
 1,423 overused wires at iteration 21 and rose again to 4,987 at iteration 40,
-so it was stopped as in the earlier record.
+so it was stopped as in the earlier record. With the copy engine, router1
+took 40 to 49 minutes on the dual build.
+
+A pre-place script that bound the buffer's 64 banks to 32 adjacent sites in
+each of the rows at Y46 and Y70 (netlist of 9c94e21, seed 2) cut the
+placer's wire length from about 329,000 to 301,000, but routed more slowly:
+191,000 arcs were still unrouted after 534 s, with batches of up to 66 s,
+against 171,000 after 561 s without it. It was stopped, and the flow does
+not bind the banks.
 
 A placement-only run (seed 1, `--no-route`) with a wire-demand estimate of
 every net's bounding box puts the hottest tiles along the block RAM row at
@@ -125,7 +167,7 @@ the same wire length at every placer iteration, so it is not used.
 
 ## Not run or not checked
 
-The pad-register check was run on the packed design in CI, not on these
-routed runs. The shell lock was not generated, because the cache changed
-after this netlist. Only the seeds in the table were run, so no build meets
-its clocks on two seeds.
+The pad-register check was run on the packed designs in CI, not on these
+routed runs. The single build was routed on one seed. The shell lock is not
+applied in these runs, so the shell's sites differ between the dual and
+single builds.

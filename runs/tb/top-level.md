@@ -247,3 +247,26 @@ FAIL: the engine reads only slots it holds
 still does is not known, because the run gave no result. The three runs
 without a result were not traced, so it is open whether the device, the
 firmware or the host model stops them.
+
+## Fourth run, commits 9c94e21 and ad8bb68
+
+The fourth run took two clean exports: 9c94e21, the tree with the cache's
+copy engine merged, the clock buffers and the testbench's watchdogs, with
+that tree's firmware, and ad8bb68, which adds the firmware for faster read
+misses and the firmware's check of the command entry's kind. Each ran all
+26 scenarios, five at a time, seed 1, dual build. With the watchdogs no
+scenario runs silent: each prints a progress line every 10 ms and fails
+when nothing moves for 100 ms.
+
+| Scenarios | 9c94e21 | ad8bb68 |
+|---|---|---|
+| link, crc, activate, collision, comreset, reset_tx75, media, abort, hits, misses, reset_ctl50, reset_core90, reset_pll_a, reset_sdram125, reset_rx75, reset_nrz0, reset_nrz1, race, stale, flush, dma, oob, link_errors, uart | pass, 24 scenarios | pass, 24 scenarios |
+| dirty_restart | fail: the FLUSH CACHE EXT after the ctl50 reset does not end within 100 ms, and LBAs 72000 to 72031 keep their old data on the media | see below |
+| comreset_loaded | fail: tags 2 to 5 still open at 250 ms | fail at 89.5 ms: `DMA Setup of tag 2 inside another piece`, then an NCQ error nobody expected |
+
+`dirty_restart` is review row R3-2: the restarted firmware cannot learn the
+LBA of a dirty frame, so it queues no write-back (`runs/tb/hangs.md`).
+On ad8bb68, `comreset_loaded` sent no FIS from about 30 ms to 89 ms with all
+eight tags open, and the device then started a DMA Setup while the host still
+expected data of the one before. This is a protocol fault of the device that
+the faster firmware exposed. Its cause was not found in this run.
