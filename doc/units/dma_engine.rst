@@ -234,7 +234,11 @@ discards every frame it holds, and the ring is emptied the same way. The
 tag-failed event follows once every frame is released. A read piece stopped in
 the middle of a Data FIS ends that FIS at the next dword, padded with zero if
 nothing is staged, because the link cannot close a FIS by itself. The host
-sees the tag fail through the NCQ error path that firmware runs.
+sees the tag fail through the NCQ error path that firmware runs. Because the
+host still counts that piece as open, the transmit side then starts no piece
+and no Set Device Bits FIS until the abort of every tag has ended or a
+recovery abort comes, and the completions held back go out in the mask of
+the error Set Device Bits FIS.
 
 For the NCQ abort-all rule, clear CONFIG bit 2, write COMMAND bit 0 and wait
 for the abort-done event. Every open tag is then torn down. PENDING keeps the

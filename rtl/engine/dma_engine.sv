@@ -248,6 +248,7 @@ module dma_engine
   logic        transmit_quiet;
   logic [7:0]  cmd_outstanding;
   logic        abort_all_busy;
+  logic        abort_all_taken;
   logic [4:0]  slots_held;
 
   // ------------------------------------------------------------------
@@ -1027,6 +1028,7 @@ module dma_engine
     .clk              (clk),
     .rst              (rst),
     .abort            (abort_active),
+    .abort_all_done   (abort_all_taken),
     .quiet            (transmit_quiet),
     .offsets_enable   (cfg_offsets),
     .piece_sectors    (cfg_piece),
@@ -1686,7 +1688,6 @@ module dma_engine
                            && transmit_quiet && cmd_outstanding == 0 && !cache_cmd_valid;
 
   logic abort_all_finished;
-  logic abort_all_taken;
   // the registered search needs two cycles to see the tags just marked
   logic [1:0] abort_all_age;
   assign abort_all_finished = abort_all_busy && abort_all_age == 0 && !abort_all_request && teardown == D_IDLE

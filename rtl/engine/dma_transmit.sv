@@ -9,6 +9,7 @@ module dma_transmit
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          abort,
+  input  logic                          abort_all_done,
   output logic                          quiet,
 
   // configuration
@@ -102,6 +103,7 @@ module dma_transmit
   logic [3:0]   data_outstanding;
   logic         data_error;
   logic         stopping;
+  logic         piece_cut;
   logic [12:0]  credit;
 
   // queue dwords for the link
@@ -372,7 +374,7 @@ module dma_transmit
             data_error       <= 1'b0;
             data_outstanding <= '0;
             high_half        <= 1'b0;
-            if (abort) ;
+            if (abort || piece_cut) ;
             else if (sdb_enable && sdb_any) begin
               sdb_mask <= sdb_pending;
               state    <= T_SDB;
@@ -505,6 +507,14 @@ module dma_transmit
     end
   end
 
+  // A read piece cut short stays open at the host until the error Set
+  // Device Bits FIS, which firmware sends once its abort of every tag has
+  // ended. No FIS starts before that abort or a recovery.
+  always_ff @(posedge clk) begin
+    if (rst || abort || abort_all_done) piece_cut <= 1'b0;
+    else if (state == T_PIECE_END && ((stopping && piece_dwords != 0) || data_error)) piece_cut <= 1'b1;
+  end
+
   // Count the credit of the active piece. A stage completion reaches it a
   // cycle late; at the piece's start the staged slots already include any
   // completion before that cycle, and one in that cycle follows next.
@@ -536,7 +546,7 @@ module dma_transmit
     wc_xmit_ack  = 1'b0;
     wc_xmit_done = 1'b0;
     wc_xmit_ok   = d2h_ok || state == T_SETUP;
-    sdb_taken    = (state == T_IDLE) && !abort && sdb_enable && sdb_any;
+    sdb_taken    = (state == T_IDLE) && !abort && !piece_cut && sdb_enable && sdb_any;
     sdb_failed   = (state == T_SDB_WAIT) && d2h_done && !d2h_ok;
     rc_complete  = '0;
     rc_link_fail = '0;
