@@ -250,12 +250,13 @@ two tracks of the test geometry and the reach of its positioning.
 The engine is given a frame only once its data is there, in LBA order, in
 NEW_TAG and then EXTEND entries with runs of consecutive frame numbers merged
 into one extent. The firmware reads TAG_STATUS before each EXTEND and keeps
-the frames in the ring at most 56, because the context holds up to 8 more and
-the cap is 64, and the extents at most 16. The rest of a long read waits in
-the pool and goes in as the ring drains. Because the engine never sees a frame
-that is still filling, a sector whose media job is missed can be read again
-into a fresh frame on the next pass of the head, and the tag completes with
-good data.
+the frames in the ring at most 42, and the extents at most 16. The cap of 64
+counts the context's frames too, which are up to 6 in its slots and the rest
+of the extent it took last, and an extent is at most 16 frames. The rest of
+a long read waits in the pool and goes in as the ring drains. Because the
+engine never sees a frame that is still filling, a sector whose media job is
+missed can be read again into a fresh frame on the next pass of the head, and
+the tag completes with good data.
 
 When a read starts where the previous read ended, the firmware also reads
 ahead the next 32 sectors into unpinned frames, 8 sectors a pass, while no
@@ -690,7 +691,7 @@ engine, cache and media sequencer, whose servo sector follows the model's
 clock: IDENTIFY, SET FEATURES, a queued read that misses and one that hits, a
 missed sector read again, a sector behind the head, a queued write from the
 stash and its write-back, FLUSH CACHE EXT, a FUA write, a read of 100
-sectors whose ring never passes 56 frames while the rest goes in as the ring
+sectors whose ring never passes 42 frames while the rest goes in as the ring
 drains, a tag reused while its tag-done event waits behind 40 others, an
 uncorrectable sector through the NCQ error path and log 10h, a tag already
 open, a queued command that arrives while the abort of an NCQ error runs, a

@@ -29,8 +29,10 @@
 #define FRAME_NUMBER   0x3FFFu
 
 /* TAG_STATUS counts the frames in a tag's ring, not those its context has
-   taken, which for a read are up to 6 staged and 1 being sent. */
-#define CONTEXT_FRAMES 8u
+   taken. A read context takes a whole extent from the ring, up to a batch,
+   next to the up to 6 frames in its slots, and the engine counts both
+   against the cap. */
+#define CONTEXT_FRAMES (6u + BATCH)
 #define READ_AHEAD     32u
 #define NO_FRAME_FOUND 0xFFFFFFFFu
 

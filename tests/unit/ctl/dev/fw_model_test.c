@@ -411,7 +411,8 @@ static void extents_take(uint32_t tag, uint32_t count)
         posted_frames[tag] += extent >> 14;
     }
     ring_extents[tag] += count;
-    if (ring_frames[tag] > TAG_FRAME_CAP - 8u || ring_extents[tag] > RING_EXTENTS) {
+    /* the read context may hold 6 slots and a batch of 16 taken from the ring */
+    if (ring_frames[tag] > TAG_FRAME_CAP - 22u || ring_extents[tag] > RING_EXTENTS) {
         printf("tag %u: %u frames and %u extents in its ring\n", (unsigned)tag, (unsigned)ring_frames[tag], (unsigned)ring_extents[tag]);
         cap_passed++;
     }
