@@ -53,6 +53,7 @@ reason. `.ci/run` installs the packages and calls it.
 | `make unit-tests`, `make unit-official` | Unit smoke tests, official unit testbenches |
 | `make -f tests/top/top.mk tb-smoke` | The top-level smoke scenarios |
 | `make -f tests/top/top.mk tb-full` | Every top-level scenario and the full-length runs |
+| `make -f tests/top/top.mk tb-single` | The single build's testbench and its 23 scenarios |
 | `make -f tests/top/top.mk tb-coverage` | Line coverage of the RTL over the smoke and regression scenarios |
 | `make code-rates` | Full correction and miscorrection report of the code model |
 | `make model` | The Murphi models of the link protocol and the cache pipeline |
@@ -64,15 +65,21 @@ that the checkout stays small.
 ## Status
 
 The figures below come from the runs recorded in `runs/`, each on the commit
-its record names. CI passed on commit 0cc4993 (27 checks, no listed misses,
-15 minutes on a fresh clone with an empty `HOME`; the record of the same set
-on commit 550ee40 is `runs/ci/parallel-ci.md`), and the landed tree is that
-tree with documents and run records added. The top-level regression figures
-come from commit 555a46c, whose RTL and firmware are those of 0cc4993. The
-latest place and route is of commit 58a6876 (`runs/pnr/04-retimed-builds.md`);
-the read-slot fix and the link, buffer and firmware changes made since have
-not been placed and routed. This section and the known issues describe the
-tree as landed in the commit that last changed this file.
+its record names. This section and the known issues describe the tree as
+landed in the commit that last changed this file.
+
+CI passed on commit ef31f58 (27 checks, no listed misses, 10.5 minutes on a
+fresh clone with an empty `HOME`, six checks at a time on a shared machine).
+The whole top-level regression ran on commit ad8bb68. The landed tree adds
+two fixes to it, and on the landed tree CI's eight smoke scenarios and twelve
+regression scenarios were run again (`runs/tb/top-level.md`); hits, misses,
+race and dma passed with the same two fixes in a scratch copy. The latest
+place and route of every build is of the netlists of commit 9c94e21. The landed tree differs from it in firmware,
+which changes only block RAM contents, and in the engine's hold after a cut
+read piece (commit 7b1d620), which was not placed and routed. Every place
+and route before commit 77002e6 left the core90 clock unrouted
+(`runs/pnr/05-clock-globals.md`), so its core90 figures are not timing
+results.
 
 | Item | State | Record |
 |---|---|---|
@@ -80,78 +87,79 @@ tree as landed in the commit that last changed this file.
 | Interface and collision outcomes | Written | `doc/interface.rst` |
 | Review table, DR-1 to DR-10 and later rows | Written, with the test or run of each | `doc/design_review.rst` |
 | Bit-exact code model: t errors in every interleave and 304-byte bursts corrected, no word past t (17 to 20 errors, 500,000 trials each) miscorrected; miscorrection measured on reduced codes and matching the bounded-distance figure | Met | `runs/code-model/rates.md` |
-| Murphi models of the link protocol and the cache pipeline, `make model` | Passing, each broken variant caught | `runs/murphi/` |
+| Murphi models of the link protocol and the cache pipeline, `make model` | Passing, each broken variant caught; the three cache findings are fixed in the cache controller | `runs/murphi/` |
 | Every unit in RTL at full width, lint clean in the three builds | Done | `doc/units/` |
-| Units timed alone a third above their clocks | Met for the link (core90 142.6 MHz, tx75 129.9, rx75 136.5), buffer (133.9 to 148.3 MHz), decoder, encoder, formatter, media sequencer, engine and control core; not met by the cache's sdram125 side (127 against 167) | `runs/ooc/` |
-| Recovery bound of the sequencer, formal | Proved under stated assumptions, re-run after the recovery change | `runs/formal/recovery.md` |
-| Top-level scenarios, dual build, seed 1 | 23 of 26 pass; see the known issues for the others | `runs/tb/top-level.md` |
-| Line coverage of the RTL by the top-level testbench | 93.4 % over 26 scenarios (target 90 %), on the RTL of 58a6876 | `runs/tb/coverage.md` |
-| Full-length runs (DR-1, DR-8, DR-9) | Fail; no buffer client was starved (worst grant wait 3 cycles against 4) | `runs/tb/full-length.md` |
+| Units timed alone a third above their clocks | Met for the link (core90 142.6 MHz, tx75 129.9, rx75 136.5), buffer (133.9 to 148.3 MHz), decoder, encoder, formatter, media sequencer, engine and control core; the cache meets core90 (137.0 and 140.6 against 120) but reaches 151.7 and 152.8 MHz on sdram125 against 167 | `runs/ooc/` |
+| Recovery bound of the sequencer, formal | Proved under stated assumptions | `runs/formal/recovery.md` |
+| Top-level scenarios, dual build, seed 1 | 24 of 26 pass on ad8bb68; `comreset_loaded` and `dirty_restart` fail (known issues 5 and 6); no scenario runs silent; the 20 re-run on the landed tree ef31f58 give the same results | `runs/tb/top-level.md`, `runs/tb/hangs.md` |
+| Top-level scenarios, single build, seed 1 | The 23 scenarios of `tb-single` pass on the RTL of 9c94e21 with firmware ae5d5e2; channel 1's pins stay at their idle levels and the upper LBA half is served by actuator 0 | `runs/tb/single-build.md` |
+| Line coverage of the RTL by the top-level testbench | 93.4 % over 26 scenarios (target 90 %), on the RTL of 58a6876, not run again since | `runs/tb/coverage.md` |
+| Full-length runs (DR-1, DR-8, DR-9) | Fail: the firmware needs about 9,260 core cycles per sector read against the 1,500 that both actuators at full rate allow; no buffer client was starved (worst grant wait 3 cycles against 4) | `runs/tb/full-length.md` |
 | Pin and bank plan, PLLs, pad registers in IOLOGIC | Checked on every build in CI | `tools/check_pins.py`, `tools/check_iologic.py` |
-| Clock crossings, routed | Every crossing synchronized and below the faster period on the routed single and golden builds of 58a6876 | `runs/pnr/04-retimed-builds.md` |
-| Golden build timing | Every clock met on seed 2; seed 1 misses sdram125 (122.9 MHz); seeds 3 and 4 not run on this netlist | `runs/pnr/04-retimed-builds.md` |
-| Single build timing | core90 met (108.0 and 100.6 MHz), sdram125 missed (114.8 and 115.7 against 125), the other clocks met | `runs/pnr/04-retimed-builds.md` |
-| Dual build timing | Not routed on the re-timed netlist (router1 and router2 stalled); placement estimates core90 67 to 69 MHz, sdram125 100 to 109; the last routed dual netlist gave core90 61.3 and sdram125 119.7 | `runs/pnr/04-retimed-builds.md`, `runs/pnr/02-dual-placers.md` |
-| CI | Passes in 15 to 17.5 minutes on a fresh clone | `runs/ci/parallel-ci.md` |
+| Clock globals | Every clock on a global line, core90 included, since 77002e6 | `runs/pnr/05-clock-globals.md` |
+| Clock crossings, routed | Every crossing synchronized and below the faster period: dual (709 paths), single (616), golden (523) | `runs/pnr/05-clock-globals.md` |
+| Golden build timing | Every clock met on seeds 1 and 2 (core90 107.3 and 117.2 MHz, sdram125 165.3 and 148.6) | `runs/pnr/05-clock-globals.md` |
+| Single build timing | Every clock met on seeds 1 and 2 (core90 104.3 and 103.8 MHz, sdram125 147.1 and 148.3), no hold violation | `runs/pnr/05-clock-globals.md` |
+| Dual build timing | Every clock met on seeds 1 and 2 (core90 106.3 and 98.6 MHz, sdram125 148.4 and 142.3), no hold violation, 40 to 49 minutes of routing | `runs/pnr/05-clock-globals.md` |
+| CI | Passes in 10.5 to 19 minutes on a fresh clone, depending on the machine's load | `runs/ci/parallel-ci.md` |
 | Planted-bug table | Every drawn fault caught (one shown equivalent), each check first shown to pass unplanted | `tests/planted_bugs.tsv` |
 
 ## Known issues
 
 Each entry is a missed target, a failing test or a part not yet built, with
 its reason. CI passes while a failing check is listed in
-`tests/known_misses.txt`; no check is listed at present.
+`tests/known_misses.txt`; no check is listed at present. The two failing
+top-level scenarios are regression scenarios outside CI's smoke set.
 
-1. sdram125 is missed in the single build (114.8 and 115.7 MHz) and on the
-   golden build's seed 1 (122.9 MHz), on the cache's free-frame scan and on
-   the STAGE FIFO's fill count into the cache's read-issue decision. The
-   dual build's placement estimates core90 at 67 to 69 MHz. Paths of 8 to 10
-   LUT levels remain in the cache pipeline, the engine, the decoder, the
-   register block and the buffer's allocation loop (`tools/logic_depth.py`).
-   A change that cut the engine, decoder, media units and register block
-   to 5 to 8 levels alone was held back (commit ecab505), because with it
-   `reset_tx75` and `reset_core90` fail; the pipelining of the cache's
-   sdram125 side was still under way and is not in this tree.
-2. Neither router finishes the re-timed dual netlist with the heap
-   placement: router1 stalled at 126,000 to 151,000 unrouted arcs after
-   more than two hours, and router2 came down to 2,109 overused wires and
-   then rose again. A placement with more room around the buffer and the
-   cache has not been tried. The golden build met every clock on seed 2 of
-   the two seeds run, so no build yet meets the release rule of the
-   committed seed and one other.
+1. Out of context the cache reaches 152 MHz on sdram125, short of the third
+   in hand that the flow asks of a unit (167 MHz), though every build meets
+   sdram125 in full context with 14 to 32 % in hand.
+2. router1 takes 40 to 50 minutes on the dual build and stalls in batches of
+   up to 200 s. The placer spreads the buffer's 64 banks over all four block
+   RAM rows, and the hottest routing is along the row at Y22, where 40 of
+   them sit. Binding the banks to two rows (one seed) routed more slowly and
+   was stopped.
 3. The shell is not yet locked to the same sites in the dual and single
    builds. nextpnr 0.11 would not legalise region constraints, so the shell
    is to be locked by site from a routed dual build (`flow/shell_lock.py`,
-   `tools/shell_sites.py`, `tools/check_shell.py`), and no routed dual build
-   of the current netlist exists. The shell netlists of the dual and single
-   builds are identical; the golden build's differ.
+   `tools/shell_sites.py`, `tools/check_shell.py`). One try, with the sites
+   of the dual build of seed 2, placed the single build but router1 found
+   no route for one arc of the cache's copy engine; it was not traced.
 4. Unit budgets: the engine uses 7,044 LUT4 against 6,000, the cache
-   controller 3,836 against 2,000 (the map moved into it after the budget was
-   set) and the buffer 3,386 against 3,000.
-5. Three top-level scenarios give no result on commit 555a46c: each stops
-   printing and was stopped after 20 minutes (`runs/tb/top-level.md`).
-   `comreset_loaded` stops at 11.3 ms and had returned other LBAs' data
-   before the engine's read-slot fix, `dirty_restart` stops at the FLUSH
-   CACHE EXT after a ctl50 reset with dirty frames (review row R3-2), and
-   `uart` stops at the IDENTIFY after the firmware restart from the UART.
-   None of the three was traced.
-6. The full-length runs fail, so DR-1's streaming part, DR-8 and DR-9 have no
-   passing figure. In `full_rate` each read miss costs firmware about 165 us
-   against a 60 us sector, and firmware posts read extents past the engine's
-   64-frame limit, which ends the tag with ABRT. In `mixed_rate` the hits
-   took 0.3 ms and more. The write-back ran at 11 MB/s, 17 % of the media
-   rate, so `long_write` reached only 1,024 of 65,536 sectors in the time
-   run. The buffer itself starved no client in any run. The firmware's
-   queued command spacing in `hits` is 164 us (median).
-7. An EVICT of a mapped frame takes 516 us, and the cache runs commands in
-   order, so with a backlog of copies an abort's releases could wait about
-   155 us (review row R3-1).
-8. Acknowledged writes can be lost after a ctl50 reset: firmware restarts
-   without its list of dirty frames and READ_STATE does not return a frame's
-   LBA (review row R3-2).
-9. The Murphi cache model found three faults that the RTL and specification
-   still carry: a failed fill retired under a reader becomes readable, an
-   EVICT with a stale LBA can free a mapped frame, and overlapping
-   write-backs of one LBA are excluded only by a firmware rule.
+   controller 5,660 against 2,000 (the map, the copy engine and four crossing
+   FIFOs in LUT RAM, `runs/ooc/sdram_cache.md`) and the buffer 3,386 against
+   3,000.
+5. `comreset_loaded` fails. On ad8bb68 the engine started a DMA Setup while
+   a cut read piece was still open at the host, after firmware overran the
+   engine's 64-frame cap; both are fixed (commits 7b1d620 and ef31f58). With
+   the fixes the scenario reads tags 0 and 1 and fails at 123.8 ms on an IDNF
+   of tag 5: after a position written from the spindle's phase, every media
+   job ended with an LBA mismatch. That was not traced further. The media
+   scheduler also skips a request that fails its lead check and serves
+   nearer requests of tags that cannot be sent, which left the link idle for
+   about 60 ms while one whole-transfer read held it.
+6. `dirty_restart` fails: acknowledged writes can be lost after a ctl50
+   reset, because the restarted firmware cannot learn a dirty frame's LBA,
+   so it queues no write-back and the FLUSH CACHE EXT does not end (review
+   row R3-2). The cache now keeps each mapped frame's LBA in its side
+   record, but no command returns it to firmware yet.
+7. The full-length runs fail, so DR-1's streaming part, DR-8 and DR-9 have no
+   passing figure. The control core spends about 9,260 cycles per sector
+   read (a sixth of it in the scheduler's pick), against about 1,500 for
+   both actuators at full rate, so each actuator reads at 9 to 15 MB/s
+   against 68.3. Hits starve while long reads stream, because without
+   non-zero buffer offsets a long read holds the link at its actuator's
+   speed. Write-back ran at 17 % of the media rate when last measured, and
+   `mixed_rate` and `long_write` were not run again. As written, `full_rate`
+   cannot pass its 90 % rate check: 1,024 sectors on 32-sector tracks with a
+   200 us track change and no skew reach at most 89.2 % of the slot rate.
+8. The firmware leaves 36 bytes of the core RAM free; to fit the read pool of
+   544 frames, media requests were cut to 96 per actuator, so at most 64
+   dirty frames per actuator are tracked.
+9. After a core90 reset, a superseded frame that was being written back
+   becomes a dirty frame that no entry maps, and nothing writes it back or
+   frees it. Within about 1 us after such a reset an entry with a stale
+   epoch could still be accepted, because the epoch restarts from zero.
 10. A read's DMA Setup goes out after a fixed number of staged frames (4 at
     reset), which is weaker than the rule that staged data and fill rate keep
     the link busy.
@@ -159,14 +167,14 @@ its reason. CI passes while a failing check is listed in
     within an actuator would seek to the wrong cylinder. Writes to LBAs 0 to 2
     of actuator 0 cannot get their lead before the sector, because the
     formatter counts LBAs without wrapping round the track.
-12. After a core90 reset alone there is a window of about 1 us in which an
-    entry with a stale epoch could still be accepted, because the epoch
-    restarts from zero. The firmware image leaves about 1.4 KiB of the core
-    RAM free.
-13. The smoke test on the synthesized netlist is not written, the single
-    build is not simulated at the top level, and every scenario ran with
-    seed 1 only. The host model's device reset also resets its own link
-    layer, which a real host would not do.
+12. A change that cuts core90 paths of the engine, decoder, media units and
+    register block by one or two LUT levels is kept on the branch
+    `core90-depth`, not merged: it adds a cycle to every core90 register
+    access, and core90 now meets its clock in full context without it.
+13. Every scenario ran with seed 1 only. The netlist is checked by the
+    four-state X check, not by a functional simulation. The host model's
+    device reset also resets its own link layer, which a real host would
+    not do.
 14. The golden image's fallback from the configuration flash cannot be
     exercised without a board.
 

@@ -49,8 +49,9 @@ comparison.
 
 ## Runs after the clock buffers and the cache's copy engine
 
-Each run took a fresh clone with an empty `HOME`, with `CI_JOBS=4` because
-the machine also carried place and route and top-level simulations.
+Each run took a fresh clone with an empty `HOME`, with `CI_JOBS=4` (6 for
+the last) because the machine also carried place and route and top-level
+simulations.
 
 | Commit | Result | Time |
 |---|---|---|
@@ -58,6 +59,7 @@ the machine also carried place and route and top-level simulations.
 | ce7315f | pass, 27 checks | 19 minutes 17 s |
 | ad8bb68 | fail: `models-test`, the SDRAM model testbench still used the sequencer's single request port, which the copy engine split in two | stopped at the first group |
 | 07e0cc7 | pass, 27 checks | 18 minutes 20 s |
+| ef31f58 | pass, 27 checks, with `CI_JOBS=6` | 10 minutes 29 s |
 
 ```
 ci: 27 passed, 0 failed (listed misses: )

@@ -111,11 +111,12 @@ it in firmware only, which changes block RAM contents and not the logic.
 | dual | 1 | 106.28 | 148.37 | 123.40 | 127.42 | 81.27 | 142.76 | 135.87 | every clock met | 64 minutes |
 | dual | 2 | 98.63 | 142.31 | 128.16 | 130.80 | 80.52 | 136.67 | 145.84 | every clock met | 58 minutes |
 | single | 1 | 104.33 | 147.06 | 122.70 | 122.73 | 86.71 | 135.78 | 718.91 | every clock met | 38 minutes |
+| single | 2 | 103.80 | 148.26 | 124.78 | 141.40 | 83.49 | 139.94 | 765.70 | every clock met | 20 minutes |
 | golden | 1 | 107.34 | 165.34 | 120.48 | 132.50 | 74.59 | 741.84 | 741.84 | every clock met | 6 minutes |
 | golden | 2 | 117.19 | 148.63 | 127.39 | 132.71 | 78.46 | 741.84 | 741.84 | every clock met | 5 minutes |
 
-Every clock is met in all five runs, so the dual and golden builds meet
-their clocks on two seeds. The cache's registered table read took sdram125
+Every clock is met in all six runs, so each build meets its clocks on two
+seeds. The cache's registered table read took sdram125
 from 112 to 120 MHz up to 142 to 148 MHz.
 
 | Resource | Dual | Single | Golden | Available |
@@ -128,7 +129,7 @@ from 112 to 120 MHz up to 142 to 148 MHz.
 | IOLOGIC, SIOLOGIC | 71, 57 | 53, 57 | 35, 57 | 224, 141 |
 
 The dual runs placed in 266 and 227 s and routed in 2,926 and 2,421 s, the
-single run in 415 and 1,128 s. `ecppack` packed the dual build of seed 2.
+single runs in 415 and 163 s and 1,128 and 568 s. `ecppack` packed the dual build of seed 2.
 `tools/cdc_check.py` passed on the dual builds (709 crossing paths), the
 single build (616) and the golden build (523). `dual-placement.png` is the
 dual build of seed 2 and `single-placement.png` the single build of seed 1.
@@ -168,6 +169,18 @@ the same wire length at every placer iteration, so it is not used.
 ## Not run or not checked
 
 The pad-register check was run on the packed designs in CI, not on these
-routed runs. The single build was routed on one seed. The shell lock is not
-applied in these runs, so the shell's sites differ between the dual and
-single builds.
+routed runs. The shell lock is not applied in these runs, so the shell's
+sites differ between the dual and single builds.
+
+The lock was tried once. `tools/shell_sites.py` wrote the sites of the
+19,710 shell cells of the dual build of seed 2, and a single build of seed 1
+with `HDC_SHELL_SITES` pointing at them bound all 19,710 and placed, but
+router1 stopped after 593 s with 92,467 arcs unrouted:
+
+```
+Warning: Failed to find a route for arc 8 of net u_cache.u_copy.query_last_TRELLIS_FF_DI_Q[1].
+ERROR: Routing design failed.
+```
+
+The sites file was not committed, and why that arc has no route with the
+shell at the dual build's sites was not traced.

@@ -261,7 +261,7 @@ when nothing moves for 100 ms.
 | Scenarios | 9c94e21 | ad8bb68 |
 |---|---|---|
 | link, crc, activate, collision, comreset, reset_tx75, media, abort, hits, misses, reset_ctl50, reset_core90, reset_pll_a, reset_sdram125, reset_rx75, reset_nrz0, reset_nrz1, race, stale, flush, dma, oob, link_errors, uart | pass, 24 scenarios | pass, 24 scenarios |
-| dirty_restart | fail: the FLUSH CACHE EXT after the ctl50 reset does not end within 100 ms, and LBAs 72000 to 72031 keep their old data on the media | see below |
+| dirty_restart | fail: the FLUSH CACHE EXT after the ctl50 reset does not end within 100 ms, and LBAs 72000 to 72031 keep their old data on the media | fail, the same two checks (627 passed, 2 failed) |
 | comreset_loaded | fail: tags 2 to 5 still open at 250 ms | fail at 89.5 ms: `DMA Setup of tag 2 inside another piece`, then an NCQ error nobody expected |
 
 `dirty_restart` is review row R3-2: the restarted firmware cannot learn the
@@ -269,4 +269,42 @@ LBA of a dirty frame, so it queues no write-back (`runs/tb/hangs.md`).
 On ad8bb68, `comreset_loaded` sent no FIS from about 30 ms to 89 ms with all
 eight tags open, and the device then started a DMA Setup while the host still
 expected data of the one before. This is a protocol fault of the device that
-the faster firmware exposed. Its cause was not found in this run.
+the faster firmware exposed.
+
+Traced afterwards, with monitors in a scratch copy of the testbench: after
+the COMRESET every read is one 128-frame piece, tag 0's context starved on
+an empty ring because the media scheduler read LBA 100097 69 ms after its
+allocation, and when tag 1's piece started, the next EXTEND took the tag past
+the engine's 64-frame cap (ring 48, context 12, extent 8), because firmware
+counted a context as 8 frames. The engine failed tag 1, cut its piece
+118,437 dwords short, and sent a completion Set Device Bits and tag 2's DMA
+Setup before firmware's abort.
+
+```
+[ 86596.539 us] cl cap tag 1 ring 48 context 12 extents 8 run 8 held 60
+[ 86596.650 us] cl tx 12->13 act 1 tag 1 ... dwords 118437 stop 1
+[ 86612.272 us] cl tx 2->6 act 0 tag 2 ... frames 128
+```
+
+The engine now holds its transmit side after a cut read piece until the
+abort of every tag (7b1d620), and firmware counts a context's whole extent
+(ef31f58). With both, `comreset_loaded` completes tags 0 and 1 and fails at
+123.8 ms on an IDNF of tag 5, and link, crc, comreset, reset_tx75,
+reset_core90, reset_ctl50, abort, hits, misses, race and dma pass.
+
+## Landed tree, commit ef31f58
+
+The two fixes were checked again on a clean export of ef31f58, seed 1, dual
+build, six at a time: `reset_ctl50`, `reset_core90`, `reset_nrz0`,
+`reset_nrz1`, `reset_pll_a`, `reset_sdram125`, `reset_rx75`, `stale`,
+`flush`, `oob` and `link_errors` pass, and CI ran the eight smoke scenarios
+on the same tree. `comreset_loaded` completes tags 0 and 1 and fails as in
+the scratch copy:
+
+```
+[123773.567 us] host: NCQ error: Set Device Bits status 41h error 10h completed 00000000h
+FAIL: NCQ error nobody expected
+```
+
+`hits`, `misses`, `race`, `dma`, `uart` and `dirty_restart` were not run
+on this export.
