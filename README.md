@@ -168,9 +168,11 @@ top-level scenarios are regression scenarios outside CI's smoke set.
     of actuator 0 cannot get their lead before the sector, because the
     formatter counts LBAs without wrapping round the track.
 12. A change that cuts core90 paths of the engine, decoder, media units and
-    register block by one or two LUT levels is kept on the branch
-    `core90-depth`, not merged: it adds a cycle to every core90 register
-    access, and core90 now meets its clock in full context without it.
+    register block by one or two LUT levels was taken back out (commit
+    ecab505). It adds a cycle to every core90 register access, which exposed
+    two firmware races in `reset_tx75` and `reset_core90`; the one on the
+    command entry is fixed (ad8bb68). It was not applied again, because
+    core90 now meets its clock in full context without it.
 13. Every scenario ran with seed 1 only. The netlist is checked by the
     four-state X check, not by a functional simulation. The host model's
     device reset also resets its own link layer, which a real host would
