@@ -113,7 +113,8 @@ has a full cycle. The table gives the behaviour that verification checks.
      - Sends HOLDA until the host sends something else
    * - Host sends DMAT
      - Ends the FIS with CRC and EOF after the current dword and drops the
-       rest from the FIFO. The result is DMAT.
+       rest from the FIFO. The result is DMAT, and an engine FIS ends with
+       ``d2h_ok`` low.
    * - Received FIS ends with a good CRC, a known type (27h, 46h) and a legal
        length
      - Sends R_OK
@@ -135,6 +136,13 @@ A legal length is exactly 5 dwords for a Register FIS and 2 to 2,049 dwords for
 a Data FIS (header and at most 8,192 bytes). Dwords beyond these limits are not
 passed on. After CONT the receiver ignores data dwords until the next primitive
 other than ALIGN.
+
+A FIS that is cut (SYNC from the host, a fall of ``phy_ready``, a flush) or
+ended by DMAT has the rest of its dwords drained from the transmit FIFO. A
+flush of the transmit FIFO empties it, so a FIS cut by a flush is not drained.
+The link keeps a flush in view until its next applied step, because a
+decision made during a flush can wait out an ALIGN pair and take effect after
+the flush has ended. The drain therefore never takes a dword of the next FIS.
 
 The scrambler is the standard's LFSR (x^16 + x^15 + x^13 + x^4 + 1, seeded
 FFFFh at SOF) and the CRC is CRC-32 (04C11DB7h, seeded 52325032h). Both are
@@ -181,8 +189,13 @@ buffer, then the engine. At most four FISes are between the transmit FIFO and
 their report at once. Each FIS ends with one report from tx75 (R_OK, R_ERR,
 aborted or DMAT), which goes to its owner: ``d2h_done`` for the engine,
 FIS_STATUS and an event for firmware, the recovery sequencer for the
-signature. A FIS cut by a flush of the transmit FIFO is the exception for the
-engine, which learns of it from the abort (see Recovery). Before the
+signature. The owner of a FIS is queued when its first dword enters the
+transmit FIFO, so a report that comes while the FIS is still being written
+(after DMAT or SYNC from the host) reaches it. That outcome is passed on once
+the transport has stopped writing the FIS, so ``d2h_done`` never comes before
+the engine's last word of the FIS. A FIS cut by a flush of the transmit FIFO
+or by an abort is the exception for the engine, which learns of it from the
+abort (see Recovery). Before the
 signature has been sent, and while recovery runs, only the signature is sent.
 
 You send a FIS of your own by writing its dwords to FIS_DATA and any value to
@@ -431,7 +444,8 @@ restart its link, and the flush is over by then, so the receiver is running
 when the host's first SYNC arrives. After a fall of ``phy_ready`` the
 out-of-band sequence sends COMINIT at once, and step 4 sends it once more,
 because the first handshake may have ended while the receiver was still in
-reset.
+reset. A request that comes while a COMINIT pulse is high is sent as a pulse
+of its own once that one ends, so the PHY sees two pulses of 32 cycles.
 
 The end of a ctl50 reset that comes before the first signature since core90
 reset is ignored, because no tag can be open. While ``abort_req`` is high the

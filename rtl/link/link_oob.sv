@@ -40,6 +40,7 @@ module link_oob (
   logic        timeout;
   logic        reset_done;
   logic        request_done;
+  logic        cominit_pending;
 
   // The count restarts from a flag that the state logic sets, and each
   // compare is registered a count ahead, so neither the counter nor the
@@ -76,6 +77,7 @@ module link_oob (
       send_cominit <= 1'b0;
       send_comwake <= 1'b0;
       line_lost <= 1'b0;
+      cominit_pending <= 1'b0;
     end else begin
       restart <= 1'b0;
 
@@ -83,16 +85,24 @@ module link_oob (
       line_lost <= state == O_READY && !phy_ready && !comreset && !request_cominit;
 
       // a COMRESET from the host restarts the sequence from any step
+      // A request during a COMINIT pulse is held and sent as its own pulse
+      // after that one ends, because the PHY would see one merged request.
+      // A request in the cycle of a fall of phy_ready is held the same way.
       if (comreset && state != O_RESET) begin
         state <= O_WAIT_COMRESET_END;
         send_cominit <= 1'b0;
         send_comwake <= 1'b0;
-      end else if (request_cominit && state != O_RESET) begin
+        cominit_pending <= 1'b0;
+      end else if ((request_cominit || cominit_pending) && !(state inside {O_RESET, O_COMINIT})) begin
         state <= O_COMINIT;
         send_cominit <= 1'b1;
         send_comwake <= 1'b0;
         restart <= 1'b1;
+        cominit_pending <= request_cominit && cominit_pending ||
+                           request_cominit && state == O_READY && !phy_ready;
       end else begin
+        if (request_cominit && state == O_COMINIT) cominit_pending <= 1'b1;
+
         case (state)
           O_RESET: begin
             if (reset_done) begin

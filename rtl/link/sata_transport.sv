@@ -80,6 +80,7 @@ module sata_transport
   localparam logic [1:0] OWNER_ENGINE = 2'd0;
   localparam logic [1:0] OWNER_FIRMWARE = 2'd1;
   localparam logic [1:0] OWNER_SIGNATURE = 2'd2;
+  localparam logic [1:0] OWNER_NONE = 2'd3;
   localparam int OWNER_DEPTH = 4;
 
   // queue and buffer sizes
@@ -397,6 +398,8 @@ module sata_transport
   logic        owner_pop;
   logic [1:0]  owner_head;
   logic        owner_room;
+  logic        owner_cancel;
+  logic        fis_open;
 
   assign owner_head = owner[owner_read];
 
@@ -423,24 +426,45 @@ module sata_transport
     firmware_dword <= firmware_ram[firmware_index];
   end
 
-  // report decode
+  // report decode, paused while an outcome is held
+  logic        held_valid;
+  logic [1:0]  held_owner;
+  tx_result_t  held_result;
+  logic        held_flushed;
+  logic        report_take;
   logic        report_end;
   logic        report_sof;
   logic        report_retry;
   tx_result_t  report_result;
 
-  assign report_ready = report_valid;
-  assign report_end = report_valid && report_data[3:2] == REPORT_END;
-  assign report_sof = report_valid && report_data[3:2] == REPORT_SIG_SOF;
-  assign report_retry = report_valid && report_data[3:2] == REPORT_R_ERR_RETRY;
+  assign report_take = report_valid && !held_valid;
+  assign report_ready = report_take;
+  assign report_end = report_take && report_data[3:2] == REPORT_END;
+  assign report_sof = report_take && report_data[3:2] == REPORT_SIG_SOF;
+  assign report_retry = report_take && report_data[3:2] == REPORT_R_ERR_RETRY;
   assign report_result = tx_result_t'(report_data[1:0]);
   assign signature_sof = report_sof;
 
   // FISes already in the flushed FIFO end as aborted, one per cycle
   logic flush_unwind;
 
-  assign flush_unwind = tx_flushing && owner_count != 3'd0;
+  assign flush_unwind = tx_flushing && owner_count != 3'd0 && !held_valid;
   assign owner_pop = (report_end && owner_count != 3'd0) || flush_unwind;
+
+  // The owner is queued with the first dword, so a report that comes while
+  // the FIS is still being written (DMAT, SYNC) finds it. The outcome of
+  // that FIS is held until the transport has stopped writing it.
+  logic        head_open;
+  logic        deliver;
+  logic [1:0]  deliver_owner;
+  tx_result_t  deliver_result;
+  logic        deliver_flushed;
+
+  assign head_open = fis_open && !owner_push && owner_count == 3'd1;
+  assign deliver = held_valid ? !fis_open : owner_pop && !head_open;
+  assign deliver_owner = held_valid ? held_owner : owner_head;
+  assign deliver_result = held_valid ? held_result : flush_unwind ? TX_ABORTED : report_result;
+  assign deliver_flushed = held_valid ? held_flushed : flush_unwind;
 
   // engine handshake, dropped while an abort runs
   logic engine_write;
@@ -484,9 +508,12 @@ module sata_transport
       signature_queued <= 1'b0;
       owner_push <= 1'b0;
       owner_push_value <= OWNER_ENGINE;
+      owner_cancel <= 1'b0;
+      fis_open <= 1'b0;
     end else begin
       signature_queued <= 1'b0;
       owner_push <= 1'b0;
+      owner_cancel <= 1'b0;
       firmware_sent <= 1'b0;
 
       case (tx_state)
@@ -506,12 +533,17 @@ module sata_transport
         TX_SIGNATURE: begin
           if (tx_flushing) begin
             tx_state <= TX_IDLE;
+            fis_open <= 1'b0;
           end else if (tx_ready) begin
             signature_index <= signature_index + 1'b1;
-            if (signature_index == 3'd4) begin
-              tx_state <= TX_IDLE;
+            if (signature_index == 3'd0) begin
               owner_push <= 1'b1;
               owner_push_value <= OWNER_SIGNATURE;
+              fis_open <= 1'b1;
+            end
+            if (signature_index == 3'd4) begin
+              tx_state <= TX_IDLE;
+              fis_open <= 1'b0;
               signature_queued <= 1'b1;
             end
           end
@@ -520,14 +552,19 @@ module sata_transport
         TX_FIRMWARE: begin
           if (tx_flushing) begin
             tx_state <= TX_IDLE;
+            fis_open <= 1'b0;
           end else if (firmware_primed && tx_ready) begin
             firmware_primed <= 1'b0;
             firmware_index <= firmware_index + 1'b1;
-            if (firmware_final) begin
-              tx_state <= TX_IDLE;
+            if (firmware_first) begin
               owner_push <= 1'b1;
               owner_push_value <= OWNER_FIRMWARE;
               firmware_sent <= 1'b1;
+              fis_open <= 1'b1;
+            end
+            if (firmware_final) begin
+              tx_state <= TX_IDLE;
+              fis_open <= 1'b0;
             end
           end else begin
             firmware_primed <= 1'b1;
@@ -537,16 +574,25 @@ module sata_transport
         end
 
         TX_ENGINE: begin
+          // An engine FIS cut by an abort is reported to no one, as its
+          // rest is dropped.
           if (abort_req) begin
             tx_state <= TX_IDLE;
+            owner_cancel <= fis_open;
+            fis_open <= 1'b0;
           end else if (tx_flushing) begin
             tx_state <= TX_DROP;
+            fis_open <= 1'b0;
           end else if (engine_write) begin
             engine_first <= 1'b0;
-            if (d2h_last) begin
-              tx_state <= TX_IDLE;
+            if (engine_first) begin
               owner_push <= 1'b1;
               owner_push_value <= OWNER_ENGINE;
+              fis_open <= 1'b1;
+            end
+            if (d2h_last) begin
+              tx_state <= TX_IDLE;
+              fis_open <= 1'b0;
             end
           end
         end
@@ -575,6 +621,10 @@ module sata_transport
       signature_ok <= 1'b0;
       firmware_done <= 1'b0;
       firmware_result <= TX_OK;
+      held_valid <= 1'b0;
+      held_owner <= OWNER_NONE;
+      held_result <= TX_OK;
+      held_flushed <= 1'b0;
     end else begin
       d2h_done <= 1'b0;
       signature_end <= 1'b0;
@@ -583,33 +633,45 @@ module sata_transport
         owner[owner_write] <= owner_push_value;
         owner_write <= owner_write + 1'b1;
       end
+      if (owner_cancel) owner[owner_write - 1'b1] <= OWNER_NONE;
       if (owner_pop) owner_read <= owner_read + 1'b1;
       owner_count <= owner_count + 3'(owner_push) - 3'(owner_pop);
 
       // registered with a margin of one, for the push it may not have seen
       owner_room <= owner_count + 3'(owner_push) - 3'(owner_pop) <= 3'(OWNER_DEPTH - 2);
 
-      if (owner_pop) begin
-        case (owner_head)
+      // hold the outcome of a FIS still being written
+      if (owner_pop && head_open) begin
+        held_valid <= 1'b1;
+        held_owner <= owner_head;
+        held_result <= flush_unwind ? TX_ABORTED : report_result;
+        held_flushed <= flush_unwind;
+      end else if (held_valid && deliver) begin
+        held_valid <= 1'b0;
+      end
+
+      if (firmware_sent) firmware_done <= 1'b0;
+
+      if (deliver) begin
+        case (deliver_owner)
           // A transmit flush starts a few cycles ahead of its abort when
           // tx75 resets. The engine gets no d2h_done for the FISes it cuts,
           // so that it sees the same abort whichever comes first.
           OWNER_ENGINE: begin
-            d2h_done <= !abort_req && !flush_unwind;
-            d2h_ok <= report_result == TX_OK;
+            d2h_done <= !abort_req && !tx_flushing && !deliver_flushed;
+            d2h_ok <= deliver_result == TX_OK;
           end
           OWNER_FIRMWARE: begin
             firmware_done <= 1'b1;
-            firmware_result <= flush_unwind ? TX_ABORTED : report_result;
+            firmware_result <= deliver_result;
           end
-          default: begin
+          OWNER_SIGNATURE: begin
             signature_end <= 1'b1;
-            signature_ok <= !flush_unwind && report_result == TX_OK;
+            signature_ok <= !deliver_flushed && deliver_result == TX_OK;
           end
+          default: ;
         endcase
       end
-
-      if (firmware_sent) firmware_done <= 1'b0;
     end
   end
 
@@ -812,7 +874,7 @@ module sata_transport
         firmware_send <= 1'b0;
         firmware_busy <= 1'b1;
       end
-      if (owner_pop && owner_head == OWNER_FIRMWARE) begin
+      if (deliver && deliver_owner == OWNER_FIRMWARE) begin
         firmware_busy <= 1'b0;
         firmware_count <= '0;
       end
@@ -927,9 +989,9 @@ module sata_transport
         refused_argument <= refused_info;
       end
       if (command_added) pending_command <= 1'b1;
-      if (owner_pop && owner_head == OWNER_FIRMWARE) begin
+      if (deliver && deliver_owner == OWNER_FIRMWARE) begin
         pending_firmware <= 1'b1;
-        firmware_argument <= flush_unwind ? TX_ABORTED : report_result;
+        firmware_argument <= deliver_result;
       end
     end
   end

@@ -114,6 +114,7 @@ module sata_tx
   logic        sent_last;
   logic        truncated;
   logic        draining;
+  logic        rest_queued;
   logic        sync_seen;
   logic [31:0] crc;
   logic [15:0] scrambler;
@@ -122,9 +123,16 @@ module sata_tx
   logic        fis_on_line;
   logic        can_transmit;
 
+  // A flush is held until the next applied step, so that a decision made
+  // after a flush that fell on an ALIGN pair still sees it.
+  logic        flush_held;
+  logic        flush_seen;
+
+  assign flush_seen = fifo_flushing || flush_held;
+
   assign fis_on_line = state inside {L_SEND_SOF, L_SEND_DATA, L_SEND_HOLD, L_RCVR_HOLD,
                                      L_SEND_CRC, L_SEND_EOF, L_WAIT};
-  assign can_transmit = sync_seen && !draining && !report_flushing && !fifo_flushing &&
+  assign can_transmit = sync_seen && !draining && !report_flushing && !flush_seen &&
                         (replay_pending || (fifo_valid && fifo_data[32]));
 
   // next state and the kind of dword it sends
@@ -161,7 +169,7 @@ module sata_tx
     end else if (line_flushing && !(state inside {L_NOCOMM, L_SEND_ALIGN, L_IDLE, L_SYNC_ESCAPE})) begin
       next_state = L_SYNC_ESCAPE;
       cut = fis_on_line;
-    end else if (fifo_flushing && (fis_on_line || state == L_SEND_CHK_RDY)) begin
+    end else if (flush_seen && (fis_on_line || state == L_SEND_CHK_RDY)) begin
       next_state = fis_on_line ? L_SYNC_ESCAPE : L_IDLE;
       cut = fis_on_line;
     end else begin
@@ -427,6 +435,8 @@ module sata_tx
       sent_last <= 1'b0;
       truncated <= 1'b0;
       draining <= 1'b0;
+      rest_queued <= 1'b0;
+      flush_held <= 1'b0;
       sync_seen <= 1'b0;
       crc <= CRC_SEED;
       scrambler <= SCRAMBLE_SEED;
@@ -464,17 +474,9 @@ module sata_tx
         end
       end
 
-      // a flushed FIFO takes the FIS with it
-      if (fifo_flushing) begin
-        draining <= 1'b0;
-        replay_pending <= 1'b0;
-        replaying <= 1'b0;
-        capturing <= 1'b0;
-        tries <= '0;
-      end
-
       if (step) begin
         align_count <= align_count + 1'b1;
+        if (!align_slot) flush_held <= 1'b0;
 
         if (align_slot) begin
           // ALIGN pair in the last two dwords of every 256
@@ -500,6 +502,7 @@ module sata_tx
             sent_last <= 1'b0;
             truncated <= 1'b0;
             replay_index <= '0;
+            rest_queued <= !replay_pending;
             if (replay_pending) begin
               replaying <= 1'b1;
               replay_pending <= 1'b0;
@@ -522,6 +525,7 @@ module sata_tx
             crc <= crc_next(crc, d_data);
             scrambler <= scramble_step(scrambler);
             sent_last <= d_last;
+            if (d_last) rest_queued <= 1'b0;
             if (replaying) begin
               replay_index <= replay_index + 1'b1;
             end else if (capturing) begin
@@ -539,13 +543,17 @@ module sata_tx
           // DMAT ends the FIS early, the rest is dropped
           if (d_dmat) begin
             truncated <= 1'b1;
-            if (!replaying) draining <= 1'b1;
+            draining <= rest_queued;
+            rest_queued <= 1'b0;
             capturing <= 1'b0;
           end
 
           // end of a FIS: report it or send it again
           if (d_finish) begin
-            if (d_cut && !sent_last && !replaying) draining <= 1'b1;
+            if (d_cut) begin
+              draining <= rest_queued;
+              rest_queued <= 1'b0;
+            end
             if (retry) begin
               tries <= tries + 1'b1;
               replay_pending <= 1'b1;
@@ -602,6 +610,18 @@ module sata_tx
             end
           endcase
         end
+      end
+
+      // A flushed FIFO takes the FIS with it. This comes last, so it also
+      // clears a drain or capture that a step starts in the same cycle.
+      if (fifo_flushing) begin
+        flush_held <= 1'b1;
+        draining <= 1'b0;
+        rest_queued <= 1'b0;
+        replay_pending <= 1'b0;
+        replaying <= 1'b0;
+        capturing <= 1'b0;
+        tries <= '0;
       end
     end
   end
