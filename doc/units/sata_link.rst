@@ -634,24 +634,24 @@ are in ``runs/ooc/sata_link.md``.
      - Seed 2
      - Budget or target
    * - LUT4 (nextpnr total)
-     - 3,358
-     - 3,358
+     - 3,428
+     - 3,428
      - 5,000
    * - EBR (DP16KD)
      - 4
      - 4
      - 4
    * - tx75 Fmax
-     - 124.27 MHz
-     - 120.67 MHz
+     - 124.33 MHz
+     - 125.53 MHz
      - 100 MHz
    * - rx75 Fmax
-     - 136.84 MHz
-     - 133.48 MHz
+     - 137.57 MHz
+     - 140.79 MHz
      - 100 MHz
    * - core90 Fmax
-     - 140.25 MHz
-     - 149.14 MHz
+     - 138.68 MHz
+     - 140.51 MHz
      - 120 MHz
 
 The worst core90 path starts at the command queue's EBR output, whose
