@@ -108,9 +108,10 @@ the others come from the engine.
        FISes of at most 8,192 bytes, and later a Set Device Bits with the tag
        in SActive
    * - WRITE FPDMA QUEUED
-     - (H) command, (F) Register D2H (status 40h, I clear), DMA Setup (D clear, A
-       set only when Auto-Activate is enabled), then DMA Activate (omitted
-       before the first FIS when A is set) and (H) Data FIS of at most 8,192
+     - (H) command, (F) Register D2H (status 40h, I clear), then for each
+       piece a DMA Setup (D clear, tag, offset, count, A set only when
+       Auto-Activate is enabled) followed by DMA Activate (omitted before the
+       piece's first FIS when A is set) and (H) Data FIS of at most 8,192
        bytes, repeated, and later a Set Device Bits with the tag in SActive
    * - READ DMA EXT
      - (H) command, Data FISes, (F) Register D2H (status 50h, I set) after
@@ -288,10 +289,10 @@ otherwise.
        frame of the tag that it has not yet unpinned.
    * - COMRESET with descriptors in the mailbox
      - The epoch advances, and each entry posted with the old epoch is
-       refused when it reaches the head. Its frames are released (UNPIN for a
-       read, DISCARD for a write) and the refused event is raised. A
-       descriptor firmware posts after the abort with the old epoch is refused
-       the same way.
+       refused when it reaches the head. Its frames are released by the
+       entry's own write bit (UNPIN when clear, DISCARD when set) and the
+       refused event is raised. A descriptor firmware posts after the abort
+       with the old epoch is refused the same way.
    * - Set Device Bits against a new command (X_RDY collision)
      - The device keeps sending X_RDY, the host backs off and receives the Set
        Device Bits FIS, and the host then sends its command.
@@ -430,10 +431,15 @@ with ok clear and changes nothing.
      - any sector frame
      - none
      - ok, state, count
+   * - Any command that looks up the map
+     - neither the LBA nor an empty entry among the 256 entries read from the
+       LBA's home (so 256 LBAs of one home fit)
+     - the step ends at the fault
+     - ok clear, frame and state carry no meaning. The map-fault event is
+       raised with it.
 
 Every command except PROBE and the two ALLOCs is refused when it names a frame
-of the side-record or map area (16,256 and above). A map lookup that passes 256
-entries ends with ok clear and the map-fault event.
+of the side-record or map area (16,256 and above).
 
 Each client gets the answers to its commands in the order it sent them, and
 firmware likewise through RESPONSE. Answers to different clients leave in no
@@ -490,7 +496,8 @@ that it accepts no transfer while the logic behind it is in reset.
        and sends the signature when the handshake ends.
    * - rx75
      - Nothing is received. The receive and primitive FIFOs are closed.
-       The recovery sequencer aborts (cause 1).
+       The recovery sequencer aborts (cause 1), unless the clock has not run
+       since power-up.
      - Received words are taken once the flush completes. The link then
        requests COMINIT and sends the signature when the handshake ends. A
        FIS is accepted only after the signature.
@@ -527,7 +534,9 @@ Channel port
 The formatter captures ``chN_nrz_rd`` and launches ``chN_nrz_wr`` on the rising
 edge of ``chN_nrz_clk``. Media jobs run one sector at a time at the sector
 pulses. The formatter counts sector pulses from the position firmware wrote,
-and a job starts at the pulse whose LBA matches its own.
+and a job starts at the pulse whose LBA matches its own. The sector and index
+pulses are asynchronous and active high. Each must stay high and low for at
+least two nrz clocks, and its rising edge counts.
 
 .. list-table::
    :header-rows: 1

@@ -532,7 +532,8 @@ and the map live in sdram125 and survive a reset of any other domain.
      - The receive front end restarts. The receive and primitive FIFOs are
        flushed. The recovery sequencer aborts (cause 1). Once the clock is
        back and the flush has finished, the link requests COMINIT and sends
-       the signature when the handshake ends.
+       the signature when the handshake ends. A receive clock that has not
+       run since power-up is no loss, and the link starts when it first runs.
    * - nrzN
      - ``chN_nrz_clk`` stops
      - Formatter N restarts and its page hand-offs reset at both ends. A media
@@ -901,10 +902,12 @@ run of LBAs does not form one long cluster. A lookup reads entries h, h + 1,
 and so on (modulo 32,768) until it finds the LBA or an invalid entry. An entry
 is removed by backward shift, which leaves no tombstones. The cache
 controller reads 8 entries (64 bytes) per SDRAM access. At 50 % load, linear
-probing needs 1.5 entries on average for a hit and 2.5 for a miss. A probe that
-passes 256 entries stops the pipeline step with a map fault and raises the
-map-fault event, and firmware then reports a device fault. With the hash above this needs an
-adversarial LBA pattern and does not occur with host traffic.
+probing needs 1.5 entries on average for a hit and 2.5 for a miss. A lookup
+reads at most 256 entries from the LBA's home, so 256 LBAs of one home fit.
+When none of them holds the LBA or is empty, the pipeline step stops with a
+map fault and raises the map-fault event, and firmware then reports a device
+fault. With the hash above this needs an adversarial LBA pattern and does not
+occur with host traffic.
 
 Frame states
 ------------
@@ -1169,6 +1172,9 @@ Region 0, link
      - [9:0] dwords buffered, [16] sending, [17] done, [19:18] result (0 R_OK,
        1 R_ERR, 2 aborted, 3 DMAT), [20] buffer broken
 
+A FIS that the host ends with SYNC is dropped and counted in CRC_ERRORS and
+RERR_SENT, although it has no CRC and no R_ERR goes out for it.
+
 FIS_DATA and FIS_SEND answer with an error while a FIS is being sent, while
 recovery runs, when the buffer is full (FIS_DATA) or empty (FIS_SEND).
 Recovery empties the buffer and the command queue. A FIS never leaves with a
@@ -1257,8 +1263,8 @@ Region 1, engine
        [19:16] last reason, [20] open, [21] write, [22] write-through, [23]
        assigned to a context, [24] failing, [25] waiting for COMPLETE_TAG
 
-The engine has four read contexts and one write context. Each read context
-stages at most 5 frames ahead, so 20 slots serve reads and 4 serve the write.
+The engine has three read contexts and one write context. Each read context
+stages at most 6 frames ahead, so 18 slots serve reads and 4 serve the write.
 
 Region 2, buffer
 ----------------
@@ -1540,8 +1546,9 @@ that cap fails the tag (reason 4).
 The engine refuses an entry whose epoch is not the current one (refusal 1), an
 entry for a tag in the wrong state (refusal 2) and an EXTEND whose direction
 differs from the tag's (refusal 3). It releases the frames a refused entry
-names, by UNPIN for a read and DISCARD for a write, and raises the refused
-event. A NEW_TAG for a tag that is still closing waits until it has closed.
+names by the entry's own write bit, UNPIN when it is clear and DISCARD when it
+is set, and raises the refused event. A NEW_TAG for a tag that is still closing
+waits until it has closed.
 
 The landed engine sends a DMA Setup FIS for every tag. READ DMA EXT and WRITE
 DMA EXT need a transfer without DMA Setup, for which header bit 18 is kept, and
@@ -1933,9 +1940,12 @@ Queued data transfer
 --------------------
 
 A write tag gets a DMA Setup FIS with the tag, offset 0 and the whole byte
-count. The A bit is set only when Auto-Activate is enabled, and then the host
-sends the first Data FIS without waiting. Otherwise, and before each later
-Data FIS, the engine sends a DMA Activate. The engine sends a DMA Activate only
+count when non-zero buffer offsets are disabled. When they are enabled, a write
+longer than PIECE sectors is cut into pieces of PIECE sectors, each with a DMA
+Setup of its own at its buffer offset. The A bit is set only when
+Auto-Activate is enabled, and then the host sends the first Data FIS of the
+piece without waiting. Otherwise, and before each later Data FIS, the engine
+sends a DMA Activate. The engine sends a DMA Activate only
 when the tag's extents hold every frame the next Data FIS can touch (up to 3
 for 8,192 bytes). When they do not, it raises the ring-empty event and waits
 for an EXTEND.
@@ -2039,9 +2049,9 @@ The specification's recovery bound has three parts.
 
 The first part depends on what stands ahead of the engine's releases in the
 cache. A frame burst (STAGE or STORE) holds the SDRAM for 1,035 sdram125
-cycles, 8.3 us. The landed engine can have 4 STAGEs (one per read context) and
+cycles, 8.3 us. The landed engine can have 3 STAGEs (one per read context) and
 4 STOREs (one per write slot) open at the cache, and with the media sequencers'
-moves up to 16 bursts (132 us) can stand ahead of the first release. The bound
+moves up to 15 bursts (124 us) can stand ahead of the first release. The bound
 therefore needs this rule in the cache pipeline.
 
 * A state-only command (DISCARD, UNPIN) does not wait for SDRAM bursts ahead of
@@ -2086,9 +2096,9 @@ such burst, the row's recovery and a refresh. The worst case is as below.
      -
      - 26.6 us
 
-Without the rule the first part is not met. With 16 bursts ahead the abort
-takes about 132 + 23 = 155 us, and even with the engine's 8 alone it takes
-about 66 + 23 + 33 (media bursts in the window) = 122 us (review row R3-1).
+Without the rule the first part is not met. With 15 bursts ahead the abort
+takes about 124 + 23 = 147 us, and even with the engine's 7 alone it takes
+about 58 + 23 + 33 (media bursts in the window) = 114 us (review row R3-1).
 The cache's smoke test measures a DISCARD answered in 0.2 us and a COMMIT in
 1.3 us at most while three clients keep four copies each in flight.
 
@@ -2182,11 +2192,12 @@ map work. Figures marked (assumed) are from the SDRAM budget above.
    * - Total
      - 1,085
 
-Data uses 1,024 of 1,085 cycles, 94.4 %. Refresh takes a precharge and tRFC
-(11 cycles, assumed) every 960 cycles, 1.15 %, and the sequencer issues it
-between row bursts. The efficiency is therefore about 93 %, or 466 MB/s
-usable, against the 70 % the requirement assumes. The margin covers the loss
-when STAGE and STORE data wait for a buffer bus grant.
+Data uses 1,024 of 1,085 cycles, 94.4 %. One refresh falls due every 960
+cycles and is issued between requests. The sequencer waits at least 8 cycles
+after it for tRFC (60 ns, assumed), and 9 cycles pass before the next request
+starts, 0.94 %. The efficiency is therefore about 93 %, or 467 MB/s usable,
+against the 70 % the requirement assumes. The margin covers the loss when STAGE
+and STORE data wait for a buffer bus grant.
 
 Buffer buses
 ------------
