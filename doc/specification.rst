@@ -409,6 +409,117 @@ cycles after the CLKOP edge that launches the READ. If the measured round trip
 differs from 4.0 ns, adjust DELAYF first and CLKOS_FPHASE second, and keep the
 command margins above 1 ns.
 
+PHY and channel port timing
+---------------------------
+
+The PHY words and the channels' NRZ bytes are source-clocked. The PHY drives
+``phy_rx_clk`` with the received words and ``phy_tx_clk`` for the words it
+takes, and each channel drives ``chN_nrz_clk`` for its read and write bytes.
+Each clock enters on a PCLK pin and reaches the IOLOGIC registers of its
+data pins through a DCCA and a global line, while the data pass through the
+input or output buffer alone. Every data, K flag and gate register sits in the
+IOLOGIC of its pin (``syn_useioff``), which ``tools/check_iologic.py`` and the
+formatter's pad test check. nextpnr times no pad, so the budget below is the
+only check of these ports.
+
+The FPGA figures are from the Project Trellis timing database for speed grade
+8 (PIO LVCMOS18, IOLOGIC IREG and OREG), which nextpnr uses. That database has
+no delay for a clock from a PCLK pin through a DCCA to an IOLOGIC register,
+so the insertion is assumed, and it must be checked against the clock to
+output and hold figures of the PIO registers in the ECP5 and ECP5-5G Family
+Data Sheet (section External Switching Characteristics). Figures marked
+(assumed) must be replaced by the chosen PHY's and channel's data sheets and
+the board layout before release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Figure
+     - Value
+   * - LVCMOS18 input buffer, pad to register
+     - 1.145 to 1.237 ns
+   * - LVCMOS18 output buffer, register to pad
+     - 1.441 to 1.734 ns
+   * - IOLOGIC input register setup and hold
+     - 0.317 ns, 0.258 ns
+   * - IOLOGIC output register clock to output
+     - 1.018 ns
+   * - Clock insertion from a PCLK pin through its input buffer, a DCCA and
+       a global line to an IOLOGIC register (assumed)
+     - 2.5 to 4.0 ns
+   * - Board delay of each clock and data trace (assumed)
+     - 0.2 to 0.6 ns
+   * - Clock high time (assumed)
+     - 45 to 55 % of the period
+   * - PHY receive word and K flags valid after the rising edge of
+       ``phy_rx_clk`` at the PHY (assumed)
+     - 1.0 to 5.0 ns
+   * - PHY setup and hold of ``phy_tx_data`` and ``phy_tx_k`` at the rising
+       edge of ``phy_tx_clk`` (assumed)
+     - 2.0 ns, 1.0 ns
+   * - Channel read byte valid after the rising edge of ``chN_nrz_clk``
+       (assumed)
+     - 1.0 to 4.0 ns
+   * - Channel setup and hold of the write byte and gates at the rising edge
+       of ``chN_nrz_clk`` (assumed)
+     - 2.0 ns, 1.0 ns
+
+The periods are 13.33 ns for the PHY clocks (75.03 MHz, the fast end of
+their tolerance) and 12.5 ns for the NRZ clocks. Times below are counted from
+the part's clock edge at its own pin. A received word reaches its register
+1.0 + 0.2 + 1.145 = 2.35 ns to 5.0 + 0.6 + 1.237 = 6.84 ns after that edge,
+and a read byte 2.35 ns to 4.0 + 0.6 + 1.237 = 5.84 ns after it. The clock
+edge reaches the register 0.2 + 2.5 = 2.7 ns to 0.6 + 4.0 = 4.6 ns after it.
+An output launched on that edge reaches the part 0.2 + 2.5 + 1.018 + 1.441 +
+0.2 = 5.36 ns to 0.6 + 4.0 + 1.018 + 1.734 + 0.6 = 7.95 ns after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Direction and capture
+     - Setup margin
+     - Hold margin
+   * - PHY receive, rising edge (the present RTL)
+     - 2.7 + 13.33 - 6.84 - 0.317 = 8.87 ns
+     - 2.35 - 4.6 - 0.258 = -2.51 ns
+   * - PHY receive, falling edge
+     - 2.7 + 6.00 - 6.84 - 0.317 = 1.54 ns
+     - 2.35 - 4.6 + 6.00 - 0.258 = 3.48 ns
+   * - Channel read, rising edge (the present RTL)
+     - 2.7 + 12.5 - 5.84 - 0.317 = 9.05 ns
+     - 2.35 - 4.6 - 0.258 = -2.51 ns
+   * - Channel read, falling edge
+     - 2.7 + 5.63 - 5.84 - 0.317 = 2.17 ns
+     - 2.35 - 4.6 + 5.63 - 0.258 = 3.11 ns
+   * - PHY transmit, at the PHY
+     - 13.33 - 7.95 - 2.0 = 3.38 ns
+     - 5.36 - 1.0 = 4.36 ns
+   * - Channel write and gates, at the channel
+     - 12.5 - 7.95 - 2.0 = 2.55 ns
+     - 5.36 - 1.0 = 4.36 ns
+
+For a falling-edge capture the setup uses the shortest high time (45 % of the
+period) and the hold the longest.
+
+Both input directions miss their hold time with the present RTL, which
+captures ``phy_rx_data``, ``phy_rx_k`` and ``chN_nrz_rd`` on the rising edge
+the part launches them on. The clock reaches the register later than the
+data, so the register can take the word launched on that same edge. The hold
+margin is the part's shortest clock to output plus 0.49 ns less the clock
+insertion, so with the assumed parts it stays negative for any insertion
+above 1.5 ns, and the clock's own input buffer is 1.1 ns of that. The fix is
+to capture these inputs on the falling edge inside the IOLOGIC (an inverted
+IOLOGIC clock, which nextpnr 0.11 packs), which gives the margins in the
+falling-edge rows. The RTL does not do this yet. Note that nextpnr reports
+such a register as a rising-edge source and times the path to the next
+register against a whole period, so the routed delay of that path must be
+read from the report and kept within half a period. A DELAYF on each data
+input could also cover the hold, but it would need about 3 ns, and the
+database gives no figure for its steps or their spread, so the falling edge
+is preferred. The outputs need no change.
+
 
 Pin and bank plan
 =================
