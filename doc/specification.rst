@@ -2162,7 +2162,7 @@ The first part depends on what stands ahead of the engine's releases in the
 cache. A frame burst (STAGE or STORE) holds the SDRAM for 1,035 sdram125
 cycles, 8.3 us. The landed engine can have 3 STAGEs (one per read context) and
 4 STOREs (one per write slot) open at the cache, and with the media sequencers'
-moves up to 15 bursts (124 us) can stand ahead of the first release. The bound
+moves up to 16 bursts (132 us) can stand ahead of the first release. The bound
 therefore needs this rule in the cache pipeline.
 
 * A state-only command (DISCARD, UNPIN) does not wait for SDRAM bursts ahead of
@@ -2207,8 +2207,8 @@ such burst, the row's recovery and a refresh. The worst case is as below.
      -
      - 26.6 us
 
-Without the rule the first part is not met. With 15 bursts ahead the abort
-takes about 124 + 23 = 147 us, and even with the engine's 7 alone it takes
+Without the rule the first part is not met. With 16 bursts ahead the abort
+takes about 132 + 23 = 155 us, and even with the engine's 7 alone it takes
 about 58 + 23 + 33 (media bursts in the window) = 114 us (review row R3-1).
 The cache's smoke test measures a DISCARD answered in 0.2 us and a COMMIT in
 1.3 us at most while three clients keep four copies each in flight.
