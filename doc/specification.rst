@@ -409,6 +409,117 @@ cycles after the CLKOP edge that launches the READ. If the measured round trip
 differs from 4.0 ns, adjust DELAYF first and CLKOS_FPHASE second, and keep the
 command margins above 1 ns.
 
+PHY and channel port timing
+---------------------------
+
+The PHY words and the channels' NRZ bytes are source-clocked. The PHY drives
+``phy_rx_clk`` with the received words and ``phy_tx_clk`` for the words it
+takes, and each channel drives ``chN_nrz_clk`` for its read and write bytes.
+Each clock enters on a PCLK pin and reaches the IOLOGIC registers of its
+data pins through a DCCA and a global line, while the data pass through the
+input or output buffer alone. Every data, K flag and gate register sits in the
+IOLOGIC of its pin (``syn_useioff``), which ``tools/check_iologic.py`` and the
+formatter's pad test check. nextpnr times no pad, so the budget below is the
+only check of these ports.
+
+The FPGA figures are from the Project Trellis timing database for speed grade
+8 (PIO LVCMOS18, IOLOGIC IREG and OREG), which nextpnr uses. That database has
+no delay for a clock from a PCLK pin through a DCCA to an IOLOGIC register,
+so the insertion is assumed, and it must be checked against the clock to
+output and hold figures of the PIO registers in the ECP5 and ECP5-5G Family
+Data Sheet (section External Switching Characteristics). Figures marked
+(assumed) must be replaced by the chosen PHY's and channel's data sheets and
+the board layout before release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Figure
+     - Value
+   * - LVCMOS18 input buffer, pad to register
+     - 1.145 to 1.237 ns
+   * - LVCMOS18 output buffer, register to pad
+     - 1.441 to 1.734 ns
+   * - IOLOGIC input register setup and hold
+     - 0.317 ns, 0.258 ns
+   * - IOLOGIC output register clock to output
+     - 1.018 ns
+   * - Clock insertion from a PCLK pin through its input buffer, a DCCA and
+       a global line to an IOLOGIC register (assumed)
+     - 2.5 to 4.0 ns
+   * - Board delay of each clock and data trace (assumed)
+     - 0.2 to 0.6 ns
+   * - Clock high time (assumed)
+     - 45 to 55 % of the period
+   * - PHY receive word and K flags valid after the rising edge of
+       ``phy_rx_clk`` at the PHY (assumed)
+     - 1.0 to 5.0 ns
+   * - PHY setup and hold of ``phy_tx_data`` and ``phy_tx_k`` at the rising
+       edge of ``phy_tx_clk`` (assumed)
+     - 2.0 ns, 1.0 ns
+   * - Channel read byte valid after the rising edge of ``chN_nrz_clk``
+       (assumed)
+     - 1.0 to 4.0 ns
+   * - Channel setup and hold of the write byte and gates at the rising edge
+       of ``chN_nrz_clk`` (assumed)
+     - 2.0 ns, 1.0 ns
+
+The periods are 13.33 ns for the PHY clocks (75.03 MHz, the fast end of
+their tolerance) and 12.5 ns for the NRZ clocks. Times below are counted from
+the part's clock edge at its own pin. A received word reaches its register
+1.0 + 0.2 + 1.145 = 2.35 ns to 5.0 + 0.6 + 1.237 = 6.84 ns after that edge,
+and a read byte 2.35 ns to 4.0 + 0.6 + 1.237 = 5.84 ns after it. The clock
+edge reaches the register 0.2 + 2.5 = 2.7 ns to 0.6 + 4.0 = 4.6 ns after it.
+An output launched on that edge reaches the part 0.2 + 2.5 + 1.018 + 1.441 +
+0.2 = 5.36 ns to 0.6 + 4.0 + 1.018 + 1.734 + 0.6 = 7.95 ns after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Direction and capture
+     - Setup margin
+     - Hold margin
+   * - PHY receive, rising edge (the present RTL)
+     - 2.7 + 13.33 - 6.84 - 0.317 = 8.87 ns
+     - 2.35 - 4.6 - 0.258 = -2.51 ns
+   * - PHY receive, falling edge
+     - 2.7 + 6.00 - 6.84 - 0.317 = 1.54 ns
+     - 2.35 - 4.6 + 6.00 - 0.258 = 3.48 ns
+   * - Channel read, rising edge (the present RTL)
+     - 2.7 + 12.5 - 5.84 - 0.317 = 9.05 ns
+     - 2.35 - 4.6 - 0.258 = -2.51 ns
+   * - Channel read, falling edge
+     - 2.7 + 5.63 - 5.84 - 0.317 = 2.17 ns
+     - 2.35 - 4.6 + 5.63 - 0.258 = 3.11 ns
+   * - PHY transmit, at the PHY
+     - 13.33 - 7.95 - 2.0 = 3.38 ns
+     - 5.36 - 1.0 = 4.36 ns
+   * - Channel write and gates, at the channel
+     - 12.5 - 7.95 - 2.0 = 2.55 ns
+     - 5.36 - 1.0 = 4.36 ns
+
+For a falling-edge capture the setup uses the shortest high time (45 % of the
+period) and the hold the longest.
+
+Both input directions miss their hold time with the present RTL, which
+captures ``phy_rx_data``, ``phy_rx_k`` and ``chN_nrz_rd`` on the rising edge
+the part launches them on. The clock reaches the register later than the
+data, so the register can take the word launched on that same edge. The hold
+margin is the part's shortest clock to output plus 0.49 ns less the clock
+insertion, so with the assumed parts it stays negative for any insertion
+above 1.5 ns, and the clock's own input buffer is 1.1 ns of that. The fix is
+to capture these inputs on the falling edge inside the IOLOGIC (an inverted
+IOLOGIC clock, which nextpnr 0.11 packs), which gives the margins in the
+falling-edge rows. The RTL does not do this yet. Note that nextpnr reports
+such a register as a rising-edge source and times the path to the next
+register against a whole period, so the routed delay of that path must be
+read from the report and kept within half a period. A DELAYF on each data
+input could also cover the hold, but it would need about 3 ns, and the
+database gives no figure for its steps or their spread, so the falling edge
+is preferred. The outputs need no change.
+
 
 Pin and bank plan
 =================
@@ -532,7 +643,8 @@ and the map live in sdram125 and survive a reset of any other domain.
      - The receive front end restarts. The receive and primitive FIFOs are
        flushed. The recovery sequencer aborts (cause 1). Once the clock is
        back and the flush has finished, the link requests COMINIT and sends
-       the signature when the handshake ends.
+       the signature when the handshake ends. A receive clock that has not
+       run since power-up is no loss, and the link starts when it first runs.
    * - nrzN
      - ``chN_nrz_clk`` stops
      - Formatter N restarts and its page hand-offs reset at both ends. A media
@@ -901,10 +1013,12 @@ run of LBAs does not form one long cluster. A lookup reads entries h, h + 1,
 and so on (modulo 32,768) until it finds the LBA or an invalid entry. An entry
 is removed by backward shift, which leaves no tombstones. The cache
 controller reads 8 entries (64 bytes) per SDRAM access. At 50 % load, linear
-probing needs 1.5 entries on average for a hit and 2.5 for a miss. A probe that
-passes 256 entries stops the pipeline step with a map fault and raises the
-map-fault event, and firmware then reports a device fault. With the hash above this needs an
-adversarial LBA pattern and does not occur with host traffic.
+probing needs 1.5 entries on average for a hit and 2.5 for a miss. A lookup
+reads at most 256 entries from the LBA's home, so 256 LBAs of one home fit.
+When none of them holds the LBA or is empty, the pipeline step stops with a
+map fault and raises the map-fault event, and firmware then reports a device
+fault. With the hash above this needs an adversarial LBA pattern and does not
+occur with host traffic.
 
 Frame states
 ------------
@@ -1169,6 +1283,9 @@ Region 0, link
      - [9:0] dwords buffered, [16] sending, [17] done, [19:18] result (0 R_OK,
        1 R_ERR, 2 aborted, 3 DMAT), [20] buffer broken
 
+A FIS that the host ends with SYNC is dropped and counted in CRC_ERRORS and
+RERR_SENT, although it has no CRC and no R_ERR goes out for it.
+
 FIS_DATA and FIS_SEND answer with an error while a FIS is being sent, while
 recovery runs, when the buffer is full (FIS_DATA) or empty (FIS_SEND).
 Recovery empties the buffer and the command queue. A FIS never leaves with a
@@ -1257,8 +1374,8 @@ Region 1, engine
        [19:16] last reason, [20] open, [21] write, [22] write-through, [23]
        assigned to a context, [24] failing, [25] waiting for COMPLETE_TAG
 
-The engine has four read contexts and one write context. Each read context
-stages at most 5 frames ahead, so 20 slots serve reads and 4 serve the write.
+The engine has three read contexts and one write context. Each read context
+stages at most 6 frames ahead, so 18 slots serve reads and 4 serve the write.
 
 Region 2, buffer
 ----------------
@@ -1540,8 +1657,9 @@ that cap fails the tag (reason 4).
 The engine refuses an entry whose epoch is not the current one (refusal 1), an
 entry for a tag in the wrong state (refusal 2) and an EXTEND whose direction
 differs from the tag's (refusal 3). It releases the frames a refused entry
-names, by UNPIN for a read and DISCARD for a write, and raises the refused
-event. A NEW_TAG for a tag that is still closing waits until it has closed.
+names by the entry's own write bit, UNPIN when it is clear and DISCARD when it
+is set, and raises the refused event. A NEW_TAG for a tag that is still closing
+waits until it has closed.
 
 The landed engine sends a DMA Setup FIS for every tag. READ DMA EXT and WRITE
 DMA EXT need a transfer without DMA Setup, for which header bit 18 is kept, and
@@ -1933,9 +2051,12 @@ Queued data transfer
 --------------------
 
 A write tag gets a DMA Setup FIS with the tag, offset 0 and the whole byte
-count. The A bit is set only when Auto-Activate is enabled, and then the host
-sends the first Data FIS without waiting. Otherwise, and before each later
-Data FIS, the engine sends a DMA Activate. The engine sends a DMA Activate only
+count when non-zero buffer offsets are disabled. When they are enabled, a write
+longer than PIECE sectors is cut into pieces of PIECE sectors, each with a DMA
+Setup of its own at its buffer offset. The A bit is set only when
+Auto-Activate is enabled, and then the host sends the first Data FIS of the
+piece without waiting. Otherwise, and before each later Data FIS, the engine
+sends a DMA Activate. The engine sends a DMA Activate only
 when the tag's extents hold every frame the next Data FIS can touch (up to 3
 for 8,192 bytes). When they do not, it raises the ring-empty event and waits
 for an EXTEND.
@@ -2039,7 +2160,7 @@ The specification's recovery bound has three parts.
 
 The first part depends on what stands ahead of the engine's releases in the
 cache. A frame burst (STAGE or STORE) holds the SDRAM for 1,035 sdram125
-cycles, 8.3 us. The landed engine can have 4 STAGEs (one per read context) and
+cycles, 8.3 us. The landed engine can have 3 STAGEs (one per read context) and
 4 STOREs (one per write slot) open at the cache, and with the media sequencers'
 moves up to 16 bursts (132 us) can stand ahead of the first release. The bound
 therefore needs this rule in the cache pipeline.
@@ -2087,8 +2208,8 @@ such burst, the row's recovery and a refresh. The worst case is as below.
      - 26.6 us
 
 Without the rule the first part is not met. With 16 bursts ahead the abort
-takes about 132 + 23 = 155 us, and even with the engine's 8 alone it takes
-about 66 + 23 + 33 (media bursts in the window) = 122 us (review row R3-1).
+takes about 132 + 23 = 155 us, and even with the engine's 7 alone it takes
+about 58 + 23 + 33 (media bursts in the window) = 114 us (review row R3-1).
 The cache's smoke test measures a DISCARD answered in 0.2 us and a COMMIT in
 1.3 us at most while three clients keep four copies each in flight.
 
@@ -2182,11 +2303,12 @@ map work. Figures marked (assumed) are from the SDRAM budget above.
    * - Total
      - 1,085
 
-Data uses 1,024 of 1,085 cycles, 94.4 %. Refresh takes a precharge and tRFC
-(11 cycles, assumed) every 960 cycles, 1.15 %, and the sequencer issues it
-between row bursts. The efficiency is therefore about 93 %, or 466 MB/s
-usable, against the 70 % the requirement assumes. The margin covers the loss
-when STAGE and STORE data wait for a buffer bus grant.
+Data uses 1,024 of 1,085 cycles, 94.4 %. One refresh falls due every 960
+cycles and is issued between requests. The sequencer waits at least 8 cycles
+after it for tRFC (60 ns, assumed), and 9 cycles pass before the next request
+starts, 0.94 %. The efficiency is therefore about 93 %, or 467 MB/s usable,
+against the 70 % the requirement assumes. The margin covers the loss when STAGE
+and STORE data wait for a buffer bus grant.
 
 Buffer buses
 ------------
