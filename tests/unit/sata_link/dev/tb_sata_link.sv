@@ -123,6 +123,7 @@ module tb_sata_link;
   int          dev_max_gap = 0;
   int          dev_cont_count = 0;
   int          dev_hold_count = 0;
+  time         dev_sof_time = 0;
 
   typedef logic [31:0] fis_t [$];
   fis_t        dev_fises [$];
@@ -159,6 +160,7 @@ module tb_sata_link;
       if (code == D_HOLD) dev_hold_count++;
       if (code == D_SOF) begin
         dev_in_frame = 1'b1;
+        dev_sof_time = $time;
         dev_descrambler = SCRAMBLE_SEED;
         dev_crc = CRC_SEED;
         dev_frame.delete();
@@ -225,6 +227,8 @@ module tb_sata_link;
   bit          stress = 1'b0;
   bit          use_cont = 1'b1;
   int          host_sent_hold = 0;
+  int          dmat_after = 0;
+  int          sync_after = 0;
 
   function automatic logic [31:0] host_primitive(input logic [31:0] value, input bit allow_cont,
                                                  output logic is_primitive);
@@ -342,6 +346,7 @@ module tb_sata_link;
       H_R_IP: begin
         if (dev_frame_end) begin
           dev_frame_end = 1'b0;
+          dmat_after = 0;
           host_holding = 1'b0;
           host_answer_bad = !dev_frame_good || force_r_err > 0;
           if (force_r_err > 0) force_r_err--;
@@ -350,6 +355,15 @@ module tb_sata_link;
         end else if (dev_line == D_SYNC) begin
           host_holding = 1'b0;
           host_state = H_IDLE;
+        end else if (sync_after > 0 && dev_in_frame && dev_frame.size() >= sync_after) begin
+          // abort the device FIS, as a host link does on an internal error
+          sync_after = 0;
+          host_holding = 1'b0;
+          host_state = H_IDLE;
+          value = host_primitive(PRIM_SYNC, 1'b1, is_primitive);
+        end else if (dmat_after > 0 && dev_in_frame && dev_frame.size() >= dmat_after) begin
+          host_holding = 1'b0;
+          value = host_primitive(PRIM_DMAT, 1'b1, is_primitive);
         end else if (stress && (host_holding ? ($urandom % 8) != 0 : ($urandom % 64) == 0)) begin
           if (!host_holding) hold_dwords = 0;
           host_holding = 1'b1;
@@ -522,19 +536,40 @@ module tb_sata_link;
   // answer every COMINIT, dropping ready until the handshake ends
   int cominit_count = 0;
   int handshake_requests = 0;
+  bit phy_mute = 1'b0;
+  time ready_time = 0;
+
+  always @(posedge phy_ready) ready_time = $time;
 
   always @(posedge clk_core) if (dut.request_cominit) handshake_requests++;
+
+  // end of each FIFO flush, as the recovery sequencer sees it
+  bit  flush_pending = 1'b0;
+  time flush_end_time = 0;
+
+  always @(posedge clk_core) begin
+    if (dut.flush) flush_pending <= 1'b1;
+    else if (flush_pending && dut.flush_clear) begin
+      flush_pending <= 1'b0;
+      flush_end_time <= $time;
+    end
+  end
 
   // length of each out-of-band request, in core90 cycles
   int cominit_cycles = 0;
   int comwake_cycles = 0;
   int cominit_width = 0;
   int comwake_width = 0;
+  int cominit_widths [$];
+  time cominit_starts [$];
 
   always @(posedge clk_core) begin
-    if (phy_send_cominit) cominit_cycles++;
-    else if (cominit_cycles != 0) begin
+    if (phy_send_cominit) begin
+      if (cominit_cycles == 0) cominit_starts.push_back($time);
+      cominit_cycles++;
+    end else if (cominit_cycles != 0) begin
       cominit_width = cominit_cycles;
+      cominit_widths.push_back(cominit_cycles);
       cominit_cycles = 0;
     end
     if (phy_send_comwake) comwake_cycles++;
@@ -549,6 +584,7 @@ module tb_sata_link;
     cominit_count++;
     phy_ready = 1'b0;
     wait (!phy_send_cominit);
+    wait (!phy_mute);
     #500;
     phy_comwake = 1'b1;
     #300;
@@ -595,6 +631,96 @@ module tb_sata_link;
     for (int i = 0; i < dwords; i++) fis.push_back(32'(seed * 65536 + i) ^ 32'hA5A5_0000);
     return fis;
   endfunction
+
+  function automatic fis_t register_fis(input int seed);
+    fis_t fis;
+    fis.push_back(32'h0040_0034);
+    for (int i = 1; i < 5; i++) fis.push_back(32'(seed));
+    return fis;
+  endfunction
+
+  function automatic fis_t set_device_bits_fis();
+    fis_t fis;
+    fis.push_back(32'h0000_40A1);
+    fis.push_back(32'h0000_0001);
+    return fis;
+  endfunction
+
+  function automatic string list_text(input int items [$]);
+    string text;
+    text = "";
+    foreach (items[i]) text = {text, i == 0 ? "" : " ", $sformatf("%0d", items[i])};
+    return items.size() == 0 ? "none" : text;
+  endfunction
+
+  // write a FIS into the firmware buffer and queue it
+  task automatic send_firmware_fis(input fis_t fis, output bit refused);
+    logic [31:0] ignored;
+    bit          error;
+    refused = 1'b0;
+    foreach (fis[i]) begin
+      reg_access(1'b1, 16'h0040, fis[i], ignored, error);
+      refused |= error;
+    end
+    reg_access(1'b1, 16'h0044, 32'h1, ignored, error);
+    refused |= error;
+  endtask
+
+  // poll FIS_STATUS until the FIS is done
+  task automatic wait_firmware_done(input int timeout_ns, output logic [31:0] status);
+    int waited;
+    waited = 0;
+    forever begin
+      reg_read(16'h0048, status);
+      if (status[17] && !status[16]) break;
+      if (waited >= timeout_ns) break;
+      #500;
+      waited += 500;
+    end
+  endtask
+
+  // poll LINK_STATUS until the signature is sent and the recovery over
+  task automatic wait_link_open(input int timeout_ns, output bit open);
+    logic [31:0] status;
+    int          waited;
+    waited = 0;
+    open = 1'b0;
+    forever begin
+      reg_read(16'h0000, status);
+      if (status[2] && !status[12] && !abort_req) begin
+        open = 1'b1;
+        break;
+      end
+      if (waited >= timeout_ns) break;
+      #500;
+      waited += 500;
+    end
+  endtask
+
+  // bring the link back with a COMRESET, so that a failed step does not
+  // spoil the steps after it
+  task automatic restart_link();
+    logic [31:0] status;
+    bit          open;
+    $display("  COMRESET to restart the link");
+    phy_mute = 1'b0;
+    dmat_after = 0;
+    sync_after = 0;
+    d2h_queue.delete();
+    phy_ready = 1'b0;
+    phy_comreset = 1'b1;
+    #1000;
+    phy_comreset = 1'b0;
+    wait_link_open(300000, open);
+    check(open, "link open again after the restarting COMRESET");
+    reg_read(16'h0048, status);
+    if (status[20]) begin
+      reg_access(1'b1, 16'h0044, 32'h1, status, open);
+    end
+    dev_fises.delete();
+    dev_fis_good.delete();
+    d2h_results.delete();
+  endtask
 
   // ------------------------------------------------------------------
   // test sequence
@@ -1057,6 +1183,218 @@ module tb_sata_link;
     reg_read(16'h0004, value);
     check(value == {4'd1, 4'd0, 8'd0, 16'd0}, "sequence restarts at 0");
 
+    // outcomes after a host DMAT, each to its own owner
+    begin
+      bit          open;
+      bit          refused;
+      int          start_errors;
+      int          dmat_firmware [2] = '{8, 40};
+      int          dmat_engine [3] = '{237, 700, 1337};
+      logic [31:0] status;
+
+      wait_link_open(100000, open);
+      check(open, "link open before the DMAT steps");
+      abort_delay = 500;
+
+      foreach (dmat_firmware[k]) begin
+        $display("transmit: host DMAT after %0d dwords of a firmware Data FIS of 129 dwords",
+                 dmat_firmware[k]);
+        start_errors = errors;
+        events.delete();
+        dev_fises.delete();
+        dev_fis_good.delete();
+        d2h_results.delete();
+        dmat_after = dmat_firmware[k];
+        send_firmware_fis(data_fis(128, 30 + k), refused);
+        check(!refused, "firmware Data FIS written and queued");
+        wait_dev_fises(1, 50000);
+        check(dev_fises.size() == 1 && dev_fis_good[0] && dev_fises[0].size() < 129,
+              "frame cut short by DMAT with a good CRC");
+        wait_firmware_done(50000, status);
+        $display("  FIS_STATUS %h", status);
+        check(status[17] && !status[16] && status[19:18] == 2'd3, "FIS_STATUS done with result DMAT");
+        check(event_seen(32'hFF00_0003, 32'h0400_0003), "firmware FIS done event with result DMAT");
+
+        events.delete();
+        dev_fises.delete();
+        dev_fis_good.delete();
+        send_firmware_fis(register_fis(k), refused);
+        check(!refused, "next firmware FIS written and queued");
+        wait_dev_fises(1, 50000);
+        check(dev_fises.size() == 1 && dev_fises[0].size() == 5, "next firmware FIS on the line");
+        wait_firmware_done(50000, status);
+        $display("  FIS_STATUS %h", status);
+        check(status[17] && !status[16] && status[19:18] == 2'd0, "next firmware FIS done with R_OK");
+        check(event_seen(32'hFF00_0003, 32'h0400_0000), "firmware FIS done event with R_OK");
+        check(d2h_results.size() == 0, "no d2h_done for firmware FISes");
+        if (errors != start_errors) restart_link();
+      end
+
+      foreach (dmat_engine[k]) begin
+        $display("transmit: host DMAT after %0d dwords of an engine Data FIS", dmat_engine[k]);
+        start_errors = errors;
+        dev_fises.delete();
+        dev_fis_good.delete();
+        d2h_results.delete();
+        dmat_after = dmat_engine[k];
+        d2h_queue.push_back(data_fis(2048, 40 + k));
+        wait_dev_fises(1, 100000);
+        for (int i = 0; i < 1000 && d2h_queue.size() != 0; i++) #100;
+        check(d2h_queue.size() == 0, "engine port took the whole FIS");
+        #3000;
+        check(dev_fises.size() == 1 && dev_fis_good[0] && dev_fises[0].size() < 2049,
+              "frame cut short by DMAT with a good CRC");
+        $display("  d2h_done %0d times, d2h_ok %s", d2h_results.size(), list_text(d2h_results));
+        check(d2h_results.size() == 1 && d2h_results[0] == 0, "engine told the FIS ended without R_OK");
+
+        d2h_queue.push_back(set_device_bits_fis());
+        wait_dev_fises(2, 50000);
+        #3000;
+        $display("  d2h_done %0d times, d2h_ok %s", d2h_results.size(), list_text(d2h_results));
+        check(dev_fises.size() == 2 && dev_fises[1].size() == 2, "Set Device Bits FIS on the line");
+        check(d2h_results.size() == 2 && d2h_results[1] == 1, "Set Device Bits FIS told R_OK");
+
+        send_firmware_fis(register_fis(k), refused);
+        check(!refused, "firmware FIS written and queued");
+        wait_firmware_done(50000, status);
+        $display("  FIS_STATUS %h", status);
+        check(status[17] && !status[16] && status[19:18] == 2'd0, "firmware FIS done with R_OK");
+        check(d2h_results.size() == 2, "no d2h_done for the firmware FIS");
+        if (errors != start_errors) restart_link();
+      end
+
+      // a host SYNC before the last dword of the FIS is queued
+      $display("transmit: host SYNC after 300 dwords of an engine Data FIS");
+      start_errors = errors;
+      dev_fises.delete();
+      dev_fis_good.delete();
+      d2h_results.delete();
+      sync_after = 300;
+      d2h_queue.push_back(data_fis(2048, 50));
+      for (int i = 0; i < 1000 && d2h_queue.size() != 0; i++) #100;
+      check(d2h_queue.size() == 0, "engine port took the whole FIS");
+      #3000;
+      check(dev_fises.size() == 0, "no complete frame on the line");
+      $display("  d2h_done %0d times, d2h_ok %s", d2h_results.size(), list_text(d2h_results));
+      check(d2h_results.size() == 1 && d2h_results[0] == 0, "engine told the FIS ended without R_OK");
+      d2h_queue.push_back(set_device_bits_fis());
+      wait_dev_fises(1, 50000);
+      #3000;
+      check(d2h_results.size() == 2 && d2h_results[1] == 1, "Set Device Bits FIS told R_OK");
+      send_firmware_fis(register_fis(60), refused);
+      check(!refused, "firmware FIS written and queued");
+      wait_firmware_done(50000, status);
+      $display("  FIS_STATUS %h", status);
+      check(status[17] && !status[16] && status[19:18] == 2'd0, "firmware FIS done with R_OK");
+      if (errors != start_errors) restart_link();
+
+      $display("transmit: host SYNC after 8 dwords of a firmware Data FIS of 129 dwords");
+      start_errors = errors;
+      dev_fises.delete();
+      dev_fis_good.delete();
+      d2h_results.delete();
+      sync_after = 8;
+      send_firmware_fis(data_fis(128, 61), refused);
+      check(!refused, "firmware Data FIS written and queued");
+      wait_firmware_done(50000, status);
+      $display("  FIS_STATUS %h", status);
+      check(status[17] && !status[16] && status[19:18] == 2'd2, "FIS_STATUS done with result aborted");
+      check(dev_fises.size() == 0, "no complete frame on the line");
+      send_firmware_fis(register_fis(62), refused);
+      check(!refused, "next firmware FIS written and queued");
+      wait_firmware_done(50000, status);
+      $display("  FIS_STATUS %h", status);
+      check(status[17] && !status[16] && status[19:18] == 2'd0, "next firmware FIS done with R_OK");
+      check(d2h_results.size() == 0, "no d2h_done for firmware FISes");
+      if (errors != start_errors) restart_link();
+    end
+
+    // two COMINIT requests after a fall of phy_ready
+    for (int busy = 0; busy < 2; busy++) begin
+      bit  open;
+      int  start_errors;
+      time fall_time;
+
+      $display("recovery: COMINIT requests after a fall of phy_ready, line %s", busy ? "busy" : "idle");
+      start_errors = errors;
+      wait_link_open(100000, open);
+      check(open, "link open before the fall");
+      #2000;
+      dev_fises.delete();
+      dev_fis_good.delete();
+      if (busy) begin
+        d2h_queue.push_back(data_fis(2048, 70));
+        wait (dev_in_frame && dev_frame.size() > 300);
+      end
+      cominit_widths.delete();
+      cominit_starts.delete();
+      phy_mute = 1'b1;
+      phy_ready = 1'b0;
+      fall_time = $time;
+      #20000;
+      $display("  %0d pulses of %s core90 cycles, flush finished %0d ns after the fall",
+               cominit_widths.size(), list_text(cominit_widths), flush_end_time - fall_time);
+      foreach (cominit_starts[i]) $display("  pulse %0d starts %0d ns after the fall", i, cominit_starts[i] - fall_time);
+      check(cominit_widths.size() == 2, "two COMINIT pulses");
+      foreach (cominit_widths[i]) check(cominit_widths[i] == 32, $sformatf("pulse %0d 32 cycles long", i));
+      check(flush_end_time > fall_time, "flush finished after the fall");
+      if (cominit_starts.size() == 2) check(cominit_starts[1] > flush_end_time, "second pulse after the flush");
+      phy_mute = 1'b0;
+      wait_link_open(200000, open);
+      check(open, "link open after the PHY returned");
+      check(dev_fises.size() >= 1 && dev_fises[0].size() == 5 && dev_fises[0][0] == 32'h0150_0034,
+            "signature after the PHY returned");
+      if (errors != start_errors) restart_link();
+    end
+
+    // COMRESET whose transmit flush may land on an ALIGN pair
+    begin
+      bit  open;
+      int  start_errors;
+      int  misses = 0;
+      time sof_time;
+
+      $display("recovery: COMRESET swept over the 16 dwords before an ALIGN pair in a Data FIS");
+      for (int step = 0; step < 32; step++) begin
+        start_errors = errors;
+        wait_link_open(100000, open);
+        check(open, "link open before the COMRESET");
+        #1000;
+        d2h_results.delete();
+        d2h_queue.push_back(data_fis(2048, 80 + step));
+        wait (dev_in_frame && dev_frame.size() > 8 && dev_align_gap == 238);
+        repeat (step) @(posedge clk_tx);
+        phy_ready = 1'b0;
+        phy_comreset = 1'b1;
+        dev_in_frame = 1'b0;
+        dev_fises.delete();
+        dev_fis_good.delete();
+        #1000;
+        phy_comreset = 1'b0;
+        wait (phy_ready);
+        wait_dev_fises(1, 100000);
+        sof_time = dev_sof_time;
+        if (dev_fises.size() == 0 || dev_fises[0].size() != 5 || dev_fises[0][0] != 32'h0150_0034 ||
+            !dev_fis_good[0]) begin
+          check(0, $sformatf("COMRESET %0d half-dwords before the pair: next frame is the signature",
+                             32 - step));
+        end else begin
+          $display("  COMRESET %0d half-dwords before the pair: signature SOF %0d ns after PHY ready",
+                   32 - step, sof_time - ready_time);
+          check(sof_time - ready_time < 100us,
+                $sformatf("COMRESET %0d half-dwords before the pair: signature SOF within 100 us", 32 - step));
+        end
+        wait_link_open(100000, open);
+        check(open, $sformatf("COMRESET %0d half-dwords before the pair: recovery ended", 32 - step));
+        check(d2h_results.size() == 0, "no d2h_done for the cut FIS");
+        if (errors != start_errors) begin
+          misses++;
+          restart_link();
+        end
+      end
+      $display("  %0d of 32 COMRESET timings failed", misses);
+    end
+
     $display("summary: %0d checks failed, device CONT %0d, at most %0d dwords between ALIGNs",
              errors, dev_cont_count, dev_max_gap);
     if (errors != 0) begin
@@ -1069,7 +1407,7 @@ module tb_sata_link;
 
   // watchdog
   initial begin
-    #5ms;
+    #20ms;
     $display("FAIL watchdog");
     $fatal(1);
   end
