@@ -48,7 +48,7 @@ The cover task reaches, within 40 cycles, a detection followed by the released a
 The `broken` task claims a bound below the engine limit (limit 20, bound 22, where 27 holds). `run.sh` expects it to fail, and it does, with a basecase trace:
 
 ```
-Assert failed in recovery_props: recovery_props.sv:198.7-198.47 (_witness_.check_268)
+Assert failed in recovery_props: recovery_props.sv:201.7-201.47 (_witness_.check_276)
 summary: engine_0 (smtbmc yices) returned FAIL for basecase
 ```
 
@@ -56,16 +56,11 @@ Once, by hand, a copy of the RTL was planted with a flush that ends without wait
 
 ## Not covered
 
-The proof is on the sequencer alone. The limits of its neighbours are assumed, not proved: the engine's abort time, the FIFOs' flush handshake and the transport's signature write. The link's time from the queued signature to its SOF, which waits for the host's SYNC and R_RDY, is outside it. The smoke testbench measured 40 to 51 cycles for SIGNATURE_TIME and 2,001 cycles of RECOVERY_TIME with a 2,000-cycle engine.
+The proof is on the sequencer alone. The limits of its neighbours are assumed, not proved: the engine's abort time, the FIFOs' flush handshake and the transport's signature write. The link's time from the queued signature to its SOF, which waits for the host's SYNC and R_RDY, is outside it. The smoke testbench measured 38 to 51 cycles for SIGNATURE_TIME and 2,001 cycles of RECOVERY_TIME with a 2,000-cycle engine.
 
-## Re-run after the recovery change
+## Run on the present sequencer
 
-Every recovery now ends with COMINIT and the signature, and a fall of
-`phy_ready` while the line is up is a fifth detection cause (`phy_lost`). The
-harness takes `phy_lost` as a free input and counts every cause, including
-the end of a ctl50 reset, as a link detection, so the signature bound now
-applies after each of them. Unchanged, the old harness failed in the base
-case on the new sequencer. With the change, `formal/recovery/run.sh` gave:
+The committed harness counts all five causes as detections, with `phy_lost` connected as a free input and the end of a ctl50 reset (after the first signature) treated like the others. The signature bound therefore applies after each of them. `sh formal/recovery/run.sh` was run on the tree at commit aa3dd96 with Yosys 0.69, SBY 0.68 and Yices 2.7.0, and took 12 s:
 
 ```
 formal: prove   summary: successful proof by k-induction.   DONE (PASS, rc=0)
@@ -74,6 +69,13 @@ formal: broken  Assert failed in recovery_props: recovery_props.sv:201.7-201.47
 formal: all tasks as expected
 ```
 
-The whole script took 15 s. The signature bound is counted from the later of
-the detection and `phy_ready`, so the time the host takes to answer COMINIT
-is not part of it.
+The cover task reached the detection with the released abort and the link running in step 8, and the end of a ctl50 reset with its COMINIT request in step 5.
+
+Two copies were run by hand with the prove task to show what the widened detection catches:
+
+| Copy | Result |
+|---|---|
+| Harness of commit 16129b8, whose detection leaves out `phy_lost` and does not count the end of a ctl50 reset as a link detection, on the present sequencer | Fails in the basecase at `recovery_props.sv:254`, a flush in S_FLUSH that the harness does not count as a detection |
+| Present harness on a sequencer whose `phy_lost` edge is not a detection (`if (1'b0)` in place of the edge in the cause decode) | Fails in the basecase at line 246 (an abort the harness counts that the sequencer never started) and line 262 |
+
+The signature bound is counted from the later of the detection and `phy_ready`, so the time the host takes to answer COMINIT is not part of it.
