@@ -1348,51 +1348,64 @@ module tb_sata_link;
     end
 
     // COMRESET whose transmit flush may land on an ALIGN pair
+    //
+    // The PHY's ready and COMRESET pins are independent, and the cut that
+    // the fall of phy_ready causes and the flush that the COMRESET causes
+    // reach tx75 with different delays. The sweep therefore moves the fall
+    // of phy_ready over the 8 dwords before a pair and raises phy_comreset
+    // 0 to 30 half-dwords ahead of it, so that the flush lands on the pair
+    // whatever the two delays are.
     begin
       bit  open;
       int  start_errors;
-      int  misses = 0;
+      int  misses;
       time sof_time;
+      string where;
 
-      $display("recovery: COMRESET swept over the 16 dwords before an ALIGN pair in a Data FIS");
-      for (int step = 0; step < 32; step++) begin
-        start_errors = errors;
-        wait_link_open(100000, open);
-        check(open, "link open before the COMRESET");
-        #1000;
-        d2h_results.delete();
-        d2h_queue.push_back(data_fis(2048, 80 + step));
-        wait (dev_in_frame && dev_frame.size() > 8 && dev_align_gap == 238);
-        repeat (step) @(posedge clk_tx);
-        phy_ready = 1'b0;
-        phy_comreset = 1'b1;
-        dev_in_frame = 1'b0;
-        dev_fises.delete();
-        dev_fis_good.delete();
-        #1000;
-        phy_comreset = 1'b0;
-        wait (phy_ready);
-        wait_dev_fises(1, 100000);
-        sof_time = dev_sof_time;
-        if (dev_fises.size() == 0 || dev_fises[0].size() != 5 || dev_fises[0][0] != 32'h0150_0034 ||
-            !dev_fis_good[0]) begin
-          check(0, $sformatf("COMRESET %0d half-dwords before the pair: next frame is the signature",
-                             32 - step));
-        end else begin
-          $display("  COMRESET %0d half-dwords before the pair: signature SOF %0d ns after PHY ready",
-                   32 - step, sof_time - ready_time);
-          check(sof_time - ready_time < 100us,
-                $sformatf("COMRESET %0d half-dwords before the pair: signature SOF within 100 us", 32 - step));
+      $display("recovery: COMRESET swept over the dwords before an ALIGN pair in a Data FIS");
+      for (int lead = 0; lead <= 30; lead += 2) begin
+        misses = 0;
+        for (int step = 0; step < 16; step++) begin
+          start_errors = errors;
+          where = $sformatf("COMRESET %0d and PHY ready fall %0d half-dwords before the pair",
+                            16 - step + lead, 16 - step);
+          wait_link_open(100000, open);
+          check(open, "link open before the COMRESET");
+          #1000;
+          d2h_results.delete();
+          d2h_queue.push_back(data_fis(2048, 80 + step));
+
+          // place the COMRESET, then the fall of phy_ready, by tx75 cycles
+          wait (dev_in_frame && dev_frame.size() > 8 && dev_align_gap == 230);
+          repeat (32 + step - lead) @(posedge clk_tx);
+          phy_comreset = 1'b1;
+          repeat (lead) @(posedge clk_tx);
+          phy_ready = 1'b0;
+          dev_in_frame = 1'b0;
+          dev_fises.delete();
+          dev_fis_good.delete();
+          #1000;
+          phy_comreset = 1'b0;
+
+          // the signature, then the end of the recovery
+          wait (phy_ready);
+          wait_dev_fises(1, 100000);
+          sof_time = dev_sof_time;
+          if (dev_fises.size() == 0 || dev_fises[0].size() != 5 || dev_fises[0][0] != 32'h0150_0034 ||
+              !dev_fis_good[0])
+            check(0, $sformatf("%s: next frame is the signature", where));
+          else
+            check(sof_time - ready_time < 100us, $sformatf("%s: signature SOF within 100 us", where));
+          wait_link_open(100000, open);
+          check(open, $sformatf("%s: recovery ended", where));
+          check(d2h_results.size() == 0, "no d2h_done for the cut FIS");
+          if (errors != start_errors) begin
+            misses++;
+            restart_link();
+          end
         end
-        wait_link_open(100000, open);
-        check(open, $sformatf("COMRESET %0d half-dwords before the pair: recovery ended", 32 - step));
-        check(d2h_results.size() == 0, "no d2h_done for the cut FIS");
-        if (errors != start_errors) begin
-          misses++;
-          restart_link();
-        end
+        $display("  COMRESET %0d half-dwords ahead of the fall: %0d of 16 timings failed", lead, misses);
       end
-      $display("  %0d of 32 COMRESET timings failed", misses);
     end
 
     $display("summary: %0d checks failed, device CONT %0d, at most %0d dwords between ALIGNs",
