@@ -702,6 +702,7 @@ module tb_sata_link;
   task automatic restart_link();
     logic [31:0] status;
     bit          open;
+    bit          refused;
     $display("  COMRESET to restart the link");
     phy_mute = 1'b0;
     dmat_after = 0;
@@ -713,10 +714,10 @@ module tb_sata_link;
     phy_comreset = 1'b0;
     wait_link_open(300000, open);
     check(open, "link open again after the restarting COMRESET");
+
+    // clear a broken firmware buffer, whose FIS_SEND answers with an error
     reg_read(16'h0048, status);
-    if (status[20]) begin
-      reg_access(1'b1, 16'h0044, 32'h1, status, open);
-    end
+    if (status[20]) reg_access(1'b1, 16'h0044, 32'h1, status, refused);
     dev_fises.delete();
     dev_fis_good.delete();
     d2h_results.delete();
