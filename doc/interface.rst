@@ -531,8 +531,8 @@ FLASH_CONTROL bit 1 is set, and ``flash_hold_n`` stays high.
 Channel port
 ============
 
-The formatter captures ``chN_nrz_rd`` and launches ``chN_nrz_wr`` on the rising
-edge of ``chN_nrz_clk``. Media jobs run one sector at a time at the sector
+The formatter captures ``chN_nrz_rd`` on the falling edge of ``chN_nrz_clk``
+and launches ``chN_nrz_wr`` on its rising edge. Media jobs run one sector at a time at the sector
 pulses. The formatter counts sector pulses from the position firmware wrote,
 and a job starts at the pulse whose LBA matches its own. The sector and index
 pulses are asynchronous and active high. Each must stay high and low for at

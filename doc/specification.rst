@@ -481,16 +481,16 @@ An output launched on that edge reaches the part 0.2 + 2.5 + 1.018 + 1.441 +
    * - Direction and capture
      - Setup margin
      - Hold margin
-   * - PHY receive, rising edge (the present RTL)
+   * - PHY receive, rising edge (not used)
      - 2.7 + 13.33 - 6.84 - 0.317 = 8.87 ns
      - 2.35 - 4.6 - 0.258 = -2.51 ns
-   * - PHY receive, falling edge
+   * - PHY receive, falling edge (the RTL)
      - 2.7 + 6.00 - 6.84 - 0.317 = 1.54 ns
      - 2.35 - 4.6 + 6.00 - 0.258 = 3.48 ns
-   * - Channel read, rising edge (the present RTL)
+   * - Channel read, rising edge (not used)
      - 2.7 + 12.5 - 5.84 - 0.317 = 9.05 ns
      - 2.35 - 4.6 - 0.258 = -2.51 ns
-   * - Channel read, falling edge
+   * - Channel read, falling edge (the RTL)
      - 2.7 + 5.63 - 5.84 - 0.317 = 2.17 ns
      - 2.35 - 4.6 + 5.63 - 0.258 = 3.11 ns
    * - PHY transmit, at the PHY
@@ -503,22 +503,42 @@ An output launched on that edge reaches the part 0.2 + 2.5 + 1.018 + 1.441 +
 For a falling-edge capture the setup uses the shortest high time (45 % of the
 period) and the hold the longest.
 
-Both input directions miss their hold time with the present RTL, which
-captures ``phy_rx_data``, ``phy_rx_k`` and ``chN_nrz_rd`` on the rising edge
-the part launches them on. The clock reaches the register later than the
-data, so the register can take the word launched on that same edge. The hold
-margin is the part's shortest clock to output plus 0.49 ns less the clock
-insertion, so with the assumed parts it stays negative for any insertion
-above 1.5 ns, and the clock's own input buffer is 1.1 ns of that. The fix is
-to capture these inputs on the falling edge inside the IOLOGIC (an inverted
-IOLOGIC clock, which nextpnr 0.11 packs), which gives the margins in the
-falling-edge rows. The RTL does not do this yet. Note that nextpnr reports
-such a register as a rising-edge source and times the path to the next
-register against a whole period, so the routed delay of that path must be
-read from the report and kept within half a period. A DELAYF on each data
-input could also cover the hold, but it would need about 3 ns, and the
-database gives no figure for its steps or their spread, so the falling edge
-is preferred. The outputs need no change.
+A rising-edge capture would miss hold on both inputs. The clock reaches the
+register later than the data, so the register could take the word launched
+on that same edge. The hold margin would be the part's shortest clock to
+output plus 0.49 ns less the clock insertion, which is negative for any
+insertion above 1.5 ns, and the clock's own input buffer is 1.1 ns of that.
+The RTL therefore samples ``phy_rx_data``, ``phy_rx_k`` and ``chN_nrz_rd`` on
+the falling edge in the IOLOGIC (an inverted IOLOGIC clock), and a fabric flop
+takes each bit on the next rising edge with no logic between. A DELAYF of
+about 3 ns on each input could also cover the hold, but the database gives no
+figure for its steps or their spread.
+
+nextpnr reports the falling-edge pad register as a rising-edge source and
+allows the path to the fabric flop a whole period, so that path is checked
+on the routed build by ``tools/check_half_cycle.py``. It requires a direct
+connection and a routed delay within the limit below. Each limit is the
+shortest low time less the register's clock to output (0.364 ns) and an
+allowance of 0.5 ns (assumed) for the skew between the IOLOGIC and slice taps
+of one global line. The slice flop's setup on its data input is zero in the
+database. ``tools/check_iologic.py`` checks the inverted clock on the packed
+builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Half-period path
+     - Available
+     - Limit of the check
+   * - PHY receive pad register to ``rx_word``
+     - 6.00 - 0.364 - 0.5 = 5.13 ns
+     - 4.5 ns
+   * - NRZ read pad register to ``rx_byte``
+     - 5.63 - 0.364 - 0.5 = 4.76 ns
+     - 4.0 ns
+
+The outputs need no change.
 
 
 Pin and bank plan
