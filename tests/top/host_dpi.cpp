@@ -147,6 +147,8 @@ int host_collisions() { return the_host().collisions(); }
 int host_pmnaks() { return the_host().pmnaks(); }
 int host_frames_rejected() { return the_host().frames_rejected(); }
 int host_frames_aborted() { return the_host().frames_aborted(); }
+int host_activates() { return the_host().activates(); }
+long long host_ready_withheld() { return static_cast<long long>(the_host().ready_withheld()); }
 int host_log_tag() { return the_host().log_tag(); }
 int host_log_error() { return the_host().log_error(); }
 long long host_frames() { return static_cast<long long>(the_host().frames()); }

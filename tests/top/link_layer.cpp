@@ -199,6 +199,7 @@ void LinkLayer::reset()
     since_align_ = 0;
     last_primitive_ = 0;
     repeats_ = 0;
+    accept_frames = -1;
 }
 
 void LinkLayer::finish_send(Result result)
@@ -258,6 +259,11 @@ Dword LinkLayer::link_dword()
             return primitive(X_RDY);
         }
         if (line_ == X_RDY) {
+            if (accept_frames == 0) {
+                ready_withheld++;
+                return primitive(SYNC);
+            }
+            if (accept_frames > 0) accept_frames--;
             state_ = State::receive_ready;
             return primitive(R_RDY);
         }

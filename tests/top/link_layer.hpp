@@ -152,6 +152,9 @@ public:
     int reject_frames = 0;
     int abort_frames = 0;
 
+    // device FISes taken before X_RDY is left unanswered, -1 for every one
+    int accept_frames = -1;
+
     // counters
     std::uint64_t collisions = 0;
     std::uint64_t holds_sent = 0;
@@ -165,6 +168,7 @@ public:
     std::uint64_t frames_rejected = 0;
     std::uint64_t frames_aborted = 0;
     int worst_align_gap = 0;
+    std::uint64_t ready_withheld = 0;
 
 private:
     Dword link_dword();

@@ -99,6 +99,10 @@ void SataHost::option(const std::string& name, int value)
     else if (name == "abort_frames") link_.abort_frames = value;
     else if (name == "ignore_cominit") ignore_cominit_ = value;
     else if (name == "withhold_ready") withhold_ready_ = value;
+    else if (name == "withhold_r_rdy") link_.accept_frames = value;
+    else if (name == "withhold_data") withhold_data_ = value != 0;
+    else if (name == "software_reset") software_reset(value != 0);
+    else if (name == "unsolicited_data") send_unsolicited_data(value);
     else check(false, "unknown host option " + name);
 }
 
@@ -265,6 +269,8 @@ void SataHost::reset_link_side()
     refusals_.clear();
     collide_armed_ = false;
     collide_countdown_ = -1;
+    srst_signature_ = false;
+    withhold_data_ = false;
     for (Transfer& transfer : transfers_) transfer = Transfer{};
 }
 
@@ -290,6 +296,39 @@ void SataHost::device_reset(double now)
     model_.reset_detected(now);
     reset_link_side();
     if (phy_state_ == PhyState::ready) link_.set_ready(true);
+}
+
+// A device control FIS with SRST set ends every command on the host side.
+// The device sends the signature once SRST is clear again.
+void SataHost::software_reset(bool srst)
+{
+    std::vector<std::uint32_t> fis = command_fis(0, 0, 0, 0, 0);
+    fis[0] &= ~0x8000u;
+    fis[3] |= static_cast<std::uint32_t>(srst ? 0x04 : 0x00) << 24;
+    say(std::string("device control FIS with SRST ") + (srst ? "set" : "clear"));
+    if (srst) {
+        model_.abort_all(now_);
+        commands_.clear();
+        busy_ = false;
+        command_in_link_ = false;
+        read_piece_ = Piece{};
+        write_piece_ = Piece{};
+        pio_expected_ = false;
+        log_needed_ = false;
+        expectation_ = Expectation{};
+        error_state_ = false;
+        refusals_.clear();
+        for (Transfer& transfer : transfers_) transfer = Transfer{};
+    } else {
+        srst_signature_ = true;
+    }
+    link_.send(OutgoingFis{fis, next_id_++});
+}
+
+// one-dword Data FISes that no DMA Activate asked for
+void SataHost::send_unsolicited_data(int count)
+{
+    for (int i = 0; i < count; i++) link_.send(OutgoingFis{{FIS_DATA, 0}, next_id_++});
 }
 
 void SataHost::abort_done(double now)
@@ -385,7 +424,8 @@ void SataHost::other(std::uint8_t opcode)
 bool SataHost::idle() const
 {
     return commands_.empty() && !busy_ && !command_in_link_ && model_.open_mask() == 0 && !log_needed_ &&
-           !pio_expected_ && link_.idle() && phy_state_ == PhyState::ready && !model_.signature_expected();
+           !pio_expected_ && link_.idle() && phy_state_ == PhyState::ready && !model_.signature_expected() &&
+           !srst_signature_;
 }
 
 // tags open in the drive, being sent or still waiting in the host
@@ -402,7 +442,8 @@ std::uint32_t SataHost::busy_tags() const
 // while tags are open, a non-queued one only when none is.
 void SataHost::service()
 {
-    if (busy_ || command_in_link_ || model_.signature_expected() || phy_state_ != PhyState::ready) return;
+    if (busy_ || command_in_link_ || model_.signature_expected() || srst_signature_ || phy_state_ != PhyState::ready)
+        return;
     if (!link_.idle()) return;
 
     if (log_needed_) {
@@ -578,6 +619,21 @@ bool SataHost::take_fis(const std::vector<std::uint32_t>& fis, bool crc_good)
         return false;
     }
     std::uint8_t type = byte_of(fis[0], 0);
+
+    if (srst_signature_ && !model_.signature_expected()) {
+        bool signature = type == FIS_REGISTER_D2H && fis.size() == 5;
+        if (!check(signature, "a FIS other than the signature came first after SRST")) return true;
+        srst_signature_ = false;
+        signatures_++;
+        check(byte_of(fis[0], 2) == 0x50 && byte_of(fis[0], 3) == 0x01 && (fis[3] & 0xFFFF) == 0x0001 &&
+                  (fis[1] & 0xFFFFFF) == 0x000001,
+              "signature fields after SRST (status 50h, error 01h, count 01h, LBA 01h)");
+        say("signature received after SRST");
+        auto_activate_ = false;
+        offsets_ = false;
+        write_cache_ = true;
+        return true;
+    }
 
     if (model_.signature_expected()) {
         bool signature = type == FIS_REGISTER_D2H && fis.size() == 5;
@@ -802,6 +858,10 @@ bool SataHost::dma_setup(const std::vector<std::uint32_t>& fis)
 bool SataHost::dma_activate()
 {
     activates_++;
+    if (withhold_data_) {
+        say("DMA Activate left without its Data FIS");
+        return true;
+    }
     if (busy_ && active_.kind == CommandKind::write_dma && !write_piece_.active) {
         Transfer& data = transfer(drive::untagged);
         write_piece_ = Piece{true, drive::untagged, data.acknowledged, data.bytes - data.acknowledged, 0, false, false};

@@ -91,11 +91,16 @@ public:
     void expect_fault(bool on) { fault_expected_ = on; fault_since_ = now_; }
     void collide(int offset) { collide_offset_ = offset; collide_armed_ = true; }
     void option(const std::string& name, int value);
+    void software_reset(bool srst);
+    void send_unsolicited_data(int count);
     void timeout(double picoseconds) { command_timeout_ = picoseconds; }
 
     // state for the scenario
     bool idle() const;
-    bool linked() const { return phy_state_ == PhyState::ready && !model_.signature_expected() && link_.idle(); }
+    bool linked() const
+    {
+        return phy_state_ == PhyState::ready && !model_.signature_expected() && !srst_signature_ && link_.idle();
+    }
     std::uint32_t open_tags() const { return model_.open_mask(); }
     std::uint32_t busy_tags() const;
     bool error_pending() const { return expectation_.active; }
@@ -105,6 +110,8 @@ public:
     int pmnaks() const { return static_cast<int>(link_.pmnaks_received); }
     int frames_rejected() const { return static_cast<int>(link_.frames_rejected); }
     int frames_aborted() const { return static_cast<int>(link_.frames_aborted); }
+    std::uint64_t ready_withheld() const { return link_.ready_withheld; }
+    int activates() const { return static_cast<int>(activates_); }
     int log_tag() const { return log_tag_; }
     int log_error() const { return log_error_; }
     std::uint64_t frames() const { return link_.frames_sent + link_.frames_received; }
@@ -175,6 +182,8 @@ private:
     bool host_reset_ = false;
     int ignore_cominit_ = 0;
     int withhold_ready_ = 0;
+    bool withhold_data_ = false;
+    bool srst_signature_ = false;
 
     // commands and transfers
     std::deque<HostCommand> commands_;

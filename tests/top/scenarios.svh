@@ -984,6 +984,201 @@
     end
   endtask
 
+  // write context teardown
+
+  // end the run at the first failed step, because a hung abort holds every later one
+  task automatic stop_on_failure();
+    if (host_failed() > 0) begin
+      say("a step failed, ending the run");
+      finish_run();
+    end
+  endtask
+
+  // Check that the abort has ended and freed the engine, over the UART.
+  // RECOVERY_TIME is read only after a recovery, and the 9,000 core90 cycles
+  // are the 100 us of the bound.
+  task automatic check_abort_ended(realtime cause_at, bit recovery, string what);
+    logic [31:0] value;
+    bit ok;
+    if (recovery) begin
+      check(abort_done_at >= cause_at && abort_done_at - cause_at <= 100.0e6,
+            $sformatf("engine abort_done within 100 us of %s, %0.1f us", what,
+                      abort_done_at >= cause_at ? (abort_done_at - cause_at) / 1.0e6 : -1.0));
+      u_uart.read_register(32'h2000_001C, value, ok);
+      say($sformatf("RECOVERY_TIME %0d core90 cycles", value));
+      check(ok && value <= 9000, $sformatf("RECOVERY_TIME %0d within the 9,000 cycles of the bound after %s",
+                                            value, what));
+    end
+    u_uart.read_register(32'h2001_001C, value, ok);
+    say($sformatf("engine STATUS %08h", value));
+    check(ok && !value[0] && !value[2] && value[20:16] == 0,
+          $sformatf("engine STATUS %08h after %s, no abort running and no slot held", value, what));
+  endtask
+
+  // a new queued write and a read of it
+  task automatic serve_after(longint lba, string what);
+    void'(host_queue(1, 8, lba, 4, 0));
+    wait_idle(5000, {"queued write after ", what});
+    void'(host_queue(0, 9, lba, 4, 0));
+    wait_idle(5000, {"queued read after ", what});
+    stop_on_failure();
+  endtask
+
+  // Withhold R_RDY once the device has sent the given number of FISes for a
+  // queued write of 4 sectors, then take the line away.
+  task automatic withheld_fis(int accepted, string waiting, string cause, longint lba);
+    longint withheld = host_ready_withheld();
+    realtime start;
+    realtime cause_at;
+    say($sformatf("queued write of 4 sectors, R_RDY withheld for the %s, then %s", waiting, cause));
+    host_option("withhold_r_rdy", accepted);
+    void'(host_queue(1, 0, lba, 4, 0));
+    start = $realtime;
+    waiting_for = {"X_RDY of the ", waiting};
+    while (host_ready_withheld() == withheld && $realtime - start < 5.0e9) wait_us(2);
+    check(host_ready_withheld() != withheld, {"the device waits with X_RDY for the ", waiting});
+    wait_us(20);
+    cause_at = $realtime;
+    case (cause)
+      "COMRESET": host_comreset($realtime);
+      "a receive clock stop": begin
+        host_device_reset($realtime);
+        stop_clock("rx", 10);
+      end
+      "a fall of PHY ready": host_drop_ready($realtime);
+      default: check(1'b0, {"unknown cause ", cause});
+    endcase
+    wait_linked(3000);
+    wait_us(100);
+    check_abort_ended(cause_at, 1'b1, cause);
+    serve_after(lba, cause);
+  endtask
+
+  task automatic scenario_teardown_comreset();
+    host_option("timeout_us", 5000);
+    boot();
+    withheld_fis(1, "DMA Setup", "COMRESET", 90000);
+    withheld_fis(2, "DMA Activate", "COMRESET", 90100);
+    withheld_fis(3, "second DMA Activate", "COMRESET", 90200);
+  endtask
+
+  task automatic scenario_teardown_line();
+    host_option("timeout_us", 5000);
+    boot();
+    withheld_fis(2, "DMA Activate", "a receive clock stop", 90300);
+    withheld_fis(2, "DMA Activate", "a fall of PHY ready", 90400);
+  endtask
+
+  // Firmware answers SRST by aborting every tag with COMMAND bit 0, and
+  // sends the signature itself once SRST is clear.
+  task automatic scenario_teardown_srst();
+    realtime start;
+    realtime srst_at;
+    host_option("timeout_us", 5000);
+    boot();
+    say("queued write of 4 sectors, DMA Activate left without data, then SRST");
+    host_option("withhold_data", 1);
+    void'(host_queue(1, 0, 91000, 4, 0));
+    start = $realtime;
+    waiting_for = "the DMA Activate";
+    while (host_activates() == 0 && $realtime - start < 5.0e9) wait_us(2);
+    check(host_activates() != 0, "DMA Activate of the write within 5 ms");
+    wait_us(20);
+    srst_at = $realtime;
+    host_option("software_reset", 1);
+    wait_us(10);
+    host_option("software_reset", 0);
+    host_option("withhold_data", 0);
+    wait_linked(1000);
+    wait_us(100);
+    check(engine_abort_event_at >= srst_at && engine_abort_event_at - srst_at <= 100.0e6,
+          $sformatf("engine abort-done event within 100 us of SRST, %0.1f us",
+                    engine_abort_event_at >= srst_at ? (engine_abort_event_at - srst_at) / 1.0e6 : -1.0));
+    check_abort_ended(srst_at, 1'b0, "SRST");
+    serve_after(91000, "SRST");
+  endtask
+
+  // The core's reads of EVENT_POP are steered to an unmapped system offset,
+  // where they fault and pop nothing. This stands for firmware that has
+  // stopped taking events, while it still serves commands. A force with the
+  // bus address in its expression is taken once by Verilator, so the address
+  // is forced and released on each change.
+  bit steer_pops = 1'b0;
+
+  always @(dut.u_ctl.u_bus.access_addr or steer_pops) begin
+    if (steer_pops && dut.u_ctl.u_bus.access_addr == 20'h6_0004) force dut.bridge_addr = 20'h6_0100;
+    else release dut.bridge_addr;
+  end
+
+  // One-dword Data FISes that no DMA Activate asked for fill the queue with
+  // the engine's unexpected events.
+  task automatic scenario_teardown_events();
+    realtime start;
+    realtime cause_at;
+    host_option("timeout_us", 5000);
+    boot();
+    say("event pops of the core stopped, queue filled with unexpected Data FISes");
+    steer_pops = 1'b1;
+    waiting_for = "a full event queue";
+    for (int round = 0; round < 40 && dut.u_core_regs.event_count != 512; round++) begin
+      host_option("unsolicited_data", 32);
+      while (!host_idle()) wait_us(2);
+    end
+    say($sformatf("%0d events waiting", dut.u_core_regs.event_count));
+    check(dut.u_core_regs.event_count == 512, "event queue full at 512 events");
+    say("queued write of 4 sectors into the full queue, COMRESET after its first frame is committed");
+    void'(host_queue(1, 0, 92000, 4, 0));
+    start = $realtime;
+    waiting_for = "the first Data FIS";
+    while (host_sectors_written() == 0 && $realtime - start < 5.0e9) wait_us(2);
+    check(host_sectors_written() != 0, "first Data FIS of the write within 5 ms");
+    wait_us(5);
+    cause_at = $realtime;
+    host_comreset($realtime);
+    wait_linked(3000);
+    wait_us(100);
+    check_abort_ended(cause_at, 1'b1, "COMRESET with the event queue full");
+    steer_pops = 1'b0;
+    say("event pops of the core resumed");
+    serve_after(92000, "COMRESET with the event queue full");
+  endtask
+
+  // read-only registers
+
+  // A write of the inverted value must end with an error and change nothing.
+  // The value is read first unless it is known.
+  task automatic read_only(logic [31:0] address, string name, bit known = 1'b0, logic [31:0] value = '0);
+    logic [31:0] after;
+    bit ok;
+    if (!known) begin
+      u_uart.read_register(address, value, ok);
+      check(ok, {name, " readable"});
+    end
+    uart_write(address, ~value, {"a write of the inverted value to ", name}, 1'b1);
+    u_uart.read_register(address, after, ok);
+    check(ok && after == value, $sformatf("%s still %08h after the write, reads %08h", name, value, after));
+  endtask
+
+  task automatic scenario_read_only_system();
+    boot();
+    say("writes to the read-only registers of region 6");
+    read_only(32'h2006_0000, "EVENT_COUNT");
+    uart_write(32'h2006_0004, 32'h0FFF_FFFF, "a write to EVENT_POP", 1'b1);
+    read_only(32'h2006_0008, "EPOCH");
+    read_only(32'h2006_000C, "DEVICE_ID", 1'b1, 32'h4844_4301);
+  endtask
+
+  task automatic scenario_read_only_regions();
+    boot();
+    say("writes to a read-only register of every other region");
+    read_only(32'h1000_0000, "SYSTEM_ID", 1'b1, 32'h4844_4350);
+    read_only(32'h2000_0008, "COMMAND_LEVEL", 1'b1, 32'h0);
+    read_only(32'h2001_0020, "OPEN", 1'b1, 32'h0);
+    read_only(32'h2002_0004, "SLOTS_HELD", 1'b1, 32'h0);
+    read_only(32'h2003_0010, "RESPONSE_LEVEL", 1'b1, 32'h0);
+    read_only(32'h2004_0004, "JOB_SPACE of actuator 0");
+  endtask
+
   task automatic run_scenario(string name);
     case (name)
       "link":      scenario_link();
@@ -1015,6 +1210,12 @@
       "long_write": scenario_long_write();
       "full_rate":  scenario_full_rate();
       "mixed_rate": scenario_mixed_rate();
+      "teardown_comreset": scenario_teardown_comreset();
+      "teardown_line":     scenario_teardown_line();
+      "teardown_srst":     scenario_teardown_srst();
+      "teardown_events":   scenario_teardown_events();
+      "read_only_system":  scenario_read_only_system();
+      "read_only_regions": scenario_read_only_regions();
       default:     check(1'b0, {"unknown scenario ", name});
     endcase
   endtask

@@ -55,6 +55,8 @@ module tb_top;
   import "DPI-C" function int host_pmnaks();
   import "DPI-C" function int host_frames_rejected();
   import "DPI-C" function int host_frames_aborted();
+  import "DPI-C" function longint host_ready_withheld();
+  import "DPI-C" function int host_activates();
   import "DPI-C" function int host_log_tag();
   import "DPI-C" function int host_log_error();
   import "DPI-C" function longint host_frames();
@@ -350,7 +352,19 @@ module tb_top;
   end
 
   // end of every engine abort, for the recovery bound
-  always @(posedge dut.abort_done) host_abort_done($realtime);
+  realtime abort_done_at = -1;
+  realtime engine_abort_event_at = -1;
+
+  // abort-done events of the engine, [0] clear after COMMAND bit 0
+  always @(posedge dut.clk_core) begin
+    if (dut.event_valid[1] && dut.event_ready[1] && dut.event_data[1][31:24] == 8'h16)
+      engine_abort_event_at = $realtime;
+  end
+
+  always @(posedge dut.abort_done) begin
+    abort_done_at = $realtime;
+    host_abort_done($realtime);
+  end
 
   // Buffer bus grant waits, counted in core90 cycles from the first cycle a
   // client shows a request to its grant cycle, both included. The round robin
