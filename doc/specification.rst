@@ -2248,10 +2248,9 @@ k-induction that every detection is covered by a finished engine abort within
 6,657 core90 cycles (74.0 us), and that the signature is queued within 670
 cycles of the later of detection and the end of the handshake. It assumes that the engine
 answers ``abort_req`` within 6,650 cycles (73.9 us) and that each FIFO side
-sees the flush within 8 cycles and clears it within 640. The committed
-harness does not yet treat the end of a ctl50 reset and a lost PHY as full
-recoveries and fails on the present sequencer. With its detection widened to
-them, the prove and cover tasks pass. The proof covers the sequencer alone. The
+sees the flush within 8 cycles and clears it within 640. Every one of the
+five causes, the end of a ctl50 reset and a lost PHY included, is a detection
+in the harness. The proof covers the sequencer alone. The
 engine's 73.9 us rests on the worst case above (41.2 us), which in turn rests
 on these assumptions on the neighbours:
 

@@ -458,12 +458,9 @@ The engine therefore sees a tx75 reset exactly as it sees a COMRESET.
 Every wait of the sequencer is on one of these named handshakes. The bound is
 proved by sby on ``link_recovery`` under the assumptions below, all in core90
 cycles. The run is ``formal/recovery/run.sh`` and its record is
-``runs/formal/recovery.md``. The committed harness still takes the end of a
-ctl50 reset as an abort without the link steps and has no input for a lost
-PHY, so its prove task fails on this sequencer in the base case, at a flush
-that it does not count as a detection. With its detection widened to all five causes and ``phy_lost``
-connected, the prove and cover tasks pass and the broken task fails as it
-should.
+``runs/formal/recovery.md``. The harness counts all five causes as
+detections and takes ``phy_lost`` as an input. Its prove and cover tasks pass,
+and the broken task, which claims a bound below the engine limit, fails.
 
 .. list-table::
    :header-rows: 1
@@ -678,8 +675,22 @@ firmware FIS cut by the recovery is refused and never sent in part. Its PHY
 model answers every COMINIT with COMWAKE and drops ``phy_ready`` until the
 handshake ends, and its host restarts its link whenever ``phy_ready`` is low.
 Like a real host, it does not end a run of CONT filler at an ALIGN pair, so it
-sends SYNC again only when its link restarts. It prints each step and ends
-with PASS or FAIL.
+sends SYNC again only when its link restarts.
+
+The testbench then has the host send DMAT into a firmware Data FIS of 129
+dwords (after 8 and 40 dwords) and into an engine Data FIS (after 237, 700
+and 1,337 dwords), and SYNC into one of each. Each cut FIS must get its own
+result (FIS_STATUS result 3 or 2, ``d2h_done`` without ``d2h_ok``), and the
+Set Device Bits and firmware FISes after it their own R_OK. It drops
+``phy_ready`` with the line idle and busy and holds the PHY's answer back for
+20 us, in which exactly two COMINIT pulses of 32 cycles must appear, the
+second after the flush. Last, during a device Data FIS, it drops
+``phy_ready`` at each half dword of the 8 dwords before an ALIGN pair and
+raises ``phy_comreset`` 0 to 30 half dwords earlier in steps of two (256
+timings). After each it checks that the next frame is the signature, that
+its SOF is within 100 us of PHY ready and that the recovery ends. A failed step restarts the link
+with a COMRESET, so the later steps still run. The testbench prints each step
+and ends with PASS or FAIL.
 
 ``lint.sh`` runs Verilator's lint on the unit, and ``iologic.sh`` checks the
 pad registers. ``run.sh`` and ``iologic.sh`` take ``RTL=<directory>`` to run
@@ -691,7 +702,7 @@ a tx75 reset, a ``d2h_done`` for the cut Set Device Bits FIS, the signature
 after the ctl50 reset and after the receive clock returns) and then stops at
 the watchdog, because its recovery never ends.
 
-The smoke testbench does not cover power management requests, DMAT, a FIS
+The smoke testbench does not cover power management requests, a FIS
 longer than its type allows, a full command queue or a receive FIFO that
 overflows because the host ignores HOLD. The unit's official testbench is
 written separately from this page.
