@@ -2217,15 +2217,16 @@ such burst, the row's recovery and a refresh. The worst case is as below.
    * - Tags and slots released (32 tags, 24 slots, one per cycle)
      - 56 core90
      - 0.62 us
-   * - Frame releases, 32 tags x 64 frames at one per core90 cycle
-     - 2,048 core90
-     - 22.8 us
+   * - Engine teardown at the cap, 32 tags x 64 frames in 16 extents each,
+       one release per core90 cycle with the ring reads between them
+     - 3,794 core90
+     - 42.2 us
    * - Last responses back through the response FIFO
      - 50 core90
      - 0.56 us
    * - Total
      -
-     - 26.6 us
+     - 46.0 us
 
 Without the rule the first part is not met. With 16 bursts ahead the abort
 takes about 132 + 23 = 155 us, and even with the engine's 7 alone it takes
@@ -2250,9 +2251,20 @@ cycles of the later of detection and the end of the handshake. It assumes that t
 answers ``abort_req`` within 6,650 cycles (73.9 us) and that each FIFO side
 sees the flush within 8 cycles and clears it within 640. Every one of the
 five causes, the end of a ctl50 reset and a lost PHY included, is a detection
-in the harness. The proof covers the sequencer alone. The
-engine's 73.9 us rests on the worst case above (41.2 us), which in turn rests
-on these assumptions on the neighbours:
+in the harness. The proof covers the sequencer alone.
+
+The engine's abort does not wait for the host, for the link's outcome of a
+FIS or for room in the event queue. A frame-committed or tag-failed event
+that finds the queue full is held in the engine and queued after the
+abort's last release, ahead of its abort-done event. The engine's own
+teardown at the cap took 3,794 cycles with the cache always ready, in an
+engine testbench run that is not part of the repository. The remaining 2,856
+cycles of the 6,650 are for the cache and the sector buffer to answer what
+the engine has open when the abort begins (assumption 8). That is not shown,
+and with 16 copy bursts ahead of those commands it could take longer, so the
+bound of the whole recovery is not proved. The engine's 73.9 us rests on the
+worst case above (46.0 us), which in turn rests on these assumptions on the
+neighbours:
 
 1. A tag holds at most 64 frames in its ring and context. The engine enforces
    this by failing a tag whose extent would pass the cap.
@@ -2268,6 +2280,12 @@ on these assumptions on the neighbours:
 6. tx75 runs. For the signature part, the host sends SYNC and answers X_RDY
    with R_RDY within its link start-up time after the PHY is ready.
 7. Clocks run at or above their nominal frequency less 0.5 % and 350 ppm.
+8. The cache answers the STOREs, the COMMIT and the STAGEs that the engine has
+   open when the abort begins within 2,856 core90 cycles, and the sector
+   buffer grants a slot already asked for and takes the queued writes within
+   the same time. This is not shown.
+9. Nothing is assumed of the event queue or of firmware. Firmware that stops
+   popping events does not hold the abort.
 
 A top-level test measures RECOVERY_TIME and SIGNATURE_TIME from the worst
 states the testbench can reach (COMRESET during a long write with 64 frames on
