@@ -817,6 +817,85 @@ module tb_sdram_cache;
     $display("counts: %0d free, %0d dirty", free_frames, dirty_frames);
   endtask
 
+  // FRAMES_FREE and FRAMES_DIRTY after each answer, with no command after it
+  int count_failures = 0;
+
+  task automatic counts_after(input string step);
+    logic [31:0] value;
+    logic error;
+    int free_frames = 0;
+    int dirty_frames = 0;
+    int failures_before = failures;
+
+    // wait well past the answer, which the model has then taken as well
+    repeat (100) @(posedge clk_core);
+    for (int f = 0; f < SECTOR_FRAMES; f++) begin
+      if (model_frame[f].state == FRAME_FREE) free_frames++;
+      if (model_frame[f].state == FRAME_DIRTY) dirty_frames++;
+    end
+    reg_access(0, 16'h0014, 0, value, error);
+    expect_equal({"FRAMES_FREE after ", step}, value, free_frames);
+    reg_access(0, 16'h0018, 0, value, error);
+    expect_equal({"FRAMES_DIRTY after ", step}, value, dirty_frames);
+    if (failures != failures_before) count_failures++;
+    $display("counts after %s: %0d free, %0d dirty expected, %s", step, free_frames, dirty_frames,
+             failures == failures_before ? "ok" : "wrong");
+  endtask
+
+  task automatic count_lag_test();
+    cache_rsp_t a;
+    int f;
+    int fill;
+    int host;
+    longint lba = 48'h0000_7400_0000;
+    count_failures = 0;
+    $display("count lag: start at %0.1f us", $realtime / 1000.0);
+
+    // a host frame taken and given back by firmware
+    firmware_command("ALLOC_HOST", CACHE_ALLOC_HOST, 0, 0, 0, a);
+    f = a.frame;
+    counts_after("firmware ALLOC_HOST");
+    firmware_command("DISCARD", CACHE_DISCARD, 0, f, 0, a);
+    expect_equal("firmware DISCARD ok", a.ok, 1);
+    counts_after("firmware DISCARD");
+
+    // the same from a client port
+    issue(1, CACHE_ALLOC_HOST, 0, 0, 0, 0);
+    f = last_rsp[1].frame;
+    counts_after("ALLOC_HOST");
+    issue(1, CACHE_DISCARD, f, 0, 0, 0);
+    counts_after("DISCARD");
+
+    // a pinned fill superseded by a commit retires, and its last UNPIN frees it
+    issue(0, CACHE_ALLOC_MEDIA, 0, lba, 1, 0);
+    fill = last_rsp[0].frame;
+    counts_after("ALLOC_MEDIA");
+    issue(1, CACHE_ALLOC_HOST, 0, 0, 0, 0);
+    host = last_rsp[1].frame;
+    fill_slot(9, lba);
+    issue(1, CACHE_STORE, host, 0, 0, 9);
+    issue(1, CACHE_COMMIT, host, lba, 0, 0);
+    counts_after("COMMIT");
+    issue(0, CACHE_FILL_DONE, fill, lba, 1, 0);
+    expect_equal("superseded fill retired", last_rsp[0].state, FRAME_RETIRED);
+    counts_after("FILL_DONE of a superseded fill");
+    issue(0, CACHE_UNPIN, fill, 0, 0, 0);
+    expect_equal("retired frame freed", last_rsp[0].state, FRAME_FREE);
+    counts_after("last UNPIN of a retired frame");
+
+    // a write-back takes a frame out of the dirty count
+    issue(2, CACHE_WB_START, host, 0, 0, 0);
+    expect_equal("WB_START ok", last_rsp[2].ok, 1);
+    counts_after("WB_START");
+    issue(2, CACHE_WB_DONE, host, lba, 1, 0);
+    counts_after("WB_DONE");
+    issue(2, CACHE_EVICT, host, 0, 0, 0);
+    counts_after("EVICT");
+
+    if (count_failures == 0) $display("count lag: PASS at %0.1f us", $realtime / 1000.0);
+    else $display("count lag: FAIL, %0d steps read wrong counts", count_failures);
+  endtask
+
 
   // ---------------------------------------------------------------------
   // the model's counterexamples, tests/cases/protocol
@@ -1460,6 +1539,7 @@ module tb_sdram_cache;
     copy_order_test();
     efficiency_test();
     count_check();
+    count_lag_test();
     latency_test();
     fragmented_alloc_test();
 
