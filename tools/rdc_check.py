@@ -1,27 +1,5 @@
 #!/usr/bin/env python3
-"""Reset-domain crossing check on a synthesized netlist.
-
-Reads the yosys JSON written by flow/synth.sh (or any synth_ecp5 netlist),
-flattens it and checks the rule of the specification's Resets section: where
-a reset of one domain reaches logic of another, it must be asserted
-synchronously in the observing domain, or the observing registers must be
-reset with it.
-
-Each asynchronous reset net is traced back to its roots, the registers,
-PLL lock outputs and input pins whose change can assert it. A register whose
-clocked value can only be the released one (a reset bridge) adds no root of
-its own, only the roots of its reset. The net and the outputs of every
-register it resets are then followed forward through the logic to register
-inputs (data, enable, synchronous reset) and memory write ports. An observer
-in clock domain B passes when every root of the reset that is not clocked in B
-also asserts the observer's own asynchronous reset. An observer without an
-asynchronous reset passes when those roots all assert the reset that most of
-domain B uses, because all of B is then reset with it. First stages of
-synchronizers (output named meta) are not observers. Any other observer,
-and any cell the check does not know, fails.
-
-Usage: rdc_check.py NETLIST_JSON [OUTPUT_TEXT]
-"""
+"""Reset-domain crossing check on a synthesized netlist"""
 
 import json
 import re
@@ -261,7 +239,10 @@ def main():
             return True
         return port in ("RSTA", "RSTB") and not register["asynchronous"]
 
-    # roots of a net: what can assert it, with the domain it is clocked in
+    # Roots of a net are the registers, PLL lock outputs and pins that can
+    # assert it, each with the domain it is clocked in. A reset bridge stage
+    # adds only the roots of its own reset, because its clocked value is
+    # always the released one.
     roots_memo = {}
     unclassified = []
 
@@ -358,7 +339,11 @@ def main():
               f"{sum(domain_resets[domain].values())} of its registers on "
               f"{len(domain_resets[domain])} reset nets")
 
-    # follow each reset and the outputs of its registers to their observers
+    # Follow each reset and the outputs of its registers to their observers.
+    # An observer passes when every root not clocked in its own domain also
+    # asserts its asynchronous reset. One without a reset passes when those
+    # roots assert the main reset of its domain, as the whole domain is then
+    # reset with it.
     findings = {}
     for reset, members in sorted(reset_users.items(), key=lambda item: label(item[0])):
         reset_roots = roots(reset)

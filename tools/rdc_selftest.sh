@@ -26,7 +26,7 @@ if python3 tools/rdc_check.py "$out/bad.json" "$out/bad.txt"; then
   echo "rdc selftest: FAIL, the broken hand-off was not caught"
   exit 1
 fi
-if ! grep -q -- "page_rst -> (top) in clk_b: 1 bits (taken)" "$out/bad.txt"; then
+if ! grep -q -- "page_rst -> (top) in clk_b: 1 bits (taken) reset by rst_b, through page_ready; asserted without them by stopped" "$out/bad.txt"; then
   echo "rdc selftest: FAIL, the report does not name the observer taken"
   cat "$out/bad.txt"
   exit 1

@@ -11,8 +11,8 @@ module rdc_pair #(
   output logic taken
 );
 
-  // stop flag, clocked in domain A
-  logic stopped;
+  // stop flag, clocked in domain A, named in the report
+  (* keep *) logic stopped;
 
   always_ff @(posedge clk_a or posedge rst_pin) begin
     if (rst_pin) stopped <= 1'b0;
@@ -26,7 +26,7 @@ module rdc_pair #(
   reset_bridge u_rst_b (.clk(clk_b), .async_rst(rst_pin), .rst(rst_b));
   reset_bridge u_page_rst (.clk(clk_b), .async_rst(stopped | rst_b), .rst(page_rst));
 
-  logic page_ready;
+  (* keep *) logic page_ready;
 
   always_ff @(posedge clk_b or posedge page_rst) begin
     if (page_rst) page_ready <= 1'b0;
