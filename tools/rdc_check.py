@@ -232,6 +232,11 @@ def main():
 
     def dp16_domain(cell, port):
         side = "A" if re.match(r"^(DIA|ADA|CEA|OCEA|WEA|CSA|RSTA)", port) else "B"
+
+        # in the 36-bit mode both data inputs belong to the writing port
+        wide = int(str(cell["parameters"].get("DATA_WIDTH_A", "0")), 2) == 36
+        if wide and port.startswith("DI"):
+            side = "A" if constant.get(cell["nets"]["WEA"][0]) != "0" else "B"
         return label(cell["nets"]["CLK" + side][0])
 
     def dp16_observed(register, port):
