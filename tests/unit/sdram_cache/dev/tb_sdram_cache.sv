@@ -837,9 +837,12 @@ module tb_sdram_cache;
     expect_equal({"FRAMES_FREE after ", step}, value, free_frames);
     reg_access(0, 16'h0018, 0, value, error);
     expect_equal({"FRAMES_DIRTY after ", step}, value, dirty_frames);
-    if (failures != failures_before) count_failures++;
-    $display("counts after %s: %0d free, %0d dirty expected, %s", step, free_frames, dirty_frames,
-             failures == failures_before ? "ok" : "wrong");
+    if (failures != failures_before) begin
+      count_failures++;
+      $display("counts after %s: %0d free, %0d dirty expected, wrong", step, free_frames, dirty_frames);
+    end else begin
+      $display("counts after %s: %0d free, %0d dirty, ok", step, free_frames, dirty_frames);
+    end
   endtask
 
   task automatic count_lag_test();
