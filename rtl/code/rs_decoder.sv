@@ -81,12 +81,16 @@ module rs_decoder
   endfunction
 
   // Restart both ends of the page handshake on either reset, so that a reset
-  // on one side never leaves a toggle that reads as a commit.
+  // on one side never leaves a toggle that reads as a commit. The core end
+  // takes an nrz reset at a core90 edge, because the page state it clears
+  // feeds core90 registers that only a core90 reset clears.
   logic page_rst_nrz;
   logic page_rst_core;
 
-  reset_bridge u_page_rst_nrz (.clk(clk_nrz), .async_rst(rst_nrz | rst_core), .rst(page_rst_nrz));
-  reset_bridge u_page_rst_core (.clk(clk_core), .async_rst(rst_nrz | rst_core), .rst(page_rst_core));
+  reset_pair u_page_rst (
+    .clk_lead(clk_nrz), .rst_lead_in(rst_nrz), .rst_lead(page_rst_nrz),
+    .clk_follow(clk_core), .rst_follow_in(rst_core), .rst_follow(page_rst_core)
+  );
 
   // track the pages on the nrz side
   logic [1:0]  page_free;

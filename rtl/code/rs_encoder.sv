@@ -81,15 +81,14 @@ module rs_encoder
 
   // page hand-off resets
   // The nrz end leaves reset first, so the core end never toggles into a
-  // synchronizer that is still held.
+  // synchronizer that is still held. Each end takes the other's reset at its
+  // own clock edge.
   logic link_rst_nrz;
   logic link_rst_core;
 
-  reset_bridge u_link_rst_nrz (
-    .clk(clk_nrz), .async_rst(rst_nrz | rst_core), .rst(link_rst_nrz)
-  );
-  reset_bridge u_link_rst_core (
-    .clk(clk_core), .async_rst(rst_core | rst_nrz | link_rst_nrz), .rst(link_rst_core)
+  reset_pair u_link_rst (
+    .clk_lead(clk_nrz), .rst_lead_in(rst_nrz), .rst_lead(link_rst_nrz),
+    .clk_follow(clk_core), .rst_follow_in(rst_core), .rst_follow(link_rst_core)
   );
 
   // hand-off pulses

@@ -35,14 +35,17 @@ module async_fifo #(
   endfunction
 
   // flush handshake
-  // The read side zeroes its pointer whenever either side is in reset. The
-  // write side stays closed until the read side has finished that flush, so
-  // no word written after a reset can meet a stale read pointer.
+  // Either reset flushes both sides, each side taking the other's reset at its
+  // own clock edge. The write side stays closed until the read side has
+  // finished its flush, so no word written after a reset can meet a stale
+  // read pointer.
   logic rd_flush;
   logic wr_flush;
 
-  reset_bridge u_rd_flush (.clk(rd_clk), .async_rst(rd_rst | wr_rst), .rst(rd_flush));
-  reset_bridge u_wr_flush (.clk(wr_clk), .async_rst(wr_rst | rd_rst | rd_flush), .rst(wr_flush));
+  reset_pair u_flush (
+    .clk_lead(rd_clk), .rst_lead_in(rd_rst), .rst_lead(rd_flush),
+    .clk_follow(wr_clk), .rst_follow_in(wr_rst), .rst_follow(wr_flush)
+  );
 
   assign wr_flushing = wr_flush;
   assign rd_flushing = rd_flush;

@@ -241,6 +241,12 @@ module sata_link
   );
 
   // line state FIFO, rx75 to tx75
+  // The sequencer's flush reaches the rx75 end through a synchronizer, so
+  // the receive front end sees the flush flag change at an rx75 edge.
+  logic       flush_rx;
+
+  cdc_sync u_flush_rx (.clk(clk_rx), .rst(rst_rx), .async_in(flush), .sync_out(flush_rx));
+
   logic       line_wr_valid;
   logic [7:0] line_wr_data;
   logic       line_wr_ready;
@@ -251,7 +257,7 @@ module sata_link
   logic       line_rd_ready;
 
   async_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) u_line_fifo (
-    .wr_clk(clk_rx), .wr_rst(rst_rx || flush),
+    .wr_clk(clk_rx), .wr_rst(rst_rx || flush_rx),
     .wr_valid(line_wr_valid), .wr_data(line_wr_data), .wr_ready(line_wr_ready),
     .wr_level(line_wr_level), .wr_flushing(line_wr_flushing),
     .rd_clk(clk_tx), .rd_rst(rst_tx),

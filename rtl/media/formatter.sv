@@ -130,10 +130,10 @@ module formatter
 
   // verilator lint_off UNUSEDSIGNAL
   // The shadow queue counts outstanding commands, and the nrz side sees a
-  // flush through its own job reset, so these FIFO outputs are not needed.
+  // flush through its job reset, so these FIFO outputs are not needed.
   logic unused_fifo;
   assign unused_fifo = ^{cmd_wr_level, cmd_rd_level, sts_wr_level, sts_rd_level,
-                         cmd_flushing_nrz, sts_flushing_nrz};
+                         sts_flushing_nrz};
   // verilator lint_on UNUSEDSIGNAL
 
   // Every accepted command is kept in the shadow queue until its status is
@@ -247,10 +247,11 @@ module formatter
 
   // A core90 reset flushes both FIFOs, so the job in progress has no owner
   // left. The job logic therefore resets with either domain, the position
-  // with nrz alone.
+  // with nrz alone. The command FIFO's nrz-side flush is that reset, and it
+  // takes a core90 reset at an nrz edge.
   logic job_rst;
 
-  reset_bridge u_job_rst (.clk(clk_nrz), .async_rst(rst_nrz | rst_core), .rst(job_rst));
+  assign job_rst = cmd_flushing_nrz;
 
   // pad registers, placed in the IOLOGIC of each pin
   (* syn_useioff *) logic [7:0] nrz_rd_pad;
