@@ -151,7 +151,8 @@ IOLOGIC of their pins. The registers are plain flip-flops marked
 ``(* syn_useioff *)``. Yosys carries the attribute to the ``TRELLIS_FF`` cells
 and nextpnr-ecp5 packs such a flip-flop into the IOLOGIC of the pin it drives
 or is driven by. The output registers reset asynchronously, so the gates and
-``nrz_wr`` go low as soon as either domain resets.
+``nrz_wr`` go low at once when nrz resets, and by the third nrz edge after a
+core90 reset.
 ``tests/unit/media/dev/pads_check.sh`` proves the packing. It synthesizes the
 formatter with channel 0's pins from ``constraints/hdc.lpf``, packs it with
 nextpnr and fails unless all 18 registers are IOLOGIC cells. It fails, as it
@@ -256,9 +257,9 @@ Resets
        SET_POSITION.
    * - core90
      - Both FIFOs flush and the shadow queue empties. The nrz job logic resets
-       too, through ``u_job_rst``, because nobody waits for its status any
-       more: the gates drop and a cut read is not committed. The position is
-       kept.
+       too, with the nrz side of the command FIFO's flush, because nobody
+       waits for its status any more: the gates drop and a cut read is not
+       committed. The position is kept.
 
 ``cmd_ready`` and ``sts_valid`` are low while core90 is in reset and until
 both FIFOs have finished their flush.
@@ -285,7 +286,8 @@ Clock crossings
      - ``cdc_sync`` (``u_pins``)
    * - Job reset (``rst_nrz`` or ``rst_core``)
      - to nrz
-     - ``reset_bridge`` (``u_job_rst``)
+     - The nrz-side flush of ``u_cmd_fifo``, which takes a core90 reset at an
+       nrz edge
 
 The decoder and encoder pages cross inside ``rs_decoder`` and ``rs_encoder``.
 

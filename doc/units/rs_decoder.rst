@@ -268,6 +268,13 @@ Resets
 ``dest_ready``, ``buf_wr_req`` and ``done_valid`` are low and
 ``page_available`` is low while their side is in reset.
 
+Each end of the page handshake enters reset at once for a reset of its own
+domain, and at its third clock edge at most for a reset of the other domain,
+which reaches it through a synchronizer. The core90 page state therefore
+clears only at a core90 edge, together with the decoder state and the media
+sequencer's decode queue that are computed from it. Neither end leaves reset
+before the other has entered it, and the nrz end leaves first.
+
 Note that an nrz reset also drops a page that was committed but not yet
 paired. If the media sequencer already holds the formatter's good status for
 that page, its destination is never accepted, and the media sequencer must
@@ -300,7 +307,8 @@ Clock crossings
      - ``cdc_sync`` (``u_nrz_running``)
    * - Handshake reset (``rst_nrz`` or ``rst_core``)
      - both
-     - ``reset_bridge`` in each domain (``u_page_rst_nrz``, ``u_page_rst_core``)
+     - ``reset_pair`` (``u_page_rst``), a ``cdc_sync`` and a ``reset_bridge``
+       in each domain
 
 
 Timing and size

@@ -185,9 +185,11 @@ Resets
        with ``src_done`` as usual, but it is never handed over. The source
        count keeps running.
 
-The hand-off resets come from two ``reset_bridge`` cells, each driven by both
-domain resets. The nrz one leaves reset first and the core90 one waits for it,
-so a toggle never meets a synchronizer that is still held. ``src_ready`` and
+The hand-off resets come from one ``reset_pair`` cell. Each end enters reset
+at once for a reset of its own domain, and at its third clock edge at most for
+a reset of the other domain, which reaches it through a synchronizer. The nrz
+end leaves reset first and the core90 end waits for it, so a toggle never
+meets a synchronizer that is still held. ``src_ready`` and
 ``buf_rd_req`` are low while core90 is in reset and ``page_ready`` while
 either domain is.
 
@@ -215,7 +217,8 @@ Clock crossings
      - ``toggle_sync`` (``u_freed``)
    * - Hand-off reset (``rst_core`` or ``rst_nrz``)
      - both
-     - ``reset_bridge`` in each domain (``u_link_rst_nrz``, ``u_link_rst_core``)
+     - ``reset_pair`` (``u_link_rst``), a ``cdc_sync`` and a ``reset_bridge``
+       in each domain
 
 
 Timing and size

@@ -515,7 +515,8 @@ No port accepts a transfer while the logic behind it is in reset.
        and the signature goes out once the PHY is ready and SYNC is received.
    * - tx75
      - The pads drive zero, and the link state machine restarts with ALIGN.
-       The transmit, line state and report FIFOs flush at once, and the
+       The tx75 sides of the transmit, line state and report FIFOs flush at
+       once and their other sides at their own clock edges, and the
        sequencer aborts with cause 2 a few cycles later. The engine gets no
        ``d2h_done`` for a FIS that the flush cuts, and its port takes nothing
        until the abort, which drops the rest of an engine FIS being written.
@@ -569,7 +570,8 @@ Clock crossings
      - ``cdc_sync`` reset to one (``u_flush_core``)
    * - Flush request
      - core90 to rx75, tx75
-     - The FIFOs' own ``reset_bridge`` stages, asserted at once
+     - ``cdc_sync`` into rx75 for the line state FIFO (``u_flush_rx``), and
+       each FIFO's ``reset_pair``
 
 The entries of the four FIFOs are:
 
