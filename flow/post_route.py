@@ -52,8 +52,13 @@ for name, cell in ctx.cells:
             clocks[port] = net.name
     if clocks:
         entry["clocks"] = clocks
+    keys = ()
     if cell.type == "TRELLIS_FF":
-        for key in ("SRMODE", "CLKMUX", "REGSET"):
+        keys = ("SRMODE", "CLKMUX", "REGSET")
+    elif cell.type in ("IOLOGIC", "SIOLOGIC"):
+        keys = ("CLKIMUX", "FF.INREGMODE")
+    if keys:
+        for key in keys:
             try:
                 entry[key] = str(cell.params[key])
             except (KeyError, IndexError):

@@ -2,7 +2,8 @@
 """Pad register check on a packed design.
 
 Every signal of the PHY word ports, the NRZ ports and the SDRAM must have its
-register inside the pad's IOLOGIC: inputs an input register, outputs an
+register inside the pad's IOLOGIC: inputs an input register (the PHY receive
+word and the NRZ read bytes one that samples on the falling edge), outputs an
 output register, the SDRAM data pins all three (input, output and
 tristate), and the forwarded SDRAM clock an output DDR register.
 Usage: check_iologic.py PACKED_JSON BUILD
@@ -13,9 +14,9 @@ import re
 import sys
 
 RULES = [
-    (r"^phy_rx_(data|k)\[\d+\]$", {"IREG"}),
+    (r"^phy_rx_(data|k)\[\d+\]$", {"IREG", "FALLING"}),
     (r"^phy_tx_(data|k)\[\d+\]$", {"OREG"}),
-    (r"^ch{channel}_nrz_rd\[\d+\]$", {"IREG"}),
+    (r"^ch{channel}_nrz_rd\[\d+\]$", {"IREG", "FALLING"}),
     (r"^ch{channel}_nrz_wr\[\d+\]$", {"OREG"}),
     (r"^sd_dq\[\d+\]$", {"IREG", "OREG", "TSREG"}),
     (r"^sd_(cke|cs_n|ras_n|cas_n|we_n|ba\[\d+\]|a\[\d+\]|dqm\[\d+\])$", {"OREG"}),
@@ -76,6 +77,8 @@ def main():
         found = set()
         if parameters.get("FF.INREGMODE") == "FF":
             found.add("IREG")
+            if parameters.get("CLKIMUX") == "INV":
+                found.add("FALLING")
         if parameters.get("OUTREG.OUTREGMODE") == "FF":
             found.add("OREG")
         if parameters.get("TSREG.OUTREGMODE") == "FF":

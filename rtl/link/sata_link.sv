@@ -68,20 +68,32 @@ module sata_link
   // pad registers in the IOLOGIC
   // nextpnr packs a flop into the pad's IOLOGIC when it carries syn_useioff
   // and drives or samples the pad alone.
-  (* syn_useioff = 1 *) logic [15:0] rx_word;
-  (* syn_useioff = 1 *) logic [1:0]  rx_k;
+  (* syn_useioff = 1 *) logic [15:0] rx_pad_word;
+  (* syn_useioff = 1 *) logic [1:0]  rx_pad_k;
   (* syn_useioff = 1 *) logic [15:0] tx_pad_word;
   (* syn_useioff = 1 *) logic [1:0]  tx_pad_k;
+  logic [15:0] rx_word;
+  logic [1:0]  rx_k;
   logic [15:0] tx_word;
   logic [1:0]  tx_k;
+
+  // Sample the receive word on the falling edge, half a period after the
+  // PHY launches it, because the clock reaches the pad register through a
+  // global line later than the word does. nextpnr times the pad register
+  // as a rising-edge source, so the half-period path to rx_word is a direct
+  // connection and its routed delay is checked by tools/check_half_cycle.py.
+  always_ff @(negedge clk_rx) begin
+    rx_pad_word <= phy_rx_data;
+    rx_pad_k <= phy_rx_k;
+  end
 
   always_ff @(posedge clk_rx or posedge rst_rx) begin
     if (rst_rx) begin
       rx_word <= '0;
       rx_k <= '0;
     end else begin
-      rx_word <= phy_rx_data;
-      rx_k <= phy_rx_k;
+      rx_word <= rx_pad_word;
+      rx_k <= rx_pad_k;
     end
   end
 

@@ -263,7 +263,10 @@ module formatter
   logic       wr_gate;
   logic       rd_gate;
 
-  always_ff @(posedge clk_nrz) begin
+  // Sample the read byte on the falling edge, for the same clock insertion
+  // as the PHY's receive word. rx_byte takes it directly, and the routed
+  // delay of that half-period path is checked by tools/check_half_cycle.py.
+  always_ff @(negedge clk_nrz) begin
     nrz_rd_pad <= nrz_rd;
   end
 
