@@ -68,20 +68,32 @@ module sata_link
   // pad registers in the IOLOGIC
   // nextpnr packs a flop into the pad's IOLOGIC when it carries syn_useioff
   // and drives or samples the pad alone.
-  (* syn_useioff = 1 *) logic [15:0] rx_word;
-  (* syn_useioff = 1 *) logic [1:0]  rx_k;
+  (* syn_useioff = 1 *) logic [15:0] rx_pad_word;
+  (* syn_useioff = 1 *) logic [1:0]  rx_pad_k;
   (* syn_useioff = 1 *) logic [15:0] tx_pad_word;
   (* syn_useioff = 1 *) logic [1:0]  tx_pad_k;
+  logic [15:0] rx_word;
+  logic [1:0]  rx_k;
   logic [15:0] tx_word;
   logic [1:0]  tx_k;
+
+  // Sample the receive word on the falling edge, half a period after the
+  // PHY launches it, because the clock reaches the pad register through a
+  // global line later than the word does. nextpnr times the pad register
+  // as a rising-edge source, so the half-period path to rx_word is a direct
+  // connection and its routed delay is checked by tools/check_half_cycle.py.
+  always_ff @(negedge clk_rx) begin
+    rx_pad_word <= phy_rx_data;
+    rx_pad_k <= phy_rx_k;
+  end
 
   always_ff @(posedge clk_rx or posedge rst_rx) begin
     if (rst_rx) begin
       rx_word <= '0;
       rx_k <= '0;
     end else begin
-      rx_word <= phy_rx_data;
-      rx_k <= phy_rx_k;
+      rx_word <= rx_pad_word;
+      rx_k <= rx_pad_k;
     end
   end
 
@@ -241,6 +253,12 @@ module sata_link
   );
 
   // line state FIFO, rx75 to tx75
+  // The sequencer's flush reaches the rx75 end through a synchronizer, so
+  // the receive front end sees the flush flag change at an rx75 edge.
+  logic       flush_rx;
+
+  cdc_sync u_flush_rx (.clk(clk_rx), .rst(rst_rx), .async_in(flush), .sync_out(flush_rx));
+
   logic       line_wr_valid;
   logic [7:0] line_wr_data;
   logic       line_wr_ready;
@@ -251,7 +269,7 @@ module sata_link
   logic       line_rd_ready;
 
   async_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) u_line_fifo (
-    .wr_clk(clk_rx), .wr_rst(rst_rx || flush),
+    .wr_clk(clk_rx), .wr_rst(rst_rx || flush_rx),
     .wr_valid(line_wr_valid), .wr_data(line_wr_data), .wr_ready(line_wr_ready),
     .wr_level(line_wr_level), .wr_flushing(line_wr_flushing),
     .rd_clk(clk_tx), .rd_rst(rst_tx),
