@@ -66,6 +66,9 @@ release: fw
 	$(MAKE) -j3 check-builds
 	$(MAKE) -j12 $(ROUTES)
 	set -o pipefail; python3 tools/timing_summary.py $(foreach build,$(BUILDS),$(build):$(subst $(eval) ,$(comma),$(SEEDS))) | tee build/pnr/summary.md
+	for build in $(BUILDS); do for seed in $(SEEDS); do \
+	  python3 tools/check_half_cycle.py build/pnr/$$build/seed$$seed/routed.json.gz $$build || exit 1; \
+	done; done
 	for build in $(BUILDS); do \
 	  python3 tools/cdc_check.py build/pnr/$$build/seed1/routed.json.gz build/pnr/$$build/seed1/report.json \
 	    constraints/cdc_waivers.txt build/pnr/$$build/seed1/cdc.txt || exit 1; \
@@ -109,7 +112,7 @@ include tests/netlist/netlist.mk
 CHECK := CHECK_RESULTS=build/ci_results.txt ./tools/known_miss.sh
 UNIT_SMOKE := ctl dma_engine rs_decoder sata_link
 CI_CHECKS := top-build lint code-selftest $(addprefix smoke-,$(UNIT_SMOKE) media sdram_cache sector_buffer) \
-             $(addprefix official-,$(UNIT_BENCHES)) models-test cdc-selftest
+             $(addprefix official-,$(UNIT_BENCHES)) models-test cdc-selftest half-cycle-selftest rdc-selftest
 CI_JOBS ?= 8
 
 CI_COMMAND_top-build := $(MAKE) tb-build tb-selftest
@@ -117,6 +120,8 @@ CI_COMMAND_lint := $(MAKE) lint
 CI_COMMAND_code-selftest := $(MAKE) code-selftest
 CI_COMMAND_models-test := $(MAKE) models-test
 CI_COMMAND_cdc-selftest := ./tools/cdc_selftest.sh
+CI_COMMAND_half-cycle-selftest := ./tools/half_cycle_selftest.sh
+CI_COMMAND_rdc-selftest := ./tools/rdc_selftest.sh
 $(foreach unit,$(UNIT_SMOKE),$(eval CI_COMMAND_smoke-$(unit) := bash tests/unit/$(unit)/dev/run.sh))
 $(foreach unit,media sdram_cache sector_buffer,$(eval CI_COMMAND_smoke-$(unit) := $(MAKE) -C tests/unit/$(unit)/dev))
 $(foreach bench,$(UNIT_BENCHES),$(eval CI_COMMAND_official-$(bench) := $(MAKE) unit-official-$(bench)))
@@ -131,12 +136,15 @@ ci: fw
 	@echo "ci: synthesis of the three builds starts in the background, log build/ci_synth.log"
 	@( $(MAKE) -j3 synth > build/ci_synth.log 2>&1; echo $$? > build/ci_synth.status ) &
 	$(MAKE) -j$(CI_JOBS) -O --no-print-directory $(addprefix ci-check-,$(CI_CHECKS))
-	tests/top/run.sh $(TB_BUILD)/dual 8 1 $(SMOKE) > build/top_smoke.log 2>&1 || true
-	for scenario in $(SMOKE); do \
+	tests/top/run.sh $(TB_BUILD)/dual 8 1 $(SMOKE) $(PORTS) > build/top_smoke.log 2>&1 || true
+	for scenario in $(SMOKE) $(PORTS); do \
 	  $(CHECK) top-$$scenario grep -qE '^[0-9]+ passed, 0 failed$$' $(TB_BUILD)/dual/logs/$$scenario.log || exit 1; \
 	done
 	@echo "ci: waiting for synthesis"; while [ ! -f build/ci_synth.status ]; do sleep 10; done
 	$(CHECK) synth sh -c 'grep -E "^synth: " build/ci_synth.log; test "$$(cat build/ci_synth.status)" = 0 || { tail -30 build/ci_synth.log; exit 1; }'
+	for build in $(BUILDS); do \
+	  $(CHECK) rdc-$$build python3 tools/rdc_check.py build/synth/$$build/hdc.json build/synth/$$build/rdc.txt || exit 1; \
+	done
 	$(CHECK) netlist-xcheck $(MAKE) netlist-xcheck
 	$(CHECK) check-builds $(MAKE) check-builds
 	$(CHECK) planted-bugs python3 tools/plant_bugs.py run
