@@ -801,8 +801,11 @@ int main(int argc, char** argv)
         // a destination offered in the first cycle after the reset
         model_case(code, random, "sector after the core reset", 8, interleave_errors(random, std::vector<int>(19, 16)),
                    203, 203, fill, expected);
-        bench.queue_fill(fill);
         bench.queue_dest(expected);
+
+        // the nrz end of the page handshake takes the core reset at its own edges
+        bench.run_core(12);
+        bench.queue_fill(fill);
         bench.run_until_idle(4 * sector_cycles);
     }
 
