@@ -601,13 +601,20 @@ Resets
 ======
 
 Each domain has a reset of its own, asserted asynchronously and released two
-edges of the domain clock after the cause clears (``reset_bridge``). The rule
-for all ports is that no transfer is accepted while the logic behind the port
-is in reset. A crossing FIFO (``async_fifo``) is flushed when either side
-resets. Neither side accepts a transfer until both sides are out of reset and
-the read side has finished the flush, and the write side sees that through its
-own reset bridge before it opens. Toggle synchronizers and page handshakes are
-reset at both ends together. A reset then cannot look like a hand-off.
+edges of the domain clock after the cause clears (``reset_bridge``), so a
+stopped clock still holds its own domain in reset. A reset of one domain
+reaches the logic of another only through a synchronizer (``reset_pair``), so
+that domain sees it assert by its third clock edge and release at an edge.
+The rule for all ports is that no transfer is accepted while the logic behind
+the port is in reset. A crossing FIFO (``async_fifo``) is flushed when either
+side resets. Neither side accepts a transfer until both sides are out of
+reset and the read side has finished the flush, and the write side sees that
+through a synchronizer before it opens. Toggle synchronizers and page
+handshakes are reset at both ends together. Each end enters reset within three
+edges of its own clock, and neither end leaves it before the other has
+entered it. A reset then cannot look like a hand-off. ``tools/rdc_check.py``
+checks on each synthesized build that no register takes another domain's
+reset except through a synchronizer.
 
 The table gives what a reset of each domain alone does. The frame state table
 and the map live in sdram125 and survive a reset of any other domain.
@@ -782,7 +789,8 @@ other path between two clocks fails the check.
      - pin, receiving domain
      - none (no source clock)
    * - Resets
-     - ``reset_bridge``, asynchronous assertion, release two edges later
+     - ``reset_bridge`` for the own domain, asynchronous assertion, release
+       two edges later; ``reset_pair`` through ``cdc_sync`` for another domain
      - any, own domain
      - none (asynchronous reset input)
 

@@ -150,7 +150,8 @@ Pins
 IOLOGIC of their pins. The registers are plain flip-flops marked
 ``(* syn_useioff *)``. Yosys carries the attribute to the ``TRELLIS_FF`` cells
 and nextpnr-ecp5 packs such a flip-flop into the IOLOGIC of the pin it drives
-or is driven by. The output registers reset asynchronously, so the gates and
+or is driven by. The ``nrz_rd`` register samples on the falling edge (see the
+specification's port timing). The output registers reset asynchronously, so the gates and
 ``nrz_wr`` go low at once when nrz resets, and by the third nrz edge after a
 core90 reset.
 ``tests/unit/media/dev/pads_check.sh`` proves the packing. It synthesizes the
@@ -183,7 +184,8 @@ Ports
    * - ``nrz_rd[7:0]``
      - in
      - nrz
-     - Read byte, sampled on the rising edge
+     - Read byte, sampled on the falling edge and taken into ``rx_byte`` on
+       the next rising edge
    * - ``nrz_wr[7:0]``
      - out
      - nrz

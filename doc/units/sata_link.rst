@@ -45,7 +45,8 @@ Ports
      - PHY recovered clock and its reset
    * - ``phy_rx_data``, ``phy_rx_k``
      - in
-     - Received word and K flags. A K28.5 may sit in either byte lane.
+     - Received word and K flags, sampled on the falling edge of ``clk_rx``
+       and taken on the next rising edge. A K28.5 may sit in either byte lane.
    * - ``phy_reset_n``, ``phy_send_cominit``, ``phy_send_comwake``
      - out
      - PHY reset and out-of-band requests, from core90 flip-flops
