@@ -165,7 +165,10 @@ module core_regs
               reg_error <= 1'b0;
               reg_rdata <= '0;
               case (reg_addr[15:0])
-                SYS_EVENT_COUNT: reg_rdata <= 32'(event_count);
+                SYS_EVENT_COUNT: begin
+                  if (reg_write) reg_error <= 1'b1;
+                  else reg_rdata <= 32'(event_count);
+                end
                 SYS_EVENT_POP: begin
                   if (reg_write) reg_error <= 1'b1;
                   else begin
@@ -173,8 +176,14 @@ module core_regs
                     access_state <= ACCESS_EVENT;
                   end
                 end
-                SYS_EPOCH: reg_rdata <= 32'(epoch);
-                SYS_DEVICE_ID: reg_rdata <= DEVICE_ID;
+                SYS_EPOCH: begin
+                  if (reg_write) reg_error <= 1'b1;
+                  else reg_rdata <= 32'(epoch);
+                end
+                SYS_DEVICE_ID: begin
+                  if (reg_write) reg_error <= 1'b1;
+                  else reg_rdata <= DEVICE_ID;
+                end
                 SYS_SCRATCH: begin
                   if (reg_write) scratch <= reg_wdata;
                   reg_rdata <= scratch;
