@@ -217,7 +217,10 @@ worst case is an empty queue with the only free frame a whole walk behind the
 finder: 2,032 row reads, about 16 us.
 
 The free and dirty counts are kept from every table write and sent with every
-answer, which is how FRAMES_FREE and FRAMES_DIRTY reach core90.
+answer, which is how FRAMES_FREE and FRAMES_DIRTY reach core90. Each answer
+carries the counts with its own command's change and every change before it,
+so the counts you read are right as soon as the answer of the command that
+changed them has been delivered.
 
 Map
 ---

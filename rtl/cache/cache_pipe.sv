@@ -296,39 +296,37 @@ module cache_pipe
 
   logic [14:0]           frames_free;
   logic [14:0]           frames_dirty;
-  logic [1:0]            free_change;
-  logic [1:0]            dirty_change;
-  logic                  count_clear;
+  logic [14:0]           free_next;
+  logic [14:0]           dirty_next;
   logic                  freed;
   logic [FRAME_BITS-1:0] freed_frame;
 
-  // count one cycle after the write, as +1, -1 or nothing
+  // Count straight from the delayed write, and answer with the next value.
+  // An answer then holds its own op's change, which is still in the late
+  // registers when a fast op's answer is taken.
+  always_comb begin
+    free_next = frames_free;
+    dirty_next = frames_dirty;
+    if (late_write && !late_count) begin
+      free_next = 15'(SECTOR_FRAMES);
+      dirty_next = '0;
+    end else if (late_write) begin
+      if (late_value.state == FRAME_FREE && late_old != FRAME_FREE) free_next = frames_free + 15'd1;
+      if (late_value.state != FRAME_FREE && late_old == FRAME_FREE) free_next = frames_free - 15'd1;
+      if (late_value.state == FRAME_DIRTY && late_old != FRAME_DIRTY) dirty_next = frames_dirty + 15'd1;
+      if (late_value.state != FRAME_DIRTY && late_old == FRAME_DIRTY) dirty_next = frames_dirty - 15'd1;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      free_change <= '0;
-      dirty_change <= '0;
-      count_clear <= 1'b0;
       frames_free <= '0;
       frames_dirty <= '0;
       freed <= 1'b0;
     end else begin
-      count_clear <= late_write && !late_count;
-      free_change <= '0;
-      dirty_change <= '0;
+      frames_free <= free_next;
+      frames_dirty <= dirty_next;
       freed <= late_write && late_count && late_value.state == FRAME_FREE && late_old != FRAME_FREE;
-      if (late_write && late_count) begin
-        free_change <= {late_value.state == FRAME_FREE, late_old == FRAME_FREE};
-        dirty_change <= {late_value.state == FRAME_DIRTY, late_old == FRAME_DIRTY};
-      end
-      if (count_clear) begin
-        frames_free <= 15'(SECTOR_FRAMES);
-        frames_dirty <= '0;
-      end else begin
-        if (free_change == 2'b10) frames_free <= frames_free + 15'd1;
-        if (free_change == 2'b01) frames_free <= frames_free - 15'd1;
-        if (dirty_change == 2'b10) frames_dirty <= frames_dirty + 15'd1;
-        if (dirty_change == 2'b01) frames_dirty <= frames_dirty - 15'd1;
-      end
     end
   end
 
@@ -1726,13 +1724,13 @@ module cache_pipe
   always_ff @(posedge clk) begin
     if (fast_push) begin
       rsp_data <= {fast_tag, 1'b0, 1'b0, 1'b0, fast_reply_ok, late_value, late_frame,
-                   frames_free, frames_dirty};
+                   free_next, dirty_next};
     end else if (state[P_RESPOND]) begin
       rsp_data <= {op_tag, reply_status, reply_dropped, reply_fault, reply_ok, reply_value,
-                   reply_frame, frames_free, frames_dirty};
+                   reply_frame, free_next, dirty_next};
     end else begin
-      rsp_data <= {copy_answer[27:24], 1'b0, 1'b0, 1'b0, copy_answer[23:0], frames_free,
-                   frames_dirty};
+      rsp_data <= {copy_answer[27:24], 1'b0, 1'b0, 1'b0, copy_answer[23:0], free_next,
+                   dirty_next};
     end
   end
 
