@@ -237,6 +237,7 @@ module dma_engine
   logic [6:0]  wc_ring_frames;
   logic        wc_direct;
   logic [13:0] wc_event_frame;
+  logic [4:0]  wc_event_tag;
 
   logic        retry_tick;
   logic [15:0] retry_count;
@@ -249,6 +250,8 @@ module dma_engine
   logic [7:0]  cmd_outstanding;
   logic        abort_all_busy;
   logic        abort_all_taken;
+  logic        abort_all_event;
+  logic        abort_all_finished;
   logic [4:0]  slots_held;
 
   // ------------------------------------------------------------------
@@ -1009,6 +1012,7 @@ module dma_engine
     .h2d_good       (host_good),
     .h2d_ready      (wc_h2d_ready),
     .event_valid    (wc_event_valid),
+    .event_tag      (wc_event_tag),
     .event_frame    (wc_event_frame),
     .event_last     (wc_event_last),
     .event_ready    (wc_event_ready)
@@ -1028,7 +1032,7 @@ module dma_engine
     .clk              (clk),
     .rst              (rst),
     .abort            (abort_active),
-    .abort_all_done   (abort_all_taken),
+    .abort_all_done   (abort_all_finished),
     .quiet            (transmit_quiet),
     .offsets_enable   (cfg_offsets),
     .piece_sectors    (cfg_piece),
@@ -1104,13 +1108,15 @@ module dma_engine
 
   // Data FIS payload goes to the write context while it expects it. A FIS
   // that arrives before the DMA Setup or Activate outcome is held, not lost.
-  logic unexpected_open;
+  // The rest of a FIS that the context left on a kill is dropped quietly, so
+  // that it never reaches the next tag.
+  logic host_in_fis;
   logic unexpected_flag;
-  assign host_ready = wc_receiving ? wc_h2d_ready : (abort_active || !wc_expecting);
+  assign host_ready = wc_receiving ? wc_h2d_ready : (abort_active || !wc_expecting || host_in_fis);
 
   always_ff @(posedge clk) begin
-    if (rst) unexpected_open <= 1'b0;
-    else if (host_pop && !wc_receiving) unexpected_open <= !host_last;
+    if (rst || abort_active) host_in_fis <= 1'b0;
+    else if (host_pop) host_in_fis <= !host_last;
   end
 
   // ------------------------------------------------------------------
@@ -1302,8 +1308,7 @@ module dma_engine
   logic [2:0]  td_owner;
   logic [3:0]  td_reason;
   logic        td_owner_busy;
-  logic        td_event_valid, td_event_ready;
-  logic        td_event_posted;
+  logic        td_fail_note;
   logic [1:0]  td_wait;
   logic        td_update;
   update_t     td_update_kind;
@@ -1343,7 +1348,7 @@ module dma_engine
   assign ring_request[TEARDOWN]     = (teardown == D_RING) && ring_avail[TEARDOWN];
   assign ring_request_tag[TEARDOWN] = td_tag;
   assign td_cmd_valid               = (teardown == D_RELEASE) && (td_left != 0);
-  assign td_event_valid             = (teardown == D_CLOSE) && !td_event_posted && !abort_active
+  assign td_fail_note               = (teardown == D_CLOSE) && td_granted && !abort_active
                                       && td_reason != REASON_DONE && td_reason != REASON_THROUGH;
 
   always_comb begin
@@ -1353,7 +1358,7 @@ module dma_engine
       td_update      = 1'b1;
       td_update_kind = U_UNASSIGN;
     end
-    if (teardown == D_CLOSE && !td_event_valid) begin
+    if (teardown == D_CLOSE) begin
       td_update      = 1'b1;
       td_update_kind = U_CLOSE;
     end
@@ -1365,14 +1370,12 @@ module dma_engine
       td_tag          <= '0;
       td_frame        <= '0;
       td_left         <= '0;
-      td_event_posted <= 1'b0;
       td_ring_checked <= 1'b0;
       td_settle       <= 1'b0;
       td_wait         <= '0;
     end else begin
       case (teardown)
         D_IDLE: begin
-          td_event_posted <= 1'b0;
           td_ring_checked <= 1'b0;
           td_wait         <= 2'd3;
           if (td_found) begin
@@ -1406,7 +1409,6 @@ module dma_engine
           end
         end
         D_CLOSE: begin
-          if (td_event_valid && td_event_ready) td_event_posted <= 1'b1;
           if (td_granted) teardown <= D_SETTLE;
         end
         // the close reaches the tag table a cycle after its grant and the
@@ -1687,7 +1689,6 @@ module dma_engine
   assign abort_finishing = abort_active && !abort_done && no_open_tags && teardown == D_IDLE && !td_found && contexts_idle
                            && transmit_quiet && cmd_outstanding == 0 && !cache_cmd_valid;
 
-  logic abort_all_finished;
   // the registered search needs two cycles to see the tags just marked
   logic [1:0] abort_all_age;
   assign abort_all_finished = abort_all_busy && abort_all_age == 0 && !abort_all_request && teardown == D_IDLE
@@ -1700,6 +1701,7 @@ module dma_engine
       abort_done     <= 1'b0;
       abort_all_busy <= 1'b0;
       abort_all_age  <= '0;
+      abort_all_event <= 1'b0;
     end else begin
       if (abort_start) begin
         abort_active <= 1'b1;
@@ -1717,8 +1719,10 @@ module dma_engine
         abort_all_age  <= 2'd2;
       end else begin
         if (abort_all_age != 0) abort_all_age <= abort_all_age - 1'b1;
-        if (abort_all_taken) abort_all_busy <= 1'b0;
+        if (abort_all_finished) abort_all_busy <= 1'b0;
       end
+      if (abort_all_finished) abort_all_event <= 1'b1;
+      else if (abort_all_taken) abort_all_event <= 1'b0;
     end
   end
 
@@ -1727,6 +1731,12 @@ module dma_engine
 
   logic [HOLDERS-1:0] starving_now, starving_before, starving_flag;
   logic               done_event_found;
+  logic [31:0]        failed_event;
+  logic [3:0]         failed_reason [32];
+  logic               failed_found;
+  logic               failed_gap;
+  logic               failed_taken;
+  logic [4:0]         failed_tag;
   logic               recovery_event;
   logic               recovery_taken;
   logic               unexpected_pending;
@@ -1736,7 +1746,7 @@ module dma_engine
   logic               starve_found;
 
   assign starving_now    = {wc_starving, rc_starving};
-  assign unexpected_flag = host_pop && !wc_receiving && !unexpected_open && !abort_active;
+  assign unexpected_flag = host_pop && !wc_receiving && !host_in_fis && !abort_active;
 
   always_comb begin
 
@@ -1759,6 +1769,20 @@ module dma_engine
     done_event_gap   <= done_event_taken;
   end
 
+  // Tag-failed events wait here, so that a full event queue never holds a
+  // teardown. A recovery drops them with the tags.
+  always_ff @(posedge clk) begin
+    if (rst || abort_start) failed_event <= '0;
+    else begin
+      if (failed_taken) failed_event[failed_tag] <= 1'b0;
+      if (td_fail_note) failed_event[td_tag] <= 1'b1;
+    end
+    if (td_fail_note) failed_reason[td_tag] <= (td_reason == 0) ? REASON_ABORTED : td_reason;
+    failed_found <= (failed_event != 0) && !failed_taken;
+    failed_tag   <= lowest_index(failed_event);
+    failed_gap   <= failed_taken;
+  end
+
   logic        event_load;
   logic        event_next_valid;
   logic [27:0] event_next;
@@ -1770,7 +1794,7 @@ module dma_engine
   always_comb begin
     event_next_valid   = 1'b1;
     event_next         = '0;
-    td_event_ready     = 1'b0;
+    failed_taken       = 1'b0;
     wc_event_ready     = 1'b0;
     parser_event_ready = 1'b0;
     done_event_taken   = 1'b0;
@@ -1778,12 +1802,12 @@ module dma_engine
     abort_all_taken    = 1'b0;
     unexpected_taken   = 1'b0;
     recovery_taken     = 1'b0;
-    if (td_event_valid) begin
-      event_next     = {EV_TAG_FAILED, td_tag, 15'd0, (td_reason == 0) ? REASON_ABORTED : td_reason};
-      td_event_ready = event_load;
-    end else if (wc_event_valid) begin
-      event_next     = {EV_COMMIT, wc_tag, 4'd0, wc_event_last, wc_event_frame};
+    if (wc_event_valid) begin
+      event_next     = {EV_COMMIT, wc_event_tag, 4'd0, wc_event_last, wc_event_frame};
       wc_event_ready = event_load;
+    end else if (failed_found && !failed_gap) begin
+      event_next   = {EV_TAG_FAILED, failed_tag, 15'd0, failed_reason[failed_tag]};
+      failed_taken = event_load;
     end else if (done_event_found && !done_event_gap) begin
       event_next       = {EV_TAG_DONE, done_event_tag, 19'd0};
       done_event_taken = event_load;
@@ -1796,7 +1820,7 @@ module dma_engine
     end else if (unexpected_pending) begin
       event_next       = {EV_UNEXPECTED, 24'd0};
       unexpected_taken = event_load;
-    end else if (abort_all_finished) begin
+    end else if (abort_all_event && failed_event == 0 && !failed_gap) begin
       event_next      = {EV_ABORT_DONE, 24'd0};
       abort_all_taken = event_load;
     end else if (recovery_event) begin

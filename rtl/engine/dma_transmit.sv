@@ -275,13 +275,15 @@ module dma_transmit
     end
   end
 
+  // A stopped piece reads no more slots, so its context is let go while the
+  // piece still waits for the link's outcomes, which a silent host can hold.
   always_comb begin
     rc_send_next  = '0;
     rc_drain      = '0;
     rc_sending    = '0;
     if (buf_rd_gnt && request_word == 9'd511) rc_send_next[active] = 1'b1;
     if (buf_rd_valid && return_word == 9'd511) rc_drain[active] = 1'b1;
-    if (!piece_write && state != T_IDLE && state != T_SDB && state != T_SDB_WAIT) rc_sending[active] = 1'b1;
+    if (!piece_write && !stopping && state != T_IDLE && state != T_SDB && state != T_SDB_WAIT) rc_sending[active] = 1'b1;
     if (inflight != 0 || request_hold) rc_sending[active] = 1'b1;
   end
 
@@ -509,10 +511,21 @@ module dma_transmit
 
   // A read piece cut short stays open at the host until the error Set
   // Device Bits FIS, which firmware sends once its abort of every tag has
-  // ended. No FIS starts before that abort or a recovery.
+  // ended. No FIS starts before that abort or a recovery. The cut is taken
+  // when the stop or the failed outcome arrives, because the abort can end
+  // while the piece still waits for the link.
+  logic stop_rising;
+  logic error_rising;
+  assign stop_rising  = !piece_write && rc_stop[active] && !stopping
+                        && (state == T_PREPARE || state == T_PIECE || state == T_SETUP || state == T_SETUP_WAIT
+                            || ((state == T_HEADER || state == T_DATA || state == T_PIECE_END) && piece_dwords != 0));
+  assign error_rising = !piece_write && !stopping && d2h_done && !d2h_ok
+                        && (state == T_SETUP_WAIT || (data_outstanding != 0 && state != T_IDLE && state != T_SDB
+                                                      && state != T_SDB_WAIT && state != T_ABORT));
+
   always_ff @(posedge clk) begin
     if (rst || abort || abort_all_done) piece_cut <= 1'b0;
-    else if (state == T_PIECE_END && ((stopping && piece_dwords != 0) || data_error)) piece_cut <= 1'b1;
+    else if (stop_rising || error_rising) piece_cut <= 1'b1;
   end
 
   // Count the credit of the active piece. A stage completion reaches it a
@@ -555,7 +568,7 @@ module dma_transmit
     if (piece_write && (state == T_SETUP_WAIT || state == T_ACTIVATE_WAIT) && d2h_done) wc_xmit_done = 1'b1;
     if (piece_write && piece_direct && state == T_SETUP) wc_xmit_done = 1'b1;
     if (state == T_PIECE_END && data_outstanding == 0 && inflight == 0 && !request_hold) begin
-      if (data_error) rc_link_fail[active] = 1'b1;
+      if (data_error && !stopping) rc_link_fail[active] = 1'b1;
       else if (!stopping && rc_send_left[active] == 0) rc_complete[active] = 1'b1;
     end
   end

@@ -85,6 +85,7 @@ module dma_write_context
 
   // commit events
   output logic               event_valid,
+  output logic [4:0]         event_tag,
   output logic [13:0]        event_frame,
   output logic               event_last,
   input  logic               event_ready
@@ -254,7 +255,7 @@ module dma_write_context
   logic purge_current;
   logic purge_run;
   assign store_pending = (sq_issue != sq_tail) && !killing;
-  assign commit_ready  = !commit_busy && (sq_head != sq_good) && (sq_head != sq_stored) && !killing && !failed;
+  assign commit_ready  = !commit_busy && !commit_done && (sq_head != sq_good) && (sq_head != sq_stored) && !killing && !failed;
   assign purge_sq      = (state == W_FRAMES) && (sq_head != sq_tail);
   assign purge_current = (state == W_FRAMES) && (sq_head == sq_tail) && current_valid;
   assign purge_run     = (state == W_FRAMES) && (sq_head == sq_tail) && !current_valid && run_left != 0;
@@ -295,8 +296,25 @@ module dma_write_context
                          : release_current ? current_slot : spare_slot;
 
   assign event_valid = commit_done;
-  assign event_frame = sq_frame[sq_head[SQ_LOG2-1:0]];
-  assign event_last  = (commit_left == 17'd1);
+
+  // Hold the commit event apart from the tag, so that it outlives a
+  // teardown. The next COMMIT waits for it, which keeps the events in order.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_done <= 1'b0;
+      event_tag   <= '0;
+      event_frame <= '0;
+      event_last  <= 1'b0;
+    end else begin
+      if (commit_done && event_ready) commit_done <= 1'b0;
+      if (rsp_valid && rsp_op == CACHE_COMMIT && rsp_ok) begin
+        commit_done <= 1'b1;
+        event_tag   <= tag;
+        event_frame <= sq_frame[sq_head[SQ_LOG2-1:0]];
+        event_last  <= (commit_left == 17'd1);
+      end
+    end
+  end
 
   // run the tag's pieces
   always_ff @(posedge clk) begin
@@ -343,10 +361,12 @@ module dma_write_context
           else if (unpieced == 0) state <= W_COMMITS;
         end
 
+        // A kill or abort does not wait for the outcome, which a FIS cut by
+        // the link never gets. The transmit side takes it on its own.
         W_SETUP_WAIT: begin
-          if (xmit_done) begin
-            if (killing || kill) state <= W_DRAIN;
-            else if (!xmit_ok) begin
+          if (killing || kill || abort) state <= W_DRAIN;
+          else if (xmit_done) begin
+            if (!xmit_ok) begin
               failed      <= 1'b1;
               fail_reason <= REASON_LINK;
               state       <= W_HOLD;
@@ -355,14 +375,14 @@ module dma_write_context
         end
 
         W_ACTIVATE: begin
-          if (xmit_ack) state <= W_ACTIVATE_WAIT;
-          else if (killing || kill) state <= W_DRAIN;
+          if (killing || kill || abort) state <= W_DRAIN;
+          else if (xmit_ack) state <= W_ACTIVATE_WAIT;
         end
 
         W_ACTIVATE_WAIT: begin
-          if (xmit_done) begin
-            if (killing || kill) state <= W_DRAIN;
-            else if (!xmit_ok) begin
+          if (killing || kill || abort) state <= W_DRAIN;
+          else if (xmit_done) begin
+            if (!xmit_ok) begin
               failed      <= 1'b1;
               fail_reason <= REASON_LINK;
               state       <= W_HOLD;
@@ -370,8 +390,10 @@ module dma_write_context
           end
         end
 
+        // A kill leaves at once as well, because the host may never send
+        // the payload. The engine drops what is left of a FIS begun here.
         W_FIS: begin
-          if (abort) state <= W_DRAIN;
+          if (abort || killing || kill) state <= W_DRAIN;
           else if (h2d_valid && h2d_ready && h2d_last) begin
             fis_good <= h2d_good;
             state    <= killing ? W_DRAIN : W_FIS_END;
@@ -405,6 +427,8 @@ module dma_write_context
           if (killing || kill) state <= W_DRAIN;
         end
 
+        // The commit event may still wait for room in the event queue, and
+        // the drain does not wait for it.
         W_DRAIN: begin
           if (wq_empty && rx == RX_DATA && !extent_pending && !alloc_pending
               && sq_stored == sq_issue && !commit_busy)
@@ -555,7 +579,6 @@ module dma_write_context
       sq_good     <= '0;
       sq_head     <= '0;
       commit_busy <= 1'b0;
-      commit_done <= 1'b0;
       commit_left <= load_frames;
       if (load) commit_lba <= load_lba;
     end else begin
@@ -569,15 +592,12 @@ module dma_write_context
 
       if (cmd_ready && commit_ready) commit_busy <= 1'b1;
       if (rsp_valid && rsp_op == CACHE_COMMIT) begin
-        if (rsp_ok) commit_done <= 1'b1;
-        else commit_busy <= 1'b0;
-      end
-      if (commit_done && event_ready) begin
-        commit_done <= 1'b0;
         commit_busy <= 1'b0;
-        sq_head     <= sq_head + 1'b1;
-        commit_left <= commit_left - 1'b1;
-        commit_lba  <= commit_lba + 1'b1;
+        if (rsp_ok) begin
+          sq_head     <= sq_head + 1'b1;
+          commit_left <= commit_left - 1'b1;
+          commit_lba  <= commit_lba + 1'b1;
+        end
       end
 
       if (state == W_FRAMES && cmd_ready && purge_sq) sq_head <= sq_head + 1'b1;
