@@ -1309,6 +1309,11 @@ module dma_engine
   logic [3:0]  td_reason;
   logic        td_owner_busy;
   logic        td_fail_note;
+  logic        td_next_valid;
+  logic        td_next_pending;
+  logic [13:0] td_next_frame;
+  logic [6:0]  td_next_left;
+  logic        td_extent_end;
   logic [1:0]  td_wait;
   logic        td_update;
   update_t     td_update_kind;
@@ -1345,7 +1350,12 @@ module dma_engine
     end
   end
 
-  assign ring_request[TEARDOWN]     = (teardown == D_RING) && ring_avail[TEARDOWN];
+  // The next extent is read while the current one is released, so the ring's
+  // latency is not paid once per extent.
+  assign ring_request[TEARDOWN]     = (teardown == D_RING
+                                       || (teardown == D_RELEASE && !td_next_valid && !td_next_pending))
+                                      && ring_avail[TEARDOWN];
+  assign td_extent_end              = (td_left == 0) || (td_left == 7'd1 && cmd_grant[TEARDOWN]);
   assign ring_request_tag[TEARDOWN] = td_tag;
   assign td_cmd_valid               = (teardown == D_RELEASE) && (td_left != 0);
   assign td_fail_note               = (teardown == D_CLOSE) && td_granted && !abort_active
@@ -1372,12 +1382,18 @@ module dma_engine
       td_left         <= '0;
       td_ring_checked <= 1'b0;
       td_settle       <= 1'b0;
+      td_next_valid   <= 1'b0;
+      td_next_pending <= 1'b0;
+      td_next_frame   <= '0;
+      td_next_left    <= '0;
       td_wait         <= '0;
     end else begin
       case (teardown)
         D_IDLE: begin
           td_ring_checked <= 1'b0;
           td_wait         <= 2'd3;
+          td_next_valid   <= 1'b0;
+          td_next_pending <= 1'b0;
           if (td_found) begin
             td_tag   <= td_next;
             teardown <= D_KILL;
@@ -1396,14 +1412,32 @@ module dma_engine
         end
         D_EXTENT: begin
           if (ring_valid[TEARDOWN]) begin
-            td_frame <= ring_read[13:0];
-            td_left  <= ring_read[20:14];
-            teardown <= D_RELEASE;
+            td_frame        <= ring_read[13:0];
+            td_left         <= ring_read[20:14];
+            td_next_pending <= 1'b0;
+            teardown        <= D_RELEASE;
           end
         end
         D_RELEASE: begin
-          if (td_left == 0) teardown <= D_RING;
-          else if (cmd_grant[TEARDOWN]) begin
+          if (ring_grant[TEARDOWN]) td_next_pending <= 1'b1;
+          if (ring_valid[TEARDOWN]) td_next_pending <= 1'b0;
+          if (ring_valid[TEARDOWN] && !td_extent_end) begin
+            td_next_valid <= 1'b1;
+            td_next_frame <= ring_read[13:0];
+            td_next_left  <= ring_read[20:14];
+          end
+
+          if (td_extent_end && td_next_valid) begin
+            td_frame      <= td_next_frame;
+            td_left       <= td_next_left;
+            td_next_valid <= 1'b0;
+          end else if (td_extent_end && ring_valid[TEARDOWN]) begin
+            td_frame <= ring_read[13:0];
+            td_left  <= ring_read[20:14];
+          end else if (td_extent_end) begin
+            td_left  <= '0;
+            teardown <= (td_next_pending || ring_grant[TEARDOWN]) ? D_EXTENT : D_RING;
+          end else if (cmd_grant[TEARDOWN]) begin
             td_frame <= td_frame + 1'b1;
             td_left  <= td_left - 1'b1;
           end
