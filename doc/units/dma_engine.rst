@@ -198,7 +198,10 @@ k at slot byte k. After the last dword of a sector the context writes the side
 record (word 512 holds the LBA, word 513 zero) and sends STORE. The frame is
 committed with COMMIT only after its STORE has been answered and every Data
 FIS that carried part of it has ended with ``h2d_good``. A commit event goes to
-firmware for every frame, with bit 14 set on the tag's last frame. A Data FIS
+firmware for every frame, with bit 14 set on the tag's last frame. The context
+keeps the event, with its tag, in a register of its own until the event queue
+takes it, and sends no further COMMIT meanwhile, so the events of a tag stay in
+order and the tag's completion follows its last commit event. A Data FIS
 that ends with a bad CRC fails the tag (reason 1), and every frame the tag has
 not committed is discarded, including the frames that FIS touched. Payload
 beyond the piece's byte count fails the tag with reason 5.
@@ -228,12 +231,19 @@ FIS that ends without R_OK puts its tags back into the mask. A piece holds
 the transmit side from its DMA Setup to its last Data FIS (read) or last Data
 FIS received (write), so nothing else is sent inside a piece.
 
-A failed tag is torn down: its context stops at the next Data FIS boundary,
-waits for its cache commands and buffer reads, releases its slots, unpins or
-discards every frame it holds, and the ring is emptied the same way. The
-tag-failed event follows once every frame is released. A read piece stopped in
-the middle of a Data FIS ends that FIS at the next dword, padded with zero if
-nothing is staged, because the link cannot close a FIS by itself. The host
+A failed tag is torn down. Its context stops at once, waits for its cache
+commands and buffer reads, releases its slots, unpins or discards every frame
+it holds, and the ring is emptied the same way. A write context that is
+waiting for a DMA Setup or DMA Activate outcome, or for host payload, does not
+wait for it, and the rest of a Data FIS it was taking is dropped without an
+unexpected event. Once every frame is released the tag is closed and its
+tag-failed event is marked in a per-tag mask, from which it is queued when the
+event queue has room. The teardown therefore never waits for firmware. A read
+piece stopped in the middle of a Data FIS ends that FIS at the next dword,
+padded with zero if nothing is staged, because the link cannot close a FIS by
+itself. The stopped piece reads no more slots, so its context is let go at
+once while the transmit side still waits for the link's outcome of each FIS
+it sent. The host
 sees the tag fail through the NCQ error path that firmware runs. Because the
 host still counts that piece as open, the transmit side then starts no piece
 and no Set Device Bits FIS until the abort of every tag has ended or a
@@ -241,9 +251,12 @@ recovery abort comes, and the completions held back go out in the mask of
 the error Set Device Bits FIS.
 
 For the NCQ abort-all rule, clear CONFIG bit 2, write COMMAND bit 0 and wait
-for the abort-done event. Every open tag is then torn down. PENDING keeps the
-tags completed before the abort, and you clear the bits you report with a
-write of ones to PENDING.
+until STATUS bit 2 clears or the abort-done event arrives. Every open tag is
+then torn down. STATUS bit 2 clears as soon as the last tag is closed, and the
+abort-done event (bit 0 clear) is queued after the tag-failed events of the
+abort, when the event queue has room. PENDING keeps the tags completed before
+the abort, and you clear the bits you report with a write of ones to
+PENDING.
 
 .. list-table::
    :header-rows: 1
@@ -414,9 +427,51 @@ released and the cache has answered every command, and it falls after
 bit 0 set is raised. Descriptors posted before the abort carry the old epoch
 and are refused when the parser reaches them, with their frames released.
 
-The time to ``abort_done`` is set by the cache's answers. The engine itself
-needs a few cycles per tag and issues one release per cycle while the cache
-command port is ready, at most 2,048 frames for 32 tags at the cap.
+A recovery raises no tag-failed event and drops those still waiting in the
+mask, because the recovered event already tells you that every tag is gone.
+Commit events are never dropped. A frame committed before or during any abort
+has its commit event queued ahead of that abort's abort-done event, although
+it may reach the queue after ``abort_done`` has risen and after STATUS bit 2
+has cleared. You must therefore write back a committed frame even when its
+tag has already been aborted.
+
+Bound of the abort
+~~~~~~~~~~~~~~~~~~
+
+Neither abort waits for the host, for the link's outcome of a FIS, or for room
+in the event queue. What each part of the engine still waits for is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - State met by the abort
+     - The abort waits for
+   * - Write context waiting for a DMA Setup or DMA Activate outcome, for
+       host payload, or for its turn to send
+     - Nothing. The context leaves in the next cycle.
+   * - Write context draining
+     - The buffer taking the words in its write queue, the pool's grant of a
+       slot already asked for, the answers to its open STOREs (at most 4) and
+       to a COMMIT already sent
+   * - Read context waiting for a STAGE answer
+     - That answer
+   * - Read context whose piece is sending
+     - Buffer reads already granted (at most 8)
+   * - Releases of slots and frames, by the contexts and the teardown
+     - The cache command port, one command per ready cycle
+   * - Transmit side, recovery abort only
+     - Buffer reads already granted
+   * - ``abort_done``
+     - The cache answering every command still open
+
+The teardown reads a tag's next extent while it releases the current one, so
+the ring's latency is hidden. With 32 tags at the cap, each with 64 frames in
+16 extents, and the cache command port ready in every cycle, the engine's own
+work takes 3,794 cycles (42.2 us). That leaves 2,856 cycles (31.7 us) of the
+6,650 cycles that the recovery proof assumes for the cache to answer the
+commands the engine had open when the abort began: a STAGE for each read
+context, 4 STOREs and one COMMIT.
 
 Resets
 ------
@@ -455,13 +510,13 @@ Out-of-context timing
      - Result
      - Budget or target
    * - core90 Fmax
-     - 125.25 MHz
+     - 123.53 MHz
      - 120 MHz
    * - LUT4, carry and LUT RAM included
-     - 7,142
+     - 7,346
      - 6,000
    * - Flip-flops
-     - 2,814
+     - 2,897
      -
    * - EBR
      - 5
@@ -470,5 +525,5 @@ Out-of-context timing
      - 0
      - 0
 
-The LUT budget is missed by 1,142 LUT4s. The run record gives the cause and
+The LUT budget is missed by 1,346 LUT4s. The run record gives the cause and
 the three attempts to reduce it.
