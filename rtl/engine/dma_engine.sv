@@ -675,7 +675,9 @@ module dma_engine
 
   // Choose a cycle ahead from last cycle's requests, so no grant path is
   // combinational. Fixed priority is enough because a client asks once per
-  // extent.
+  // extent. A grant is always the choice, so the next choice and the pop's
+  // client follow the choice alone and only the pop flag waits for the live
+  // requests.
   logic [RING_CLIENTS-1:0] ring_choice;
   logic [RING_CLIENTS-1:0] ring_choice_next;
   logic [RING_CLIENTS-1:0] ring_waiting;
@@ -686,7 +688,7 @@ module dma_engine
     ring_grant = sweeping ? '0 : (ring_choice & ring_request);
     ring_read_tag = '0;
     for (int k = 0; k < RING_CLIENTS; k++) if (ring_choice[k]) ring_read_tag = ring_request_tag[k];
-    ring_waiting     = ring_request_seen & ~ring_grant & ~ring_choice;
+    ring_waiting     = ring_request_seen & ~ring_choice;
     ring_choice_next = ring_waiting & (~ring_waiting + 1'b1);
   end
 
@@ -744,7 +746,7 @@ module dma_engine
       end
       ring_pop         <= (ring_grant != 0);
       ring_pop_tag     <= ring_read_tag;
-      for (int k = 0; k < RING_CLIENTS; k++) if (ring_grant[k]) ring_pop_id <= 3'(k);
+      for (int k = 0; k < RING_CLIENTS; k++) if (ring_choice[k]) ring_pop_id <= 3'(k);
       ring_grant_valid <= ring_pop;
       ring_grant_tag   <= ring_pop_tag;
       ring_grant_id    <= ring_pop_id;

@@ -14,24 +14,24 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/engine/ooc/dma_engi
 
 ## Result
 
-| Figure | Final run (seed 1) | Budget or target |
+| Figure | Final run (run 35, seed 1) | Budget or target |
 |---|---|---|
-| core90 Fmax | 132.94 MHz (seed 2: 124.52 MHz) | 120 MHz |
-| LUT4 (nextpnr total, carry and LUT RAM included) | 7,044 | 6,000 |
-| TRELLIS_FF | 2,741 | |
+| core90 Fmax | 127.08 MHz (seed 2: 124.77 MHz, seed 3: 124.94 MHz) | 120 MHz |
+| LUT4 (nextpnr total, carry and LUT RAM included) | 7,432 | 6,000 |
+| TRELLIS_FF | 2,897 | |
 | EBR (DP16KD) | 5 | 8 |
 | MULT18 | 0 | 0 |
 
-Synthesis gave 5,088 LUT4, 531 CCU2C, 149 TRELLIS_DPR16X4, 2,741 TRELLIS_FF
+Synthesis gave 5,422 LUT4, 552 CCU2C, 151 TRELLIS_DPR16X4, 2,897 TRELLIS_FF
 and 5 DP16KD. The EBRs hold the mailbox, the scatter rings and three copies
 of the tag information (one for the read loader, two for the write loader's
 65 bits).
 
 ```
-Info:     Total LUT4s:      7044/83640     8%
-Info:      Total DFFs:      2741/83640     3%
+Info:     Total LUT4s:      7432/83640     8%
+Info:      Total DFFs:      2897/83640     3%
 Info: 	              DP16KD:       5/    208     2%
-Info: Max frequency for clock 'clk': 132.94 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk': 127.08 MHz (PASS at 120.00 MHz)
 ```
 
 The LUT budget is not met. It stands open with the cause below.
@@ -88,6 +88,8 @@ bound assumes one release per cycle.
 | 31 | 122.47 | 7,067 | active context's stage completion into the credit |
 | 32 | 132.94 | 7,044 | a read context's unpin request into its command port |
 | 33 | 125.25 | 7,142 | host words through a two-entry register stage, read request terms registered |
+| 34 | 123.53 | 7,346 | write context's ring request into the ring pop's client (abort teardown reworked) |
+| 35 | 127.08 | 7,432 | a read context's unpin request into the cache command |
 
 Run 33 was made for the full build, whose buffer grant now comes back into
 the requester's cycle. The host-word port gets a two-entry register stage, so
@@ -95,6 +97,37 @@ the requester's cycle. The host-word port gets a two-entry register stage, so
 remaining-word, settle and prefetch-room terms of the buffer read request in
 registers. Out of context the engine loses 8 MHz on seed 1 and still meets
 120 MHz.
+
+Run 34 carries the reworked abort teardown, which reads the next ring extent
+while it releases the current one. It reached 123.53, 112.22 and 119.59 MHz on
+seeds 1, 2 and 3. Seed 2 failed on the write context's ring request, whose
+run, extent and availability terms took five LUT levels before the arbiter.
+The arbiter then ANDed every live request with the choice and used the grants
+as the load enable of the pop's client number, three more levels.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_write.unstarted_TRELLIS_FF_Q_5.Q
+Info:      logic  0.18  5.35 Source u_write.ring_req_LUT4_Z.F
+Info:      logic  0.18  8.13 Source ring_pop_TRELLIS_FF_Q_DI_LUT4_Z.F
+Info:      setup  0.00  8.91 Source ring_pop_id_TRELLIS_FF_Q.CE
+ERROR: Max frequency for clock 'clk': 112.22 MHz (FAIL at 120.00 MHz)
+```
+
+Seed 3 failed by 0.03 ns on a read context's unpin request into the cache
+command, a path the teardown does not touch. In run 35 the pop's client number
+and the next choice follow the choice alone, because a grant is always the
+choice. Only the pop flag still waits for the live requests. The logic is
+unchanged at every port and no cycle is added. All three seeds now end on the
+unpin path into the cache command.
+
+| Seed | Run 34 (MHz) | Run 35 (MHz) |
+|---|---|---|
+| 1 | 123.53 | 127.08 |
+| 2 | 112.22 | 124.77 |
+| 3 | 119.59 | 124.94 |
+
+Run 35 packs 86 more LUT4s than run 34 (7,432 against 7,346), although the
+arbiter has fewer terms. Where the difference sits was not traced.
 
 Runs 1 to 9 used `synth_ecp5` without `-nowidelut` and report TRELLIS_COMB.
 From run 10 the script matches the project's synthesis and reports nextpnr's
@@ -114,7 +147,7 @@ Three attempts lowered the unit, and it still misses the budget.
 3. The tag information moved from LUT RAM into three EBRs, read while a
    loader's request waits. The total fell from 7,028 to 6,791 LUT4s.
 
-A synthesis that keeps the hierarchy splits the final unit as below (LUT4
+A synthesis that keeps the hierarchy splits the unit of run 32 as below (LUT4
 plus two per CCU2C and per LUT RAM, before packing).
 
 | Part | LUT4 equivalent |
@@ -136,12 +169,12 @@ for each user, the update port), in the three read contexts (about 300 LUT4
 each with their slot queues) and in the transmit side. Two read contexts
 would save about 580 and still not reach 6,000. They would also stop short
 hits from streaming at the link rate, because one context could not stage the
-next hit while it sends. The overrun is 1,044 LUT4s, 17 %.
+next hit while it sends. The overrun is 1,432 LUT4s, 24 %.
 
 ## Not checked
 
 The netlist of run 32 was routed on seeds 1 and 2 (132.94 MHz and 124.52 MHz),
-and that of run 33 on seed 1 only.
+and that of run 33 on seed 1 only. Runs 34 and 35 were routed on seeds 1 to 3.
 Hold is not reported by an out-of-context run.
 Inputs and outputs are unconstrained out of context, so paths through the
 engine's ports are timed only in the full design.
