@@ -229,7 +229,7 @@ per sector, and the HOLD threshold of the receive FIFO.
        ready 4,723 cycles after the source is taken, 89% of the
        5,310-cycle sector time.
    * - R3-1
-     - Releases wait behind frame bursts. The engine can have 4 STAGEs and 4
+     - Releases wait behind frame bursts. The engine can have 3 STAGEs and 4
        STOREs open at the cache, the media sequencers more, and the cache
        front end keeps up to 16 commands in one in-order queue. A COMRESET
        with the cache backlogged puts up to 16 bursts of 8.3 us ahead of the

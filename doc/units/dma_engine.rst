@@ -133,8 +133,8 @@ with reason 4. The cap keeps a full abort to 2,048 frame releases.
 The engine refuses a descriptor whose epoch is not the current one, a NEW_TAG
 for a tag that is open, an EXTEND for a tag that is not open, is failing or
 waits for COMPLETE_TAG, an EXTEND of the other direction, a COMPLETE_TAG for a
-tag that is not waiting for it, and a FAIL_TAG for a tag that is not open. A refused descriptor's frames are released (UNPIN for a read,
-DISCARD for a write) and an entry-refused event is raised. A NEW_TAG for a tag
+tag that is not waiting for it, and a FAIL_TAG for a tag that is not open. A refused descriptor's frames are released by its own write bit
+(UNPIN when clear, DISCARD when set) and an entry-refused event is raised. A NEW_TAG for a tag
 that is still being closed waits until the close is done, because the host may
 reuse a tag as soon as the Set Device Bits FIS has left.
 

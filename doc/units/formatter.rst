@@ -197,7 +197,8 @@ Ports
    * - ``sector_pulse``, ``index_pulse``
      - in
      - async
-     - Servo pulses, active high
+     - Servo pulses, active high, each level held for at least two nrz
+       clocks. The rising edge counts.
    * - ``chan_ready``, ``chan_fault``
      - in
      - async

@@ -232,8 +232,8 @@ Bit 62 of an entry is the write-back hold described above.
 
 A lookup reads the group of 8 entries that holds the current position (16
 words, two bursts) into a LUT RAM and then checks one entry per three cycles.
-It stops at the LBA, at an empty entry (where an insertion goes) or when it has
-passed 256 entries. The last case answers ok clear with the map-fault flag and
+It stops at the LBA, at an empty entry (where an insertion goes) or after 256
+entries from the home without either, so 256 LBAs of one home fit. The last case answers ok clear with the map-fault flag and
 changes nothing. An update or insertion writes one entry, a burst of 8 with
 the other 6 words masked. A removal clears the entry and then walks the run
 after it. Each valid entry whose home is not between the hole and itself moves
@@ -556,7 +556,8 @@ Source 2 (``EVENT_CACHE``). Events leave in the order they were raised.
      - [13:0] frame. FILL_DONE found the frame superseded.
    * - 2
      - map fault
-     - [13:0] frame. A lookup passed 256 entries.
+     - [13:0] frame. A lookup read 256 entries without the LBA or an empty
+       one.
    * - 3
      - cache lost
      - None. sdram125 was reset while core90 was running.
