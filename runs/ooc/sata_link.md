@@ -13,30 +13,29 @@ The SDC holds three `create_clock` lines, which nextpnr-ecp5 takes for all three
 
 ## Result
 
-The committed RTL meets all three targets on seeds 1 and 2.
+The RTL of commit c5a8188 meets all three targets on seeds 1 and 2.
 
 | Figure | Seed 1 | Seed 2 | Target or budget |
 |---|---|---|---|
-| tx75 Fmax | 129.85 MHz | 128.12 MHz | 100 MHz |
-| rx75 Fmax | 136.52 MHz | 123.61 MHz | 100 MHz |
-| core90 Fmax | 142.61 MHz | 144.53 MHz | 120 MHz |
-| LUT4 (nextpnr total, carry and LUT RAM included) | 3,368 | 3,368 | 5,000 |
-| Flip-flops | 1,923 | 1,923 | |
+| tx75 Fmax | 125.05 MHz | 127.65 MHz | 100 MHz |
+| rx75 Fmax | 127.83 MHz | 124.60 MHz | 100 MHz |
+| core90 Fmax | 137.02 MHz | 135.39 MHz | 120 MHz |
+| LUT4 (nextpnr total, carry and LUT RAM included) | 3,392 | 3,392 | 5,000 |
+| Flip-flops | 1,994 | 1,994 | |
 | DP16KD | 4 | 4 | 4 |
 | MULT18X18D | 0 | 0 | 0 |
 
-Synthesis gave 2,894 LUT4, 201 CCU2C, 12 TRELLIS_DPR16X4, 1,923 TRELLIS_FF and 4 DP16KD. The receive and transmit FIFOs, the command queue and the firmware FIS buffer take one EBR each. The line state and report FIFOs are in LUT RAM.
+Synthesis gave 2,924 LUT4, 201 CCU2C, 11 TRELLIS_DPR16X4, 1,994 TRELLIS_FF and 4 DP16KD. The receive and transmit FIFOs, the command queue and the firmware FIS buffer take one EBR each. The line state and report FIFOs are in LUT RAM.
 
 ```
-Info:     Total LUT4s:      3368/83640     4%
-Info: Max frequency for clock   'clk_tx': 129.85 MHz (PASS at 100.00 MHz)
-Info: Max frequency for clock   'clk_rx': 136.52 MHz (PASS at 100.00 MHz)
-Info: Max frequency for clock 'clk_core': 142.61 MHz (PASS at 120.00 MHz)
-Info: Max delay posedge clk_tx   -> posedge clk_core: 2.35 ns
-Info:   clk-to-q  4.26  4.26 Source u_transport.command_ram.0.0.DOB13
+Info:     Total LUT4s:      3392/83640     4%
+Info: Max frequency for clock   'clk_rx': 127.83 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock   'clk_tx': 125.05 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'clk_core': 137.02 MHz (PASS at 120.00 MHz)
+Info: Max delay posedge clk_tx   -> posedge clk_rx  : 1.02 ns
 ```
 
-The largest delay between domains on seed 1 is 2.35 ns, far inside the 11.1 ns bound of the project's crossing check. The worst core90 path now starts at the command queue's EBR output, whose clock-to-output alone is 4.26 ns. The tx75 and rx75 figures still move by several MHz with placement and must be checked again in the floorplanned shell.
+Out of context the receive pad register stays in the fabric, so its falling-edge capture and the half-period path to `rx_word` are timed here at their true edges. The largest delay between domains on seed 1 is 1.39 ns, far inside the 11.1 ns bound of the project's crossing check. The worst core90 path starts at the command queue's EBR output, as before. The tx75 and rx75 figures still move by several MHz with placement and must be checked again in the floorplanned shell.
 
 ## Cause and fix
 
@@ -55,6 +54,8 @@ The largest delay between domains on seed 1 is 2.35 ns, far inside the 11.1 ns b
 | 11 | Receive path without the engine's ready or the pop in its decisions, skid enables free of the pop, out-of-band count restarted from a flag, firmware FIS end flags registered | 100.67 | 102.98 | 131.70 |
 | 12 | Scrambler mask and step built from constant masks | 124.27 | 136.84 | 140.25 |
 | 13 | Out-of-band compares registered a count ahead | 129.85 | 136.52 | 142.61 |
+| 14 | Per-FIS reports queued at the first dword, drains kept to their FIS, held COMINIT request | 124.33 | 137.57 | 138.68 |
+| 15 | Foreign resets through `reset_pair` in every crossing FIFO, falling-edge receive capture (commit c5a8188) | 125.05 | 127.83 | 137.02 |
 
 Figures are MHz on seed 1.
 
