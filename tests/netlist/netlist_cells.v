@@ -33,12 +33,13 @@ module netlist_ff (
   // minutes to elaborate generate blocks in tens of thousands of flops.
   wire enable = (CEMUX == "1") ? 1'b1 : (CEMUX == "0") ? 1'b0 : (CEMUX == "INV") ? ~CE : CE;
   wire async_reset = (SRMODE == "ASYNC") ? LSR : 1'b0;
+  wire clock = (CLKMUX == "INV") ? ~CLK : CLK;
 
   integer start_value;
 
   initial begin
-    if (LSRMODE != "LSR" || CLKMUX == "INV" || LSRMUX == "INV") begin
-      $display("FATAL: %m: LSRMODE %0s, CLKMUX %0s, LSRMUX %0s are not modelled", LSRMODE, CLKMUX, LSRMUX);
+    if (LSRMODE != "LSR" || LSRMUX == "INV") begin
+      $display("FATAL: %m: LSRMODE %0s, LSRMUX %0s are not modelled", LSRMODE, LSRMUX);
       $finish(2);
     end
     Q = 1'bx;
@@ -79,7 +80,7 @@ module netlist_ff (
       update;
       @(async_reset or Q or DI or enable);
     end else begin
-      @(posedge CLK or posedge async_reset);
+      @(posedge clock or posedge async_reset);
       update;
     end
   end

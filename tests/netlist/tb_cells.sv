@@ -21,7 +21,7 @@ module tb_cells;
 
   // flip-flop variants against the yosys model, which starts at its set or
   // reset value and knows no X merging
-  localparam int VARIANTS = 12;
+  localparam int VARIANTS = 14;
 
   logic [VARIANTS-1:0] reset;
   logic [VARIANTS-1:0] enable;
@@ -32,11 +32,12 @@ module tb_cells;
   for (genvar v = 0; v < VARIANTS; v++) begin : g_flop
     localparam SRMODE = (v % 2) ? "ASYNC" : "LSR_OVER_CE";
     localparam REGSET = ((v / 2) % 2) ? "SET" : "RESET";
-    localparam CEMUX = (v / 4 == 0) ? "1" : (v / 4 == 1) ? "CE" : "INV";
+    localparam CEMUX = (v / 4 == 0) ? "1" : (v / 4 == 1) ? "CE" : (v / 4 == 2) ? "INV" : "CE";
+    localparam CLKMUX = (v >= 12) ? "INV" : "CLK";
 
-    netlist_ff #(.CEMUX(CEMUX), .SRMODE(SRMODE), .REGSET(REGSET)) u_model (
+    netlist_ff #(.CEMUX(CEMUX), .CLKMUX(CLKMUX), .SRMODE(SRMODE), .REGSET(REGSET)) u_model (
       .CLK(clk), .LSR(reset[v]), .CE(enable[v]), .DI(data[v]), .M(1'b0), .Q(q_model[v]));
-    TRELLIS_FF #(.CEMUX(CEMUX), .SRMODE(SRMODE), .REGSET(REGSET)) u_yosys (
+    TRELLIS_FF #(.CEMUX(CEMUX), .CLKMUX(CLKMUX), .SRMODE(SRMODE), .REGSET(REGSET)) u_yosys (
       .CLK(clk), .LSR(reset[v]), .CE(enable[v]), .DI(data[v]), .M(1'b0), .Q(q_yosys[v]));
   end
 
@@ -109,14 +110,21 @@ module tb_cells;
     @(negedge clk);
     @(negedge clk);
     reset = '0;
+    // Inputs change a quarter period after the falling edge, away from both
+    // edges, because the flops with an inverted clock take the falling one.
     repeat (2000) begin
       @(negedge clk);
+      #100;
       expect_equal("flops at the falling edge", q_model, q_yosys);
+      #2400;
       reset = $urandom() & $urandom() & $urandom();
       enable = $urandom();
       data = $urandom();
       #1000;
       expect_equal("flops after an input change", q_model, q_yosys);
+      @(posedge clk);
+      #100;
+      expect_equal("flops at the rising edge", q_model, q_yosys);
     end
 
     // unknown enable merges, unknown reset gives X unless the result agrees
@@ -124,9 +132,11 @@ module tb_cells;
     enable = {VARIANTS{1'bx}};
     data = q_model;
     @(negedge clk);
+    #100;
     for (int v = 4; v < VARIANTS; v++) expect_equal("flop hold under an unknown enable", q_model[v], data[v]);
     data = ~q_model;
     @(negedge clk);
+    #100;
     for (int v = 4; v < VARIANTS; v++) expect_equal("flop load under an unknown enable", q_model[v], 1'bx);
     enable = '1;
     data = '0;
@@ -134,6 +144,7 @@ module tb_cells;
     reset = {VARIANTS{1'bx}};
     data = '1;
     @(negedge clk);
+    #100;
     for (int v = 0; v < 8; v++)
       expect_equal("flop under an unknown reset", q_model[v], ((v / 2) % 2) ? 1'b1 : 1'bx);
 
