@@ -59,6 +59,13 @@ An accepted command now waits in a register and moves into the FIFO from there, 
 | 4 | Shadow full flag and nrz-down flag registered | 151.93, 151.52 MHz | 146.24, 160.23 MHz |
 | 5 | Command held in a register before the FIFO (committed) | 177.59, 196.54 MHz | 165.76, 185.80 MHz |
 
+## Job reset from the command FIFO's flush
+
+With the job reset taken from the command FIFO's nrz-side flush (commit
+c06defc), seed 1 gave 174.16 MHz on core90 and 183.15 MHz on nrz. The
+falling-edge capture of `nrz_rd` came later (commit 6d34615) and was not run
+out of context; its half-period path is checked on the routed builds.
+
 ## Not checked
 
 Out of context, nextpnr reports no hold figure, and the ports have no pins, so the numbers do not include the routes to the channel pins or to the code unit. The pad packing check runs nextpnr's packer only, not placement. Only seeds 1 and 2 were run.

@@ -57,6 +57,11 @@ These three runs used the default `synth_ecp5`. The project's synthesis uses `-n
 | 7 | Entries counted down per interleave | 144.80 MHz | 169.49 MHz |
 | 8 | Page release gated after a handshake restart (committed) | 145.31 MHz | 167.06 MHz |
 
+## Page hand-off through reset_pair
+
+With the page resets through `reset_pair` (commit c06defc), seed 1 gave 150.78
+MHz on core90 and 166.44 MHz on nrz (145.31 and 167.06 before).
+
 ## Not checked
 
 Out of context, nextpnr reports no hold figure, and the ports have no pins or placement constraints, so the numbers do not include the route to the buffer or to the formatter in the full build. Only seeds 1 and 2 were run. The clock-crossing check runs on the routed full build, not on this one.

@@ -63,6 +63,13 @@ Info: Program finished normally.
 
 So the non-convergence was seen out of context only. The full build was neither routed nor timed in this run, and it used other units' work in progress, so its frequency estimates are not recorded here.
 
+## Page hand-off through reset_pair
+
+Commit c06defc takes the page hand-off's foreign resets through `reset_pair`.
+`ooc.sh` with the heap placer, seed 1, gave 153.68 MHz on core90 and 137.82
+MHz on nrz (193.50 and 149.59 before), both above their targets. The drop was
+not traced. The static placer stalled again and was stopped.
+
 ## Not checked
 
 Out of context, nextpnr reports no hold figure, and the routes to the buffer and the formatter are not included. Only seeds 1 and 2 were run with the heap placer.

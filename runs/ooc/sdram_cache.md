@@ -223,6 +223,31 @@ The core90 side of the cache has paths of 9 LUT levels in the same build, in
 the front end's delivery of answers. They meet 120 MHz out of context, and
 they are the first to look at if core90 fails in the full build.
 
+## Frame counts carried with each answer
+
+Commit c6cf660 moves the frame counts one cycle after the table write and has
+every answer carry the counts with its own command's change. The unit was run
+again with `ooc.sh <seed>` (heap placer), sdram125 / core90 in MHz:
+
+| Seed | aa3dd96 | c6cf660 |
+|---|---|---|
+| 1 | 151.72 / 136.95 | 140.81 / 136.91 |
+| 2 | 152.81 / 140.61 | 142.05 / 132.96 |
+| 3 | 144.63 / 136.09 | 152.02 / 136.11 |
+| 4 | 152.21 / 128.40 | 139.39 / 127.06 |
+| 5 | not run | 144.80 / 140.41 |
+
+core90 meets 120 MHz on every seed. sdram125 stays short of 167 MHz on every
+seed and is lower on average than before. On seeds 1, 2 and 4 the worst
+sdram125 path is one that was there before: the `core_down` flop through
+`fast_issue` into the issue-queue registers, about 5.6 of its 7.1 ns in
+routing. Yosys merges `cache_pipe`'s `core_down` flop with
+`sdram_cache.sv`'s `copy_core_down` (same input, same asynchronous set), so
+one flop drives the issue logic, the copy engine and the crossings. The new
+count adder, behind the late table write (6.0 to 6.3 ns), was the worst path
+only on placements that reached 158 to 166 MHz. Synthesis gives 4,143 LUT4
+(4,110 before) and 3,542 flip-flops.
+
 ## Not checked
 
 The static placer was not tried again. Out of context nextpnr reports no hold figure, and the pad registers, DELAYF and the forwarded clock are left out, so the SDRAM interface timing is only covered by the budget in the unit page. The crossing bounds are checked on the routed full build. Run 13 was made on seed 1 only, and its LUT count (4,281 with carry and LUT RAM) is 445 above run 12. Runs 14 to 16 were made on seed 1 only. The rework adds 1,379 LUT4 (nextpnr total) to run 13: the copy engine and its queue, the tag table and the four source queues, the issue queue, the free-frame queue and finder, the second sequencer port and the pipeline registers.
