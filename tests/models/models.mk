@@ -56,11 +56,13 @@ $(MODELS_BUILD)/media/Vtb_media_channel: $(MODELS_DIR)/media_channel_model.sv $(
 	$(MODELS_VERILATOR) -CFLAGS "-std=c++17 $(MODELS_INCLUDE)" --top-module tb_media_channel -Mdir $(@D) \
 	  $(filter %.sv %.cpp,$^)
 
+# The reset pairs' nets are asynchronous resets and synchronizer inputs at once,
+# as the lint waiver in the Makefile says.
 $(MODELS_BUILD)/media_rtl/Vtb_media_formatter: $(FORMATTER_RTL) $(MODELS_DIR)/media_channel_model.sv \
                                                $(MODELS_DIR)/tb_media_formatter.sv $(MODELS_CPP) \
                                                $(MODELS_DIR)/media_channel.hpp model/code/sector_code.hpp
 	@mkdir -p $(@D)
-	$(MODELS_VERILATOR) -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -CFLAGS "-std=c++17 $(MODELS_INCLUDE)" --top-module tb_media_formatter \
+	$(MODELS_VERILATOR) -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-SYNCASYNCNET -CFLAGS "-std=c++17 $(MODELS_INCLUDE)" --top-module tb_media_formatter \
 	  -Mdir $(@D) $(filter %.sv %.cpp,$^)
 
 UART_RTL := rtl/common/cdc_sync.sv rtl/ctl/ctl_uart.sv
