@@ -69,3 +69,24 @@ real	18m19.502s
 The two failures were fixed by ce7315f (the X check takes the DCCA model
 from the project's cell models) and 07e0cc7 (the model testbench drives the
 copy port).
+
+## Runs with the port-level mends
+
+CI now also runs the half-period and reset crossing self-tests, the reset
+crossing check on each synthesized build and the six port scenarios beside
+the eight smoke scenarios. Each run took a fresh clone with an empty `HOME`
+and `CI_JOBS=6`, while the machine placed and routed all three builds.
+
+| Commit | Result | Time |
+|---|---|---|
+| d9e6fa0 | fail: `models-test`, Verilator's lint warning SYNCASYNCNET on the reset pairs' nets stopped the media model testbench's build | 7 minutes, stopped after the first group |
+| 9aeda3d | pass, 38 checks | 19 minutes 3 s |
+
+```
+ci: 38 passed, 0 failed (listed misses: )
+real	19m3.381s
+```
+
+The failure was fixed in 9aeda3d, which waives that warning for the media
+model testbench as the project's lint already does. The longest checks were
+the top-level testbench build (384 s) and the cache smoke test (306 s).

@@ -61,3 +61,28 @@ now waits 12 core90 cycles, as a sender that follows the reset rule does.
 - `reset_pair` has no proof. A reset shorter than the far synchronizer's delay
   that comes just after an earlier handshake ended could be acknowledged by
   that handshake; every reset source in the design lasts far longer.
+
+## Regression on the merged tree, commit c5a8188
+
+The dual build's smoke, port and regression scenarios (32, the regression
+ones with `+full=1`) ran with seed 1, three at a time, on a machine that was
+also placing and routing:
+
+| Result | Scenarios |
+|---|---|
+| Pass | link, crc, activate, collision, comreset, reset_tx75, media, abort, teardown_comreset, teardown_line, teardown_srst, teardown_events, read_only_system, read_only_regions, hits, misses, reset_ctl50, reset_core90, reset_pll_a, reset_sdram125, reset_rx75, reset_nrz0, reset_nrz1, race, stale, flush, dma, uart, oob, link_errors |
+| Fail | comreset_loaded, dirty_restart |
+
+`dirty_restart` fails as before: the restarted firmware cannot learn a dirty
+frame's LBA, so the FLUSH CACHE EXT after the restart does not end.
+`comreset_loaded` fails differently from its last run (an IDNF of tag 5 at
+123.8 ms): after 160 ms tags 0 to 3 are done, tags 4 to 31 stay open and no
+FIS moves for 100 ms, so the stall watchdog ends the run at 260 ms
+(COMRESET_CAUSE).
+
+The single build's 23 scenarios ran the same way: 22 pass and `reset_pll_a`
+fails. After the PLL_A lock loss, the first queued read of LBA 22000 ends
+with an NCQ error (Set Device Bits status 41h, error 10h, IDNF) at 7,431 us.
+The landed tree before the mends (aa3dd96) fails in the same way at the same
+time, and the scenario passes with seed 2 on c5a8188, so the failure is not
+from the mends. It was not traced.
