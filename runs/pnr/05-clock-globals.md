@@ -85,8 +85,8 @@ far below the routed figures.
 The dual runs placed in 309 and 441 s and routed in 3,635 and 3,998 s, the
 single run in 370 and 4,996 s. `ecppack` packed the routed dual design of
 seed 2, and `tools/cdc_check.py` passed on the dual builds (697 crossing
-paths) and the single build (604). `golden-placement.png` is seed 1 of the
-golden build of 77002e6.
+paths) and the single build (604). The golden build's
+picture of 77002e6 was replaced by that of `06-port-mends.md`.
 
 In all three runs the sdram125 path starts at an unregistered read port of
 the cache's frame table and ends at the register that takes the word (8.31,
@@ -131,8 +131,8 @@ from 112 to 120 MHz up to 142 to 148 MHz.
 The dual runs placed in 266 and 227 s and routed in 2,926 and 2,421 s, the
 single runs in 415 and 163 s and 1,128 and 568 s. `ecppack` packed the dual build of seed 2.
 `tools/cdc_check.py` passed on the dual builds (709 crossing paths), the
-single build (616) and the golden build (523). `dual-placement.png` is the
-dual build of seed 2 and `single-placement.png` the single build of seed 1.
+single build (616) and the golden build (523). The placement
+pictures of these runs were replaced by those of `06-port-mends.md`.
 No run reported a hold violation.
 
 ## Routing congestion

@@ -18,13 +18,38 @@ layout or of any earlier one.
 
 From `tools/timing_summary.py` (MHz; targets in the header):
 
-RESULTS_TABLE
+| Build | Seed | core90 (90) | sdram125 (125) | tx75 (75.03) | rx75 (75.03) | ctl50 (50) | nrz0 (80) | nrz1 (80) | osc25 (25) | Hold violations | LUT4 | EBR | Met |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| golden | 1 | 111.84 | 153.05 | 113.17 | 128.63 | 79.48 | 741.84 | 741.84 | 379.08 | 0 | 13,608 | 29 | yes |
+| golden | 2 | 101.20 | 161.66 | 116.86 | 131.13 | 81.95 | 741.84 | 737.46 | 354.74 | 0 | 13,608 | 29 | yes |
+| golden | 3 | 90.62 | 141.98 | 114.10 | 107.16 | 82.68 | 711.24 | 760.46 | 341.65 | 0 | 13,608 | 29 | yes |
+| golden | 4 | 107.38 | 150.11 | 121.37 | 125.66 | 79.37 | 636.94 | 757.00 | 353.48 | 0 | 13,608 | 29 | yes |
+| single | 1 | 102.44 | 143.97 | 126.86 | 114.85 | 84.06 | 143.76 | 737.46 | 364.70 | 0 | 34,962 | 109 | yes |
+| single | 2 | 106.94 | 139.39 | 117.99 | 117.10 | 76.79 | 140.53 | 741.84 | 354.74 | 0 | 34,962 | 109 | yes |
+| single | 3 | 105.25 | 153.92 | 123.49 | 127.06 | 78.78 | 134.30 | 702.25 | 355.62 | 0 | 34,962 | 109 | yes |
+| single | 4 | 102.12 | 146.37 | 119.80 | 129.17 | 80.21 | 136.99 | 757.00 | 365.63 | 0 | 34,962 | 109 | yes |
+| dual | 1 | 94.75 | 147.89 | 124.49 | 130.74 | 78.25 | 140.83 | 133.42 | 342.47 | 0 | 45,926 | 120 | yes |
+| dual | 4 | 91.12 | 138.16 | 123.33 | 124.21 | 81.56 | 134.54 | 141.30 | 377.50 | 0 | 45,926 | 120 | yes |
+| dual | 2 | routing stopped | | | | | | | | | | | no result |
+| dual | 3 | routing stopped | | | | | | | | | | | no result |
 
-Every routed clock meets its target on every seed that finished, with no hold
-violation. Run times were 7 to 9 minutes for golden, 28 to 38 minutes for
-single and 48 to 58 minutes for the dual seeds that finished first.
+Every clock meets its target, with no hold violation, on all four seeds of
+the golden and single builds and on seeds 1 and 4 of the dual build, the
+committed seed among them. Run times were 7 to 9 minutes for golden, 28 to 70
+minutes for single and 48 and 58 minutes for dual seeds 1 and 4.
 
-RUN_NOTES
+Dual seeds 2 and 3 placed normally but router1 stalled on them. After 85
+minutes of routing both still had about 180,000 overused wires, a figure that
+had not fallen for the last 50 minutes, against about 190,000 at the start:
+
+```
+dual 2: Info:      76000 |    14852      61147 |  416   584 |    177506|     468.94    4946.02|
+dual 3: Info:      81000 |    18691      62308 |  541   459 |    181560|     451.30    5153.42|
+```
+
+DUAL_STOP This is the router congestion of the known issues (the buffer
+banks over the block RAM rows), not a timing miss, and those two seeds have no
+timing result.
 
 The worst core90 path of the dual build is new. On seeds 1 and 4 it starts at
 the core90 reset flop in `clk_rst`, which the formatter now decodes into its
@@ -65,10 +90,10 @@ The single build uses 34,962 COMB cells and 109 DP16KD, the golden build
 | Check | dual | single | golden |
 |---|---|---|---|
 | Crossings (`tools/cdc_check.py`, seed 1) | pass, 714 paths | pass, 617 paths | pass, 520 paths |
-| Half-period capture (`tools/check_half_cycle.py`), worst routed delay | HALF_DUAL | HALF_SINGLE | HALF_GOLDEN |
+| Half-period capture (`tools/check_half_cycle.py`), worst routed delay | pass, 1.952 ns (seeds 1 and 4) | pass, 1.961 ns (seeds 1 to 4) | pass, 1.426 ns (seeds 1 to 4) |
 | Pins, banks, PLLs (`tools/check_pins.py`) | pass | pass | pass |
 | Pad registers in IOLOGIC, falling-edge inputs (`tools/check_iologic.py`) | pass, 125 pads | pass, 109 pads | not run (no channel) |
-| Four-state reset check of the netlists | XCHECK | XCHECK | XCHECK |
+| Four-state reset check of the netlists | pass, 112 checks | pass, 112 checks | pass, 112 checks |
 
 The half-period limits are 4.5 ns for the PHY receive word and 4.0 ns for
 the read bytes (specification, PHY and channel port timing). The first run of
@@ -76,7 +101,7 @@ the four-state check stopped at the falling-edge pad registers, because its
 flop model refused an inverted clock. The model now takes one, and its
 self-test compares two inverted-clock flops with yosys's cell after each
 rising edge; it fails when the model ignores the inversion (commit 8307200).
-The check was then run again on the same netlists.
+The check was then run again on the same netlists, and its planted fault (the dual build with one output flop's reset removed) was caught on `phy_reset_n`.
 
 The pictures `dual-placement.png`, `single-placement.png` and
 `golden-placement.png` show seed 1 of each build.
