@@ -35,10 +35,12 @@ make ci
 It starts the synthesis of the three builds in the background and meanwhile
 runs, side by side, lint of the three builds, the code model's self-test, the
 unit smoke tests, the official unit testbenches, the device-model self-tests,
-the crossing-check self-test and the build of the top-level testbench. It then
-runs the eight top-level smoke scenarios, and, once synthesis has finished, the
-four-state netlist check, the pin, bank, PLL and pad-register checks on the
-packed builds, and the planted-bug table (`tests/planted_bugs.tsv`). Each check
+the self-tests of the clock crossing, half-period capture and reset crossing
+checks, and the build of the top-level testbench. It then runs the eight
+top-level smoke scenarios and the six port scenarios, and, once synthesis has
+finished, the reset crossing check on each build, the four-state netlist
+check, the pin, bank, PLL and pad-register checks on the packed builds, and
+the planted-bug table (`tests/planted_bugs.tsv`). Each check
 that fails makes the run fail unless `tests/known_misses.txt` lists it with its
 reason. `.ci/run` installs the packages and calls it.
 
@@ -49,7 +51,7 @@ reason. `.ci/run` installs the packages and calls it.
 | `make synth-<build>` | Synthesis to `build/synth/<build>/hdc.json` |
 | `make pack-<build>` | nextpnr packing of the synthesized build |
 | `make pnr-<build> SEED=n` | Full place and route, bitstream in `build/pnr/<build>/seed<n>/` |
-| `make release` | Every build on seeds 1 to 4, the timing table, crossing check, pictures and shell check |
+| `make release` | Every build on seeds 1 to 4, the timing table, half-period and crossing checks, pictures and shell check |
 | `make unit-tests`, `make unit-official` | Unit smoke tests, official unit testbenches |
 | `make -f tests/top/top.mk tb-smoke` | The top-level smoke scenarios |
 | `make -f tests/top/top.mk tb-full` | Every top-level scenario and the full-length runs |
@@ -68,18 +70,12 @@ The figures below come from the runs recorded in `runs/`, each on the commit
 its record names. This section and the known issues describe the tree as
 landed in the commit that last changed this file.
 
-CI passed on commit ef31f58 (27 checks, no listed misses, 10.5 minutes on a
-fresh clone with an empty `HOME`, six checks at a time on a shared machine).
-The whole top-level regression ran on commit ad8bb68. The landed tree adds
-two fixes to it, and on the landed tree CI's eight smoke scenarios and twelve
-regression scenarios were run again (`runs/tb/top-level.md`); hits, misses,
-race and dma passed with the same two fixes in a scratch copy. The latest
-place and route of every build is of the netlists of commit 9c94e21. The landed tree differs from it in firmware,
-which changes only block RAM contents, and in the engine's hold after a cut
-read piece (commit 7b1d620), which was not placed and routed. Every place
-and route before commit 77002e6 left the core90 clock unrouted
-(`runs/pnr/05-clock-globals.md`), so its core90 figures are not timing
-results.
+CI passed on commit 9aeda3d (38 checks, no listed misses, 19 minutes on a
+fresh clone with an empty `HOME`, six checks at a time while the machine
+placed and routed all three builds). The RTL and firmware of the landed tree are those of commit
+c5a8188, from which every build was synthesized, placed and routed on seeds 1
+to 4 (`runs/pnr/06-port-mends.md`). Later commits change tests, records and
+documents only.
 
 | Item | State | Record |
 |---|---|---|
@@ -89,60 +85,67 @@ results.
 | Bit-exact code model: t errors in every interleave and 304-byte bursts corrected, no word past t (17 to 20 errors, 500,000 trials each) miscorrected; miscorrection measured on reduced codes and matching the bounded-distance figure | Met | `runs/code-model/rates.md` |
 | Murphi models of the link protocol and the cache pipeline, `make model` | Passing, each broken variant caught; the three cache findings are fixed in the cache controller | `runs/murphi/` |
 | Every unit in RTL at full width, lint clean in the three builds | Done | `doc/units/` |
-| Units timed alone a third above their clocks | Met for the link (core90 142.6 MHz, tx75 129.9, rx75 136.5), buffer (133.9 to 148.3 MHz), decoder, encoder, formatter, media sequencer, engine and control core; the cache meets core90 (137.0 and 140.6 against 120) but reaches 151.7 and 152.8 MHz on sdram125 against 167 | `runs/ooc/` |
-| Recovery bound of the sequencer, formal | Proved under stated assumptions | `runs/formal/recovery.md` |
-| Top-level scenarios, dual build, seed 1 | 24 of 26 pass on ad8bb68; `comreset_loaded` and `dirty_restart` fail (known issues 5 and 6); no scenario runs silent; the 20 re-run on the landed tree ef31f58 give the same results | `runs/tb/top-level.md`, `runs/tb/hangs.md` |
-| Top-level scenarios, single build, seed 1 | The 23 scenarios of `tb-single` pass on the RTL of 9c94e21 with firmware ae5d5e2; channel 1's pins stay at their idle levels and the upper LBA half is served by actuator 0 | `runs/tb/single-build.md` |
+| Units timed alone a third above their clocks | Met for the link (core90 137.0 and 135.4 MHz, tx75 125.1 and 127.7, rx75 127.8 and 124.6 on c5a8188), the engine (127.1, 124.8 and 124.9 MHz on seeds 1 to 3), buffer, decoder, encoder, formatter, media sequencer and control core; the cache meets core90 (127.1 to 140.4 MHz) but reaches 139.4 to 152.0 MHz on sdram125 against 167 (known issue 1) | `runs/ooc/` |
+| Port-level defects (transmit flush on an ALIGN pair, lost DMAT and SYNC outcomes, merged COMINIT requests, the write context's teardown, read-only system registers, FRAMES_FREE lag, resets reaching other domains) | Mended; each test fails on aa3dd96 and passes on the mended RTL | `runs/tb/port-defects.md` |
+| Recovery bound | The sequencer's bound is proved by k-induction under its neighbour assumptions; the engine's share is not proved, so the whole bound is not (known issue 15); the teardown scenarios measure RECOVERY_TIME of 35 to 403 cycles against 9,000 | `runs/formal/recovery.md`, `doc/specification.rst` |
+| Top-level scenarios, dual build, seed 1 | 30 of 32 pass on c5a8188 (the smoke, port and regression sets); `comreset_loaded` and `dirty_restart` fail (known issues 5 and 6) | `runs/tb/port-defects.md` |
+| Top-level scenarios, single build, seed 1 | 22 of 23 pass on c5a8188; `reset_pll_a` ends in an IDNF after the lock loss, as it does on aa3dd96, and passes with seed 2 (known issue 5) | `runs/tb/port-defects.md` |
 | Line coverage of the RTL by the top-level testbench | 93.4 % over 26 scenarios (target 90 %), on the RTL of 58a6876, not run again since | `runs/tb/coverage.md` |
-| Full-length runs (DR-1, DR-8, DR-9) | Fail: the firmware needs about 9,260 core cycles per sector read against the 1,500 that both actuators at full rate allow; no buffer client was starved (worst grant wait 3 cycles against 4) | `runs/tb/full-length.md` |
-| Pin and bank plan, PLLs, pad registers in IOLOGIC | Checked on every build in CI | `tools/check_pins.py`, `tools/check_iologic.py` |
-| Clock globals | Every clock on a global line, core90 included, since 77002e6 | `runs/pnr/05-clock-globals.md` |
-| Clock crossings, routed | Every crossing synchronized and below the faster period: dual (709 paths), single (616), golden (523) | `runs/pnr/05-clock-globals.md` |
-| Golden build timing | Every clock met on seeds 1 and 2 (core90 107.3 and 117.2 MHz, sdram125 165.3 and 148.6) | `runs/pnr/05-clock-globals.md` |
-| Single build timing | Every clock met on seeds 1 and 2 (core90 104.3 and 103.8 MHz, sdram125 147.1 and 148.3), no hold violation | `runs/pnr/05-clock-globals.md` |
-| Dual build timing | Every clock met on seeds 1 and 2 (core90 106.3 and 98.6 MHz, sdram125 148.4 and 142.3), no hold violation, 40 to 49 minutes of routing | `runs/pnr/05-clock-globals.md` |
-| CI | Passes in 10.5 to 19 minutes on a fresh clone, depending on the machine's load | `runs/ci/parallel-ci.md` |
+| Full-length runs (DR-1, DR-8, DR-9) | Fail: the firmware needs about 9,260 core cycles per sector read against the 1,500 that both actuators at full rate allow; not run again on c5a8188 | `runs/tb/full-length.md` |
+| Pin and bank plan, PLLs, pad registers in IOLOGIC, falling-edge input capture | Checked on every build in CI and on the packed builds of c5a8188 | `tools/check_pins.py`, `tools/check_iologic.py` |
+| Interface timing budgets | Written for the SDRAM port, the PHY words and the NRZ bytes in each direction, on assumed part, board and clock insertion figures; every margin positive with the falling-edge capture; the UART, flash, channel serial port and status pins have none (known issue 16) | `doc/specification.rst` |
+| Half-period capture paths, routed | Direct and within their limits on every routed build (worst 1.96 ns against 4.0 and 4.5 ns) | `runs/pnr/06-port-mends.md` |
+| Reset-domain crossings | None on the synthesized builds of c5a8188 (`tools/rdc_check.py`, in CI) | `runs/tb/port-defects.md` |
+| Clock crossings, routed | Every crossing synchronized and below the faster period: dual (714 paths), single (617), golden (520) | `runs/pnr/06-port-mends.md` |
+| Four-state reset check of the netlists | No unknown control output after reset on any build of c5a8188; the planted fault is caught | `runs/pnr/06-port-mends.md` |
+| Golden build timing | Every clock met on seeds 1 to 4 (core90 90.6 to 111.8 MHz, sdram125 142.0 to 161.7), no hold violation | `runs/pnr/06-port-mends.md` |
+| Single build timing | Every clock met on seeds 1 to 4 (core90 102.1 to 106.9 MHz, sdram125 139.4 to 153.9), no hold violation | `runs/pnr/06-port-mends.md` |
+| Dual build timing | Every clock met on seeds 1 and 4 (core90 94.8 and 91.1 MHz, sdram125 147.9 and 138.2), no hold violation; seeds 2 and 3 did not finish routing (known issue 2) | `runs/pnr/06-port-mends.md` |
+| CI | Passes in 19 minutes on a fresh clone while the machine also places and routes | `runs/ci/parallel-ci.md` |
 | Planted-bug table | Every drawn fault caught (one shown equivalent), each check first shown to pass unplanted | `tests/planted_bugs.tsv` |
 
 ## Known issues
 
 Each entry is a missed target, a failing test or a part not yet built, with
 its reason. CI passes while a failing check is listed in
-`tests/known_misses.txt`; no check is listed at present. The two failing
-top-level scenarios are regression scenarios outside CI's smoke set.
+`tests/known_misses.txt`; no check is listed at present. The failing
+top-level scenarios are regression scenarios outside CI's set.
 
-1. Out of context the cache reaches 152 MHz on sdram125, short of the third
-   in hand that the flow asks of a unit (167 MHz), though every build meets
-   sdram125 in full context with 14 to 32 % in hand.
-2. router1 takes 40 to 50 minutes on the dual build and stalls in batches of
-   up to 200 s. The placer spreads the buffer's 64 banks over all four block
-   RAM rows, and the hottest routing is along the row at Y22, where 40 of
-   them sit. Binding the banks to two rows (one seed) routed more slowly and
-   was stopped.
+1. Out of context the cache reaches 139 to 152 MHz on sdram125 over five
+   seeds, short of the third in hand that the flow asks of a unit (167 MHz),
+   though every routed build meets sdram125 with 10 to 29 % in hand. Its
+   usual worst path starts at a `core_down` flop that yosys merges with the
+   copy engine's, so one flop drives the issue logic, the copy engine and
+   the crossings.
+2. router1 takes 48 to 58 minutes on the dual build when it converges, and
+   on seeds 2 and 3 of commit c5a8188 it stalled with about 180,000 overused
+   wires after 85 minutes and was stopped, so those seeds have no result. The
+   placer spreads the buffer's 64 banks over all four block RAM rows, and the
+   hottest routing is along the row at Y22. Binding the banks to two rows
+   (one seed, earlier netlist) routed more slowly and was stopped.
 3. The shell is not yet locked to the same sites in the dual and single
    builds. nextpnr 0.11 would not legalise region constraints, so the shell
    is to be locked by site from a routed dual build (`flow/shell_lock.py`,
    `tools/shell_sites.py`, `tools/check_shell.py`). One try, with the sites
-   of the dual build of seed 2, placed the single build but router1 found
-   no route for one arc of the cache's copy engine; it was not traced.
-4. Unit budgets: the engine uses 7,044 LUT4 against 6,000, the cache
+   of the dual build of seed 2 of 9c94e21, placed the single build but
+   router1 found no route for one arc of the cache's copy engine; it was not
+   traced.
+4. Unit budgets: the engine uses 7,432 LUT4 against 6,000, the cache
    controller 5,660 against 2,000 (the map, the copy engine and four crossing
    FIFOs in LUT RAM, `runs/ooc/sdram_cache.md`) and the buffer 3,386 against
-   3,000.
-5. `comreset_loaded` fails. On ad8bb68 the engine started a DMA Setup while
-   a cut read piece was still open at the host, after firmware overran the
-   engine's 64-frame cap; both are fixed (commits 7b1d620 and ef31f58). With
-   the fixes the scenario reads tags 0 and 1 and fails at 123.8 ms on an IDNF
-   of tag 5: after a position written from the spindle's phase, every media
-   job ended with an LBA mismatch. That was not traced further. The media
-   scheduler also skips a request that fails its lead check and serves
-   nearer requests of tags that cannot be sent, which left the link idle for
-   about 60 ms while one whole-transfer read held it.
+   3,000. Dual core90 is met with 1 to 5 % in hand (91.1 and 94.8 MHz); its
+   worst path runs from the core90 reset flop through the formatter's view of
+   the nrz reset into the job accept of the far actuator.
+5. COMRESET_ISSUE
 6. `dirty_restart` fails: acknowledged writes can be lost after a ctl50
    reset, because the restarted firmware cannot learn a dirty frame's LBA,
    so it queues no write-back and the FLUSH CACHE EXT does not end (review
-   row R3-2). The cache now keeps each mapped frame's LBA in its side
-   record, but no command returns it to firmware yet.
+   row R3-2). The cache keeps each mapped frame's LBA in its side record,
+   but no command returns it to firmware. The firmware also drops a
+   frame-committed event for a tag it has already released after an SRST or
+   a recovery, so that frame stays dirty with no write-back queued, and if
+   the tag is reused before the event is read the commit is counted against
+   the new tag.
 7. The full-length runs fail, so DR-1's streaming part, DR-8 and DR-9 have no
    passing figure. The control core spends about 9,260 cycles per sector
    read (a sixth of it in the scheduler's pick), against about 1,500 for
@@ -153,6 +156,7 @@ top-level scenarios are regression scenarios outside CI's smoke set.
    `mixed_rate` and `long_write` were not run again. As written, `full_rate`
    cannot pass its 90 % rate check: 1,024 sectors on 32-sector tracks with a
    200 us track change and no skew reach at most 89.2 % of the slot rate.
+   None of these runs was repeated on c5a8188.
 8. The firmware leaves 36 bytes of the core RAM free; to fit the read pool of
    544 frames, media requests were cut to 96 per actuator, so at most 64
    dirty frames per actuator are tracked.
@@ -172,13 +176,40 @@ top-level scenarios are regression scenarios outside CI's smoke set.
     ecab505). It adds a cycle to every core90 register access, which exposed
     two firmware races in `reset_tx75` and `reset_core90`; the one on the
     command entry is fixed (ad8bb68). It was not applied again, because
-    core90 now meets its clock in full context without it.
-13. Every scenario ran with seed 1 only. The netlist is checked by the
-    four-state X check, not by a functional simulation. The host model's
-    device reset also resets its own link layer, which a real host would
-    not do.
+    core90 meets its clock in full context without it.
+13. Every scenario ran with seed 1 only, apart from one rerun of
+    `reset_pll_a`. The netlist is checked by the four-state X check, not by a
+    functional simulation. The host model's device reset also resets its own
+    link layer, which a real host would not do. Line coverage was not measured
+    again after 58a6876.
 14. The golden image's fallback from the configuration flash cannot be
     exercised without a board.
+15. The recovery bound is proved for the sequencer only. The engine's
+    6,650-cycle answer to the abort rests on its own teardown at the cap,
+    3,794 cycles in an engine testbench run that is not part of the
+    repository, and on the cache and sector buffer answering the commands
+    the engine has open within the remaining 2,856 cycles, which is not
+    shown (with 16 copy bursts ahead it could take longer). The engine no
+    longer waits for the host, the link's outcomes or the event queue.
+16. Every interface budget rests on assumed part, board and clock insertion
+    figures (marked in the specification); no ECP5 data sheet figure for the
+    clock insertion and no PHY or read channel data sheet was at hand. The
+    half-period check allows 0.5 ns of skew between the IOLOGIC and slice
+    taps of a global line, which is also assumed. The UART, flash, channel
+    serial port and status pins have no budget.
+17. Weaknesses found while mending the port defects, not yet addressed: a
+    read FIS stopped in the middle without a recovery needs the link to take
+    one more word before it ends; after the abort of every tag, a transmit
+    side left waiting for a report holds later FISes until the link reports
+    or a recovery comes; the two COMINIT pulses after a lost PHY are one
+    core90 cycle apart, which the PHY must take as two requests; `reset_pair`
+    has no proof, and a reset shorter than the far synchronizer's delay that
+    comes just after an earlier handshake could be acknowledged by it. The
+    ALIGN-pair test cannot reach its hazard on the merged RTL, because the
+    synchronized flush now outlasts an ALIGN pair, so the drain mend is shown
+    only on the link's RTL without the reset change. The reset crossing check
+    reads connections, not LUT contents, and runs on the synthesized netlist.
+    `teardown_events` depends on internal signal names.
 
 ## Repository
 
