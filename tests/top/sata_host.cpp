@@ -254,9 +254,9 @@ void SataHost::drop_ready(double now)
 
 // resets
 
-void SataHost::reset_link_side()
+// end every command on the host side
+void SataHost::drop_commands()
 {
-    link_.reset();
     commands_.clear();
     busy_ = false;
     command_in_link_ = false;
@@ -267,11 +267,17 @@ void SataHost::reset_link_side()
     expectation_ = Expectation{};
     error_state_ = false;
     refusals_.clear();
+    for (Transfer& transfer : transfers_) transfer = Transfer{};
+}
+
+void SataHost::reset_link_side()
+{
+    link_.reset();
+    drop_commands();
     collide_armed_ = false;
     collide_countdown_ = -1;
     srst_signature_ = false;
     withhold_data_ = false;
-    for (Transfer& transfer : transfers_) transfer = Transfer{};
 }
 
 void SataHost::comreset(double now)
@@ -308,17 +314,7 @@ void SataHost::software_reset(bool srst)
     say(std::string("device control FIS with SRST ") + (srst ? "set" : "clear"));
     if (srst) {
         model_.abort_all(now_);
-        commands_.clear();
-        busy_ = false;
-        command_in_link_ = false;
-        read_piece_ = Piece{};
-        write_piece_ = Piece{};
-        pio_expected_ = false;
-        log_needed_ = false;
-        expectation_ = Expectation{};
-        error_state_ = false;
-        refusals_.clear();
-        for (Transfer& transfer : transfers_) transfer = Transfer{};
+        drop_commands();
     } else {
         srst_signature_ = true;
     }

@@ -149,6 +149,7 @@ private:
     void send_data_fis(int tag);
     void command_done(bool good);
     void reset_link_side();
+    void drop_commands();
     bool take_fis(const std::vector<std::uint32_t>& fis, bool crc_good);
     bool register_fis(const std::vector<std::uint32_t>& fis);
     bool set_device_bits(const std::vector<std::uint32_t>& fis);
