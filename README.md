@@ -136,7 +136,19 @@ top-level scenarios are regression scenarios outside CI's set.
    3,000. Dual core90 is met with 1 to 5 % in hand (91.1 and 94.8 MHz); its
    worst path runs from the core90 reset flop through the formatter's view of
    the nrz reset into the job accept of the far actuator.
-5. COMRESET_ISSUE
+5. `comreset_loaded` fails on c5a8188 with a stall: tag 4 holds the link
+   with an open DMA Setup while the read of one of its sectors is never
+   picked again. The firmware's media scheduler strands a sector that sits
+   under the position pulse (it is neither in the run nor in the chain for
+   the index), `chain_post()` runs only while the actuator runs, and the
+   250 ms age limit would serve the stranded request too late. The same
+   chain write, made while the track's last job was still in the formatter,
+   gave the IDNF of earlier runs. An age limit of 40 ms in a scratch firmware
+   removes the stall, and the 8-tag variant then passes, but the full variant
+   asks 4,096 sectors of one actuator within a 250 ms limit per tag, which
+   the media rate cannot meet (`runs/tb/port-defects.md`). The single
+   build's `reset_pll_a` ends in an IDNF after the lock loss on aa3dd96 and
+   c5a8188 alike with seed 1 and passes with seed 2; it was not traced.
 6. `dirty_restart` fails: acknowledged writes can be lost after a ctl50
    reset, because the restarted firmware cannot learn a dirty frame's LBA,
    so it queues no write-back and the FLUSH CACHE EXT does not end (review

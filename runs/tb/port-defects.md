@@ -78,7 +78,24 @@ frame's LBA, so the FLUSH CACHE EXT after the restart does not end.
 `comreset_loaded` fails differently from its last run (an IDNF of tag 5 at
 123.8 ms): after 160 ms tags 0 to 3 are done, tags 4 to 31 stay open and no
 FIS moves for 100 ms, so the stall watchdog ends the run at 260 ms
-(COMRESET_CAUSE).
+(stall watchdog).
+
+A traced rerun in a scratch copy (core RAM and engine state dumped every 5
+ms) found the cause in the firmware's media scheduler. Tag 4 holds the link
+with an open DMA Setup and waits for LBA 100576, whose read has waited since
+147 ms. At 149.8 ms `position_quick()` put sector 1 of that track under the
+next pulse, which always fails the read lead, and sector 0 was behind the
+head, so the chain for the index ended at sector 1 and left it out. The run
+then ended, the actuator went idle, and `chain_post()`, which runs only while
+the actuator runs, came too late at the next visit. `pick()` serves the
+shortest positioning time, and the 250 ms age limit would force the stranded
+requests only at about 397 ms, while tags 5 to 7 keep adding cheaper ones.
+With the age limit at 40 ms (scratch firmware only) the stall is gone and the
+8-tag variant passes, but the full variant then ends on a tag's 250 ms
+time-out: 4,096 sectors of one actuator need about 257 ms of media time. The
+IDNF of the earlier runs comes from the same place: `chain_post()` wrote the
+index position while the job for the track's last sector was still in the
+formatter, so the next seven jobs ended with an LBA mismatch.
 
 The single build's 23 scenarios ran the same way: 22 pass and `reset_pll_a`
 fails. After the PLL_A lock loss, the first queued read of LBA 22000 ends
