@@ -70,9 +70,9 @@ The figures below come from the runs recorded in `runs/`, each on the commit
 its record names. This section and the known issues describe the tree as
 landed in the commit that last changed this file.
 
-CI passed on commit 9aeda3d (38 checks, no listed misses, 19 minutes on a
+CI passed on commit aa5dcd6 (38 checks, no listed misses, 20 minutes on a
 fresh clone with an empty `HOME`, six checks at a time while the machine
-placed and routed all three builds). The RTL and firmware of the landed tree are those of commit
+also placed and routed). The RTL and firmware of the landed tree are those of commit
 c5a8188, from which every build was synthesized, placed and routed on seeds 1
 to 4 (`runs/pnr/06-port-mends.md`). Later commits change tests, records and
 documents only.
@@ -101,7 +101,7 @@ documents only.
 | Golden build timing | Every clock met on seeds 1 to 4 (core90 90.6 to 111.8 MHz, sdram125 142.0 to 161.7), no hold violation | `runs/pnr/06-port-mends.md` |
 | Single build timing | Every clock met on seeds 1 to 4 (core90 102.1 to 106.9 MHz, sdram125 139.4 to 153.9), no hold violation | `runs/pnr/06-port-mends.md` |
 | Dual build timing | Every clock met on seeds 1 and 4 (core90 94.8 and 91.1 MHz, sdram125 147.9 and 138.2), no hold violation; seeds 2 and 3 did not finish routing (known issue 2) | `runs/pnr/06-port-mends.md` |
-| CI | Passes in 19 minutes on a fresh clone while the machine also places and routes | `runs/ci/parallel-ci.md` |
+| CI | Passes in 19 to 20 minutes on a fresh clone while the machine also places and routes | `runs/ci/parallel-ci.md` |
 | Planted-bug table | Every drawn fault caught (one shown equivalent), each check first shown to pass unplanted | `tests/planted_bugs.tsv` |
 
 ## Known issues
@@ -117,9 +117,11 @@ top-level scenarios are regression scenarios outside CI's set.
    usual worst path starts at a `core_down` flop that yosys merges with the
    copy engine's, so one flop drives the issue logic, the copy engine and
    the crossings.
-2. router1 takes 48 to 58 minutes on the dual build when it converges, and
-   on seeds 2 and 3 of commit c5a8188 it stalled with about 180,000 overused
-   wires after 85 minutes and was stopped, so those seeds have no result. The
+2. router1 takes 48 to 58 minutes on the dual build when it converges. On
+   seeds 2 and 3 of commit c5a8188 it stalled near 180,000 overused wires for
+   over an hour, and both runs were stopped after about 130 minutes of
+   routing (seed 2 then at 120,321 and falling), so those seeds have no
+   result. The
    placer spreads the buffer's 64 banks over all four block RAM rows, and the
    hottest routing is along the row at Y22. Binding the banks to two rows
    (one seed, earlier netlist) routed more slowly and was stopped.

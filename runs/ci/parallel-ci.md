@@ -81,6 +81,7 @@ and `CI_JOBS=6`, while the machine placed and routed all three builds.
 |---|---|---|
 | d9e6fa0 | fail: `models-test`, Verilator's lint warning SYNCASYNCNET on the reset pairs' nets stopped the media model testbench's build | 7 minutes, stopped after the first group |
 | 9aeda3d | pass, 38 checks | 19 minutes 3 s |
+| aa5dcd6 | pass, 38 checks, after a host model refactor | 20 minutes 1 s |
 
 ```
 ci: 38 passed, 0 failed (listed misses: )

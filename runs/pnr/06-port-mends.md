@@ -39,17 +39,20 @@ committed seed among them. Run times were 7 to 9 minutes for golden, 28 to 70
 minutes for single and 48 and 58 minutes for dual seeds 1 and 4.
 
 Dual seeds 2 and 3 placed normally but router1 stalled on them. After 85
-minutes of routing both still had about 180,000 overused wires, a figure that
-had not fallen for the last 50 minutes, against about 190,000 at the start:
+minutes of routing both still had about 180,000 overused wires against about
+190,000 at the start, with batches of up to 1,000 s. Both were stopped after
+about 130 minutes of routing, so that the results could be recorded. Seed 2
+had then begun to converge (120,321 overused wires, from 155,417 ten minutes
+before), seed 3 had not:
 
 ```
-dual 2: Info:      76000 |    14852      61147 |  416   584 |    177506|     468.94    4946.02|
-dual 3: Info:      81000 |    18691      62308 |  541   459 |    181560|     451.30    5153.42|
+dual 2: Info:     166000 |    32036     133721 |  236   745 |    120321|       3.91    7941.64|
+dual 3: Info:      84000 |    20377      63622 |  560   440 |    181829|     757.50    7584.29|
 ```
 
-DUAL_STOP This is the router congestion of the known issues (the buffer
-banks over the block RAM rows), not a timing miss, and those two seeds have no
-timing result.
+This is the router congestion of the known issues (the buffer banks over the
+block RAM rows), not a timing miss, and those two seeds have no timing
+result.
 
 The worst core90 path of the dual build is new. On seeds 1 and 4 it starts at
 the core90 reset flop in `clk_rst`, which the formatter now decodes into its
