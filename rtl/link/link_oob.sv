@@ -18,9 +18,11 @@ module link_oob (
   output logic [2:0] state_code
 );
 
-  // 2.8 us of PHY reset, 356 ns requests, 10 ms answer timeout at 90 MHz
+  // 2.8 us of PHY reset, 356 ns requests with at least 356 ns low between
+  // two COMINIT requests, 10 ms answer timeout at 90 MHz
   localparam int RESET_CYCLES = 256;
   localparam int REQUEST_CYCLES = 32;
+  localparam int LOW_CYCLES = 32;
   localparam int TIMEOUT_CYCLES = 900_000;
 
   typedef enum logic [2:0] {
@@ -41,6 +43,8 @@ module link_oob (
   logic        reset_done;
   logic        request_done;
   logic        cominit_pending;
+  logic [4:0]  low_count;
+  logic        low_ok;
 
   // The count restarts from a flag that the state logic sets, and each
   // compare is registered a count ahead, so neither the counter nor the
@@ -65,6 +69,24 @@ module link_oob (
     end
   end
 
+  // The PHY samples phy_send_cominit on its own clock, so it tells two
+  // requests apart only if the line stays low between them for longer than
+  // its clock period. low_ok is set once the line has been low for
+  // LOW_CYCLES - 1 cycles, so a pulse raised on it follows a low of at least
+  // LOW_CYCLES cycles.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      low_count <= '0;
+      low_ok <= 1'b0;
+    end else if (send_cominit) begin
+      low_count <= '0;
+      low_ok <= 1'b0;
+    end else if (!low_ok) begin
+      low_count <= low_count + 1'b1;
+      low_ok <= low_count == 5'(LOW_CYCLES - 2);
+    end
+  end
+
   assign timeout = !restart && timeout_reached;
   assign reset_done = !restart && reset_reached;
   assign request_done = !restart && request_reached;
@@ -84,10 +106,13 @@ module link_oob (
       // the PHY dropped a ready line by itself, neither COMRESET nor a request
       line_lost <= state == O_READY && !phy_ready && !comreset && !request_cominit;
 
-      // a COMRESET from the host restarts the sequence from any step
+      // A COMRESET from the host restarts the sequence from any step.
       // A request during a COMINIT pulse is held and sent as its own pulse
       // after that one ends, because the PHY would see one merged request.
       // A request in the cycle of a fall of phy_ready is held the same way.
+      // Every step into O_COMINIT raises the line only once low_ok is set,
+      // and O_COMINIT waits for it otherwise. A request that comes during
+      // that wait is served by the pulse that follows it.
       if (comreset && state != O_RESET) begin
         state <= O_WAIT_COMRESET_END;
         send_cominit <= 1'b0;
@@ -95,20 +120,20 @@ module link_oob (
         cominit_pending <= 1'b0;
       end else if ((request_cominit || cominit_pending) && !(state inside {O_RESET, O_COMINIT})) begin
         state <= O_COMINIT;
-        send_cominit <= 1'b1;
+        send_cominit <= low_ok;
         send_comwake <= 1'b0;
         restart <= 1'b1;
         cominit_pending <= request_cominit && cominit_pending ||
                            request_cominit && state == O_READY && !phy_ready;
       end else begin
-        if (request_cominit && state == O_COMINIT) cominit_pending <= 1'b1;
+        if (request_cominit && state == O_COMINIT && send_cominit) cominit_pending <= 1'b1;
 
         case (state)
           O_RESET: begin
             if (reset_done) begin
               state <= O_COMINIT;
               phy_reset_n <= 1'b1;
-              send_cominit <= 1'b1;
+              send_cominit <= low_ok;
               restart <= 1'b1;
             end
           end
@@ -117,12 +142,17 @@ module link_oob (
             restart <= 1'b1;
             if (!comreset) begin
               state <= O_COMINIT;
-              send_cominit <= 1'b1;
+              send_cominit <= low_ok;
             end
           end
 
           O_COMINIT: begin
-            if (request_done) begin
+            if (!send_cominit) begin
+              if (low_ok) begin
+                send_cominit <= 1'b1;
+                restart <= 1'b1;
+              end
+            end else if (request_done) begin
               state <= O_WAIT_COMWAKE;
               send_cominit <= 1'b0;
               restart <= 1'b1;
@@ -135,7 +165,7 @@ module link_oob (
               restart <= 1'b1;
             end else if (timeout) begin
               state <= O_COMINIT;
-              send_cominit <= 1'b1;
+              send_cominit <= low_ok;
               restart <= 1'b1;
             end
           end
@@ -147,7 +177,7 @@ module link_oob (
               restart <= 1'b1;
             end else if (timeout) begin
               state <= O_COMINIT;
-              send_cominit <= 1'b1;
+              send_cominit <= low_ok;
               restart <= 1'b1;
             end
           end
@@ -165,7 +195,7 @@ module link_oob (
               state <= O_READY;
             end else if (timeout) begin
               state <= O_COMINIT;
-              send_cominit <= 1'b1;
+              send_cominit <= low_ok;
               restart <= 1'b1;
             end
           end
@@ -175,7 +205,7 @@ module link_oob (
             restart <= 1'b1;
             if (!phy_ready) begin
               state <= O_COMINIT;
-              send_cominit <= 1'b1;
+              send_cominit <= low_ok;
             end
           end
 
