@@ -687,7 +687,25 @@ result (FIS_STATUS result 3 or 2, ``d2h_done`` without ``d2h_ok``), and the
 Set Device Bits and firmware FISes after it their own R_OK. It drops
 ``phy_ready`` with the line idle and busy and holds the PHY's answer back for
 20 us, in which exactly two COMINIT pulses of 32 cycles must appear, the
-second after the flush. Last, during a device Data FIS, it drops
+second after the flush.
+
+The testbench also takes ``phy_send_cominit`` at every rising edge of tx75,
+as the PHY does, and counts the requests it sees there and their lengths. It
+drops ``phy_ready`` 48 times at random moments (12 falls from each
+of four seeds, which it prints), with the line idle or busy. After each fall
+the receive clock stops for up to 600 ns, which holds the flush and so moves
+the second request, and the PHY's answer is held back for 20 us. Exactly two
+requests must then be seen on tx75, each of 26 or 27 tx75 cycles (32
+core90 cycles), and the line must have been low for at least 32 core90
+cycles (356 ns) before each rise. A sweep of the clock stop from 90 to 500 ns
+in steps of 2 ns places the second request in the last cycle of the first
+pulse and in each of the 32 cycles after it, and the step fails if any of
+these cycles is not reached. A COMRESET of 1, 2 or 8 cycles that ends 20 to
+44 cycles after a COMINIT rise must be followed by a separate request of full
+length. Over the whole run, every rise of ``phy_send_cominit`` must follow at
+least 32 low core90 cycles.
+
+Last, during a device Data FIS, it drops
 ``phy_ready`` at each half dword of the 8 dwords before an ALIGN pair and
 raises ``phy_comreset`` 0 to 30 half dwords earlier in steps of two (256
 timings). After each it checks that the next frame is the signature, that
@@ -703,7 +721,12 @@ on the transmit word fails ``iologic.sh``. The link of commit 58a6876, before
 the rules above, fails 16 checks (the broken firmware FIS, the COMINIT after
 a tx75 reset, a ``d2h_done`` for the cut Set Device Bits FIS, the signature
 after the ctl50 reset and after the receive clock returns) and then stops at
-the watchdog, because its recovery never ends.
+the watchdog, because its recovery never ends. With ``link_oob.sv`` of commit
+b3869b2, which raised the line again one cycle after a pulse, 37 of the 48
+random falls, 190 of the 206 sweep points and all 75 COMRESET timings fail,
+and tx75 sees one merged request 12 times. ``run.sh`` passes its
+arguments to the simulation, so ``+verilator+seed+<n>`` draws other seeds.
+The figures are in ``runs/tb/cominit-gap.md``.
 
 The smoke testbench does not cover power management requests, a FIS
 longer than its type allows, a full command queue or a receive FIFO that

@@ -15,4 +15,4 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-DECLFILENA
   tests/unit/sata_link/dev/tb_sata_link.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
 echo "tb: running"
-"$out/tb_sata_link"
+"$out/tb_sata_link" "$@"

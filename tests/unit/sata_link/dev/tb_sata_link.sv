@@ -579,6 +579,62 @@ module tb_sata_link;
     end
   end
 
+  // COMINIT requests as the PHY takes them, lengths in tx75 cycles
+  int phy_request_cycles = 0;
+  int phy_requests [$];
+
+  always @(posedge clk_tx) begin
+    if (phy_send_cominit) phy_request_cycles++;
+    else if (phy_request_cycles != 0) begin
+      phy_requests.push_back(phy_request_cycles);
+      phy_request_cycles = 0;
+    end
+  end
+
+  // low time before each COMINIT rise, in core90 cycles
+  longint core_cycle = 0;
+  int     cominit_low = 0;
+  bit     cominit_before = 1'b0;
+  int     cominit_rises = 0;
+  int     short_lows = 0;
+  int     rise_lows [$];
+  longint rise_cycles [$];
+  longint pulse_ends [$];
+  longint request_cycles [$];
+  longint comreset_cycles [$];
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (phy_send_cominit && !cominit_before) begin
+      cominit_rises++;
+      rise_lows.push_back(cominit_low);
+      rise_cycles.push_back(core_cycle);
+      if (cominit_low < 32) begin
+        short_lows++;
+        if (short_lows <= 8) $display("  COMINIT raised after %0d low cycles (t=%0t)", cominit_low, $time);
+      end
+    end
+    if (!phy_send_cominit && cominit_before) pulse_ends.push_back(core_cycle);
+    cominit_low = phy_send_cominit ? 0 : cominit_low + 1;
+    cominit_before = phy_send_cominit;
+    if (dut.request_cominit) request_cycles.push_back(core_cycle);
+    if (dut.u_oob.comreset) comreset_cycles.push_back(core_cycle);
+  end
+
+  function automatic void clear_requests();
+    phy_requests.delete();
+    rise_lows.delete();
+    rise_cycles.delete();
+    pulse_ends.delete();
+    request_cycles.delete();
+    comreset_cycles.delete();
+  endfunction
+
+  // 32 core90 cycles are 26.7 tx75 cycles
+  function automatic bit request_length_ok(input int cycles);
+    return cycles == 26 || cycles == 27;
+  endfunction
+
   always begin
     wait (phy_send_cominit);
     cominit_count++;
@@ -721,6 +777,84 @@ module tb_sata_link;
     dev_fises.delete();
     dev_fis_good.delete();
     d2h_results.delete();
+  endtask
+
+  // ------------------------------------------------------------------
+  // COMINIT spacing
+
+  // Stopping the recovered clock holds the flush, which moves the
+  // sequencer's COMINIT request against the first pulse. The offset counts
+  // from the first low cycle after that pulse.
+  task automatic drop_phy_ready(input real delay_ns, input real pause_ns, input real hold_ns,
+                                output int offset, output bit good, output bit merged);
+    int start_errors;
+    start_errors = errors;
+    #(delay_ns);
+    clear_requests();
+    phy_mute = 1'b1;
+    phy_ready = 1'b0;
+    rx_stop = 1'b1;
+    #(pause_ns);
+    rx_stop = 1'b0;
+    #(hold_ns - pause_ns);
+
+    // count what the PHY and core90 saw
+    offset = (pulse_ends.size() != 0 && request_cycles.size() != 0) ?
+             int'(request_cycles[0] - pulse_ends[0]) : 9999;
+    merged = phy_requests.size() == 1 && phy_requests[0] > 40;
+    check(request_cycles.size() == 1, "one COMINIT request from the sequencer");
+    check(phy_requests.size() == 2 && phy_request_cycles == 0, "PHY sees exactly two requests");
+    foreach (phy_requests[i])
+      check(request_length_ok(phy_requests[i]), $sformatf("request %0d of 32 core90 cycles", i));
+    check(rise_lows.size() == 2, "two rises on core90");
+    foreach (rise_lows[i])
+      check(rise_lows[i] >= 32, $sformatf("rise %0d after at least 32 low cycles", i));
+    good = errors == start_errors;
+    phy_mute = 1'b0;
+  endtask
+
+  function automatic string offset_text(input int offset);
+    if (offset == 9999) return "no request";
+    if (offset < -1) return $sformatf("request %0d cycles before the first pulse ended", -offset);
+    if (offset == -1) return "request in the last cycle of the first pulse";
+    return $sformatf("request %0d cycles after the first pulse", offset);
+  endfunction
+
+  // raise a COMINIT pulse with a long COMRESET, then cut it with a COMRESET
+  // that link_oob sees from cycle start of the pulse for length cycles
+  task automatic cut_cominit(input int start, input int length, output int seen_start,
+                             output int seen_length, output bit good, output bit merged);
+    int start_errors;
+    start_errors = errors;
+    clear_requests();
+
+    // raise a full pulse
+    phy_comreset = 1'b1;
+    #1000;
+    phy_comreset = 1'b0;
+    wait (phy_send_cominit);
+
+    // two core90 cycles of synchronizer
+    repeat (start - 2) @(posedge clk_core);
+    #1;
+    phy_comreset = 1'b1;
+    repeat (length) @(posedge clk_core);
+    #1;
+    phy_comreset = 1'b0;
+    #1600;
+
+    // drop the long COMRESET and count the cut
+    while (comreset_cycles.size() != 0 && rise_cycles.size() != 0 && comreset_cycles[0] < rise_cycles[0])
+      void'(comreset_cycles.pop_front());
+    seen_start = (comreset_cycles.size() != 0 && rise_cycles.size() != 0) ?
+                 int'(comreset_cycles[0] - rise_cycles[0]) : -1;
+    seen_length = comreset_cycles.size();
+    merged = phy_requests.size() == 1 && phy_requests[0] > 40;
+    check(phy_requests.size() == 2 && phy_request_cycles == 0, "PHY sees the cut request and a new one");
+    if (phy_requests.size() == 2) check(request_length_ok(phy_requests[1]), "new request of 32 core90 cycles");
+    check(rise_lows.size() == 2, "two rises on core90");
+    if (rise_lows.size() == 2) check(rise_lows[1] >= 32, "new rise after at least 32 low cycles");
+    good = errors == start_errors;
   endtask
 
   // ------------------------------------------------------------------
@@ -1348,6 +1482,137 @@ module tb_sata_link;
       if (errors != start_errors) restart_link();
     end
 
+    // falls of phy_ready at random moments, seen from the PHY
+    begin
+      bit          open;
+      bit          good;
+      bit          merged;
+      bit          busy;
+      int          offset;
+      int unsigned seed;
+      int unsigned state;
+      int          failed = 0;
+      int          merges = 0;
+      int          places [4] = '{0, 0, 0, 0};
+      real         delay_ns;
+      real         pause_ns;
+
+      for (int start = 0; start < 4; start++) begin
+        seed = $urandom;
+        state = seed | 1;
+        $display("recovery: 12 falls of phy_ready at random moments, seed %0d", seed);
+        for (int fall = 0; fall < 12; fall++) begin
+          // step the xorshift generator of this start
+          state ^= state << 13;
+          state ^= state >> 17;
+          state ^= state << 5;
+          busy = state[31];
+          delay_ns = real'(state % 4_000_000) / 1000.0;
+          state ^= state << 13;
+          state ^= state >> 17;
+          state ^= state << 5;
+          pause_ns = real'(state % 600_000) / 1000.0;
+
+          wait_link_open(200000, open);
+          check(open, "link open before the fall");
+          if (busy) begin
+            d2h_queue.push_back(data_fis(2048, 90 + fall));
+            wait (dev_in_frame && dev_frame.size() > 16);
+          end
+          drop_phy_ready(delay_ns, pause_ns, 20000.0, offset, good, merged);
+          $display("  fall %0d, line %s, %0.3f ns late, receive clock stopped %0.3f ns: %s, PHY saw %0d (%s tx75 cycles), low %s core90 cycles",
+                   fall, busy ? "busy" : "idle", delay_ns, pause_ns, offset_text(offset),
+                   phy_requests.size(), list_text(phy_requests), list_text(rise_lows));
+          places[offset < -1 ? 0 : offset == -1 ? 1 : offset < 32 ? 2 : 3]++;
+          if (merged) merges++;
+          if (!good) failed++;
+          wait_link_open(200000, open);
+          check(open, "link open after the PHY returned");
+          if (!good || !open) restart_link();
+        end
+      end
+      $display("  48 falls: %0d failed, %0d merged into one request; requests during the pulse %0d, in its last cycle %0d, in the 32 cycles after it %0d, later %0d",
+               failed, merges, places[0], places[1], places[2], places[3]);
+    end
+
+    // the sequencer's request moved over the end of the first pulse
+    begin
+      bit  open;
+      bit  good;
+      bit  merged;
+      int  offset;
+      int  points [int];
+      int  failures [int];
+      int  merges = 0;
+      int  failed = 0;
+      int  missing = 0;
+      int  count = 0;
+
+      $display("recovery: COMINIT request swept over the end of the first pulse, receive clock stopped 90 to 500 ns");
+      for (int pause = 90; pause <= 500; pause += 2) begin
+        wait_link_open(200000, open);
+        check(open, "link open before the fall");
+        drop_phy_ready(1000.0, real'(pause), 3000.0, offset, good, merged);
+        count++;
+        if (!points.exists(offset)) begin
+          points[offset] = 0;
+          failures[offset] = 0;
+        end
+        points[offset]++;
+        if (!good) begin
+          failures[offset]++;
+          failed++;
+        end
+        if (merged) merges++;
+        wait_link_open(200000, open);
+        check(open, "link open after the PHY returned");
+        if (!good || !open) restart_link();
+      end
+      for (int k = -40; k < 80; k++)
+        if (points.exists(k)) $display("  %s: %0d points, %0d failed", offset_text(k), points[k], failures[k]);
+      for (int k = -1; k < 32; k++) if (!points.exists(k)) missing++;
+      $display("  %0d points: %0d failed, %0d merged into one request, %0d of the offsets -1 to 31 not reached",
+               count, failed, merges, missing);
+      check(missing == 0, "sweep reaches the last pulse cycle and every cycle of the low after it");
+    end
+
+    // a COMRESET ending during or just after a COMINIT pulse
+    begin
+      bit    open;
+      bit    good;
+      bit    merged;
+      int    seen_start;
+      int    seen_length;
+      int    lengths [3] = '{1, 2, 8};
+      int    failed;
+      int    merges;
+
+      $display("recovery: COMRESET cutting a COMINIT pulse, ending 20 to 44 cycles after its rise");
+      phy_mute = 1'b1;
+      foreach (lengths[i]) begin
+        failed = 0;
+        merges = 0;
+        for (int last = 20; last <= 44; last++) begin
+          cut_cominit(last - lengths[i] + 1, lengths[i], seen_start, seen_length, good, merged);
+          if (seen_start != last - lengths[i] + 1 || seen_length != lengths[i])
+            check(0, $sformatf("COMRESET seen from cycle %0d for %0d cycles, meant %0d for %0d",
+                               seen_start, seen_length, last - lengths[i] + 1, lengths[i]));
+          if (!good) begin
+            failed++;
+            $display("  COMRESET from cycle %0d for %0d: PHY saw %0d (%s tx75 cycles), low %s core90 cycles",
+                     seen_start, seen_length, phy_requests.size(), list_text(phy_requests), list_text(rise_lows));
+          end
+          if (merged) merges++;
+        end
+        $display("  COMRESET of %0d cycles: %0d of 25 end points failed, %0d merged into one request",
+                 lengths[i], failed, merges);
+      end
+      phy_mute = 1'b0;
+      wait_link_open(300000, open);
+      check(open, "link open after the COMRESET sweep");
+      if (!open) restart_link();
+    end
+
     // COMRESET whose transmit flush may land on an ALIGN pair
     //
     // The PHY's ready and COMRESET pins are independent, and the cut that
@@ -1408,6 +1673,10 @@ module tb_sata_link;
         $display("  COMRESET %0d half-dwords ahead of the fall: %0d of 16 timings failed", lead, misses);
       end
     end
+
+    $display("COMINIT spacing: %0d rises in the run, %0d after fewer than 32 low core90 cycles",
+             cominit_rises, short_lows);
+    check(short_lows == 0, "every COMINIT rise after at least 32 low core90 cycles");
 
     $display("summary: %0d checks failed, device CONT %0d, at most %0d dwords between ALIGNs",
              errors, dev_cont_count, dev_max_gap);
