@@ -462,6 +462,11 @@ cycles. The run is ``formal/recovery/run.sh`` and its record is
 ``runs/formal/recovery.md``. The harness counts all five causes as
 detections and takes ``phy_lost`` as an input. Its prove and cover tasks pass,
 and the broken task, which claims a bound below the engine limit, fails.
+A second proof, ``formal/oob/run.sh`` with its record
+``runs/formal/oob.md``, needs none of these assumptions and shows on
+``link_oob`` alone that the COMINIT requests keep the spacing that the
+testbench checks. Its ``comwake`` task fails, because a COMINIT request that
+comes during a COMWAKE pulse ends that pulse in its first cycle.
 
 .. list-table::
    :header-rows: 1
