@@ -21,7 +21,11 @@ leaves reset it holds ``phy_reset_n`` low for 256 cycles and then requests
 COMINIT. When the PHY reports the end of a COMRESET (``phy_comreset`` falls),
 the link requests COMINIT again. When the PHY reports the end of a COMWAKE from
 the host, the link requests COMWAKE. Each request is a pulse of 32 core90
-cycles on ``phy_send_cominit`` or ``phy_send_comwake``. Without a COMWAKE
+cycles on ``phy_send_cominit`` or ``phy_send_comwake``, and
+``phy_send_cominit`` stays low for at least 32 core90 cycles (356 ns) between
+two requests, so a PHY that samples it on its own clock sees each one. A
+COMINIT request made while either line is high is sent once that pulse has
+ended and the low time has passed. Without a COMWAKE
 within 10 ms the link requests COMINIT again. The link then waits for
 ``phy_ready`` and for SYNC from the host, and sends the signature as a
 Register Device-to-Host FIS with the I bit clear.

@@ -2158,7 +2158,9 @@ ctl50 reset starts it.
    flush has finished. A host idling in CONT filler sends SYNC again only
    when its link restarts, so a receiver that was reset or flushed would
    otherwise wait for SYNC for ever. After a fall of PHY ready the link also
-   requests COMINIT at once, as the out-of-band sequence always does.
+   requests COMINIT at once, as the out-of-band sequence always does. Two
+   requests are at least 32 core90 cycles apart (see the interface's Link
+   start section), so the PHY sees both.
 6. The signature FIS is queued once the out-of-band handshake that follows
    the detection has ended. It does not wait for step 3.
 

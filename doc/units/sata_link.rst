@@ -394,8 +394,9 @@ testbench's PHY model follows it.
      - Waits for it to fall
    * - 3
      - Sends COMINIT
-     - Raises ``phy_send_cominit`` for 32 cycles (356 ns). This step follows
-       step 1 directly at power-up.
+     - Raises ``phy_send_cominit`` for 32 cycles (356 ns), once the line
+       has been low for 32 cycles. This step follows step 1 directly at
+       power-up.
    * - 4
      - Raises ``phy_comwake`` while the host's COMWAKE lasts
      - Waits for it to rise and fall, for at most 10 ms, else back to step 3
@@ -445,8 +446,11 @@ restart its link, and the flush is over by then, so the receiver is running
 when the host's first SYNC arrives. After a fall of ``phy_ready`` the
 out-of-band sequence sends COMINIT at once, and step 4 sends it once more,
 because the first handshake may have ended while the receiver was still in
-reset. A request that comes while a COMINIT pulse is high is sent as a pulse
-of its own once that one ends, so the PHY sees two pulses of 32 cycles.
+reset. A request that comes while a COMINIT or COMWAKE pulse is high waits
+for that pulse to end, and every COMINIT pulse follows at least 32 cycles of
+low line, so a PHY that samples ``phy_send_cominit`` on its 75 MHz clock sees
+two requests. A request made during that low is served by the pulse that ends
+it.
 
 The end of a ctl50 reset that comes before the first signature since core90
 reset is ignored, because no tag can be open. While ``abort_req`` is high the
@@ -465,8 +469,7 @@ and the broken task, which claims a bound below the engine limit, fails.
 A second proof, ``formal/oob/run.sh`` with its record
 ``runs/formal/oob.md``, needs none of these assumptions and shows on
 ``link_oob`` alone that the COMINIT requests keep the spacing that the
-testbench checks. Its ``comwake`` task fails, because a COMINIT request that
-comes during a COMWAKE pulse ends that pulse in its first cycle.
+testbench checks, and that a COMINIT request never cuts a COMWAKE pulse.
 
 .. list-table::
    :header-rows: 1

@@ -107,26 +107,24 @@ module link_oob (
       line_lost <= state == O_READY && !phy_ready && !comreset && !request_cominit;
 
       // A COMRESET from the host restarts the sequence from any step.
-      // A request during a COMINIT pulse is held and sent as its own pulse
-      // after that one ends, because the PHY would see one merged request.
-      // A request in the cycle of a fall of phy_ready is held the same way.
-      // Every step into O_COMINIT raises the line only once low_ok is set,
-      // and O_COMINIT waits for it otherwise. A request that comes during
-      // that wait is served by the pulse that follows it.
+      // A request during a COMINIT or COMWAKE pulse is held until the pulse
+      // ends, because the PHY would see a merged or a cut request. A request
+      // in the cycle of a fall of phy_ready is held the same way and gives a
+      // second pulse. Every step into O_COMINIT raises the line only once
+      // low_ok is set, and O_COMINIT waits for it otherwise. A request that
+      // comes during that wait is served by the pulse that follows it.
       if (comreset && state != O_RESET) begin
         state <= O_WAIT_COMRESET_END;
         send_cominit <= 1'b0;
         send_comwake <= 1'b0;
         cominit_pending <= 1'b0;
-      end else if ((request_cominit || cominit_pending) && !(state inside {O_RESET, O_COMINIT})) begin
+      end else if ((request_cominit || cominit_pending) && !(state inside {O_RESET, O_COMINIT, O_COMWAKE})) begin
         state <= O_COMINIT;
         send_cominit <= low_ok;
-        send_comwake <= 1'b0;
         restart <= 1'b1;
-        cominit_pending <= request_cominit && cominit_pending ||
-                           request_cominit && state == O_READY && !phy_ready;
+        cominit_pending <= request_cominit && state == O_READY && !phy_ready;
       end else begin
-        if (request_cominit && state == O_COMINIT && send_cominit) cominit_pending <= 1'b1;
+        if (request_cominit && (state == O_COMINIT && send_cominit || state == O_COMWAKE)) cominit_pending <= 1'b1;
 
         case (state)
           O_RESET: begin
