@@ -96,6 +96,32 @@ of it was run. The RTL was not changed. It must be decided whether a COMINIT
 request may cut a COMWAKE pulse, and the interface or the RTL made to agree
 with that, before the comwake task can pass.
 
+## Mend and run on 11fd3dd
+
+Commit 11fd3dd holds a COMINIT request that comes during a COMWAKE pulse
+until the pulse ends, as one during a COMINIT pulse already was, so the
+request branch no longer serves O_COMWAKE. The same commit stops a request
+that comes in the cycle in which a held one is taken from keeping
+`cominit_pending` set, because the pulse that follows serves it. `run.sh`
+then passed all three tasks, while the machine also ran twelve
+place-and-route jobs:
+
+```
+formal: prove
+  successful proof by k-induction.
+  DONE (PASS, rc=0)
+  10 s
+formal: comwake
+  engine_0 (abc pdr) returned PASS
+  DONE (PASS, rc=0)
+  150 s
+formal: broken
+  failed assertion oob_props._witness_.check_176 at oob_props.sv:77.42-77.78 step 291
+  DONE (FAIL, rc=2)
+  34 s
+formal: all tasks as expected
+```
+
 ## The old link_oob.sv
 
 The prove task was run once by hand on a copy of the tree whose

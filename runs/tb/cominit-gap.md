@@ -80,6 +80,12 @@ They come from `$urandom`, so they change with `+verilator+seed+<n>` and with
 anything that draws random numbers earlier in the run. A run with
 `+verilator+seed+7` drew four other seeds and passed.
 
+Commit 11fd3dd then held a COMINIT request during a COMWAKE pulse until the
+pulse ends (`runs/formal/oob.md`). The testbench on 11fd3dd gave the same
+figures as on 9e8aa97: 0 of 48 random falls and 0 of 206 sweep points failed,
+no COMRESET timing failed, and 927 rises all followed at least 32 low cycles
+(PASS, 0 checks failed).
+
 ## Notes
 
 The step that was already in the testbench (two pulses of 32 cycles after a
