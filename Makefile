@@ -112,7 +112,8 @@ include tests/netlist/netlist.mk
 CHECK := CHECK_RESULTS=build/ci_results.txt ./tools/known_miss.sh
 UNIT_SMOKE := ctl dma_engine rs_decoder sata_link
 CI_CHECKS := top-build lint code-selftest $(addprefix smoke-,$(UNIT_SMOKE) media sdram_cache sector_buffer) \
-             $(addprefix official-,$(UNIT_BENCHES)) models-test cdc-selftest half-cycle-selftest rdc-selftest
+             $(addprefix official-,$(UNIT_BENCHES)) models-test cdc-selftest half-cycle-selftest rdc-selftest \
+             formal-oob
 CI_JOBS ?= 8
 
 CI_COMMAND_top-build := $(MAKE) tb-build tb-selftest
@@ -122,6 +123,7 @@ CI_COMMAND_models-test := $(MAKE) models-test
 CI_COMMAND_cdc-selftest := ./tools/cdc_selftest.sh
 CI_COMMAND_half-cycle-selftest := ./tools/half_cycle_selftest.sh
 CI_COMMAND_rdc-selftest := ./tools/rdc_selftest.sh
+CI_COMMAND_formal-oob := sh formal/oob/run.sh
 $(foreach unit,$(UNIT_SMOKE),$(eval CI_COMMAND_smoke-$(unit) := bash tests/unit/$(unit)/dev/run.sh))
 $(foreach unit,media sdram_cache sector_buffer,$(eval CI_COMMAND_smoke-$(unit) := $(MAKE) -C tests/unit/$(unit)/dev))
 $(foreach bench,$(UNIT_BENCHES),$(eval CI_COMMAND_official-$(bench) := $(MAKE) unit-official-$(bench)))

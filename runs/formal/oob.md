@@ -45,8 +45,12 @@ the proof rests on the induction step, which starts from any state. The same
 task with `abc pdr` in place of k-induction, run by hand, also proved it in
 52 s.
 
-The comwake task uses `abc pdr`, which either proves the property or returns
-a real trace. The broken task is a bounded check with `abc bmc3` to 300 steps,
+The comwake task first used `abc pdr`, which either proves the property or
+returns a real trace, and found the trace below on 9e8aa97. On 11fd3dd pdr
+took 150 to 245 s to prove it, so the task now uses k-induction with yices at
+depth 66 like the prove task (9 s). On the `link_oob.sv` of 9e8aa97 its
+induction step fails on the COMWAKE assertion (line 91), which `run.sh`
+counts as a failure. The broken task is a bounded check with `abc bmc3` to 300 steps,
 because every trace first passes the 256-cycle PHY reset. An smtbmc check to
 the same depth took 3 min 55 s. `run.sh` fails unless prove passes, comwake
 passes and broken fails on the low-time assertion (line 77 of the harness).
@@ -121,6 +125,9 @@ formal: broken
   34 s
 formal: all tasks as expected
 ```
+
+With the comwake task on k-induction, `run.sh` took 55 s on 11fd3dd (prove
+7 s, comwake 9 s, broken 38 s), and CI runs it as `formal-oob`.
 
 ## The old link_oob.sv
 
