@@ -153,6 +153,9 @@ int host_log_tag() { return the_host().log_tag(); }
 int host_log_error() { return the_host().log_error(); }
 long long host_frames() { return static_cast<long long>(the_host().frames()); }
 int host_timeouts() { return the_host().timeouts(); }
+int host_cominits() { return the_host().cominits(); }
+double host_cominit_start(int index) { return the_host().cominit_start(index); }
+double host_cominit_end(int index) { return the_host().cominit_end(index); }
 
 void host_check(int condition, const char* what) { the_host().check(condition != 0, what); }
 void host_preload(long long lba, int version)

@@ -99,6 +99,7 @@ void SataHost::option(const std::string& name, int value)
     else if (name == "abort_frames") link_.abort_frames = value;
     else if (name == "ignore_cominit") ignore_cominit_ = value;
     else if (name == "withhold_ready") withhold_ready_ = value;
+    else if (name == "ready_hold_ns") ready_hold_ = value * 1e3;
     else if (name == "withhold_r_rdy") link_.accept_frames = value;
     else if (name == "withhold_data") withhold_data_ = value != 0;
     else if (name == "software_reset") software_reset(value != 0);
@@ -156,8 +157,13 @@ std::uint32_t SataHost::pins(double now, bool send_cominit, bool send_comwake, b
     now_ = now;
     bool cominit_rise = send_cominit && !cominit_seen_;
     bool comwake_fall = !send_comwake && comwake_seen_;
+    bool cominit_fall = !send_cominit && cominit_seen_;
     cominit_seen_ = send_cominit;
     comwake_seen_ = send_comwake;
+
+    // log every COMINIT request as sampled here
+    if (cominit_rise) cominits_.push_back(Request{now, -1});
+    if (cominit_fall && !cominits_.empty()) cominits_.back().end = now;
 
     if (!phy_reset_n) {
         if (phy_state_ == PhyState::ready) link_.set_ready(false);
@@ -165,6 +171,8 @@ std::uint32_t SataHost::pins(double now, bool send_cominit, bool send_comwake, b
         ready_pin_ = false;
         idle_pin_ = true;
         comwake_pin_ = false;
+    } else if (cominit_rise && phy_state_ == PhyState::line_down) {
+        say("COMINIT received while the line is down");
     } else if (cominit_rise && phy_state_ == PhyState::wait_cominit && ignore_cominit_ > 0) {
         ignore_cominit_--;
         say("COMINIT received and left unanswered");
@@ -229,6 +237,14 @@ std::uint32_t SataHost::pins(double now, bool send_cominit, bool send_comwake, b
             say("PHY ready");
         }
         break;
+    case PhyState::line_down:
+        if (now >= phy_until_) {
+            say("line back, sending COMWAKE");
+            comwake_pin_ = true;
+            phy_until_ = now + 1.3 * microsecond;
+            phy_state_ = PhyState::comwake;
+        }
+        break;
     case PhyState::wait_cominit:
     case PhyState::ready:
         break;
@@ -240,7 +256,9 @@ std::uint32_t SataHost::pins(double now, bool send_cominit, bool send_comwake, b
 }
 
 // The PHY loses the line: phy_ready falls while the link is up, and the
-// device must start again with COMINIT and send a new signature.
+// device must start again with COMINIT and send a new signature. With
+// ready_hold_ns set, the line stays down for that long whatever the device
+// requests, and the PHY then starts the handshake again with COMWAKE.
 void SataHost::drop_ready(double now)
 {
     if (phy_state_ != PhyState::ready) return;
@@ -250,6 +268,11 @@ void SataHost::drop_ready(double now)
     ready_pin_ = false;
     idle_pin_ = true;
     phy_state_ = PhyState::wait_cominit;
+    if (ready_hold_ > 0) {
+        host_reset_ = true;
+        phy_until_ = now + ready_hold_;
+        phy_state_ = PhyState::line_down;
+    }
 }
 
 // resets

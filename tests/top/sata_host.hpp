@@ -116,6 +116,11 @@ public:
     int log_error() const { return log_error_; }
     std::uint64_t frames() const { return link_.frames_sent + link_.frames_received; }
     int timeouts() const { return timeouts_; }
+
+    // COMINIT requests as the PHY samples them, from rise to fall
+    int cominits() const { return static_cast<int>(cominits_.size()); }
+    double cominit_start(int index) const { return index >= 0 && index < cominits() ? cominits_[index].start : -1; }
+    double cominit_end(int index) const { return index >= 0 && index < cominits() ? cominits_[index].end : -1; }
     bool check(bool condition, const std::string& what) { return model_.check(condition, what); }
     void report();
 
@@ -141,7 +146,9 @@ public:
     static constexpr std::uint32_t staged_read = 4;
 
 private:
-    enum class PhyState { reset, wait_cominit, comreset, answer_cominit, comwake, wait_comwake, align, ready };
+    enum class PhyState {
+        reset, wait_cominit, comreset, answer_cominit, comwake, wait_comwake, align, ready, line_down,
+    };
 
     void say(const std::string& text);
     void service();
@@ -183,8 +190,15 @@ private:
     bool host_reset_ = false;
     int ignore_cominit_ = 0;
     int withhold_ready_ = 0;
+    double ready_hold_ = 0;
     bool withhold_data_ = false;
     bool srst_signature_ = false;
+
+    struct Request {
+        double start = 0;
+        double end = -1;
+    };
+    std::vector<Request> cominits_;
 
     // commands and transfers
     std::deque<HostCommand> commands_;

@@ -9,6 +9,7 @@
   localparam int INJECT_SYNC    = 2;
 
   int full = 0;
+  int seed = 1;
 
   // what the scenario waits for, named by the stall watchdog
   string waiting_for = "the start";
@@ -438,6 +439,123 @@
     wait_idle(60000, "IDENTIFY after the COMRESET during a read");
     queue_range(0, 3, 2, 82000, 4);
     wait_idle(60000, "reads of the written LBAs");
+  endtask
+
+  // COMINIT requests after falls of PHY ready. The PHY samples
+  // phy_send_cominit on its 75 MHz clock, so a request of 32 core90 cycles
+  // (355.6 ns) is seen 26 or 27 samples long, and two requests count as two
+  // only if the line is low between them for a sample or more.
+  localparam real REQUEST_NS = 32 * 1.0e3 / 90.0;
+  localparam real PHY_PERIOD_NS = 13.334;
+  localparam int  FALLS = 12;
+
+  longint unsigned fall_random;
+
+  // step the xorshift generator of the fall moments
+  function automatic longint unsigned next_fall_random();
+    fall_random ^= fall_random << 13;
+    fall_random ^= fall_random >> 7;
+    fall_random ^= fall_random << 17;
+    return fall_random;
+  endfunction
+
+  // Check the requests of one fall, those the PHY saw from index seen on and
+  // those the link drove from index driven on.
+  task automatic check_cominit_pair(int fall, realtime fall_at, realtime back_at, int seen, int driven,
+                                    inout int pairs, inout int merged);
+    int during = 0;
+    int after = 0;
+    real length_ns [2];
+    real low_ns = -1.0;
+    string lengths = "";
+    string cycles = "";
+
+    // requests seen by the PHY while the line was down, and after it came back
+    for (int i = seen; i < host_cominits(); i++) begin
+      real start = host_cominit_start(i);
+      real length = host_cominit_end(i) >= 0 ? (host_cominit_end(i) - start) / 1.0e3 : -1.0;
+      if (start >= back_at) begin
+        after++;
+        continue;
+      end
+      if (during < 2) length_ns[during] = length;
+      if (during == 1) low_ns = (start - host_cominit_end(i - 1)) / 1.0e3;
+      lengths = {lengths, during > 0 ? ", " : "", $sformatf("%0.1f ns from %0.3f us", length, start / 1.0e6)};
+      during++;
+    end
+
+    // the same requests in core90 cycles
+    for (int i = driven; i < cominit_rises.size(); i++) begin
+      if (cominit_rises[i] >= back_at) continue;
+      cycles = {cycles, i > driven ? ", " : "", $sformatf("%0d high after %0d low", cominit_high_cycles[i],
+                                                          cominit_low_cycles[i])};
+    end
+
+    say($sformatf("fall %0d at %0.3f us: PHY saw %0d requests (%s), %0.1f ns low between; core90 cycles %s",
+                  fall, fall_at / 1.0e6, during, lengths, low_ns, cycles));
+    if (during == 2) pairs++;
+    if (during == 1 && length_ns[0] > 1.5 * REQUEST_NS) merged++;
+
+    check(during == 2, $sformatf("fall %0d: PHY saw exactly two COMINIT requests while the line was down, %0d seen",
+                                 fall, during));
+    check(after == 0, $sformatf("fall %0d: no COMINIT request after the line came back, %0d seen", fall, after));
+    for (int n = 0; n < 2 && n < during; n++)
+      check(length_ns[n] >= REQUEST_NS - PHY_PERIOD_NS && length_ns[n] <= REQUEST_NS + PHY_PERIOD_NS,
+            $sformatf("fall %0d: request %0d seen %0.1f ns long, 32 core90 cycles within a PHY period", fall, n + 1,
+                      length_ns[n]));
+    if (during == 2)
+      check(low_ns >= REQUEST_NS - PHY_PERIOD_NS,
+            $sformatf("fall %0d: line seen low %0.1f ns between the requests, 32 core90 cycles within a PHY period",
+                      fall, low_ns));
+
+    // exact figures at the link's own clock
+    for (int i = driven; i < cominit_rises.size(); i++) begin
+      if (cominit_rises[i] >= back_at) continue;
+      check(i < cominit_high_cycles.size() && cominit_high_cycles[i] == 32,
+            $sformatf("fall %0d: request at %0.3f us held for 32 core90 cycles", fall, cominit_rises[i] / 1.0e6));
+      if (i > driven)
+        check(cominit_low_cycles[i] >= 32,
+              $sformatf("fall %0d: %0d core90 cycles low before the request at %0.3f us, 32 or more", fall,
+                        cominit_low_cycles[i], cominit_rises[i] / 1.0e6));
+    end
+  endtask
+
+  // Twelve falls of PHY ready at random moments of an idle line, each held
+  // for 200 us (hold_ns) before the PHY answers with COMWAKE.
+  task automatic scenario_cominit_pairs();
+    int pairs = 0;
+    int merged = 0;
+    int hold_ns = 200_000;
+    void'($value$plusargs("hold_ns=%d", hold_ns));
+    fall_random = 64'h9E37_79B9_7F4A_7C15 ^ longint'(unsigned'(seed));
+    boot();
+    host_option("ready_hold_ns", hold_ns);
+    say($sformatf("%0d falls of PHY ready held %0.1f us each, moments drawn from seed %0d, generator start %016h",
+                  FALLS, hold_ns / 1.0e3, seed, fall_random));
+    for (int fall = 1; fall <= FALLS; fall++) begin
+      int seen = host_cominits();
+      int driven = cominit_rises.size();
+      realtime fall_at;
+      realtime back_at;
+
+      // fall 20 to 100 us after the line went idle, to the picosecond
+      waiting_for = "the next fall of PHY ready";
+      #(real'(20_000_000 + next_fall_random() % 80_000_000));
+      fall_at = $realtime;
+      host_drop_ready(fall_at);
+      back_at = fall_at + hold_ns * 1.0e3;
+
+      // line down, then back with COMWAKE
+      waiting_for = "the end of the line loss";
+      wait_us(hold_ns / 1.0e3);
+      wait_linked(3000);
+      say($sformatf("fall %0d: signature seen within %0.0f us of the line coming back", fall,
+                    ($realtime - back_at) / 1.0e6));
+      check_cominit_pair(fall, fall_at, back_at, seen, driven, pairs, merged);
+    end
+    say($sformatf("%0d of %0d falls gave two requests, %0d one merged request", pairs, FALLS, merged));
+    host_identify();
+    wait_idle(60000, "IDENTIFY after the last fall");
   endtask
 
   // Link-level refusals by the host: power management requests, FISes of
@@ -1203,6 +1321,7 @@
       "dma":       scenario_dma();
       "uart":      scenario_uart();
       "oob":       scenario_oob();
+      "cominit_pairs": scenario_cominit_pairs();
       "link_errors": scenario_link_errors();
       "comreset_loaded": scenario_comreset_loaded();
       "stale":     scenario_stale();
@@ -1247,11 +1366,10 @@
   endtask
 
   initial begin
-    int seed;
     int verbosity;
 
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "link";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("limit_ms=%d", limit_ms)) limit_ms = 600;
     void'($value$plusargs("full=%d", full));
     void'($value$plusargs("grant_bound=%d", grant_bound));

@@ -61,6 +61,9 @@ module tb_top;
   import "DPI-C" function int host_log_error();
   import "DPI-C" function longint host_frames();
   import "DPI-C" function int host_timeouts();
+  import "DPI-C" function int host_cominits();
+  import "DPI-C" function real host_cominit_start(input int index);
+  import "DPI-C" function real host_cominit_end(input int index);
   import "DPI-C" function void host_watchdog(input int stuck_seconds, input int limit_seconds);
   import "DPI-C" function real host_wall_seconds();
   import "DPI-C" function void host_check(input int condition, input string what);
@@ -308,6 +311,27 @@ module tb_top;
     phy_comwake  <= host_pin_bits[1];
     phy_ready    <= host_pin_bits[2];
     phy_rx_idle  <= host_pin_bits[3];
+  end
+
+  // COMINIT requests in core90 cycles, as the link drives them
+  realtime cominit_rises [$];
+  int      cominit_low_cycles [$];
+  int      cominit_high_cycles [$];
+  bit      cominit_level = 1'b0;
+  int      cominit_run = 0;
+
+  always @(posedge dut.clk_core) begin
+    if (phy_send_cominit !== cominit_level) begin
+      if (phy_send_cominit) begin
+        cominit_rises.push_back($realtime);
+        cominit_low_cycles.push_back(cominit_run);
+      end else begin
+        cominit_high_cycles.push_back(cominit_run);
+      end
+      cominit_level = phy_send_cominit;
+      cominit_run = 0;
+    end
+    cominit_run++;
   end
 
   // out-of-band pins and resets, with +trace

@@ -27,8 +27,9 @@ TB_VERILATOR := verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-style 
                 --top-module tb_top -I$(TB_DIR) -Itests/sim -CFLAGS "$(TB_CFLAGS)" -j 2
 
 SMOKE := link crc activate collision comreset reset_tx75 media abort
-# port-level rules: write context teardown and read-only registers
-PORTS := teardown_comreset teardown_line teardown_srst teardown_events read_only_system read_only_regions
+# port-level rules: write context teardown, read-only registers and COMINIT spacing
+PORTS := teardown_comreset teardown_line teardown_srst teardown_events read_only_system read_only_regions \
+         cominit_pairs
 REGRESS := $(PORTS) hits misses comreset_loaded reset_ctl50 reset_core90 reset_pll_a reset_sdram125 reset_rx75 \
            reset_nrz0 reset_nrz1 race stale dirty_restart flush dma uart oob link_errors
 FULL  := $(SMOKE) $(REGRESS:%=%:+full=1) long_write:+limit_ms=6000 full_rate:+limit_ms=1000 mixed_rate:+limit_ms=1000
