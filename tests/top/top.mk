@@ -35,7 +35,7 @@ REGRESS := $(PORTS) hits misses comreset_loaded reset_ctl50 reset_core90 reset_p
 FULL  := $(SMOKE) $(REGRESS:%=%:+full=1) long_write:+limit_ms=6000 full_rate:+limit_ms=1000 mixed_rate:+limit_ms=1000
 # scenarios of the single build
 SINGLE := $(SMOKE) hits misses reset_ctl50 reset_core90 reset_pll_a reset_sdram125 reset_rx75 reset_nrz0 \
-          reset_nrz1 race stale flush dma oob link_errors
+          reset_nrz1 race stale flush dma oob link_errors cominit_pairs
 
 .PHONY: tb-build tb-selftest tb-smoke tb-full tb-single tb-coverage tb-plant
 

@@ -55,7 +55,7 @@ reason. `.ci/run` installs the packages and calls it.
 | `make unit-tests`, `make unit-official` | Unit smoke tests, official unit testbenches |
 | `make -f tests/top/top.mk tb-smoke` | The top-level smoke scenarios |
 | `make -f tests/top/top.mk tb-full` | Every top-level scenario and the full-length runs |
-| `make -f tests/top/top.mk tb-single` | The single build's testbench and its 23 scenarios |
+| `make -f tests/top/top.mk tb-single` | The single build's testbench and its 24 scenarios |
 | `make -f tests/top/top.mk tb-coverage` | Line coverage of the RTL over the smoke and regression scenarios |
 | `make code-rates` | Full correction and miscorrection report of the code model |
 | `make model` | The Murphi models of the link protocol and the cache pipeline |
