@@ -36,8 +36,9 @@ It starts the synthesis of the three builds in the background and meanwhile
 runs, side by side, lint of the three builds, the code model's self-test, the
 unit smoke tests, the official unit testbenches, the device-model self-tests,
 the self-tests of the clock crossing, half-period capture and reset crossing
-checks, and the build of the top-level testbench. It then runs the eight
-top-level smoke scenarios and the six port scenarios, and, once synthesis has
+checks, the proof of the out-of-band requests, and the build of the top-level
+testbench. It then runs the eight top-level smoke scenarios and the seven port
+scenarios, and, once synthesis has
 finished, the reset crossing check on each build, the four-state netlist
 check, the pin, bank, PLL and pad-register checks on the packed builds, and
 the planted-bug table (`tests/planted_bugs.tsv`). Each check
@@ -60,6 +61,7 @@ reason. `.ci/run` installs the packages and calls it.
 | `make code-rates` | Full correction and miscorrection report of the code model |
 | `make model` | The Murphi models of the link protocol and the cache pipeline |
 | `sh formal/recovery/run.sh` | The recovery sequencer's proof, cover and planted failure |
+| `sh formal/oob/run.sh` | The proof of the out-of-band request spacing and its planted failure (in CI) |
 
 Make `build/` a link to a folder outside the checkout before a long run, so
 that the checkout stays small.
@@ -215,8 +217,7 @@ top-level scenarios are regression scenarios outside CI's set.
     read FIS stopped in the middle without a recovery needs the link to take
     one more word before it ends; after the abort of every tag, a transmit
     side left waiting for a report holds later FISes until the link reports
-    or a recovery comes; the two COMINIT pulses after a lost PHY are one
-    core90 cycle apart, which the PHY must take as two requests; `reset_pair`
+    or a recovery comes; `reset_pair`
     has no proof, and a reset shorter than the far synchronizer's delay that
     comes just after an earlier handshake could be acknowledged by it. The
     ALIGN-pair test cannot reach its hazard on the merged RTL, because the
@@ -224,6 +225,15 @@ top-level scenarios are regression scenarios outside CI's set.
     only on the link's RTL without the reset change. The reset crossing check
     reads connections, not LUT contents, and runs on the synthesized netlist.
     `teardown_events` depends on internal signal names.
+18. The COMINIT spacing tests have these limits. `cominit_pairs` drops
+    `phy_ready` only on an idle line, where the flush always ends during the
+    first request, and it reads core90 by its internal name. The link unit
+    testbench's sweep reaches the last cycle of a pulse and the 31st low
+    cycle at one point each, so a change of timing can leave either out (the
+    step then fails), and it reads the sequencer's request by its internal
+    name. Neither testbench models a PHY that misses setup or hold on a
+    changing line. The interface gives no figure for a request made "at
+    once", so its delay is reported and not checked.
 
 ## Repository
 
@@ -236,7 +246,7 @@ top-level scenarios are regression scenarios outside CI's set.
 | `model/code/` | Bit-exact C++ model of the sector code and its rate report |
 | `model/drive/` | Transaction-level reference model of the drive |
 | `model/murphi/` | Murphi models of the link protocol and the cache pipeline |
-| `formal/` | SymbiYosys proof of the recovery sequencer's bound |
+| `formal/` | SymbiYosys proofs of the recovery sequencer's bound and of the out-of-band request spacing |
 | `tests/` | Unit and top-level testbenches, device models, test cases, planted-bug table |
 | `tools/` | Checks and reports used by the flow and CI |
 | `doc/` | Specification, interface, unit pages, review table, verification plan |

@@ -74,6 +74,13 @@ The smoke and port scenarios of the dual build (15 with `cominit_pairs`)
 passed on 9e8aa97 with seed 1, two at a time, in 10 minutes. The link
 loopback and drive model self-tests passed.
 
+## Run on 11fd3dd
+
+Commit 11fd3dd also holds a COMINIT request until a COMWAKE pulse ends. With
+the testbench of 77fa9aa the scenario passed on the dual build on seeds 1 to
+4 (625 checks each, 38 to 50 s) and on seed 1 of the single build, which now
+has it in its list (`runs/tb/regression-11fd3dd.md`).
+
 ## Not run or not checked
 
 - The line is idle at every fall. On all 48 falls of 9e8aa97 the flush ended
@@ -85,8 +92,7 @@ loopback and drive model self-tests passed.
 - The falls of `phy_ready` come on edges of the 75 MHz reference, as from a
   real PHY. Their phase against core90 varies only through the drift between
   the two clocks.
-- The single build was built with the new testbench and passed the scenario
-  and `link` once, on seed 1 (44 s). The scenario is not in its list
-  (`SINGLE`), and other seeds were not run there.
-- The link unit testbench checks two pulses of 32 cycles after a fall but not
-  the low between them.
+- The single build ran the scenario on seed 1 only.
+- The older step of the link unit testbench checks two pulses of 32 cycles
+  after a fall but not the low between them. The new steps of that testbench
+  do (`runs/tb/cominit-gap.md`).
