@@ -5,7 +5,6 @@ export TMPDIR := /tmp
 
 BUILDS := dual single golden
 SEEDS ?= 1 2 3 4
-SEED ?= 1
 comma := ,
 FIRMWARE := build/fw/firmware.hex
 GOLDEN_FIRMWARE := build/fw/golden.hex
@@ -15,7 +14,7 @@ RTL := $(shell grep -v '^\#' rtl/files.f)
         $(addprefix synth-,$(BUILDS))
 
 help:
-	@echo "targets: lint synth pack test ci (CI set), model, pnr-<build> SEED=n, release"
+	@echo "targets: lint synth pack test ci (CI set), model, pnr-<build> [SEED=n], release"
 
 # lint every build
 # Waived: unused parameters of the shared package, file names that differ from
@@ -49,12 +48,21 @@ pack: synth
 pack-%:
 	./flow/pnr.sh $* 1 pack
 
-# full place and route, outside CI
+# committed seed of each build
+# Dual seed 1 missed core90 by 0.6 % with the netlist of 11fd3dd while seeds 3
+# and 4 met it, so the dual build is committed on seed 4 (runs/pnr).
+COMMITTED_SEED_dual := 4
+COMMITTED_SEED_single := 1
+COMMITTED_SEED_golden := 1
+
+# full place and route, outside CI; SEED=n overrides the committed seed
 pnr-%: synth-%
-	./flow/pnr.sh $* $(SEED)
+	./flow/pnr.sh $* $(or $(SEED),$(COMMITTED_SEED_$*))
 
 # full-size runs, outside CI: every build on every seed side by side, then
 # the timing table, the crossing check, the pad registers and the pictures
+COMMITTED_RUN = build/pnr/$(1)/seed$(COMMITTED_SEED_$(1))
+COMMITTED_RUNS := $(foreach build,$(BUILDS),$(call COMMITTED_RUN,$(build)))
 ROUTES := $(foreach build,$(BUILDS),$(foreach seed,$(SEEDS),route-$(build)-$(seed)))
 
 route-%:
@@ -69,12 +77,11 @@ release: fw
 	for build in $(BUILDS); do for seed in $(SEEDS); do \
 	  python3 tools/check_half_cycle.py build/pnr/$$build/seed$$seed/routed.json.gz $$build || exit 1; \
 	done; done
-	for build in $(BUILDS); do \
-	  python3 tools/cdc_check.py build/pnr/$$build/seed1/routed.json.gz build/pnr/$$build/seed1/report.json \
-	    constraints/cdc_waivers.txt build/pnr/$$build/seed1/cdc.txt || exit 1; \
-	  python3 tools/placement_png.py build/pnr/$$build/seed1/routed.json.gz build/pnr/$$build/placement.png || exit 1; \
+	for run in $(COMMITTED_RUNS); do \
+	  python3 tools/cdc_check.py $$run/routed.json.gz $$run/report.json constraints/cdc_waivers.txt $$run/cdc.txt || exit 1; \
+	  python3 tools/placement_png.py $$run/routed.json.gz $$(dirname $$run)/placement.png || exit 1; \
 	done
-	python3 tools/check_shell.py build/pnr/dual/seed1/routed.json.gz build/pnr/single/seed1/routed.json.gz
+	python3 tools/check_shell.py $(call COMMITTED_RUN,dual)/routed.json.gz $(call COMMITTED_RUN,single)/routed.json.gz
 
 # unit smoke tests, each self-checking
 unit-tests: fw

@@ -51,8 +51,8 @@ reason. `.ci/run` installs the packages and calls it.
 | `make fw` | Firmware images `build/fw/firmware.hex` and `golden.hex` |
 | `make synth-<build>` | Synthesis to `build/synth/<build>/hdc.json` |
 | `make pack-<build>` | nextpnr packing of the synthesized build |
-| `make pnr-<build> SEED=n` | Full place and route, bitstream in `build/pnr/<build>/seed<n>/` |
-| `make release` | Every build on seeds 1 to 4, the timing table, half-period and crossing checks, pictures and shell check |
+| `make pnr-<build> [SEED=n]` | Full place and route on the build's committed seed (dual 4, single and golden 1) or seed n, bitstream in `build/pnr/<build>/seed<n>/` |
+| `make release` | Every build on seeds 1 to 4, the timing table, half-period checks, and the crossing check, picture and shell check of each committed seed |
 | `make unit-tests`, `make unit-official` | Unit smoke tests, official unit testbenches |
 | `make -f tests/top/top.mk tb-smoke` | The top-level smoke scenarios |
 | `make -f tests/top/top.mk tb-full` | Every top-level scenario and the full-length runs |
@@ -72,12 +72,14 @@ The figures below come from the runs recorded in `runs/`, each on the commit
 its record names. This section and the known issues describe the tree as
 landed in the commit that last changed this file.
 
-CI passed on commit aa5dcd6 (38 checks, no listed misses, 20 minutes on a
-fresh clone with an empty `HOME`, six checks at a time while the machine
-also placed and routed). The RTL and firmware of the landed tree are those of commit
-c5a8188, from which every build was synthesized, placed and routed on seeds 1
-to 4 (`runs/pnr/06-port-mends.md`). Later commits change tests, records and
-documents only.
+CI passed on commit CI_COMMIT (CI_CHECKS checks, no listed misses, CI_TIME on a
+fresh clone with an empty `HOME`, six checks at a time). The RTL and firmware
+of the landed tree are those of commit 11fd3dd, from which every build was
+synthesized, placed and routed on seeds 1 to 4
+(`runs/pnr/07-cominit-spacing.md`). Later commits change tests, the flow's
+committed dual seed, records and documents only. The committed seeds are 4
+for the dual build and 1 for the single and golden builds; the dual build
+moved to seed 4 after seed 1 missed core90 by 0.6 % in that layout.
 
 | Item | State | Record |
 |---|---|---|
@@ -87,23 +89,24 @@ documents only.
 | Bit-exact code model: t errors in every interleave and 304-byte bursts corrected, no word past t (17 to 20 errors, 500,000 trials each) miscorrected; miscorrection measured on reduced codes and matching the bounded-distance figure | Met | `runs/code-model/rates.md` |
 | Murphi models of the link protocol and the cache pipeline, `make model` | Passing, each broken variant caught; the three cache findings are fixed in the cache controller | `runs/murphi/` |
 | Every unit in RTL at full width, lint clean in the three builds | Done | `doc/units/` |
-| Units timed alone a third above their clocks | Met for the link (core90 137.0 and 135.4 MHz, tx75 125.1 and 127.7, rx75 127.8 and 124.6 on c5a8188), the engine (127.1, 124.8 and 124.9 MHz on seeds 1 to 3), buffer, decoder, encoder, formatter, media sequencer and control core; the cache meets core90 (127.1 to 140.4 MHz) but reaches 139.4 to 152.0 MHz on sdram125 against 167 (known issue 1) | `runs/ooc/` |
+| Units timed alone a third above their clocks | Met for the link (core90 144.1 and 146.2 MHz, tx75 120.4 and 126.4, rx75 120.9 and 125.4 on 11fd3dd), the engine (127.1, 124.8 and 124.9 MHz on seeds 1 to 3), buffer, decoder, encoder, formatter, media sequencer and control core; the cache meets core90 (127.1 to 140.4 MHz) but reaches 139.4 to 152.0 MHz on sdram125 against 167 (known issue 1) | `runs/ooc/` |
 | Port-level defects (transmit flush on an ALIGN pair, lost DMAT and SYNC outcomes, merged COMINIT requests, the write context's teardown, read-only system registers, FRAMES_FREE lag, resets reaching other domains) | Mended; each test fails on aa3dd96 and passes on the mended RTL | `runs/tb/port-defects.md` |
+| COMINIT requests as a PHY on its own 75 MHz clock sees them: at least 32 low core90 cycles before each, two after every fall of PHY ready, a COMWAKE pulse never cut by a COMINIT request | Met on 11fd3dd. `cominit_pairs` passes on dual seeds 1 to 4 (12 falls each) and fails on b3869b2 (1 to 4 merged requests of 12); the link testbench's 48 random falls, 206-point request sweep and 75 COMRESET timings pass (323 checks fail on b3869b2); the proof of `link_oob` passes and fails on 9e8aa97's COMWAKE cut | `runs/tb/cominit-pairs.md`, `runs/tb/cominit-gap.md`, `runs/formal/oob.md` |
 | Recovery bound | The sequencer's bound is proved by k-induction under its neighbour assumptions; the engine's share is not proved, so the whole bound is not (known issue 15); the teardown scenarios measure RECOVERY_TIME of 35 to 403 cycles against 9,000 | `runs/formal/recovery.md`, `doc/specification.rst` |
-| Top-level scenarios, dual build, seed 1 | 30 of 32 pass on c5a8188 (the smoke, port and regression sets); `comreset_loaded` and `dirty_restart` fail (known issues 5 and 6) | `runs/tb/port-defects.md` |
-| Top-level scenarios, single build, seed 1 | 22 of 23 pass on c5a8188; `reset_pll_a` ends in an IDNF after the lock loss, as it does on aa3dd96, and passes with seed 2 (known issue 5) | `runs/tb/port-defects.md` |
+| Top-level scenarios, dual build, seed 1 | 31 of 33 pass on 11fd3dd (the smoke, port and regression sets); `comreset_loaded` and `dirty_restart` fail (known issues 5 and 6) | `runs/tb/regression-11fd3dd.md` |
+| Top-level scenarios, single build, seed 1 | 23 of 24 pass on 11fd3dd; `reset_pll_a` ends in an IDNF after the lock loss, as on aa3dd96 and c5a8188, and passed with seed 2 on c5a8188 (known issue 5) | `runs/tb/regression-11fd3dd.md` |
 | Line coverage of the RTL by the top-level testbench | 93.4 % over 26 scenarios (target 90 %), on the RTL of 58a6876, not run again since | `runs/tb/coverage.md` |
-| Full-length runs (DR-1, DR-8, DR-9) | Fail: the firmware needs about 9,260 core cycles per sector read against the 1,500 that both actuators at full rate allow; not run again on c5a8188 | `runs/tb/full-length.md` |
-| Pin and bank plan, PLLs, pad registers in IOLOGIC, falling-edge input capture | Checked on every build in CI and on the packed builds of c5a8188 | `tools/check_pins.py`, `tools/check_iologic.py` |
+| Full-length runs (DR-1, DR-8, DR-9) | Fail: the firmware needs about 9,260 core cycles per sector read against the 1,500 that both actuators at full rate allow; not run again on c5a8188 or 11fd3dd | `runs/tb/full-length.md` |
+| Pin and bank plan, PLLs, pad registers in IOLOGIC, falling-edge input capture | Checked on every build in CI and on the packed builds of 11fd3dd | `tools/check_pins.py`, `tools/check_iologic.py` |
 | Interface timing budgets | Written for the SDRAM port, the PHY words and the NRZ bytes in each direction, on assumed part, board and clock insertion figures; every margin positive with the falling-edge capture; the UART, flash, channel serial port and status pins have none (known issue 16) | `doc/specification.rst` |
-| Half-period capture paths, routed | Direct and within their limits on every routed build (worst 1.96 ns against 4.0 and 4.5 ns) | `runs/pnr/06-port-mends.md` |
-| Reset-domain crossings | None on the synthesized builds of c5a8188 (`tools/rdc_check.py`, in CI) | `runs/tb/port-defects.md` |
-| Clock crossings, routed | Every crossing synchronized and below the faster period: dual (714 paths), single (617), golden (520) | `runs/pnr/06-port-mends.md` |
-| Four-state reset check of the netlists | No unknown control output after reset on any build of c5a8188; the planted fault is caught | `runs/pnr/06-port-mends.md` |
-| Golden build timing | Every clock met on seeds 1 to 4 (core90 90.6 to 111.8 MHz, sdram125 142.0 to 161.7), no hold violation | `runs/pnr/06-port-mends.md` |
-| Single build timing | Every clock met on seeds 1 to 4 (core90 102.1 to 106.9 MHz, sdram125 139.4 to 153.9), no hold violation | `runs/pnr/06-port-mends.md` |
-| Dual build timing | Every clock met on seeds 1 and 4 (core90 94.8 and 91.1 MHz, sdram125 147.9 and 138.2), no hold violation; seeds 2 and 3 did not finish routing (known issue 2) | `runs/pnr/06-port-mends.md` |
-| CI | Passes in 19 to 20 minutes on a fresh clone while the machine also places and routes | `runs/ci/parallel-ci.md` |
+| Half-period capture paths, routed | Direct and within their limits on every routed build of 11fd3dd (worst 2.47 ns against 4.5 ns for the PHY word, 1.96 ns against 4.0 ns for the read bytes) | `runs/pnr/07-cominit-spacing.md` |
+| Reset-domain crossings | None on the synthesized builds of 11fd3dd (`tools/rdc_check.py`, in CI) | `runs/pnr/07-cominit-spacing.md` |
+| Clock crossings, routed | Every crossing synchronized and below the faster period on the committed seeds of 11fd3dd: dual (714 paths), single (617), golden (520) | `runs/pnr/07-cominit-spacing.md` |
+| Four-state reset check of the netlists | No unknown control output after reset on any build of 11fd3dd; the planted fault is caught | `runs/pnr/07-cominit-spacing.md` |
+| Golden build timing | Every clock met on seeds 1 to 4 of 11fd3dd (core90 95.6 to 115.6 MHz, sdram125 141.1 to 150.1), no hold violation | `runs/pnr/07-cominit-spacing.md` |
+| Single build timing | Every clock met on seeds 1 to 4 of 11fd3dd (core90 98.2 to 110.8 MHz, sdram125 136.1 to 144.2), no hold violation | `runs/pnr/07-cominit-spacing.md` |
+| Dual build timing | Every clock met on seeds 4 (committed) and 3 of 11fd3dd (core90 91.2 and 90.5 MHz, sdram125 136.7 and 134.8), no hold violation; seed 1 misses core90 at 89.4 MHz and seed 2 did not finish routing (known issues 2 and 4) | `runs/pnr/07-cominit-spacing.md` |
+| CI | Passes in about 20 minutes on a fresh clone while the machine also places and routes | `runs/ci/parallel-ci.md` |
 | Planted-bug table | Every drawn fault caught (one shown equivalent), each check first shown to pass unplanted | `tests/planted_bugs.tsv` |
 
 ## Known issues
@@ -119,11 +122,10 @@ top-level scenarios are regression scenarios outside CI's set.
    usual worst path starts at a `core_down` flop that yosys merges with the
    copy engine's, so one flop drives the issue logic, the copy engine and
    the crossings.
-2. router1 takes 48 to 58 minutes on the dual build when it converges. On
-   seeds 2 and 3 of commit c5a8188 it stalled near 180,000 overused wires for
-   over an hour, and both runs were stopped after about 130 minutes of
-   routing (seed 2 then at 120,321 and falling), so those seeds have no
-   result. The
+2. router1 takes 48 to 112 minutes on the dual build when it converges. On
+   seed 2 of commit 11fd3dd it stalled near 140,000 overused wires for over
+   an hour and was stopped after 86 minutes of routing, as seeds 2 and 3 of
+   c5a8188 were after about 130, so that seed has no result. The
    placer spreads the buffer's 64 banks over all four block RAM rows, and the
    hottest routing is along the row at Y22. Binding the banks to two rows
    (one seed, earlier netlist) routed more slowly and was stopped.
@@ -137,10 +139,12 @@ top-level scenarios are regression scenarios outside CI's set.
 4. Unit budgets: the engine uses 7,432 LUT4 against 6,000, the cache
    controller 5,660 against 2,000 (the map, the copy engine and four crossing
    FIFOs in LUT RAM, `runs/ooc/sdram_cache.md`) and the buffer 3,386 against
-   3,000. Dual core90 is met with 1 to 5 % in hand (91.1 and 94.8 MHz); its
-   worst path runs from the core90 reset flop through the formatter's view of
-   the nrz reset into the job accept of the far actuator.
-5. `comreset_loaded` fails on c5a8188 with a stall: tag 4 holds the link
+   3,000. Dual core90 has about 1 % in hand on the seeds of 11fd3dd that
+   meet it (90.5 and 91.2 MHz), and seed 1 misses it at 89.4 MHz, so the
+   dual build is committed on seed 4. Seed 1's worst path runs inside
+   actuator 1's decoder, from its state flop through the accept logic to the
+   drain group's reset, with 9.4 ns of its 11.2 ns in routing.
+5. `comreset_loaded` fails on c5a8188 and 11fd3dd with a stall: tag 4 holds the link
    with an open DMA Setup while the read of one of its sectors is never
    picked again. The firmware's media scheduler strands a sector that sits
    under the position pulse (it is neither in the run nor in the chain for
@@ -151,8 +155,9 @@ top-level scenarios are regression scenarios outside CI's set.
    removes the stall, and the 8-tag variant then passes, but the full variant
    asks 4,096 sectors of one actuator within a 250 ms limit per tag, which
    the media rate cannot meet (`runs/tb/port-defects.md`). The single
-   build's `reset_pll_a` ends in an IDNF after the lock loss on aa3dd96 and
-   c5a8188 alike with seed 1 and passes with seed 2; it was not traced.
+   build's `reset_pll_a` ends in an IDNF after the lock loss on aa3dd96,
+   c5a8188 and 11fd3dd alike with seed 1, and passed with seed 2 on
+   c5a8188; it was not traced.
 6. `dirty_restart` fails: acknowledged writes can be lost after a ctl50
    reset, because the restarted firmware cannot learn a dirty frame's LBA,
    so it queues no write-back and the FLUSH CACHE EXT does not end (review
@@ -194,7 +199,7 @@ top-level scenarios are regression scenarios outside CI's set.
     command entry is fixed (ad8bb68). It was not applied again, because
     core90 meets its clock in full context without it.
 13. Every scenario ran with seed 1 only, apart from one rerun of
-    `reset_pll_a`. The netlist is checked by the four-state X check, not by a
+    `reset_pll_a` and `cominit_pairs` on seeds 1 to 4. The netlist is checked by the four-state X check, not by a
     functional simulation. The host model's device reset also resets its own
     link layer, which a real host would not do. Line coverage was not measured
     again after 58a6876.

@@ -37,6 +37,19 @@ Info: Max delay posedge clk_tx   -> posedge clk_rx  : 1.02 ns
 
 Out of context the receive pad register stays in the fabric, so its falling-edge capture and the half-period path to `rx_word` are timed here at their true edges. The largest delay between domains on seed 1 is 1.39 ns, far inside the 11.1 ns bound of the project's crossing check. The worst core90 path starts at the command queue's EBR output, as before. The tx75 and rx75 figures still move by several MHz with placement and must be checked again in the floorplanned shell.
 
+## Run on 11fd3dd
+
+The RTL of commit 11fd3dd, whose `link_oob` holds COMINIT until the line has
+been low for 32 cycles, was run the same way on seeds 1 and 2 and meets all
+three targets. Synthesis gave 2,946 LUT4, 204 CCU2C, 11 TRELLIS_DPR16X4,
+2,000 TRELLIS_FF and 4 DP16KD.
+
+| Figure | Seed 1 | Seed 2 | Target |
+|---|---|---|---|
+| tx75 Fmax | 120.39 MHz | 126.41 MHz | 100 MHz |
+| rx75 Fmax | 120.88 MHz | 125.36 MHz | 100 MHz |
+| core90 Fmax | 144.13 MHz | 146.16 MHz | 120 MHz |
+
 ## Cause and fix
 
 | Run | Change | tx75 | rx75 | core90 |
@@ -56,6 +69,7 @@ Out of context the receive pad register stays in the fabric, so its falling-edge
 | 13 | Out-of-band compares registered a count ahead | 129.85 | 136.52 | 142.61 |
 | 14 | Per-FIS reports queued at the first dword, drains kept to their FIS, held COMINIT request | 124.33 | 137.57 | 138.68 |
 | 15 | Foreign resets through `reset_pair` in every crossing FIFO, falling-edge receive capture (commit c5a8188) | 125.05 | 127.83 | 137.02 |
+| 16 | COMINIT held until the line has been low 32 cycles and until a COMWAKE pulse ends (commit 11fd3dd) | 120.39 | 120.88 | 144.13 |
 
 Figures are MHz on seed 1.
 
