@@ -72,7 +72,7 @@ The figures below come from the runs recorded in `runs/`, each on the commit
 its record names. This section and the known issues describe the tree as
 landed in the commit that last changed this file.
 
-CI passed on commit CI_COMMIT (CI_CHECKS checks, no listed misses, CI_TIME on a
+CI passed on commit bd5e668 (40 checks, no listed misses, 21 minutes on a
 fresh clone with an empty `HOME`, six checks at a time). The RTL and firmware
 of the landed tree are those of commit 11fd3dd, from which every build was
 synthesized, placed and routed on seeds 1 to 4
@@ -106,7 +106,7 @@ moved to seed 4 after seed 1 missed core90 by 0.6 % in that layout.
 | Golden build timing | Every clock met on seeds 1 to 4 of 11fd3dd (core90 95.6 to 115.6 MHz, sdram125 141.1 to 150.1), no hold violation | `runs/pnr/07-cominit-spacing.md` |
 | Single build timing | Every clock met on seeds 1 to 4 of 11fd3dd (core90 98.2 to 110.8 MHz, sdram125 136.1 to 144.2), no hold violation | `runs/pnr/07-cominit-spacing.md` |
 | Dual build timing | Every clock met on seeds 4 (committed) and 3 of 11fd3dd (core90 91.2 and 90.5 MHz, sdram125 136.7 and 134.8), no hold violation; seed 1 misses core90 at 89.4 MHz and seed 2 did not finish routing (known issues 2 and 4) | `runs/pnr/07-cominit-spacing.md` |
-| CI | Passes in about 20 minutes on a fresh clone while the machine also places and routes | `runs/ci/parallel-ci.md` |
+| CI | Passes in 21 minutes on a fresh clone (40 checks), a minute over its aim | `runs/ci/parallel-ci.md` |
 | Planted-bug table | Every drawn fault caught (one shown equivalent), each check first shown to pass unplanted | `tests/planted_bugs.tsv` |
 
 ## Known issues

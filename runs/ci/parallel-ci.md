@@ -91,3 +91,23 @@ real	19m3.381s
 The failure was fixed in 9aeda3d, which waives that warning for the media
 model testbench as the project's lint already does. The longest checks were
 the top-level testbench build (384 s) and the cache smoke test (306 s).
+
+## Runs with the COMINIT spacing
+
+CI now also runs the proof of `link_oob` (`formal-oob`) and the port
+scenario `cominit_pairs`, 40 checks in all. Each run took a fresh clone with
+an empty `HOME` and `CI_JOBS=6`.
+
+| Commit | Result | Time | Machine |
+|---|---|---|---|
+| 2f4afc0 | pass, 40 checks | 20 minutes 38 s | also routing four dual seeds |
+| bd5e668 | pass, 40 checks, with the committed dual seed in the Makefile | 21 minutes 1 s | idle otherwise |
+
+```
+ci: 40 passed, 0 failed (listed misses: )
+real	21m1.446s
+```
+
+The longest checks were the top-level testbench build (464 s) and the cache
+smoke test (250 s), and `formal-oob` took about 1 minute. The run on bd5e668 is a
+minute over the twenty-minute aim.
