@@ -119,6 +119,7 @@ module core_regs
   logic [4:0] unit_wait;
   logic [31:0] scratch;
   logic [31:0] event_word;
+  logic        event_held;
 
   assign region = reg_addr[19:16];
 
@@ -138,6 +139,7 @@ module core_regs
       reg_error <= 1'b0;
       reg_rdata <= '0;
       scratch <= '0;
+      event_held <= 1'b0;
       event_head <= '0;
       event_tail <= '0;
       event_turn <= '0;
@@ -173,6 +175,7 @@ module core_regs
                   if (reg_write) reg_error <= 1'b1;
                   else begin
                     reg_ack <= 1'b0;
+                    event_held <= event_count != '0;
                     access_state <= ACCESS_EVENT;
                   end
                 end
@@ -215,15 +218,17 @@ module core_regs
           end
         end
 
-        // the queue head is read one cycle after the pop is decoded
+        // Judge emptiness at decode, when the head word is read. An event
+        // pushed in the decode cycle lands in the head slot at the same edge
+        // as that read, so it waits for the next pop.
         ACCESS_EVENT: begin
           reg_ack <= 1'b1;
           reg_error <= 1'b0;
-          if (event_count == '0) begin
-            reg_rdata <= EVENT_EMPTY;
-          end else begin
+          if (event_held) begin
             reg_rdata <= event_word;
             event_head <= event_head + 1'b1;
+          end else begin
+            reg_rdata <= EVENT_EMPTY;
           end
           access_state <= ACCESS_IDLE;
         end

@@ -710,10 +710,13 @@ module sata_transport
   // Register the access with its offset already decoded, and answer in the
   // next cycle. Whether the command queue holds a word is kept in a
   // register as well. It is cleared for the cycle after a pop or a
-  // recovery, because it still compares the pointers from before them, and
-  // a new command only shows a cycle later.
+  // recovery, because it still compares the pointers from before them.
+  // A new entry's header is written a cycle after the write pointer moves,
+  // so the queue shows the entry only from a copy of the pointer taken a
+  // cycle later, when the head word already reads the header.
   logic [11:0] access_hit;
   logic        command_any;
+  logic [9:0]  command_shown;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -722,6 +725,7 @@ module sata_transport
       access_data <= '0;
       access_hit <= '0;
       command_any <= 1'b0;
+      command_shown <= '0;
     end else begin
       access <= reg_valid;
       if (reg_valid) begin
@@ -734,7 +738,8 @@ module sata_transport
                        reg_addr == REG_COMMAND_LEVEL, reg_addr == REG_COMMAND,
                        reg_addr == REG_LINK_STATUS};
       end
-      command_any <= command_write != command_read && !command_pop && !announce_abort;
+      command_shown <= command_write;
+      command_any <= command_shown != command_read && !command_pop && !announce_abort;
     end
   end
 
@@ -765,7 +770,7 @@ module sata_transport
       end
       access_hit[2]: begin
         answer_error = access_write;
-        answer_data = {22'd0, command_level};
+        answer_data = {22'd0, command_shown - command_read};
       end
       access_hit[3]: begin
         clear_crc_errors = access_write;
