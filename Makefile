@@ -89,6 +89,7 @@ unit-tests: fw
 	bash tests/unit/dma_engine/dev/run.sh
 	bash tests/unit/rs_decoder/dev/run.sh
 	bash tests/unit/sata_link/dev/run.sh
+	bash tests/unit/core_regs/dev/run.sh
 	$(MAKE) -C tests/unit/media/dev
 	$(MAKE) -C tests/unit/sdram_cache/dev
 	$(MAKE) -C tests/unit/sector_buffer/dev
@@ -117,7 +118,7 @@ include tests/netlist/netlist.mk
 # three builds runs in the background from the start, and the simulation
 # checks run side by side, each target's output kept together.
 CHECK := CHECK_RESULTS=build/ci_results.txt ./tools/known_miss.sh
-UNIT_SMOKE := ctl dma_engine rs_decoder sata_link
+UNIT_SMOKE := ctl dma_engine rs_decoder sata_link core_regs
 CI_CHECKS := top-build lint code-selftest $(addprefix smoke-,$(UNIT_SMOKE) media sdram_cache sector_buffer) \
              $(addprefix official-,$(UNIT_BENCHES)) models-test cdc-selftest half-cycle-selftest rdc-selftest \
              formal-oob

@@ -263,7 +263,13 @@ otherwise.
      - Each pop returns a different word. Which master gets which is free.
    * - Unit pushes an event while firmware pops
      - Both happen in the same cycle. A full queue holds the unit until a
-       pop makes room.
+       pop makes room. A pop decoded while the queue is empty answers the
+       empty word, even when an event is pushed in that cycle, and that
+       event is answered by the next pop.
+   * - Command FIS ends while firmware pops COMMAND
+     - The pop answers either 0 (the entry not yet shown, and it waits for
+       the next pop) or the entry's word 0, never a word of an earlier
+       entry. COMMAND_LEVEL counts an entry only once COMMAND can return it.
    * - Two clients release slots in one cycle
      - Both releases take effect at the end of that cycle. When the slots
        can be granted again is given by the slot pool rules in

@@ -1263,7 +1263,7 @@ Region 0, link
    * - 0x04
      - COMMAND
      - RO
-     - Pops the next word of the command queue
+     - Pops the next word of the command queue. Reads 0 when it is empty.
    * - 0x08
      - COMMAND_LEVEL
      - RO

@@ -479,3 +479,14 @@ flash port against a model that answers its JEDEC ID, core restarts and a
 ctl50 reset. It then boots the firmware on the same bench and checks that the
 start-up completed. ``tests/unit/ctl/dev/mutate.sh`` plants six bugs in copies
 of the RTL and fails unless the smoke test catches each.
+
+``tests/unit/core_regs/dev/run.sh`` tests the event queue of ``core_regs``
+alone, as the register bus master drives it. It hands an event to the queue
+in each cycle from 4 before to 4 after the cycle in which an EVENT_POP read is
+decoded, with 0, 1 or 3 events waiting, first on the queue's first pass and
+again after 520 events have gone through it, so every slot holds an older
+word. A pop must answer the oldest waiting event or, while only events handed
+over in the two cycles before the decode wait, the empty word. A scoreboard
+checks that every event is popped exactly once and in order. The test then
+checks EVENT_COUNT, six sources against a full queue, the empty word and the
+refused writes, and ends with PASS or FAIL. It takes ``RTL=<directory>``.

@@ -177,10 +177,12 @@ of 6 words. Every refused FIS raises the FIS-refused event.
      - FIS dwords 0 to 4 as received
 
 The queue holds 512 words. A Register FIS waits in the receive FIFO while fewer
-than 12 words are free, so at least 83 entries fit. An entry becomes visible
-in COMMAND_LEVEL in the cycle after its end marker leaves the receive FIFO,
-which the smoke testbench measures as 13 core90 cycles after the host's EOF.
-The empty word is 0000_0000h.
+than 12 words are free, so at least 83 entries fit. Word 0 of an entry is
+written a cycle after its end marker leaves the receive FIFO, and the entry
+shows in COMMAND_LEVEL and COMMAND a cycle after that, so a pop never reads
+the slot before word 0 has landed. The smoke testbench measures the entry as
+complete 12.7 core90 cycles after the host's EOF. The empty word is
+0000_0000h.
 
 Transmitted FISes
 ~~~~~~~~~~~~~~~~~
@@ -718,8 +720,17 @@ Last, during a device Data FIS, it drops
 raises ``phy_comreset`` 0 to 30 half dwords earlier in steps of two (256
 timings). After each it checks that the next frame is the signature, that
 its SOF is within 100 us of PHY ready and that the recovery ends. A failed step restarts the link
-with a COMRESET, so the later steps still run. The testbench prints each step
-and ends with PASS or FAIL.
+with a COMRESET, so the later steps still run.
+
+The last step sends 140 Register FISes into an empty command queue and reads
+COMMAND, or COMMAND_LEVEL and then COMMAND, in each cycle from 4 before to 10
+after the cycle in which the transport commits the entry. The sweeps repeat
+until one runs wholly after the 512-word queue has gone round, so every slot
+holds a word of an older entry, and every offset must be reached in that
+sweep. A read must answer 0 before word 0 and the entry's own words in order
+after it, and COMMAND_LEVEL must never count a word that the next COMMAND
+read does not return. The testbench prints each step and ends with PASS or
+FAIL.
 
 ``lint.sh`` runs Verilator's lint on the unit, and ``iologic.sh`` checks the
 pad registers. ``run.sh`` and ``iologic.sh`` take ``RTL=<directory>`` to run

@@ -766,6 +766,16 @@ sends commands back to back and 414 MB/s with firmware at one command per
 1.5 us. Seeds 1 to 6 pass with 300 operations per client, and seed 7 with
 1,000.
 
+``make run`` first runs a second testbench, ``tb_response_queue.sv``, which
+times a RESPONSE read in each cycle from 4 before to 4 after the push of a
+firmware answer, with the queue empty and with one answer waiting, until
+every slot of the 16-deep queue holds an older answer. A read must return
+the empty word (the answer then stays queued for the next read) or the next
+answer in order, never an older, repeated or lost one. It also fills the
+queue, checks that COMMAND is then refused, and drains it. It passes on
+seeds 1 to 10. A copy of ``cache_front.sv`` that takes the head word a cycle
+before it judges the queue empty fails it on every seed.
+
 ``plant.sh`` plants faults in copies of the RTL and checks that the smoke
 test catches each (``plant.sh NAME ...`` runs some of them).
 

@@ -858,6 +858,186 @@ module tb_sata_link;
   endtask
 
   // ------------------------------------------------------------------
+  // command queue pops against a new entry
+
+  // These steps drive and sample 1 ns after each core90 edge, so that the
+  // cycle of each register access and of each commit is counted exactly.
+  longint      queue_cycle = 0;
+  longint      queue_commits [$];
+  logic [31:0] queue_words [$];
+  logic [15:0] queue_base;
+  int          queue_entry = 0;
+  int          queue_index = 0;
+  int          queue_promised = 0;
+  int          queue_checks = 0;
+  longint      queue_fault_cycles [$];
+  string       queue_fault_texts [$];
+
+  task automatic queue_check(input bit condition, input string what);
+    queue_checks++;
+    check(condition, what);
+  endtask
+
+  // step to 1 ns after the next edge and note a commit, which the
+  // transport flags in the cycle after the end marker leaves the FIFO
+  task automatic queue_step();
+    @(posedge clk_core);
+    #1;
+    queue_cycle++;
+    if (dut.u_transport.command_added) queue_commits.push_back(queue_cycle - 1);
+  endtask
+
+  // read with reg_valid in the current cycle, then wait for the answer
+  task automatic queue_read(input logic [15:0] address, output logic [31:0] value, output longint cycle);
+    reg_valid <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr <= address;
+    cycle = queue_cycle;
+    queue_step();
+    reg_valid <= 1'b0;
+    queue_step();
+    queue_check(reg_ack && !reg_error, $sformatf("read of %h answered two cycles after reg_valid", address));
+    value = reg_rdata;
+    queue_step();
+  endtask
+
+  // READ FPDMA QUEUED with the entry number in every dword
+  function automatic fis_t queue_fis(input int entry);
+    fis_t fis;
+    fis.push_back({8'(entry), 8'h60, 8'h80, 8'h27});
+    for (int i = 1; i < 5; i++) fis.push_back(32'hA500_0000 | (32'(i) << 16) | 32'(entry & 16'hFFFF));
+    return fis;
+  endfunction
+
+  // name the word of this test that a wrong answer holds
+  function automatic string queue_word_text(input logic [31:0] value);
+    for (int n = queue_entry; n >= 0; n--)
+      for (int i = 0; i < 6; i++)
+        if (queue_words[n * 6 + i] == value)
+          return n == queue_entry ? $sformatf("word %0d of this entry", i) :
+                                    $sformatf("word %0d of entry %0d, %0d entries older", i, n, queue_entry - n);
+    return $sformatf("%h, no word of this test", value);
+  endfunction
+
+  function automatic string queue_offset_text(input int offset);
+    if (offset == 9999) return "no commit";
+    return offset > 0 ? $sformatf("+%0d", offset) : $sformatf("%0d", offset);
+  endfunction
+
+  // score a COMMAND answer against the entry being read
+  task automatic queue_score(input logic [31:0] value, input longint cycle);
+    int    base;
+    int    later;
+    string text;
+    base = queue_entry * 6;
+    text = "";
+    if (value == 32'd0) begin
+      if (queue_index != 0 && queue_index != 6) text = $sformatf("empty word after %0d words of the entry", queue_index);
+      else if (queue_promised != 0) text = "empty word after COMMAND_LEVEL showed the entry";
+    end else if (queue_index < 6 && value == queue_words[base + queue_index]) begin
+      queue_index++;
+    end else begin
+      later = -1;
+      for (int i = queue_index + 1; i < 6; i++) if (value == queue_words[base + i]) later = i;
+      if (queue_index == 6) text = $sformatf("%s after the whole entry", queue_word_text(value));
+      else text = $sformatf("%s where word %0d was due", queue_word_text(value), queue_index);
+      if (later >= 0) queue_index = later + 1;
+    end
+    if (queue_promised > 0) queue_promised--;
+    queue_checks++;
+    if (text != "") begin
+      queue_fault_cycles.push_back(cycle);
+      queue_fault_texts.push_back({"COMMAND ", text});
+    end
+  endtask
+
+  // COMMAND_LEVEL counts only words that the next COMMAND reads return
+  task automatic queue_level(input logic [31:0] value, input longint cycle);
+    int    level;
+    bit    good;
+    level = int'(value[9:0]);
+    good = value[31:10] == '0 && (queue_index == 0 ? level == 0 || level == 6 : level == 6 - queue_index);
+    queue_checks++;
+    if (!good) begin
+      queue_fault_cycles.push_back(cycle);
+      queue_fault_texts.push_back($sformatf("COMMAND_LEVEL %0d with %0d of 6 words read", value, queue_index));
+    end
+    queue_promised = level;
+  endtask
+
+  // Send one entry and read COMMAND, or COMMAND_LEVEL and then COMMAND,
+  // first with reg_valid delay cycles after the host's EOF and then one
+  // read after the other. The offset is that of the first read from the
+  // cycle in which the end marker left the receive FIFO.
+  task automatic queue_send(input int delay, input bit level_first, output int offset,
+                            output logic [31:0] first_value, output bit good);
+    fis_t        fis;
+    int          start_errors;
+    int          start_results;
+    longint      trigger;
+    longint      first_cycle;
+    longint      cycle;
+    logic [31:0] value;
+    int          left;
+
+    start_errors = errors;
+    fis = queue_fis(queue_entry);
+    queue_words.push_back({4'd1, epoch, 8'd0, queue_base + 16'(queue_entry)});
+    foreach (fis[i]) queue_words.push_back(fis[i]);
+    queue_index = 0;
+    queue_promised = 0;
+    queue_commits.delete();
+    queue_fault_cycles.delete();
+    queue_fault_texts.delete();
+    start_results = host_results;
+    host_queue.push_back(fis);
+    host_bad_crc.push_back(1'b0);
+
+    // count from the cycle in which the host state machine passes its EOF
+    for (int i = 0; i < 4000 && host_state != H_WTRM; i++) queue_step();
+    queue_check(host_state == H_WTRM, $sformatf("entry %0d: host sent its EOF", queue_entry));
+    trigger = queue_cycle;
+    while (queue_cycle < trigger + delay) queue_step();
+
+    // first read, then COMMAND until the entry is out
+    if (level_first) begin
+      queue_read(16'h0008, value, first_cycle);
+      queue_level(value, first_cycle);
+    end else begin
+      queue_read(16'h0004, value, first_cycle);
+      queue_score(value, first_cycle);
+    end
+    first_value = value;
+    for (int reads = 0; queue_index < 6 && reads < 24; reads++) begin
+      queue_read(16'h0004, value, cycle);
+      queue_score(value, cycle);
+    end
+
+    // nothing is left, and a stray word is popped so the next entry starts clean
+    queue_read(16'h0008, value, cycle);
+    queue_level(value, cycle);
+    left = int'(value[9:0]);
+    for (int i = 0; i < left; i++) queue_read(16'h0004, value, cycle);
+    queue_read(16'h0004, value, cycle);
+    queue_score(value, cycle);
+
+    // one commit and the host's R_OK
+    for (int i = 0; i < 4000 && host_results == start_results; i++) queue_step();
+    queue_check(host_results == start_results + 1 && host_result == "ok",
+                $sformatf("entry %0d answered R_OK", queue_entry));
+    queue_check(queue_commits.size() == 1, $sformatf("entry %0d committed once (%0d)", queue_entry, queue_commits.size()));
+    queue_check(queue_index == 6, $sformatf("entry %0d: all 6 words read in order", queue_entry));
+    offset = queue_commits.size() != 0 ? int'(first_cycle - queue_commits[0]) : 9999;
+    foreach (queue_fault_texts[i])
+      check(0, $sformatf("entry %0d, first read %s at %s: %s at %s", queue_entry,
+                         level_first ? string'("COMMAND_LEVEL") : string'("COMMAND"), queue_offset_text(offset),
+                         queue_fault_texts[i],
+                         queue_offset_text(queue_commits.size() != 0 ? int'(queue_fault_cycles[i] - queue_commits[0]) : 9999)));
+    good = errors == start_errors;
+    queue_entry++;
+  endtask
+
+  // ------------------------------------------------------------------
   // test sequence
 
   logic [31:0] value;
@@ -1672,6 +1852,145 @@ module tb_sata_link;
         end
         $display("  COMRESET %0d half-dwords ahead of the fall: %0d of 16 timings failed", lead, misses);
       end
+    end
+
+    // COMMAND and COMMAND_LEVEL read around the commit of an entry
+    //
+    // The cycles from the host's EOF to the commit move with the phase of
+    // the receive clock, so each offset from -4 to +10 is aimed at from the
+    // latency of the entry before and, when missed, from a latency drawn
+    // between the least and the most seen so far.
+    // The sweep repeats until one has run entirely after the queue went
+    // round, so that every slot it reads holds a word of an older entry.
+    begin
+      bit          open;
+      bit          good;
+      bit          wrapped;
+      bit          reached;
+      bit          sweep_wrapped;
+      int          offset;
+      int          delay;
+      int          aim;
+      int          latency;
+      int          latency_low;
+      int          latency_high;
+      int          failed;
+      int          missed;
+      int          sweep_first;
+      int          sweep_failed;
+      int          sweeps;
+      int          slot;
+      int          command_reads [64];
+      int          command_empty [64];
+      int          command_header [64];
+      int          level_reads [64];
+      int          level_zero [64];
+      int          level_full [64];
+      logic [31:0] first_value;
+      logic [31:0] header;
+
+      $display("command queue: COMMAND and COMMAND_LEVEL read in every cycle around the commit of an entry");
+      foreach (command_reads[k]) begin
+        command_reads[k] = 0;
+        command_empty[k] = 0;
+        command_header[k] = 0;
+        level_reads[k] = 0;
+        level_zero[k] = 0;
+        level_full[k] = 0;
+      end
+      wait_link_open(200000, open);
+      queue_check(open, "link open before the command queue sweep");
+
+      // empty the queue
+      reg_read(16'h0008, value);
+      for (int i = 0; i < int'(value[9:0]); i++) reg_read(16'h0004, value);
+      reg_read(16'h0004, value);
+      queue_check(value == 32'd0, "command queue empty before the sweep");
+
+      // take the sequence number from one entry read at leisure
+      events.delete();
+      fis = command_fis();
+      host_queue.push_back(fis);
+      host_bad_crc.push_back(1'b0);
+      wait_host_results(1, 50000);
+      queue_check(host_result == "ok", "first command answered R_OK");
+      #1000;
+      reg_read(16'h0004, header);
+      queue_check(header[31:16] == {4'd1, epoch, 8'd0}, "first entry header with kind 1 and the epoch");
+      queue_check(event_seen(32'hFFFF_FFFF, {16'h0300, header[15:0]}),
+                  "command event with the first entry's sequence number");
+      for (int i = 0; i < 5; i++) begin
+        reg_read(16'h0004, value);
+        queue_check(value == fis[i], $sformatf("first entry word %0d", i + 1));
+      end
+      queue_base = header[15:0] + 1'b1;
+      $display("  first entry has sequence number %0d", header[15:0]);
+
+      // sweep the first read over the commit
+      latency = 12;
+      latency_low = 9999;
+      latency_high = -9999;
+      failed = 0;
+      sweeps = 0;
+      sweep_wrapped = 1'b0;
+      while (!sweep_wrapped && sweeps < 6) begin
+        sweep_wrapped = queue_entry * 6 >= 512;
+        sweep_first = queue_entry;
+        sweep_failed = 0;
+        missed = 0;
+        for (int target = -4; target <= 10; target++) begin
+          for (int kind = 0; kind < 2; kind++) begin
+            reached = 1'b0;
+            for (int attempt = 0; attempt < 16 && !reached; attempt++) begin
+              wrapped = queue_entry * 6 >= 512;
+              aim = latency;
+              if (attempt > 0 && latency_high > latency_low)
+                aim = latency_low + int'($urandom % 32'(latency_high - latency_low + 1));
+              delay = aim + target < 0 ? 0 : aim + target;
+              queue_send(delay, kind == 1, offset, first_value, good);
+              if (!good) sweep_failed++;
+              if (offset != 9999) begin
+                latency = delay - offset;
+                if (latency < latency_low) latency_low = latency;
+                if (latency > latency_high) latency_high = latency;
+              end
+              reached = offset == target;
+
+              // tally the first read by its offset once the queue has gone round
+              slot = offset + 16;
+              if (wrapped && slot >= 0 && slot < 64) begin
+                if (kind == 0) begin
+                  command_reads[slot]++;
+                  if (first_value == 32'd0) command_empty[slot]++;
+                  if (first_value == queue_words[(queue_entry - 1) * 6]) command_header[slot]++;
+                end else begin
+                  level_reads[slot]++;
+                  if (first_value == 32'd0) level_zero[slot]++;
+                  if (first_value == 32'd6) level_full[slot]++;
+                end
+              end
+            end
+            if (!reached) missed++;
+          end
+        end
+        failed += sweep_failed;
+        sweeps++;
+        $display("  sweep %0d: entries %0d to %0d, %0d failed, %0d of 30 offsets missed%s",
+                 sweeps, sweep_first, queue_entry - 1, sweep_failed, missed,
+                 sweep_wrapped ? string'(", queue gone round before it") : string'(""));
+      end
+
+      // outcome of the first read by offset
+      for (int k = 0; k < 64; k++)
+        if (command_reads[k] != 0 || level_reads[k] != 0)
+          $display("  offset %s: COMMAND %0d (empty %0d, header %0d, other %0d), COMMAND_LEVEL %0d (0 words %0d, 6 words %0d, other %0d)",
+                   queue_offset_text(k - 16), command_reads[k], command_empty[k], command_header[k],
+                   command_reads[k] - command_empty[k] - command_header[k], level_reads[k], level_zero[k],
+                   level_full[k], level_reads[k] - level_zero[k] - level_full[k]);
+      $display("  %0d entries in %0d sweeps, %0d failed, %0d words through the 512-word queue, %0d checks",
+               queue_entry, sweeps, failed, queue_entry * 6, queue_checks);
+      $display("  commit %0d to %0d cycles after the host state machine passed its EOF", latency_low, latency_high);
+      queue_check(sweep_wrapped && missed == 0, "every offset from -4 to +10 reached by both first reads after the wrap");
     end
 
     $display("COMINIT spacing: %0d rises in the run, %0d after fewer than 32 low core90 cycles",
