@@ -50,6 +50,19 @@ three targets. Synthesis gave 2,946 LUT4, 204 CCU2C, 11 TRELLIS_DPR16X4,
 | rx75 Fmax | 120.88 MHz | 125.36 MHz | 100 MHz |
 | core90 Fmax | 144.13 MHz | 146.16 MHz | 120 MHz |
 
+## Run on 94fe36a
+
+The RTL of commit 94fe36a, whose transport counts the command queue from a
+copy of the write pointer taken a cycle later, was run the same way on seeds
+1 and 2 and meets all three targets. Synthesis gave 2,956 LUT4, 209 CCU2C,
+11 TRELLIS_DPR16X4, 2,009 TRELLIS_FF and 4 DP16KD.
+
+| Figure | Seed 1 | Seed 2 | Target |
+|---|---|---|---|
+| tx75 Fmax | 126.34 MHz | 128.78 MHz | 100 MHz |
+| rx75 Fmax | 133.16 MHz | 121.86 MHz | 100 MHz |
+| core90 Fmax | 143.14 MHz | 144.53 MHz | 120 MHz |
+
 ## Cause and fix
 
 | Run | Change | tx75 | rx75 | core90 |
@@ -70,6 +83,7 @@ three targets. Synthesis gave 2,946 LUT4, 204 CCU2C, 11 TRELLIS_DPR16X4,
 | 14 | Per-FIS reports queued at the first dword, drains kept to their FIS, held COMINIT request | 124.33 | 137.57 | 138.68 |
 | 15 | Foreign resets through `reset_pair` in every crossing FIFO, falling-edge receive capture (commit c5a8188) | 125.05 | 127.83 | 137.02 |
 | 16 | COMINIT held until the line has been low 32 cycles and until a COMWAKE pulse ends (commit 11fd3dd) | 120.39 | 120.88 | 144.13 |
+| 17 | Command queue counted from a delayed copy of the write pointer (commit 94fe36a) | 126.34 | 133.16 | 143.14 |
 
 Figures are MHz on seed 1.
 
