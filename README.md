@@ -72,14 +72,15 @@ The figures below come from the runs recorded in `runs/`, each on the commit
 its record names. This section and the known issues describe the tree as
 landed in the commit that last changed this file.
 
-CI passed on commit bd5e668 (40 checks, no listed misses, 21 minutes on a
-fresh clone with an empty `HOME`, six checks at a time). The RTL and firmware
-of the landed tree are those of commit 11fd3dd, from which every build was
-synthesized, placed and routed on seeds 1 to 4
-(`runs/pnr/07-cominit-spacing.md`). Later commits change tests, the flow's
-committed dual seed, records and documents only. The committed seeds are 4
-for the dual build and 1 for the single and golden builds; the dual build
-moved to seed 4 after seed 1 missed core90 by 0.6 % in that layout.
+CI passed on commit 07e24e1 (41 checks, no listed misses, 18.5 minutes on a
+fresh clone with an empty `HOME`, six checks at a time). The RTL of the
+landed tree is that of commit 94fe36a and its firmware that of 11fd3dd.
+Every build was synthesized from 94fe36a and placed and routed on seeds 1
+to 4 (`runs/pnr/08-queue-pop.md`). Later commits change tests, records and
+documents only. The committed seeds are 4 for the dual build and 1 for the
+single and golden builds; the dual build moved to seed 4 after seed 1 missed
+core90 by 0.6 % in the layout of 11fd3dd, and every seed meets on 94fe36a.
+No ECO script or patch exists in the tree or was used by any layout.
 
 | Item | State | Record |
 |---|---|---|
@@ -89,24 +90,25 @@ moved to seed 4 after seed 1 missed core90 by 0.6 % in that layout.
 | Bit-exact code model: t errors in every interleave and 304-byte bursts corrected, no word past t (17 to 20 errors, 500,000 trials each) miscorrected; miscorrection measured on reduced codes and matching the bounded-distance figure | Met | `runs/code-model/rates.md` |
 | Murphi models of the link protocol and the cache pipeline, `make model` | Passing, each broken variant caught; the three cache findings are fixed in the cache controller | `runs/murphi/` |
 | Every unit in RTL at full width, lint clean in the three builds | Done | `doc/units/` |
-| Units timed alone a third above their clocks | Met for the link (core90 144.1 and 146.2 MHz, tx75 120.4 and 126.4, rx75 120.9 and 125.4 on 11fd3dd), the engine (127.1, 124.8 and 124.9 MHz on seeds 1 to 3), buffer, decoder, encoder, formatter, media sequencer and control core; the cache meets core90 (127.1 to 140.4 MHz) but reaches 139.4 to 152.0 MHz on sdram125 against 167 (known issue 1) | `runs/ooc/` |
+| Units timed alone a third above their clocks | Met for the link (core90 143.1 and 144.5 MHz, tx75 126.3 and 128.8, rx75 133.2 and 121.9 on 94fe36a), the engine (127.1, 124.8 and 124.9 MHz on seeds 1 to 3), buffer, decoder, encoder, formatter, media sequencer and control core; the cache meets core90 (127.1 to 140.4 MHz) but reaches 139.4 to 152.0 MHz on sdram125 against 167 (known issue 1) | `runs/ooc/` |
 | Port-level defects (transmit flush on an ALIGN pair, lost DMAT and SYNC outcomes, merged COMINIT requests, the write context's teardown, read-only system registers, FRAMES_FREE lag, resets reaching other domains) | Mended; each test fails on aa3dd96 and passes on the mended RTL | `runs/tb/port-defects.md` |
 | COMINIT requests as a PHY on its own 75 MHz clock sees them: at least 32 low core90 cycles before each, two after every fall of PHY ready, a COMWAKE pulse never cut by a COMINIT request | Met on 11fd3dd. `cominit_pairs` passes on dual seeds 1 to 4 (12 falls each) and fails on b3869b2 (1 to 4 merged requests of 12); the link testbench's 48 random falls, 206-point request sweep and 75 COMRESET timings pass (323 checks fail on b3869b2); the proof of `link_oob` passes and fails on 9e8aa97's COMWAKE cut | `runs/tb/cominit-pairs.md`, `runs/tb/cominit-gap.md`, `runs/formal/oob.md` |
+| Register pops against a push in the same cycle: EVENT_POP never answers an old word or loses an event, COMMAND never answers a word before the entry's word 0 has landed | Met on 94fe36a. The event queue testbench fails 7 of 11,610 checks with the `core_regs.sv` of 808710b and passes 11,616; the link testbench's command queue sweep fails 12 checks with the `sata_transport.sv` of 808710b and passes; the cache's response queue, which had no such fault, passes the same sweep and fails on a planted copy | `runs/tb/queue-pop.md` |
 | Recovery bound | The sequencer's bound is proved by k-induction under its neighbour assumptions; the engine's share is not proved, so the whole bound is not (known issue 15); the teardown scenarios measure RECOVERY_TIME of 35 to 403 cycles against 9,000 | `runs/formal/recovery.md`, `doc/specification.rst` |
-| Top-level scenarios, dual build, seed 1 | 31 of 33 pass on 11fd3dd (the smoke, port and regression sets); `comreset_loaded` and `dirty_restart` fail (known issues 5 and 6) | `runs/tb/regression-11fd3dd.md` |
-| Top-level scenarios, single build, seed 1 | 23 of 24 pass on 11fd3dd; `reset_pll_a` ends in an IDNF after the lock loss, as on aa3dd96 and c5a8188, and passed with seed 2 on c5a8188 (known issue 5) | `runs/tb/regression-11fd3dd.md` |
+| Top-level scenarios, dual build, seed 1 | 31 of 33 pass on 94fe36a (the smoke, port and regression sets); `comreset_loaded` and `dirty_restart` fail (known issues 5 and 6) | `runs/tb/regression-94fe36a.md` |
+| Top-level scenarios, single build, seed 1 | 23 of 24 pass on 94fe36a; `reset_pll_a` ends in an IDNF after the lock loss, as on aa3dd96, c5a8188 and 11fd3dd, and passed with seed 2 on c5a8188 (known issue 5) | `runs/tb/regression-94fe36a.md` |
 | Line coverage of the RTL by the top-level testbench | 93.4 % over 26 scenarios (target 90 %), on the RTL of 58a6876, not run again since | `runs/tb/coverage.md` |
-| Full-length runs (DR-1, DR-8, DR-9) | Fail: the firmware needs about 9,260 core cycles per sector read against the 1,500 that both actuators at full rate allow; not run again on c5a8188 or 11fd3dd | `runs/tb/full-length.md` |
-| Pin and bank plan, PLLs, pad registers in IOLOGIC, falling-edge input capture | Checked on every build in CI and on the packed builds of 11fd3dd | `tools/check_pins.py`, `tools/check_iologic.py` |
+| Full-length runs (DR-1, DR-8, DR-9) | Fail: the firmware needs about 9,260 core cycles per sector read against the 1,500 that both actuators at full rate allow; not run again on c5a8188, 11fd3dd or 94fe36a | `runs/tb/full-length.md` |
+| Pin and bank plan, PLLs, pad registers in IOLOGIC, falling-edge input capture | Checked on every build in CI and on the packed builds of 94fe36a | `tools/check_pins.py`, `tools/check_iologic.py` |
 | Interface timing budgets | Written for the SDRAM port, the PHY words and the NRZ bytes in each direction, on assumed part, board and clock insertion figures; every margin positive with the falling-edge capture; the UART, flash, channel serial port and status pins have none (known issue 16) | `doc/specification.rst` |
-| Half-period capture paths, routed | Direct and within their limits on every routed build of 11fd3dd (worst 2.47 ns against 4.5 ns for the PHY word, 1.96 ns against 4.0 ns for the read bytes) | `runs/pnr/07-cominit-spacing.md` |
-| Reset-domain crossings | None on the synthesized builds of 11fd3dd (`tools/rdc_check.py`, in CI) | `runs/pnr/07-cominit-spacing.md` |
-| Clock crossings, routed | Every crossing synchronized and below the faster period on the committed seeds of 11fd3dd: dual (714 paths), single (617), golden (520) | `runs/pnr/07-cominit-spacing.md` |
-| Four-state reset check of the netlists | No unknown control output after reset on any build of 11fd3dd; the planted fault is caught | `runs/pnr/07-cominit-spacing.md` |
-| Golden build timing | Every clock met on seeds 1 to 4 of 11fd3dd (core90 95.6 to 115.6 MHz, sdram125 141.1 to 150.1), no hold violation | `runs/pnr/07-cominit-spacing.md` |
-| Single build timing | Every clock met on seeds 1 to 4 of 11fd3dd (core90 98.2 to 110.8 MHz, sdram125 136.1 to 144.2), no hold violation | `runs/pnr/07-cominit-spacing.md` |
-| Dual build timing | Every clock met on seeds 4 (committed) and 3 of 11fd3dd (core90 91.2 and 90.5 MHz, sdram125 136.7 and 134.8), no hold violation; seed 1 misses core90 at 89.4 MHz and seed 2 did not finish routing (known issues 2 and 4) | `runs/pnr/07-cominit-spacing.md` |
-| CI | Passes in 21 minutes on a fresh clone (40 checks), a minute over its aim | `runs/ci/parallel-ci.md` |
+| Half-period capture paths, routed | Direct and within their limits on every routed build of 94fe36a (worst 1.93 ns against 4.5 ns for the PHY word, 1.96 ns against 4.0 ns for the read bytes) | `runs/pnr/08-queue-pop.md` |
+| Reset-domain crossings | None on the synthesized builds of 94fe36a (`tools/rdc_check.py`, in CI) | `runs/pnr/08-queue-pop.md` |
+| Clock crossings, routed | Every crossing synchronized and below the faster period on the committed seeds of 94fe36a: dual (714 paths), single (617), golden (520) | `runs/pnr/08-queue-pop.md` |
+| Four-state reset check of the netlists | No unknown control output after reset on any build of 94fe36a; the planted fault is caught | `runs/pnr/08-queue-pop.md` |
+| Golden build timing | Every clock met on seeds 1 to 4 of 94fe36a (core90 105.2 to 124.4 MHz, sdram125 156.8 to 164.5), no hold violation | `runs/pnr/08-queue-pop.md` |
+| Single build timing | Every clock met on seeds 1 to 4 of 94fe36a (core90 99.1 to 109.7 MHz, sdram125 132.8 to 150.0), no hold violation | `runs/pnr/08-queue-pop.md` |
+| Dual build timing | Every clock met on seeds 1 to 4 of 94fe36a (core90 95.0 on the committed seed 4, 94.7 to 104.0 on the others; sdram125 134.1 to 139.6), no hold violation | `runs/pnr/08-queue-pop.md` |
+| CI | Passes in 18.5 minutes on a fresh clone (41 checks) | `runs/ci/parallel-ci.md` |
 | Planted-bug table | Every drawn fault caught (one shown equivalent), each check first shown to pass unplanted | `tests/planted_bugs.tsv` |
 
 ## Known issues
@@ -122,10 +124,12 @@ top-level scenarios are regression scenarios outside CI's set.
    usual worst path starts at a `core_down` flop that yosys merges with the
    copy engine's, so one flop drives the issue logic, the copy engine and
    the crossings.
-2. router1 takes 48 to 112 minutes on the dual build when it converges. On
-   seed 2 of commit 11fd3dd it stalled near 140,000 overused wires for over
-   an hour and was stopped after 86 minutes of routing, as seeds 2 and 3 of
-   c5a8188 were after about 130, so that seed has no result. The
+2. router1 takes 44 to 118 minutes on the dual build when it converges,
+   and took 109 minutes on seed 1 of the single build of 94fe36a against 30
+   to 41 on its other seeds. On seed 2 of commit 11fd3dd it stalled near
+   140,000 overused wires for over an hour and was stopped after 86 minutes
+   of routing, as seeds 2 and 3 of c5a8188 were after about 130; every seed
+   of 94fe36a converged. The
    placer spreads the buffer's 64 banks over all four block RAM rows, and the
    hottest routing is along the row at Y22. Binding the banks to two rows
    (one seed, earlier netlist) routed more slowly and was stopped.
@@ -139,11 +143,11 @@ top-level scenarios are regression scenarios outside CI's set.
 4. Unit budgets: the engine uses 7,432 LUT4 against 6,000, the cache
    controller 5,660 against 2,000 (the map, the copy engine and four crossing
    FIFOs in LUT RAM, `runs/ooc/sdram_cache.md`) and the buffer 3,386 against
-   3,000. Dual core90 has about 1 % in hand on the seeds of 11fd3dd that
-   meet it (90.5 and 91.2 MHz), and seed 1 misses it at 89.4 MHz, so the
-   dual build is committed on seed 4. Seed 1's worst path runs inside
-   actuator 1's decoder, from its state flop through the accept logic to the
-   drain group's reset, with 9.4 ns of its 11.2 ns in routing.
+   3,000. Dual core90 moves with placement: 94.7 to 104.0 MHz over the four
+   seeds of 94fe36a, but 89.4 to 91.2 MHz on those of 11fd3dd, where seed 1
+   missed it, so the dual build is committed on seed 4. The worst core90
+   paths are mostly routing (6.8 to 9.4 ns of 9.6 to 11.2 ns) inside the
+   engine or actuator 1's decoder.
 5. `comreset_loaded` fails on c5a8188 and 11fd3dd with a stall: tag 4 holds the link
    with an open DMA Setup while the read of one of its sectors is never
    picked again. The firmware's media scheduler strands a sector that sits
@@ -239,6 +243,17 @@ top-level scenarios are regression scenarios outside CI's set.
     name. Neither testbench models a PHY that misses setup or hold on a
     changing line. The interface gives no figure for a request made "at
     once", so its delay is reported and not checked.
+19. The queue-pop tests have these limits. The event queue testbench runs
+    `core_regs` alone with its unit ports stubbed, and accepts the empty word
+    for an event handed over up to two cycles before the decode, one more
+    than the RTL needs. No test resets a domain during the sweeps, and no
+    top-level scenario aims an event at the cycle of a pop. The link unit
+    testbench fails two of its older steps with Verilator's random seed 5
+    (`+verilator+seed+5`): "X_RDY collision happened" and the COMINIT
+    sweep's coverage. It fails them without the new step too; CI runs it
+    with the default seed, and seed 2 passes. The write-clear counters (CRC_ERRORS,
+    RERR_SENT and RERR_RECEIVED) drop a count that arrives in the cycle of
+    the clearing write, and the interface gives no outcome for that case.
 
 ## Repository
 

@@ -111,3 +111,20 @@ real	21m1.446s
 The longest checks were the top-level testbench build (464 s) and the cache
 smoke test (250 s), and `formal-oob` took about 1 minute. The run on bd5e668 is a
 minute over the twenty-minute aim.
+
+## Runs with the queue-pop tests
+
+CI now also runs the event queue testbench (`smoke-core_regs`, 48 s), and
+the cache smoke test runs the response queue testbench first (295 s in all),
+41 checks. The run took a fresh clone of 07e24e1 with an empty `HOME` and
+`CI_JOBS=6`, while the machine routed the dual and single builds on two to
+four seeds and ran the top-level regression.
+
+| Commit | Result | Time | Machine |
+|---|---|---|---|
+| 07e24e1 | pass, 41 checks | 18 minutes 27 s | also routing and running the regression |
+
+```
+ci: 41 passed, 0 failed (listed misses: )
+real	18m27.429s
+```

@@ -74,6 +74,7 @@ The event queue testbench drives `core_regs` alone, with its unit ports
 stubbed, and accepts the empty word for an event handed over up to two
 cycles before the decode, one more than the RTL needs. None of the three
 tests resets a domain in the middle of the sweep or reads closer than the
-register bus allows. The link testbench fails two existing steps on seed 5
-("X_RDY collision happened" and the COMINIT sweep coverage) with or without
-the new step, and was run for the record on seed 1.
+register bus allows. The link testbench fails two older steps with Verilator's random seed 5
+(`+verilator+seed+5`: "X_RDY collision happened" and the COMINIT sweep
+coverage) with or without the new step, and was run for the record with the
+default seed.
