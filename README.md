@@ -72,8 +72,9 @@ The figures below come from the runs recorded in `runs/`, each on the commit
 its record names. This section and the known issues describe the tree as
 landed in the commit that last changed this file.
 
-CI passed on commit 07e24e1 (41 checks, no listed misses, 18.5 minutes on a
-fresh clone with an empty `HOME`, six checks at a time). The RTL of the
+CI passed on commits 07e24e1 and cf7eec8, which hold the same code tree (41
+checks, no listed misses, 18.5 and 22.7 minutes on fresh clones with an
+empty `HOME`, six checks at a time). The RTL of the
 landed tree is that of commit 94fe36a and its firmware that of 11fd3dd.
 Every build was synthesized from 94fe36a and placed and routed on seeds 1
 to 4 (`runs/pnr/08-queue-pop.md`). Later commits change tests, records and
@@ -108,7 +109,7 @@ No ECO script or patch exists in the tree or was used by any layout.
 | Golden build timing | Every clock met on seeds 1 to 4 of 94fe36a (core90 105.2 to 124.4 MHz, sdram125 156.8 to 164.5), no hold violation | `runs/pnr/08-queue-pop.md` |
 | Single build timing | Every clock met on seeds 1 to 4 of 94fe36a (core90 99.1 to 109.7 MHz, sdram125 132.8 to 150.0), no hold violation | `runs/pnr/08-queue-pop.md` |
 | Dual build timing | Every clock met on seeds 1 to 4 of 94fe36a (core90 95.0 on the committed seed 4, 94.7 to 104.0 on the others; sdram125 134.1 to 139.6), no hold violation | `runs/pnr/08-queue-pop.md` |
-| CI | Passes in 18.5 minutes on a fresh clone (41 checks) | `runs/ci/parallel-ci.md` |
+| CI | Passes on a fresh clone (41 checks) in 18.5 and 22.7 minutes; the second run is 2.7 minutes over the aim | `runs/ci/parallel-ci.md` |
 | Planted-bug table | Every drawn fault caught (one shown equivalent), each check first shown to pass unplanted | `tests/planted_bugs.tsv` |
 
 ## Known issues

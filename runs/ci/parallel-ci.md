@@ -123,8 +123,15 @@ four seeds and ran the top-level regression.
 | Commit | Result | Time | Machine |
 |---|---|---|---|
 | 07e24e1 | pass, 41 checks | 18 minutes 27 s | also routing and running the regression |
+| cf7eec8 | pass, 41 checks (same code tree, records and README added) | 22 minutes 45 s | idle otherwise |
 
 ```
 ci: 41 passed, 0 failed (listed misses: )
-real	18m27.429s
+real	22m44.608s
 ```
+
+The second run was slower in every long check (top-level testbench build
+684 s against 499, cache smoke test 427 s against 295, models 212 s against
+115) although nothing else ran, so the spread comes from the machine, not
+the tree. It is 2.7 minutes over the twenty-minute aim. The cause of the
+spread was not traced.
