@@ -491,7 +491,9 @@ that it accepts no transfer while the logic behind it is in reset.
        are closed. The cache controller sweeps its frame state table.
      - A register access is taken once the bridge sees a new request level,
        two core90 cycles later. FIFOs with a core90 end stay closed until
-       their flush completes. The link sends COMINIT.
+       their flush completes. The link sends COMINIT. No tag is open, and
+       every tag's TAG_STATUS reads 0 in [12:0] once the engine's 32-cycle
+       ring sweep has ended, whatever its ring held before the reset.
    * - sdram125
      - Cache commands are answered at once with ok clear. SDRAM pins idle with
        CKE low.

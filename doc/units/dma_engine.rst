@@ -495,6 +495,28 @@ Clock crossings
 
 None. Every port of the engine is in core90.
 
+Tests
+-----
+
+``tests/unit/dma_engine/dev/run.sh`` is the smoke testbench, and CI runs it.
+It drives the register port, the link and a model of the buffer and the cache
+from C++, and checks every read's data against the pattern of its LBA. Its
+steps cover reads that hit and that miss in pieces, writes with and without
+Auto-Activate, a bad CRC, a write-through tag, stale descriptors, a read
+extended on RING_EMPTY, a recovery abort, ABORT_ALL, the read and write rates,
+non-queued transfers, the teardown's release rate and an unmapped register.
+
+Two steps reset the engine. The first resets it while a read and a write
+move data and makes a register access in the first cycle after the reset. The
+second opens reads on ten tags other than 0, so that three contexts stall on
+frames that never fill and every tag keeps extents in its ring, and requires
+TAG_STATUS to show them. After the reset and the 32-cycle sweep, every tag's
+TAG_STATUS must read 0 in [12:0] and not open. New reads on four of the ten
+tags, two of them from contexts and two still waiting at the reset, must each
+move exactly their own frames. A sweep that clears tag 0 alone leaves the
+ten tags' extents in place, and the new reads then stage the old
+frames until the step times out.
+
 Out-of-context timing
 ---------------------
 

@@ -71,5 +71,9 @@ plant_rtl signature link/sata_transport.sv "3'd3: signature_dword = 32'h0000_000
   "3'd3: signature_dword = 32'h0000_0000;" || exit 1
 run_plant signature link
 
+plant_rtl ring_sweep engine/dma_engine.sv "if (sweep_tag == 5'd31) sweeping <= 1'b0;" \
+  "if (sweep_tag != 5'd31) sweeping <= 1'b0;" || exit 1
+run_plant ring_sweep reset_rings
+
 echo "$caught caught, $missed missed"
 [ "$missed" -eq 0 ]

@@ -784,6 +784,106 @@
     wait_idle(60000, "reads after the PLL_A lock loss");
   endtask
 
+  // extents waiting in the engine's tag rings across a core90 reset
+
+  localparam longint RING_LBA = 130000;
+  localparam int     RING_SECTORS = 2;
+  localparam int     RING_TAGS_WANTED = 8;
+
+  function automatic logic [31:0] tag_status_address(int tag);
+    return 32'h2001_0100 + 32'(tag) * 4;
+  endfunction
+
+  // Every tag must show no frame and no extent in its ring, and before any
+  // new command no open entry either.
+  task automatic check_rings_empty(string when, bit closed);
+    int wrong = 0;
+    say($sformatf("TAG_STATUS of every tag over the UART %s", when));
+    for (int t = 0; t < 32; t++) begin
+      logic [31:0] status;
+      bit ok;
+      u_uart.read_register(tag_status_address(t), status, ok);
+      if (!ok) begin
+        wrong++;
+        say($sformatf("tag %0d TAG_STATUS answered with an error", t));
+      end else if (status[12:0] != 0 || (closed && status[20])) begin
+        wrong++;
+        say($sformatf("tag %0d TAG_STATUS %08h, %0d extents of %0d frames", t, status, status[12:8], status[6:0]));
+      end
+    end
+    say($sformatf("%0d of 32 tags wrong %s", wrong, when));
+    check(wrong == 0, $sformatf("every tag's ring empty %s, %0d of 32 tags wrong", when, wrong));
+  endtask
+
+  // The reset is a PLL_A lock loss unless +ring_reset=core90 asks for
+  // core90 alone, which keeps the firmware and skips its frame table sweep.
+  task automatic scenario_reset_rings();
+    string cause = "pll_a";
+    string reset_name;
+    logic [31:0] engine_open;
+    logic [31:0] status;
+    bit ok;
+    int loaded = 0;
+    realtime start;
+
+    void'($value$plusargs("ring_reset=%s", cause));
+    reset_name = cause == "core90" ? "core90 reset" : "PLL_A lock loss";
+    boot();
+    say($sformatf("writes of %0d sectors on every tag", RING_SECTORS));
+    queue_range(1, 0, 32, RING_LBA, RING_SECTORS);
+    wait_idle(60000, "writes on every tag");
+
+    // A restarted firmware does not write back dirty frames it has no record of.
+    if (cause == "pll_a") begin
+      host_flush();
+      wait_idle(60000, "FLUSH CACHE EXT");
+    end
+
+    // Withhold R_RDY only after the last command, because each command
+    // waits for its own Register FIS before the next one goes.
+    say("reads that hit on every tag, R_RDY withheld after the last command");
+    queue_range(0, 0, 32, RING_LBA, RING_SECTORS);
+    start = $realtime;
+    waiting_for = "the last read command";
+    while (host_busy_tags() != host_open_tags() && $realtime - start < 20.0e9) wait_us(1);
+    check(host_busy_tags() == host_open_tags(), "every read command sent within 20 ms");
+    host_option("withhold_r_rdy", 0);
+    say($sformatf("R_RDY withheld with tags %08h open", host_open_tags()));
+
+    // wait for the engine to open every tag still open
+    waiting_for = "the engine to open the tags";
+    start = $realtime;
+    do u_uart.read_register(32'h2001_0020, engine_open, ok);
+    while (ok && (engine_open & host_open_tags()) != host_open_tags() && $realtime - start < 20.0e9);
+    say($sformatf("engine OPEN %08h", engine_open));
+    check(ok && (engine_open & host_open_tags()) == host_open_tags(), "engine OPEN holds every tag open in the host");
+
+    // count loaded rings from the newest tag down
+    for (int t = 31; t > 0 && loaded < RING_TAGS_WANTED; t--) begin
+      u_uart.read_register(tag_status_address(t), status, ok);
+      if (ok && status[12:8] != 0) begin
+        loaded++;
+        say($sformatf("tag %0d holds %0d extents of %0d frames", t, status[12:8], status[6:0]));
+      end
+    end
+    check(loaded >= RING_TAGS_WANTED,
+          $sformatf("%0d tags other than 0 hold extents in their rings, %0d wanted", loaded, RING_TAGS_WANTED));
+
+    // reset with the rings loaded, then read them before any new command
+    hold_reset(cause, 20);
+    host_device_reset($realtime);
+    wait_linked(3000);
+    check_rings_empty({"after the ", reset_name}, 1'b1);
+    recover({"a ", reset_name, " with extents in the rings"});
+
+    // Reverse the tags, so that a stale extent names another tag's sectors.
+    say("reads of the same range on every tag, tags in reverse order");
+    for (int t = 0; t < 32; t++)
+      void'(host_queue(0, t, RING_LBA + longint'(31 - t) * RING_SECTORS, RING_SECTORS, 0));
+    wait_idle(60000, "reads after the reset");
+    check_rings_empty("after the reads", 1'b0);
+  endtask
+
   task automatic scenario_reset_sdram125();
     boot();
     start_traffic(23000);
@@ -1309,6 +1409,7 @@
       "reset_ctl50":    scenario_reset_ctl50();
       "reset_core90":   scenario_reset_core90();
       "reset_pll_a":    scenario_reset_pll_a();
+      "reset_rings":    scenario_reset_rings();
       "reset_sdram125": scenario_reset_sdram125();
       "reset_tx75":     scenario_reset_tx75();
       "reset_rx75":     scenario_reset_rx75();

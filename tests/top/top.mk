@@ -27,15 +27,15 @@ TB_VERILATOR := verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-style 
                 --top-module tb_top -I$(TB_DIR) -Itests/sim -CFLAGS "$(TB_CFLAGS)" -j 2
 
 SMOKE := link crc activate collision comreset reset_tx75 media abort
-# port-level rules: write context teardown, read-only registers and COMINIT spacing
+# port-level rules: write context teardown, read-only registers, COMINIT spacing and ring state after a reset
 PORTS := teardown_comreset teardown_line teardown_srst teardown_events read_only_system read_only_regions \
-         cominit_pairs
+         cominit_pairs reset_rings
 REGRESS := $(PORTS) hits misses comreset_loaded reset_ctl50 reset_core90 reset_pll_a reset_sdram125 reset_rx75 \
            reset_nrz0 reset_nrz1 race stale dirty_restart flush dma uart oob link_errors
 FULL  := $(SMOKE) $(REGRESS:%=%:+full=1) long_write:+limit_ms=6000 full_rate:+limit_ms=1000 mixed_rate:+limit_ms=1000
 # scenarios of the single build
 SINGLE := $(SMOKE) hits misses reset_ctl50 reset_core90 reset_pll_a reset_sdram125 reset_rx75 reset_nrz0 \
-          reset_nrz1 race stale flush dma oob link_errors cominit_pairs
+          reset_nrz1 race stale flush dma oob link_errors cominit_pairs reset_rings
 
 .PHONY: tb-build tb-selftest tb-smoke tb-full tb-single tb-coverage tb-plant
 

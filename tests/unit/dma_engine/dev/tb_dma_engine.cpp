@@ -3,6 +3,7 @@
 #include "Vdma_engine.h"
 #include "verilated.h"
 
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -22,7 +23,7 @@ enum FrameState { FREE = 0, FILL_HOST = 1, FILL_MEDIA = 2, VALID = 3, DIRTY = 4,
 enum Register {
   R_CONFIG = 0x00, R_READ_START = 0x04, R_PIECE = 0x08, R_STAGE_RETRY = 0x0C, R_MAILBOX = 0x10,
   R_MAILBOX_FREE = 0x14, R_COMMAND = 0x18, R_STATUS = 0x1C, R_OPEN = 0x20, R_PENDING = 0x24,
-  R_THROUGH_WAIT = 0x28, R_RELEASE_ERR = 0x2C, R_COMMITS = 0x30, R_SENT = 0x34
+  R_THROUGH_WAIT = 0x28, R_RELEASE_ERR = 0x2C, R_COMMITS = 0x30, R_SENT = 0x34, R_TAG_STATUS = 0x100
 };
 
 enum Event { EV_TAG_DONE = 1, EV_COMMIT = 2, EV_TAG_FAILED = 3, EV_RING_EMPTY = 4, EV_REFUSED = 5,
@@ -83,6 +84,7 @@ class Bench {
   std::map<uint64_t, int> map_lba;
   int discards = 0, unpins = 0, commits = 0, bad_releases = 0;
   std::vector<uint64_t> release_cycles;
+  std::vector<int> staged_frames;
   bool cache_always_ready = false;
   int next_free_frame = 100;
 
@@ -208,6 +210,7 @@ class Bench {
         r.due = std::max(now, sdram_free_at) + burst_cycles + rng() % 20;
         sdram_free_at = r.due;
         check(engine_slots.count(slot), "STAGE into a slot the engine does not hold");
+        staged_frames.push_back(frame);
         if (f.state == FILL_MEDIA && f.ready_at <= now) f.state = VALID;
         if (f.state == VALID || f.state == DIRTY) {
           for (int w = 0; w < 514; ++w) slot_memory[slot][w] = f.data[w];
@@ -572,6 +575,32 @@ class Bench {
     check(bad_releases == 0, name + ": releases answered not ok " + std::to_string(bad_releases));
   }
 
+  // pulse the core90 reset and clear what the rest of core90 clears
+  void reset_core90() {
+    top->rst = 1;
+    bool quiet_ports = true;
+    for (int i = 0; i < 6; ++i) {
+      tick();
+      if (i > 0 && (top->h2d_ready || top->reg_ack || top->buf_alloc_req || top->cache_cmd_valid ||
+                    top->d2h_valid || top->event_valid || top->buf_wr_req || top->buf_rd_req))
+        quiet_ports = false;
+    }
+    check(quiet_ports, "a port offered or took a transfer during reset");
+
+    // The rest of core90 resets too. The buffer takes its slots back and the
+    // cache drops the engine's open commands, but pins stay with the frames.
+    engine_slots.clear();
+    for (int slot = 0; slot < 32; ++slot) free_slots.insert(slot);
+    responses.clear();
+    read_pipe.clear();
+    done_queue.clear();
+    fis.clear();
+    reset_link_state();
+    top->rst = 0;
+  }
+
+  uint32_t tag_status(int tag) { return reg_read(R_TAG_STATUS + 4 * tag); }
+
   void reset_link_state() {
     tags.clear();
     read_left = write_left = 0;
@@ -856,26 +885,7 @@ int main(int argc, char** argv) {
     b.new_tag(21, false, false, 180000, 12, b.read_frames(180000, 12, 800, false));
     b.new_tag(22, true, false, 190000, 8, b.write_frames(8, nullptr));
     b.run(5000);
-    top->rst = 1;
-    bool quiet_ports = true;
-    for (int i = 0; i < 6; ++i) {
-      b.tick();
-      if (i > 0 && (top->h2d_ready || top->reg_ack || top->buf_alloc_req || top->cache_cmd_valid ||
-                    top->d2h_valid || top->event_valid || top->buf_wr_req || top->buf_rd_req))
-        quiet_ports = false;
-    }
-    b.check(quiet_ports, "a port offered or took a transfer during reset");
-
-    // the rest of core90 resets too: the buffer takes its slots back and the
-    // cache drops the engine's open commands; pins stay with the frames
-    b.engine_slots.clear();
-    for (int slot = 0; slot < 32; ++slot) b.free_slots.insert(slot);
-    b.responses.clear();
-    b.read_pipe.clear();
-    b.done_queue.clear();
-    b.fis.clear();
-    b.reset_link_state();
-    top->rst = 0;
+    b.reset_core90();
     top->reg_valid = 1;
     top->reg_write = 0;
     top->reg_addr = R_MAILBOX_FREE;
@@ -947,6 +957,86 @@ int main(int argc, char** argv) {
     b.cache_always_ready = false;
     b.expect_quiet("test 15");
     finish("release rate", before);
+  }
+
+  // 16: core90 reset while ten read tags hold extents in their rings, then
+  // reads on four of those tags
+  {
+    int before = b.failures;
+    std::printf("test 16: core90 reset with extents waiting in ten tag rings, then reads on four of them\n");
+    b.reset_link_state();
+
+    // open more read tags than the contexts take
+    // Their frames never fill. A loaded context stalls on the first frame of
+    // its first extent, and every tag keeps at least two extents queued.
+    const std::vector<int> cut = {1, 4, 7, 10, 13, 17, 20, 24, 28, 31};
+    for (size_t i = 0; i < cut.size(); ++i) {
+      uint64_t lba = 240000 + 100 * i;
+      b.new_tag(cut[i], false, false, lba, 6, b.read_frames(lba, 6, 1000000, true));
+    }
+    b.run(1000);
+
+    // count tags holding extents before the reset
+    int holding = 0, extents = 0, assigned = 0;
+    for (int tag = 0; tag < 32; ++tag) {
+      uint32_t status = b.tag_status(tag);
+      int entries = static_cast<int>(status >> 8 & 0x1F);
+      if (tag != 0 && entries != 0) ++holding;
+      extents += entries;
+      if (status >> 23 & 1) ++assigned;
+    }
+    std::printf("  before reset: %d tags hold %d extents, %d tags in a read context\n", holding, extents, assigned);
+    b.check(holding == static_cast<int>(cut.size()), "every cut tag holds extents before the reset");
+    b.check(assigned == 3, "three tags in the read contexts before the reset");
+
+    b.reset_core90();
+
+    // release the frames of the cut tags
+    for (auto& [n, f] : b.frames)
+      if (f.pins > 0 && f.lba >= 240000 && f.lba < 241000) f.pins = 0;
+
+    // check every tag after the ring sweep
+    b.run(32);
+    int wrong = 0;
+    for (int tag = 0; tag < 32; ++tag) {
+      uint32_t status = b.tag_status(tag);
+      if ((status & 0x1FFF) != 0 || (status >> 20 & 1)) {
+        ++wrong;
+        char text[64];
+        std::snprintf(text, sizeof text, "TAG_STATUS of tag %d reads 0x%08x after reset", tag, status);
+        b.check(false, text);
+      }
+    }
+    std::printf("  after reset: %d of 32 tags not clear\n", wrong);
+
+    // read again on tags that held extents
+    const std::vector<int> again = {1, 7, 17, 31};
+    std::vector<int> expected;
+    uint32_t mask = 0;
+    b.staged_frames.clear();
+    for (size_t i = 0; i < again.size(); ++i) {
+      uint64_t lba = 250000 + 100 * i;
+      auto list = b.read_frames(lba, 5, 0, true);
+      for (uint32_t entry : list)
+        for (uint32_t k = 0; k < (entry >> 14); ++k) expected.push_back(static_cast<int>((entry & 0x3FFF) + k));
+      b.new_tag(again[i], false, false, lba, 5, list);
+      mask |= 1u << again[i];
+    }
+    b.run_until([&] { return (b.sdb_completed & mask) == mask; }, 200000, "reads after reset");
+
+    // compare what each tag moved with its own frames
+    for (int tag : again) {
+      std::string name = "tag " + std::to_string(tag);
+      b.check(b.tags[tag].bytes_done == 5 * 4096, name + " moved " + std::to_string(b.tags[tag].bytes_done) + " bytes");
+      b.check(b.count_events(EV_TAG_DONE, tag) == 1, name + " TAG_DONE");
+    }
+    std::sort(expected.begin(), expected.end());
+    std::sort(b.staged_frames.begin(), b.staged_frames.end());
+    std::printf("  reads after reset: %zu frames staged, %zu listed\n", b.staged_frames.size(), expected.size());
+    b.check(b.staged_frames == expected, "frames staged after the reset are the new extents' frames");
+    b.check(b.count_events(EV_TAG_FAILED) == 0 && b.count_events(EV_REFUSED) == 0, "no tag failed or refused after reset");
+    b.expect_quiet("test 16");
+    finish("core90 reset with extents in the rings", before);
   }
 
   // 10: a register outside the map answers with an error
