@@ -37,7 +37,7 @@ runs, side by side, lint of the three builds, the code model's self-test, the
 unit smoke tests, the official unit testbenches, the device-model self-tests,
 the self-tests of the clock crossing, half-period capture and reset crossing
 checks, the proof of the out-of-band requests, and the build of the top-level
-testbench. It then runs the eight top-level smoke scenarios and the seven port
+testbench. It then runs the eight top-level smoke scenarios and the eight port
 scenarios, and, once synthesis has
 finished, the reset crossing check on each build, the four-state netlist
 check, the pin, bank, PLL and pad-register checks on the packed builds, and
@@ -56,7 +56,8 @@ reason. `.ci/run` installs the packages and calls it.
 | `make unit-tests`, `make unit-official` | Unit smoke tests, official unit testbenches |
 | `make -f tests/top/top.mk tb-smoke` | The top-level smoke scenarios |
 | `make -f tests/top/top.mk tb-full` | Every top-level scenario and the full-length runs |
-| `make -f tests/top/top.mk tb-single` | The single build's testbench and its 24 scenarios |
+| `make -f tests/top/top.mk tb-single` | The single build's testbench and its 25 scenarios |
+| `make -f tests/top/top.mk tb-plant` | Planted faults in the RTL and the link model, each of which a scenario must catch |
 | `make -f tests/top/top.mk tb-coverage` | Line coverage of the RTL over the smoke and regression scenarios |
 | `make code-rates` | Full correction and miscorrection report of the code model |
 | `make model` | The Murphi models of the link protocol and the cache pipeline |
@@ -72,9 +73,9 @@ The figures below come from the runs recorded in `runs/`, each on the commit
 its record names. This section and the known issues describe the tree as
 landed in the commit that last changed this file.
 
-CI passed on commits 07e24e1 and cf7eec8, which hold the same code tree (41
-checks, no listed misses, 18.5 and 22.7 minutes on fresh clones with an
-empty `HOME`, six checks at a time). The RTL of the
+CI passed on commit 9bd0287, which holds the landed code tree (42 checks,
+no listed misses, 16.1 minutes on a fresh clone with an empty `HOME`, six
+checks at a time). The RTL of the
 landed tree is that of commit 94fe36a and its firmware that of 11fd3dd.
 Every build was synthesized from 94fe36a and placed and routed on seeds 1
 to 4 (`runs/pnr/08-queue-pop.md`). Later commits change tests, records and
@@ -95,9 +96,10 @@ No ECO script or patch exists in the tree or was used by any layout.
 | Port-level defects (transmit flush on an ALIGN pair, lost DMAT and SYNC outcomes, merged COMINIT requests, the write context's teardown, read-only system registers, FRAMES_FREE lag, resets reaching other domains) | Mended; each test fails on aa3dd96 and passes on the mended RTL | `runs/tb/port-defects.md` |
 | COMINIT requests as a PHY on its own 75 MHz clock sees them: at least 32 low core90 cycles before each, two after every fall of PHY ready, a COMWAKE pulse never cut by a COMINIT request | Met on 11fd3dd. `cominit_pairs` passes on dual seeds 1 to 4 (12 falls each) and fails on b3869b2 (1 to 4 merged requests of 12); the link testbench's 48 random falls, 206-point request sweep and 75 COMRESET timings pass (323 checks fail on b3869b2); the proof of `link_oob` passes and fails on 9e8aa97's COMWAKE cut | `runs/tb/cominit-pairs.md`, `runs/tb/cominit-gap.md`, `runs/formal/oob.md` |
 | Register pops against a push in the same cycle: EVENT_POP never answers an old word or loses an event, COMMAND never answers a word before the entry's word 0 has landed | Met on 94fe36a. The event queue testbench fails 7 of 11,610 checks with the `core_regs.sv` of 808710b and passes 11,616; the link testbench's command queue sweep fails 12 checks with the `sata_transport.sv` of 808710b and passes; the cache's response queue, which had no such fault, passes the same sweep and fails on a planted copy | `runs/tb/queue-pop.md` |
+| Engine ring tables after a core90 reset: every tag's TAG_STATUS clear and no extent from before the reset served | Met on 94fe36a. `reset_rings` (PLL_A lock loss with 12 tags holding extents) passes on dual seeds 1 to 4 and single seeds 1 and 2; with a sweep that clears tag 0 alone it fails on every seed (12 of 32 tags left with extents, 24 sectors of other LBAs at the host). Engine unit test 16 passes and fails on the same fault | `runs/tb/reset-rings.md` |
 | Recovery bound | The sequencer's bound is proved by k-induction under its neighbour assumptions; the engine's share is not proved, so the whole bound is not (known issue 15); the teardown scenarios measure RECOVERY_TIME of 35 to 403 cycles against 9,000 | `runs/formal/recovery.md`, `doc/specification.rst` |
-| Top-level scenarios, dual build, seed 1 | 31 of 33 pass on 94fe36a (the smoke, port and regression sets); `comreset_loaded` and `dirty_restart` fail (known issues 5 and 6) | `runs/tb/regression-94fe36a.md` |
-| Top-level scenarios, single build, seed 1 | 23 of 24 pass on 94fe36a; `reset_pll_a` ends in an IDNF after the lock loss, as on aa3dd96, c5a8188 and 11fd3dd, and passed with seed 2 on c5a8188 (known issue 5) | `runs/tb/regression-94fe36a.md` |
+| Top-level scenarios, dual build, seed 1 | 31 of 33 pass on 94fe36a (the smoke, port and regression sets); `comreset_loaded` and `dirty_restart` fail (known issues 5 and 6). `reset_rings`, added later, was run alone | `runs/tb/regression-94fe36a.md`, `runs/tb/reset-rings.md` |
+| Top-level scenarios, single build, seed 1 | 23 of 24 pass on 94fe36a, and `reset_rings`, added later and run alone, passes; `reset_pll_a` ends in an IDNF after the lock loss, as on aa3dd96, c5a8188 and 11fd3dd, and passed with seed 2 on c5a8188 (known issue 5) | `runs/tb/regression-94fe36a.md` |
 | Line coverage of the RTL by the top-level testbench | 93.4 % over 26 scenarios (target 90 %), on the RTL of 58a6876, not run again since | `runs/tb/coverage.md` |
 | Full-length runs (DR-1, DR-8, DR-9) | Fail: the firmware needs about 9,260 core cycles per sector read against the 1,500 that both actuators at full rate allow; not run again on c5a8188, 11fd3dd or 94fe36a | `runs/tb/full-length.md` |
 | Pin and bank plan, PLLs, pad registers in IOLOGIC, falling-edge input capture | Checked on every build in CI and on the packed builds of 94fe36a | `tools/check_pins.py`, `tools/check_iologic.py` |
@@ -109,7 +111,7 @@ No ECO script or patch exists in the tree or was used by any layout.
 | Golden build timing | Every clock met on seeds 1 to 4 of 94fe36a (core90 105.2 to 124.4 MHz, sdram125 156.8 to 164.5), no hold violation | `runs/pnr/08-queue-pop.md` |
 | Single build timing | Every clock met on seeds 1 to 4 of 94fe36a (core90 99.1 to 109.7 MHz, sdram125 132.8 to 150.0), no hold violation | `runs/pnr/08-queue-pop.md` |
 | Dual build timing | Every clock met on seeds 1 to 4 of 94fe36a (core90 95.0 on the committed seed 4, 94.7 to 104.0 on the others; sdram125 134.1 to 139.6), no hold violation | `runs/pnr/08-queue-pop.md` |
-| CI | Passes on a fresh clone (41 checks) in 18.5 and 22.7 minutes; the second run is 2.7 minutes over the aim | `runs/ci/parallel-ci.md` |
+| CI | Passes on a fresh clone of 9bd0287 (42 checks) in 16.1 minutes; on the earlier machine the 41 checks of cf7eec8 took 22.7 minutes, 2.7 over the aim | `runs/ci/parallel-ci.md` |
 | Planted-bug table | Every drawn fault caught (one shown equivalent), each check first shown to pass unplanted | `tests/planted_bugs.tsv` |
 
 ## Known issues
@@ -204,7 +206,7 @@ top-level scenarios are regression scenarios outside CI's set.
     command entry is fixed (ad8bb68). It was not applied again, because
     core90 meets its clock in full context without it.
 13. Every scenario ran with seed 1 only, apart from one rerun of
-    `reset_pll_a` and `cominit_pairs` on seeds 1 to 4. The netlist is checked by the four-state X check, not by a
+    `reset_pll_a`, and `cominit_pairs` and `reset_rings` on seeds 1 to 4. The netlist is checked by the four-state X check, not by a
     functional simulation. The host model's device reset also resets its own
     link layer, which a real host would not do. Line coverage was not measured
     again after 58a6876.
@@ -255,6 +257,16 @@ top-level scenarios are regression scenarios outside CI's set.
     with the default seed, and seed 2 passes. The write-clear counters (CRC_ERRORS,
     RERR_SENT and RERR_RECEIVED) drop a count that arrives in the cycle of
     the clearing write, and the interface gives no outcome for that case.
+20. The ring sweep tests have these limits. In `reset_rings` the tags
+    that hold extents at the reset depend on the firmware posting more
+    slowly than the link drains (12 of the 15 open tags on every seed), and
+    the seed changes only the host's byte lane, so seeds 1 to 4 run the same
+    sequence. Its TAG_STATUS check after the later reads passes with the
+    fault too. Neither it nor engine unit test 16 places a descriptor inside
+    the 32-cycle sweep, loads tag 0's ring at the reset, wraps a ring or
+    loads a write tag's ring. `reset_rings` takes about 10 minutes, most of
+    it the restarted firmware's 107 ms frame table sweep, and is the longest
+    scenario of CI's top-level step.
 
 ## Repository
 

@@ -135,3 +135,26 @@ The second run was slower in every long check (top-level testbench build
 115) although nothing else ran, so the spread comes from the machine, not
 the tree. It is 2.7 minutes over the twenty-minute aim. The cause of the
 spread was not traced.
+
+## Runs with the ring sweep tests
+
+CI now runs `reset_rings` in the top-level port set and the engine unit
+testbench's test 16 in `smoke-dma_engine`, 42 checks. Both runs took a fresh
+clone with an empty `HOME` and `CI_JOBS=6` on the current project machine,
+which builds the top-level testbench in about 3 minutes against 8 to 11 on
+the earlier one.
+
+| Commit | Result | Time | Machine |
+|---|---|---|---|
+| 566f8c2 | pass, 41 checks (before the new tests) | 8 minutes 24 s | also running `reset_rings` on six processes |
+| 9bd0287 | pass, 42 checks | 16 minutes 6 s | also building and running one testbench |
+
+```
+PASS reset_rings (2392 passed, 0 failed, 567 s)
+16 passed, 0 failed
+ci: 42 passed, 0 failed (listed misses: )
+real	16m5.793s
+```
+
+`reset_rings` is the longest check of the run: the top-level step, 98 s
+before, now lasts about as long as that one scenario.
